@@ -1,0 +1,175 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work started, and
+a second set of cases was worked through later. Each row gives the failing
+case, its severity, the change made, and the test or run that covers it. A
+test marked *planned* is in the test plan but has not run yet.
+
+Plan review
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - A registered loop of 10 to 14 clocks gives D of at least 4 (long-hop)
+       and 8 (short-hop) symbols. With four 300 Hz oscillators the in-loop
+       decisions alone floor far above a BER of 1e-6 at 1024-QAM and 256-QAM.
+     - critical
+     - A feed-forward refinement (delayed path outputs, fixed-lag smoother of
+       the four path phases, second rotation, final slice) is part of the
+       receiver. K and the smoother are set from the floating-point study.
+     - Floating-point study and ``make ber`` (phase-noise budget section of
+       the specification)
+   * - R2
+     - Under one operation per multiplier per symbol, a 25-tap matched filter
+       and an 8-tap equalizer with LMS need more than the 156 multipliers of
+       the device.
+     - critical
+     - Fixed-coefficient filters and the LMS update are built in the fabric.
+       A per-unit multiplier budget with a 10 % reserve is part of the
+       specification.
+     - Synthesis utilisation of both images against the budget
+       (``scripts/report_util.py``)
+   * - R3
+     - The ADC activity counter was reset with the ADC domain it watches, so
+       the monitor never saw the clock return.
+     - critical
+     - The counter runs on the ADC clock and is reset only at power-on.
+     - Top-level scenarios: ADC clock stop and restart, and one ADC absent at
+       power-up (*planned*)
+   * - R4
+     - Dropping a whole radio frame on a CRC failure loses 3 to 4 % of the
+       customer frames at a BER of 1e-6.
+     - major
+     - Store and forward per customer frame with FCS check. The radio CRC only
+       feeds the monitors.
+     - Top-level scenario with bit errors in one radio frame (*planned*)
+   * - R5
+     - Two lost DCO cycles shift one chain by a symbol below the monitor's
+       resolution, and nothing re-aligned.
+     - major
+     - Re-acquisition also starts on loss of frame lock and when the chains
+       disagree on the header position.
+     - Top-level scenario with two lost DCO cycles (*planned*)
+   * - R6
+     - A reset of one domain alone broke the crossings (frames sent again,
+       register toggles replayed).
+     - major
+     - Every crossing takes the OR of both domains' resets into each side, and
+       the bus answers with an error while either end is in reset.
+     - Top-level scenario per domain reset with an access in the first cycle
+       after release (*planned*)
+   * - R7
+     - A QSPI reset released by SCK flops swallowed the first edges of the
+       next transaction.
+     - major
+     - The QSPI logic is cleared asynchronously while CS# is high, and the
+       host wait after reset is specified.
+     - First QSPI transaction after each reset, single and quad mode
+       (*planned*)
+   * - R8
+     - Holding every domain until both PLLs lock let an SDRAM PLL lock loss
+       drop Ethernet and the host port.
+     - major
+     - Each domain waits only for its own PLL. Lock-loss and clock-loss flags
+       are sticky in ``ref_clk``.
+     - Top-level scenario of an SDRAM PLL lock loss in traffic (*planned*)
+   * - R9
+     - Nothing in CI read the LPF frequencies or the place-and-route settings,
+       so a core clock written as 7.5 MHz passed.
+     - major
+     - ``scripts/check_constraints.py`` checks both LPFs and the flow settings
+       against the specification's tables.
+     - Planted constraint bug in CI
+   * - R10
+     - 3,906 symbols of 10 bits are 4,882.5 bytes, so the byte layout was
+       undefined at 1024-QAM (and at 128- and 512-QAM).
+     - minor
+     - Pad bits up to a whole byte per stream per frame for every order.
+     - Model unit test of every order, top-level 1024-QAM scenario (*planned*)
+   * - R11
+     - The short-hop LUT estimates add up to exactly 46,500, with no margin.
+     - not a fault
+     - None. The figures are estimates and the device has about 83,640 LUTs.
+     - Per-unit utilisation in the README
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - Payload was not scrambled. A long all-zero customer frame or idle
+       traffic sends a short symbol cycle on both streams, so the timing
+       detector and LMS see few transitions and the phase detectors cannot
+       separate the paths.
+     - major
+     - A frame-synchronous additive scrambler (x^23 + x^18 + 1) covers the
+       payload, CRC and pad bits, seeded per stream from the frame counter.
+     - Model unit test of the scrambler, top-level idle and all-zero payload
+       scenario (*planned*)
+   * - S2
+     - No unit measured the header position of each receive chain, so after
+       an ADC restart the alignment had nothing to align to and the
+       "chains disagree" trigger had no source.
+     - major
+     - A phase-insensitive correlator on each timing-recovery output finds the
+       header of each chain before the alignment unit.
+     - Top-level scenario restarting one ADC with varied offsets (*planned*)
+   * - S3
+     - Raising CS# cleared a host write in the SCK domain before the bus
+       domain had taken it.
+     - major
+     - CS# clears only the bit counter and command state. The request toggle,
+       address and data are held until acknowledged.
+     - QSPI write with minimum CS# hold (*planned*)
+   * - S4
+     - A core-only reset flushed the Ethernet side of the payload FIFO while
+       the MAC was in mid-frame.
+     - major
+     - A core-only reset discards only the uncommitted frame. The Ethernet
+       side drains the committed frames before the pointers are reset.
+     - Core reset in mid-frame with every RGMII frame checked (*planned*)
+
+Found while writing the specification
+-------------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F1
+     - In the long-hop image a multiplier shared by two operations per symbol
+       needs two clocks per symbol, but a bound of symbols per window alone
+       allows symbols in adjacent clocks.
+     - major
+     - The long-hop pacing rule also requires at least 2 clocks between
+       symbols.
+     - Unit testbenches of the equalizer with the densest legal pacing
+       (*planned*)
+   * - F2
+     - A 32-bit SDRAM needs 57 pins, and no bank of the package has more than
+       48 (bank 3 and bank 6 have 48, bank 1 has 40, bank 0 has 32).
+     - minor
+     - The SDRAM spans banks 0 and 1 (72 pins), both at 3.3 V.
+     - ``scripts/check_constraints.py`` and ``scripts/gen_lpf.py --check``

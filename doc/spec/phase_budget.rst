@@ -1,0 +1,192 @@
+Phase-noise budget
+------------------
+
+The tracker and the refinement are sized from a floating-point symbol-level
+study (``model/study/phase_study.cpp``, built by ``make model``). It models
+the orthogonal line-of-sight channel, four Wiener oscillators of 300 Hz, ideal
+timing, the equalizer reduced to its zero-forcing matrix, pilots one in 32 and
+the loop delay D of the specification. You can repeat every figure below with
+the command given in its table.
+
+Receiver structure
+~~~~~~~~~~~~~~~~~~
+
+Path ij (stream i, receive chain j) is rotated in the loop by its phase
+``theta_ij``, so ``p_ij = exp(j theta_ij) (w_ij * x_j)`` and
+``y_i = p_i0 + p_i1``. The error is ``e_i = d_i - y_i``, where ``d_i`` is the
+tentative decision, or the known symbol on a pilot. The phase detector output
+of each path is
+
+``u_ij = Im(e_i conj(p_ij)) >>> 15`` (in 16-bit phase units)
+
+which is the path phase error scaled by ``|p_ij|^2 / P``, with
+``P = E|p_ij|^2``. At the constellation scale of the data-path formats,
+``P`` is about ``2^28.4`` for 1024-QAM and 256-QAM alike, and the shift of 15
+includes the factor ``2^16 / 2 pi``.
+
+The four path phases come from four oscillators and so have three degrees of
+freedom (``theta_00 - theta_01 - theta_10 + theta_11 = 0``). The detector
+outputs are projected onto that subspace before use. With
+``c = (u_00 - u_01 - u_10 + u_11) >>> 2``, subtract ``c`` from ``u_00`` and
+``u_11`` and add it to ``u_01`` and ``u_10``.
+
+The update computed from symbol n is applied at symbol n + D, so
+``theta_ij(n + D) = theta_ij(n + D - 1) + (u_ij(n) >>> M)`` with the loop shift
+M of the table below. A first-order loop is used because a Wiener process
+has no mean drift, and a second-order loop would only add delay-induced
+overshoot. Its gain is bounded by the delay, because a first-order loop with
+delay D is stable only for ``mu < 2 sin(pi / (4 D + 2))`` (0.35 at D = 4, 0.18
+at D = 8).
+
+The refinement forms ``z_ij(n) = theta_ij(n) + u_ij(n)`` and smooths it with
+two cascaded moving sums of 8 symbols, which is a triangle of 15 weights
+``(8 - |m|) / 64``. The refined phase of symbol n is
+
+``phi_ij(n) = theta_ij(n) + sum_m ((8 - |m|) (theta_ij(n+m) - theta_ij(n) + u_ij(n+m))) >>> 6``
+
+for m = -7 to 7, so K = 7. Take the differences of ``theta`` in 16-bit wrapped
+arithmetic. They are small, so no wrap can occur inside the sums. The path
+output of symbol n, delayed by K, is rotated by ``phi_ij(n) - theta_ij(n)``
+and the two paths of each stream are summed to give the refined output.
+
+Parameters
+~~~~~~~~~~
+
+=========================================  ==============  ==============
+Parameter                                  Long-hop        Short-hop
+=========================================  ==============  ==============
+Loop delay D (symbols)                     4               8
+Loop gain mu (data and pilots)             2^-2            2^-3
+Loop shift M applied to ``u``              2               3
+Phase detector shift                       15              15
+Smoother                                   8 + 8 sums      8 + 8 sums
+Refinement lag K (symbols)                 7               7
+Equalizer path filter                      4 taps, T/2     4 taps, T/2
+LMS delay D_LMS (symbols)                  6               12
+Matched filter                             33 taps, T/2    33 taps, T/2
+Matched filter coefficients                12 bit          12 bit
+=========================================  ==============  ==============
+
+The equalizer length is set by the multiplier budget of the plan. Four
+T/2-spaced taps on each of four paths cost 48 multipliers in the short-hop
+image with 3-multiplier complex products, and 32 in the long-hop image with
+4-multiplier products shared by two operations. The path filter only has to
+cover the residual of the matched filter, the interpolator error and a small
+channel dispersion, because line-of-sight hops have almost no multipath.
+
+The matched filter is a root-raised-cosine of roll-off 0.12 truncated to 33
+T/2-spaced taps. Against an ideal transmit filter it leaves a self-ISI of
+-50.0 dB with 12-bit coefficients. A 25-tap filter gives -38 dB, and 41 or 49
+taps give no better than -48.5 dB, because 33 taps end near a zero crossing of
+the pulse. The filter is built from shift-and-add terms, so its length costs
+LUTs and no multipliers.
+
+Floor arithmetic
+~~~~~~~~~~~~~~~~
+
+Each oscillator adds ``2 pi 300 Hz T`` to its phase variance per symbol, so a
+path gains ``q = 1.5e-4 rad^2`` per symbol at 25 MBd and ``7.5e-5`` at 50 MBd.
+A first-order loop with gain mu and delay D leaves an in-loop phase error of
+roughly ``(D + 1/mu) q``, which is ``8 x 1.5e-4 = 1.2e-3 rad^2`` (long-hop)
+and ``16 x 7.5e-5 = 1.2e-3 rad^2`` (short-hop). The RMS error of 0.035 rad
+moves the outer 1024-QAM point (radius 43.8 A) by 1.5 A and the outer 256-QAM
+point (radius 21.2 A) by 0.74 A, against a decision distance of A. The
+tentative decisions are then wrong on 10 to 20 % of the 1024-QAM symbols and
+a few percent of the 256-QAM symbols. The decision-directed detector loses
+gain as soon as decisions fail, so at 1024-QAM the loop does not hold the
+phase at all, and at 256-QAM its error is about twice that of an ideal
+estimate delayed by D.
+
+The refinement can only be as good as the detector outputs it smooths. With
+the transmitted symbols in place of the decisions (data-aided), the same loop
+and smoother reach the figures in the "known data" rows below. A smoother that
+weights each path by ``|p_ij|^2`` and solves the 2 x 2 cross-coupling of the
+two paths of a stream (a least-squares fit over the window) takes 1024-QAM to
+7.5e-7 at 40 dB with known data, which is within about 2.5 dB of the
+phase-noise-free curve. That agrees with the ideal-smoother bound
+``sqrt(q r) / 2`` per degree of freedom, with ``r = 1 / (2 Es/N0)``. The
+decision-directed receiver never gets close, because its observations are
+dominated by decision errors.
+
+Results
+~~~~~~~
+
+BER per payload bit, both streams, orthogonal channel, four 300 Hz
+oscillators, 2e6 symbols per point (about 3e7 bits, so 0 means no error was
+seen). "Perfect" rotates each path by its true phase. "Delayed ideal" rotates
+by the true phase D symbols old, which is the bound of the in-loop decisions.
+The known-data least-squares rows are optimistic, because the window includes
+the symbol being corrected and fits part of its noise.
+
+Long-hop, 1024-QAM, 25 MBd, D = 4::
+
+    phase_study --order 10 --baud 25e6 --delay 4 --mu 0.25 --pilot-mu 0.25 --stages 8,8 --project
+
+==================================  =========  =========  =========  =========
+Es/N0                               36 dB      40 dB      44 dB      46 dB
+==================================  =========  =========  =========  =========
+Perfect phase                       1.2e-4     0          0          0
+Delayed ideal, in-loop              1.3e-2     1.0e-2     8.9e-3     8.6e-3
+Delayed ideal, refined              6.9e-3     4.1e-3     3.3e-3     3.1e-3
+Decision-directed, in-loop          9.7e-2     9.2e-2     9.0e-2     9.0e-2
+Decision-directed, refined          9.2e-2     8.7e-2     8.5e-2     8.4e-2
+Known data, refined                 1.6e-3     6.4e-4     4.5e-4     4.1e-4
+Known data, least-squares refined   8.4e-5     7.5e-7     5.2e-8     7.7e-8
+==================================  =========  =========  =========  =========
+
+Short-hop, 256-QAM, 50 MBd, D = 8::
+
+    phase_study --order 8 --baud 50e6 --delay 8 --mu 0.125 --pilot-mu 0.125 --stages 8,8 --project
+
+==================================  =========  =========  =========  =========
+Es/N0                               32 dB      36 dB      40 dB      44 dB
+==================================  =========  =========  =========  =========
+Perfect phase                       3.9e-6     0          0          0
+Delayed ideal, in-loop              9.4e-4     3.4e-4     2.1e-4     1.7e-4
+Delayed ideal, refined              2.4e-4     3.6e-5     1.6e-5     1.3e-5
+Decision-directed, in-loop          7.6e-3     5.1e-3     4.2e-3     3.9e-3
+Decision-directed, refined          4.8e-3     3.3e-3     2.8e-3     2.6e-3
+Known data, refined                 4.2e-5     1.4e-5     9.2e-6     7.3e-6
+Known data, least-squares refined   7.1e-7     0          0          0
+==================================  =========  =========  =========  =========
+
+The floating-point receiver floors far above 1e-6 in both variants: at about
+8e-2 for 1024-QAM and 2.5e-3 for 256-QAM. The implementation-loss target
+stays at 0.5 dB at 1e-6. Because the floating-point receiver has no 1e-6
+point, ``make ber`` measures the loss at the lowest BER that the
+floating-point receiver reaches, and the release notes must list the target
+as not met.
+
+Alternatives tried
+~~~~~~~~~~~~~~~~~~
+
+=============================================  ==========================  ==========================
+Alternative                                    1024-QAM, 44 dB             256-QAM, 44 dB
+=============================================  ==========================  ==========================
+Baseline, 8 + 8 sums, no projection            9.1e-2                      3.6e-3
+1. Least-squares smoother, 4 + 4 window,        9.0e-2                      3.7e-3
+   centre symbol excluded
+2. Second smoothing pass on refined decisions  8.7e-2                      3.4e-3
+   (1 and 2 together)
+3. Oscillator projection of the detector        8.5e-2                      2.6e-3
+   outputs and loop updates
+1, 2 and 3 together                            8.2e-2                      2.6e-3
+=============================================  ==========================  ==========================
+
+The best figures are 8.2e-2 (long-hop, 1024-QAM) and 2.6e-3 (short-hop,
+256-QAM) at 44 dB. The cause is the same in every case: with D = 4 and 8 the
+in-loop decisions fail so often that the decision-directed detector no
+longer measures the phase, and no smoother can recover information that the
+detector did not deliver. The known-data rows show that the loop delay
+itself is not the limit once the detector has correct decisions. The
+projection (alternative 3) costs only adders and is part of the baseline. The
+least-squares smoother needs about 12 multipliers and 4 reciprocals per
+symbol and gives nothing without better decisions, so it is not used.
+
+Note that 1024-QAM at 25 MBd needs the in-loop phase error below about
+``(1 / 43.8)^2 / 10 = 5e-5 rad^2`` for the tentative decisions to be useful,
+which means ``(D + 1/mu) q < 5e-5`` and so ``D + 1/mu < 0.3`` symbols. No
+registered loop reaches that, so the top order of the long-hop image cannot
+work with independent 300 Hz oscillators on all four paths. At 256-QAM the
+same limit is ``(1 / 21.2)^2 / 10 = 2.2e-4 rad^2``, or ``D + 1/mu < 3``
+symbols at 50 MBd.

@@ -1,0 +1,434 @@
+#!/usr/bin/env python3
+"""Receiver parameter generator."""
+
+import argparse
+import math
+import os
+import sys
+
+ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+SV_PATH = os.path.join(ROOT, "rtl", "core", "rx_params_pkg.sv")
+H_PATH = os.path.join(ROOT, "model", "include", "rx_params.h")
+
+# Frame layout
+FRAME_LEN = 4096
+BLOCK_LEN = 32
+SYNC_START, SYNC_LEN = 0, 16
+TRAIN_START, TRAIN_LEN = 16, 32
+HEADER_START, HEADER_LEN = 48, 16
+PAYLOAD_START = 64
+PILOTS = (FRAME_LEN - PAYLOAD_START) // BLOCK_LEN
+PAYLOAD_SYMBOLS = FRAME_LEN - PAYLOAD_START - PILOTS
+KNOWN_LEN = SYNC_LEN + TRAIN_LEN
+
+# Sequence seeds, chosen by --search and fixed here so the tables never move
+KNOWN_SEEDS = (0x0AF, 0x015)
+PILOT_SEEDS = (0x1A3, 0x05D)
+HMASK_SEEDS = (0x0F1, 0x13C)
+
+# Matched filter
+ROLL_OFF = 0.12
+MF_TAPS = 33
+MF_COEF_BITS = 12
+
+# Loop delays in symbols per variant (long-hop, short-hop)
+TRACK_DELAY = (4, 8)
+LMS_DELAY = (6, 12)
+
+# Tracker and refinement, long-hop then short-hop
+LOOP_SHIFT = (2, 3)
+DETECTOR_SHIFT = 15
+SMOOTHER_SUMS = (8, 8)
+REFINE_LAG = 7
+EQ_TAPS = 4
+
+# CRC and scrambler
+CRC32_POLY = 0x04C11DB7
+CRC32_POLY_REFLECTED = 0xEDB88320
+CRC16_POLY = 0x1021
+CRC8_POLY = 0x07
+SCRAMBLER_LEN = 23
+SCRAMBLER_TAP = 17
+
+
+def prbs9(seed, count):
+    state = seed & 0x1FF
+    bits = []
+    for _ in range(count):
+        out = (state >> 8) & 1
+        bits.append(out)
+        state = ((state << 1) & 0x1FF) | (out ^ ((state >> 4) & 1))
+    return bits
+
+
+def qpsk(bits):
+    return [(bits[2 * m] << 1) | bits[2 * m + 1] for m in range(len(bits) // 2)]
+
+
+def to_complex(symbols):
+    return [complex(1 if s & 2 else -1, 1 if s & 1 else -1) for s in symbols]
+
+
+def correlation(a, b, lag):
+    total = 0j
+    for n in range(len(a)):
+        m = n + lag
+        if 0 <= m < len(b):
+            total += a[n].conjugate() * b[m]
+    return abs(total)
+
+
+def sidelobe(a):
+    return max(correlation(a, a, lag) for lag in range(1, len(a)))
+
+
+def cross_peak(a, b):
+    return max(correlation(a, b, lag) for lag in range(-len(a) + 1, len(b)))
+
+
+def known_sequence(seed):
+    return qpsk(prbs9(seed, 2 * KNOWN_LEN))
+
+
+def search_known():
+    print("searching PRBS9 seeds for SYNC and TRAIN")
+    ranked = []
+    for seed in range(1, 512):
+        seq = to_complex(known_sequence(seed))
+        ranked.append((sidelobe(seq), sidelobe(seq[:SYNC_LEN]), seed))
+    ranked.sort()
+    best = ranked[:48]
+    choice = None
+    for x in range(len(best)):
+        for y in range(x + 1, len(best)):
+            a = to_complex(known_sequence(best[x][2]))
+            b = to_complex(known_sequence(best[y][2]))
+            score = (max(best[x][0], best[y][0], cross_peak(a, b),
+                         cross_peak(a[:SYNC_LEN], b[:SYNC_LEN]) * 3),
+                     best[x][1] + best[y][1])
+            if choice is None or score < choice[0]:
+                choice = (score, best[x][2], best[y][2])
+    print("best pair 0x%03X 0x%03X" % (choice[1], choice[2]))
+    return choice[1], choice[2]
+
+
+def rrc(t, beta):
+    if abs(t) < 1e-12:
+        return 1 - beta + 4 * beta / math.pi
+    if abs(abs(4 * beta * t) - 1) < 1e-9:
+        return beta / math.sqrt(2) * ((1 + 2 / math.pi) * math.sin(math.pi / (4 * beta))
+                                      + (1 - 2 / math.pi) * math.cos(math.pi / (4 * beta)))
+    return ((math.sin(math.pi * t * (1 - beta)) + 4 * beta * t * math.cos(math.pi * t * (1 + beta)))
+            / (math.pi * t * (1 - (4 * beta * t) ** 2)))
+
+
+def mf_coefficients(taps, bits):
+    h = [rrc((n - (taps - 1) / 2) / 2, ROLL_OFF) for n in range(taps)]
+    scale = (2 ** (bits - 1) - 1) / max(abs(v) for v in h)
+    return [int(round(v * scale)) for v in h]
+
+
+def self_isi_db(coef, oversample=16, span=40):
+    tx = [rrc(i / oversample, ROLL_OFF) for i in range(-span * oversample, span * oversample + 1)]
+    up = oversample // 2
+    centre = span * oversample + (len(coef) - 1) // 2 * up
+    pulse = []
+    for m in range(-30, 31):
+        acc = 0.0
+        for n, c in enumerate(coef):
+            index = centre + m * oversample - n * up
+            if 0 <= index < len(tx):
+                acc += c * tx[index]
+        pulse.append(acc)
+    main = pulse[30]
+    return 10 * math.log10(sum(v * v for i, v in enumerate(pulse) if i != 30) / main ** 2)
+
+
+def mf_shift(coef):
+    # Pick the shift that puts the Nyquist peak gain between 0.5 and 1.
+    peak = sum(c * rrc((n - (len(coef) - 1) / 2) / 2, ROLL_OFF) for n, c in enumerate(coef))
+    return int(math.ceil(math.log2(peak)))
+
+
+def crc8(data_bits):
+    reg = 0
+    for bit in data_bits:
+        msb = (reg >> 7) & 1
+        reg = (reg << 1) & 0xFF
+        if msb ^ bit:
+            reg ^= CRC8_POLY
+    return reg
+
+
+def order_tables():
+    rows = []
+    for k in range(2, 11):
+        bits = PAYLOAD_SYMBOLS * k
+        b = bits // 8
+        rows.append((k, 2 ** (15 - (k + 1) // 2), b, b - 4, bits - 8 * b))
+    return rows
+
+
+def build():
+    known = [known_sequence(s) for s in KNOWN_SEEDS]
+    pilots = [qpsk(prbs9(s, 2 * PILOTS)) for s in PILOT_SEEDS]
+    hmask = []
+    for s in HMASK_SEEDS:
+        value = 0
+        for bit in prbs9(s, 32):
+            value = (value << 1) | bit
+        hmask.append(value)
+    coef = mf_coefficients(MF_TAPS, MF_COEF_BITS)
+    return {
+        "sync": [k[:SYNC_LEN] for k in known],
+        "train": [k[SYNC_LEN:] for k in known],
+        "pilot": pilots,
+        "hmask": hmask,
+        "orders": order_tables(),
+        "mf": coef,
+        "mf_shift": mf_shift(coef),
+    }
+
+
+def report(p):
+    print("known sequences (48 symbols, peak 96)")
+    seqs = [to_complex(p["sync"][i] + p["train"][i]) for i in range(2)]
+    for i in range(2):
+        auto48 = sidelobe(seqs[i])
+        auto16 = sidelobe(seqs[i][:SYNC_LEN])
+        print("  stream %d seed 0x%03X: autocorrelation sidelobe %.1f (%.1f dB), SYNC alone %.1f of 32 (%.1f dB)"
+              % (i, KNOWN_SEEDS[i], auto48, 20 * math.log10(auto48 / 96), auto16, 20 * math.log10(auto16 / 32)))
+    x48 = cross_peak(seqs[0], seqs[1])
+    x16 = cross_peak(seqs[0][:SYNC_LEN], seqs[1][:SYNC_LEN])
+    print("  cross-correlation peak %.1f (%.1f dB), SYNC alone %.1f of 32 (%.1f dB)"
+          % (x48, 20 * math.log10(x48 / 96), x16, 20 * math.log10(x16 / 32)))
+    pil = [to_complex(q) for q in p["pilot"]]
+    print("pilot cross-correlation at lag 0: %.1f of %d" % (correlation(pil[0], pil[1], 0), 2 * PILOTS))
+    print("header masks 0x%08X 0x%08X" % tuple(p["hmask"]))
+    print("matched filter %d taps, %d-bit coefficients, shift %d, self-ISI %.1f dB"
+          % (MF_TAPS, MF_COEF_BITS, p["mf_shift"], self_isi_db(p["mf"])))
+
+
+def sv_list(values, fmt="%d", per_line=12, indent="        "):
+    lines = []
+    for i in range(0, len(values), per_line):
+        lines.append(indent + ", ".join(fmt % v for v in values[i:i + per_line]))
+    return ",\n".join(lines)
+
+
+def sv_table(name, values, width):
+    value = 0
+    for n, v in enumerate(values):
+        value |= (v & ((1 << width) - 1)) << (n * width)
+    bits = width * len(values)
+    chunks = []
+    top = bits
+    while top > 0:
+        size = top % 128 or 128
+        part = (value >> (top - size)) & ((1 << size) - 1)
+        chunks.append("%d'h%0*X" % (size, (size + 3) // 4, part))
+        top -= size
+    return "    localparam logic [%d:0] %s = {\n        %s\n    };" % (bits - 1, name, ",\n        ".join(chunks))
+
+
+def write_sv(p):
+    orders = p["orders"]
+    out = []
+    out.append("// Generated by scripts/gen_params.py, do not edit")
+    out.append("package rx_params_pkg;")
+    out.append("")
+    out.append("    // frame layout")
+    for name, value in (("FRAME_LEN", FRAME_LEN), ("BLOCK_LEN", BLOCK_LEN),
+                        ("SYNC_START", SYNC_START), ("SYNC_LEN", SYNC_LEN),
+                        ("TRAIN_START", TRAIN_START), ("TRAIN_LEN", TRAIN_LEN),
+                        ("HEADER_START", HEADER_START), ("HEADER_LEN", HEADER_LEN),
+                        ("PAYLOAD_START", PAYLOAD_START), ("PILOTS", PILOTS),
+                        ("PAYLOAD_SYMBOLS", PAYLOAD_SYMBOLS)):
+        out.append("    localparam int %s = %d;" % (name, value))
+    out.append("")
+    out.append("    // CRC and scrambler")
+    out.append("    localparam logic [31:0] CRC32_POLY = 32'h%08X;" % CRC32_POLY)
+    out.append("    localparam logic [31:0] CRC32_POLY_REFLECTED = 32'h%08X;" % CRC32_POLY_REFLECTED)
+    out.append("    localparam logic [31:0] CRC32_INIT = 32'hFFFFFFFF;")
+    out.append("    localparam logic [31:0] CRC32_XOROUT = 32'hFFFFFFFF;")
+    out.append("    localparam logic [31:0] CRC32_RESIDUE = 32'hDEBB20E3;")
+    out.append("    localparam logic [15:0] CRC16_POLY = 16'h%04X;" % CRC16_POLY)
+    out.append("    localparam logic [7:0] CRC8_POLY = 8'h%02X;" % CRC8_POLY)
+    out.append("    localparam int SCRAMBLER_LEN = %d;" % SCRAMBLER_LEN)
+    out.append("    localparam int SCRAMBLER_TAP = %d;" % SCRAMBLER_TAP)
+    out.append("")
+    out.append("    // matched filter, T/2 spacing")
+    out.append("    localparam int MF_TAPS = %d;" % MF_TAPS)
+    out.append("    localparam int MF_COEF_BITS = %d;" % MF_COEF_BITS)
+    out.append("    localparam int MF_SHIFT = %d;" % p["mf_shift"])
+    out.append("")
+    out.append("    // loop delays in symbols")
+    out.append("    localparam int TRACK_DELAY_LONG = %d;" % TRACK_DELAY[0])
+    out.append("    localparam int TRACK_DELAY_SHORT = %d;" % TRACK_DELAY[1])
+    out.append("    localparam int LMS_DELAY_LONG = %d;" % LMS_DELAY[0])
+    out.append("    localparam int LMS_DELAY_SHORT = %d;" % LMS_DELAY[1])
+    out.append("")
+    out.append("    // tracker and refinement")
+    out.append("    localparam int LOOP_SHIFT_LONG = %d;" % LOOP_SHIFT[0])
+    out.append("    localparam int LOOP_SHIFT_SHORT = %d;" % LOOP_SHIFT[1])
+    out.append("    localparam int DETECTOR_SHIFT = %d;" % DETECTOR_SHIFT)
+    out.append("    localparam int SMOOTHER_SUM_1 = %d;" % SMOOTHER_SUMS[0])
+    out.append("    localparam int SMOOTHER_SUM_2 = %d;" % SMOOTHER_SUMS[1])
+    out.append("    localparam int REFINE_LAG = %d;" % REFINE_LAG)
+    out.append("    localparam int EQ_TAPS = %d;" % EQ_TAPS)
+    out.append("")
+    out.append("    // Tables are flat vectors with entry 0 in the low bits, because Icarus")
+    out.append("    // rejects array parameters. Read them through the functions below.")
+    out.append(sv_table("SYNC_TABLE", p["sync"][0] + p["sync"][1], 2))
+    out.append(sv_table("TRAIN_TABLE", p["train"][0] + p["train"][1], 2))
+    out.append(sv_table("PILOT_TABLE", p["pilot"][0] + p["pilot"][1], 2))
+    out.append(sv_table("HMASK_TABLE", p["hmask"], 32))
+    for name, col in (("A_K", 1), ("B_K", 2), ("N_K", 3), ("P_K", 4)):
+        out.append(sv_table(name + "_TABLE", [0, 0] + [r[col] for r in orders], 16))
+    out.append(sv_table("MF_COEF_TABLE", p["mf"], MF_COEF_BITS))
+    out.append("")
+    out.append("    // known QPSK symbols, bit 1 in-phase, bit 0 quadrature, 1 is positive")
+    for fname, table, length in (("sync_symbol", "SYNC_TABLE", "SYNC_LEN"),
+                                 ("train_symbol", "TRAIN_TABLE", "TRAIN_LEN"),
+                                 ("pilot_symbol", "PILOT_TABLE", "PILOTS")):
+        out.append("    function automatic logic [1:0] %s(input int stream, input int n);" % fname)
+        out.append("        return %s[2 * (stream * %s + n) +: 2];" % (table, length))
+        out.append("    endfunction")
+        out.append("")
+    out.append("    function automatic logic [31:0] header_mask(input int stream);")
+    out.append("        return HMASK_TABLE[32 * stream +: 32];")
+    out.append("    endfunction")
+    out.append("")
+    out.append("    // per-order values, indexed by k")
+    for fname, table in (("a_k", "A_K_TABLE"), ("b_k", "B_K_TABLE"), ("n_k", "N_K_TABLE"),
+                         ("p_k", "P_K_TABLE")):
+        out.append("    function automatic int %s(input int k);" % fname)
+        out.append("        return int'(%s[16 * k +: 16]);" % table)
+        out.append("    endfunction")
+        out.append("")
+    out.append("    function automatic int mf_coef(input int n);")
+    out.append("        return int'($signed(MF_COEF_TABLE[MF_COEF_BITS * n +: MF_COEF_BITS]));")
+    out.append("    endfunction")
+    out.append("")
+    out.append("    function automatic int track_delay(input bit short_hop);")
+    out.append("        return short_hop ? TRACK_DELAY_SHORT : TRACK_DELAY_LONG;")
+    out.append("    endfunction")
+    out.append("")
+    out.append("    function automatic int loop_shift(input bit short_hop);")
+    out.append("        return short_hop ? LOOP_SHIFT_SHORT : LOOP_SHIFT_LONG;")
+    out.append("    endfunction")
+    out.append("")
+    out.append("    function automatic int lms_delay(input bit short_hop);")
+    out.append("        return short_hop ? LMS_DELAY_SHORT : LMS_DELAY_LONG;")
+    out.append("    endfunction")
+    out.append("")
+    out.append("endpackage")
+    return "\n".join(out) + "\n"
+
+
+def write_h(p):
+    orders = p["orders"]
+    out = []
+    out.append("// Generated by scripts/gen_params.py, do not edit")
+    out.append("#pragma once")
+    out.append("#include <cstdint>")
+    out.append("")
+    out.append("namespace trm {")
+    out.append("")
+    out.append("// frame layout")
+    for name, value in (("FRAME_LEN", FRAME_LEN), ("BLOCK_LEN", BLOCK_LEN),
+                        ("SYNC_START", SYNC_START), ("SYNC_LEN", SYNC_LEN),
+                        ("TRAIN_START", TRAIN_START), ("TRAIN_LEN", TRAIN_LEN),
+                        ("HEADER_START", HEADER_START), ("HEADER_LEN", HEADER_LEN),
+                        ("PAYLOAD_START", PAYLOAD_START), ("PILOTS", PILOTS),
+                        ("PAYLOAD_SYMBOLS", PAYLOAD_SYMBOLS)):
+        out.append("constexpr int %s = %d;" % (name, value))
+    out.append("")
+    out.append("// known QPSK symbols, bit 1 in-phase, bit 0 quadrature, 1 is positive")
+    for name, key, length in (("SYNC", "sync", SYNC_LEN), ("TRAIN", "train", TRAIN_LEN),
+                              ("PILOT", "pilot", PILOTS)):
+        rows = ["    {\n%s\n    }" % sv_list(p[key][i], "%d", 16, "        ") for i in range(2)]
+        out.append("constexpr uint8_t %s[2][%d] = {\n%s\n};" % (name, length, ",\n".join(rows)))
+    out.append("constexpr uint32_t HMASK[2] = {0x%08Xu, 0x%08Xu};" % tuple(p["hmask"]))
+    out.append("")
+    out.append("// per-order tables, indexed by k")
+    for name, col in (("A_K", 1), ("B_K", 2), ("N_K", 3), ("P_K", 4)):
+        values = [0, 0] + [r[col] for r in orders]
+        out.append("constexpr int %s[11] = {%s};" % (name, ", ".join(str(v) for v in values)))
+    out.append("")
+    out.append("// CRC and scrambler")
+    out.append("constexpr uint32_t CRC32_POLY = 0x%08Xu;" % CRC32_POLY)
+    out.append("constexpr uint32_t CRC32_POLY_REFLECTED = 0x%08Xu;" % CRC32_POLY_REFLECTED)
+    out.append("constexpr uint32_t CRC32_INIT = 0xFFFFFFFFu;")
+    out.append("constexpr uint32_t CRC32_XOROUT = 0xFFFFFFFFu;")
+    out.append("constexpr uint32_t CRC32_RESIDUE = 0xDEBB20E3u;")
+    out.append("constexpr uint16_t CRC16_POLY = 0x%04X;" % CRC16_POLY)
+    out.append("constexpr uint8_t CRC8_POLY = 0x%02X;" % CRC8_POLY)
+    out.append("constexpr int SCRAMBLER_LEN = %d;" % SCRAMBLER_LEN)
+    out.append("constexpr int SCRAMBLER_TAP = %d;" % SCRAMBLER_TAP)
+    out.append("")
+    out.append("// matched filter, T/2 spacing")
+    out.append("constexpr int MF_TAPS = %d;" % MF_TAPS)
+    out.append("constexpr int MF_COEF_BITS = %d;" % MF_COEF_BITS)
+    out.append("constexpr int MF_SHIFT = %d;" % p["mf_shift"])
+    out.append("constexpr int MF_COEF[%d] = {\n%s\n};" % (MF_TAPS, sv_list(p["mf"], "%d", 11, "    ")))
+    out.append("")
+    out.append("// loop delays in symbols")
+    out.append("constexpr int TRACK_DELAY_LONG = %d;" % TRACK_DELAY[0])
+    out.append("constexpr int TRACK_DELAY_SHORT = %d;" % TRACK_DELAY[1])
+    out.append("constexpr int LMS_DELAY_LONG = %d;" % LMS_DELAY[0])
+    out.append("constexpr int LMS_DELAY_SHORT = %d;" % LMS_DELAY[1])
+    out.append("")
+    out.append("// tracker and refinement")
+    out.append("constexpr int LOOP_SHIFT_LONG = %d;" % LOOP_SHIFT[0])
+    out.append("constexpr int LOOP_SHIFT_SHORT = %d;" % LOOP_SHIFT[1])
+    out.append("constexpr int DETECTOR_SHIFT = %d;" % DETECTOR_SHIFT)
+    out.append("constexpr int SMOOTHER_SUM_1 = %d;" % SMOOTHER_SUMS[0])
+    out.append("constexpr int SMOOTHER_SUM_2 = %d;" % SMOOTHER_SUMS[1])
+    out.append("constexpr int REFINE_LAG = %d;" % REFINE_LAG)
+    out.append("constexpr int EQ_TAPS = %d;" % EQ_TAPS)
+    out.append("")
+    out.append("}  // namespace trm")
+    return "\n".join(out) + "\n"
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Write the receiver parameter package and model header.")
+    parser.add_argument("--check", action="store_true", help="fail if the committed outputs differ")
+    parser.add_argument("--search", action="store_true", help="search the SYNC and TRAIN seeds")
+    args = parser.parse_args()
+
+    if args.search:
+        search_known()
+        return 0
+
+    params = build()
+    report(params)
+    outputs = ((SV_PATH, write_sv(params)), (H_PATH, write_h(params)))
+
+    if args.check:
+        failed = 0
+        for path, text in outputs:
+            try:
+                with open(path) as f:
+                    same = f.read() == text
+            except OSError:
+                same = False
+            print("%s: %s" % (os.path.relpath(path, ROOT), "up to date" if same else "DIFFERS"))
+            failed += not same
+        if failed:
+            print("gen_params check failed, run scripts/gen_params.py")
+            return 1
+        print("gen_params check passed")
+        return 0
+
+    for path, text in outputs:
+        os.makedirs(os.path.dirname(path), exist_ok=True)
+        with open(path, "w") as f:
+            f.write(text)
+        print("wrote %s" % os.path.relpath(path, ROOT))
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
