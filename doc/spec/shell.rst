@@ -1,0 +1,397 @@
+Shell
+-----
+
+The shell (``rx_shell``) holds every pin of the device, both PLLs, the reset
+and clock supervision, the ADC capture and I/Q correction, the QSPI host port
+with the register bus, the MAC and the capture engine. It has no variant
+parameter. The same netlist is used in both images, so every threshold that
+depends on the ADC rate is either a register or works at 50 MHz and at
+100 MHz. ``triller_top`` contains ``rx_shell`` and ``rx_core`` and passes
+``SHORT_HOP`` to the core only.
+
+Clocks
+~~~~~~
+
+Both PLLs take ``ref_clk`` (25 MHz on URC_GPLL0T_IN) and feed back from CLKOP.
+
+===  ======  =====================  ======  ===  ======  ======  ==========
+PLL  Output  Net                    MHz     DIV  CPHASE  FPHASE  Phase
+===  ======  =====================  ======  ===  ======  ======  ==========
+A    CLKOP   ``core_clk``           75      10   5       0       0
+A    CLKOS   ``eth_clk``            125     6    5       0       0
+A    CLKOS2  ``eth_clk90``          125     6    6       4       90 degrees
+A    CLKOS3  ``bus_clk``            50      15   5       0       0
+B    CLKOP   ``sdram_clk``          133.33  4    2       0       0
+B    CLKOS   ``sdram_clk_shifted``  133.33  4    4       0       180 degrees
+===  ======  =====================  ======  ===  ======  ======  ==========
+
+PLL A runs its VCO at 750 MHz (CLKI_DIV 1, CLKFB_DIV 3) and PLL B at
+533.33 MHz (CLKI_DIV 3, CLKFB_DIV 16). A phase step is one VCO period for
+CPHASE and an eighth of it for FPHASE, counted from the CLKOP setting, so
+CLKOS2 of PLL A lags by 1.5 VCO periods (2 ns) and CLKOS of PLL B by 2 VCO
+periods (3.75 ns). The ADC clocks come from the DCO pairs (PCLKT6_0 and
+PCLKT3_0) and are unrelated to the PLL clocks and to each other. ``qspi_sck``
+runs only inside host transactions.
+
+Resets
+~~~~~~
+
+Every domain has its own reset, asserted asynchronously and released two
+clock edges after its source clears (``reset_sync``). The sources are
+registered on ``ref_clk``, so a reset reaches its domain within three
+``ref_clk`` cycles plus the synchronizer.
+
+==========  ============================================================
+Domain      The reset is held while
+==========  ============================================================
+ref         the power-on counter runs (256 ``ref_clk`` cycles)
+core        ``reset_n`` is low, PLL A is not locked, or ``SOFT_RESET.CORE`` is set
+eth         ``reset_n`` is low, PLL A is not locked, or ``SOFT_RESET.ETH`` is set
+bus         ``reset_n`` is low, PLL A is not locked, or for 64 ``ref_clk`` cycles
+            after a write of ``SOFT_RESET.BUS``
+sdram       ``reset_n`` is low, PLL B is not locked, or ``SOFT_RESET.SDRAM`` is set
+adc0, adc1  ``reset_n`` is low, ``SOFT_RESET.ADCn`` is set, or the clock
+            monitor holds the domain
+qspi        CS# is high
+==========  ============================================================
+
+A PLL counts as locked after its LOCK output has been high for 1,024
+consecutive ``ref_clk`` cycles (41 us), and as unlocked as soon as LOCK is
+seen low. Each domain waits only for the PLL that clocks it, so a lock loss
+of PLL B leaves the core, Ethernet and the host port running.
+
+The flags for a PLL lock loss and an ADC clock loss are sticky in the
+``ref_clk`` domain. Only power-on and a write of 1 to the flag in ``FLAGS``
+clear them, never ``reset_n`` or a domain reset. A loss in the same
+``ref_clk`` cycle as its clear is kept. An ADC clock loss is flagged only
+while the bus domain runs, because the monitors restart with it.
+
+Every crossing is reset from the AND of both domains' active-low resets,
+synchronized into each side, so both sides are flushed together. Two
+crossings differ on purpose. The ADC activity counters run on the ADC clock
+and are cleared only at power-on. The host port keeps its request state over
+a bus reset (see below).
+
+The table says what a reset of one domain alone does, seen from outside.
+
+======  =================================================================
+Reset   Effect
+======  =================================================================
+core    The core restarts. Both ADC FIFOs and I/Q pipelines are flushed on
+        both sides and ``chain_fault`` is raised until the reset ends.
+        Host accesses to 0x100 to 0x1FF end at once with the error status.
+        ``CORE_STATUS`` reads 0. The MAC and capture engine follow their own
+        rules for a core reset.
+eth     The MAC transmit side restarts. Accesses to 0x200 to 0x27F end with
+        the error status. Nothing else changes.
+sdram   The SDRAM controller restarts. Accesses to 0x280 to 0x2FF except
+        0x2C1 end with the error status. Nothing else changes.
+bus     Every shell register returns to its reset value, which also releases
+        all soft resets and loads the default I/Q coefficients into both
+        chains. The clock monitors restart and hold both ADC domains until
+        their clocks have run for ``MONITOR_STABLE`` again, so both chains
+        report a fault meanwhile. A host request in flight ends with the
+        error status. The flags in ``ref_clk`` are kept.
+adcN    Chain N restarts. Its FIFO is flushed on both sides and
+        ``chain_fault[N]`` is raised until the reset ends. Its activity
+        counter keeps running.
+qspi    CS# high clears the host port's command state only.
+======  =================================================================
+
+After power-on or the end of ``reset_n`` you must wait 20 us before the first
+host transaction, so that the power-on reset of the host port has ended. Then
+poll ``ID`` until it reads correctly with the done bit set. This covers the
+PLL lock time, which the simulation model shortens. After a write of
+``SOFT_RESET.BUS`` you must wait 5 us. An access to another domain that is in
+reset is refused with the error status, so you can poll ``RESET_STATUS`` or
+simply retry.
+
+ADC capture
+~~~~~~~~~~~
+
+Each ADC sends one complex sample per DCO cycle on 12 LVDS pairs. Pairs 0 to
+5 carry I and pairs 6 to 11 carry Q. Every pair goes through an IDDRX1F on
+the DCO clock. Pair n of a channel carries bit 2n+1 of a sample to the rising
+DCO edge and bit 2n to the following falling edge.
+
+=========  ==========  =============
+Pair       Rising edge Falling edge
+=========  ==========  =============
+0 (6)      I1 (Q1)     I0 (Q0)
+1 (7)      I3 (Q3)     I2 (Q2)
+2 (8)      I5 (Q5)     I4 (Q4)
+3 (9)      I7 (Q7)     I6 (Q6)
+4 (10)     I9 (Q9)     I8 (Q8)
+5 (11)     I11 (Q11)   I10 (Q10)
+=========  ==========  =============
+
+The capture packs two consecutive samples into one word ``{q1,i1,q0,i0}``
+(sample 0 first in time) and writes it into a 512-word FIFO on the ADC
+clock. The first sample after a reset of the chain is sample 0 of the first
+word. The FIFO is written at 25 or 50 Mword/s and read at up to 75 Mword/s,
+so it stays nearly empty in normal operation. A word that finds the FIFO full
+is dropped and sets the overflow bit in ``ADCn_CLOCK``.
+
+I/Q correction
+~~~~~~~~~~~~~~
+
+The core side corrects both samples of a word in one clock with these
+register values (two's complement, ``dc_i`` and ``dc_q`` 12 bit, ``gain_q``
+and ``phase_q`` 16 bit):
+
+.. code-block:: text
+
+   di = i - dc_i                                   (13 bit, exact)
+   dq = q - dc_q                                   (13 bit, exact)
+   I' = sat12(di)
+   Q' = sat12((gain_q * dq + phase_q * di + 8192) >> 14)
+
+The shift is arithmetic, so the rounding is half up as in the data path
+formats. ``gain_q`` is 16384 (1.0) and the other values 0 after reset, which
+passes the samples through unchanged. The four products of a word take four
+multipliers per chain. The output has three pipeline stages and stalls as a
+whole when ``chain_ready`` is low. New coefficients take effect on a word
+boundary a few core cycles after the write. A word that is inside the
+pipeline at that moment can be corrected with part of the old and part of the
+new values.
+
+ADC clock monitor
+~~~~~~~~~~~~~~~~~
+
+A 3-bit counter on each DCO clock toggles an activity bit every 8 cycles.
+It is cleared only at power-on, so it restarts by itself when the clock
+returns while its domain is held in reset. The monitor in ``bus_clk`` sees an
+edge of this bit every 160 ns at 50 MHz and every 80 ns at 100 MHz.
+
+When no edge has been seen for ``MONITOR_STOP`` bus cycles (default 100,
+2 us), the clock is declared stopped. The monitor then holds the ADC domain in
+reset, which flushes both sides of the chain's FIFO and raises
+``chain_fault``. When the clock has run for ``MONITOR_STABLE`` bus cycles
+(default 1,000, 20 us) without such a gap, the domain is released. Both
+defaults work at either ADC rate. The loss is reported within 2 us plus a few
+``ref_clk`` cycles, and the release costs 20 us of the 5 ms that the core has
+to regain frame lock. ``ADCn_CLOCK.RATE`` counts activity edges in 16,384 bus
+cycles, so the ADC clock is ``RATE`` x 24.414 kHz (2,048 at 50 MHz).
+
+A dropout of a few DCO cycles is shorter than ``MONITOR_STOP`` and is not
+seen here. The core handles it through loss of frame lock.
+
+Host port
+~~~~~~~~~
+
+The host port is an SPI slave in mode 0 with single and quad transfers. Data
+is sampled on the rising SCK edge and driven on the falling edge, most
+significant bit first. The opcode is always sent on IO0. In quad mode the
+address, data and reply use IO3 to IO0, with IO3 carrying the most
+significant bit of each nibble.
+
+======  ===========  ================================================================
+Opcode  Name         Sequence after the opcode
+======  ===========  ================================================================
+0x02    write        16-bit address, 32-bit data, single
+0x32    write quad   16-bit address, 32-bit data, quad
+0x0B    read         16-bit address, 24 dummy cycles, 32-bit data and status byte on IO1
+0xEB    read quad    16-bit address, 24 dummy cycles, 32-bit data and status byte, quad
+0x05    result       32-bit data and status byte of the last request on IO1, no new request
+======  ===========  ================================================================
+
+Any other opcode is ignored until CS# rises. The status byte is
+``{4'hA, 0, dropped, error, done}``. The constant upper nibble lets you tell a
+live port from a floating bus. ``done`` is set when the last accepted request
+has been answered, and ``error`` when it was refused (read data 0xDEADDEAD).
+``dropped`` is set when the request of this transaction was not accepted
+because the previous one was still open. You then repeat the transaction.
+
+Twenty-four dummy cycles cover the slowest read at 50 MHz SCK. From the last
+address edge a read takes at most 240 ns in the bus domain (request
+synchronizer, dispatch, answer synchronizer and return), 120 ns in the core
+domain (synchronizer, strobe, four-cycle answer, toggle) and three SCK cycles
+(60 ns) to bring the answer back, 420 ns in all against 480 ns of dummy
+cycles. The Ethernet and SDRAM domains are faster. A register that answers
+later than its limit shows ``done`` low, and you fetch the result with opcode
+0x05. The bus answers with the error status when a register crossing has not
+answered within 32 bus cycles.
+
+CS# clears the opcode, bit counter and shift registers asynchronously, so
+the port needs no clock to recover and the first edge of every transaction is
+the first opcode bit. The request toggle, address, data and write flag are
+kept in holding registers that CS# does not clear, until the bus domain
+acknowledges them. A write whose last data bit arrives on the final SCK edge
+therefore completes even if CS# rises at once. While the bus domain is in
+reset, every request is acknowledged with the error status, so no request
+is left open and none is replayed when the reset ends.
+
+=====================================  =========
+Host timing at 50 MHz SCK              Minimum
+=====================================  =========
+CS# low to the first rising SCK edge   10 ns
+last rising SCK edge to CS# high       10 ns
+CS# high between transactions          20 ns
+=====================================  =========
+
+The shortest transaction (a quad write, 20 SCK cycles) lasts longer than a
+register access, so transactions can follow each other at these minimum
+times. The output delay from the falling SCK edge has not been measured, and
+above 25 MHz the host should sample read data late in the cycle.
+
+Register bus
+~~~~~~~~~~~~
+
+The bus runs on ``bus_clk`` and serves one access at a time. Word addresses
+0x000 to 0x0FF are the shell registers and answer in two cycles. The core,
+MAC and capture ranges go through their crossings. An access to a range whose
+crossing has either side in reset ends at once with the error status and read
+data 0xDEADDEAD, and so does an access while the crossing still waits for the
+answer to a timed-out access. Addresses from 0x300 read as zero and ignore
+writes.
+
+Clock domain crossings
+~~~~~~~~~~~~~~~~~~~~~~
+
+Every crossing of the shell's own logic is listed here. The MAC and capture
+crossings are listed in their own section. Since nextpnr does not honour
+false paths, each routed path between the domains must stay below the bound,
+which is one period of the faster clock for a synchronizer input and one
+period of the destination clock for data held stable by a handshake.
+
+====================  ====================================  ============================  ==========
+From, to              Signals                               Mechanism                     Bound (ns)
+====================  ====================================  ============================  ==========
+adcN, core            FIFO pointers, words                  Gray pointers, FIFO RAM       10
+core, adcN            FIFO read pointer                     Gray pointer                  10
+adcN, bus             activity bit                          two-flop synchronizer         10
+bus, core             I/Q coefficients                      toggle, values held stable    13.3
+bus, core/eth/sdram   register request, address, data       toggle, values held stable    7.5
+core/eth/sdram, bus   register answer, read data            toggle, values held stable    20
+core, bus             core status, irq, chain reset status  two-flop synchronizers        13.3
+ref, bus              flags, PLL lock                       two-flop synchronizers        20
+bus, ref              soft resets, monitor holds, clear     synchronizers, toggle         20
+qspi_sck, bus         host request, address, data           toggle, values held stable    20
+bus, qspi_sck         answer toggle, result data            synchronizer, held stable     20
+any, each domain      resets                                ``reset_sync``                one period
+====================  ====================================  ============================  ==========
+
+
+Common primitives
+~~~~~~~~~~~~~~~~~
+
+The modules in ``rtl/common`` are used for every clock crossing of the shell.
+You use them in the same way in your own units.
+
+``sync_bits`` is a plain flop chain for single bits and for buses whose bits
+are independent or change one at a time (Gray counts, quasi-static levels).
+
+=============  =====  ====  ===================================================
+Port           Width  Dir   Meaning
+=============  =====  ====  ===================================================
+``clk``        1      in    destination clock
+``rst_n``      1      in    asynchronous reset, loads ``RESET_VALUE``
+``d``          WIDTH  in    signal from the source domain
+``q``          WIDTH  out   synchronized signal, ``STAGES`` clocks later
+=============  =====  ====  ===================================================
+
+Parameters are ``WIDTH`` (1), ``STAGES`` (2) and ``RESET_VALUE`` (0).
+
+``reset_sync`` makes a domain reset from an asynchronous source. The output
+is asserted at once when ``arst_n`` falls and is released on the second rising
+edge of ``clk`` after ``arst_n`` rises. The output is released only while the
+clock runs, so a domain whose clock has stopped stays in reset.
+
+=============  =====  ====  ===================================================
+Port           Width  Dir   Meaning
+=============  =====  ====  ===================================================
+``clk``        1      in    domain clock
+``arst_n``     1      in    asynchronous reset source, active low
+``rst_n``      1      out   domain reset, asynchronous assert, synchronous release
+=============  =====  ====  ===================================================
+
+``async_fifo`` is a dual-clock FIFO with Gray-coded pointers. ``DEPTH`` must
+be a power of two, at least 4. The read side shows the oldest word ahead of
+the read, so ``rd_data`` is valid whenever ``rd_empty`` is low and ``rd_en``
+takes it. A write while full and a read while empty are ignored. The memory
+is inferred as block RAM (512 x 48 bit takes two EBR).
+
+===============  ==========  ====  ============================================
+Port             Width       Dir   Meaning
+===============  ==========  ====  ============================================
+``wr_clk``       1           in    write clock
+``wr_rst_n``     1           in    write-side reset
+``wr_en``        1           in    write ``wr_data`` when not full
+``wr_data``      WIDTH       in    word to write
+``wr_full``      1           out   no room, from the write side's view
+``wr_level``     log2(D)+1   out   words stored, from the write side's view
+``rd_clk``       1           in    read clock
+``rd_rst_n``     1           in    read-side reset
+``rd_en``        1           in    take ``rd_data`` when not empty
+``rd_data``      WIDTH       out   oldest word, valid when ``rd_empty`` is low
+``rd_empty``     1           out   no word, from the read side's view
+``rd_level``     log2(D)+1   out   words stored, from the read side's view
+===============  ==========  ====  ============================================
+
+Both sides of a FIFO must be reset together. Each side takes the OR of both
+domains' resets, synchronized into its own clock:
+
+.. code-block:: systemverilog
+
+   reset_sync wr_reset (.clk(wr_clk), .arst_n(a_rst_n & b_rst_n), .rst_n(wr_rst_n));
+   reset_sync rd_reset (.clk(rd_clk), .arst_n(a_rst_n & b_rst_n), .rst_n(rd_rst_n));
+
+``reg_crossing`` carries one register access at a time from a source domain
+to a destination domain with request and answer toggles. Address, write data
+and write flag are held in source registers from the request until the
+answer, and the read data and error bit are held in destination registers,
+so only the toggles pass through synchronizers. Reset both sides with the OR
+rule above. A reset on either side drops an access in flight, and the source
+side then never raises ``src_done`` for it, so the caller must watch the reset
+(``shell_regs`` does this and answers with an error).
+
+================  ==========  ====  ===========================================
+Port              Width       Dir   Meaning
+================  ==========  ====  ===========================================
+``src_clk``       1           in    source clock
+``src_rst_n``     1           in    source-side reset
+``src_start``     1           in    start an access, taken when ``src_busy`` is low
+``src_write``     1           in    1 for a write, 0 for a read
+``src_addr``      ADDR_WIDTH  in    word address
+``src_wdata``     DATA_WIDTH  in    write data
+``src_busy``      1           out   an access is in flight
+``src_done``      1           out   one-cycle strobe, the access has ended
+``src_error``     1           out   error bit of the answer, valid with ``src_done``
+``src_rdata``     DATA_WIDTH  out   read data, valid with ``src_done``
+``dst_clk``       1           in    destination clock
+``dst_rst_n``     1           in    destination-side reset
+``dst_wr``        1           out   one-cycle write strobe
+``dst_rd``        1           out   one-cycle read strobe
+``dst_addr``      ADDR_WIDTH  out   word address, held until the next strobe
+``dst_wdata``     DATA_WIDTH  out   write data, held until the next strobe
+``dst_ack``       1           in    answer, one cycle, any number of cycles after the strobe
+``dst_error``     1           in    the access is refused, valid with ``dst_ack``
+``dst_rdata``     DATA_WIDTH  in    read data, valid with ``dst_ack``
+================  ==========  ====  ===========================================
+
+Register ports of the shell units
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The register bus reaches the core, the Ethernet domain and the SDRAM domain
+through one ``reg_crossing`` each. The core port is ``creg_*`` of the
+shell-to-core interface. The MAC (``mac_top``, word addresses 0x200 to 0x27F)
+and the capture engine (``capture_top``, 0x280 to 0x2FF) get an ``xreg_*``
+port in their own clock domain, ``eth_clk`` and ``sdram_clk``. The read-back
+data register of the capture engine (0x2C1) is the one exception. It is served
+in the bus domain on the ``breg_*`` port of ``capture_top`` and answers within
+one cycle.
+
+===============  =====  ====  =================================================
+Port             Width  Dir   Meaning
+===============  =====  ====  =================================================
+``xreg_wr``      1      in    one-cycle write strobe
+``xreg_rd``      1      in    one-cycle read strobe
+``xreg_addr``    7      in    word address within the unit's range
+``xreg_wdata``   32     in    write data
+``xreg_ack``     1      out   one-cycle answer, at most 8 cycles after the strobe
+``xreg_error``   1      out   the access is refused, valid with ``xreg_ack``
+``xreg_rdata``   32     out   read data, valid with ``xreg_ack``
+===============  =====  ====  =================================================
+
+Every strobe must be answered exactly once. A unit that answers late makes
+the host read time out (see the host port section).
