@@ -86,7 +86,8 @@ GFP-F style encapsulation:
 Bytes    Field   Content
 =======  ======  ===========================================================
 2        PLI     frame length in bytes, MSB first, 0 for an idle header
-2        cHEC    CRC-16 (polynomial 0x1021, initial value 0) over the PLI
+2        cHEC    CRC-16 (polynomial 0x1021, initial value 0) over the PLI,
+                 MSB first
 PLI      frame   the customer frame, FCS included
 =======  ======  ===========================================================
 

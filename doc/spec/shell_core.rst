@@ -24,18 +24,23 @@ Port                  Width  Dir   Meaning
 ``creg_ack``          1      out   one-cycle answer to a read or write, at most 4
                                    cycles after the strobe
 ``creg_rdata``        32     out   read data, valid with ``creg_ack``
-``pay_valid``         1      out   link byte available
-``pay_data``          8      out   link byte
+``pay_valid``         1      out   one or two link bytes available
+``pay_data``          16     out   link bytes, the earlier one in bits 7:0
+``pay_pair``          1      out   both bytes are valid. When low, only bits 7:0 are
 ``pay_break``         1      out   one-cycle strobe, the byte stream is discontinuous
                                    before the next byte
-``pay_ready``         1      in    the shell can take a byte. The core never drops a
-                                   byte while ``pay_ready`` is high, and counts an
+``pay_ready``         1      in    the shell can take a transfer. The core never drops
+                                   a byte while ``pay_ready`` is high, and counts an
                                    overflow when it must drop one
 ``cap_valid``         1      out   capture record available
 ``cap_record``        44     out   capture record
 ``status``            16     out   core status bits for the supervisor
 ``irq``               1      out   core interrupt request, level
 ====================  =====  ====  =====================================================
+
+The payload port carries two bytes per clock because the short-hop link
+stream is 762 Mb/s, which is 1.27 bytes per ``core_clk``
+cycle and more than one byte per clock can carry.
 
 Capture record
 ~~~~~~~~~~~~~~

@@ -1,0 +1,338 @@
+MAC and capture engine
+----------------------
+
+The shell carries two data paths of its own besides the ADC capture. The
+payload path takes the link byte stream from the core, delineates the
+customer's Ethernet frames, checks each frame's FCS, stores good frames whole
+and sends them on RGMII. The capture path takes the core's 44-bit capture
+records, packs them into 32-bit words and writes them into the SDR SDRAM,
+from where you read them back through a register window.
+
+Two modules hold these paths, and ``rx_shell`` instantiates both:
+
+=================  =======================  =====================================
+Module             Domains                  Contents
+=================  =======================  =====================================
+``mac_top``        core, eth                delineation, FCS check, payload FIFO,
+                                            MAC transmit, RGMII, MDIO, MAC registers
+``capture_top``    core, sdram, bus         capture FIFO, packer, SDRAM
+                                            controller, read-back FIFO, capture
+                                            registers
+=================  =======================  =====================================
+
+Every reset input is asynchronous in assertion and synchronous in release in
+its own domain, as delivered by ``reset_sync``.
+
+``mac_top`` ports
+~~~~~~~~~~~~~~~~~
+
+====================  =====  ====  ======  ==========================================
+Port                  Width  Dir   Domain  Meaning
+====================  =====  ====  ======  ==========================================
+``core_clk``          1      in    core    75 MHz
+``core_rst_n``        1      in    core    core domain reset
+``pay_valid``         1      in    core    link byte available
+``pay_data``          8      in    core    link byte
+``pay_break``         1      in    core    byte stream discontinuous before the
+                                           next byte
+``pay_ready``         1      out   core    the shell takes a byte in this cycle
+                                           when ``pay_valid`` is high
+``eth_clk``           1      in    eth     125 MHz
+``eth_clk90``         1      in    eth     125 MHz, 90 degrees after ``eth_clk``
+``eth_rst_n``         1      in    eth     Ethernet domain reset
+``rgmii_txc``         1      out   eth     transmit clock, from an ODDRX1F on
+                                           ``eth_clk90``
+``rgmii_txd``         4      out   eth     transmit data, ODDRX1F on ``eth_clk``,
+                                           bits 3:0 on the rising edge and 7:4 on
+                                           the falling edge
+``rgmii_tx_ctl``      1      out   eth     TX_EN on the rising edge, TX_EN xor
+                                           TX_ER on the falling edge, ODDRX1F
+``phy_mdc``           1      out   eth     MDIO clock, 2.5 MHz at most
+``phy_mdio``          1      inout eth     MDIO data, released for the PHY's bits
+``phy_rst_n``         1      out   eth     PHY reset, from a register bit
+``xreg_wr``           1      in    eth     register write strobe, one cycle
+``xreg_rd``           1      in    eth     register read strobe, one cycle
+``xreg_addr``         7      in    eth     word address within 0x200 to 0x27F
+``xreg_wdata``        32     in    eth     write data
+``xreg_ack``          1      out   eth     one-cycle answer, 2 cycles after the
+                                           strobe
+``xreg_error``        1      out   eth     valid with ``xreg_ack``, the access was
+                                           refused
+``xreg_rdata``        32     out   eth     read data, valid with ``xreg_ack``
+====================  =====  ====  ======  ==========================================
+
+``capture_top`` ports
+~~~~~~~~~~~~~~~~~~~~~
+
+=======================  =====  ====  ======  =======================================
+Port                     Width  Dir   Domain  Meaning
+=======================  =====  ====  ======  =======================================
+``core_clk``             1      in    core    75 MHz
+``core_rst_n``           1      in    core    core domain reset
+``cap_valid``            1      in    core    capture record available
+``cap_record``           44     in    core    capture record
+``sdram_clk``            1      in    sdram   133.33 MHz controller clock (PLL B)
+``sdram_clk_shifted``    1      in    sdram   133.33 MHz, phase-shifted copy for the
+                                              memory clock pin
+``sdram_rst_n``          1      in    sdram   SDRAM domain reset
+``sdram_ck``             1      out   sdram   memory clock pin, ODDRX1F on
+                                              ``sdram_clk_shifted``
+``sdram_cke``            1      out   sdram   clock enable
+``sdram_cs_n``           1      out   sdram   chip select
+``sdram_ras_n``          1      out   sdram   row address strobe
+``sdram_cas_n``          1      out   sdram   column address strobe
+``sdram_we_n``           1      out   sdram   write enable
+``sdram_ba``             2      out   sdram   bank address
+``sdram_a``              13     out   sdram   row or column address
+``sdram_dqm``            4      out   sdram   byte masks
+``sdram_dq``             32     inout sdram   data, driven only during writes
+``xreg_wr``              1      in    sdram   register write strobe, one cycle
+``xreg_rd``              1      in    sdram   register read strobe, one cycle
+``xreg_addr``            7      in    sdram   word address within 0x280 to 0x2FF
+``xreg_wdata``           32     in    sdram   write data
+``xreg_ack``             1      out   sdram   one-cycle answer, 1 cycle after the
+                                              strobe
+``xreg_error``           1      out   sdram   valid with ``xreg_ack``, the access
+                                              was refused
+``xreg_rdata``           32     out   sdram   read data, valid with ``xreg_ack``
+``bus_clk``              1      in    bus     50 MHz
+``bus_rst_n``            1      in    bus     bus domain reset
+``breg_wr``              1      in    bus     write strobe for ``RB_DATA``, one cycle
+``breg_rd``              1      in    bus     read strobe for ``RB_DATA``, one cycle
+``breg_ack``             1      out   bus     one-cycle answer, 1 cycle after the
+                                              strobe
+``breg_error``           1      out   bus     valid with ``breg_ack``, no word was
+                                              available
+``breg_rdata``           32     out   bus     read-back word, valid with ``breg_ack``
+=======================  =====  ====  ======  =======================================
+
+The register bus routes word address 0x2C1 (``RB_DATA``) to the ``breg``
+port in the bus domain, and every other address from 0x280 to 0x2FF through
+the register crossing to the ``xreg`` port. The read-back data therefore never
+waits for a register crossing. The registers are described in the MAC
+registers and capture registers sections.
+
+
+Requests that meet on one resource
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+=============================================  ==================================================
+Case                                           Outcome
+=============================================  ==================================================
+Host writes ``RB_ADDR`` while a capture is     Refused with the error status. The capture goes on
+armed or running                               undisturbed and the read-back FIFO stays empty
+Host reads ``RB_DATA`` while a capture is      Refused with the error status and read data 0
+armed or running, or when no word is ready
+Host arms a capture while a read-back is       Allowed. The read-back stops, its FIFO is emptied,
+running                                        and the capture starts at once
+Host arms a capture while one is running, or   Refused with the error status
+before the SDRAM is initialized
+Counter read while the counter increments      The read returns the value before or after the
+                                               increment. No count is lost
+Counter clear while the counter increments     The clear takes the count seen at the clear. An
+                                               increment in flight appears in the next read
+=============================================  ==================================================
+
+Payload path
+~~~~~~~~~~~~
+
+The delineator runs on ``core_clk`` and follows the encapsulation of the link
+byte stream section. It checks the cHEC of every byte position in HUNT, needs
+one more good header in PRESYNC, and delivers frames only in SYNC. The cHEC is
+taken MSB first, like the PLI. A header whose cHEC is right but whose PLI is
+above 2,000 is counted as oversize, and any other bad header as a header
+error. Both return the delineator to HUNT. The delineator also returns to
+HUNT on ``pay_break`` and whenever ``pay_ready`` rises again, because the core
+drops bytes while ``pay_ready`` is low.
+
+Each frame is written into the payload FIFO while its CRC-32 runs. After the
+last byte the FCS residue decides. A good frame is committed, so its bytes and
+an end mark become visible to the Ethernet side. A bad or aborted frame is
+discarded by moving the write pointer back to the last commit. A frame that
+finds the FIFO full is dropped whole and counted as an overflow, so the
+delineator keeps its lock.
+
+The MAC starts a frame only when it is committed, so RGMII never underruns.
+It sends 7 bytes of 0x55, the SFD 0xD5, the frame as stored with its FCS, and
+then holds TX_EN low for at least 12 byte times. TXD and TX_CTL leave through
+ODDRX1F cells on ``eth_clk``, and TXC through an ODDRX1F on ``eth_clk90``,
+which centres the clock on the data at the pins.
+
+The MDIO master runs MDC at 125 MHz / 64 = 1.95 MHz. It drives MDIO while MDC
+is low and samples read data at the rising edge of MDC.
+
+Payload FIFO depth
+^^^^^^^^^^^^^^^^^^
+
+The FIFO holds 32,768 entries of 9 bits (a byte and an end mark), which is 16
+EBR. The Ethernet side drains faster than the link fills at every frame
+length. The link carries L + 4 bytes per frame at 95.3 MB/s (762.1 Mb/s
+short-hop), and the wire needs L + 20 bytes (preamble, SFD and gap) at
+125 MB/s.
+
+============  ==================  ==================
+Frame (L)     Link time           Wire time
+============  ==================  ==================
+64 bytes      0.714 us            0.672 us
+1,518 bytes   15.97 us            12.30 us
+2,000 bytes   21.03 us            16.16 us
+============  ==================  ==================
+
+The smallest margin is 5.9 % at 64-byte frames, so the backlog never grows on
+average. The FIFO must hold the frame being written (2,000 bytes), the frame
+being sent (2,000 bytes) and the burst by which the core can run ahead of the
+wire. That burst is bounded by one radio frame of payload, 2 x 4,878 = 9,756
+bytes at 1024-QAM, even if it arrived at once. The sum is 13,756 bytes, so
+32,768 entries leave a factor of 2.4. The budget allows 32 EBR.
+
+``pay_ready`` stays high in normal operation, including a full FIFO. It is
+low only during a reset of the core domain and during the flush after a reset
+of either domain, as given below. After a core reset this lasts until the MAC
+has sent every committed frame, at most 32,768 bytes or about 270 us.
+
+Note that an 8-bit ``pay_data`` at 75 MHz carries at most 600 Mb/s, while the
+short-hop payload is 762.1 Mb/s (95.3 MB/s, or 1.27 bytes per core clock).
+The requirement's rate of about 760 Mb/s is kept, so the short-hop image needs
+two bytes per clock at this port. The delineator takes one byte per clock in
+this release.
+
+Resets
+^^^^^^
+
+The payload FIFO is the one crossing that does not flush both sides on a reset
+of either domain. A flush handshake between the two sides clears the pointers
+instead, and the committed pointer survives a core reset.
+
+===================  ==========================================================
+Reset                Outcome
+===================  ==========================================================
+core domain alone    The frame being delineated is discarded. ``pay_ready``
+                     falls. The Ethernet side sends every frame that was
+                     committed before the reset, whole, and only then both sides
+                     clear their pointers. ``pay_ready`` rises after that, and
+                     the delineator starts in HUNT. The core counters read 0.
+eth domain alone     The frame on the wire is cut, since TX_EN falls with the
+                     reset. Every frame in the FIFO, committed or not, is
+                     discarded and never sent, so nothing is sent twice. The
+                     core side holds ``pay_ready`` low until both sides have
+                     cleared their pointers. ``FIFO_FLUSHES`` does not count
+                     this case, because it is reset too.
+both                 Both sides start empty.
+===================  ==========================================================
+
+A frame committed less than about 40 ns before a core reset can still be
+discarded instead of sent, because its commit has not crossed yet. It is never
+sent in part.
+
+Capture path
+~~~~~~~~~~~~
+
+While a capture is armed, every ``cap_valid`` record enters a 2,048-record
+FIFO on ``core_clk``. The SDRAM side packs the records into 32-bit words,
+eight records into eleven words, least significant bit first. Record n takes
+bits 44n to 44n + 43 of the word stream, and word m holds bits 32m to
+32m + 31. The last word of a capture is padded with zeros.
+
+The words are written from word address 0 upwards in bursts of eight. A
+capture ends on a host stop or when the next record would not fit in the
+64 MB. After a stop the engine waits for the core side to see it, writes the
+records that are still in the FIFO, and writes the last partial word. At the
+end of memory the remaining records are dropped. ``CAP_RECORDS`` then counts
+exactly the records in memory, and ``CAP_WORDS`` the words written. A full
+memory holds 12,201,611 records, which takes 0.244 s at 50 MBd.
+
+Word address a maps to column a[8:0], bank a[10:9] and row a[23:11]. The
+controller keeps one row open and chains bursts in that row without a gap.
+
+SDRAM throughput
+^^^^^^^^^^^^^^^^
+
+The capture writes 2.2 Gb/s (68.75 Mwords/s) against a peak of
+133.33 Mwords/s (4.27 Gb/s).
+
+===========================  ==========================  ===========
+Overhead                     Cost                        Share
+===========================  ==========================  ===========
+Row change every 512 words   10 clocks without data      1.9 %
+Refresh every 1,000 clocks   about 20 clocks             2.0 %
+Host read-back               refused during a capture    0
+===========================  ==========================  ===========
+
+About 96 % of the peak remains, 4.1 Gb/s, which exceeds the 2.98 Gb/s usable
+that the requirements assume. The capture uses 54 % of it.
+
+The longest stall is a refresh that falls on a row change, about 30 clocks
+(225 ns). At the peak pacing rate of 56.25 M records/s, 13 records arrive in
+that time. A burst waits for eight words, and the word queue holds 32. The
+record FIFO of 2,048 records therefore covers stalls of 36 us.
+
+SDRAM controller
+^^^^^^^^^^^^^^^^
+
+After ``sdram_rst_n`` the controller waits 200 us with CKE high, precharges
+all banks, runs eight refresh commands and sets the mode register to burst
+length 8, sequential, CAS latency 3, burst writes. Refresh commands are issued
+every 1,000 clocks (7.5 us) between bursts, so 8,192 of them take 61.4 ms.
+
+The figures below are typical of a 512 Mbit x32 SDR SDRAM at 133 MHz. Every
+one of them is assumed until the board's part is chosen.
+
+=========  ===========  ==============  ==============
+Figure     Assumed      Controller      Model default
+=========  ===========  ==============  ==============
+tRCD       20 ns        4 clocks        20 ns
+tRP        20 ns        3 clocks        20 ns
+tRFC       70 ns        10 clocks       70 ns
+tRAS       45 ns        7 clocks        45 ns
+tRC        67.5 ns      10 clocks       67.5 ns
+tWR        15 ns        4 clocks        15 ns
+tMRD       2 clocks     2 clocks        2 clocks
+tREFI      7.8125 us    7.5 us          7.8125 us
+tAC (CL3)  5.4 ns                       5.4 ns
+tOH        2.7 ns                       2.7 ns
+tIS, tIH   1.5, 0.8 ns                  1.5, 0.8 ns
+power-up   100 us       200 us          100 us
+=========  ===========  ==============  ==============
+
+Every SDRAM output comes from a register with the ``syn_useioff`` attribute,
+one register per pin and one output-enable register per DQ bit, so that
+nextpnr can place each in its I/O cell. DQ inputs are registered the same
+way. The memory clock leaves through an ODDRX1F on ``sdram_clk_shifted``.
+
+I/O timing budget
+^^^^^^^^^^^^^^^^^
+
+The budget assumes 4.5 ns from clock to pad for every output (the memory clock
+included), 0.5 ns of trace each way and ``sdram_clk_shifted`` 3.0 ns after
+``sdram_clk``. These figures are assumed, since nextpnr does not time I/O.
+
+=======================  ========================================  ========
+Path                     Window                                    Margin
+=======================  ========================================  ========
+command and write setup  clock 3.0 ns after the data               1.5 ns
+command and write hold   next data 4.5 ns after the clock          3.7 ns
+read data, beat 0        valid 28.9 ns to 33.7 ns after launch,    1.1 ns,
+                         taken at 30.0 ns                          3.7 ns
+=======================  ========================================  ========
+
+The read data is taken four clocks after the command leaves its I/O register
+(``READ_CAPTURE``). A change of the clock phase or of the board delays moves
+this window and must be checked against the same figures.
+
+Capture resets
+^^^^^^^^^^^^^^
+
+=====================  ========================================================
+Reset                  Outcome
+=====================  ========================================================
+core domain alone      The record FIFO is emptied on both sides. A capture in
+                       progress goes on with the records that follow.
+                       ``CAP_OVERFLOW`` restarts from 0
+sdram domain alone     Capture, read-back and SDRAM controller restart, and the
+                       SDRAM is initialized again. The record and read-back
+                       FIFOs are emptied. Memory contents are kept only if
+                       refresh resumes within 64 ms
+bus domain alone       The read-back FIFO is emptied, and the words in it are
+                       lost. The window goes on with later words, so you write
+                       ``RB_ADDR`` again to read from a known address
+=====================  ========================================================

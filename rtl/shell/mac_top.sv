@@ -1,0 +1,258 @@
+// Payload path and Ethernet MAC
+
+module mac_top #(
+    parameter int FIFO_ADDR_WIDTH = 15
+) (
+    input  logic        core_clk,
+    /* verilator lint_off SYNCASYNCNET */
+    input  logic        core_rst_n,
+    /* verilator lint_on SYNCASYNCNET */
+    input  logic        pay_valid,
+    input  logic [7:0]  pay_data,
+    input  logic        pay_break,
+    output logic        pay_ready,
+
+    input  logic        eth_clk,
+    input  logic        eth_clk90,
+    input  logic        eth_rst_n,
+    output logic        rgmii_txc,
+    output logic [3:0]  rgmii_txd,
+    output logic        rgmii_tx_ctl,
+    output logic        phy_mdc,
+    inout  wire         phy_mdio,
+    output logic        phy_rst_n,
+
+    input  logic        xreg_wr,
+    input  logic        xreg_rd,
+    input  logic [6:0]  xreg_addr,
+    input  logic [31:0] xreg_wdata,
+    output logic        xreg_ack,
+    output logic        xreg_error,
+    output logic [31:0] xreg_rdata
+);
+
+    // Core side: delineation and FCS check
+    logic       fifo_ready, fifo_ready_previous;
+    logic       link_break;
+    logic       frame_valid, frame_last, frame_good, frame_abort;
+    logic [7:0] frame_data;
+    logic [1:0] sync_state;
+    logic       event_header_error, event_oversize, event_sync_loss;
+    logic       event_commit, event_discard, event_overflow;
+
+    assign pay_ready = fifo_ready;
+
+    // Treat the end of a hold as a break, since the core dropped bytes
+    always_ff @(posedge core_clk or negedge core_rst_n) begin
+        if (!core_rst_n) fifo_ready_previous <= 1'b0;
+        else             fifo_ready_previous <= fifo_ready;
+    end
+
+    assign link_break = pay_break || (fifo_ready && !fifo_ready_previous);
+
+    gfp_delineator delineator (
+        .clk(core_clk), .rst_n(core_rst_n),
+        .in_valid(pay_valid && fifo_ready), .in_data(pay_data), .in_break(link_break),
+        .out_valid(frame_valid), .out_data(frame_data), .out_last(frame_last),
+        .out_good(frame_good), .out_abort(frame_abort),
+        .sync_state,
+        .event_header_error, .event_oversize, .event_sync_loss
+    );
+
+    // Payload FIFO
+    logic       fifo_frame_ready, fifo_start;
+    logic       fifo_valid, fifo_last, fifo_next;
+    logic [7:0] fifo_data;
+    logic       fifo_draining, event_flush;
+
+    pay_fifo #(.ADDR_WIDTH(FIFO_ADDR_WIDTH)) fifo (
+        .core_clk, .core_rst_n,
+        .wr_valid(frame_valid), .wr_data(frame_data), .wr_last(frame_last),
+        .wr_good(frame_good), .wr_abort(frame_abort), .wr_ready(fifo_ready),
+        .event_commit, .event_discard, .event_overflow,
+        .eth_clk, .eth_rst_n,
+        .rd_frame_ready(fifo_frame_ready), .rd_start(fifo_start),
+        .rd_valid(fifo_valid), .rd_data(fifo_data), .rd_last(fifo_last), .rd_next(fifo_next),
+        .rd_draining(fifo_draining), .event_flush
+    );
+
+    // Transmit
+    logic tx_enable, sending, event_sent, event_underrun;
+
+    mac_tx transmitter (
+        .eth_clk, .eth_clk90, .eth_rst_n,
+        .tx_enable,
+        .frame_ready(fifo_frame_ready), .frame_start(fifo_start),
+        .byte_valid(fifo_valid), .byte_data(fifo_data), .byte_last(fifo_last),
+        .byte_next(fifo_next),
+        .sending, .event_sent, .event_underrun,
+        .rgmii_txc, .rgmii_txd, .rgmii_tx_ctl
+    );
+
+    // Management interface
+    logic        mdio_start, mdio_busy, mdio_out, mdio_drive;
+    logic [15:0] mdio_read_data;
+    logic        mdc;
+
+    mdio_master management (
+        .clk(eth_clk), .rst_n(eth_rst_n),
+        .start(mdio_start), .read(xreg_wdata[26]),
+        .phy_address(xreg_wdata[25:21]), .register_address(xreg_wdata[20:16]),
+        .write_data(xreg_wdata[15:0]),
+        .busy(mdio_busy), .read_data(mdio_read_data),
+        .mdc, .mdio_out, .mdio_drive, .mdio_in(phy_mdio)
+    );
+
+    logic unused_wdata;
+    assign unused_wdata = &{1'b0, xreg_wdata[31:27]};
+
+    assign phy_mdc  = mdc;
+    assign phy_mdio = mdio_drive ? mdio_out : 1'bz;
+
+    // Core domain state seen from the Ethernet side
+    logic       core_running;
+    logic [1:0] sync_state_at_eth;
+
+    // Read the core reset as a status level in the Ethernet domain
+    sync_bits sync_core_reset (
+        .clk(eth_clk), .rst_n(eth_rst_n), .d(core_rst_n), .q(core_running)
+    );
+
+    sync_bits #(.WIDTH(2)) sync_delineation (
+        .clk(eth_clk), .rst_n(eth_rst_n), .d(sync_state), .q(sync_state_at_eth)
+    );
+
+    // Counters kept in the core domain
+    localparam int CORE_COUNTERS = 7;
+
+    logic [CORE_COUNTERS-1:0]       core_events;
+    logic [CORE_COUNTERS-1:0][31:0] core_counts;
+
+    assign core_events = {event_sync_loss, event_header_error, event_overflow,
+                          event_oversize, frame_abort, event_discard, event_commit};
+
+    for (genvar i = 0; i < CORE_COUNTERS; i++) begin : g_core_counter
+        mac_event_counter counter (
+            .source_clk(core_clk), .source_rst_n(core_rst_n), .event_pulse(core_events[i]),
+            .read_clk(eth_clk), .read_rst_n(eth_rst_n), .source_in_reset(!core_running),
+            .count(core_counts[i])
+        );
+    end
+
+    // Registers
+    localparam logic [6:0] MAC_CONTROL   = 7'h00;
+    localparam logic [6:0] MAC_STATUS    = 7'h01;
+    localparam logic [6:0] COUNTER_CLEAR = 7'h02;
+    localparam logic [6:0] FIRST_COUNTER = 7'h08;
+    localparam logic [6:0] FRAMES_SENT   = 7'h0F;
+    localparam logic [6:0] FIFO_FLUSHES  = 7'h10;
+    localparam logic [6:0] MDIO_COMMAND  = 7'h18;
+    localparam logic [6:0] MDIO_STATUS   = 7'h19;
+
+    logic                           phy_reset;
+    logic                           underrun_seen;
+    logic [CORE_COUNTERS-1:0][31:0] core_base;
+    logic [31:0]                    frames_sent, fifo_flushes;
+    logic [CORE_COUNTERS-1:0]       clear_core;
+    logic                           clear_sent, clear_flushes;
+    logic [2:0]                     counter_index;
+
+    assign phy_rst_n     = !phy_reset;
+    assign counter_index = 3'(xreg_addr - FIRST_COUNTER);
+    assign clear_core    = (xreg_wr && xreg_addr == COUNTER_CLEAR) ? xreg_wdata[CORE_COUNTERS-1:0] : '0;
+    assign clear_sent    = xreg_wr && xreg_addr == COUNTER_CLEAR && xreg_wdata[7];
+    assign clear_flushes = xreg_wr && xreg_addr == COUNTER_CLEAR && xreg_wdata[8];
+    assign mdio_start    = xreg_wr && xreg_addr == MDIO_COMMAND && !mdio_busy;
+
+    // Remember whether an MDIO command found the master busy
+    logic mdio_was_busy;
+
+    always_ff @(posedge eth_clk or negedge eth_rst_n) begin
+        if (!eth_rst_n) mdio_was_busy <= 1'b0;
+        else if (xreg_wr) mdio_was_busy <= mdio_busy;
+    end
+
+    // Select a counter and its base one cycle ahead of the answer
+    logic        read_pending, write_pending;
+    logic [6:0]  pending_addr;
+    logic [31:0] selected_count, selected_base;
+    logic        selected_is_counter;
+
+    always_ff @(posedge eth_clk or negedge eth_rst_n) begin
+        if (!eth_rst_n) begin
+            read_pending        <= 1'b0;
+            write_pending       <= 1'b0;
+            pending_addr        <= '0;
+            selected_count      <= '0;
+            selected_base       <= '0;
+            selected_is_counter <= 1'b0;
+        end else begin
+            read_pending        <= xreg_rd;
+            write_pending       <= xreg_wr;
+            pending_addr        <= xreg_addr;
+            selected_count      <= core_counts[counter_index];
+            selected_base       <= core_base[counter_index];
+            selected_is_counter <= xreg_addr >= FIRST_COUNTER
+                                   && xreg_addr < FIRST_COUNTER + 7'(CORE_COUNTERS);
+        end
+    end
+
+    always_ff @(posedge eth_clk or negedge eth_rst_n) begin
+        if (!eth_rst_n) begin
+            tx_enable     <= 1'b1;
+            phy_reset     <= 1'b0;
+            underrun_seen <= 1'b0;
+            core_base     <= '0;
+            frames_sent   <= '0;
+            fifo_flushes  <= '0;
+            xreg_ack      <= 1'b0;
+            xreg_error    <= 1'b0;
+            xreg_rdata    <= '0;
+        end else begin
+            xreg_ack   <= read_pending || write_pending;
+            xreg_error <= 1'b0;
+            xreg_rdata <= '0;
+
+            // Count in the Ethernet domain, an event in the clearing cycle counts
+            if (clear_sent)      frames_sent <= 32'(event_sent);
+            else if (event_sent) frames_sent <= frames_sent + 32'd1;
+
+            if (clear_flushes)    fifo_flushes <= 32'(event_flush);
+            else if (event_flush) fifo_flushes <= fifo_flushes + 32'd1;
+
+            if (event_underrun) underrun_seen <= 1'b1;
+
+            // Clear a core counter by taking its present value as the base
+            for (int i = 0; i < CORE_COUNTERS; i++) begin
+                if (!core_running)      core_base[i] <= '0;
+                else if (clear_core[i]) core_base[i] <= core_counts[i];
+            end
+
+            if (xreg_wr) begin
+                case (xreg_addr)
+                    MAC_CONTROL: begin
+                        tx_enable <= xreg_wdata[0];
+                        phy_reset <= xreg_wdata[1];
+                    end
+                    MAC_STATUS: if (xreg_wdata[4]) underrun_seen <= 1'b0;
+                    default: ;
+                endcase
+            end
+
+            if (write_pending && pending_addr == MDIO_COMMAND) xreg_error <= mdio_was_busy;
+
+            if (read_pending) begin
+                case (pending_addr)
+                    MAC_CONTROL:  xreg_rdata <= {30'd0, phy_reset, tx_enable};
+                    MAC_STATUS:   xreg_rdata <= {27'd0, underrun_seen, fifo_draining,
+                                                 sync_state_at_eth, sending};
+                    FRAMES_SENT:  xreg_rdata <= frames_sent;
+                    FIFO_FLUSHES: xreg_rdata <= fifo_flushes;
+                    MDIO_STATUS:  xreg_rdata <= {15'd0, mdio_busy, mdio_read_data};
+                    default: if (selected_is_counter) xreg_rdata <= selected_count - selected_base;
+                endcase
+            end
+        end
+    end
+
+endmodule
