@@ -1,0 +1,203 @@
+Equalizer and phase tracker
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The unit ``eq_tracker`` takes one symbol of both chains at a time and gives
+the in-loop outputs, the tentative decisions and the refined outputs of both
+streams. It contains four path filters ``w_ij`` (stream i, chain j), four
+in-loop rotators, the per-stream slicer and error, a phase detector, loop
+filter and NCO per path, the LMS tap update, and the feed-forward refinement.
+The model classes ``EqFilter``, ``TrkLoop`` and ``TrkRefine`` (assembled in
+``EqTracker``) define every value, and the RTL matches them bit for bit under
+any pacing that obeys the pacing rule.
+
+Paths are numbered ``2 i + j`` (00, 01, 10, 11), the same order as in the
+capture record.
+
+Arithmetic
+^^^^^^^^^^
+
+All shifts below are arithmetic and round toward minus infinity (``floor``)
+unless rounding is named. Saturation is to the signed range of the given
+width, except where "symmetric" says that the most negative value is left out.
+
+=====================  =========================================================
+Quantity               Definition
+=====================  =========================================================
+Regressor              chain j at symbol n, taps t = 0 to TAPS-1:
+                       ``mid(n), on(n), mid(n-1), on(n-1)``
+Tap                    32-bit accumulator ``W``, tap value ``w = W >> 14``
+                       (18 bit, 2^14 is unity)
+Path output            ``p = sat_sym18((sum_t w_t x_t) >> 14)``, complex
+Phase entry            24-bit phase ``theta`` (2^24 is one turn), quadrant
+                       ``theta[23:22]``, angle ``f = theta[21:12]``
+Table                  ``T[i] = round(131071 sin((i + 0.5) pi / 2048))``,
+                       i = 0 to 1023, ``cos = T[~f]``, ``sin = T[f]``
+Rotation               ``a = j^q p``, then
+                       ``r = (a.re c - a.im s, a.re s + a.im c) >> 17`` (19 bit)
+Stream output          ``y_i = sat18(r_i0 + r_i1)``, and the boxed value
+                       ``b_i = sat16(r_i0 + r_i1)``
+Decision               ``qam_slice(b_i)`` at order 2 for n < 64 and for every
+                       known symbol, else at the order that came with the symbol
+Error                  ``e_i = ref_i - b_i`` (17 bit), ``ref`` the known QPSK
+                       point (+-16384) or the decision
+Phase detector         ``pd_ij = em_i.im * sat18(r_ij.re) - em_i.re * sat18(r_ij.im)``,
+                       where ``em_i = e_i`` when the symbol updates and 0 otherwise
+Gains                  ``u_x = sat24(pd >> (6 + g))`` for g = ``kp``, ``ki`` and
+                       ``est_shift``
+NCO                    unless frozen: ``theta += u_p + I`` (wrap 24),
+                       then ``I = sat24(I + u_i)``
+Estimate               ``z = theta(n) + u_e`` (wrap 24)
+LMS sign               ``e' = clamp(e >> (s - 5), -32, 31)`` with
+                       ``s = 15 - ceil(k/2)`` of the decision order,
+                       ``c' = cos >> 13``, ``s' = sin >> 13``, then the signs of
+                       ``(-j)^q (e'.re c' + e'.im s', e'.im c' - e'.re s')``
+Tap update             ``W = sat32(W + csgn * conj(x >> mu))``, where the
+                       regressor samples are shifted as they enter
+=====================  =========================================================
+
+A symbol updates the loops when frame timing is valid, freeze is low, and it is
+a known symbol or training is off. Known symbols are the sync word, the
+training sequence and the pilots of each stream (``SYNC``, ``TRAIN`` and
+``PILOT`` in the parameter package).
+
+Loop delay
+^^^^^^^^^^
+
+The phase computed from symbol n is the phase of symbol n + D, with D from the
+parameter package (4 long-hop, 8 short-hop). The first D symbols after a
+restart use phase 0. The tap update from the error of symbol n is applied
+before the path filters run on symbol n + D_LMS (6 long-hop, 12 short-hop),
+unless freeze is asserted with that later symbol.
+
+The pipeline of the loop runs as follows, in clocks after the rotator operands
+of symbol n are loaded. In the long-hop image each rotator multiplier does two
+products per symbol, which costs one clock.
+
+=====================================================  =========  =========
+Stage                                                  Short-hop  Long-hop
+=====================================================  =========  =========
+Rotator operands: quadrant fold, table values          0          0
+Rotator products                                       1          1 and 2
+Rotated path outputs                                   2          3
+Stream sum, saturation and box                         3          4
+Decision, reference and error                          4          5
+Phase detector products, LMS error quantization        5          6
+Phase detector difference, rotated LMS error           6          7
+Loop gains, LMS signs to the path filters              7          8
+NCO and table address                                  8          9
+Table values into the phase queue or the rotator       9          10
+=====================================================  =========  =========
+
+The loop latency is therefore 9 clocks (short-hop) and 10 clocks (long-hop).
+Both fit the 10 clocks that D symbols take at the densest pacing. In the
+long-hop image the phase of symbol n + D can arrive in the same clock as the
+symbol itself, and a bypass then feeds the table output straight to the rotator.
+
+The path filters take 6 clocks (short-hop) or 7 clocks (long-hop) from the
+input symbol to the path outputs, and the rotator operands are loaded one clock
+later. The LMS signs of symbol n reach the sign store 14 (short-hop) or 16
+(long-hop) clocks after symbol n enters, and are read 1 clock after symbol
+n + D_LMS enters. The densest pacing puts that read 17 clocks after symbol n
+in both images. The long-hop image has no clock to spare, so the unit
+testbench runs the densest pattern in both images and compares every output.
+
+Refinement
+^^^^^^^^^^
+
+The refinement smooths the per-symbol estimates ``z`` of each path with two
+cascaded moving sums of ``N = 2^SMOOTH_LOG2`` symbols. The estimates are
+reduced to 20 bits (``z >> 4``), unwrapped by accumulating their wrapped
+differences, and summed in modular arithmetic of ``20 + 2 SMOOTH_LOG2`` bits.
+The second sum divided by ``N^2`` is the smoothed phase of symbol
+``n - K`` with ``K = N - 1``. The path outputs of that symbol are rotated by
+it in the same way as in the loop, and summed per stream with saturation to
+18 bits. The default ``SMOOTH_LOG2 = 4`` gives K = 15 symbols. The first K
+symbols after a restart have no refined output, and the last K symbols before
+a pause come out when symbols resume.
+
+Ports
+^^^^^
+
+Every port is in the ``core_clk`` domain. Complex values are packed
+``{im, re}``.
+
+=================  =====  ====  ==================================================
+Port               Width  Dir   Meaning
+=================  =====  ====  ==================================================
+``rst_n``          1      in    clears taps, phases, integrators, the refinement
+                                and the initial tap bank
+``in_valid``       1      in    one symbol, paced by the pacing rule
+``in_on``          2x32   in    on-time sample of chains 0 and 1, 2 x 16 bit
+``in_mid``         2x32   in    mid sample of chains 0 and 1
+``in_index``       12     in    symbol index in the frame
+``in_frame``       1      in    frame timing valid
+``mon_valid``      1      out   in-loop outputs of one symbol, 7 (short-hop) or 8
+                                (long-hop) clocks after the rotator load
+``mon_index``      12     out   symbol index
+``mon_frame``      1      out   frame timing valid
+``mon_y``          2x36   out   in-loop stream outputs ``y_i``
+``mon_error``      2x36   out   errors ``e_i``, sign-extended to 18 bit
+``mon_point``      2x36   out   tentative decisions
+``mon_bits``       2x10   out   tentative symbol bits, right-aligned
+``mon_phase``      4x16   out   phase used for the symbol per path, ``theta[23:8]``
+``ref_valid``      1      out   refined outputs of one symbol
+``ref_y``          2x36   out   refined stream outputs
+``ref_index``      12     out   symbol index of the refined outputs
+``ref_frame``      1      out   frame timing valid of that symbol
+=================  =====  ====  ==================================================
+
+Registers
+^^^^^^^^^
+
+The core register block drives these inputs. The order, training enable and
+freeze are sampled with each symbol and travel with it. The gains and the step
+size take effect at fixed pipeline stages, so you must change ``kp``, ``ki``
+and ``est_shift`` only while no symbols are in flight (60 clocks without input
+is enough). ``mu`` is sampled as each symbol enters.
+
+=============  =====  =======  ======================================================
+Input          Width  Typical  Meaning
+=============  =====  =======  ======================================================
+``order``      4      2 to 10  modulation order k of payload symbols
+``train``      1      1        update on known symbols only
+``freeze``     1      0        no tap update and no phase or integrator change
+``restart``    1      0        one-clock pulse: taps from the initial bank, phases
+                               and integrators to zero, refinement cleared
+``kp``         4      4        proportional gain ``2^-kp``
+``ki``         5      12       integral gain ``2^-ki``
+``est_shift``  3      0        weight ``2^-est_shift`` of the phase detector in the
+                               estimate that the refinement smooths
+``mu``         5      6        LMS step, the regressor is shifted right by ``mu``
+``tap_wr``     1      0        write one initial tap
+``tap_sel``    4      0        path (bits 3:2) and tap (bits 1:0)
+``tap_data``   36     0        initial tap ``{im, re}``, 18 bit each, 2^14 is unity
+=============  =====  =======  ======================================================
+
+Assert ``restart`` only after the input has been idle for 60 clocks, because
+it drops the symbols still in the pipeline. A frozen symbol still gives
+outputs. The phases keep moving for D - 1 symbols after freeze is asserted,
+because those phases were computed before.
+
+Multipliers
+^^^^^^^^^^^
+
+Every product of two data values is an 18 x 18 signed MULT18X18D. The LMS
+sign products (7 x 6 bit) are shift-and-add terms in the fabric.
+
+===============================  =============================  ======  ======
+Part                             Short-hop / long-hop use       Short   Long
+===============================  =============================  ======  ======
+Path filters                     4 paths x TAPS x 4, long-hop   48      32
+                                 shared by two (TAPS 3 / 4)
+In-loop rotators                 4 x 4, long-hop shared         16      8
+Phase detectors                  4 x 2                          8       8
+Refinement rotators              4 x 4, long-hop shared         16      8
+Total                                                           88      56
+===============================  =============================  ======  ======
+
+This is inside the budget of the specification (88 of 88 short-hop, 56 of 60
+long-hop). Four taps per path in the short-hop image would need 64
+multipliers for the path filters, 16 above their budget. You would then have
+to take them from the reserve (the device total would rise from 136 to 152 of
+156), or use three-multiplier products, which need taps of at most 17 bits to
+keep every operand within 18 bits.

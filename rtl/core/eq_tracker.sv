@@ -1,0 +1,171 @@
+// Equalizer and phase tracker
+
+module eq_tracker
+    import rx_params_pkg::*;
+#(
+    parameter bit SHORT_HOP = 1,
+    parameter int TAPS = SHORT_HOP ? 3 : 4,
+    parameter int SMOOTH_LOG2 = 4
+) (
+    input  logic             clk,
+    input  logic             rst_n,
+
+    input  logic [3:0]       order,
+    input  logic             train,
+    input  logic             freeze,
+    input  logic             restart,
+    input  logic [3:0]       kp,
+    input  logic [4:0]       ki,
+    input  logic [4:0]       mu,
+    input  logic [2:0]       est_shift,
+    input  logic             tap_wr,
+    input  logic [3:0]       tap_sel,
+    input  logic [35:0]      tap_data,
+
+    input  logic             in_valid,
+    input  logic [1:0][31:0] in_on,
+    input  logic [1:0][31:0] in_mid,
+    input  logic [11:0]      in_index,
+    input  logic             in_frame,
+
+    output logic             mon_valid,
+    output logic [11:0]      mon_index,
+    output logic             mon_frame,
+    output logic [1:0][35:0] mon_y,
+    output logic [1:0][35:0] mon_error,
+    output logic [1:0][35:0] mon_point,
+    output logic [1:0][9:0]  mon_bits,
+    output logic [3:0][15:0] mon_phase,
+
+    output logic             ref_valid,
+    output logic [1:0][35:0] ref_y,
+    output logic [11:0]      ref_index,
+    output logic             ref_frame
+);
+
+    localparam int DELAY = track_delay(SHORT_HOP);
+    localparam int LMS_DELAY = lms_delay(SHORT_HOP);
+    localparam int META_BITS = 25;
+
+    // Reference symbols by position in the frame
+    logic       known, header, update;
+    logic [3:0] ref_bits;
+
+    always_comb begin
+        int n;
+        n = int'(in_index);
+        header = in_frame && n < PAYLOAD_START;
+        known = in_frame && (n < HEADER_START || (n >= PAYLOAD_START && n % BLOCK_LEN == 0));
+        for (int i = 0; i < 2; i++) begin
+            if (n < TRAIN_START)
+                ref_bits[2*i +: 2] = sync_symbol(i, n);
+            else if (n < HEADER_START)
+                ref_bits[2*i +: 2] = train_symbol(i, n - TRAIN_START);
+            else if (n >= PAYLOAD_START)
+                ref_bits[2*i +: 2] = pilot_symbol(i, n / BLOCK_LEN - 2);
+            else
+                ref_bits[2*i +: 2] = 2'b00;
+        end
+        update = in_frame && !freeze && (known || !train);
+    end
+
+    logic [META_BITS-1:0] in_meta;
+    assign in_meta = {order, update, header, ref_bits, known, freeze, in_frame, in_index};
+
+    // Path filters
+    logic                 p_valid;
+    logic [3:0][35:0]     p;
+    logic [3:0]           p_slot;
+    logic [META_BITS-1:0] p_meta;
+    logic                 sign_valid, sign_update;
+    logic [3:0]           sign_slot;
+    logic [7:0]           sign_bits;
+
+    eq_filter #(
+        .SHORT_HOP (SHORT_HOP),
+        .TAPS      (TAPS),
+        .LMS_DELAY (LMS_DELAY),
+        .META_BITS (META_BITS)
+    ) filter (
+        .clk         (clk),
+        .rst_n       (rst_n),
+        .restart     (restart),
+        .mu          (mu),
+        .tap_wr      (tap_wr),
+        .tap_sel     (tap_sel),
+        .tap_data    (tap_data),
+        .in_valid    (in_valid),
+        .in_on       (in_on),
+        .in_mid      (in_mid),
+        .in_freeze   (freeze),
+        .in_meta     (in_meta),
+        .sign_valid  (sign_valid),
+        .sign_slot   (sign_slot),
+        .sign_update (sign_update),
+        .sign_bits   (sign_bits),
+        .p_valid     (p_valid),
+        .p           (p),
+        .p_slot      (p_slot),
+        .p_meta      (p_meta)
+    );
+
+    // Tracker loop
+    logic             store_valid, est_valid;
+    logic [3:0][35:0] store_p;
+    logic [12:0]      store_tag;
+    logic [3:0][23:0] est_phase;
+
+    trk_loop #(
+        .SHORT_HOP (SHORT_HOP),
+        .DELAY     (DELAY),
+        .META_BITS (META_BITS)
+    ) loop (
+        .clk         (clk),
+        .rst_n       (rst_n),
+        .restart     (restart),
+        .kp          (kp),
+        .ki          (ki),
+        .est_shift   (est_shift),
+        .p_valid     (p_valid),
+        .p           (p),
+        .p_slot      (p_slot),
+        .p_meta      (p_meta),
+        .sign_valid  (sign_valid),
+        .sign_slot   (sign_slot),
+        .sign_update (sign_update),
+        .sign_bits   (sign_bits),
+        .mon_valid   (mon_valid),
+        .mon_index   (mon_index),
+        .mon_frame   (mon_frame),
+        .mon_y       (mon_y),
+        .mon_error   (mon_error),
+        .mon_point   (mon_point),
+        .mon_bits    (mon_bits),
+        .mon_phase   (mon_phase),
+        .store_valid (store_valid),
+        .store_p     (store_p),
+        .store_tag   (store_tag),
+        .est_valid   (est_valid),
+        .est_phase   (est_phase)
+    );
+
+    // Refinement
+    trk_refine #(
+        .SHORT_HOP   (SHORT_HOP),
+        .SMOOTH_LOG2 (SMOOTH_LOG2)
+    ) refine (
+        .clk         (clk),
+        .rst_n       (rst_n),
+        .restart     (restart),
+        .store_valid (store_valid),
+        .store_p     (store_p),
+        .store_tag   (store_tag),
+        .est_valid   (est_valid),
+        .est_phase   (est_phase),
+        .ref_valid   (ref_valid),
+        .ref_y       (ref_y),
+        .ref_index   (ref_index),
+        .ref_frame   (ref_frame)
+    );
+
+endmodule

@@ -1,0 +1,492 @@
+// Phase tracker loop
+
+module trk_loop #(
+    parameter bit SHORT_HOP = 1,
+    parameter int DELAY = SHORT_HOP ? 8 : 4,
+    parameter int META_BITS = 25
+) (
+    input  logic                  clk,
+    input  logic                  rst_n,
+    input  logic                  restart,
+    input  logic [3:0]            kp,
+    input  logic [4:0]            ki,
+    input  logic [2:0]            est_shift,
+
+    input  logic                  p_valid,
+    input  logic [3:0][35:0]      p,
+    input  logic [3:0]            p_slot,
+    input  logic [META_BITS-1:0]  p_meta,
+
+    output logic                  sign_valid,
+    output logic [3:0]            sign_slot,
+    output logic                  sign_update,
+    output logic [7:0]            sign_bits,
+
+    output logic                  mon_valid,
+    output logic [11:0]           mon_index,
+    output logic                  mon_frame,
+    output logic [1:0][35:0]      mon_y,
+    output logic [1:0][35:0]      mon_error,
+    output logic [1:0][35:0]      mon_point,
+    output logic [1:0][9:0]       mon_bits,
+    output logic [3:0][15:0]      mon_phase,
+
+    output logic                  store_valid,
+    output logic [3:0][35:0]      store_p,
+    output logic [12:0]           store_tag,
+
+    output logic                  est_valid,
+    output logic [3:0][23:0]      est_phase
+);
+
+    localparam int MULT_STAGES = SHORT_HOP ? 1 : 2;
+    localparam int ROT = MULT_STAGES + 1;
+    localparam int SUM = ROT + 1;
+    localparam int ERR = SUM + 1;
+    localparam int PDM = ERR + 1;
+    localparam int PDS = PDM + 1;
+    localparam int GAIN = PDS + 1;
+    localparam int NCO = GAIN + 1;
+    localparam int LAST = NCO;
+    localparam int PD_SHIFT = 6;
+    localparam int SLOT_BITS = $clog2(DELAY);
+
+    // meta fields, low to high
+    localparam int M_INDEX = 0;
+    localparam int M_FRAME = 12;
+    localparam int M_FREEZE = 13;
+    localparam int M_KNOWN = 14;
+    localparam int M_REF = 15;
+    localparam int M_HEADER = 19;
+    localparam int M_UPDATE = 20;
+    localparam int M_ORDER = 21;
+
+    typedef struct packed {
+        logic [23:0] theta;
+        logic [16:0] cos_value;
+        logic [16:0] sin_value;
+    } phase_entry_t;
+
+    function automatic logic [16:0] table_entry(input int i);
+        return 17'($rtoi($floor(131071.0 * $sin((real'(i) + 0.5) * 3.14159265358979323846 / 2048.0) + 0.5)));
+    endfunction
+
+    localparam phase_entry_t PHASE_ZERO = '{theta: 24'd0, cos_value: table_entry(1023), sin_value: table_entry(0)};
+
+    // Valid, slot and side information per stage
+    logic [LAST:0]        valid;
+    logic [3:0]           slot [LAST+1];
+    logic [META_BITS-1:0] meta [LAST+1];
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+            valid <= '0;
+        else if (restart)
+            valid <= '0;
+        else
+            valid <= {valid[LAST-1:0], p_valid};
+    end
+
+    always_ff @(posedge clk) begin
+        slot[0] <= p_slot;
+        meta[0] <= p_meta;
+        for (int n = 1; n <= LAST; n++) begin
+            slot[n] <= slot[n-1];
+            meta[n] <= meta[n-1];
+        end
+    end
+
+    // Pending phases, one slot per symbol in flight
+    phase_entry_t queue [DELAY][4];
+    logic [16:0]  table_cos [4];
+    logic [16:0]  table_sin [4];
+    logic [23:0]  theta_acc [4];
+    phase_entry_t entry_now [4];
+    logic         bypass;
+
+    // Take the phase straight from the table when it is written in the same cycle
+    assign bypass = valid[NCO] && (slot[NCO][SLOT_BITS-1:0] == p_slot[SLOT_BITS-1:0]);
+
+    always_comb begin
+        for (int path = 0; path < 4; path++) begin
+            if (bypass) begin
+                entry_now[path].theta = theta_acc[path];
+                entry_now[path].cos_value = table_cos[path];
+                entry_now[path].sin_value = table_sin[path];
+            end else begin
+                entry_now[path] = queue[p_slot[SLOT_BITS-1:0]][path];
+            end
+        end
+    end
+
+    // Rotators
+    logic signed [18:0] rot_re [4];
+    logic signed [18:0] rot_im [4];
+
+    generate
+        for (genvar path = 0; path < 4; path++) begin : g_rot
+            trk_rotate #(.SHARE(!SHORT_HOP)) rotate (
+                .clk       (clk),
+                .load      (p_valid),
+                .p_re      (p[path][17:0]),
+                .p_im      (p[path][35:18]),
+                .quadrant  (entry_now[path].theta[23:22]),
+                .cos_value (entry_now[path].cos_value),
+                .sin_value (entry_now[path].sin_value),
+                .r_re      (rot_re[path]),
+                .r_im      (rot_im[path])
+            );
+        end
+    endgenerate
+
+    // Sum per stream and box for the slicer
+    function automatic logic signed [17:0] sat18(input logic signed [19:0] x);
+        if (x > 20'sd131071)
+            return 18'sd131071;
+        if (x < -20'sd131072)
+            return -18'sd131072;
+        return 18'(x);
+    endfunction
+
+    function automatic logic signed [17:0] box16(input logic signed [19:0] x);
+        if (x > 20'sd32767)
+            return 18'sd32767;
+        if (x < -20'sd32768)
+            return -18'sd32768;
+        return 18'(x);
+    endfunction
+
+    logic signed [17:0] y_re [2], y_im [2], yc_re [2], yc_im [2];
+    logic signed [17:0] rpd_re [4], rpd_im [4];
+
+    always_ff @(posedge clk) begin
+        for (int i = 0; i < 2; i++) begin
+            logic signed [19:0] sum_re, sum_im;
+            sum_re = 20'(rot_re[2*i]) + 20'(rot_re[2*i+1]);
+            sum_im = 20'(rot_im[2*i]) + 20'(rot_im[2*i+1]);
+            y_re[i] <= sat18(sum_re);
+            y_im[i] <= sat18(sum_im);
+            yc_re[i] <= box16(sum_re);
+            yc_im[i] <= box16(sum_im);
+        end
+        for (int path = 0; path < 4; path++) begin
+            rpd_re[path] <= sat18(20'(rot_re[path]));
+            rpd_im[path] <= sat18(20'(rot_im[path]));
+        end
+    end
+
+    // Decision and error
+    logic [3:0] order_now;
+    logic [3:0] step_now;
+    logic signed [17:0] d_re [2], d_im [2];
+    logic [9:0] d_bits [2];
+
+    always_comb begin
+        logic [3:0] k;
+        order_now = (meta[SUM][M_HEADER] || meta[SUM][M_KNOWN]) ? 4'd2 : meta[SUM][M_ORDER +: 4];
+        if (order_now < 4'd2)
+            k = 4'd2;
+        else if (order_now > 4'd10)
+            k = 4'd10;
+        else
+            k = order_now;
+        step_now = 4'd15 - ((k + 4'd1) >> 1);
+    end
+
+    generate
+        for (genvar i = 0; i < 2; i++) begin : g_slice
+            qam_slice slice (
+                .order (order_now),
+                .y_re  (yc_re[i]),
+                .y_im  (yc_im[i]),
+                .d_re  (d_re[i]),
+                .d_im  (d_im[i]),
+                .bits  (d_bits[i])
+            );
+        end
+    endgenerate
+
+    logic signed [16:0] e_re [2], e_im [2], em_re [2], em_im [2];
+    logic signed [17:0] point_re [2], point_im [2], yo_re [2], yo_im [2];
+    logic [9:0]         point_bits [2];
+    logic signed [17:0] rpe_re [4], rpe_im [4];
+    logic [3:0]         step_err;
+
+    always_ff @(posedge clk) begin
+        for (int i = 0; i < 2; i++) begin
+            logic signed [17:0] ref_re, ref_im;
+            logic signed [16:0] diff_re, diff_im;
+            logic [1:0] known;
+            known = meta[SUM][M_REF + 2*i +: 2];
+            ref_re = meta[SUM][M_KNOWN] ? (known[1] ? 18'sd16384 : -18'sd16384) : d_re[i];
+            ref_im = meta[SUM][M_KNOWN] ? (known[0] ? 18'sd16384 : -18'sd16384) : d_im[i];
+            diff_re = 17'(ref_re - yc_re[i]);
+            diff_im = 17'(ref_im - yc_im[i]);
+            e_re[i] <= diff_re;
+            e_im[i] <= diff_im;
+            em_re[i] <= meta[SUM][M_UPDATE] ? diff_re : 17'sd0;
+            em_im[i] <= meta[SUM][M_UPDATE] ? diff_im : 17'sd0;
+            point_re[i] <= d_re[i];
+            point_im[i] <= d_im[i];
+            point_bits[i] <= d_bits[i];
+            yo_re[i] <= y_re[i];
+            yo_im[i] <= y_im[i];
+        end
+        rpe_re <= rpd_re;
+        rpe_im <= rpd_im;
+        step_err <= step_now;
+    end
+
+    // Phase detector products
+    logic signed [34:0] pd_a [4], pd_b [4];
+    logic signed [5:0]  eq_re [2], eq_im [2];
+    phase_entry_t       pdm_entry [4];
+
+    function automatic logic signed [5:0] err_quant(input logic signed [16:0] e, input logic [3:0] shift);
+        logic signed [16:0] x;
+        x = e >>> shift;
+        if (x > 17'sd31)
+            return 6'sd31;
+        if (x < -17'sd32)
+            return -6'sd32;
+        return 6'(x);
+    endfunction
+
+    always_ff @(posedge clk) begin
+        for (int path = 0; path < 4; path++) begin
+            pd_a[path] <= em_im[path >> 1] * rpe_re[path];
+            pd_b[path] <= em_re[path >> 1] * rpe_im[path];
+            pdm_entry[path] <= queue[slot[ERR][SLOT_BITS-1:0]][path];
+        end
+        for (int i = 0; i < 2; i++) begin
+            eq_re[i] <= err_quant(e_re[i], step_err - 4'd5);
+            eq_im[i] <= err_quant(e_im[i], step_err - 4'd5);
+        end
+    end
+
+    // Phase detector output and rotated error for the LMS
+    logic signed [35:0] pd [4];
+    logic signed [10:0] lms_a [4], lms_b [4];
+    logic [1:0]         lms_quadrant [4];
+
+    // Keep the sign products small and balanced, they sit in one clock
+    function automatic logic signed [10:0] small_product(input logic signed [5:0] e, input logic [3:0] c);
+        logic signed [10:0] term [4];
+        for (int b = 0; b < 4; b++)
+            term[b] = c[b] ? (11'(e) <<< b) : 11'sd0;
+        return (term[0] + term[1]) + (term[2] + term[3]);
+    endfunction
+
+    always_ff @(posedge clk) begin
+        for (int path = 0; path < 4; path++) begin
+            logic [3:0] c, s;
+            logic signed [5:0] er, ei;
+            c = pdm_entry[path].cos_value[16:13];
+            s = pdm_entry[path].sin_value[16:13];
+            er = eq_re[path >> 1];
+            ei = eq_im[path >> 1];
+            pd[path] <= 36'(pd_a[path]) - 36'(pd_b[path]);
+            lms_a[path] <= small_product(er, c) + small_product(ei, s);
+            lms_b[path] <= small_product(ei, c) - small_product(er, s);
+            lms_quadrant[path] <= pdm_entry[path].theta[23:22];
+        end
+    end
+
+    // Loop gains. The overflow masks are decoded a clock ahead so that the
+    // saturation test runs beside the shifter instead of after it.
+    logic [5:0]  shift_p, shift_i, shift_e;
+    logic [35:0] mask_p, mask_i, mask_e;
+
+    function automatic logic [35:0] overflow_mask(input logic [5:0] shift);
+        logic [35:0] mask;
+        for (int b = 0; b < 36; b++)
+            mask[b] = b >= 23 + int'(shift);
+        return mask;
+    endfunction
+
+    always_ff @(posedge clk) begin
+        shift_p <= 6'(PD_SHIFT) + 6'(kp);
+        shift_i <= 6'(PD_SHIFT) + 6'(ki);
+        shift_e <= 6'(PD_SHIFT) + 6'(est_shift);
+        mask_p <= overflow_mask(6'(PD_SHIFT) + 6'(kp));
+        mask_i <= overflow_mask(6'(PD_SHIFT) + 6'(ki));
+        mask_e <= overflow_mask(6'(PD_SHIFT) + 6'(est_shift));
+    end
+
+    function automatic logic signed [23:0] gain(input logic signed [35:0] x, input logic [5:0] shift,
+                                               input logic [35:0] mask);
+        logic signed [23:0] y;
+        y = 24'(x >>> shift);
+        if (!x[35] && |(x & mask))
+            return 24'sh7F_FFFF;
+        if (x[35] && |(~x & mask))
+            return -24'sh80_0000;
+        return y;
+    endfunction
+
+    function automatic logic is_negative(input logic signed [10:0] x, input bit negate);
+        return negate ? (x > 11'sd0) : x[10];
+    endfunction
+
+    logic signed [23:0] u_p [4], u_i [4], u_e [4];
+    logic [23:0]        theta_now [4];
+
+    always_ff @(posedge clk) begin
+        for (int path = 0; path < 4; path++) begin
+            u_p[path] <= gain(pd[path], shift_p, mask_p);
+            u_i[path] <= gain(pd[path], shift_i, mask_i);
+            u_e[path] <= gain(pd[path], shift_e, mask_e);
+            theta_now[path] <= queue[slot[PDS][SLOT_BITS-1:0]][path].theta;
+        end
+    end
+
+    // Error signs rotated back by the path phase. They leave unregistered
+    // because the long-hop LMS reads them back one clock later.
+    assign sign_valid = valid[PDS];
+    assign sign_slot = slot[PDS];
+    assign sign_update = meta[PDS][M_UPDATE];
+
+    always_comb begin
+        for (int path = 0; path < 4; path++) begin
+            logic signed [10:0] a, b;
+            a = lms_a[path];
+            b = lms_b[path];
+            case (lms_quadrant[path])
+                2'd0: sign_bits[2*path +: 2] = {is_negative(b, 0), is_negative(a, 0)};
+                2'd1: sign_bits[2*path +: 2] = {is_negative(a, 1), is_negative(b, 0)};
+                2'd2: sign_bits[2*path +: 2] = {is_negative(b, 1), is_negative(a, 1)};
+                default: sign_bits[2*path +: 2] = {is_negative(a, 0), is_negative(b, 1)};
+            endcase
+        end
+    end
+
+    // Loop filter and NCO
+    logic signed [23:0] integ [4];
+    logic [23:0]        theta_next [4];
+    logic               freeze_gain;
+
+    assign freeze_gain = meta[GAIN][M_FREEZE];
+
+    always_comb begin
+        for (int path = 0; path < 4; path++) begin
+            if (valid[GAIN] && !freeze_gain)
+                theta_next[path] = theta_acc[path] + u_p[path] + integ[path];
+            else
+                theta_next[path] = theta_acc[path];
+        end
+    end
+
+    function automatic logic signed [23:0] sat_add24(input logic signed [23:0] a, input logic signed [23:0] b);
+        logic signed [24:0] sum;
+        sum = 25'(a) + 25'(b);
+        if (sum > 25'sh07F_FFFF)
+            return 24'sh7F_FFFF;
+        if (sum < -25'sh080_0000)
+            return -24'sh80_0000;
+        return 24'(sum);
+    endfunction
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            for (int path = 0; path < 4; path++) begin
+                theta_acc[path] <= '0;
+                integ[path] <= '0;
+            end
+        end else if (restart) begin
+            for (int path = 0; path < 4; path++) begin
+                theta_acc[path] <= '0;
+                integ[path] <= '0;
+            end
+        end else begin
+            for (int path = 0; path < 4; path++) begin
+                theta_acc[path] <= theta_next[path];
+                if (valid[GAIN] && !freeze_gain)
+                    integ[path] <= sat_add24(integ[path], u_i[path]);
+            end
+        end
+    end
+
+    generate
+        for (genvar path = 0; path < 4; path++) begin : g_table
+            trk_sincos sincos (
+                .clk       (clk),
+                .angle     (theta_next[path][21:12]),
+                .cos_value (table_cos[path]),
+                .sin_value (table_sin[path])
+            );
+        end
+    endgenerate
+
+    // Write the new phase into the slot of the symbol just finished
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            for (int n = 0; n < DELAY; n++)
+                for (int path = 0; path < 4; path++)
+                    queue[n][path] <= PHASE_ZERO;
+        end else if (restart) begin
+            for (int n = 0; n < DELAY; n++)
+                for (int path = 0; path < 4; path++)
+                    queue[n][path] <= PHASE_ZERO;
+        end else if (valid[NCO]) begin
+            for (int path = 0; path < 4; path++)
+                queue[slot[NCO][SLOT_BITS-1:0]][path] <= '{theta: theta_acc[path], cos_value: table_cos[path], sin_value: table_sin[path]};
+        end
+    end
+
+    // Monitor outputs
+    logic signed [17:0] mon_y_re [3][2], mon_y_im [3][2], mon_d_re [3][2], mon_d_im [3][2];
+    logic signed [16:0] mon_e_re [3][2], mon_e_im [3][2];
+    logic [9:0]         mon_b [3][2];
+
+    always_ff @(posedge clk) begin
+        mon_y_re[0] <= yo_re;
+        mon_y_im[0] <= yo_im;
+        mon_d_re[0] <= point_re;
+        mon_d_im[0] <= point_im;
+        mon_e_re[0] <= e_re;
+        mon_e_im[0] <= e_im;
+        mon_b[0] <= point_bits;
+        for (int n = 1; n < 3; n++) begin
+            mon_y_re[n] <= mon_y_re[n-1];
+            mon_y_im[n] <= mon_y_im[n-1];
+            mon_d_re[n] <= mon_d_re[n-1];
+            mon_d_im[n] <= mon_d_im[n-1];
+            mon_e_re[n] <= mon_e_re[n-1];
+            mon_e_im[n] <= mon_e_im[n-1];
+            mon_b[n] <= mon_b[n-1];
+        end
+    end
+
+    assign mon_valid = valid[GAIN];
+    assign mon_index = meta[GAIN][M_INDEX +: 12];
+    assign mon_frame = meta[GAIN][M_FRAME];
+
+    always_comb begin
+        for (int i = 0; i < 2; i++) begin
+            mon_y[i] = {mon_y_im[2][i], mon_y_re[2][i]};
+            mon_point[i] = {mon_d_im[2][i], mon_d_re[2][i]};
+            mon_error[i] = {18'(mon_e_im[2][i]), 18'(mon_e_re[2][i])};
+            mon_bits[i] = mon_b[2][i];
+        end
+        for (int path = 0; path < 4; path++)
+            mon_phase[path] = theta_now[path][23:8];
+    end
+
+    // Symbols and phase estimates for the refinement
+    assign store_valid = p_valid;
+    assign store_p = p;
+    assign store_tag = p_meta[12:0];
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+            est_valid <= 1'b0;
+        else
+            est_valid <= valid[GAIN] && !restart;
+    end
+
+    always_ff @(posedge clk) begin
+        for (int path = 0; path < 4; path++)
+            est_phase[path] <= theta_now[path] + u_e[path];
+    end
+
+endmodule

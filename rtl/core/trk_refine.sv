@@ -1,0 +1,242 @@
+// Feed-forward phase refinement
+
+module trk_refine #(
+    parameter bit SHORT_HOP = 1,
+    parameter int SMOOTH_LOG2 = 4
+) (
+    input  logic             clk,
+    input  logic             rst_n,
+    input  logic             restart,
+
+    input  logic             store_valid,
+    input  logic [3:0][35:0] store_p,
+    input  logic [12:0]      store_tag,
+
+    input  logic             est_valid,
+    input  logic [3:0][23:0] est_phase,
+
+    output logic             ref_valid,
+    output logic [1:0][35:0] ref_y,
+    output logic [11:0]      ref_index,
+    output logic             ref_frame
+);
+
+    localparam int LENGTH = 1 << SMOOTH_LOG2;
+    localparam int LAG = LENGTH - 1;
+    localparam int WIDTH = 20 + 2 * SMOOTH_LOG2;
+    localparam int BUFFER_BITS = (SMOOTH_LOG2 + 1 > 5) ? SMOOTH_LOG2 + 1 : 5;
+    localparam int ROT = SHORT_HOP ? 2 : 3;
+
+    typedef logic [WIDTH-1:0] sum_t;
+
+    // Path outputs wait here until their smoothed phase is known
+    logic [156:0] store_mem [1 << BUFFER_BITS];
+    logic [BUFFER_BITS-1:0] store_count;
+
+    always_ff @(posedge clk) begin
+        if (store_valid)
+            store_mem[store_count] <= {store_tag, store_p};
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+            store_count <= '0;
+        else if (restart)
+            store_count <= '0;
+        else if (store_valid)
+            store_count <= store_count + 1'b1;
+    end
+
+    // Stage valids
+    logic [6:0] valid;
+    logic [BUFFER_BITS-1:0] est_count;
+    logic [BUFFER_BITS-1:0] count_pipe [6];
+    logic primed;
+    logic [SMOOTH_LOG2:0] prime_count;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            valid <= '0;
+            est_count <= '0;
+            prime_count <= '0;
+        end else if (restart) begin
+            valid <= '0;
+            est_count <= '0;
+            prime_count <= '0;
+        end else begin
+            valid <= {valid[5:0], est_valid};
+            if (est_valid) begin
+                est_count <= est_count + 1'b1;
+                if (prime_count != (SMOOTH_LOG2 + 1)'(LAG))
+                    prime_count <= prime_count + 1'b1;
+            end
+        end
+    end
+
+    assign primed = prime_count == (SMOOTH_LOG2 + 1)'(LAG);
+
+    // Carry the count and the output flag down the stages
+    logic primed_pipe [7];
+
+    always_ff @(posedge clk) begin
+        count_pipe[0] <= est_count;
+        primed_pipe[0] <= primed;
+        for (int n = 1; n < 6; n++)
+            count_pipe[n] <= count_pipe[n-1];
+        for (int n = 1; n < 7; n++)
+            primed_pipe[n] <= primed_pipe[n-1];
+    end
+
+    // Unwrap, then two moving sums of LENGTH symbols in modular arithmetic
+    logic [19:0] phase_prev [4];
+    sum_t step [4], unwrapped [4], diff_1 [4], sum_1 [4], diff_2 [4], sum_2 [4];
+    sum_t hist_1 [4][LENGTH];
+    sum_t hist_2 [4][LENGTH];
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            for (int path = 0; path < 4; path++) begin
+                phase_prev[path] <= '0;
+                step[path] <= '0;
+                unwrapped[path] <= '0;
+                diff_1[path] <= '0;
+                sum_1[path] <= '0;
+                diff_2[path] <= '0;
+                sum_2[path] <= '0;
+                for (int n = 0; n < LENGTH; n++) begin
+                    hist_1[path][n] <= '0;
+                    hist_2[path][n] <= '0;
+                end
+            end
+        end else if (restart) begin
+            for (int path = 0; path < 4; path++) begin
+                phase_prev[path] <= '0;
+                step[path] <= '0;
+                unwrapped[path] <= '0;
+                diff_1[path] <= '0;
+                sum_1[path] <= '0;
+                diff_2[path] <= '0;
+                sum_2[path] <= '0;
+                for (int n = 0; n < LENGTH; n++) begin
+                    hist_1[path][n] <= '0;
+                    hist_2[path][n] <= '0;
+                end
+            end
+        end else begin
+            for (int path = 0; path < 4; path++) begin
+                if (est_valid) begin
+                    logic [19:0] delta;
+                    delta = est_phase[path][23:4] - phase_prev[path];
+                    phase_prev[path] <= est_phase[path][23:4];
+                    step[path] <= WIDTH'(signed'(delta));
+                end
+                if (valid[0])
+                    unwrapped[path] <= unwrapped[path] + step[path];
+                if (valid[1]) begin
+                    diff_1[path] <= unwrapped[path] - hist_1[path][LENGTH-1];
+                    hist_1[path][0] <= unwrapped[path];
+                    for (int n = 1; n < LENGTH; n++)
+                        hist_1[path][n] <= hist_1[path][n-1];
+                end
+                if (valid[2])
+                    sum_1[path] <= sum_1[path] + diff_1[path];
+                if (valid[3]) begin
+                    diff_2[path] <= sum_1[path] - hist_2[path][LENGTH-1];
+                    hist_2[path][0] <= sum_1[path];
+                    for (int n = 1; n < LENGTH; n++)
+                        hist_2[path][n] <= hist_2[path][n-1];
+                end
+                if (valid[4])
+                    sum_2[path] <= sum_2[path] + diff_2[path];
+            end
+        end
+    end
+
+    // Look up the smoothed phase and fetch the path outputs LAG symbols back
+    logic [16:0] table_cos [4], table_sin [4];
+    logic [1:0]  quadrant [4];
+    logic [156:0] stored;
+
+    generate
+        for (genvar path = 0; path < 4; path++) begin : g_table
+            trk_sincos sincos (
+                .clk       (clk),
+                .angle     (sum_2[path][2*SMOOTH_LOG2+8 +: 10]),
+                .cos_value (table_cos[path]),
+                .sin_value (table_sin[path])
+            );
+        end
+    endgenerate
+
+    always_ff @(posedge clk) begin
+        stored <= store_mem[BUFFER_BITS'(count_pipe[5] - BUFFER_BITS'(LAG))];
+        for (int path = 0; path < 4; path++)
+            quadrant[path] <= sum_2[path][2*SMOOTH_LOG2+18 +: 2];
+    end
+
+    // Second rotation
+    logic load;
+    logic signed [18:0] rot_re [4], rot_im [4];
+
+    assign load = valid[6] && primed_pipe[6];
+
+    generate
+        for (genvar path = 0; path < 4; path++) begin : g_rot
+            trk_rotate #(.SHARE(!SHORT_HOP)) rotate (
+                .clk       (clk),
+                .load      (load),
+                .p_re      (stored[36*path +: 18]),
+                .p_im      (stored[36*path+18 +: 18]),
+                .quadrant  (quadrant[path]),
+                .cos_value (table_cos[path]),
+                .sin_value (table_sin[path]),
+                .r_re      (rot_re[path]),
+                .r_im      (rot_im[path])
+            );
+        end
+    endgenerate
+
+    // Sum per stream
+    logic [ROT:0] out_valid;
+    logic [12:0]  tag [ROT+2];
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+            out_valid <= '0;
+        else if (restart)
+            out_valid <= '0;
+        else
+            out_valid <= {out_valid[ROT-1:0], load};
+    end
+
+    always_ff @(posedge clk) begin
+        tag[0] <= stored[156:144];
+        for (int n = 1; n <= ROT + 1; n++)
+            tag[n] <= tag[n-1];
+    end
+
+    function automatic logic signed [17:0] sat18(input logic signed [19:0] x);
+        if (x > 20'sd131071)
+            return 18'sd131071;
+        if (x < -20'sd131072)
+            return -18'sd131072;
+        return 18'(x);
+    endfunction
+
+    always_ff @(posedge clk) begin
+        for (int i = 0; i < 2; i++)
+            ref_y[i] <= {sat18(20'(rot_im[2*i]) + 20'(rot_im[2*i+1])),
+                         sat18(20'(rot_re[2*i]) + 20'(rot_re[2*i+1]))};
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+            ref_valid <= 1'b0;
+        else
+            ref_valid <= out_valid[ROT] && !restart;
+    end
+
+    assign ref_index = tag[ROT+1][11:0];
+    assign ref_frame = tag[ROT+1][12];
+
+endmodule
