@@ -75,16 +75,39 @@ full-scale sine on one axis.
 Receiver
 --------
 
+The receiver is assembled in ``model/src/receiver.cpp`` from the unit models
+in ``model/rx``, one source instantiated with ``Fixed`` and with ``Float``.
+Each chain packs two ADC samples into one corrected word, which passes the
+matched filter, timing recovery and header correlator of ``TimingChain``.
+``ChainAlign`` pairs the symbols of both chains, ``EqTracker`` equalizes,
+tracks and refines them, and ``FrameLink`` slices, frames, deframes and
+merges the refined symbols into the link byte stream. The GFP delineation and
+FCS check of the transmitter model then deliver the customer frames.
+``AcqSequencer`` drives the restarts, freezes and training exactly as in the
+core.
+
+The sample words enter at the I/Q correction defaults (DC 0, gain 16384,
+phase 0), which pass the ADC codes unchanged.
+
 ``trm_rx_run(s, arithmetic)`` runs the receiver (0 bit-exact, 1 floating
-point) over every sample that ``trm_adc_next`` has returned so far, in the
-same order and with the same DCO pattern per chain, and appends to its
-probes. It returns 0, or -1 while the receiver cannot run, in which case
-``trm_rx_missing()`` names the missing unit headers, or ``assembly`` when only
-the end-to-end assembly is missing.
+point) over every sample that ``trm_adc_next`` has returned so far. The
+samples of both chains are taken in the order of their DCO edges, and each
+call continues where the previous call of the same arithmetic stopped. It
+returns 0, or -1 while a unit header is missing, in which case
+``trm_rx_missing()`` names the missing headers. The query functions below
+read the receiver of the most recent ``trm_rx_run`` call.
+
+``trm_rx_start(s, chain, sample)`` makes the receiver begin at sample
+``sample`` of ``chain`` (counted from 0), so that it sees the same words as a
+core whose ADC domain left reset later. The sample and the one after it form
+the first word. Call it before the first ``trm_rx_run``, otherwise it returns
+-1.
 
 ==============================  ===========================================================
 Function                        Meaning
 ==============================  ===========================================================
+``trm_rx_start(s, chain,        First sample of ``chain`` that the receiver takes
+sample)``
 ``trm_rx_count(s, probe)``      Number of records in a probe
 ``trm_rx_field(s, probe, n,     Field of record ``n``. Integer fields of the bit-exact
 field)``                        receiver are exact
@@ -97,28 +120,85 @@ field)``                        receiver are exact
 ======================  ====================================================================
 Probe                   Fields of one record
 ======================  ====================================================================
-``TRM_PROBE_TR0``,      0 to 3 ``on`` and ``mid`` (re, im), 4 header hit
+``TRM_PROBE_TR0``,      0 to 3 ``on`` and ``mid`` (re, im), 4 header hit, 5 ``sym_count``
 ``TRM_PROBE_TR1``
 ``TRM_PROBE_EQ_IN``     0 to 3 chain 0 ``on`` and ``mid``, 4 to 7 chain 1, 8 symbol index,
                         9 frame-timing flag
 ``TRM_PROBE_REFINED``   0 to 3 stream 0 and stream 1 refined outputs (re, im), 4 symbol
-                        index
-``TRM_PROBE_DECISION``  0 and 1 symbol bits of streams 0 and 1, 2 to 5 decided points
+                        index, 5 frame-timing flag
+``TRM_PROBE_DECISION``  0 and 1 symbol bits of streams 0 and 1, 2 to 5 decided points,
+                        6 symbol index
 ``TRM_PROBE_PAYLOAD``   0 byte, 1 break before this byte
 ======================  ====================================================================
 
-==========================  =====================================================
-Counter                     Counts
-==========================  =====================================================
-``TRM_COUNT_FRAME_LOCKS``   transitions into frame lock
-``TRM_COUNT_RADIO_FRAMES``  radio frames deframed
-``TRM_COUNT_CRC_ERRORS``    radio CRC-32 failures, per stream frame
-``TRM_COUNT_PILOT_ERRORS``  pilots decided wrongly
-``TRM_COUNT_HEADER_ERRORS`` header CRC-8 failures
-``TRM_COUNT_FCS_DROPS``     customer frames dropped for a bad FCS
-``TRM_COUNT_ABORTS``        customer frames aborted by a break
-``TRM_COUNT_PAYLOAD_BYTES`` link bytes delivered
-==========================  =====================================================
+The header hit of a timing probe is set on the record whose ``sym_count``
+equals the hit's ``hit_count``. The decision probe holds the final
+decisions on the refined output, one record per refined symbol.
+
+===========================  =====================================================
+Counter                      Counts
+===========================  =====================================================
+``TRM_COUNT_FRAME_LOCKS``    transitions into frame lock of both streams
+``TRM_COUNT_RADIO_FRAMES``   radio frames deframed
+``TRM_COUNT_CRC_ERRORS``     radio CRC-32 failures, per stream frame
+``TRM_COUNT_PILOT_ERRORS``   pilots of the refined output decided wrongly
+``TRM_COUNT_HEADER_ERRORS``  headers that failed, per stream
+``TRM_COUNT_FCS_DROPS``      customer frames dropped for a bad FCS
+``TRM_COUNT_ABORTS``         customer frames aborted by a break
+``TRM_COUNT_PAYLOAD_BYTES``  link bytes delivered
+===========================  =====================================================
+
+Receiver settings
+~~~~~~~~~~~~~~~~~
+
+The receiver runs with the settings below, which a host writes into the core
+registers after reset. Several differ from the register reset values, so a
+testbench that compares the core with the model must write them too. The
+initial taps are the inverse of the orthogonal line-of-sight matrix on the
+on-time sample (tap 1), ``c`` on paths 00 and 11 and ``-jc`` on paths 01 and
+10, with zero on the other taps. The tracker cannot supply the quarter turns
+itself, because its projection holds ``theta_00 - theta_01 - theta_10 +
+theta_11`` at its value after a restart. The value ``c`` scales the sum of
+the two paths of a stream to the constellation grid of the order,
+``c = 2^14 R_k / (sqrt(2) 2^3 488)``, where ``R_k`` is the RMS of the
+constellation points and 488 is the RMS of the matched-filter output at the
+ADC back-off of the channel model.
+
+===========================  ===========  ======================  ==============
+Setting                      Model        Register                Reset value
+===========================  ===========  ======================  ==============
+Timing proportional shift    2            TIMING_LOOP [4:0]       6
+Timing integral shift        14           TIMING_LOOP [12:8]      16
+Header correlator threshold  96           TIMING_LOOP [23:16]     48
+Tracker proportional shift   4            TRACKER_LOOP [3:0]      4
+Tracker integral shift       13           TRACKER_LOOP [12:8]     10
+Phase estimate shift         1            TRACKER_LOOP [18:16]    0
+LMS step shift               0            LMS_STEP                8
+Initial taps, tap 1          see text     TAP_REAL, TAP_WRITE     0
+Order                        scenario     CONTROL [3:0]           2
+===========================  ===========  ======================  ==============
+
+The header threshold of 48 lets the correlators fire on payload at every
+order (about 60 false hits per 100 frames at 16-QAM and 40 dB), which
+misaligns the chains. At 96 no false hit was seen. The timing and tracker
+gains were chosen by BER runs of the assembled receiver.
+
+The equalizer taps are 18 bits with 2^14 as unity, so a path gains at most
+8. The timing-recovery output has the scale of the ADC codes (488 RMS), and
+the equalizer would need a gain of about 27 per path. The model therefore
+shifts the equalizer input left by 3 bits and saturates it to 16 bits
+(``input_shift`` of ``RxSettings``). The core must do the same between
+``align_pace`` and ``eq_tracker``, or the matched-filter scale must change.
+
+The acquisition sequencer is clocked at 75 MHz from the DCO edge times, and
+every symbol sees the sequencer state at the time its second sample arrived.
+The model has no pipeline or pacing delay, so the symbol at which a restart
+or a change of training takes effect can differ from the core by a few
+symbols. Outputs that carry state across such a change (equalizer and
+tracker) then differ slightly from the core, while the payload after lock
+matches. A clock gap longer than 2 us holds the chain in reset until the
+clock has run for 20 us, as the shell's monitor does with its reset values,
+and the samples of that time are dropped.
 
 Parameter generator
 -------------------
@@ -151,18 +231,19 @@ Cross-correlation, sync words        7.2                -12.9 dB
 Make targets
 ------------
 
-==================  ==========================================================
-Target              Result
-==================  ==========================================================
-``make model``      ``build/model/libtrm.a`` (transmitter, channel and the C
-                    interface), the unit tests, the phase-noise study and the
-                    BER runner
-``make model-test`` parameter check, then the unit tests, ending with
-                    ``N passed, N failed``. Fails on any failure
-``make ber``        implementation loss of both variants. It fails and names
-                    what is missing until the end-to-end receiver is
-                    assembled
-==================  ==========================================================
+====================  ==========================================================
+Target                Result
+====================  ==========================================================
+``make model``        ``build/model/libtrm.a`` (transmitter, channel and the C
+                      interface), the unit tests, the phase-noise study and the
+                      BER runner
+``make model-test``   parameter check, the unit tests and the end-to-end
+                      receiver tests, each ending with ``N passed, N failed``.
+                      Fails on any failure
+``make ber``          BER curves and implementation loss of both variants (see
+                      the phase-noise budget). Fails while a unit is missing
+                      and while the loss target is not met
+====================  ==========================================================
 
 The unit tests cover the CRC-32, CRC-16 and CRC-8 check values and the CRC-32
 residue, the scrambler start and recurrence, the PRBS recurrence of every
@@ -173,6 +254,16 @@ lost DCO cycles and clock stops. One test matched-filters the ADC samples at
 known timing and fits the 2 x 2 channel. It must return the set Es/N0 within
 0.7 dB, and with no noise it shows the floor of the matched-filter self-ISI
 and the ADC (about 49 dB).
+
+The end-to-end tests (``model/test/rx_test.cpp``) run the bit-exact receiver
+through the C interface on three scenarios: long-hop 16-QAM at 40 dB without
+phase noise, long-hop 16-QAM at 36 dB with four 300 Hz oscillators, and
+short-hop 64-QAM at 40 dB with four 300 Hz oscillators. Each must lock
+exactly once, deframe at least 8 radio frames without a radio CRC error,
+deliver every customer frame from the first delivered one on, in order and
+unchanged, with no FCS drop or abort and no more frames missing at the end
+than three radio frames hold, and fill every probe consistently with the
+counters.
 
 Limits of the channel model
 ---------------------------

@@ -3,13 +3,13 @@
 MODEL_BUILD := build/model
 MODEL_CXX ?= g++
 MODEL_CXXFLAGS := -O2 -std=c++17 -Wall -Wextra -pthread -Imodel/include -Imodel/src
-MODEL_SOURCES := model/src/transmitter.cpp model/src/channel.cpp model/src/api.cpp
+MODEL_SOURCES := model/src/transmitter.cpp model/src/channel.cpp model/src/receiver.cpp model/src/api.cpp
 MODEL_HEADERS := $(wildcard model/include/*.h model/src/*.h model/rx/*.h)
 MODEL_OBJECTS := $(patsubst model/src/%.cpp,$(MODEL_BUILD)/%.o,$(MODEL_SOURCES))
 
 .PHONY: model model-test ber params-check
 
-model: $(MODEL_BUILD)/libtrm.a $(MODEL_BUILD)/model_test $(MODEL_BUILD)/phase_study $(MODEL_BUILD)/ber
+model: $(MODEL_BUILD)/libtrm.a $(MODEL_BUILD)/model_test $(MODEL_BUILD)/rx_test $(MODEL_BUILD)/phase_study $(MODEL_BUILD)/ber
 
 $(MODEL_BUILD)/%.o: model/src/%.cpp $(MODEL_HEADERS)
 	@mkdir -p $(MODEL_BUILD)
@@ -22,6 +22,9 @@ $(MODEL_BUILD)/libtrm.a: $(MODEL_OBJECTS)
 $(MODEL_BUILD)/model_test: model/test/model_test.cpp $(MODEL_BUILD)/libtrm.a $(MODEL_HEADERS)
 	$(MODEL_CXX) $(MODEL_CXXFLAGS) $< $(MODEL_BUILD)/libtrm.a -o $@
 
+$(MODEL_BUILD)/rx_test: model/test/rx_test.cpp $(MODEL_BUILD)/libtrm.a $(MODEL_HEADERS)
+	$(MODEL_CXX) $(MODEL_CXXFLAGS) $< $(MODEL_BUILD)/libtrm.a -o $@
+
 $(MODEL_BUILD)/phase_study: model/study/phase_study.cpp
 	@mkdir -p $(MODEL_BUILD)
 	$(MODEL_CXX) $(MODEL_CXXFLAGS) $< -o $@
@@ -32,8 +35,9 @@ $(MODEL_BUILD)/ber: model/ber/ber.cpp $(MODEL_BUILD)/libtrm.a $(MODEL_HEADERS)
 params-check:
 	python3 scripts/gen_params.py --check
 
-model-test: params-check $(MODEL_BUILD)/model_test
+model-test: params-check $(MODEL_BUILD)/model_test $(MODEL_BUILD)/rx_test
 	timeout 60 $(MODEL_BUILD)/model_test
+	timeout 120 $(MODEL_BUILD)/rx_test
 
 ber: $(MODEL_BUILD)/ber
 	$(MODEL_BUILD)/ber

@@ -190,3 +190,39 @@ registered loop reaches that, so the top order of the long-hop image cannot
 work with independent 300 Hz oscillators on all four paths. At 256-QAM the
 same limit is ``(1 / 21.2)^2 / 10 = 2.2e-4 rad^2``, or ``D + 1/mu < 3``
 symbols at 50 MBd.
+
+Implementation loss
+~~~~~~~~~~~~~~~~~~~
+
+``make ber`` runs the assembled receiver twice on the same ADC samples, once
+bit-exact and once in floating point, with the settings of the reference
+model's receiver section. BER counts every payload bit of both streams in
+frames that are locked and tracked, from the third such frame on. A point
+ends at 100 errors or at its bit budget. The loss is the difference in Es/N0
+at which the two curves cross a BER level, with log BER interpolated linearly
+between points.
+
+The target is a loss of at most 0.5 dB at 1e-6 with four 300 Hz oscillators.
+Neither receiver has a 1e-6 point at its top order with 300 Hz oscillators,
+so the target is not met. You can read the loss at the lowest BER that the
+floating-point receiver reaches robustly, which is taken as twice its floor,
+and without phase noise at 1e-6.
+
+The figures below were measured with the tracker's loop updates projected
+exactly (the update of path 11 formed as ``u_01 + u_10 - u_00`` after the
+gain shifts). Without that, the rounding of the four shifted updates lets the
+projected-out phase combination drift, and the bit-exact receiver fails at
+every order.
+
+==============================================  ==========  ==========  ==========
+Point                                           Float       Bit-exact   Loss
+==============================================  ==========  ==========  ==========
+Long-hop, 1024-QAM, no phase noise, 1e-6        39.42 dB    39.83 dB    0.41 dB
+Short-hop, 256-QAM, no phase noise, 1e-6        33.30 dB    33.32 dB    0.02 dB
+Short-hop, 256-QAM, 300 Hz, 7.5e-3              30.90 dB    33.15 dB    2.25 dB
+Long-hop, 1024-QAM, 300 Hz, floor 36 to 48 dB   1.3e-1      1.6e-1      none
+==============================================  ==========  ==========  ==========
+
+At 1024-QAM with 300 Hz oscillators both curves are flat from 36 to 48 dB,
+at about 1.3e-1 (floating point) and 1.6e-1 (bit-exact), so no loss in dB
+exists. The short-hop floor is about 3.7e-3 in both arithmetics at 40 dB.

@@ -1,16 +1,386 @@
 // Implementation-loss runner
+#include <algorithm>
+#include <atomic>
+#include <chrono>
+#include <cmath>
 #include <cstdio>
+#include <cstdlib>
+#include <cstring>
+#include <map>
+#include <mutex>
 #include <string>
+#include <thread>
+#include <vector>
 
+#include "channel.h"
 #include "receiver.h"
+#include "transmitter.h"
 
-int main() {
+using namespace trm;
+
+namespace {
+
+// One BER curve: a variant at its top order, one arithmetic, one linewidth
+struct Curve {
+    bool short_hop;
+    int order;
+    double linewidth_hz;
+    bool floating;
+    std::vector<double> es_n0_db;
+};
+
+struct Point {
+    int curve;
+    double es_n0_db;
+    uint64_t bits = 0, errors = 0, symbols = 0;
+    uint64_t reacquisitions = 0, lock_losses = 0, crc_errors = 0, radio_frames = 0;
+    int started = 0, finished = 0, unlocked = 0;
+};
+
+struct Options {
+    int threads = 15;
+    uint64_t min_errors = 100;
+    double max_bits = 2e8;
+    int chunk_frames = 120;
+    double target_ber = 1e-6;
+    std::string variant = "both";
+    std::string plan = "full";
+};
+
+struct Chunk {
+    uint64_t bits = 0, errors = 0, symbols = 0;
+    RxCounters counters;
+    bool locked = false;
+};
+
+// Compare every payload decision of a tracked, locked frame with the sent symbol bits
+template <class N>
+class ErrorSink : public RxSink<N> {
+public:
+    std::map<uint16_t, FrameSymbols> sent;
+    const Receiver<N> *receiver = nullptr;
+    int settle_frames = 2;
+    uint64_t bits = 0, errors = 0, symbols = 0;
+
+    ErrorSink() {
+        int m = 0;
+        for (int n = 0; n < FRAME_LEN; ++n) ordinal_[n] = (n >= PAYLOAD_START && n % BLOCK_LEN) ? m++ : -1;
+    }
+
+    void decision(const SoftSymbol<N> *soft, int index, bool frame, bool tracking) override {
+        if (!frame || !tracking) {
+            tracked_frames_ = 0;
+            return;
+        }
+        if (index == 0) ++tracked_frames_;
+        if (tracked_frames_ <= settle_frames || ordinal_[index] < 0) return;
+        const auto found = sent.find(receiver->frame_counter());
+        if (found == sent.end()) return;
+        const FrameSymbols &f = found->second;
+        const int k = f.order;
+        for (int i = 0; i < 2; ++i) {
+            unsigned want = 0;
+            const uint8_t *b = &f.bits[i][size_t(ordinal_[index]) * k];
+            for (int n = 0; n < k; ++n) want = want << 1 | b[n];
+            errors += unsigned(__builtin_popcount(soft[i].decision.bits ^ want));
+            bits += k;
+        }
+        ++symbols;
+    }
+
+private:
+    int ordinal_[FRAME_LEN];
+    int tracked_frames_ = 0;
+};
+
+template <class N>
+Chunk run_chunk(const Curve &curve, double es_n0_db, uint64_t seed, int frames) {
+    const int order = curve.order;
+    TrafficSource source(seed * 3 + 11, 64, 1518, Traffic::random);
+    Encapsulator link(source, seed * 5 + 17, 0.05);
+    Framer framer(link, order, seed * 7 + 23);
+
+    ErrorSink<N> sink;
+    FrameSymbols frame;
+    int cursor = FRAME_LEN;
+    auto next_symbols = [&](cd &s0, cd &s1) {
+        if (cursor == FRAME_LEN) {
+            frame = framer.next();
+            sink.sent[frame.counter] = frame;
+            if (sink.sent.size() > 8) sink.sent.erase(sink.sent.begin());
+            cursor = 0;
+        }
+        s0 = cd(frame.re[0][cursor], frame.im[0][cursor]) / 32768.0;
+        s1 = cd(frame.re[1][cursor], frame.im[1][cursor]) / 32768.0;
+        ++cursor;
+    };
+
+    ChannelConfig config;
+    config.short_hop = curve.short_hop;
+    config.es_n0_db = es_n0_db;
+    config.linewidth_hz = curve.linewidth_hz;
+    config.seed = seed;
+    const Order o(order);
+    const double a = double(o.a) / 32768;
+    config.symbol_energy = a * a * (double(o.levels_i * o.levels_i - 1) + double(o.levels_q * o.levels_q - 1)) / 3;
+    Channel channel(config, next_symbols);
+
+    Receiver<N> receiver(RxSettings::defaults(curve.short_hop, order), &sink);
+    sink.receiver = &receiver;
+
+    // Acquire, then run the given number of frames
+    const double frame_ps = FRAME_LEN * (curve.short_hop ? 20000.0 : 40000.0);
+    const int64_t end_ps = int64_t((4e9 / frame_ps + frames) * frame_ps);
+    AdcSample next[2] = {channel.next(0), channel.next(1)};
+    for (;;) {
+        const int chain = next[0].edge_ps <= next[1].edge_ps ? 0 : 1;
+        const AdcSample &s = next[chain];
+        if (s.edge_ps > end_ps) break;
+        receiver.sample(chain, s.i_code, s.q_code, s.edge_ps);
+        next[chain] = channel.next(chain);
+    }
+
+    Chunk c;
+    c.bits = sink.bits;
+    c.errors = sink.errors;
+    c.symbols = sink.symbols;
+    c.counters = receiver.counters();
+    c.locked = receiver.locked();
+    return c;
+}
+
+// Es/N0 at which a curve crosses the BER level, interpolating log BER linearly
+double crossing(const std::vector<const Point *> &points, double level, uint64_t min_errors) {
+    for (size_t n = 0; n + 1 < points.size(); ++n) {
+        const Point &p = *points[n], &q = *points[n + 1];
+        if (!p.bits || !q.bits) continue;
+        const double bp = double(p.errors) / double(p.bits), bq = double(q.errors) / double(q.bits);
+        if (bp >= level && bq < level && p.errors >= min_errors && q.errors > 0) {
+            const double t = (std::log10(bp) - std::log10(level)) / (std::log10(bp) - std::log10(bq));
+            return p.es_n0_db + t * (q.es_n0_db - p.es_n0_db);
+        }
+    }
+    return NAN;
+}
+
+std::vector<double> grid(double first, double last, double step) {
+    std::vector<double> values;
+    for (double v = first; v <= last + 1e-9; v += step) values.push_back(v);
+    return values;
+}
+
+void usage() {
+    std::printf("usage: ber [--threads N] [--min-errors N] [--max-bits X] [--frames N] [--variant long|short|both]\n"
+                "           [--plan full|quick]\n");
+}
+
+}  // namespace
+
+int main(int argc, char **argv) {
+    std::setvbuf(stdout, nullptr, _IOLBF, 0);
+    Options opt;
+    for (int n = 1; n < argc; ++n) {
+        const std::string arg = argv[n];
+        const char *value = n + 1 < argc ? argv[n + 1] : nullptr;
+        if (arg == "--threads" && value) opt.threads = std::atoi(argv[++n]);
+        else if (arg == "--min-errors" && value) opt.min_errors = std::strtoull(argv[++n], nullptr, 10);
+        else if (arg == "--max-bits" && value) opt.max_bits = std::atof(argv[++n]);
+        else if (arg == "--frames" && value) opt.chunk_frames = std::atoi(argv[++n]);
+        else if (arg == "--variant" && value) opt.variant = argv[++n];
+        else if (arg == "--plan" && value) opt.plan = argv[++n];
+        else {
+            usage();
+            return 2;
+        }
+    }
+
     std::printf("ber: checking receiver units in model/rx\n");
-    const std::string missing = trm::missing_units();
+    const std::string missing = missing_units();
     if (!missing.empty()) {
         std::printf("ber: FAILED, receiver units missing: %s\n", missing.c_str());
         return 1;
     }
-    std::printf("ber: FAILED, every unit is present but the end-to-end assembly is not written\n");
-    return 1;
+
+    // Curves of the plan, bit-exact and floating point side by side
+    std::vector<Curve> curves;
+    const bool quick = opt.plan == "quick";
+    for (int variant = 0; variant < 2; ++variant) {
+        const bool short_hop = variant == 1;
+        if (opt.variant == "long" && short_hop) continue;
+        if (opt.variant == "short" && !short_hop) continue;
+        const int order = short_hop ? 8 : 10;
+        const std::vector<double> clean = quick ? grid(short_hop ? 34 : 42, short_hop ? 34 : 42, 1)
+                                                : (short_hop ? grid(31, 35, 1) : grid(37, 41, 1));
+        const std::vector<double> noisy = quick ? grid(short_hop ? 36 : 44, short_hop ? 36 : 44, 1)
+                                                : (short_hop ? grid(28, 44, 4) : grid(36, 48, 4));
+        for (int floating = 0; floating < 2; ++floating) {
+            curves.push_back({short_hop, order, 0, floating != 0, clean});
+            curves.push_back({short_hop, order, 300, floating != 0, noisy});
+        }
+    }
+    std::vector<Point> points;
+    for (size_t c = 0; c < curves.size(); ++c)
+        for (double e : curves[c].es_n0_db) {
+            Point p;
+            p.curve = int(c);
+            p.es_n0_db = e;
+            points.push_back(p);
+        }
+    std::printf("ber: %zu curves, %zu points, %d threads, at least %llu errors or %.1e bits per point, "
+                "%d frames per run\n",
+                curves.size(), points.size(), opt.threads, (unsigned long long)opt.min_errors, opt.max_bits,
+                opt.chunk_frames);
+
+    // A point stops when it has its errors or its bit budget, or when a lower Es/N0 of the
+    // same curve has already run out of budget below the target
+    std::mutex lock;
+    auto done = [&](const Point &p) {
+        return p.errors >= opt.min_errors || double(p.bits) >= opt.max_bits;
+    };
+    auto hopeless = [&](const Point &p) {
+        for (const Point &q : points)
+            if (q.curve == p.curve && q.es_n0_db < p.es_n0_db && q.finished > 0 && done(q) &&
+                q.errors < opt.min_errors && q.started == q.finished)
+                return true;
+        return false;
+    };
+    auto pick = [&]() -> int {
+        int best = -1;
+        for (size_t n = 0; n < points.size(); ++n) {
+            const Point &p = points[n];
+            if (done(p) || hopeless(p)) continue;
+
+            // Estimate the bits still running from the chunks in flight
+            const double per_chunk = p.finished ? double(p.bits) / p.finished : 1e6;
+            const double expected = double(p.bits) + per_chunk * (p.started - p.finished);
+            const double ber = p.bits ? double(p.errors + 1) / double(p.bits) : 1e-3;
+            if (p.started > p.finished && (expected * ber >= double(opt.min_errors) || expected >= opt.max_bits))
+                continue;
+            if (best < 0 || p.started - p.finished < points[best].started - points[best].finished) best = int(n);
+        }
+        return best;
+    };
+
+    const auto start = std::chrono::steady_clock::now();
+    std::vector<std::thread> workers;
+    for (int t = 0; t < opt.threads; ++t) {
+        workers.emplace_back([&]() {
+            for (;;) {
+                int index;
+                uint64_t seed;
+                {
+                    std::lock_guard<std::mutex> guard(lock);
+                    index = pick();
+                    if (index < 0) return;
+                    seed = uint64_t(index) * 1000003 + uint64_t(points[index].started++) + 1;
+                }
+                const Point snapshot = points[index];
+                const Curve &curve = curves[snapshot.curve];
+                const Chunk c = curve.floating ? run_chunk<Float>(curve, snapshot.es_n0_db, seed, opt.chunk_frames)
+                                               : run_chunk<Fixed>(curve, snapshot.es_n0_db, seed, opt.chunk_frames);
+                std::lock_guard<std::mutex> guard(lock);
+                Point &p = points[index];
+                p.bits += c.bits;
+                p.errors += c.errors;
+                p.symbols += c.symbols;
+                p.reacquisitions += c.counters.reacquisitions;
+                p.lock_losses += c.counters.lock_losses;
+                p.crc_errors += c.counters.crc_errors;
+                p.radio_frames += c.counters.radio_frames;
+                p.unlocked += c.locked ? 0 : 1;
+                ++p.finished;
+                const double seconds = std::chrono::duration<double>(std::chrono::steady_clock::now() - start).count();
+                std::printf("ber: [%6.0f s] run %d of %s %s %.0f Hz %.1f dB: %llu errors in %.3e bits so far\n",
+                            seconds, p.finished, curve.short_hop ? "short" : "long", curve.floating ? "float" : "fixed",
+                            curve.linewidth_hz, p.es_n0_db, (unsigned long long)p.errors, double(p.bits));
+                if (done(p) && p.started == p.finished) {
+                    std::printf("ber: [%6.0f s] %s %s %3.0f Hz %5.1f dB: %.3e (%llu errors in %.3e bits, "
+                                "%d runs, %llu reacquisitions)\n",
+                                seconds, curve.short_hop ? "short" : "long ", curve.floating ? "float" : "fixed",
+                                curve.linewidth_hz, p.es_n0_db, double(p.errors) / double(p.bits),
+                                (unsigned long long)p.errors, double(p.bits), p.finished,
+                                (unsigned long long)p.reacquisitions);
+                    std::fflush(stdout);
+                }
+            }
+        });
+    }
+    for (auto &w : workers) w.join();
+
+    // Table of every point
+    std::printf("\nber: results, BER per payload bit of both streams\n");
+    std::printf("variant  order  linewidth  arithmetic  Es/N0    BER        errors  bits       reacq  unlocked\n");
+    for (const Point &p : points) {
+        const Curve &c = curves[p.curve];
+        if (p.started == 0) {
+            std::printf("%-7s  %5d  %6.0f Hz  %-10s  %5.1f    skipped, a lower Es/N0 ran out of budget\n",
+                        c.short_hop ? "short" : "long", c.order, c.linewidth_hz, c.floating ? "float" : "fixed",
+                        p.es_n0_db);
+            continue;
+        }
+        std::printf("%-7s  %5d  %6.0f Hz  %-10s  %5.1f    %.3e  %6llu  %.3e  %5llu  %8d\n",
+                    c.short_hop ? "short" : "long", c.order, c.linewidth_hz, c.floating ? "float" : "fixed",
+                    p.es_n0_db, p.bits ? double(p.errors) / double(p.bits) : 0.0, (unsigned long long)p.errors,
+                    double(p.bits), (unsigned long long)p.reacquisitions, p.unlocked);
+    }
+
+    // Losses at the target, and at the lowest level the floating-point receiver reaches
+    bool target_met = true;
+    std::printf("\nber: implementation loss\n");
+    for (size_t c = 0; c < curves.size(); ++c) {
+        const Curve &fixed = curves[c];
+        if (fixed.floating) continue;
+        size_t f = 0;
+        while (f < curves.size() && !(curves[f].floating && curves[f].short_hop == fixed.short_hop &&
+                                      curves[f].linewidth_hz == fixed.linewidth_hz))
+            ++f;
+        std::vector<const Point *> pf, pq;
+        for (const Point &p : points) {
+            if (p.curve == int(c) && p.started) pf.push_back(&p);
+            if (p.curve == int(f) && p.started) pq.push_back(&p);
+        }
+        const char *name = fixed.short_hop ? "short-hop, 256-QAM" : "long-hop, 1024-QAM";
+
+        // Lowest BER that the floating-point receiver measures with enough errors
+        double floor = 1;
+        for (const Point *p : pq)
+            if (p->errors >= opt.min_errors) floor = std::min(floor, double(p->errors) / double(p->bits));
+        const double at_target_fixed = crossing(pf, opt.target_ber, opt.min_errors);
+        const double at_target_float = crossing(pq, opt.target_ber, opt.min_errors);
+        if (!std::isnan(at_target_float)) {
+            const double loss = at_target_fixed - at_target_float;
+            std::printf("ber: %s, %.0f Hz: at %.0e, float %.2f dB, fixed %.2f dB, loss %.2f dB\n", name,
+                        fixed.linewidth_hz, opt.target_ber, at_target_float, at_target_fixed, loss);
+            if (fixed.linewidth_hz == 300 && !(loss <= 0.5)) target_met = false;
+        } else {
+            std::printf("ber: %s, %.0f Hz: the floating-point receiver has no %.0e point\n", name,
+                        fixed.linewidth_hz, opt.target_ber);
+            if (fixed.linewidth_hz == 300) target_met = false;
+        }
+
+        // Use twice the floor, where the floating-point curve still falls
+        const double level = 2 * floor;
+        if (floor < 1 && std::isnan(at_target_float)) {
+            const double lf = crossing(pq, level, opt.min_errors), lx = crossing(pf, level, opt.min_errors);
+            if (std::isnan(lf))
+                std::printf("ber: %s, %.0f Hz: no crossing of %.2e on the floating-point curve\n", name,
+                            fixed.linewidth_hz, level);
+            else if (std::isnan(lx))
+                std::printf("ber: %s, %.0f Hz: at %.2e, float %.2f dB, the bit-exact receiver never reaches it\n",
+                            name, fixed.linewidth_hz, level, lf);
+            else
+                std::printf("ber: %s, %.0f Hz: at %.2e (twice the floating-point floor), float %.2f dB, "
+                            "fixed %.2f dB, loss %.2f dB\n",
+                            name, fixed.linewidth_hz, level, lf, lx, lx - lf);
+        }
+    }
+    const double seconds = std::chrono::duration<double>(std::chrono::steady_clock::now() - start).count();
+    std::printf("ber: finished in %.0f s\n", seconds);
+    if (!target_met) {
+        std::printf("ber: FAILED, the loss target of 0.5 dB at %.0e with four 300 Hz oscillators is not met\n",
+                    opt.target_ber);
+        return 1;
+    }
+    std::printf("ber: passed\n");
+    return 0;
 }

@@ -31,6 +31,7 @@ int trm_sent_length(void *scenario, int index);
 int trm_sent_byte(void *scenario, int index, int offset);
 
 // Receiver on the same samples, arithmetic 0 bit-exact, 1 floating point
+int trm_rx_start(void *scenario, int chain, long long sample);
 int trm_rx_run(void *scenario, int arithmetic);
 int trm_rx_count(void *scenario, int probe);
 double trm_rx_field(void *scenario, int probe, int index, int field);

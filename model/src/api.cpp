@@ -1,6 +1,7 @@
 // Model interface for DPI-C
 #include "trm_api.h"
 
+#include <array>
 #include <memory>
 #include <string>
 
@@ -9,6 +10,79 @@
 #include "transmitter.h"
 
 namespace trm {
+
+// Probe records of one receiver run, every field as a double
+struct ProbeStore {
+    using Record = std::array<double, 10>;
+    std::vector<Record> probes[TRM_PROBES];
+    std::vector<std::vector<uint8_t>> frames;
+};
+
+template <class N>
+class ProbeSink : public RxSink<N> {
+public:
+    explicit ProbeSink(ProbeStore &store) : store_(store) {}
+
+    void timing(int chain, const TimingSymbol<N> &s) override {
+        store_.probes[TRM_PROBE_TR0 + chain].push_back(
+            {N::real(s.on.re), N::real(s.on.im), N::real(s.mid.re), N::real(s.mid.im), 0, double(s.count)});
+    }
+
+    // Mark the symbol that the hit names, which is the previous one
+    void header_hit(int chain, const HeaderHit &hit) override {
+        auto &records = store_.probes[TRM_PROBE_TR0 + chain];
+        for (size_t n = records.size(); n-- > 0 && n + 4 > records.size();) {
+            if (uint16_t(records[n][5]) == hit.count) {
+                records[n][4] = 1;
+                break;
+            }
+        }
+    }
+
+    void equalizer_input(const AlignedSymbol<N> &s, bool frame) override {
+        ProbeStore::Record r{};
+        for (int j = 0; j < 2; ++j) {
+            r[4 * j] = N::real(s.on[j].re);
+            r[4 * j + 1] = N::real(s.on[j].im);
+            r[4 * j + 2] = N::real(s.mid[j].re);
+            r[4 * j + 3] = N::real(s.mid[j].im);
+        }
+        r[8] = s.index;
+        r[9] = frame;
+        store_.probes[TRM_PROBE_EQ_IN].push_back(r);
+    }
+
+    void refined(const RefinedOutput<N> &out) override {
+        store_.probes[TRM_PROBE_REFINED].push_back({N::real(out.y[0].re), N::real(out.y[0].im), N::real(out.y[1].re),
+                                                    N::real(out.y[1].im), double(out.index), double(out.frame)});
+    }
+
+    void decision(const SoftSymbol<N> *soft, int index, bool, bool) override {
+        store_.probes[TRM_PROBE_DECISION].push_back(
+            {double(soft[0].decision.bits), double(soft[1].decision.bits), N::real(soft[0].decision.point.re),
+             N::real(soft[0].decision.point.im), N::real(soft[1].decision.point.re),
+             N::real(soft[1].decision.point.im), double(index)});
+    }
+
+    void link_byte(int value, bool brk) override {
+        store_.probes[TRM_PROBE_PAYLOAD].push_back({double(value), double(brk)});
+    }
+
+    void customer_frame(const std::vector<uint8_t> &frame) override { store_.frames.push_back(frame); }
+
+private:
+    ProbeStore &store_;
+};
+
+// One receiver over the scenario's samples, with its own probes
+template <class N>
+struct RxRun {
+    ProbeStore store;
+    ProbeSink<N> sink{store};
+    Receiver<N> receiver;
+    size_t next[2] = {0, 0};
+    explicit RxRun(const RxSettings &settings) : receiver(settings, &sink) {}
+};
 
 struct Scenario {
     bool short_hop;
@@ -28,6 +102,43 @@ struct Scenario {
     FrameSymbols frame;
     int cursor = FRAME_LEN;
     std::vector<AdcSample> samples[2];
+
+    // receiver runs, bit-exact and floating point
+    long long rx_start[2] = {0, 0};
+    std::unique_ptr<RxRun<Fixed>> rx_fixed;
+    std::unique_ptr<RxRun<Float>> rx_float;
+    int rx_last = 0;
+
+    const ProbeStore *store() const {
+        if (rx_last == 1) return rx_float ? &rx_float->store : nullptr;
+        return rx_fixed ? &rx_fixed->store : nullptr;
+    }
+    const RxCounters *counters() const {
+        if (rx_last == 1) return rx_float ? &rx_float->receiver.counters() : nullptr;
+        return rx_fixed ? &rx_fixed->receiver.counters() : nullptr;
+    }
+    const Delineator *delineator() const {
+        if (rx_last == 1) return rx_float ? &rx_float->receiver.delineator() : nullptr;
+        return rx_fixed ? &rx_fixed->receiver.delineator() : nullptr;
+    }
+
+    // Feed every new sample of both chains in the order of their DCO edges
+    template <class N>
+    void run(RxRun<N> &run) {
+        for (int j = 0; j < 2; ++j)
+            if (run.next[j] < size_t(rx_start[j])) run.next[j] = size_t(rx_start[j]);
+        for (;;) {
+            int chain = -1;
+            for (int j = 0; j < 2; ++j) {
+                if (run.next[j] >= samples[j].size()) continue;
+                if (chain < 0 || samples[j][run.next[j]].edge_ps < samples[chain][run.next[chain]].edge_ps)
+                    chain = j;
+            }
+            if (chain < 0) return;
+            const AdcSample &a = samples[chain][run.next[chain]++];
+            run.receiver.sample(chain, a.i_code, a.q_code, a.edge_ps);
+        }
+    }
 
     void start() {
         source = std::make_unique<TrafficSource>(seed * 3 + 11, min_length, max_length, traffic);
@@ -147,19 +258,76 @@ int trm_sent_byte(void *scenario, int index, int offset) {
     return s->link->sent()[index][offset];
 }
 
-// The receiver is assembled from the unit models, so it refuses to run until they exist.
-int trm_rx_run(void *, int) { return -1; }
-int trm_rx_count(void *, int) { return 0; }
-double trm_rx_field(void *, int, int, int) { return 0; }
-int trm_rx_frames(void *) { return 0; }
-int trm_rx_frame_length(void *, int) { return -1; }
-int trm_rx_frame_byte(void *, int, int) { return -1; }
-long long trm_rx_counter(void *, int) { return 0; }
+int trm_rx_start(void *scenario, int chain, long long sample) {
+    Scenario *s = cast(scenario);
+    if (s->rx_fixed || s->rx_float || sample < 0) return -1;
+    s->rx_start[chain & 1] = sample;
+    return 0;
+}
+
+int trm_rx_run(void *scenario, int arithmetic) {
+    Scenario *s = cast(scenario);
+    if (!trm::missing_units().empty()) return -1;
+    const trm::RxSettings settings = trm::RxSettings::defaults(s->short_hop, s->order);
+    s->rx_last = arithmetic ? 1 : 0;
+    if (arithmetic) {
+        if (!s->rx_float) s->rx_float = std::make_unique<trm::RxRun<trm::Float>>(settings);
+        s->run(*s->rx_float);
+    } else {
+        if (!s->rx_fixed) s->rx_fixed = std::make_unique<trm::RxRun<trm::Fixed>>(settings);
+        s->run(*s->rx_fixed);
+    }
+    return 0;
+}
+
+int trm_rx_count(void *scenario, int probe) {
+    const trm::ProbeStore *store = cast(scenario)->store();
+    if (!store || probe < 0 || probe >= TRM_PROBES) return 0;
+    return int(store->probes[probe].size());
+}
+
+double trm_rx_field(void *scenario, int probe, int index, int field) {
+    if (index < 0 || field < 0 || field >= 10 || index >= trm_rx_count(scenario, probe)) return 0;
+    return cast(scenario)->store()->probes[probe][index][field];
+}
+
+int trm_rx_frames(void *scenario) {
+    const trm::ProbeStore *store = cast(scenario)->store();
+    return store ? int(store->frames.size()) : 0;
+}
+
+int trm_rx_frame_length(void *scenario, int index) {
+    const trm::ProbeStore *store = cast(scenario)->store();
+    if (!store || index < 0 || index >= int(store->frames.size())) return -1;
+    return int(store->frames[index].size());
+}
+
+int trm_rx_frame_byte(void *scenario, int index, int offset) {
+    if (offset < 0 || offset >= trm_rx_frame_length(scenario, index)) return -1;
+    return cast(scenario)->store()->frames[index][offset];
+}
+
+long long trm_rx_counter(void *scenario, int counter) {
+    const Scenario *s = cast(scenario);
+    const trm::RxCounters *c = s->counters();
+    const trm::Delineator *d = s->delineator();
+    if (!c) return 0;
+    switch (counter) {
+    case TRM_COUNT_FRAME_LOCKS: return (long long)c->frame_locks;
+    case TRM_COUNT_RADIO_FRAMES: return (long long)c->radio_frames;
+    case TRM_COUNT_CRC_ERRORS: return (long long)c->crc_errors;
+    case TRM_COUNT_PILOT_ERRORS: return (long long)c->pilot_errors;
+    case TRM_COUNT_HEADER_ERRORS: return (long long)c->header_errors;
+    case TRM_COUNT_FCS_DROPS: return (long long)d->fcs_drops;
+    case TRM_COUNT_ABORTS: return (long long)d->aborts;
+    case TRM_COUNT_PAYLOAD_BYTES: return (long long)c->payload_bytes;
+    default: return 0;
+    }
+}
 
 const char *trm_rx_missing(void) {
     static std::string text;
     text = trm::missing_units();
-    if (text.empty()) text = "assembly";
     return text.c_str();
 }
 

@@ -425,7 +425,7 @@ void test_api() {
     }
     check(peak > 600 && peak < 2048, "ADC codes within range", std::to_string(peak));
     check(trm_sent_count(s) > 0 && trm_sent_length(s, 0) >= 64, "sent frames recorded");
-    check(trm_rx_run(s, 0) == -1 && std::strlen(trm_rx_missing()) > 0, "receiver refuses while units are missing",
+    check(trm_rx_run(s, 0) == 0 && std::strlen(trm_rx_missing()) == 0, "receiver runs with every unit present",
           trm_rx_missing());
     trm_destroy(s);
 }

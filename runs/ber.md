@@ -9,3 +9,60 @@ ber: FAILED, every unit is present but the end-to-end assembly is not written
 The unit models of timing recovery, equalizer and tracker, slicer and deframer are present in model/rx, but they are not yet joined into one receiver that runs on the scenario's ADC samples. No implementation-loss figure exists yet.
 
 The floating-point symbol-level study (see the phase-study record) shows that the floating-point receiver floors at about 8e-2 (long-hop, 1024-QAM) and 2.6e-3 (short-hop, 256-QAM) with four 300 Hz oscillators, so the loss at 1e-6 cannot be measured against it even once the assembly exists.
+
+# make ber, assembled receiver
+
+The end-to-end receiver is assembled (`model/src/receiver.cpp`) and `make ber` runs the bit-exact and floating-point receivers side by side over both variants at their top order, with and without four 300 Hz oscillators, on 15 threads. A point stops at 100 errors or at its bit budget.
+
+```
+make model
+make ber                                              # full plan
+build/model/ber --plan quick --max-bits 1e7 --frames 30 --threads 8
+```
+
+With the committed tracker model the bit-exact receiver does not hold the phase, even without phase noise, while the floating-point receiver works. Quick plan, one point per curve:
+
+```
+long        10       0 Hz  fixed        42.0    2.991e-01  677611  2.265e+06      1         0
+long        10       0 Hz  float        42.0    0.000e+00       0  1.200e+07      0         0
+short        8       0 Hz  fixed        34.0    2.421e-01  345252  1.426e+06      1         0
+short        8       0 Hz  float        34.0    1.574e-07       2  1.270e+07      0         0
+```
+
+The cause is the oscillator projection in `TrkLoop`. It removes the combination `theta_00 - theta_01 - theta_10 + theta_11` from the detector outputs, and then each path's proportional and integral update is shifted with `floor_shr` separately. The four rounding errors do not cancel in that combination, so it takes a random walk in the integrators, which the loop can no longer see or correct. The phase combination was seen to drift by about 130 degrees within 5 ms at 16-QAM and 40 dB with no phase noise. The floating-point receiver does not round, so it is unaffected. The fix is to shift three paths and form the fourth update as `u_11 = u_01 + u_10 - u_00`, for the proportional and the integral terms alike, in the model and the RTL. It was tried on a local copy of the tracker model only, and the repository still holds the unfixed unit, so `make model-test` fails its end-to-end tests until the tracker model is changed.
+
+Figures with the fix, from `ber --max-bits 6e7 --frames 80` built against the patched copy (6 minutes on a shared machine):
+
+| Curve | Float | Bit-exact | Loss |
+|---|---|---|---|
+| Short-hop 256-QAM, no phase noise, BER 1e-6 | 33.30 dB | 33.32 dB | 0.02 dB |
+| Short-hop 256-QAM, 300 Hz, BER 7.5e-3 (twice the float floor) | 30.90 dB | 33.15 dB | 2.25 dB |
+| Long-hop 1024-QAM, 300 Hz, floor at 36 to 48 dB | 1.29e-1 to 1.38e-1 | 1.55e-1 to 1.61e-1 | no crossing |
+| Long-hop 1024-QAM, no phase noise, BER 1e-6 | 39.42 dB | 39.83 dB | 0.41 dB |
+
+```
+short        8       0 Hz  fixed        33.0    2.494e-06     110  4.411e+07      0         0
+short        8       0 Hz  fixed        34.0    1.428e-07       9  6.301e+07      0         0
+short        8       0 Hz  float        33.0    1.904e-06     108  5.671e+07      0         0
+short        8       0 Hz  float        34.0    2.222e-07      14  6.301e+07      0         0
+short        8     300 Hz  fixed        40.0    3.782e-03   23828  6.301e+06      0         0
+short        8     300 Hz  float        40.0    3.731e-03   23506  6.301e+06      0         0
+ber: short-hop, 256-QAM, 0 Hz: at 1e-06, float 33.30 dB, fixed 33.32 dB, loss 0.02 dB
+ber: short-hop, 256-QAM, 300 Hz: at 7.46e-03 (twice the floating-point floor), float 30.90 dB, fixed 33.15 dB, loss 2.25 dB
+```
+
+The long-hop row without phase noise comes from a second run of the same binary with the 1024-QAM grid moved to 37 to 41 dB (`--variant long --max-bits 4e7 --frames 80`), because the full plan's grid of 42 to 46 dB saw no error in 6.2e7 bits per point. Its 40 dB points hold 31 (bit-exact) and 11 (floating point) errors, fewer than 100, so that crossing is less certain. The plan in `model/ber/ber.cpp` now uses 37 to 41 dB.
+
+The target of 0.5 dB at 1e-6 with four 300 Hz oscillators is not met, because neither receiver has a 1e-6 point at either top order. The floating-point floors are about 1.3e-1 (long-hop) and 3.7e-3 (short-hop). At 1024-QAM both curves are flat from 36 to 48 dB, so no loss in dB can be read. The 34 dB short-hop points have fewer than 100 errors (9 and 14), and the interpolation at 1e-6 uses the 33 dB points, which have more than 100.
+
+Earlier runs on the way, all with the unit models of the time:
+
+| Setting | Change | Effect |
+|---|---|---|
+| Header correlator threshold | 48 to 96 | about 60 false hits per 100 frames at 16-QAM removed |
+| Timing loop shifts | 6 and 16 to 2 and 14 | 1024-QAM at 46 dB, 0 Hz: BER 0.28 to 0 in 1.8e6 bits |
+| LMS step shift | 8 to 0 | 1024-QAM at 42 dB, 0 Hz: BER 8e-3 to 7e-5 |
+| Tracker proportional shift, long-hop | 3 to 4 | bursts of 100 to 400 errors in 200-symbol spans at 46 dB gone (6 seeds of 1.3e7 bits) |
+| Tracker integral shift | 10 and 16 to 13 | 256-QAM, 40 dB, 300 Hz: 2.6e-2 and 3.5e-2 to 8e-3 |
+
+Not run: the full `make ber` plan with the committed tracker model to its end (it was stopped, since the quick plan already shows the failure), the long-hop no-phase-noise curve below 42 dB, the non-ideal channel, carrier offsets, and clock offsets.
