@@ -13,8 +13,9 @@ Two modules hold these paths, and ``rx_shell`` instantiates both:
 =================  =======================  =====================================
 Module             Domains                  Contents
 =================  =======================  =====================================
-``mac_top``        core, eth                delineation, FCS check, payload FIFO,
-                                            MAC transmit, RGMII, MDIO, MAC registers
+``mac_top``        core, eth                link byte FIFO, delineation, FCS check,
+                                            frame store, MAC transmit, RGMII, MDIO,
+                                            MAC registers
 ``capture_top``    core, sdram, bus         capture FIFO, packer, SDRAM
                                             controller, read-back FIFO, capture
                                             registers
@@ -31,12 +32,13 @@ Port                  Width  Dir   Domain  Meaning
 ====================  =====  ====  ======  ==========================================
 ``core_clk``          1      in    core    75 MHz
 ``core_rst_n``        1      in    core    core domain reset
-``pay_valid``         1      in    core    link byte available
-``pay_data``          8      in    core    link byte
+``pay_valid``         1      in    core    one or two link bytes available
+``pay_data``          16     in    core    link bytes, the earlier one in bits 7:0
+``pay_pair``          1      in    core    both bytes are valid, else only bits 7:0
 ``pay_break``         1      in    core    byte stream discontinuous before the
                                            next byte
-``pay_ready``         1      out   core    the shell takes a byte in this cycle
-                                           when ``pay_valid`` is high
+``pay_ready``         1      out   core    the shell takes the transfer in this
+                                           cycle when ``pay_valid`` is high
 ``eth_clk``           1      in    eth     125 MHz
 ``eth_clk90``         1      in    eth     125 MHz, 90 degrees after ``eth_clk``
 ``eth_rst_n``         1      in    eth     Ethernet domain reset
@@ -136,93 +138,126 @@ Counter clear while the counter increments     The clear takes the count seen at
 Payload path
 ~~~~~~~~~~~~
 
-The delineator runs on ``core_clk`` and follows the encapsulation of the link
-byte stream section. It checks the cHEC of every byte position in HUNT, needs
-one more good header in PRESYNC, and delivers frames only in SYNC. The cHEC is
-taken MSB first, like the PLI. A header whose cHEC is right but whose PLI is
-above 2,000 is counted as oversize, and any other bad header as a header
-error. Both return the delineator to HUNT. The delineator also returns to
-HUNT on ``pay_break`` and whenever ``pay_ready`` rises again, because the core
-drops bytes while ``pay_ready`` is low.
+The core hands over up to two link bytes per ``core_clk`` cycle. They enter
+the link byte FIFO (``pay_link_fifo``), a Gray-pointer crossing of 2,048
+entries of 18 bits. Each entry holds one transfer, the two bytes, the pair
+flag and a break flag. A ``pay_break`` is kept until the next entry and
+marks it. The Ethernet side unpacks the entries into one byte per
+``eth_clk`` cycle, which is 125 MB/s against the 95.3 MB/s of the short-hop
+link stream.
 
-Each frame is written into the payload FIFO while its CRC-32 runs. After the
-last byte the FCS residue decides. A good frame is committed, so its bytes and
-an end mark become visible to the Ethernet side. A bad or aborted frame is
-discarded by moving the write pointer back to the last commit. A frame that
-finds the FIFO full is dropped whole and counted as an overflow, so the
-delineator keeps its lock.
+The delineator (``gfp_delineator``) runs on ``eth_clk`` and follows the
+encapsulation of the link byte stream section. It checks the cHEC of every
+byte position in HUNT, needs one more good header in PRESYNC, and delivers
+frames only in SYNC. The cHEC is taken MSB first, like the PLI. A header
+whose cHEC is right but whose PLI is above 2,000 is counted as oversize, and
+any other bad header as a header error. Both return the delineator to HUNT,
+and so does a byte that carries a break. The FCS residue is compared one
+cycle after the last byte.
+
+Each frame is written into the frame store (``pay_fifo``) while its CRC-32
+runs. A good frame is committed, so its bytes and an end mark become visible
+to the MAC. A bad or aborted frame is discarded by moving the write pointer
+back to the last commit. A frame that finds the store full is dropped whole
+and counted as an overflow, so the delineator keeps its lock. The store, the
+delineator and the MAC share ``eth_clk``, so a commit needs no crossing.
 
 The MAC starts a frame only when it is committed, so RGMII never underruns.
 It sends 7 bytes of 0x55, the SFD 0xD5, the frame as stored with its FCS, and
-then holds TX_EN low for at least 12 byte times. TXD and TX_CTL leave through
+then holds TX_EN low for exactly 12 byte times. TXD and TX_CTL leave through
 ODDRX1F cells on ``eth_clk``, and TXC through an ODDRX1F on ``eth_clk90``,
 which centres the clock on the data at the pins.
 
 The MDIO master runs MDC at 125 MHz / 64 = 1.95 MHz. It drives MDIO while MDC
 is low and samples read data at the rising edge of MDC.
 
-Payload FIFO depth
-^^^^^^^^^^^^^^^^^^
+Payload rates and depths
+^^^^^^^^^^^^^^^^^^^^^^^^
 
-The FIFO holds 32,768 entries of 9 bits (a byte and an end mark), which is 16
-EBR. The Ethernet side drains faster than the link fills at every frame
-length. The link carries L + 4 bytes per frame at 95.3 MB/s (762.1 Mb/s
-short-hop), and the wire needs L + 20 bytes (preamble, SFD and gap) at
-125 MB/s.
+``pay_ready`` is high whenever the link byte FIFO has room, so in normal
+operation the core never holds a byte. The core emits its bytes in bursts.
+In the worst case of the frame format, a whole short-hop radio frame of
+payload (2 x 3,902 = 7,804 bytes) arrives at two bytes per clock, 150 MB/s,
+for 3,902 clocks (52.0 us). The Ethernet side takes one byte per 8 ns, so
+it removes 6,504 bytes meanwhile, and the FIFO peaks at 1,300 bytes, which is
+650 entries. The 2,048 entries cover 3.1 such bursts back to back. A
+long-hop radio frame at 1024-QAM (9,756 bytes) would peak at 813 entries.
 
-============  ==================  ==================
-Frame (L)     Link time           Wire time
-============  ==================  ==================
-64 bytes      0.714 us            0.672 us
-1,518 bytes   15.97 us            12.30 us
-2,000 bytes   21.03 us            16.16 us
-============  ==================  ==================
+The wire must drain faster than the link fills at every frame length. The
+link carries L + 4 bytes per frame at 95.3 MB/s, and the wire needs L + 20
+bytes at 125 MB/s.
 
-The smallest margin is 5.9 % at 64-byte frames, so the backlog never grows on
-average. The FIFO must hold the frame being written (2,000 bytes), the frame
-being sent (2,000 bytes) and the burst by which the core can run ahead of the
-wire. That burst is bounded by one radio frame of payload, 2 x 4,878 = 9,756
-bytes at 1024-QAM, even if it arrived at once. The sum is 13,756 bytes, so
-32,768 entries leave a factor of 2.4. The budget allows 32 EBR.
+============  ==================  ==================  ========
+Frame (L)     Link time           Wire time           Margin
+============  ==================  ==================  ========
+64 bytes      0.714 us            0.672 us            5.8 %
+1,518 bytes   15.97 us            12.30 us            23 %
+2,000 bytes   21.03 us            16.16 us            23 %
+============  ==================  ==================  ========
 
-``pay_ready`` stays high in normal operation, including a full FIFO. It is
-low only during a reset of the core domain and during the flush after a reset
-of either domain, as given below. After a core reset this lasts until the MAC
-has sent every committed frame, at most 32,768 bytes or about 270 us.
-
-Note that an 8-bit ``pay_data`` at 75 MHz carries at most 600 Mb/s, while the
-short-hop payload is 762.1 Mb/s (95.3 MB/s, or 1.27 bytes per core clock).
-The requirement's rate of about 760 Mb/s is kept, so the short-hop image needs
-two bytes per clock at this port. The delineator takes one byte per clock in
-this release.
+The frame store holds 16,384 entries of 9 bits (a byte and an end mark) in
+nine EBR, one bit per block, so that the read needs no block select. During
+the burst above, 64-byte frames arrive at 117.6 MB/s of frame bytes and leave
+at 95.2 MB/s, so the store grows by at most 0.31 bytes per link byte, which
+is 2,400 bytes for one radio frame. With the frame being written and the
+frame being sent (2,000 bytes each) it must hold 6,400 bytes, so 16,384
+entries leave a factor of 2.5. The payload path takes 11 of its 32 EBR.
 
 Resets
 ^^^^^^
 
-The payload FIFO is the one crossing that does not flush both sides on a reset
-of either domain. A flush handshake between the two sides clears the pointers
-instead, and the committed pointer survives a core reset.
+The pointers of the link byte FIFO follow the Ethernet reset only, on both
+sides. A core reset leaves every entry that was written before it, and the
+first entry after it carries a break.
 
 ===================  ==========================================================
 Reset                Outcome
 ===================  ==========================================================
-core domain alone    The frame being delineated is discarded. ``pay_ready``
-                     falls. The Ethernet side sends every frame that was
-                     committed before the reset, whole, and only then both sides
-                     clear their pointers. ``pay_ready`` rises after that, and
-                     the delineator starts in HUNT. The core counters read 0.
+core domain alone    ``pay_ready`` falls. Every link byte that the shell took
+                     before the reset is still delineated, so every frame that
+                     was complete is sent whole. The frame that the reset cut
+                     is aborted at the break and counted in ``FRAMES_ABORTED``.
+                     The delineator then starts in HUNT. ``pay_ready`` rises two
+                     core clocks after the reset ends. The counters are kept,
+                     and ``CORE_RESETS`` counts the reset.
 eth domain alone     The frame on the wire is cut, since TX_EN falls with the
-                     reset. Every frame in the FIFO, committed or not, is
-                     discarded and never sent, so nothing is sent twice. The
-                     core side holds ``pay_ready`` low until both sides have
-                     cleared their pointers. ``FIFO_FLUSHES`` does not count
-                     this case, because it is reset too.
+                     reset. The link byte FIFO is emptied on both sides and the
+                     frame store is cleared, so every frame in the shell is lost
+                     and none is sent twice. ``pay_ready`` is low until the FIFO
+                     has restarted. Every register returns to its reset value.
 both                 Both sides start empty.
 ===================  ==========================================================
 
-A frame committed less than about 40 ns before a core reset can still be
-discarded instead of sent, because its commit has not crossed yet. It is never
-sent in part.
+A frame cut by an Ethernet reset fails its FCS at the link partner. Every
+other frame on RGMII is whole and correct across any reset.
+
+The sampling register behind ``pay_valid`` has no core reset, because a core
+reset can clear ``pay_valid`` at any moment and the pointers must not see a
+half-taken transfer. That register can go metastable once at the reset and
+resolves within the cycle. A byte it takes then belongs to the frame that the
+break aborts.
+
+Crossings
+^^^^^^^^^
+
+Since nextpnr does not honour false paths, each routed path between the
+domains must stay below the bound, which is one period of the destination
+clock.
+
+====================  ======================================  ============================  ==========
+From, to              Signals                                 Mechanism                     Bound (ns)
+====================  ======================================  ============================  ==========
+core, eth             link byte FIFO write pointer, entries   Gray pointer, FIFO RAM        8
+eth, core             link byte FIFO read pointer             Gray pointer                  13.3
+eth, core             Ethernet reset                          ``reset_sync``                13.3
+core, eth             core reset as a status level            two-flop synchronizer         8
+core, sdram           record FIFO pointers, records           Gray pointers, FIFO RAM       7.5
+sdram, core           record FIFO read pointer, ``armed``     Gray pointer, synchronizer    13.3
+core, sdram           record overflow count                   Gray count, three flops       7.5
+sdram, bus            read-back FIFO pointers, words          Gray pointers, FIFO RAM       20
+bus, sdram            read-back FIFO read pointer             Gray pointer                  7.5
+sdram, bus            ``capturing``                           two-flop synchronizer         20
+====================  ======================================  ============================  ==========
 
 Capture path
 ~~~~~~~~~~~~
@@ -294,30 +329,46 @@ tIS, tIH   1.5, 0.8 ns                  1.5, 0.8 ns
 power-up   100 us       200 us          100 us
 =========  ===========  ==============  ==============
 
-Every SDRAM output comes from a register with the ``syn_useioff`` attribute,
-one register per pin and one output-enable register per DQ bit, so that
-nextpnr can place each in its I/O cell. DQ inputs are registered the same
-way. The memory clock leaves through an ODDRX1F on ``sdram_clk_shifted``.
+Every SDRAM output and DQ input comes from a register with the
+``syn_useioff`` attribute, one register per pin, so that nextpnr places each
+in its I/O cell. The memory clock leaves through an ODDRX1F on
+``sdram_clk_shifted``.
 
 I/O timing budget
 ^^^^^^^^^^^^^^^^^
 
 The budget assumes 4.5 ns from clock to pad for every output (the memory clock
-included), 0.5 ns of trace each way and ``sdram_clk_shifted`` 3.0 ns after
-``sdram_clk``. These figures are assumed, since nextpnr does not time I/O.
+included), 0.5 ns of trace each way and the SDRAM figures of the table above.
+These figures are assumed, since nextpnr does not time I/O. With the memory
+clock φ after ``sdram_clk``, a command launched at 0 reaches the memory at
+5.0 ns and the memory clock at φ + 5.0 ns. Beat 0 of a read is valid at the
+pins from φ + 25.9 ns (two clocks and tAC after the command edge, plus the
+trace) to φ + 30.7 ns (three clocks and tOH), and the I/O register takes it
+at 30.0 ns, four clocks after the command leaves its I/O register
+(``READ_CAPTURE``).
 
-=======================  ========================================  ========
-Path                     Window                                    Margin
-=======================  ========================================  ========
-command and write setup  clock 3.0 ns after the data               1.5 ns
-command and write hold   next data 4.5 ns after the clock          3.7 ns
-read data, beat 0        valid 28.9 ns to 33.7 ns after launch,    1.1 ns,
-                         taken at 30.0 ns                          3.7 ns
-=======================  ========================================  ========
+=======================  =============  =================  =================
+Path                     Limit          φ = 3.75 ns (PLL   φ = 2.81 ns
+                                        B as built)
+=======================  =============  =================  =================
+command and write setup  φ - tIS        2.25 ns            1.31 ns
+command and write hold   7.5 - φ - tIH  2.95 ns            3.89 ns
+read data setup          4.1 - φ        0.35 ns            1.29 ns
+read data hold           φ + 0.7        4.45 ns            3.51 ns
+=======================  =============  =================  =================
 
-The read data is taken four clocks after the command leaves its I/O register
-(``READ_CAPTURE``). A change of the clock phase or of the board delays moves
-this window and must be checked against the same figures.
+The phase set in PLL B (``CLKOS_CPHASE`` 4, 3.75 ns) leaves only 0.35 ns of
+read setup. A lag of 2.81 ns (``CLKOS_CPHASE`` 3 and ``CLKOS_FPHASE`` 4, one
+and a half VCO periods) balances command setup and read setup at 1.3 ns. A
+change of the clock phase or of the board delays moves these windows and must
+be checked against the same figures.
+
+Every SDRAM output and every DQ input comes from a register in its I/O cell.
+The output enables of DQ are fabric registers, one per pin, because nextpnr
+inserts an inverter between an inferred tristate buffer and the pin, which
+keeps the enable register out of the I/O cell. The controller leaves at least
+one idle clock between the last read beat and the first driven write beat,
+so the longer enable path only moves the turn-on within that idle clock.
 
 Capture resets
 ^^^^^^^^^^^^^^

@@ -107,7 +107,10 @@ module capture_top #(
 
     // Packer and word queue
     logic        pack_restart, records_allowed, pack_flush;
+    logic        arm_request, stop_request, readback_request;
     logic        record_take;
+    logic        record_held_valid;
+    logic [43:0] record_held;
     logic        word_valid, word_space, pack_empty;
     logic [31:0] word;
     logic [31:0] word_queue [32];
@@ -115,24 +118,39 @@ module capture_top #(
     logic [5:0]  queue_count;
     logic        queue_pop;
 
-    assign records_allowed = bits_left >= 30'd44;
     assign pack_flush      = capture_state == CAP_FLUSH;
     assign word_space      = queue_count < 6'd30;
 
     capture_pack packer (
         .clk(sdram_clk), .rst_n(sdram_rst_n),
         .restart(pack_restart),
-        .record_available(!record_empty && (capture_state == CAP_RUN
-                                            || capture_state == CAP_STOP_WAIT
-                                            || capture_state == CAP_DRAIN)),
-        .record(record_data), .record_take,
+        .record_available(record_held_valid && (capture_state == CAP_RUN
+                                                || capture_state == CAP_STOP_WAIT
+                                                || capture_state == CAP_DRAIN)),
+        .record(record_held), .record_take,
         .records_allowed, .flush(pack_flush),
         .word_valid, .word, .word_space, .empty(pack_empty)
     );
 
-    // Drop what is left in the FIFO once memory is full
-    assign record_read = record_take
-                         || (capture_state == CAP_DRAIN && !records_allowed && !record_empty);
+    // Hold the next record in a register, so that the packer shift starts
+    // from a register rather than from the block RAM output. Once memory is
+    // full, drop what is left.
+    logic record_dropping;
+
+    assign record_dropping = capture_state == CAP_DRAIN && !records_allowed;
+    assign record_read     = !record_empty && (!record_held_valid || record_take || record_dropping);
+
+    always_ff @(posedge sdram_clk or negedge record_read_rst_n) begin
+        if (!record_read_rst_n) begin
+            record_held_valid <= 1'b0;
+            record_held       <= '0;
+        end else if (record_read) begin
+            record_held_valid <= 1'b1;
+            record_held       <= record_data;
+        end else if (record_take || record_dropping) begin
+            record_held_valid <= 1'b0;
+        end
+    end
 
     always_ff @(posedge sdram_clk) begin
         if (word_valid) word_queue[queue_tail] <= word;
@@ -158,13 +176,16 @@ module capture_top #(
 
     assign queue_pop = write_next;
 
-    // Write requests, full bursts while running and the rest at the end
-    logic [5:0] words_available;
+    // Write requests, full bursts while running and the rest at the end.
+    // Words are counted as promised once a request is accepted, so the
+    // request can be registered one cycle ahead of the controller.
+    logic [5:0] free_words;
     logic       write_wanted;
+    logic [3:0] write_words;
 
-    assign words_available = queue_count - 6'(queue_pop);
-    assign write_wanted    = capturing && (words_available >= 6'd8
-                             || (pack_flush && pack_empty && !word_valid && words_available != 6'd0));
+    assign write_wanted = capturing && (free_words >= 6'd8
+                          || (pack_flush && pack_empty && !word_valid && free_words != 6'd0));
+    assign write_words  = (free_words >= 6'd8) ? 4'd8 : 4'(free_words);
 
     // Read-back engine
     typedef enum logic [1:0] {RB_IDLE, RB_FLUSH, RB_RUN} readback_state_t;
@@ -184,10 +205,22 @@ module capture_top #(
     assign readback_wanted = readback_state == RB_RUN && !readback_last_burst
                              && readback_level <= READBACK_LEVEL_WIDTH'(READBACK_DEPTH - 16);
 
-    assign request         = write_wanted || (!capturing && readback_wanted);
-    assign request_write   = write_wanted;
-    assign request_address = write_wanted ? write_address : readback_address;
-    assign request_words   = (words_available >= 6'd8) ? 4'd8 : 4'(words_available);
+    // Register the request, and drop it in the cycle after an accept while
+    // the counts and addresses catch up
+    always_ff @(posedge sdram_clk or negedge sdram_rst_n) begin
+        if (!sdram_rst_n) begin
+            request         <= 1'b0;
+            request_write   <= 1'b0;
+            request_address <= '0;
+            request_words   <= '0;
+        end else begin
+            request         <= (write_wanted || (!capturing && readback_wanted))
+                               && !request_accept && !pack_restart && !readback_request;
+            request_write   <= write_wanted;
+            request_address <= write_wanted ? write_address : readback_address;
+            request_words   <= write_words;
+        end
+    end
 
     // Restart the overflow count at every arm and every record FIFO reset
     always_ff @(posedge sdram_clk or negedge record_read_rst_n) begin
@@ -203,8 +236,6 @@ module capture_top #(
     localparam logic [6:0] CAP_OVERFLOW = 7'h04;
     localparam logic [6:0] RB_ADDR      = 7'h40;
 
-    logic arm_request, stop_request, readback_request;
-
     assign arm_request      = xreg_wr && xreg_addr == CAP_CONTROL && xreg_wdata[0];
     assign stop_request     = xreg_wr && xreg_addr == CAP_CONTROL && xreg_wdata[1];
     assign readback_request = xreg_wr && xreg_addr == RB_ADDR;
@@ -217,12 +248,14 @@ module capture_top #(
             capture_done    <= 1'b0;
             memory_full     <= 1'b0;
             bits_left       <= '0;
+            records_allowed <= 1'b0;
             write_address   <= '0;
             records_written <= '0;
             words_written   <= '0;
             queue_head      <= '0;
             queue_tail      <= '0;
             queue_count     <= '0;
+            free_words      <= '0;
             readback_state  <= RB_IDLE;
             readback_resume <= 1'b0;
             flush_count     <= '0;
@@ -243,6 +276,11 @@ module capture_top #(
             if (word_valid) queue_tail <= queue_tail + 5'd1;
             if (queue_pop)  queue_head <= queue_head + 5'd1;
             queue_count <= queue_count + 6'(word_valid) - 6'(queue_pop);
+            free_words  <= free_words + 6'(word_valid)
+                           - ((request_accept && request_write) ? 6'(request_words) : 6'd0);
+
+            // Register the room for one more record, as it stands after this cycle
+            records_allowed <= record_take ? bits_left >= 30'd88 : bits_left >= 30'd44;
 
             if (record_take) begin
                 records_written <= records_written + 32'd1;
@@ -262,6 +300,7 @@ module capture_top #(
                         capture_done    <= 1'b0;
                         memory_full     <= 1'b0;
                         bits_left       <= MEMORY_BITS;
+                        records_allowed <= 1'b1;
                         write_address   <= '0;
                         records_written <= '0;
                         words_written   <= '0;
@@ -283,7 +322,7 @@ module capture_top #(
                 end
 
                 CAP_DRAIN: begin
-                    if (record_empty) capture_state <= CAP_FLUSH;
+                    if (record_empty && !record_held_valid) capture_state <= CAP_FLUSH;
                 end
 
                 default: begin

@@ -61,6 +61,10 @@ module gfp_delineator (
     logic        in_frame;
     logic [31:0] fcs;
 
+    // Delineated bytes, one cycle ahead of the outputs
+    logic       byte_valid, byte_last, byte_abort;
+    logic [7:0] byte_data;
+
     // Header check on the byte that arrives now
     logic [15:0] pair;
     logic        header_match;
@@ -97,26 +101,24 @@ module gfp_delineator (
             in_payload   <= 1'b0;
             in_frame     <= 1'b0;
             fcs          <= '1;
-            out_valid    <= 1'b0;
-            out_data     <= '0;
-            out_last     <= 1'b0;
-            out_good     <= 1'b0;
-            out_abort    <= 1'b0;
+            byte_valid   <= 1'b0;
+            byte_data    <= '0;
+            byte_last    <= 1'b0;
+            byte_abort   <= 1'b0;
             event_header_error <= 1'b0;
             event_oversize     <= 1'b0;
             event_sync_loss    <= 1'b0;
         end else begin
-            out_valid          <= 1'b0;
-            out_last           <= 1'b0;
-            out_good           <= 1'b0;
-            out_abort          <= 1'b0;
+            byte_valid         <= 1'b0;
+            byte_last          <= 1'b0;
+            byte_abort         <= 1'b0;
             event_header_error <= 1'b0;
             event_oversize     <= 1'b0;
             event_sync_loss    <= 1'b0;
 
             if (in_break) begin
                 // Restart the hunt and drop the frame in progress
-                out_abort    <= in_frame;
+                byte_abort   <= in_frame;
                 if (state == SYNC) event_sync_loss <= 1'b1;
                 state        <= HUNT;
                 fill         <= {1'b0, in_valid};
@@ -151,13 +153,12 @@ module gfp_delineator (
                         if (in_payload) begin
                             // Deliver the frame in SYNC, skip it in PRESYNC
                             if (state == SYNC) begin
-                                out_valid <= 1'b1;
-                                out_data  <= in_data;
+                                byte_valid <= 1'b1;
+                                byte_data  <= in_data;
                                 fcs       <= fcs_next;
                                 if (remaining == 11'd1) begin
-                                    out_last <= 1'b1;
-                                    out_good <= fcs_next == FCS_RESIDUE;
-                                    in_frame <= 1'b0;
+                                    byte_last <= 1'b1;
+                                    in_frame  <= 1'b0;
                                 end
                             end
                             remaining <= remaining - 11'd1;
@@ -185,6 +186,23 @@ module gfp_delineator (
                     end
                 endcase
             end
+        end
+    end
+
+    // Compare the residue a cycle after the last byte to keep it off the CRC path
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            out_valid <= 1'b0;
+            out_data  <= '0;
+            out_last  <= 1'b0;
+            out_good  <= 1'b0;
+            out_abort <= 1'b0;
+        end else begin
+            out_valid <= byte_valid;
+            out_data  <= byte_data;
+            out_last  <= byte_last;
+            out_good  <= byte_last && fcs == FCS_RESIDUE;
+            out_abort <= byte_abort;
         end
     end
 

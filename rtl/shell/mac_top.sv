@@ -1,14 +1,15 @@
 // Payload path and Ethernet MAC
 
 module mac_top #(
-    parameter int FIFO_ADDR_WIDTH = 15
+    parameter int FIFO_ADDR_WIDTH = 14
 ) (
     input  logic        core_clk,
     /* verilator lint_off SYNCASYNCNET */
     input  logic        core_rst_n,
     /* verilator lint_on SYNCASYNCNET */
     input  logic        pay_valid,
-    input  logic [7:0]  pay_data,
+    input  logic [15:0] pay_data,
+    input  logic        pay_pair,
     input  logic        pay_break,
     output logic        pay_ready,
 
@@ -31,49 +32,46 @@ module mac_top #(
     output logic [31:0] xreg_rdata
 );
 
-    // Core side: delineation and FCS check
-    logic       fifo_ready, fifo_ready_previous;
-    logic       link_break;
+    // Link bytes into the Ethernet domain
+    logic       link_valid, link_break, link_backlog;
+    logic [7:0] link_data;
+
+    pay_link_fifo link_fifo (
+        .core_clk, .core_rst_n,
+        .pay_valid, .pay_data, .pay_pair, .pay_break, .pay_ready,
+        .eth_clk, .eth_rst_n,
+        .out_valid(link_valid), .out_data(link_data), .out_break(link_break),
+        .backlog(link_backlog)
+    );
+
+    // Delineation and FCS check
     logic       frame_valid, frame_last, frame_good, frame_abort;
     logic [7:0] frame_data;
     logic [1:0] sync_state;
     logic       event_header_error, event_oversize, event_sync_loss;
     logic       event_commit, event_discard, event_overflow;
 
-    assign pay_ready = fifo_ready;
-
-    // Treat the end of a hold as a break, since the core dropped bytes
-    always_ff @(posedge core_clk or negedge core_rst_n) begin
-        if (!core_rst_n) fifo_ready_previous <= 1'b0;
-        else             fifo_ready_previous <= fifo_ready;
-    end
-
-    assign link_break = pay_break || (fifo_ready && !fifo_ready_previous);
-
     gfp_delineator delineator (
-        .clk(core_clk), .rst_n(core_rst_n),
-        .in_valid(pay_valid && fifo_ready), .in_data(pay_data), .in_break(link_break),
+        .clk(eth_clk), .rst_n(eth_rst_n),
+        .in_valid(link_valid), .in_data(link_data), .in_break(link_break),
         .out_valid(frame_valid), .out_data(frame_data), .out_last(frame_last),
         .out_good(frame_good), .out_abort(frame_abort),
         .sync_state,
         .event_header_error, .event_oversize, .event_sync_loss
     );
 
-    // Payload FIFO
+    // Frame store
     logic       fifo_frame_ready, fifo_start;
     logic       fifo_valid, fifo_last, fifo_next;
     logic [7:0] fifo_data;
-    logic       fifo_draining, event_flush;
 
     pay_fifo #(.ADDR_WIDTH(FIFO_ADDR_WIDTH)) fifo (
-        .core_clk, .core_rst_n,
+        .clk(eth_clk), .rst_n(eth_rst_n),
         .wr_valid(frame_valid), .wr_data(frame_data), .wr_last(frame_last),
-        .wr_good(frame_good), .wr_abort(frame_abort), .wr_ready(fifo_ready),
+        .wr_good(frame_good), .wr_abort(frame_abort),
         .event_commit, .event_discard, .event_overflow,
-        .eth_clk, .eth_rst_n,
         .rd_frame_ready(fifo_frame_ready), .rd_start(fifo_start),
-        .rd_valid(fifo_valid), .rd_data(fifo_data), .rd_last(fifo_last), .rd_next(fifo_next),
-        .rd_draining(fifo_draining), .event_flush
+        .rd_valid(fifo_valid), .rd_data(fifo_data), .rd_last(fifo_last), .rd_next(fifo_next)
     );
 
     // Transmit
@@ -109,60 +107,56 @@ module mac_top #(
     assign phy_mdc  = mdc;
     assign phy_mdio = mdio_drive ? mdio_out : 1'bz;
 
-    // Core domain state seen from the Ethernet side
-    logic       core_running;
-    logic [1:0] sync_state_at_eth;
+    // Count core resets as the Ethernet side sees them
+    logic core_running, core_running_previous, event_core_reset;
 
-    // Read the core reset as a status level in the Ethernet domain
     sync_bits sync_core_reset (
         .clk(eth_clk), .rst_n(eth_rst_n), .d(core_rst_n), .q(core_running)
     );
 
-    sync_bits #(.WIDTH(2)) sync_delineation (
-        .clk(eth_clk), .rst_n(eth_rst_n), .d(sync_state), .q(sync_state_at_eth)
-    );
-
-    // Counters kept in the core domain
-    localparam int CORE_COUNTERS = 7;
-
-    logic [CORE_COUNTERS-1:0]       core_events;
-    logic [CORE_COUNTERS-1:0][31:0] core_counts;
-
-    assign core_events = {event_sync_loss, event_header_error, event_overflow,
-                          event_oversize, frame_abort, event_discard, event_commit};
-
-    for (genvar i = 0; i < CORE_COUNTERS; i++) begin : g_core_counter
-        mac_event_counter counter (
-            .source_clk(core_clk), .source_rst_n(core_rst_n), .event_pulse(core_events[i]),
-            .read_clk(eth_clk), .read_rst_n(eth_rst_n), .source_in_reset(!core_running),
-            .count(core_counts[i])
-        );
+    always_ff @(posedge eth_clk or negedge eth_rst_n) begin
+        if (!eth_rst_n) core_running_previous <= 1'b0;
+        else            core_running_previous <= core_running;
     end
+
+    assign event_core_reset = core_running_previous && !core_running;
+
+    // Counters
+    localparam int COUNTERS = 9;
+
+    logic [COUNTERS-1:0]       counter_events, counter_clear;
+    logic [COUNTERS-1:0][31:0] counts;
+
+    assign counter_events = {event_core_reset, event_sent, event_sync_loss, event_header_error,
+                             event_overflow, event_oversize, frame_abort, event_discard,
+                             event_commit};
 
     // Registers
     localparam logic [6:0] MAC_CONTROL   = 7'h00;
     localparam logic [6:0] MAC_STATUS    = 7'h01;
     localparam logic [6:0] COUNTER_CLEAR = 7'h02;
     localparam logic [6:0] FIRST_COUNTER = 7'h08;
-    localparam logic [6:0] FRAMES_SENT   = 7'h0F;
-    localparam logic [6:0] FIFO_FLUSHES  = 7'h10;
     localparam logic [6:0] MDIO_COMMAND  = 7'h18;
     localparam logic [6:0] MDIO_STATUS   = 7'h19;
 
-    logic                           phy_reset;
-    logic                           underrun_seen;
-    logic [CORE_COUNTERS-1:0][31:0] core_base;
-    logic [31:0]                    frames_sent, fifo_flushes;
-    logic [CORE_COUNTERS-1:0]       clear_core;
-    logic                           clear_sent, clear_flushes;
-    logic [2:0]                     counter_index;
+    logic phy_reset;
+    logic underrun_seen;
 
     assign phy_rst_n     = !phy_reset;
-    assign counter_index = 3'(xreg_addr - FIRST_COUNTER);
-    assign clear_core    = (xreg_wr && xreg_addr == COUNTER_CLEAR) ? xreg_wdata[CORE_COUNTERS-1:0] : '0;
-    assign clear_sent    = xreg_wr && xreg_addr == COUNTER_CLEAR && xreg_wdata[7];
-    assign clear_flushes = xreg_wr && xreg_addr == COUNTER_CLEAR && xreg_wdata[8];
+    assign counter_clear = (xreg_wr && xreg_addr == COUNTER_CLEAR) ? xreg_wdata[COUNTERS-1:0] : '0;
     assign mdio_start    = xreg_wr && xreg_addr == MDIO_COMMAND && !mdio_busy;
+
+    // Take the count at a clear as the new zero, keeping an event of that cycle
+    always_ff @(posedge eth_clk or negedge eth_rst_n) begin
+        if (!eth_rst_n) begin
+            counts <= '0;
+        end else begin
+            for (int i = 0; i < COUNTERS; i++) begin
+                if (counter_clear[i])        counts[i] <= 32'(counter_events[i]);
+                else if (counter_events[i])  counts[i] <= counts[i] + 32'd1;
+            end
+        end
+    end
 
     // Remember whether an MDIO command found the master busy
     logic mdio_was_busy;
@@ -172,11 +166,14 @@ module mac_top #(
         else if (xreg_wr) mdio_was_busy <= mdio_busy;
     end
 
-    // Select a counter and its base one cycle ahead of the answer
+    // Select a counter one cycle ahead of the answer
     logic        read_pending, write_pending;
     logic [6:0]  pending_addr;
-    logic [31:0] selected_count, selected_base;
+    logic [31:0] selected_count;
     logic        selected_is_counter;
+    logic [3:0]  counter_index;
+
+    assign counter_index = 4'(xreg_addr - FIRST_COUNTER);
 
     always_ff @(posedge eth_clk or negedge eth_rst_n) begin
         if (!eth_rst_n) begin
@@ -184,16 +181,14 @@ module mac_top #(
             write_pending       <= 1'b0;
             pending_addr        <= '0;
             selected_count      <= '0;
-            selected_base       <= '0;
             selected_is_counter <= 1'b0;
         end else begin
             read_pending        <= xreg_rd;
             write_pending       <= xreg_wr;
             pending_addr        <= xreg_addr;
-            selected_count      <= core_counts[counter_index];
-            selected_base       <= core_base[counter_index];
+            selected_count      <= counts[counter_index];
             selected_is_counter <= xreg_addr >= FIRST_COUNTER
-                                   && xreg_addr < FIRST_COUNTER + 7'(CORE_COUNTERS);
+                                   && xreg_addr < FIRST_COUNTER + 7'(COUNTERS);
         end
     end
 
@@ -202,9 +197,6 @@ module mac_top #(
             tx_enable     <= 1'b1;
             phy_reset     <= 1'b0;
             underrun_seen <= 1'b0;
-            core_base     <= '0;
-            frames_sent   <= '0;
-            fifo_flushes  <= '0;
             xreg_ack      <= 1'b0;
             xreg_error    <= 1'b0;
             xreg_rdata    <= '0;
@@ -213,20 +205,7 @@ module mac_top #(
             xreg_error <= 1'b0;
             xreg_rdata <= '0;
 
-            // Count in the Ethernet domain, an event in the clearing cycle counts
-            if (clear_sent)      frames_sent <= 32'(event_sent);
-            else if (event_sent) frames_sent <= frames_sent + 32'd1;
-
-            if (clear_flushes)    fifo_flushes <= 32'(event_flush);
-            else if (event_flush) fifo_flushes <= fifo_flushes + 32'd1;
-
             if (event_underrun) underrun_seen <= 1'b1;
-
-            // Clear a core counter by taking its present value as the base
-            for (int i = 0; i < CORE_COUNTERS; i++) begin
-                if (!core_running)      core_base[i] <= '0;
-                else if (clear_core[i]) core_base[i] <= core_counts[i];
-            end
 
             if (xreg_wr) begin
                 case (xreg_addr)
@@ -244,12 +223,10 @@ module mac_top #(
             if (read_pending) begin
                 case (pending_addr)
                     MAC_CONTROL:  xreg_rdata <= {30'd0, phy_reset, tx_enable};
-                    MAC_STATUS:   xreg_rdata <= {27'd0, underrun_seen, fifo_draining,
-                                                 sync_state_at_eth, sending};
-                    FRAMES_SENT:  xreg_rdata <= frames_sent;
-                    FIFO_FLUSHES: xreg_rdata <= fifo_flushes;
+                    MAC_STATUS:   xreg_rdata <= {26'd0, !core_running, underrun_seen, link_backlog,
+                                                 sync_state, sending};
                     MDIO_STATUS:  xreg_rdata <= {15'd0, mdio_busy, mdio_read_data};
-                    default: if (selected_is_counter) xreg_rdata <= selected_count - selected_base;
+                    default: if (selected_is_counter) xreg_rdata <= selected_count;
                 endcase
             end
         end

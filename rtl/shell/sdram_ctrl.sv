@@ -90,11 +90,26 @@ module sdram_ctrl #(
     assign request_bank   = request_address[10:9];
     assign request_row    = request_address[23:11];
 
+    // Compare the row a cycle ahead. The request is registered and stays
+    // unchanged while it is high, so a request that was also high in the
+    // previous cycle has a valid compare.
+    logic row_hit, request_settled;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            row_hit         <= 1'b0;
+            request_settled <= 1'b0;
+        end else begin
+            row_hit         <= row_open && open_bank == request_bank && open_row == request_row;
+            request_settled <= request && !request_accept;
+        end
+    end
+
     // A write burst can follow the previous one without a gap
     logic chained_write;
     assign chained_write  = state == WRITE_BURST && beat == 3'(BURST - 1) && request_write;
-    assign request_accept = (state == IDLE || chained_write) && request && !refresh_due
-                            && row_open && open_bank == request_bank && open_row == request_row;
+    assign request_accept = (state == IDLE || chained_write) && request && request_settled
+                            && !refresh_due && row_open && row_hit;
     assign write_next     = state == WRITE_BURST && words_left != 4'd0;
 
     always_ff @(posedge clk or negedge rst_n) begin
@@ -164,8 +179,7 @@ module sdram_ctrl #(
                 end
 
                 IDLE: begin
-                    if (refresh_due || (request && row_open
-                                        && (open_bank != request_bank || open_row != request_row))) begin
+                    if (refresh_due || (request && request_settled && row_open && !row_hit)) begin
                         // Close the open row first
                         if (row_open) state <= CLOSE_ROW;
                         else if (refresh_due) state <= REFRESH;
@@ -250,37 +264,59 @@ module sdram_ctrl #(
         end
     end
 
-    // I/O registers, one per pin so that each can sit in its I/O cell
+    // I/O registers, one per pin so that each can sit in its I/O cell. Each
+    // mask and DQ pin gets its own kept process, because Yosys would
+    // otherwise merge equal registers into one that no I/O cell can hold.
+    // The registers of a DQ pin share one reset, as the I/O cell requires.
+    // The output enables stay in the fabric, since nextpnr puts an inverter
+    // between an inferred tristate and its pin. The idle clock before every
+    // write burst absorbs their longer delay.
     (* syn_useioff = 1 *) logic [3:0]  command_pad;
     (* syn_useioff = 1 *) logic [1:0]  bank_pad;
     (* syn_useioff = 1 *) logic [12:0] address_pad;
     (* syn_useioff = 1 *) logic [3:0]  mask_pad;
     (* syn_useioff = 1 *) logic [31:0] data_out_pad;
-    (* syn_useioff = 1, keep = 1 *) logic [31:0] release_pad;
+    logic [31:0] drive_pad;
     (* syn_useioff = 1 *) logic [31:0] data_in_pad;
     (* syn_useioff = 1 *) logic        cke_pad;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            command_pad  <= CMD_NOP;
-            bank_pad     <= '0;
-            address_pad  <= '0;
-            mask_pad     <= '1;
-            release_pad  <= '1;
-            cke_pad      <= 1'b0;
+            command_pad <= CMD_NOP;
+            bank_pad    <= '0;
+            address_pad <= '0;
+            cke_pad     <= 1'b0;
         end else begin
-            command_pad  <= command;
-            bank_pad     <= bank;
-            address_pad  <= address;
-            mask_pad     <= mask;
-            release_pad  <= {32{!drive}};
-            cke_pad      <= 1'b1;
+            command_pad <= command;
+            bank_pad    <= bank;
+            address_pad <= address;
+            cke_pad     <= 1'b1;
         end
     end
 
-    always_ff @(posedge clk) begin
-        data_out_pad <= data_out;
-        data_in_pad  <= sdram_dq;
+    for (genvar i = 0; i < 4; i++) begin : g_mask
+        (* keep *)
+        always_ff @(posedge clk or negedge rst_n) begin
+            if (!rst_n) mask_pad[i] <= 1'b1;
+            else        mask_pad[i] <= mask[i];
+        end
+    end
+
+    for (genvar i = 0; i < 32; i++) begin : g_dq
+        (* keep *)
+        always_ff @(posedge clk or negedge rst_n) begin
+            if (!rst_n) begin
+                drive_pad[i]    <= 1'b0;
+                data_out_pad[i] <= 1'b0;
+                data_in_pad[i]  <= 1'b0;
+            end else begin
+                drive_pad[i]    <= drive;
+                data_out_pad[i] <= data_out[i];
+                data_in_pad[i]  <= sdram_dq[i];
+            end
+        end
+
+        assign sdram_dq[i] = drive_pad[i] ? data_out_pad[i] : 1'bz;
     end
 
     assign {sdram_cs_n, sdram_ras_n, sdram_cas_n, sdram_we_n} = command_pad;
@@ -288,10 +324,6 @@ module sdram_ctrl #(
     assign sdram_ba  = bank_pad;
     assign sdram_a   = address_pad;
     assign sdram_dqm = mask_pad;
-
-    for (genvar i = 0; i < 32; i++) begin : g_dq
-        assign sdram_dq[i] = release_pad[i] ? 1'bz : data_out_pad[i];
-    end
 
     ODDRX1F clock_cell (
         .D0(1'b1), .D1(1'b0), .SCLK(clk_shifted), .RST(1'b0), .Q(sdram_ck)

@@ -57,7 +57,8 @@ module rx_shell
     input  logic             creg_ack,
     input  logic [31:0]      creg_rdata,
     input  logic             pay_valid,
-    input  logic [7:0]       pay_data,
+    input  logic [15:0]      pay_data,
+    input  logic             pay_pair,
     input  logic             pay_break,
     output logic             pay_ready,
     input  logic             cap_valid,
@@ -183,7 +184,7 @@ module rx_shell
     // Payload and MAC
     mac_top mac (
         .core_clk, .core_rst_n,
-        .pay_valid, .pay_data, .pay_break, .pay_ready,
+        .pay_valid, .pay_data, .pay_pair, .pay_break, .pay_ready,
         .eth_clk, .eth_clk90, .eth_rst_n,
         .rgmii_txc, .rgmii_txd, .rgmii_tx_ctl,
         .phy_mdc, .phy_mdio, .phy_rst_n,

@@ -1,22 +1,27 @@
 # MAC, capture and SDRAM unit checks
 
 ROOT  := $(abspath ../..)
-BUILD := $(ROOT)/build/macsdram
+BUILD ?= $(ROOT)/build/macsdram
 
 COMMON  := $(ROOT)/rtl/common/sync_bits.sv $(ROOT)/rtl/common/reset_sync.sv \
            $(ROOT)/rtl/common/async_fifo.sv
-MAC_RTL := $(addprefix $(ROOT)/rtl/shell/, gfp_delineator.sv pay_fifo.sv mac_tx.sv \
-           mdio_master.sv mac_event_counter.sv mac_top.sv)
+MAC_RTL := $(addprefix $(ROOT)/rtl/shell/, gfp_delineator.sv pay_link_fifo.sv pay_fifo.sv mac_tx.sv \
+           mdio_master.sv mac_top.sv)
 CAP_RTL := $(addprefix $(ROOT)/rtl/shell/, mac_event_counter.sv capture_pack.sv \
            sdram_ctrl.sv capture_top.sv)
 ODDR    := $(ROOT)/tb/primitives/ODDRX1F.sv
 MODEL   := $(ROOT)/tb/models/sdram_model.sv
 
-SIM_FLAGS := --binary --timing -j 8 -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD -Wno-INITIALDLY
+SIM_FLAGS := --binary --timing -O2 -j 8 -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD -Wno-INITIALDLY
+
+# Run a bench and pass only on its closing line with no failure
+check_result = grep -E '^$(1): [0-9]+ passed, 0 failed' $(BUILD)/sim/$(1).run.log > /dev/null || \
+	{ echo "$(1): no passing result line"; exit 1; }
 
 .PHONY: all lint test test_mac test_capture test_model_fault synth ooc clean
 
-all: lint test synth
+all: lint test
+	@echo "unit_macsdram: all checks passed"
 
 lint:
 	@echo "lint: mac_top"
@@ -30,25 +35,30 @@ lint:
 test: test_mac test_capture test_model_fault
 
 $(BUILD)/sim/mac/tb_mac: tb_mac.sv $(MAC_RTL) $(COMMON) $(ODDR)
+	@mkdir -p $(BUILD)/sim
 	@echo "build: tb_mac"
-	verilator $(SIM_FLAGS) --top-module tb_mac -Mdir $(BUILD)/sim/mac -o tb_mac \
+	verilator $(SIM_FLAGS) $(DEFINES) --top-module tb_mac -Mdir $(BUILD)/sim/mac -o tb_mac \
 	    $(ODDR) $(COMMON) $(MAC_RTL) tb_mac.sv > $(BUILD)/sim/mac.log 2>&1 || (tail -20 $(BUILD)/sim/mac.log; false)
 
 test_mac: $(BUILD)/sim/mac/tb_mac
 	@echo "run: tb_mac"
-	$(BUILD)/sim/mac/tb_mac
+	$(BUILD)/sim/mac/tb_mac | tee $(BUILD)/sim/tb_mac.run.log
+	@$(call check_result,tb_mac)
 
 $(BUILD)/sim/capture/tb_capture: tb_capture.sv $(CAP_RTL) $(COMMON) $(ODDR) $(MODEL)
+	@mkdir -p $(BUILD)/sim
 	@echo "build: tb_capture"
 	verilator $(SIM_FLAGS) --top-module tb_capture -Mdir $(BUILD)/sim/capture -o tb_capture \
 	    $(ODDR) $(COMMON) $(CAP_RTL) $(MODEL) tb_capture.sv > $(BUILD)/sim/capture.log 2>&1 || (tail -20 $(BUILD)/sim/capture.log; false)
 
 test_capture: $(BUILD)/sim/capture/tb_capture
 	@echo "run: tb_capture"
-	$(BUILD)/sim/capture/tb_capture
+	$(BUILD)/sim/capture/tb_capture | tee $(BUILD)/sim/tb_capture.run.log
+	@$(call check_result,tb_capture)
 
 # The model must stop a controller that breaks tRCD
 $(BUILD)/sim/fault/tb_capture: tb_capture.sv $(CAP_RTL) $(COMMON) $(ODDR) $(MODEL)
+	@mkdir -p $(BUILD)/sim
 	@echo "build: tb_capture with a shortened tRCD"
 	verilator $(SIM_FLAGS) -DSHORT_TRCD --top-module tb_capture -Mdir $(BUILD)/sim/fault -o tb_capture \
 	    $(ODDR) $(COMMON) $(CAP_RTL) $(MODEL) tb_capture.sv > $(BUILD)/sim/fault.log 2>&1 || (tail -20 $(BUILD)/sim/fault.log; false)
@@ -65,11 +75,11 @@ test_model_fault: $(BUILD)/sim/fault/tb_capture
 
 synth:
 	@echo "synth: mac_top and capture_top"
-	bash ooc.sh synth
+	OUT=$(BUILD)/ooc bash ooc.sh synth
 
 ooc:
 	@echo "place and route: mac_top and capture_top out of context"
-	bash ooc.sh pnr
+	OUT=$(BUILD)/ooc bash ooc.sh pnr
 
 clean:
 	rm -rf $(BUILD)/sim

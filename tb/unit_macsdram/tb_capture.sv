@@ -11,10 +11,10 @@ module tb_capture;
     always #3.75 sdram_clk = !sdram_clk;
     always #10 bus_clk = !bus_clk;
 
-    // Memory clock 3 ns after the controller clock
+    // Memory clock 3.75 ns after the controller clock, as PLL B sets it
     always @(sdram_clk) fork
         automatic logic value = sdram_clk;
-        #3.0 sdram_clk_shifted = value;
+        #3.75 sdram_clk_shifted = value;
     join_none
 
     logic        cap_valid = 0;
@@ -88,7 +88,7 @@ module tb_capture;
     logic        fpga_drives, memory_drives;
     logic        fpga_drives_late, memory_drives_late;
 
-    assign fpga_drives   = !dut.controller.release_pad[0];
+    assign fpga_drives   = dut.controller.drive_pad[0];
     assign memory_drives = |memory.drive_enable;
 
     always @(sdram_dq) fork
@@ -270,14 +270,14 @@ module tb_capture;
         check(memory.errors == 0, "SDRAM model errors");
         if (errors == 0) $display("tb_capture: 1 passed, 0 failed");
         else             $display("tb_capture: 0 passed, 1 failed (%0d errors)", errors);
-        $finish(errors != 0);
+        $finish;
     end
 
     initial begin
         #20_000_000;
         $display("tb_capture: time-out");
         $display("tb_capture: 0 passed, 1 failed");
-        $finish(1);
+        $finish;
     end
 
 endmodule
