@@ -27,86 +27,86 @@ its own domain, as delivered by ``reset_sync``.
 ``mac_top`` ports
 ~~~~~~~~~~~~~~~~~
 
-====================  =====  ====  ======  ==========================================
-Port                  Width  Dir   Domain  Meaning
-====================  =====  ====  ======  ==========================================
-``core_clk``          1      in    core    75 MHz
-``core_rst_n``        1      in    core    core domain reset
-``pay_valid``         1      in    core    one or two link bytes available
-``pay_data``          16     in    core    link bytes, the earlier one in bits 7:0
-``pay_pair``          1      in    core    both bytes are valid, else only bits 7:0
-``pay_break``         1      in    core    byte stream discontinuous before the
-                                           next byte
-``pay_ready``         1      out   core    the shell takes the transfer in this
-                                           cycle when ``pay_valid`` is high
-``eth_clk``           1      in    eth     125 MHz
-``eth_clk90``         1      in    eth     125 MHz, 90 degrees after ``eth_clk``
-``eth_rst_n``         1      in    eth     Ethernet domain reset
-``rgmii_txc``         1      out   eth     transmit clock, from an ODDRX1F on
-                                           ``eth_clk90``
-``rgmii_txd``         4      out   eth     transmit data, ODDRX1F on ``eth_clk``,
-                                           bits 3:0 on the rising edge and 7:4 on
-                                           the falling edge
-``rgmii_tx_ctl``      1      out   eth     TX_EN on the rising edge, TX_EN xor
-                                           TX_ER on the falling edge, ODDRX1F
-``phy_mdc``           1      out   eth     MDIO clock, 2.5 MHz at most
-``phy_mdio``          1      inout eth     MDIO data, released for the PHY's bits
-``phy_rst_n``         1      out   eth     PHY reset, from a register bit
-``xreg_wr``           1      in    eth     register write strobe, one cycle
-``xreg_rd``           1      in    eth     register read strobe, one cycle
-``xreg_addr``         7      in    eth     word address within 0x200 to 0x27F
-``xreg_wdata``        32     in    eth     write data
-``xreg_ack``          1      out   eth     one-cycle answer, 2 cycles after the
-                                           strobe
-``xreg_error``        1      out   eth     valid with ``xreg_ack``, the access was
-                                           refused
-``xreg_rdata``        32     out   eth     read data, valid with ``xreg_ack``
-====================  =====  ====  ======  ==========================================
+====================  =====  =====  ======  ==========================================
+Port                  Width  Dir    Domain  Meaning
+====================  =====  =====  ======  ==========================================
+``core_clk``          1      in     core    75 MHz
+``core_rst_n``        1      in     core    core domain reset
+``pay_valid``         1      in     core    one or two link bytes available
+``pay_data``          16     in     core    link bytes, the earlier one in bits 7:0
+``pay_pair``          1      in     core    both bytes are valid, else only bits 7:0
+``pay_break``         1      in     core    byte stream discontinuous before the
+                                            next byte
+``pay_ready``         1      out    core    the shell takes the transfer in this
+                                            cycle when ``pay_valid`` is high
+``eth_clk``           1      in     eth     125 MHz
+``eth_clk90``         1      in     eth     125 MHz, 90 degrees after ``eth_clk``
+``eth_rst_n``         1      in     eth     Ethernet domain reset
+``rgmii_txc``         1      out    eth     transmit clock, from an ODDRX1F on
+                                            ``eth_clk90``
+``rgmii_txd``         4      out    eth     transmit data, ODDRX1F on ``eth_clk``,
+                                            bits 3:0 on the rising edge and 7:4 on
+                                            the falling edge
+``rgmii_tx_ctl``      1      out    eth     TX_EN on the rising edge, TX_EN xor
+                                            TX_ER on the falling edge, ODDRX1F
+``phy_mdc``           1      out    eth     MDIO clock, 2.5 MHz at most
+``phy_mdio``          1      inout  eth     MDIO data, released for the PHY's bits
+``phy_rst_n``         1      out    eth     PHY reset, from a register bit
+``xreg_wr``           1      in     eth     register write strobe, one cycle
+``xreg_rd``           1      in     eth     register read strobe, one cycle
+``xreg_addr``         7      in     eth     word address within 0x200 to 0x27F
+``xreg_wdata``        32     in     eth     write data
+``xreg_ack``          1      out    eth     one-cycle answer, 2 cycles after the
+                                            strobe
+``xreg_error``        1      out    eth     valid with ``xreg_ack``, the access was
+                                            refused
+``xreg_rdata``        32     out    eth     read data, valid with ``xreg_ack``
+====================  =====  =====  ======  ==========================================
 
 ``capture_top`` ports
 ~~~~~~~~~~~~~~~~~~~~~
 
-=======================  =====  ====  ======  =======================================
-Port                     Width  Dir   Domain  Meaning
-=======================  =====  ====  ======  =======================================
-``core_clk``             1      in    core    75 MHz
-``core_rst_n``           1      in    core    core domain reset
-``cap_valid``            1      in    core    capture record available
-``cap_record``           44     in    core    capture record
-``sdram_clk``            1      in    sdram   133.33 MHz controller clock (PLL B)
-``sdram_clk_shifted``    1      in    sdram   133.33 MHz, phase-shifted copy for the
-                                              memory clock pin
-``sdram_rst_n``          1      in    sdram   SDRAM domain reset
-``sdram_ck``             1      out   sdram   memory clock pin, ODDRX1F on
-                                              ``sdram_clk_shifted``
-``sdram_cke``            1      out   sdram   clock enable
-``sdram_cs_n``           1      out   sdram   chip select
-``sdram_ras_n``          1      out   sdram   row address strobe
-``sdram_cas_n``          1      out   sdram   column address strobe
-``sdram_we_n``           1      out   sdram   write enable
-``sdram_ba``             2      out   sdram   bank address
-``sdram_a``              13     out   sdram   row or column address
-``sdram_dqm``            4      out   sdram   byte masks
-``sdram_dq``             32     inout sdram   data, driven only during writes
-``xreg_wr``              1      in    sdram   register write strobe, one cycle
-``xreg_rd``              1      in    sdram   register read strobe, one cycle
-``xreg_addr``            7      in    sdram   word address within 0x280 to 0x2FF
-``xreg_wdata``           32     in    sdram   write data
-``xreg_ack``             1      out   sdram   one-cycle answer, 1 cycle after the
-                                              strobe
-``xreg_error``           1      out   sdram   valid with ``xreg_ack``, the access
-                                              was refused
-``xreg_rdata``           32     out   sdram   read data, valid with ``xreg_ack``
-``bus_clk``              1      in    bus     50 MHz
-``bus_rst_n``            1      in    bus     bus domain reset
-``breg_wr``              1      in    bus     write strobe for ``RB_DATA``, one cycle
-``breg_rd``              1      in    bus     read strobe for ``RB_DATA``, one cycle
-``breg_ack``             1      out   bus     one-cycle answer, 1 cycle after the
-                                              strobe
-``breg_error``           1      out   bus     valid with ``breg_ack``, no word was
-                                              available
-``breg_rdata``           32     out   bus     read-back word, valid with ``breg_ack``
-=======================  =====  ====  ======  =======================================
+=======================  =====  =====  ======  =======================================
+Port                     Width  Dir    Domain  Meaning
+=======================  =====  =====  ======  =======================================
+``core_clk``             1      in     core    75 MHz
+``core_rst_n``           1      in     core    core domain reset
+``cap_valid``            1      in     core    capture record available
+``cap_record``           44     in     core    capture record
+``sdram_clk``            1      in     sdram   133.33 MHz controller clock (PLL B)
+``sdram_clk_shifted``    1      in     sdram   133.33 MHz, phase-shifted copy for the
+                                               memory clock pin
+``sdram_rst_n``          1      in     sdram   SDRAM domain reset
+``sdram_ck``             1      out    sdram   memory clock pin, ODDRX1F on
+                                               ``sdram_clk_shifted``
+``sdram_cke``            1      out    sdram   clock enable
+``sdram_cs_n``           1      out    sdram   chip select
+``sdram_ras_n``          1      out    sdram   row address strobe
+``sdram_cas_n``          1      out    sdram   column address strobe
+``sdram_we_n``           1      out    sdram   write enable
+``sdram_ba``             2      out    sdram   bank address
+``sdram_a``              13     out    sdram   row or column address
+``sdram_dqm``            4      out    sdram   byte masks
+``sdram_dq``             32     inout  sdram   data, driven only during writes
+``xreg_wr``              1      in     sdram   register write strobe, one cycle
+``xreg_rd``              1      in     sdram   register read strobe, one cycle
+``xreg_addr``            7      in     sdram   word address within 0x280 to 0x2FF
+``xreg_wdata``           32     in     sdram   write data
+``xreg_ack``             1      out    sdram   one-cycle answer, 1 cycle after the
+                                               strobe
+``xreg_error``           1      out    sdram   valid with ``xreg_ack``, the access
+                                               was refused
+``xreg_rdata``           32     out    sdram   read data, valid with ``xreg_ack``
+``bus_clk``              1      in     bus     50 MHz
+``bus_rst_n``            1      in     bus     bus domain reset
+``breg_wr``              1      in     bus     write strobe for ``RB_DATA``, one cycle
+``breg_rd``              1      in     bus     read strobe for ``RB_DATA``, one cycle
+``breg_ack``             1      out    bus     one-cycle answer, 1 cycle after the
+                                               strobe
+``breg_error``           1      out    bus     valid with ``breg_ack``, no word was
+                                               available
+``breg_rdata``           32     out    bus     read-back word, valid with ``breg_ack``
+=======================  =====  =====  ======  =======================================
 
 The register bus routes word address 0x2C1 (``RB_DATA``) to the ``breg``
 port in the bus domain, and every other address from 0x280 to 0x2FF through
@@ -140,11 +140,18 @@ Payload path
 
 The core hands over up to two link bytes per ``core_clk`` cycle. They enter
 the link byte FIFO (``pay_link_fifo``), a Gray-pointer crossing of 2,048
-entries of 18 bits. Each entry holds one transfer, the two bytes, the pair
-flag and a break flag. A ``pay_break`` is kept until the next entry and
-marks it. The Ethernet side unpacks the entries into one byte per
-``eth_clk`` cycle, which is 125 MB/s against the 95.3 MB/s of the short-hop
-link stream.
+entries of 18 bits in two block RAMs of 2,048 x 9. Each entry holds one
+transfer, the two bytes, the pair flag and a break flag. A ``pay_break`` is
+kept until the next entry and marks it. The Ethernet side unpacks the entries
+into one byte per ``eth_clk`` cycle, which is 125 MB/s against the 95.3 MB/s
+of the short-hop link stream.
+
+Every block RAM of the payload path is read through its output register
+(``REGMODE_B`` ``OUTREG``), because the bare array output needs 5.05 ns from
+the clock at speed 7 and the register 0.81 ns. A read therefore takes two
+clocks. The read side of the link byte FIFO keeps its empty flag and its next
+pointer in registers and holds up to four entries in flight or queued for the
+unpacker, which still gives one entry per clock.
 
 The delineator (``gfp_delineator``) runs on ``eth_clk`` and follows the
 encapsulation of the link byte stream section. It checks the cHEC of every
@@ -337,31 +344,45 @@ in its I/O cell. The memory clock leaves through an ODDRX1F on
 I/O timing budget
 ^^^^^^^^^^^^^^^^^
 
-The budget assumes 4.5 ns from clock to pad for every output (the memory clock
-included), 0.5 ns of trace each way and the SDRAM figures of the table above.
-These figures are assumed, since nextpnr does not time I/O. With the memory
-clock φ after ``sdram_clk``, a command launched at 0 reaches the memory at
-5.0 ns and the memory clock at φ + 5.0 ns. Beat 0 of a read is valid at the
-pins from φ + 25.9 ns (two clocks and tAC after the command edge, plus the
-trace) to φ + 30.7 ns (three clocks and tOH), and the I/O register takes it
-at 30.0 ns, four clocks after the command leaves its I/O register
-(``READ_CAPTURE``).
+The memory clock leaves PLL B as ``sdram_clk_shifted`` with ``CLKOS_CPHASE``
+3 and ``CLKOS_FPHASE`` 4 against ``CLKOP_CPHASE`` 2, a lag φ of one and a half
+VCO periods (2.81 ns). nextpnr does not time I/O, so the budget rests on the
+figures below. Every one marked as assumed must be replaced by the board's
+and the memory's own figures when they are known.
 
-=======================  =============  =================  =================
-Path                     Limit          φ = 3.75 ns (PLL   φ = 2.81 ns
-                                        B as built)
-=======================  =============  =================  =================
-command and write setup  φ - tIS        2.25 ns            1.31 ns
-command and write hold   7.5 - φ - tIH  2.95 ns            3.89 ns
-read data setup          4.1 - φ        0.35 ns            1.29 ns
-read data hold           φ + 0.7        4.45 ns            3.51 ns
-=======================  =============  =================  =================
+======================================  ============  ========
+Figure                                  Value         Source
+======================================  ============  ========
+Clock to pad, every output and ``CK``   4.5 ns        assumed
+Trace, each way                         0.5 ns        assumed
+tAC, tOH (CL3)                          5.4, 2.7 ns   assumed
+tIS, tIH                                1.5, 0.8 ns   assumed
+Memory clock lag φ                      2.81 ns       PLL B
+======================================  ============  ========
 
-The phase set in PLL B (``CLKOS_CPHASE`` 4, 3.75 ns) leaves only 0.35 ns of
-read setup. A lag of 2.81 ns (``CLKOS_CPHASE`` 3 and ``CLKOS_FPHASE`` 4, one
-and a half VCO periods) balances command setup and read setup at 1.3 ns. A
-change of the clock phase or of the board delays moves these windows and must
-be checked against the same figures.
+A command launched at 0 reaches the memory at 5.0 ns and the memory clock at
+φ + 5.0 ns. Beat 0 of a read is valid at the FPGA pins from φ + 25.9 ns (two
+clocks and tAC after the command edge, plus the trace) to φ + 30.7 ns (three
+clocks and tOH), and the I/O register takes it at 30.0 ns, four clocks after
+the command leaves its I/O register (``READ_CAPTURE``).
+
+=======================  =============  ============  =================  ============
+Path                     Limit          φ = 1.88 ns   φ = 2.81 ns        φ = 3.75 ns
+                                                      (as built)
+=======================  =============  ============  =================  ============
+command and write setup  φ - tIS        0.38 ns       1.31 ns            2.25 ns
+command and write hold   7.5 - φ - tIH  4.83 ns       3.89 ns            2.95 ns
+read data setup          4.1 - φ        2.23 ns       1.29 ns            0.35 ns
+read data hold           φ + 0.7        2.58 ns       3.51 ns            4.45 ns
+=======================  =============  ============  =================  ============
+
+The step of PLL B is an eighth of a VCO period (0.23 ns), and 2.81 ns is the
+setting that leaves the most on the smaller of the two setup margins. Half a
+clock (3.75 ns) would leave only 0.35 ns of read setup. Note that the margins
+do not include the setup and hold of the FPGA's input register or the delay
+of its input buffer, which nextpnr does not report either. A change of the
+clock phase or of the board delays moves these windows and must be checked
+against the same figures.
 
 Every SDRAM output and every DQ input comes from a register in its I/O cell.
 The output enables of DQ are fabric registers, one per pin, because nextpnr

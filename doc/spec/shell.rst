@@ -22,14 +22,14 @@ A    CLKOS   ``eth_clk``            125     6    5       0       0
 A    CLKOS2  ``eth_clk90``          125     6    6       4       90 degrees
 A    CLKOS3  ``bus_clk``            50      15   5       0       0
 B    CLKOP   ``sdram_clk``          133.33  4    2       0       0
-B    CLKOS   ``sdram_clk_shifted``  133.33  4    4       0       180 degrees
+B    CLKOS   ``sdram_clk_shifted``  133.33  4    3       4       135 degrees
 ===  ======  =====================  ======  ===  ======  ======  ==========
 
 PLL A runs its VCO at 750 MHz (CLKI_DIV 1, CLKFB_DIV 3) and PLL B at
 533.33 MHz (CLKI_DIV 3, CLKFB_DIV 16). A phase step is one VCO period for
 CPHASE and an eighth of it for FPHASE, counted from the CLKOP setting, so
-CLKOS2 of PLL A lags by 1.5 VCO periods (2 ns) and CLKOS of PLL B by 2 VCO
-periods (3.75 ns). The ADC clocks come from the DCO pairs (PCLKT6_0 and
+CLKOS2 of PLL A lags by 1.5 VCO periods (2 ns) and CLKOS of PLL B by 1.5 VCO
+periods (2.81 ns). The ADC clocks come from the DCO pairs (PCLKT6_0 and
 PCLKT3_0) and are unrelated to the PLL clocks and to each other. ``qspi_sck``
 runs only inside host transactions.
 
@@ -114,16 +114,16 @@ Each ADC sends one complex sample per DCO cycle on 12 LVDS pairs. Pairs 0 to
 the DCO clock. Pair n of a channel carries bit 2n+1 of a sample to the rising
 DCO edge and bit 2n to the following falling edge.
 
-=========  ==========  =============
-Pair       Rising edge Falling edge
-=========  ==========  =============
-0 (6)      I1 (Q1)     I0 (Q0)
-1 (7)      I3 (Q3)     I2 (Q2)
-2 (8)      I5 (Q5)     I4 (Q4)
-3 (9)      I7 (Q7)     I6 (Q6)
-4 (10)     I9 (Q9)     I8 (Q8)
-5 (11)     I11 (Q11)   I10 (Q10)
-=========  ==========  =============
+=========  ============  =============
+Pair       Rising edge   Falling edge
+=========  ============  =============
+0 (6)      I1 (Q1)       I0 (Q0)
+1 (7)      I3 (Q3)       I2 (Q2)
+2 (8)      I5 (Q5)       I4 (Q4)
+3 (9)      I7 (Q7)       I6 (Q6)
+4 (10)     I9 (Q9)       I8 (Q8)
+5 (11)     I11 (Q11)     I10 (Q10)
+=========  ============  =============
 
 The capture packs two consecutive samples into one word ``{q1,i1,q0,i0}``
 (sample 0 first in time) and writes it into a 512-word FIFO on the ADC
@@ -308,8 +308,10 @@ Port           Width  Dir   Meaning
 ``async_fifo`` is a dual-clock FIFO with Gray-coded pointers. ``DEPTH`` must
 be a power of two, at least 4. The read side shows the oldest word ahead of
 the read, so ``rd_data`` is valid whenever ``rd_empty`` is low and ``rd_en``
-takes it. A write while full and a read while empty are ignored. The memory
-is inferred as block RAM (512 x 48 bit takes two EBR).
+takes it. A write while full and a read while empty are ignored. The empty
+flag is a register, so a word becomes visible three read clocks after the
+write pointer that counts it changes. The memory is inferred as block RAM
+(512 x 48 bit takes two EBR).
 
 ===============  ==========  ====  ============================================
 Port             Width       Dir   Meaning

@@ -23,7 +23,7 @@ module async_fifo #(
     logic [WIDTH-1:0] mem [DEPTH];
 
     logic [AW:0] wr_bin, wr_gray, wr_bin_next;
-    logic [AW:0] rd_bin, rd_gray, rd_bin_next;
+    logic [AW:0] rd_bin, rd_gray;
     logic [AW:0] rd_gray_at_wr, wr_gray_at_rd;
     logic [AW:0] rd_bin_at_wr, wr_bin_at_rd;
 
@@ -63,24 +63,38 @@ module async_fifo #(
     assign rd_bin_at_wr = from_gray(rd_gray_at_wr);
     assign wr_level = wr_bin - rd_bin_at_wr;
 
-    // Read side, first word shown ahead
-    assign rd_empty = (rd_gray == wr_gray_at_rd);
-    assign rd_bin_next = rd_bin + (AW+1)'(rd_en && !rd_empty);
+    // Read side, first word shown ahead. The empty flag and the next pointer
+    // are registered for both outcomes of a read, so rd_en only selects and
+    // the flag never feeds its own pointer increment.
+    logic [AW:0] rd_bin_plus, rd_gray_plus;
+    logic        rd_take;
+    logic [AW-1:0] rd_address;
+
+    assign rd_take     = rd_en && !rd_empty;
+    assign rd_address  = rd_take ? rd_bin_plus[AW-1:0] : rd_bin[AW-1:0];
 
     always_ff @(posedge rd_clk or negedge rd_rst_n) begin
         if (!rd_rst_n) begin
-            rd_bin  <= '0;
-            rd_gray <= '0;
+            rd_bin       <= '0;
+            rd_gray      <= '0;
+            rd_bin_plus  <= (AW+1)'(1);
+            rd_gray_plus <= (AW+1)'(1);
+            rd_empty     <= 1'b1;
         end else begin
-            rd_bin  <= rd_bin_next;
-            rd_gray <= to_gray(rd_bin_next);
+            if (rd_take) begin
+                rd_bin       <= rd_bin_plus;
+                rd_gray      <= rd_gray_plus;
+                rd_bin_plus  <= rd_bin_plus + (AW+1)'(1);
+                rd_gray_plus <= to_gray(rd_bin_plus + (AW+1)'(1));
+            end
+            rd_empty <= rd_take ? rd_gray_plus == wr_gray_at_rd : rd_gray == wr_gray_at_rd;
         end
     end
 
     // Read the next slot every cycle. A word written while the FIFO looks
     // empty is read again before the write pointer reaches this side.
     always_ff @(posedge rd_clk) begin
-        rd_data <= mem[rd_bin_next[AW-1:0]];
+        rd_data <= mem[rd_address];
     end
 
     sync_bits #(.WIDTH(AW + 1)) sync_wr_pointer (

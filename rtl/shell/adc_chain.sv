@@ -8,7 +8,10 @@ module adc_chain
     input  logic [11:0] adc_data,
 
     input  logic        core_clk,
+    // The core reset is also sampled as a status level elsewhere in the shell
+    /* verilator lint_off SYNCASYNCNET */
     input  logic        core_rst_n,
+    /* verilator lint_on SYNCASYNCNET */
     input  logic        bus_rst_n,
     input  iq_coeffs_t  coeffs,
     input  logic        coeffs_toggle,

@@ -119,7 +119,6 @@ module capture_top #(
     logic        queue_pop;
 
     assign pack_flush      = capture_state == CAP_FLUSH;
-    assign word_space      = queue_count < 6'd30;
 
     capture_pack packer (
         .clk(sdram_clk), .rst_n(sdram_rst_n),
@@ -179,9 +178,16 @@ module capture_top #(
     // Write requests, full bursts while running and the rest at the end.
     // Words are counted as promised once a request is accepted, so the
     // request can be registered one cycle ahead of the controller.
-    logic [5:0] free_words;
+    logic [5:0] free_words, free_after_word, free_after_request;
     logic       write_wanted;
     logic [3:0] write_words;
+    logic [5:0] queue_count_next;
+
+    // Form both outcomes of an accept or a pop ahead, so that the
+    // controller's decision only selects
+    assign free_after_word    = free_words + 6'(word_valid);
+    assign free_after_request = free_after_word - 6'(request_words);
+    assign queue_count_next   = queue_count + 6'(word_valid) - 6'(queue_pop);
 
     assign write_wanted = capturing && (free_words >= 6'd8
                           || (pack_flush && pack_empty && !word_valid && free_words != 6'd0));
@@ -255,6 +261,7 @@ module capture_top #(
             queue_head      <= '0;
             queue_tail      <= '0;
             queue_count     <= '0;
+            word_space      <= 1'b1;
             free_words      <= '0;
             readback_state  <= RB_IDLE;
             readback_resume <= 1'b0;
@@ -275,9 +282,10 @@ module capture_top #(
             // Word queue
             if (word_valid) queue_tail <= queue_tail + 5'd1;
             if (queue_pop)  queue_head <= queue_head + 5'd1;
-            queue_count <= queue_count + 6'(word_valid) - 6'(queue_pop);
-            free_words  <= free_words + 6'(word_valid)
-                           - ((request_accept && request_write) ? 6'(request_words) : 6'd0);
+            queue_count <= queue_count_next;
+            word_space  <= (word_valid && !queue_pop) ? queue_count < 6'd29
+                         : (!word_valid && queue_pop) ? queue_count < 6'd31 : queue_count < 6'd30;
+            free_words  <= (request_accept && request_write) ? free_after_request : free_after_word;
 
             // Register the room for one more record, as it stands after this cycle
             records_allowed <= record_take ? bits_left >= 30'd88 : bits_left >= 30'd44;

@@ -31,9 +31,10 @@ module mac_event_counter #(
         .clk(read_clk), .rst_n(read_rst_n), .d(gray), .q(gray_at_read)
     );
 
+    // Decode every bit as its own reduction, so that synthesis builds a tree
+    // instead of a chain through all the higher bits
     always_comb begin
-        decoded[WIDTH-1] = gray_at_read[WIDTH-1];
-        for (int i = WIDTH - 2; i >= 0; i--) decoded[i] = decoded[i+1] ^ gray_at_read[i];
+        for (int i = 0; i < WIDTH; i++) decoded[i] = ^(gray_at_read >> i);
     end
 
     always_ff @(posedge read_clk or negedge read_rst_n) begin

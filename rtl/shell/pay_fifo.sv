@@ -27,24 +27,19 @@ module pay_fifo #(
     localparam int PW    = ADDR_WIDTH + 1;
     localparam int QUEUE_DEPTH = 8;
 
-    // Keep each bit in its own memory so that every block RAM holds the full
-    // depth one bit wide. The read then needs no block select, which would
-    // follow the slow unregistered block RAM output.
-    logic [8:0] read_word;
+    // Keep each bit in its own block, so that every block holds the full
+    // depth one bit wide and the read needs no block select. The output
+    // register of each block is the second read stage.
+    logic [8:0] stage2_word;
     logic [ADDR_WIDTH-1:0] write_address, read_address;
     logic [8:0] write_word;
     logic       write_enable;
 
     for (genvar b = 0; b < 9; b++) begin : slice
-        (* no_rw_check *) logic memory [DEPTH];
-
-        always_ff @(posedge clk) begin
-            if (write_enable) memory[write_address] <= write_word[b];
-        end
-
-        always_ff @(posedge clk) begin
-            read_word[b] <= memory[read_address];
-        end
+        block_ram #(.WIDTH(1)) ram (
+            .write_clk(clk), .write_enable, .write_address(14'(write_address)), .write_data(write_word[b]),
+            .read_clk(clk), .read_address(14'(read_address)), .read_data(stage2_word[b])
+        );
     end
 
     // Write side
@@ -98,13 +93,12 @@ module pay_fifo #(
         end
     end
 
-    // Read pipeline: address, block RAM, register, queue
+    // Read pipeline: address, block RAM, output register, queue
     logic          fetching;
     logic [PW-1:0] issue_pointer;
     logic          read_issue;
     logic          stage1_valid, stage2_valid;
     logic [PW-1:0] stage1_pointer, stage2_pointer;
-    logic [8:0]    stage2_word;
     logic [8:0]    queue [QUEUE_DEPTH];
     logic [2:0]    queue_head, queue_tail;
     logic [3:0]    queue_count;
@@ -118,10 +112,6 @@ module pay_fifo #(
     assign queue_pop      = rd_next && queue_count != 4'd0;
     assign read_issue     = fetching && !end_of_frame
                             && (queue_count + 4'(stage1_valid) + 4'(stage2_valid)) < 4'(QUEUE_DEPTH - 1);
-
-    always_ff @(posedge clk) begin
-        stage2_word <= read_word;
-    end
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin

@@ -63,17 +63,53 @@ module pay_link_fifo #(
     end
 
     // Entry is {break, pair, later byte, earlier byte}
-    logic          write_full, read_empty, read_enable;
-    logic [17:0]   read_entry;
-    logic [LW-1:0] write_level, read_level;
+    localparam int AW = LW - 1;
 
-    async_fifo #(.WIDTH(18), .DEPTH(DEPTH)) fifo (
-        .wr_clk(core_clk), .wr_rst_n(write_rst_n),
-        .wr_en(take), .wr_data({entry_break, take_pair, take_data}),
-        .wr_full(write_full), .wr_level(write_level),
-        .rd_clk(eth_clk), .rd_rst_n(eth_rst_n),
-        .rd_en(read_enable), .rd_data(read_entry),
-        .rd_empty(read_empty), .rd_level(read_level)
+    function automatic logic [LW-1:0] to_gray(input logic [LW-1:0] value);
+        return value ^ (value >> 1);
+    endfunction
+
+    function automatic logic [LW-1:0] from_gray(input logic [LW-1:0] value);
+        logic [LW-1:0] result;
+        result[LW-1] = value[LW-1];
+        for (int i = LW - 2; i >= 0; i--) result[i] = result[i+1] ^ value[i];
+        return result;
+    endfunction
+
+    logic [17:0]   write_entry, read_entry;
+    logic          write_enable, write_full;
+    logic [LW-1:0] write_pointer, write_gray, write_level;
+    logic [AW-1:0] read_pointer;
+    logic [LW-1:0] read_gray, read_gray_at_write, write_gray_at_read;
+
+    assign write_entry = {entry_break, take_pair, take_data};
+
+    for (genvar half = 0; half < 2; half++) begin : ram
+        block_ram #(.WIDTH(9)) block (
+            .write_clk(core_clk), .write_enable,
+            .write_address(11'(write_pointer[AW-1:0])), .write_data(write_entry[9*half +: 9]),
+            .read_clk(eth_clk), .read_address(11'(read_pointer)),
+            .read_data(read_entry[9*half +: 9])
+        );
+    end
+
+    // Write side
+    assign write_full   = write_gray == {~read_gray_at_write[LW-1:LW-2], read_gray_at_write[LW-3:0]};
+    assign write_enable = take && !write_full;
+    assign write_level  = write_pointer - from_gray(read_gray_at_write);
+
+    always_ff @(posedge core_clk or negedge write_rst_n) begin
+        if (!write_rst_n) begin
+            write_pointer <= '0;
+            write_gray    <= '0;
+        end else if (write_enable) begin
+            write_pointer <= write_pointer + LW'(1);
+            write_gray    <= to_gray(write_pointer + LW'(1));
+        end
+    end
+
+    sync_bits #(.WIDTH(LW)) sync_read_pointer (
+        .clk(core_clk), .rst_n(write_rst_n), .d(read_gray), .q(read_gray_at_write)
     );
 
     // Leave room for the two transfers in flight behind pay_ready
@@ -82,18 +118,55 @@ module pay_link_fifo #(
         else              pay_ready <= write_level < LW'(DEPTH - 4);
     end
 
-    // Prefetch entries into a short queue. The FIFO read then depends only
-    // on registered room, which keeps the empty flag, the read pointer
-    // increment and the unpacker out of one cycle.
-    logic [17:0] prefetch [4];
-    logic [1:0]  prefetch_head, prefetch_tail;
-    logic [2:0]  prefetch_count;
-    logic        prefetch_room, prefetch_pop;
+    sync_bits #(.WIDTH(LW)) sync_write_pointer (
+        .clk(eth_clk), .rst_n(eth_rst_n), .d(write_gray), .q(write_gray_at_read)
+    );
 
-    assign read_enable = !read_empty && prefetch_room;
+    // Read side. Every decision here comes from a register, so no flag
+    // feeds its own pointer increment. The block RAM reads the slot at
+    // read_pointer on every edge, and an issued entry arrives two clocks
+    // later. Both flags are computed one cycle ahead for either outcome of
+    // the issue. The synchronized write pointer they use may be one cycle
+    // old, which only delays an entry.
+    logic [LW-1:0] read_pointer_plus, read_gray_plus;
+    logic          available, room, issue;
+    logic          arriving1, arriving2;
+    logic [17:0]   prefetch [4];
+    logic [1:0]    prefetch_head, prefetch_tail;
+    logic [2:0]    prefetch_count, pending_next;
+    logic          prefetch_pop;
 
+    assign issue        = available && room;
+    assign pending_next = prefetch_count + 3'(arriving1) + 3'(arriving2) + 3'(issue) - 3'(prefetch_pop);
+
+    always_ff @(posedge eth_clk or negedge eth_rst_n) begin
+        if (!eth_rst_n) begin
+            read_pointer      <= '0;
+            read_gray         <= '0;
+            read_pointer_plus <= LW'(1);
+            read_gray_plus    <= LW'(1);
+            available         <= 1'b0;
+            room              <= 1'b0;
+            arriving1         <= 1'b0;
+            arriving2         <= 1'b0;
+        end else begin
+            if (issue) begin
+                read_pointer      <= read_pointer_plus[AW-1:0];
+                read_gray         <= read_gray_plus;
+                read_pointer_plus <= read_pointer_plus + LW'(1);
+                read_gray_plus    <= to_gray(read_pointer_plus + LW'(1));
+            end
+            available <= issue ? read_gray_plus != write_gray_at_read
+                               : read_gray != write_gray_at_read;
+            room      <= pending_next < 3'd4;
+            arriving1 <= issue;
+            arriving2 <= arriving1;
+        end
+    end
+
+    // Queue the arriving entries for the unpacker
     always_ff @(posedge eth_clk) begin
-        if (read_enable) prefetch[prefetch_tail] <= read_entry;
+        if (arriving2) prefetch[prefetch_tail] <= read_entry;
     end
 
     always_ff @(posedge eth_clk or negedge eth_rst_n) begin
@@ -101,12 +174,10 @@ module pay_link_fifo #(
             prefetch_head  <= '0;
             prefetch_tail  <= '0;
             prefetch_count <= '0;
-            prefetch_room  <= 1'b0;
         end else begin
-            if (read_enable)  prefetch_tail <= prefetch_tail + 2'd1;
+            if (arriving2)    prefetch_tail <= prefetch_tail + 2'd1;
             if (prefetch_pop) prefetch_head <= prefetch_head + 2'd1;
-            prefetch_count <= prefetch_count + 3'(read_enable) - 3'(prefetch_pop);
-            prefetch_room  <= (prefetch_count + 3'(read_enable) - 3'(prefetch_pop)) < 3'd3;
+            prefetch_count <= prefetch_count + 3'(arriving2) - 3'(prefetch_pop);
         end
     end
 
@@ -144,9 +215,6 @@ module pay_link_fifo #(
         end
     end
 
-    assign backlog = !read_empty || prefetch_count != 3'd0 || holding;
-
-    logic unused;
-    assign unused = &{1'b0, write_full, read_level};
+    assign backlog = available || arriving1 || arriving2 || prefetch_count != 3'd0 || holding;
 
 endmodule

@@ -99,11 +99,12 @@ module shell_clocks (
         .CLKOP_DIV(4),
         .CLKOP_CPHASE(2),
         .CLKOP_FPHASE(0),
-        // Shift CLKOS by 2 VCO periods (3.75 ns, 180 degrees).
+        // Delay CLKOS by 1.5 VCO periods (2.81 ns, 135 degrees), which
+        // balances command setup and read setup at the SDRAM pins.
         .CLKOS_ENABLE("ENABLED"),
         .CLKOS_DIV(4),
-        .CLKOS_CPHASE(4),
-        .CLKOS_FPHASE(0),
+        .CLKOS_CPHASE(3),
+        .CLKOS_FPHASE(4),
         .CLKOS2_ENABLE("DISABLED"),
         .CLKOS3_ENABLE("DISABLED")
     ) pll_b (

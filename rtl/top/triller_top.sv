@@ -58,7 +58,8 @@ module triller_top #(
     logic              creg_ack;
     logic [31:0]       creg_rdata;
     logic              pay_valid;
-    logic [7:0]        pay_data;
+    logic [15:0]       pay_data;
+    logic              pay_pair;
     logic              pay_break;
     logic              pay_ready;
     logic              cap_valid;
@@ -77,7 +78,7 @@ module triller_top #(
         .core_clk, .core_rst_n,
         .chain_valid, .chain_word, .chain_ready, .chain_fault,
         .creg_wr, .creg_rd, .creg_addr, .creg_wdata, .creg_ack, .creg_rdata,
-        .pay_valid, .pay_data, .pay_break, .pay_ready,
+        .pay_valid, .pay_data, .pay_pair, .pay_break, .pay_ready,
         .cap_valid, .cap_record,
         .core_status, .core_irq
     );
@@ -89,7 +90,7 @@ module triller_top #(
         .rst_n(core_rst_n),
         .chain_valid, .chain_word, .chain_ready, .chain_fault,
         .creg_wr, .creg_rd, .creg_addr, .creg_wdata, .creg_ack, .creg_rdata,
-        .pay_valid, .pay_data, .pay_break, .pay_ready,
+        .pay_valid, .pay_data, .pay_pair, .pay_break, .pay_ready,
         .cap_valid, .cap_record,
         .status(core_status),
         .irq(core_irq)

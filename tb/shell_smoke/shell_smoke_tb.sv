@@ -29,6 +29,7 @@ module shell_smoke_tb;
     logic [7:0]       creg_addr;
     logic [31:0]      creg_wdata, creg_rdata = '0;
     logic [31:0]      core_regs [256];
+    logic             pay_ready;
 
     int passed = 0, failed = 0;
 
@@ -57,7 +58,7 @@ module shell_smoke_tb;
         .core_clk, .core_rst_n,
         .chain_valid, .chain_word, .chain_ready, .chain_fault,
         .creg_wr, .creg_rd, .creg_addr, .creg_wdata, .creg_ack, .creg_rdata,
-        .pay_valid(1'b0), .pay_data(8'd0), .pay_break(1'b0), .pay_ready(),
+        .pay_valid(1'b0), .pay_data(16'd0), .pay_pair(1'b0), .pay_break(1'b0), .pay_ready,
         .cap_valid(1'b0), .cap_record(44'd0),
         .core_status(16'h8001), .core_irq(1'b0)
     );
@@ -248,11 +249,14 @@ module shell_smoke_tb;
         #(1000);
         read_expect("flags cleared", 16'h004, 0, 32'h0);
 
+        check("payload port ready before the core reset", pay_ready === 1'b1);
         qspi_write(16'h005, 32'h1, 0);
         #(1000);
+        check("payload port not ready while the core is in reset", pay_ready === 1'b0);
         read_expect("core register refused while the core is in reset", 16'h123, 0, 32'hDEAD_DEAD, 1);
         qspi_write(16'h005, 32'h0, 0);
         #(1000);
+        check("payload port ready after the core reset", pay_ready === 1'b1);
         read_expect("core register after the core reset", 16'h123, 1, 32'hA5A5_0001);
 
         qspi_write(16'h022, 32'h2000, 0);

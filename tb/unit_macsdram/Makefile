@@ -5,11 +5,11 @@ BUILD ?= $(ROOT)/build/macsdram
 
 COMMON  := $(ROOT)/rtl/common/sync_bits.sv $(ROOT)/rtl/common/reset_sync.sv \
            $(ROOT)/rtl/common/async_fifo.sv
-MAC_RTL := $(addprefix $(ROOT)/rtl/shell/, gfp_delineator.sv pay_link_fifo.sv pay_fifo.sv mac_tx.sv \
+MAC_RTL := $(addprefix $(ROOT)/rtl/shell/, block_ram.sv gfp_delineator.sv pay_link_fifo.sv pay_fifo.sv mac_tx.sv \
            mdio_master.sv mac_top.sv)
 CAP_RTL := $(addprefix $(ROOT)/rtl/shell/, mac_event_counter.sv capture_pack.sv \
            sdram_ctrl.sv capture_top.sv)
-ODDR    := $(ROOT)/tb/primitives/ODDRX1F.sv
+ODDR    := $(ROOT)/tb/primitives/ODDRX1F.sv $(ROOT)/tb/primitives/DP16KD.sv
 MODEL   := $(ROOT)/tb/models/sdram_model.sv
 
 SIM_FLAGS := --binary --timing -O2 -j 8 -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD -Wno-INITIALDLY

@@ -11,7 +11,7 @@ mkdir -p "$OUT"
 
 COMMON="$ROOT/rtl/common/sync_bits.sv $ROOT/rtl/common/reset_sync.sv $ROOT/rtl/common/async_fifo.sv"
 STANDIN=$ROOT/tb/unit_macsdram/ooc_oddr_standin.sv
-MAC="$ROOT/rtl/shell/gfp_delineator.sv $ROOT/rtl/shell/pay_link_fifo.sv $ROOT/rtl/shell/pay_fifo.sv \
+MAC="$ROOT/rtl/shell/block_ram.sv $ROOT/rtl/shell/gfp_delineator.sv $ROOT/rtl/shell/pay_link_fifo.sv $ROOT/rtl/shell/pay_fifo.sv \
      $ROOT/rtl/shell/mac_tx.sv $ROOT/rtl/shell/mdio_master.sv $ROOT/rtl/shell/mac_top.sv"
 CAPTURE="$ROOT/rtl/shell/mac_event_counter.sv $ROOT/rtl/shell/capture_pack.sv \
          $ROOT/rtl/shell/sdram_ctrl.sv $ROOT/rtl/shell/capture_top.sv"

@@ -11,10 +11,10 @@ module tb_capture;
     always #3.75 sdram_clk = !sdram_clk;
     always #10 bus_clk = !bus_clk;
 
-    // Memory clock 3.75 ns after the controller clock, as PLL B sets it
+    // Memory clock 2.81 ns after the controller clock, as PLL B sets it
     always @(sdram_clk) fork
         automatic logic value = sdram_clk;
-        #3.75 sdram_clk_shifted = value;
+        #2.8125 sdram_clk_shifted = value;
     join_none
 
     logic        cap_valid = 0;

@@ -269,7 +269,7 @@ module tb_mac;
         int used;
         used = int'(15'(dut.fifo.write_pointer - dut.fifo.release_pointer));
         if (used > store_peak) store_peak = used;
-        if (int'(dut.link_fifo.fifo.wr_level) > link_peak) link_peak = int'(dut.link_fifo.fifo.wr_level);
+        if (int'(dut.link_fifo.write_level) > link_peak) link_peak = int'(dut.link_fifo.write_level);
     end
 
     // Register access in the Ethernet domain

@@ -120,3 +120,106 @@ empty flag, which `async_fifo` does not have.
 The core-clock figures of the in-context run are those of the stand-in core.
 The DP16KD output register was not tried. The SDRAM I/O timing is a budget
 from assumed figures only.
+
+# Block RAM output registers and the packer pipeline
+
+Both limits named above were taken on. The same out-of-context script
+(`ooc.sh`, seeds 1 and 2) and the in-context build (`triller_top` with
+`constraints/long_hop.lpf` and the stand-in core, seeds 1 and 2) were run
+again. The in-context build now uses the real `triller_top`, whose payload
+port is 16 bits wide.
+
+## Causes and fixes
+
+Every block RAM of the payload path is now a DP16KD instance (`block_ram`)
+with `REGMODE_B` set to `OUTREG`, which replaces the fabric register that
+followed the bare array output. The frame store keeps its nine 16K x 1
+blocks, and the read pipeline keeps its length, because the output register
+takes the place of the former second stage. Simulation uses a DP16KD model
+among the testbench primitives, written for the modes used here only.
+
+The link byte FIFO now has its own crossing in two 2,048 x 9 blocks. Its read
+side keeps the empty flag and the incremented pointer in registers for both
+outcomes of a read, so no flag feeds its own pointer increment. Entries
+arrive two clocks after the read and queue for the unpacker, four at most. The
+shared `async_fifo` got the same registered empty flag and precomputed
+increment, which removes the same loop from the record FIFO of the capture
+engine.
+
+In `capture_pack` the record shift now takes bits 4:2 of the stored count
+directly, since emitting a word removes 32 bits and leaves those bits alone.
+The emit and take decisions use registered flags (count below 32, below 64,
+empty), and the next count and its flags are selected from values formed
+ahead. A random comparison against the previous packer (200,000 cycles,
+70,838 records) gave identical words, and a wrong constant in the new flags
+was caught by it.
+
+The first in-context run then failed `sdram_clk` on the record overflow
+count: the Gray decode in `mac_event_counter` was a chain through all 32
+bits (nine LUT levels, 8.8 to 9.6 ns). Each bit is now decoded as its own
+reduction. The free word count of the capture engine and the room of its word
+queue are now formed for both outcomes of an accept or a pop, so the
+controller's decision only selects.
+
+The SDRAM memory clock lag was changed from 3.75 ns to 2.81 ns
+(`CLKOS_CPHASE` 3, `CLKOS_FPHASE` 4). The I/O timing budget in the
+specification shows the margins of both settings.
+
+## Results
+
+Out of context, worst and best of the seeds. "Before" is the result recorded
+above (seeds 1 to 4).
+
+| Module | Clock | Target | Before | After (seeds 1, 2) |
+|---|---|---|---|---|
+| mac_top | core_clk | 100 MHz | 123.1 to 139.0 MHz | 136.7, 140.0 MHz |
+| mac_top | eth_clk | 165 MHz | 152.1 to 158.0 MHz | 166.2, 157.3 MHz, seed 2 fails |
+| capture_top | core_clk | 100 MHz | 150.8 to 165.6 MHz | 157.6, 156.7 MHz |
+| capture_top | sdram_clk | 175 MHz | 118.3 to 125.8 MHz | 128.7, 122.6 MHz, fail |
+| capture_top | bus_clk | 67 MHz | 146.0 to 158.5 MHz | 158.1, 158.3 MHz |
+
+| Module | DP16KD | LUT4 | TRELLIS_FF |
+|---|---|---|---|
+| mac_top | 11 | 1,130 | 940 |
+| capture_top | 6 | 1,121 | 1,182 |
+
+The capture engine went through three builds. Seeds 1 and 2 of
+`sdram_clk` read 127.2 and 129.1 MHz with the packer fix alone, 115.6 and
+123.7 MHz once the word queue room was registered after its adder, and 128.7
+and 122.6 MHz with the room formed ahead.
+
+In context, with the targets of the image:
+
+| Clock | Target | Before (seeds 1, 2) | First run | Second run | Final |
+|---|---|---|---|---|---|
+| sdram_clk | 133.3 MHz | 117.8, 111.8 MHz | 114.1, 104.7 MHz | 123.8, 125.1 MHz | 124.3, 126.7 MHz, fail |
+| eth_clk | 125 MHz | 129.4, 124.6 MHz | 139.2, 139.9 MHz | 137.1, 135.9 MHz | 146.1, 149.6 MHz |
+| core_clk | 75 MHz | 118.8, 114.7 MHz | 115.0, 114.6 MHz | 115.4, 115.9 MHz | 110.7, 115.5 MHz |
+| bus_clk | 50 MHz | 114.5, 122.1 MHz | 122.5, 121.4 MHz | 115.0, 121.9 MHz | 120.3, 112.3 MHz |
+
+The Ethernet clock now meets 125 MHz on both seeds with at least 17 % to
+spare. Its
+limit, in context and out of context, is the header check of the delineator
+(7 LUT levels, 6.7 to 6.9 ns in context), which also keeps seed 2 out of
+context below 165 MHz.
+
+The SDRAM clock still misses 133.3 MHz by about 0.5 ns. Two paths of similar
+length remain, and neither goes through the packer shift any more:
+
+| Seed | Path | Delay | Logic levels |
+|---|---|---|---|
+| 1 | read-back FIFO level, read-back request, controller bank register | 8.04 ns | 16 (two carry chains) |
+| 2 | word queue room, take decision, packer store | 7.90 ns | 8 |
+
+The first needs the read-back level compare formed a cycle ahead, which
+changes how many bursts can be in flight against the 16-word margin of the
+read-back FIFO, so it was left for a separate change with its own test. The
+second needs the take decision registered, which costs one record of
+throughput per emitted word unless the packer holds a second record.
+
+## Not checked
+
+nextpnr reports no hold analysis here, and the crossing delays were not
+compared with the bounds of the crossing tables. The SDRAM I/O figures remain
+a budget from assumed figures. The core clock figures are those of the
+stand-in core. The short-hop LPF was not placed and routed.
