@@ -1,0 +1,61 @@
+// Core boundary probe
+`timescale 1ps / 1ps
+
+module core_probe (
+  input logic             clk,
+  input logic             rst_n,
+  input logic [1:0]       chain_valid,
+  input logic [1:0][47:0] chain_word,
+  input logic [1:0]       chain_ready,
+  input logic [1:0]       chain_fault,
+  input logic             pay_valid,
+  input logic [15:0]      pay_data,
+  input logic             pay_pair,
+  input logic             pay_break,
+  input logic             pay_ready,
+  input logic             cap_valid,
+  input logic [43:0]      cap_record,
+  input logic [15:0]      status
+);
+  import tb_pkg::*;
+
+  bit break_seen = 1'b0;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      if (!core_in_reset) core_resets++;
+      core_in_reset <= 1'b1;
+      core_locked = 1'b0;
+      break_seen <= 1'b0;
+    end else begin
+      core_in_reset <= 1'b0;
+
+      // Follow frame lock on the status port
+      if (core_locked && status[2] !== 1'b1) lock_losses++;
+      core_locked = status[2] === 1'b1;
+      if (core_locked) lock_seen = 1'b1;
+
+      // Record the first word taken on each chain
+      for (int j = 0; j < 2; j++) begin
+        if (chain_valid[j] === 1'b1 && chain_ready[j] === 1'b1) begin
+          if (words_taken[j] < 4) first_words[j][words_taken[j]] = chain_word[j];
+          words_taken[j]++;
+        end
+      end
+
+      // Record link bytes as offered, with their break marks
+      if (pay_break === 1'b1) break_seen <= 1'b1;
+      if (pay_valid === 1'b1) begin
+        link_bytes.push_back({23'b0, break_seen | pay_break, pay_data[7:0]});
+        if (pay_pair === 1'b1) link_bytes.push_back({24'b0, pay_data[15:8]});
+        break_seen <= 1'b0;
+        if (pay_ready !== 1'b1) link_dropped++;
+      end
+      if (cap_valid === 1'b1) capture_records.push_back(cap_record);
+
+    end
+  end
+
+endmodule
+
+bind rx_core core_probe probe (.*);

@@ -1,0 +1,279 @@
+// Final checks of one scenario
+
+  int match_index[$];
+
+  // Wait until RGMII has been idle for 20 us
+  task automatic drain_rgmii();
+    int quiet = 0;
+    int seen = rx_frames.size();
+    while (quiet < 20) begin
+      #1us;
+      if (rx_frames.size() != seen || rgmii_tx_ctl) begin
+        seen = rx_frames.size();
+        quiet = 0;
+      end else begin
+        quiet++;
+      end
+    end
+  endtask
+
+  // Match the received frames against the sent frames in order
+  function automatic void match_frames(output int unmatched, output int repeated);
+    int next_sent = 0;
+    int total = tb_sent_count();
+    frame_t sent_cache[int];
+    unmatched = 0;
+    repeated = 0;
+    match_index.delete();
+    foreach (rx_frames[n]) begin
+      int found = -1;
+      for (int s = next_sent; s < total && found < 0; s++) begin
+        if (!sent_cache.exists(s)) sent_cache[s] = sent_frame(s);
+        if (sent_cache[s] == rx_frames[n].data) found = s;
+      end
+      if (found < 0) begin
+        for (int s = 0; s < next_sent && found < 0; s++) begin
+          if (!sent_cache.exists(s)) sent_cache[s] = sent_frame(s);
+          if (sent_cache[s] == rx_frames[n].data) found = s;
+        end
+        if (found >= 0) repeated++;
+        else unmatched++;
+        if (unmatched + repeated <= 3)
+          progress($sformatf("rgmii frame %0d (%0d bytes) %s", n, rx_frames[n].data.size(),
+                             found >= 0 ? $sformatf("repeats sent frame %0d", found) : "matches no sent frame"));
+        match_index.push_back(-1);
+      end else begin
+        match_index.push_back(found);
+        next_sent = found + 1;
+      end
+    end
+  endfunction
+
+  // Check the line format of every frame
+  task automatic check_rgmii_format();
+    int bad_preamble = 0, bad_error = 0, bad_gap = 0, bad_fcs = 0;
+    foreach (rx_frames[n]) begin
+      if (!rx_frames[n].preamble_ok) bad_preamble++;
+      if (rx_frames[n].error_seen) bad_error++;
+      if (n > 0 && rx_frames[n].gap_bytes < 12) bad_gap++;
+      if (!fcs_ok(rx_frames[n].data)) bad_fcs++;
+    end
+    check("rgmii_format", rx_frames.size() > 0 && bad_preamble + bad_error + bad_gap + bad_fcs == 0,
+          $sformatf("%0d frames, preamble/SFD %0d bad, TX_ER %0d, gap under 12 bytes %0d, FCS %0d bad",
+                    rx_frames.size(), bad_preamble, bad_error, bad_gap, bad_fcs));
+  endtask
+
+  // Every received frame is a sent frame, in order, never repeated
+  task automatic check_rgmii_order();
+    int unmatched, repeated;
+    match_frames(unmatched, repeated);
+    check("rgmii_frames", rx_frames.size() > 0 && unmatched == 0 && repeated == 0,
+          $sformatf("%0d received, %0d sent, %0d not sent, %0d repeated", rx_frames.size(),
+                    tb_sent_count(), unmatched, repeated));
+  endtask
+
+  // Frames missing after the first delivery against the model receiver
+  task automatic check_frame_gaps();
+    int first = -1, last = -1, missing = 0;
+    int model_missing = 0, model_first = -1;
+    int model_frames;
+    int model_index[$];
+    int rtl_set[int];
+    foreach (match_index[n]) if (match_index[n] >= 0) begin
+      if (first < 0) first = match_index[n];
+      last = match_index[n];
+      rtl_set[match_index[n]] = 1;
+    end
+    if (first < 0) begin
+      check("frame_gaps", 1'b0, "no frame was delivered");
+      return;
+    end
+    missing = last - first + 1 - rtl_set.num();
+
+    // Locate the model's deliveries among the sent frames
+    model_frames = tb_model_frames();
+    begin
+      int next_sent = 0;
+      for (int m = 0; m < model_frames; m++) begin
+        frame_t data;
+        for (int k = 0; k < tb_model_frame_length(m); k++) data.push_back(tb_model_frame_byte(m, k));
+        for (int s = next_sent; s < tb_sent_count(); s++) begin
+          if (sent_frame(s) == data) begin
+            model_index.push_back(s);
+            next_sent = s + 1;
+            break;
+          end
+        end
+      end
+    end
+
+    // Compare the missing frames inside the window both receivers covered
+    begin
+      int model_set[int];
+      int differ = 0;
+      foreach (model_index[m]) model_set[model_index[m]] = 1;
+      for (int s = first; s <= last; s++) begin
+        bit model_has = model_set.exists(s);
+        bit rtl_has = rtl_set.exists(s);
+        if (model_index.size() > 0 && s >= model_index[0] && s <= model_index[$] && model_has != rtl_has) begin
+          differ++;
+          if (differ <= 3) progress($sformatf("sent frame %0d: model %s, rtl %s", s,
+                                              (model_has ? string'("delivers") : string'("drops")), (rtl_has ? string'("delivers") : string'("drops"))));
+        end
+      end
+      check("frame_gaps", model_index.size() > 0 && differ == 0,
+            $sformatf("sent %0d to %0d, rtl drops %0d, model delivers %0d frames, %0d differ",
+                      first, last, missing, model_index.size(), differ));
+      check("dropped_frames_counted", mac_fcs_drops >= 0 && mac_fcs_drops + mac_aborts >= missing,
+            $sformatf("%0d frames missing on RGMII, FRAMES_FCS %0d, FRAMES_ABORTED %0d", missing,
+                      mac_fcs_drops, mac_aborts));
+    end
+  endtask
+
+  // Link bytes at the core boundary against the model. A window of 2,048 bytes
+  // after the first break always holds a GFP header, so it fits in one place only.
+  task automatic check_link_bytes();
+    int model_count = tb_model_link_count();
+    byte unsigned model_bytes[];
+    int window;
+    int start = -1;
+    int offset = 0;
+    int fits = 0;
+    int first_error = -1;
+    int compared = 0;
+
+    // Skip the bytes before the first break, where lock timing differs
+    foreach (link_bytes[n]) if (link_bytes[n][8]) begin start = n; break; end
+    window = start < 0 ? 0 : link_bytes.size() - start;
+    if (window > 2048) window = 2048;
+    if (start < 0 || window < 256 || model_count < window) begin
+      check("link_bytes", 1'b0, $sformatf("too few bytes, rtl %0d, model %0d", link_bytes.size(), model_count));
+      return;
+    end
+    model_bytes = new[model_count];
+    foreach (model_bytes[m]) model_bytes[m] = tb_model_link_byte(m) & 8'hFF;
+
+    for (int m = 0; m + window <= model_count; m++) begin
+      bit same = 1'b1;
+      for (int k = 0; k < window && same; k++)
+        if (model_bytes[m + k] != link_bytes[start + k][7:0]) same = 1'b0;
+      if (same) begin
+        if (fits == 0) offset = m - start;
+        fits++;
+      end
+    end
+    if (fits != 1) begin
+      check("link_bytes", 1'b0, $sformatf("the first %0d rtl bytes after a break fit the model's stream %0d times",
+                                          window, fits));
+      return;
+    end
+    for (int n = start; n < link_bytes.size() && offset + n < model_count; n++) begin
+      compared++;
+      if (model_bytes[offset + n] != link_bytes[n][7:0] && first_error < 0) first_error = n;
+    end
+    check("link_bytes", first_error < 0,
+          first_error < 0 ? $sformatf("%0d bytes equal to the model", compared)
+                          : $sformatf("byte %0d differs, rtl %02x, model %02x", first_error,
+                                      link_bytes[first_error][7:0], model_bytes[offset + first_error]));
+  endtask
+
+  // Capture records against the model's refined outputs, phase field excluded.
+  // The core records from the moment capture is armed, the model only once its
+  // equalizer runs, so a window from the first quarter of the model's records is
+  // located among the core's and everything after it is compared.
+  task automatic check_capture();
+    int model_count = tb_model_record_count();
+    longint mask = 44'hFFF_FFFF_FFC0;
+    int anchor = model_count / 4;
+    int offset = 0;
+    bit found = 1'b0;
+    int first_error = -1;
+    int compared = 0;
+    if (capture_records.size() < 64 || model_count < 256) begin
+      check("capture_records", 1'b0, $sformatf("too few records, rtl %0d, model %0d",
+                                               capture_records.size(), model_count));
+      return;
+    end
+    for (int n = 0; n + 32 <= capture_records.size() && !found; n++) begin
+      bit same = 1'b1;
+      for (int k = 0; k < 32 && same; k++)
+        if ((tb_model_record(anchor + k) & mask) != (capture_records[n + k] & mask)) same = 1'b0;
+      if (same) begin
+        offset = n - anchor;
+        found = 1'b1;
+      end
+    end
+    if (!found) begin
+      check("capture_records", 1'b0, $sformatf("model records %0d to %0d are not among the %0d rtl records",
+                                               anchor, anchor + 31, capture_records.size()));
+      return;
+    end
+    for (int m = anchor; m < model_count && m + offset < capture_records.size(); m++) begin
+      compared++;
+      if ((tb_model_record(m) & mask) != (capture_records[m + offset] & mask) && first_error < 0) first_error = m;
+    end
+    check("capture_records", first_error < 0,
+          first_error < 0 ? $sformatf("%0d records equal to the model from model record %0d", compared, anchor)
+                          : $sformatf("model record %0d differs, rtl %011x, model %011x", first_error,
+                                      capture_records[first_error + offset], tb_model_record(first_error)));
+  endtask
+
+  // Find the sample index of the first word the core took on each chain
+  function automatic longint first_sample(int chain);
+    int count = tb_adc_sample_count(chain);
+    longint found = -1;
+    int hits = 0;
+    for (int n = 0; n + 8 <= count; n++) begin
+      bit same = 1'b1;
+      for (int w = 0; w < 4 && same; w++) begin
+        if (tb_adc_sample(chain, n + 2 * w) != int'(first_words[chain][w][23:0])) same = 1'b0;
+        if (tb_adc_sample(chain, n + 2 * w + 1) != int'(first_words[chain][w][47:24])) same = 1'b0;
+      end
+      if (same) begin
+        if (found < 0) found = n;
+        hits++;
+      end
+    end
+    return hits == 1 ? found : -1;
+  endfunction
+
+  // Start the model receiver where the core started
+  function automatic int start_model_at_first_words();
+    for (int chain = 0; chain < 2; chain++) begin
+      longint sample = first_sample(chain);
+      if (words_taken[chain] < 4 || sample < 0) begin
+        check("model_alignment", 1'b0, $sformatf("chain %0d: first core words not found once in the adc samples", chain));
+        return -1;
+      end
+      progress($sformatf("chain %0d: core took adc sample %0d first", chain, sample));
+      if (tb_model_start(chain, sample) != 0) begin
+        check("model_alignment", 1'b0, {"the model cannot start there: ", tb_model_missing()});
+        return -1;
+      end
+    end
+    check("model_alignment", 1'b1, "model receiver starts at the core's first samples");
+    return 0;
+  endfunction
+
+  // Run the model and every end-of-run check
+  task automatic final_checks();
+    int model_status;
+    check_rgmii_format();
+    check_rgmii_order();
+    check("sdram_timing", sdram.errors == 0, $sformatf("%0d violations seen by the SDRAM model", sdram.errors));
+    check("register_ports", port_faults == 0,
+          $sformatf("%0d handshake faults at the core, eth and sdram register ports", port_faults));
+    check_mac_counters();
+    if (strict) check_core_counters();
+
+    progress("running the bit-exact model on the same samples");
+    if (strict) void'(start_model_at_first_words());
+    model_status = tb_model_run();
+    check("model_receiver", model_status == 0,
+          model_status == 0 ? "" : {"model units missing: ", tb_model_missing()});
+    if (model_status != 0 || !strict) return;
+
+    check_frame_gaps();
+    check_link_bytes();
+    if (tb_int("capture", 1) != 0) check_capture();
+  endtask
