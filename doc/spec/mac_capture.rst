@@ -308,6 +308,24 @@ The longest stall is a refresh that falls on a row change, about 30 clocks
 that time. A burst waits for eight words, and the word queue holds 32. The
 record FIFO of 2,048 records therefore covers stalls of 36 us.
 
+Read-back
+^^^^^^^^^
+
+When you write ``RB_ADDR``, the engine empties the read-back FIFO of 512
+words and reads the memory in bursts of eight, starting with the burst that
+holds the start address and dropping the words ahead of it. The words wait in
+the FIFO until you read them through ``RB_DATA``.
+
+A burst is requested only while the FIFO level is at most 496 words. The
+level and its compare are registered to keep them off the request path, so
+the level seen at an accept is three clocks old. The 16 words of room cover
+that delay. Read bursts are accepted at least 13 clocks apart, and the words
+of a burst are counted in the level at most 17 clocks after its accept. A
+stale level can therefore miss one earlier burst at most, and 496 + 8 + 8
+words fit the FIFO exactly. The testbench checks that no word finds the FIFO
+full and that the level reaches the threshold. A change of the read latency
+or of the turnaround in the controller must be checked against these figures.
+
 SDRAM controller
 ^^^^^^^^^^^^^^^^
 

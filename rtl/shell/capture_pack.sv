@@ -8,7 +8,6 @@ module capture_pack (
     input  logic        record_available,
     input  logic [43:0] record,
     output logic        record_take,
-    input  logic        records_allowed,
     input  logic        flush,
 
     output logic        word_valid,
@@ -27,12 +26,12 @@ module capture_pack (
     logic [75:0] record_placed;
     logic        next_below_32, next_below_64, next_empty;
 
-    // Decide from registered flags only
+    // Decide from registered flags only. record_available comes registered
+    // with the capture state and the memory room already folded in.
     assign emit_full       = word_space && !below_32;
     assign emit_partial    = word_space && flush && !empty && below_32;
     assign emit            = emit_full || emit_partial;
-    assign record_take     = record_available && records_allowed && !flush
-                             && (below_32 || (emit_full && below_64));
+    assign record_take     = record_available && (below_32 || (word_space && below_64));
     assign store_after_emit = emit ? (store >> 32) : store;
 
     // Records are 44 bits and words 32, so every offset is a multiple of 4.

@@ -108,7 +108,7 @@ module capture_top #(
     // Packer and word queue
     logic        pack_restart, records_allowed, pack_flush;
     logic        arm_request, stop_request, readback_request;
-    logic        record_take;
+    logic        record_take, record_offered;
     logic        record_held_valid;
     logic [43:0] record_held;
     logic        word_valid, word_space, pack_empty;
@@ -118,16 +118,12 @@ module capture_top #(
     logic [5:0]  queue_count;
     logic        queue_pop;
 
-    assign pack_flush      = capture_state == CAP_FLUSH;
-
     capture_pack packer (
         .clk(sdram_clk), .rst_n(sdram_rst_n),
         .restart(pack_restart),
-        .record_available(record_held_valid && (capture_state == CAP_RUN
-                                                || capture_state == CAP_STOP_WAIT
-                                                || capture_state == CAP_DRAIN)),
+        .record_available(record_offered),
         .record(record_held), .record_take,
-        .records_allowed, .flush(pack_flush),
+        .flush(pack_flush),
         .word_valid, .word, .word_space, .empty(pack_empty)
     );
 
@@ -139,15 +135,25 @@ module capture_top #(
     assign record_dropping = capture_state == CAP_DRAIN && !records_allowed;
     assign record_read     = !record_empty && (!record_held_valid || record_take || record_dropping);
 
+    // Offer a record to the packer from one register. The held record, the
+    // capture state and the memory room are all formed as they will stand in
+    // the next cycle, because the take decision fans out to the whole store.
+    logic held_valid_next, records_allowed_next, record_stage_next;
+
+    assign held_valid_next      = !record_empty || (record_held_valid && !record_take && !record_dropping);
+    assign records_allowed_next = pack_restart || (record_take ? bits_left >= 30'd88 : bits_left >= 30'd44);
+    assign record_stage_next    = pack_restart || capture_state == CAP_RUN || capture_state == CAP_STOP_WAIT
+                                  || capture_state == CAP_DRAIN;
+
     always_ff @(posedge sdram_clk or negedge record_read_rst_n) begin
         if (!record_read_rst_n) begin
             record_held_valid <= 1'b0;
             record_held       <= '0;
-        end else if (record_read) begin
-            record_held_valid <= 1'b1;
-            record_held       <= record_data;
-        end else if (record_take || record_dropping) begin
-            record_held_valid <= 1'b0;
+            record_offered    <= 1'b0;
+        end else begin
+            record_held_valid <= held_valid_next;
+            if (record_read) record_held <= record_data;
+            record_offered    <= held_valid_next && records_allowed_next && record_stage_next;
         end
     end
 
@@ -208,8 +214,23 @@ module capture_top #(
     logic        readback_resume;
     logic        capturing_at_bus;
 
-    assign readback_wanted = readback_state == RB_RUN && !readback_last_burst
-                             && readback_level <= READBACK_LEVEL_WIDTH'(READBACK_DEPTH - 16);
+    // Compare the read-back level from registers. The level seen at an accept
+    // is then three clocks old, which the 16 words of room still cover because
+    // read bursts are accepted at least 13 clocks apart.
+    logic [READBACK_LEVEL_WIDTH-1:0] readback_level_held;
+    logic        readback_room;
+
+    always_ff @(posedge sdram_clk or negedge sdram_rst_n) begin
+        if (!sdram_rst_n) begin
+            readback_level_held <= '0;
+            readback_room       <= 1'b1;
+        end else begin
+            readback_level_held <= readback_level;
+            readback_room       <= readback_level_held <= READBACK_LEVEL_WIDTH'(READBACK_DEPTH - 16);
+        end
+    end
+
+    assign readback_wanted = readback_state == RB_RUN && !readback_last_burst && readback_room;
 
     // Register the request, and drop it in the cycle after an accept while
     // the counts and addresses catch up
@@ -250,6 +271,7 @@ module capture_top #(
     always_ff @(posedge sdram_clk or negedge sdram_rst_n) begin
         if (!sdram_rst_n) begin
             capture_state   <= CAP_IDLE;
+            pack_flush      <= 1'b0;
             stop_wait       <= '0;
             capture_done    <= 1'b0;
             memory_full     <= 1'b0;
@@ -288,7 +310,7 @@ module capture_top #(
             free_words  <= (request_accept && request_write) ? free_after_request : free_after_word;
 
             // Register the room for one more record, as it stands after this cycle
-            records_allowed <= record_take ? bits_left >= 30'd88 : bits_left >= 30'd44;
+            records_allowed <= records_allowed_next;
 
             if (record_take) begin
                 records_written <= records_written + 32'd1;
@@ -308,7 +330,6 @@ module capture_top #(
                         capture_done    <= 1'b0;
                         memory_full     <= 1'b0;
                         bits_left       <= MEMORY_BITS;
-                        records_allowed <= 1'b1;
                         write_address   <= '0;
                         records_written <= '0;
                         words_written   <= '0;
@@ -330,12 +351,17 @@ module capture_top #(
                 end
 
                 CAP_DRAIN: begin
-                    if (record_empty && !record_held_valid) capture_state <= CAP_FLUSH;
+                    if (record_empty && !record_held_valid) begin
+                        capture_state <= CAP_FLUSH;
+                        pack_flush    <= 1'b1;
+                    end
                 end
 
+                // An empty queue also means no burst is still popping words
                 default: begin
-                    if (pack_empty && !word_valid && queue_count == 6'd0 && !write_next) begin
+                    if (pack_empty && !word_valid && queue_count == 6'd0) begin
                         capture_state <= CAP_IDLE;
+                        pack_flush    <= 1'b0;
                         capture_done  <= 1'b1;
                     end
                 end
@@ -401,8 +427,23 @@ module capture_top #(
         end
     end
 
+    // Register the FIFO write, since its full flag and pointer increment
+    // take most of a cycle on their own
+    logic        readback_write_held;
+    logic [31:0] read_data_held;
+
     assign readback_write = read_valid && readback_state == RB_RUN
                             && !(readback_burst_first && readback_skip != '0);
+
+    always_ff @(posedge sdram_clk or negedge sdram_rst_n) begin
+        if (!sdram_rst_n) begin
+            readback_write_held <= 1'b0;
+            read_data_held      <= '0;
+        end else begin
+            readback_write_held <= readback_write;
+            read_data_held      <= read_data;
+        end
+    end
 
     // Read-back FIFO, emptied by a reset of both sides at every restart
     logic readback_flush_n;
@@ -425,7 +466,7 @@ module capture_top #(
 
     async_fifo #(.WIDTH(32), .DEPTH(READBACK_DEPTH)) readback_fifo (
         .wr_clk(sdram_clk), .wr_rst_n(readback_write_rst_n),
-        .wr_en(readback_write), .wr_data(read_data),
+        .wr_en(readback_write_held), .wr_data(read_data_held),
         .wr_full(readback_full), .wr_level(readback_level),
         .rd_clk(bus_clk), .rd_rst_n(readback_read_rst_n),
         .rd_en(breg_rd && !readback_empty && !capturing_at_bus), .rd_data(readback_data),

@@ -199,6 +199,27 @@ module tb_capture;
 
     always @(posedge core_clk) if (cap_valid && dut.armed_at_core) records_sent <= records_sent + 1;
 
+    // Catch a read-back word that finds its FIFO full, and keep the peak level
+    int readback_peak = 0;
+
+    always @(negedge sdram_clk) begin
+        if (dut.readback_write_held && dut.readback_full) check(0, "read-back word dropped at a full FIFO");
+        if (int'(dut.readback_level) > readback_peak) readback_peak = int'(dut.readback_level);
+    end
+
+    // Compare the flags formed a cycle ahead with the state they stand for
+    int capture_state;
+
+    always @(negedge sdram_clk) begin
+        capture_state = int'(dut.capture_state);
+        check(dut.pack_flush == (capture_state == 4), "flush flag out of step with the capture state");
+        check(dut.record_offered == (dut.record_held_valid && dut.records_allowed
+                                     && capture_state >= 1 && capture_state <= 3),
+              "record offer out of step with the held record");
+        check(dut.records_allowed == (dut.bits_left >= 30'd44), "memory room out of step with the bits left");
+        check(!dut.write_next || dut.queue_count != 0, "word queue popped while empty");
+    end
+
     logic [31:0] value;
     logic        error;
     int          records;
@@ -248,6 +269,8 @@ module tb_capture;
             check(!error && value == expected_words[i],
                   $sformatf("word %0d read %h, expected %h", i, value, expected_words[i]));
         end
+        $display("tb_capture: read-back FIFO peaked at %0d words", readback_peak);
+        check(readback_peak >= 496, "read-back FIFO never reached its request threshold");
 
         $display("tb_capture: capture to the end of memory");
         record_stream = 1;

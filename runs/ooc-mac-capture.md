@@ -223,3 +223,85 @@ nextpnr reports no hold analysis here, and the crossing delays were not
 compared with the bounds of the crossing tables. The SDRAM I/O figures remain
 a budget from assumed figures. The core clock figures are those of the
 stand-in core. The short-hop LPF was not placed and routed.
+
+# Registered take decision and read-back room
+
+The two SDRAM clock limits named above were removed by registering the
+decisions they ended in. Out of context `ooc.sh` was run on `capture_top`
+alone (seeds 1 and 2, sdram 175 MHz), and in context the same `triller_top`
+build with `constraints/long_hop.lpf` and the stand-in core (seeds 1 and 2).
+
+## Causes and fixes
+
+The take decision of the packer was formed from the held record, the
+capture state, the memory room and the word queue room, and then steered all
+76 bits of the store. The held record flag, the state condition and the room
+for one more record are now formed as they will stand in the next cycle and
+registered together as `record_offered`. The take decision is then one LUT of
+registered inputs (offer, below 32, below 64, word queue room). The flush flag
+of the packer is a register set and cleared with the `CAP_FLUSH` state. The
+end of the flush no longer waits on `write_next`, because the word queue
+cannot be popped while its count is 0.
+
+The read-back request went through the Gray decode of the FIFO read pointer,
+the level subtraction and the compare with 496 in one cycle. The level and
+its compare are now registered, so the level seen at an accept is three
+clocks old. The specification derives why the 16 words of room still cover
+one burst in flight and the next. The write into the read-back FIFO is also
+registered, because the full flag and pointer increment inside `async_fifo`
+take most of a cycle by themselves.
+
+The testbench now checks every cycle that the registered offer and flush flag
+match the state they stand for, that the memory room matches the bits left,
+that the word queue is never popped empty and that no read-back word finds
+the FIFO full. It also requires the read-back level to reach the threshold
+(peak 506 words as seen from the write side). Each check was seen to fail on
+a mutated copy under `build/`: the room formed without the take, the
+threshold raised to 510 (210 words dropped), the threshold lowered to 412,
+the flush flag never set, and a controller that pops on every write beat.
+
+## Results
+
+Out of context, seeds 1 and 2. "Before" is the result of the previous section.
+
+| Clock | Target | Before | After |
+|---|---|---|---|
+| core_clk | 100 MHz | 157.6, 156.7 MHz | 163.4, 160.3 MHz |
+| sdram_clk | 175 MHz | 128.7, 122.6 MHz | 157.9, 164.3 MHz, fail |
+| bus_clk | 67 MHz | 158.1, 158.3 MHz | 158.2, 156.0 MHz |
+
+With the packer fix and the registered level alone, `sdram_clk` read 144.6
+and 157.2 MHz. capture_top now takes 6 DP16KD, 1,151 LUT4 and 1,228
+TRELLIS_FF (before 1,121 and 1,182).
+
+In context, with the targets of the image:
+
+| Clock | Target | Before | After |
+|---|---|---|---|
+| sdram_clk | 133.3 MHz | 124.3, 126.7 MHz, fail | 142.9, 144.8 MHz |
+| eth_clk | 125 MHz | 146.1, 149.6 MHz | 146.7, 150.6 MHz |
+| core_clk | 75 MHz | 110.7, 115.5 MHz | 107.9, 109.6 MHz |
+| bus_clk | 50 MHz | 120.3, 112.3 MHz | 123.3, 122.1 MHz |
+
+The SDRAM clock now meets 133.3 MHz on both seeds with 0.5 to 0.6 ns to
+spare (7 to 9 %). Out of context the limits are the write side of the
+read-back FIFO, where `wr_full` feeds the pointer increment inside
+`async_fifo` (6.09 ns, seed 2), and the arm decode `pack_restart`, which
+clears the packer and loads the capture counters (6.33 ns, seed 1). In
+context the limit is the arm decode as well, from the address register of the
+register crossing to the capture registers, mostly routing:
+
+    clk-to-q  0.46  0.46 Source shell.regs.crossing[2].xing.held_addr_...Q
+    setup     0.00  7.00 Source shell.capture.held_valid_next_..._TRELLIS_FF_CE_1.C
+    1.52 ns logic, 5.48 ns routing
+
+Reaching 175 MHz out of context needs a registered full flag on the write
+side of `async_fifo` and an arm request registered for one clock. Neither is
+done.
+
+## Not checked
+
+The capture path is cycle for cycle as before, which the flag checks above
+confirm in the testbench only. The read-back now fills its FIFO up to three
+clocks later than before, which the read-back data check covers. The short-hop
+LPF was not placed and routed, and nextpnr gives no hold analysis.
