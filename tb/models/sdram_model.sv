@@ -166,7 +166,15 @@ module sdram_model #(
             last_refresh = now;
         end
 
-        if (mode_set && !cke) fail("CKE low after initialization is not modelled");
+        // Restart the initialization on CKE low, since the controller drops CKE only in reset
+        if (mode_set && !cke) begin
+            mode_set          = 1'b0;
+            init_precharged   = 1'b0;
+            init_refreshes    = 0;
+            clocks_since_mode = -1;
+            write_beats_left  = 0;
+            memory.delete();
+        end
 
         // Write data of a burst in progress
         write_beat_now = 1'b0;
