@@ -1,0 +1,143 @@
+// Acquisition sequencer
+
+module acq_seq (
+    input  logic        clk,
+    input  logic        rst_n,
+
+    input  logic        enable,
+    input  logic        restart,
+    input  logic [7:0]  timing_ticks,
+    input  logic [7:0]  align_ticks,
+    input  logic [7:0]  train_ticks,
+    input  logic [7:0]  lock_ticks,
+
+    input  logic [1:0]  chain_fault,
+    input  logic        chains_disagree,
+    input  logic        aligned,
+    input  logic        frame_locked,
+
+    output logic        hold_timing,
+    output logic        hold_loops,
+    output logic        timing_restart,
+    output logic        realign,
+    output logic        train,
+    output logic        tracker_restart,
+    output logic        drop_lock,
+    output logic        deliver,
+    output logic [2:0]  state_code,
+    output logic        reacquire,
+    output logic        timeout
+);
+
+    // One tick is 1024 core clocks, 13.65 us at 75 MHz
+    localparam int TICK_BITS = 10;
+
+    typedef enum logic [2:0] {FREEZE, TIMING, ALIGN, TRAIN, LOCK, TRACK} state_t;
+
+    state_t                state;
+    logic [TICK_BITS-1:0]  prescale;
+    logic [7:0]            ticks;
+    logic                  tick;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) prescale <= '0;
+        else prescale <= prescale + 1'b1;
+    end
+
+    assign tick = (prescale == '1);
+
+    // Restart on a fault, a chain slip, a lost lock or a host command
+    logic trigger;
+    assign trigger = (chain_fault != 2'b00) || restart ||
+                     (chains_disagree && (state == TRAIN || state == LOCK || state == TRACK)) ||
+                     (state == TRACK && !frame_locked);
+
+    logic expired;
+    always_comb begin
+        case (state)
+            TIMING:  expired = (ticks >= timing_ticks);
+            ALIGN:   expired = (ticks >= align_ticks);
+            TRAIN:   expired = (ticks >= train_ticks);
+            LOCK:    expired = (ticks >= lock_ticks);
+            default: expired = 1'b0;
+        endcase
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            state           <= FREEZE;
+            ticks           <= '0;
+            timing_restart  <= 1'b0;
+            realign         <= 1'b0;
+            tracker_restart <= 1'b0;
+            reacquire       <= 1'b0;
+            timeout         <= 1'b0;
+        end else begin
+            timing_restart  <= 1'b0;
+            realign         <= 1'b0;
+            tracker_restart <= 1'b0;
+            reacquire       <= 1'b0;
+            timeout         <= 1'b0;
+            if (tick && ticks != '1) ticks <= ticks + 8'd1;
+
+            if (!enable) begin
+                state <= TRACK;
+                ticks <= '0;
+            end else if (trigger && state != FREEZE) begin
+                state     <= FREEZE;
+                ticks     <= '0;
+                reacquire <= 1'b1;
+            end else begin
+                case (state)
+                    FREEZE: begin
+                        if (chain_fault == 2'b00 && !restart) begin
+                            state          <= TIMING;
+                            ticks          <= '0;
+                            timing_restart <= 1'b1;
+                        end
+                    end
+                    TIMING: begin
+                        if (expired) begin
+                            state   <= ALIGN;
+                            ticks   <= '0;
+                            realign <= 1'b1;
+                        end
+                    end
+                    ALIGN: begin
+                        if (aligned && ticks != 8'd0) begin
+                            state           <= TRAIN;
+                            ticks           <= '0;
+                            tracker_restart <= 1'b1;
+                        end else if (expired) begin
+                            state   <= FREEZE;
+                            timeout <= 1'b1;
+                        end
+                    end
+                    TRAIN: begin
+                        if (expired) begin
+                            state <= LOCK;
+                            ticks <= '0;
+                        end
+                    end
+                    LOCK: begin
+                        if (frame_locked) begin
+                            state <= TRACK;
+                        end else if (expired) begin
+                            state   <= FREEZE;
+                            timeout <= 1'b1;
+                        end
+                    end
+                    default: ;
+                endcase
+            end
+        end
+    end
+
+    assign hold_timing = (state == FREEZE);
+    assign hold_loops  = (state == FREEZE) || (state == TIMING) || (state == ALIGN);
+    assign train       = (state == TRAIN);
+    assign drop_lock   = (state == FREEZE) || (state == TIMING) || (state == ALIGN);
+    assign deliver     = (state == LOCK) || (state == TRACK);
+    assign state_code  = state;
+
+endmodule

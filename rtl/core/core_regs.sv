@@ -1,0 +1,238 @@
+// Core registers
+
+module core_regs #(
+    parameter bit SHORT_HOP = 0
+) (
+    input  logic        clk,
+    input  logic        rst_n,
+
+    input  logic        creg_wr,
+    input  logic        creg_rd,
+    input  logic [7:0]  creg_addr,
+    input  logic [31:0] creg_wdata,
+    output logic        creg_ack,
+    output logic [31:0] creg_rdata,
+
+    output logic [3:0]  order,
+    output logic        train_force,
+    output logic        capture_enable,
+    output logic        acq_enable,
+    output logic        acq_restart,
+    output logic        snapshot,
+    output logic        hist_clear,
+    output logic [4:0]  timing_kp_shift,
+    output logic [4:0]  timing_ki_shift,
+    output logic [7:0]  hdr_threshold,
+    output logic [3:0]  tracker_kp_shift,
+    output logic [4:0]  tracker_ki_shift,
+    output logic [2:0]  tracker_est_shift,
+    output logic [4:0]  lms_shift,
+    output logic        tap_write,
+    output logic [3:0]  tap_select,
+    output logic [35:0] tap_value,
+    output logic [5:0]  sync_tolerance,
+    output logic [4:0]  low_threshold,
+    output logic [7:0]  timing_ticks,
+    output logic [7:0]  align_ticks,
+    output logic [7:0]  train_ticks,
+    output logic [7:0]  lock_ticks,
+    output logic        hist_enable,
+    output logic        hist_imag,
+    output logic [7:0]  hist_addr,
+
+    input  logic [31:0] status,
+    input  logic [15:0] events,
+    input  logic [7:0]  irq_events,
+    input  logic [31:0] view [32],
+    output logic        irq
+);
+
+    // Word offsets within the core range
+    localparam logic [7:0] VARIANT      = 8'h00;
+    localparam logic [7:0] CONTROL      = 8'h01;
+    localparam logic [7:0] COMMAND      = 8'h02;
+    localparam logic [7:0] STATUS       = 8'h03;
+    localparam logic [7:0] IRQ_FLAGS    = 8'h04;
+    localparam logic [7:0] IRQ_ENABLE   = 8'h05;
+    localparam logic [7:0] TIMING_LOOP  = 8'h08;
+    localparam logic [7:0] TRACKER_LOOP = 8'h09;
+    localparam logic [7:0] LMS_STEP     = 8'h0A;
+    localparam logic [7:0] FRAME_SYNC   = 8'h0B;
+    localparam logic [7:0] ACQ_TIMES    = 8'h0C;
+    localparam logic [7:0] MONITOR      = 8'h0D;
+    localparam logic [7:0] TAP_REAL     = 8'h0E;
+    localparam logic [7:0] TAP_WRITE    = 8'h0F;
+    localparam logic [7:0] COUNTERS     = 8'h10;
+    localparam logic [7:0] VIEW         = 8'h20;
+
+    localparam logic [3:0] TOP_ORDER = SHORT_HOP ? 4'd8 : 4'd10;
+
+    logic [31:0] counter [16];
+    logic [7:0]  irq_flags;
+    logic [7:0]  irq_enable;
+    logic        clear_counters;
+
+    // Clamp the order to what the variant carries
+    function automatic logic [3:0] legal_order(input logic [3:0] k);
+        if (k < 4'd2) return 4'd2;
+        if (k > TOP_ORDER) return TOP_ORDER;
+        return k;
+    endfunction
+
+    // Write side
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            order            <= 4'd2;
+            train_force      <= 1'b0;
+            capture_enable   <= 1'b0;
+            acq_enable       <= 1'b1;
+            acq_restart      <= 1'b0;
+            clear_counters   <= 1'b0;
+            snapshot         <= 1'b0;
+            hist_clear       <= 1'b0;
+            timing_kp_shift  <= 5'd6;
+            timing_ki_shift  <= 5'd16;
+            hdr_threshold    <= 8'd48;
+            tracker_kp_shift <= 4'd4;
+            tracker_ki_shift <= 5'd10;
+            tracker_est_shift <= 3'd0;
+            lms_shift        <= 5'd8;
+            tap_write        <= 1'b0;
+            tap_select       <= '0;
+            tap_value        <= '0;
+            sync_tolerance   <= 6'd4;
+            low_threshold    <= 5'd2;
+            timing_ticks     <= 8'd37;
+            align_ticks      <= 8'd37;
+            train_ticks      <= 8'd110;
+            lock_ticks       <= 8'd55;
+            hist_enable      <= 1'b0;
+            hist_imag        <= 1'b0;
+            hist_addr        <= '0;
+            irq_enable       <= '0;
+        end else begin
+            acq_restart    <= 1'b0;
+            clear_counters <= 1'b0;
+            snapshot       <= 1'b0;
+            hist_clear     <= 1'b0;
+            tap_write      <= 1'b0;
+            if (creg_wr) begin
+                case (creg_addr)
+                    CONTROL: begin
+                        order          <= legal_order(creg_wdata[3:0]);
+                        train_force    <= creg_wdata[4];
+                        capture_enable <= creg_wdata[5];
+                        acq_enable     <= creg_wdata[6];
+                    end
+                    COMMAND: begin
+                        acq_restart    <= creg_wdata[0];
+                        clear_counters <= creg_wdata[1];
+                        snapshot       <= creg_wdata[2];
+                        hist_clear     <= creg_wdata[3];
+                    end
+                    IRQ_ENABLE: irq_enable <= creg_wdata[7:0];
+                    TIMING_LOOP: begin
+                        timing_kp_shift <= creg_wdata[4:0];
+                        timing_ki_shift <= creg_wdata[12:8];
+                        hdr_threshold   <= creg_wdata[23:16];
+                    end
+                    TRACKER_LOOP: begin
+                        tracker_kp_shift  <= creg_wdata[3:0];
+                        tracker_ki_shift  <= creg_wdata[12:8];
+                        tracker_est_shift <= creg_wdata[18:16];
+                    end
+                    LMS_STEP: lms_shift <= creg_wdata[4:0];
+                    TAP_REAL: tap_value[17:0] <= creg_wdata[17:0];
+                    TAP_WRITE: begin
+                        tap_value[35:18] <= creg_wdata[17:0];
+                        tap_select       <= creg_wdata[27:24];
+                        tap_write        <= 1'b1;
+                    end
+                    FRAME_SYNC: begin
+                        sync_tolerance <= creg_wdata[5:0];
+                        low_threshold  <= creg_wdata[12:8];
+                    end
+                    ACQ_TIMES: begin
+                        timing_ticks <= creg_wdata[7:0];
+                        align_ticks  <= creg_wdata[15:8];
+                        train_ticks  <= creg_wdata[23:16];
+                        lock_ticks   <= creg_wdata[31:24];
+                    end
+                    MONITOR: begin
+                        hist_enable <= creg_wdata[0];
+                        hist_imag   <= creg_wdata[1];
+                        hist_addr   <= creg_wdata[15:8];
+                    end
+                    default: ;
+                endcase
+            end
+        end
+    end
+
+    // Count events, cleared by command
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            for (int i = 0; i < 16; i++) counter[i] <= '0;
+        end else begin
+            for (int i = 0; i < 16; i++) begin
+                if (clear_counters) counter[i] <= '0;
+                else if (events[i]) counter[i] <= counter[i] + 32'd1;
+            end
+        end
+    end
+
+    // Latch interrupt causes, a written one clears its flag
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            irq_flags <= '0;
+            irq       <= 1'b0;
+        end else begin
+            if (creg_wr && creg_addr == IRQ_FLAGS) irq_flags <= (irq_flags & ~creg_wdata[7:0]) | irq_events;
+            else irq_flags <= irq_flags | irq_events;
+            irq <= |(irq_flags & irq_enable);
+        end
+    end
+
+    // Read side, answered in the next cycle
+    logic [31:0] read_value;
+
+    always_comb begin
+        read_value = '0;
+        if (creg_addr >= VIEW && creg_addr < VIEW + 8'd32) begin
+            read_value = view[creg_addr[4:0]];
+        end else if (creg_addr >= COUNTERS && creg_addr < COUNTERS + 8'd16) begin
+            read_value = counter[creg_addr[3:0]];
+        end else begin
+            case (creg_addr)
+                VARIANT:      read_value = {8'b0, 8'(rx_params_pkg::lms_delay(SHORT_HOP)),
+                                            8'(rx_params_pkg::track_delay(SHORT_HOP)),
+                                            7'b0, SHORT_HOP};
+                CONTROL:      read_value = {25'b0, acq_enable, capture_enable, train_force, order};
+                STATUS:       read_value = status;
+                IRQ_FLAGS:    read_value = {24'b0, irq_flags};
+                IRQ_ENABLE:   read_value = {24'b0, irq_enable};
+                TIMING_LOOP:  read_value = {8'b0, hdr_threshold, 3'b0, timing_ki_shift, 3'b0, timing_kp_shift};
+                TRACKER_LOOP: read_value = {13'b0, tracker_est_shift, 3'b0, tracker_ki_shift, 4'b0,
+                                            tracker_kp_shift};
+                LMS_STEP:     read_value = {27'b0, lms_shift};
+                TAP_REAL:     read_value = {14'b0, tap_value[17:0]};
+                TAP_WRITE:    read_value = {4'b0, tap_select, 6'b0, tap_value[35:18]};
+                FRAME_SYNC:   read_value = {19'b0, low_threshold, 2'b0, sync_tolerance};
+                ACQ_TIMES:    read_value = {lock_ticks, train_ticks, align_ticks, timing_ticks};
+                MONITOR:      read_value = {16'b0, hist_addr, 6'b0, hist_imag, hist_enable};
+                default:      read_value = '0;
+            endcase
+        end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            creg_ack   <= 1'b0;
+            creg_rdata <= '0;
+        end else begin
+            creg_ack   <= creg_wr || creg_rd;
+            creg_rdata <= creg_rd ? read_value : '0;
+        end
+    end
+
+endmodule
