@@ -1,0 +1,260 @@
+Timing recovery and chain alignment
+-----------------------------------
+
+Each receive chain has its own matched filter, timing recovery and header
+correlator, grouped in ``tr_chain``. The core instantiates ``tr_chain`` once
+per chain and one ``align_pace``, which pairs the symbols of both chains,
+numbers them within the frame and paces them into the equalizer. Every port is
+in the ``core_clk`` domain, and both units take the parameter ``SHORT_HOP``.
+The bit-exact model of these units is ``TimingChain`` and ``ChainAlign`` in
+``model/rx``.
+
+Matched filter
+~~~~~~~~~~~~~~
+
+The filter takes one corrected word per clock and produces both of its T/2
+samples in the same clock. Its taps ``MF_COEF`` and its shift ``MF_SHIFT``
+come from the parameter package. For each sample n, in-phase and quadrature
+alike,
+
+``y[n] = sat16((sum over k of MF_COEF[k] * x[n-k] + 2^(MF_SHIFT-1)) >>> MF_SHIFT)``
+
+where x holds the 12-bit input samples in time order. The sum is exact. The
+symmetric taps are folded first. Each product is split into the
+non-adjacent-form digits of its coefficient, and the resulting terms are added
+in a pipelined tree ordered by digit weight, so the filter uses no multiplier.
+A ``restart`` clears the delay line to zero.
+
+Timing recovery
+~~~~~~~~~~~~~~~
+
+The filtered samples enter a window of six T/2 samples (three words). An NCO
+position p counts in T/2 samples relative to the oldest window sample, with 24
+fractional bits, and starts at 1.0 after ``restart``. Its integer part m and
+the fraction ``mu`` (bits 23 to 8 of p, 16 bits) select the samples of the
+next symbol.
+
+The unit takes a word whenever the window is not yet full or m is 3 or more.
+Taking a word into a full window shifts it by two samples and subtracts 2.0
+from p. A symbol is issued whenever the window is full and m is at most 2, so
+a word yields no symbol, one symbol or two. When it yields two, the unit
+takes no word in that clock, and the word buffer described below absorbs the
+pause. Every issued symbol advances p by 2.0 plus the loop output.
+
+Both samples of a symbol use the same ``mu``. The on-time sample is
+interpolated between window samples m and m+1, the mid sample between m+1 and
+m+2. The interpolator is a Catmull-Rom cubic in Horner form, computed per
+axis from the four samples ``x[-1], x[0], x[1], x[2]`` around the interval:
+
+=====  =====================================================================
+Step   Value
+=====  =====================================================================
+1      ``c3 = sat18(x[2] - x[-1] + 3 (x[0] - x[1]))``
+2      ``c2 = sat18(2 x[-1] - 5 x[0] + 4 x[1] - x[2])``
+3      ``c1 = x[1] - x[-1]``
+4      ``h2 = sat18(c2 + rshr(c3 * mu, 16))``
+5      ``h1 = sat18(c1 + rshr(h2 * mu, 16))``
+6      ``y = sat16(x[0] + rshr(h1 * mu, 17))``
+=====  =====================================================================
+
+Here ``rshr`` is the rounding right shift of the number formats section. The
+Gardner detector compares each symbol k with its predecessor,
+
+``e[k] = (on[k-1].re - on[k].re) * mid[k-1].re + (on[k-1].im - on[k].im) * mid[k-1].im``
+
+and e is zero for the first symbol after ``restart`` and while ``freeze`` is
+high. The PI loop filter keeps a 22-bit integrator in units of 2^-24 T/2
+samples per symbol:
+
+``i[k] = sat22(i[k-1] + rshr(e[k], ki_shift))``, ``v[k] = sat22(i[k] + rshr(e[k], kp_shift))``
+
+The loop output of symbol k is applied exactly at symbol k + 16, and symbols 0
+to 15 after ``restart`` advance p by 2.0 alone. A symbol waits in the window
+until the output it needs is ready, so the output sequence depends only on the
+input samples and the gains. ``freeze`` is sampled when the detector output of
+a symbol reaches the loop filter, so its first and last frozen symbol are not
+fixed by the sample sequence.
+
+Throughput and resources
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+``tr_chain`` takes at most one word per clock. A buffer of 16 words behind the
+filter absorbs the pipeline, and ``in_ready`` is high while fewer than 16
+accepted words wait in the filter or the buffer.
+
+==========  ================================  ======================  ===========
+Variant     Symbols issued                    Multiplier use          Multipliers
+==========  ================================  ======================  ===========
+Long-hop    at most one per two clocks        interpolator lanes do   8
+                                              the on-time sample,
+                                              then the mid sample
+Short-hop   at most one per clock             one lane per sample     14
+==========  ================================  ======================  ===========
+
+Six multipliers (long-hop) or twelve (short-hop) serve the interpolator and two
+the detector. The nominal rates are one word per three clocks (long-hop) and
+one word per 1.5 clocks (short-hop), so both variants keep up with words at
+well over 110 % of the nominal rate.
+
+Header correlator
+~~~~~~~~~~~~~~~~~
+
+The correlator looks for the 48 known symbols (``SYNC`` followed by ``TRAIN``)
+of both streams in the on-time samples of its chain, because each chain
+receives a mix of both streams. Each on-time sample is reduced per axis to
+``q = sat5(rshr(x, 5))``. Over the last 48 symbols it forms the correlations
+``C_i`` of q with the conjugate QPSK reference of stream i, which needs only
+additions, and the metric and energy
+
+``M = |C_0| + |C_1|``, ``E = sum of |q|`` over the 48 symbols,
+
+where ``|z|`` stands for ``max(|re|, |im|) + (min(|re|, |im|) >> 1)``. A symbol
+is above the threshold when ``64 M >= hdr_threshold * E`` and the window has
+been filled since ``restart``. A hit is reported for symbol k when k is above
+the threshold and ``M[k-1] < M[k] >= M[k+1]``, one symbol late, with
+``hit_count`` set to the ``sym_count`` of symbol k, the last ``TRAIN`` symbol.
+
+Alignment and pacing
+~~~~~~~~~~~~~~~~~~~~
+
+Each chain has a buffer of 512 symbols in block RAM. Until frame timing is
+held, each buffer keeps only the newest 256 symbols. When both chains have
+reported a hit whose frame start (``hit_count - 47``) is still buffered, both
+buffers drop everything before their frame start and ``aligned`` is asserted.
+The first pair sent to the equalizer is frame index 0 of that frame, and the
+index counts up to 4095 and wraps.
+
+While aligned, every hit gives the frame index of the header end of its chain
+(``hit_index``). Once both chains have reported a hit, the latest indices are
+compared, and ``disagree`` is pulsed when they differ. The unit does not
+re-align by itself. You re-align it with ``realign`` or ``restart``, which
+empty both buffers and drop frame timing. A buffer that overflows while
+aligned also drops frame timing and counts in ``overflow_count``.
+
+Note that the first header pair after a ``restart`` can arrive before the
+timing loops have settled. The alignment then holds, but a later header shows
+the chains a symbol apart, so the acquisition sequencer must answer every
+``disagree`` with ``realign``. The timing loops are frozen with the ``freeze``
+input of ``tr_chain``. The alignment itself has nothing to freeze.
+
+A pair leaves when both buffer heads are readable and the pacing rule of the
+variant allows it. The unit checks the rule over its own recent outputs:
+
+==========  =========================================================
+Variant     A pair may leave when
+==========  =========================================================
+Long-hop    no pair left in the previous clock and at most two left
+            in the previous seven clocks
+Short-hop   at most two pairs left in the previous three clocks
+==========  =========================================================
+
+Settings
+~~~~~~~~
+
+The loop gains and the threshold come from registers. The values below lock
+the loop for an ADC signal of about 500 LSB RMS per axis. The detector gain
+grows with the square of the signal level, so you raise both shifts by two
+for every 6 dB of extra signal and lower them by two for every 6 dB less.
+
+==================  ========  ======================================================
+Port                Default   Effect
+==================  ========  ======================================================
+``kp_shift``        2         proportional gain of the timing loop
+``ki_shift``        12        integral gain of the timing loop
+``hdr_threshold``   80        header metric must reach 1.25 times the window energy
+==================  ========  ======================================================
+
+In the model, with a 2x2 channel of equal path gains, thresholds of 80 to 112
+gave exactly one hit per frame from 3 to 28 dB Es/N0 and from 250 to 1,000 LSB
+RMS. A threshold of 64 let a few payload peaks through, and 128 began to miss
+headers at 1,000 LSB RMS and 3 dB.
+
+Model
+~~~~~
+
+The model classes are templates over the arithmetic policy (``Fixed`` or
+``Float``) and take one call per input word or per symbol. ``tr_dpi.cpp``
+wraps the ``Fixed`` versions for DPI-C.
+
+=========================  ====================================  ==============================================
+Class                      Call                                  Effect
+=========================  ====================================  ==============================================
+``TimingChain``            ``word(in[2])``                       filters one word, appends 0 to 2 symbols to
+                                                                 ``symbols`` and any hit to ``hits``
+``TimingChain``            ``restart()``                         same as the ``restart`` port
+``ChainAlign``             ``push_symbol(j, symbol)``            one symbol of chain j
+``ChainAlign``             ``push_hit(j, count)``                one hit of chain j, returns true on
+                                                                 ``disagree``
+``ChainAlign``             ``pop(pair)``                         next pair for the equalizer, false if none
+``ChainAlign``             ``flush()``                           same as ``restart`` or ``realign``
+=========================  ====================================  ==============================================
+
+The gains, the threshold and ``freeze`` are members of ``timing.settings`` and
+``correlator``. Pacing only decides when a pair leaves, so the model has none.
+
+Ports
+~~~~~
+
+``tr_chain``:
+
+====================  ======  ====  ==========================================================
+Port                  Width   Dir   Meaning
+====================  ======  ====  ==========================================================
+``clk``               1       in    ``core_clk``
+``rst_n``             1       in    core domain reset, asynchronous assert
+``in_valid``          1       in    corrected word available (``chain_valid[j]``)
+``in_word``           48      in    corrected word ``{q1,i1,q0,i0}``, sample 0 first in time
+``in_ready``          1       out   word taken when ``in_valid`` and ``in_ready`` are both high
+                                    (``chain_ready[j]``). Low during ``restart`` and reset
+``restart``           1       in    one-cycle strobe. Clears the filter, the sample window, the
+                                    NCO, the loop filter, the correlator and ``sym_count``
+``freeze``            1       in    level. The loop filter takes a zero detector output, so the
+                                    NCO keeps its last frequency and the integrator holds
+``kp_shift``          5       in    proportional gain, 2^-kp_shift
+``ki_shift``          5       in    integral gain, 2^-ki_shift
+``hdr_threshold``     8       in    correlator threshold, in 1/64 of the window energy
+``sym_valid``         1       out   one symbol, low in the ``restart`` cycle
+``sym_on``            32      out   on-time sample ``{im, re}``, 2 x 16 bit
+``sym_mid``           32      out   mid sample, one T/2 sample after ``sym_on``
+``sym_count``         16      out   symbol number since ``restart``, wraps, valid with
+                                    ``sym_valid``
+``hit_valid``         1       out   one-cycle header hit
+``hit_count``         16      out   ``sym_count`` of the symbol that ends the known part
+                                    (frame index 47), valid with ``hit_valid``
+``hit_metric``        16      out   metric M of the hit
+``freq_offset``       22      out   loop integrator, timing frequency offset in 2^-24
+                                    T/2 samples per symbol
+====================  ======  ====  ==========================================================
+
+``align_pace``, with chain j at index j of each packed array:
+
+====================  ======  ====  ==========================================================
+Port                  Width   Dir   Meaning
+====================  ======  ====  ==========================================================
+``clk``               1       in    ``core_clk``
+``rst_n``             1       in    core domain reset, asynchronous assert
+``sym_valid``         2       in    from ``tr_chain`` j
+``sym_on``            2 x 32  in    from ``tr_chain`` j
+``sym_mid``           2 x 32  in    from ``tr_chain`` j
+``sym_count``         2 x 16  in    from ``tr_chain`` j
+``hit_valid``         2       in    from ``tr_chain`` j
+``hit_count``         2 x 16  in    from ``tr_chain`` j
+``restart``           2       in    one-cycle strobe, given together with the ``restart`` of
+                                    ``tr_chain`` j. Empties both buffers and drops frame timing
+``realign``           1       in    one-cycle strobe. Empties both buffers, drops frame timing
+                                    and re-aligns on the next header pair
+``eq_valid``          1       out   one symbol pair for the equalizer, paced
+``eq_on``             2 x 32  out   on-time sample of chain j
+``eq_mid``            2 x 32  out   mid sample of chain j
+``eq_index``          12      out   symbol index in the frame, 0 to 4095
+``eq_frame_valid``    1       out   ``eq_index`` is derived from a header pair
+``aligned``           1       out   level, frame timing held
+``disagree``          1       out   one-cycle strobe, the chains saw a header at different
+                                    frame indices
+``hit_index``         2 x 12  out   frame index of the last header end seen by chain j
+``overflow_count``    2 x 16  out   overflows of buffer j, saturating
+``disagree_count``    16      out   ``disagree`` strobes, saturating
+====================  ======  ====  ==========================================================
+
+Symbols and hits in the cycle of a ``restart`` or ``realign`` already belong to
+the new search. While ``aligned`` is low, no pair reaches the equalizer.

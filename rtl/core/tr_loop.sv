@@ -1,0 +1,289 @@
+// Interpolator, Gardner detector and timing loop
+
+module tr_loop #(
+    parameter bit SHORT_HOP = 1'b0
+) (
+    input  logic             clk,
+    input  logic             rst_n,
+    input  logic             clear,
+    input  logic             freeze,
+    input  logic [4:0]       kp_shift,
+    input  logic [4:0]       ki_shift,
+    input  logic             in_valid,
+    input  logic [1:0][31:0] in_samples,
+    output logic             in_take,
+    output logic             sym_valid,
+    output logic [31:0]      sym_on,
+    output logic [31:0]      sym_mid,
+    output logic [15:0]      sym_count,
+    output logic [21:0]      freq_offset
+);
+
+    localparam int FRACTION = 24;
+    localparam int DELAY = 16;
+    localparam int LOOP_BITS = 22;
+    localparam logic [27:0] TWO = 28'd2 << FRACTION;
+    localparam int LANES = SHORT_HOP ? 2 : 1;
+    localparam int INTERP_LATENCY = 9;
+
+    // Sample window, index 0 oldest
+    logic [5:0][31:0] window, window_shifted;
+    logic [1:0] filled, filled_shifted;
+    logic [27:0] position, position_shifted, position_next;
+    logic [3:0] index;
+    logic need_word, issue, slot_busy, started;
+    logic [15:0] issued;
+    logic [4:0] pending;
+    logic loop_write;
+    logic signed [LOOP_BITS-1:0] history [DELAY];
+    logic signed [LOOP_BITS-1:0] applied, loop_out;
+    logic [3:0] loop_slot;
+
+    assign need_word = (filled != 2'd3) || (position[27:24] >= 4'd3);
+    assign in_take = need_word && in_valid && !clear;
+
+    // Take a word and issue a symbol in the same cycle. The sums for the next
+    // position come from registers only, so the issue decision just selects.
+    logic shift_position, full_after, index_ok;
+    logic [27:0] position_down, position_step, position_same;
+
+    assign shift_position = in_take && filled == 2'd3;
+    assign full_after = filled == 2'd3 || (filled == 2'd2 && in_take);
+    assign index_ok = shift_position ? position[27:24] <= 4'd4 : position[27:24] <= 4'd2;
+    assign position_down = position - TWO;
+    assign position_step = position + TWO + 28'(applied);
+    assign position_same = position + 28'(applied);
+
+    always_comb begin
+        window_shifted = in_take ? {in_samples, window[5:2]} : window;
+        filled_shifted = (in_take && filled != 2'd3) ? filled + 2'd1 : filled;
+        position_shifted = shift_position ? position_down : position;
+        index = shift_position ? position[27:24] - 4'd2 : position[27:24];
+        issue = !clear && full_after && index_ok && pending < 5'(DELAY) && !slot_busy;
+        if (!issue)
+            position_next = position_shifted;
+        else if (shift_position)
+            position_next = position_same;
+        else
+            position_next = position_step;
+    end
+
+    // Fetch the loop output for the next symbol a cycle ahead. Both candidate
+    // slots are read, so that the issue decision only selects, and a value
+    // written in the same cycle passes straight through.
+    logic [3:0] slot_after;
+    logic started_next;
+    logic signed [LOOP_BITS-1:0] value_same, value_after;
+
+    assign slot_after = issued[3:0] + 4'd1;
+    assign started_next = started || (issue && issued[3:0] == 4'd15);
+    assign value_same = (loop_write && loop_slot == issued[3:0]) ? loop_out : history[issued[3:0]];
+    assign value_after = (loop_write && loop_slot == slot_after) ? loop_out : history[slot_after];
+
+    always_ff @(posedge clk or negedge rst_n)
+        if (!rst_n)
+            applied <= '0;
+        else if (clear || !started_next)
+            applied <= '0;
+        else
+            applied <= issue ? value_after : value_same;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            filled <= '0;
+            position <= 28'd1 << FRACTION;
+            issued <= '0;
+            started <= 1'b0;
+            pending <= '0;
+            slot_busy <= 1'b0;
+        end else if (clear) begin
+            filled <= '0;
+            position <= 28'd1 << FRACTION;
+            issued <= '0;
+            started <= 1'b0;
+            pending <= '0;
+            slot_busy <= 1'b0;
+        end else begin
+            filled <= filled_shifted;
+            position <= position_next;
+            if (issue) issued <= issued + 16'd1;
+            if (issue && issued[3:0] == 4'd15) started <= 1'b1;
+            pending <= pending + 5'(issue) - 5'(loop_write);
+            slot_busy <= issue && !SHORT_HOP;
+        end
+    end
+
+    always_ff @(posedge clk) window <= window_shifted;
+
+    // Hold the five samples and mu of the issued symbol
+    logic [4:0][31:0] picked;
+    logic [15:0] picked_mu;
+    logic picked_valid, second_phase;
+
+    // Load every cycle except the one in which the long-hop lanes still need
+    // the previous symbol, so that the issue decision does not drive the enables
+    always_ff @(posedge clk)
+        if (!slot_busy) begin
+            picked <= (index == 4'd1) ? window_shifted[4:0] : window_shifted[5:1];
+            picked_mu <= position[23:8];
+        end
+
+    always_ff @(posedge clk or negedge rst_n)
+        if (!rst_n) begin
+            picked_valid <= 1'b0;
+            second_phase <= 1'b0;
+        end else begin
+            picked_valid <= issue;
+            second_phase <= picked_valid && !SHORT_HOP && !clear;
+        end
+
+    // Lane 0 gives the on-time sample, then in the long-hop image the mid sample
+    logic [LANES-1:0][31:0] lane_out;
+    logic [INTERP_LATENCY:1] lane_valid, lane_second;
+
+    for (genvar lane = 0; lane < LANES; lane++) begin : interp
+        logic [3:0][31:0] points;
+        assign points = (lane == 1 || second_phase) ? picked[4:1] : picked[3:0];
+        for (genvar c = 0; c < 2; c++) begin : part
+            tr_interp unit (
+                .clk,
+                .in_before(points[0][16*c +: 16]),
+                .in_base(points[1][16*c +: 16]),
+                .in_after(points[2][16*c +: 16]),
+                .in_after2(points[3][16*c +: 16]),
+                .in_mu(picked_mu),
+                .out_sample(lane_out[lane][16*c +: 16])
+            );
+        end
+    end
+
+    always_ff @(posedge clk or negedge rst_n)
+        if (!rst_n) begin
+            lane_valid <= '0;
+            lane_second <= '0;
+        end else if (clear) begin
+            lane_valid <= '0;
+            lane_second <= '0;
+        end else begin
+            lane_valid <= {lane_valid[INTERP_LATENCY-1:1], picked_valid || second_phase};
+            lane_second <= {lane_second[INTERP_LATENCY-1:1], second_phase};
+        end
+
+    // Assemble the symbol
+    logic [31:0] on_hold;
+
+    always_ff @(posedge clk)
+        if (lane_valid[INTERP_LATENCY] && !lane_second[INTERP_LATENCY]) on_hold <= lane_out[0];
+
+    always_ff @(posedge clk or negedge rst_n)
+        if (!rst_n) begin
+            sym_valid <= 1'b0;
+            sym_count <= '0;
+        end else if (clear) begin
+            sym_valid <= 1'b0;
+            sym_count <= '0;
+        end else begin
+            sym_valid <= lane_valid[INTERP_LATENCY] && (SHORT_HOP || lane_second[INTERP_LATENCY]);
+            if (sym_valid) sym_count <= sym_count + 16'd1;
+        end
+
+    always_ff @(posedge clk)
+        if (SHORT_HOP) begin
+            sym_on <= lane_out[0];
+            sym_mid <= lane_out[LANES-1];
+        end else begin
+            sym_on <= on_hold;
+            sym_mid <= lane_out[0];
+        end
+
+    // Gardner detector on the previous on-time and mid samples
+    logic [31:0] previous_on, previous_mid;
+    logic have_previous;
+    logic signed [16:0] diff_re, diff_im;
+    logic signed [15:0] mid_re, mid_im;
+    logic signed [32:0] product_re, product_im;
+    logic signed [33:0] error;
+    logic [4:1] detect_valid;
+    logic detect_first [1:2];
+
+    always_ff @(posedge clk) begin
+        diff_re <= 17'($signed(previous_on[15:0])) - 17'($signed(sym_on[15:0]));
+        diff_im <= 17'($signed(previous_on[31:16])) - 17'($signed(sym_on[31:16]));
+        mid_re <= previous_mid[15:0];
+        mid_im <= previous_mid[31:16];
+        detect_first[1] <= !have_previous;
+
+        product_re <= diff_re * mid_re;
+        product_im <= diff_im * mid_im;
+        detect_first[2] <= detect_first[1];
+
+        if (detect_first[2] || freeze)
+            error <= '0;
+        else
+            error <= 34'(product_re) + 34'(product_im);
+
+        if (sym_valid) begin
+            previous_on <= sym_on;
+            previous_mid <= sym_mid;
+        end
+    end
+
+    always_ff @(posedge clk or negedge rst_n)
+        if (!rst_n) begin
+            have_previous <= 1'b0;
+            detect_valid <= '0;
+        end else if (clear) begin
+            have_previous <= 1'b0;
+            detect_valid <= '0;
+        end else begin
+            if (sym_valid) have_previous <= 1'b1;
+            detect_valid <= {detect_valid[3:1], sym_valid};
+        end
+
+    // PI loop filter with power-of-two gains
+    function automatic logic signed [34:0] round_shift(input logic signed [33:0] value, input logic [4:0] shift);
+        logic signed [34:0] wide;
+        wide = 35'(value);
+        if (shift != 5'd0) wide = wide + (35'sd1 <<< (shift - 5'd1));
+        return wide >>> shift;
+    endfunction
+
+    function automatic logic signed [LOOP_BITS-1:0] sat_loop(input logic signed [35:0] value);
+        if (value > 36'sd2097151) return 22'sh1FFFFF;
+        if (value < -36'sd2097152) return 22'sh200000;
+        return LOOP_BITS'(value);
+    endfunction
+
+    logic signed [34:0] error_integral, error_proportional, proportional_hold;
+    logic signed [LOOP_BITS-1:0] integrator;
+
+    always_ff @(posedge clk) begin
+        error_integral <= round_shift(error, ki_shift);
+        error_proportional <= round_shift(error, kp_shift);
+        proportional_hold <= error_proportional;
+    end
+
+    always_ff @(posedge clk or negedge rst_n)
+        if (!rst_n) begin
+            integrator <= '0;
+            loop_slot <= '0;
+        end else if (clear) begin
+            integrator <= '0;
+            loop_slot <= '0;
+        end else begin
+            if (detect_valid[4]) integrator <= sat_loop(36'(integrator) + 36'(error_integral));
+            if (loop_write) loop_slot <= loop_slot + 4'd1;
+        end
+
+    assign loop_out = sat_loop(36'(integrator) + 36'(proportional_hold));
+
+    always_ff @(posedge clk or negedge rst_n)
+        if (!rst_n) loop_write <= 1'b0;
+        else loop_write <= detect_valid[4] && !clear;
+
+    always_ff @(posedge clk)
+        if (loop_write) history[loop_slot] <= loop_out;
+
+    assign freq_offset = integrator;
+
+endmodule
