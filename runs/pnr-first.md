@@ -1,0 +1,124 @@
+# First full-size place and route
+
+This was the first place and route of both images at full size, run to
+measure how far the design is from closing. It used the flow settings of
+`mk/flow.mk` with `FIRST_RUN_FLAGS` (`--timing-allow-fail`) on the committed
+seed 1, with the working tree as it stood when `rx_shell` and `rx_core` first
+synthesized together. The machine was shared with other jobs (load average
+about 45 on 15 cores), so the wall times below are not representative.
+
+```
+nextpnr-ecp5 --85k --package CABGA554 --speed 7 --placer static --timing-allow-fail \
+    --seed 1 --json image-first.json --lpf constraints/<variant>_hop.lpf \
+    --write routed.json --textcfg image.config --report report.json --detailed-timing-report
+```
+
+## Packing failed on the SDRAM pad registers
+
+Both images first stopped in packing:
+
+```
+ERROR: Failed to pack flipflop 'shell.capture.controller.sdram_dqm_TRELLIS_FF_Q' with 'syn_useioff' set into IOLOGIC.
+ERROR: Failed to pack flipflop 'shell.capture.controller.release_pad_TRELLIS_FF_Q' with 'syn_useioff' set into IOLOGIC.
+```
+
+The four bits of `mask_pad` always carry the same value, so Yosys merged them
+into one flip-flop that drives all four `sdram_dqm` pins. The 32 bits of
+`release_pad` were merged into two flip-flops that feed a LUT before the
+tristate buffers. Neither can sit in an I/O cell. The fix belongs in the SDRAM
+controller, which must keep one register per pin and drive the pad directly.
+
+For this run only, `syn_useioff` was removed from those two cells in a copy of
+the image netlist under `build/flow/<variant>/first/`. The flow itself was not
+changed, so `make pack-long pack-short` keeps failing until the controller is
+fixed.
+
+## Utilisation
+
+The figures are nextpnr's after packing.
+
+| Resource | Long-hop | Short-hop | Device | Limit |
+|---|---:|---:|---:|---:|
+| LUTs (TRELLIS_COMB) | 82,921 | 83,812 | 83,640 | 46,500 |
+| Flip-flops | 58,048 | 59,738 | 83,640 | |
+| Block RAMs (DP16KD) | 46 | 46 | 208 | 208 |
+| Multipliers (MULT18X18D) | 88 | 132 | 156 | 140 |
+| I/O cells | 113 | 113 | | |
+
+The short-hop image needs more LUT sites than the device has, and the
+long-hop image fills 99 % of them. Both exceed the 46,500-LUT limit of the
+requirements by about 80 %. The multipliers stay inside their budget.
+
+Synthesis gives this split by unit (LUT figures count a carry cell as two
+LUTs and a 16x4 distributed RAM as four; estimates are the requirements'
+figures times the unit count):
+
+| Unit | Long-hop LUTs | Estimate | Short-hop LUTs | Estimate | Multipliers L / S | Budget L / S |
+|---|---:|---:|---:|---:|---:|---:|
+| ADC capture, I/Q correction, crossing FIFO | 916 | 3,000 | 916 | 3,000 | 8 / 8 | 8 / 8 |
+| Timing recovery and matched filter | 29,332 | 5,000 | 30,848 | 7,000 | 16 / 28 | 16 / 28 |
+| 2x2 adaptive equalizer | 11,157 | 12,000 | 9,441 | 10,000 | 32 / 48 | 32 / 48 |
+| Phase tracker, rotators, refinement | 14,950 | 6,000 | 16,042 | 9,000 | 24 / 40 | 28 / 40 |
+| Slicer, soft metrics, frame sync, deframer | 7,062 | 5,000 | 7,066 | 5,000 | 0 / 0 | 4 / 4 |
+| Link monitors | 2,099 | 4,000 | 2,099 | 4,000 | 8 / 8 | 8 / 8 |
+| Capture engine and SDRAM controller | 1,552 | 3,500 | 1,552 | 3,500 | 0 / 0 | 0 / 0 |
+| Gigabit MAC with payload FIFOs | 2,536 | 2,500 | 2,536 | 2,500 | 0 / 0 | 0 / 0 |
+| Host port, register bus, supervision | 1,371 | 2,500 | 1,371 | 2,500 | 0 / 0 | 0 / 0 |
+| Other (core glue, alignment, registers) | 3,755 | | 3,742 | | 0 / 0 | |
+
+Timing recovery with its shift-and-add matched filter is six times its
+estimate and accounts for most of the excess. The tracker and refinement
+come second. These two units must shrink before either image can close.
+
+## Placement
+
+The short-hop image failed in legalisation after 56 minutes:
+
+```
+Info: overlap: COMB=13.2%, FF=2.5%, RAM=0.0%, MUL=0.0%
+Info: Strict legalising 62867 cells...
+ERROR: Unable to find legal placement for all cells, design is probably at utilisation limit.
+```
+
+The long-hop image placed. The static placer and its legalisation took
+about 45 minutes and the annealing refinement another 33 minutes (1,985 s).
+nextpnr's estimate after placement, before routing:
+
+```
+Info: Max frequency for clock               '$glbnet$core_clk': 41.56 MHz (FAIL at 75.00 MHz)
+Info: Max frequency for clock          '$glbnet$shell.eth_clk': 49.70 MHz (FAIL at 125.00 MHz)
+Info: Max frequency for clock        '$glbnet$shell.sdram_clk': 53.61 MHz (FAIL at 133.33 MHz)
+Info: Max frequency for clock          '$glbnet$shell.bus_clk': 73.34 MHz (PASS at 50.00 MHz)
+```
+
+| Clock | Target MHz | Estimate after placement MHz |
+|---|---:|---:|
+| core_clk | 75 | 41.56 |
+| eth_clk | 125 | 49.70 |
+| sdram_clk | 133.33 | 53.61 |
+| bus_clk | 50 | 73.34 |
+| adc0_clk | 50 | 142.21 |
+| adc1_clk | 50 | 167.59 |
+| ref_clk | 25 | 141.66 |
+| qspi_sck | 50 | 124.42 |
+
+At 99 % of the LUT sites the placer had to spread units far apart. The
+Ethernet and SDRAM clocks were already short of their targets when the MAC
+and the capture engine were timed alone, and in the full image they lose
+much more. The same estimate put two crossings above their
+bounds: `core_clk` to `sdram_clk` at 11.31 ns (bound 7.5 ns) and `bus_clk` to
+`core_clk` at 8.62 ns (bound 7.5 ns). It also showed crossings out of
+`ref_clk` into every domain, which are the domain resets entering their
+`reset_sync`, so these were added to the crossing table with a bound of one
+period of the released domain.
+
+Routing had 301,469 arcs to route. After 80 minutes router1 still had about
+150,000 arcs with overuse, so no routed figures, hold result or bitstream
+are recorded here.
+
+## Not checked
+
+No routed clock frequency, setup or hold figure, routed crossing delay or
+bitstream was obtained from this run for either image. The RTL was
+still changing while the run went on, so the unit split above will move with
+the next synthesis.
