@@ -78,12 +78,6 @@ test:
 	@rm -rf $(TEST_DIR) && mkdir -p $(TEST_DIR)
 	@echo "[test] $(words $(TEST_STAGES)) stages on $(JOBS) jobs: $(TEST_STAGES)"
 	-@$(MAKE) --no-print-directory -k -j$(JOBS) $(addprefix stage-,$(TEST_STAGES))
-	@passed=0; failed=0; \
-	for stage in $(TEST_STAGES); do \
-		if [ "$$(cat $(TEST_DIR)/$$stage.result 2>/dev/null)" = PASS ]; then passed=$$((passed + 1)); \
-		else failed=$$((failed + 1)); echo "--- $$stage failed, end of $(TEST_DIR)/$$stage.log:"; \
-			tail -n 15 $(TEST_DIR)/$$stage.log 2>/dev/null | sed 's/^/    /'; fi; \
-	done; \
-	echo "$$passed passed, $$failed failed"; test $$failed -eq 0
+	@$(PYTHON) scripts/test_summary.py --results $(TEST_DIR) $(TEST_STAGES)
 
 .PHONY: test units mutants
