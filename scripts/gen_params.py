@@ -26,14 +26,18 @@ KNOWN_SEEDS = (0x0AF, 0x015)
 PILOT_SEEDS = (0x1A3, 0x05D)
 HMASK_SEEDS = (0x0F1, 0x13C)
 
-# Matched filter
+# Matched filter, taps 0 to 16 of a symmetric filter. Chosen by --search-mf
+# and fixed here: every coefficient has at most two non-adjacent-form digits,
+# so each product costs at most one adder.
 ROLL_OFF = 0.12
 MF_TAPS = 33
-MF_COEF_BITS = 12
+MF_COEF_BITS = 10
+MF_HALF = (1, 0, -4, 3, 5, -6, -6, 10, 8, -18, -7, 28, 6, -48, -10, 160, 264)
+MF_ISI_LIMIT_DB = -45.0
 
 # Loop delays in symbols per variant (long-hop, short-hop)
 TRACK_DELAY = (4, 8)
-LMS_DELAY = (6, 12)
+LMS_DELAY = (7, 12)
 
 # Tracker and refinement, long-hop then short-hop
 LOOP_SHIFT = (2, 3)
@@ -122,10 +126,46 @@ def rrc(t, beta):
             / (math.pi * t * (1 - (4 * beta * t) ** 2)))
 
 
-def mf_coefficients(taps, bits):
-    h = [rrc((n - (taps - 1) / 2) / 2, ROLL_OFF) for n in range(taps)]
-    scale = (2 ** (bits - 1) - 1) / max(abs(v) for v in h)
-    return [int(round(v * scale)) for v in h]
+def mf_coefficients():
+    return list(MF_HALF) + list(MF_HALF[-2::-1])
+
+
+def naf_digits(value):
+    value, count = abs(value), 0
+    while value:
+        if value & 1:
+            value -= 2 - (value & 3)
+            count += 1
+        value >>= 1
+    return count
+
+
+def search_mf(peaks=range(240, 272, 2)):
+    # Round each tap to nearby values of at most two digits, then improve the
+    # self-ISI one tap at a time
+    taps = MF_TAPS // 2 + 1
+    pulse = [rrc((n - (MF_TAPS - 1) / 2) / 2, ROLL_OFF) for n in range(taps)]
+    for peak in peaks:
+        scale = peak / pulse[-1]
+        choices = []
+        for v in pulse:
+            target = v * scale
+            spread = max(6, int(abs(target) * 0.3))
+            values = [w for w in range(int(target) - spread, int(target) + spread + 1) if naf_digits(w) <= 2]
+            choices.append(sorted(values, key=lambda w: abs(w - target))[:6])
+        half = [c[0] for c in choices]
+        best = self_isi_db(half + half[-2::-1])
+        for _ in range(4):
+            for k in range(taps):
+                for w in choices[k]:
+                    trial = half[:k] + [w] + half[k + 1:]
+                    isi = self_isi_db(trial + trial[-2::-1])
+                    if isi < best:
+                        half, best = trial, isi
+        coef = half + half[-2::-1]
+        gain = sum(c * rrc((n - (MF_TAPS - 1) / 2) / 2, ROLL_OFF) for n, c in enumerate(coef)) / 2 ** mf_shift(coef)
+        print("peak %d: self-ISI %.2f dB, %d digits, gain %.4f, %s"
+              % (peak, best, sum(naf_digits(c) for c in half), gain, tuple(half)), flush=True)
 
 
 def self_isi_db(coef, oversample=16, span=40):
@@ -178,7 +218,10 @@ def build():
         for bit in prbs9(s, 32):
             value = (value << 1) | bit
         hmask.append(value)
-    coef = mf_coefficients(MF_TAPS, MF_COEF_BITS)
+    coef = mf_coefficients()
+    if self_isi_db(coef) > MF_ISI_LIMIT_DB or max(naf_digits(c) for c in coef) > 2 \
+            or max(abs(c) for c in coef) >= 2 ** (MF_COEF_BITS - 1):
+        raise SystemExit("matched filter coefficients break their limits")
     return {
         "sync": [k[:SYNC_LEN] for k in known],
         "train": [k[SYNC_LEN:] for k in known],
@@ -205,8 +248,8 @@ def report(p):
     pil = [to_complex(q) for q in p["pilot"]]
     print("pilot cross-correlation at lag 0: %.1f of %d" % (correlation(pil[0], pil[1], 0), 2 * PILOTS))
     print("header masks 0x%08X 0x%08X" % tuple(p["hmask"]))
-    print("matched filter %d taps, %d-bit coefficients, shift %d, self-ISI %.1f dB"
-          % (MF_TAPS, MF_COEF_BITS, p["mf_shift"], self_isi_db(p["mf"])))
+    print("matched filter %d taps, %d-bit coefficients, %d digits, shift %d, self-ISI %.1f dB"
+          % (MF_TAPS, MF_COEF_BITS, sum(naf_digits(c) for c in MF_HALF), p["mf_shift"], self_isi_db(p["mf"])))
 
 
 def sv_list(values, fmt="%d", per_line=12, indent="        "):
@@ -396,10 +439,14 @@ def main():
     parser = argparse.ArgumentParser(description="Write the receiver parameter package and model header.")
     parser.add_argument("--check", action="store_true", help="fail if the committed outputs differ")
     parser.add_argument("--search", action="store_true", help="search the SYNC and TRAIN seeds")
+    parser.add_argument("--search-mf", action="store_true", help="search matched filter coefficients")
     args = parser.parse_args()
 
     if args.search:
         search_known()
+        return 0
+    if args.search_mf:
+        search_mf()
         return 0
 
     params = build()

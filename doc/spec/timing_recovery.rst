@@ -12,18 +12,28 @@ The bit-exact model of these units is ``TimingChain`` and ``ChainAlign`` in
 Matched filter
 ~~~~~~~~~~~~~~
 
-The filter takes one corrected word per clock and produces both of its T/2
-samples in the same clock. Its taps ``MF_COEF`` and its shift ``MF_SHIFT``
-come from the parameter package. For each sample n, in-phase and quadrature
-alike,
+The filter produces both T/2 samples of every corrected word. Its taps
+``MF_COEF`` and its shift ``MF_SHIFT`` come from the parameter package. For
+each sample n, in-phase and quadrature alike,
 
 ``y[n] = sat16((sum over k of MF_COEF[k] * x[n-k] + 2^(MF_SHIFT-1)) >>> MF_SHIFT)``
 
-where x holds the 12-bit input samples in time order. The sum is exact. The
-symmetric taps are folded first. Each product is split into the
-non-adjacent-form digits of its coefficient, and the resulting terms are added
-in a pipelined tree ordered by digit weight, so the filter uses no multiplier.
-A ``restart`` clears the delay line to zero.
+where x holds the 12-bit input samples in time order. The sum is exact. Each
+coefficient is zero, a power of two, or the sum or difference of two powers
+of two, so x times each odd factor of the taps (3, 5, 7, 9 and 33 for the
+present taps) costs one adder and the filter uses no multiplier. The products
+feed a transposed chain of registered adders. The long-hop filter has one
+chain per axis and takes the two samples of a word on consecutive clocks. The
+short-hop filter takes both samples in one clock, with one chain per output
+sample and axis, and first adds the two products that a stage takes from the
+two input samples. A ``restart`` clears the chain, which has the effect of a
+delay line cleared to zero.
+
+The taps are a root-raised-cosine of roll-off 0.12 over 33 T/2 samples,
+rounded to values of at most two digits and then improved tap by tap for
+self-ISI (``scripts/gen_params.py --search-mf``). Against an ideal transmit
+filter they leave a self-ISI of -52.2 dB with 10-bit coefficients, and the
+gain at the Nyquist peak is 0.99. The generator refuses a set above -45 dB.
 
 Timing recovery
 ~~~~~~~~~~~~~~~
@@ -78,9 +88,11 @@ fixed by the sample sequence.
 Throughput and resources
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-``tr_chain`` takes at most one word per clock. A buffer of 16 words behind the
-filter absorbs the pipeline, and ``in_ready`` is high while fewer than 16
-accepted words wait in the filter or the buffer.
+``tr_chain`` takes at most one word per clock in the short-hop image and one
+word per two clocks in the long-hop image, where ``in_ready`` is low in the
+clock after a word is taken. A buffer of 16 words behind the filter absorbs
+the pipeline, and ``in_ready`` is also low while 16 accepted words wait in the
+filter or the buffer.
 
 ==========  ================================  ======================  ===========
 Variant     Symbols issued                    Multiplier use          Multipliers
@@ -94,7 +106,7 @@ Short-hop   at most one per clock             one lane per sample     14
 Six multipliers (long-hop) or twelve (short-hop) serve the interpolator and two
 the detector. The nominal rates are one word per three clocks (long-hop) and
 one word per 1.5 clocks (short-hop), so both variants keep up with words at
-well over 110 % of the nominal rate.
+well over 110 % of the nominal rate (150 % long-hop).
 
 Header correlator
 ~~~~~~~~~~~~~~~~~
@@ -102,7 +114,7 @@ Header correlator
 The correlator looks for the 48 known symbols (``SYNC`` followed by ``TRAIN``)
 of both streams in the on-time samples of its chain, because each chain
 receives a mix of both streams. Each on-time sample is reduced per axis to
-``q = sat5(rshr(x, 5))``. Over the last 48 symbols it forms the correlations
+``q = sat4(rshr(x, 6))``. Over the last 48 symbols it forms the correlations
 ``C_i`` of q with the conjugate QPSK reference of stream i, which needs only
 additions, and the metric and energy
 
@@ -113,6 +125,14 @@ is above the threshold when ``64 M >= hdr_threshold * E`` and the window has
 been filled since ``restart``. A hit is reported for symbol k when k is above
 the threshold and ``M[k-1] < M[k] >= M[k+1]``, one symbol late, with
 ``hit_count`` set to the ``sym_count`` of symbol k, the last ``TRAIN`` symbol.
+
+The four real correlations are built in transposed form. Each is a chain of
+48 registered adders, in which element n holds the terms of window positions
+0 to n, so the correlation follows one clock after the symbol. The energy is
+a running sum, and the magnitude that leaves the window is read from a ring
+of 48 entries in distributed RAM. A ``restart`` clears the chains and the
+energy. The ring keeps its contents, because a window that is not yet full
+removes a zero magnitude, as the cleared window of the model does.
 
 Alignment and pacing
 ~~~~~~~~~~~~~~~~~~~~
@@ -164,10 +184,11 @@ Port                Default   Effect
 ``hdr_threshold``   80        header metric must reach 1.25 times the window energy
 ==================  ========  ======================================================
 
-In the model, with a 2x2 channel of equal path gains, thresholds of 80 to 112
-gave exactly one hit per frame from 3 to 28 dB Es/N0 and from 250 to 1,000 LSB
-RMS. A threshold of 64 let a few payload peaks through, and 128 began to miss
-headers at 1,000 LSB RMS and 3 dB.
+In the model, with a 2x2 channel of equal path gains and two channel draws,
+thresholds of 80 and 96 gave exactly one hit per frame from 3 to 28 dB Es/N0
+and from 250 to 1,000 LSB RMS (``tb/unit_timing/hdr_sweep.cpp``). A threshold
+of 64 let payload peaks through, and 112 missed headers at 1,000 LSB RMS on
+one of the two channels.
 
 Model
 ~~~~~

@@ -79,18 +79,18 @@ constexpr int SCRAMBLER_TAP = 17;
 
 // matched filter, T/2 spacing
 constexpr int MF_TAPS = 33;
-constexpr int MF_COEF_BITS = 12;
-constexpr int MF_SHIFT = 12;
+constexpr int MF_COEF_BITS = 10;
+constexpr int MF_SHIFT = 9;
 constexpr int MF_COEF[33] = {
-    23, -15, -30, 31, 38, -54, -45, 87, 52, -136, -57,
-    220, 61, -400, -64, 1255, 2047, 1255, -64, -400, 61, 220,
-    -57, -136, 52, 87, -45, -54, 38, 31, -30, -15, 23
+    1, 0, -4, 3, 5, -6, -6, 10, 8, -18, -7,
+    28, 6, -48, -10, 160, 264, 160, -10, -48, 6, 28,
+    -7, -18, 8, 10, -6, -6, 5, 3, -4, 0, 1
 };
 
 // loop delays in symbols
 constexpr int TRACK_DELAY_LONG = 4;
 constexpr int TRACK_DELAY_SHORT = 8;
-constexpr int LMS_DELAY_LONG = 6;
+constexpr int LMS_DELAY_LONG = 7;
 constexpr int LMS_DELAY_SHORT = 12;
 
 // tracker and refinement

@@ -11,8 +11,8 @@
 namespace trm {
 
 constexpr int HDR_LEN = SYNC_LEN + TRAIN_LEN;
-constexpr int HDR_SHIFT = 5;
-constexpr int HDR_BITS = 5;
+constexpr int HDR_SHIFT = 6;
+constexpr int HDR_BITS = 4;
 constexpr int HDR_THRESHOLD_SHIFT = 6;
 
 struct HeaderHit {

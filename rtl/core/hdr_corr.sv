@@ -16,26 +16,27 @@ module hdr_corr
 );
 
     localparam int LENGTH = SYNC_LEN + TRAIN_LEN;
-    localparam int SHIFT = 5;
-    localparam int WIDTH = 13;
+    localparam int SHIFT = 6;
+    localparam int BITS = 4;
+    localparam int WIDTH = BITS + 1 + $clog2(LENGTH);
 
     function automatic logic [1:0] known_symbol(input int stream, input int n);
         return (n < SYNC_LEN) ? sync_symbol(stream, n) : train_symbol(stream, n - SYNC_LEN);
     endfunction
 
-    // Quantize to 5 bits per axis, rounding in a stage of its own
+    // Quantize to 4 bits per axis, rounding in a stage of its own
     logic signed [11:0] rounded_re, rounded_im;
     logic rounded_valid;
     logic [15:0] rounded_count;
 
     function automatic logic signed [11:0] round_down(input logic signed [15:0] value);
-        return 12'((17'(value) + 17'sd16) >>> SHIFT);
+        return 12'((17'(value) + 17'(1 << (SHIFT - 1))) >>> SHIFT);
     endfunction
 
-    function automatic logic signed [4:0] saturate(input logic signed [11:0] value);
-        if (value > 12'sd15) return 5'sd15;
-        if (value < -12'sd16) return -5'sd16;
-        return 5'(value);
+    function automatic logic signed [BITS-1:0] saturate(input logic signed [11:0] value);
+        if (value > 12'((1 << (BITS - 1)) - 1)) return BITS'((1 << (BITS - 1)) - 1);
+        if (value < -12'(1 << (BITS - 1))) return BITS'(-(1 << (BITS - 1)));
+        return BITS'(value);
     endfunction
 
     always_ff @(posedge clk) begin
@@ -48,16 +49,17 @@ module hdr_corr
         if (!rst_n) rounded_valid <= 1'b0;
         else rounded_valid <= sym_valid && !clear;
 
-    function automatic logic [4:0] magnitude5(input logic signed [4:0] re, input logic signed [4:0] im);
-        logic [4:0] a, b;
-        a = re[4] ? 5'(-re) : 5'(re);
-        b = im[4] ? 5'(-im) : 5'(im);
+    function automatic logic [BITS-1:0] magnitude_small(input logic signed [BITS-1:0] re,
+                                                        input logic signed [BITS-1:0] im);
+        logic [BITS-1:0] a, b;
+        a = re[BITS-1] ? BITS'(-re) : BITS'(re);
+        b = im[BITS-1] ? BITS'(-im) : BITS'(im);
         return (a > b) ? a + (b >> 1) : b + (a >> 1);
     endfunction
 
     // Saturate, then take the magnitude a stage later
-    logic signed [4:0] saturated_re, saturated_im, q_re, q_im;
-    logic [4:0] magnitude_new;
+    logic signed [BITS-1:0] saturated_re, saturated_im, q_re, q_im;
+    logic [BITS-1:0] magnitude_new;
     logic saturated_valid, quantized_valid;
     logic [15:0] saturated_count, quantized_count;
 
@@ -68,7 +70,7 @@ module hdr_corr
 
         q_re <= saturated_re;
         q_im <= saturated_im;
-        magnitude_new <= magnitude5(saturated_re, saturated_im);
+        magnitude_new <= magnitude_small(saturated_re, saturated_im);
         quantized_count <= saturated_count;
     end
 
@@ -81,48 +83,60 @@ module hdr_corr
             quantized_valid <= saturated_valid && !clear;
         end
 
-    // Window of sums, differences and magnitudes, index 0 oldest
-    logic [LENGTH-1:0][6:0] sum_window, diff_window;
-    logic [LENGTH-1:0][4:0] mag_window;
-    logic [10:0] window_energy;
-    logic [5:0] filled;
-    logic window_valid, window_full;
-    logic [15:0] window_count;
-
-    always_ff @(posedge clk)
-        if (quantized_valid) window_count <= quantized_count;
+    // Clear the correlation chains on restart and once after reset
+    logic settle, wipe;
 
     always_ff @(posedge clk or negedge rst_n)
-        if (!rst_n) begin
-            sum_window <= '0;
-            diff_window <= '0;
-            mag_window <= '0;
-            window_energy <= '0;
-            filled <= '0;
-            window_valid <= 1'b0;
-        end else if (clear) begin
-            sum_window <= '0;
-            diff_window <= '0;
-            mag_window <= '0;
-            window_energy <= '0;
-            filled <= '0;
-            window_valid <= 1'b0;
-        end else begin
-            if (quantized_valid) begin
-                sum_window <= {7'(q_re) + 7'(q_im), sum_window[LENGTH-1:1]};
-                diff_window <= {7'(q_re) - 7'(q_im), diff_window[LENGTH-1:1]};
-                mag_window <= {magnitude_new, mag_window[LENGTH-1:1]};
-                window_energy <= window_energy + 11'(magnitude_new) - 11'(mag_window[0]);
-            end
-            window_valid <= quantized_valid;
-            if (quantized_valid && filled != 6'(LENGTH)) filled <= filled + 6'd1;
-        end
+        if (!rst_n) settle <= 1'b1;
+        else settle <= 1'b0;
+
+    assign wipe = clear || settle;
+
+    // Form the sum and difference of the new symbol and update the energy
+    logic signed [BITS:0] sum_new, diff_new;
+    logic [10:0] window_energy;
+    logic [5:0] filled, slot;
+    logic window_valid, window_full;
+    logic [15:0] window_count;
+    logic [BITS-1:0] magnitude_line [LENGTH];
+    logic [BITS-1:0] magnitude_old;
 
     assign window_full = filled == 6'(LENGTH);
 
-    // Correlate with both streams, real and imaginary parts. Terms of
-    // negative sign go to a second tree, because inverting them costs a LUT
-    // per bit.
+    // The line is never cleared. Until the window is full the magnitude that
+    // leaves it is zero, as after a restart.
+    assign magnitude_old = window_full ? magnitude_line[slot] : '0;
+
+    always_ff @(posedge clk) begin
+        if (quantized_valid) begin
+            sum_new <= (BITS + 1)'(q_re) + (BITS + 1)'(q_im);
+            diff_new <= (BITS + 1)'(q_re) - (BITS + 1)'(q_im);
+            window_count <= quantized_count;
+            magnitude_line[slot] <= magnitude_new;
+        end
+        if (wipe)
+            window_energy <= '0;
+        else if (quantized_valid)
+            window_energy <= window_energy + 11'(magnitude_new) - 11'(magnitude_old);
+    end
+
+    always_ff @(posedge clk or negedge rst_n)
+        if (!rst_n) begin
+            filled <= '0;
+            slot <= '0;
+            window_valid <= 1'b0;
+        end else if (clear) begin
+            filled <= '0;
+            window_valid <= 1'b0;
+        end else begin
+            window_valid <= quantized_valid;
+            if (quantized_valid && filled != 6'(LENGTH)) filled <= filled + 6'd1;
+            if (quantized_valid) slot <= (slot == 6'(LENGTH - 1)) ? 6'd0 : slot + 6'd1;
+        end
+
+    // Correlate with both streams, real and imaginary parts, in transposed
+    // form. Chain element n holds the terms of window positions 0 to n, so
+    // the last element plus the newest term is the whole correlation.
     function automatic bit term_negative(input int t, input int n);
         logic [1:0] symbol = known_symbol(t / 2, n);
         return (t % 2 == 1) ? ((symbol[1] == symbol[0]) == symbol[1]) : !symbol[1];
@@ -133,76 +147,49 @@ module hdr_corr
         return (t % 2 == 1) ? (symbol[1] != symbol[0]) : (symbol[1] == symbol[0]);
     endfunction
 
-    function automatic int sign_count(input int t, input bit negative);
-        int count = 0;
-        for (int n = 0; n < LENGTH; n++)
-            if (term_negative(t, n) == negative) count++;
-        return count;
+    function automatic int chain_width(input int n);
+        return BITS + 1 + $clog2(n + 2);
     endfunction
-
-    // Position of the i-th term of a sign
-    function automatic int sign_term(input int t, input bit negative, input int i);
-        int count = 0;
-        for (int n = 0; n < LENGTH; n++)
-            if (term_negative(t, n) == negative) begin
-                if (count == i) return n;
-                count++;
-            end
-        return 0;
-    endfunction
-
-    localparam int TREE_LEVELS = $clog2(LENGTH);
 
     logic [3:0][WIDTH-1:0] result;
     logic result_valid;
     logic [27:0] result_tag;
 
-    for (genvar t = 0; t < 4; t++) begin : tree
-        logic [1:0][WIDTH-1:0] part;
-        /* verilator lint_off UNUSEDSIGNAL */
-        logic [1:0] part_valid;
-        logic [1:0][27:0] part_tag;
-        /* verilator lint_on UNUSEDSIGNAL */
+    for (genvar t = 0; t < 4; t++) begin : correlation
+        for (genvar n = 0; n < LENGTH; n++) begin : element
+            localparam int CHAIN = chain_width(n);
+            logic signed [CHAIN-1:0] term, chain;
 
-        for (genvar negative = 0; negative < 2; negative++) begin : sign
-            localparam int COUNT = sign_count(t, negative);
-            logic [COUNT-1:0][WIDTH-1:0] terms;
+            assign term = term_uses_sum(t, n) ? CHAIN'(sum_new) : CHAIN'(diff_new);
 
-            for (genvar i = 0; i < COUNT; i++) begin : tap
-                localparam int N = sign_term(t, negative, i);
-                assign terms[i] = term_uses_sum(t, N) ? WIDTH'($signed(sum_window[N]))
-                                                      : WIDTH'($signed(diff_window[N]));
+            if (n == 0) begin : first
+                always_ff @(posedge clk)
+                    if (wipe) chain <= '0;
+                    else if (window_valid) chain <= term_negative(t, n) ? -term : term;
+            end else begin : next
+                logic signed [CHAIN-1:0] previous;
+                assign previous = CHAIN'(element[n-1].chain);
+
+                if (n == LENGTH - 1) begin : last
+                    always_ff @(posedge clk)
+                        if (window_valid) chain <= term_negative(t, n) ? previous - term : previous + term;
+                end else begin : inner
+                    always_ff @(posedge clk)
+                        if (wipe) chain <= '0;
+                        else if (window_valid) chain <= term_negative(t, n) ? previous - term : previous + term;
+                end
             end
-
-            mf_sum_tree #(
-                .INPUTS(COUNT),
-                .WIDTH(WIDTH),
-                .LEAF_WIDTH(7),
-                .MIN_LEVELS(TREE_LEVELS),
-                .TAG_BITS(28)
-            ) adder (
-                .clk,
-                .rst_n,
-                .clear,
-                .in_valid(window_valid),
-                .in_terms(terms),
-                .in_tag({window_energy, window_full, window_count}),
-                .out_valid(part_valid[negative]),
-                .out_tag(part_tag[negative]),
-                .out_sum(part[negative])
-            );
         end
 
-        always_ff @(posedge clk) result[t] <= part[0] - part[1];
-
-        if (t == 0) begin : timing
-            always_ff @(posedge clk) result_tag <= part_tag[0];
-
-            always_ff @(posedge clk or negedge rst_n)
-                if (!rst_n) result_valid <= 1'b0;
-                else result_valid <= part_valid[0] && !clear;
-        end
+        assign result[t] = WIDTH'(element[LENGTH-1].chain);
     end
+
+    always_ff @(posedge clk)
+        if (window_valid) result_tag <= {window_energy, window_full, window_count};
+
+    always_ff @(posedge clk or negedge rst_n)
+        if (!rst_n) result_valid <= 1'b0;
+        else result_valid <= window_valid && !clear;
 
     // Metric and energy
     function automatic logic [WIDTH-1:0] magnitude(input logic signed [WIDTH-1:0] re,

@@ -2,7 +2,9 @@
 
 module mf_rrc
     import rx_params_pkg::*;
-(
+#(
+    parameter bit SHORT_HOP = 1'b0
+) (
     input  logic             clk,
     input  logic             rst_n,
     input  logic             clear,
@@ -12,178 +14,291 @@ module mf_rrc
     output logic [1:0][31:0] out_sample
 );
 
-    localparam int HALF = MF_TAPS / 2;
-    localparam int UNIQUE = HALF + 1;
-    localparam int LINE = MF_TAPS + 1;
-    localparam int PAIR_BITS = 13;
-    localparam int WEIGHTS = MF_COEF_BITS + 1;
-    localparam int SUM_BITS = PAIR_BITS + MF_COEF_BITS + 2;
+    // Samples per clock, and the last stage of the transposed chain
+    localparam int LANES = SHORT_HOP ? 2 : 1;
+    localparam int STAGES = (MF_TAPS - 1 + LANES - 1) / LANES;
+    localparam int FUNDAMENTALS = 1 << (MF_COEF_BITS - 1);
 
-    // Non-adjacent form digit of a coefficient
-    function automatic int naf_digit(input int value, input int position);
-        int v = value;
-        int digit = 0;
-        for (int b = 0; b <= position; b++) begin
-            if (v % 2 != 0) begin
-                digit = 2 - (((v % 4) + 4) % 4);
-                v = v - digit;
-            end else begin
-                digit = 0;
-            end
+    function automatic int magnitude(input int value);
+        return (value < 0) ? -value : value;
+    endfunction
+
+    function automatic int odd_part(input int value);
+        int v = magnitude(value);
+        while (v != 0 && v % 2 == 0) v = v / 2;
+        return v;
+    endfunction
+
+    function automatic int power_part(input int value);
+        int v = magnitude(value);
+        int power = 0;
+        while (v != 0 && v % 2 == 0) begin
             v = v / 2;
+            power++;
         end
-        return digit;
+        return power;
     endfunction
 
-    function automatic int term_count(input int dummy);
-        int count = dummy;
-        for (int b = 0; b < WEIGHTS; b++)
-            for (int k = 0; k < UNIQUE; k++)
-                if (naf_digit(mf_coef(k), b) != 0) count++;
-        return count;
+    // An odd fundamental must be 1 or a power of two plus or minus one
+    function automatic int plus_shift(input int odd);
+        for (int a = 1; a < 31; a++)
+            if ((1 << a) + 1 == odd) return a;
+        return 0;
     endfunction
 
-    localparam int TERMS = term_count(0);
-    localparam int LEVELS = $clog2(TERMS);
-    localparam int LATENCY = 1 + LEVELS + 2;
-
-    // Terms in order of weight, one byte per term: tap, weight, or 1 for a
-    // positive digit. Flat vectors, because Icarus rejects array parameters.
-    function automatic logic [8*TERMS-1:0] term_table(input int field);
-        logic [8*TERMS-1:0] table_out = '0;
-        int count = 0;
-        for (int b = 0; b < WEIGHTS; b++)
-            for (int k = 0; k < UNIQUE; k++)
-                if (naf_digit(mf_coef(k), b) != 0) begin
-                    table_out[8*count +: 8] = 8'((field == 0) ? k : (field == 1) ? b : int'(naf_digit(mf_coef(k), b) > 0));
-                    count++;
-                end
-        return table_out;
+    function automatic int minus_shift(input int odd);
+        for (int a = 2; a < 31; a++)
+            if ((1 << a) - 1 == odd) return a;
+        return 0;
     endfunction
 
-    localparam logic [8*TERMS-1:0] TERM_TAP = term_table(0);
-    localparam logic [8*TERMS-1:0] TERM_WEIGHT = term_table(1);
-    localparam logic [8*TERMS-1:0] TERM_POSITIVE = term_table(2);
-
-    function automatic int term_weight(input int t);
-        return int'(TERM_WEIGHT[8*t +: 8]);
+    function automatic bit fundamental_used(input int odd);
+        for (int k = 0; k < MF_TAPS; k++)
+            if (odd_part(mf_coef(k)) == odd) return 1'b1;
+        return 1'b0;
     endfunction
 
-    // Width that holds every node value of the subtree from term first to last
-    function automatic int node_width(input int first, input int last);
+    // Coefficient of lane q at phase p and stage d, zero outside the filter
+    function automatic int stage_coef(input int p, input int d, input int q);
+        int k = LANES * d + p - q;
+        return (k >= 0 && k < MF_TAPS) ? mf_coef(k) : 0;
+    endfunction
+
+    // Signed width of a sum of stage terms from stage first to the end
+    function automatic int chain_width(input int p, input int first);
         longint bound = 0;
-        int width = PAIR_BITS;
-        int last_term = (last < TERMS) ? last : TERMS - 1;
-        for (int t = first; t <= last_term; t++)
-            bound = bound + (longint'(1) << (term_weight(t) - term_weight(first)));
-        while (bound > 1) begin
-            width++;
-            bound = (bound + 1) / 2;
-        end
-        return (width < SUM_BITS) ? width : SUM_BITS;
+        int width = 1;
+        for (int d = first; d <= STAGES; d++)
+            for (int q = 0; q < LANES; q++)
+                bound = bound + 2048 * longint'(magnitude(stage_coef(p, d, q)));
+        while ((longint'(1) << (width - 1)) < bound) width++;
+        return width;
     endfunction
 
-    // Shift two samples per word into the delay line, newest at index 0
-    logic [LINE-1:0][11:0] line_re, line_im;
-    logic [LATENCY:0] valid;
+    localparam int TOTAL_BITS = chain_width(0, 0) > chain_width(LANES - 1, 0) ? chain_width(0, 0)
+                                                                              : chain_width(LANES - 1, 0);
 
-    always_ff @(posedge clk) begin
-        if (clear) begin
-            line_re <= '0;
-            line_im <= '0;
-        end else if (in_valid) begin
-            line_re <= {line_re[LINE-3:0], in_word[11:0], in_word[35:24]};
-            line_im <= {line_im[LINE-3:0], in_word[23:12], in_word[47:36]};
+    // Check the coefficient form that the product stage relies on
+    for (genvar k = 0; k < MF_TAPS; k++) begin : coefficient
+        localparam int ODD = odd_part(mf_coef(k));
+        if (ODD > 1 && plus_shift(ODD) == 0 && minus_shift(ODD) == 0) begin : unsupported
+            $error("mf_rrc: coefficient %0d has more than two digits", k);
         end
     end
 
+    // Wipe the chain on restart and once after reset
+    logic settle, wipe;
+
     always_ff @(posedge clk or negedge rst_n)
-        if (!rst_n) valid <= '0;
-        else if (clear) valid <= '0;
-        else valid <= {valid[LATENCY-1:0], in_valid};
+        if (!rst_n) settle <= 1'b1;
+        else settle <= 1'b0;
 
-    assign out_valid = valid[LATENCY];
+    assign wipe = clear || settle;
 
-    // Sample 0 is at line offset 1, sample 1 at offset 0
-    for (genvar s = 0; s < 2; s++) begin : sample
-        for (genvar c = 0; c < 2; c++) begin : part
-            logic [UNIQUE-1:0][PAIR_BITS-1:0] pair;
+    // Load the input samples, in the long-hop image one per clock
+    logic [LANES-1:0][11:0] x_re, x_im;
+    logic x_valid;
 
-            // Fold the symmetric taps
-            always_ff @(posedge clk) begin
-                for (int k = 0; k < HALF; k++)
-                    pair[k] <= (c == 0)
-                        ? PAIR_BITS'($signed(line_re[k + 1 - s])) + PAIR_BITS'($signed(line_re[MF_TAPS - k - s]))
-                        : PAIR_BITS'($signed(line_im[k + 1 - s])) + PAIR_BITS'($signed(line_im[MF_TAPS - k - s]));
-                pair[HALF] <= (c == 0) ? PAIR_BITS'($signed(line_re[HALF + 1 - s]))
-                                       : PAIR_BITS'($signed(line_im[HALF + 1 - s]));
+    if (SHORT_HOP) begin : parallel
+        always_ff @(posedge clk) begin
+            x_re <= {in_word[35:24], in_word[11:0]};
+            x_im <= {in_word[47:36], in_word[23:12]};
+        end
+
+        always_ff @(posedge clk or negedge rst_n)
+            if (!rst_n) x_valid <= 1'b0;
+            else x_valid <= in_valid && !clear;
+    end else begin : serial
+        // No word may follow in the next clock, because that clock loads the
+        // held second sample. tr_chain keeps in_ready low for it.
+        logic held_valid, x_second;
+        logic [23:0] held;
+
+        always_ff @(posedge clk) begin
+            if (in_valid) held <= in_word[47:24];
+            x_re <= in_valid ? in_word[11:0] : held[11:0];
+            x_im <= in_valid ? in_word[23:12] : held[23:12];
+        end
+
+        always_ff @(posedge clk or negedge rst_n)
+            if (!rst_n) begin
+                held_valid <= 1'b0;
+                x_valid <= 1'b0;
+                x_second <= 1'b0;
+            end else begin
+                held_valid <= in_valid && !clear;
+                x_valid <= (in_valid || held_valid) && !clear;
+                x_second <= held_valid && !clear;
             end
+    end
 
-            // Add the terms in a tree ordered by weight. A node keeps its
-            // value in units of its lowest weight, with the sign of its
-            // leftmost term, so no term needs an inverter. The low bits of
-            // the left child pass through without an adder.
-            for (genvar l = 0; l <= LEVELS; l++) begin : level
-                localparam int SPAN = 1 << l;
-                localparam int SIZE = (TERMS + SPAN - 1) / SPAN;
-                logic [SIZE-1:0][SUM_BITS-1:0] node;
+    // Form x times each odd fundamental with one adder
+    logic product_valid;
 
-                if (l == 0) begin : leaves
-                    for (genvar t = 0; t < TERMS; t++) begin : term
-                        assign node[t] = SUM_BITS'($signed(pair[int'(TERM_TAP[8*t +: 8])]));
+    always_ff @(posedge clk or negedge rst_n)
+        if (!rst_n) product_valid <= 1'b0;
+        else product_valid <= x_valid && !clear;
+
+    for (genvar q = 0; q < LANES; q++) begin : lane
+        for (genvar c = 0; c < 2; c++) begin : part
+            logic signed [11:0] x;
+            assign x = (c == 0) ? x_re[q] : x_im[q];
+
+            for (genvar odd = 1; odd < FUNDAMENTALS; odd += 2) begin : fundamental
+                localparam int BITS = 13 + $clog2(odd + 1);
+                if (fundamental_used(odd)) begin : used
+                    logic signed [BITS-1:0] product;
+                    if (odd == 1) begin : plain
+                        always_ff @(posedge clk) product <= BITS'(x);
+                    end else if (plus_shift(odd) != 0) begin : plus
+                        always_ff @(posedge clk) product <= (BITS'(x) <<< plus_shift(odd)) + BITS'(x);
+                    end else begin : minus
+                        always_ff @(posedge clk) product <= (BITS'(x) <<< minus_shift(odd)) - BITS'(x);
                     end
-                end else begin : nodes
-                    for (genvar i = 0; i < SIZE; i++) begin : pair_node
-                        localparam int LEFT = 2 * i * (SPAN / 2);
-                        localparam int RIGHT = (2 * i + 1) * (SPAN / 2);
-                        localparam int OWN = node_width(LEFT, LEFT + SPAN - 1);
-                        localparam int BELOW_LEFT = node_width(LEFT, RIGHT - 1);
+                end
+            end
+        end
+    end
 
-                        if (RIGHT < TERMS) begin : add
-                            localparam int BELOW_RIGHT = node_width(RIGHT, RIGHT + SPAN / 2 - 1);
-                            localparam int D = term_weight(RIGHT) - term_weight(LEFT);
-                            localparam bit SAME = TERM_POSITIVE[8*RIGHT] == TERM_POSITIVE[8*LEFT];
-                            logic signed [BELOW_LEFT-1:0] low;
-                            logic signed [BELOW_RIGHT-1:0] high;
-                            logic signed [OWN-D-1:0] upper;
-                            logic signed [OWN-1:0] value;
+    // Pair the two lanes' terms of a stage in the short-hop image
+    function automatic int pair_sign(input int p, input int d);
+        for (int q = 0; q < LANES; q++)
+            if (stage_coef(p, d, q) != 0) return (stage_coef(p, d, q) < 0) ? -1 : 1;
+        return 1;
+    endfunction
 
-                            assign low = BELOW_LEFT'(level[l-1].node[2*i]);
-                            assign high = BELOW_RIGHT'(level[l-1].node[2*i+1]);
-                            if (D == 0) begin : aligned
-                                assign upper = SAME ? OWN'(low) + OWN'(high) : OWN'(low) - OWN'(high);
-                                assign value = upper;
-                            end else begin : shifted
-                                assign upper = SAME ? (OWN - D)'(low >>> D) + (OWN - D)'(high)
-                                                    : (OWN - D)'(low >>> D) - (OWN - D)'(high);
-                                assign value = {upper, low[D-1:0]};
-                            end
+    logic term_valid, term_second;
 
-                            always_ff @(posedge clk) node[i] <= SUM_BITS'(value);
-                        end else begin : pass
-                            always_ff @(posedge clk) node[i] <= level[l-1].node[2*i];
-                        end
+    if (SHORT_HOP) begin : paired
+        always_ff @(posedge clk or negedge rst_n)
+            if (!rst_n) term_valid <= 1'b0;
+            else term_valid <= product_valid && !clear;
+        assign term_second = 1'b1;
+    end else begin : direct
+        always_ff @(posedge clk or negedge rst_n)
+            if (!rst_n) term_second <= 1'b0;
+            else term_second <= serial.x_second;
+        assign term_valid = product_valid;
+    end
+
+    for (genvar p = 0; p < LANES; p++) begin : phase
+        for (genvar c = 0; c < 2; c++) begin : part
+            logic signed [TOTAL_BITS-1:0] total;
+
+            for (genvar d = 0; d <= STAGES; d++) begin : stage
+                localparam int CHAIN = chain_width(p, d);
+                localparam int SIGN = pair_sign(p, d);
+                logic signed [CHAIN-1:0] term, chain;
+
+                // Build the stage term, magnitudes combined with the stage sign
+                if (SHORT_HOP) begin : two_lanes
+                    localparam int COEF0 = stage_coef(p, d, 0);
+                    localparam int COEF1 = stage_coef(p, d, 1);
+                    logic signed [CHAIN-1:0] term0, term1;
+
+                    if (COEF0 != 0) begin : use0
+                        assign term0 = CHAIN'(lane[0].part[c].fundamental[odd_part(COEF0)].used.product)
+                                       <<< power_part(COEF0);
+                    end else begin : none0
+                        assign term0 = '0;
+                    end
+                    if (COEF1 != 0) begin : use1
+                        assign term1 = CHAIN'(lane[1].part[c].fundamental[odd_part(COEF1)].used.product)
+                                       <<< power_part(COEF1);
+                    end else begin : none1
+                        assign term1 = '0;
+                    end
+
+                    if (COEF0 != 0 && COEF1 != 0 && (COEF0 < 0) != (COEF1 < 0)) begin : differ
+                        always_ff @(posedge clk) term <= term0 - term1;
+                    end else if (COEF0 != 0 && COEF1 != 0) begin : agree
+                        always_ff @(posedge clk) term <= term0 + term1;
+                    end else begin : single
+                        always_ff @(posedge clk) term <= term0 | term1;
+                    end
+                end else begin : one_lane
+                    localparam int COEF = stage_coef(p, d, 0);
+                    if (COEF != 0) begin : tap_term
+                        assign term = CHAIN'(lane[0].part[c].fundamental[odd_part(COEF)].used.product)
+                                      <<< power_part(COEF);
+                    end else begin : no_term
+                        assign term = '0;
+                    end
+                end
+
+                // Accumulate towards stage 0, which gives the output
+                if (d == STAGES) begin : last
+                    always_ff @(posedge clk)
+                        if (wipe) chain <= '0;
+                        else if (term_valid) chain <= (SIGN < 0) ? -term : term;
+                end else begin : inner
+                    localparam int NEXT = chain_width(p, d + 1);
+                    logic signed [CHAIN-1:0] previous;
+                    assign previous = CHAIN'(phase[p].part[c].stage[d + 1].chain);
+
+                    if (d == 0) begin : output_stage
+                        always_ff @(posedge clk)
+                            if (term_valid) chain <= (SIGN < 0) ? previous - term : previous + term;
+                    end else begin : state
+                        always_ff @(posedge clk)
+                            if (wipe) chain <= '0;
+                            else if (term_valid) chain <= (SIGN < 0) ? previous - term : previous + term;
                     end
                 end
             end
 
-            // Round half up and saturate
-            logic signed [SUM_BITS-1:0] total;
-            logic signed [SUM_BITS-MF_SHIFT:0] halved, rounded;
-            always_ff @(posedge clk)
-                total <= TERM_POSITIVE[0] ? $signed(level[LEVELS].node[0]) : -$signed(level[LEVELS].node[0]);
-            assign halved = (SUM_BITS - MF_SHIFT + 1)'(total >>> (MF_SHIFT - 1));
-            assign rounded = (SUM_BITS - MF_SHIFT + 1)'(((SUM_BITS - MF_SHIFT + 2)'(halved)
-                                                         + (SUM_BITS - MF_SHIFT + 2)'(1)) >>> 1);
+            assign total = TOTAL_BITS'(stage[0].chain);
+        end
+    end
+
+    logic total_valid, total_second;
+
+    always_ff @(posedge clk or negedge rst_n)
+        if (!rst_n) begin
+            total_valid <= 1'b0;
+            total_second <= 1'b0;
+        end else begin
+            total_valid <= term_valid && !clear;
+            total_second <= term_second;
+        end
+
+    // Round half up and saturate
+    logic [LANES-1:0][31:0] rounded_sample;
+
+    for (genvar p = 0; p < LANES; p++) begin : round
+        for (genvar c = 0; c < 2; c++) begin : part
+            logic signed [TOTAL_BITS-MF_SHIFT:0] halved, rounded;
+            assign halved = (TOTAL_BITS - MF_SHIFT + 1)'(phase[p].part[c].total >>> (MF_SHIFT - 1));
+            assign rounded = (TOTAL_BITS - MF_SHIFT + 1)'(((TOTAL_BITS - MF_SHIFT + 2)'(halved)
+                                                           + (TOTAL_BITS - MF_SHIFT + 2)'(1)) >>> 1);
 
             always_ff @(posedge clk)
-                if (rounded > 32767)
-                    out_sample[s][16*c +: 16] <= 16'h7FFF;
-                else if (rounded < -32768)
-                    out_sample[s][16*c +: 16] <= 16'h8000;
+                if (int'(rounded) > 32767)
+                    rounded_sample[p][16*c +: 16] <= 16'h7FFF;
+                else if (int'(rounded) < -32768)
+                    rounded_sample[p][16*c +: 16] <= 16'h8000;
                 else
-                    out_sample[s][16*c +: 16] <= 16'(rounded);
+                    rounded_sample[p][16*c +: 16] <= 16'(rounded);
         end
+    end
+
+    // Emit both samples of a word together
+    always_ff @(posedge clk or negedge rst_n)
+        if (!rst_n) out_valid <= 1'b0;
+        else out_valid <= total_valid && total_second && !clear;
+
+    if (SHORT_HOP) begin : both
+        assign out_sample = rounded_sample;
+    end else begin : gather
+        logic [31:0] first;
+        logic first_ready;
+
+        always_ff @(posedge clk) begin
+            first_ready <= total_valid && !total_second;
+            if (first_ready) first <= rounded_sample[0];
+        end
+
+        assign out_sample = {rounded_sample[0], first};
     end
 
 endmodule

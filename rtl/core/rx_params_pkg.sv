@@ -27,13 +27,13 @@ package rx_params_pkg;
 
     // matched filter, T/2 spacing
     localparam int MF_TAPS = 33;
-    localparam int MF_COEF_BITS = 12;
-    localparam int MF_SHIFT = 12;
+    localparam int MF_COEF_BITS = 10;
+    localparam int MF_SHIFT = 9;
 
     // loop delays in symbols
     localparam int TRACK_DELAY_LONG = 4;
     localparam int TRACK_DELAY_SHORT = 8;
-    localparam int LMS_DELAY_LONG = 6;
+    localparam int LMS_DELAY_LONG = 7;
     localparam int LMS_DELAY_SHORT = 12;
 
     // tracker and refinement
@@ -78,11 +78,10 @@ package rx_params_pkg;
         48'h000400020000,
         128'h00060004000200000006000400000000
     };
-    localparam logic [395:0] MF_COEF_TABLE = {
-        12'h017,
-        128'hFF1FE201F026FCAFD3057034F78FC70D,
-        128'hC03DE70FC04E77FF4E7FC0E7003D0DCF,
-        128'hC7F78034057FD3FCA02601FFE2FF1017
+    localparam logic [329:0] MF_COEF_TABLE = {
+        74'h001003FC00C05FEBFA0,
+        128'h2808FBBF907006F43F628108283F6F40,
+        128'h06073F9FB80802BFAFE80500FFC00001
     };
 
     // known QPSK symbols, bit 1 in-phase, bit 0 quadrature, 1 is positive

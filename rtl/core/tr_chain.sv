@@ -25,21 +25,28 @@ module tr_chain #(
 
     localparam int DEPTH = 16;
 
-    // Accept a word only while the buffer behind the filter has room for it
-    logic accept, take, filtered_valid, buffer_valid;
+    // Accept a word only while the buffer behind the filter has room for it.
+    // The long-hop filter takes two clocks per word.
+    logic accept, accepted, take, filtered_valid, buffer_valid;
     logic [4:0] occupancy;
     logic [1:0][31:0] filtered, buffered;
     logic loop_valid, correlator_hit;
 
-    assign in_ready = rst_n && !restart && occupancy < 5'(DEPTH);
+    assign in_ready = rst_n && !restart && occupancy < 5'(DEPTH) && !(accepted && !SHORT_HOP);
     assign accept = in_valid && in_ready;
+
+    always_ff @(posedge clk or negedge rst_n)
+        if (!rst_n) accepted <= 1'b0;
+        else accepted <= accept;
 
     always_ff @(posedge clk or negedge rst_n)
         if (!rst_n) occupancy <= '0;
         else if (restart) occupancy <= '0;
         else occupancy <= occupancy + 5'(accept) - 5'(take);
 
-    mf_rrc filter (
+    mf_rrc #(
+        .SHORT_HOP(SHORT_HOP)
+    ) filter (
         .clk,
         .rst_n,
         .clear(restart),

@@ -9,7 +9,7 @@ mkdir -p "$out"
 
 # RTL_DIR points at a copy of rtl/core when a planted fault is checked
 core=${RTL_DIR:-$root/rtl/core}
-rtl="$core/rx_params_pkg.sv $core/mf_sum_tree.sv $core/mf_rrc.sv $core/tr_interp.sv $core/tr_loop.sv
+rtl="$core/rx_params_pkg.sv $core/mf_rrc.sv $core/tr_interp.sv $core/tr_loop.sv
      $core/hdr_corr.sv $core/tr_chain.sv $core/align_buffer.sv $core/align_pace.sv $core/mon_link.sv"
 cflags="-O2 -std=c++17 -I$root/model/include -I$root/model/rx -I$root/tb/unit_timing"
 
@@ -37,10 +37,16 @@ verilator --binary --timing -j 4 -Wno-fatal -Wno-UNUSEDPARAM -O2 --top-module tb
 "$out/monitor/tb_monitor" > "$out/monitor.log" 2>&1 || status=1
 cat "$out/monitor.log"
 
+echo "== header threshold sweep"
+g++ $cflags -o "$out/hdr_sweep" "$root/tb/unit_timing/hdr_sweep.cpp" > "$out/build_sweep.log" 2>&1 \
+    || { echo "build failed, see $out/build_sweep.log"; exit 1; }
+"$out/hdr_sweep" > "$out/sweep.log" 2>&1 || status=1
+cat "$out/sweep.log"
+
 # Sum the closing lines, a missing one counts as a failure
-total=$(cat "$out/timing_0.log" "$out/timing_1.log" "$out/monitor.log" |
+total=$(cat "$out/timing_0.log" "$out/timing_1.log" "$out/monitor.log" "$out/sweep.log" |
     awk '/^[0-9]+ passed, [0-9]+ failed$/ { p += $1; f += $3; n++ }
-         END { if (n != 3) f++; print p + 0, f + 0 }')
+         END { if (n != 4) f++; print p + 0, f + 0 }')
 set -- $total
 echo "timing units: $1 passed, $2 failed"
 [ "$2" = 0 ] || status=1

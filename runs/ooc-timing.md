@@ -114,14 +114,111 @@ wrapper, which hid the paths from their inputs, so they flatter the first
 design. The unit testbench (`tb/unit_timing/run.sh`) was run after every
 change and stayed bit-exact against the model.
 
+## Area cut
+
+The first full-size images did not fit, and `tr_chain` was the largest single
+item at 11,902 (long-hop) and 12,657 (short-hop) comb cells. The packer log
+shows the cause of the gap between the Yosys LUT count and the comb count:
+
+```
+base_mf_rrc_0:  Total LUT4s 4099 (115 logic, 3984 carry)   3814 FFs paired with LUTs of 4858
+                TRELLIS_COMB 5141
+```
+
+Every flip-flop that is not fed by a LUT or carry cell of its own slice takes
+a comb cell, unless a LUT with an unregistered output leaves a slot free. In
+the filter almost every adder output is registered, so the 1,044 unpaired
+flip-flops (the 816-bit delay line and the bits that passed through each tree
+level) each cost a comb cell. A delay line in flip-flops is therefore not free.
+
+Three changes were made, each checked with `tb/unit_timing/run.sh` in both
+variants.
+
+1. The matched filter taps are now at most two non-adjacent-form digits each
+   (10-bit coefficients, 29 digits over the 17 distinct taps instead of 48).
+   `scripts/gen_params.py` reports `matched filter 33 taps, 10-bit
+   coefficients, 29 digits, shift 9, self-ISI -52.2 dB`, against -50.0 dB
+   before. The gain at the Nyquist peak moves from 0.967 to 0.990.
+2. The filter is a transposed chain fed by one adder per odd factor
+   (3, 5, 7, 9, 33), so it has no delay line. The long-hop filter runs both
+   samples of a word through one chain on consecutive clocks, and `tr_chain`
+   takes at most one word per two clocks there (50 % above the nominal rate
+   and the 10 % headroom rule). The chain registers have no asynchronous
+   reset and are cleared through their LSR by `restart` or by a flag that
+   reset sets, so the clear costs no LUT.
+3. The header correlator is a transposed chain per correlation, with the
+   departing magnitude read from a 48-entry ring in distributed RAM, and its
+   input is reduced to 4 bits per axis (`sat4(rshr(x, 6))` instead of
+   `sat5(rshr(x, 5))`). A first build with chains one bit too narrow
+   overflowed at the first element when both axes were at -8, and the
+   short-hop bench caught it as a hit metric of 713 against the model's 777.
+
+Comb cells after packing (`nextpnr-ecp5 --pack-only` on each part synthesized
+alone, `synth_ecp5 -nowidelut`):
+
+| Part | Variant | Before | After |
+|---|---|---:|---:|
+| `mf_rrc` | long-hop | 5,141 | 1,627 |
+| `mf_rrc` | short-hop | 5,141 | 3,077 |
+| `hdr_corr` | both | 4,049 | 3,468 |
+| `tr_loop` | long-hop | 2,529 | 2,529 (unchanged) |
+| `tr_loop` | short-hop | 3,322 | 3,322 (unchanged) |
+
+Whole `tr_chain`, placed and routed out of context at 100 MHz:
+
+| Variant | Comb before | Comb after | FF before | FF after | Multipliers | Fmax after (MHz) |
+|---|---:|---:|---:|---:|---:|---|
+| long-hop | 11,902 | 7,765 | 10,257 | 5,989 | 8 | 123.4 / 112.6 |
+| short-hop | 12,657 | 10,013 | 11,074 | 7,924 | 14 | 105.7 / 107.1 |
+
+Fmax is given for seeds 1 and 2. An intermediate short-hop netlist (the new
+filter with the 5-bit correlator chains) failed on seed 1:
+
+```
+ERROR: Max frequency for clock 'clk': 92.53 MHz (FAIL at 100.00 MHz)
+       Source loop.issue ... Sink loop.history.0.4_DO_3 ... (2.12 ns logic, 8.68 ns routing)
+```
+
+The path is the issue decision of the timing loop, which the area work did
+not touch, and it is mostly routing. The final netlist passes on both seeds,
+but with 5.7 MHz of margin in the short-hop image this path remains the one
+to watch in context.
+
+The header threshold sweep was run again with the model
+(`tb/unit_timing/hdr_sweep.cpp`, two channel draws, 3, 10 and 28 dB Es/N0,
+250, 500 and 1,000 LSB RMS, ten frames each, the first two for settling).
+
+| Threshold | Result |
+|---|---|
+| 64 | every case finds the header, with 10 to 31 hits instead of 8 |
+| 80, 96 | exactly one hit per frame in every case |
+| 112 | headers missed at 1,000 LSB RMS on the second channel, and at 500 LSB RMS and 3 dB |
+| 128 | headers missed in most cases on the second channel |
+
+The earlier sweep used one channel draw, on which 112 still passed. The
+second draw shows the same limit with the 5-bit input and the new filter, so
+the narrower range comes from the channel and not from the 4-bit input. A
+3-bit input (`sat3(rshr(x, 7))`) gave a second hit in a frame at 80 and was
+dropped, and the sign of each axis alone held a single threshold (128) and
+missed headers one step above it.
+
 ## Open points
 
-The LUT count of one `tr_chain` is about four times the estimate of the
-requirements (2,500 / 3,500 LUTs per chain). The matched filter (33 taps of 12
-bits, two samples per clock, four real filters) and the correlator (four
-48-term sums per symbol) account for most of it. A shorter filter or fewer
-coefficient bits would cut the filter in proportion. Each `tr_chain` also
-holds about 10,000 FFs, mostly pipeline registers of the two adder trees.
+The target of about 5,000 comb cells per `tr_chain` is not met. The timing
+loop was not changed and is now the second largest part. Its interpolator
+delay lines (mu, base sample and c1 over up to six stages per lane) and the
+multiplier output registers are unpaired flip-flops. The short-hop filter
+keeps two chains per axis because it must take a word per clock. The
+correlator chains take 1,153 carry cells, and a coarser input did not keep
+the detection reliable.
+
+The mutation row that targets the old filter's centre tap no longer matches
+a line of `mf_rrc.sv`. An equivalent fault in the new filter (the sign of the tap 0
+term reversed in the output stage) was planted in a copy of `rtl/core` and
+run with `RTL_DIR` and 20,000 cycles. The bench failed in both variants
+(`timing units: 64906 passed, 151673 failed`), but the row has to be
+redrawn. The threshold sweep fails as it should at a threshold of 64
+(`0 passed, 18 failed`).
 
 These runs are out of context. They say nothing about placement next to the
 rest of the core, and the hold figures were not examined.
