@@ -2,9 +2,10 @@ Equalizer and phase tracker
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The unit ``eq_tracker`` takes one symbol of both chains at a time and gives
-the in-loop outputs, the tentative decisions and the refined outputs of both
-streams. It contains four path filters ``w_ij`` (stream i, chain j), four
-in-loop rotators, the per-stream slicer and error, a phase detector, loop
+the in-loop outputs, the tentative decisions, the phase detector outputs and
+the refined outputs of both streams. It contains four path filters ``w_ij``
+(stream i, chain j), four in-loop rotators, the per-stream slicer and error, a
+phase detector per path, the projection of the four detector outputs, a loop
 filter and NCO per path, the LMS tap update, and the feed-forward refinement.
 The model classes ``EqFilter``, ``TrkLoop`` and ``TrkRefine`` (assembled in
 ``EqTracker``) define every value, and the RTL matches them bit for bit under
@@ -41,8 +42,14 @@ Decision               ``qam_slice(b_i)`` at order 2 for n < 64 and for every
 Error                  ``e_i = ref_i - b_i`` (17 bit), ``ref`` the known QPSK
                        point (+-16384) or the decision
 Phase detector         ``pd_ij = em_i.im * sat18(r_ij.re) - em_i.re * sat18(r_ij.im)``,
-                       where ``em_i = e_i`` when the symbol updates and 0 otherwise
-Gains                  ``u_x = sat24(pd >> (6 + g))`` for g = ``kp``, ``ki`` and
+                       where ``em_i = e_i`` when the symbol updates and 0 otherwise,
+                       then ``q_ij = pd_ij >> 6`` (30 bit)
+Detector output        ``sat16(q_ij >> 9)``, which is ``pd_ij >> 15`` in 16-bit
+                       phase units
+Projection             ``c = (q_00 - q_01 - q_10 + q_11) >> 2``, then
+                       ``v_00 = q_00 - c``, ``v_01 = q_01 + c``,
+                       ``v_10 = q_10 + c``, ``v_11 = q_11 - c`` (31 bit)
+Gains                  ``u_x = sat24(v >> g)`` for g = ``kp``, ``ki`` and
                        ``est_shift``
 NCO                    unless frozen: ``theta += u_p + I`` (wrap 24),
                        then ``I = sat24(I + u_i)``
@@ -66,40 +73,55 @@ Loop delay
 The phase computed from symbol n is the phase of symbol n + D, with D from the
 parameter package (4 long-hop, 8 short-hop). The first D symbols after a
 restart use phase 0. The tap update from the error of symbol n is applied
-before the path filters run on symbol n + D_LMS (6 long-hop, 12 short-hop),
+before the path filters run on symbol n + D_LMS (7 long-hop, 12 short-hop),
 unless freeze is asserted with that later symbol.
 
 The pipeline of the loop runs as follows, in clocks after the rotator operands
 of symbol n are loaded. In the long-hop image each rotator multiplier does two
 products per symbol, which costs one clock.
 
-=====================================================  =========  =========
-Stage                                                  Short-hop  Long-hop
-=====================================================  =========  =========
-Rotator operands: quadrant fold, table values          0          0
-Rotator products                                       1          1 and 2
-Rotated path outputs                                   2          3
-Stream sum, saturation and box                         3          4
-Decision, reference and error                          4          5
-Phase detector products, LMS error quantization        5          6
-Phase detector difference, rotated LMS error           6          7
-Loop gains, LMS signs to the path filters              7          8
-NCO and table address                                  8          9
-Table values into the phase queue or the rotator       9          10
-=====================================================  =========  =========
+============================================================  =========  =========
+Stage                                                         Short-hop  Long-hop
+============================================================  =========  =========
+Rotator operands: quadrant fold, table values                 0          0
+Rotator products                                              1          1 and 2
+Rotated path outputs                                          2          3
+Stream sum, saturation and box                                3          4
+Decision, reference and error into the detector multipliers   4          5
+Detector products and difference, LMS error quantization      5          6
+Projection, rotated LMS error                                 6          7
+Loop gains, LMS signs to the path filters                     7          8
+NCO and table address                                         8          9
+Table values into the phase queue or the rotator              9          10
+============================================================  =========  =========
 
 The loop latency is therefore 9 clocks (short-hop) and 10 clocks (long-hop).
 Both fit the 10 clocks that D symbols take at the densest pacing. In the
 long-hop image the phase of symbol n + D can arrive in the same clock as the
-symbol itself, and a bypass then feeds the table output straight to the rotator.
+symbol itself, and a bypass then feeds the table output straight to the
+rotator. The short-hop phase is always at least a clock early, so that image
+has no bypass. The detector multipliers take the error straight into their
+input registers and have no output register, so their products and the
+difference share one clock. That makes room for the projection without a
+further clock.
+
+The rotator and path filter multipliers use both the input and the output
+registers of their MULT18X18D, so the rotator operands and the path filter
+regressors and taps are loaded straight into the multiplier blocks. Each path
+filter multiplier keeps a copy of its tap, which is loaded from the same next
+value as the tap accumulator.
 
 The path filters take 6 clocks (short-hop) or 7 clocks (long-hop) from the
 input symbol to the path outputs, and the rotator operands are loaded one clock
-later. The LMS signs of symbol n reach the sign store 14 (short-hop) or 16
-(long-hop) clocks after symbol n enters, and are read 1 clock after symbol
-n + D_LMS enters. The densest pacing puts that read 17 clocks after symbol n
-in both images. The long-hop image has no clock to spare, so the unit
-testbench runs the densest pattern in both images and compares every output.
+later. The LMS signs of symbol n are written to the sign store 14 (short-hop)
+or 16 (long-hop) clocks after symbol n enters, and are read in the clock in
+which symbol n + D_LMS enters. The densest pacing puts that read 16 clocks
+(short-hop, D_LMS = 12) or 18 clocks (long-hop, D_LMS = 7) after symbol n,
+which leaves 1 clock in hand in both images. The unit testbench runs the
+densest pattern in both images and measures both margins. It fails if a
+long-hop phase arrives after its symbol, if a short-hop phase arrives less
+than a clock ahead of its symbol, or if less than 1 clock of the LMS margin is
+left.
 
 Refinement
 ^^^^^^^^^^
@@ -111,9 +133,10 @@ differences, and summed in modular arithmetic of ``20 + 2 SMOOTH_LOG2`` bits.
 The second sum divided by ``N^2`` is the smoothed phase of symbol
 ``n - K`` with ``K = N - 1``. The path outputs of that symbol are rotated by
 it in the same way as in the loop, and summed per stream with saturation to
-18 bits. The default ``SMOOTH_LOG2 = 4`` gives K = 15 symbols. The first K
-symbols after a restart have no refined output, and the last K symbols before
-a pause come out when symbols resume.
+18 bits. ``SMOOTH_LOG2`` follows from ``SMOOTHER_SUM_1`` of the parameter
+package, so the default is 3 and K = 7 symbols, as the phase-noise budget sets
+them. The first K symbols after a restart have no refined output, and the last
+K symbols before a pause come out when symbols resume.
 
 Ports
 ^^^^^
@@ -131,7 +154,7 @@ Port               Width  Dir   Meaning
 ``in_mid``         2x32   in    mid sample of chains 0 and 1
 ``in_index``       12     in    symbol index in the frame
 ``in_frame``       1      in    frame timing valid
-``mon_valid``      1      out   in-loop outputs of one symbol, 7 (short-hop) or 8
+``mon_valid``      1      out   in-loop outputs of one symbol, 8 (short-hop) or 9
                                 (long-hop) clocks after the rotator load
 ``mon_index``      12     out   symbol index
 ``mon_frame``      1      out   frame timing valid
@@ -140,6 +163,10 @@ Port               Width  Dir   Meaning
 ``mon_point``      2x36   out   tentative decisions
 ``mon_bits``       2x10   out   tentative symbol bits, right-aligned
 ``mon_phase``      4x16   out   phase used for the symbol per path, ``theta[23:8]``
+``pd_valid``       1      out   detector outputs of a symbol that updates the
+                                loops, in the cycle of its ``mon_valid``
+``pd``             4x16   out   detector output ``sat16(q_ij >> 9)`` per path,
+                                before the projection, valid with ``pd_valid``
 ``ref_valid``      1      out   refined outputs of one symbol
 ``ref_y``          2x36   out   refined stream outputs
 ``ref_index``      12     out   symbol index of the refined outputs
@@ -163,15 +190,23 @@ Input          Width  Typical  Meaning
 ``freeze``     1      0        no tap update and no phase or integrator change
 ``restart``    1      0        one-clock pulse: taps from the initial bank, phases
                                and integrators to zero, refinement cleared
-``kp``         4      4        proportional gain ``2^-kp``
+``kp``         4      3 or 4   proportional gain ``2^-kp``, 3 long-hop, 4 short-hop
 ``ki``         5      12       integral gain ``2^-ki``
-``est_shift``  3      0        weight ``2^-est_shift`` of the phase detector in the
+``est_shift``  3      1        weight ``2^-est_shift`` of the phase detector in the
                                estimate that the refinement smooths
 ``mu``         5      6        LMS step, the regressor is shifted right by ``mu``
 ``tap_wr``     1      0        write one initial tap
 ``tap_sel``    4      0        path (bits 3:2) and tap (bits 1:0)
 ``tap_data``   36     0        initial tap ``{im, re}``, 18 bit each, 2^14 is unity
 =============  =====  =======  ======================================================
+
+The typical gains are those of the phase-noise budget. Its detector output
+``u_ij`` in 16-bit phase units is ``pd_ij >> 15``, which is ``v >> 1`` in the
+24-bit units of the NCO. So ``kp = M + 1`` gives its loop gain (``M`` = 2
+long-hop, 3 short-hop) and ``est_shift = 1`` gives its estimate
+``z = theta + u``. The budget's loop is first order, and at ``ki = 12`` the
+integral path only follows slow frequency offsets, which the study does not
+model.
 
 Assert ``restart`` only after the input has been idle for 60 clocks, because
 it drops the symbols still in the pipeline. A frozen symbol still gives
@@ -182,7 +217,8 @@ Multipliers
 ^^^^^^^^^^^
 
 Every product of two data values is an 18 x 18 signed MULT18X18D. The LMS
-sign products (7 x 6 bit) are shift-and-add terms in the fabric.
+sign products (6-bit error by 4-bit table value) are shift-and-add terms in
+the fabric.
 
 ===============================  =============================  ======  ======
 Part                             Short-hop / long-hop use       Short   Long

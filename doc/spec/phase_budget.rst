@@ -61,18 +61,19 @@ Loop shift M applied to ``u``              2               3
 Phase detector shift                       15              15
 Smoother                                   8 + 8 sums      8 + 8 sums
 Refinement lag K (symbols)                 7               7
-Equalizer path filter                      4 taps, T/2     4 taps, T/2
-LMS delay D_LMS (symbols)                  6               12
+Equalizer path filter                      4 taps, T/2     3 taps, T/2
+LMS delay D_LMS (symbols)                  7               12
 Matched filter                             33 taps, T/2    33 taps, T/2
 Matched filter coefficients                12 bit          12 bit
 =========================================  ==============  ==============
 
-The equalizer length is set by the multiplier budget of the plan. Four
+The equalizer length is set by the multiplier budget of the plan. Three
 T/2-spaced taps on each of four paths cost 48 multipliers in the short-hop
-image with 3-multiplier complex products, and 32 in the long-hop image with
-4-multiplier products shared by two operations. The path filter only has to
-cover the residual of the matched filter, the interpolator error and a small
-channel dispersion, because line-of-sight hops have almost no multipath.
+image with 4-multiplier complex products, and four taps cost 32 in the
+long-hop image with 4-multiplier products shared by two operations. The path
+filter only has to cover the residual of the matched filter, the interpolator
+error and a small channel dispersion, because line-of-sight hops have almost
+no multipath.
 
 The matched filter is a root-raised-cosine of roll-off 0.12 truncated to 33
 T/2-spaced taps. Against an ideal transmit filter it leaves a self-ISI of
@@ -179,9 +180,13 @@ in-loop decisions fail so often that the decision-directed detector no
 longer measures the phase, and no smoother can recover information that the
 detector did not deliver. The known-data rows show that the loop delay
 itself is not the limit once the detector has correct decisions. The
-projection (alternative 3) costs only adders and is part of the baseline. The
-least-squares smoother needs about 12 multipliers and 4 reciprocals per
-symbol and gives nothing without better decisions, so it is not used.
+projection (alternative 3) costs only adders and is part of the baseline.
+The equalizer and tracker apply it to the four detector outputs ahead of the
+loop gains, so it acts on the loop update and on the estimate that the
+smoother takes. It costs no loop clock, because the detector products and
+their difference share one pipeline stage. The least-squares smoother needs
+about 12 multipliers and 4 reciprocals per symbol and gives nothing without
+better decisions, so it is not used.
 
 Note that 1024-QAM at 25 MBd needs the in-loop phase error below about
 ``(1 / 43.8)^2 / 10 = 5e-5 rad^2`` for the tentative decisions to be useful,

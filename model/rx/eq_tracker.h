@@ -26,12 +26,21 @@ struct EqTrackerStep {
     RefinedOutput<N> ref;
 };
 
+// Both moving sums of the smoother have SMOOTHER_SUM_1 symbols
+constexpr int smoother_log2() {
+    int bits = 0;
+    while ((1 << bits) < SMOOTHER_SUM_1) bits++;
+    return bits;
+}
+static_assert(SMOOTHER_SUM_1 == SMOOTHER_SUM_2 && (1 << smoother_log2()) == SMOOTHER_SUM_1,
+              "the refinement needs two equal moving sums of a power of two");
+
 template <class N>
 class EqTracker {
 public:
     using V = typename N::value;
 
-    EqTracker(bool short_hop, int smooth_log2 = 4)
+    EqTracker(bool short_hop, int smooth_log2 = smoother_log2())
         : filter_(short_hop ? 3 : 4, short_hop ? LMS_DELAY_SHORT : LMS_DELAY_LONG),
           loop_(short_hop ? TRACK_DELAY_SHORT : TRACK_DELAY_LONG),
           refine_(smooth_log2) {}

@@ -32,6 +32,7 @@ struct LoopOutput {
     std::array<unsigned, 2> bits{};
     std::array<typename N::value, 4> phase{};      // phase used for the symbol, 16 bits
     std::array<typename N::value, 4> estimate{};   // phase estimate, 24 bits
+    std::array<typename N::value, 4> detector{};   // detector output, 16-bit phase units
     bool update = false;
     unsigned signs = 0;
 };
@@ -42,6 +43,7 @@ public:
     using V = typename N::value;
     static constexpr int TURN_BITS = 24;
     static constexpr int PD_SHIFT = 6;
+    static constexpr int MONITOR_SHIFT = 9;
 
     explicit TrkLoop(int delay) : delay_(delay) { restart(); }
 
@@ -89,18 +91,24 @@ public:
         // Phase detector per path and the rotated error signs for the LMS
         out.update = tag.update;
         out.signs = 0;
-        std::array<V, 4> pd{};
+        std::array<V, 4> q{};
         for (int path = 0; path < 4; path++) {
             const int i = path >> 1;
-            pd[path] = e_masked[i].im * r_pd[path].re - e_masked[i].re * r_pd[path].im;
+            const V pd = e_masked[i].im * r_pd[path].re - e_masked[i].re * r_pd[path].im;
+            q[path] = N::floor_shr(pd, PD_SHIFT);
+            out.detector[path] = N::sat(N::floor_shr(q[path], MONITOR_SHIFT), 16);
             out.signs |= error_signs(out.error[i], step, entry[path]) << (2 * path);
         }
 
+        // Project onto the three degrees of freedom of four oscillators
+        const V c = N::floor_shr(q[0] - q[1] - q[2] + q[3], 2);
+        const std::array<V, 4> v = {q[0] - c, q[1] + c, q[2] + c, q[3] - c};
+
         // Loop filter and NCO, the result is used D symbols later
         for (int path = 0; path < 4; path++) {
-            const V u_p = N::sat(N::floor_shr(pd[path], PD_SHIFT + gains.kp), 24);
-            const V u_i = N::sat(N::floor_shr(pd[path], PD_SHIFT + gains.ki), 24);
-            const V u_e = N::sat(N::floor_shr(pd[path], PD_SHIFT + gains.est_shift), 24);
+            const V u_p = N::sat(N::floor_shr(v[path], gains.kp), 24);
+            const V u_i = N::sat(N::floor_shr(v[path], gains.ki), 24);
+            const V u_e = N::sat(N::floor_shr(v[path], gains.est_shift), 24);
             const V theta_now = entry[path].theta;
             out.phase[path] = phase16(theta_now);
             out.estimate[path] = N::wrap(theta_now + u_e, 24);

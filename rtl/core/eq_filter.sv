@@ -52,12 +52,14 @@ module eq_filter #(
         return {im, re};
     endfunction
 
+    logic [STAGES-1:0] valid_pipe;
+
     // Stage 0: input registers and LMS history
     logic [1:0][31:0] x_on, x_mid, x_on_prev, x_mid_prev;
     logic [1:0][31:0] hist_on [HISTORY];
     logic [1:0][31:0] hist_mid [HISTORY];
     logic [3:0]  count;
-    logic        valid_0, freeze_0;
+    logic        valid_0;
     logic [3:0]  slot_0;
 
     always_ff @(posedge clk or negedge rst_n) begin
@@ -106,7 +108,6 @@ module eq_filter #(
     end
 
     always_ff @(posedge clk) begin
-        freeze_0 <= in_freeze;
         slot_0 <= count;
     end
 
@@ -125,33 +126,86 @@ module eq_filter #(
         end
     end
 
-    // Stage 1: tap increments from the sign of the rotated error
-    logic signed [16:0] delta_re [4][TAPS];
-    logic signed [16:0] delta_im [4][TAPS];
-    logic               valid_1;
-    logic [8:0]         sign_entry;
+    // Sums and differences of the regressor parts that the LMS takes next.
+    // They are formed as the history shifts, so that the sign read only
+    // selects among them.
+    logic signed [17:0] lms_sum [2][TAPS][4];
 
-    assign sign_entry = sign_mem[4'(slot_0 - 4'(LMS_DELAY))];
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            for (int j = 0; j < 2; j++)
+                for (int t = 0; t < TAPS; t++)
+                    for (int n = 0; n < 4; n++)
+                        lms_sum[j][t][n] <= '0;
+        end else if (restart) begin
+            for (int j = 0; j < 2; j++)
+                for (int t = 0; t < TAPS; t++)
+                    for (int n = 0; n < 4; n++)
+                        lms_sum[j][t][n] <= '0;
+        end else if (in_valid) begin
+            for (int j = 0; j < 2; j++) begin
+                for (int t = 0; t < TAPS; t++) begin
+                    logic [31:0] x;
+                    logic signed [17:0] xr, xi;
+                    case (t)
+                        0: x = hist_mid[LMS_DELAY - 1][j];
+                        1: x = hist_on[LMS_DELAY - 1][j];
+                        2: x = hist_mid[LMS_DELAY][j];
+                        default: x = hist_on[LMS_DELAY][j];
+                    endcase
+                    xr = 18'(part(x, 0));
+                    xi = 18'(part(x, 1));
+                    lms_sum[j][t][0] <= xr + xi;
+                    lms_sum[j][t][1] <= xr - xi;
+                    lms_sum[j][t][2] <= xi - xr;
+                    lms_sum[j][t][3] <= -xr - xi;
+                end
+            end
+        end
+    end
+
+    // Read the signs as the symbol enters, a clock before they are applied,
+    // so that the wide select below starts from a register. This takes one of
+    // the spare clocks between the sign write and this read.
+    logic [7:0] sign_entry;
+    logic       sign_apply;
+
+    always_ff @(posedge clk) begin
+        if (in_valid) begin
+            sign_entry <= sign_mem[4'(count - 4'(LMS_DELAY))][7:0];
+            sign_apply <= sign_mem[4'(count - 4'(LMS_DELAY))][8] && !in_freeze;
+        end
+    end
+
+    // Stage 1: tap increments from the sign of the rotated error
+    logic signed [17:0] delta_re [4][TAPS];
+    logic signed [17:0] delta_im [4][TAPS];
+    logic               valid_1;
 
     always_ff @(posedge clk) begin
         for (int path = 0; path < 4; path++) begin
             for (int t = 0; t < TAPS; t++) begin
-                logic [31:0] x;
-                logic signed [16:0] xr, xi;
-                logic sr, si;
-                case (t)
-                    0: x = hist_mid[LMS_DELAY][path & 1];
-                    1: x = hist_on[LMS_DELAY][path & 1];
-                    2: x = hist_mid[LMS_DELAY + 1][path & 1];
-                    default: x = hist_on[LMS_DELAY + 1][path & 1];
-                endcase
-                xr = 17'(part(x, 0));
-                xi = 17'(part(x, 1));
-                sr = sign_entry[2 * path];
-                si = sign_entry[2 * path + 1];
-                if (sign_entry[8] && !freeze_0) begin
-                    delta_re[path][t] <= (sr ? -xr : xr) + (si ? -xi : xi);
-                    delta_im[path][t] <= (si ? -xr : xr) - (sr ? -xi : xi);
+                logic [1:0] signs;
+                signs = sign_entry[2 * path +: 2];
+                if (sign_apply) begin
+                    case (signs)
+                        2'b00: begin
+                            delta_re[path][t] <= lms_sum[path & 1][t][0];
+                            delta_im[path][t] <= lms_sum[path & 1][t][1];
+                        end
+                        2'b01: begin
+                            delta_re[path][t] <= lms_sum[path & 1][t][2];
+                            delta_im[path][t] <= lms_sum[path & 1][t][0];
+                        end
+                        2'b10: begin
+                            delta_re[path][t] <= lms_sum[path & 1][t][1];
+                            delta_im[path][t] <= lms_sum[path & 1][t][3];
+                        end
+                        default: begin
+                            delta_re[path][t] <= lms_sum[path & 1][t][3];
+                            delta_im[path][t] <= lms_sum[path & 1][t][2];
+                        end
+                    endcase
                 end else begin
                     delta_re[path][t] <= '0;
                     delta_im[path][t] <= '0;
@@ -163,15 +217,15 @@ module eq_filter #(
     // Stage 2: tap accumulators with their initial values
     tap_acc_t tap_re [4][TAPS];
     tap_acc_t tap_im [4][TAPS];
+    tap_acc_t next_re [4][TAPS];
+    tap_acc_t next_im [4][TAPS];
     logic [35:0] init_tap [4][4];
 
-    function automatic tap_acc_t tap_step(input tap_acc_t acc, input logic signed [16:0] delta);
+    function automatic tap_acc_t tap_step(input tap_acc_t acc, input logic signed [17:0] delta);
         logic signed [32:0] sum;
         sum = 33'(acc) + 33'(delta);
-        if (sum > 33'sh0_7FFF_FFFF)
-            return 32'sh7FFF_FFFF;
-        if (sum < -33'sh0_8000_0000)
-            return -32'sh8000_0000;
+        if (sum[32] != sum[31])
+            return sum[32] ? -32'sh8000_0000 : 32'sh7FFF_FFFF;
         return 32'(sum);
     endfunction
 
@@ -185,6 +239,21 @@ module eq_filter #(
         end
     end
 
+    // The multipliers hold their own copy of each tap, loaded from the same
+    // next value as the accumulator
+    always_comb begin
+        for (int path = 0; path < 4; path++)
+            for (int t = 0; t < TAPS; t++) begin
+                if (restart) begin
+                    next_re[path][t] = {init_tap[path][t][17:0], 14'd0};
+                    next_im[path][t] = {init_tap[path][t][35:18], 14'd0};
+                end else begin
+                    next_re[path][t] = tap_step(tap_re[path][t], delta_re[path][t]);
+                    next_im[path][t] = tap_step(tap_im[path][t], delta_im[path][t]);
+                end
+            end
+    end
+
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             for (int path = 0; path < 4; path++)
@@ -192,117 +261,108 @@ module eq_filter #(
                     tap_re[path][t] <= '0;
                     tap_im[path][t] <= '0;
                 end
-        end else if (restart) begin
-            for (int path = 0; path < 4; path++)
-                for (int t = 0; t < TAPS; t++) begin
-                    tap_re[path][t] <= {init_tap[path][t][17:0], 14'd0};
-                    tap_im[path][t] <= {init_tap[path][t][35:18], 14'd0};
-                end
-        end else if (valid_1) begin
-            for (int path = 0; path < 4; path++)
-                for (int t = 0; t < TAPS; t++) begin
-                    tap_re[path][t] <= tap_step(tap_re[path][t], delta_re[path][t]);
-                    tap_im[path][t] <= tap_step(tap_im[path][t], delta_im[path][t]);
-                end
+        end else if (restart || valid_1) begin
+            tap_re <= next_re;
+            tap_im <= next_im;
         end
     end
 
-    // Keep the regressor in step with the tap updates
+    // Regressor of each tap as the products take it. The long-hop image swaps
+    // its halves once they are loaded, so that each shared multiplier takes
+    // the other half next without a select in front of it.
     logic [1:0][31:0] reg_1 [TAPS];
-    logic [1:0][31:0] reg_2 [TAPS];
 
     always_ff @(posedge clk) begin
-        if (valid_0) begin
-            for (int t = 0; t < TAPS; t++) begin
+        for (int t = 0; t < TAPS; t++) begin
+            if (valid_0) begin
                 case (t)
                     0: reg_1[t] <= x_mid;
                     1: reg_1[t] <= x_on;
                     2: reg_1[t] <= x_mid_prev;
                     default: reg_1[t] <= x_on_prev;
                 endcase
+            end else if (!SHORT_HOP && valid_1) begin
+                for (int j = 0; j < 2; j++)
+                    reg_1[t][j] <= {reg_1[t][j][15:0], reg_1[t][j][31:16]};
             end
         end
-        if (valid_1)
-            reg_2 <= reg_1;
     end
 
     // Stage 3: tap products
-    logic signed [33:0] prod_rr [4][TAPS];
-    logic signed [33:0] prod_ii [4][TAPS];
-    logic signed [33:0] prod_ri [4][TAPS];
-    logic signed [33:0] prod_ir [4][TAPS];
+    logic signed [34:0] term_re [4][4];
+    logic signed [34:0] term_im [4][4];
     logic valid_2;
+    logic tap_load;
+
+    assign tap_load = restart || valid_1;
 
     generate
         for (genvar path = 0; path < 4; path++) begin : g_path
             for (genvar t = 0; t < TAPS; t++) begin : g_tap
-                logic signed [15:0] xr, xi;
-                logic signed [17:0] wr, wi;
-                assign xr = part(reg_2[t][path & 1], 0);
-                assign xi = part(reg_2[t][path & 1], 1);
-                assign wr = 18'(tap_re[path][t] >>> TAP_FRACTION);
-                assign wi = 18'(tap_im[path][t] >>> TAP_FRACTION);
+                logic signed [17:0] xr, xi, next_wr, next_wi;
+                assign xr = 18'(part(reg_1[t][path & 1], 0));
+                assign xi = 18'(part(reg_1[t][path & 1], 1));
+                assign next_wr = 18'(next_re[path][t] >>> TAP_FRACTION);
+                assign next_wi = 18'(next_im[path][t] >>> TAP_FRACTION);
 
                 if (SHORT_HOP) begin : g_parallel
+                    logic signed [35:0] prod_rr, prod_ii, prod_ri, prod_ir;
+
+                    eq_mult mult_rr (.clk, .enable_a(valid_1), .enable_b(tap_load), .enable_p(valid_2),
+                                     .a(xr), .b(next_wr), .p(prod_rr));
+                    eq_mult mult_ii (.clk, .enable_a(valid_1), .enable_b(tap_load), .enable_p(valid_2),
+                                     .a(xi), .b(next_wi), .p(prod_ii));
+                    eq_mult mult_ri (.clk, .enable_a(valid_1), .enable_b(tap_load), .enable_p(valid_2),
+                                     .a(xr), .b(next_wi), .p(prod_ri));
+                    eq_mult mult_ir (.clk, .enable_a(valid_1), .enable_b(tap_load), .enable_p(valid_2),
+                                     .a(xi), .b(next_wr), .p(prod_ir));
+
                     always_ff @(posedge clk) begin
-                        if (valid_2) begin
-                            prod_rr[path][t] <= xr * wr;
-                            prod_ii[path][t] <= xi * wi;
-                            prod_ri[path][t] <= xr * wi;
-                            prod_ir[path][t] <= xi * wr;
-                        end
+                        term_re[path][t] <= 35'(prod_rr - prod_ii);
+                        term_im[path][t] <= 35'(prod_ri + prod_ir);
                     end
                 end else begin : g_shared
-                    logic signed [17:0] coef_0, coef_1;
-                    logic signed [33:0] mult_0, mult_1;
+                    logic signed [35:0] prod_0, prod_1;
+                    logic signed [34:0] re_hold;
 
-                    // Share each multiplier between the real and imaginary terms
-                    assign coef_0 = valid_2 ? wr : wi;
-                    assign coef_1 = valid_2 ? wi : wr;
-                    assign mult_0 = xr * coef_0;
-                    assign mult_1 = xi * coef_1;
+                    // Share each multiplier between two terms of one tap
+                    // part. The regressor halves arrive swapped a clock later.
+                    eq_mult mult_0 (.clk, .enable_a(valid_1 || valid_2), .enable_b(tap_load), .enable_p(1'b1),
+                                    .a(xr), .b(next_wr), .p(prod_0));
+                    eq_mult mult_1 (.clk, .enable_a(valid_1 || valid_2), .enable_b(tap_load), .enable_p(1'b1),
+                                    .a(xi), .b(next_wi), .p(prod_1));
 
                     always_ff @(posedge clk) begin
-                        if (valid_2) begin
-                            prod_rr[path][t] <= mult_0;
-                            prod_ii[path][t] <= mult_1;
-                        end else begin
-                            prod_ri[path][t] <= mult_0;
-                            prod_ir[path][t] <= mult_1;
-                        end
+                        if (valid_pipe[2])
+                            re_hold <= 35'(prod_0 - prod_1);
+                        term_re[path][t] <= re_hold;
+                        term_im[path][t] <= 35'(prod_0 + prod_1);
                     end
                 end
+            end
+            for (genvar t = TAPS; t < 4; t++) begin : g_unused
+                assign term_re[path][t] = '0;
+                assign term_im[path][t] = '0;
             end
         end
     endgenerate
 
     // Adder tree
-    logic signed [34:0] term_re [4][4];
-    logic signed [34:0] term_im [4][4];
     logic signed [35:0] pair_re [4][2];
     logic signed [35:0] pair_im [4][2];
 
     function automatic logic [17:0] path_out(input logic signed [36:0] sum);
         logic signed [22:0] value;
         value = 23'(sum >>> OUT_SHIFT);
-        if (value > 23'sd131071)
+        if (!value[22] && value[21:17] != 5'b00000)
             return 18'sd131071;
-        if (value < -23'sd131071)
+        if (value[22] && (value[21:17] != 5'b11111 || value[16:0] == 17'd0))
             return -18'sd131071;
         return 18'(value);
     endfunction
 
     always_ff @(posedge clk) begin
         for (int path = 0; path < 4; path++) begin
-            for (int t = 0; t < 4; t++) begin
-                if (t < TAPS) begin
-                    term_re[path][t] <= 35'(prod_rr[path][t]) - 35'(prod_ii[path][t]);
-                    term_im[path][t] <= 35'(prod_ri[path][t]) + 35'(prod_ir[path][t]);
-                end else begin
-                    term_re[path][t] <= '0;
-                    term_im[path][t] <= '0;
-                end
-            end
             pair_re[path][0] <= 36'(term_re[path][0]) + 36'(term_re[path][1]);
             pair_re[path][1] <= 36'(term_re[path][2]) + 36'(term_re[path][3]);
             pair_im[path][0] <= 36'(term_im[path][0]) + 36'(term_im[path][1]);
@@ -313,7 +373,6 @@ module eq_filter #(
     end
 
     // Valid and side information
-    logic [STAGES-1:0] valid_pipe;
     logic [3:0]        slot_pipe [STAGES];
     logic [META_BITS-1:0] meta_0;
     logic [META_BITS-1:0] meta_pipe [STAGES];

@@ -5,7 +5,7 @@ module eq_tracker
 #(
     parameter bit SHORT_HOP = 1,
     parameter int TAPS = SHORT_HOP ? 3 : 4,
-    parameter int SMOOTH_LOG2 = 4
+    parameter int SMOOTH_LOG2 = $clog2(SMOOTHER_SUM_1)
 ) (
     input  logic             clk,
     input  logic             rst_n,
@@ -36,6 +36,8 @@ module eq_tracker
     output logic [1:0][35:0] mon_point,
     output logic [1:0][9:0]  mon_bits,
     output logic [3:0][15:0] mon_phase,
+    output logic             pd_valid,
+    output logic [3:0][15:0] pd,
 
     output logic             ref_valid,
     output logic [1:0][35:0] ref_y,
@@ -146,7 +148,9 @@ module eq_tracker
         .store_p     (store_p),
         .store_tag   (store_tag),
         .est_valid   (est_valid),
-        .est_phase   (est_phase)
+        .est_phase   (est_phase),
+        .pd_valid    (pd_valid),
+        .pd          (pd)
     );
 
     // Refinement

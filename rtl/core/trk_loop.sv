@@ -36,19 +36,22 @@ module trk_loop #(
     output logic [12:0]           store_tag,
 
     output logic                  est_valid,
-    output logic [3:0][23:0]      est_phase
+    output logic [3:0][23:0]      est_phase,
+
+    output logic                  pd_valid,
+    output logic [3:0][15:0]      pd
 );
 
     localparam int MULT_STAGES = SHORT_HOP ? 1 : 2;
     localparam int ROT = MULT_STAGES + 1;
     localparam int SUM = ROT + 1;
     localparam int ERR = SUM + 1;
-    localparam int PDM = ERR + 1;
-    localparam int PDS = PDM + 1;
-    localparam int GAIN = PDS + 1;
+    localparam int PDS = ERR + 1;
+    localparam int PRJ = PDS + 1;
+    localparam int GAIN = PRJ + 1;
     localparam int NCO = GAIN + 1;
     localparam int LAST = NCO;
-    localparam int PD_SHIFT = 6;
+    localparam int MON = GAIN - ERR;
     localparam int SLOT_BITS = $clog2(DELAY);
 
     // meta fields, low to high
@@ -104,8 +107,10 @@ module trk_loop #(
     phase_entry_t entry_now [4];
     logic         bypass;
 
-    // Take the phase straight from the table when it is written in the same cycle
-    assign bypass = valid[NCO] && (slot[NCO][SLOT_BITS-1:0] == p_slot[SLOT_BITS-1:0]);
+    // Take the phase straight from the table when it is written in the same
+    // cycle. That can only happen in the long-hop image, because the short-hop
+    // loop takes 9 clocks and eight symbols take at least 10.
+    assign bypass = !SHORT_HOP && valid[NCO] && (slot[NCO][SLOT_BITS-1:0] == p_slot[SLOT_BITS-1:0]);
 
     always_comb begin
         for (int path = 0; path < 4; path++) begin
@@ -140,19 +145,16 @@ module trk_loop #(
     endgenerate
 
     // Sum per stream and box for the slicer
+    // Saturate by the sign bits, which keeps compare chains out of the path
     function automatic logic signed [17:0] sat18(input logic signed [19:0] x);
-        if (x > 20'sd131071)
-            return 18'sd131071;
-        if (x < -20'sd131072)
-            return -18'sd131072;
+        if (x[19:17] != 3'b000 && x[19:17] != 3'b111)
+            return x[19] ? -18'sd131072 : 18'sd131071;
         return 18'(x);
     endfunction
 
     function automatic logic signed [17:0] box16(input logic signed [19:0] x);
-        if (x > 20'sd32767)
-            return 18'sd32767;
-        if (x < -20'sd32768)
-            return -18'sd32768;
+        if (x[19:15] != 5'b00000 && x[19:15] != 5'b11111)
+            return x[19] ? -18'sd32768 : 18'sd32767;
         return 18'(x);
     endfunction
 
@@ -175,23 +177,43 @@ module trk_loop #(
         end
     end
 
-    // Decision and error
-    logic [3:0] order_now;
-    logic [3:0] step_now;
-    logic signed [17:0] d_re [2], d_im [2];
-    logic [9:0] d_bits [2];
+    // Decision order and error constants, taken a clock ahead of the slicer
+    logic [3:0]         order_now, order_err;
+    logic [3:0]         step_now;
+    logic signed [17:0] half_step;
+    logic [17:0]        low_mask;
+    logic               narrow_im;
+    logic signed [17:0] edge_im;
 
-    always_comb begin
-        logic [3:0] k;
-        order_now = (meta[SUM][M_HEADER] || meta[SUM][M_KNOWN]) ? 4'd2 : meta[SUM][M_ORDER +: 4];
-        if (order_now < 4'd2)
-            k = 4'd2;
-        else if (order_now > 4'd10)
-            k = 4'd10;
-        else
-            k = order_now;
-        step_now = 4'd15 - ((k + 4'd1) >> 1);
+    function automatic logic [3:0] clamp_order(input logic [3:0] value);
+        if (value < 4'd2)
+            return 4'd2;
+        if (value > 4'd10)
+            return 4'd10;
+        return value;
+    endfunction
+
+    always_ff @(posedge clk) begin
+        logic [3:0] order, k, step;
+        order = (meta[ROT][M_HEADER] || meta[ROT][M_KNOWN]) ? 4'd2 : meta[ROT][M_ORDER +: 4];
+        k = clamp_order(order);
+        step = 4'd15 - ((k + 4'd1) >> 1);
+        order_now <= order;
+        step_now <= step;
+        half_step <= 18'sd1 <<< step;
+        low_mask <= (18'd2 << step) - 18'd1;
+        narrow_im <= k[0];
+        edge_im <= 18'sd16384 - (18'sd1 <<< step);
     end
+
+    // Decision for the monitor. The symbol bits are sliced again from the
+    // point on its way down the monitor delay line, because only the monitor
+    // needs them.
+    logic signed [17:0] d_re [2], d_im [2];
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic [9:0]         d_bits [2];
+    /* verilator lint_on UNUSEDSIGNAL */
+    logic signed [17:0] point_re [2], point_im [2];
 
     generate
         for (genvar i = 0; i < 2; i++) begin : g_slice
@@ -206,41 +228,52 @@ module trk_loop #(
         end
     endgenerate
 
-    logic signed [16:0] e_re [2], e_im [2], em_re [2], em_im [2];
-    logic signed [17:0] point_re [2], point_im [2], yo_re [2], yo_im [2];
-    logic [9:0]         point_bits [2];
-    logic signed [17:0] rpe_re [4], rpe_im [4];
+    // Error against the reference, without waiting for the decision. Inside
+    // the outer levels only the bits below the decision step differ. The
+    // in-phase box is 2^15 at every order, so only the quadrature axis of an
+    // odd order can lie outside. The masked error goes straight into the
+    // input registers of the detector multipliers.
+    logic signed [16:0] diff_re [2], diff_im [2], em_re [2], em_im [2];
+    logic signed [16:0] e_re [2], e_im [2];
+    logic signed [17:0] yo_re [2], yo_im [2];
     logic [3:0]         step_err;
+
+    always_comb begin
+        for (int i = 0; i < 2; i++) begin
+            logic signed [17:0] known_re, known_im, inner_re, inner_im, outer_im;
+            logic [1:0] known;
+            logic inside_im;
+            known = meta[SUM][M_REF + 2*i +: 2];
+            known_re = (known[1] ? 18'sd16384 : -18'sd16384) - yc_re[i];
+            known_im = (known[0] ? 18'sd16384 : -18'sd16384) - yc_im[i];
+            inner_re = half_step - signed'(yc_re[i] & low_mask);
+            inner_im = half_step - signed'(yc_im[i] & low_mask);
+            outer_im = (yc_im[i][17] ? -edge_im : edge_im) - yc_im[i];
+            inside_im = !narrow_im || yc_im[i][17:14] == 4'b0000 || yc_im[i][17:14] == 4'b1111;
+            diff_re[i] = 17'(meta[SUM][M_KNOWN] ? known_re : inner_re);
+            diff_im[i] = 17'(meta[SUM][M_KNOWN] ? known_im : (inside_im ? inner_im : outer_im));
+            em_re[i] = meta[SUM][M_UPDATE] ? diff_re[i] : 17'sd0;
+            em_im[i] = meta[SUM][M_UPDATE] ? diff_im[i] : 17'sd0;
+        end
+    end
 
     always_ff @(posedge clk) begin
         for (int i = 0; i < 2; i++) begin
-            logic signed [17:0] ref_re, ref_im;
-            logic signed [16:0] diff_re, diff_im;
-            logic [1:0] known;
-            known = meta[SUM][M_REF + 2*i +: 2];
-            ref_re = meta[SUM][M_KNOWN] ? (known[1] ? 18'sd16384 : -18'sd16384) : d_re[i];
-            ref_im = meta[SUM][M_KNOWN] ? (known[0] ? 18'sd16384 : -18'sd16384) : d_im[i];
-            diff_re = 17'(ref_re - yc_re[i]);
-            diff_im = 17'(ref_im - yc_im[i]);
-            e_re[i] <= diff_re;
-            e_im[i] <= diff_im;
-            em_re[i] <= meta[SUM][M_UPDATE] ? diff_re : 17'sd0;
-            em_im[i] <= meta[SUM][M_UPDATE] ? diff_im : 17'sd0;
+            e_re[i] <= diff_re[i];
+            e_im[i] <= diff_im[i];
             point_re[i] <= d_re[i];
             point_im[i] <= d_im[i];
-            point_bits[i] <= d_bits[i];
             yo_re[i] <= y_re[i];
             yo_im[i] <= y_im[i];
         end
-        rpe_re <= rpd_re;
-        rpe_im <= rpd_im;
         step_err <= step_now;
+        order_err <= order_now;
     end
 
     // Phase detector products
-    logic signed [34:0] pd_a [4], pd_b [4];
+    logic signed [35:0] pd_a [4], pd_b [4];
     logic signed [5:0]  eq_re [2], eq_im [2];
-    phase_entry_t       pdm_entry [4];
+    phase_entry_t       lms_entry [4];
 
     function automatic logic signed [5:0] err_quant(input logic signed [16:0] e, input logic [3:0] shift);
         logic signed [16:0] x;
@@ -252,12 +285,33 @@ module trk_loop #(
         return 6'(x);
     endfunction
 
-    always_ff @(posedge clk) begin
-        for (int path = 0; path < 4; path++) begin
-            pd_a[path] <= em_im[path >> 1] * rpe_re[path];
-            pd_b[path] <= em_re[path >> 1] * rpe_im[path];
-            pdm_entry[path] <= queue[slot[ERR][SLOT_BITS-1:0]][path];
+    generate
+        for (genvar path = 0; path < 4; path++) begin : g_detect
+            eq_mult #(.REGISTER_OUTPUT(0)) mult_a (
+                .clk      (clk),
+                .enable_a (1'b1),
+                .enable_b (1'b1),
+                .enable_p (1'b1),
+                .a        (18'(em_im[path >> 1])),
+                .b        (rpd_re[path]),
+                .p        (pd_a[path])
+            );
+
+            eq_mult #(.REGISTER_OUTPUT(0)) mult_b (
+                .clk      (clk),
+                .enable_a (1'b1),
+                .enable_b (1'b1),
+                .enable_p (1'b1),
+                .a        (18'(em_re[path >> 1])),
+                .b        (rpd_im[path]),
+                .p        (pd_b[path])
+            );
         end
+    endgenerate
+
+    always_ff @(posedge clk) begin
+        for (int path = 0; path < 4; path++)
+            lms_entry[path] <= queue[slot[ERR][SLOT_BITS-1:0]][path];
         for (int i = 0; i < 2; i++) begin
             eq_re[i] <= err_quant(e_re[i], step_err - 4'd5);
             eq_im[i] <= err_quant(e_im[i], step_err - 4'd5);
@@ -265,7 +319,7 @@ module trk_loop #(
     end
 
     // Phase detector output and rotated error for the LMS
-    logic signed [35:0] pd [4];
+    logic signed [29:0] detect [4];
     logic signed [10:0] lms_a [4], lms_b [4];
     logic [1:0]         lms_quadrant [4];
 
@@ -281,45 +335,68 @@ module trk_loop #(
         for (int path = 0; path < 4; path++) begin
             logic [3:0] c, s;
             logic signed [5:0] er, ei;
-            c = pdm_entry[path].cos_value[16:13];
-            s = pdm_entry[path].sin_value[16:13];
+            c = lms_entry[path].cos_value[16:13];
+            s = lms_entry[path].sin_value[16:13];
             er = eq_re[path >> 1];
             ei = eq_im[path >> 1];
-            pd[path] <= 36'(pd_a[path]) - 36'(pd_b[path]);
+            detect[path] <= 30'((36'(pd_a[path]) - 36'(pd_b[path])) >>> 6);
             lms_a[path] <= small_product(er, c) + small_product(ei, s);
             lms_b[path] <= small_product(ei, c) - small_product(er, s);
-            lms_quadrant[path] <= pdm_entry[path].theta[23:22];
+            lms_quadrant[path] <= lms_entry[path].theta[23:22];
         end
+    end
+
+    // Project onto the three degrees of freedom of four oscillators
+    logic signed [30:0] project [4];
+    logic signed [15:0] detect_mon [4];
+
+    function automatic logic signed [15:0] sat16(input logic signed [20:0] x);
+        if (x[20:15] != 6'b000000 && x[20:15] != 6'b111111)
+            return x[20] ? -16'sd32768 : 16'sd32767;
+        return 16'(x);
+    endfunction
+
+    always_ff @(posedge clk) begin
+        logic signed [31:0] excess;
+        logic signed [29:0] common;
+        excess = 32'(detect[0]) - 32'(detect[1]) - 32'(detect[2]) + 32'(detect[3]);
+        common = 30'(excess >>> 2);
+        project[0] <= 31'(detect[0]) - 31'(common);
+        project[1] <= 31'(detect[1]) + 31'(common);
+        project[2] <= 31'(detect[2]) + 31'(common);
+        project[3] <= 31'(detect[3]) - 31'(common);
+        for (int path = 0; path < 4; path++)
+            detect_mon[path] <= sat16(21'(detect[path] >>> 9));
     end
 
     // Loop gains. The overflow masks are decoded a clock ahead so that the
     // saturation test runs beside the shifter instead of after it.
-    logic [5:0]  shift_p, shift_i, shift_e;
-    logic [35:0] mask_p, mask_i, mask_e;
+    logic [4:0]  shift_p, shift_i, shift_e;
+    logic [30:0] mask_p, mask_i, mask_e;
 
-    function automatic logic [35:0] overflow_mask(input logic [5:0] shift);
-        logic [35:0] mask;
-        for (int b = 0; b < 36; b++)
+    function automatic logic [30:0] overflow_mask(input logic [4:0] shift);
+        logic [30:0] mask;
+        for (int b = 0; b < 31; b++)
             mask[b] = b >= 23 + int'(shift);
         return mask;
     endfunction
 
     always_ff @(posedge clk) begin
-        shift_p <= 6'(PD_SHIFT) + 6'(kp);
-        shift_i <= 6'(PD_SHIFT) + 6'(ki);
-        shift_e <= 6'(PD_SHIFT) + 6'(est_shift);
-        mask_p <= overflow_mask(6'(PD_SHIFT) + 6'(kp));
-        mask_i <= overflow_mask(6'(PD_SHIFT) + 6'(ki));
-        mask_e <= overflow_mask(6'(PD_SHIFT) + 6'(est_shift));
+        shift_p <= 5'(kp);
+        shift_i <= ki;
+        shift_e <= 5'(est_shift);
+        mask_p <= overflow_mask(5'(kp));
+        mask_i <= overflow_mask(ki);
+        mask_e <= overflow_mask(5'(est_shift));
     end
 
-    function automatic logic signed [23:0] gain(input logic signed [35:0] x, input logic [5:0] shift,
-                                               input logic [35:0] mask);
+    function automatic logic signed [23:0] gain(input logic signed [30:0] x, input logic [4:0] shift,
+                                               input logic [30:0] mask);
         logic signed [23:0] y;
         y = 24'(x >>> shift);
-        if (!x[35] && |(x & mask))
+        if (!x[30] && |(x & mask))
             return 24'sh7F_FFFF;
-        if (x[35] && |(~x & mask))
+        if (x[30] && |(~x & mask))
             return -24'sh80_0000;
         return y;
     endfunction
@@ -333,18 +410,18 @@ module trk_loop #(
 
     always_ff @(posedge clk) begin
         for (int path = 0; path < 4; path++) begin
-            u_p[path] <= gain(pd[path], shift_p, mask_p);
-            u_i[path] <= gain(pd[path], shift_i, mask_i);
-            u_e[path] <= gain(pd[path], shift_e, mask_e);
-            theta_now[path] <= queue[slot[PDS][SLOT_BITS-1:0]][path].theta;
+            u_p[path] <= gain(project[path], shift_p, mask_p);
+            u_i[path] <= gain(project[path], shift_i, mask_i);
+            u_e[path] <= gain(project[path], shift_e, mask_e);
+            theta_now[path] <= queue[slot[PRJ][SLOT_BITS-1:0]][path].theta;
+            pd[path] <= detect_mon[path];
         end
     end
 
-    // Error signs rotated back by the path phase. They leave unregistered
-    // because the long-hop LMS reads them back one clock later.
-    assign sign_valid = valid[PDS];
-    assign sign_slot = slot[PDS];
-    assign sign_update = meta[PDS][M_UPDATE];
+    // Error signs rotated back by the path phase
+    assign sign_valid = valid[PRJ];
+    assign sign_slot = slot[PRJ];
+    assign sign_update = meta[PRJ][M_UPDATE];
 
     always_comb begin
         for (int path = 0; path < 4; path++) begin
@@ -379,10 +456,8 @@ module trk_loop #(
     function automatic logic signed [23:0] sat_add24(input logic signed [23:0] a, input logic signed [23:0] b);
         logic signed [24:0] sum;
         sum = 25'(a) + 25'(b);
-        if (sum > 25'sh07F_FFFF)
-            return 24'sh7F_FFFF;
-        if (sum < -25'sh080_0000)
-            return -24'sh80_0000;
+        if (sum[24] != sum[23])
+            return sum[24] ? -24'sh80_0000 : 24'sh7F_FFFF;
         return 24'(sum);
     endfunction
 
@@ -434,9 +509,13 @@ module trk_loop #(
     end
 
     // Monitor outputs
-    logic signed [17:0] mon_y_re [3][2], mon_y_im [3][2], mon_d_re [3][2], mon_d_im [3][2];
-    logic signed [16:0] mon_e_re [3][2], mon_e_im [3][2];
-    logic [9:0]         mon_b [3][2];
+    logic signed [17:0] mon_y_re [MON][2], mon_y_im [MON][2], mon_d_re [MON][2], mon_d_im [MON][2];
+    logic signed [16:0] mon_e_re [MON][2], mon_e_im [MON][2];
+    logic [3:0]         mon_order [MON-1];
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic signed [17:0] label_re [2], label_im [2];
+    /* verilator lint_on UNUSEDSIGNAL */
+    logic [9:0]         label_bits [2], mon_b [2];
 
     always_ff @(posedge clk) begin
         mon_y_re[0] <= yo_re;
@@ -445,28 +524,44 @@ module trk_loop #(
         mon_d_im[0] <= point_im;
         mon_e_re[0] <= e_re;
         mon_e_im[0] <= e_im;
-        mon_b[0] <= point_bits;
-        for (int n = 1; n < 3; n++) begin
+        mon_order[0] <= order_err;
+        for (int n = 1; n < MON; n++) begin
             mon_y_re[n] <= mon_y_re[n-1];
             mon_y_im[n] <= mon_y_im[n-1];
             mon_d_re[n] <= mon_d_re[n-1];
             mon_d_im[n] <= mon_d_im[n-1];
             mon_e_re[n] <= mon_e_re[n-1];
             mon_e_im[n] <= mon_e_im[n-1];
-            mon_b[n] <= mon_b[n-1];
         end
+        for (int n = 1; n < MON - 1; n++)
+            mon_order[n] <= mon_order[n-1];
+        mon_b <= label_bits;
     end
+
+    generate
+        for (genvar i = 0; i < 2; i++) begin : g_label
+            qam_slice label (
+                .order (mon_order[MON-2]),
+                .y_re  (mon_d_re[MON-2][i]),
+                .y_im  (mon_d_im[MON-2][i]),
+                .d_re  (label_re[i]),
+                .d_im  (label_im[i]),
+                .bits  (label_bits[i])
+            );
+        end
+    endgenerate
 
     assign mon_valid = valid[GAIN];
     assign mon_index = meta[GAIN][M_INDEX +: 12];
     assign mon_frame = meta[GAIN][M_FRAME];
+    assign pd_valid = valid[GAIN] && meta[GAIN][M_UPDATE];
 
     always_comb begin
         for (int i = 0; i < 2; i++) begin
-            mon_y[i] = {mon_y_im[2][i], mon_y_re[2][i]};
-            mon_point[i] = {mon_d_im[2][i], mon_d_re[2][i]};
-            mon_error[i] = {18'(mon_e_im[2][i]), 18'(mon_e_re[2][i])};
-            mon_bits[i] = mon_b[2][i];
+            mon_y[i] = {mon_y_im[MON-1][i], mon_y_re[MON-1][i]};
+            mon_point[i] = {mon_d_im[MON-1][i], mon_d_re[MON-1][i]};
+            mon_error[i] = {18'(mon_e_im[MON-1][i]), 18'(mon_e_re[MON-1][i])};
+            mon_bits[i] = mon_b[i];
         end
         for (int path = 0; path < 4; path++)
             mon_phase[path] = theta_now[path][23:8];

@@ -216,10 +216,8 @@ module trk_refine #(
     end
 
     function automatic logic signed [17:0] sat18(input logic signed [19:0] x);
-        if (x > 20'sd131071)
-            return 18'sd131071;
-        if (x < -20'sd131072)
-            return -18'sd131072;
+        if (x[19:17] != 3'b000 && x[19:17] != 3'b111)
+            return x[19] ? -18'sd131072 : 18'sd131071;
         return 18'(x);
     endfunction
 

@@ -3,8 +3,8 @@
 # Extra arguments go to the simulation (for example +plant=1 or +seed=5).
 set -e
 root=$(cd "$(dirname "$0")/../.." && pwd)
-out=$root/build/eqtrk/unit
-rtl="rx_params_pkg qam_slice trk_sincos trk_rotate eq_filter trk_loop trk_refine eq_tracker"
+out=${UNIT_BUILD:-$root/build/eqtrk/unit}
+rtl="rx_params_pkg eq_mult qam_slice trk_sincos trk_rotate eq_filter trk_loop trk_refine eq_tracker"
 files=""
 for name in $rtl; do files="$files $root/rtl/core/$name.sv"; done
 status=0

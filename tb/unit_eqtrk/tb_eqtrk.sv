@@ -16,6 +16,8 @@ module tb_eqtrk;
     import "DPI-C" function longint eqtrk_loop_point(input int stream);
     import "DPI-C" function int eqtrk_loop_bits(input int stream);
     import "DPI-C" function int eqtrk_loop_phase(input int path);
+    import "DPI-C" function int eqtrk_loop_detector(input int path);
+    import "DPI-C" function int eqtrk_loop_update();
     import "DPI-C" function int eqtrk_ref_valid();
     import "DPI-C" function longint eqtrk_ref_y(input int stream);
     import "DPI-C" function int eqtrk_ref_index();
@@ -50,6 +52,8 @@ module tb_eqtrk;
     logic [1:0][35:0] mon_y, mon_error, mon_point, ref_y;
     logic [1:0][9:0]  mon_bits;
     logic [3:0][15:0] mon_phase;
+    logic             pd_valid;
+    logic [3:0][15:0] pd;
 
     eq_tracker #(.SHORT_HOP(SHORT_HOP)) dut (.*);
 
@@ -58,6 +62,8 @@ module tb_eqtrk;
         logic [1:0][35:0] y, error, point;
         logic [1:0][9:0]  bits;
         logic [3:0][15:0] phase;
+        logic [3:0][15:0] detector;
+        logic             update;
         logic [11:0]      index;
         logic             frame;
     } loop_expect_t;
@@ -70,7 +76,7 @@ module tb_eqtrk;
 
     loop_expect_t loop_queue[$];
     ref_expect_t  ref_queue[$];
-    longint passed = 0, failed = 0, loop_checked = 0, ref_checked = 0;
+    longint passed = 0, failed = 0, loop_checked = 0, ref_checked = 0, detector_checked = 0;
     int     plant = 0;
     int     mismatches_shown = 0;
     real    error_energy = 0.0;
@@ -92,11 +98,13 @@ module tb_eqtrk;
                 loop_expect_t e;
                 e = loop_queue.pop_front();
                 if (mon_y !== e.y || mon_error !== e.error || mon_point !== e.point || mon_bits !== e.bits ||
-                    mon_phase !== e.phase || mon_index !== e.index || mon_frame !== e.frame) begin
+                    mon_phase !== e.phase || mon_index !== e.index || mon_frame !== e.frame ||
+                    pd_valid !== e.update || (e.update && pd !== e.detector)) begin
                     report_mismatch("loop output", int'(e.index));
                     if (mismatches_shown <= 10)
-                        $display("    rtl y %h err %h phase %h, model y %h err %h phase %h",
-                                 mon_y, mon_error, mon_phase, e.y, e.error, e.phase);
+                        $display("    rtl y %h err %h phase %h pd %b %h, model y %h err %h phase %h pd %b %h",
+                                 mon_y, mon_error, mon_phase, pd_valid, pd, e.y, e.error, e.phase, e.update,
+                                 e.detector);
                 end else begin
                     passed++;
                 end
@@ -123,6 +131,62 @@ module tb_eqtrk;
         end
     end
 
+    // Measure how early each feedback value is ready. A long-hop tracker phase
+    // must be written no later than the clock in which its symbol loads the
+    // rotators (the bypass covers that clock), a short-hop phase a clock
+    // earlier, because that image has no bypass. The LMS signs must be written
+    // at least two clocks before the path filters read them as the symbol
+    // enters, which keeps one clock in hand.
+    localparam int TRACK_DELAY = rx_params_pkg::track_delay(SHORT_HOP);
+    localparam int LMS_DELAY = rx_params_pkg::lms_delay(SHORT_HOP);
+
+    longint cycle = 0;
+    longint phase_written[$], sign_written[$];
+    int     phase_loads = 0, sign_reads = 0;
+    longint phase_margin = 1000, sign_margin = 1000;
+    longint load_cycle[$];
+    longint monitor_delay = -1;
+
+    always @(posedge clk) begin
+        cycle++;
+        if (restart) begin
+            phase_written.delete();
+            sign_written.delete();
+            load_cycle.delete();
+            phase_loads = 0;
+            sign_reads = 0;
+        end else begin
+            if (dut.loop.valid[dut.loop.NCO])
+                phase_written.push_back(cycle);
+            if (mon_valid && load_cycle.size() != 0) begin
+                if (monitor_delay >= 0 && cycle - load_cycle[0] != monitor_delay)
+                    report_mismatch("monitor output delay changed", int'(mon_index));
+                monitor_delay = cycle - load_cycle.pop_front();
+            end
+            if (dut.filter.p_valid) begin
+                load_cycle.push_back(cycle);
+                if (phase_loads >= TRACK_DELAY) begin
+                    if (phase_written.size() <= phase_loads - TRACK_DELAY)
+                        report_mismatch("tracker phase not ready", -1);
+                    else if (cycle - phase_written[phase_loads - TRACK_DELAY] < phase_margin)
+                        phase_margin = cycle - phase_written[phase_loads - TRACK_DELAY];
+                end
+                phase_loads++;
+            end
+            if (in_valid) begin
+                if (sign_reads >= LMS_DELAY) begin
+                    if (sign_written.size() <= sign_reads - LMS_DELAY)
+                        report_mismatch("LMS signs not ready", -1);
+                    else if (cycle - sign_written[sign_reads - LMS_DELAY] - 1 < sign_margin)
+                        sign_margin = cycle - sign_written[sign_reads - LMS_DELAY] - 1;
+                end
+                sign_reads++;
+            end
+            if (dut.filter.sign_valid)
+                sign_written.push_back(cycle);
+        end
+    end
+
     // Pacing: the densest legal pattern or random gaps, never breaking the rule
     logic [7:0] recent = '0;
 
@@ -145,8 +209,13 @@ module tb_eqtrk;
             le.point[i] = 36'(eqtrk_loop_point(i));
             le.bits[i] = 10'(eqtrk_loop_bits(i));
         end
-        for (int path = 0; path < 4; path++)
+        for (int path = 0; path < 4; path++) begin
             le.phase[path] = 16'(eqtrk_loop_phase(path));
+            le.detector[path] = 16'(eqtrk_loop_detector(path));
+        end
+        le.update = eqtrk_loop_update() != 0;
+        if (le.update)
+            detector_checked++;
         le.index = 12'(index);
         le.frame = frame;
         loop_queue.push_back(le);
@@ -235,7 +304,7 @@ module tb_eqtrk;
         void'($value$plusargs("plant=%d", plant));
         $display("eq_tracker unit test, %s variant, seed %0d%s", SHORT_HOP ? "short-hop" : "long-hop",
                  seed, plant != 0 ? ", planted model difference" : "");
-        eqtrk_create(int'(SHORT_HOP), 4);
+        eqtrk_create(int'(SHORT_HOP), $clog2(rx_params_pkg::SMOOTHER_SUM_1));
         stim_seed(seed, 40.0);
         void'($urandom(int'(seed)));
 
@@ -290,8 +359,20 @@ module tb_eqtrk;
             $display("  %0d loop and %0d refined outputs never appeared", loop_queue.size(), ref_queue.size());
             failed++;
         end
-        $display("checked %0d tentative and %0d refined outputs", loop_checked, ref_checked);
-        if (loop_checked < 20000 || ref_checked < 20000) begin
+        $display("tracker phase ready %0d clocks before use, LMS signs %0d clocks spare",
+                 phase_margin, sign_margin);
+        $display("in-loop outputs %0d clocks after the rotator load", monitor_delay);
+        if (phase_margin == 1000 || sign_margin == 1000) begin
+            $display("  feedback timing never measured");
+            failed++;
+        end
+        if (phase_margin < (SHORT_HOP ? 1 : 0) || sign_margin < 1) begin
+            $display("  feedback timing margin too small");
+            failed++;
+        end
+        $display("checked %0d tentative outputs (%0d with detector outputs) and %0d refined outputs",
+                 loop_checked, detector_checked, ref_checked);
+        if (loop_checked < 20000 || ref_checked < 20000 || detector_checked < 5000) begin
             $display("  too few outputs compared");
             failed++;
         end

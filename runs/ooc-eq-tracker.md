@@ -1,67 +1,206 @@
 # Out-of-context timing of the equalizer and tracker
 
-The unit `eq_tracker` (path filters, LMS, in-loop rotators, loop filters, NCOs
-and refinement) was synthesized and placed alone at full size for both
-variants. The target was 100 MHz, a third above the 75 MHz core clock.
+The unit `eq_tracker` (path filters, LMS, in-loop rotators, phase detectors,
+projection, loop filters, NCOs and refinement) was synthesized and placed
+alone at full size for both variants. The target was 100 MHz, a third above
+the 75 MHz core clock. The RTL of every netlist below passed the unit
+testbench in both variants (47,986 checks per variant, 0 failed), and the
+model was changed with it where the arithmetic moved.
 
 ```
-yosys -p "read_slang -G SHORT_HOP=<0|1> --top eq_tracker rtl/core/rx_params_pkg.sv \
-    rtl/core/qam_slice.sv rtl/core/trk_sincos.sv rtl/core/trk_rotate.sv rtl/core/eq_filter.sv \
-    rtl/core/trk_loop.sv rtl/core/trk_refine.sv rtl/core/eq_tracker.sv; \
-    synth_ecp5 -nowidelut -top eq_tracker -json eq_tracker.json; stat"
+yosys -p "read_slang -G SHORT_HOP=<0|1> --top eq_tracker \
+    -v $(yosys-config --datdir)/lattice/cells_bb_ecp5.v \
+    rtl/core/rx_params_pkg.sv rtl/core/eq_mult.sv rtl/core/qam_slice.sv rtl/core/trk_sincos.sv \
+    rtl/core/trk_rotate.sv rtl/core/eq_filter.sv rtl/core/trk_loop.sv rtl/core/trk_refine.sv \
+    rtl/core/eq_tracker.sv; synth_ecp5 -nowidelut -top eq_tracker -json eq_tracker.json; stat"
 nextpnr-ecp5 --out-of-context --85k --package CABGA554 --speed 7 --json eq_tracker.json \
-    --freq 100 --placer static --seed <n> --report report.json
+    --freq 100 --placer static --router router2 --seed <n> --report report.json
 ```
 
-The first runs used the default router (router1). Routing took about 25
-minutes per run.
+The `-v` library is needed since the multipliers are instantiated as
+MULT18X18D. Up to six runs shared the machine with other jobs, so the run
+times below are wall-clock times under load.
 
-## First run
+## Hand-over RTL
 
-Both variants missed 75 MHz. The critical path was the same in every run, the
-LMS sign products in the tracker. They were written as a loop that adds one
-shifted term per bit of the table value, and Yosys built it as twelve carry
-chains in series.
+The sign-product fix of the previous record was routed first. It did not
+change the picture. The critical paths were plain multiplier paths whose
+fabric registers had been placed far from the MULT18X18D, and the long-hop
+coefficient select of the shared path-filter multipliers, which fans out to
+576 multiplexer bits.
 
 ```
-Info:   clk-to-q  0.46  0.46 Source loop.eq_re[0]_TRELLIS_FF_Q_11.Q
-Info:      setup  0.00  17.75 Source loop.lms_b[1]_TRELLIS_FF_Q_13.DI
-ERROR: Max frequency for clock 'clk': 56.32 MHz (FAIL at 100.00 MHz)
+Info:   clk-to-q  0.46  0.46 Source loop.g_rot[1].rotate.c_TRELLIS_FF_Q_11.Q
+Info:    routing  6.12  6.58 Net loop.g_rot[1].rotate.c[11] (8,32) -> (97,34)
+Info:      logic  3.50  10.08 Source loop.g_rot[1].rotate.c_MULT18X18D_B9_1.P3
+Info:    routing  6.06  16.14 Net loop.g_rot[1].rotate.c_MULT18X18D_B9_1_P9[3] (97,34) -> (45,35)
+ERROR: Max frequency for clock 'clk': 61.97 MHz (FAIL at 100.00 MHz)
 ```
 
-The loop itself (rotators, slicer, phase detector, NCO and table) was not on
-the critical path of either run that finished routing.
+## Multiplier registers
 
-## Fix
+Yosys never moves registers into a MULT18X18D, so every product of the unit
+now goes through `eq_mult`, which instantiates the block with its input and
+output registers (a behavioural model stands in for simulation). The path
+filters load their regressor and a copy of each tap straight into the block.
 
-The sign products cannot move to a later clock, because the long-hop LMS reads
-them back one clock after they are written. They were cut to a 6-bit error and
-4-bit table values and written as a balanced tree of two levels plus the final
-sum. The loop gains were also changed to test saturation with a mask decoded a
-clock ahead, beside the shifter instead of after it. The model was changed to
-match, and the unit testbench passed in both variants afterwards (47,970
-passed, 0 failed each).
+The same change brought in the projection of the four detector outputs and
+the smoother of two 8-symbol sums (K = 7). The projection needs one stage,
+which was first found by leaving the rotated path outputs unregistered before
+the stream sum. That put a 37-bit and a 20-bit adder behind the multiplier
+output and gave the new worst path (64.7 and 68.2 MHz short-hop). The
+long-hop runs of this netlist failed in the router, because the cascade
+inputs SRIA and SRIB had been tied to ground, and only the neighbouring block
+can drive them.
+
+```
+ERROR: Failed to route arc 6.0 of net '$PACKER_GND_NET', from X11/Y60/F0_SLICE to X13/Y58/JSRIB9_MULT18.
+```
+
+## Detector multipliers without an output register
+
+The rotated path outputs were registered again. The stage for the projection
+now comes from the detector multipliers, which take the error straight into
+their input registers and leave out the output register, so the products
+and their difference share one clock. The LMS signs arrive a clock later
+through this, so the long-hop LMS delay was raised from 6 to 7 symbols. The
+same netlist took three smaller fixes: the long-hop path filters swap the
+regressor halves in the fabric register instead of selecting the coefficient
+in front of the multiplier (which removes the 576-bit select), the short-hop
+image lost its phase bypass because its loop is always a clock early, and the
+symbol bits for the monitor are sliced from the registered decision a clock
+later. The worst path then ran from the slicer through the error subtraction
+into the detector multiplier inputs.
+
+```
+Info:    routing  1.71  10.14 Net loop.diff_re[13] (3,41) -> (3,57)
+Info:    routing  4.72  15.07 Net loop.em_re[13] (3,57) -> (69,58)
+Info:      setup  0.06  15.13 Source loop.g_detect[3].mult_b.mult.A13
+```
+
+The error is now formed without waiting for the decision. Inside the outer
+levels only the bits below the decision step differ, and only the quadrature
+axis of an odd order can lie outside, so the error is one masked subtraction
+and a select. The decision order and its constants are registered a clock
+ahead. The LMS increments take their four sign combinations from registers
+filled as the history shifts.
+
+## Sign read and saturation
+
+The next worst paths were the LMS sign read (the 16-entry sign store select
+and its fan-out to every tap) and the saturating tap accumulator in front of
+the multiplier tap copy. The signs are now read as the symbol enters, a clock
+ahead of their use, which uses one of the spare clocks. The saturation of the
+tap accumulators, path outputs, stream sums, detector outputs and integrators
+now tests the sign bits instead of comparing with a limit, which takes the
+compare chains out of the paths (CCU2C 4,051 to 3,375 long-hop).
+
+```
+Info:   clk-to-q  0.46  0.46 Source filter.slot_0_TRELLIS_FF_Q_3.Q
+Info:    routing  6.40  13.84 Net filter.delta_im[2]_TRELLIS_FF_Q_DI_LUT4_Z_1_D_LUT4_Z_C[0] (60,39) -> (66,27)
+Info:      setup  0.00  18.68 Source filter.delta_im[3]_TRELLIS_FF_Q_18.DI
+ERROR: Max frequency for clock 'clk': 53.53 MHz (FAIL at 100.00 MHz)
+```
+
+## Monitor bits
+
+In three of the six runs of that netlist the worst path was the slicing of
+the symbol bits, which only the monitor takes. The bits are now sliced from
+the point two stages down the monitor delay line and registered once more
+before the output, so the monitor ports keep their timing.
+
+```
+Info:   clk-to-q  0.46  0.46 Source loop.point_im_TRELLIS_FF_Q_18.Q
+Info:      setup  0.00  11.73 Source loop.mon_b[0]_TRELLIS_FF_Q_20.DI
+ERROR: Max frequency for clock 'clk': 85.27 MHz (FAIL at 100.00 MHz)
+```
 
 ## Figures
 
-| Run | Variant | Seed | Fmax (MHz) | LUT4 | CCU2C | FF | MULT18X18D | DP16KD | Loop latency | D |
-|---|---|---|---|---|---|---|---|---|---|---|
-| first | short-hop | 1 | 59.64 | 16,670 | 3,832 | 18,691 | 88 | 8 | 9 clocks | 8 symbols |
-| first | short-hop | 2 | 53.53 (placement estimate, routing not finished) | 16,670 | 3,832 | 18,691 | 88 | 8 | 9 clocks | 8 symbols |
-| first | long-hop | 1 | 55.73 (placement estimate, routing not finished) | 16,542 | 4,413 | 18,682 | 56 | 8 | 10 clocks | 4 symbols |
-| first | long-hop | 2 | 56.32 | 16,542 | 4,413 | 18,682 | 56 | 8 | 10 clocks | 4 symbols |
-| after fix | short-hop | 1, 2 | not finished | 17,286 | 3,418 | 18,824 | 88 | 8 | 9 clocks | 8 symbols |
-| after fix | long-hop | 1, 2 | not finished | 17,192 | 3,986 | 18,822 | 56 | 8 | 10 clocks | 4 symbols |
+Fmax is the routed figure of nextpnr at the 100 MHz target. LUT4, CCU2C, FF
+and MULT18X18D are from the Yosys statistics, the COMB figure (LUT4 plus both
+halves of each CCU2C) is from the nextpnr report. Every netlist uses 8 DP16KD.
 
-The LUT and flip-flop counts are from the Yosys statistics. Each CCU2C holds
-two LUT4s of carry logic. The multiplier counts match the budget of the
-specification (88 of 88 short-hop, 56 of 60 long-hop).
+| Run | Variant | Seed | Router | Fmax (MHz) | Time (s) | LUT4 | CCU2C | FF | MULT18X18D | Loop latency |
+|---|---|---|---|---|---|---|---|---|---|---|
+| hand-over | long-hop | 1 | router2 | 63.28 | 1,323 | 17,192 | 3,986 | 18,822 | 56 | 10 |
+| hand-over | long-hop | 2 | router1 | 80.13 | 2,726 | 17,192 | 3,986 | 18,822 | 56 | 10 |
+| hand-over | short-hop | 1 | router2 | 61.97 | 1,251 | 17,286 | 3,418 | 18,824 | 88 | 9 |
+| hand-over | short-hop | 2 | router1 | 79.29 | 1,498 | 17,286 | 3,418 | 18,824 | 88 | 9 |
+| multiplier registers | long-hop | 1, 2 | router2 | router failed | | 14,693 | 4,059 | 13,651 | 56 | 10 |
+| multiplier registers | short-hop | 1 | router2 | 64.69 | 935 | 14,756 | 3,498 | 13,276 | 88 | 9 |
+| multiplier registers | short-hop | 2 | router2 | 68.17 | 1,112 | 14,756 | 3,498 | 13,276 | 88 | 9 |
+| detector stage | long-hop | 1 | router2 | 71.83 | 496 | 14,640 | 4,124 | 13,517 | 56 | 10 |
+| detector stage | long-hop | 2 | router2 | 78.95 | 585 | 14,640 | 4,124 | 13,517 | 56 | 10 |
+| detector stage | short-hop | 1 | router2 | 66.09 | 598 | 14,783 | 3,560 | 13,013 | 88 | 9 |
+| detector stage | short-hop | 2 | router2 | 74.21 | 630 | 14,783 | 3,560 | 13,013 | 88 | 9 |
+| fast error | long-hop | 1 | router2 | 53.53 | 671 | 15,905 | 4,051 | 14,019 | 56 | 10 |
+| fast error | long-hop | 2 | router2 | 64.20 | 621 | 15,905 | 4,051 | 14,019 | 56 | 10 |
+| fast error | long-hop | 3 | router2 | 67.89 | 532 | 15,905 | 4,051 | 14,019 | 56 | 10 |
+| fast error | short-hop | 2 | router2 | 76.15 | 694 | 15,768 | 3,522 | 13,369 | 88 | 9 |
+| fast error | short-hop | 3 | router2 | 73.81 | 708 | 15,768 | 3,522 | 13,369 | 88 | 9 |
+| sign read, saturation | long-hop | 1 | router2 | 77.14 | 660 | 15,831 | 3,375 | 14,028 | 56 | 10 |
+| sign read, saturation | long-hop | 2 | router2 | 82.14 | 654 | 15,831 | 3,375 | 14,028 | 56 | 10 |
+| sign read, saturation | long-hop | 3 | router2 | 79.39 | 602 | 15,831 | 3,375 | 14,028 | 56 | 10 |
+| sign read, saturation | short-hop | 1 | router2 | 85.27 | 823 | 15,718 | 2,878 | 13,378 | 88 | 9 |
+| sign read, saturation | short-hop | 2 | router2 | 76.84 | 698 | 15,718 | 2,878 | 13,378 | 88 | 9 |
+| sign read, saturation | short-hop | 3 | router2 | 83.06 | 913 | 15,718 | 2,878 | 13,378 | 88 | 9 |
+| monitor bits | long-hop | 1 | router2 | 85.14 | 587 | 15,840 | 3,371 | 13,996 | 56 | 10 |
+| monitor bits | long-hop | 2 | router2 | 83.30 | 612 | 15,840 | 3,371 | 13,996 | 56 | 10 |
+| monitor bits | long-hop | 3 | router2 | 80.97 | 578 | 15,840 | 3,371 | 13,996 | 56 | 10 |
+| monitor bits | short-hop | 1 | router2 | 79.17 | 523 | 15,700 | 2,877 | 13,346 | 88 | 9 |
+| monitor bits | short-hop | 2 | router2 | 79.76 | 699 | 15,700 | 2,877 | 13,346 | 88 | 9 |
+| monitor bits | short-hop | 3 | router2 | 79.94 | 674 | 15,700 | 2,877 | 13,346 | 88 | 9 |
+
+The loop latency is in clocks from the rotator load to the phase being ready
+for symbol n + D, as the unit testbench measures it. Only the hand-over rows
+are without the projection. The short-hop run on seed 1 of the fast-error
+netlist was stopped during routing to free a core, so it has no figure.
+
+The last netlist is the one now in the repository. Its slowest paths are
+the rotator operand select from the phase queue in all three short-hop runs
+(79.2 to 79.9 MHz), and in the long-hop runs the error into the detector
+multiplier inputs (85.1 MHz) and the saturation of the path filter outputs
+(81.0 and 83.3 MHz).
+
+```
+Info:   clk-to-q  0.46  0.46 Source filter.slot_pipe[5]_TRELLIS_FF_Q.Q
+Info:    routing  2.73  3.19 Net p_slot[0] (62,71) -> (52,83)
+Info:    routing  2.99  12.57 Net loop.g_rot[1].rotate.a_im[17] (78,79) -> (87,58)
+Info:      setup  0.06  12.63 Source loop.g_rot[1].rotate.g_parallel.mult_ic.mult.A17
+Info: 1.56 ns logic, 11.07 ns routing
+ERROR: Max frequency for clock 'clk': 79.17 MHz (FAIL at 100.00 MHz)
+```
+
+In the device report of the last long-hop and short-hop runs the unit takes
+24,176 and 22,922 of 83,640 COMB cells, 13,996 and 13,346 flip-flops, 56 and
+88 of 156 MULT18X18D, 8 of 208 DP16KD and 80 of 10,455 RAMW cells.
+
+## Router1 and router2
+
+On the hand-over netlist router2 was quicker in both variants: 1,251 s
+against 1,498 s short-hop and 1,323 s against 2,726 s long-hop. The Fmax of
+the two routers cannot be compared from these runs, because they ran on
+different seeds, and the seed alone moves Fmax by up to 15 MHz on one netlist
+and router. Router2 was used for every later run.
 
 ## Open points
 
-The runs after the fix were started with router2 on seeds 1 and 2 for both
-variants and had not finished when this record was written, so the unit has
-no routed figure that meets 75 MHz yet. The next paths behind the sign
-products are not known. Candidates are the three-operand NCO add that feeds the
-table address, the tap accumulators with saturation in the path filters, and
-the quadrant fold in front of the rotator operands.
+The unit misses the 100 MHz target in every run. All six runs of the last
+netlist clear the 75 MHz core clock, the slowest by 4.2 MHz (79.17 MHz
+short-hop, seed 1), which is less than the third that the full device is
+expected to take back. Routing makes up most of every remaining path (8.6 to
+11.1 ns of 11.7 to 12.6 ns), mostly between the fabric and the multiplier
+blocks. Two changes are known but were not run: the short-hop phase-queue
+read can be registered a clock ahead with a write-through from the table, and
+the path filter output sum can take a further stage if the LMS delays rise by
+one symbol, because the LMS has only one clock in hand.
+
+The seed moves Fmax by up to 15 MHz on one netlist, and only two or three
+seeds were run per netlist, so the differences between netlists in the table
+are not all caused by the RTL.
+
+Nothing was run on the integrated core. The cascade inputs of the
+multiplier blocks are left unconnected, which makes the elaboration warn once
+per input bit and instance. Hold timing was not checked, because these
+nextpnr runs print no hold analysis.
