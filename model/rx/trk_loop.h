@@ -105,16 +105,24 @@ public:
         const std::array<V, 4> v = {q[0] - c, q[1] + c, q[2] + c, q[3] - c};
 
         // Loop filter and NCO, the result is used D symbols later
+        // Form path 11 from the other three, so rounding never moves the
+        // combination that the projection removed
+        std::array<V, 4> u_p{}, u_i{};
+        for (int path = 0; path < 3; path++) {
+            u_p[path] = N::sat(N::floor_shr(v[path], gains.kp), 24);
+            u_i[path] = N::sat(N::floor_shr(v[path], gains.ki), 24);
+        }
+        u_p[3] = N::sat(u_p[1] + u_p[2] - u_p[0], 24);
+        u_i[3] = N::sat(u_i[1] + u_i[2] - u_i[0], 24);
+
         for (int path = 0; path < 4; path++) {
-            const V u_p = N::sat(N::floor_shr(v[path], gains.kp), 24);
-            const V u_i = N::sat(N::floor_shr(v[path], gains.ki), 24);
             const V u_e = N::sat(N::floor_shr(v[path], gains.est_shift), 24);
             const V theta_now = entry[path].theta;
             out.phase[path] = phase16(theta_now);
             out.estimate[path] = N::wrap(theta_now + u_e, 24);
             if (!tag.freeze) {
-                theta_[path] = N::wrap(theta_[path] + u_p + integ_[path], 24);
-                integ_[path] = N::sat(integ_[path] + u_i, 24);
+                theta_[path] = N::wrap(theta_[path] + u_p[path] + integ_[path], 24);
+                integ_[path] = N::sat(integ_[path] + u_i[path], 24);
             }
         }
         auto& fresh = queue_[slot % delay_];

@@ -408,10 +408,35 @@ module trk_loop #(
     logic signed [23:0] u_p [4], u_i [4], u_e [4];
     logic [23:0]        theta_now [4];
 
-    always_ff @(posedge clk) begin
+    // Form path 11 from the other three, so rounding never moves the
+    // combination that the projection removed
+    function automatic logic signed [23:0] sat_combine(input logic signed [23:0] a, input logic signed [23:0] b,
+                                                       input logic signed [23:0] c);
+        logic signed [25:0] sum;
+        sum = 26'(a) + 26'(b) - 26'(c);
+        if (sum > 26'sd8388607) return 24'sh7F_FFFF;
+        if (sum < -26'sd8388608) return -24'sh80_0000;
+        return 24'(sum);
+    endfunction
+
+    logic signed [23:0] gain_p [4], gain_i [4];
+
+    always_comb begin
         for (int path = 0; path < 4; path++) begin
-            u_p[path] <= gain(project[path], shift_p, mask_p);
-            u_i[path] <= gain(project[path], shift_i, mask_i);
+            gain_p[path] = gain(project[path], shift_p, mask_p);
+            gain_i[path] = gain(project[path], shift_i, mask_i);
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        for (int path = 0; path < 3; path++) begin
+            u_p[path] <= gain_p[path];
+            u_i[path] <= gain_i[path];
+        end
+        u_p[3] <= sat_combine(gain_p[1], gain_p[2], gain_p[0]);
+        u_i[3] <= sat_combine(gain_i[1], gain_i[2], gain_i[0]);
+
+        for (int path = 0; path < 4; path++) begin
             u_e[path] <= gain(project[path], shift_e, mask_e);
             theta_now[path] <= queue[slot[PRJ][SLOT_BITS-1:0]][path].theta;
             pd[path] <= detect_mon[path];
