@@ -66,24 +66,63 @@ Every gain is a power of two, given as a right shift.
 =======  ============  ====  =======================================================  ===========
 Address  Name          Mode  Fields                                                   Reset
 =======  ============  ====  =======================================================  ===========
-0x108    TIMING_LOOP   RW    [4:0] proportional shift, [12:8] integral shift,         0x00301006
+0x108    TIMING_LOOP   RW    [4:0] proportional shift, [12:8] integral shift,         0x00600E02
                              [23:16] header correlator threshold in 1/64 of the
                              window energy
-0x109    TRACKER_LOOP  RW    [3:0] proportional shift, [12:8] integral shift,         0x0A04
+0x109    TRACKER_LOOP  RW    [3:0] proportional shift, [12:8] integral shift,         0x00010D04
                              [18:16] phase estimate shift
-0x10A    LMS_STEP      RW    [4:0] LMS step shift                                     0x08
+0x10A    LMS_STEP      RW    [4:0] LMS step shift                                     0
 0x10B    FRAME_SYNC    RW    [5:0] sync word bit errors allowed in a good header,     0x0204
                              [12:8] low-confidence threshold in quarter steps
-0x10C    ACQ_TIMES     RW    [7:0] TIMING, [15:8] ALIGN, [23:16] TRAIN, [31:24] LOCK  0x376E2525
-                             state times in ticks of 1,024 clocks
+0x10C    ACQ_TIMES     RW    [7:0] TIMING, [15:8] ALIGN, [31:24] LOCK state times in  0x37022525
+                             ticks of 1,024 clocks, [23:16] training frames           (long-hop)
+                                                                                      0x37022512
+                                                                                      (short-hop)
 0x10D    MONITOR       RW    [0] histogram enable, [1] histogram of the quadrature    0
                              axis, [15:8] histogram bin read
 0x10E    TAP_REAL      RW    [17:0] real part of an initial equalizer tap, 2^14 is    0
                              unity
 0x10F    TAP_WRITE     RW    [17:0] imaginary part, [27:26] path ij, [25:24] tap.     0
                              A write stores the tap, which the equalizer loads on
-                             its next restart
+                             its next restart, and ends the default taps
 =======  ============  ====  =======================================================  ===========
+
+The reset values are the settings of the reference model's receiver, so the
+core works out of reset without any host write. The timing loop runs at
+proportional shift 2 and integral shift 14, and the header threshold is 96
+(1.5 times the window energy), because 48 lets the correlators fire on
+payload and misalign the chains. The tracker runs at proportional shift 4,
+integral shift 13 and estimate shift 1, and the LMS step shift is 0. The
+TIMING time is 37 ticks (505 us) in the long-hop image and 18 ticks (246 us)
+in the short-hop image, about 12,000 symbols in either, because a timing loop
+can still slip a symbol 10,000 symbols after its restart. A slip after the
+alignment shows as a chain disagreement at the next header and costs a whole
+new acquisition.
+
+Default taps
+~~~~~~~~~~~~
+
+After reset, and after every write of CONTROL, the core writes the initial
+taps of the orthogonal line-of-sight inverse for the current order into the
+equalizer. Paths 00 and 11 get ``c_k`` and paths 01 and 10 get ``-j c_k``, on
+tap 1 (the on-time sample). Every other initial tap keeps its reset value of
+0. Your first write of TAP_WRITE ends the default taps until the next reset,
+so the taps you load are kept across order changes. The tracker cannot supply
+the quarter turns of the cross paths itself, because its projection holds
+``theta_00 - theta_01 - theta_10 + theta_11`` at its value after a restart.
+
+The core shifts every timing-recovery sample left by 3 bits and saturates it
+to 16 bits before the equalizer, because the matched filter leaves the ADC
+scale of about 488 RMS and a tap reaches at most 8. The tap
+``c_k = round(2^14 R_k / (sqrt(2) x 2^3 x 488))`` then scales the sum of the
+two paths of a stream to the constellation grid, where ``R_k`` is the RMS of
+the points of order k.
+
+=====  =====  =====  =====  =====  =====  =====  =====  =====  =====
+k      2      3      4      5      6      7      8      9      10
+=====  =====  =====  =====  =====  =====  =====  =====  =====  =====
+c_k    68759  59547  76875  61979  78773  62572  79241  62719  79357
+=====  =====  =====  =====  =====  =====  =====  =====  =====  =====
 
 Event counters
 ~~~~~~~~~~~~~~

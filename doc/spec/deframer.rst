@@ -18,52 +18,53 @@ payload symbol reaches the deframer, even at the densest pacing.
 Ports
 ~~~~~
 
-====================  ======  ====  ==========================================================
-Port                  Width   Dir   Meaning
-====================  ======  ====  ==========================================================
-``clk``               1       in    ``core_clk``
-``rst_n``             1       in    core domain reset, asynchronous assert
-``order``             4       in    modulation order k from the register, 2 to the top order
-``sync_tolerance``    6       in    sync word bit errors that a good header may have
-``low_threshold``     5       in    soft metric magnitude below which a bit is low confidence
-``deliver``           1       in    level, the sequencer allows frames onto the byte stream
-``drop_lock``         1       in    level, both frame syncs return to HUNT
-``in_valid``          1       in    one refined symbol of both streams
-``in_y``              2 x 36  in    refined output of stream i, ``{im, re}``, 2 x 18 bit
-``in_index``          12      in    symbol index in the frame
-``in_frame``          1       in    frame timing valid
-``pay_valid``         1       out   link byte available, held until taken
-``pay_data``          8       out   link byte
-``pay_break``         1       out   one-cycle strobe with ``pay_valid`` low, the stream is
-                                    discontinuous before the next byte
-``pay_ready``         1       in    the byte is taken in a cycle with ``pay_valid`` high
-``dec_valid``         1       out   decisions of both streams, eight cycles after ``in_valid``
-``dec_y``             2 x 36  out   the refined output, delayed to meet its decision
-``dec_point``         2 x 36  out   decided point, ``{im, re}``
-``dec_bits``          2 x 10  out   symbol bits, right-aligned, first bit in time at k-1
-``dec_llr``           2 x 50  out   soft metrics, bit j in time at ``[5j+4:5j]``
-``dec_low``           2       out   at least one bit of the symbol is low confidence
-``dec_index``         12      out   symbol index of the decisions
-``dec_frame``         1       out   frame timing valid of the decisions
-``locked``            2       out   frame sync of stream i in LOCK
-``lock_lost``         2       out   one-cycle strobe, stream i left LOCK
-``header_done``       2       out   one-cycle strobe, the header of stream i was evaluated
-``header_good``       2       out   the last header of stream i passed, valid after
-                                    ``header_done``
-``header_mismatch``   2       out   with ``header_done``, a good header carries an order other
-                                    than ``order``
-``header_order``      4       out   current order of the last good header of stream 0
-``header_next_order`` 4       out   next order of the last good header of stream 0
-``frame_counter``     16      out   frame counter of stream 0, carried on over a bad header
-``crc_valid``         2       out   one-cycle strobe, the radio CRC-32 of stream i was checked
-``crc_ok``            2       out   the CRC passed, with ``crc_valid``
-``frame_accepted``    1       out   one-cycle strobe, a frame was admitted to the byte stream
-``frame_refused``     1       out   one-cycle strobe, a frame with both streams locked was
-                                    not admitted
-``frame_no_room``     1       out   with ``frame_refused``, because a FIFO was full
-``byte_dropped``      2       out   one-cycle strobe, the first byte of a frame of stream i
-                                    that found its FIFO full
-====================  ======  ====  ==========================================================
+======================  ======  ====  ==========================================================
+Port                    Width   Dir   Meaning
+======================  ======  ====  ==========================================================
+``clk``                 1       in    ``core_clk``
+``rst_n``               1       in    core domain reset, asynchronous assert
+``order``               4       in    modulation order k from the register, 2 to the top order
+``sync_tolerance``      6       in    sync word bit errors that a good header may have
+``low_threshold``       5       in    soft metric magnitude below which a bit is low confidence
+``deliver``             1       in    level, the sequencer allows frames onto the byte stream
+``drop_lock``           1       in    level, both frame syncs return to HUNT
+``in_valid``            1       in    one refined symbol of both streams
+``in_y``                2 x 36  in    refined output of stream i, ``{im, re}``, 2 x 18 bit
+``in_index``            12      in    symbol index in the frame
+``in_frame``            1       in    frame timing valid
+``pay_valid``           1       out   one or two link bytes available, held until taken
+``pay_data``            16      out   link bytes, the earlier one in bits 7:0
+``pay_pair``            1       out   both bytes are valid. When low, only bits 7:0 are
+``pay_break``           1       out   one-cycle strobe with ``pay_valid`` low, the stream is
+                                      discontinuous before the next byte
+``pay_ready``           1       in    the bytes are taken in a cycle with ``pay_valid`` high
+``dec_valid``           1       out   decisions of both streams, eight cycles after ``in_valid``
+``dec_y``               2 x 36  out   the refined output, delayed to meet its decision
+``dec_point``           2 x 36  out   decided point, ``{im, re}``
+``dec_bits``            2 x 10  out   symbol bits, right-aligned, first bit in time at k-1
+``dec_llr``             2 x 50  out   soft metrics, bit j in time at ``[5j+4:5j]``
+``dec_low``             2       out   at least one bit of the symbol is low confidence
+``dec_index``           12      out   symbol index of the decisions
+``dec_frame``           1       out   frame timing valid of the decisions
+``locked``              2       out   frame sync of stream i in LOCK
+``lock_lost``           2       out   one-cycle strobe, stream i left LOCK
+``header_done``         2       out   one-cycle strobe, the header of stream i was evaluated
+``header_good``         2       out   the last header of stream i passed, valid after
+                                      ``header_done``
+``header_mismatch``     2       out   with ``header_done``, a good header carries an order other
+                                      than ``order``
+``header_order``        4       out   current order of the last good header of stream 0
+``header_next_order``   4       out   next order of the last good header of stream 0
+``frame_counter``       16      out   frame counter of stream 0, carried on over a bad header
+``crc_valid``           2       out   one-cycle strobe, the radio CRC-32 of stream i was checked
+``crc_ok``              2       out   the CRC passed, with ``crc_valid``
+``frame_accepted``      1       out   one-cycle strobe, a frame was admitted to the byte stream
+``frame_refused``       1       out   one-cycle strobe, a frame with both streams locked was
+                                      not admitted
+``frame_no_room``       1       out   with ``frame_refused``, because a FIFO was full
+``byte_dropped``        2       out   one-cycle strobe, the first byte of a frame of stream i
+                                      that found its FIFO full
+======================  ======  ====  ==========================================================
 
 Final decisions and soft metrics
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -155,49 +156,84 @@ mark always fits. A byte that finds no room is dropped with the rest of its
 stream frame, and the frame ends with an abort flag. This happens only if you hold ``pay_ready`` low for longer
 than the stall figures below allow.
 
-The FIFO depths follow from the long-hop rate at 1024-QAM. Stream 0 is
+Each stream FIFO keeps its entries in two banks, alternating on every
+write, so the merge can take the two oldest entries in one clock. It forwards
+two bytes per transfer (``pay_pair`` high) whenever the two oldest entries of
+the stream it serves are both bytes, and one byte otherwise. A mark takes a
+clock of its own and no transfer. The port then carries up to 150 MB/s, well
+above the 95.4 MB/s (1.27 bytes per clock) that both streams need in the
+short-hop image at 256-QAM.
+
+The FIFO depths follow from the peak pacing of each image. Stream 0 is
 forwarded as it arrives, so its FIFO only fills while stream 1 of the previous
-frame is being sent. The table uses the peak pacing of 28.125 MBd and one byte
-per clock out.
+frame is being sent. Stream 1 holds a whole stream frame before it is sent.
 
-================================================  =============  =============
-Figure                                            Stream 0       Stream 1
-================================================  =============  =============
-Bytes per frame (N_k at 1024-QAM)                 4,878          4,878
-Arrival rate per stream                           0.47 B/clock   0.47 B/clock
-Peak occupancy                                    2,210          4,880
-Depth                                             4,096 (2 EBR)  8,192 (4 EBR)
-Stall of ``pay_ready`` covered at the peak        54 us          94 us
-================================================  =============  =============
+The long-hop figures are for 1024-QAM at 28.125 MBd (0.47 bytes per clock
+per stream), the short-hop figures for 256-QAM at 56.25 MBd (0.75 bytes per
+clock per stream).
 
-The port carries at most one byte per clock, 75 MB/s. Both streams together
-need 95.4 MB/s in the short-hop image at 256-QAM (762.1 Mb/s), so that image
-overflows at 128-QAM and above. The short-hop figure of the requirements
-cannot pass this interface as specified. The fix is a port of two bytes per
-clock between core and shell.
+==========================================  =========  =========  =========  =========
+Figure                                      Long-hop              Short-hop
+                                            stream 0   stream 1   stream 0   stream 1
+==========================================  =========  =========  =========  =========
+Depth                                       4,096      8,192      4,096      8,192
+Entries per frame (N_k and two marks)       4,880      4,880      3,904      3,904
+Peak occupancy                              1,070      4,880      1,400      3,904
+Stall of ``pay_ready`` covered at the peak  86 us      94 us      48 us      76 us
+==========================================  =========  =========  =========  =========
+
+The FIFOs take 2 EBR (stream 0) and 4 EBR (stream 1).
+
+Stream 1 of a frame is sent at two bytes per clock, in 2,440 clocks
+(long-hop) or 1,952 clocks (short-hop). Stream 0 of the next frame has then
+received its bytes for that time less the header (171 or 85 clocks), which
+gives its peak. A stall covered is the room left at the peak divided by the
+arrival rate. The frame unit testbench runs 256-QAM at the densest short-hop
+pacing, where the link stream averages 1.25 bytes per clock, and fails if a
+byte is dropped.
 
 Acquisition sequencer
 ~~~~~~~~~~~~~~~~~~~~~
 
 The sequencer starts after reset in FREEZE and steps through the states below.
-A time is counted in ticks of 1,024 clocks (13.65 us) and is kept to within
-one tick.
+A time is counted in ticks of 1,024 clocks (13.65 us) from the entry into the
+state. The training time is counted in frames at the equalizer input.
 
 =========  ======================================  ================================  ==============
 State      Units                                   Leaves on                         Default time
 =========  ======================================  ================================  ==============
 FREEZE     timing loops, equalizer and tracker     no chain fault                    none
            held, frame sync held in HUNT
-TIMING     timing recovery restarted and running,  timing time over                  37 ticks,
-           equalizer and tracker held                                                0.51 ms
-ALIGN      chains re-aligned on the next header    ``aligned`` after the first tick  37 ticks,
-           pair                                    or time over (back to FREEZE)     0.51 ms
-TRAIN      equalizer in training mode on the       training time over                110 ticks,
-           known symbols, tracker restarted                                          1.50 ms
+TIMING     timing recovery restarted and running,  timing time over                  37 (18) ticks,
+           equalizer and tracker held                                                0.51 (0.25) ms
+ALIGN      chains re-aligned on the next header    ``aligned`` rising, or time over  37 ticks,
+           pair                                    (back to FREEZE)                  0.51 ms
+TRAIN      equalizer in training mode on the       the frame start that follows      2 frames
+           known symbols, tracker restarted        the training frames
 LOCK       decision-directed, frames admitted      both streams in LOCK, or time     55 ticks,
                                                    over (back to FREEZE)             0.75 ms
 TRACK      normal operation                        a trigger                         none
 =========  ======================================  ================================  ==============
+
+The equalizer and tracker restart and the end of training are tied to the
+symbol stream, so that every equalizer and tracker output depends only on the
+ADC samples, as the symbol timing rules require. The restart is sent in the
+clock after ``aligned`` rises. The core registers the equalizer input once
+more, so the restart always reaches the equalizer ahead of frame index 0 of
+the new alignment, and training starts with that symbol. A frame start is a
+symbol of index 0 with frame timing at the output of the chain alignment. The
+first one after the restart is counted as frame 1, and the sequencer leaves
+TRAIN at the frame start that follows ``train_frames`` frames, so that symbol
+and every later one are decision-directed. The first ``aligned`` of ALIGN
+that counts is a rising edge, because ``aligned`` can still be high from the
+alignment of the TIMING state in the cycle of the ``realign`` strobe.
+
+Pairs reach the equalizer only while the equalizer and tracker are not held,
+that is from the restart that starts training until the next trigger. An
+alignment made during TIMING, and the pairs still in the alignment buffers at
+a realign, depend on clock timing, so the core drops them at the equalizer
+input. The refined outputs, the frame path and the capture records therefore
+start with frame index 0 of the trained alignment.
 
 The sequencer drives the other units through these ports of ``acq_seq``.
 
@@ -206,10 +242,13 @@ Port                  Width  Dir   Meaning
 ====================  =====  ====  ==========================================================
 ``enable``            1      in    level, with it low the sequencer stays in TRACK
 ``restart``           1      in    one-cycle strobe, restart acquisition (host command)
-``timing_ticks`` ...  4 x 8  in    state times of TIMING, ALIGN, TRAIN and LOCK in ticks
+``timing_ticks`` ...  4 x 8  in    state times of TIMING, ALIGN and LOCK in ticks, and
+                                   ``train_frames``, the training time in frames
 ``chain_fault``       2      in    from the shell
 ``chains_disagree``   1      in    ``disagree`` strobe of the chain alignment
 ``aligned``           1      in    level, the chain alignment holds frame timing
+``frame_start``       1      in    a symbol of index 0 with frame timing leaves the chain
+                                   alignment
 ``frame_locked``      1      in    both frame syncs in LOCK
 ``hold_timing``       1      out   freeze of both timing loops
 ``hold_loops``        1      out   freeze of the equalizer taps and the tracker
@@ -233,14 +272,24 @@ break before its next byte.
 
 The return to frame lock after a clock fault is the sum of the shell's stable
 time before it releases ``chain_fault`` (at most 0.1 ms), the timing time, at
-most one frame for the header pair of the alignment, the training time and at
-most three frames for the two good headers of the lock. With the defaults and
-long-hop frames of 164 us, this is 0.1 + 0.51 + 0.16 + 1.50 + 0.49 = 2.76 ms,
-inside the 5 ms limit. A retry after a time-out costs another round, so a
-single retry still fits only if the first round failed in ALIGN.
+most one frame for the header pair of the alignment, the training frames and
+at most three frames for the two good headers of the lock. The frame syncs
+already run during training, so the last term is often zero.
 
-The TIMING and TRAIN times are register defaults, not measured convergence
-times of the timing loop and the equalizer. The equalizer restarts from the
-initial taps of the TAP registers, so you must load taps that the training
-can start from. The clock-fault tests of the top level decide whether the
-defaults hold.
+==========  ===================================================  =========
+Variant     Sum with the defaults                                Total
+==========  ===================================================  =========
+Long-hop    0.1 + 0.51 + 0.16 + 2 x 0.164 + 3 x 0.164 ms          1.59 ms
+Short-hop   0.1 + 0.25 + 0.08 + 2 x 0.082 + 3 x 0.082 ms          0.84 ms
+==========  ===================================================  =========
+
+Both are inside the 5 ms limit. A round that times out in LOCK costs at most
+1.85 ms (long-hop), so one retry still fits.
+
+The TIMING time (the short-hop value in parentheses) and the training frames
+are register defaults, not measured convergence times of the timing loop and
+the equalizer. The equalizer
+restarts from the initial taps, which the core loads for the register order
+unless you write your own (see the core registers), so the training starts
+close to the orthogonal channel. The scenarios of the top-level testbench
+decide whether the defaults hold.

@@ -10,11 +10,14 @@ struct AcqInputs {
     unsigned chain_fault = 0;
     bool chains_disagree = false;
     bool aligned = false;
+    bool frame_start = false;
     bool frame_locked = false;
 };
 
 struct AcqTimes {
-    int timing = 37, align = 37, train = 110, lock = 55;  // ticks of 1024 clocks
+    int timing = 37, align = 37; // ticks of 1024 clocks, timing 18 in the short-hop image
+    int train = 2;               // frames at the equalizer input
+    int lock = 55;               // ticks
 };
 
 class AcqSequencer {
@@ -33,6 +36,27 @@ public:
     bool drop_lock() const { return hold_loops(); }
     bool deliver() const { return state == LOCK || state == TRACK; }
 
+    // A new alignment in ALIGN starts training at once, ahead of the first pair
+    bool alignment(bool aligned) {
+        const bool now = aligned && !aligned_before_;
+        aligned_before_ = aligned;
+        if (state != ALIGN || !now) return false;
+        enter(TRAIN);
+        tracker_restart = true;
+        return true;
+    }
+
+    // A frame starts at the equalizer input, before that symbol is equalized
+    bool frame_start() {
+        if (state != TRAIN) return false;
+        if (frames_ >= times.train) {
+            enter(LOCK);
+            return true;
+        }
+        ++frames_;
+        return false;
+    }
+
     // One core clock
     void clock(const AcqInputs& in) {
         timing_restart = realign = tracker_restart = reacquire = timeout = false;
@@ -40,6 +64,8 @@ public:
         prescale_ = (prescale_ + 1) % TICK_CLOCKS;
         const int ticks = ticks_;
         if (tick && ticks_ != 255) ++ticks_;
+        const bool aligned_now = in.aligned && !aligned_before_;
+        aligned_before_ = in.aligned;
 
         const bool trigger = in.chain_fault != 0 || in.restart ||
                              (in.chains_disagree && (state == TRAIN || state == LOCK || state == TRACK)) ||
@@ -67,22 +93,22 @@ public:
             }
             break;
         case ALIGN:
-            if (in.aligned && ticks != 0) {
+            if (aligned_now) {
                 enter(TRAIN);
                 tracker_restart = true;
             } else if (ticks >= times.align) {
-                state = FREEZE;
+                enter(FREEZE);
                 timeout = true;
             }
             break;
         case TRAIN:
-            if (ticks >= times.train) enter(LOCK);
+            if (in.frame_start) frame_start();
             break;
         case LOCK:
             if (in.frame_locked) {
-                state = TRACK;
+                enter(TRACK);
             } else if (ticks >= times.lock) {
-                state = FREEZE;
+                enter(FREEZE);
                 timeout = true;
             }
             break;
@@ -94,10 +120,14 @@ public:
 private:
     int prescale_ = 0;
     int ticks_ = 0;
+    int frames_ = 0;
+    bool aligned_before_ = false;
 
     void enter(State next) {
         state = next;
+        prescale_ = 0;
         ticks_ = 0;
+        frames_ = 0;
     }
 };
 

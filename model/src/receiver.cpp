@@ -23,13 +23,11 @@ RxSettings RxSettings::defaults(bool short_hop, int order) {
     s.short_hop = short_hop;
     s.order = order;
 
-    // A loop gain of 2^-2 lets decision errors at 1024-QAM pull the long-hop loop off for a
-    // few hundred symbols, so both variants use 2^-3.
-    s.tracker_kp = 4;
-    s.tracker_ki = 13;
-    s.est_shift = 1;
+    // Give the timing loops about 12,000 symbols in either image before the alignment
+    s.times.timing = short_hop ? 18 : 37;
 
-    // Scale the initial taps so that the four paths put the constellation on its grid
+    // Scale the initial taps so that the four paths put the constellation on its grid, as the
+    // core's default taps do
     const Order o(order);
     const double a = o.a;
     const double rms = a * std::sqrt((double(o.levels_i * o.levels_i - 1) + double(o.levels_q * o.levels_q - 1)) / 3);
@@ -59,7 +57,9 @@ Receiver<N>::Receiver(const RxSettings &settings, RxSink<N> *sink)
             equalizer_.set_init_tap(path, t, cross ? V(0) : gain, cross ? -gain : V(0));
         }
     }
-    equalizer_.restart();
+
+    // Leave the working taps at zero until the sequencer restarts the equalizer, as a core
+    // reset does
 
     regs_.order = settings.order;
     regs_.gains.kp = settings.tracker_kp;
@@ -104,6 +104,10 @@ template <class N>
 void Receiver<N>::advance_clock(int64_t edge_ps) {
     const int64_t target = core_clock_at(edge_ps);
     const int64_t stop_ps = int64_t(settings_.monitor_stop_us * 1e6);
+
+    // Start the core clock with the first sample, as the core leaves FREEZE
+    // when its chains come out of reset
+    if (clock_ < 0) clock_ = target - 1;
     while (clock_ < target) {
         ++clock_;
         const int64_t now_ps = clock_ * 1000000000000 / CORE_HZ;
@@ -151,6 +155,12 @@ void Receiver<N>::word(int chain, const Cpx<N> in[2], int64_t) {
         sink_->header_hit(chain, c.hits.front());
         if (align_.push_hit(chain, c.hits.front().count)) disagree_ = true;
         c.hits.pop_front();
+
+        // Restart the equalizer before the first pair of a new alignment
+        if (sequencer_.alignment(align_.aligned)) {
+            equalizer_.restart();
+            apply_controls();
+        }
     }
     AlignedSymbol<N> symbol;
     while (align_.pop(symbol)) equalize(symbol);
@@ -158,6 +168,8 @@ void Receiver<N>::word(int chain, const Cpx<N> in[2], int64_t) {
 
 template <class N>
 void Receiver<N>::equalize(const AlignedSymbol<N> &symbol) {
+    if (symbol.index == 0 && sequencer_.frame_start()) apply_controls();
+    if (sequencer_.hold_loops()) return;
     sink_->equalizer_input(symbol, true);
 
     // Raise the timing-recovery output to the equalizer's input scale

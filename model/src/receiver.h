@@ -84,7 +84,9 @@ struct RxSettings {
     int timing_kp = 2, timing_ki = 14;
     int hdr_threshold = 96;
 
-    int tracker_kp = 3, tracker_ki = 10, est_shift = 0;
+    // A loop gain of 2^-2 lets decision errors at 1024-QAM pull the long-hop loop off for a
+    // few hundred symbols, so both variants use 2^-3
+    int tracker_kp = 4, tracker_ki = 13, est_shift = 1;
     int mu = 0;
     int smooth_log2 = smoother_log2();
     int input_shift = 3;
@@ -95,7 +97,7 @@ struct RxSettings {
 
     double monitor_stop_us = 2, monitor_stable_us = 20;
 
-    // Register defaults of the core for the given variant and order
+    // Register reset values of the core, with the default taps of the given order
     static RxSettings defaults(bool short_hop, int order);
 };
 

@@ -8,12 +8,13 @@ module acq_seq (
     input  logic        restart,
     input  logic [7:0]  timing_ticks,
     input  logic [7:0]  align_ticks,
-    input  logic [7:0]  train_ticks,
+    input  logic [7:0]  train_frames,
     input  logic [7:0]  lock_ticks,
 
     input  logic [1:0]  chain_fault,
     input  logic        chains_disagree,
     input  logic        aligned,
+    input  logic        frame_start,
     input  logic        frame_locked,
 
     output logic        hold_timing,
@@ -38,13 +39,20 @@ module acq_seq (
     logic [TICK_BITS-1:0]  prescale;
     logic [7:0]            ticks;
     logic                  tick;
+    logic [7:0]            frames;
+    logic                  aligned_before;
+    logic                  aligned_now;
 
+    // Count ticks from the entry into the state
+    assign tick = (prescale == '1);
+
+    // Act on a new alignment, never on one that a realign is about to drop
     always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) prescale <= '0;
-        else prescale <= prescale + 1'b1;
+        if (!rst_n) aligned_before <= 1'b0;
+        else aligned_before <= aligned;
     end
 
-    assign tick = (prescale == '1);
+    assign aligned_now = aligned && !aligned_before;
 
     // Restart on a fault, a chain slip, a lost lock or a host command
     logic trigger;
@@ -57,16 +65,24 @@ module acq_seq (
         case (state)
             TIMING:  expired = (ticks >= timing_ticks);
             ALIGN:   expired = (ticks >= align_ticks);
-            TRAIN:   expired = (ticks >= train_ticks);
             LOCK:    expired = (ticks >= lock_ticks);
             default: expired = 1'b0;
         endcase
     end
 
+    // Restart the state timers
+    task automatic enter();
+        prescale <= '0;
+        ticks    <= '0;
+        frames   <= '0;
+    endtask
+
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             state           <= FREEZE;
+            prescale        <= '0;
             ticks           <= '0;
+            frames          <= '0;
             timing_restart  <= 1'b0;
             realign         <= 1'b0;
             tracker_restart <= 1'b0;
@@ -78,52 +94,67 @@ module acq_seq (
             tracker_restart <= 1'b0;
             reacquire       <= 1'b0;
             timeout         <= 1'b0;
+            prescale        <= prescale + 1'b1;
             if (tick && ticks != '1) ticks <= ticks + 8'd1;
 
             if (!enable) begin
                 state <= TRACK;
-                ticks <= '0;
+                enter();
             end else if (trigger && state != FREEZE) begin
                 state     <= FREEZE;
-                ticks     <= '0;
+                enter();
                 reacquire <= 1'b1;
             end else begin
                 case (state)
                     FREEZE: begin
                         if (chain_fault == 2'b00 && !restart) begin
                             state          <= TIMING;
-                            ticks          <= '0;
+                            enter();
                             timing_restart <= 1'b1;
                         end
                     end
                     TIMING: begin
                         if (expired) begin
                             state   <= ALIGN;
-                            ticks   <= '0;
+                            enter();
                             realign <= 1'b1;
                         end
                     end
+
+                    // Restart the equalizer before the first pair of the new
+                    // alignment reaches it, so training starts at frame index 0
                     ALIGN: begin
-                        if (aligned && ticks != 8'd0) begin
+                        if (aligned_now) begin
                             state           <= TRAIN;
-                            ticks           <= '0;
+                            enter();
                             tracker_restart <= 1'b1;
                         end else if (expired) begin
                             state   <= FREEZE;
+                            enter();
                             timeout <= 1'b1;
                         end
                     end
+
+                    // Count frames at the equalizer input, so the last trained
+                    // symbol does not depend on clock timing
                     TRAIN: begin
-                        if (expired) begin
-                            state <= LOCK;
-                            ticks <= '0;
+                        if (frame_start) begin
+                            if (frames >= train_frames) begin
+                                state <= LOCK;
+                                enter();
+                            end else begin
+                                frames <= frames + 8'd1;
+                            end
                         end
                     end
+
                     LOCK: begin
                         if (frame_locked) begin
                             state <= TRACK;
+                            enter();
                         end else if (expired) begin
                             state   <= FREEZE;
+                            enter();
                             timeout <= 1'b1;
                         end
                     end

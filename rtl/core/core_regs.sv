@@ -34,7 +34,7 @@ module core_regs #(
     output logic [4:0]  low_threshold,
     output logic [7:0]  timing_ticks,
     output logic [7:0]  align_ticks,
-    output logic [7:0]  train_ticks,
+    output logic [7:0]  train_frames,
     output logic [7:0]  lock_ticks,
     output logic        hist_enable,
     output logic        hist_imag,
@@ -79,6 +79,69 @@ module core_regs #(
         return k;
     endfunction
 
+    // On-time tap of the orthogonal line-of-sight inverse for each order. It
+    // scales the sum of both paths of a stream to the grid of the order at the
+    // matched-filter level of 488 RMS and the equalizer input shift of 3,
+    // 2^14 R_k / (sqrt(2) 2^3 488) rounded, with R_k the RMS of the points.
+    function automatic logic [17:0] default_tap(input logic [3:0] k);
+        case (k)
+            4'd2:    return 18'd68759;
+            4'd3:    return 18'd59547;
+            4'd4:    return 18'd76875;
+            4'd5:    return 18'd61979;
+            4'd6:    return 18'd78773;
+            4'd7:    return 18'd62572;
+            4'd8:    return 18'd79241;
+            4'd9:    return 18'd62719;
+            default: return 18'd79357;
+        endcase
+    endfunction
+
+    logic        host_tap_write;
+    logic [3:0]  host_tap_select;
+    logic [35:0] host_tap_value;
+    logic        host_taps;
+
+    // Load the default taps after reset and after each order write, until the
+    // host writes a tap of its own. Paths 00 and 11 get c and paths 01 and 10
+    // get -jc, on tap 1 only. The other taps stay at their reset value of 0.
+    logic [2:0]  load_step;
+    logic        load_write;
+    logic [1:0]  load_path;
+    logic [17:0] load_gain;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            load_step  <= 3'd0;
+            load_write <= 1'b0;
+            load_path  <= '0;
+            load_gain  <= '0;
+        end else begin
+            load_write <= 1'b0;
+            if (creg_wr && creg_addr == CONTROL) begin
+                load_step <= 3'd0;
+            end else if (host_taps || (creg_wr && creg_addr == TAP_WRITE)) begin
+                load_step <= 3'd4;
+            end else if (load_step != 3'd4) begin
+                load_write <= 1'b1;
+                load_path  <= load_step[1:0];
+                load_gain  <= default_tap(order);
+                load_step  <= load_step + 3'd1;
+            end
+        end
+    end
+
+    always_comb begin
+        tap_write  = host_tap_write || load_write;
+        tap_select = host_tap_write ? host_tap_select : {load_path, 2'd1};
+        if (host_tap_write)
+            tap_value = host_tap_value;
+        else if (load_path == 2'd1 || load_path == 2'd2)
+            tap_value = {18'(-load_gain), 18'd0};
+        else
+            tap_value = {18'd0, load_gain};
+    end
+
     // Write side
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -90,21 +153,22 @@ module core_regs #(
             clear_counters   <= 1'b0;
             snapshot         <= 1'b0;
             hist_clear       <= 1'b0;
-            timing_kp_shift  <= 5'd6;
-            timing_ki_shift  <= 5'd16;
-            hdr_threshold    <= 8'd48;
+            timing_kp_shift  <= 5'd2;
+            timing_ki_shift  <= 5'd14;
+            hdr_threshold    <= 8'd96;
             tracker_kp_shift <= 4'd4;
-            tracker_ki_shift <= 5'd10;
-            tracker_est_shift <= 3'd0;
-            lms_shift        <= 5'd8;
-            tap_write        <= 1'b0;
-            tap_select       <= '0;
-            tap_value        <= '0;
+            tracker_ki_shift <= 5'd13;
+            tracker_est_shift <= 3'd1;
+            lms_shift        <= 5'd0;
+            host_tap_write   <= 1'b0;
+            host_tap_select  <= '0;
+            host_tap_value   <= '0;
+            host_taps        <= 1'b0;
             sync_tolerance   <= 6'd4;
             low_threshold    <= 5'd2;
-            timing_ticks     <= 8'd37;
+            timing_ticks     <= SHORT_HOP ? 8'd18 : 8'd37;
             align_ticks      <= 8'd37;
-            train_ticks      <= 8'd110;
+            train_frames     <= 8'd2;
             lock_ticks       <= 8'd55;
             hist_enable      <= 1'b0;
             hist_imag        <= 1'b0;
@@ -115,7 +179,7 @@ module core_regs #(
             clear_counters <= 1'b0;
             snapshot       <= 1'b0;
             hist_clear     <= 1'b0;
-            tap_write      <= 1'b0;
+            host_tap_write <= 1'b0;
             if (creg_wr) begin
                 case (creg_addr)
                     CONTROL: begin
@@ -142,11 +206,12 @@ module core_regs #(
                         tracker_est_shift <= creg_wdata[18:16];
                     end
                     LMS_STEP: lms_shift <= creg_wdata[4:0];
-                    TAP_REAL: tap_value[17:0] <= creg_wdata[17:0];
+                    TAP_REAL: host_tap_value[17:0] <= creg_wdata[17:0];
                     TAP_WRITE: begin
-                        tap_value[35:18] <= creg_wdata[17:0];
-                        tap_select       <= creg_wdata[27:24];
-                        tap_write        <= 1'b1;
+                        host_tap_value[35:18] <= creg_wdata[17:0];
+                        host_tap_select       <= creg_wdata[27:24];
+                        host_tap_write        <= 1'b1;
+                        host_taps             <= 1'b1;
                     end
                     FRAME_SYNC: begin
                         sync_tolerance <= creg_wdata[5:0];
@@ -155,7 +220,7 @@ module core_regs #(
                     ACQ_TIMES: begin
                         timing_ticks <= creg_wdata[7:0];
                         align_ticks  <= creg_wdata[15:8];
-                        train_ticks  <= creg_wdata[23:16];
+                        train_frames <= creg_wdata[23:16];
                         lock_ticks   <= creg_wdata[31:24];
                     end
                     MONITOR: begin
@@ -215,10 +280,10 @@ module core_regs #(
                 TRACKER_LOOP: read_value = {13'b0, tracker_est_shift, 3'b0, tracker_ki_shift, 4'b0,
                                             tracker_kp_shift};
                 LMS_STEP:     read_value = {27'b0, lms_shift};
-                TAP_REAL:     read_value = {14'b0, tap_value[17:0]};
-                TAP_WRITE:    read_value = {4'b0, tap_select, 6'b0, tap_value[35:18]};
+                TAP_REAL:     read_value = {14'b0, host_tap_value[17:0]};
+                TAP_WRITE:    read_value = {4'b0, host_tap_select, 6'b0, host_tap_value[35:18]};
                 FRAME_SYNC:   read_value = {19'b0, low_threshold, 2'b0, sync_tolerance};
-                ACQ_TIMES:    read_value = {lock_ticks, train_ticks, align_ticks, timing_ticks};
+                ACQ_TIMES:    read_value = {lock_ticks, train_frames, align_ticks, timing_ticks};
                 MONITOR:      read_value = {16'b0, hist_addr, 6'b0, hist_imag, hist_enable};
                 default:      read_value = '0;
             endcase

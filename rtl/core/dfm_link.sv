@@ -18,7 +18,8 @@ module dfm_link #(
     input  logic                    in_frame,
 
     output logic                    pay_valid,
-    output logic [7:0]              pay_data,
+    output logic [15:0]             pay_data,
+    output logic                    pay_pair,
     output logic                    pay_break,
     input  logic                    pay_ready,
 
@@ -150,7 +151,7 @@ module dfm_link #(
     merge_link merge (
         .clk, .rst_n,
         .write(fifo_write), .write_data_0(fifo_data[0]), .write_data_1(fifo_data[1]), .room,
-        .pay_valid, .pay_data, .pay_break, .pay_ready
+        .pay_valid, .pay_data, .pay_pair, .pay_break, .pay_ready
     );
 
 endmodule

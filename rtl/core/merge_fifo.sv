@@ -12,51 +12,95 @@ module merge_fifo #(
     input  logic [WIDTH-1:0] write_data,
     output logic [AW:0]      free,
 
-    input  logic             read,
-    output logic             head_valid,
-    output logic [WIDTH-1:0] head_data
+    input  logic [1:0]       read,
+    output logic [1:0]       head_valid,
+    output logic [WIDTH-1:0] head_data [2]
 );
 
-    logic [WIDTH-1:0] memory [DEPTH];
-    logic [AW-1:0]    write_pointer;
-    logic [AW-1:0]    read_pointer;
-    logic [AW:0]      stored;
+    // Entries alternate between two banks, so the two oldest entries always
+    // sit in different banks and both can leave in one clock. read is the
+    // number of entries taken from the head (0, 1 or 2).
+    localparam int BANK_DEPTH = DEPTH / 2;
+    localparam int BW = AW - 1;
 
-    // Read the memory into its output register, then move the word to the
-    // head register. The memory output is slow, so the head register keeps it
-    // out of the read decision.
-    logic             memory_valid;
-    logic [WIDTH-1:0] memory_data;
-    logic             move;
-    logic             fetch;
+    logic             write_bank;
+    logic             read_bank;
+    logic [1:0]       bank_read;
+    logic [1:0]       bank_head_valid;
+    logic [WIDTH-1:0] bank_head_data [2];
+    logic [AW-1:0]    bank_stored [2];
+    logic [AW-1:0]    bank_count [2];
 
-    assign move  = memory_valid && (!head_valid || read);
-    assign fetch = (stored != '0) && (!memory_valid || move);
-
-    always_ff @(posedge clk) begin
-        if (write) memory[write_pointer] <= write_data;
-        if (fetch) memory_data <= memory[read_pointer];
-        if (move) head_data <= memory_data;
+    // Pop the oldest bank first
+    always_comb begin
+        bank_read = 2'b00;
+        if (read != 2'd0) bank_read[read_bank] = 1'b1;
+        if (read == 2'd2) bank_read[!read_bank] = 1'b1;
     end
+
+    assign head_valid[0] = bank_head_valid[read_bank];
+    assign head_valid[1] = bank_head_valid[read_bank] && bank_head_valid[!read_bank];
+    assign head_data[0]  = bank_head_data[read_bank];
+    assign head_data[1]  = bank_head_data[!read_bank];
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            write_pointer <= '0;
-            read_pointer  <= '0;
-            stored        <= '0;
-            memory_valid  <= 1'b0;
-            head_valid    <= 1'b0;
+            write_bank <= 1'b0;
+            read_bank  <= 1'b0;
         end else begin
-            if (write) write_pointer <= write_pointer + 1'b1;
-            if (fetch) read_pointer <= read_pointer + 1'b1;
-            stored <= stored + (AW+1)'(write) - (AW+1)'(fetch);
-            if (fetch) memory_valid <= 1'b1;
-            else if (move) memory_valid <= 1'b0;
-            if (move) head_valid <= 1'b1;
-            else if (read) head_valid <= 1'b0;
+            if (write) write_bank <= !write_bank;
+            if (read == 2'd1) read_bank <= !read_bank;
         end
     end
 
-    assign free = (AW+1)'(DEPTH) - stored;
+    for (genvar b = 0; b < 2; b++) begin : bank
+        logic [WIDTH-1:0] memory [BANK_DEPTH];
+        logic [BW-1:0]    write_pointer;
+        logic [BW-1:0]    read_pointer;
+        logic             bank_write;
+
+        // Read the memory into its output register, then move the word to
+        // the head register. The memory output is slow, so the head register
+        // keeps it out of the read decision.
+        logic             memory_valid;
+        logic [WIDTH-1:0] memory_data;
+        logic             move;
+        logic             fetch;
+
+        assign bank_write = write && (write_bank == 1'(b));
+        assign move  = memory_valid && (!bank_head_valid[b] || bank_read[b]);
+        assign fetch = (bank_stored[b] != '0) && (!memory_valid || move);
+
+        always_ff @(posedge clk) begin
+            if (bank_write) memory[write_pointer] <= write_data;
+            if (fetch) memory_data <= memory[read_pointer];
+            if (move) bank_head_data[b] <= memory_data;
+        end
+
+        always_ff @(posedge clk or negedge rst_n) begin
+            if (!rst_n) begin
+                write_pointer      <= '0;
+                read_pointer       <= '0;
+                bank_stored[b]     <= '0;
+                bank_count[b]      <= '0;
+                memory_valid       <= 1'b0;
+                bank_head_valid[b] <= 1'b0;
+            end else begin
+                if (bank_write) write_pointer <= write_pointer + 1'b1;
+                if (fetch) read_pointer <= read_pointer + 1'b1;
+                bank_stored[b] <= bank_stored[b] + AW'(bank_write) - AW'(fetch);
+                bank_count[b]  <= bank_count[b] + AW'(bank_write) - AW'(bank_read[b]);
+                if (fetch) memory_valid <= 1'b1;
+                else if (move) memory_valid <= 1'b0;
+                if (move) bank_head_valid[b] <= 1'b1;
+                else if (bank_read[b]) bank_head_valid[b] <= 1'b0;
+            end
+        end
+    end
+
+    // Count free entries including the fetch and head registers. Writes and
+    // reads both alternate, so the banks never differ by more than one entry
+    // and a free count of two leaves room in each bank.
+    assign free = (AW+1)'(DEPTH) - (AW+1)'(bank_count[0]) - (AW+1)'(bank_count[1]);
 
 endmodule

@@ -12,17 +12,18 @@ module merge_link #(
     input  logic [8:0] write_data_1,
     output logic [1:0] room,
 
-    output logic       pay_valid,
-    output logic [7:0] pay_data,
-    output logic       pay_break,
-    input  logic       pay_ready
+    output logic        pay_valid,
+    output logic [15:0] pay_data,
+    output logic        pay_pair,
+    output logic        pay_break,
+    input  logic        pay_ready
 );
 
     import dfm_pkg::*;
 
-    logic [1:0] read;
-    logic [1:0] head_valid;
-    logic [8:0] head_data [2];
+    logic [1:0] read [2];
+    logic [1:0] head_valid [2];
+    logic [8:0] head_data [2][2];
     logic [$clog2(DEPTH_0):0] free_0;
     logic [$clog2(DEPTH_1):0] free_1;
 
@@ -45,18 +46,25 @@ module merge_link #(
     logic       serve;
     logic       pending_break;
     logic       valid;
-    logic [8:0] head;
+    logic [8:0] first;
+    logic [8:0] second;
     logic       is_mark;
+    logic       second_byte;
     logic       out_free;
 
-    assign valid    = head_valid[serve];
-    assign head     = head_data[serve];
-    assign is_mark  = head[8];
-    assign out_free = !pay_valid || pay_ready;
+    assign valid       = head_valid[serve][0];
+    assign first       = head_data[serve][0];
+    assign second      = head_data[serve][1];
+    assign is_mark     = first[8];
+    assign second_byte = head_valid[serve][1] && !second[8];
+    assign out_free    = !pay_valid || pay_ready;
 
+    // Take a mark alone, and up to two bytes that precede the next mark
     always_comb begin
-        read = 2'b00;
-        if (valid && (is_mark || (out_free && !pending_break))) read[serve] = 1'b1;
+        read[0] = 2'd0;
+        read[1] = 2'd0;
+        if (valid && is_mark) read[serve] = 2'd1;
+        else if (valid && out_free && !pending_break) read[serve] = second_byte ? 2'd2 : 2'd1;
     end
 
     always_ff @(posedge clk or negedge rst_n) begin
@@ -65,25 +73,27 @@ module merge_link #(
             pending_break <= 1'b1;
             pay_valid     <= 1'b0;
             pay_data      <= '0;
+            pay_pair      <= 1'b0;
             pay_break     <= 1'b0;
         end else begin
             pay_break <= 1'b0;
             if (pay_valid && pay_ready) pay_valid <= 1'b0;
 
             if (valid && is_mark) begin
-                if (head[MARK_START] && head[MARK_BREAK] && !serve) pending_break <= 1'b1;
-                if (!head[MARK_START]) begin
+                if (first[MARK_START] && first[MARK_BREAK] && !serve) pending_break <= 1'b1;
+                if (!first[MARK_START]) begin
                     serve <= !serve;
-                    if (head[MARK_ABORT]) pending_break <= 1'b1;
+                    if (first[MARK_ABORT]) pending_break <= 1'b1;
                 end
             end else if (valid && out_free) begin
-                // A break goes out alone, one cycle ahead of the next byte
+                // Send a break alone, one cycle ahead of the next byte
                 if (pending_break) begin
                     pay_break     <= 1'b1;
                     pending_break <= 1'b0;
                 end else begin
                     pay_valid <= 1'b1;
-                    pay_data  <= head[7:0];
+                    pay_data  <= {second_byte ? second[7:0] : 8'h00, first[7:0]};
+                    pay_pair  <= second_byte;
                 end
             end
         end

@@ -19,7 +19,8 @@ module rx_core #(
     output logic [31:0]      creg_rdata,
 
     output logic             pay_valid,
-    output logic [7:0]       pay_data,
+    output logic [15:0]      pay_data,
+    output logic             pay_pair,
     output logic             pay_break,
     input  logic             pay_ready,
 
@@ -54,7 +55,7 @@ module rx_core #(
     logic [4:0] low_threshold;
     logic [7:0] timing_ticks;
     logic [7:0] align_ticks;
-    logic [7:0] train_ticks;
+    logic [7:0] train_frames;
     logic [7:0] lock_ticks;
     logic       hist_enable;
     logic       hist_imag;
@@ -118,6 +119,46 @@ module rx_core #(
         .overflow_count(align_overflow), .disagree_count
     );
 
+    // Raise the timing-recovery output to the equalizer input scale. The taps
+    // reach at most 8, and the matched filter leaves the ADC scale of about 488
+    // RMS, so every sample is shifted left by 3 and saturated to 16 bits. The
+    // register stage also lets a restart from the sequencer reach the
+    // equalizer ahead of the first pair of a new alignment.
+    localparam int INPUT_SHIFT = 3;
+
+    function automatic logic [15:0] scale_sample(input logic [15:0] value);
+        automatic logic signed [15+INPUT_SHIFT:0] wide = {value, INPUT_SHIFT'(0)};
+        if (wide > 19'sd32767) return 16'h7FFF;
+        if (wide < -19'sd32768) return 16'h8000;
+        return wide[15:0];
+    endfunction
+
+    logic             eq_in_valid;
+    logic [1:0][31:0] eq_in_on;
+    logic [1:0][31:0] eq_in_mid;
+    logic [11:0]      eq_in_index;
+    logic             eq_in_frame;
+    logic             frame_start;
+
+    assign frame_start = eq_valid && eq_frame_valid && eq_index == '0;
+
+    // Pass pairs only from the restart that starts training. Pairs of an
+    // alignment made during TIMING, and pairs left in the alignment buffers
+    // at a realign, depend on clock timing and never reach the equalizer.
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) eq_in_valid <= 1'b0;
+        else eq_in_valid <= eq_valid && !hold_loops;
+    end
+
+    always_ff @(posedge clk) begin
+        for (int j = 0; j < 2; j++) begin
+            eq_in_on[j]  <= {scale_sample(eq_on[j][31:16]), scale_sample(eq_on[j][15:0])};
+            eq_in_mid[j] <= {scale_sample(eq_mid[j][31:16]), scale_sample(eq_mid[j][15:0])};
+        end
+        eq_in_index <= eq_index;
+        eq_in_frame <= eq_frame_valid;
+    end
+
     // Equalizer, tracker and refinement. The in-loop outputs are read only by
     // testbench probes.
     /* verilator lint_off UNUSEDSIGNAL */
@@ -143,8 +184,8 @@ module rx_core #(
         .order, .train(train || train_force), .freeze(hold_loops), .restart(tracker_restart),
         .kp(tracker_kp_shift), .ki(tracker_ki_shift), .mu(lms_shift), .est_shift(tracker_est_shift),
         .tap_wr(tap_write), .tap_sel(tap_select), .tap_data(tap_value),
-        .in_valid(eq_valid), .in_on(eq_on), .in_mid(eq_mid), .in_index(eq_index),
-        .in_frame(eq_frame_valid),
+        .in_valid(eq_in_valid), .in_on(eq_in_on), .in_mid(eq_in_mid), .in_index(eq_in_index),
+        .in_frame(eq_in_frame),
         .mon_valid, .mon_index, .mon_frame, .mon_y, .mon_error, .mon_point, .mon_bits,
         .mon_phase(path_phase), .pd_valid, .pd(path_pd),
         .ref_valid, .ref_y(ref_y_packed), .ref_index, .ref_frame
@@ -181,7 +222,7 @@ module rx_core #(
         .clk, .rst_n,
         .order, .sync_tolerance, .low_threshold, .deliver, .drop_lock,
         .in_valid(ref_valid), .in_y(ref_y), .in_index(ref_index), .in_frame(ref_frame),
-        .pay_valid, .pay_data, .pay_break, .pay_ready,
+        .pay_valid, .pay_data, .pay_pair, .pay_break, .pay_ready,
         .dec_valid, .dec_y, .dec_point, .dec_bits, .dec_llr, .dec_low, .dec_index, .dec_frame,
         .locked, .lock_lost, .header_done, .header_good, .header_mismatch,
         .header_order, .header_next_order, .frame_counter,
@@ -219,8 +260,8 @@ module rx_core #(
     acq_seq acquisition (
         .clk, .rst_n,
         .enable(acq_enable), .restart(acq_restart),
-        .timing_ticks, .align_ticks, .train_ticks, .lock_ticks,
-        .chain_fault, .chains_disagree(disagree), .aligned, .frame_locked(&locked),
+        .timing_ticks, .align_ticks, .train_frames, .lock_ticks,
+        .chain_fault, .chains_disagree(disagree), .aligned, .frame_start, .frame_locked(&locked),
         .hold_timing, .hold_loops, .timing_restart, .realign, .train, .tracker_restart,
         .drop_lock, .deliver, .state_code(acq_state), .reacquire, .timeout(acq_timeout)
     );
@@ -342,7 +383,7 @@ module rx_core #(
         .tracker_kp_shift, .tracker_ki_shift, .tracker_est_shift, .lms_shift,
         .tap_write, .tap_select, .tap_value,
         .sync_tolerance, .low_threshold,
-        .timing_ticks, .align_ticks, .train_ticks, .lock_ticks,
+        .timing_ticks, .align_ticks, .train_frames, .lock_ticks,
         .hist_enable, .hist_imag, .hist_addr,
         .status(core_status), .events, .irq_events, .view, .irq
     );

@@ -20,6 +20,8 @@ module core_probe (
   import tb_pkg::*;
 
   bit break_seen = 1'b0;
+  bit offer_waiting = 1'b0;
+  logic [16:0] offer_held;
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -27,6 +29,7 @@ module core_probe (
       core_in_reset <= 1'b1;
       core_locked = 1'b0;
       break_seen <= 1'b0;
+      offer_waiting <= 1'b0;
     end else begin
       core_in_reset <= 1'b0;
 
@@ -43,14 +46,18 @@ module core_probe (
         end
       end
 
-      // Record link bytes as offered, with their break marks
+      // Record link bytes as taken, with their break marks
       if (pay_break === 1'b1) break_seen <= 1'b1;
-      if (pay_valid === 1'b1) begin
+      if (pay_valid === 1'b1 && pay_ready === 1'b1) begin
         link_bytes.push_back({23'b0, break_seen | pay_break, pay_data[7:0]});
         if (pay_pair === 1'b1) link_bytes.push_back({24'b0, pay_data[15:8]});
         break_seen <= 1'b0;
-        if (pay_ready !== 1'b1) link_dropped++;
       end
+
+      // Count offers that vanish or change before they are taken
+      if (offer_waiting && (pay_valid !== 1'b1 || {pay_pair, pay_data} !== offer_held)) link_dropped++;
+      offer_waiting <= pay_valid === 1'b1 && pay_ready !== 1'b1;
+      offer_held <= {pay_pair, pay_data};
       if (cap_valid === 1'b1) capture_records.push_back(cap_record);
 
     end

@@ -6,7 +6,8 @@
   task automatic drain_rgmii();
     int quiet = 0;
     int seen = rx_frames.size();
-    while (quiet < 20) begin
+    longint start = $time;
+    while (quiet < 20 && $time - start < 300_000_000) begin
       #1us;
       if (rx_frames.size() != seen || rgmii_tx_ctl) begin
         seen = rx_frames.size();

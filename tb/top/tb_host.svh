@@ -242,7 +242,7 @@
   endfunction
 
   function automatic logic [31:0] probe_value(int domain);
-    if (domain == 0) return SHORT_HOP ? 32'h000C_0801 : 32'h0006_0400;
+    if (domain == 0) return SHORT_HOP ? 32'h000C_0801 : 32'h0007_0400;
     return domain == 1 ? 32'h1 : 32'h0;
   endfunction
 
@@ -332,6 +332,7 @@
     end
 
     // The link comes back and carries frames
+    if (domain == "core") configure_receiver();
     if (domain != "eth" && domain != "sdram") wait_frame_lock($sformatf("after_%s_reset", domain), lock_limit_ps);
     frames_before = rx_frames.size();
     #(longint'(2 * tb_frame_us() * 1.0e6));
@@ -372,10 +373,10 @@
   task automatic event_stall(int index);
     int cycles = int'(tb_event_number(index, "cycles", 100));
     progress($sformatf("stalling the core inputs for %0d cycles", cycles));
-    @(posedge dut.core_clk);
+    @(negedge dut.core_clk);
     force dut.chain_valid = 2'b00;
     force dut.chain_ready = 2'b00;
-    repeat (cycles) @(posedge dut.core_clk);
+    repeat (cycles) @(negedge dut.core_clk);
     release dut.chain_valid;
     release dut.chain_ready;
   endtask
@@ -384,12 +385,10 @@
   task automatic event_pay_stall(int index);
     int cycles = int'(tb_event_number(index, "cycles", 16));
     progress($sformatf("holding pay_ready low for %0d cycles", cycles));
-    @(posedge dut.core_clk);
+    @(negedge dut.core_clk);
     force dut.pay_ready = 1'b0;
-    force dut.pay_valid = 1'b0;
-    repeat (cycles) @(posedge dut.core_clk);
+    repeat (cycles) @(negedge dut.core_clk);
     release dut.pay_ready;
-    release dut.pay_valid;
   endtask
 
   // Write with the minimum CS# hold and gap, then read back at once

@@ -33,6 +33,8 @@ long g_clock = 0;
 long g_mismatches = 0;
 long g_fault_clear = -1, g_tracking = -1, g_realign = -1, g_lock_state = -1, g_lost_at = -1;
 bool g_restarted_after_loss = false;
+int g_train_starts = 0;
+int g_train_length = -1;
 int g_passed = 0, g_failed = 0;
 
 void check(bool ok, const std::string& what) {
@@ -57,6 +59,7 @@ void scripted_inputs() {
     if (m.state == AcqSequencer::LOCK && g_lock_state < 0) g_lock_state = g_clock;
     if (m.state != AcqSequencer::LOCK && m.state != AcqSequencer::TRACK) g_lock_state = -1;
     g_in.aligned = g_realign >= 0 && g_clock >= g_realign + FRAME_CLOCKS && m.state != AcqSequencer::FREEZE;
+    g_in.frame_start = g_in.aligned && (g_clock - g_realign - FRAME_CLOCKS) % FRAME_CLOCKS == 2;
     bool locked = g_lock_state >= 0 && g_clock >= g_lock_state + 2 * FRAME_CLOCKS;
     if (g_case == 2 && g_lost_at < 0 && m.state == AcqSequencer::TRACK && g_clock > g_tracking + 5000 &&
         g_tracking >= 0)
@@ -71,6 +74,7 @@ void random_inputs() {
     g_in.chains_disagree = chance(30);
     if (chance(40)) g_in.chain_fault = g_in.chain_fault ? 0u : unsigned(1 + g_rng() % 3);
     if (chance(300)) g_in.aligned = !g_in.aligned;
+    g_in.frame_start = chance(2000);
     if (chance(300)) g_in.frame_locked = !g_in.frame_locked;
     if (chance(10)) g_in.enable = !g_in.enable;
     if (!g_in.enable && chance(1000)) g_in.enable = true;
@@ -91,11 +95,14 @@ extern "C" int acq_begin(int scenario, int* times) {
     g_mismatches = 0;
     g_fault_clear = g_tracking = g_realign = g_lock_state = g_lost_at = -1;
     g_restarted_after_loss = false;
+    g_train_starts = 0;
+    g_train_length = -1;
     *times = c.times.timing | (c.times.align << 8) | (c.times.train << 16) | (c.times.lock << 24);
     return 1;
 }
 
-extern "C" int acq_inputs(int* enable, int* restart, int* fault, int* disagree, int* aligned, int* locked) {
+extern "C" int acq_inputs(int* enable, int* restart, int* fault, int* disagree, int* aligned, int* frame_start,
+                          int* locked) {
     if (g_clock >= CASES[g_case].clocks) return 0;
     if (g_case == 0) random_inputs();
     else scripted_inputs();
@@ -104,12 +111,16 @@ extern "C" int acq_inputs(int* enable, int* restart, int* fault, int* disagree, 
     *fault = int(g_in.chain_fault);
     *disagree = g_in.chains_disagree;
     *aligned = g_in.aligned;
+    *frame_start = g_in.frame_start;
     *locked = g_in.frame_locked;
     return 1;
 }
 
 extern "C" void acq_outputs(int state, int rtl_flags) {
+    const bool training = g_model.state == AcqSequencer::TRAIN;
+    if (training && g_in.frame_start) ++g_train_starts;
     g_model.clock(g_in);
+    if (training && g_model.state == AcqSequencer::LOCK && g_train_length < 0) g_train_length = g_train_starts;
     int expected = flags(g_model);
     if (std::getenv("FRAME_TEST_PLANT") && g_clock == 100000) expected ^= 1;
     if ((state != int(g_model.state) || rtl_flags != expected) && g_mismatches++ < 3)
@@ -127,6 +138,9 @@ extern "C" void acq_end() {
         const long lock_clocks = g_tracking - g_fault_clear;
         std::printf("  frame lock %.2f ms after the fault clears\n", double(lock_clocks) / 75e3);
         check(g_tracking > 0 && lock_clocks < LIMIT_CLOCKS, "frame lock within 5 ms of the clock's return");
+        check(g_train_length == g_model.times.train + 1,
+              "training ends at frame start " + std::to_string(g_train_length) + ", expected " +
+                  std::to_string(g_model.times.train + 1));
     }
     if (g_case == 2) check(g_restarted_after_loss, "a loss of lock in TRACK restarts the sequence");
     std::fflush(stdout);

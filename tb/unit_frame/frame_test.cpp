@@ -182,6 +182,7 @@ struct Scenario {
     int expect_breaks;                  // -1 to skip
     bool payload_intact;                // the byte stream equals the sent payload
     bool overflow = false;              // pay_ready held low until bytes are dropped
+    bool densest = false;               // symbols at the densest pacing of the variant
 };
 
 std::vector<Scenario> scenarios() {
@@ -198,6 +199,13 @@ std::vector<Scenario> scenarios() {
     {
         Scenario s{"all-zero payload, 16-QAM, short-hop pacing", 4, true, 100, 4, {}, 3, 0, 1, true};
         for (int f = 0; f < 4; ++f) { FrameOptions o; o.order = 4; o.pattern = 1; s.options.push_back(o); }
+        list.push_back(s);
+    }
+    {
+        // Above one byte per clock, so the link stream needs both bytes of the port
+        Scenario s{"256-QAM at the densest short-hop pacing", 8, true, 100, 8, {}, 7, 0, 1, true};
+        for (int f = 0; f < 8; ++f) { FrameOptions o; o.order = 8; s.options.push_back(o); }
+        s.densest = true;
         list.push_back(s);
     }
     {
@@ -291,11 +299,11 @@ void check(bool ok, const std::string& what) {
     if (ok) ++g_passed; else ++g_failed;
 }
 
-int pacing_gap(bool short_hop, std::mt19937& rng) {
+int pacing_gap(bool short_hop, bool densest, std::mt19937& rng) {
     // clocks since the third last symbol must reach 8 (long-hop) or 4 (short-hop)
     const int span = short_hop ? 4 : 8;
     const int min_gap = short_hop ? 1 : 2;
-    int gap = min_gap + int(rng() % 3 == 0 ? rng() % 3 : 0);
+    int gap = min_gap + (densest ? 0 : int(rng() % 3 == 0 ? rng() % 3 : 0));
     const int since_third = g_history[0] + g_history[1] + gap;
     if (since_third < span) gap += span - since_third;
     g_history[0] = g_history[1];
@@ -326,7 +334,7 @@ extern "C" int tbf_begin(int scenario, int* order, int* tolerance) {
         std::vector<uint8_t> bytes;
         const size_t first = g_symbols.size();
         g_tx->frame(uint16_t(0xFFF0 + f), g_scenario.options[size_t(f)], g_symbols, bytes);
-        for (size_t n = first; n < g_symbols.size(); ++n) g_symbols[n].gap = pacing_gap(g_scenario.short_hop, pace);
+        for (size_t n = first; n < g_symbols.size(); ++n) g_symbols[n].gap = pacing_gap(g_scenario.short_hop, g_scenario.densest, pace);
         g_frame_bytes.push_back(bytes);
     }
     g_next = 0;
@@ -438,7 +446,7 @@ extern "C" void tbf_crc(int stream, int ok) {
 
 extern "C" void tbf_byte(int value) { g_rtl_bytes.push_back(value); }
 
-extern "C" void tbf_end(int dropped) {
+extern "C" void tbf_end(int dropped, int transfers, int pairs, int withdrawn) {
     std::vector<int> expected = g_model->merge.out;
     if (planted() && expected.size() > 100) expected[100] ^= 0x01;
 
@@ -460,6 +468,8 @@ extern "C" void tbf_end(int dropped) {
     check(g_sign_errors == 0, "soft metric signs agree with the decided bits");
     check(g_mismatch_header == 0, "header results and lock state match the model");
     check(g_mismatch_crc == 0, "radio CRC results match the model");
+    check(withdrawn == 0, "every offer on the payload port is held until taken (" + std::to_string(withdrawn) +
+                              " withdrawn)");
     if (g_scenario.overflow) {
         // Every run of bytes between breaks must be a piece of the sent link bytes
         std::vector<uint8_t> sent;
@@ -490,6 +500,12 @@ extern "C" void tbf_end(int dropped) {
     check(same, "link byte stream with breaks matches the model (" + std::to_string(g_rtl_bytes.size()) +
                     " entries)");
     check(dropped == 0, "no byte dropped");
+    if (g_scenario.densest) {
+        const long clocks = long(g_symbols.size()) * (g_scenario.short_hop ? 4 : 8) / 3;
+        const double rate = double(g_rtl_bytes.size()) / double(clocks);
+        std::printf("  %d transfers, %d of them pairs, %.2f link bytes per clock on average\n", transfers, pairs, rate);
+        check(rate > 1.0 && pairs > 0, "the link stream runs above one byte per clock with byte pairs");
+    }
 
     int breaks = 0;
     std::vector<uint8_t> bytes;

@@ -3,7 +3,7 @@
 set -u
 
 ROOT=$(cd "$(dirname "$0")/../.." && pwd)
-OUT=$ROOT/build/frame/unit
+OUT=${UNIT_OUT:-$ROOT/build/frame/unit}
 mkdir -p "$OUT"
 RTL=$ROOT/rtl/core
 FLAGS="--binary --timing -O2 -Wno-fatal -Wno-lint -Wno-style"

@@ -14,7 +14,8 @@ module tb_frame;
                                             input int counter, input int mismatch);
     import "DPI-C" function void tbf_crc(input int stream, input int ok);
     import "DPI-C" function void tbf_byte(input int value);
-    import "DPI-C" function void tbf_end(input int dropped);
+    import "DPI-C" function void tbf_end(input int dropped, input int transfers, input int pairs,
+                                         input int withdrawn);
     import "DPI-C" function int tbf_summary();
 
     logic        clk = 1'b0;
@@ -28,7 +29,8 @@ module tb_frame;
     logic        pay_ready = 1'b1;
 
     logic        pay_valid;
-    logic [7:0]  pay_data;
+    logic [15:0] pay_data;
+    logic        pay_pair;
     logic        pay_break;
     logic        dec_valid;
     logic [35:0] dec_y [2];
@@ -57,7 +59,7 @@ module tb_frame;
         .clk, .rst_n,
         .order, .sync_tolerance, .low_threshold(5'd2), .deliver(1'b1), .drop_lock(1'b0),
         .in_valid, .in_y, .in_index, .in_frame,
-        .pay_valid, .pay_data, .pay_break, .pay_ready,
+        .pay_valid, .pay_data, .pay_pair, .pay_break, .pay_ready,
         .dec_valid, .dec_y, .dec_point, .dec_bits, .dec_llr, .dec_low, .dec_index, .dec_frame,
         .locked, .lock_lost, .header_done, .header_good, .header_mismatch,
         .header_order, .header_next_order, .frame_counter,
@@ -68,6 +70,19 @@ module tb_frame;
 
     // Report every output event to the model side
     int dropped;
+    int transfers;
+    int pairs;
+    int withdrawn;
+
+    // Count offers that change or vanish before pay_ready takes them
+    logic        offer_waiting = 1'b0;
+    logic [16:0] offer_held;
+
+    task automatic offer_check();
+        if (offer_waiting && (!pay_valid || {pay_pair, pay_data} != offer_held)) withdrawn++;
+        offer_waiting = pay_valid && !pay_ready;
+        offer_held    = {pay_pair, pay_data};
+    endtask
 
     always @(posedge clk) begin
         if (rst_n) begin
@@ -84,7 +99,13 @@ module tb_frame;
                 if (crc_valid[i]) tbf_crc(i, int'(crc_ok[i]));
             end
             if (pay_break) tbf_byte(-1);
-            if (pay_valid && pay_ready) tbf_byte(int'(pay_data));
+            if (pay_valid && pay_ready) begin
+                tbf_byte(int'(pay_data[7:0]));
+                if (pay_pair) tbf_byte(int'(pay_data[15:8]));
+                transfers++;
+                if (pay_pair) pairs++;
+            end
+            offer_check();
             if (byte_dropped != 2'b00) dropped++;
         end
     end
@@ -99,6 +120,10 @@ module tb_frame;
             order = 4'(k);
             sync_tolerance = 6'(tolerance);
             dropped = 0;
+            transfers = 0;
+            pairs = 0;
+            withdrawn = 0;
+            offer_waiting = 1'b0;
             rst_n = 1'b0;
             repeat (4) @(posedge clk);
             rst_n <= 1'b1;
@@ -125,7 +150,7 @@ module tb_frame;
                 pay_ready <= tbf_ready() != 0;
                 @(posedge clk);
             end
-            tbf_end(dropped);
+            tbf_end(dropped, transfers, pairs, withdrawn);
             scenario++;
         end
 

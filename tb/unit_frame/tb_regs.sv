@@ -21,7 +21,7 @@ module tb_regs;
     logic [4:0]  timing_kp_shift, timing_ki_shift, tracker_ki_shift, lms_shift, low_threshold;
     logic [3:0]  tracker_kp_shift;
     logic [2:0]  tracker_est_shift;
-    logic [7:0]  hdr_threshold, timing_ticks, align_ticks, train_ticks, lock_ticks, hist_addr;
+    logic [7:0]  hdr_threshold, timing_ticks, align_ticks, train_frames, lock_ticks, hist_addr;
     logic [5:0]  sync_tolerance;
     logic        tap_write, hist_enable, hist_imag;
     logic [3:0]  tap_select;
@@ -33,6 +33,39 @@ module tb_regs;
 
     int passed = 0;
     int failed = 0;
+
+    // Record every tap write that reaches the equalizer
+    logic [39:0] tap_writes [$];
+
+    always @(posedge clk) if (rst_n && tap_write) tap_writes.push_back({tap_select, tap_value});
+
+    // On-time tap of the orthogonal channel inverse, computed from its definition
+    function automatic logic [17:0] expected_tap(input int k);
+        int ki = (k + 1) / 2;
+        int kq = k / 2;
+        real a = 2.0 ** (15 - ki);
+        real li = 2.0 ** ki;
+        real lq = 2.0 ** kq;
+        real rms = a * $sqrt((li * li - 1.0 + lq * lq - 1.0) / 3.0);
+        return 18'($rtoi(rms / ($sqrt(2.0) * 8.0 * 488.0) * 16384.0 + 0.5));
+    endfunction
+
+    // The four default taps of order k, in path order
+    task automatic check_default_taps(input int k, input string when);
+        int wrong = 0;
+        logic [17:0] c = expected_tap(k);
+        repeat (8) @(posedge clk);
+        if (tap_writes.size() != 4) wrong++;
+        foreach (tap_writes[n]) begin
+            logic [39:0] expected;
+            if (n == 1 || n == 2) expected = {2'(n), 2'd1, 18'(-c), 18'd0};
+            else expected = {2'(n), 2'd1, 18'd0, c};
+            if (tap_writes[n] != expected) wrong++;
+        end
+        check(wrong == 0, $sformatf("%s: %0d default tap writes of order %0d, c = %0d, %0d wrong",
+                                    when, tap_writes.size(), k, c, wrong));
+        tap_writes.delete();
+    endtask
 
     task automatic check(input bit ok, input string what);
         $display("  %s: %s", ok ? "pass" : "FAIL", what);
@@ -67,11 +100,11 @@ module tb_regs;
         case (addr)
             8'h00:   return 32'h000C_0801;
             8'h01:   return plant ? 32'h0000_0043 : 32'h0000_0042;
-            8'h08:   return 32'h0030_1006;
-            8'h09:   return 32'h0000_0A04;
-            8'h0A:   return 32'h0000_0008;
+            8'h08:   return 32'h0060_0E02;
+            8'h09:   return 32'h0001_0D04;
+            8'h0A:   return 32'h0000_0000;
             8'h0B:   return 32'h0000_0204;
-            8'h0C:   return 32'h376E_2525;
+            8'h0C:   return 32'h3702_2512;
             default: return 32'h0;
         endcase
     endfunction
@@ -161,6 +194,22 @@ module tb_regs;
                 check(tap_select == 4'd6 && tap_value == {18'h00123, 18'h04000}, "TAP_WRITE stores the tap");
             end
         join
+
+        $display("scenario 6: default taps");
+        rst_n = 1'b0;
+        tap_writes.delete();
+        @(posedge clk);
+        #1 rst_n = 1'b1;
+        check_default_taps(2, "after reset");
+        access(1'b1, 8'h01, 32'h0000_0046, value, cycles);
+        check_default_taps(6, "after the order is written");
+        access(1'b1, 8'h01, 32'h0000_0049, value, cycles);
+        check_default_taps(8, "after order 9 is clamped");
+        access(1'b1, 8'h0F, 32'h0500_0000, value, cycles);
+        access(1'b1, 8'h01, 32'h0000_0044, value, cycles);
+        repeat (8) @(posedge clk);
+        check(tap_writes.size() == 1 && tap_writes[0][39:36] == 4'd5,
+              $sformatf("a host tap write stops the defaults (%0d writes)", tap_writes.size()));
 
         $display("%0d passed, %0d failed", passed, failed);
         if (failed != 0) $fatal(1, "core register test failed");
