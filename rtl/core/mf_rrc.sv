@@ -232,7 +232,6 @@ module mf_rrc
                         if (wipe) chain <= '0;
                         else if (term_valid) chain <= (SIGN < 0) ? -term : term;
                 end else begin : inner
-                    localparam int NEXT = chain_width(p, d + 1);
                     logic signed [CHAIN-1:0] previous;
                     assign previous = CHAIN'(phase[p].part[c].stage[d + 1].chain);
 
