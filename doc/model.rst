@@ -18,21 +18,28 @@ length. Every call takes the handle returned by ``trm_create`` (a
 ``chandle`` in SystemVerilog). Times are in picoseconds from the start of the
 scenario.
 
-==================================  ===========================================================
-Function                            Meaning
-==================================  ===========================================================
-``trm_create(short_hop, order,      New scenario. ``channel`` 0 is the orthogonal
-channel, seed)``                    line-of-sight matrix, 1 the non-ideal one. ``order`` is k
-``trm_destroy(s)``                  Frees the scenario
-``trm_set_noise(s, es_n0_db,        Es/N0 per stream at each receive chain, and the linewidth
-linewidth_hz)``                     of each of the four oscillators
-``trm_set_carrier_offset(s, osc,    Constant frequency offset of oscillator 0 to 3 (transmit
-hz)``                               units 0 and 1, then receive chains 0 and 1)
-``trm_set_clocks(s, symbol_ppm,     Remote symbol clock offset, ADC clock offsets and their
-adc0_ppm, adc1_ppm, ramp0, ramp1)`` slow ramps in ppm per millisecond
-``trm_set_traffic(s, min, max,      Customer frame lengths (64 to 2,000 bytes) and payload
-pattern)``                          pattern (``TRM_TRAFFIC_*``)
-==================================  ===========================================================
+==========================  =======================================  ==========================================
+Function                    Arguments after the handle               Meaning
+==========================  =======================================  ==========================================
+``trm_create``              ``short_hop, order, channel, seed``      new scenario, returns the handle.
+                                                                     ``channel`` 0 is the orthogonal
+                                                                     line-of-sight matrix, 1 the non-ideal
+                                                                     one. ``order`` is k. There is no handle
+                                                                     before this call
+``trm_destroy``                                                      frees the scenario
+``trm_set_noise``           ``es_n0_db, linewidth_hz``               Es/N0 per stream at each receive chain,
+                                                                     and the linewidth of each of the four
+                                                                     oscillators
+``trm_set_carrier_offset``  ``osc, hz``                              constant frequency offset of oscillator
+                                                                     0 to 3 (transmit units 0 and 1, then
+                                                                     receive chains 0 and 1)
+``trm_set_clocks``          ``symbol_ppm, adc0_ppm, adc1_ppm,        remote symbol clock offset, ADC clock
+                            ramp0, ramp1``                           offsets and their slow ramps in ppm per
+                                                                     millisecond
+``trm_set_traffic``         ``min, max, pattern``                    customer frame lengths (64 to 2,000
+                                                                     bytes) and payload pattern
+                                                                     (``TRM_TRAFFIC_*``)
+==========================  =======================================  ==========================================
 
 Call the setters before the first ``trm_adc_next``. By default the scenario
 runs at 40 dB Es/N0, 300 Hz linewidth, no clock offsets and random frames of
@@ -41,33 +48,34 @@ runs at 40 dB Es/N0, 300 Hz linewidth, no clock offsets and random frames of
 Faults
 ------
 
-==========================================  =================================================
-Function                                    Meaning
-==========================================  =================================================
-``trm_fault_clock_stop(s, chain, start_ps,  The DCO of ``chain`` stops at ``start_ps`` for
-length_ps, phase_ps, ppm_step)``            ``length_ps``, then returns shifted by
-                                            ``phase_ps`` and with its offset changed by
-                                            ``ppm_step``. No samples are produced meanwhile
-``trm_fault_lost_cycles(s, chain, at_ps,    ``cycles`` DCO edges after ``at_ps`` are
-cycles)``                                   removed, together with their samples
-``trm_fault_bit_errors(s, frame, stream,    ``count`` payload bits of radio frame ``frame``
-count)``                                    (counted from 0) in ``stream`` are inverted
-                                            after the CRC is appended
-==========================================  =================================================
+=========================  ==================================  ==============================================
+Function                   Arguments after the handle          Meaning
+=========================  ==================================  ==============================================
+``trm_fault_clock_stop``   ``chain, start_ps, length_ps,       the DCO of ``chain`` stops at ``start_ps``
+                           phase_ps, ppm_step``                for ``length_ps``, then returns shifted by
+                                                               ``phase_ps`` and with its offset changed by
+                                                               ``ppm_step``. No samples are produced
+                                                               meanwhile
+``trm_fault_lost_cycles``  ``chain, at_ps, cycles``            ``cycles`` DCO edges after ``at_ps`` are
+                                                               removed, together with their samples
+``trm_fault_bit_errors``   ``frame, stream, count``            ``count`` payload bits of radio frame
+                                                               ``frame`` (counted from 0) in ``stream`` are
+                                                               inverted after the CRC is appended
+=========================  ==================================  ==============================================
 
 Transmit side and ADC pins
 --------------------------
 
-==========================================  =================================================
-Function                                    Meaning
-==========================================  =================================================
-``trm_adc_next(s, chain, *i, *q, *edge)``   Next sample of ``chain`` as the 12-bit two's
-                                            complement pin codes (0 to 4095) and the time of
-                                            its DCO edge. Returns 1
-``trm_sent_count(s)``                       Customer frames sent so far
-``trm_sent_length(s, n)``,                  Length and bytes of sent frame ``n``, FCS
-``trm_sent_byte(s, n, offset)``             included, in sending order
-==========================================  =================================================
+======================  ==================================  ==============================================
+Function                Arguments after the handle          Meaning
+======================  ==================================  ==============================================
+``trm_adc_next``        ``chain, *i, *q, *edge``            next sample of ``chain`` as the 12-bit two's
+                                                            complement pin codes (0 to 4095) and the time
+                                                            of its DCO edge. Returns 1
+``trm_sent_count``                                          customer frames sent so far
+``trm_sent_length``     ``n``                               length of sent frame ``n``, FCS included
+``trm_sent_byte``       ``n, offset``                       byte of sent frame ``n``, in sending order
+======================  ==================================  ==============================================
 
 The ADC back-off puts the complex RMS of the received signal 12 dB below a
 full-scale sine on one axis.
@@ -103,25 +111,26 @@ core whose ADC domain left reset later. The sample and the one after it form
 the first word. Call it before the first ``trm_rx_run``, otherwise it returns
 -1.
 
-==============================  ===========================================================
-Function                        Meaning
-==============================  ===========================================================
-``trm_rx_start(s, chain,        First sample of ``chain`` that the receiver takes
-sample)``
-``trm_rx_count(s, probe)``      Number of records in a probe
-``trm_rx_field(s, probe, n,     Field of record ``n``. Integer fields of the bit-exact
-field)``                        receiver are exact
-``trm_rx_frames(s)``,           Customer frames delivered (FCS good) and their bytes
-``trm_rx_frame_length(s, n)``,
-``trm_rx_frame_byte(s, n, o)``
-``trm_rx_counter(s, id)``       Counter ``TRM_COUNT_*``
-==============================  ===========================================================
+=========================  ==================================  ==============================================
+Function                   Arguments after the handle          Meaning
+=========================  ==================================  ==============================================
+``trm_rx_start``           ``chain, sample``                   first sample of ``chain`` that the receiver
+                                                               takes
+``trm_rx_count``           ``probe``                           number of records in a probe
+``trm_rx_field``           ``probe, n, field``                 field of record ``n``. Integer fields of the
+                                                               bit-exact receiver are exact
+``trm_rx_frames``                                              customer frames delivered (FCS good)
+``trm_rx_frame_length``    ``n``                               length of delivered frame ``n``
+``trm_rx_frame_byte``      ``n, offset``                       byte of delivered frame ``n``
+``trm_rx_counter``         ``id``                              counter ``TRM_COUNT_*``
+=========================  ==================================  ==============================================
 
 ======================  ====================================================================
 Probe                   Fields of one record
 ======================  ====================================================================
-``TRM_PROBE_TR0``,      0 to 3 ``on`` and ``mid`` (re, im), 4 header hit, 5 ``sym_count``
-``TRM_PROBE_TR1``
+``TRM_PROBE_TR0``       0 to 3 ``on`` and ``mid`` (re, im), 4 header hit, 5 ``sym_count``,
+                        chain 0
+``TRM_PROBE_TR1``       as ``TRM_PROBE_TR0``, chain 1
 ``TRM_PROBE_EQ_IN``     0 to 3 chain 0 ``on`` and ``mid``, 4 to 7 chain 1, 8 symbol index,
                         9 frame-timing flag
 ``TRM_PROBE_REFINED``   0 to 3 stream 0 and stream 1 refined outputs (re, im), 4 symbol
@@ -151,54 +160,34 @@ Counter                      Counts
 Receiver settings
 ~~~~~~~~~~~~~~~~~
 
-The receiver runs with the settings below, which a host writes into the core
-registers after reset. Several differ from the register reset values, so a
-testbench that compares the core with the model must write them too. The
-initial taps are the inverse of the orthogonal line-of-sight matrix on the
-on-time sample (tap 1), ``c`` on paths 00 and 11 and ``-jc`` on paths 01 and
-10, with zero on the other taps. The tracker cannot supply the quarter turns
-itself, because its projection holds ``theta_00 - theta_01 - theta_10 +
-theta_11`` at its value after a restart. The value ``c`` scales the sum of
-the two paths of a stream to the constellation grid of the order,
-``c = 2^14 R_k / (sqrt(2) 2^3 488)``, where ``R_k`` is the RMS of the
-constellation points and 488 is the RMS of the matched-filter output at the
-ADC back-off of the channel model.
+``trm_rx_run`` builds its receivers from ``RxSettings::defaults(short_hop,
+order)``, which holds the reset values of the core registers and the default
+taps of the order (see the core registers section). The core therefore
+works out of reset with exactly the settings of the model, and a testbench
+that compares the two writes only CONTROL (order, capture enable and
+sequencer enable). If you change a reset value in ``core_regs``, change
+``RxSettings`` with it, or every comparison with the model fails.
 
-===========================  ===========  ======================  ==============
-Setting                      Model        Register                Reset value
-===========================  ===========  ======================  ==============
-Timing proportional shift    2            TIMING_LOOP [4:0]       6
-Timing integral shift        14           TIMING_LOOP [12:8]      16
-Header correlator threshold  96           TIMING_LOOP [23:16]     48
-Tracker proportional shift   4            TRACKER_LOOP [3:0]      4
-Tracker integral shift       13           TRACKER_LOOP [12:8]     10
-Phase estimate shift         1            TRACKER_LOOP [18:16]    0
-LMS step shift               0            LMS_STEP                8
-Initial taps, tap 1          see text     TAP_REAL, TAP_WRITE     0
-Order                        scenario     CONTROL [3:0]           2
-===========================  ===========  ======================  ==============
+The model raises the timing-recovery output to the equalizer input scale
+with ``input_shift`` and derives the initial tap from the matched-filter
+output level ``MF_RMS``, both in the same way as the core (see the default
+taps of the core registers).
 
-The header threshold of 48 lets the correlators fire on payload at every
-order (about 60 false hits per 100 frames at 16-QAM and 40 dB), which
-misaligns the chains. At 96 no false hit was seen. The timing and tracker
-gains were chosen by BER runs of the assembled receiver.
+The acquisition sequencer is clocked at 75 MHz from the DCO edge times. As in
+the core, the equalizer and tracker restart at the first pair of a new
+alignment and training ends at a frame start, so both are tied to the symbol
+stream and the refined outputs, decisions and link bytes match the core bit
+for bit after the first acquisition. A restart of timing recovery takes
+effect at a clock, not at a sample. A reacquisition in mid-stream (after a
+fault, a loss of lock or a chain disagreement) therefore starts from a
+slightly different word in the model and in the core, and every output after
+it can differ. Scenarios that cause one run with ``strict 0`` in the
+top-level testbench.
 
-The equalizer taps are 18 bits with 2^14 as unity, so a path gains at most
-8. The timing-recovery output has the scale of the ADC codes (488 RMS), and
-the equalizer would need a gain of about 27 per path. The model therefore
-shifts the equalizer input left by 3 bits and saturates it to 16 bits
-(``input_shift`` of ``RxSettings``). The core must do the same between
-``align_pace`` and ``eq_tracker``, or the matched-filter scale must change.
-
-The acquisition sequencer is clocked at 75 MHz from the DCO edge times, and
-every symbol sees the sequencer state at the time its second sample arrived.
-The model has no pipeline or pacing delay, so the symbol at which a restart
-or a change of training takes effect can differ from the core by a few
-symbols. Outputs that carry state across such a change (equalizer and
-tracker) then differ slightly from the core, while the payload after lock
-matches. A clock gap longer than 2 us holds the chain in reset until the
-clock has run for 20 us, as the shell's monitor does with its reset values,
-and the samples of that time are dropped.
+A clock gap longer than the shell's ``MONITOR_STOP`` holds the chain in
+reset until the clock has run for ``MONITOR_STABLE``, with the reset values
+of those registers (``monitor_stop_us`` and ``monitor_stable_us``), and the
+samples of that time are dropped.
 
 Parameter generator
 -------------------
@@ -214,11 +203,11 @@ array parameters.
 
 The 48 known symbols of each stream (sync word and training) were chosen for
 low aperiodic correlation sidelobes and low cross-correlation between the
-streams.
+streams. The correlation peak is 96 for the 48 symbols and 32 for the sync
+word alone.
 
 ===================================  =================  ==================
-Figure (peak 96 for 48 symbols,      Value              Relative to peak
-32 for the sync word alone)
+Figure                               Value              Relative to peak
 ===================================  =================  ==================
 Autocorrelation sidelobe, stream 0   16.1               -15.5 dB
 Autocorrelation sidelobe, stream 1   17.2               -14.9 dB
@@ -252,8 +241,8 @@ known sequence, Gray mapping for every order, every frame field and byte count
 errors, the AWGN level, the Wiener increment variance, ADC clock offsets,
 lost DCO cycles and clock stops. One test matched-filters the ADC samples at
 known timing and fits the 2 x 2 channel. It must return the set Es/N0 within
-0.7 dB, and with no noise it shows the floor of the matched-filter self-ISI
-and the ADC (about 49 dB).
+0.7 dB. With no noise it shows the floor that the matched-filter self-ISI
+and the ADC leave (50.5 dB), which must exceed 44 dB.
 
 The end-to-end tests (``model/test/rx_test.cpp``) run the bit-exact receiver
 through the C interface on three scenarios: long-hop 16-QAM at 40 dB without

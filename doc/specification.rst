@@ -22,11 +22,13 @@ Where this document and the model disagree, the model is taken as wrong and
 both are fixed.
 
 .. include:: spec/formats.rst
-.. include:: spec/timing.rst
 .. include:: spec/frame.rst
-.. include:: spec/shell_core.rst
-.. include:: spec/shell.rst
-.. include:: spec/mac_capture.rst
+.. include:: spec/timing_recovery.rst
+.. include:: spec/timing.rst
+.. include:: spec/eq_tracker.rst
 .. include:: spec/deframer.rst
 .. include:: spec/monitors.rst
 .. include:: spec/phase_budget.rst
+.. include:: spec/shell_core.rst
+.. include:: spec/shell.rst
+.. include:: spec/mac_capture.rst

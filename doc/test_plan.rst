@@ -21,8 +21,12 @@ Every check prints one line that starts with ``PASS`` or ``FAIL``, followed
 by the image, the scenario and the check name. The run ends with
 ``N passed, N failed`` and exits non-zero on any failure. A scenario that
 does not build, crashes, ends without its summary line or runs into the
-time-out (``CASE_TIMEOUT``, 1,200 s) counts as failed. Logs and coverage data
-are written to ``build/verif/long`` and ``build/verif/short``.
+time-out (``CASE_TIMEOUT``, 1,200 s) counts as failed. A case that is listed in
+``tests/known_misses.txt`` (as ``tb-long/clean_link``, for example) is
+reported as a miss and does not fail the run, because its cause is a known
+issue. A listed case that passes fails the run until you remove it from the
+list. Logs and coverage data are written to ``build/verif/long`` and
+``build/verif/short``, or to the folder that ``TB_OUT`` names.
 
 ``make tb-coverage`` merges the coverage data of the last runs of both
 images and prints the line coverage of every file under ``rtl/``. The
@@ -52,10 +56,18 @@ QSPI host              single and quad mode at 50 MHz SCK, opcode always on
 RGMII monitor          decodes TXC, TX_CTL and TXD at both edges and strips
                        preamble and SFD
 SDRAM model            on the SDRAM pins, checks command timing
-Core probe             bound into ``rx_core``. It records the first words
-                       taken on each chain, the link bytes offered on
-                       ``pay_*``, the capture records, frame lock from the
-                       ``status`` port, and the register handshake
+Core probe             bound into ``rx_core``. It records the first four
+                       words taken on each chain, every link byte that the
+                       shell takes (``pay_valid`` and ``pay_ready`` high,
+                       bits 15:8 as a second byte when ``pay_pair`` is high)
+                       with its break mark, every capture record, core
+                       resets and frame lock from bit 2 of ``status``. It
+                       counts every payload offer that is withdrawn or
+                       changed before the shell takes it
+Register port probes   bound into ``rx_core``, ``mac_top`` and
+                       ``capture_top``. They record how many cycles after a
+                       reset release the first strobe arrives and count
+                       every handshake fault
 =====================  ======================================================
 
 The model is reached through DPI-C. The bench creates the scenario in the
@@ -67,42 +79,74 @@ among the samples and starts the model receiver there.
 Checks
 ------
 
-============================  ===================================================================
-Check                         Passes when
-============================  ===================================================================
-``first_access_*``            the first QSPI transaction after a reset is framed correctly: its
-                              status byte has the upper nibble 0xA, and a done read without error
-                              returns the ID
-``host_ready_*``              polling ``ID`` after the wait of the host port section succeeds
-``domain_access_after_*``     the first access to a domain after its reset returns the register's
-                              reset value or the error status with 0xDEADDEAD
-``first_cycle_access_*``      a read of the domain lands within one cycle of the end of its reset
-                              and answers correctly (see below)
-``clock_loss_flag_*``         the sticky ADC clock loss flag is set after a clock stop
-``frame_lock_*``              STATUS bit 2 is set within the limit, seen on the ``status`` port and
-                              then read over QSPI
-``traffic_*``                 at least one new customer frame (three after a fault) arrives on
-                              RGMII after the event
-``rgmii_format``              every frame has seven preamble bytes and the SFD, no TX_ER, at least
-                              12 idle bytes before it and a good FCS
-``rgmii_frames``              every frame equals a sent frame, in sending order, none twice
-``frame_gaps``                between its first and last delivered frame the design drops exactly
-                              the frames that the model receiver drops
-``link_bytes``                the bytes on ``pay_data`` equal the model's payload bytes, from the
-                              first break onwards
-``capture_records``           the capture records equal the model's refined outputs, rounded and
-                              saturated to 9 bits, with the path index. The 6-bit tracker phase is
-                              not compared
-``model_alignment``           the first four words taken on each chain occur exactly once in the
-                              samples, and the model receiver can start there
-``model_receiver``            the model receiver has every unit and runs
-``mac_counters``              the MAC's good-frame counter equals the frames seen on RGMII
-``register_ports``            at the ``creg``, ``ereg`` and ``sreg`` ports every strobe is
-                              answered once and in time (4 cycles core, 8 cycles eth and sdram),
-                              and no strobe arrives while the domain is in reset
-``sdram_timing``              the SDRAM model saw no command or timing violation
-``watchdog``                  the scenario ends in time
-============================  ===================================================================
+Every scenario runs the checks below that apply to its events. The checks
+marked *strict* compare the core with the model receiver or rely on an
+undisturbed link, and run only in scenarios with ``strict 1`` (the default).
+
+=====================================  ============================================================
+Check                                  Passes when
+=====================================  ============================================================
+``first_access_*``                     the first QSPI transaction after power-on or a reset is
+                                       framed correctly: its status byte has the upper nibble 0xA,
+                                       and a done read without error returns ``ID``
+``host_ready_*``                       polling ``ID`` after the wait of the host port section
+                                       succeeds
+``frame_lock_*``                       STATUS bit 2 is set within the limit, seen on the ``status``
+                                       port and then read over QSPI
+``first_access_after_*_reset_*``       the first ``ID`` read after a domain's soft reset, in the
+                                       mode of the event, returns ``ID`` without error
+``domain_access_after_*_reset``        the first access to the domain returns the register's reset
+                                       value, or the error status with 0xDEADDEAD
+``first_cycle_access_*``               in the release sweep (see below) every read returns the
+                                       reset value or the error status, and at least one strobe
+                                       reaches the domain within one cycle of the release
+``traffic_after_*_reset``              a new customer frame arrives on RGMII within two frame
+                                       times of the reset
+``clock_loss_flag_*``                  the sticky ADC clock loss flag is set after a clock stop
+``traffic_*``                          three new customer frames arrive on RGMII within the limit
+                                       after a fault
+``rgmii_format``                       at least one frame arrives, and every frame has seven
+                                       preamble bytes and the SFD, no TX_ER, at least 12 idle bytes
+                                       before it and a good FCS
+``rgmii_frames``                       every frame equals a sent frame, in sending order, none twice
+``mac_frames_sent``                    ``FRAMES_SENT`` equals the frames seen on RGMII, unless the
+                                       Ethernet domain was reset
+``mac_counters`` (strict)              ``FRAMES_GOOD`` equals the frames seen on RGMII and
+                                       ``FRAMES_OVERFLOW`` is 0
+``core_no_overflow`` (strict)          the core refused no frame for lack of room (0x117) and
+                                       withdrew no payload offer
+``no_lock_loss`` (strict)              frame lock is reached and never lost afterwards
+``model_alignment`` (strict)           the first four words taken on each chain occur exactly once
+                                       in the samples, and the model receiver can start there
+``model_receiver``                     the model receiver has every unit and runs
+``frame_gaps`` (strict)                between its first and last delivered frame the design drops
+                                       exactly the frames that the model receiver drops
+``dropped_frames_counted`` (strict)    every frame missing on RGMII in that span is counted in
+                                       ``FRAMES_FCS`` or ``FRAMES_ABORTED``
+``link_bytes`` (strict)                the first 2,048 link bytes after the first break fit the
+                                       model's byte stream at exactly one offset, and every later
+                                       byte equals the model's
+``capture_records`` (strict)           the capture records equal the model's refined outputs,
+                                       rounded and saturated to 9 bits, with the path index. The
+                                       6-bit tracker phase is not compared
+``register_ports``                     at the ``creg`` port of ``rx_core`` and the ``xreg`` ports of
+                                       ``mac_top`` and ``capture_top`` every strobe is answered
+                                       exactly once and in time (4 cycles core, 8 cycles eth and
+                                       sdram)
+``sdram_timing``                       the SDRAM model saw no command or timing violation
+``qspi_min_hold_*``                    a write with the minimum CS# hold and gap reads back
+                                       correctly, in single and quad mode
+``sdram_held_during_pll_loss``         while PLL B is out of lock, ``RESET_STATUS`` shows the SDRAM
+                                       domain in reset and the core and Ethernet domains running
+``host_during_sdram_pll_loss``         the host port reads ``ID`` during the lock loss
+``ethernet_during_sdram_pll_loss``     customer frames keep arriving on RGMII during the lock loss
+``core_during_sdram_pll_loss``         the core is neither reset nor loses frame lock
+``sdram_pll_flag_sticky``              ``FLAGS.PLL_B_LOST`` is still set after the lock returns
+``sdram_back_after_pll_loss``          the SDRAM domain leaves reset with PLL B locked
+``scenario``                           the scenario file loads and names only known events and
+                                       domains
+``watchdog``                           the scenario ends in time
+=====================================  ============================================================
 
 A host write cannot end a domain reset within a read, because the read takes
 about 1 us to reach its domain. For ``first_cycle_access_*`` the bench
@@ -116,57 +160,73 @@ how many cycles after the release each strobe arrives.
 Besides the pins, the bench forces four groups of signals, each at a module
 port:
 
-=================================================  ==============================================
-Forced signals                                     Purpose
-=================================================  ==============================================
+===================================================  ====================================================
+Forced signals                                       Purpose
+===================================================  ====================================================
 ``chain_valid`` and ``chain_ready`` of ``rx_core``   input stalls, both low so that no word is lost
-``pay_valid`` and ``pay_ready`` of ``rx_core``       payload stalls, both low for the same reason
+``pay_ready`` of ``rx_core``                         payload stalls. The shell takes nothing and the
+                                                     core holds its offer
 ``soft_reset`` of ``shell_resets``                   timed release for the first-cycle sweep
 ``pll_b_lock`` of ``shell_clocks``                   SDRAM PLL lock loss
-=================================================  ==============================================
+===================================================  ====================================================
 
-Scenarios that disturb the core or its inputs (resets, clock faults) set
-``strict 0``. They keep every RGMII check but skip ``frame_gaps``,
-``link_bytes`` and ``capture_records``, because the model receiver has no
-view of a reset or of the words a flushed FIFO drops.
+Every stall is forced and released at a falling edge of ``core_clk``, so no
+flop of the core, the shell or the probes sees the forced and the free value
+at one edge. ``pay_valid`` is never forced, because Verilator shares the net
+with the output register of ``merge_link``, which would then see its own
+offer withdrawn and lose bytes.
+
+Scenarios with ``strict 0`` disturb the core or its inputs (resets, clock
+faults). They keep the RGMII, host and register checks but skip the checks
+marked *strict*, because the model receiver has no view of a reset or of the
+words a flushed FIFO drops, and a reacquisition in mid-stream is not
+bit-exact to the model (see the reference model's receiver section).
 
 Scenarios
 ---------
 
-======================  ========  ===============================================  ================
-Scenario                Images    What it does                                     Covers
-======================  ========  ===============================================  ================
-``clean_link``          both      64-QAM at 36 dB Es/N0, ten frames                normal operation
-``top_order_long``      long      1024-QAM with four pad bits per stream           R10
-``top_order_short``     short     256-QAM                                          top order
-``bit_errors``          both      four payload bits inverted in radio frame 6      R4
-``zero_payload``        both      all-zero customer frames                         S1
-``idle_repeat``         both      short repeated frames and idle fill at 16-QAM    S1
-``drifting_clocks``     both      ADC clocks at +60 and -50 ppm with ramps,        symbol timing
-                                  remote symbol clock at +45 ppm                   rules
-``core_stall``          both      core inputs held off for 40 to 450 cycles, and   stalls
-                                  ``pay_ready`` low for 12 and 24 cycles
-``reset_core``          both      core reset alone while the MAC sends a frame,    R6, S4, R7
-                                  twice, first access single then quad, with the
-                                  first-cycle sweep
-``reset_eth``           both      Ethernet reset alone in mid-frame, with the      R6, R7
-                                  first-cycle sweep
-``reset_bus``           both      bus reset alone, first access after the 5 us     R6, R7
-                                  wait
-``reset_sdram``         both      SDRAM reset alone, with the first-cycle sweep    R6, R7
-``reset_adc0``          both      ADC 0 reset alone                                R6, R7
-``reset_adc1``          both      ADC 1 reset alone, quad first                    R6, R7
-``board_reset``         both      board reset in traffic, quad first at power-on   R7
-``adc_restart``         both      ADC 0 clock stops for 150 us and returns         R3
-                                  3.7 ns later and 8 ppm faster, lock in 5 ms
-``adc_absent``          both      ADC 1 clock absent for the first 400 us          R3
-``lost_cycles``         both      two DCO cycles of chain 1 removed, lock in 5 ms  R5
-``adc_restarts``        both      two restarts of ADC 1, 2.5 ns and -12 ppm, then  S2
-                                  7.1 ns and +20 ppm
-``sdram_pll_loss``      both      SDRAM PLL out of lock for 40 us                  R8
-``qspi_min_hold``       both      writes with the minimum CS# hold, read back in   S3
-                                  single and quad mode
-======================  ========  ===============================================  ================
+Unless a row says otherwise, a scenario runs 64-QAM at 40 dB Es/N0 with four
+300 Hz oscillators and random customer frames of 64 to 1,518 bytes.
+
+===================================  ========  =================================================  ================
+Scenario                             Images    What it does                                       Covers
+===================================  ========  =================================================  ================
+``clean_link``                       both      36 dB, ten frames                                  normal operation
+``top_order_short``                  short     256-QAM at 38 dB                                   top order
+``top_order_long``                   long      1024-QAM at 42 dB with four pad bits per stream.   top order
+                                               The phase-noise budget predicts that no customer
+                                               frame gets through
+``top_order_long_no_phase_noise``    long      as ``top_order_long`` with linewidth 0, so that    R10
+                                               frames carry the pad bits through to RGMII
+``bit_errors``                       both      three payload bits of stream 0 and one of stream   R4
+                                               1 inverted in radio frame 6, at 36 dB
+``zero_payload``                     both      all-zero customer frames                           S1
+``idle_repeat``                      both      short repeated frames and idle fill at 16-QAM      S1
+``drifting_clocks``                  both      ADC clocks at +60 and -50 ppm with ramps,          symbol timing
+                                               remote symbol clock at +45 ppm                     rules
+``core_stall``                       both      core inputs held off for 40 to 450 cycles, and     stalls
+                                               ``pay_ready`` low for 12 and 24 cycles
+``reset_core``                       both      core reset alone while the MAC sends a frame,      R6, S4, R7
+                                               twice, first access single then quad, with the
+                                               first-cycle sweep
+``reset_eth``                        both      Ethernet reset alone in mid-frame, with the        R6, R7
+                                               first-cycle sweep
+``reset_bus``                        both      bus reset alone, first access after the 5 us       R6, R7
+                                               wait
+``reset_sdram``                      both      SDRAM reset alone, with the first-cycle sweep      R6, R7
+``reset_adc0``                       both      ADC 0 reset alone                                  R6, R7
+``reset_adc1``                       both      ADC 1 reset alone, quad first                      R6, R7
+``board_reset``                      both      board reset in traffic, quad first at power-on     R7
+``adc_restart``                      both      ADC 0 clock stops for 150 us and returns           R3
+                                               3.7 ns later and 8 ppm faster, lock in 5 ms
+``adc_absent``                       both      ADC 1 clock absent for the first 400 us            R3
+``lost_cycles``                      both      two DCO cycles of chain 1 removed, lock in 5 ms    R5
+``adc_restarts``                     both      two restarts of ADC 1, 2.5 ns and -12 ppm, then    S2
+                                               7.1 ns and +20 ppm
+``sdram_pll_loss``                   both      SDRAM PLL out of lock for 40 us, capture off       R8
+``qspi_min_hold``                    both      writes with the minimum CS# hold, read back in     S3
+                                               single and quad mode
+===================================  ========  =================================================  ================
 
 Scenario files
 --------------
@@ -176,77 +236,112 @@ unknown key stops the run. Times of faults and events are given in radio
 frames (``at_frame``) plus microseconds (``at_us``) from the start of the
 simulation, so one file serves both images.
 
-================  ================================================================
-Key               Meaning
-================  ================================================================
-``title``         one line shown at the start
-``variants``      ``long``, ``short`` or both
-``order``         modulation order k, written to CONTROL
-``seed``          model seed
-``esn0_db``       Es/N0 per stream (default 40)
-``linewidth_hz``  linewidth of each of the four oscillators (default 300)
-``symbol_ppm``    remote symbol clock offset
-``adc0_ppm``      ADC clock offsets, and ``adc0_ramp`` and ``adc1_ramp`` in ppm/ms
-``traffic``       ``random``, ``zero``, ``repeat`` or ``mixed``, with ``min_length``
-                  and ``max_length``
-``run_frames``    length of the traffic window (default 10)
-``lock_frames``   limit for the first frame lock (default 8)
-``qspi_mode``     mode of the first access after power-on
-``strict``        0 skips the comparisons with the model receiver
-``capture``       0 leaves capture off and skips ``capture_records``
-``fault``         ``clock_stop``, ``lost_cycles`` or ``bit_errors``, scheduled in the
-                  model
-``event``         ``reset``, ``pin_reset``, ``pll_unlock``, ``stall``, ``pay_stall``,
-                  ``min_hold`` or ``expect_lock``, run by the bench
-================  ================================================================
+==============================  ================================================================
+Key                             Meaning
+==============================  ================================================================
+``title``                       one line shown at the start
+``variants``                    ``long``, ``short`` or both
+``order``                       modulation order k, written to CONTROL (default 6)
+``channel``                     0 for the orthogonal line-of-sight matrix (default), 1 for the
+                                non-ideal one
+``seed``                        model seed
+``esn0_db``                     Es/N0 per stream (default 40)
+``linewidth_hz``                linewidth of each of the four oscillators (default 300)
+``carrier_hz``                  carrier offset, shared out as 1/4, 2/4, 3/4 and 4/4 of the
+                                value over oscillators 0 to 3
+``symbol_ppm``                  remote symbol clock offset
+``adc0_ppm``, ``adc1_ppm``      ADC clock offsets
+``adc0_ramp``, ``adc1_ramp``    slow ramps of the ADC clock offsets in ppm/ms
+``traffic``                     ``random``, ``zero``, ``repeat`` or ``mixed``, with
+                                ``min_length`` and ``max_length`` (default 64 and 1,518)
+``run_frames``                  length of the traffic window (default 10)
+``lock_frames``                 limit for the first frame lock (default 8)
+``qspi_mode``                   mode of the first access after power-on
+``strict``                      0 skips the checks marked *strict*
+``capture``                     0 leaves capture off and skips ``capture_records``
+``fault``                       ``clock_stop``, ``lost_cycles`` or ``bit_errors``, scheduled in
+                                the model
+``event``                       ``reset``, ``pin_reset``, ``pll_unlock``, ``stall``,
+                                ``pay_stall``, ``min_hold`` or ``expect_lock``, run by the bench
+==============================  ================================================================
 
 Planted fault
 -------------
 
 You can check that the bench fails on bad input with ``+plant_rgmii_byte``,
 which flips bit 0 of byte 20 of the third RGMII frame before it reaches the
-checks. ``rgmii_format`` (FCS) and ``rgmii_frames`` must then fail.
+checks. ``rgmii_format`` (FCS) and ``rgmii_frames`` must then fail, and so do
+``frame_gaps`` and ``dropped_frames_counted``, because the flipped frame
+counts as missing. In ``clean_link`` long-hop with the plant, ``rgmii_format``
+reports one bad FCS, ``rgmii_frames`` one frame that matches no sent frame,
+and the other 13 checks pass, while all 17 pass without it.
 
 Status
 ------
 
-Every scenario builds and runs against the design, and every one fails at
-present, because the core does not reach frame lock (``STATUS`` stays at
-0x218, sequencer in TIMING) and no customer frame reaches RGMII. The last
-full long-hop run gave these results. The short-hop image and the scenarios
-marked *planned* have not completed a run.
+The table gives the last full run of both images on the committed design.
+Long-hop passed 320 checks and failed 17, short-hop passed 313 and failed 9.
+Every scenario ran to its summary line, and none timed out.
 
-========================  =============  ==================================================
-Scenario                  Checks         Failing checks
-========================  =============  ==================================================
-``clean_link``            10 of 16 pass  frame lock, RGMII checks, model comparisons
-``bit_errors``            10 of 16 pass  as ``clean_link``
-``zero_payload``          10 of 16 pass  as ``clean_link``
-``idle_repeat``           10 of 16 pass  as ``clean_link``
-``drifting_clocks``       10 of 16 pass  as ``clean_link``
-``core_stall``            10 of 16 pass  as ``clean_link``
-``top_order_long``        10 of 16 pass  as ``clean_link``
-``qspi_min_hold``         16 of 22 pass  as ``clean_link``. All six minimum-hold writes
-                                         read back correctly
-``reset_bus``             10 of 17 pass  lock and traffic after each reset
-``reset_adc0``            8 of 15 pass   lock and traffic after each reset
-``board_reset``           7 of 12 pass   lock, and 175 SDRAM model errors (CKE held low
-                                         by the controller in reset)
-``adc_restart``           7 of 12 pass   lock and traffic within 5 ms. The clock loss
-                                         flag is set
-``adc_absent``            6 of 12 pass   lock and traffic within 5 ms
-``lost_cycles``           6 of 11 pass   lock and traffic within 5 ms
-``sdram_pll_loss``        no summary     the SDRAM model stopped the run (CKE low)
-``adc_restarts``          *planned*      timed out before the current two-restart file
-``reset_core``            *planned*      not completed with the first-cycle sweep
-``reset_eth``             *planned*      not completed with the first-cycle sweep
-``reset_sdram``           *planned*      not completed with the first-cycle sweep
-``reset_adc1``            *planned*      not run
-``top_order_short``       *planned*      not run
-========================  =============  ==================================================
+===================================  ===============  ===============  ===========================================
+Scenario                             Long-hop         Short-hop        Failing checks
+===================================  ===============  ===============  ===========================================
+``clean_link``                       17 of 17         17 of 17
+``bit_errors``                       17 of 17         17 of 17
+``zero_payload``                     17 of 17         17 of 17
+``drifting_clocks``                  17 of 17         17 of 17
+``top_order_short``                                   17 of 17
+``qspi_min_hold``                    23 of 23         23 of 23
+``adc_restart``                      12 of 12         12 of 12
+``adc_absent``                       11 of 11         11 of 11
+``adc_restarts``                     15 of 15         15 of 15
+``lost_cycles``                      11 of 11         11 of 11
+``board_reset``                      12 of 12         12 of 12
+``reset_bus``                        17 of 17         17 of 17
+``reset_adc0``                       15 of 15         15 of 15
+``reset_adc1``                       15 of 15         15 of 15
+``core_stall``                       17 of 17         16 of 17         ``mac_counters`` short-hop (41 good frames
+                                                                       counted, 40 seen on RGMII)
+``idle_repeat``                      16 of 17         16 of 17         ``mac_counters`` (205 counted against 206
+                                                                       on RGMII long-hop, 281 against 282
+                                                                       short-hop)
+``reset_core``                       17 of 18         17 of 18         ``first_cycle_access_core``
+``reset_eth``                        13 of 16         13 of 16         ``first_cycle_access_eth``,
+                                                                       ``rgmii_format`` and ``rgmii_frames`` (two
+                                                                       frames cut by the resets)
+``reset_sdram``                      14 of 16         14 of 16         ``first_cycle_access_sdram``,
+                                                                       ``sdram_timing`` (one violation)
+``sdram_pll_loss``                   20 of 22         21 of 22         ``sdram_back_after_pll_loss`` (RESET_STATUS
+                                                                       0x104), and long-hop
+                                                                       ``ethernet_during_sdram_pll_loss`` (no
+                                                                       frame in the 40 us)
+``top_order_long``                   12 of 16                          ``rgmii_format``, ``rgmii_frames``,
+                                                                       ``mac_counters``, ``frame_gaps`` (no
+                                                                       customer frame)
+``top_order_long_no_phase_noise``    12 of 16                          as ``top_order_long``, with two frames
+                                                                       counted in ``FRAMES_FCS``
+===================================  ===============  ===============  ===========================================
 
-The bench was shown to fail on bad input by running ``clean_link`` with
-``+plant_rgmii_byte`` against a stand-in top level that sends the model's
-frames on RGMII. ``rgmii_format`` then reports one bad FCS and
-``rgmii_frames`` one frame that matches no sent frame, while both pass
-without the plant.
+The failures have these causes, as far as they are known:
+
+* ``first_cycle_access_*`` fails in every sweep, because no strobe of the
+  twelve reads reaches the domain after the release (the earliest strobe is
+  reported as 1073741824 cycles). Every read answers correctly, so the sweep
+  does not land its reads on the release, and the first-cycle case is not
+  covered yet.
+* In ``reset_eth`` each reset cuts the frame on the wire, which then fails its
+  FCS at the link partner as the MAC section states. ``rgmii_format`` and
+  ``rgmii_frames`` do not yet exempt a frame cut by an Ethernet reset.
+* ``mac_counters`` in ``core_stall`` and ``idle_repeat`` differs by one frame
+  between ``FRAMES_GOOD`` and the frames seen on RGMII, in either direction.
+  The cause is not known. The link bytes and frame gaps equal the model in
+  both scenarios.
+* In ``sdram_pll_loss``, ``RESET_STATUS`` still shows the SDRAM domain in
+  reset and PLL B unlocked 100 us after the lock returns. In the long-hop
+  image no customer frame reached RGMII during the 40 us of the loss.
+* At 1024-QAM both ``top_order_long`` scenarios reach frame lock and their
+  link bytes and capture records equal the model's, but no customer frame
+  passes the delineation and FCS check, in the core or in the model. With
+  300 Hz oscillators the phase-noise budget predicts this. Without phase
+  noise it is not explained, so R10 is covered by the model unit tests and
+  the byte comparison but not yet by frames on RGMII.

@@ -43,7 +43,8 @@ Bits     STATUS
 9        equalizer and tracker held
 10       equalizer in training mode
 13:12    histogram clear in progress, stream 1 and 0
-23:16    current order of the last good header, next order in bits 23:20
+19:16    current order of the last good header of stream 0
+23:20    next order of that header
 =======  ===================================================================
 
 =====  =======================================================
@@ -88,16 +89,10 @@ Address  Name          Mode  Fields                                             
 =======  ============  ====  =======================================================  ===========
 
 The reset values are the settings of the reference model's receiver, so the
-core works out of reset without any host write. The timing loop runs at
-proportional shift 2 and integral shift 14, and the header threshold is 96
-(1.5 times the window energy), because 48 lets the correlators fire on
-payload and misalign the chains. The tracker runs at proportional shift 4,
-integral shift 13 and estimate shift 1, and the LMS step shift is 0. The
-TIMING time is 37 ticks (505 us) in the long-hop image and 18 ticks (246 us)
-in the short-hop image, about 12,000 symbols in either, because a timing loop
-can still slip a symbol 10,000 symbols after its restart. A slip after the
-alignment shows as a chain disagreement at the next header and costs a whole
-new acquisition.
+core works out of reset at QPSK without any host write. The timing recovery
+section gives the reasons for the timing loop and threshold values, and the
+acquisition sequencer section those for the state times. The tracker and LMS
+values were chosen by BER runs of the assembled receiver.
 
 Default taps
 ~~~~~~~~~~~~

@@ -106,9 +106,9 @@ any        ``drop_lock``, or a symbol with ``in_frame`` low        HUNT
 =========  =====================================================  =========
 
 Lock therefore follows two good headers of consecutive frames. You can widen
-or narrow the sync check with ``sync_tolerance`` (FRAME_SYNC register). While in LOCK,
-a bad header advances the frame counter by one, so the descrambler of that
-frame still gets the right seed. A good header whose order differs from the
+or narrow the sync check with ``sync_tolerance`` (``FRAME_SYNC``). While in
+LOCK, a bad header advances the frame counter by one, so the descrambler of
+that frame still gets the right seed. A good header whose order differs from the
 register raises ``header_mismatch``, and the frame is not admitted, because
 the payload length of the two ends would differ.
 
@@ -153,15 +153,15 @@ After a reset the first byte is also preceded by a break.
 
 A payload byte is written only while its FIFO has two free entries, so the end
 mark always fits. A byte that finds no room is dropped with the rest of its
-stream frame, and the frame ends with an abort flag. This happens only if you hold ``pay_ready`` low for longer
-than the stall figures below allow.
+stream frame, and the frame ends with an abort flag. This happens only if
+you hold ``pay_ready`` low for longer than the stall figures below allow.
 
 Each stream FIFO keeps its entries in two banks, alternating on every
 write, so the merge can take the two oldest entries in one clock. It forwards
 two bytes per transfer (``pay_pair`` high) whenever the two oldest entries of
 the stream it serves are both bytes, and one byte otherwise. A mark takes a
 clock of its own and no transfer. The port then carries up to 150 MB/s, well
-above the 95.4 MB/s (1.27 bytes per clock) that both streams need in the
+above the 95.3 MB/s (1.27 bytes per clock) that both streams need in the
 short-hop image at 256-QAM.
 
 The FIFO depths follow from the peak pacing of each image. Stream 0 is
@@ -286,10 +286,12 @@ Short-hop   0.1 + 0.25 + 0.08 + 2 x 0.082 + 3 x 0.082 ms          0.84 ms
 Both are inside the 5 ms limit. A round that times out in LOCK costs at most
 1.85 ms (long-hop), so one retry still fits.
 
-The TIMING time (the short-hop value in parentheses) and the training frames
-are register defaults, not measured convergence times of the timing loop and
-the equalizer. The equalizer
-restarts from the initial taps, which the core loads for the register order
-unless you write your own (see the core registers), so the training starts
-close to the orthogonal channel. The scenarios of the top-level testbench
-decide whether the defaults hold.
+The TIMING time (the short-hop value in parentheses) gives the timing loops
+about 12,000 symbols in either image, because a timing loop can still slip a
+symbol 10,000 symbols after its restart. A slip after the alignment shows as
+a chain disagreement at the next header and costs a whole new acquisition.
+The training frames are a register default, not a measured convergence time
+of the equalizer. The equalizer restarts from the initial taps, which the
+core loads for the register order unless you write your own (see the core
+registers), so the training starts close to the orthogonal channel. The
+scenarios of the top-level testbench decide whether the defaults hold.

@@ -96,14 +96,18 @@ Table values into the phase queue or the rotator              9          10
 ============================================================  =========  =========
 
 The loop latency is therefore 9 clocks (short-hop) and 10 clocks (long-hop).
-Both fit the 10 clocks that D symbols take at the densest pacing. In the
-long-hop image the phase of symbol n + D can arrive in the same clock as the
-symbol itself, and a bypass then feeds the table output straight to the
-rotator. The short-hop phase is always at least a clock early, so that image
-has no bypass. The detector multipliers take the error straight into their
-input registers and have no output register, so their products and the
-difference share one clock. That makes room for the projection without a
-further clock.
+Both fit the 10 clocks that D symbols take at the densest pacing. The rotator
+operands are read from the phase queue one clock before the load, and a phase
+written in that clock is passed straight through. In the long-hop image the
+phase of symbol n + D can also arrive in the same clock as the symbol itself,
+and a second bypass then feeds the table output straight to the rotator. The
+short-hop phase is always at least a clock early, so that image has no second
+bypass. The detector multipliers take the error straight into their input
+registers and have no output register, so their products and the difference
+share one clock. That makes room for the projection without a further clock.
+The error into the detector multipliers is one subtraction of the masked box
+value from a minuend that is chosen a clock ahead, and both are zero for a
+symbol that does not update.
 
 The rotator and path filter multipliers use both the input and the output
 registers of their MULT18X18D, so the rotator operands and the path filter
@@ -122,6 +126,48 @@ densest pattern in both images and measures both margins. It fails if a
 long-hop phase arrives after its symbol, if a short-hop phase arrives less
 than a clock ahead of its symbol, or if less than 1 clock of the LMS margin is
 left.
+
+Storage
+^^^^^^^
+
+Every symbol takes a slot, its count since the restart modulo 16, as it
+enters the path filters. Its side information (index, frame timing, order,
+reference, update and freeze) is written once into small tables under that
+slot and read by slot where a stage needs it, so only the slot travels down
+the pipeline. A slot is held from the entry to the last read for 13 clocks
+(short-hop) or 15 clocks (long-hop). Symbol n + 16 enters at least 21 clocks
+(short-hop) or 42 clocks (long-hop) after symbol n under the pacing rule, so
+a slot is never reused while it is held.
+
+Stores that are read at a moving slot are held in RAM, where the read costs
+no multiplexer. Plain delay lines (regressor history, moving-sum histories,
+pipeline registers) stay in flip-flops. The distributed RAM cannot be
+cleared, so the phase queue and the sign store have a flag per slot that
+makes a slot not written since the restart read as the zero phase or as no
+update.
+
+=========================  ==============  ===============================================
+Store                      Kind            Contents
+=========================  ==============  ===============================================
+Phase queue                distributed     three copies, one per read: rotator operands
+                                           (theta, cos, sin), LMS quadrant and sign bits,
+                                           theta for the monitor and the estimate
+Sign store                 distributed     LMS sign bits per slot, with a flag per slot
+                                           for the update
+Side information           distributed     one copy per read
+Refinement store           block (5)       path outputs and tag, 32 symbols, read a clock
+                                           early and registered in the fabric
+Monitor line               block (7)       in-loop outputs and tentative decisions, read
+                                           two clocks after the write and registered in
+                                           the fabric
+LMS sign products          block (8)       every product of a 6-bit error and a 4-bit
+                                           table value, two reads per block
+=========================  ==============  ===============================================
+
+The reset ``rst_n`` clears data registers synchronously together with
+``restart``, and clears the valid bits, counters and flags asynchronously.
+The core reset is held for at least two ``core_clk`` edges, which is enough
+for the synchronous clear.
 
 Refinement
 ^^^^^^^^^^
@@ -217,8 +263,8 @@ Multipliers
 ^^^^^^^^^^^
 
 Every product of two data values is an 18 x 18 signed MULT18X18D. The LMS
-sign products (6-bit error by 4-bit table value) are shift-and-add terms in
-the fabric.
+sign products (6-bit error by 4-bit table value) are read from tables in
+block RAM.
 
 ===============================  =============================  ======  ======
 Part                             Short-hop / long-hop use       Short   Long

@@ -20,26 +20,28 @@ saturation.
 Unit boundaries
 ~~~~~~~~~~~~~~~
 
-==========================  ==========================================  ========
-Bus                         Format                                      Rate
-==========================  ==========================================  ========
-ADC word (shell)            ``{q1,i1,q0,i0}``, 4 x 12 bit, sample 0      one word per two
-                            first in time                               ADC samples
-Corrected word (shell out)  same packing, 4 x 12 bit                    <= 1 per clock
-Matched-filter output       complex, 2 x 16 bit, one T/2 sample         two per word
-Timing-recovery output      two complex 2 x 16 bit samples per symbol:  one per remote
-                            ``on`` (on-time) and ``mid`` (half a         symbol
-                            symbol later), tagged with chain header hits
-Equalizer input             both chains' ``on`` and ``mid``, symbol      paced (see below)
-                            index in frame (12 bit), frame-timing flag
-Path outputs, stream        complex, 2 x 18 bit                         per symbol
-outputs, refined outputs
-Phase                       16 bit, full circle = 2^16                   per symbol
-Decisions                   symbol bits (10 bit, MSB first in time)      per symbol
-                            and point (2 x 18 bit)
-Payload to shell            bytes with a break strobe                    <= 1 per clock
-Capture record              44 bit (see the capture section)             per symbol
-==========================  ==========================================  ========
+==========================  ==============================================  =========================
+Bus                         Format                                          Rate
+==========================  ==============================================  =========================
+ADC word (shell)            ``{q1,i1,q0,i0}``, 4 x 12 bit, sample 0 first   one word per two ADC
+                            in time                                         samples
+Corrected word (shell out)  same packing, 4 x 12 bit                        at most one per clock
+Matched-filter output       complex, 2 x 16 bit, one T/2 sample             two per word
+Timing-recovery output      two complex 2 x 16 bit samples per symbol,      one per remote symbol
+                            ``on`` (on-time) and ``mid`` (half a symbol
+                            later), tagged with chain header hits
+Equalizer input             both chains' ``on`` and ``mid``, symbol index   paced (see the symbol
+                            in frame (12 bit), frame-timing flag            timing rules)
+Path and stream outputs     complex, 2 x 18 bit                             per symbol
+Refined outputs             complex, 2 x 18 bit                             per symbol
+Phase                       16 bit, full circle = 2^16                      per symbol
+Decisions                   symbol bits (10 bit, MSB first in time) and     per symbol
+                            point (2 x 18 bit)
+Payload to shell            one or two bytes with a break strobe            at most one transfer per
+                                                                            clock
+Capture record              44 bit (see the shell-to-core interface)        per refined symbol while
+                                                                            capture is enabled
+==========================  ==============================================  =========================
 
 Constellation scale
 ~~~~~~~~~~~~~~~~~~~

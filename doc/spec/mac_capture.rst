@@ -118,22 +118,21 @@ registers and capture registers sections.
 Requests that meet on one resource
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-=============================================  ==================================================
-Case                                           Outcome
-=============================================  ==================================================
-Host writes ``RB_ADDR`` while a capture is     Refused with the error status. The capture goes on
-armed or running                               undisturbed and the read-back FIFO stays empty
-Host reads ``RB_DATA`` while a capture is      Refused with the error status and read data 0
-armed or running, or when no word is ready
-Host arms a capture while a read-back is       Allowed. The read-back stops, its FIFO is emptied,
-running                                        and the capture starts at once
-Host arms a capture while one is running, or   Refused with the error status
-before the SDRAM is initialized
-Counter read while the counter increments      The read returns the value before or after the
-                                               increment. No count is lost
-Counter clear while the counter increments     The clear takes the count seen at the clear. An
-                                               increment in flight appears in the next read
-=============================================  ==================================================
+================================================================  ==================================================
+Case                                                              Outcome
+================================================================  ==================================================
+Host writes ``RB_ADDR`` while a capture is armed or running       Refused with the error status. The capture goes on
+                                                                  undisturbed and the read-back FIFO stays empty
+Host reads ``RB_DATA`` while a capture is armed or running        Refused with the error status and read data 0
+Host reads ``RB_DATA`` when no word is ready                      Refused with the error status and read data 0
+Host arms a capture while a read-back is running                  Allowed. The read-back stops, its FIFO is emptied,
+                                                                  and the capture starts at once
+Host arms a capture while one is running                          Refused with the error status
+Host arms a capture before the SDRAM is initialized               Refused with the error status
+================================================================  ==================================================
+
+The MAC registers and capture registers sections give the outcome when a
+counter is read or cleared while it counts.
 
 Payload path
 ~~~~~~~~~~~~

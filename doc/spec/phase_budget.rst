@@ -63,9 +63,13 @@ Smoother                                   8 + 8 sums      8 + 8 sums
 Refinement lag K (symbols)                 7               7
 Equalizer path filter                      4 taps, T/2     3 taps, T/2
 LMS delay D_LMS (symbols)                  7               12
-Matched filter                             33 taps, T/2    33 taps, T/2
-Matched filter coefficients                12 bit          12 bit
 =========================================  ==============  ==============
+
+The loop gains above are those of the study. The working setting of the
+tracker is the reset value of ``TRACKER_LOOP`` (see the core registers),
+which gives a loop gain of 2^-3 in both images, because at 2^-2 decision
+errors at 1024-QAM pulled the long-hop loop off for a few hundred symbols in
+the assembled receiver.
 
 The equalizer length is set by the multiplier budget of the plan. Three
 T/2-spaced taps on each of four paths cost 48 multipliers in the short-hop
@@ -75,11 +79,13 @@ filter only has to cover the residual of the matched filter, the interpolator
 error and a small channel dispersion, because line-of-sight hops have almost
 no multipath.
 
-The matched filter is a root-raised-cosine of roll-off 0.12 truncated to 33
-T/2-spaced taps. Against an ideal transmit filter it leaves a self-ISI of
--50.0 dB with 12-bit coefficients. A 25-tap filter gives -38 dB, and 41 or 49
-taps give no better than -48.5 dB, because 33 taps end near a zero crossing of
-the pulse. The filter is built from shift-and-add terms, so its length costs
+The matched filter length follows from plain truncation of the
+root-raised-cosine of roll-off 0.12. With exact coefficients, 25 T/2-spaced
+taps leave a self-ISI of -38 dB against an ideal transmit filter, 33 taps
+-50.2 dB, and 41 or 49 taps no better than -48.5 dB, because 33 taps end near
+a zero crossing of the pulse. The coefficients that the design uses, and the
+self-ISI that they leave, are given in the matched filter section of timing
+recovery. The filter is built from shift-and-add terms, so its length costs
 LUTs and no multipliers.
 
 Floor arithmetic
@@ -151,28 +157,23 @@ Known data, refined                 4.2e-5     1.4e-5     9.2e-6     7.3e-6
 Known data, least-squares refined   7.1e-7     0          0          0
 ==================================  =========  =========  =========  =========
 
-The floating-point receiver floors far above 1e-6 in both variants: at about
-8e-2 for 1024-QAM and 2.5e-3 for 256-QAM. The implementation-loss target
-stays at 0.5 dB at 1e-6. Because the floating-point receiver has no 1e-6
-point, ``make ber`` measures the loss at the lowest BER that the
-floating-point receiver reaches, and the release notes must list the target
-as not met.
+The decision-directed receiver of the study floors far above 1e-6 in both
+variants, at about 8e-2 for 1024-QAM and 2.5e-3 for 256-QAM. The
+implementation loss section below gives the floors of the assembled
+receiver.
 
 Alternatives tried
 ~~~~~~~~~~~~~~~~~~
 
-=============================================  ==========================  ==========================
-Alternative                                    1024-QAM, 44 dB             256-QAM, 44 dB
-=============================================  ==========================  ==========================
-Baseline, 8 + 8 sums, no projection            9.1e-2                      3.6e-3
-1. Least-squares smoother, 4 + 4 window,        9.0e-2                      3.7e-3
-   centre symbol excluded
-2. Second smoothing pass on refined decisions  8.7e-2                      3.4e-3
-   (1 and 2 together)
-3. Oscillator projection of the detector        8.5e-2                      2.6e-3
-   outputs and loop updates
-1, 2 and 3 together                            8.2e-2                      2.6e-3
-=============================================  ==========================  ==========================
+================================================================  ===============  ===============
+Alternative                                                       1024-QAM, 44 dB  256-QAM, 44 dB
+================================================================  ===============  ===============
+Baseline, 8 + 8 sums, no projection                               9.1e-2           3.6e-3
+Least-squares smoother, 4 + 4 window, centre symbol excluded      9.0e-2           3.7e-3
+Least-squares smoother and a second pass on refined decisions     8.7e-2           3.4e-3
+Oscillator projection of the detector outputs and loop updates    8.5e-2           2.6e-3
+All three together                                                8.2e-2           2.6e-3
+================================================================  ===============  ===============
 
 The best figures are 8.2e-2 (long-hop, 1024-QAM) and 2.6e-3 (short-hop,
 256-QAM) at 44 dB. The cause is the same in every case: with D = 4 and 8 the
@@ -180,7 +181,7 @@ in-loop decisions fail so often that the decision-directed detector no
 longer measures the phase, and no smoother can recover information that the
 detector did not deliver. The known-data rows show that the loop delay
 itself is not the limit once the detector has correct decisions. The
-projection (alternative 3) costs only adders and is part of the baseline.
+projection costs only adders and is part of the baseline.
 The equalizer and tracker apply it to the four detector outputs ahead of the
 loop gains, so it acts on the loop update and on the estimate that the
 smoother takes. It costs no loop clock, because the detector products and

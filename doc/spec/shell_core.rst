@@ -39,14 +39,19 @@ Port                  Width  Dir   Meaning
 ====================  =====  ====  =====================================================
 
 The payload port carries two bytes per clock because the short-hop link
-stream is 762 Mb/s, which is 1.27 bytes per ``core_clk``
-cycle and more than one byte per clock can carry.
+stream at 256-QAM (see the frame format) needs 1.27 bytes per ``core_clk``
+cycle, more than one byte per clock can carry.
 
 Capture record
 ~~~~~~~~~~~~~~
 
-The core emits one 44-bit record per symbol period while capture is enabled.
-At 50 MBd this is 2.2 Gb/s.
+While capture is enabled (CONTROL bit 5), the core emits one 44-bit record
+per refined symbol, in the clock after the refined output. Records therefore
+start only at training, with the refined output of frame index 0 of the
+trained alignment, because no pair reaches the equalizer before the restart
+that starts training (see the acquisition sequencer). They stop at every
+trigger of the sequencer and resume with the next training. At 50 MBd the
+records carry 2.2 Gb/s.
 
 =======  =====  ============================================================
 Bits     Width  Field
@@ -55,6 +60,9 @@ Bits     Width  Field
 34:26    9      stream 0 refined output, imaginary
 25:17    9      stream 1 refined output, real
 16:8     9      stream 1 refined output, imaginary
-7:6      2      path index p = n mod 4 (paths 00, 01, 10, 11 as ``ij``)
-5:0      6      tracker phase of path p, bits 15:10
+7:6      2      path index p, the symbol index n mod 4 (paths 00, 01, 10, 11
+                  as ``ij``)
+5:0      6      tracker phase of path p, bits 15:10 of ``mon_phase``. It is the
+                  phase of the newest in-loop symbol, about K symbols later
+                  than the refined output of the same record
 =======  =====  ============================================================

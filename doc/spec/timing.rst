@@ -46,6 +46,3 @@ given in the parameter package. With these rules every output value depends
 only on the input sample sequence and the register settings, never on the
 cycle at which a sample arrived, so the RTL stays bit-exact to the model under
 drifting clocks.
-
-.. include:: eq_tracker.rst
-.. include:: timing_recovery.rst
