@@ -16,7 +16,7 @@ CHECKS = [
     (r"^rtl/core/(mf_|tr_|hdr_|align_|mon_)", "unit-timing"),
     (r"^rtl/core/(fs_|dfm_|soft_|merge_|acq_)", "unit-frame"),
     (r"^rtl/shell/(pay_|gfp_|mac_|mdio|sdram_|capture_)", "unit-macsdram"),
-    (r"^rtl/", "tb-long"),
+    (r"^rtl/", "tb-long/clean_link"),
 ]
 
 

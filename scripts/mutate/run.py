@@ -28,6 +28,9 @@ def copy_design(target):
 def command_for(check):
     if check == "constraints":
         return [sys.executable, "scripts/check_constraints.py"]
+    if check.startswith("tb-") and "/" in check:
+        variant, case = check[len("tb-"):].split("/", 1)
+        return ["tb/run_top.sh", variant, case]
     return ["make", "--no-print-directory", check]
 
 
