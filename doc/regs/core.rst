@@ -108,15 +108,19 @@ the quarter turns of the cross paths itself, because its projection holds
 
 The core shifts every timing-recovery sample left by 3 bits and saturates it
 to 16 bits before the equalizer, because the matched filter leaves the ADC
-scale of about 488 RMS and a tap reaches at most 8. The tap
-``c_k = round(2^14 R_k / (sqrt(2) x 2^3 x 488))`` then scales the sum of the
+scale and a tap reaches at most 8. The tap
+``c_k = round(2^14 R_k / (sqrt(2) x 2^3 x 505))`` then scales the sum of the
 two paths of a stream to the constellation grid, where ``R_k`` is the RMS of
-the points of order k.
+the points of order k. The level of 505 RMS is the timing-recovery output
+measured in the model on the orthogonal channel (504 to 508 on both chains of
+both images). A tap 3 % too large moves the outer 1024-QAM points by about one
+decision distance, and the decision-directed LMS then needs several frames to
+recover.
 
 =====  =====  =====  =====  =====  =====  =====  =====  =====  =====
 k      2      3      4      5      6      7      8      9      10
 =====  =====  =====  =====  =====  =====  =====  =====  =====  =====
-c_k    68759  59547  76875  61979  78773  62572  79241  62719  79357
+c_k    66444  57543  74287  59892  76122  60465  76573  60608  76686
 =====  =====  =====  =====  =====  =====  =====  =====  =====  =====
 
 Event counters

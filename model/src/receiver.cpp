@@ -10,7 +10,7 @@ namespace {
 constexpr int64_t CORE_HZ = 75000000;
 
 // Complex RMS of the matched-filter output at the ADC back-off of the channel model
-constexpr double MF_RMS = 488;
+constexpr double MF_RMS = 505;
 
 int64_t core_clock_at(int64_t edge_ps) { return edge_ps * CORE_HZ / 1000000000000; }
 

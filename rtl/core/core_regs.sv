@@ -81,19 +81,19 @@ module core_regs #(
 
     // On-time tap of the orthogonal line-of-sight inverse for each order. It
     // scales the sum of both paths of a stream to the grid of the order at the
-    // matched-filter level of 488 RMS and the equalizer input shift of 3,
-    // 2^14 R_k / (sqrt(2) 2^3 488) rounded, with R_k the RMS of the points.
+    // matched-filter level of 505 RMS and the equalizer input shift of 3,
+    // 2^14 R_k / (sqrt(2) 2^3 505) rounded, with R_k the RMS of the points.
     function automatic logic [17:0] default_tap(input logic [3:0] k);
         case (k)
-            4'd2:    return 18'd68759;
-            4'd3:    return 18'd59547;
-            4'd4:    return 18'd76875;
-            4'd5:    return 18'd61979;
-            4'd6:    return 18'd78773;
-            4'd7:    return 18'd62572;
-            4'd8:    return 18'd79241;
-            4'd9:    return 18'd62719;
-            default: return 18'd79357;
+            4'd2:    return 18'd66444;
+            4'd3:    return 18'd57543;
+            4'd4:    return 18'd74287;
+            4'd5:    return 18'd59892;
+            4'd6:    return 18'd76122;
+            4'd7:    return 18'd60465;
+            4'd8:    return 18'd76573;
+            4'd9:    return 18'd60608;
+            default: return 18'd76686;
         endcase
     endfunction
 

@@ -120,7 +120,7 @@ module rx_core #(
     );
 
     // Raise the timing-recovery output to the equalizer input scale. The taps
-    // reach at most 8, and the matched filter leaves the ADC scale of about 488
+    // reach at most 8, and the matched filter leaves the ADC scale of about 505
     // RMS, so every sample is shifted left by 3 and saturated to 16 bits. The
     // register stage also lets a restart from the sequencer reach the
     // equalizer ahead of the first pair of a new alignment.

@@ -47,7 +47,7 @@ module tb_regs;
         real li = 2.0 ** ki;
         real lq = 2.0 ** kq;
         real rms = a * $sqrt((li * li - 1.0 + lq * lq - 1.0) / 3.0);
-        return 18'($rtoi(rms / ($sqrt(2.0) * 8.0 * 488.0) * 16384.0 + 0.5));
+        return 18'($rtoi(rms / ($sqrt(2.0) * 8.0 * 505.0) * 16384.0 + 0.5));
     endfunction
 
     // The four default taps of order k, in path order
