@@ -54,8 +54,12 @@ def main():
             io_paths.append((path["from"], path["to"], delay))
             continue
         pair = (clock_name(path["from"], table), clock_name(path["to"], table))
+        # Paths between the two edges of one clock are timed as setup paths, not crossings
+        if pair[0] == pair[1]:
+            continue
         measured[pair] = max(measured.get(pair, 0.0), delay)
     logged = {(clock_name(s[0], table), clock_name(s[1], table)) for s in summary if "<async>" not in s[:2]}
+    logged = {pair for pair in logged if pair[0] != pair[1]}
     if logged != set(measured):
         fail(f"the log summary and the JSON report disagree on the crossings: {sorted(logged ^ set(measured))}")
 
