@@ -66,3 +66,29 @@ Earlier runs on the way, all with the unit models of the time:
 | Tracker integral shift | 10 and 16 to 13 | 256-QAM, 40 dB, 300 Hz: 2.6e-2 and 3.5e-2 to 8e-3 |
 
 Not run: the full `make ber` plan with the committed tracker model to its end (it was stopped, since the quick plan already shows the failure), the long-hop no-phase-noise curve below 42 dB, the non-ideal channel, carrier offsets, and clock offsets.
+
+## Run at commit 52e1224
+
+`make ber` on a clean clone of commit `52e1224`, which holds the tracker's
+path-11 fix, the smoother of two 8-symbol sums and the default taps scaled to
+505 RMS. It took 428 s on 15 threads while other jobs shared the machine.
+
+| Curve | Float | Bit-exact | Loss |
+|---|---|---|---|
+| Long-hop 1024-QAM, no phase noise, BER 1e-6 | 39.22 dB | 39.61 dB | 0.40 dB |
+| Short-hop 256-QAM, no phase noise, BER 1e-6 | 33.26 dB | 33.28 dB | 0.02 dB |
+| Long-hop 1024-QAM, 300 Hz | floor 1.28e-1 to 1.47e-1 | floor 1.64e-1 to 1.69e-1 | no 1e-6 point |
+| Short-hop 256-QAM, 300 Hz | floor 3.2e-3 to 3.7e-3 | floor 4.8e-3 to 5.4e-3 | no 1e-6 point |
+
+```
+ber: long-hop, 1024-QAM, 0 Hz: at 1e-06, float 39.22 dB, fixed 39.61 dB, loss 0.40 dB
+ber: short-hop, 256-QAM, 0 Hz: at 1e-06, float 33.26 dB, fixed 33.28 dB, loss 0.02 dB
+ber: short-hop, 256-QAM, 300 Hz: at 6.38e-03 (twice the floating-point floor), float 31.48 dB, fixed 33.89 dB, loss 2.40 dB
+ber: FAILED, the loss target of 0.5 dB at 1e-06 with four 300 Hz oscillators is not met
+```
+
+The points on either side of the long-hop crossing hold 116 and 90 errors
+(bit-exact) and 106 and 33 (floating point), and the short-hop points above
+33 dB hold 32 errors or fewer, so those crossings rest partly on fewer than
+100 errors. With four 300 Hz oscillators neither receiver has a 1e-6 point,
+so the target is not met, as the phase-noise budget predicts.
