@@ -113,7 +113,9 @@ The rotator and path filter multipliers use both the input and the output
 registers of their MULT18X18D, so the rotator operands and the path filter
 regressors and taps are loaded straight into the multiplier blocks. Each path
 filter multiplier keeps a copy of its tap, which is loaded from the same next
-value as the tap accumulator.
+value as the tap accumulator. In the long-hop image the real part of each
+shared product is held in one register and read from there by the next
+adder, which relies on symbols being at least two clocks apart.
 
 The path filters take 6 clocks (short-hop) or 7 clocks (long-hop) from the
 input symbol to the path outputs, and the rotator operands are loaded one clock

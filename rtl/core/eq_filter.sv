@@ -3,8 +3,7 @@
 module eq_filter #(
     parameter bit SHORT_HOP = 1,
     parameter int TAPS = SHORT_HOP ? 3 : 4,
-    parameter int LMS_DELAY = 12,
-    parameter int META_BITS = 1
+    parameter int LMS_DELAY = 12
 ) (
     input  logic                      clk,
     input  logic                      rst_n,
@@ -19,7 +18,7 @@ module eq_filter #(
     input  logic [1:0][31:0]          in_on,
     input  logic [1:0][31:0]          in_mid,
     input  logic                      in_freeze,
-    input  logic [META_BITS-1:0]      in_meta,
+    output logic [3:0]                in_slot,
 
     input  logic                      sign_valid,
     input  logic [3:0]                sign_slot,
@@ -29,12 +28,11 @@ module eq_filter #(
     output logic                      p_valid,
     output logic [3:0][35:0]          p,
     output logic [3:0]                p_slot,
-    output logic [META_BITS-1:0]      p_meta
+    output logic [3:0]                p_slot_next
 );
 
     localparam int MULT_STAGES = SHORT_HOP ? 1 : 2;
     localparam int STAGES = 2 + MULT_STAGES + 3;
-    localparam int HISTORY = LMS_DELAY + 2;
     localparam int TAP_FRACTION = 14;
     localparam int OUT_SHIFT = 14;
 
@@ -54,50 +52,36 @@ module eq_filter #(
 
     logic [STAGES-1:0] valid_pipe;
 
-    // Stage 0: input registers and LMS history
+    // Stage 0: input registers
     logic [1:0][31:0] x_on, x_mid, x_on_prev, x_mid_prev;
-    logic [1:0][31:0] hist_on [HISTORY];
-    logic [1:0][31:0] hist_mid [HISTORY];
     logic [3:0]  count;
     logic        valid_0;
     logic [3:0]  slot_0;
+    logic        clear;
 
-    always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
+    assign clear = restart || !rst_n;
+
+    always_ff @(posedge clk) begin
+        if (clear) begin
             x_on <= '0;
             x_mid <= '0;
             x_on_prev <= '0;
             x_mid_prev <= '0;
-            for (int d = 0; d < HISTORY; d++) begin
-                hist_on[d] <= '0;
-                hist_mid[d] <= '0;
-            end
-            count <= '0;
-        end else if (restart) begin
-            x_on <= '0;
-            x_mid <= '0;
-            x_on_prev <= '0;
-            x_mid_prev <= '0;
-            for (int d = 0; d < HISTORY; d++) begin
-                hist_on[d] <= '0;
-                hist_mid[d] <= '0;
-            end
-            count <= '0;
         end else if (in_valid) begin
             x_on <= in_on;
             x_mid <= in_mid;
             x_on_prev <= x_on;
             x_mid_prev <= x_mid;
-            for (int j = 0; j < 2; j++) begin
-                hist_on[0][j] <= shift_sample(in_on[j], mu);
-                hist_mid[0][j] <= shift_sample(in_mid[j], mu);
-            end
-            for (int d = 1; d < HISTORY; d++) begin
-                hist_on[d] <= hist_on[d-1];
-                hist_mid[d] <= hist_mid[d-1];
-            end
-            count <= count + 4'd1;
         end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+            count <= '0;
+        else if (restart)
+            count <= '0;
+        else if (in_valid)
+            count <= count + 4'd1;
     end
 
     always_ff @(posedge clk or negedge rst_n) begin
@@ -111,38 +95,63 @@ module eq_filter #(
         slot_0 <= count;
     end
 
-    // Error signs from the loop, one slot per symbol
-    logic [8:0] sign_mem [16];
+    // LMS regressor history, cleared with the restart
+    logic [1:0][31:0] hist_on [LMS_DELAY+1];
+    logic [1:0][31:0] hist_mid [LMS_DELAY+1];
+    logic [3:0]       sign_read;
 
-    always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            for (int n = 0; n < 16; n++)
-                sign_mem[n] <= '0;
-        end else if (restart) begin
-            for (int n = 0; n < 16; n++)
-                sign_mem[n] <= '0;
-        end else if (sign_valid) begin
-            sign_mem[sign_slot] <= {sign_update, sign_bits};
+    always_ff @(posedge clk) begin
+        if (clear) begin
+            for (int d = 0; d <= LMS_DELAY; d++) begin
+                hist_on[d] <= '0;
+                hist_mid[d] <= '0;
+            end
+        end else if (in_valid) begin
+            for (int j = 0; j < 2; j++) begin
+                hist_on[0][j] <= shift_sample(in_on[j], mu);
+                hist_mid[0][j] <= shift_sample(in_mid[j], mu);
+            end
+            for (int d = 1; d <= LMS_DELAY; d++) begin
+                hist_on[d] <= hist_on[d-1];
+                hist_mid[d] <= hist_mid[d-1];
+            end
         end
     end
 
-    // Sums and differences of the regressor parts that the LMS takes next.
-    // They are formed as the history shifts, so that the sign read only
-    // selects among them.
-    logic signed [17:0] lms_sum [2][TAPS][4];
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+            sign_read <= 4'(-LMS_DELAY);
+        else if (restart)
+            sign_read <= 4'(-LMS_DELAY);
+        else if (in_valid)
+            sign_read <= sign_read + 4'd1;
+    end
+
+    // Error signs from the loop, one slot per symbol. The update flags are
+    // cleared by a restart, the sign bits live in distributed RAM.
+    logic [7:0]  sign_mem [16];
+    logic [15:0] sign_flag;
+
+    always_ff @(posedge clk) begin
+        if (sign_valid)
+            sign_mem[sign_slot] <= sign_bits;
+    end
 
     always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            for (int j = 0; j < 2; j++)
-                for (int t = 0; t < TAPS; t++)
-                    for (int n = 0; n < 4; n++)
-                        lms_sum[j][t][n] <= '0;
-        end else if (restart) begin
-            for (int j = 0; j < 2; j++)
-                for (int t = 0; t < TAPS; t++)
-                    for (int n = 0; n < 4; n++)
-                        lms_sum[j][t][n] <= '0;
-        end else if (in_valid) begin
+        if (!rst_n)
+            sign_flag <= '0;
+        else if (restart)
+            sign_flag <= '0;
+        else if (sign_valid)
+            sign_flag[sign_slot] <= sign_update;
+    end
+
+    // Sum and difference of the regressor parts that the LMS takes next,
+    // formed as the symbol enters so that the sign read only selects
+    logic signed [17:0] lms_sum [2][TAPS], lms_diff [2][TAPS];
+
+    always_ff @(posedge clk) begin
+        if (in_valid) begin
             for (int j = 0; j < 2; j++) begin
                 for (int t = 0; t < TAPS; t++) begin
                     logic [31:0] x;
@@ -155,10 +164,8 @@ module eq_filter #(
                     endcase
                     xr = 18'(part(x, 0));
                     xi = 18'(part(x, 1));
-                    lms_sum[j][t][0] <= xr + xi;
-                    lms_sum[j][t][1] <= xr - xi;
-                    lms_sum[j][t][2] <= xi - xr;
-                    lms_sum[j][t][3] <= -xr - xi;
+                    lms_sum[j][t] <= xr + xi;
+                    lms_diff[j][t] <= xr - xi;
                 end
             end
         end
@@ -172,44 +179,31 @@ module eq_filter #(
 
     always_ff @(posedge clk) begin
         if (in_valid) begin
-            sign_entry <= sign_mem[4'(count - 4'(LMS_DELAY))][7:0];
-            sign_apply <= sign_mem[4'(count - 4'(LMS_DELAY))][8] && !in_freeze;
+            sign_entry <= sign_mem[sign_read];
+            sign_apply <= sign_flag[sign_read] && !in_freeze;
         end
     end
 
-    // Stage 1: tap increments from the sign of the rotated error
+    // Stage 1: tap increments from the sign of the rotated error. A negative
+    // increment is kept inverted and its carry goes into the accumulator.
     logic signed [17:0] delta_re [4][TAPS];
     logic signed [17:0] delta_im [4][TAPS];
+    logic [3:0]         negate_re, negate_im;
+    logic               apply_1;
     logic               valid_1;
 
     always_ff @(posedge clk) begin
+        apply_1 <= sign_apply;
         for (int path = 0; path < 4; path++) begin
+            logic [1:0] signs;
+            signs = sign_entry[2 * path +: 2];
+            negate_re[path] <= signs[0];
+            negate_im[path] <= signs[1];
             for (int t = 0; t < TAPS; t++) begin
-                logic [1:0] signs;
-                signs = sign_entry[2 * path +: 2];
-                if (sign_apply) begin
-                    case (signs)
-                        2'b00: begin
-                            delta_re[path][t] <= lms_sum[path & 1][t][0];
-                            delta_im[path][t] <= lms_sum[path & 1][t][1];
-                        end
-                        2'b01: begin
-                            delta_re[path][t] <= lms_sum[path & 1][t][2];
-                            delta_im[path][t] <= lms_sum[path & 1][t][0];
-                        end
-                        2'b10: begin
-                            delta_re[path][t] <= lms_sum[path & 1][t][1];
-                            delta_im[path][t] <= lms_sum[path & 1][t][3];
-                        end
-                        default: begin
-                            delta_re[path][t] <= lms_sum[path & 1][t][3];
-                            delta_im[path][t] <= lms_sum[path & 1][t][2];
-                        end
-                    endcase
-                end else begin
-                    delta_re[path][t] <= '0;
-                    delta_im[path][t] <= '0;
-                end
+                delta_re[path][t] <= (signs[0] ^ signs[1] ? lms_diff[path & 1][t] : lms_sum[path & 1][t])
+                                     ^ {18{signs[0]}};
+                delta_im[path][t] <= (signs[0] ^ signs[1] ? lms_sum[path & 1][t] : lms_diff[path & 1][t])
+                                     ^ {18{signs[1]}};
             end
         end
     end
@@ -220,10 +214,14 @@ module eq_filter #(
     tap_acc_t next_re [4][TAPS];
     tap_acc_t next_im [4][TAPS];
     logic [35:0] init_tap [4][4];
+    logic        tap_load;
 
-    function automatic tap_acc_t tap_step(input tap_acc_t acc, input logic signed [17:0] delta);
+    // Skip the tap load of a symbol without update, whose increment is zero
+    assign tap_load = restart || (valid_1 && apply_1);
+
+    function automatic tap_acc_t tap_step(input tap_acc_t acc, input logic signed [17:0] delta, input logic carry);
         logic signed [32:0] sum;
-        sum = 33'(acc) + 33'(delta);
+        sum = 33'(acc) + 33'(delta) + 33'(carry);
         if (sum[32] != sum[31])
             return sum[32] ? -32'sh8000_0000 : 32'sh7FFF_FFFF;
         return 32'(sum);
@@ -248,8 +246,8 @@ module eq_filter #(
                     next_re[path][t] = {init_tap[path][t][17:0], 14'd0};
                     next_im[path][t] = {init_tap[path][t][35:18], 14'd0};
                 end else begin
-                    next_re[path][t] = tap_step(tap_re[path][t], delta_re[path][t]);
-                    next_im[path][t] = tap_step(tap_im[path][t], delta_im[path][t]);
+                    next_re[path][t] = tap_step(tap_re[path][t], delta_re[path][t], negate_re[path]);
+                    next_im[path][t] = tap_step(tap_im[path][t], delta_im[path][t], negate_im[path]);
                 end
             end
     end
@@ -261,7 +259,7 @@ module eq_filter #(
                     tap_re[path][t] <= '0;
                     tap_im[path][t] <= '0;
                 end
-        end else if (restart || valid_1) begin
+        end else if (tap_load) begin
             tap_re <= next_re;
             tap_im <= next_im;
         end
@@ -292,9 +290,7 @@ module eq_filter #(
     logic signed [34:0] term_re [4][4];
     logic signed [34:0] term_im [4][4];
     logic valid_2;
-    logic tap_load;
 
-    assign tap_load = restart || valid_1;
 
     generate
         for (genvar path = 0; path < 4; path++) begin : g_path
@@ -332,12 +328,16 @@ module eq_filter #(
                     eq_mult mult_1 (.clk, .enable_a(valid_1 || valid_2), .enable_b(tap_load), .enable_p(1'b1),
                                     .a(xi), .b(next_wi), .p(prod_1));
 
+                    // The pair adders read the held real part directly. It
+                    // changes two clocks later at the earliest, because
+                    // symbols are at least two clocks apart.
                     always_ff @(posedge clk) begin
                         if (valid_pipe[2])
                             re_hold <= 35'(prod_0 - prod_1);
-                        term_re[path][t] <= re_hold;
                         term_im[path][t] <= 35'(prod_0 + prod_1);
                     end
+
+                    assign term_re[path][t] = re_hold;
                 end
             end
             for (genvar t = TAPS; t < 4; t++) begin : g_unused
@@ -372,13 +372,8 @@ module eq_filter #(
         end
     end
 
-    // Valid and side information
-    logic [3:0]        slot_pipe [STAGES];
-    logic [META_BITS-1:0] meta_0;
-    logic [META_BITS-1:0] meta_pipe [STAGES];
-
-    always_ff @(posedge clk)
-        meta_0 <= in_meta;
+    // Valid and slot
+    logic [3:0] slot_pipe [STAGES];
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n)
@@ -391,17 +386,15 @@ module eq_filter #(
 
     always_ff @(posedge clk) begin
         slot_pipe[0] <= slot_0;
-        meta_pipe[0] <= meta_0;
-        for (int n = 1; n < STAGES; n++) begin
+        for (int n = 1; n < STAGES; n++)
             slot_pipe[n] <= slot_pipe[n-1];
-            meta_pipe[n] <= meta_pipe[n-1];
-        end
     end
 
+    assign in_slot = count;
     assign valid_1 = valid_pipe[0];
     assign valid_2 = valid_pipe[1];
     assign p_valid = valid_pipe[STAGES-1];
     assign p_slot = slot_pipe[STAGES-1];
-    assign p_meta = meta_pipe[STAGES-1];
+    assign p_slot_next = slot_pipe[STAGES-2];
 
 endmodule

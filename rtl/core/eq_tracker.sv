@@ -77,8 +77,8 @@ module eq_tracker
     // Path filters
     logic                 p_valid;
     logic [3:0][35:0]     p;
-    logic [3:0]           p_slot;
-    logic [META_BITS-1:0] p_meta;
+    logic [3:0]           p_slot, p_slot_next;
+    logic [3:0]           in_slot;
     logic                 sign_valid, sign_update;
     logic [3:0]           sign_slot;
     logic [7:0]           sign_bits;
@@ -86,8 +86,7 @@ module eq_tracker
     eq_filter #(
         .SHORT_HOP (SHORT_HOP),
         .TAPS      (TAPS),
-        .LMS_DELAY (LMS_DELAY),
-        .META_BITS (META_BITS)
+        .LMS_DELAY (LMS_DELAY)
     ) filter (
         .clk         (clk),
         .rst_n       (rst_n),
@@ -100,7 +99,7 @@ module eq_tracker
         .in_on       (in_on),
         .in_mid      (in_mid),
         .in_freeze   (freeze),
-        .in_meta     (in_meta),
+        .in_slot     (in_slot),
         .sign_valid  (sign_valid),
         .sign_slot   (sign_slot),
         .sign_update (sign_update),
@@ -108,7 +107,7 @@ module eq_tracker
         .p_valid     (p_valid),
         .p           (p),
         .p_slot      (p_slot),
-        .p_meta      (p_meta)
+        .p_slot_next (p_slot_next)
     );
 
     // Tracker loop
@@ -131,7 +130,10 @@ module eq_tracker
         .p_valid     (p_valid),
         .p           (p),
         .p_slot      (p_slot),
-        .p_meta      (p_meta),
+        .p_slot_next (p_slot_next),
+        .meta_valid  (in_valid),
+        .meta_slot   (in_slot),
+        .meta_data   (in_meta),
         .sign_valid  (sign_valid),
         .sign_slot   (sign_slot),
         .sign_update (sign_update),

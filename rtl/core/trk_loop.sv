@@ -15,7 +15,12 @@ module trk_loop #(
     input  logic                  p_valid,
     input  logic [3:0][35:0]      p,
     input  logic [3:0]            p_slot,
-    input  logic [META_BITS-1:0]  p_meta,
+    /* verilator lint_off UNUSEDSIGNAL */
+    input  logic [3:0]            p_slot_next,
+    /* verilator lint_on UNUSEDSIGNAL */
+    input  logic                  meta_valid,
+    input  logic [3:0]            meta_slot,
+    input  logic [META_BITS-1:0]  meta_data,
 
     output logic                  sign_valid,
     output logic [3:0]            sign_slot,
@@ -51,7 +56,6 @@ module trk_loop #(
     localparam int GAIN = PRJ + 1;
     localparam int NCO = GAIN + 1;
     localparam int LAST = NCO;
-    localparam int MON = GAIN - ERR;
     localparam int SLOT_BITS = $clog2(DELAY);
 
     // meta fields, low to high
@@ -76,10 +80,9 @@ module trk_loop #(
 
     localparam phase_entry_t PHASE_ZERO = '{theta: 24'd0, cos_value: table_entry(1023), sin_value: table_entry(0)};
 
-    // Valid, slot and side information per stage
-    logic [LAST:0]        valid;
-    logic [3:0]           slot [LAST+1];
-    logic [META_BITS-1:0] meta [LAST+1];
+    // Valid and slot per stage
+    logic [LAST:0] valid;
+    logic [3:0]    slot [LAST+1];
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n)
@@ -92,37 +95,93 @@ module trk_loop #(
 
     always_ff @(posedge clk) begin
         slot[0] <= p_slot;
-        meta[0] <= p_meta;
-        for (int n = 1; n <= LAST; n++) begin
+        for (int n = 1; n <= LAST; n++)
             slot[n] <= slot[n-1];
-            meta[n] <= meta[n-1];
+    end
+
+    // Side information of each symbol, written as it enters the path filters
+    // and read by slot where a stage needs it. One copy per read.
+    (* ram_style = "distributed" *) logic [5:0]  order_mem [16];
+    (* ram_style = "distributed" *) logic [5:0]  reference_mem [16];
+    (* ram_style = "distributed" *) logic [12:0] tag_mem [16];
+    (* ram_style = "distributed" *) logic [12:0] store_mem [16];
+    (* ram_style = "distributed" *) logic [1:0]  control_mem [16];
+
+    always_ff @(posedge clk) begin
+        if (meta_valid) begin
+            order_mem[meta_slot] <= {meta_data[M_ORDER +: 4], meta_data[M_HEADER], meta_data[M_KNOWN]};
+            reference_mem[meta_slot] <= {meta_data[M_REF +: 4], meta_data[M_KNOWN], meta_data[M_UPDATE]};
+            tag_mem[meta_slot] <= {meta_data[M_FRAME], meta_data[M_INDEX +: 12]};
+            store_mem[meta_slot] <= {meta_data[M_FRAME], meta_data[M_INDEX +: 12]};
+            control_mem[meta_slot] <= {meta_data[M_FREEZE], meta_data[M_UPDATE]};
         end
     end
 
-    // Pending phases, one slot per symbol in flight
-    phase_entry_t queue [DELAY][4];
-    logic [16:0]  table_cos [4];
-    logic [16:0]  table_sin [4];
-    logic [23:0]  theta_acc [4];
-    phase_entry_t entry_now [4];
-    logic         bypass;
+    logic [5:0] order_side, reference_side;
+    logic [3:0] ref_sum;
+    logic       known_sum;
+    logic [1:0] control_prj, control_gain;
+
+    assign order_side = order_mem[slot[ROT]];
+    assign reference_side = reference_mem[slot[ROT]];
+
+    always_ff @(posedge clk) begin
+        {ref_sum, known_sum} <= reference_side[5:1];
+        control_prj <= control_mem[slot[PDS]];
+        control_gain <= control_prj;
+    end
+
+    // Pending phases, one slot per symbol in flight. Each read has its own
+    // copy of the queue in distributed RAM, and a slot not written since the
+    // restart reads as the zero phase.
+    typedef struct packed {
+        logic [1:0] quadrant;
+        logic [3:0] cos_sign;
+        logic [3:0] sin_sign;
+    } lms_entry_t;
+
+    localparam lms_entry_t LMS_ZERO = '{quadrant: 2'd0, cos_sign: PHASE_ZERO.cos_value[16:13],
+                                        sin_sign: PHASE_ZERO.sin_value[16:13]};
+
+    (* ram_style = "distributed" *) phase_entry_t [3:0] rotate_queue [DELAY];
+    (* ram_style = "distributed" *) lms_entry_t [3:0]   lms_queue [DELAY];
+    (* ram_style = "distributed" *) logic [3:0][23:0]   theta_queue [DELAY];
+    logic [DELAY-1:0] written;
+    logic [16:0]      table_cos [4];
+    logic [16:0]      table_sin [4];
+    logic [23:0]      theta_acc [4];
+    phase_entry_t     entry_new [4];
+    phase_entry_t     entry_ahead [4];
+    phase_entry_t     entry_now [4];
+    logic             bypass, bypass_ahead;
+
+    always_comb
+        for (int path = 0; path < 4; path++)
+            entry_new[path] = '{theta: theta_acc[path], cos_value: table_cos[path], sin_value: table_sin[path]};
+
+    // Read the rotator operands a clock ahead, passing a phase written in
+    // that clock straight through
+    assign bypass_ahead = valid[NCO] && (slot[NCO][SLOT_BITS-1:0] == p_slot_next[SLOT_BITS-1:0]);
+
+    always_ff @(posedge clk) begin
+        for (int path = 0; path < 4; path++) begin
+            if (bypass_ahead)
+                entry_ahead[path] <= entry_new[path];
+            else if (!written[p_slot_next[SLOT_BITS-1:0]])
+                entry_ahead[path] <= PHASE_ZERO;
+            else
+                entry_ahead[path] <= rotate_queue[p_slot_next[SLOT_BITS-1:0]][path];
+        end
+    end
 
     // Take the phase straight from the table when it is written in the same
     // cycle. That can only happen in the long-hop image, because the short-hop
     // loop takes 9 clocks and eight symbols take at least 10.
     assign bypass = !SHORT_HOP && valid[NCO] && (slot[NCO][SLOT_BITS-1:0] == p_slot[SLOT_BITS-1:0]);
 
-    always_comb begin
-        for (int path = 0; path < 4; path++) begin
-            if (bypass) begin
-                entry_now[path].theta = theta_acc[path];
-                entry_now[path].cos_value = table_cos[path];
-                entry_now[path].sin_value = table_sin[path];
-            end else begin
-                entry_now[path] = queue[p_slot[SLOT_BITS-1:0]][path];
-            end
-        end
-    end
+    always_comb
+        for (int path = 0; path < 4; path++)
+            entry_now[path] = bypass ? entry_new[path] : entry_ahead[path];
 
     // Rotators
     logic signed [18:0] rot_re [4];
@@ -193,17 +252,38 @@ module trk_loop #(
         return value;
     endfunction
 
+    // Minuend and mask of the detector error, zero for a symbol that does not
+    // update, so that the error into the multipliers is one subtraction
+    logic signed [17:0] minuend_re [2], minuend_im [2];
+    logic [17:0]        mask_re [2], mask_im [2];
+    logic [1:0]         outer_enable;
+
     always_ff @(posedge clk) begin
         logic [3:0] order, k, step;
-        order = (meta[ROT][M_HEADER] || meta[ROT][M_KNOWN]) ? 4'd2 : meta[ROT][M_ORDER +: 4];
+        logic [3:0] reference;
+        logic known, update;
+        logic signed [17:0] half;
+        logic [17:0] low;
+        order = (order_side[1] || order_side[0]) ? 4'd2 : order_side[5:2];
         k = clamp_order(order);
         step = 4'd15 - ((k + 4'd1) >> 1);
+        half = 18'sd1 <<< step;
+        low = (18'd2 << step) - 18'd1;
         order_now <= order;
         step_now <= step;
-        half_step <= 18'sd1 <<< step;
-        low_mask <= (18'd2 << step) - 18'd1;
+        half_step <= half;
+        low_mask <= low;
         narrow_im <= k[0];
-        edge_im <= 18'sd16384 - (18'sd1 <<< step);
+        edge_im <= 18'sd16384 - half;
+
+        {reference, known, update} = reference_side;
+        for (int i = 0; i < 2; i++) begin
+            minuend_re[i] <= !update ? 18'sd0 : known ? (reference[2*i+1] ? 18'sd16384 : -18'sd16384) : half;
+            minuend_im[i] <= !update ? 18'sd0 : known ? (reference[2*i] ? 18'sd16384 : -18'sd16384) : half;
+            mask_re[i] <= !update ? 18'd0 : known ? '1 : low;
+            mask_im[i] <= !update ? 18'd0 : known ? '1 : low;
+            outer_enable[i] <= update && !known && k[0];
+        end
     end
 
     // Decision for the monitor. The symbol bits are sliced again from the
@@ -243,17 +323,18 @@ module trk_loop #(
             logic signed [17:0] known_re, known_im, inner_re, inner_im, outer_im;
             logic [1:0] known;
             logic inside_im;
-            known = meta[SUM][M_REF + 2*i +: 2];
+            known = ref_sum[2*i +: 2];
             known_re = (known[1] ? 18'sd16384 : -18'sd16384) - yc_re[i];
             known_im = (known[0] ? 18'sd16384 : -18'sd16384) - yc_im[i];
             inner_re = half_step - signed'(yc_re[i] & low_mask);
             inner_im = half_step - signed'(yc_im[i] & low_mask);
             outer_im = (yc_im[i][17] ? -edge_im : edge_im) - yc_im[i];
             inside_im = !narrow_im || yc_im[i][17:14] == 4'b0000 || yc_im[i][17:14] == 4'b1111;
-            diff_re[i] = 17'(meta[SUM][M_KNOWN] ? known_re : inner_re);
-            diff_im[i] = 17'(meta[SUM][M_KNOWN] ? known_im : (inside_im ? inner_im : outer_im));
-            em_re[i] = meta[SUM][M_UPDATE] ? diff_re[i] : 17'sd0;
-            em_im[i] = meta[SUM][M_UPDATE] ? diff_im[i] : 17'sd0;
+            diff_re[i] = 17'(known_sum ? known_re : inner_re);
+            diff_im[i] = 17'(known_sum ? known_im : (inside_im ? inner_im : outer_im));
+            em_re[i] = 17'(minuend_re[i] - signed'(yc_re[i] & mask_re[i]));
+            em_im[i] = (outer_enable[i] && !inside_im) ? 17'(outer_im) :
+                       17'(minuend_im[i] - signed'(yc_im[i] & mask_im[i]));
         end
     end
 
@@ -273,7 +354,8 @@ module trk_loop #(
     // Phase detector products
     logic signed [35:0] pd_a [4], pd_b [4];
     logic signed [5:0]  eq_re [2], eq_im [2];
-    phase_entry_t       lms_entry [4];
+    lms_entry_t         lms_entry [4];
+    logic [1:0]         quadrant_pds [4];
 
     function automatic logic signed [5:0] err_quant(input logic signed [16:0] e, input logic [3:0] shift);
         logic signed [16:0] x;
@@ -309,40 +391,53 @@ module trk_loop #(
         end
     endgenerate
 
-    always_ff @(posedge clk) begin
+    // Quantize the error and read the phase for the LMS signs
+    always_comb begin
         for (int path = 0; path < 4; path++)
-            lms_entry[path] <= queue[slot[ERR][SLOT_BITS-1:0]][path];
+            lms_entry[path] = written[slot[ERR][SLOT_BITS-1:0]] ? lms_queue[slot[ERR][SLOT_BITS-1:0]][path] : LMS_ZERO;
         for (int i = 0; i < 2; i++) begin
-            eq_re[i] <= err_quant(e_re[i], step_err - 4'd5);
-            eq_im[i] <= err_quant(e_im[i], step_err - 4'd5);
+            eq_re[i] = err_quant(e_re[i], step_err - 4'd5);
+            eq_im[i] = err_quant(e_im[i], step_err - 4'd5);
         end
     end
 
     // Phase detector output and rotated error for the LMS
     logic signed [29:0] detect [4];
+    logic signed [9:0]  prod_rc [4], prod_is [4], prod_ic [4], prod_rs [4];
     logic signed [10:0] lms_a [4], lms_b [4];
     logic [1:0]         lms_quadrant [4];
 
-    // Keep the sign products small and balanced, they sit in one clock
-    function automatic logic signed [10:0] small_product(input logic signed [5:0] e, input logic [3:0] c);
-        logic signed [10:0] term [4];
-        for (int b = 0; b < 4; b++)
-            term[b] = c[b] ? (11'(e) <<< b) : 11'sd0;
-        return (term[0] + term[1]) + (term[2] + term[3]);
-    endfunction
+    generate
+        for (genvar path = 0; path < 4; path++) begin : g_sign
+            trk_sign_product cos_terms (
+                .clk       (clk),
+                .error_a   (eq_re[path >> 1]),
+                .weight_a  (lms_entry[path].cos_sign),
+                .error_b   (eq_im[path >> 1]),
+                .weight_b  (lms_entry[path].cos_sign),
+                .product_a (prod_rc[path]),
+                .product_b (prod_ic[path])
+            );
+
+            trk_sign_product sin_terms (
+                .clk       (clk),
+                .error_a   (eq_im[path >> 1]),
+                .weight_a  (lms_entry[path].sin_sign),
+                .error_b   (eq_re[path >> 1]),
+                .weight_b  (lms_entry[path].sin_sign),
+                .product_a (prod_is[path]),
+                .product_b (prod_rs[path])
+            );
+        end
+    endgenerate
 
     always_ff @(posedge clk) begin
         for (int path = 0; path < 4; path++) begin
-            logic [3:0] c, s;
-            logic signed [5:0] er, ei;
-            c = lms_entry[path].cos_value[16:13];
-            s = lms_entry[path].sin_value[16:13];
-            er = eq_re[path >> 1];
-            ei = eq_im[path >> 1];
+            quadrant_pds[path] <= lms_entry[path].quadrant;
             detect[path] <= 30'((36'(pd_a[path]) - 36'(pd_b[path])) >>> 6);
-            lms_a[path] <= small_product(er, c) + small_product(ei, s);
-            lms_b[path] <= small_product(ei, c) - small_product(er, s);
-            lms_quadrant[path] <= lms_entry[path].theta[23:22];
+            lms_a[path] <= 11'(prod_rc[path]) + 11'(prod_is[path]);
+            lms_b[path] <= 11'(prod_ic[path]) - 11'(prod_rs[path]);
+            lms_quadrant[path] <= quadrant_pds[path];
         end
     end
 
@@ -414,8 +509,8 @@ module trk_loop #(
                                                        input logic signed [23:0] c);
         logic signed [25:0] sum;
         sum = 26'(a) + 26'(b) - 26'(c);
-        if (sum > 26'sd8388607) return 24'sh7F_FFFF;
-        if (sum < -26'sd8388608) return -24'sh80_0000;
+        if (sum[25:23] != 3'b000 && sum[25:23] != 3'b111)
+            return sum[25] ? -24'sh80_0000 : 24'sh7F_FFFF;
         return 24'(sum);
     endfunction
 
@@ -438,7 +533,7 @@ module trk_loop #(
 
         for (int path = 0; path < 4; path++) begin
             u_e[path] <= gain(project[path], shift_e, mask_e);
-            theta_now[path] <= queue[slot[PRJ][SLOT_BITS-1:0]][path].theta;
+            theta_now[path] <= written[slot[PRJ][SLOT_BITS-1:0]] ? theta_queue[slot[PRJ][SLOT_BITS-1:0]][path] : '0;
             pd[path] <= detect_mon[path];
         end
     end
@@ -446,7 +541,7 @@ module trk_loop #(
     // Error signs rotated back by the path phase
     assign sign_valid = valid[PRJ];
     assign sign_slot = slot[PRJ];
-    assign sign_update = meta[PRJ][M_UPDATE];
+    assign sign_update = control_prj[0];
 
     always_comb begin
         for (int path = 0; path < 4; path++) begin
@@ -465,9 +560,9 @@ module trk_loop #(
     // Loop filter and NCO
     logic signed [23:0] integ [4];
     logic [23:0]        theta_next [4];
-    logic               freeze_gain;
+    logic               freeze_gain, clear;
 
-    assign freeze_gain = meta[GAIN][M_FREEZE];
+    assign freeze_gain = control_gain[1];
 
     always_comb begin
         for (int path = 0; path < 4; path++) begin
@@ -486,13 +581,10 @@ module trk_loop #(
         return 24'(sum);
     endfunction
 
-    always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            for (int path = 0; path < 4; path++) begin
-                theta_acc[path] <= '0;
-                integ[path] <= '0;
-            end
-        end else if (restart) begin
+    assign clear = restart || !rst_n;
+
+    always_ff @(posedge clk) begin
+        if (clear) begin
             for (int path = 0; path < 4; path++) begin
                 theta_acc[path] <= '0;
                 integ[path] <= '0;
@@ -518,57 +610,72 @@ module trk_loop #(
     endgenerate
 
     // Write the new phase into the slot of the symbol just finished
-    always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            for (int n = 0; n < DELAY; n++)
-                for (int path = 0; path < 4; path++)
-                    queue[n][path] <= PHASE_ZERO;
-        end else if (restart) begin
-            for (int n = 0; n < DELAY; n++)
-                for (int path = 0; path < 4; path++)
-                    queue[n][path] <= PHASE_ZERO;
-        end else if (valid[NCO]) begin
-            for (int path = 0; path < 4; path++)
-                queue[slot[NCO][SLOT_BITS-1:0]][path] <= '{theta: theta_acc[path], cos_value: table_cos[path], sin_value: table_sin[path]};
+    phase_entry_t [3:0] rotate_word;
+    lms_entry_t [3:0]   lms_word;
+    logic [3:0][23:0]   theta_word;
+
+    always_comb begin
+        for (int path = 0; path < 4; path++) begin
+            rotate_word[path] = entry_new[path];
+            lms_word[path] = '{quadrant: theta_acc[path][23:22], cos_sign: table_cos[path][16:13],
+                               sin_sign: table_sin[path][16:13]};
+            theta_word[path] = theta_acc[path];
         end
     end
 
-    // Monitor outputs
-    logic signed [17:0] mon_y_re [MON][2], mon_y_im [MON][2], mon_d_re [MON][2], mon_d_im [MON][2];
-    logic signed [16:0] mon_e_re [MON][2], mon_e_im [MON][2];
-    logic [3:0]         mon_order [MON-1];
+    always_ff @(posedge clk) begin
+        if (valid[NCO]) begin
+            rotate_queue[slot[NCO][SLOT_BITS-1:0]] <= rotate_word;
+            lms_queue[slot[NCO][SLOT_BITS-1:0]] <= lms_word;
+            theta_queue[slot[NCO][SLOT_BITS-1:0]] <= theta_word;
+        end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+            written <= '0;
+        else if (restart)
+            written <= '0;
+        else if (valid[NCO])
+            written[slot[NCO][SLOT_BITS-1:0]] <= 1'b1;
+    end
+
+    // Monitor delay line in block RAM, read two cycles after the write and
+    // registered again in the fabric, so that the ports never see the slow
+    // output of the block. The symbol bits are sliced from the registered
+    // decision and follow in flip-flops.
+    typedef struct packed {
+        logic [11:0]             index;
+        logic                    frame;
+        logic [1:0][1:0][17:0]   y;
+        logic [1:0][1:0][17:0]   point;
+        logic [1:0][1:0][16:0]   error;
+    } monitor_t;
+
+    (* ram_style = "block", no_rw_check *) monitor_t monitor_mem [16];
+    monitor_t     monitor_in, monitor_read, monitor_out;
+    logic [3:0]   monitor_write;
+    logic [9:0]   label_bits [2];
+    logic [19:0]  label_word, label_hold, label_out;
     /* verilator lint_off UNUSEDSIGNAL */
     logic signed [17:0] label_re [2], label_im [2];
     /* verilator lint_on UNUSEDSIGNAL */
-    logic [9:0]         label_bits [2], mon_b [2];
 
-    always_ff @(posedge clk) begin
-        mon_y_re[0] <= yo_re;
-        mon_y_im[0] <= yo_im;
-        mon_d_re[0] <= point_re;
-        mon_d_im[0] <= point_im;
-        mon_e_re[0] <= e_re;
-        mon_e_im[0] <= e_im;
-        mon_order[0] <= order_err;
-        for (int n = 1; n < MON; n++) begin
-            mon_y_re[n] <= mon_y_re[n-1];
-            mon_y_im[n] <= mon_y_im[n-1];
-            mon_d_re[n] <= mon_d_re[n-1];
-            mon_d_im[n] <= mon_d_im[n-1];
-            mon_e_re[n] <= mon_e_re[n-1];
-            mon_e_im[n] <= mon_e_im[n-1];
+    always_comb begin
+        {monitor_in.frame, monitor_in.index} = tag_mem[slot[ERR]];
+        for (int i = 0; i < 2; i++) begin
+            monitor_in.y[i] = {yo_im[i], yo_re[i]};
+            monitor_in.point[i] = {point_im[i], point_re[i]};
+            monitor_in.error[i] = {e_im[i], e_re[i]};
         end
-        for (int n = 1; n < MON - 1; n++)
-            mon_order[n] <= mon_order[n-1];
-        mon_b <= label_bits;
     end
 
     generate
         for (genvar i = 0; i < 2; i++) begin : g_label
             qam_slice label (
-                .order (mon_order[MON-2]),
-                .y_re  (mon_d_re[MON-2][i]),
-                .y_im  (mon_d_im[MON-2][i]),
+                .order (order_err),
+                .y_re  (point_re[i]),
+                .y_im  (point_im[i]),
                 .d_re  (label_re[i]),
                 .d_im  (label_im[i]),
                 .bits  (label_bits[i])
@@ -576,17 +683,33 @@ module trk_loop #(
         end
     endgenerate
 
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+            monitor_write <= '0;
+        else
+            monitor_write <= monitor_write + 4'd1;
+    end
+
+    always_ff @(posedge clk) begin
+        monitor_mem[monitor_write] <= monitor_in;
+        monitor_read <= monitor_mem[monitor_write - 4'd1];
+        monitor_out <= monitor_read;
+        label_word <= {label_bits[1], label_bits[0]};
+        label_hold <= label_word;
+        label_out <= label_hold;
+    end
+
     assign mon_valid = valid[GAIN];
-    assign mon_index = meta[GAIN][M_INDEX +: 12];
-    assign mon_frame = meta[GAIN][M_FRAME];
-    assign pd_valid = valid[GAIN] && meta[GAIN][M_UPDATE];
+    assign mon_index = monitor_out.index;
+    assign mon_frame = monitor_out.frame;
+    assign pd_valid = valid[GAIN] && control_gain[0];
 
     always_comb begin
         for (int i = 0; i < 2; i++) begin
-            mon_y[i] = {mon_y_im[MON-1][i], mon_y_re[MON-1][i]};
-            mon_point[i] = {mon_d_im[MON-1][i], mon_d_re[MON-1][i]};
-            mon_error[i] = {18'(mon_e_im[MON-1][i]), 18'(mon_e_re[MON-1][i])};
-            mon_bits[i] = mon_b[i];
+            mon_y[i] = monitor_out.y[i];
+            mon_point[i] = monitor_out.point[i];
+            mon_error[i] = {18'(signed'(monitor_out.error[i][1])), 18'(signed'(monitor_out.error[i][0]))};
+            mon_bits[i] = label_out[10*i +: 10];
         end
         for (int path = 0; path < 4; path++)
             mon_phase[path] = theta_now[path][23:8];
@@ -595,7 +718,7 @@ module trk_loop #(
     // Symbols and phase estimates for the refinement
     assign store_valid = p_valid;
     assign store_p = p;
-    assign store_tag = p_meta[12:0];
+    assign store_tag = store_mem[p_slot];
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n)

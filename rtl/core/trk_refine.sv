@@ -29,8 +29,10 @@ module trk_refine #(
 
     typedef logic [WIDTH-1:0] sum_t;
 
-    // Path outputs wait here until their smoothed phase is known
-    logic [156:0] store_mem [1 << BUFFER_BITS];
+    // Path outputs wait here until their smoothed phase is known. The read
+    // slot trails the write slot by fewer than 32 symbols and never meets it,
+    // so Yosys is told to leave out the collision logic.
+    (* ram_style = "block", no_rw_check *) logic [156:0] store_mem [1 << BUFFER_BITS];
     logic [BUFFER_BITS-1:0] store_count;
 
     always_ff @(posedge clk) begin
@@ -87,75 +89,90 @@ module trk_refine #(
             primed_pipe[n] <= primed_pipe[n-1];
     end
 
-    // Unwrap, then two moving sums of LENGTH symbols in modular arithmetic
+    logic        clear;
     logic [19:0] phase_prev [4];
-    sum_t step [4], unwrapped [4], diff_1 [4], sum_1 [4], diff_2 [4], sum_2 [4];
-    sum_t hist_1 [4][LENGTH];
-    sum_t hist_2 [4][LENGTH];
+    sum_t        step [4], unwrapped [4], diff_1 [4], sum_1 [4], diff_2 [4], sum_2 [4];
+    sum_t        hist_1 [4][LENGTH], hist_2 [4][LENGTH];
+    sum_t        oldest_1 [4], oldest_2 [4];
 
-    always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            for (int path = 0; path < 4; path++) begin
-                phase_prev[path] <= '0;
-                step[path] <= '0;
-                unwrapped[path] <= '0;
-                diff_1[path] <= '0;
-                sum_1[path] <= '0;
-                diff_2[path] <= '0;
-                sum_2[path] <= '0;
+    // Moving-sum histories, cleared with the restart
+    always_ff @(posedge clk) begin
+        if (clear) begin
+            for (int path = 0; path < 4; path++)
                 for (int n = 0; n < LENGTH; n++) begin
                     hist_1[path][n] <= '0;
                     hist_2[path][n] <= '0;
                 end
-            end
-        end else if (restart) begin
-            for (int path = 0; path < 4; path++) begin
-                phase_prev[path] <= '0;
-                step[path] <= '0;
-                unwrapped[path] <= '0;
-                diff_1[path] <= '0;
-                sum_1[path] <= '0;
-                diff_2[path] <= '0;
-                sum_2[path] <= '0;
-                for (int n = 0; n < LENGTH; n++) begin
-                    hist_1[path][n] <= '0;
-                    hist_2[path][n] <= '0;
-                end
-            end
         end else begin
             for (int path = 0; path < 4; path++) begin
-                if (est_valid) begin
-                    logic [19:0] delta;
-                    delta = est_phase[path][23:4] - phase_prev[path];
-                    phase_prev[path] <= est_phase[path][23:4];
-                    step[path] <= WIDTH'(signed'(delta));
-                end
-                if (valid[0])
-                    unwrapped[path] <= unwrapped[path] + step[path];
                 if (valid[1]) begin
-                    diff_1[path] <= unwrapped[path] - hist_1[path][LENGTH-1];
                     hist_1[path][0] <= unwrapped[path];
                     for (int n = 1; n < LENGTH; n++)
                         hist_1[path][n] <= hist_1[path][n-1];
                 end
-                if (valid[2])
-                    sum_1[path] <= sum_1[path] + diff_1[path];
                 if (valid[3]) begin
-                    diff_2[path] <= sum_1[path] - hist_2[path][LENGTH-1];
                     hist_2[path][0] <= sum_1[path];
                     for (int n = 1; n < LENGTH; n++)
                         hist_2[path][n] <= hist_2[path][n-1];
                 end
+            end
+        end
+    end
+
+    always_comb begin
+        for (int path = 0; path < 4; path++) begin
+            oldest_1[path] = hist_1[path][LENGTH-1];
+            oldest_2[path] = hist_2[path][LENGTH-1];
+        end
+    end
+
+    // Unwrap, then two moving sums of LENGTH symbols in modular arithmetic
+
+    assign clear = restart || !rst_n;
+
+    always_ff @(posedge clk) begin
+        for (int path = 0; path < 4; path++) begin
+            if (est_valid) begin
+                logic [19:0] delta;
+                delta = est_phase[path][23:4] - phase_prev[path];
+                step[path] <= WIDTH'(signed'(delta));
+            end
+            if (valid[1])
+                diff_1[path] <= unwrapped[path] - oldest_1[path];
+            if (valid[3])
+                diff_2[path] <= sum_1[path] - oldest_2[path];
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (clear) begin
+            for (int path = 0; path < 4; path++) begin
+                phase_prev[path] <= '0;
+                unwrapped[path] <= '0;
+                sum_1[path] <= '0;
+                sum_2[path] <= '0;
+            end
+        end else begin
+            for (int path = 0; path < 4; path++) begin
+                if (est_valid)
+                    phase_prev[path] <= est_phase[path][23:4];
+                if (valid[0])
+                    unwrapped[path] <= unwrapped[path] + step[path];
+                if (valid[2])
+                    sum_1[path] <= sum_1[path] + diff_1[path];
                 if (valid[4])
                     sum_2[path] <= sum_2[path] + diff_2[path];
             end
         end
     end
 
-    // Look up the smoothed phase and fetch the path outputs LAG symbols back
+    // Look up the smoothed phase and fetch the path outputs LAG symbols back.
+    // The block RAM is read a clock early and registered again in the fabric,
+    // because its output is too slow for the quadrant fold in front of the
+    // rotators.
     logic [16:0] table_cos [4], table_sin [4];
     logic [1:0]  quadrant [4];
-    logic [156:0] stored;
+    logic [156:0] store_read, stored;
 
     generate
         for (genvar path = 0; path < 4; path++) begin : g_table
@@ -169,7 +186,8 @@ module trk_refine #(
     endgenerate
 
     always_ff @(posedge clk) begin
-        stored <= store_mem[BUFFER_BITS'(count_pipe[5] - BUFFER_BITS'(LAG))];
+        store_read <= store_mem[BUFFER_BITS'(count_pipe[4] - BUFFER_BITS'(LAG))];
+        stored <= store_read;
         for (int path = 0; path < 4; path++)
             quadrant[path] <= sum_2[path][2*SMOOTH_LOG2+18 +: 2];
     end

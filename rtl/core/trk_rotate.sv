@@ -88,9 +88,15 @@ module trk_rotate #(
         end
     endgenerate
 
-    // Drop the table scale
+    // Drop the table scale. A shared rotator gives its held real part
+    // directly, which stays put until two clocks after the next load.
     generate
-        if (REGISTER_OUT) begin : g_registered
+        if (REGISTER_OUT && SHARE) begin : g_held
+            assign r_re = rot_re;
+
+            always_ff @(posedge clk)
+                r_im <= rot_im;
+        end else if (REGISTER_OUT) begin : g_registered
             always_ff @(posedge clk) begin
                 r_re <= rot_re;
                 r_im <= rot_im;

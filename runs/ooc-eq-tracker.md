@@ -115,11 +115,117 @@ Info:      setup  0.00  11.73 Source loop.mon_b[0]_TRELLIS_FF_Q_20.DI
 ERROR: Max frequency for clock 'clk': 85.27 MHz (FAIL at 100.00 MHz)
 ```
 
+## Area
+
+The unit took 24,176 (long-hop) and 22,922 (short-hop) comb cells, against
+an aim of 15,000. A per-name count of the flattened netlist pointed at four
+consumers: the clear logic of data registers that had both an asynchronous
+reset and a `restart` clear, the multiplexers that read the phase queue at a
+moving slot, the LMS increments (four precomputed variants per tap and a
+4:1 select), and the LMS sign products, which were about 1,000 LUT4 of
+shift-and-add terms. The changes below keep every value, so the model is
+unchanged, and each netlist passed the unit testbench in both variants.
+
+- Data registers that `restart` clears now use a synchronous clear
+  (`restart` or `rst_n` low) on the LSR input and no asynchronous reset.
+  Valid bits, counters and flags keep the asynchronous reset.
+- The phase queue is held in three distributed-RAM copies, one per read, with
+  a written flag per slot. The rotator operands are read a clock ahead into a
+  register, with the phase written in that clock passed through, so the
+  short-hop rotator operands now start from a register. The long-hop
+  same-clock bypass stays.
+- The LMS keeps only the sum and difference of the regressor parts. A
+  negative increment is kept inverted and its carry enters the accumulator,
+  and the tap load is skipped for a symbol without update, whose increment is
+  zero.
+- The LMS sign products are read from 8 DP16KD tables (1,024 products of a
+  6-bit error and a 4-bit table value, two reads per block). The block
+  address register takes the place of the quantized error register, so the
+  latency is unchanged.
+- The sign store, the side information of each symbol (now written once by
+  slot instead of travelling down a 25-bit pipeline) and the refinement store
+  (5 DP16KD) moved into RAM. Yosys had emulated read-before-write on the
+  store with about 300 flip-flops and comparators, which `no_rw_check`
+  removes, because the read slot never meets the write slot.
+- The monitor delay line is in 7 DP16KD, and the symbol bits are sliced from
+  the registered decision and follow in flip-flops.
+- The detector error is one subtraction of the masked box value from a
+  minuend chosen a clock ahead, both zero when the symbol does not update.
+- In the long-hop image the pair adders and the stream sums read the held real
+  parts of the shared multipliers directly, without a copy register.
+
+One measurement contradicts what was expected from the packer. Removing 712
+flip-flops that were fed only by other flip-flops (the long-hop copy
+registers) changed the placed comb count by 3 cells (17,543 to 17,540), so a
+plain flip-flop delay line costs no comb cell in these runs. The regressor
+history and the moving-sum histories, first moved into distributed RAM, were
+therefore put back into flip-flops with the synchronous clear, which saved 84
+RAMs (about 500 comb cells) and the fill logic. The comb count follows LUT4 +
+2 CCU2C + 6 DPR16X4 plus about 1,000 cells in every run.
+
+The first routed netlists read the monitor line and the refinement store
+straight from the block RAM into logic (the symbol slicer and the quadrant
+fold). The DP16KD output without its register takes 4.85 ns, and Yosys always
+maps it without the output register, so both are now read a clock early and
+registered in the fabric.
+
+```
+Info:   clk-to-q  4.85  4.85 Source refine.store_mem.0.0.DOA2
+Info:    routing  4.14 16.76 Net refine.g_rot[0].rotate.a_re[16] (57,69) -> (27,34)
+ERROR: Max frequency for clock 'clk': 59.44 MHz (FAIL at 100.00 MHz)
+```
+
+Every later run failed on the loop gain stage of path 11, which forms the
+update of path 11 from the gains of the other three paths. That combination
+was added after the monitor-bits runs, and the repository head, routed here
+unchanged on seed 1, fails on the same stage (63.48 and 62.31 MHz). Its
+saturation compared the 26-bit sum with the limits, which Yosys mapped as a
+compare ahead of the LSR input of `u_p` and `u_i`. It now tests the three top
+bits of the sum, as the other saturations do, which gave 72.14 and 73.46 MHz
+on the same seed (69.14 and 71.95 MHz on seed 2). The stage is still the worst
+path in three of the four runs. The fourth (short-hop, seed 2) fails on the
+saturation of the path filter outputs (`filter.pair_re` to `filter.p`, again
+through the LSR input). Every run of the final netlist is below the 75 MHz
+core clock out of context.
+
+```
+Info:   clk-to-q  0.46  0.46 Source loop.project[0]_TRELLIS_FF_Q.Q
+Info:    routing  0.80 15.40 Net loop.u_i[3]_TRELLIS_FF_Q_LSR
+Info:      setup  0.36 15.75 Source loop.u_i[3]_TRELLIS_FF_Q_6.LSR
+ERROR: Max frequency for clock 'clk': 63.48 MHz (FAIL at 100.00 MHz)
+
+Info:   clk-to-q  0.46  0.46 Source loop.project[1]_TRELLIS_FF_Q.Q
+Info:      setup  0.00 13.86 Source loop.u_p[3]_TRELLIS_FF_Q_17.DI
+Info: 3.04 ns logic, 10.82 ns routing
+ERROR: Max frequency for clock 'clk': 72.14 MHz (FAIL at 100.00 MHz)
+```
+
+The device figures of the monitor-bits netlist and of the final netlist are
+below. Fmax is per seed.
+
+| Figure | Long-hop before | Long-hop after | Short-hop before | Short-hop after |
+|---|---|---|---|---|
+| COMB cells | 24,176 | 16,688 | 22,922 | 14,445 |
+| Flip-flops | 13,996 | 11,424 | 13,346 | 10,686 |
+| DP16KD | 8 | 28 | 8 | 28 |
+| DPR16X4 (RAMW cells) | 80 | 87 | 80 | 87 |
+| MULT18X18D | 56 | 56 | 88 | 88 |
+| Fmax, seed 1 (MHz) | 85.14 | 72.14 | 79.17 | 73.46 |
+| Fmax, seed 2 (MHz) | 83.30 | 69.14 | 79.76 | 71.95 |
+| Fmax, seed 3 (MHz) | 80.97 | not run | 79.94 | not run |
+
+The before column predates the path-11 combination, which by itself brought
+seed 1 down to 63.48 (long-hop) and 62.31 MHz (short-hop), so the Fmax rows
+compare two different loops. The unit bench passes on the final netlist in
+both variants (47,986 checks each, phase ready 0 clocks ahead long-hop and
+1 clock short-hop, LMS signs 1 clock spare), and fails with `+plant=1`.
+
 ## Figures
 
 Fmax is the routed figure of nextpnr at the 100 MHz target. LUT4, CCU2C, FF
 and MULT18X18D are from the Yosys statistics, the COMB figure (LUT4 plus both
-halves of each CCU2C) is from the nextpnr report. Every netlist uses 8 DP16KD.
+halves of each CCU2C) is from the nextpnr report. Every netlist up to the
+monitor bits uses 8 DP16KD, and the later ones use 20 to 29.
 
 | Run | Variant | Seed | Router | Fmax (MHz) | Time (s) | LUT4 | CCU2C | FF | MULT18X18D | Loop latency |
 |---|---|---|---|---|---|---|---|---|---|---|
@@ -151,14 +257,31 @@ halves of each CCU2C) is from the nextpnr report. Every netlist uses 8 DP16KD.
 | monitor bits | short-hop | 1 | router2 | 79.17 | 523 | 15,700 | 2,877 | 13,346 | 88 | 9 |
 | monitor bits | short-hop | 2 | router2 | 79.76 | 699 | 15,700 | 2,877 | 13,346 | 88 | 9 |
 | monitor bits | short-hop | 3 | router2 | 79.94 | 674 | 15,700 | 2,877 | 13,346 | 88 | 9 |
+| RAM stores, synchronous clears | long-hop | 1, 2 | router2 | stopped | | 11,211 | 3,392 | 10,358 | 56 | 10 |
+| RAM stores, synchronous clears | short-hop | 1 | router2 | 59.39 | 563 | 9,668 | 2,899 | 8,141 | 88 | 9 |
+| RAM stores, synchronous clears | short-hop | 2 | router2 | 56.44 | 553 | 9,668 | 2,899 | 8,141 | 88 | 9 |
+| sign tables, side information, error minuend | long-hop | 1 | router2 | 67.14 | 373 | 8,783 | 3,322 | 9,181 | 56 | 10 |
+| sign tables, side information, error minuend | short-hop | 1 | router2 | 59.44 | 419 | 7,579 | 2,859 | 7,091 | 88 | 9 |
+| sign tables, side information, error minuend | short-hop | 2 | router2 | 60.27 | 389 | 7,579 | 2,859 | 7,091 | 88 | 9 |
+| block RAM read registered | long-hop | 1 | router2 | 62.99 | 541 | 8,783 | 3,322 | 8,886 | 56 | 10 |
+| block RAM read registered | short-hop | 1 | router2 | 61.95 | 425 | 7,568 | 2,859 | 7,508 | 88 | 9 |
+| histories in flip-flops | long-hop | 1 | router2 | 65.92 | 457 | 8,427 | 3,323 | 11,424 | 56 | 10 |
+| histories in flip-flops | short-hop | 1 | router2 | 65.63 | 460 | 7,196 | 2,862 | 10,686 | 88 | 9 |
+| repository head (path-11 combination) | long-hop | 1 | router2 | 63.48 | 741 | 15,847 | 3,395 | 13,996 | 56 | 10 |
+| repository head (path-11 combination) | short-hop | 1 | router2 | 62.31 | 785 | 15,720 | 2,898 | 13,346 | 88 | 9 |
+| sign-bit saturation of path 11 | long-hop | 1 | router2 | 72.14 | 450 | 8,418 | 3,327 | 11,424 | 56 | 10 |
+| sign-bit saturation of path 11 | short-hop | 1 | router2 | 73.46 | 481 | 7,217 | 2,864 | 10,686 | 88 | 9 |
+| sign-bit saturation of path 11 | long-hop | 2 | router2 | 69.14 | 538 | 8,418 | 3,327 | 11,424 | 56 | 10 |
+| sign-bit saturation of path 11 | short-hop | 2 | router2 | 71.95 | 667 | 7,217 | 2,864 | 10,686 | 88 | 9 |
 
 The loop latency is in clocks from the rotator load to the phase being ready
 for symbol n + D, as the unit testbench measures it. Only the hand-over rows
 are without the projection. The short-hop run on seed 1 of the fast-error
 netlist was stopped during routing to free a core, so it has no figure.
 
-The last netlist is the one now in the repository. Its slowest paths are
-the rotator operand select from the phase queue in all three short-hop runs
+The monitor-bits netlist is the last one before the area work. Its slowest
+paths are the rotator operand select from the phase queue in all three
+short-hop runs
 (79.2 to 79.9 MHz), and in the long-hop runs the error into the detector
 multiplier inputs (85.1 MHz) and the saturation of the path filter outputs
 (81.0 and 83.3 MHz).
@@ -172,7 +295,7 @@ Info: 1.56 ns logic, 11.07 ns routing
 ERROR: Max frequency for clock 'clk': 79.17 MHz (FAIL at 100.00 MHz)
 ```
 
-In the device report of the last long-hop and short-hop runs the unit takes
+In the device report of its long-hop and short-hop runs the unit takes
 24,176 and 22,922 of 83,640 COMB cells, 13,996 and 13,346 flip-flops, 56 and
 88 of 156 MULT18X18D, 8 of 208 DP16KD and 80 of 10,455 RAMW cells.
 
@@ -186,21 +309,32 @@ and router. Router2 was used for every later run.
 
 ## Open points
 
-The unit misses the 100 MHz target in every run. All six runs of the last
-netlist clear the 75 MHz core clock, the slowest by 4.2 MHz (79.17 MHz
-short-hop, seed 1), which is less than the third that the full device is
-expected to take back. Routing makes up most of every remaining path (8.6 to
-11.1 ns of 11.7 to 12.6 ns), mostly between the fabric and the multiplier
-blocks. Two changes are known but were not run: the short-hop phase-queue
-read can be registered a clock ahead with a write-through from the table, and
-the path filter output sum can take a further stage if the LMS delays rise by
-one symbol, because the LMS has only one clock in hand.
+The unit misses the 100 MHz target in every run, and the netlists with the
+stores in RAM also miss the 75 MHz core clock out of context. In most routed
+runs of these netlists the worst path is the loop gain stage of path 11: the
+barrel shift of the projected detector output, the sum of three gains that
+forms path 11 from the other three, and its saturation into `u_p[3]` and
+`u_i[3]`. This stage came in with the path-11 combination after the
+monitor-bits runs and was first routed here. The long-hop image has no clock
+to spare for it, because its loop latency is at the limit. Two ways are open:
+decode the saturation of the three gains a clock ahead from the shift
+settings, as the masks already are, or form the path-11 update from the three
+projected outputs before the shift. The second changes the rounding and must
+go through the model. The saturation of the path filter outputs, the worst
+path of one run, is still the path named in the monitor-bits runs.
+
+The comb count reached 14,445 (short-hop) but not 15,000 (long-hop, 16,688).
+The largest remaining consumers in the long-hop netlist, by an estimate from
+the RTL and not measured, are the tap accumulators with their saturation and
+restart load, the ten loop gain shifters and the quadrant folds of the eight
+rotators.
 
 The seed moves Fmax by up to 15 MHz on one netlist, and only two or three
 seeds were run per netlist, so the differences between netlists in the table
 are not all caused by the RTL.
 
-Nothing was run on the integrated core. The cascade inputs of the
-multiplier blocks are left unconnected, which makes the elaboration warn once
-per input bit and instance. Hold timing was not checked, because these
-nextpnr runs print no hold analysis.
+No place and route was run on the integrated core. The top-level testbench was
+run on the final RTL with the clean link case only (17 checks passed per
+image). The cascade inputs of the multiplier blocks are left unconnected,
+which makes the elaboration warn once per input bit and instance. Hold timing
+was not checked, because these nextpnr runs print no hold analysis.
