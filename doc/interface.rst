@@ -57,6 +57,8 @@ Host access in the first cycles after a domain reset ends              Either re
                                                                        and the order is free within that window
 Domain reset while a host access to it is in flight                    The access ends with the error status. A write may or may
                                                                        not have reached the register
+Host sets ``SOFT_RESET.ETH`` while a frame is on RGMII                 The frame and its gap are sent whole, then the Ethernet
+                                                                       domain is reset. No new frame starts meanwhile
 Bus reset while a host request is in flight                            The request ends with the error status and is never
                                                                        replayed
 Two host transactions back to back                                     Served in order. A transaction whose request meets an

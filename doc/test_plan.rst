@@ -98,8 +98,9 @@ Check                                  Passes when
 ``domain_access_after_*_reset``        the first access to the domain returns the register's reset
                                        value, or the error status with 0xDEADDEAD
 ``first_cycle_access_*``               in the release sweep (see below) every read returns the
-                                       reset value or the error status, and at least one strobe
-                                       reaches the domain within one cycle of the release
+                                       reset value or the error status with 0xDEADDEAD, and at
+                                       least one read that the register bus takes in its first
+                                       cycle after the release returns the reset value
 ``traffic_after_*_reset``              a new customer frame arrives on RGMII within two frame
                                        times of the reset
 ``clock_loss_flag_*``                  the sticky ADC clock loss flag is set after a clock stop
@@ -107,12 +108,14 @@ Check                                  Passes when
                                        after a fault
 ``rgmii_format``                       at least one frame arrives, and every frame has seven
                                        preamble bytes and the SFD, no TX_ER, at least 12 idle bytes
-                                       before it and a good FCS
-``rgmii_frames``                       every frame equals a sent frame, in sending order, none twice
+                                       before it and a good FCS. Only a frame that ends while the
+                                       bench pulls ``reset_n`` may have a bad FCS
+``rgmii_frames``                       every frame equals a sent frame, in sending order, none twice.
+                                       A frame cut by ``reset_n`` must be the start of a sent frame
 ``mac_frames_sent``                    ``FRAMES_SENT`` equals the frames seen on RGMII, unless the
                                        Ethernet domain was reset
 ``mac_counters`` (strict)              ``FRAMES_GOOD`` equals the frames seen on RGMII and
-                                       ``FRAMES_OVERFLOW`` is 0
+                                       ``FRAMES_OVERFLOW`` is 0, read with the link stopped
 ``core_no_overflow`` (strict)          the core refused no frame for lack of room (0x117) and
                                        withdrew no payload offer
 ``no_lock_loss`` (strict)              frame lock is reached and never lost afterwards
@@ -139,7 +142,9 @@ Check                                  Passes when
 ``sdram_held_during_pll_loss``         while PLL B is out of lock, ``RESET_STATUS`` shows the SDRAM
                                        domain in reset and the core and Ethernet domains running
 ``host_during_sdram_pll_loss``         the host port reads ``ID`` during the lock loss
-``ethernet_during_sdram_pll_loss``     customer frames keep arriving on RGMII during the lock loss
+``ethernet_during_sdram_pll_loss``     customer frames keep arriving on RGMII during the lock loss,
+                                       which starts once frames flow and lasts longer than a radio
+                                       frame
 ``core_during_sdram_pll_loss``         the core is neither reset nor loses frame lock
 ``sdram_pll_flag_sticky``              ``FLAGS.PLL_B_LOST`` is still set after the lock returns
 ``sdram_back_after_pll_loss``          the SDRAM domain leaves reset with PLL B locked
@@ -148,14 +153,22 @@ Check                                  Passes when
 ``watchdog``                           the scenario ends in time
 =====================================  ============================================================
 
-A host write cannot end a domain reset within a read, because the read takes
-about 1 us to reach its domain. For ``first_cycle_access_*`` the bench
-therefore holds the domain reset by forcing the ``soft_reset`` port of
-``shell_resets`` and releases it while a read of a register with a known
-reset value (``VARIANT``, ``MAC_CONTROL`` or ``CAP_CONTROL``) is under way.
-It measures the read latency and the release delay first, then sweeps the
-release over twelve points 4 ns apart, and the register port probe records
-how many cycles after the release each strobe arrives.
+The register bus takes a domain as out of reset four bus cycles after the
+domain's own release (see the register bus section of the shell), so the
+first access that a host can make after a reset is the one that the bus
+takes in that first cycle. Its strobe reaches the domain a few cycles later,
+after the crossing's synchronizer. A host write cannot end a domain reset
+within a read, because the read takes about 1 us to reach its domain. For
+``first_cycle_access_*`` the bench therefore holds the domain reset by
+forcing the ``soft_reset`` port of ``shell_resets`` and releases it while a
+read of a register with a known reset value (``VARIANT``, ``MAC_CONTROL`` or
+``CAP_CONTROL``) is under way. It measures the time from the start of the
+read to the bus decision and from the release to the bus seeing the domain
+up, then sweeps the release over 16 points from 40 ns before to 40 ns after
+the decision, shifting every other read by one bus cycle against
+``ref_clk``. A probe bound into ``shell_regs`` records in which cycle after
+the release the bus took each read, and the register port probe how many
+domain cycles after the release each strobe arrived.
 
 Besides the pins, the bench forces four groups of signals, each at a module
 port:
@@ -165,9 +178,13 @@ Forced signals                                       Purpose
 ===================================================  ====================================================
 ``chain_valid`` and ``chain_ready`` of ``rx_core``   input stalls, both low so that no word is lost
 ``pay_ready`` of ``rx_core``                         payload stalls. The shell takes nothing and the
-                                                     core holds its offer
+                                                     core holds its offer. At the end of every scenario
+                                                     it stays low, so the MAC counters are read at rest
 ``soft_reset`` of ``shell_resets``                   timed release for the first-cycle sweep
-``pll_b_lock`` of ``shell_clocks``                   SDRAM PLL lock loss
+``pll_b_lock`` of ``shell_clocks``                   SDRAM PLL lock loss. After the release the bench
+                                                     writes the PLL model's ``LOCK`` from its state,
+                                                     because Verilator keeps a released variable at its
+                                                     forced value until its next assignment
 ===================================================  ====================================================
 
 Every stall is forced and released at a falling edge of ``core_clk``, so no
@@ -209,21 +226,22 @@ Scenario                             Images    What it does                     
 ``reset_core``                       both      core reset alone while the MAC sends a frame,      R6, S4, R7
                                                twice, first access single then quad, with the
                                                first-cycle sweep
-``reset_eth``                        both      Ethernet reset alone in mid-frame, with the        R6, R7
-                                               first-cycle sweep
+``reset_eth``                        both      Ethernet reset alone in mid-frame, which waits     R6, R7
+                                               for the frame to end, with the first-cycle sweep
 ``reset_bus``                        both      bus reset alone, first access after the 5 us       R6, R7
                                                wait
 ``reset_sdram``                      both      SDRAM reset alone, with the first-cycle sweep      R6, R7
 ``reset_adc0``                       both      ADC 0 reset alone                                  R6, R7
 ``reset_adc1``                       both      ADC 1 reset alone, quad first                      R6, R7
-``board_reset``                      both      board reset in traffic, quad first at power-on     R7
+``board_reset``                      both      board reset in mid-frame, quad first at power-on   R7
 ``adc_restart``                      both      ADC 0 clock stops for 150 us and returns           R3
                                                3.7 ns later and 8 ppm faster, lock in 5 ms
 ``adc_absent``                       both      ADC 1 clock absent for the first 400 us            R3
 ``lost_cycles``                      both      two DCO cycles of chain 1 removed, lock in 5 ms    R5
 ``adc_restarts``                     both      two restarts of ADC 1, 2.5 ns and -12 ppm, then    S2
                                                7.1 ns and +20 ppm
-``sdram_pll_loss``                   both      SDRAM PLL out of lock for 40 us, capture off       R8
+``sdram_pll_loss``                   both      SDRAM PLL out of lock for 200 us in traffic,       R8
+                                               capture off
 ``qspi_min_hold``                    both      writes with the minimum CS# hold, read back in     S3
                                                single and quad mode
 ===================================  ========  =================================================  ================

@@ -73,7 +73,8 @@ after the clear can still show them. ``host_irq_n`` is low while any bit of
 Bit   Name        Meaning
 ====  ==========  =============================================================
 0     ``CORE``    hold the core domain in reset while set
-1     ``ETH``     hold the Ethernet domain in reset while set
+1     ``ETH``     hold the Ethernet domain in reset while set, from the end
+                  of the frame on RGMII
 2     ``SDRAM``   hold the SDRAM domain in reset while set
 3     ``ADC0``    hold the ADC 0 domain in reset while set
 4     ``ADC1``    hold the ADC 1 domain in reset while set

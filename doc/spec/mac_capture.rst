@@ -42,6 +42,9 @@ Port                  Width  Dir    Domain  Meaning
 ``eth_clk``           1      in     eth     125 MHz
 ``eth_clk90``         1      in     eth     125 MHz, 90 degrees after ``eth_clk``
 ``eth_rst_n``         1      in     eth     Ethernet domain reset
+``reset_request``     1      in     eth     a soft reset waits, start no new frame
+``reset_ready``       1      out    eth     no frame on the wire while a reset is
+                                            requested
 ``rgmii_txc``         1      out    eth     transmit clock, from an ODDRX1F on
                                             ``eth_clk90``
 ``rgmii_txd``         4      out    eth     transmit data, ODDRX1F on ``eth_clk``,
@@ -226,16 +229,19 @@ core domain alone    ``pay_ready`` falls. Every link byte that the shell took
                      The delineator then starts in HUNT. ``pay_ready`` rises two
                      core clocks after the reset ends. The counters are kept,
                      and ``CORE_RESETS`` counts the reset.
-eth domain alone     The frame on the wire is cut, since TX_EN falls with the
-                     reset. The link byte FIFO is emptied on both sides and the
-                     frame store is cleared, so every frame in the shell is lost
-                     and none is sent twice. ``pay_ready`` is low until the FIFO
-                     has restarted. Every register returns to its reset value.
+eth domain alone     A soft reset starts once the frame on the wire and its gap
+                     have been sent, and the MAC starts no new frame meanwhile.
+                     The link byte FIFO is then emptied on both sides and the
+                     frame store is cleared, so every frame still in the shell
+                     is lost and none is sent twice. ``pay_ready`` is low until
+                     the FIFO has restarted. Every register returns to its reset
+                     value.
 both                 Both sides start empty.
 ===================  ==========================================================
 
-A frame cut by an Ethernet reset fails its FCS at the link partner. Every
-other frame on RGMII is whole and correct across any reset.
+Only a low ``reset_n`` or a lock loss of PLL A cuts the frame on the wire,
+because neither can wait. That frame fails its FCS at the link partner.
+Every other frame on RGMII is whole and correct across any reset.
 
 The sampling register behind ``pay_valid`` has no core reset, because a core
 reset can clear ``pay_valid`` at any moment and the pointers must not see a
@@ -356,7 +362,9 @@ power-up   100 us       200 us          100 us
 Every SDRAM output and DQ input comes from a register with the
 ``syn_useioff`` attribute, one register per pin, so that nextpnr places each
 in its I/O cell. The memory clock leaves through an ODDRX1F on
-``sdram_clk_shifted``.
+``sdram_clk_shifted``. The pin registers take ``sdram_rst_n`` at the next
+``sdram_clk`` edge, so that a reset moves CKE (low), the command (NOP) and
+the masks (high) only at clock edges and never breaks tIS at the memory.
 
 I/O timing budget
 ^^^^^^^^^^^^^^^^^

@@ -39,7 +39,7 @@ Resets
 Every domain has its own reset, asserted asynchronously and released two
 clock edges after its source clears (``reset_sync``). The sources are
 registered on ``ref_clk``, so a reset reaches its domain within three
-``ref_clk`` cycles plus the synchronizer.
+``ref_clk`` cycles plus the synchronizers in the domain.
 
 ==========  ============================================================
 Domain      The reset is held while
@@ -47,6 +47,7 @@ Domain      The reset is held while
 ref         the power-on counter runs (256 ``ref_clk`` cycles)
 core        ``reset_n`` is low, PLL A is not locked, or ``SOFT_RESET.CORE`` is set
 eth         ``reset_n`` is low, PLL A is not locked, or ``SOFT_RESET.ETH`` is set
+            and the frame on RGMII has ended (see below)
 bus         ``reset_n`` is low, PLL A is not locked, or for 64 ``ref_clk`` cycles
             after a write of ``SOFT_RESET.BUS``
 sdram       ``reset_n`` is low, PLL B is not locked, or ``SOFT_RESET.SDRAM`` is set
@@ -82,8 +83,8 @@ core    The core restarts. Both ADC FIFOs and I/Q pipelines are flushed on
         Host accesses to 0x100 to 0x1FF end at once with the error status.
         ``CORE_STATUS`` reads 0. The MAC and capture engine follow their own
         rules for a core reset.
-eth     The MAC transmit side restarts. Accesses to 0x200 to 0x27F end with
-        the error status. Nothing else changes.
+eth     The MAC transmit side restarts after the frame on the wire. Accesses
+        to 0x200 to 0x27F end with the error status. Nothing else changes.
 sdram   The SDRAM controller restarts. Accesses to 0x280 to 0x2FF except
         0x2C1 end with the error status. Nothing else changes.
 bus     Every shell register returns to its reset value, which also releases
@@ -97,6 +98,19 @@ adcN    Chain N restarts. Its FIFO is flushed on both sides and
         counter keeps running.
 qspi    CS# high clears the host port's command state only.
 ======  =================================================================
+
+A soft Ethernet reset waits for the end of the frame on RGMII, because a cut
+frame reaches the link partner as a runt with a bad FCS, and the wait costs
+at most one frame. When ``SOFT_RESET.ETH`` is set, the MAC starts no new
+frame and reports idle once the frame in progress and its gap have been
+sent. Only then is the domain reset. The wait is at most 16.2 us (a
+2,000-byte frame with preamble and gap) plus a few ``ref_clk`` cycles.
+Until the reset starts, the domain runs normally, its registers answer and
+``RESET_STATUS`` shows it out of reset. A request is kept until it has been
+served, so a bit cleared before the frame ends still resets the domain once.
+A low ``reset_n`` and a lock loss of PLL A cannot wait for the frame,
+because they take the clock or the whole shell, so they cut the frame on the
+wire.
 
 After power-on or the end of ``reset_n`` you must wait 20 us before the first
 host transaction, so that the power-on reset of the host port has ended. Then
@@ -245,6 +259,14 @@ data 0xDEADDEAD, and so does an access while the crossing still waits for the
 answer to a timed-out access. Addresses from 0x300 read as zero and ignore
 writes.
 
+The bus takes a domain as out of reset four bus cycles after the domain's
+reset ends, because the crossing reset and its status copy each pass two
+flops in ``bus_clk``. An access accepted in the first bus cycle after that
+reaches the domain's port after the two-flop request synchronizer of the
+crossing, whose destination side has left reset by then. A domain therefore
+never sees a strobe in its first cycles out of reset, and the first access
+that you can make is the one that the bus accepts in that first cycle.
+
 Clock domain crossings
 ~~~~~~~~~~~~~~~~~~~~~~
 
@@ -266,6 +288,7 @@ core/eth/sdram, bus   register answer, read data            toggle, values held 
 core, bus             core status, irq, chain reset status  two-flop synchronizers        13.3
 ref, bus              flags, PLL lock                       two-flop synchronizers        20
 bus, ref              soft resets, monitor holds, clear     synchronizers, toggle         20
+ref, eth              Ethernet soft reset request           two-flop synchronizer         8
 qspi_sck, bus         host request, address, data           toggle, values held stable    20
 bus, qspi_sck         answer toggle, result data            synchronizer, held stable     20
 any, each domain      resets                                ``reset_sync``                one period

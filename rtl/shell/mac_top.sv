@@ -16,6 +16,8 @@ module mac_top #(
     input  logic        eth_clk,
     input  logic        eth_clk90,
     input  logic        eth_rst_n,
+    input  logic        reset_request,
+    output logic        reset_ready,
     output logic        rgmii_txc,
     output logic [3:0]  rgmii_txd,
     output logic        rgmii_tx_ctl,
@@ -79,13 +81,19 @@ module mac_top #(
 
     mac_tx transmitter (
         .eth_clk, .eth_clk90, .eth_rst_n,
-        .tx_enable,
+        .tx_enable, .hold(reset_request),
         .frame_ready(fifo_frame_ready), .frame_start(fifo_start),
         .byte_valid(fifo_valid), .byte_data(fifo_data), .byte_last(fifo_last),
         .byte_next(fifo_next),
         .sending, .event_sent, .event_underrun,
         .rgmii_txc, .rgmii_txd, .rgmii_tx_ctl
     );
+
+    // Finish the frame on the wire before a soft reset
+    always_ff @(posedge eth_clk or negedge eth_rst_n) begin
+        if (!eth_rst_n) reset_ready <= 1'b0;
+        else            reset_ready <= reset_request && !sending;
+    end
 
     // Management interface
     logic        mdio_start, mdio_busy, mdio_out, mdio_drive;

@@ -6,6 +6,7 @@ module mac_tx (
     input  logic       eth_rst_n,
 
     input  logic       tx_enable,
+    input  logic       hold,
 
     input  logic       frame_ready,
     output logic       frame_start,
@@ -37,7 +38,7 @@ module mac_tx (
     logic       tx_en;
     logic       tx_er;
 
-    assign frame_start = state == IDLE && tx_enable && frame_ready;
+    assign frame_start = state == IDLE && tx_enable && frame_ready && !hold;
     assign byte_next   = state == DATA;
     assign sending     = state != IDLE;
 

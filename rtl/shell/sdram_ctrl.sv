@@ -7,7 +7,9 @@ module sdram_ctrl #(
 ) (
     input  logic        clk,
     input  logic        clk_shifted,
+    /* verilator lint_off SYNCASYNCNET */
     input  logic        rst_n,
+    /* verilator lint_on SYNCASYNCNET */
 
     output logic        ready,
 
@@ -271,6 +273,9 @@ module sdram_ctrl #(
     // The output enables stay in the fabric, since nextpnr puts an inverter
     // between an inferred tristate and its pin. The idle clock before every
     // write burst absorbs their longer delay.
+    // The pin registers take the reset at the next clock edge. An asynchronous
+    // reset would move CKE and the command pins between memory clock edges and
+    // break their setup time at the SDRAM.
     (* syn_useioff = 1 *) logic [3:0]  command_pad;
     (* syn_useioff = 1 *) logic [1:0]  bank_pad;
     (* syn_useioff = 1 *) logic [12:0] address_pad;
@@ -280,7 +285,7 @@ module sdram_ctrl #(
     (* syn_useioff = 1 *) logic [31:0] data_in_pad;
     (* syn_useioff = 1 *) logic        cke_pad;
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge clk) begin
         if (!rst_n) begin
             command_pad <= CMD_NOP;
             bank_pad    <= '0;
@@ -296,7 +301,7 @@ module sdram_ctrl #(
 
     for (genvar i = 0; i < 4; i++) begin : g_mask
         (* keep *)
-        always_ff @(posedge clk or negedge rst_n) begin
+        always_ff @(posedge clk) begin
             if (!rst_n) mask_pad[i] <= 1'b1;
             else        mask_pad[i] <= mask[i];
         end
@@ -304,7 +309,7 @@ module sdram_ctrl #(
 
     for (genvar i = 0; i < 32; i++) begin : g_dq
         (* keep *)
-        always_ff @(posedge clk or negedge rst_n) begin
+        always_ff @(posedge clk) begin
             if (!rst_n) begin
                 drive_pad[i]    <= 1'b0;
                 data_out_pad[i] <= 1'b0;

@@ -18,6 +18,8 @@ module shell_resets (
     input  logic [1:0] adc_running,
     input  logic [3:0] flag_clear,
     input  logic       flag_clear_toggle,
+    input  logic       eth_reset_ready,
+    output logic       eth_reset_request,
 
     output logic       por_n,
     output logic       core_rst_n,
@@ -52,6 +54,7 @@ module shell_resets (
     logic [3:0]  loss;
     logic        core_arst_n, eth_arst_n, bus_arst_n, sdram_arst_n;
     logic [1:0]  adc_arst_n;
+    logic        eth_base_n, eth_requested, eth_soft_take, eth_soft_active;
 
     // Count out power-on reset from configuration
     always_ff @(posedge ref_clk) begin
@@ -127,7 +130,7 @@ module shell_resets (
             adc_arst_n   <= '0;
         end else begin
             core_arst_n  <= locked[0] && !soft_sync[0];
-            eth_arst_n   <= locked[0] && !soft_sync[1];
+            eth_arst_n   <= locked[0];
             bus_arst_n   <= locked[0] && bus_hold_count == 0 && !bus_request_sync;
             sdram_arst_n <= locked[1] && !soft_sync[2];
             adc_arst_n   <= ~soft_sync[4:3] & ~hold_sync;
@@ -135,10 +138,34 @@ module shell_resets (
     end
 
     reset_sync core_reset  (.clk(core_clk),  .arst_n(core_arst_n),  .rst_n(core_rst_n));
-    reset_sync eth_reset   (.clk(eth_clk),   .arst_n(eth_arst_n),   .rst_n(eth_rst_n));
     reset_sync bus_reset   (.clk(bus_clk),   .arst_n(bus_arst_n),   .rst_n(bus_rst_n));
     reset_sync bus_status  (.clk(bus_clk),   .arst_n(bus_arst_n),   .rst_n(bus_active));
     reset_sync sdram_reset (.clk(sdram_clk), .arst_n(sdram_arst_n), .rst_n(sdram_rst_n));
+
+    // Defer a soft Ethernet reset to the end of the frame on the wire
+    // The request is kept until the MAC reports idle, so a SOFT_RESET.ETH pulse
+    // shorter than the frame still resets the domain once. The request
+    // synchronizer starts at 1, which keeps the domain in reset after a board
+    // reset or lock loss until the real request is known.
+    reset_sync eth_base (.clk(eth_clk), .arst_n(eth_arst_n), .rst_n(eth_base_n));
+
+    sync_bits #(.RESET_VALUE(1'b1)) sync_eth_request (
+        .clk(eth_clk), .rst_n(eth_base_n), .d(soft_sync[1]), .q(eth_requested)
+    );
+
+    assign eth_soft_take = eth_reset_request && (eth_reset_ready || !eth_rst_n);
+
+    always_ff @(posedge eth_clk or negedge eth_base_n) begin
+        if (!eth_base_n) begin
+            eth_reset_request <= 1'b0;
+            eth_soft_active   <= 1'b1;
+        end else begin
+            eth_reset_request <= (eth_reset_request || eth_requested) && !eth_soft_take;
+            eth_soft_active   <= (eth_soft_active && eth_requested) || eth_soft_take;
+        end
+    end
+
+    reset_sync eth_reset (.clk(eth_clk), .arst_n(eth_base_n & !eth_soft_active), .rst_n(eth_rst_n));
 
     for (genvar j = 0; j < 2; j++) begin : adc_reset
         reset_sync domain (.clk(adc_clk[j]), .arst_n(adc_arst_n[j]), .rst_n(adc_rst_n[j]));

@@ -75,6 +75,7 @@ module rx_shell
     logic [1:0] adc_hold, adc_running, adc_overflow, chain_in_reset;
     logic [15:0] adc_rate [2];
     logic [4:0] soft_reset;
+    logic       eth_reset_request, eth_reset_ready;
     logic       bus_reset_request;
     logic [3:0] flag_clear;
     logic       flag_clear_toggle;
@@ -113,6 +114,7 @@ module rx_shell
         .core_clk, .eth_clk, .bus_clk, .sdram_clk, .adc_clk,
         .soft_reset, .bus_reset_request, .adc_hold, .adc_running,
         .flag_clear, .flag_clear_toggle,
+        .eth_reset_ready, .eth_reset_request,
         .por_n, .core_rst_n, .eth_rst_n, .bus_rst_n, .bus_active, .sdram_rst_n, .adc_rst_n, .adc_por_n,
         .flags_ref, .pll_locked_ref
     );
@@ -186,6 +188,7 @@ module rx_shell
         .core_clk, .core_rst_n,
         .pay_valid, .pay_data, .pay_pair, .pay_break, .pay_ready,
         .eth_clk, .eth_clk90, .eth_rst_n,
+        .reset_request(eth_reset_request), .reset_ready(eth_reset_ready),
         .rgmii_txc, .rgmii_txd, .rgmii_tx_ctl,
         .phy_mdc, .phy_mdio, .phy_rst_n,
         .xreg_wr(ereg_wr), .xreg_rd(ereg_rd), .xreg_addr(ereg_addr), .xreg_wdata(ereg_wdata),

@@ -82,3 +82,38 @@ bind mac_top reg_port_probe #(.DOMAIN(1), .MAX_WAIT(8)) eth_register_probe (
 bind capture_top reg_port_probe #(.DOMAIN(2), .MAX_WAIT(8)) sdram_register_probe (
   .clk(sdram_clk), .rst_n(sdram_rst_n), .wr(xreg_wr), .rd(xreg_rd), .ack(xreg_ack)
 );
+
+// Register bus dispatch probe
+// Counts bus cycles from the first edge at which the bus takes a domain as out
+// of reset to the edge at which it decides to send an access into the crossing.
+// The start strobe is registered, so the decision lies one bus cycle earlier.
+module bus_dispatch_probe (
+  input logic       clk,
+  input logic       rst_n,
+  input logic [2:0] target_ok,
+  input logic [2:0] start
+);
+  import tb_pkg::*;
+
+  int cycles_up [3] = '{0, 0, 0};
+
+  always @(posedge clk) begin
+    for (int t = 0; t < 3; t++) begin
+      if (rst_n !== 1'b1 || target_ok[t] !== 1'b1) begin
+        cycles_up[t] <= 0;
+      end else begin
+        if (cycles_up[t] == 0) bus_release_ps[t] = $time;
+        cycles_up[t] <= cycles_up[t] + 1;
+        if (start[t] === 1'b1) begin
+          dispatch_ps[t] = $time - 20_000;
+          dispatch_cycles[t].push_back(cycles_up[t] - 1);
+        end
+      end
+    end
+  end
+
+endmodule
+
+bind shell_regs bus_dispatch_probe register_bus_probe (
+  .clk(bus_clk), .rst_n(bus_rst_n), .target_ok(target_ok), .start(xing_start)
+);

@@ -65,6 +65,7 @@ module rgmii_monitor (
     for (int n = start; n < current.data.size(); n++) frame.data.push_back(current.data[n]);
     frame.error_seen = current.error_seen;
     frame.gap_bytes = current.gap_bytes;
+    frame.hard_reset = rgmii_hard_reset;
 
     // Flip one byte of the third frame when the planted fault is asked for
     if (plant_flip && frame_number == 2 && frame.data.size() > 20) begin

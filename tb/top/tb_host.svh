@@ -246,31 +246,47 @@
     return domain == 1 ? 32'h1 : 32'h0;
   endfunction
 
-  // Release a held domain reset so that a host read lands right at the release.
-  // SOFT_RESET is forced at the port of shell_resets, because a host write cannot
-  // release a reset within a host transaction of the read.
+  // Read a domain's own reset
+  function automatic logic domain_running(int port);
+    return port == 0 ? dut.shell.core_rst_n : port == 1 ? dut.shell.eth_rst_n : dut.shell.sdram_rst_n;
+  endfunction
+
+  // Release a held domain reset so that the register bus takes a host read in
+  // the first cycle in which it sees the domain out of reset. SOFT_RESET is
+  // forced at the port of shell_resets, because a host write cannot release a
+  // reset within a host transaction of the read.
   task automatic first_cycle_sweep(string domain);
     int port = domain == "core" ? 0 : domain == "eth" ? 1 : 2;
     int bit_index = domain_bit(domain);
     logic [31:0] value;
     bit error;
     longint latency, release_delay, start;
-    int best = 1 << 30;
-    int wrong = 0;
+    int first_cycle = 0, served = 0, refused = 0, wrong = 0;
+    int earliest = 1 << 30;
 
-    // Measure the read latency to the domain's port
+    // Measure how long a read takes to reach the bus decision
+    progress($sformatf("first-cycle sweep of the %s domain", domain));
     start = $time;
     reg_read(probe_register(port), value, error);
-    latency = strobe_ps[port] - start;
+    latency = dispatch_ps[port] - start;
 
-    for (int step = 0; step < 12; step++) begin
+    for (int step = 0; step < 17; step++) begin
       longint offset;
-      int count_before = release_strobe_cycles[port].size();
+      int dispatched = dispatch_cycles[port].size();
+      int strobes = release_strobe_cycles[port].size();
+      bit first;
+
+      // Hold the domain in reset, waiting out a deferred Ethernet reset
       force dut.shell.resets.soft_reset = 5'b1 << bit_index;
+      start = $time;
+      while (domain_running(port) !== 1'b0 && $time - start < 50_000_000) #100ns;
       #3us;
 
-      // Aim the release at the strobe, then sweep around it
-      offset = step == 0 ? latency : latency - release_delay + (step - 6) * 4_000;
+      // Shift every other read by one bus cycle against the reference clock
+      if (step % 2 == 1) #20ns;
+
+      // Aim the release at the bus decision, then sweep 40 ns either side
+      offset = step == 0 ? latency : latency - release_delay + (step / 2 - 4) * 10_000;
       if (offset < 0) offset = 0;
       start = $time;
       fork
@@ -280,14 +296,30 @@
         end
         reg_read(probe_register(port), value, error);
       join
-      if (step == 0) release_delay = release_ps[port] - (start + offset);
-      if (!error && value != probe_value(port)) wrong++;
-      if (release_strobe_cycles[port].size() > count_before && release_strobe_cycles[port][$] < best)
-        best = release_strobe_cycles[port][$];
+      if (step == 0) release_delay = bus_release_ps[port] - (start + offset);
+
+      // Refused with the error data, or served with the reset value
+      if (error) refused++;
+      else served++;
+      if (error ? value != ERROR_DATA : value != probe_value(port)) wrong++;
+      first = dispatch_cycles[port].size() > dispatched && dispatch_cycles[port][$] == 0;
+      if (first && !error && value == probe_value(port)) first_cycle++;
+      if (release_strobe_cycles[port].size() > strobes && release_strobe_cycles[port][$] < earliest)
+        earliest = release_strobe_cycles[port][$];
       #3us;
     end
-    check($sformatf("first_cycle_access_%s", domain), wrong == 0 && best <= 1,
-          $sformatf("earliest strobe %0d cycles after release, %0d wrong answers", best, wrong));
+    check($sformatf("first_cycle_access_%s", domain), wrong == 0 && first_cycle > 0,
+          $sformatf("%0d reads taken in the first bus cycle after the release, %0d served, %0d refused, %0d wrong, earliest strobe %0d %s cycles after the release",
+                    first_cycle, served, refused, wrong, earliest, domain));
+  endtask
+
+  // Hit the MAC mid-frame when asked
+  task automatic wait_mid_frame(int index);
+    longint start = $time;
+    if (tb_event_number(index, "mid_frame", 0) == 0) return;
+    while (rgmii_tx_ctl !== 1'b1 && $time - start < 200_000_000) #100ns;
+    if (rgmii_tx_ctl === 1'b1) #2us;
+    else progress("no RGMII frame in progress, resetting anyway");
   endtask
 
   // Reset one domain in mid-traffic and access it at once afterwards
@@ -299,13 +331,7 @@
     bit error;
     int frames_before;
 
-    // Hit the MAC mid-frame when asked
-    if (tb_event_number(index, "mid_frame", 0) != 0) begin
-      longint start = $time;
-      while (rgmii_tx_ctl !== 1'b1 && $time - start < 200_000_000) #100ns;
-      if (rgmii_tx_ctl === 1'b1) #2us;
-      else progress("no RGMII frame in progress, resetting anyway");
-    end
+    wait_mid_frame(index);
     progress($sformatf("resetting the %s domain alone", domain));
     if (domain == "eth") eth_resets++;
 
@@ -343,11 +369,16 @@
   // Drop the SDRAM PLL lock while traffic runs
   task automatic event_pll_unlock(int index);
     longint length = longint'(tb_event_number(index, "for_us", 20) * 1.0e6);
-    int frames_before = rx_frames.size();
+    int frames_before;
     int resets_before = core_resets;
     int losses_before = lock_losses;
+    longint start = $time;
     logic [31:0] value;
     bit error;
+
+    // Start the loss only once customer frames flow
+    while (rx_frames.size() == 0 && $time - start < lock_limit_ps) #1us;
+    frames_before = rx_frames.size();
     progress("forcing the SDRAM PLL out of lock");
     force dut.shell.clocks.pll_b_lock = 1'b0;
     #5us;
@@ -359,7 +390,12 @@
     check("host_during_sdram_pll_loss", !error && value == SHELL_ID, $sformatf("ID %08x", value));
     check("ethernet_during_sdram_pll_loss", rx_frames.size() > frames_before,
           $sformatf("%0d frames during the loss", rx_frames.size() - frames_before));
+
+    // Restore LOCK from the PLL model's state after the release. Verilator keeps
+    // a released variable at its forced value until its next assignment, and the
+    // model assigns LOCK only when it changes.
     release dut.shell.clocks.pll_b_lock;
+    dut.shell.clocks.pll_b.LOCK = dut.shell.clocks.pll_b.running;
     #100us;
     check("core_during_sdram_pll_loss", core_resets == resets_before && lock_losses == losses_before,
           $sformatf("%0d core resets, %0d lock losses", core_resets - resets_before, lock_losses - losses_before));
@@ -409,10 +445,13 @@
   // Board reset pin
   task automatic event_pin_reset(int index);
     bit quad = tb_event_text(index, "mode") == "quad";
+    wait_mid_frame(index);
     progress("pulsing the board reset");
+    rgmii_hard_reset = 1'b1;
     reset_n = 1'b0;
     #1us;
     reset_n = 1'b1;
+    rgmii_hard_reset = 1'b0;
     eth_resets++;
     host_first_access("after_board_reset", quad);
     configure_receiver();

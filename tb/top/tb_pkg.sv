@@ -66,7 +66,11 @@ package tb_pkg;
     bit preamble_ok;
     bit error_seen;
     int gap_bytes;
+    bit hard_reset;
   } rx_frame_t;
+
+  // High while the bench pulls the board reset, the one reset that may cut a frame
+  bit rgmii_hard_reset = 1'b0;
 
   rx_frame_t rx_frames[$];
 
@@ -81,6 +85,9 @@ package tb_pkg;
   int release_strobe_cycles[3][$];
   longint release_ps[3] = '{0, 0, 0};
   longint strobe_ps[3] = '{0, 0, 0};
+  int dispatch_cycles[3][$];
+  longint bus_release_ps[3] = '{0, 0, 0};
+  longint dispatch_ps[3] = '{0, 0, 0};
 
   function automatic string domain_name(int domain);
     return domain == 0 ? "core" : domain == 1 ? "eth" : "sdram";

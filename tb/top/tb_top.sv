@@ -107,6 +107,8 @@ module tb_top;
     // Let the traffic run, then drain the MAC
     if (run_ps > longint'($time)) #(run_ps - longint'($time));
     progress("traffic window ended, draining");
+    if (strict) check_core_counters();
+    stop_link();
     drain_rgmii();
 
     final_checks();

@@ -23,6 +23,7 @@ module tb_mac;
     logic        xreg_wr = 0, xreg_rd = 0, xreg_ack, xreg_error;
     logic [6:0]  xreg_addr = 0;
     logic [31:0] xreg_wdata = 0, xreg_rdata;
+    logic        reset_request = 0, reset_ready;
 
     pullup (phy_mdio);
 
@@ -301,8 +302,10 @@ module tb_mac;
         int timeout;
         timeout = 0;
         while (link.size() > 0) @(posedge core_clk);
+        // Wait for expected frames too, since the last one may still be in the delineator
         while ((dut.link_fifo.backlog || dut.fifo.commit_pointer != dut.fifo.issue_pointer
-                || dut.fifo.fetching || dut.transmitter.sending) && timeout < 200_000) begin
+                || dut.fifo.fetching || dut.transmitter.sending || expected.size() > 0)
+               && timeout < 200_000) begin
             @(posedge eth_clk);
             timeout++;
         end
@@ -485,6 +488,42 @@ module tb_mac;
         expect_count(CORE_RESETS, 1, "CORE_RESETS");
         register_read(FRAMES_ABORTED, value);
         check(value <= 1, $sformatf("%0d frames aborted by one core reset", value));
+
+        $display("tb_mac: reset request while a frame is on the wire");
+        clear_counters();
+        pace = 1.27;
+        good_frames = 0;
+        for (int n = 0; n < 20; n++) begin
+            queue_frame(make_frame(600 + (n * 131) % 900, 650000 + n), 1, 0);
+            good_frames++;
+        end
+        wait (dut.transmitter.state == 2'd2);
+        @(negedge eth_clk);
+        reset_request = 1;
+        begin
+            int waited;
+            int started;
+            waited = 0;
+            started = 0;
+            // The frame on the wire ends first, and no other frame starts
+            while (!reset_ready && waited < 20000) begin
+                @(negedge eth_clk);
+                waited++;
+                if (reset_ready && rgmii_tx_ctl) check(0, "reset_ready while TX_EN is high");
+            end
+            check(reset_ready, "reset_ready not raised within 20,000 cycles");
+            check(!rgmii_tx_ctl, "TX_EN high when reset_ready rose");
+            repeat (2000) begin
+                @(negedge eth_clk);
+                if (dut.transmitter.state != 2'd0) started++;
+            end
+            check(started == 0, $sformatf("transmitter busy for %0d cycles while a reset was requested", started));
+            $display("tb_mac: reset_ready %0d cycles after the request", waited);
+        end
+        @(negedge eth_clk);
+        reset_request = 0;
+        drain("a reset request");
+        expect_count(FRAMES_SENT, good_frames, "FRAMES_SENT after a reset request");
 
         $display("tb_mac: Ethernet reset while a frame is on the wire");
         clear_counters();
