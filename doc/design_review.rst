@@ -3,8 +3,9 @@ Design review
 
 The plan was reviewed against the requirements before design work started, and
 a second set of cases was worked through later. Each row gives the failing
-case, its severity, the change made, and the test or run that covers it. A
-test marked *planned* is in the test plan but has not run yet.
+case, its severity, the change made, and the test or run that covers it.
+Every case named here runs in ``make test`` and passes at the landing commit,
+except where the row says otherwise.
 
 Plan review
 -----------
@@ -26,8 +27,9 @@ Plan review
      - A feed-forward refinement (delayed path outputs, fixed-lag smoother of
        the four path phases, second rotation, final slice) is part of the
        receiver. K and the smoother are set from the floating-point study.
-     - Floating-point study and ``make ber`` (phase-noise budget section of
-       the specification)
+     - Floating-point study and ``make ber``. Not met: neither receiver has
+       a 1e-6 point with four 300 Hz oscillators (phase-noise budget section
+       of the specification)
    * - R2
      - Under one operation per multiplier per symbol, a 25-tap matched filter
        and an 8-tap equalizer with LMS need more than the 156 multipliers of
@@ -36,70 +38,72 @@ Plan review
      - Fixed-coefficient filters and the LMS update are built in the fabric.
        A per-unit multiplier budget with a 10 % reserve is part of the
        specification.
-     - Synthesis utilisation of both images against the budget
-       (``scripts/report_util.py``)
+     - ``util-long`` and ``util-short`` in ``make test``. Multipliers 88 and
+       132 against 140, block RAMs 61 against 208
    * - R3
      - The ADC activity counter was reset with the ADC domain it watches, so
        the monitor never saw the clock return.
      - critical
      - The counter runs on the ADC clock and is reset only at power-on.
-     - Top-level scenarios: ADC clock stop and restart, and one ADC absent at
-       power-up (*planned*)
+     - Top-level cases ``adc_restart`` and ``adc_absent``, both images
    * - R4
      - Dropping a whole radio frame on a CRC failure loses 3 to 4 % of the
        customer frames at a BER of 1e-6.
      - major
      - Store and forward per customer frame with FCS check. The radio CRC only
        feeds the monitors.
-     - Top-level scenario with bit errors in one radio frame (*planned*)
+     - Top-level case ``bit_errors``, both images
    * - R5
      - Two lost DCO cycles shift one chain by a symbol below the monitor's
        resolution, and nothing re-aligned.
      - major
      - Re-acquisition also starts on loss of frame lock and when the chains
        disagree on the header position.
-     - Top-level scenario with two lost DCO cycles (*planned*)
+     - Top-level case ``lost_cycles``, both images
    * - R6
      - A reset of one domain alone broke the crossings (frames sent again,
        register toggles replayed).
      - major
      - Every crossing takes the OR of both domains' resets into each side, and
        the bus answers with an error while either end is in reset.
-     - Top-level scenario per domain reset with an access in the first cycle
-       after release (*planned*)
+     - Top-level cases ``reset_core``, ``reset_eth``, ``reset_sdram``,
+       ``reset_bus``, ``reset_adc0`` and ``reset_adc1``, both images
    * - R7
      - A QSPI reset released by SCK flops swallowed the first edges of the
        next transaction.
      - major
      - The QSPI logic is cleared asynchronously while CS# is high, and the
        host wait after reset is specified.
-     - First QSPI transaction after each reset, single and quad mode
-       (*planned*)
+     - First QSPI transaction after each reset in the reset cases and
+       ``board_reset``, single and quad mode
    * - R8
      - Holding every domain until both PLLs lock let an SDRAM PLL lock loss
        drop Ethernet and the host port.
      - major
      - Each domain waits only for its own PLL. Lock-loss and clock-loss flags
        are sticky in ``ref_clk``.
-     - Top-level scenario of an SDRAM PLL lock loss in traffic (*planned*)
+     - Top-level case ``sdram_pll_loss``, both images
    * - R9
      - Nothing in CI read the LPF frequencies or the place-and-route settings,
        so a core clock written as 7.5 MHz passed.
      - major
      - ``scripts/check_constraints.py`` checks both LPFs and the flow settings
        against the specification's tables.
-     - Planted constraint bug in CI
+     - Planted bugs 1 (a dropped pin constraint) and 2 (speed grade 8 in the
+       flow settings), caught by ``check-constraints`` in ``make test``
    * - R10
      - 3,906 symbols of 10 bits are 4,882.5 bytes, so the byte layout was
        undefined at 1024-QAM (and at 128- and 512-QAM).
      - minor
      - Pad bits up to a whole byte per stream per frame for every order.
-     - Model unit test of every order, top-level 1024-QAM scenario (*planned*)
+     - Model unit test of every order, top-level case
+       ``top_order_long_no_phase_noise``. The case ``top_order_long`` at 300 Hz
+       is a listed miss (R1)
    * - R11
      - The short-hop LUT estimates add up to exactly 46,500, with no margin.
      - not a fault
      - None. The figures are estimates and the device has about 83,640 LUTs.
-     - Per-unit utilisation in the README
+     - Per-unit utilisation of ``util-long`` and ``util-short``
 
 Second review
 -------------
@@ -121,8 +125,8 @@ Second review
      - major
      - A frame-synchronous additive scrambler (x^23 + x^18 + 1) covers the
        payload, CRC and pad bits, seeded per stream from the frame counter.
-     - Model unit test of the scrambler, top-level idle and all-zero payload
-       scenario (*planned*)
+     - Model unit test of the scrambler, top-level cases ``zero_payload`` and
+       ``idle_repeat``, both images
    * - S2
      - No unit measured the header position of each receive chain, so after
        an ADC restart the alignment had nothing to align to and the
@@ -130,21 +134,21 @@ Second review
      - major
      - A phase-insensitive correlator on each timing-recovery output finds the
        header of each chain before the alignment unit.
-     - Top-level scenario restarting one ADC with varied offsets (*planned*)
+     - Top-level case ``adc_restarts``, both images
    * - S3
      - Raising CS# cleared a host write in the SCK domain before the bus
        domain had taken it.
      - major
      - CS# clears only the bit counter and command state. The request toggle,
        address and data are held until acknowledged.
-     - QSPI write with minimum CS# hold (*planned*)
+     - Top-level case ``qspi_min_hold``, both images
    * - S4
      - A core-only reset flushed the Ethernet side of the payload FIFO while
        the MAC was in mid-frame.
      - major
      - A core-only reset discards only the uncommitted frame. The Ethernet
        side drains the committed frames before the pointers are reset.
-     - Core reset in mid-frame with every RGMII frame checked (*planned*)
+     - Top-level case ``reset_core`` and the unit bench ``tb_mac``
 
 Found while writing the specification
 -------------------------------------
@@ -165,11 +169,33 @@ Found while writing the specification
      - major
      - The long-hop pacing rule also requires at least 2 clocks between
        symbols.
-     - Unit testbenches of the equalizer with the densest legal pacing
-       (*planned*)
+     - Unit bench ``tb/unit_eqtrk`` with the densest legal pacing, both
+       images
    * - F2
      - A 32-bit SDRAM needs 57 pins, and no bank of the package has more than
        48 (bank 3 and bank 6 have 48, bank 1 has 40, bank 0 has 32).
      - minor
      - The SDRAM spans banks 0 and 1 (72 pins), both at 3.3 V.
      - ``scripts/check_constraints.py`` and ``scripts/gen_lpf.py --check``
+   * - F3
+     - An 8-bit payload port at 75 MHz carries 600 Mb/s, and the short-hop link
+       stream is 762.1 Mb/s.
+     - major
+     - The payload port carries two bytes per clock, and delineation runs in
+       the Ethernet domain at 125 MHz.
+     - Unit benches ``tb/unit_frame`` (densest 256-QAM pacing) and
+       ``tb_mac``, top-level case ``top_order_short``
+   * - F4
+     - The tracker rounded each path's update on its own, so the combination
+       that the oscillator projection removes drifted (22 radio CRC errors
+       against 4 in floating point in 3 ms at 64-QAM).
+     - major
+     - The update of path 11 is formed from the other three paths.
+     - ``make model-test`` end-to-end cases, ``make ber``
+   * - F5
+     - The default taps assumed a timing-recovery level of 488 RMS against a
+       measured 505, which put 1024-QAM 3 % off its grid and delivered no frame
+       in ten radio frames.
+     - major
+     - The default taps are scaled to 505 RMS.
+     - Top-level case ``top_order_long_no_phase_noise``

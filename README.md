@@ -52,17 +52,17 @@ images is complete: every unit of the plan is built, none is a stand-in.
 
 | Sign-off item | State | Figure and run |
 |---|---|---|
-| Top-level testbench, both images, real pins | most cases pass, listed misses below | `make test` at the landing commit, `tb-long` and `tb-short` |
+| Top-level testbench, both images, real pins | met except the listed miss `top_order_long` (item 1): 334 and 322 checks pass | `make test` at commit 5ce4b87 |
 | RTL bit-exact to the model | met on every case without a mid-stream restart | capture records and link bytes compared in `clean_link` and others |
 | Implementation loss, no phase noise | 0.40 dB long-hop, 0.02 dB short-hop at 1e-6 | `runs/ber.md`, commit 52e1224 |
 | Implementation loss, four 300 Hz oscillators | **not met**: no 1e-6 point exists | `runs/ber.md`, `runs/phase-study.md` |
 | Loop delay D | 4 symbols long-hop (limit 10), 8 short-hop (limit 16) | `doc/spec/timing.rst`, loop 10 and 9 clocks |
 | Synthesis and packing, both images | met | `make test` |
-| LUTs against the 46,500 of the requirements | **not met**: 58,941 long-hop after packing | `runs/pnr-first.md` |
-| Multipliers and block RAMs against the budget | met: 88 / 132 multipliers, 41 EBR | `runs/pnr-first.md` |
-| Place and route at full size | long-hop routed once; short-hop see `runs/pnr-first.md` | `runs/pnr-first.md` |
+| LUTs against the 46,500 of the requirements | **not met**: 51,350 long-hop, 53,576 short-hop after packing | `make test` at commit 5ce4b87 (`util-long`, `util-short`) |
+| Multipliers and block RAMs against the budget | met: 88 / 132 multipliers against 140, 61 block RAMs | `make test` at commit 5ce4b87 |
+| Place and route at full size | long-hop placed, routed and packed once (netlist of an earlier tree, 58,872 LUTs) | `runs/pnr-first.md` |
 | Timing at full size | **not met**: core 57.6, eth 93.7, sdram 85.4 MHz (long-hop, seed 1) | `runs/pnr-first.md` |
-| Timing of each unit alone | shell, MAC, capture, timing recovery, deframer above target; equalizer and tracker 79 to 85 MHz against 100 | `runs/ooc-*.md` |
+| Timing of each unit alone | shell, MAC, capture, timing recovery and deframer above 75 MHz with margin; equalizer and tracker 69 to 73 MHz, **below 75** | `runs/ooc-*.md` |
 | Hold, crossings bounded in routed delays | met on the long-hop run: no hold violation, every listed crossing inside its bound | `runs/pnr-first.md` |
 | Pin and bank plan, LPF and flow check, planted bugs | met | `make test` (`check-constraints`, `mutants`) |
 | Release runs (four seeds, coverage, netlist smoke test, four-state run) | not run | |
@@ -84,18 +84,21 @@ of `make test` stands for it.
    oscillator projection). The best figures are 8.2e-2 and 2.6e-3 at 44 dB.
    The 0.5 dB target at 1e-6 stays and is not met. `top_order_long` at
    300 Hz therefore delivers no frame. See the phase-noise budget section.
-2. **Size.** The long-hop image packs to 58,941 LUTs against the 46,500 of the
-   requirements (`util-long`, `util-short`). Timing recovery with its
-   shift-and-add matched filter (12,770 against 5,000) and the tracker with
-   its refinement (12,960 against 6,000) are the excess. The ranked cuts are
+2. **Size.** The images pack to 51,350 (long-hop) and 53,576 (short-hop)
+   LUTs against the 46,500 of the requirements (`util-long`, `util-short`).
+   Timing recovery with its shift-and-add matched filter (12,770 against
+   5,000 for both chains) is most of the excess. The ranked cuts are
    in `runs/area-first.md`.
 3. **Timing at full size.** The routed long-hop image reaches 57.6 MHz on
    `core_clk`, 93.7 MHz on `eth_clk` and 85.4 MHz on `sdram_clk`. Each worst
    path is a control net of high fan-out spread across the die (the tracker
    restart, a MAC register decode, the SDRAM domain reset). The shell regions
    of the floorplan and the shared shell placement are not in place.
-4. **Equalizer and tracker out of context** reach 79 to 85 MHz, below the
-   100 MHz aim that leaves room for the full device.
+4. **Equalizer and tracker out of context** reach 69 to 73 MHz, below the
+   75 MHz core clock. The exact update of path 11, which removed a rounding
+   drift of the tracker, put a barrel shift, a three-operand sum and a
+   saturation into one clock of the loop. Before it the unit reached 79 to
+   85 MHz, still short of the 100 MHz aim.
 5. **Reacquisition is not bit-exact.** After a restart in mid-stream the core
    and the model diverge, because the timing restart happens at a clock, not
    at a sample. Fault cases therefore compare frames, lock and counters only.
