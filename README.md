@@ -68,6 +68,25 @@ images is complete: every unit of the plan is built, none is a stand-in.
 | Release runs (four seeds, coverage, netlist smoke test, four-state run) | not run | |
 
 
+### Per-unit figures
+
+Synthesis figures at commit 5ce4b87 (`util-long`, `util-short`), with a carry
+cell counted as two LUTs and a distributed RAM as four, beside the estimates
+of the requirements (for both units where there are two):
+
+| Unit | LUTs long / short | Estimate | EBR | Multipliers long / short | Budget |
+|---|---:|---:|---:|---:|---:|
+| ADC capture, I/Q correction, crossing FIFO | 956 / 956 | 3,000 | 4 | 8 / 8 | 8 / 8 |
+| Timing recovery and matched filter | 12,770 / 16,508 | 5,000 / 7,000 | 0 | 16 / 28 | 16 / 28 |
+| 2x2 adaptive equalizer | 6,623 / 4,904 | 12,000 / 10,000 | 0 | 32 / 48 | 32 / 48 |
+| Phase tracker, rotators and refinement | 8,860 / 8,464 | 6,000 / 9,000 | 28 | 24 / 40 | 28 / 40 |
+| Slicer, soft metrics, frame sync, deframer, CRC | 5,690 / 5,664 | 5,000 | 6 | 0 / 0 | 4 / 4 |
+| Link monitors | 1,998 / 1,998 | 4,000 | 2 | 8 / 8 | 8 / 8 |
+| Capture engine and SDRAM controller | 1,741 / 1,741 | 3,500 | 6 | 0 | 0 |
+| Gigabit MAC with payload FIFOs | 1,644 / 1,644 | 2,500 | 11 | 0 | 0 |
+| Host port, register bus, supervision | 1,377 / 1,377 | 2,500 | 0 | 0 | 0 |
+| Core and shell glue | 3,988 / 3,957 | | 4 | 0 | |
+
 ## Known issues
 
 Each entry is also a listed miss in `tests/known_misses.txt` where a check
