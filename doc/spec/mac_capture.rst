@@ -22,7 +22,16 @@ Module             Domains                  Contents
 =================  =======================  =====================================
 
 Every reset input is asynchronous in assertion and synchronous in release in
-its own domain, as delivered by ``reset_sync``.
+its own domain, as delivered by ``reset_sync``. Inside both modules the
+larger units (link byte FIFO, delineator, frame store, transmitter, capture
+engine, packer, SDRAM controller) take their own copy of the domain reset
+through a further ``reset_sync``, so that the placer can put each copy next to
+its unit. A domain reset still asserts at once, and these units leave it two
+clocks after the reset input. The register answer logic of both modules, the
+MAC counters and the MDIO master take the reset input directly, so a strobe in
+the first clock after a reset is answered. In those two clocks the SDRAM
+controller is not ready, so an arm or a read-back start is refused and a
+stop has nothing to end.
 
 ``mac_top`` ports
 ~~~~~~~~~~~~~~~~~
@@ -178,7 +187,9 @@ ODDRX1F cells on ``eth_clk``, and TXC through an ODDRX1F on ``eth_clk90``,
 which centres the clock on the data at the pins.
 
 The MDIO master runs MDC at 125 MHz / 64 = 1.95 MHz. It drives MDIO while MDC
-is low and samples read data at the rising edge of MDC.
+is low and samples read data at the rising edge of MDC. A write of
+``MDIO_COMMAND`` starts the master one clock after the strobe, from a
+registered decode, while the command fields are still held by the crossing.
 
 Payload rates and depths
 ^^^^^^^^^^^^^^^^^^^^^^^^

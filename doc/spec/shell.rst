@@ -318,7 +318,10 @@ Parameters are ``WIDTH`` (1), ``STAGES`` (2) and ``RESET_VALUE`` (0).
 ``reset_sync`` makes a domain reset from an asynchronous source. The output
 is asserted at once when ``arst_n`` falls and is released on the second rising
 edge of ``clk`` after ``arst_n`` rises. The output is released only while the
-clock runs, so a domain whose clock has stopped stays in reset.
+clock runs, so a domain whose clock has stopped stays in reset. Its flops are
+kept, so copies with the same source are never merged. You can therefore give
+a large unit its own copy of a domain reset, and the placer puts it next to
+the unit instead of routing one reset net across the die.
 
 =============  =====  ====  ===================================================
 Port           Width  Dir   Meaning

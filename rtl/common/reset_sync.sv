@@ -10,6 +10,8 @@ module reset_sync #(
 
     (* async_reg = "true" *) logic [STAGES-1:0] chain;
 
+    // Keep equal copies apart, since each one is placed next to its own unit
+    (* keep *)
     always_ff @(posedge clk or negedge arst_n) begin
         if (!arst_n) chain <= '0;
         else         chain <= {chain[STAGES-2:0], 1'b1};

@@ -46,6 +46,16 @@ module capture_top #(
     localparam int READBACK_LEVEL_WIDTH = $clog2(READBACK_DEPTH) + 1;
     localparam logic [29:0] MEMORY_BITS = 30'(64'd32 << MEMORY_WORDS_LOG2);
 
+    // Local SDRAM domain resets
+    // Each unit takes its own copy of the domain reset, synchronized again
+    // next to its logic, because one net from the shell's reset block to
+    // every flop of the unit does not route across the die in one cycle.
+    logic engine_rst_n, packer_rst_n, controller_rst_n;
+
+    reset_sync engine_reset (.clk(sdram_clk), .arst_n(sdram_rst_n), .rst_n(engine_rst_n));
+    reset_sync packer_reset (.clk(sdram_clk), .arst_n(sdram_rst_n), .rst_n(packer_rst_n));
+    reset_sync controller_reset (.clk(sdram_clk), .arst_n(sdram_rst_n), .rst_n(controller_rst_n));
+
     // Record FIFO resets, both sides from either domain
     logic record_write_rst_n, record_read_rst_n;
 
@@ -85,7 +95,7 @@ module capture_top #(
     mac_event_counter overflow_counter (
         .source_clk(core_clk), .source_rst_n(record_write_rst_n),
         .event_pulse(record_write && record_full),
-        .read_clk(sdram_clk), .read_rst_n(sdram_rst_n),
+        .read_clk(sdram_clk), .read_rst_n(engine_rst_n),
         .source_in_reset(!record_read_rst_n), .count(overflow_total)
     );
 
@@ -119,7 +129,7 @@ module capture_top #(
     logic        queue_pop;
 
     capture_pack packer (
-        .clk(sdram_clk), .rst_n(sdram_rst_n),
+        .clk(sdram_clk), .rst_n(packer_rst_n),
         .restart(pack_restart),
         .record_available(record_offered),
         .record(record_held), .record_take,
@@ -170,7 +180,7 @@ module capture_top #(
     logic [31:0] read_data;
 
     sdram_ctrl #(.INIT_CYCLES(INIT_CYCLES)) controller (
-        .clk(sdram_clk), .clk_shifted(sdram_clk_shifted), .rst_n(sdram_rst_n),
+        .clk(sdram_clk), .clk_shifted(sdram_clk_shifted), .rst_n(controller_rst_n),
         .ready(controller_ready),
         .request, .request_write, .request_address, .request_words, .request_accept,
         .write_next, .write_data(word_queue[queue_head]),
@@ -220,8 +230,8 @@ module capture_top #(
     logic [READBACK_LEVEL_WIDTH-1:0] readback_level_held;
     logic        readback_room;
 
-    always_ff @(posedge sdram_clk or negedge sdram_rst_n) begin
-        if (!sdram_rst_n) begin
+    always_ff @(posedge sdram_clk or negedge engine_rst_n) begin
+        if (!engine_rst_n) begin
             readback_level_held <= '0;
             readback_room       <= 1'b1;
         end else begin
@@ -234,8 +244,8 @@ module capture_top #(
 
     // Register the request, and drop it in the cycle after an accept while
     // the counts and addresses catch up
-    always_ff @(posedge sdram_clk or negedge sdram_rst_n) begin
-        if (!sdram_rst_n) begin
+    always_ff @(posedge sdram_clk or negedge engine_rst_n) begin
+        if (!engine_rst_n) begin
             request         <= 1'b0;
             request_write   <= 1'b0;
             request_address <= '0;
@@ -268,8 +278,8 @@ module capture_top #(
     assign readback_request = xreg_wr && xreg_addr == RB_ADDR;
     assign pack_restart     = arm_request && controller_ready && !capturing;
 
-    always_ff @(posedge sdram_clk or negedge sdram_rst_n) begin
-        if (!sdram_rst_n) begin
+    always_ff @(posedge sdram_clk or negedge engine_rst_n) begin
+        if (!engine_rst_n) begin
             capture_state   <= CAP_IDLE;
             pack_flush      <= 1'b0;
             stop_wait       <= '0;
@@ -293,13 +303,7 @@ module capture_top #(
             readback_skip   <= '0;
             readback_burst_first <= 1'b0;
             readback_last_burst  <= 1'b0;
-            xreg_ack        <= 1'b0;
-            xreg_error      <= 1'b0;
-            xreg_rdata      <= '0;
         end else begin
-            xreg_ack   <= xreg_wr || xreg_rd;
-            xreg_error <= 1'b0;
-            xreg_rdata <= '0;
 
             // Word queue
             if (word_valid) queue_tail <= queue_tail + 5'd1;
@@ -403,6 +407,21 @@ module capture_top #(
                 readback_burst_first <= 1'b1;
                 readback_last_burst  <= 1'b0;
             end
+        end
+    end
+
+    // Answer registers
+    // These take the domain reset directly, so that a strobe in the first
+    // clock after the reset is answered while the engine is still held.
+    always_ff @(posedge sdram_clk or negedge sdram_rst_n) begin
+        if (!sdram_rst_n) begin
+            xreg_ack   <= 1'b0;
+            xreg_error <= 1'b0;
+            xreg_rdata <= '0;
+        end else begin
+            xreg_ack   <= xreg_wr || xreg_rd;
+            xreg_error <= 1'b0;
+            xreg_rdata <= '0;
 
             if (xreg_wr) begin
                 case (xreg_addr)
@@ -435,14 +454,13 @@ module capture_top #(
     assign readback_write = read_valid && readback_state == RB_RUN
                             && !(readback_burst_first && readback_skip != '0);
 
-    always_ff @(posedge sdram_clk or negedge sdram_rst_n) begin
-        if (!sdram_rst_n) begin
-            readback_write_held <= 1'b0;
-            read_data_held      <= '0;
-        end else begin
-            readback_write_held <= readback_write;
-            read_data_held      <= read_data;
-        end
+    always_ff @(posedge sdram_clk or negedge engine_rst_n) begin
+        if (!engine_rst_n) readback_write_held <= 1'b0;
+        else               readback_write_held <= readback_write;
+    end
+
+    always_ff @(posedge sdram_clk) begin
+        read_data_held <= read_data;
     end
 
     // Read-back FIFO, emptied by a reset of both sides at every restart

@@ -34,6 +34,16 @@ module mac_top #(
     output logic [31:0] xreg_rdata
 );
 
+    // Local Ethernet domain resets
+    // Each unit takes its own copy of the domain reset, synchronized again
+    // next to its logic, because one reset net across the die misses 8 ns.
+    logic link_rst_n, delineator_rst_n, store_rst_n, transmitter_rst_n;
+
+    reset_sync link_reset (.clk(eth_clk), .arst_n(eth_rst_n), .rst_n(link_rst_n));
+    reset_sync delineator_reset (.clk(eth_clk), .arst_n(eth_rst_n), .rst_n(delineator_rst_n));
+    reset_sync store_reset (.clk(eth_clk), .arst_n(eth_rst_n), .rst_n(store_rst_n));
+    reset_sync transmitter_reset (.clk(eth_clk), .arst_n(eth_rst_n), .rst_n(transmitter_rst_n));
+
     // Link bytes into the Ethernet domain
     logic       link_valid, link_break, link_backlog;
     logic [7:0] link_data;
@@ -41,7 +51,7 @@ module mac_top #(
     pay_link_fifo link_fifo (
         .core_clk, .core_rst_n,
         .pay_valid, .pay_data, .pay_pair, .pay_break, .pay_ready,
-        .eth_clk, .eth_rst_n,
+        .eth_clk, .eth_rst_n(link_rst_n),
         .out_valid(link_valid), .out_data(link_data), .out_break(link_break),
         .backlog(link_backlog)
     );
@@ -54,7 +64,7 @@ module mac_top #(
     logic       event_commit, event_discard, event_overflow;
 
     gfp_delineator delineator (
-        .clk(eth_clk), .rst_n(eth_rst_n),
+        .clk(eth_clk), .rst_n(delineator_rst_n),
         .in_valid(link_valid), .in_data(link_data), .in_break(link_break),
         .out_valid(frame_valid), .out_data(frame_data), .out_last(frame_last),
         .out_good(frame_good), .out_abort(frame_abort),
@@ -68,7 +78,7 @@ module mac_top #(
     logic [7:0] fifo_data;
 
     pay_fifo #(.ADDR_WIDTH(FIFO_ADDR_WIDTH)) fifo (
-        .clk(eth_clk), .rst_n(eth_rst_n),
+        .clk(eth_clk), .rst_n(store_rst_n),
         .wr_valid(frame_valid), .wr_data(frame_data), .wr_last(frame_last),
         .wr_good(frame_good), .wr_abort(frame_abort),
         .event_commit, .event_discard, .event_overflow,
@@ -80,7 +90,7 @@ module mac_top #(
     logic tx_enable, sending, event_sent, event_underrun;
 
     mac_tx transmitter (
-        .eth_clk, .eth_clk90, .eth_rst_n,
+        .eth_clk, .eth_clk90, .eth_rst_n(transmitter_rst_n),
         .tx_enable, .hold(reset_request),
         .frame_ready(fifo_frame_ready), .frame_start(fifo_start),
         .byte_valid(fifo_valid), .byte_data(fifo_data), .byte_last(fifo_last),
@@ -151,8 +161,12 @@ module mac_top #(
     logic underrun_seen;
 
     assign phy_rst_n     = !phy_reset;
-    assign counter_clear = (xreg_wr && xreg_addr == COUNTER_CLEAR) ? xreg_wdata[COUNTERS-1:0] : '0;
-    assign mdio_start    = xreg_wr && xreg_addr == MDIO_COMMAND && !mdio_busy;
+
+    // Register the counter clear, so the address decode does not drive the counter enables
+    always_ff @(posedge eth_clk or negedge eth_rst_n) begin
+        if (!eth_rst_n) counter_clear <= '0;
+        else            counter_clear <= (xreg_wr && xreg_addr == COUNTER_CLEAR) ? xreg_wdata[COUNTERS-1:0] : '0;
+    end
 
     // Take the count at a clear as the new zero, keeping an event of that cycle
     always_ff @(posedge eth_clk or negedge eth_rst_n) begin
@@ -164,6 +178,15 @@ module mac_top #(
                 else if (counter_events[i])  counts[i] <= counts[i] + 32'd1;
             end
         end
+    end
+
+    // Start the MDIO master one clock after the write
+    // The address decode is registered because the crossing's address
+    // register is placed far from the master. The write data stays held
+    // until the next strobe, which is at least the answer time away.
+    always_ff @(posedge eth_clk or negedge eth_rst_n) begin
+        if (!eth_rst_n) mdio_start <= 1'b0;
+        else            mdio_start <= xreg_wr && xreg_addr == MDIO_COMMAND && !mdio_busy;
     end
 
     // Remember whether an MDIO command found the master busy

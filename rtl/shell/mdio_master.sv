@@ -30,12 +30,33 @@ module mdio_master #(
 
     sync_bits sync_mdio (.clk, .rst_n, .d(mdio_in), .q(mdio_sync));
 
+    // Load and shift the frame
+    // These flops have no reset, because every start loads them.
+    always_ff @(posedge clk) begin
+        if (!busy) begin
+            if (start) begin
+                // Preamble, start, opcode, addresses, turnaround, data
+                shift     <= {32'hFFFF_FFFF, 2'b01, read ? 2'b10 : 2'b01,
+                              phy_address, register_address, 2'b10, write_data};
+                bit_index <= '0;
+                divider   <= '0;
+            end
+        end else begin
+            divider <= divider + 1'b1;
+            if (divider == $bits(divider)'(HALF_PERIOD - 1)) begin
+                divider <= '0;
+                if (mdc) begin
+                    shift     <= {shift[62:0], 1'b0};
+                    bit_index <= bit_index + 7'd1;
+                end
+            end
+        end
+    end
+
+    // Drive MDC and MDIO
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             busy       <= 1'b0;
-            divider    <= '0;
-            bit_index  <= '0;
-            shift      <= '0;
             reading    <= 1'b0;
             read_data  <= '0;
             mdc        <= 1'b0;
@@ -45,17 +66,10 @@ module mdio_master #(
             mdc        <= 1'b0;
             mdio_drive <= 1'b0;
             if (start) begin
-                // Preamble, start, opcode, addresses, turnaround, data
-                busy      <= 1'b1;
-                reading   <= read;
-                shift     <= {32'hFFFF_FFFF, 2'b01, read ? 2'b10 : 2'b01,
-                              phy_address, register_address, 2'b10, write_data};
-                bit_index <= '0;
-                divider   <= '0;
+                busy    <= 1'b1;
+                reading <= read;
             end
         end else begin
-            divider <= divider + 1'b1;
-
             if (divider == '0 && !mdc) begin
                 // Present the next bit while MDC is low
                 mdio_out   <= shift[63];
@@ -63,11 +77,8 @@ module mdio_master #(
             end
 
             if (divider == $bits(divider)'(HALF_PERIOD - 1)) begin
-                divider <= '0;
-                mdc     <= !mdc;
+                mdc <= !mdc;
                 if (mdc) begin
-                    shift     <= {shift[62:0], 1'b0};
-                    bit_index <= bit_index + 7'd1;
                     if (bit_index == 7'(FRAME_BITS - 1)) begin
                         busy       <= 1'b0;
                         mdio_drive <= 1'b0;

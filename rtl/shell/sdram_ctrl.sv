@@ -344,12 +344,14 @@ module sdram_ctrl #(
         if (!rst_n) begin
             read_pending <= '0;
             read_valid   <= 1'b0;
-            read_data    <= '0;
         end else begin
             read_pending <= {read_pending[READ_CAPTURE+BURST-1:0], read_issue};
             read_valid   <= |read_pending[READ_CAPTURE+BURST:READ_CAPTURE+1];
-            read_data    <= data_in_pad;
         end
+    end
+
+    always_ff @(posedge clk) begin
+        read_data <= data_in_pad;
     end
 
 endmodule

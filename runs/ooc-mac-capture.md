@@ -305,3 +305,87 @@ The capture path is cycle for cycle as before, which the flag checks above
 confirm in the testbench only. The read-back now fills its FIFO up to three
 clocks later than before, which the read-back data check covers. The short-hop
 LPF was not placed and routed, and nextpnr gives no hold analysis.
+
+# Local resets and registered decodes for the full image
+
+The first routed long-hop image missed both shell clocks on routing across
+the die, not on logic depth:
+
+    eth_clk    10.67 ns  crossing[1] dst_addr, mac.mdio_start, MDIO register enables
+                         1.29 ns logic, 9.38 ns routing
+    sdram_clk  11.72 ns  resets.sdram_reset (101,62), LUT, controller.read_data LSR (98,2)
+                         1.02 ns logic, 10.69 ns routing
+
+The net delays of that report show the same pattern behind both: every large
+unit of the two domains took its reset from the one flop in `shell_resets`
+through a local inverter, and those nets needed 7.4 to 11.3 ns (controller
+11.25, packer 8.61, link byte FIFO 8.12, frame store 7.96, delineator 7.70,
+MDIO master 7.64, capture engine 7.42, transmitter 7.36). `bus_clk` has its
+worst path on a register read decode (11.26 ns, 9.55 ns routing) but passes at
+50 MHz with 8.7 ns to spare, so it was left alone.
+
+## Causes and fixes
+
+Each large unit now takes its own copy of the domain reset through a
+`reset_sync` in `mac_top` or `capture_top` (link byte FIFO, delineator, frame
+store, transmitter, capture engine with the overflow count, packer, SDRAM
+controller). The copy asserts with the domain reset and releases two clocks
+later, and the placer can put it next to its unit. The answer registers of
+both modules, the MAC counters and the MDIO master stay on the domain reset,
+so a strobe in the first clock after a reset is still answered. The
+controller's `read_data`, the engine's `read_data_held` and the frame, divider
+and bit index of the MDIO master lost their reset, because they are loaded
+before use.
+
+The MDIO start and the counter clear of the MAC are now registered one clock
+after the strobe, so the crossing's address register no longer drives the
+enables of about 70 MDIO and 288 counter flops. The command fields are still held
+by the crossing at that point, and the MAC still answers two clocks after the
+strobe.
+
+Yosys merged equal `reset_sync` copies into one, which an in-context run
+showed (two of the three SDRAM copies and two of the four Ethernet copies
+were gone). The process in `reset_sync` is now kept. A two-copy test module
+gave 4 flip-flops with the old file and 6 with the new one.
+
+PLL A sits at EHXPLL_LR (X124/Y94) and PLL B at EHXPLL_UR (X125/Y4) in the
+routed image. Both drive global clock nets, so their corner does not change
+the fabric paths above. It was not changed.
+
+## Results
+
+In context (`triller_top`, `constraints/long_hop.lpf`, stand-in core, seeds 1
+and 2, `--placer static`). "Before" is the RTL as committed, "interim" the
+first version with local resets while Yosys still merged them.
+
+| Clock | Target | Before | Interim | After |
+|---|---|---|---|---|
+| sdram_clk | 133.3 MHz | 137.6, 129.6 MHz, seed 2 fails | 140.7, 145.7 MHz | 153.4, 142.9 MHz |
+| eth_clk | 125 MHz | 157.7, 158.7 MHz | 154.3, 152.8 MHz | 150.3, 156.8 MHz |
+| bus_clk | 50 MHz | 116.1, 118.2 MHz | 118.7, 116.8 MHz | 110.5, 115.5 MHz |
+| core_clk | 75 MHz | 115.9, 108.8 MHz | | 117.4, 115.1 MHz |
+
+Before, the worst `sdram_clk` path on seed 1 was the domain reset into the
+I/O registers of the DQ pins (7.27 ns, 6.50 ns routing). The domain reset net
+drove 794 loads in the SDRAM domain and 863 in the Ethernet domain. After the
+change it drives 41 and 414, and the longest reset net of either domain fell
+from 7.1 ns to 4.1 ns. The limits are now logic paths: the arm decode into
+the capture engine (6.5 and 7.0 ns), the frame store pointer into the
+transmitter enable (6.4 and 6.7 ns) and the host address into the read-back
+window (8.7 and 9.1 ns against 20 ns). The stand-in core leaves the shell far
+more room than the full image, so the size of the gain in the full image is
+not known from these runs.
+
+The synthesis grew by 34 flip-flops (4,680 to 4,714) and shrank by 32 LUT4
+(3,767 to 3,735).
+
+## Not checked
+
+The full image was not placed and routed again, so the routed figures of the
+first long-hop image are not replaced by this run. The short-hop LPF was not
+run. The arm decode of the capture engine is still combinational from the
+crossing's address register; registering it moves the error answer against
+the capture state and needs its own test. `make lint-long` on the working tree
+fails on a warning in `rx_core.sv` that comes from core changes in progress.
+With the committed core files and these shell files both lint targets are
+clean.
