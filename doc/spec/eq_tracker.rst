@@ -50,7 +50,8 @@ Projection             ``c = (q_00 - q_01 - q_10 + q_11) >> 2``, then
                        ``v_00 = q_00 - c``, ``v_01 = q_01 + c``,
                        ``v_10 = q_10 + c``, ``v_11 = q_11 - c`` (31 bit)
 Gains                  ``u_x = sat24(v >> g)`` for g = ``kp``, ``ki`` and
-                       ``est_shift``
+                       ``est_shift``, except ``u_p`` and ``u_i`` of path 11,
+                       which are ``sat24(u_01 + u_10 - u_00)`` of the same gain
 NCO                    unless frozen: ``theta += u_p + I`` (wrap 24),
                        then ``I = sat24(I + u_i)``
 Estimate               ``z = theta(n) + u_e`` (wrap 24)
@@ -89,8 +90,8 @@ Rotated path outputs                                          2          3
 Stream sum, saturation and box                                3          4
 Decision, reference and error into the detector multipliers   4          5
 Detector products and difference, LMS error quantization      5          6
-Projection, rotated LMS error                                 6          7
-Loop gains, LMS signs to the path filters                     7          8
+Projection and coarse gain shift, rotated LMS error           6          7
+Fine gain shift and path 11, LMS signs to the path filters    7          8
 NCO and table address                                         8          9
 Table values into the phase queue or the rotator              9          10
 ============================================================  =========  =========
@@ -105,6 +106,14 @@ short-hop phase is always at least a clock early, so that image has no second
 bypass. The detector multipliers take the error straight into their input
 registers and have no output register, so their products and the difference
 share one clock. That makes room for the projection without a further clock.
+
+The shifts by ``kp`` and ``ki`` are split across two stages. The projection
+stage shifts each ``v`` by the multiple of four of ``kp`` (``kp[3:2]``) and by
+the multiple of eight of ``ki`` (``ki[4:3]``), and the gain stage shifts by
+the rest and saturates. Because the shifts are arithmetic, the result and the
+overflow test are the same as for one shift, so the gain stage keeps only a
+short shifter ahead of the path 11 sum. That sum takes its three operands
+through one carry-save level and one carry chain before its own saturation.
 The error into the detector multipliers is one subtraction of the masked box
 value from a minuend that is chosen a clock ahead, and both are zero for a
 symbol that does not update.
@@ -166,8 +175,11 @@ LMS sign products          block (8)       every product of a 6-bit error and a 
                                            table value, two reads per block
 =========================  ==============  ===============================================
 
-The reset ``rst_n`` clears data registers synchronously together with
-``restart``, and clears the valid bits, counters and flags asynchronously.
+The unit registers ``restart`` beside each of the path filters, the loop and
+the refinement, and every clear acts one clock after ``restart`` is asserted.
+The clear net of each part then starts inside that part. The reset ``rst_n``
+clears data registers synchronously together with the registered restart, and
+clears the valid bits, counters and flags asynchronously.
 The core reset is held for at least two ``core_clk`` edges, which is enough
 for the synchronous clear.
 
@@ -228,7 +240,8 @@ The core register block drives these inputs. The order, training enable and
 freeze are sampled with each symbol and travel with it. The gains and the step
 size take effect at fixed pipeline stages, so you must change ``kp``, ``ki``
 and ``est_shift`` only while no symbols are in flight (60 clocks without input
-is enough). ``mu`` is sampled as each symbol enters.
+is enough). A new ``kp`` or ``ki`` takes effect two clocks after it is
+written, and a new ``est_shift`` one clock after. ``mu`` is sampled as each symbol enters.
 
 =============  =====  =======  ======================================================
 Input          Width  Typical  Meaning
@@ -236,8 +249,9 @@ Input          Width  Typical  Meaning
 ``order``      4      2 to 10  modulation order k of payload symbols
 ``train``      1      1        update on known symbols only
 ``freeze``     1      0        no tap update and no phase or integrator change
-``restart``    1      0        one-clock pulse: taps from the initial bank, phases
-                               and integrators to zero, refinement cleared
+``restart``    1      0        one-clock pulse: on the next clock, taps from the
+                               initial bank, phases and integrators to zero,
+                               refinement cleared
 ``kp``         4      3 or 4   proportional gain ``2^-kp``, 3 long-hop, 4 short-hop
 ``ki``         5      12       integral gain ``2^-ki``
 ``est_shift``  3      1        weight ``2^-est_shift`` of the phase detector in the
@@ -257,7 +271,8 @@ integral path only follows slow frequency offsets, which the study does not
 model.
 
 Assert ``restart`` only after the input has been idle for 60 clocks, because
-it drops the symbols still in the pipeline. A frozen symbol still gives
+it drops the symbols still in the pipeline. The first symbol after it may
+enter two clocks after ``restart`` is asserted, and not earlier. A frozen symbol still gives
 outputs. The phases keep moving for D - 1 symbols after freeze is asserted,
 because those phases were computed before.
 

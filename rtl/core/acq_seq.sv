@@ -23,6 +23,7 @@ module acq_seq (
     output logic        realign,
     output logic        train,
     output logic        tracker_restart,
+    output logic        tracker_restart_next,
     output logic        drop_lock,
     output logic        deliver,
     output logic [2:0]  state_code,
@@ -70,6 +71,15 @@ module acq_seq (
         endcase
     end
 
+    // Decode the equalizer restart a clock ahead. The equalizer registers
+    // it beside each of its units, because its clear net spans the die.
+    assign tracker_restart_next = enable && !trigger && state == ALIGN && aligned_now;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) tracker_restart <= 1'b0;
+        else tracker_restart <= tracker_restart_next;
+    end
+
     // Restart the state timers
     task automatic enter();
         prescale <= '0;
@@ -85,13 +95,11 @@ module acq_seq (
             frames          <= '0;
             timing_restart  <= 1'b0;
             realign         <= 1'b0;
-            tracker_restart <= 1'b0;
             reacquire       <= 1'b0;
             timeout         <= 1'b0;
         end else begin
             timing_restart  <= 1'b0;
             realign         <= 1'b0;
-            tracker_restart <= 1'b0;
             reacquire       <= 1'b0;
             timeout         <= 1'b0;
             prescale        <= prescale + 1'b1;
@@ -125,9 +133,8 @@ module acq_seq (
                     // alignment reaches it, so training starts at frame index 0
                     ALIGN: begin
                         if (aligned_now) begin
-                            state           <= TRAIN;
+                            state <= TRAIN;
                             enter();
-                            tracker_restart <= 1'b1;
                         end else if (expired) begin
                             state   <= FREEZE;
                             enter();

@@ -49,6 +49,26 @@ module eq_tracker
     localparam int LMS_DELAY = lms_delay(SHORT_HOP);
     localparam int META_BITS = 25;
 
+    // Register the restart beside each of the three units. The request
+    // arrives a clock early, so every clear lands on the same clock as
+    // before and no net of the full clear fan-out leaves the sequencer.
+    // The three copies use different reset styles, because Yosys merges
+    // identical flip-flops and would leave one net across the unit.
+    logic restart_filter, restart_loop, restart_refine;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) restart_filter <= 1'b0;
+        else restart_filter <= restart;
+    end
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) restart_loop <= 1'b0;
+        else restart_loop <= restart;
+    end
+
+    always_ff @(posedge clk)
+        restart_refine <= restart;
+
     // Reference symbols by position in the frame
     logic       known, header, update;
     logic [3:0] ref_bits;
@@ -90,7 +110,7 @@ module eq_tracker
     ) filter (
         .clk         (clk),
         .rst_n       (rst_n),
-        .restart     (restart),
+        .restart     (restart_filter),
         .mu          (mu),
         .tap_wr      (tap_wr),
         .tap_sel     (tap_sel),
@@ -123,7 +143,7 @@ module eq_tracker
     ) loop (
         .clk         (clk),
         .rst_n       (rst_n),
-        .restart     (restart),
+        .restart     (restart_loop),
         .kp          (kp),
         .ki          (ki),
         .est_shift   (est_shift),
@@ -162,7 +182,7 @@ module eq_tracker
     ) refine (
         .clk         (clk),
         .rst_n       (rst_n),
-        .restart     (restart),
+        .restart     (restart_refine),
         .store_valid (store_valid),
         .store_p     (store_p),
         .store_tag   (store_tag),

@@ -67,7 +67,7 @@ module rx_core #(
     logic       timing_restart;
     logic       realign;
     logic       train;
-    logic       tracker_restart;
+    logic       tracker_restart_next;
     logic       drop_lock;
     logic       deliver;
     logic [2:0] acq_state;
@@ -181,7 +181,7 @@ module rx_core #(
 
     eq_tracker #(.SHORT_HOP(SHORT_HOP)) equalizer (
         .clk, .rst_n,
-        .order, .train(train || train_force), .freeze(hold_loops), .restart(tracker_restart),
+        .order, .train(train || train_force), .freeze(hold_loops), .restart(tracker_restart_next),
         .kp(tracker_kp_shift), .ki(tracker_ki_shift), .mu(lms_shift), .est_shift(tracker_est_shift),
         .tap_wr(tap_write), .tap_sel(tap_select), .tap_data(tap_value),
         .in_valid(eq_in_valid), .in_on(eq_in_on), .in_mid(eq_in_mid), .in_index(eq_in_index),
@@ -262,7 +262,7 @@ module rx_core #(
         .enable(acq_enable), .restart(acq_restart),
         .timing_ticks, .align_ticks, .train_frames, .lock_ticks,
         .chain_fault, .chains_disagree(disagree), .aligned, .frame_start, .frame_locked(&locked),
-        .hold_timing, .hold_loops, .timing_restart, .realign, .train, .tracker_restart,
+        .hold_timing, .hold_loops, .timing_restart, .realign, .train, .tracker_restart(), .tracker_restart_next,
         .drop_lock, .deliver, .state_code(acq_state), .reacquire, .timeout(acq_timeout)
     );
 

@@ -441,8 +441,36 @@ module trk_loop #(
         end
     end
 
+    // Loop gain settings. The coarse part of each gain shift is applied in
+    // the projection stage, so the shift settings are registered twice and a
+    // new gain takes effect two clocks after it is written.
+    logic [3:0]  shift_p;
+    logic [1:0]  shift_p_gain;
+    logic [4:0]  shift_i;
+    logic [2:0]  shift_i_gain;
+    logic [2:0]  shift_e;
+    logic [30:0] mask_p, mask_i, mask_e;
+
+    function automatic logic [30:0] overflow_mask(input logic [4:0] shift);
+        logic [30:0] mask;
+        for (int b = 0; b < 31; b++)
+            mask[b] = b >= 23 + int'(shift);
+        return mask;
+    endfunction
+
+    always_ff @(posedge clk) begin
+        shift_p <= kp;
+        shift_i <= ki;
+        shift_e <= est_shift;
+        shift_p_gain <= shift_p[1:0];
+        shift_i_gain <= shift_i[2:0];
+        mask_p <= overflow_mask(5'(shift_p[1:0]));
+        mask_i <= overflow_mask(5'(shift_i[2:0]));
+        mask_e <= overflow_mask(5'(est_shift));
+    end
+
     // Project onto the three degrees of freedom of four oscillators
-    logic signed [30:0] project [4];
+    logic signed [30:0] project [4], project_p [4], project_i [4];
     logic signed [15:0] detect_mon [4];
 
     function automatic logic signed [15:0] sat16(input logic signed [20:0] x);
@@ -454,38 +482,25 @@ module trk_loop #(
     always_ff @(posedge clk) begin
         logic signed [31:0] excess;
         logic signed [29:0] common;
-        excess = 32'(detect[0]) - 32'(detect[1]) - 32'(detect[2]) + 32'(detect[3]);
+        logic signed [30:0] value [4];
+        excess = (32'(detect[0]) + 32'(detect[3])) - (32'(detect[1]) + 32'(detect[2]));
         common = 30'(excess >>> 2);
-        project[0] <= 31'(detect[0]) - 31'(common);
-        project[1] <= 31'(detect[1]) + 31'(common);
-        project[2] <= 31'(detect[2]) + 31'(common);
-        project[3] <= 31'(detect[3]) - 31'(common);
-        for (int path = 0; path < 4; path++)
+        value[0] = 31'(detect[0]) - 31'(common);
+        value[1] = 31'(detect[1]) + 31'(common);
+        value[2] = 31'(detect[2]) + 31'(common);
+        value[3] = 31'(detect[3]) - 31'(common);
+        for (int path = 0; path < 4; path++) begin
+            project[path] <= value[path];
+            project_p[path] <= value[path] >>> {shift_p[3:2], 2'b00};
+            project_i[path] <= value[path] >>> {shift_i[4:3], 3'b000};
             detect_mon[path] <= sat16(21'(detect[path] >>> 9));
+        end
     end
 
-    // Loop gains. The overflow masks are decoded a clock ahead so that the
-    // saturation test runs beside the shifter instead of after it.
-    logic [4:0]  shift_p, shift_i, shift_e;
-    logic [30:0] mask_p, mask_i, mask_e;
-
-    function automatic logic [30:0] overflow_mask(input logic [4:0] shift);
-        logic [30:0] mask;
-        for (int b = 0; b < 31; b++)
-            mask[b] = b >= 23 + int'(shift);
-        return mask;
-    endfunction
-
-    always_ff @(posedge clk) begin
-        shift_p <= 5'(kp);
-        shift_i <= ki;
-        shift_e <= 5'(est_shift);
-        mask_p <= overflow_mask(5'(kp));
-        mask_i <= overflow_mask(ki);
-        mask_e <= overflow_mask(5'(est_shift));
-    end
-
-    function automatic logic signed [23:0] gain(input logic signed [30:0] x, input logic [4:0] shift,
+    // Shift and saturate one gain. The operand may already be shifted by a
+    // multiple of four, which leaves both the result and the overflow test
+    // unchanged because the shift is arithmetic.
+    function automatic logic signed [23:0] gain(input logic signed [30:0] x, input logic [2:0] shift,
                                                input logic [30:0] mask);
         logic signed [23:0] y;
         y = 24'(x >>> shift);
@@ -504,11 +519,18 @@ module trk_loop #(
     logic [23:0]        theta_now [4];
 
     // Form path 11 from the other three, so rounding never moves the
-    // combination that the projection removed
+    // combination that the projection removed. The three operands go through
+    // one carry-save level, so a single carry chain remains in the stage.
     function automatic logic signed [23:0] sat_combine(input logic signed [23:0] a, input logic signed [23:0] b,
                                                        input logic signed [23:0] c);
+        logic [25:0] wide_a, wide_b, wide_c, half_sum, carry;
         logic signed [25:0] sum;
-        sum = 26'(a) + 26'(b) - 26'(c);
+        wide_a = 26'(a);
+        wide_b = 26'(b);
+        wide_c = ~26'(c);
+        half_sum = wide_a ^ wide_b ^ wide_c;
+        carry = {(wide_a[24:0] & wide_b[24:0]) | (wide_a[24:0] & wide_c[24:0]) | (wide_b[24:0] & wide_c[24:0]), 1'b1};
+        sum = 26'(half_sum + carry);
         if (sum[25:23] != 3'b000 && sum[25:23] != 3'b111)
             return sum[25] ? -24'sh80_0000 : 24'sh7F_FFFF;
         return 24'(sum);
@@ -518,8 +540,8 @@ module trk_loop #(
 
     always_comb begin
         for (int path = 0; path < 4; path++) begin
-            gain_p[path] = gain(project[path], shift_p, mask_p);
-            gain_i[path] = gain(project[path], shift_i, mask_i);
+            gain_p[path] = gain(project_p[path], 3'(shift_p_gain), mask_p);
+            gain_i[path] = gain(project_i[path], shift_i_gain, mask_i);
         end
     end
 

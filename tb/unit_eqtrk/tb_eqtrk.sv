@@ -147,6 +147,26 @@ module tb_eqtrk;
     longint load_cycle[$];
     longint monitor_delay = -1;
 
+    // Count symbols whose loop gains hit a limit
+    int gain_saturated = 0, combined_saturated = 0;
+
+    function automatic bit at_limit(input logic signed [23:0] x);
+        return x == 24'sh7F_FFFF || x == -24'sh80_0000;
+    endfunction
+
+    always @(posedge clk) begin
+        if (dut.loop.valid[dut.loop.GAIN]) begin
+            bit any;
+            any = 1'b0;
+            for (int path = 0; path < 3; path++)
+                any |= at_limit(dut.loop.u_p[path]) || at_limit(dut.loop.u_i[path]);
+            if (any)
+                gain_saturated++;
+            if (at_limit(dut.loop.u_p[3]) || at_limit(dut.loop.u_i[3]))
+                combined_saturated++;
+        end
+    end
+
     always @(posedge clk) begin
         cycle++;
         if (restart) begin
@@ -289,6 +309,9 @@ module tb_eqtrk;
         eqtrk_restart();
         @(negedge clk);
         restart = 1'b0;
+
+        // Wait out the clock in which the registered restart clears the unit
+        @(negedge clk);
     endtask
 
     task automatic section(input string name);
@@ -354,6 +377,23 @@ module tb_eqtrk;
         freeze = 1'b0;
         section("restart from zero taps");
 
+        // Largest coarse gain shifts, then no shift at all so the gains saturate
+        drain();
+        kp = 4'd13;
+        ki = 5'd27;
+        load_taps(32768, 0);
+        train = 1'b1;
+        order = 4'd2;
+        send_symbols(2000, 1, 0);
+        drain();
+        kp = 4'd0;
+        ki = 5'd0;
+        load_taps(32768, 0);
+        send_symbols(200, 1, 0);
+        train = 1'b0;
+        send_symbols(1800, 1, 0);
+        section("extreme loop gains");
+
         drain();
         if (loop_queue.size() != 0 || ref_queue.size() != 0) begin
             $display("  %0d loop and %0d refined outputs never appeared", loop_queue.size(), ref_queue.size());
@@ -362,6 +402,11 @@ module tb_eqtrk;
         $display("tracker phase ready %0d clocks before use, LMS signs %0d clocks spare",
                  phase_margin, sign_margin);
         $display("in-loop outputs %0d clocks after the rotator load", monitor_delay);
+        $display("loop gains saturated in %0d symbols, path 11 in %0d", gain_saturated, combined_saturated);
+        if (gain_saturated == 0 || combined_saturated == 0) begin
+            $display("  gain saturation never exercised");
+            failed++;
+        end
         if (phase_margin == 1000 || sign_margin == 1000) begin
             $display("  feedback timing never measured");
             failed++;

@@ -11,8 +11,8 @@ model was changed with it where the arithmetic moved.
 yosys -p "read_slang -G SHORT_HOP=<0|1> --top eq_tracker \
     -v $(yosys-config --datdir)/lattice/cells_bb_ecp5.v \
     rtl/core/rx_params_pkg.sv rtl/core/eq_mult.sv rtl/core/qam_slice.sv rtl/core/trk_sincos.sv \
-    rtl/core/trk_rotate.sv rtl/core/eq_filter.sv rtl/core/trk_loop.sv rtl/core/trk_refine.sv \
-    rtl/core/eq_tracker.sv; synth_ecp5 -nowidelut -top eq_tracker -json eq_tracker.json; stat"
+    rtl/core/trk_sign_product.sv rtl/core/trk_rotate.sv rtl/core/eq_filter.sv rtl/core/trk_loop.sv \
+    rtl/core/trk_refine.sv rtl/core/eq_tracker.sv; synth_ecp5 -nowidelut -top eq_tracker -json eq_tracker.json; stat"
 nextpnr-ecp5 --out-of-context --85k --package CABGA554 --speed 7 --json eq_tracker.json \
     --freq 100 --placer static --router router2 --seed <n> --report report.json
 ```
@@ -220,6 +220,104 @@ compare two different loops. The unit bench passes on the final netlist in
 both variants (47,986 checks each, phase ready 0 clocks ahead long-hop and
 1 clock short-hop, LMS signs 1 clock spare), and fails with `+plant=1`.
 
+## Path-11 gain stage and restart
+
+The loop gain stage of path 11 shifted each projected output by `kp` or `ki`
+(up to five multiplexer levels), saturated it, and added the three gains of
+paths 01, 10 and 00 with two carry chains before the final saturation, all in
+one clock. The arithmetic is kept exactly, so the model is unchanged. The
+shift is now split across two stages. The projection stage registers a copy
+of each output already shifted by the multiple of four of `kp` and by the
+multiple of eight of `ki`, and the gain stage shifts by the rest and tests
+the overflow with a mask for the rest only. Because the shift is arithmetic,
+both the result and the overflow test are those of the single shift. The
+three gains of the path-11 sum go through one carry-save level, which leaves
+one carry chain. A new `kp` or `ki` now takes effect two clocks after it is
+written, which the rule of changing the gains only while idle already covers.
+
+The first routed runs of this netlist moved the worst path into the
+projection stage itself (long-hop seed 1 and short-hop seed 2), which now
+ends in the coarse shifter. In short-hop seed 1 it stayed in the gain stage
+through the overflow mask of `ki`, and long-hop seed 2 failed on the
+rotator operand select named in the monitor-bits runs.
+
+```
+Info:   clk-to-q  0.46  0.46 Source loop.detect[1]_TRELLIS_FF_Q_13.Q
+Info:    routing  1.38 13.23 Net loop.project_p[1]_TRELLIS_FF_Q_DI_LUT4_Z_22_D[1] (47,13) -> (44,7)
+Info:      setup  0.00 13.56 Source loop.project_p[1]_TRELLIS_FF_Q_21.DI
+ERROR: Max frequency for clock 'clk': 73.76 MHz (FAIL at 100.00 MHz)
+```
+
+A variant with a single coarse level (`kp[3]` and `ki[4]`) was routed too.
+With the merged restart of the next paragraph it reached 66.72 and 68.04 MHz
+long-hop, limited by the restart. With separate restart copies it reached
+65.50 and 74.96 MHz long-hop and 74.76 and 72.39 MHz short-hop, with the gain
+stage again the worst path through the overflow masks. It was not kept.
+
+In the routed long-hop image the worst core path was the equalizer restart
+from the acquisition sequencer (0.67 ns logic, 16.69 ns routing). The
+sequencer now also gives the decode of that restart a clock ahead
+(`tracker_restart_next`), and the equalizer registers it beside each of the
+path filters, the loop and the refinement, so every clear acts on the same
+clock as before. Yosys merged three identical copies into one flip-flop,
+which put the shared clear net on the worst path of both runs of the
+single-level variant.
+
+```
+Info:   clk-to-q  0.46  0.46 Source restart_filter_TRELLIS_FF_Q.Q
+Info:    routing  7.90 12.32 Net filter.clear (26,32) -> (4,18)
+Info:      setup  0.00 14.99 Source refine.sum_2[3]_TRELLIS_FF_Q_4.CE
+ERROR: Max frequency for clock 'clk': 66.72 MHz (FAIL at 100.00 MHz)
+```
+
+The copies now differ in their reset style (asynchronous, synchronous and
+none), which Yosys cannot merge. The training enable and freeze were left
+alone. Both are sampled into the side information of each symbol as it
+enters, and freeze also gates the sign read, so each drives only a few
+cells.
+
+The final netlist has both changes and three separate restart flip-flops.
+No restart or gain-stage path is among the worst paths of its runs. Every
+run now fails in the projection stage, from the detector registers through
+the sum of four, the projection adder and the coarse shifter into
+`project_p` or `project_i`.
+
+```
+Info:   clk-to-q  0.46  0.46 Source loop.detect[0]_TRELLIS_FF_Q_15.Q
+Info:    routing  1.30 13.51 Net loop.project_p[0]_TRELLIS_FF_Q_DI[2] (48,65) -> (47,69)
+Info:      setup  0.00 13.84 Source loop.project_p[0]_TRELLIS_FF_Q_1.DI
+Info: 3.33 ns logic, 10.51 ns routing
+ERROR: Max frequency for clock 'clk': 72.23 MHz (FAIL at 100.00 MHz)
+```
+
+The table gives the routed Fmax of the same two seeds. The before column is
+the sign-bit saturation netlist of the table below.
+
+| Variant | Seed | Before (MHz) | Two-level coarse shift (MHz) | Final (MHz) |
+|---|---|---|---|---|
+| long-hop | 1 | 72.14 | 73.76 | 72.23 |
+| long-hop | 2 | 69.14 | 74.43 | 76.17 |
+| short-hop | 1 | 73.46 | 77.14 | 74.71 |
+| short-hop | 2 | 71.95 | 70.54 | 69.81 |
+
+The unit testbench now has a section that sets the largest coarse shifts
+(`kp` 13, `ki` 27) and then no shift at all, and it fails unless a gain and
+the path-11 sum reach their limits at least once. The limits are reached in
+few symbols (5 and 1 long-hop, 3 and 4 short-hop). Both variants pass (55,972
+checks each, phase ready 0 clocks ahead long-hop and 1 short-hop, LMS signs
+1 clock spare). Forcing the carry-in of the path-11 sum to zero made 54,621
+checks fail, and leaving out the new section made the saturation check fail.
+The testbench now keeps the input idle for one more clock after a restart,
+because the restart takes effect a clock later at the unit ports.
+
+The sequencer and frame testbenches pass (257 checks). The top-level clean
+link case passes in both images (17 checks each), and a probe bound to the
+equalizer in a scratch copy of the tree showed the clear and the first
+symbol after it (index 0) at the same simulation time before and after the
+change (658,253 ns and 658,266 ns long-hop, 329,383 ns and 329,396 ns
+short-hop). The short-hop comparison was made before the restart copies got
+their different reset styles, and the long-hop one both before and after.
+
 ## Figures
 
 Fmax is the routed figure of nextpnr at the 100 MHz target. LUT4, CCU2C, FF
@@ -273,6 +371,20 @@ monitor bits uses 8 DP16KD, and the later ones use 20 to 29.
 | sign-bit saturation of path 11 | short-hop | 1 | router2 | 73.46 | 481 | 7,217 | 2,864 | 10,686 | 88 | 9 |
 | sign-bit saturation of path 11 | long-hop | 2 | router2 | 69.14 | 538 | 8,418 | 3,327 | 11,424 | 56 | 10 |
 | sign-bit saturation of path 11 | short-hop | 2 | router2 | 71.95 | 667 | 7,217 | 2,864 | 10,686 | 88 | 9 |
+| two-level coarse shift, carry-save path 11 | long-hop | 1 | router2 | 73.76 | 413 | 8,279 | 3,294 | 11,578 | 56 | 10 |
+| two-level coarse shift, carry-save path 11 | long-hop | 2 | router2 | 74.43 | 447 | 8,279 | 3,294 | 11,578 | 56 | 10 |
+| two-level coarse shift, carry-save path 11 | short-hop | 1 | router2 | 77.14 | 711 | 7,043 | 2,831 | 10,840 | 88 | 9 |
+| two-level coarse shift, carry-save path 11 | short-hop | 2 | router2 | 70.54 | 688 | 7,043 | 2,831 | 10,840 | 88 | 9 |
+| one-level coarse shift, merged restart copies | long-hop | 1 | router2 | 66.72 | 401 | 8,312 | 3,317 | 11,596 | 56 | 10 |
+| one-level coarse shift, merged restart copies | long-hop | 2 | router2 | 68.04 | 395 | 8,312 | 3,317 | 11,596 | 56 | 10 |
+| two-level coarse shift, restart copies | long-hop | 1 | router2 | 72.23 | 286 | 8,264 | 3,287 | 11,580 | 56 | 10 |
+| two-level coarse shift, restart copies | long-hop | 2 | router2 | 76.17 | 353 | 8,264 | 3,287 | 11,580 | 56 | 10 |
+| two-level coarse shift, restart copies | short-hop | 1 | router2 | 74.71 | 297 | 7,042 | 2,831 | 10,842 | 88 | 9 |
+| two-level coarse shift, restart copies | short-hop | 2 | router2 | 69.81 | 383 | 7,042 | 2,831 | 10,842 | 88 | 9 |
+| one-level coarse shift, restart copies | long-hop | 1 | router2 | 65.50 | 384 | 8,354 | 3,311 | 11,598 | 56 | 10 |
+| one-level coarse shift, restart copies | long-hop | 2 | router2 | 74.96 | 350 | 8,354 | 3,311 | 11,598 | 56 | 10 |
+| one-level coarse shift, restart copies | short-hop | 1 | router2 | 74.76 | 358 | 7,146 | 2,855 | 10,860 | 88 | 9 |
+| one-level coarse shift, restart copies | short-hop | 2 | router2 | 72.39 | 437 | 7,146 | 2,855 | 10,860 | 88 | 9 |
 
 The loop latency is in clocks from the rotator load to the phase being ready
 for symbol n + D, as the unit testbench measures it. Only the hand-over rows
@@ -309,19 +421,22 @@ and router. Router2 was used for every later run.
 
 ## Open points
 
-The unit misses the 100 MHz target in every run, and the netlists with the
-stores in RAM also miss the 75 MHz core clock out of context. In most routed
-runs of these netlists the worst path is the loop gain stage of path 11: the
-barrel shift of the projected detector output, the sum of three gains that
-forms path 11 from the other three, and its saturation into `u_p[3]` and
-`u_i[3]`. This stage came in with the path-11 combination after the
-monitor-bits runs and was first routed here. The long-hop image has no clock
-to spare for it, because its loop latency is at the limit. Two ways are open:
-decode the saturation of the three gains a clock ahead from the shift
-settings, as the masks already are, or form the path-11 update from the three
-projected outputs before the shift. The second changes the rounding and must
-go through the model. The saturation of the path filter outputs, the worst
-path of one run, is still the path named in the monitor-bits runs.
+The unit misses the 100 MHz target in every run, and no netlist meets the
+75 MHz core clock out of context on every seed. The loop gain stage of path 11
+is no longer the worst path. Its place is taken by the projection stage, the
+sum of the four detector outputs, the projection adder and the coarse gain
+shifter, which now ends in `project_p` and `project_i`. The sum of four could
+go through a carry-save level as the path-11 sum does, or the coarse shift
+could move back to the gain stage for `kp` only, but neither was tried. The
+long-hop loop still has no clock to spare. The saturation of the path filter
+outputs and the long-hop rotator operand select, named in the earlier runs,
+remain within a few MHz of these paths.
+
+The restart copies were checked out of context only. Whether the restart
+leaves the worst paths of the full image needs the next full place and
+route. Inside the refinement the restart still drives, through one LUT, the
+clock enable of the moving-sum histories (several hundred flip-flops), and
+that net spans the unit.
 
 The comb count reached 14,445 (short-hop) but not 15,000 (long-hop, 16,688).
 The largest remaining consumers in the long-hop netlist, by an estimate from
