@@ -256,7 +256,9 @@ module rx_core #(
         );
     end
 
-    // Acquisition sequencer
+    // Acquisition sequencer. The registered restart output is left open here
+    // because the equalizer takes the early decode and registers it locally.
+    /* verilator lint_off PINCONNECTEMPTY */
     acq_seq acquisition (
         .clk, .rst_n,
         .enable(acq_enable), .restart(acq_restart),
@@ -265,6 +267,7 @@ module rx_core #(
         .hold_timing, .hold_loops, .timing_restart, .realign, .train, .tracker_restart(), .tracker_restart_next,
         .drop_lock, .deliver, .state_code(acq_state), .reacquire, .timeout(acq_timeout)
     );
+    /* verilator lint_on PINCONNECTEMPTY */
 
     // Capture record, one per refined symbol. The phase is the one the tracker
     // holds at that cycle, which belongs to a symbol about K symbols newer
