@@ -62,7 +62,7 @@ images is complete: every unit of the plan is built, none is a stand-in.
 | Multipliers and block RAMs against the budget | met: 88 / 132 multipliers against 140, 61 block RAMs | `make test` at commit 5ce4b87 |
 | Place and route at full size | long-hop placed, routed and packed once (netlist of an earlier tree, 58,872 LUTs) | `runs/pnr-first.md` |
 | Timing at full size | **not met**: core 57.6, eth 93.7, sdram 85.4 MHz (long-hop, seed 1) | `runs/pnr-first.md` |
-| Timing of each unit alone | shell, MAC, capture, timing recovery and deframer above 75 MHz with margin; equalizer and tracker 69 to 73 MHz, **below 75** | `runs/ooc-*.md` |
+| Timing of each unit alone | shell, MAC, capture, timing recovery and deframer above their clocks with margin; equalizer and tracker 69.8 to 76.2 MHz, **below 75 on two of four runs** | `runs/ooc-*.md` |
 | Hold, crossings bounded in routed delays | met on the long-hop run: no hold violation, every listed crossing inside its bound | `runs/pnr-first.md` |
 | Pin and bank plan, LPF and flow check, planted bugs | met | `make test` (`check-constraints`, `mutants`) |
 | Release runs (four seeds, coverage, netlist smoke test, four-state run) | not run | |
@@ -113,11 +113,12 @@ of `make test` stands for it.
    path is a control net of high fan-out spread across the die (the tracker
    restart, a MAC register decode, the SDRAM domain reset). The shell regions
    of the floorplan and the shared shell placement are not in place.
-4. **Equalizer and tracker out of context** reach 69 to 73 MHz, below the
-   75 MHz core clock. The exact update of path 11, which removed a rounding
-   drift of the tracker, put a barrel shift, a three-operand sum and a
-   saturation into one clock of the loop. Before it the unit reached 79 to
-   85 MHz, still short of the 100 MHz aim.
+4. **Equalizer and tracker out of context** reach 69.8 to 76.2 MHz on two
+   seeds per image, below the 75 MHz core clock on two of four runs and far
+   from the 100 MHz aim. The exact update of path 11, which removed a
+   rounding drift of the tracker, lengthened the loop's gain stage; the shift
+   is now split across two stages and the worst path has moved to the
+   projection sum. See `runs/ooc-eq-tracker.md`.
 5. **Reacquisition is not bit-exact.** After a restart in mid-stream the core
    and the model diverge, because the timing restart happens at a clock, not
    at a sample. Fault cases therefore compare frames, lock and counters only.
