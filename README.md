@@ -60,10 +60,10 @@ images is complete: every unit of the plan is built, none is a stand-in.
 | Synthesis and packing, both images | met | `make test` |
 | LUTs against the 46,500 of the requirements | **not met**: 51,350 long-hop, 53,576 short-hop after packing | `make test` at commit 5ce4b87 (`util-long`, `util-short`) |
 | Multipliers and block RAMs against the budget | met: 88 / 132 multipliers against 140, 61 block RAMs | `make test` at commit 5ce4b87 |
-| Place and route at full size | long-hop placed, routed and packed once (netlist of an earlier tree, 58,872 LUTs) | `runs/pnr-first.md` |
-| Timing at full size | **not met**: core 57.6, eth 93.7, sdram 85.4 MHz (long-hop, seed 1) | `runs/pnr-first.md` |
+| Place and route at full size | long-hop placed, routed and packed twice; short-hop placed, routing not converged in time | `runs/pnr-first.md` |
+| Timing at full size | **not met**: core 61.0, eth 115.5, sdram 88.1 MHz against 75, 125, 133.33 (long-hop, seed 1, commit b1fb8f0) | `runs/pnr-first.md` |
 | Timing of each unit alone | shell, MAC, capture, timing recovery and deframer above their clocks with margin; equalizer and tracker 69.8 to 76.2 MHz, **below 75 on two of four runs** | `runs/ooc-*.md` |
-| Hold, crossings bounded in routed delays | met on the long-hop run: no hold violation, every listed crossing inside its bound | `runs/pnr-first.md` |
+| Hold, crossings bounded in routed delays | met on both long-hop runs: no hold violation, all 26 listed crossings inside their bounds | `runs/pnr-first.md` |
 | Pin and bank plan, LPF and flow check, planted bugs | met | `make test` (`check-constraints`, `mutants`) |
 | Release runs (four seeds, coverage, netlist smoke test, four-state run) | not run | |
 
@@ -108,11 +108,13 @@ of `make test` stands for it.
    Timing recovery with its shift-and-add matched filter (12,770 against
    5,000 for both chains) is most of the excess. The ranked cuts are
    in `runs/area-first.md`.
-3. **Timing at full size.** The routed long-hop image reaches 57.6 MHz on
-   `core_clk`, 93.7 MHz on `eth_clk` and 85.4 MHz on `sdram_clk`. Each worst
-   path is a control net of high fan-out spread across the die (the tracker
-   restart, a MAC register decode, the SDRAM domain reset). The shell regions
-   of the floorplan and the shared shell placement are not in place.
+3. **Timing at full size.** The routed long-hop image of commit b1fb8f0
+   reaches 61.0 MHz on `core_clk`, 115.5 MHz on `eth_clk` and 88.1 MHz on
+   `sdram_clk`. The worst core paths are sequencer control nets of high
+   fan-out spread across the die (`timing_restart`, `tracker_restart`), the
+   worst SDRAM path the capture engine's arm and take decisions. The shell
+   regions of the floorplan and the shared shell placement are not in place,
+   and the short-hop image has no routed figure yet.
 4. **Equalizer and tracker out of context** reach 69.8 to 76.2 MHz on two
    seeds per image, below the 75 MHz core clock on two of four runs and far
    from the 100 MHz aim. The exact update of path 11, which removed a
