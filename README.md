@@ -47,19 +47,20 @@ checkout, because the full-size runs write several gigabytes.
 
 ## Status
 
-The figures below come from the runs named with them. The RTL of both
+The figures below come from the runs named with them. `make test` last
+passed at commit cdc19d1 (`runs/ci-5ce4b87.md`). The RTL of both
 images is complete: every unit of the plan is built, none is a stand-in.
 
 | Sign-off item | State | Figure and run |
 |---|---|---|
-| Top-level testbench, both images, real pins | met except the listed miss `top_order_long` (item 1): 334 and 322 checks pass | `make test` at commit 5ce4b87 |
+| Top-level testbench, both images, real pins | met except the listed miss `top_order_long` (item 1): 334 and 322 checks pass | `make test` at commit cdc19d1 |
 | RTL bit-exact to the model | met on every case without a mid-stream restart | capture records and link bytes compared in `clean_link` and others |
 | Implementation loss, no phase noise | 0.40 dB long-hop, 0.02 dB short-hop at 1e-6 | `runs/ber.md`, commit 52e1224 |
 | Implementation loss, four 300 Hz oscillators | **not met**: no 1e-6 point exists | `runs/ber.md`, `runs/phase-study.md` |
 | Loop delay D | 4 symbols long-hop (limit 10), 8 short-hop (limit 16) | `doc/spec/timing.rst`, loop 10 and 9 clocks |
 | Synthesis and packing, both images | met | `make test` |
-| LUTs against the 46,500 of the requirements | **not met**: 51,350 long-hop, 53,576 short-hop after packing | `make test` at commit 5ce4b87 (`util-long`, `util-short`) |
-| Multipliers and block RAMs against the budget | met: 88 / 132 multipliers against 140, 61 block RAMs | `make test` at commit 5ce4b87 |
+| LUTs against the 46,500 of the requirements | **not met**: 51,075 long-hop, 53,282 short-hop after packing | `make test` at commit cdc19d1 (`util-long`, `util-short`) |
+| Multipliers and block RAMs against the budget | met: 88 / 132 multipliers against 140, 61 block RAMs | `make test` at commit cdc19d1 |
 | Place and route at full size | long-hop placed, routed and packed twice; short-hop placed, routing not converged in time | `runs/pnr-first.md` |
 | Timing at full size | **not met**: core 61.0, eth 115.5, sdram 88.1 MHz against 75, 125, 133.33 (long-hop, seed 1, commit b1fb8f0) | `runs/pnr-first.md` |
 | Timing of each unit alone | shell, MAC, capture, timing recovery and deframer above their clocks with margin; equalizer and tracker 69.8 to 76.2 MHz, **below 75 on two of four runs** | `runs/ooc-*.md` |
@@ -103,7 +104,7 @@ of `make test` stands for it.
    oscillator projection). The best figures are 8.2e-2 and 2.6e-3 at 44 dB.
    The 0.5 dB target at 1e-6 stays and is not met. `top_order_long` at
    300 Hz therefore delivers no frame. See the phase-noise budget section.
-2. **Size.** The images pack to 51,350 (long-hop) and 53,576 (short-hop)
+2. **Size.** The images pack to 51,075 (long-hop) and 53,282 (short-hop)
    LUTs against the 46,500 of the requirements (`util-long`, `util-short`).
    Timing recovery with its shift-and-add matched filter (12,770 against
    5,000 for both chains) is most of the excess. The ranked cuts are

@@ -19,3 +19,11 @@ oscillators no frame passes its FCS, in the bit-exact model too. The
 planted-bug check caught all five active bugs (two in constraints and flow
 settings, three in the RTL). The packed images hold 51,350 (long-hop) and
 53,576 (short-hop) LUTs, 61 block RAMs and 88 and 132 multipliers.
+
+## Again at commit cdc19d1
+
+After the restart and gain-stage changes of the tracker and the local resets
+of the shell, `.ci/run` on a clean clone of `cdc19d1` passed again in about
+10 minutes: `19 passed, 0 failed`, with the same three listed misses, 334 and
+322 top-level checks, and the packed images at 51,075 (long-hop) and 53,282
+(short-hop) LUTs.
