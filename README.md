@@ -134,6 +134,15 @@ of `make test` stands for it.
    newer than the refined symbol beside it.
 8. **Alignment** absorbs at most about 200 symbols of skew between the chains,
    and its overflow behaviour is not tested.
+9. **Smaller open points.** The short-hop equalizer has three taps per path,
+   because four would exceed its 48-multiplier budget. The timing-recovery
+   `freeze` input is not bit-exact at its first and last frozen symbol and no
+   bench asserts it. The SDRAM and QSPI interface budgets rest on assumed
+   figures, the 24 QSPI dummy cycles are derived on paper only, and the SDRAM
+   data output enables stay in the fabric rather than in the I/O cells. The
+   MDIO read path was checked only against a released line. The crossing
+   report sees only the worst path of each clock pair, so each pair is held
+   to the smallest bound of the crossings it carries.
 
 The listed misses of `make test` at the landing commit are `util-long`,
 `util-short` (item 2) and `tb-long/top_order_long` (item 1).
