@@ -61,10 +61,10 @@ images is complete: every unit of the plan is built, none is a stand-in.
 | Synthesis and packing, both images | met | `make test` |
 | LUTs against the 46,500 of the requirements | **not met**: 51,075 long-hop, 53,282 short-hop after packing | `make test` at commit cdc19d1 (`util-long`, `util-short`) |
 | Multipliers and block RAMs against the budget | met: 88 / 132 multipliers against 140, 61 block RAMs | `make test` at commit cdc19d1 |
-| Place and route at full size | long-hop placed, routed and packed twice; short-hop placed, routing not converged in time | `runs/pnr-first.md` |
-| Timing at full size | **not met**: core 61.0, eth 115.5, sdram 88.1 MHz against 75, 125, 133.33 (long-hop, seed 1, commit b1fb8f0) | `runs/pnr-first.md` |
+| Place and route at full size | long-hop placed, routed and packed three times; short-hop placed, routing not converged in time | `runs/pnr-first.md` |
+| Timing at full size | **not met**: core 58.1, eth 102.2, sdram 103.5 MHz against 75, 125, 133.33 (long-hop, seed 1, commit 460cf33) | `runs/pnr-first.md` |
 | Timing of each unit alone | shell, MAC, capture, timing recovery and deframer above their clocks with margin; equalizer and tracker 69.8 to 76.2 MHz, **below 75 on two of four runs** | `runs/ooc-*.md` |
-| Hold, crossings bounded in routed delays | met on both long-hop runs: no hold violation, all 26 listed crossings inside their bounds | `runs/pnr-first.md` |
+| Hold, crossings bounded in routed delays | met on all three long-hop runs: no hold violation, all 26 listed crossings inside their bounds | `runs/pnr-first.md` |
 | Pin and bank plan, LPF and flow check, planted bugs | met | `make test` (`check-constraints`, `mutants`) |
 | Release runs (four seeds, coverage, netlist smoke test, four-state run) | not run | |
 
@@ -109,11 +109,12 @@ of `make test` stands for it.
    Timing recovery with its shift-and-add matched filter (12,770 against
    5,000 for both chains) is most of the excess. The ranked cuts are
    in `runs/area-first.md`.
-3. **Timing at full size.** The routed long-hop image of commit b1fb8f0
-   reaches 61.0 MHz on `core_clk`, 115.5 MHz on `eth_clk` and 88.1 MHz on
-   `sdram_clk`. The worst core paths are sequencer control nets of high
-   fan-out spread across the die (`timing_restart`, `tracker_restart`), the
-   worst SDRAM path the capture engine's arm and take decisions. The shell
+3. **Timing at full size.** The routed long-hop image of commit 460cf33
+   reaches 58.1 MHz on `core_clk`, 102.2 MHz on `eth_clk` and 103.5 MHz on
+   `sdram_clk` (61.0, 115.5 and 88.1 MHz at b1fb8f0). The worst core paths
+   are control and configuration nets spread across the die (sequencer
+   restarts, then the timing-loop gain register), the worst SDRAM path the
+   capture engine's arm and take decisions. The shell
    regions of the floorplan and the shared shell placement are not in place,
    and the short-hop image has no routed figure yet.
 4. **Equalizer and tracker out of context** reach 69.8 to 76.2 MHz on two

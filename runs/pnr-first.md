@@ -122,3 +122,25 @@ No routed clock frequency, setup or hold figure, routed crossing delay or
 bitstream was obtained from this run for either image. The RTL was
 still changing while the run went on, so the unit split above will move with
 the next synthesis.
+
+## Long-hop at commit 460cf33
+
+The same run on a clean clone of commit `460cf33` (the RTL of `cdc19d1`, with
+the tracker restart registered locally and the gain shift split) gave:
+
+| Clock | Target MHz | b1fb8f0 | 460cf33 |
+|---|---:|---:|---:|
+| core_clk | 75.00 | 61.01 | 58.07 |
+| eth_clk | 125.00 | 115.53 | 102.18 |
+| sdram_clk | 133.33 | 88.13 | 103.52 |
+| bus_clk | 50.00 | 95.83 | 94.19 |
+
+No hold violation, all 26 crossings inside their bounds, 51,075 LUTs. The
+restart nets have left the worst core path, which now starts at a
+configuration register of the core register block (`timing_kp_shift`, 6.36 ns
+of routing from (88,35) to (119,80)) and ends in the timing loop of chain 0.
+Such registers change only while the loops are idle, so the next step is to
+register them locally in each unit or to prove them quasi-static with a
+testbench assertion. The seed was not varied, and the spread between these
+two runs on the Ethernet clock (115.5 against 102.2 MHz, with no change in
+the Ethernet logic) shows how much of each figure is placement noise.
