@@ -47,10 +47,13 @@ for stage in args.stages:
                 print(f"    {line}")
         failed += 1
 
-# Stage names in the list that no longer exist are stale
+# Stage and case names in the list that no longer exist are stale
 for name in misses:
-    if "/" not in name and name not in args.stages:
-        print(f"FAIL {name}: listed as a miss but is not a stage of make test")
+    stage, _, case = name.partition("/")
+    stale = stage not in args.stages if not case else \
+        not pathlib.Path(args.misses).parent.joinpath("cases", f"{case}.scn").exists()
+    if stale:
+        print(f"FAIL {name}: listed as a miss but names no stage or case of make test")
         failed += 1
 
 if missed:

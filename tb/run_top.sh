@@ -97,7 +97,7 @@ run_case() {
 PASSED=0
 FAILED=0
 MISSED=()
-MISS_LIST=${MISS_LIST:-tests/known_misses.txt}
+MISS_LIST=${MISS_LIST:-$ROOT/tests/known_misses.txt}
 listed_miss() {
   grep -qE "^tb-$VARIANT/$1( |$)" "$MISS_LIST" 2>/dev/null
 }
