@@ -536,10 +536,10 @@ module trk_loop #(
         return 24'(sum);
     endfunction
 
-    logic signed [23:0] gain_p [4], gain_i [4];
+    logic signed [23:0] gain_p [3], gain_i [3];
 
     always_comb begin
-        for (int path = 0; path < 4; path++) begin
+        for (int path = 0; path < 3; path++) begin
             gain_p[path] = gain(project_p[path], 3'(shift_p_gain), mask_p);
             gain_i[path] = gain(project_i[path], shift_i_gain, mask_i);
         end
