@@ -28,6 +28,10 @@ unit-%:
 units: $(addprefix unit-,$(UNIT_BENCHES))
 	@test -n "$(UNIT_BENCHES)" || { echo "error: no unit testbenches under tb/"; exit 1; }
 
+# Carry trim against the cell models
+check-carry-trim:
+	$(PYTHON) scripts/check_trim_carry.py
+
 # Planted-bug check
 mutants:
 	$(PYTHON) scripts/mutate/run.py --jobs $(JOBS) $(MUTANT_BASELINE)
@@ -36,7 +40,7 @@ mutants:
 TEST_DIR := $(FLOW)/test
 TEST_STAGES := lint-long lint-short model model-test $(addprefix unit-,$(UNIT_BENCHES)) tb-long tb-short \
 	synth-shell core-long core-short synth-long synth-short pack-long pack-short \
-	util-long util-short check-constraints mutants
+	util-long util-short check-constraints check-carry-trim mutants
 ifeq ($(UNIT_BENCHES),)
 TEST_STAGES += units
 endif
@@ -80,4 +84,4 @@ test:
 	-@$(MAKE) --no-print-directory -k -j$(JOBS) $(addprefix stage-,$(TEST_STAGES))
 	@$(PYTHON) scripts/test_summary.py --results $(TEST_DIR) $(TEST_STAGES)
 
-.PHONY: test units mutants
+.PHONY: test units mutants check-carry-trim

@@ -78,7 +78,7 @@ $(FLOW)/core-%/core.json: FORCE
 # Image netlists
 synth-%: synth-shell core-%
 	@$(STAMP) $(FLOW)/$*/synth.stamp $(FLOW)/shell/shell.json $(FLOW)/core-$*/core.json syn/join.ys \
-		scripts/trim_carry_out.py -- \
+		scripts/trim_carry.py -- \
 		$(MAKE) --no-print-directory $(FLOW)/$*/image.json
 
 $(FLOW)/%/image.json: FORCE
@@ -87,7 +87,7 @@ $(FLOW)/%/image.json: FORCE
 	ln -sf ../shell/shell.json $(@D)/shell.json
 	ln -sf ../core-$*/core.json $(@D)/core.json
 	cd $(@D) && yosys -q -l join.log -s $(CURDIR)/syn/join.ys
-	$(PYTHON) scripts/trim_carry_out.py $@ --top triller_top
+	$(PYTHON) scripts/trim_carry.py $@ --top triller_top
 	@echo "[flow] $* image netlist written to $@"
 
 # Packing with the real pins
@@ -160,7 +160,7 @@ ooc:
 		> $(OOC_DIR)/ooc.f
 	cd $(OOC_DIR) && yosys -q -l yosys.log -p "read_slang -f ooc.f $(if $(filter short,$(VARIANT)),-G SHORT_HOP=1); \
 		$(SYNTH_FLAGS) -top $(UNIT); tee -q -o stat.json stat -json; write_json ooc.json"
-	$(PYTHON) scripts/trim_carry_out.py $(OOC_DIR)/ooc.json --top $(UNIT)
+	$(PYTHON) scripts/trim_carry.py $(OOC_DIR)/ooc.json --top $(UNIT)
 	nextpnr-ecp5 $(PNR_FLAGS) --out-of-context --freq $(FREQ) --seed $(SEED) \
 		--json $(OOC_DIR)/ooc.json --report $(OOC_DIR)/report.json --log $(OOC_DIR)/pnr.log --quiet
 	grep -h "Max frequency for clock" $(OOC_DIR)/pnr.log | tail -n 20
