@@ -34,7 +34,8 @@ STAMP = $(PYTHON) scripts/if_changed.py
 ECP5_CELLS := $(shell yosys-config --datdir 2>/dev/null)/lattice/cells_bb_ecp5.v
 
 # Pattern targets stay off .PHONY, which would skip their rules
-.PHONY: synth-shell place-route release ooc check-constraints flow-clean
+.PHONY: synth-shell place-route release ooc check-constraints flow-clean shell-only shell-placement \
+	check-shell-placement
 
 # Lint
 lint-%:
@@ -106,12 +107,42 @@ util-%: pack-%
 check-constraints:
 	$(PYTHON) scripts/check_constraints.py
 
+# Shell floorplan
+# Every image fixes the shell cells to the BELs of the committed placement
+# file. That file comes from a shell-only image with a registered stand-in
+# core, placed on the short-hop constraints because its ADC clocks are faster.
+FLOORPLAN := scripts/shell_floorplan.py
+SHELL_REGIONS := constraints/shell_regions.csv
+SHELL_PLACEMENT := constraints/shell_placement.txt
+FLOORPLAN_FLAGS := --pre-place $(FLOORPLAN)
+SHELL_ONLY = $(FLOW)/shell-only
+export SHELL_REGIONS
+
+shell-only: synth-shell
+	@mkdir -p $(SHELL_ONLY)
+	$(PYTHON) $(FLOORPLAN) standin $(FLOW)/shell/rx_core_bb.sv > $(SHELL_ONLY)/standin.sv
+	cd $(SHELL_ONLY) && yosys -q -l standin.log -p "read_slang standin.sv; \
+		$(SYNTH_FLAGS) -top rx_core; flatten -noscopeinfo; delete =A:blackbox; write_json core.json"
+	ln -sf ../shell/shell.json $(SHELL_ONLY)/shell.json
+	cd $(SHELL_ONLY) && yosys -q -l join.log -s $(CURDIR)/syn/join.ys
+	$(PYTHON) scripts/trim_carry.py $(SHELL_ONLY)/image.json --top triller_top
+	@echo "[flow] shell-only image written to $(SHELL_ONLY)/image.json"
+
+shell-placement: shell-only
+	@echo "[floorplan] placing the shell-only image in its regions, seed $(SEED)"
+	SHELL_PLACEMENT= nextpnr-ecp5 $(PNR_FLAGS) $(FLOORPLAN_FLAGS) --seed $(SEED) \
+		--json $(SHELL_ONLY)/image.json --lpf $(LPF_short) --write $(SHELL_ONLY)/routed.json \
+		--report $(SHELL_ONLY)/report.json --detailed-timing-report --log $(SHELL_ONLY)/pnr.log --quiet
+	$(PYTHON) scripts/place_picture.py $(SHELL_ONLY)/routed.json $(SHELL_ONLY)/placement.png
+	$(PYTHON) $(FLOORPLAN) extract $(SHELL_ONLY)/routed.json --output $(SHELL_PLACEMENT) \
+		--source "the shell-only image with a stand-in core, seed $(SEED)"
+
 # Full place and route
 PNR_DIR = $(FLOW)/$(1)/seed$(2)
 
 pnr-%: synth-%
 	@$(STAMP) $(call PNR_DIR,$*,$(SEED))/stamp --settings "$(RELEASE_FLAGS) $(SEED)" \
-		$(FLOW)/$*/image.json $(LPF_$*) -- \
+		$(FLOW)/$*/image.json $(LPF_$*) $(SHELL_PLACEMENT) $(SHELL_REGIONS) $(FLOORPLAN) -- \
 		$(MAKE) --no-print-directory PNR_RUN_FLAGS="$(RELEASE_FLAGS)" \
 		PNR_OUT=$(call PNR_DIR,$*,$(SEED)) VARIANT=$* place-route
 
@@ -122,7 +153,8 @@ pnr-first-%: synth-%
 place-route:
 	@mkdir -p $(PNR_OUT)
 	@echo "[pnr] $(VARIANT) image, seed $(SEED), into $(PNR_OUT)"
-	nextpnr-ecp5 $(PNR_RUN_FLAGS) --seed $(SEED) --json $(FLOW)/$(VARIANT)/image.json \
+	SHELL_PLACEMENT=$(SHELL_PLACEMENT) nextpnr-ecp5 $(PNR_RUN_FLAGS) $(FLOORPLAN_FLAGS) --seed $(SEED) \
+		--json $(FLOW)/$(VARIANT)/image.json \
 		--lpf $(LPF_$(VARIANT)) --write $(PNR_OUT)/routed.json --textcfg $(PNR_OUT)/image.config \
 		--report $(PNR_OUT)/report.json --detailed-timing-report --log $(PNR_OUT)/pnr.log --quiet
 	ecppack --compress $(PNR_OUT)/image.config $(PNR_OUT)/image.bit
@@ -144,7 +176,17 @@ seed-%:
 
 release: synth-long synth-short check-constraints
 	$(MAKE) --no-print-directory -j$(words $(RELEASE_RUNS)) $(RELEASE_RUNS)
-	$(PYTHON) scripts/report_release.py --flow $(FLOW) --seeds $(RELEASE_SEEDS) --committed $(SEED)
+	status=0; \
+	$(PYTHON) scripts/report_release.py --flow $(FLOW) --seeds $(RELEASE_SEEDS) --committed $(SEED) || status=1; \
+	$(MAKE) --no-print-directory check-shell-placement || status=1; \
+	exit $$status
+
+# Shell placement of every release run against the placement file, and of
+# both images on the committed seed against each other
+check-shell-placement:
+	$(PYTHON) $(FLOORPLAN) compare --placement $(SHELL_PLACEMENT) \
+		$(foreach variant,$(VARIANTS),$(foreach seed,$(RELEASE_SEEDS),$(FLOW)/$(variant)/seed$(seed)/routed.json))
+	$(PYTHON) $(FLOORPLAN) compare $(FLOW)/long/seed$(SEED)/routed.json $(FLOW)/short/seed$(SEED)/routed.json
 
 # Out-of-context timing of one module
 UNIT ?=

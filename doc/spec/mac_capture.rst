@@ -179,6 +179,8 @@ to the MAC. A bad or aborted frame is discarded by moving the write pointer
 back to the last commit. A frame that finds the store full is dropped whole
 and counted as an overflow, so the delineator keeps its lock. The store, the
 delineator and the MAC share ``eth_clk``, so a commit needs no crossing.
+The store compares its read and commit pointers in a register, so the MAC
+sees a committed frame one clock after the commit.
 
 The MAC starts a frame only when it is committed, so RGMII never underruns.
 It sends 7 bytes of 0x55, the SFD 0xD5, the frame as stored with its FCS, and
@@ -286,8 +288,12 @@ Capture path
 ~~~~~~~~~~~~
 
 While a capture is armed, every ``cap_valid`` record enters a 2,048-record
-FIFO on ``core_clk``. The SDRAM side packs the records into 32-bit words,
-eight records into eleven words, least significant bit first. Record n takes
+FIFO on ``core_clk``. An accepted arm starts the capture one ``sdram_clk``
+cycle after its strobe. The SDRAM side reads the FIFO into a two-record
+prefetch ahead of the packer. The read is decided from the prefetch count
+alone, so it never waits for the packer's take decision. The packer turns
+the records into 32-bit words, eight records into eleven words, least
+significant bit first. Record n takes
 bits 44n to 44n + 43 of the word stream, and word m holds bits 32m to
 32m + 31. The last word of a capture is padded with zeros.
 

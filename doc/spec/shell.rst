@@ -423,3 +423,92 @@ Port             Width  Dir   Meaning
 
 Every strobe must be answered exactly once. A unit that answers late makes
 the host read time out (see the host port section).
+
+Floorplan
+~~~~~~~~~
+
+The shell is placed in five fixed regions next to its banks, and every shell
+cell sits on the same BEL in both images, so one board qualification covers
+both products. The core is placed freely around and inside the regions, in
+every BEL that the shell leaves empty. Coordinates are nextpnr tiles, with
+x from the left edge (0) to the right edge (126) and y from the top edge (0)
+to the bottom edge (95). Both corners are included.
+
+======  ==========  ========  =====  ========================================  =========  =====  ===
+Region  x           y         Bank   Contents                                  LUT sites  EBR    MUL
+======  ==========  ========  =====  ========================================  =========  =====  ===
+adc0    2 to 25     44 to 93  6      chain 0 (capture, FIFO, I/Q correction,   8,832      30     10
+                                     clock monitor), ADC 0 domain resets
+adc1    101 to 124  44 to 93  3      chain 1, ADC 1 domain resets              8,832      27     9
+mac     2 to 35     2 to 24   7      ``mac_top``, Ethernet side of the         5,712      15     15
+                                     register crossing and of the resets
+sdram   36 to 98    2 to 24   0, 1   ``capture_top``, SDRAM side of the        10,584     27     27
+                                     register crossing and of the resets
+host    99 to 124   2 to 42   2      host port, register bus, clocks, the      7,904      10     20
+                                     other resets
+======  ==========  ========  =====  ========================================  =========  =====  ===
+
+The picture shows the routed long-hop image, one dot per cell. The MAC
+(magenta) sits at the upper left, the capture engine and SDRAM controller
+(cyan) along the top, the host port and register bus (yellow green) at the
+upper right, and the two ADC chains (red) at the left and right edges. The
+core fills the rest.
+
+.. image:: ../runs/img/shell-floorplan-long.png
+
+Each region follows the pins of its bank along the die edge. The ADC pins of
+banks 6 and 3 span y 47 to 92, so the ADC regions cover that height and
+reach 24 columns in, which takes in three block RAM rows (y 46, 70 and 82)
+and the multiplier row at y 58. The SDRAM pins span x 6 to 119 along the top
+edge. The MAC region covers the bank 7 pins (y 14 to 20) at the upper left,
+the host region the bank 2 pins (y 11 to 44) at the upper right, and the
+SDRAM region the top edge between them. The three top regions reach down to
+the first block RAM row (y 22), which holds the 11 blocks of the payload path
+and the 6 of the capture path. Every region holds at least three times the
+LUTs of its units, so the placer can keep the core's connections short.
+
+The regions are listed in ``constraints/shell_regions.csv``. A cell takes
+the region of its longest matching name prefix. An entry of the form
+``prefix@clock`` matches only the flops of that clock and the LUTs that feed
+them. This puts the destination side of the Ethernet and SDRAM register
+crossings, and the Ethernet and SDRAM parts of the reset block, next to their
+units, because their nets otherwise cross the die within one fast clock.
+Cells that the packer joins into one slice cluster share one region. Where
+the cells of a cluster belong to two regions (two LUT and flop pairs, where a
+LUT of the ADC clock monitor feeds a synchronizer of the reset block), the
+cluster is left free.
+
+The shell placement is kept in ``constraints/shell_placement.txt``, which
+``make shell-placement`` generates. It builds a shell-only image, the shell
+netlist joined with a registered stand-in for ``rx_core``, places and routes
+it in the regions with the short-hop constraints (the faster ADC clocks), and
+writes the BEL of every shell cell. Carry cells that the packer adds are
+named after the nearest named cell of their chain. Every place and route of
+an image runs ``scripts/shell_floorplan.py`` before placement, which
+constrains the shell cells to their regions and fixes each of them to its
+BEL in the placement file. A shell cell without an entry, or an entry without
+a cell, stops the run, so you must run ``make shell-placement`` again after
+every change of the shell. The core netlist does not enter the placement file.
+
+The packer puts a LUT into the slice of a flop that it feeds through DI.
+Three such pairings are not the same in both images, and the script and the
+placement file handle each of them.
+
+* A LUT that feeds several flops is paired with one of them, and the choice
+  can differ between images. Where the placement file puts the paired flop
+  into another slice than its LUT, the script feeds the flop through its M
+  input, which general routing reaches.
+* Each constant LUT is paired with one flop that has a constant input, and
+  the packer picks a different flop in each image. ``make shell-placement``
+  therefore moves every shell flop with a constant input to a tile of its
+  region that holds no other shell cell, and the script places the constant
+  LUT beside whichever flop it is paired with.
+* A core output that comes from a LUT and is sampled by a shell flop joins
+  that flop's slice. The stand-in core drives every output from a LUT, so the
+  placement file leaves those LUT sites free, and the script places the core
+  LUT there. The core's status outputs are such LUTs today.
+
+``make check-shell-placement``, part of ``make release``, compares the shell
+cells of every routed image with the placement file, and the two images of
+the committed seed with each other. It fails when any shell cell is missing,
+added or on another BEL.

@@ -117,7 +117,7 @@ module capture_top #(
 
     // Packer and word queue
     logic        pack_restart, records_allowed, pack_flush;
-    logic        arm_request, stop_request, readback_request;
+    logic        arm_request, arm_accept, stop_request, readback_request;
     logic        record_take, record_offered;
     logic        record_held_valid;
     logic [43:0] record_held;
@@ -137,20 +137,51 @@ module capture_top #(
         .word_valid, .word, .word_space, .empty(pack_empty)
     );
 
+    // Prefetch two records from the FIFO
+    // The FIFO is read on the registered prefetch count alone, because the
+    // take decision followed by the FIFO's own pointer and empty logic does
+    // not fit one sdram_clk cycle.
+    logic [43:0] prefetch_first, prefetch_second;
+    logic        prefetch_head, prefetch_tail;
+    logic [1:0]  prefetch_count;
+    logic        prefetch_valid, prefetch_pop;
+
+    assign record_read    = !record_empty && prefetch_count != 2'd2;
+    assign prefetch_valid = prefetch_count != 2'd0;
+
+    always_ff @(posedge sdram_clk or negedge record_read_rst_n) begin
+        if (!record_read_rst_n) begin
+            prefetch_head  <= 1'b0;
+            prefetch_tail  <= 1'b0;
+            prefetch_count <= '0;
+        end else begin
+            if (record_read)  prefetch_tail <= !prefetch_tail;
+            if (prefetch_pop) prefetch_head <= !prefetch_head;
+            prefetch_count <= prefetch_count + 2'(record_read) - 2'(prefetch_pop);
+        end
+    end
+
+    // Keep the two entries in flops, not distributed RAM, whose write setup
+    // after the block RAM output does not fit the clock
+    always_ff @(posedge sdram_clk) begin
+        if (record_read && !prefetch_tail) prefetch_first  <= record_data;
+        if (record_read && prefetch_tail)  prefetch_second <= record_data;
+    end
+
     // Hold the next record in a register, so that the packer shift starts
     // from a register rather than from the block RAM output. Once memory is
     // full, drop what is left.
     logic record_dropping;
 
     assign record_dropping = capture_state == CAP_DRAIN && !records_allowed;
-    assign record_read     = !record_empty && (!record_held_valid || record_take || record_dropping);
+    assign prefetch_pop    = prefetch_valid && (!record_held_valid || record_take || record_dropping);
 
     // Offer a record to the packer from one register. The held record, the
     // capture state and the memory room are all formed as they will stand in
     // the next cycle, because the take decision fans out to the whole store.
     logic held_valid_next, records_allowed_next, record_stage_next;
 
-    assign held_valid_next      = !record_empty || (record_held_valid && !record_take && !record_dropping);
+    assign held_valid_next      = prefetch_valid || (record_held_valid && !record_take && !record_dropping);
     assign records_allowed_next = pack_restart || (record_take ? bits_left >= 30'd88 : bits_left >= 30'd44);
     assign record_stage_next    = pack_restart || capture_state == CAP_RUN || capture_state == CAP_STOP_WAIT
                                   || capture_state == CAP_DRAIN;
@@ -162,7 +193,7 @@ module capture_top #(
             record_offered    <= 1'b0;
         end else begin
             record_held_valid <= held_valid_next;
-            if (record_read) record_held <= record_data;
+            if (prefetch_pop) record_held <= prefetch_head ? prefetch_second : prefetch_first;
             record_offered    <= held_valid_next && records_allowed_next && record_stage_next;
         end
     end
@@ -252,7 +283,7 @@ module capture_top #(
             request_words   <= '0;
         end else begin
             request         <= (write_wanted || (!capturing && readback_wanted))
-                               && !request_accept && !pack_restart && !readback_request;
+                               && !request_accept && !arm_accept && !pack_restart && !readback_request;
             request_write   <= write_wanted;
             request_address <= write_wanted ? write_address : readback_address;
             request_words   <= write_words;
@@ -276,7 +307,16 @@ module capture_top #(
     assign arm_request      = xreg_wr && xreg_addr == CAP_CONTROL && xreg_wdata[0];
     assign stop_request     = xreg_wr && xreg_addr == CAP_CONTROL && xreg_wdata[1];
     assign readback_request = xreg_wr && xreg_addr == RB_ADDR;
-    assign pack_restart     = arm_request && controller_ready && !capturing;
+    assign arm_accept       = arm_request && controller_ready && !capturing;
+
+    // Start the capture one clock after the accepted arm
+    // The arm decode comes straight from the crossing's address register,
+    // which is too far from the packer store and the capture counters to
+    // reach them in the same clock. No other access can arrive in between.
+    always_ff @(posedge sdram_clk or negedge engine_rst_n) begin
+        if (!engine_rst_n) pack_restart <= 1'b0;
+        else               pack_restart <= arm_accept;
+    end
 
     always_ff @(posedge sdram_clk or negedge engine_rst_n) begin
         if (!engine_rst_n) begin
@@ -355,7 +395,7 @@ module capture_top #(
                 end
 
                 CAP_DRAIN: begin
-                    if (record_empty && !record_held_valid) begin
+                    if (record_empty && !prefetch_valid && !record_held_valid) begin
                         capture_state <= CAP_FLUSH;
                         pack_flush    <= 1'b1;
                     end

@@ -71,8 +71,12 @@ module gfp_delineator (
     logic        header_valid;
     logic        header_oversize;
 
+    // Compare the cHEC byte of the previous byte a clock ahead, so that only
+    // the byte that arrives now is compared in the header decision
+    logic high_match;
+
     assign pair            = {previous, in_data};
-    assign header_match    = (hec_2 == pair);
+    assign header_match    = high_match && hec_2[7:0] == in_data;
     assign header_valid    = header_match && length_ok_2;
     assign header_oversize = header_match && oversize_2;
 
@@ -87,6 +91,7 @@ module gfp_delineator (
         if (!rst_n) begin
             state        <= HUNT;
             previous     <= '0;
+            high_match   <= 1'b1;
             fill         <= '0;
             pli_1        <= '0;
             pli_2        <= '0;
@@ -123,12 +128,14 @@ module gfp_delineator (
                 state        <= HUNT;
                 fill         <= {1'b0, in_valid};
                 previous     <= in_data;
+                high_match   <= hec_2[15:8] == in_data;
                 in_payload   <= 1'b0;
                 in_frame     <= 1'b0;
                 header_count <= '0;
             end else if (in_valid) begin
                 // Keep the last two byte pairs and their cHEC
                 previous    <= in_data;
+                high_match  <= hec_1[15:8] == in_data;
                 pli_1       <= pair;
                 hec_1       <= crc16_pli(pair);
                 length_ok_1 <= pair == 16'd0 || (pair >= 16'(MIN_LENGTH) && pair <= 16'(MAX_LENGTH));

@@ -204,7 +204,8 @@ module mac_top #(
     logic        selected_is_counter;
     logic [3:0]  counter_index;
 
-    assign counter_index = 4'(xreg_addr - FIRST_COUNTER);
+    // The counters sit at 0x08 to 0x10, so the index needs no subtraction
+    assign counter_index = xreg_addr[4] ? 4'd8 : {1'b0, xreg_addr[2:0]};
 
     always_ff @(posedge eth_clk or negedge eth_rst_n) begin
         if (!eth_rst_n) begin

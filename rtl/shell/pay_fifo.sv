@@ -105,7 +105,13 @@ module pay_fifo #(
     logic          queue_push, queue_pop;
     logic          end_of_frame;
 
-    assign rd_frame_ready = !fetching && issue_pointer != commit_pointer;
+    // The committed-frame compare is registered, because the pointer compare
+    // and the MAC start decision do not fit one clock together. The flag lags
+    // by one clock after the end of a frame, when the MAC is still sending
+    // that frame and cannot start another.
+    logic frame_waiting;
+
+    assign rd_frame_ready = !fetching && frame_waiting;
     assign read_address   = issue_pointer[ADDR_WIDTH-1:0];
     assign end_of_frame   = stage2_valid && stage2_word[8];
     assign queue_push     = stage2_valid;
@@ -116,6 +122,7 @@ module pay_fifo #(
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             fetching        <= 1'b0;
+            frame_waiting   <= 1'b0;
             issue_pointer   <= '0;
             release_pointer <= '0;
             stage1_valid    <= 1'b0;
@@ -127,6 +134,7 @@ module pay_fifo #(
             queue_count     <= '0;
         end else begin
             if (rd_start && rd_frame_ready) fetching <= 1'b1;
+            frame_waiting <= issue_pointer != commit_pointer;
 
             // Read ahead of the MAC
             stage1_valid   <= read_issue;

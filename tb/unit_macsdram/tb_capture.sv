@@ -218,6 +218,7 @@ module tb_capture;
               "record offer out of step with the held record");
         check(dut.records_allowed == (dut.bits_left >= 30'd44), "memory room out of step with the bits left");
         check(!dut.write_next || dut.queue_count != 0, "word queue popped while empty");
+        check(dut.prefetch_count <= 2'd2, "record prefetch holds more than two records");
     end
 
     logic [31:0] value;

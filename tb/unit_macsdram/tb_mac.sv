@@ -273,6 +273,16 @@ module tb_mac;
         if (int'(dut.link_fifo.write_level) > link_peak) link_peak = int'(dut.link_fifo.write_level);
     end
 
+    // Start a frame only on a committed frame, since the ready flag is registered
+    always @(posedge eth_clk) begin
+        if (dut.fifo_start)
+            check(!dut.fifo.fetching && dut.fifo.issue_pointer != dut.fifo.commit_pointer,
+                  "frame started with no committed frame in the store");
+        if (dut.delineator.rst_n)
+            check(dut.delineator.high_match == (dut.delineator.hec_2[15:8] == dut.delineator.previous),
+                  "early cHEC compare out of step with the byte pair");
+    end
+
     // Register access in the Ethernet domain
     task automatic register_read(input logic [6:0] address, output logic [31:0] value);
         @(negedge eth_clk);
