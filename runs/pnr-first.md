@@ -144,3 +144,59 @@ register them locally in each unit or to prove them quasi-static with a
 testbench assertion. The seed was not varied, and the spread between these
 two runs on the Ethernet clock (115.5 against 102.2 MHz, with no change in
 the Ethernet logic) shows how much of each figure is placement noise.
+
+## Both images at commit c1aff35
+
+Commit c1aff35 adds the carry trim of `runs/carry-trim.md` and changes no RTL
+against 6c9970f. Both images were placed with the static placer on seed 1 from
+a clean clone, with `--timing-allow-fail` as before.
+
+The short-hop image, routed with the flow's router2, did not converge. Its
+overuse fell to 653 wires at iteration 31 and then rose again, to 2,201 at
+iteration 59, when the run was stopped. A run with the router2 congestion
+heat map on the netlist of the previous commit (carry outputs trimmed, carry
+inputs not) stalled near 3,400 wires. Its map put the congestion in the middle
+of the die, around x = 40 to 80 and y = 32 to 72, and its most congested nets
+were those of the equalizer path filters (`core.equalizer.filter.g_path[*]`,
+the regressor and tap nets that feed the 48 short-hop filter multipliers),
+the shell register bus and the timing loop of chain 1.
+
+The same placement routed with router1 in 1,637 s, with no hold violation and
+all 26 crossings inside their bounds. This is the first routed short-hop
+image. The long-hop image routed with router2 in 62 iterations.
+
+| Clock | Target MHz | Long-hop, router2 | Short-hop, router1 |
+|---|---:|---:|---:|
+| core_clk | 75.00 | 59.39 | 73.09 |
+| eth_clk | 125.00 | 111.02 | 137.04 |
+| sdram_clk | 133.33 | 93.14 | 117.12 |
+| bus_clk | 50.00 | 91.30 | 104.64 |
+| adc0_clk / adc1_clk | 50 / 100 | 141.08 / 145.56 | 166.03 / 158.60 |
+| LUTs (TRELLIS_COMB, limit 46,500) | | 46,751 | 48,432 |
+| Multipliers, block RAMs | | 88, 61 | 132, 61 |
+| Crossings inside bound | | 25 of 26 | 26 of 26 |
+
+In the long-hop image the crossing from `core_clk` to `sdram_clk` routed at
+7.51 ns against its bound of 7.5 ns, which fails the crossing check. Both
+images share the worst core path. It starts at the free count of the
+deframer's merge FIFO (`core.link.merge.fifo_1.free`), compares it into
+`core.link.room`, and crosses the die to the deframer control
+(`core.link.control`), 6.80 ns of routing in the long-hop image and 3.37 ns in
+the short-hop image:
+
+```
+Info:    routing  6.80  13.28 Net core.link.room[1] (22,69) -> (92,8)
+Info:      setup  0.00  16.84 ...
+Info:    routing  3.37  9.46 Net core.link.room[1] (61,11) -> (73,53)
+Info:      setup  0.00  13.68 Source core.link.control.start_counter_TRELLIS_FF_Q_6.CE
+```
+
+The worst SDRAM paths run from the capture engine's record handshake
+(`shell.capture.record_offered`, `held_valid_next`) into the record FIFO, and
+the worst Ethernet path of the long-hop image from the MAC frame store's
+`issue_pointer` into its ready logic. The short-hop placement is shown in
+`runs/img/pnr-first-short.png` (timing recovery green, tracker blue,
+equalizer yellow, deframer orange, monitors purple, capture engine cyan, host
+port lime, MAC magenta, ADC capture red). Timing recovery fills the right half
+and the bottom of the die, and the ADC capture units sit near the middle
+rather than at the left and right banks, because no region holds them yet.
