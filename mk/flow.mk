@@ -200,7 +200,7 @@ ooc:
 	printf '%s\n' --top $(UNIT) --best-effort-hierarchy -v $(ECP5_CELLS) $(RTL_INCLUDES:-I%=-I$(CURDIR)/%) \
 		$(abspath $(call pkg-first,$(COMMON_SRC) $(sort $(wildcard rtl/core/*.sv rtl/shell/*.sv)))) \
 		> $(OOC_DIR)/ooc.f
-	cd $(OOC_DIR) && yosys -q -l yosys.log -p "read_slang -f ooc.f $(if $(filter short,$(VARIANT)),-G SHORT_HOP=1); \
+	cd $(OOC_DIR) && yosys -q -l yosys.log -p "read_slang -f ooc.f -G SHORT_HOP=$(SHORT_HOP_$(VARIANT)); \
 		$(SYNTH_FLAGS) -top $(UNIT); tee -q -o stat.json stat -json; write_json ooc.json"
 	$(PYTHON) scripts/trim_carry.py $(OOC_DIR)/ooc.json --top $(UNIT)
 	nextpnr-ecp5 $(PNR_FLAGS) --out-of-context --freq $(FREQ) --seed $(SEED) \

@@ -242,7 +242,9 @@
   endfunction
 
   function automatic logic [31:0] probe_value(int domain);
-    if (domain == 0) return SHORT_HOP ? 32'h000C_0801 : 32'h0007_0400;
+    if (domain == 0)
+      return {8'd0, 8'(rx_params_pkg::lms_delay(SHORT_HOP != 0)), 8'(rx_params_pkg::track_delay(SHORT_HOP != 0)),
+              7'd0, 1'(SHORT_HOP)};
     return domain == 1 ? 32'h1 : 32'h0;
   endfunction
 
