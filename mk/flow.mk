@@ -5,7 +5,9 @@ PYTHON ?= python3
 
 # Device and nextpnr settings
 DEVICE_FLAGS := --85k --package CABGA554 --speed 7
-PNR_FLAGS := $(DEVICE_FLAGS) --placer static --router router2
+# router1 routed the short-hop placement that router2 did not converge on, and
+# gave a faster result on the same placements of both images.
+PNR_FLAGS := $(DEVICE_FLAGS) --placer static --router router1
 RELEASE_FLAGS := $(PNR_FLAGS)
 # Only the first full-size run may finish with failing timing, to measure the gap.
 FIRST_RUN_FLAGS := --timing-allow-fail

@@ -200,3 +200,21 @@ equalizer yellow, deframer orange, monitors purple, capture engine cyan, host
 port lime, MAC magenta, ADC capture red). Timing recovery fills the right half
 and the bottom of the die, and the ADC capture units sit near the middle
 rather than at the left and right banks, because no region holds them yet.
+
+### Router choice
+
+The long-hop placement above was routed again with router1 (548 s). On the
+same placements router1 gave the faster result in both images, and it routed
+the short-hop placement that router2 could not, so the flow now uses router1.
+
+| Clock | Long-hop router2 | Long-hop router1 | Short-hop router1 |
+|---|---:|---:|---:|
+| core_clk | 59.39 | 63.83 | 73.09 |
+| eth_clk | 111.02 | 128.77 | 137.04 |
+| sdram_clk | 93.14 | 105.92 | 117.12 |
+| bus_clk | 91.30 | 111.48 | 104.64 |
+| Crossings inside bound | 25 of 26 | 26 of 26 | 26 of 26 |
+
+Neither router was run on a second seed, so part of each difference can be
+placement noise of the router. No hold violation was reported in any of the
+three runs.
