@@ -112,11 +112,28 @@ void run_case(const Case &c) {
 
 }  // namespace
 
-int main() {
+int main(int argc, char **argv) {
+    const std::vector<Case> cases = {
+        {"clean", 0, 4, 40, 0, 5},
+        {"four 300 Hz oscillators", 0, 4, 36, 300, 5},
+        {"short-hop, four 300 Hz oscillators", 1, 6, 40, 300, 4},
+    };
+
+    // Run the cases named on the command line, or all of them
     std::printf("end-to-end receiver\n");
-    run_case({"clean", 0, 4, 40, 0, 5});
-    run_case({"four 300 Hz oscillators", 0, 4, 36, 300, 5});
-    run_case({"short-hop, four 300 Hz oscillators", 1, 6, 40, 300, 4});
+    int run = 0;
+    for (const Case &c : cases) {
+        bool wanted = argc < 2;
+        for (int k = 1; k < argc; ++k) wanted |= std::string(argv[k]) == c.name;
+        if (wanted) {
+            run_case(c);
+            ++run;
+        }
+    }
+    if (run != (argc < 2 ? int(cases.size()) : argc - 1)) {
+        std::printf("error: a case named on the command line does not exist\n");
+        return 1;
+    }
     std::printf("%d passed, %d failed\n", passed, failed);
     return failed ? 1 : 0;
 }
