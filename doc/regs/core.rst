@@ -2,9 +2,9 @@ Core registers
 --------------
 
 The core registers sit at word addresses 0x100 to 0x1FF and run on
-``core_clk``. Every access is answered one cycle after its strobe. Fields not
-listed read as zero and ignore writes, and so do unused addresses. A write to
-a read-only register is ignored.
+``core_clk``. A write is answered one cycle after its strobe and a read two
+cycles after. Fields not listed read as zero and ignore writes, and so do
+unused addresses. A write to a read-only register is ignored.
 
 Control and status
 ~~~~~~~~~~~~~~~~~~
@@ -94,6 +94,11 @@ section gives the reasons for the timing loop and threshold values, and the
 acquisition sequencer section those for the state times. The tracker and LMS
 values were chosen by BER runs of the assembled receiver.
 
+The core passes the order and every setting above through two register
+stages beside each unit that reads it, so a write reaches the units two
+clocks later. You must change the loop settings only while their loops are
+idle, as the timing recovery and equalizer sections require.
+
 Default taps
 ~~~~~~~~~~~~
 
@@ -126,7 +131,8 @@ c_k    66444  57543  74287  59892  76122  60465  76573  60608  76686
 Event counters
 ~~~~~~~~~~~~~~
 
-Each counter is 32 bits wide, wraps, and is cleared by COMMAND bit 1.
+Each counter is 32 bits wide, wraps, and is cleared by COMMAND bit 1. A
+counter shows an event at most 18 clocks after it occurs.
 
 =======  ===================================================================
 Address  Counts

@@ -262,7 +262,18 @@ Port                  Width  Dir   Meaning
 ``state_code``        3      out   state, as in the core status register
 ``reacquire``         1      out   one-cycle strobe, a trigger restarted the sequence
 ``timeout``           1      out   one-cycle strobe, ALIGN or LOCK ran out of time
+``*_next``            7      out   ``hold_timing``, ``hold_loops``, ``timing_restart``,
+                                   ``train``, ``tracker_restart``, ``drop_lock`` and
+                                   ``deliver`` of the next clock, decoded from the next state
 ====================  =====  ====  ==========================================================
+
+Every control output is a flip-flop. Where a control reaches several units,
+the core registers its own copy of the early decode beside every unit that
+reads it (both timing chains, the alignment, the equalizer input, the
+equalizer and the frame path), so each copy changes in the same clock as the
+output it replaces. The core also registers the chain faults, the chain
+disagreement and the frame lock before they reach the sequencer, so a
+trigger acts one clock after its cause.
 
 A trigger returns the sequencer to FREEZE from any state. The triggers are a
 ``chain_fault``, a ``disagree`` strobe from the chain alignment in TRAIN, LOCK

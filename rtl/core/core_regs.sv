@@ -43,7 +43,7 @@ module core_regs #(
     input  logic [31:0] status,
     input  logic [15:0] events,
     input  logic [7:0]  irq_events,
-    input  logic [31:0] view [32],
+    input  logic [31:0] view_word,
     output logic        irq
 );
 
@@ -67,7 +67,6 @@ module core_regs #(
 
     localparam logic [3:0] TOP_ORDER = SHORT_HOP ? 4'd8 : 4'd10;
 
-    logic [31:0] counter [16];
     logic [7:0]  irq_flags;
     logic [7:0]  irq_enable;
     logic        clear_counters;
@@ -234,16 +233,52 @@ module core_regs #(
         end
     end
 
-    // Count events, cleared by command
+    // Register the events, which come from every corner of the core
+    logic [15:0] events_seen;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) events_seen <= '0;
+        else events_seen <= events;
+    end
+
+    // Count events in distributed RAM with one shared adder. Each counter
+    // collects its events in a small pending count and takes them into its
+    // word on its turn, one counter per clock, so a counter shows an event at
+    // most 18 clocks after its strobe. A pending count never exceeds 16.
+    logic [31:0] counts [16];
+    logic [4:0]  pending [16];
+    logic [15:0] stale;
+    logic [3:0]  turn;
+    logic [31:0] turn_count;
+    logic [31:0] turn_total;
+
+    assign turn_count = stale[turn] ? '0 : counts[turn];
+    assign turn_total = turn_count + 32'(pending[turn]);
+
+    always_ff @(posedge clk)
+        counts[turn] <= turn_total;
+
+    // Collect the events of each counter, restarting its pending count on its turn
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            for (int i = 0; i < 16; i++) counter[i] <= '0;
+            turn <= '0;
+            for (int i = 0; i < 16; i++) pending[i] <= '0;
         end else begin
+            turn <= turn + 4'd1;
             for (int i = 0; i < 16; i++) begin
-                if (clear_counters) counter[i] <= '0;
-                else if (events[i]) counter[i] <= counter[i] + 32'd1;
+                if (clear_counters) pending[i] <= '0;
+                else if (turn == 4'(i)) pending[i] <= 5'(events_seen[i]);
+                else if (events_seen[i]) pending[i] <= pending[i] + 5'd1;
             end
         end
+    end
+
+    // Read a word as zero until its turn has written it after a clear or reset,
+    // because the RAM itself is never cleared
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) stale <= '1;
+        else if (clear_counters) stale <= '1;
+        else stale[turn] <= 1'b0;
     end
 
     // Latch interrupt causes, a written one clears its flag
@@ -258,45 +293,60 @@ module core_regs #(
         end
     end
 
-    // Read side, answered in the next cycle
-    logic [31:0] read_value;
+    // Read side. The first stage selects within the counters and the
+    // settings, beside the view word that the core selects, and the second
+    // stage picks one of them. A read is answered two cycles after its strobe
+    // and a write one cycle after.
+    logic [31:0] counter_value;
+    logic [31:0] setting_value;
+    logic [31:0] setting_value_seen;
+    logic [1:0]  read_group;
+    logic        read_pending;
 
     always_comb begin
-        read_value = '0;
-        if (creg_addr >= VIEW && creg_addr < VIEW + 8'd32) begin
-            read_value = view[creg_addr[4:0]];
-        end else if (creg_addr >= COUNTERS && creg_addr < COUNTERS + 8'd16) begin
-            read_value = counter[creg_addr[3:0]];
-        end else begin
-            case (creg_addr)
-                VARIANT:      read_value = {8'b0, 8'(rx_params_pkg::lms_delay(SHORT_HOP)),
-                                            8'(rx_params_pkg::track_delay(SHORT_HOP)),
-                                            7'b0, SHORT_HOP};
-                CONTROL:      read_value = {25'b0, acq_enable, capture_enable, train_force, order};
-                STATUS:       read_value = status;
-                IRQ_FLAGS:    read_value = {24'b0, irq_flags};
-                IRQ_ENABLE:   read_value = {24'b0, irq_enable};
-                TIMING_LOOP:  read_value = {8'b0, hdr_threshold, 3'b0, timing_ki_shift, 3'b0, timing_kp_shift};
-                TRACKER_LOOP: read_value = {13'b0, tracker_est_shift, 3'b0, tracker_ki_shift, 4'b0,
-                                            tracker_kp_shift};
-                LMS_STEP:     read_value = {27'b0, lms_shift};
-                TAP_REAL:     read_value = {14'b0, host_tap_value[17:0]};
-                TAP_WRITE:    read_value = {4'b0, host_tap_select, 6'b0, host_tap_value[35:18]};
-                FRAME_SYNC:   read_value = {19'b0, low_threshold, 2'b0, sync_tolerance};
-                ACQ_TIMES:    read_value = {lock_ticks, train_frames, align_ticks, timing_ticks};
-                MONITOR:      read_value = {16'b0, hist_addr, 6'b0, hist_imag, hist_enable};
-                default:      read_value = '0;
-            endcase
-        end
+        case (creg_addr)
+            VARIANT:      setting_value = {8'b0, 8'(rx_params_pkg::lms_delay(SHORT_HOP)),
+                                           8'(rx_params_pkg::track_delay(SHORT_HOP)),
+                                           7'b0, SHORT_HOP};
+            CONTROL:      setting_value = {25'b0, acq_enable, capture_enable, train_force, order};
+            STATUS:       setting_value = status;
+            IRQ_FLAGS:    setting_value = {24'b0, irq_flags};
+            IRQ_ENABLE:   setting_value = {24'b0, irq_enable};
+            TIMING_LOOP:  setting_value = {8'b0, hdr_threshold, 3'b0, timing_ki_shift, 3'b0, timing_kp_shift};
+            TRACKER_LOOP: setting_value = {13'b0, tracker_est_shift, 3'b0, tracker_ki_shift, 4'b0,
+                                           tracker_kp_shift};
+            LMS_STEP:     setting_value = {27'b0, lms_shift};
+            TAP_REAL:     setting_value = {14'b0, host_tap_value[17:0]};
+            TAP_WRITE:    setting_value = {4'b0, host_tap_select, 6'b0, host_tap_value[35:18]};
+            FRAME_SYNC:   setting_value = {19'b0, low_threshold, 2'b0, sync_tolerance};
+            ACQ_TIMES:    setting_value = {lock_ticks, train_frames, align_ticks, timing_ticks};
+            MONITOR:      setting_value = {16'b0, hist_addr, 6'b0, hist_imag, hist_enable};
+            default:      setting_value = '0;
+        endcase
+    end
+
+    always_ff @(posedge clk) begin
+        counter_value <= stale[creg_addr[3:0]] ? '0 : counts[creg_addr[3:0]];
+        setting_value_seen <= setting_value;
     end
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            creg_ack   <= 1'b0;
-            creg_rdata <= '0;
+            read_pending <= 1'b0;
+            read_group   <= '0;
+            creg_ack     <= 1'b0;
+            creg_rdata   <= '0;
         end else begin
-            creg_ack   <= creg_wr || creg_rd;
-            creg_rdata <= creg_rd ? read_value : '0;
+            read_pending <= creg_rd;
+            if (creg_addr >= VIEW && creg_addr < VIEW + 8'd32) read_group <= 2'd1;
+            else if (creg_addr >= COUNTERS && creg_addr < COUNTERS + 8'd16) read_group <= 2'd2;
+            else read_group <= 2'd0;
+
+            creg_ack <= creg_wr || read_pending;
+            if (!read_pending) creg_rdata <= '0;
+            else if (read_group == 2'd1) creg_rdata <= view_word;
+            else if (read_group == 2'd2) creg_rdata <= counter_value;
+            else creg_rdata <= setting_value_seen;
         end
     end
 

@@ -10,7 +10,7 @@ module merge_fifo #(
 
     input  logic             write,
     input  logic [WIDTH-1:0] write_data,
-    output logic [AW:0]      free,
+    output logic             room,
 
     input  logic [1:0]       read,
     output logic [1:0]       head_valid,
@@ -29,7 +29,6 @@ module merge_fifo #(
     logic [1:0]       bank_head_valid;
     logic [WIDTH-1:0] bank_head_data [2];
     logic [AW-1:0]    bank_stored [2];
-    logic [AW-1:0]    bank_count [2];
 
     // Pop the oldest bank first
     always_comb begin
@@ -82,14 +81,12 @@ module merge_fifo #(
                 write_pointer      <= '0;
                 read_pointer       <= '0;
                 bank_stored[b]     <= '0;
-                bank_count[b]      <= '0;
                 memory_valid       <= 1'b0;
                 bank_head_valid[b] <= 1'b0;
             end else begin
                 if (bank_write) write_pointer <= write_pointer + 1'b1;
                 if (fetch) read_pointer <= read_pointer + 1'b1;
                 bank_stored[b] <= bank_stored[b] + AW'(bank_write) - AW'(fetch);
-                bank_count[b]  <= bank_count[b] + AW'(bank_write) - AW'(bank_read[b]);
                 if (fetch) memory_valid <= 1'b1;
                 else if (move) memory_valid <= 1'b0;
                 if (move) bank_head_valid[b] <= 1'b1;
@@ -98,9 +95,24 @@ module merge_fifo #(
         end
     end
 
-    // Count free entries including the fetch and head registers. Writes and
-    // reads both alternate, so the banks never differ by more than one entry
-    // and a free count of two leaves room in each bank.
-    assign free = (AW+1)'(DEPTH) - (AW+1)'(bank_count[0]) - (AW+1)'(bank_count[1]);
+    // Count free entries including the fetch and head registers, and flag
+    // room for a byte and the end mark. Writes and reads both alternate, so
+    // the banks never differ by more than one entry and a free count of two
+    // leaves room in each bank. The flag is registered from the next count,
+    // so it has the timing of a decode of the count without its carry chains.
+    logic [AW:0] free;
+    logic [AW:0] free_next;
+
+    assign free_next = free - (AW+1)'(write) + (AW+1)'(bank_read[0]) + (AW+1)'(bank_read[1]);
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            free <= (AW+1)'(DEPTH);
+            room <= 1'b1;
+        end else begin
+            free <= free_next;
+            room <= free_next >= (AW+1)'(2);
+        end
+    end
 
 endmodule

@@ -24,23 +24,18 @@ module merge_link #(
     logic [1:0] read [2];
     logic [1:0] head_valid [2];
     logic [8:0] head_data [2][2];
-    logic [$clog2(DEPTH_0):0] free_0;
-    logic [$clog2(DEPTH_1):0] free_1;
 
     merge_fifo #(.WIDTH(ENTRY_WIDTH), .DEPTH(DEPTH_0)) fifo_0 (
         .clk, .rst_n,
-        .write(write[0]), .write_data(write_data_0), .free(free_0),
+        .write(write[0]), .write_data(write_data_0), .room(room[0]),
         .read(read[0]), .head_valid(head_valid[0]), .head_data(head_data[0])
     );
 
     merge_fifo #(.WIDTH(ENTRY_WIDTH), .DEPTH(DEPTH_1)) fifo_1 (
         .clk, .rst_n,
-        .write(write[1]), .write_data(write_data_1), .free(free_1),
+        .write(write[1]), .write_data(write_data_1), .room(room[1]),
         .read(read[1]), .head_valid(head_valid[1]), .head_data(head_data[1])
     );
-
-    // Keep one slot for the end mark of an open frame
-    assign room = {free_1 >= 2, free_0 >= 2};
 
     // Serve stream 0 of a frame, then stream 1
     logic       serve;

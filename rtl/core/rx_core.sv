@@ -62,17 +62,129 @@ module rx_core #(
     logic [7:0] hist_addr;
 
     // Sequencer controls
-    logic       hold_timing;
     logic       hold_loops;
-    logic       timing_restart;
     logic       realign;
     logic       train;
     logic       tracker_restart_next;
-    logic       drop_lock;
-    logic       deliver;
+    logic       hold_timing_next;
+    logic       hold_loops_next;
+    logic       timing_restart_next;
+    logic       train_next;
+    logic       drop_lock_next;
+    logic       deliver_next;
     logic [2:0] acq_state;
     logic       reacquire;
     logic       acq_timeout;
+
+    // Copy the settings of each reading unit in two stages, so the placer can
+    // spread the copies along the way. A write then reaches the units two
+    // clocks later, far below the latency of the register bus. The copies
+    // have no reset, because the core reset lasts at least two clocks and
+    // fills both stages with the reset values.
+    logic [1:0][17:0] chain_settings_near;
+    logic [1:0][17:0] chain_settings;
+    logic [20:0]      eq_settings_near;
+    logic [20:0]      eq_settings;
+    logic [14:0]      link_settings_near;
+    logic [14:0]      link_settings;
+
+    for (genvar j = 0; j < 2; j++) begin : chain_copy
+        (* keep *)
+        always_ff @(posedge clk) begin
+            chain_settings_near[j] <= {hdr_threshold, timing_ki_shift, timing_kp_shift};
+            chain_settings[j]      <= chain_settings_near[j];
+        end
+    end
+
+    (* keep *)
+    always_ff @(posedge clk) begin
+        eq_settings_near <= {order, tracker_kp_shift, tracker_ki_shift, tracker_est_shift, lms_shift};
+        eq_settings      <= eq_settings_near;
+    end
+
+    (* keep *)
+    always_ff @(posedge clk) begin
+        link_settings_near <= {order, sync_tolerance, low_threshold};
+        link_settings      <= link_settings_near;
+    end
+
+    // Delay the initial tap writes with the settings
+    logic        tap_write_near, eq_tap_write;
+    logic [39:0] tap_near, eq_tap;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            tap_write_near <= 1'b0;
+            eq_tap_write   <= 1'b0;
+        end else begin
+            tap_write_near <= tap_write;
+            eq_tap_write   <= tap_write_near;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        tap_near <= {tap_select, tap_value};
+        eq_tap   <= tap_near;
+    end
+
+    // Register the sequencer controls beside each reader. They are decoded
+    // from the next state, so every copy changes in the same clock as the
+    // sequencer state.
+    logic [1:0] chain_restart;
+    logic [1:0] chain_freeze;
+    logic       align_restart;
+    logic       eq_hold;
+    logic       eq_freeze;
+    logic       eq_train;
+    logic       link_drop_lock;
+    logic       link_deliver;
+
+    for (genvar j = 0; j < 2; j++) begin : chain_control
+        (* keep *)
+        always_ff @(posedge clk or negedge rst_n) begin
+            if (!rst_n) begin
+                chain_restart[j] <= 1'b0;
+                chain_freeze[j]  <= 1'b1;
+            end else begin
+                chain_restart[j] <= timing_restart_next;
+                chain_freeze[j]  <= hold_timing_next;
+            end
+        end
+    end
+
+    (* keep *)
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) align_restart <= 1'b0;
+        else align_restart <= timing_restart_next;
+    end
+
+    (* keep *)
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) eq_hold <= 1'b1;
+        else eq_hold <= hold_loops_next;
+    end
+
+    (* keep *)
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            eq_freeze <= 1'b1;
+            eq_train  <= 1'b0;
+        end else begin
+            eq_freeze <= hold_loops_next;
+            eq_train  <= train_next || train_force;
+        end
+    end
+
+    (* keep *)
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            link_drop_lock <= 1'b1;
+            link_deliver   <= 1'b0;
+        end else begin
+            link_drop_lock <= drop_lock_next;
+            link_deliver   <= deliver_next;
+        end
+    end
 
     // Timing recovery per chain
     logic [1:0]       tr_valid;
@@ -88,8 +200,9 @@ module rx_core #(
         tr_chain #(.SHORT_HOP(SHORT_HOP)) timing (
             .clk, .rst_n,
             .in_valid(chain_valid[j]), .in_word(chain_word[j]), .in_ready(chain_ready[j]),
-            .restart(timing_restart), .freeze(hold_timing),
-            .kp_shift(timing_kp_shift), .ki_shift(timing_ki_shift), .hdr_threshold,
+            .restart(chain_restart[j]), .freeze(chain_freeze[j]),
+            .kp_shift(chain_settings[j][4:0]), .ki_shift(chain_settings[j][9:5]),
+            .hdr_threshold(chain_settings[j][17:10]),
             .sym_valid(tr_valid[j]), .sym_on(tr_on[j]), .sym_mid(tr_mid[j]),
             .sym_count(tr_count[j]),
             .hit_valid(hit_valid[j]), .hit_count(hit_count[j]), .hit_metric(hit_metric[j]),
@@ -113,7 +226,7 @@ module rx_core #(
         .clk, .rst_n,
         .sym_valid(tr_valid), .sym_on(tr_on), .sym_mid(tr_mid), .sym_count(tr_count),
         .hit_valid, .hit_count,
-        .restart({2{timing_restart}}), .realign,
+        .restart({2{align_restart}}), .realign,
         .eq_valid, .eq_on, .eq_mid, .eq_index, .eq_frame_valid,
         .aligned, .disagree, .hit_index,
         .overflow_count(align_overflow), .disagree_count
@@ -147,7 +260,7 @@ module rx_core #(
     // at a realign, depend on clock timing and never reach the equalizer.
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) eq_in_valid <= 1'b0;
-        else eq_in_valid <= eq_valid && !hold_loops;
+        else eq_in_valid <= eq_valid && !eq_hold;
     end
 
     always_ff @(posedge clk) begin
@@ -181,9 +294,9 @@ module rx_core #(
 
     eq_tracker #(.SHORT_HOP(SHORT_HOP)) equalizer (
         .clk, .rst_n,
-        .order, .train(train || train_force), .freeze(hold_loops), .restart(tracker_restart_next),
-        .kp(tracker_kp_shift), .ki(tracker_ki_shift), .mu(lms_shift), .est_shift(tracker_est_shift),
-        .tap_wr(tap_write), .tap_sel(tap_select), .tap_data(tap_value),
+        .order(eq_settings[20:17]), .train(eq_train), .freeze(eq_freeze), .restart(tracker_restart_next),
+        .kp(eq_settings[16:13]), .ki(eq_settings[12:8]), .est_shift(eq_settings[7:5]), .mu(eq_settings[4:0]),
+        .tap_wr(eq_tap_write), .tap_sel(eq_tap[39:36]), .tap_data(eq_tap[35:0]),
         .in_valid(eq_in_valid), .in_on(eq_in_on), .in_mid(eq_in_mid), .in_index(eq_in_index),
         .in_frame(eq_in_frame),
         .mon_valid, .mon_index, .mon_frame, .mon_y, .mon_error, .mon_point, .mon_bits,
@@ -220,7 +333,8 @@ module rx_core #(
 
     dfm_link #(.LLR_BITS(LLR_BITS)) link (
         .clk, .rst_n,
-        .order, .sync_tolerance, .low_threshold, .deliver, .drop_lock,
+        .order(link_settings[14:11]), .sync_tolerance(link_settings[10:5]),
+        .low_threshold(link_settings[4:0]), .deliver(link_deliver), .drop_lock(link_drop_lock),
         .in_valid(ref_valid), .in_y(ref_y), .in_index(ref_index), .in_frame(ref_frame),
         .pay_valid, .pay_data, .pay_pair, .pay_break, .pay_ready,
         .dec_valid, .dec_y, .dec_point, .dec_bits, .dec_llr, .dec_low, .dec_index, .dec_frame,
@@ -256,16 +370,39 @@ module rx_core #(
         );
     end
 
-    // Acquisition sequencer. The registered restart output is left open here
-    // because the equalizer takes the early decode and registers it locally.
+    // Register the triggers that come from the shell and the far units, so
+    // the next-state decode starts from local flip-flops. A trigger then acts
+    // a clock later, and one more pair can reach the equalizer before it is
+    // held.
+    logic [1:0] fault_seen;
+    logic       disagree_seen;
+    logic       locked_seen;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            fault_seen    <= '0;
+            disagree_seen <= 1'b0;
+            locked_seen   <= 1'b0;
+        end else begin
+            fault_seen    <= chain_fault;
+            disagree_seen <= disagree;
+            locked_seen   <= &locked;
+        end
+    end
+
+    // Acquisition sequencer. The registered restart outputs are left open
+    // here, because each reader registers its own copy of the early decode.
     /* verilator lint_off PINCONNECTEMPTY */
     acq_seq acquisition (
         .clk, .rst_n,
         .enable(acq_enable), .restart(acq_restart),
         .timing_ticks, .align_ticks, .train_frames, .lock_ticks,
-        .chain_fault, .chains_disagree(disagree), .aligned, .frame_start, .frame_locked(&locked),
-        .hold_timing, .hold_loops, .timing_restart, .realign, .train, .tracker_restart(), .tracker_restart_next,
-        .drop_lock, .deliver, .state_code(acq_state), .reacquire, .timeout(acq_timeout)
+        .chain_fault(fault_seen), .chains_disagree(disagree_seen), .aligned, .frame_start,
+        .frame_locked(locked_seen),
+        .hold_timing(), .hold_loops, .timing_restart(), .realign, .train, .tracker_restart(),
+        .drop_lock(), .deliver(), .state_code(acq_state), .reacquire, .timeout(acq_timeout),
+        .hold_timing_next, .hold_loops_next, .timing_restart_next, .train_next, .tracker_restart_next,
+        .drop_lock_next, .deliver_next
     );
     /* verilator lint_on PINCONNECTEMPTY */
 
@@ -321,8 +458,13 @@ module rx_core #(
     logic [7:0]  irq_events;
     logic [31:0] view [32];
 
-    assign core_status = {8'b0, header_next_order, header_order, 2'b0, hist_busy, 1'b0, train,
-                          hold_loops, chain_fault, acq_state, aligned, &locked, locked};
+    // Register the status, so the shell synchronizes flip-flops and no decode
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) core_status <= 32'h0000_0200;
+        else core_status <= {8'b0, header_next_order, header_order, 2'b0, hist_busy, 1'b0, train,
+                             hold_loops, chain_fault, acq_state, aligned, &locked, locked};
+    end
+
     assign status = core_status[15:0];
 
     assign events = {
@@ -378,6 +520,12 @@ module rx_core #(
         end
     end
 
+    // Select the view word of a read a clock ahead of the register block
+    logic [31:0] view_word;
+
+    always_ff @(posedge clk)
+        view_word <= view[creg_addr[4:0]];
+
     core_regs #(.SHORT_HOP(SHORT_HOP)) registers (
         .clk, .rst_n,
         .creg_wr, .creg_rd, .creg_addr, .creg_wdata, .creg_ack, .creg_rdata,
@@ -388,7 +536,7 @@ module rx_core #(
         .sync_tolerance, .low_threshold,
         .timing_ticks, .align_ticks, .train_frames, .lock_ticks,
         .hist_enable, .hist_imag, .hist_addr,
-        .status(core_status), .events, .irq_events, .view, .irq
+        .status(core_status), .events, .irq_events, .view_word, .irq
     );
 
 endmodule

@@ -72,12 +72,14 @@ module soft_demap #(
         return (lam < 0) ? boundary + lam : boundary - lam;
     endfunction
 
-    // Scale to quarter steps of A_k with rounding and saturate
+    // Scale to quarter steps of A_k with rounding and saturate. Only a halved
+    // metric in [-2^LLR_BITS - 1, 2^LLR_BITS - 2] rounds into range, so the
+    // rounding is formed on one bit more than the result and the upper bits
+    // only pick a limit. Written as bit tests, the limits need no carry chain.
     function automatic llr_t scale(input metric_t lam, input logic [3:0] k);
-        automatic metric_t hi = metric_t'((1 << (LLR_BITS - 1)) - 1);
-        automatic metric_t lo = ~hi;
         automatic metric_t half;
-        automatic metric_t r;
+        automatic logic above;
+        automatic logic below;
         case (k)
             4'd2:          half = lam >>> 11;
             4'd3, 4'd4:    half = lam >>> 10;
@@ -85,10 +87,12 @@ module soft_demap #(
             4'd7, 4'd8:    half = lam >>> 8;
             default:       half = lam >>> 7;
         endcase
-        r = (half + metric_t'(1)) >>> 1;
-        if (r > hi) return hi[LLR_BITS-1:0];
-        if (r < lo) return lo[LLR_BITS-1:0];
-        return r[LLR_BITS-1:0];
+        above = !half[LW-1] && (half[LW-2:LLR_BITS] != '0 || half[LLR_BITS-1:0] == '1);
+        below = half[LW-1] && (half[LW-2:LLR_BITS+1] != '1 ||
+                               half[LLR_BITS:0] <= (LLR_BITS+1)'((1 << LLR_BITS) - 2));
+        if (above) return llr_t'((1 << (LLR_BITS - 1)) - 1);
+        if (below) return llr_t'(-(1 << (LLR_BITS - 1)));
+        return llr_t'((half[LLR_BITS:0] + 1'b1) >> 1);
     endfunction
 
     // Stage 0: register the input and decide the symbol with the loop slicer

@@ -31,6 +31,7 @@ AcqInputs g_in;
 std::mt19937 g_rng(3);
 long g_clock = 0;
 long g_mismatches = 0;
+long g_early_mismatches = 0;
 long g_fault_clear = -1, g_tracking = -1, g_realign = -1, g_lock_state = -1, g_lost_at = -1;
 bool g_restarted_after_loss = false;
 int g_train_starts = 0;
@@ -94,6 +95,7 @@ extern "C" int acq_begin(int scenario, int* times) {
     g_clock = 0;
     g_mismatches = 0;
     g_fault_clear = g_tracking = g_realign = g_lock_state = g_lost_at = -1;
+    g_early_mismatches = 0;
     g_restarted_after_loss = false;
     g_train_starts = 0;
     g_train_length = -1;
@@ -131,9 +133,19 @@ extern "C" void acq_outputs(int state, int rtl_flags) {
     ++g_clock;
 }
 
+// Early decodes of the clock before, against the model's controls of this clock
+extern "C" void acq_early(int early) {
+    const AcqSequencer& m = g_model;
+    const int expected = (m.hold_timing() << 6) | (m.hold_loops() << 5) | (m.timing_restart << 4) |
+                         (m.train() << 3) | (m.tracker_restart << 2) | (m.drop_lock() << 1) | int(m.deliver());
+    if (early != expected && g_early_mismatches++ < 3)
+        std::printf("  clock %ld: early decodes %02x, model controls %02x\n", g_clock, early, expected);
+}
+
 extern "C" void acq_end() {
     check(g_mismatches == 0, "state and controls match the model on every clock (" + std::to_string(g_clock) +
                                  " clocks)");
+    check(g_early_mismatches == 0, "every early decode matches the model one clock later");
     if (g_case == 1) {
         const long lock_clocks = g_tracking - g_fault_clear;
         std::printf("  frame lock %.2f ms after the fault clears\n", double(lock_clocks) / 75e3);

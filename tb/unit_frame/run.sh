@@ -48,6 +48,12 @@ else
     failed=$((failed + 1))
 fi
 
+if build tb_merge $RTL/merge_fifo.sv "$ROOT/tb/unit_frame/tb_merge.sv"; then
+    run tb_merge
+else
+    failed=$((failed + 1))
+fi
+
 if build tb_regs $RTL/rx_params_pkg.sv $RTL/core_regs.sv "$ROOT/tb/unit_frame/tb_regs.sv"; then
     run tb_regs
 else

@@ -7,6 +7,7 @@ module tb_acq;
                                            output int disagree, output int aligned, output int frame_start,
                                            output int locked);
     import "DPI-C" function void acq_outputs(input int state, input int flags);
+    import "DPI-C" function void acq_early(input int early);
     import "DPI-C" function void acq_end();
     import "DPI-C" function int acq_summary();
 
@@ -19,6 +20,9 @@ module tb_acq;
     logic hold_timing, hold_loops, timing_restart, realign, train, tracker_restart;
     logic drop_lock, deliver, reacquire, timeout;
     logic [2:0] state_code;
+    logic hold_timing_next, hold_loops_next, timing_restart_next, train_next, tracker_restart_next;
+    logic drop_lock_next, deliver_next;
+    logic [6:0] early;
 
     acq_seq dut (
         .clk, .rst_n,
@@ -27,7 +31,9 @@ module tb_acq;
         .lock_ticks(times[31:24]),
         .chain_fault, .chains_disagree, .aligned, .frame_start, .frame_locked,
         .hold_timing, .hold_loops, .timing_restart, .realign, .train, .tracker_restart,
-        .drop_lock, .deliver, .state_code, .reacquire, .timeout
+        .drop_lock, .deliver, .state_code, .reacquire, .timeout,
+        .hold_timing_next, .hold_loops_next, .timing_restart_next, .train_next, .tracker_restart_next,
+        .drop_lock_next, .deliver_next
     );
 
     always #5 clk = ~clk;
@@ -58,11 +64,15 @@ module tb_acq;
                 aligned = a != 0;
                 frame_start = s != 0;
                 frame_locked = l != 0;
+                #2;
+                early = {hold_timing_next, hold_loops_next, timing_restart_next, train_next,
+                         tracker_restart_next, drop_lock_next, deliver_next};
                 @(posedge clk);
                 #1;
                 acq_outputs(int'(state_code),
                             int'({hold_timing, hold_loops, timing_restart, realign, train,
                                   tracker_restart, drop_lock, deliver, reacquire, timeout}));
+                acq_early(int'(early));
             end
             acq_end();
             scenario++;

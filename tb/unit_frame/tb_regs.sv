@@ -14,6 +14,7 @@ module tb_regs;
     logic [7:0]  irq_events = '0;
     logic [31:0] status = 32'h00A5_5A01;
     logic [31:0] view [32];
+    logic [31:0] view_word;
     logic        irq;
 
     logic [3:0]  order;
@@ -30,6 +31,9 @@ module tb_regs;
     core_regs #(.SHORT_HOP(1)) dut (.*);
 
     always #5 clk = ~clk;
+
+    // Select the view word a clock ahead, as the core does
+    always @(posedge clk) view_word <= view[creg_addr[4:0]];
 
     int passed = 0;
     int failed = 0;
@@ -93,12 +97,45 @@ module tb_regs;
         #1;
     endtask
 
+    // Clocks from an event strobe until its counter shows it
+    localparam int COUNT_LAG = 18;
+
+    // Events given since the last clear, per counter
+    int expected [16];
+
+    // Count random events on every counter and compare all sixteen words
+    task automatic check_counter_load(input int clocks, input int density, input string what);
+        int wrong = 0;
+        logic [31:0] value;
+        int cycles;
+        for (int n = 0; n < clocks; n++) begin
+            logic [15:0] pattern;
+            pattern = (n % 97 < 40) ? 16'hFFFF : 16'($urandom);
+            for (int i = 0; i < density; i++) pattern &= 16'($urandom) | 16'($urandom);
+            @(posedge clk);
+            events <= pattern;
+            for (int i = 0; i < 16; i++) expected[i] += int'(pattern[i]);
+        end
+        @(posedge clk);
+        events <= '0;
+        repeat (COUNT_LAG) @(posedge clk);
+        for (int i = 0; i < 16; i++) begin
+            access(1'b0, 8'h10 + 8'(i), '0, value, cycles);
+            if (value != 32'(expected[i])) begin
+                if (wrong < 3) $display("    counter 0x%03x reads %0d, %0d events", 12'h110 + i, value, expected[i]);
+                wrong++;
+            end
+        end
+        check(wrong == 0, $sformatf("%s: %0d of 16 counters wrong", what, wrong));
+    endtask
+
     localparam logic [7:0] ADDRESSES [14] = '{8'h00, 8'h01, 8'h04, 8'h05, 8'h08, 8'h09, 8'h0A, 8'h0B,
                                               8'h0C, 8'h0D, 8'h0E, 8'h0F, 8'h10, 8'h40};
 
     function automatic logic [31:0] expected_reset(input logic [7:0] addr, input bit plant);
         case (addr)
-            8'h00:   return 32'h000C_0801;
+            8'h00:   return {8'b0, 8'(rx_params_pkg::lms_delay(1'b1)),
+                                 8'(rx_params_pkg::track_delay(1'b1)), 8'h01};
             8'h01:   return plant ? 32'h0000_0043 : 32'h0000_0042;
             8'h08:   return 32'h0060_0E02;
             8'h09:   return 32'h0001_0D04;
@@ -160,6 +197,7 @@ module tb_regs;
         @(posedge clk);
         @(posedge clk);
         events <= 16'h0000;
+        repeat (COUNT_LAG) @(posedge clk);
         access(1'b0, 8'h11, '0, value, cycles);
         check(value == 32'd2, "counter 0x111 counted two events");
         access(1'b0, 8'h15, '0, value, cycles);
@@ -210,6 +248,20 @@ module tb_regs;
         repeat (8) @(posedge clk);
         check(tap_writes.size() == 1 && tap_writes[0][39:36] == 4'd5,
               $sformatf("a host tap write stops the defaults (%0d writes)", tap_writes.size()));
+
+        $display("scenario 7: counters under dense events");
+        access(1'b1, 8'h02, 32'h0000_0002, value, cycles);
+        foreach (expected[i]) expected[i] = 0;
+        check_counter_load(3000, 0, "bursts of events on every counter");
+        check_counter_load(2000, 1, "sparse events added to the first run");
+        access(1'b1, 8'h02, 32'h0000_0002, value, cycles);
+        foreach (expected[i]) expected[i] = 0;
+        check_counter_load(500, 0, "events after a clear");
+        rst_n = 1'b0;
+        repeat (2) @(posedge clk);
+        #1 rst_n = 1'b1;
+        foreach (expected[i]) expected[i] = 0;
+        check_counter_load(300, 2, "events after a reset");
 
         $display("%0d passed, %0d failed", passed, failed);
         if (failed != 0) $fatal(1, "core register test failed");
