@@ -34,9 +34,12 @@ MF_TAPS = 33
 MF_COEF_BITS = 10
 MF_HALF = (1, 0, -4, 3, 5, -6, -6, 10, 8, -18, -7, 28, 6, -48, -10, 160, 264)
 MF_ISI_LIMIT_DB = -45.0
+# Every product drops this many LSBs before the sum, and a constant makes up
+# for their mean. The extra noise is 0.04 LSB^2 at the output.
+MF_DROP = 6
 
 # Loop delays in symbols per variant (long-hop, short-hop)
-TRACK_DELAY = (4, 8)
+TRACK_DELAY = (5, 9)
 LMS_DELAY = (7, 12)
 
 # Tracker and refinement, long-hop then short-hop
@@ -184,6 +187,27 @@ def self_isi_db(coef, oversample=16, span=40):
     return 10 * math.log10(sum(v * v for i, v in enumerate(pulse) if i != 30) / main ** 2)
 
 
+def mf_bias(coef):
+    # Mean of the bits that |c| x drops, with the sign of c, for uniform low
+    # bits of x, in units of the LSB left after the drop
+    total = 0.0
+    for c in coef:
+        if c:
+            low = MF_DROP - (abs(c) & -abs(c)).bit_length() + 1
+            if low > 0:
+                total += (1 if c > 0 else -1) * (1 - 2.0 ** -low) / 2
+    return int(round(total))
+
+
+def mf_peak(coef):
+    # Largest output magnitude of the filter over all 12-bit inputs
+    shift = mf_shift(coef) - MF_DROP
+    bias = mf_bias(coef) + (1 << (shift - 1))
+    high = sum((2047 * c) >> MF_DROP if c > 0 else -((-2048 * -c) >> MF_DROP) for c in coef if c)
+    low = sum((-2048 * c) >> MF_DROP if c > 0 else -((2047 * -c) >> MF_DROP) for c in coef if c)
+    return max(abs((high + bias) >> shift), abs((low + bias) >> shift))
+
+
 def mf_shift(coef):
     # Pick the shift that puts the Nyquist peak gain between 0.5 and 1.
     peak = sum(c * rrc((n - (len(coef) - 1) / 2) / 2, ROLL_OFF) for n, c in enumerate(coef))
@@ -230,6 +254,8 @@ def build():
         "orders": order_tables(),
         "mf": coef,
         "mf_shift": mf_shift(coef),
+        "mf_bias": mf_bias(coef),
+        "mf_peak": mf_peak(coef),
     }
 
 
@@ -250,6 +276,8 @@ def report(p):
     print("header masks 0x%08X 0x%08X" % tuple(p["hmask"]))
     print("matched filter %d taps, %d-bit coefficients, %d digits, shift %d, self-ISI %.1f dB"
           % (MF_TAPS, MF_COEF_BITS, sum(naf_digits(c) for c in MF_HALF), p["mf_shift"], self_isi_db(p["mf"])))
+    print("matched filter products drop %d LSBs, bias %d, peak output %d"
+          % (MF_DROP, p["mf_bias"], p["mf_peak"]))
 
 
 def sv_list(values, fmt="%d", per_line=12, indent="        "):
@@ -304,6 +332,9 @@ def write_sv(p):
     out.append("    localparam int MF_TAPS = %d;" % MF_TAPS)
     out.append("    localparam int MF_COEF_BITS = %d;" % MF_COEF_BITS)
     out.append("    localparam int MF_SHIFT = %d;" % p["mf_shift"])
+    out.append("    localparam int MF_DROP = %d;" % MF_DROP)
+    out.append("    localparam int MF_BIAS = %d;" % p["mf_bias"])
+    out.append("    localparam int MF_PEAK = %d;" % p["mf_peak"])
     out.append("")
     out.append("    // loop delays in symbols")
     out.append("    localparam int TRACK_DELAY_LONG = %d;" % TRACK_DELAY[0])
@@ -414,6 +445,9 @@ def write_h(p):
     out.append("constexpr int MF_TAPS = %d;" % MF_TAPS)
     out.append("constexpr int MF_COEF_BITS = %d;" % MF_COEF_BITS)
     out.append("constexpr int MF_SHIFT = %d;" % p["mf_shift"])
+    out.append("constexpr int MF_DROP = %d;" % MF_DROP)
+    out.append("constexpr int MF_BIAS = %d;" % p["mf_bias"])
+    out.append("constexpr int MF_PEAK = %d;" % p["mf_peak"])
     out.append("constexpr int MF_COEF[%d] = {\n%s\n};" % (MF_TAPS, sv_list(p["mf"], "%d", 11, "    ")))
     out.append("")
     out.append("// loop delays in symbols")

@@ -72,14 +72,15 @@ Loop delay
 ^^^^^^^^^^
 
 The phase computed from symbol n is the phase of symbol n + D, with D from the
-parameter package (4 long-hop, 8 short-hop). The first D symbols after a
+parameter package (5 long-hop, 9 short-hop). The first D symbols after a
 restart use phase 0. The tap update from the error of symbol n is applied
 before the path filters run on symbol n + D_LMS (7 long-hop, 12 short-hop),
 unless freeze is asserted with that later symbol.
 
 The pipeline of the loop runs as follows, in clocks after the rotator operands
 of symbol n are loaded. In the long-hop image each rotator multiplier does two
-products per symbol, which costs one clock.
+products per symbol, which costs one clock, and the detector multipliers have
+no output register, which gives that clock back.
 
 ============================================================  =========  =========
 Stage                                                         Short-hop  Long-hop
@@ -89,34 +90,36 @@ Rotator products                                              1          1 and 2
 Rotated path outputs                                          2          3
 Stream sum, saturation and box                                3          4
 Decision, reference and error into the detector multipliers   4          5
-Detector products and difference, LMS error quantization      5          6
-Projection and coarse gain shift, rotated LMS error           6          7
-Fine gain shift and path 11, LMS signs to the path filters    7          8
-NCO and table address                                         8          9
-Table values into the phase queue or the rotator              9          10
+Detector products                                             5          6
+Detector difference                                           6          6
+Common part of the projection                                 7          7
+Projection, coarse gain shift and overflow test               8          8
+Fine gain shift and path 11                                   9          9
+NCO and table address                                         10         10
+Table values into the phase queue                             11         11
 ============================================================  =========  =========
 
-The loop latency is therefore 9 clocks (short-hop) and 10 clocks (long-hop).
-Both fit the 10 clocks that D symbols take at the densest pacing. The rotator
-operands are read from the phase queue one clock before the load, and a phase
-written in that clock is passed straight through. In the long-hop image the
-phase of symbol n + D can also arrive in the same clock as the symbol itself,
-and a second bypass then feeds the table output straight to the rotator. The
-short-hop phase is always at least a clock early, so that image has no second
-bypass. The detector multipliers take the error straight into their input
-registers and have no output register, so their products and the difference
-share one clock. That makes room for the projection without a further clock.
+The loop latency is therefore 11 clocks in both images, a clock inside the
+12 clocks that D symbols take at the densest pacing. The rotator operands of
+the next symbol are read from the phase queue a clock before its load, and a
+phase written in that clock is passed straight through, so the operands
+always start from a register. The LMS branch leaves the loop at the error
+stage. Its error is quantized in the next clock, rotated by the table signs
+in the clock after, and its signs are written to the sign store in the clock
+after that (clock 7 short-hop, 8 long-hop).
 
 The shifts by ``kp`` and ``ki`` are split across two stages. The projection
-stage shifts each ``v`` by the multiple of four of ``kp`` (``kp[3:2]``) and by
-the multiple of eight of ``ki`` (``ki[4:3]``), and the gain stage shifts by
-the rest and saturates. Because the shifts are arithmetic, the result and the
-overflow test are the same as for one shift, so the gain stage keeps only a
-short shifter ahead of the path 11 sum. That sum takes its three operands
-through one carry-save level and one carry chain before its own saturation.
-The error into the detector multipliers is one subtraction of the masked box
-value from a minuend that is chosen a clock ahead, and both are zero for a
-symbol that does not update.
+stage shifts each ``v`` by the multiples of four of ``kp`` (``kp[3:2]``) and
+of ``ki`` (``ki[4:2]``), and it also tests the bits that
+the whole shift drops for an overflow. The gain stage shifts by the rest and
+selects the limit where the flag is set. Because the shifts are arithmetic,
+the result is the same as for one shift followed by saturation. The path 11
+sum takes its three operands through one carry-save level and one carry chain
+before its own saturation, and the NCO adds its three terms in the same way,
+so the table address sits behind a single carry chain. The error into the
+detector multipliers is one subtraction of the masked box value from a
+minuend that is chosen a clock ahead, and both are zero for a symbol that
+does not update.
 
 The rotator and path filter multipliers use both the input and the output
 registers of their MULT18X18D, so the rotator operands and the path filter
@@ -128,15 +131,15 @@ adder, which relies on symbols being at least two clocks apart.
 
 The path filters take 6 clocks (short-hop) or 7 clocks (long-hop) from the
 input symbol to the path outputs, and the rotator operands are loaded one clock
-later. The LMS signs of symbol n are written to the sign store 14 (short-hop)
+later. The tap terms of a path are summed through two carry-save levels and
+one carry chain, so the last stage only shifts and saturates. The LMS signs of symbol n are written to the sign store 14 (short-hop)
 or 16 (long-hop) clocks after symbol n enters, and are read in the clock in
 which symbol n + D_LMS enters. The densest pacing puts that read 16 clocks
 (short-hop, D_LMS = 12) or 18 clocks (long-hop, D_LMS = 7) after symbol n,
 which leaves 1 clock in hand in both images. The unit testbench runs the
 densest pattern in both images and measures both margins. It fails if a
-long-hop phase arrives after its symbol, if a short-hop phase arrives less
-than a clock ahead of its symbol, or if less than 1 clock of the LMS margin is
-left.
+phase arrives less than a clock ahead of its symbol, or if less than 1 clock
+of the LMS margin is left.
 
 Storage
 ^^^^^^^
@@ -145,8 +148,8 @@ Every symbol takes a slot, its count since the restart modulo 16, as it
 enters the path filters. Its side information (index, frame timing, order,
 reference, update and freeze) is written once into small tables under that
 slot and read by slot where a stage needs it, so only the slot travels down
-the pipeline. A slot is held from the entry to the last read for 13 clocks
-(short-hop) or 15 clocks (long-hop). Symbol n + 16 enters at least 21 clocks
+the pipeline. A slot is held from the entry to the last read for 15 clocks
+(short-hop) or 16 clocks (long-hop). Symbol n + 16 enters at least 21 clocks
 (short-hop) or 42 clocks (long-hop) after symbol n under the pacing rule, so
 a slot is never reused while it is held.
 
@@ -160,24 +163,34 @@ update.
 =========================  ==============  ===============================================
 Store                      Kind            Contents
 =========================  ==============  ===============================================
-Phase queue                distributed     three copies, one per read: rotator operands
-                                           (theta, cos, sin), LMS quadrant and sign bits,
-                                           theta for the monitor and the estimate
+Phase queue                distributed     16 slots, the phase from symbol n written
+                                           under the slot of symbol n + D, three copies,
+                                           one per read: rotator operands (theta, cos,
+                                           sin), LMS quadrant and sign bits, theta for
+                                           the monitor and the estimate
 Sign store                 distributed     LMS sign bits per slot, with a flag per slot
                                            for the update
 Side information           distributed     one copy per read
-Refinement store           block (5)       path outputs and tag, 32 symbols, read a clock
-                                           early and registered in the fabric
+Refinement store           block (5)       path outputs and tag, 32 symbols, read two
+                                           clocks early and registered twice in the
+                                           fabric
 Monitor line               block (7)       in-loop outputs and tentative decisions, read
-                                           two clocks after the write and registered in
-                                           the fabric
+                                           three (short-hop) or two (long-hop) clocks
+                                           after the write and registered in the fabric
 LMS sign products          block (8)       every product of a 6-bit error and a 4-bit
                                            table value, two reads per block
 =========================  ==============  ===============================================
 
 The unit registers ``restart`` beside each of the path filters, the loop and
 the refinement, and every clear acts one clock after ``restart`` is asserted.
-The clear net of each part then starts inside that part. The reset ``rst_n``
+The clear net of each part then starts inside that part. The initial taps are
+loaded one path per clock, path 00 with the clear and path 11 three clocks
+later, which is still before the first symbol after the restart reaches the
+multipliers. Only the registers that a later value can read before it is
+overwritten are cleared: the newest input samples, the newest entry of the
+regressor history and the accumulators. The moving-sum histories of the
+refinement are not cleared, and their oldest entry reads as zero until
+``N`` symbols have passed since the restart. The reset ``rst_n``
 clears data registers synchronously together with the registered restart, and
 clears the valid bits, counters and flags asynchronously.
 The core reset is held for at least two ``core_clk`` edges, which is enough
@@ -214,8 +227,8 @@ Port               Width  Dir   Meaning
 ``in_mid``         2x32   in    mid sample of chains 0 and 1
 ``in_index``       12     in    symbol index in the frame
 ``in_frame``       1      in    frame timing valid
-``mon_valid``      1      out   in-loop outputs of one symbol, 8 (short-hop) or 9
-                                (long-hop) clocks after the rotator load
+``mon_valid``      1      out   in-loop outputs of one symbol, 10 clocks after
+                                the rotator load
 ``mon_index``      12     out   symbol index
 ``mon_frame``      1      out   frame timing valid
 ``mon_y``          2x36   out   in-loop stream outputs ``y_i``
@@ -240,8 +253,8 @@ The core register block drives these inputs. The order, training enable and
 freeze are sampled with each symbol and travel with it. The gains and the step
 size take effect at fixed pipeline stages, so you must change ``kp``, ``ki``
 and ``est_shift`` only while no symbols are in flight (60 clocks without input
-is enough). A new ``kp`` or ``ki`` takes effect two clocks after it is
-written, and a new ``est_shift`` one clock after. ``mu`` is sampled as each symbol enters.
+is enough). A new ``kp`` or ``ki`` has taken effect four clocks after
+it is written, and a new ``est_shift`` one clock after. ``mu`` is sampled as each symbol enters.
 
 =============  =====  =======  ======================================================
 Input          Width  Typical  Meaning

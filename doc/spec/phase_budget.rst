@@ -35,8 +35,8 @@ The update computed from symbol n is applied at symbol n + D, so
 M of the table below. A first-order loop is used because a Wiener process
 has no mean drift, and a second-order loop would only add delay-induced
 overshoot. Its gain is bounded by the delay, because a first-order loop with
-delay D is stable only for ``mu < 2 sin(pi / (4 D + 2))`` (0.35 at D = 4, 0.18
-at D = 8).
+delay D is stable only for ``mu < 2 sin(pi / (4 D + 2))`` (0.28 at D = 5, 0.17
+at D = 9).
 
 The refinement forms ``z_ij(n) = theta_ij(n) + u_ij(n)`` and smooths it with
 two cascaded moving sums of 8 symbols, which is a triangle of 15 weights
@@ -55,7 +55,7 @@ Parameters
 =========================================  ==============  ==============
 Parameter                                  Long-hop        Short-hop
 =========================================  ==============  ==============
-Loop delay D (symbols)                     4               8
+Loop delay D (symbols)                     5               9
 Loop gain mu (data and pilots)             2^-2            2^-3
 Loop shift M applied to ``u``              2               3
 Phase detector shift                       15              15
@@ -94,15 +94,15 @@ Floor arithmetic
 Each oscillator adds ``2 pi 300 Hz T`` to its phase variance per symbol, so a
 path gains ``q = 1.5e-4 rad^2`` per symbol at 25 MBd and ``7.5e-5`` at 50 MBd.
 A first-order loop with gain mu and delay D leaves an in-loop phase error of
-roughly ``(D + 1/mu) q``, which is ``8 x 1.5e-4 = 1.2e-3 rad^2`` (long-hop)
-and ``16 x 7.5e-5 = 1.2e-3 rad^2`` (short-hop). The RMS error of 0.035 rad
-moves the outer 1024-QAM point (radius 43.8 A) by 1.5 A and the outer 256-QAM
-point (radius 21.2 A) by 0.74 A, against a decision distance of A. The
-tentative decisions are then wrong on 10 to 20 % of the 1024-QAM symbols and
-a few percent of the 256-QAM symbols. The decision-directed detector loses
-gain as soon as decisions fail, so at 1024-QAM the loop does not hold the
-phase at all, and at 256-QAM its error is about twice that of an ideal
-estimate delayed by D.
+roughly ``(D + 1/mu) q``, which is ``9 x 1.5e-4 = 1.35e-3 rad^2`` (long-hop)
+and ``17 x 7.5e-5 = 1.28e-3 rad^2`` (short-hop). The RMS error of about
+0.036 rad moves the outer 1024-QAM point (radius 43.8 A) by 1.6 A and the
+outer 256-QAM point (radius 21.2 A) by 0.76 A, against a decision distance of
+A. The tentative decisions are then wrong on 10 to 20 % of the 1024-QAM
+symbols and a few percent of the 256-QAM symbols. The decision-directed
+detector loses gain as soon as decisions fail, so at 1024-QAM the loop does
+not hold the phase at all, and at 256-QAM its error is about twice that of an
+ideal estimate delayed by D.
 
 The refinement can only be as good as the detector outputs it smooths. With
 the transmitted symbols in place of the decisions (data-aided), the same loop
@@ -161,6 +161,28 @@ The decision-directed receiver of the study floors far above 1e-6 in both
 variants, at about 8e-2 for 1024-QAM and 2.5e-3 for 256-QAM. The
 implementation loss section below gives the floors of the assembled
 receiver.
+
+Loop delay of the RTL
+~~~~~~~~~~~~~~~~~~~~~
+
+The tables above were taken at D = 4 and 8, the delays the design was sized
+with. D was then raised by one symbol in each image (5 and 9), so that the
+loop has the clocks it needs for timing closure (see the symbol timing
+rules). The same commands with ``--esn0 40:44:4`` give the refined BER below
+at 44 dB, old and new delay on the same noise.
+
+=================================  ===========  ===========  ===========  ===========
+Receiver, refined BER at 44 dB     Long D = 4   Long D = 5   Short D = 8  Short D = 9
+=================================  ===========  ===========  ===========  ===========
+Decision-directed                  8.5e-2       8.8e-2       2.4e-3       4.6e-3
+Delayed ideal (``--genie``)        2.7e-3       4.9e-3       3.8e-6       1.1e-5
+Known data (``--known``)           2.8e-4       1.3e-3       2.5e-6       8.5e-6
+=================================  ===========  ===========  ===========  ===========
+
+The extra symbol costs most where the loop gain of the study is close to its
+stability limit. At D = 5 the long-hop gain of 2^-2 is 0.88 of the limit, and
+the known-data in-loop error doubles. The decision-directed short-hop floor
+at 256-QAM rises from 2.4e-3 to 4.6e-3.
 
 Alternatives tried
 ~~~~~~~~~~~~~~~~~~
@@ -232,3 +254,5 @@ Long-hop, 1024-QAM, 300 Hz, floor 36 to 48 dB   1.3e-1      1.6e-1      none
 At 1024-QAM with 300 Hz oscillators both curves are flat from 36 to 48 dB,
 at about 1.3e-1 (floating point) and 1.6e-1 (bit-exact), so no loss in dB
 exists. The short-hop floor is about 3.7e-3 in both arithmetics at 40 dB.
+These figures were measured at D = 4 and 8 and have not been repeated at
+D = 5 and 9.

@@ -28,18 +28,28 @@ symbol n is applied exactly at symbol n + D, in the model and in the RTL.
 ==========  ===  ====================================  ==================
 Variant     D    Shortest time of D symbols (pacing)   RTL loop latency
 ==========  ===  ====================================  ==================
-Long-hop    4    10 clocks                              <= 10 clocks
-Short-hop   8    10 clocks                              <= 10 clocks
+Long-hop    5    12 clocks                              <= 11 clocks
+Short-hop   9    12 clocks                              <= 11 clocks
 ==========  ===  ====================================  ==================
 
 The shortest time follows from the densest pattern the pacing rule allows.
-For the short-hop rule, symbols enter at clocks 0, 1, 2, 4, 5, 6, 8 and so on,
-so symbol n + 8 enters at least 10 clocks after symbol n. For the long-hop
-rule the pattern is 0, 2, 4, 8, 10, 12, 16, so symbol n + 4 enters at least
-10 clocks after symbol n. The RTL loop latency is the number of clocks from
-the cycle in which symbol n enters the rotators to the cycle in which its
-update must be ready for symbol n + D. Both limits of the specification
+For the long-hop rule any four symbols span at least 8 clocks and
+neighbours are at least 2 clocks apart, so symbol n + 2 enters at least 4
+clocks after symbol n and symbol n + 5 at least 8 clocks after that
+(pattern 0, 2, 4, 8, 10, 12). For the short-hop rule any four symbols span
+at least 4 clocks, so symbol n + 6 enters at least 8 clocks after symbol n
+and symbol n + 9 at least 12 clocks after (pattern 0, 1, 2, 4, 5, 6, 8, 9,
+10, 12). The RTL loop
+latency is the number of clocks from the cycle in which symbol n enters the
+rotators to the cycle in which the phase of symbol n + D is written. The
+rotator operands are read a clock ahead, so the latency must be at least a
+clock shorter than the shortest time. Both limits of the specification
 (10 symbols long-hop, 16 symbols short-hop) are met with margin.
+
+D was raised by one symbol in each image (from 4 and 8) to give the loop
+the clocks it needs for timing closure. At D = 4 and 8 the shortest
+time is 10 clocks in both images, which leaves room for a loop of 9 clocks
+with the operands read ahead.
 
 The LMS adaptation delay ``D_LMS`` is fixed in symbols in the same way and is
 given in the parameter package. With these rules every output value depends

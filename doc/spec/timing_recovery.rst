@@ -13,12 +13,22 @@ Matched filter
 ~~~~~~~~~~~~~~
 
 The filter produces both T/2 samples of every corrected word. Its taps
-``MF_COEF`` and its shift ``MF_SHIFT`` come from the parameter package. For
-each sample n, in-phase and quadrature alike,
+``MF_COEF``, its shift ``MF_SHIFT``, the number of dropped bits ``MF_DROP``
+and the bias ``MF_BIAS`` come from the parameter package. For each sample n,
+in-phase and quadrature alike,
 
-``y[n] = sat16((sum over k of MF_COEF[k] * x[n-k] + 2^(MF_SHIFT-1)) >>> MF_SHIFT)``
+``t[k] = sign(MF_COEF[k]) * floor(|MF_COEF[k]| * x[n-k] / 2^MF_DROP)``
 
-where x holds the 12-bit input samples in time order. The sum is exact. Each
+``y[n] = sat16((sum over k of t[k] + MF_BIAS + 2^(S-1)) >>> S)``, with ``S = MF_SHIFT - MF_DROP``
+
+where x holds the 12-bit input samples in time order. Each product drops its
+6 lowest bits before the sum, which narrows the adders of the filter by up to
+6 bits. A dropped part lowers its term by half an LSB of the shortened sum on
+average, with the sign of its tap, and over the present taps these means add
+up to about one such LSB, which ``MF_BIAS`` (1) puts back. The extra noise is
+0.04 LSB^2 at the output, 68 dB below a signal of 500 LSB RMS. No output
+exceeds ``MF_PEAK`` (3,614) in magnitude. The floating-point model keeps the
+exact sum. Each
 coefficient is zero, a power of two, or the sum or difference of two powers
 of two, so x times each odd factor of the taps (3, 5, 7, 9 and 33 for the
 present taps) costs one adder and the filter uses no multiplier. The products
@@ -68,6 +78,11 @@ Step   Value
 =====  =====================================================================
 
 Here ``rshr`` is the rounding right shift of the number formats section. The
+four saturations to 18 bits can never act on filter outputs, because with
+``|x| <= MF_PEAK`` the largest ``|h1|`` is ``22 MF_PEAK + 2`` (79,510). The
+RTL therefore leaves them out, and ``tr_interp`` keeps them only for a peak
+above 5,957. The RTL folds the roundings of the interpolator and of the loop
+filter below into the sums that follow them. The
 Gardner detector compares each symbol k with its predecessor,
 
 ``e[k] = (on[k-1].re - on[k].re) * mid[k-1].re + (on[k-1].im - on[k].im) * mid[k-1].im``
@@ -126,13 +141,29 @@ been filled since ``restart``. A hit is reported for symbol k when k is above
 the threshold and ``M[k-1] < M[k] >= M[k+1]``, one symbol late, with
 ``hit_count`` set to the ``sym_count`` of symbol k, the last ``TRAIN`` symbol.
 
-The four real correlations are built in transposed form. Each is a chain of
-48 registered adders, in which element n holds the terms of window positions
-0 to n, so the correlation follows one clock after the symbol. The energy is
-a running sum, and the magnitude that leaves the window is read from a ring
-of 48 entries in distributed RAM. A ``restart`` clears the chains and the
-energy. The ring keeps its contents, because a window that is not yet full
-removes a zero magnitude, as the cleared window of the model does.
+The correlations are built in direct form. A window of the last 48 symbols
+in flip-flops holds ``s = re(q) + im(q)``, ``d = re(q) - im(q)`` and ``|q|``
+of each symbol. With ``k_i(n)`` the quarter turns that take ``1 - j`` to the
+conjugate reference of stream i at position n, the term of position n is
+``(s - j d) j^k_i(n)``. The positions fall into four groups by
+``r(n) = k_1(n) - k_0(n) mod 4``, which hold 13, 7, 17 and 11 positions with
+the present sequences. A registered adder tree per group and part sums the
+stream 0 terms to ``H_r``, and then
+
+``C_0 = H_0 + H_1 + H_2 + H_3``, ``C_1 = H_0 + j H_1 - H_2 - j H_3``
+
+which takes 100 adders of 6 to 11 bits, against 192 for four transposed
+chains. Each tree node keeps the sign of its leftmost term, so a difference
+replaces every negation. Either part of ``C_0`` or ``C_1`` can come out
+negated, which the magnitudes ignore. The trees run every clock on the
+current window, and the correlation of a symbol leaves them 7 clocks after
+the window takes it.
+
+The energy is a running sum, and the magnitude that leaves it is the oldest
+entry of the window. A ``restart`` clears the window and the energy, so a
+window that is not yet full removes a zero magnitude, as the cleared window
+of the model does. A hit is reported 16 clocks after the symbol that follows
+the peak.
 
 Alignment and pacing
 ~~~~~~~~~~~~~~~~~~~~

@@ -81,6 +81,9 @@ constexpr int SCRAMBLER_TAP = 17;
 constexpr int MF_TAPS = 33;
 constexpr int MF_COEF_BITS = 10;
 constexpr int MF_SHIFT = 9;
+constexpr int MF_DROP = 6;
+constexpr int MF_BIAS = 1;
+constexpr int MF_PEAK = 3614;
 constexpr int MF_COEF[33] = {
     1, 0, -4, 3, 5, -6, -6, 10, 8, -18, -7,
     28, 6, -48, -10, 160, 264, 160, -10, -48, 6, 28,
@@ -88,8 +91,8 @@ constexpr int MF_COEF[33] = {
 };
 
 // loop delays in symbols
-constexpr int TRACK_DELAY_LONG = 4;
-constexpr int TRACK_DELAY_SHORT = 8;
+constexpr int TRACK_DELAY_LONG = 5;
+constexpr int TRACK_DELAY_SHORT = 9;
 constexpr int LMS_DELAY_LONG = 7;
 constexpr int LMS_DELAY_SHORT = 12;
 

@@ -60,7 +60,7 @@ public:
         int slot = 0;
         const auto p = filter_.step(in, regs.mu, regs.freeze, slot);
         EqTrackerStep<N> out;
-        out.loop = loop_.step(p, slot, tag, regs.gains);
+        out.loop = loop_.step(p, tag, regs.gains);
         filter_.put_signs(slot, out.loop.update, out.loop.signs);
         out.refined = refine_.step(p, index, frame, out.loop.estimate, out.ref);
         return out;

@@ -26,13 +26,22 @@ public:
 private:
     std::array<Cpx<N>, MF_TAPS> line_{};
 
+    // Each product with the magnitude of its tap drops MF_DROP LSBs before
+    // the sign is applied, and MF_BIAS makes up for their mean
     Cpx<N> filter() const {
         V re{}, im{};
         for (int k = 0; k < MF_TAPS; ++k) {
-            re += V(MF_COEF[k]) * line_[k].re;
-            im += V(MF_COEF[k]) * line_[k].im;
+            const V tap = V(MF_COEF[k] < 0 ? -MF_COEF[k] : MF_COEF[k]);
+            const V term_re = N::floor_shr(tap * line_[k].re, MF_DROP);
+            const V term_im = N::floor_shr(tap * line_[k].im, MF_DROP);
+            re += MF_COEF[k] < 0 ? -term_re : term_re;
+            im += MF_COEF[k] < 0 ? -term_im : term_im;
         }
-        return {N::sat(N::shr(re, MF_SHIFT), 16), N::sat(N::shr(im, MF_SHIFT), 16)};
+        if constexpr (N::exact) {
+            re += V(MF_BIAS);
+            im += V(MF_BIAS);
+        }
+        return {N::sat(N::shr(re, MF_SHIFT - MF_DROP), 16), N::sat(N::shr(im, MF_SHIFT - MF_DROP), 16)};
     }
 };
 

@@ -53,11 +53,14 @@ public:
             for (auto& e : slot) e = phase_entry<N>(0, TURN_BITS);
         theta_.fill(0);
         integ_.fill(0);
+        count_ = 0;
     }
 
-    LoopOutput<N> step(const std::array<Cpx<N>, 4>& p, int slot, const SymbolTag& tag, const LoopGains& gains) {
+    LoopOutput<N> step(const std::array<Cpx<N>, 4>& p, const SymbolTag& tag, const LoopGains& gains) {
         LoopOutput<N> out;
-        const auto& entry = queue_[slot % delay_];
+        const int slot = count_;
+        count_ = (count_ + 1) % delay_;
+        const auto& entry = queue_[slot];
 
         // Rotate and sum per stream
         std::array<Cpx<N>, 4> r, r_pd;
@@ -125,7 +128,7 @@ public:
                 integ_[path] = N::sat(integ_[path] + u_i[path], 24);
             }
         }
-        auto& fresh = queue_[slot % delay_];
+        auto& fresh = queue_[slot];
         for (int path = 0; path < 4; path++)
             fresh[path] = phase_entry<N>(theta_[path], TURN_BITS);
         return out;
@@ -162,6 +165,7 @@ private:
     }
 
     int delay_;
+    int count_ = 0;
     std::vector<std::array<PhaseEntry<N>, 4>> queue_;
     std::array<V, 4> theta_{}, integ_{};
 };

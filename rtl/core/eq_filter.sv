@@ -61,15 +61,21 @@ module eq_filter #(
 
     assign clear = restart || !rst_n;
 
+    // Clear only the newest samples. The older ones are overwritten by them
+    // before any product or update reads them, which keeps the clear net
+    // small.
     always_ff @(posedge clk) begin
         if (clear) begin
             x_on <= '0;
             x_mid <= '0;
-            x_on_prev <= '0;
-            x_mid_prev <= '0;
         end else if (in_valid) begin
             x_on <= in_on;
             x_mid <= in_mid;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (in_valid) begin
             x_on_prev <= x_on;
             x_mid_prev <= x_mid;
         end
@@ -95,22 +101,27 @@ module eq_filter #(
         slot_0 <= count;
     end
 
-    // LMS regressor history, cleared with the restart
+    // LMS regressor history. Only the newest entry is cleared by the
+    // restart, because the first update after it (symbol D_LMS) reads that
+    // entry as its older regressor and every other entry it reads is newer.
     logic [1:0][31:0] hist_on [LMS_DELAY+1];
     logic [1:0][31:0] hist_mid [LMS_DELAY+1];
     logic [3:0]       sign_read;
 
     always_ff @(posedge clk) begin
         if (clear) begin
-            for (int d = 0; d <= LMS_DELAY; d++) begin
-                hist_on[d] <= '0;
-                hist_mid[d] <= '0;
-            end
+            hist_on[0] <= '0;
+            hist_mid[0] <= '0;
         end else if (in_valid) begin
             for (int j = 0; j < 2; j++) begin
                 hist_on[0][j] <= shift_sample(in_on[j], mu);
                 hist_mid[0][j] <= shift_sample(in_mid[j], mu);
             end
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (in_valid) begin
             for (int d = 1; d <= LMS_DELAY; d++) begin
                 hist_on[d] <= hist_on[d-1];
                 hist_mid[d] <= hist_mid[d-1];
@@ -214,10 +225,25 @@ module eq_filter #(
     tap_acc_t next_re [4][TAPS];
     tap_acc_t next_im [4][TAPS];
     logic [35:0] init_tap [4][4];
-    logic        tap_load;
+    logic [3:0]  tap_init, tap_load;
+
+    // Load the initial taps one path per clock after the restart, so that
+    // each select net drives a quarter of the taps. The last path is loaded
+    // four clocks after the restart, before the first symbol can reach the
+    // multipliers, and no update can come before symbol D_LMS.
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+            tap_init[3:1] <= '0;
+        else
+            tap_init[3:1] <= tap_init[2:0];
+    end
+
+    assign tap_init[0] = restart;
 
     // Skip the tap load of a symbol without update, whose increment is zero
-    assign tap_load = restart || (valid_1 && apply_1);
+    always_comb
+        for (int path = 0; path < 4; path++)
+            tap_load[path] = tap_init[path] || (valid_1 && apply_1);
 
     function automatic tap_acc_t tap_step(input tap_acc_t acc, input logic signed [17:0] delta, input logic carry);
         logic signed [32:0] sum;
@@ -242,7 +268,7 @@ module eq_filter #(
     always_comb begin
         for (int path = 0; path < 4; path++)
             for (int t = 0; t < TAPS; t++) begin
-                if (restart) begin
+                if (tap_init[path]) begin
                     next_re[path][t] = {init_tap[path][t][17:0], 14'd0};
                     next_im[path][t] = {init_tap[path][t][35:18], 14'd0};
                 end else begin
@@ -259,9 +285,12 @@ module eq_filter #(
                     tap_re[path][t] <= '0;
                     tap_im[path][t] <= '0;
                 end
-        end else if (tap_load) begin
-            tap_re <= next_re;
-            tap_im <= next_im;
+        end else begin
+            for (int path = 0; path < 4; path++)
+                if (tap_load[path]) begin
+                    tap_re[path] <= next_re[path];
+                    tap_im[path] <= next_im[path];
+                end
         end
     end
 
@@ -304,13 +333,13 @@ module eq_filter #(
                 if (SHORT_HOP) begin : g_parallel
                     logic signed [35:0] prod_rr, prod_ii, prod_ri, prod_ir;
 
-                    eq_mult mult_rr (.clk, .enable_a(valid_1), .enable_b(tap_load), .enable_p(valid_2),
+                    eq_mult mult_rr (.clk, .enable_a(valid_1), .enable_b(tap_load[path]), .enable_p(valid_2),
                                      .a(xr), .b(next_wr), .p(prod_rr));
-                    eq_mult mult_ii (.clk, .enable_a(valid_1), .enable_b(tap_load), .enable_p(valid_2),
+                    eq_mult mult_ii (.clk, .enable_a(valid_1), .enable_b(tap_load[path]), .enable_p(valid_2),
                                      .a(xi), .b(next_wi), .p(prod_ii));
-                    eq_mult mult_ri (.clk, .enable_a(valid_1), .enable_b(tap_load), .enable_p(valid_2),
+                    eq_mult mult_ri (.clk, .enable_a(valid_1), .enable_b(tap_load[path]), .enable_p(valid_2),
                                      .a(xr), .b(next_wi), .p(prod_ri));
-                    eq_mult mult_ir (.clk, .enable_a(valid_1), .enable_b(tap_load), .enable_p(valid_2),
+                    eq_mult mult_ir (.clk, .enable_a(valid_1), .enable_b(tap_load[path]), .enable_p(valid_2),
                                      .a(xi), .b(next_wr), .p(prod_ir));
 
                     always_ff @(posedge clk) begin
@@ -323,9 +352,9 @@ module eq_filter #(
 
                     // Share each multiplier between two terms of one tap
                     // part. The regressor halves arrive swapped a clock later.
-                    eq_mult mult_0 (.clk, .enable_a(valid_1 || valid_2), .enable_b(tap_load), .enable_p(1'b1),
+                    eq_mult mult_0 (.clk, .enable_a(valid_1 || valid_2), .enable_b(tap_load[path]), .enable_p(1'b1),
                                     .a(xr), .b(next_wr), .p(prod_0));
-                    eq_mult mult_1 (.clk, .enable_a(valid_1 || valid_2), .enable_b(tap_load), .enable_p(1'b1),
+                    eq_mult mult_1 (.clk, .enable_a(valid_1 || valid_2), .enable_b(tap_load[path]), .enable_p(1'b1),
                                     .a(xi), .b(next_wi), .p(prod_1));
 
                     // The pair adders read the held real part directly. It
@@ -347,9 +376,23 @@ module eq_filter #(
         end
     endgenerate
 
-    // Adder tree
-    logic signed [35:0] pair_re [4][2];
-    logic signed [35:0] pair_im [4][2];
+    // Sum of the tap terms through a carry-save level, so that the last
+    // stage only shifts and saturates
+    logic signed [36:0] sum_re [4], sum_im [4];
+
+    function automatic logic signed [36:0] add4(input logic signed [34:0] a, input logic signed [34:0] b,
+                                                input logic signed [34:0] c, input logic signed [34:0] d);
+        logic [36:0] wa, wb, wc, wd, half_1, carry_1, half_2, carry_2;
+        wa = 37'(a);
+        wb = 37'(b);
+        wc = 37'(c);
+        wd = 37'(d);
+        half_1 = wa ^ wb ^ wc;
+        carry_1 = {(wa[35:0] & wb[35:0]) | (wa[35:0] & wc[35:0]) | (wb[35:0] & wc[35:0]), 1'b0};
+        half_2 = half_1 ^ carry_1 ^ wd;
+        carry_2 = {(half_1[35:0] & carry_1[35:0]) | (half_1[35:0] & wd[35:0]) | (carry_1[35:0] & wd[35:0]), 1'b0};
+        return half_2 + carry_2;
+    endfunction
 
     function automatic logic [17:0] path_out(input logic signed [36:0] sum);
         logic signed [22:0] value;
@@ -363,12 +406,9 @@ module eq_filter #(
 
     always_ff @(posedge clk) begin
         for (int path = 0; path < 4; path++) begin
-            pair_re[path][0] <= 36'(term_re[path][0]) + 36'(term_re[path][1]);
-            pair_re[path][1] <= 36'(term_re[path][2]) + 36'(term_re[path][3]);
-            pair_im[path][0] <= 36'(term_im[path][0]) + 36'(term_im[path][1]);
-            pair_im[path][1] <= 36'(term_im[path][2]) + 36'(term_im[path][3]);
-            p[path] <= {path_out(37'(pair_im[path][0]) + 37'(pair_im[path][1])),
-                        path_out(37'(pair_re[path][0]) + 37'(pair_re[path][1]))};
+            sum_re[path] <= add4(term_re[path][0], term_re[path][1], term_re[path][2], term_re[path][3]);
+            sum_im[path] <= add4(term_im[path][0], term_im[path][1], term_im[path][2], term_im[path][3]);
+            p[path] <= {path_out(sum_im[path]), path_out(sum_re[path])};
         end
     end
 

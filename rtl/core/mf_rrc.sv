@@ -64,13 +64,15 @@ module mf_rrc
         return (k >= 0 && k < MF_TAPS) ? mf_coef(k) : 0;
     endfunction
 
-    // Signed width of a sum of stage terms from stage first to the end
+    // Signed width of a sum of stage terms from stage first to the end, each
+    // term without its MF_DROP dropped LSBs
     function automatic int chain_width(input int p, input int first);
         longint bound = 0;
         int width = 1;
         for (int d = first; d <= STAGES; d++)
             for (int q = 0; q < LANES; q++)
-                bound = bound + 2048 * longint'(magnitude(stage_coef(p, d, q)));
+                if (stage_coef(p, d, q) != 0)
+                    bound = bound + ((2048 * longint'(magnitude(stage_coef(p, d, q)))) >> MF_DROP) + 1;
         while ((longint'(1) << (width - 1)) < bound) width++;
         return width;
     endfunction
@@ -196,15 +198,21 @@ module mf_rrc
                     localparam int COEF1 = stage_coef(p, d, 1);
                     logic signed [CHAIN-1:0] term0, term1;
 
-                    if (COEF0 != 0) begin : use0
+                    if (COEF0 != 0 && power_part(COEF0) >= MF_DROP) begin : use0
                         assign term0 = CHAIN'(lane[0].part[c].fundamental[odd_part(COEF0)].used.product)
-                                       <<< power_part(COEF0);
+                                       <<< (power_part(COEF0) - MF_DROP);
+                    end else if (COEF0 != 0) begin : drop0
+                        assign term0 = CHAIN'(lane[0].part[c].fundamental[odd_part(COEF0)].used.product
+                                              >>> (MF_DROP - power_part(COEF0)));
                     end else begin : none0
                         assign term0 = '0;
                     end
-                    if (COEF1 != 0) begin : use1
+                    if (COEF1 != 0 && power_part(COEF1) >= MF_DROP) begin : use1
                         assign term1 = CHAIN'(lane[1].part[c].fundamental[odd_part(COEF1)].used.product)
-                                       <<< power_part(COEF1);
+                                       <<< (power_part(COEF1) - MF_DROP);
+                    end else if (COEF1 != 0) begin : drop1
+                        assign term1 = CHAIN'(lane[1].part[c].fundamental[odd_part(COEF1)].used.product
+                                              >>> (MF_DROP - power_part(COEF1)));
                     end else begin : none1
                         assign term1 = '0;
                     end
@@ -218,9 +226,12 @@ module mf_rrc
                     end
                 end else begin : one_lane
                     localparam int COEF = stage_coef(p, d, 0);
-                    if (COEF != 0) begin : tap_term
+                    if (COEF != 0 && power_part(COEF) >= MF_DROP) begin : tap_term
                         assign term = CHAIN'(lane[0].part[c].fundamental[odd_part(COEF)].used.product)
-                                      <<< power_part(COEF);
+                                      <<< (power_part(COEF) - MF_DROP);
+                    end else if (COEF != 0) begin : drop_term
+                        assign term = CHAIN'(lane[0].part[c].fundamental[odd_part(COEF)].used.product
+                                             >>> (MF_DROP - power_part(COEF)));
                     end else begin : no_term
                         assign term = '0;
                     end
@@ -261,15 +272,18 @@ module mf_rrc
             total_second <= term_second;
         end
 
-    // Round half up and saturate
+    // Add the bias of the dropped bits, round half up and saturate
+    localparam int OUT_SHIFT = MF_SHIFT - MF_DROP;
+    localparam int ROUNDING = MF_BIAS + (1 << (OUT_SHIFT - 1));
+
     logic [LANES-1:0][31:0] rounded_sample;
 
     for (genvar p = 0; p < LANES; p++) begin : round
         for (genvar c = 0; c < 2; c++) begin : part
-            logic signed [TOTAL_BITS-MF_SHIFT:0] halved, rounded;
-            assign halved = (TOTAL_BITS - MF_SHIFT + 1)'(phase[p].part[c].total >>> (MF_SHIFT - 1));
-            assign rounded = (TOTAL_BITS - MF_SHIFT + 1)'(((TOTAL_BITS - MF_SHIFT + 2)'(halved)
-                                                           + (TOTAL_BITS - MF_SHIFT + 2)'(1)) >>> 1);
+            logic signed [TOTAL_BITS:0] biased;
+            logic signed [TOTAL_BITS-OUT_SHIFT:0] rounded;
+            assign biased = (TOTAL_BITS + 1)'(phase[p].part[c].total) + (TOTAL_BITS + 1)'(ROUNDING);
+            assign rounded = (TOTAL_BITS - OUT_SHIFT + 1)'(biased >>> OUT_SHIFT);
 
             always_ff @(posedge clk)
                 if (int'(rounded) > 32767)

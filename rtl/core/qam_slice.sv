@@ -29,25 +29,34 @@ module qam_slice (
     end
 
     // Slice one axis. The box edge is 2^(levels + step), so clamping to it
-    // and forcing bit "step" high gives the nearest odd multiple of A_k.
+    // and forcing bit "step" high gives the nearest odd multiple of A_k. The
+    // edge is a power of two, so the clamp tests the bits at and above it
+    // instead of comparing, and the level takes its top bit by an inversion
+    // instead of an adder.
     function automatic logic signed [17:0] axis_point(input logic signed [17:0] y,
                                                       input logic [3:0] s,
                                                       input logic [2:0] m,
                                                       output logic [4:0] level);
-        logic signed [17:0] box, y_c, d;
-        box = 18'sd1 <<< (s + 4'(m));
-        if (y >= box)
-            y_c = box - 18'sd1;
-        else if (y < -box)
-            y_c = -box;
+        logic [4:0]         edge_bit;
+        logic [17:0]        high;
+        logic signed [17:0] y_c, d;
+        logic [4:0]         half, mask;
+        edge_bit = 5'(s) + 5'(m);
+        for (int b = 0; b < 18; b++)
+            high[b] = b >= int'(edge_bit);
+        if (!y[17] && |(y & high))
+            y_c = ~high;
+        else if (y[17] && |(~y & high))
+            y_c = high;
         else
             y_c = y;
 
         for (int b = 0; b < 18; b++)
             d[b] = (b > int'(s)) ? y_c[b] : (b == int'(s));
 
-        level = 5'(y_c >>> (s + 4'd1)) + 5'(6'd1 << (m - 3'd1));
-        level = level & 5'((6'd1 << m) - 6'd1);
+        half = 5'(6'd1 << (m - 3'd1));
+        mask = 5'((6'd1 << m) - 6'd1);
+        level = (5'(y_c >>> (s + 4'd1)) & mask) ^ half;
         return d;
     endfunction
 

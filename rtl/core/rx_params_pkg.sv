@@ -29,10 +29,13 @@ package rx_params_pkg;
     localparam int MF_TAPS = 33;
     localparam int MF_COEF_BITS = 10;
     localparam int MF_SHIFT = 9;
+    localparam int MF_DROP = 6;
+    localparam int MF_BIAS = 1;
+    localparam int MF_PEAK = 3614;
 
     // loop delays in symbols
-    localparam int TRACK_DELAY_LONG = 4;
-    localparam int TRACK_DELAY_SHORT = 8;
+    localparam int TRACK_DELAY_LONG = 5;
+    localparam int TRACK_DELAY_SHORT = 9;
     localparam int LMS_DELAY_LONG = 7;
     localparam int LMS_DELAY_SHORT = 12;
 

@@ -1,6 +1,8 @@
 // Cubic interpolator lane
 
-module tr_interp (
+module tr_interp #(
+    parameter int PEAK = 32767
+) (
     input  logic               clk,
     input  logic signed [15:0] in_before,
     input  logic signed [15:0] in_base,
@@ -10,9 +12,19 @@ module tr_interp (
     output logic signed [15:0] out_sample
 );
 
+    // Bounds of c3, c2 and c1, then of h2 and h1, for points within PEAK.
+    // Where they stay inside 18 bits the saturation can never act and is
+    // left out.
+    localparam longint C3_PEAK = 8 * longint'(PEAK);
+    localparam longint C2_PEAK = 12 * longint'(PEAK);
+    localparam longint C1_PEAK = 2 * longint'(PEAK);
+    localparam longint H2_PEAK = C2_PEAK + C3_PEAK + 1;
+    localparam longint H1_PEAK = C1_PEAK + H2_PEAK + 1;
+    localparam bit SATURATE = H1_PEAK > 131071;
+
     function automatic logic signed [17:0] sat18(input logic signed [20:0] value);
-        if (value > 21'sd131071) return 18'sh1FFFF;
-        if (value < -21'sd131072) return 18'sh20000;
+        if (SATURATE && value > 21'sd131071) return 18'sh1FFFF;
+        if (SATURATE && value < -21'sd131072) return 18'sh20000;
         return 18'(value);
     endfunction
 
@@ -49,10 +61,13 @@ module tr_interp (
     logic signed [15:0] base [1:6];
     logic signed [17:0] c2_hold;
     logic signed [17:0] c1_hold [2:4];
+    // The product bits below the rounding bit cannot change the result
+    /* verilator lint_off UNUSEDSIGNAL */
     logic signed [34:0] p3, p2, p1;
+    /* verilator lint_on UNUSEDSIGNAL */
     logic signed [17:0] h2, h1;
-    logic signed [34:0] p3_round, p2_round;
-    logic signed [34:0] p1_round;
+    logic signed [20:0] h2_wide, h1_wide;
+    logic signed [18:0] y_wide;
     logic signed [18:0] h2_full, h1_full;
     logic signed [17:0] y_full;
 
@@ -94,11 +109,14 @@ module tr_interp (
             base[s] <= base[s-1];
         end
 
-    assign p3_round = p3 + 35'sd32768;
-    assign h2_full = 19'(c2_hold) + 19'(p3_round >>> 16);
-    assign p2_round = p2 + 35'sd32768;
-    assign h1_full = 19'(c1_hold[4]) + 19'(p2_round >>> 16);
-    assign p1_round = p1 + 35'sd65536;
-    assign y_full = 18'(base[6]) + 18'(p1_round >>> 17);
+    // Round each product inside the following sum. A one below the addend's
+    // LSB and a product shifted one bit less give the same result as adding
+    // half an LSB to the product first, with one short adder instead of two.
+    assign h2_wide = 21'($signed({c2_hold, 1'b1})) + 21'($signed(p3[34:15]));
+    assign h2_full = 19'(h2_wide >>> 1);
+    assign h1_wide = 21'($signed({c1_hold[4], 1'b1})) + 21'($signed(p2[34:15]));
+    assign h1_full = 19'(h1_wide >>> 1);
+    assign y_wide = 19'($signed({base[6], 1'b1})) + 19'($signed(p1[34:16]));
+    assign y_full = 18'(y_wide >>> 1);
 
 endmodule

@@ -22,9 +22,17 @@ module tr_loop #(
     localparam int FRACTION = 24;
     localparam int DELAY = 16;
     localparam int LOOP_BITS = 22;
-    localparam logic [27:0] TWO = 28'd2 << FRACTION;
     localparam int LANES = SHORT_HOP ? 2 : 1;
     localparam int INTERP_LATENCY = 9;
+
+    // Clear the data registers on restart and once after reset
+    logic settle, wipe;
+
+    always_ff @(posedge clk or negedge rst_n)
+        if (!rst_n) settle <= 1'b1;
+        else settle <= 1'b0;
+
+    assign wipe = clear || settle;
 
     // Sample window, index 0 oldest
     logic [5:0][31:0] window, window_shifted;
@@ -35,7 +43,6 @@ module tr_loop #(
     logic [15:0] issued;
     logic [4:0] pending;
     logic loop_write;
-    logic signed [LOOP_BITS-1:0] history [DELAY];
     logic signed [LOOP_BITS-1:0] applied, loop_out;
     logic [3:0] loop_slot;
 
@@ -50,9 +57,10 @@ module tr_loop #(
     assign shift_position = in_take && filled == 2'd3;
     assign full_after = filled == 2'd3 || (filled == 2'd2 && in_take);
     assign index_ok = shift_position ? position[27:24] <= 4'd4 : position[27:24] <= 4'd2;
-    assign position_down = position - TWO;
-    assign position_step = position + TWO + 28'(applied);
+    // Steps of 2.0 touch only the integer part
+    assign position_down = {position[27:25] - 3'd1, position[24:0]};
     assign position_same = position + 28'(applied);
+    assign position_step = {position_same[27:25] + 3'd1, position_same[24:0]};
 
     always_comb begin
         window_shifted = in_take ? {in_samples, window[5:2]} : window;
@@ -73,17 +81,40 @@ module tr_loop #(
     // written in the same cycle passes straight through.
     logic [3:0] slot_after;
     logic started_next;
-    logic signed [LOOP_BITS-1:0] value_same, value_after;
+    logic signed [LOOP_BITS-1:0] value_same, value_after, history_same, history_after;
 
     assign slot_after = issued[3:0] + 4'd1;
     assign started_next = started || (issue && issued[3:0] == 4'd15);
-    assign value_same = (loop_write && loop_slot == issued[3:0]) ? loop_out : history[issued[3:0]];
-    assign value_after = (loop_write && loop_slot == slot_after) ? loop_out : history[slot_after];
+    assign value_same = (loop_write && loop_slot == issued[3:0]) ? loop_out : history_same;
+    assign value_after = (loop_write && loop_slot == slot_after) ? loop_out : history_after;
 
-    always_ff @(posedge clk or negedge rst_n)
-        if (!rst_n)
-            applied <= '0;
-        else if (clear || !started_next)
+    // Yosys merges two reads of one memory into one port, whose address the
+    // issue decision then selects. The short-hop image can issue in every
+    // clock and keeps a copy of the history per read to hold that path off
+    // the RAM. The long-hop image issues every second clock at most.
+    if (SHORT_HOP) begin : two_copies
+        logic signed [LOOP_BITS-1:0] copy_same [DELAY], copy_after [DELAY];
+
+        always_ff @(posedge clk)
+            if (loop_write) begin
+                copy_same[loop_slot] <= loop_out;
+                copy_after[loop_slot] <= loop_out;
+            end
+
+        assign history_same = copy_same[issued[3:0]];
+        assign history_after = copy_after[slot_after];
+    end else begin : one_copy
+        logic signed [LOOP_BITS-1:0] history [DELAY];
+
+        always_ff @(posedge clk)
+            if (loop_write) history[loop_slot] <= loop_out;
+
+        assign history_same = history[issued[3:0]];
+        assign history_after = history[slot_after];
+    end
+
+    always_ff @(posedge clk)
+        if (clear || !started_next)
             applied <= '0;
         else
             applied <= issue ? value_after : value_same;
@@ -91,49 +122,57 @@ module tr_loop #(
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             filled <= '0;
-            position <= 28'd1 << FRACTION;
-            issued <= '0;
             started <= 1'b0;
             pending <= '0;
             slot_busy <= 1'b0;
         end else if (clear) begin
             filled <= '0;
-            position <= 28'd1 << FRACTION;
-            issued <= '0;
             started <= 1'b0;
             pending <= '0;
             slot_busy <= 1'b0;
         end else begin
             filled <= filled_shifted;
-            position <= position_next;
-            if (issue) issued <= issued + 16'd1;
             if (issue && issued[3:0] == 4'd15) started <= 1'b1;
             pending <= pending + 5'(issue) - 5'(loop_write);
             slot_busy <= issue && !SHORT_HOP;
         end
     end
 
+    always_ff @(posedge clk)
+        if (wipe) begin
+            position <= 28'd1 << FRACTION;
+            issued <= '0;
+        end else begin
+            position <= position_next;
+            if (issue) issued <= issued + 16'd1;
+        end
+
     always_ff @(posedge clk) window <= window_shifted;
 
-    // Hold the five samples and mu of the issued symbol
+    // Hold the five samples and mu of the issued symbol. They are picked
+    // from the registered window a clock after the issue, so that neither
+    // the take nor the issue decision reaches the sample multiplexers.
     logic [4:0][31:0] picked;
-    logic [15:0] picked_mu;
-    logic picked_valid, second_phase;
+    logic [15:0] picked_mu, issued_mu;
+    logic issued_low, issued_now, picked_valid, second_phase;
 
-    // Load every cycle except the one in which the long-hop lanes still need
-    // the previous symbol, so that the issue decision does not drive the enables
-    always_ff @(posedge clk)
-        if (!slot_busy) begin
-            picked <= (index == 4'd1) ? window_shifted[4:0] : window_shifted[5:1];
-            picked_mu <= position[23:8];
+    always_ff @(posedge clk) begin
+        issued_low <= index == 4'd1;
+        issued_mu <= position[23:8];
+        if (issued_now) begin
+            picked <= issued_low ? window[4:0] : window[5:1];
+            picked_mu <= issued_mu;
         end
+    end
 
     always_ff @(posedge clk or negedge rst_n)
         if (!rst_n) begin
+            issued_now <= 1'b0;
             picked_valid <= 1'b0;
             second_phase <= 1'b0;
         end else begin
-            picked_valid <= issue;
+            issued_now <= issue;
+            picked_valid <= issued_now && !clear;
             second_phase <= picked_valid && !SHORT_HOP && !clear;
         end
 
@@ -145,7 +184,10 @@ module tr_loop #(
         logic [3:0][31:0] points;
         assign points = (lane == 1 || second_phase) ? picked[4:1] : picked[3:0];
         for (genvar c = 0; c < 2; c++) begin : part
-            tr_interp unit (
+            // The samples come from the matched filter and stay within MF_PEAK
+            tr_interp #(
+                .PEAK(rx_params_pkg::MF_PEAK)
+            ) unit (
                 .clk,
                 .in_before(points[0][16*c +: 16]),
                 .in_base(points[1][16*c +: 16]),
@@ -176,16 +218,12 @@ module tr_loop #(
         if (lane_valid[INTERP_LATENCY] && !lane_second[INTERP_LATENCY]) on_hold <= lane_out[0];
 
     always_ff @(posedge clk or negedge rst_n)
-        if (!rst_n) begin
-            sym_valid <= 1'b0;
-            sym_count <= '0;
-        end else if (clear) begin
-            sym_valid <= 1'b0;
-            sym_count <= '0;
-        end else begin
-            sym_valid <= lane_valid[INTERP_LATENCY] && (SHORT_HOP || lane_second[INTERP_LATENCY]);
-            if (sym_valid) sym_count <= sym_count + 16'd1;
-        end
+        if (!rst_n) sym_valid <= 1'b0;
+        else sym_valid <= lane_valid[INTERP_LATENCY] && (SHORT_HOP || lane_second[INTERP_LATENCY]) && !clear;
+
+    always_ff @(posedge clk)
+        if (wipe) sym_count <= '0;
+        else if (sym_valid) sym_count <= sym_count + 16'd1;
 
     always_ff @(posedge clk)
         if (SHORT_HOP) begin
@@ -217,9 +255,10 @@ module tr_loop #(
         product_im <= diff_im * mid_im;
         detect_first[2] <= detect_first[1];
 
-        if (detect_first[2] || freeze)
+        // Hold the detector output until the next symbol, for the shared shifter
+        if (detect_valid[2] && (detect_first[2] || freeze))
             error <= '0;
-        else
+        else if (detect_valid[2])
             error <= 34'(product_re) + 34'(product_im);
 
         if (sym_valid) begin
@@ -240,12 +279,10 @@ module tr_loop #(
             detect_valid <= {detect_valid[3:1], sym_valid};
         end
 
-    // PI loop filter with power-of-two gains
-    function automatic logic signed [34:0] round_shift(input logic signed [33:0] value, input logic [4:0] shift);
-        logic signed [34:0] wide;
-        wide = 35'(value);
-        if (shift != 5'd0) wide = wide + (35'sd1 <<< (shift - 5'd1));
-        return wide >>> shift;
+    // PI loop filter with power-of-two gains. Each shift keeps one bit below
+    // the LSB, which is the rounding bit and enters the next sum as its carry.
+    function automatic logic signed [34:0] shift_keep(input logic signed [33:0] value, input logic [4:0] shift);
+        return $signed({value, 1'b0}) >>> shift;
     endfunction
 
     function automatic logic signed [LOOP_BITS-1:0] sat_loop(input logic signed [35:0] value);
@@ -254,35 +291,59 @@ module tr_loop #(
         return LOOP_BITS'(value);
     endfunction
 
-    logic signed [34:0] error_integral, error_proportional, proportional_hold;
+    logic signed [34:0] error_integral, proportional_hold;
     logic signed [LOOP_BITS-1:0] integrator;
 
-    always_ff @(posedge clk) begin
-        error_integral <= round_shift(error, ki_shift);
-        error_proportional <= round_shift(error, kp_shift);
-        proportional_hold <= error_proportional;
+    if (SHORT_HOP) begin : two_shifters
+        logic signed [34:0] error_proportional;
+
+        always_ff @(posedge clk) begin
+            error_integral <= shift_keep(error, ki_shift);
+            error_proportional <= shift_keep(error, kp_shift);
+            proportional_hold <= error_proportional;
+        end
+    end else begin : one_shifter
+        // Symbols are two clocks apart at least, so the detector output
+        // stays for two clocks and one shifter serves both gains, the
+        // integral gain first
+        logic signed [34:0] shifted;
+
+        always_ff @(posedge clk)
+            shifted <= shift_keep(error, detect_valid[4] ? kp_shift : ki_shift);
+
+        assign error_integral = shifted;
+        assign proportional_hold = shifted;
     end
+
+    always_ff @(posedge clk)
+        if (wipe)
+            integrator <= '0;
+        else if (detect_valid[4])
+            integrator <= sat_loop(36'(integrator) + 36'($signed(error_integral[34:1])) + 36'(error_integral[0]));
+
+    always_ff @(posedge clk or negedge rst_n)
+        if (!rst_n) loop_slot <= '0;
+        else if (clear) loop_slot <= '0;
+        else if (loop_write) loop_slot <= loop_slot + 4'd1;
+
+    // Register the loop output before the history and its bypass, so that
+    // the sum and its saturation stay off the path into the issue logic. The
+    // extra clock leaves the loop 18 clocks from issue to write, inside the
+    // 21 clocks that 16 symbols take at 110 % of the short-hop rate.
+    logic loop_ready;
+
+    always_ff @(posedge clk)
+        loop_out <= sat_loop(36'(integrator) + 36'($signed(proportional_hold[34:1])) + 36'(proportional_hold[0]));
 
     always_ff @(posedge clk or negedge rst_n)
         if (!rst_n) begin
-            integrator <= '0;
-            loop_slot <= '0;
-        end else if (clear) begin
-            integrator <= '0;
-            loop_slot <= '0;
+            loop_ready <= 1'b0;
+            loop_write <= 1'b0;
         end else begin
-            if (detect_valid[4]) integrator <= sat_loop(36'(integrator) + 36'(error_integral));
-            if (loop_write) loop_slot <= loop_slot + 4'd1;
+            loop_ready <= detect_valid[4] && !clear;
+            loop_write <= loop_ready && !clear;
         end
 
-    assign loop_out = sat_loop(36'(integrator) + 36'(proportional_hold));
-
-    always_ff @(posedge clk or negedge rst_n)
-        if (!rst_n) loop_write <= 1'b0;
-        else loop_write <= detect_valid[4] && !clear;
-
-    always_ff @(posedge clk)
-        if (loop_write) history[loop_slot] <= loop_out;
 
     assign freq_offset = integrator;
 

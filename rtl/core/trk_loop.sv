@@ -47,16 +47,21 @@ module trk_loop #(
     output logic [3:0][15:0]      pd
 );
 
+    // Clock of each stage, counted from the rotator load
     localparam int MULT_STAGES = SHORT_HOP ? 1 : 2;
+    localparam int DETECT_STAGES = SHORT_HOP ? 2 : 1;
     localparam int ROT = MULT_STAGES + 1;
     localparam int SUM = ROT + 1;
     localparam int ERR = SUM + 1;
-    localparam int PDS = ERR + 1;
-    localparam int PRJ = PDS + 1;
-    localparam int GAIN = PRJ + 1;
+    localparam int LMS = ERR + 1;
+    localparam int SIGN = LMS + 2;
+    localparam int DET = ERR + DETECT_STAGES;
+    localparam int PRJ = DET + 1;
+    localparam int COARSE = PRJ + 1;
+    localparam int GAIN = COARSE + 1;
     localparam int NCO = GAIN + 1;
-    localparam int LAST = NCO;
-    localparam int SLOT_BITS = $clog2(DELAY);
+    localparam int TAB = NCO + 1;
+    localparam int LAST = TAB;
 
     // meta fields, low to high
     localparam int M_INDEX = 0;
@@ -80,9 +85,9 @@ module trk_loop #(
 
     localparam phase_entry_t PHASE_ZERO = '{theta: 24'd0, cos_value: table_entry(1023), sin_value: table_entry(0)};
 
-    // Valid and slot per stage
-    logic [LAST:0] valid;
-    logic [3:0]    slot [LAST+1];
+    // Valid and slot per stage, indexed by clock
+    logic [LAST:1] valid;
+    logic [3:0]    slot [1:LAST];
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n)
@@ -90,12 +95,12 @@ module trk_loop #(
         else if (restart)
             valid <= '0;
         else
-            valid <= {valid[LAST-1:0], p_valid};
+            valid <= {valid[LAST-1:1], p_valid};
     end
 
     always_ff @(posedge clk) begin
-        slot[0] <= p_slot;
-        for (int n = 1; n <= LAST; n++)
+        slot[1] <= p_slot;
+        for (int n = 2; n <= LAST; n++)
             slot[n] <= slot[n-1];
     end
 
@@ -120,20 +125,22 @@ module trk_loop #(
     logic [5:0] order_side, reference_side;
     logic [3:0] ref_sum;
     logic       known_sum;
-    logic [1:0] control_prj, control_gain;
+    logic       sign_enable;
+    logic [1:0] control_nco;
 
-    assign order_side = order_mem[slot[ROT]];
-    assign reference_side = reference_mem[slot[ROT]];
+    assign order_side = order_mem[slot[SUM]];
+    assign reference_side = reference_mem[slot[SUM]];
 
     always_ff @(posedge clk) begin
         {ref_sum, known_sum} <= reference_side[5:1];
-        control_prj <= control_mem[slot[PDS]];
-        control_gain <= control_prj;
+        sign_enable <= control_mem[slot[SIGN-1]][0];
+        control_nco <= control_mem[slot[NCO-1]];
     end
 
-    // Pending phases, one slot per symbol in flight. Each read has its own
-    // copy of the queue in distributed RAM, and a slot not written since the
-    // restart reads as the zero phase.
+    // Pending phases by slot. A phase is written under the slot of the
+    // symbol that takes it, D symbols on. Each read has its own copy of the
+    // queue in distributed RAM, and a slot not written since the restart
+    // reads as the zero phase.
     typedef struct packed {
         logic [1:0] quadrant;
         logic [3:0] cos_sign;
@@ -143,45 +150,40 @@ module trk_loop #(
     localparam lms_entry_t LMS_ZERO = '{quadrant: 2'd0, cos_sign: PHASE_ZERO.cos_value[16:13],
                                         sin_sign: PHASE_ZERO.sin_value[16:13]};
 
-    (* ram_style = "distributed" *) phase_entry_t [3:0] rotate_queue [DELAY];
-    (* ram_style = "distributed" *) lms_entry_t [3:0]   lms_queue [DELAY];
-    (* ram_style = "distributed" *) logic [3:0][23:0]   theta_queue [DELAY];
-    logic [DELAY-1:0] written;
+    (* ram_style = "distributed" *) phase_entry_t [3:0] rotate_queue [16];
+    (* ram_style = "distributed" *) lms_entry_t [3:0]   lms_queue [16];
+    (* ram_style = "distributed" *) logic [3:0][23:0]   theta_queue [16];
+    logic [15:0]      written;
+    logic [3:0]       target_slot;
     logic [16:0]      table_cos [4];
     logic [16:0]      table_sin [4];
     logic [23:0]      theta_acc [4];
     phase_entry_t     entry_new [4];
     phase_entry_t     entry_ahead [4];
-    phase_entry_t     entry_now [4];
-    logic             bypass, bypass_ahead;
+    logic             bypass_ahead;
+
+    always_ff @(posedge clk)
+        target_slot <= slot[NCO] + 4'(DELAY);
 
     always_comb
         for (int path = 0; path < 4; path++)
             entry_new[path] = '{theta: theta_acc[path], cos_value: table_cos[path], sin_value: table_sin[path]};
 
     // Read the rotator operands a clock ahead, passing a phase written in
-    // that clock straight through
-    assign bypass_ahead = valid[NCO] && (slot[NCO][SLOT_BITS-1:0] == p_slot_next[SLOT_BITS-1:0]);
+    // that clock straight through. The loop takes 11 clocks and D symbols
+    // take at least 12 in both images, so no later bypass is needed.
+    assign bypass_ahead = valid[TAB] && target_slot == p_slot_next;
 
     always_ff @(posedge clk) begin
         for (int path = 0; path < 4; path++) begin
             if (bypass_ahead)
                 entry_ahead[path] <= entry_new[path];
-            else if (!written[p_slot_next[SLOT_BITS-1:0]])
+            else if (!written[p_slot_next])
                 entry_ahead[path] <= PHASE_ZERO;
             else
-                entry_ahead[path] <= rotate_queue[p_slot_next[SLOT_BITS-1:0]][path];
+                entry_ahead[path] <= rotate_queue[p_slot_next][path];
         end
     end
-
-    // Take the phase straight from the table when it is written in the same
-    // cycle. That can only happen in the long-hop image, because the short-hop
-    // loop takes 9 clocks and eight symbols take at least 10.
-    assign bypass = !SHORT_HOP && valid[NCO] && (slot[NCO][SLOT_BITS-1:0] == p_slot[SLOT_BITS-1:0]);
-
-    always_comb
-        for (int path = 0; path < 4; path++)
-            entry_now[path] = bypass ? entry_new[path] : entry_ahead[path];
 
     // Rotators
     logic signed [18:0] rot_re [4];
@@ -194,9 +196,9 @@ module trk_loop #(
                 .load      (p_valid),
                 .p_re      (p[path][17:0]),
                 .p_im      (p[path][35:18]),
-                .quadrant  (entry_now[path].theta[23:22]),
-                .cos_value (entry_now[path].cos_value),
-                .sin_value (entry_now[path].sin_value),
+                .quadrant  (entry_ahead[path].theta[23:22]),
+                .cos_value (entry_ahead[path].cos_value),
+                .sin_value (entry_ahead[path].sin_value),
                 .r_re      (rot_re[path]),
                 .r_im      (rot_im[path])
             );
@@ -316,7 +318,8 @@ module trk_loop #(
     logic signed [16:0] diff_re [2], diff_im [2], em_re [2], em_im [2];
     logic signed [16:0] e_re [2], e_im [2];
     logic signed [17:0] yo_re [2], yo_im [2];
-    logic [3:0]         step_err;
+    logic [3:0]         quant_shift;
+    logic [16:0]        quant_mask;
 
     always_comb begin
         for (int i = 0; i < 2; i++) begin
@@ -347,29 +350,33 @@ module trk_loop #(
             yo_re[i] <= y_re[i];
             yo_im[i] <= y_im[i];
         end
-        step_err <= step_now;
+        quant_shift <= step_now - 4'd5;
+        for (int b = 0; b < 17; b++)
+            quant_mask[b] <= b >= int'(step_now);
         order_err <= order_now;
     end
 
-    // Phase detector products
+    // Phase detector products. The short-hop image registers them in the
+    // block, the long-hop image subtracts them in the same clock.
     logic signed [35:0] pd_a [4], pd_b [4];
     logic signed [5:0]  eq_re [2], eq_im [2];
     lms_entry_t         lms_entry [4];
     logic [1:0]         quadrant_pds [4];
 
-    function automatic logic signed [5:0] err_quant(input logic signed [16:0] e, input logic [3:0] shift);
-        logic signed [16:0] x;
-        x = e >>> shift;
-        if (x > 17'sd31)
+    // Quantize the LMS error to 6 bits. The limits are powers of two, so the
+    // clamp tests the bits that the shift drops instead of comparing.
+    function automatic logic signed [5:0] err_quant(input logic signed [16:0] e, input logic [3:0] shift,
+                                                    input logic [16:0] mask);
+        if (!e[16] && |(e & mask))
             return 6'sd31;
-        if (x < -17'sd32)
+        if (e[16] && |(~e & mask))
             return -6'sd32;
-        return 6'(x);
+        return 6'(e >>> shift);
     endfunction
 
     generate
         for (genvar path = 0; path < 4; path++) begin : g_detect
-            eq_mult #(.REGISTER_OUTPUT(0)) mult_a (
+            eq_mult #(.REGISTER_OUTPUT(DETECT_STAGES > 1)) mult_a (
                 .clk      (clk),
                 .enable_a (1'b1),
                 .enable_b (1'b1),
@@ -379,7 +386,7 @@ module trk_loop #(
                 .p        (pd_a[path])
             );
 
-            eq_mult #(.REGISTER_OUTPUT(0)) mult_b (
+            eq_mult #(.REGISTER_OUTPUT(DETECT_STAGES > 1)) mult_b (
                 .clk      (clk),
                 .enable_a (1'b1),
                 .enable_b (1'b1),
@@ -394,10 +401,10 @@ module trk_loop #(
     // Quantize the error and read the phase for the LMS signs
     always_comb begin
         for (int path = 0; path < 4; path++)
-            lms_entry[path] = written[slot[ERR][SLOT_BITS-1:0]] ? lms_queue[slot[ERR][SLOT_BITS-1:0]][path] : LMS_ZERO;
+            lms_entry[path] = written[slot[LMS]] ? lms_queue[slot[LMS]][path] : LMS_ZERO;
         for (int i = 0; i < 2; i++) begin
-            eq_re[i] = err_quant(e_re[i], step_err - 4'd5);
-            eq_im[i] = err_quant(e_im[i], step_err - 4'd5);
+            eq_re[i] = err_quant(e_re[i], quant_shift, quant_mask);
+            eq_im[i] = err_quant(e_im[i], quant_shift, quant_mask);
         end
     end
 
@@ -441,13 +448,17 @@ module trk_loop #(
         end
     end
 
-    // Loop gain settings. The coarse part of each gain shift is applied in
-    // the projection stage, so the shift settings are registered twice and a
-    // new gain takes effect two clocks after it is written.
+    // Loop gain settings. The coarse part of each gain shift and the
+    // overflow test of the whole shift are done a stage ahead of the rest.
+    // Each path takes the rest of the shift from its own copy of the setting,
+    // one clock behind the copy of the path before, because Yosys merges
+    // identical registers and one copy would fan out across the gain stage.
+    // A new gain has taken effect in every path four clocks after it is
+    // written.
     logic [3:0]  shift_p;
-    logic [1:0]  shift_p_gain;
+    logic [1:0]  shift_p_gain [3];
     logic [4:0]  shift_i;
-    logic [2:0]  shift_i_gain;
+    logic [1:0]  shift_i_gain [3];
     logic [2:0]  shift_e;
     logic [30:0] mask_p, mask_i, mask_e;
 
@@ -462,44 +473,69 @@ module trk_loop #(
         shift_p <= kp;
         shift_i <= ki;
         shift_e <= est_shift;
-        shift_p_gain <= shift_p[1:0];
-        shift_i_gain <= shift_i[2:0];
-        mask_p <= overflow_mask(5'(shift_p[1:0]));
-        mask_i <= overflow_mask(5'(shift_i[2:0]));
+        shift_p_gain[0] <= shift_p[1:0];
+        shift_i_gain[0] <= shift_i[1:0];
+        for (int path = 1; path < 3; path++) begin
+            shift_p_gain[path] <= shift_p_gain[path-1];
+            shift_i_gain[path] <= shift_i_gain[path-1];
+        end
+        mask_p <= overflow_mask(5'(shift_p));
+        mask_i <= overflow_mask(shift_i);
         mask_e <= overflow_mask(5'(est_shift));
     end
 
-    // Project onto the three degrees of freedom of four oscillators
-    logic signed [30:0] project [4], project_p [4], project_i [4];
-    logic signed [15:0] detect_mon [4];
+    // Positive and negative overflow of a shift, from the bits it drops
+    function automatic logic [1:0] overflow(input logic signed [30:0] x, input logic [30:0] mask);
+        return {x[30] && |(~x & mask), !x[30] && |(x & mask)};
+    endfunction
 
+    // Project onto the three degrees of freedom of four oscillators, the
+    // common part first
+    logic signed [29:0] detect_prj [4], common;
+    logic signed [30:0] project [4], project_p [4], project_i [4];
+    logic [1:0]         over_p [3], over_i [3];
+
+    always_ff @(posedge clk) begin
+        logic signed [31:0] excess;
+        excess = (32'(detect[0]) + 32'(detect[3])) - (32'(detect[1]) + 32'(detect[2]));
+        common <= 30'(excess >>> 2);
+        detect_prj <= detect;
+    end
+
+    always_ff @(posedge clk) begin
+        logic signed [30:0] value [4];
+        value[0] = 31'(detect_prj[0]) - 31'(common);
+        value[1] = 31'(detect_prj[1]) + 31'(common);
+        value[2] = 31'(detect_prj[2]) + 31'(common);
+        value[3] = 31'(detect_prj[3]) - 31'(common);
+        for (int path = 0; path < 4; path++) begin
+            project[path] <= value[path];
+            project_p[path] <= value[path] >>> {shift_p[3:2], 2'b00};
+            project_i[path] <= value[path] >>> {shift_i[4:2], 2'b00};
+        end
+        for (int path = 0; path < 3; path++) begin
+            over_p[path] <= overflow(value[path], mask_p);
+            over_i[path] <= overflow(value[path], mask_i);
+        end
+    end
+
+    // Detector outputs for the monitor, delayed to the NCO stage
     function automatic logic signed [15:0] sat16(input logic signed [20:0] x);
         if (x[20:15] != 6'b000000 && x[20:15] != 6'b111111)
             return x[20] ? -16'sd32768 : 16'sd32767;
         return 16'(x);
     endfunction
 
+    logic [3:0][15:0] detect_mon [DET+2:NCO-1];
+
     always_ff @(posedge clk) begin
-        logic signed [31:0] excess;
-        logic signed [29:0] common;
-        logic signed [30:0] value [4];
-        excess = (32'(detect[0]) + 32'(detect[3])) - (32'(detect[1]) + 32'(detect[2]));
-        common = 30'(excess >>> 2);
-        value[0] = 31'(detect[0]) - 31'(common);
-        value[1] = 31'(detect[1]) + 31'(common);
-        value[2] = 31'(detect[2]) + 31'(common);
-        value[3] = 31'(detect[3]) - 31'(common);
-        for (int path = 0; path < 4; path++) begin
-            project[path] <= value[path];
-            project_p[path] <= value[path] >>> {shift_p[3:2], 2'b00};
-            project_i[path] <= value[path] >>> {shift_i[4:3], 3'b000};
-            detect_mon[path] <= sat16(21'(detect[path] >>> 9));
-        end
+        for (int path = 0; path < 4; path++)
+            detect_mon[DET+2][path] <= sat16(21'(detect[path] >>> 9));
+        for (int n = DET + 3; n < NCO; n++)
+            detect_mon[n] <= detect_mon[n-1];
     end
 
-    // Shift and saturate one gain. The operand may already be shifted by a
-    // multiple of four, which leaves both the result and the overflow test
-    // unchanged because the shift is arithmetic.
+    // Shift and saturate the estimate weight
     function automatic logic signed [23:0] gain(input logic signed [30:0] x, input logic [2:0] shift,
                                                input logic [30:0] mask);
         logic signed [23:0] y;
@@ -509,6 +545,18 @@ module trk_loop #(
         if (x[30] && |(~x & mask))
             return -24'sh80_0000;
         return y;
+    endfunction
+
+    // Finish a loop gain shift. The operand is already shifted by the coarse
+    // part, and the overflow flags were taken from the whole shift, which
+    // gives the same result because the shift is arithmetic.
+    function automatic logic signed [23:0] gain_fine(input logic signed [30:0] x, input logic [2:0] shift,
+                                                    input logic [1:0] over);
+        if (over[0])
+            return 24'sh7F_FFFF;
+        if (over[1])
+            return -24'sh80_0000;
+        return 24'(x >>> shift);
     endfunction
 
     function automatic logic is_negative(input logic signed [10:0] x, input bit negate);
@@ -540,8 +588,8 @@ module trk_loop #(
 
     always_comb begin
         for (int path = 0; path < 3; path++) begin
-            gain_p[path] = gain(project_p[path], 3'(shift_p_gain), mask_p);
-            gain_i[path] = gain(project_i[path], shift_i_gain, mask_i);
+            gain_p[path] = gain_fine(project_p[path], 3'(shift_p_gain[path]), over_p[path]);
+            gain_i[path] = gain_fine(project_i[path], 3'(shift_i_gain[path]), over_i[path]);
         end
     end
 
@@ -555,15 +603,15 @@ module trk_loop #(
 
         for (int path = 0; path < 4; path++) begin
             u_e[path] <= gain(project[path], shift_e, mask_e);
-            theta_now[path] <= written[slot[PRJ][SLOT_BITS-1:0]] ? theta_queue[slot[PRJ][SLOT_BITS-1:0]][path] : '0;
-            pd[path] <= detect_mon[path];
+            theta_now[path] <= written[slot[NCO-1]] ? theta_queue[slot[NCO-1]][path] : '0;
+            pd[path] <= detect_mon[NCO-1][path];
         end
     end
 
     // Error signs rotated back by the path phase
-    assign sign_valid = valid[PRJ];
-    assign sign_slot = slot[PRJ];
-    assign sign_update = control_prj[0];
+    assign sign_valid = valid[SIGN];
+    assign sign_slot = slot[SIGN];
+    assign sign_update = sign_enable;
 
     always_comb begin
         for (int path = 0; path < 4; path++) begin
@@ -582,18 +630,21 @@ module trk_loop #(
     // Loop filter and NCO
     logic signed [23:0] integ [4];
     logic [23:0]        theta_next [4];
-    logic               freeze_gain, clear;
+    logic               advance, clear;
 
-    assign freeze_gain = control_gain[1];
+    assign advance = valid[NCO] && !control_nco[1];
 
-    always_comb begin
-        for (int path = 0; path < 4; path++) begin
-            if (valid[GAIN] && !freeze_gain)
-                theta_next[path] = theta_acc[path] + u_p[path] + integ[path];
-            else
-                theta_next[path] = theta_acc[path];
-        end
-    end
+    // Add the three phase terms through one carry-save level, so that the
+    // table address sits behind a single carry chain
+    function automatic logic [23:0] add3(input logic [23:0] a, input logic [23:0] b, input logic [23:0] c);
+        return (a ^ b ^ c) + {(a[22:0] & b[22:0]) | (a[22:0] & c[22:0]) | (b[22:0] & c[22:0]), 1'b0};
+    endfunction
+
+    // Gate the terms rather than the sum, so the gate folds into the
+    // carry-save level
+    always_comb
+        for (int path = 0; path < 4; path++)
+            theta_next[path] = add3(theta_acc[path], advance ? u_p[path] : '0, advance ? integ[path] : '0);
 
     function automatic logic signed [23:0] sat_add24(input logic signed [23:0] a, input logic signed [23:0] b);
         logic signed [24:0] sum;
@@ -614,7 +665,7 @@ module trk_loop #(
         end else begin
             for (int path = 0; path < 4; path++) begin
                 theta_acc[path] <= theta_next[path];
-                if (valid[GAIN] && !freeze_gain)
+                if (advance)
                     integ[path] <= sat_add24(integ[path], u_i[path]);
             end
         end
@@ -631,7 +682,7 @@ module trk_loop #(
         end
     endgenerate
 
-    // Write the new phase into the slot of the symbol just finished
+    // Write the new phase under the slot of the symbol that takes it
     phase_entry_t [3:0] rotate_word;
     lms_entry_t [3:0]   lms_word;
     logic [3:0][23:0]   theta_word;
@@ -646,10 +697,10 @@ module trk_loop #(
     end
 
     always_ff @(posedge clk) begin
-        if (valid[NCO]) begin
-            rotate_queue[slot[NCO][SLOT_BITS-1:0]] <= rotate_word;
-            lms_queue[slot[NCO][SLOT_BITS-1:0]] <= lms_word;
-            theta_queue[slot[NCO][SLOT_BITS-1:0]] <= theta_word;
+        if (valid[TAB]) begin
+            rotate_queue[target_slot] <= rotate_word;
+            lms_queue[target_slot] <= lms_word;
+            theta_queue[target_slot] <= theta_word;
         end
     end
 
@@ -658,14 +709,14 @@ module trk_loop #(
             written <= '0;
         else if (restart)
             written <= '0;
-        else if (valid[NCO])
-            written[slot[NCO][SLOT_BITS-1:0]] <= 1'b1;
+        else if (valid[TAB])
+            written[target_slot] <= 1'b1;
     end
 
-    // Monitor delay line in block RAM, read two cycles after the write and
-    // registered again in the fabric, so that the ports never see the slow
-    // output of the block. The symbol bits are sliced from the registered
-    // decision and follow in flip-flops.
+    // Monitor delay line in block RAM, read a fixed number of clocks after
+    // the write and registered again in the fabric, so that the ports never
+    // see the slow output of the block. The symbol bits are sliced from the
+    // registered decision and follow in flip-flops.
     typedef struct packed {
         logic [11:0]             index;
         logic                    frame;
@@ -677,14 +728,13 @@ module trk_loop #(
     (* ram_style = "block", no_rw_check *) monitor_t monitor_mem [16];
     monitor_t     monitor_in, monitor_read, monitor_out;
     logic [3:0]   monitor_write;
+    logic [4:0]   label_level [2][2];
     logic [9:0]   label_bits [2];
-    logic [19:0]  label_word, label_hold, label_out;
-    /* verilator lint_off UNUSEDSIGNAL */
-    logic signed [17:0] label_re [2], label_im [2];
-    /* verilator lint_on UNUSEDSIGNAL */
+    logic [2:0]   label_q_bits;
+    logic [19:0]  label_word [LMS+2:NCO];
 
     always_comb begin
-        {monitor_in.frame, monitor_in.index} = tag_mem[slot[ERR]];
+        {monitor_in.frame, monitor_in.index} = tag_mem[slot[LMS]];
         for (int i = 0; i < 2; i++) begin
             monitor_in.y[i] = {yo_im[i], yo_re[i]};
             monitor_in.point[i] = {point_im[i], point_re[i]};
@@ -692,18 +742,38 @@ module trk_loop #(
         end
     end
 
-    generate
-        for (genvar i = 0; i < 2; i++) begin : g_label
-            qam_slice label (
-                .order (order_err),
-                .y_re  (point_re[i]),
-                .y_im  (point_im[i]),
-                .d_re  (label_re[i]),
-                .d_im  (label_im[i]),
-                .bits  (label_bits[i])
-            );
+    // Label the decided point in two steps. A point needs no clamp, so its
+    // level is the bits above the step with the top one inverted.
+    function automatic logic [4:0] point_level(input logic signed [17:0] point, input logic [3:0] step,
+                                               input logic [2:0] levels_log2);
+        logic [4:0] mask, half;
+        mask = 5'((6'd1 << levels_log2) - 6'd1);
+        half = 5'(6'd1 << (levels_log2 - 3'd1));
+        return (5'(point >>> (step + 4'd1)) & mask) ^ half;
+    endfunction
+
+    always_ff @(posedge clk) begin
+        logic [3:0] k, step;
+        logic [2:0] k_i, k_q;
+        k = clamp_order(order_err);
+        k_i = 3'((k + 4'd1) >> 1);
+        k_q = 3'(k >> 1);
+        step = 4'd15 - 4'(k_i);
+        for (int i = 0; i < 2; i++) begin
+            label_level[i][0] <= point_level(point_re[i], step, k_i);
+            label_level[i][1] <= point_level(point_im[i], step, k_q);
         end
-    endgenerate
+        label_q_bits <= k_q;
+    end
+
+    always_comb begin
+        for (int i = 0; i < 2; i++) begin
+            logic [4:0] gray_i, gray_q;
+            gray_i = label_level[i][0] ^ (label_level[i][0] >> 1);
+            gray_q = label_level[i][1] ^ (label_level[i][1] >> 1);
+            label_bits[i] = 10'((10'(gray_i) << label_q_bits) | 10'(gray_q));
+        end
+    end
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n)
@@ -714,24 +784,24 @@ module trk_loop #(
 
     always_ff @(posedge clk) begin
         monitor_mem[monitor_write] <= monitor_in;
-        monitor_read <= monitor_mem[monitor_write - 4'd1];
+        monitor_read <= monitor_mem[monitor_write - 4'(NCO - LMS - 2)];
         monitor_out <= monitor_read;
-        label_word <= {label_bits[1], label_bits[0]};
-        label_hold <= label_word;
-        label_out <= label_hold;
+        label_word[LMS+2] <= {label_bits[1], label_bits[0]};
+        for (int n = LMS + 3; n <= NCO; n++)
+            label_word[n] <= label_word[n-1];
     end
 
-    assign mon_valid = valid[GAIN];
+    assign mon_valid = valid[NCO];
     assign mon_index = monitor_out.index;
     assign mon_frame = monitor_out.frame;
-    assign pd_valid = valid[GAIN] && control_gain[0];
+    assign pd_valid = valid[NCO] && control_nco[0];
 
     always_comb begin
         for (int i = 0; i < 2; i++) begin
             mon_y[i] = monitor_out.y[i];
             mon_point[i] = monitor_out.point[i];
             mon_error[i] = {18'(signed'(monitor_out.error[i][1])), 18'(signed'(monitor_out.error[i][0]))};
-            mon_bits[i] = label_out[10*i +: 10];
+            mon_bits[i] = label_word[NCO][10*i +: 10];
         end
         for (int path = 0; path < 4; path++)
             mon_phase[path] = theta_now[path][23:8];
@@ -746,7 +816,7 @@ module trk_loop #(
         if (!rst_n)
             est_valid <= 1'b0;
         else
-            est_valid <= valid[GAIN] && !restart;
+            est_valid <= valid[NCO] && !restart;
     end
 
     always_ff @(posedge clk) begin

@@ -50,7 +50,7 @@ module trk_refine #(
     end
 
     // Stage valids
-    logic [6:0] valid;
+    logic [7:0] valid;
     logic [BUFFER_BITS-1:0] est_count;
     logic [BUFFER_BITS-1:0] count_pipe [6];
     logic primed;
@@ -66,7 +66,7 @@ module trk_refine #(
             est_count <= '0;
             prime_count <= '0;
         end else begin
-            valid <= {valid[5:0], est_valid};
+            valid <= {valid[6:0], est_valid};
             if (est_valid) begin
                 est_count <= est_count + 1'b1;
                 if (prime_count != (SMOOTH_LOG2 + 1)'(LAG))
@@ -78,14 +78,14 @@ module trk_refine #(
     assign primed = prime_count == (SMOOTH_LOG2 + 1)'(LAG);
 
     // Carry the count and the output flag down the stages
-    logic primed_pipe [7];
+    logic primed_pipe [8];
 
     always_ff @(posedge clk) begin
         count_pipe[0] <= est_count;
         primed_pipe[0] <= primed;
         for (int n = 1; n < 6; n++)
             count_pipe[n] <= count_pipe[n-1];
-        for (int n = 1; n < 7; n++)
+        for (int n = 1; n < 8; n++)
             primed_pipe[n] <= primed_pipe[n-1];
     end
 
@@ -95,34 +95,49 @@ module trk_refine #(
     sum_t        hist_1 [4][LENGTH], hist_2 [4][LENGTH];
     sum_t        oldest_1 [4], oldest_2 [4];
 
-    // Moving-sum histories, cleared with the restart
+    // Moving-sum histories. They are not cleared; instead their oldest entry
+    // reads as zero until LENGTH symbols have passed since the restart, which
+    // keeps the restart off several hundred clock enables.
+    logic [SMOOTH_LOG2:0] fill_1, fill_2;
+    logic                 full_1, full_2;
+
     always_ff @(posedge clk) begin
-        if (clear) begin
-            for (int path = 0; path < 4; path++)
-                for (int n = 0; n < LENGTH; n++) begin
-                    hist_1[path][n] <= '0;
-                    hist_2[path][n] <= '0;
-                end
-        end else begin
-            for (int path = 0; path < 4; path++) begin
-                if (valid[1]) begin
-                    hist_1[path][0] <= unwrapped[path];
-                    for (int n = 1; n < LENGTH; n++)
-                        hist_1[path][n] <= hist_1[path][n-1];
-                end
-                if (valid[3]) begin
-                    hist_2[path][0] <= sum_1[path];
-                    for (int n = 1; n < LENGTH; n++)
-                        hist_2[path][n] <= hist_2[path][n-1];
-                end
+        for (int path = 0; path < 4; path++) begin
+            if (valid[1]) begin
+                hist_1[path][0] <= unwrapped[path];
+                for (int n = 1; n < LENGTH; n++)
+                    hist_1[path][n] <= hist_1[path][n-1];
+            end
+            if (valid[3]) begin
+                hist_2[path][0] <= sum_1[path];
+                for (int n = 1; n < LENGTH; n++)
+                    hist_2[path][n] <= hist_2[path][n-1];
             end
         end
     end
 
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            fill_1 <= '0;
+            fill_2 <= '0;
+        end else if (restart) begin
+            fill_1 <= '0;
+            fill_2 <= '0;
+        end else begin
+            if (valid[1] && !full_1)
+                fill_1 <= fill_1 + 1'b1;
+            if (valid[3] && !full_2)
+                fill_2 <= fill_2 + 1'b1;
+        end
+    end
+
+    assign full_1 = fill_1[SMOOTH_LOG2];
+    assign full_2 = fill_2[SMOOTH_LOG2];
+
     always_comb begin
         for (int path = 0; path < 4; path++) begin
-            oldest_1[path] = hist_1[path][LENGTH-1];
-            oldest_2[path] = hist_2[path][LENGTH-1];
+            oldest_1[path] = full_1 ? hist_1[path][LENGTH-1] : '0;
+            oldest_2[path] = full_2 ? hist_2[path][LENGTH-1] : '0;
         end
     end
 
@@ -167,12 +182,11 @@ module trk_refine #(
     end
 
     // Look up the smoothed phase and fetch the path outputs LAG symbols back.
-    // The block RAM is read a clock early and registered again in the fabric,
-    // because its output is too slow for the quadrant fold in front of the
-    // rotators.
-    logic [16:0] table_cos [4], table_sin [4];
-    logic [1:0]  quadrant [4];
-    logic [156:0] store_read, stored;
+    // Both block RAM outputs are registered in the fabric, because they are
+    // too slow to go straight into the rotator multipliers.
+    logic [16:0] table_cos [4], table_sin [4], cos_value [4], sin_value [4];
+    logic [1:0]  quadrant [4], quadrant_late [4];
+    logic [156:0] store_read, stored, stored_late;
 
     generate
         for (genvar path = 0; path < 4; path++) begin : g_table
@@ -188,26 +202,31 @@ module trk_refine #(
     always_ff @(posedge clk) begin
         store_read <= store_mem[BUFFER_BITS'(count_pipe[4] - BUFFER_BITS'(LAG))];
         stored <= store_read;
-        for (int path = 0; path < 4; path++)
+        stored_late <= stored;
+        for (int path = 0; path < 4; path++) begin
             quadrant[path] <= sum_2[path][2*SMOOTH_LOG2+18 +: 2];
+            quadrant_late[path] <= quadrant[path];
+            cos_value[path] <= table_cos[path];
+            sin_value[path] <= table_sin[path];
+        end
     end
 
     // Second rotation
     logic load;
     logic signed [18:0] rot_re [4], rot_im [4];
 
-    assign load = valid[6] && primed_pipe[6];
+    assign load = valid[7] && primed_pipe[7];
 
     generate
         for (genvar path = 0; path < 4; path++) begin : g_rot
             trk_rotate #(.SHARE(!SHORT_HOP)) rotate (
                 .clk       (clk),
                 .load      (load),
-                .p_re      (stored[36*path +: 18]),
-                .p_im      (stored[36*path+18 +: 18]),
-                .quadrant  (quadrant[path]),
-                .cos_value (table_cos[path]),
-                .sin_value (table_sin[path]),
+                .p_re      (stored_late[36*path +: 18]),
+                .p_im      (stored_late[36*path+18 +: 18]),
+                .quadrant  (quadrant_late[path]),
+                .cos_value (cos_value[path]),
+                .sin_value (sin_value[path]),
                 .r_re      (rot_re[path]),
                 .r_im      (rot_im[path])
             );
@@ -228,7 +247,7 @@ module trk_refine #(
     end
 
     always_ff @(posedge clk) begin
-        tag[0] <= stored[156:144];
+        tag[0] <= stored_late[156:144];
         for (int n = 1; n <= ROT + 1; n++)
             tag[n] <= tag[n-1];
     end

@@ -131,11 +131,10 @@ module tb_eqtrk;
         end
     end
 
-    // Measure how early each feedback value is ready. A long-hop tracker phase
-    // must be written no later than the clock in which its symbol loads the
-    // rotators (the bypass covers that clock), a short-hop phase a clock
-    // earlier, because that image has no bypass. The LMS signs must be written
-    // at least two clocks before the path filters read them as the symbol
+    // Measure how early each feedback value is ready. A tracker phase must be
+    // written at least a clock before its symbol loads the rotators, because
+    // the operands are read a clock ahead. The LMS signs must be written at
+    // least two clocks before the path filters read them as the symbol
     // enters, which keeps one clock in hand.
     localparam int TRACK_DELAY = rx_params_pkg::track_delay(SHORT_HOP);
     localparam int LMS_DELAY = rx_params_pkg::lms_delay(SHORT_HOP);
@@ -155,7 +154,7 @@ module tb_eqtrk;
     endfunction
 
     always @(posedge clk) begin
-        if (dut.loop.valid[dut.loop.GAIN]) begin
+        if (dut.loop.valid[dut.loop.NCO]) begin
             bit any;
             any = 1'b0;
             for (int path = 0; path < 3; path++)
@@ -176,7 +175,7 @@ module tb_eqtrk;
             phase_loads = 0;
             sign_reads = 0;
         end else begin
-            if (dut.loop.valid[dut.loop.NCO])
+            if (dut.loop.valid[dut.loop.TAB])
                 phase_written.push_back(cycle);
             if (mon_valid && load_cycle.size() != 0) begin
                 if (monitor_delay >= 0 && cycle - load_cycle[0] != monitor_delay)
@@ -380,7 +379,7 @@ module tb_eqtrk;
         // Largest coarse gain shifts, then no shift at all so the gains saturate
         drain();
         kp = 4'd13;
-        ki = 5'd27;
+        ki = 5'd31;
         load_taps(32768, 0);
         train = 1'b1;
         order = 4'd2;
@@ -411,7 +410,7 @@ module tb_eqtrk;
             $display("  feedback timing never measured");
             failed++;
         end
-        if (phase_margin < (SHORT_HOP ? 1 : 0) || sign_margin < 1) begin
+        if (phase_margin < 1 || sign_margin < 1) begin
             $display("  feedback timing margin too small");
             failed++;
         end

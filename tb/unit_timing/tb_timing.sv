@@ -25,6 +25,7 @@ module tb_timing #(
     localparam int KP = 2;
     localparam int KI = 12;
     localparam int THRESHOLD = 80;
+    localparam int DRAIN = 400;
 
     logic clk = 1'b0;
     logic rst_n = 1'b0;
@@ -159,16 +160,19 @@ module tb_timing #(
                 tbt_generate(j, low, high);
                 queue[j].push_back({24'(high), 24'(low)});
             end
-            if (queue[j].size() > deepest) deepest = queue[j].size();
+            if (queue[j].size() > deepest && cycle < CYCLES - DRAIN) deepest = queue[j].size();
         end
 
-        // Random gaps, a long stall now and then, one restart and one realign
+        // Random gaps, a long stall now and then, one restart and one realign.
+        // The input stops before the end, so that every symbol and hit of the
+        // model must have left the RTL by then.
         for (int j = 0; j < 2; j++) begin
             if (stall_left[j] > 0)
                 stall_left[j]--;
             else if ($urandom_range(0, 2999) == 0)
                 stall_left[j] = 150;
-            in_valid[j] <= queue[j].size() > 0 && stall_left[j] == 0 && $urandom_range(0, 9) != 0;
+            in_valid[j] <= queue[j].size() > 0 && stall_left[j] == 0 && $urandom_range(0, 9) != 0
+                           && cycle < CYCLES - DRAIN;
             in_word[j] <= queue[j].size() > 0 ? queue[j][0] : '0;
         end
         restart <= (cycle == CYCLES / 2) ? 2'b10 : 2'b00;
@@ -177,8 +181,8 @@ module tb_timing #(
         if (cycle % 10000 == 0) tbt_progress(cycle);
         if (cycle == CYCLES) begin
             tbt_drain(symbols_left, hits_left);
-            tbt_check("every model symbol was produced", int'(symbols_left < 40));
-            tbt_check("every model hit was produced", int'(hits_left <= 1));
+            tbt_check("every model symbol was produced", int'(symbols_left == 0));
+            tbt_check("every model hit was produced", int'(hits_left == 0));
             tbt_check("input queue stays short", int'(deepest < 400));
             tbt_check("pacing rule", int'(pace_errors == 0));
             tbt_check("aligned at the end", int'(aligned));

@@ -453,3 +453,193 @@ run on the final RTL with the clean link case only (17 checks passed per
 image). The cascade inputs of the multiplier blocks are left unconnected,
 which makes the elaboration warn once per input bit and instance. Hold timing
 was not checked, because these nextpnr runs print no hold analysis.
+
+## Loop delay of 5 and 9 symbols
+
+The repository head was routed again on two seeds per image as the starting
+point. Note that `make ooc UNIT=eq_tracker VARIANT=long` builds the short-hop
+image, because the target passes `-G SHORT_HOP=1` for the short variant only
+and the parameter of `eq_tracker` defaults to the short-hop image (its
+statistics show 88 MULT18X18D). The two long-hop runs of the make target were
+stopped, and every run below used the same synthesis and nextpnr commands as
+the target with `-G SHORT_HOP=0` or `-G SHORT_HOP=1` given, one synthesis per
+netlist and one nextpnr process per seed. The flow's carry trim
+(`scripts/trim_carry.py`) was applied to every netlist from v1 on, and the
+older `trim_carry_out.py` to the head.
+
+The head failed on the gain stage of path 11 in the long-hop image (both
+seeds) and on the projection stage in the short-hop image, as in the record
+above. Both stages sit in the tracker loop, which had no clock to spare (10 of
+10 clocks long-hop, 9 of 10 short-hop with the operands read a clock ahead).
+
+```
+Info:   clk-to-q  0.46  0.46 Source loop.project_i[1]_TRELLIS_FF_Q_8.Q
+Info:      setup  0.00  13.64 Source loop.u_i[3]_TRELLIS_FF_Q_17.DI
+Info: 3.04 ns logic, 10.60 ns routing
+ERROR: Max frequency for clock 'clk': 73.32 MHz (FAIL at 100.00 MHz)
+
+Info:   clk-to-q  0.46  0.46 Source loop.detect[1]_TRELLIS_FF_Q_25.Q
+Info:      setup  0.00  13.97 Source loop.project_i[2]_TRELLIS_FF_Q_29.DI
+Info: 3.39 ns logic, 10.57 ns routing
+ERROR: Max frequency for clock 'clk': 71.59 MHz (FAIL at 100.00 MHz)
+```
+
+D was raised by one symbol in each image, to 5 (long-hop) and 9 (short-hop).
+The densest pacing then takes 12 clocks for D symbols in both images, against
+10 before. The loop now takes 11 clocks in both images, and the rotator
+operands are always read a clock ahead, which also removes the long-hop bypass
+from the table block RAM straight into the rotator multipliers. The clocks
+were spent as follows.
+
+- The projection is split into the common part and the projected outputs
+  with the coarse shift (both images).
+- The detector products are registered in the MULT18X18D (short-hop). The
+  long-hop image has no clock left for this, because its shared rotator
+  products take one.
+
+D is no longer a power of two, so the phase queue has 16 slots and each phase
+is written under the slot of the symbol that takes it. The model now indexes
+its queue by the symbol count since the restart modulo D, which gives the
+same values as before at D = 4 and 8.
+
+Each later netlist fixed the worst paths of the one before, without a further
+clock and without a change to the model.
+
+| Netlist | Change | Worst path of its runs |
+|---|---|---|
+| v1 | D = 5 and 9, the two splits above, NCO sum through one carry-save level, tap terms of the path filters through carry-save levels, refinement table and store outputs registered again before the rotators | fine shift of `ki` into the path-11 sum (long seed 1), restart clear of the path filter inputs, 9.67 ns of routing on `filter.clear` (long seed 2) |
+| v2 | overflow test of the whole gain shift moved to the projection stage, coarse shift of `ki` by multiples of four, restart clears only on the registers read before they are overwritten, initial taps loaded one path per clock, moving-sum histories masked instead of cleared | slicing of the monitor symbol bits (all three runs) |
+| v3 | monitor bits from the decided point in two steps without an adder, slicer clamp by bit tests instead of compares, NCO enable folded into the carry-save terms | fine shift setting into the path-11 sum (three runs), operand select of the rotators (long seed 2) |
+| v4 | a copy of the fine shift setting per path | LMS error quantization into the address of the sign-product block RAM (both runs) |
+| v5 | LMS error clamp by bit tests, with its shift and mask registered a clock ahead | see below |
+
+```
+v3, long-hop seed 1
+Info:   clk-to-q  0.46  0.46 Source loop.shift_p_gain_TRELLIS_FF_Q.Q
+Info:    routing  2.56  3.02 Net loop.shift_p_gain[0] (26,30) -> (26,18)
+Info:      setup  0.00 11.41 Source loop.u_p[3]_TRELLIS_FF_Q_7.DI
+Info: 2.73 ns logic, 8.68 ns routing
+ERROR: Max frequency for clock 'clk': 87.63 MHz (FAIL at 100.00 MHz)
+
+v3, long-hop seed 2
+Info:   clk-to-q  0.46  0.46 Source loop.target_slot_TRELLIS_FF_Q_2.Q
+Info:      setup  0.00 12.08 Source loop.entry_ahead[1]_TRELLIS_FF_Q_9.DI
+Info: 1.08 ns logic, 10.99 ns routing
+ERROR: Max frequency for clock 'clk': 82.79 MHz (FAIL at 100.00 MHz)
+```
+
+Yosys merges identical registers, so the copies of the fine shift setting are
+chained, each a clock behind the one before, and a new `kp` or `ki` has taken
+effect in every path four clocks after it is written. The rule of changing
+the gains only while the input is idle covers this.
+
+The routed Fmax per seed is below (MHz, 100 MHz target). "Stopped" runs were
+ended during routing to keep to four processes, or because the next netlist
+had replaced theirs.
+
+| Netlist | Long-hop seed 1 | Long-hop seed 2 | Short-hop seed 1 | Short-hop seed 2 |
+|---|---|---|---|---|
+| head, D = 4 and 8 | 73.32 | 73.52 | stopped | 71.59 |
+| v1 | 73.50 | 73.51 | stopped | not run |
+| v2 | 81.30 | 72.48 | 81.68 | not run |
+| v3 | 87.63 | 82.79 | 86.52 | 85.11 |
+| v4 | 82.52 | stopped | 86.01 | stopped |
+| v5 | 85.22 | 84.80 | 84.52 | 92.34 |
+
+| Figure | Long-hop head | Long-hop v5 | Short-hop head | Short-hop v5 |
+|---|---|---|---|---|
+| COMB cells | 16,680 | 16,833 | 14,456 | 14,785 |
+| Flip-flops | 11,643 | 11,863 | 10,892 | 11,140 |
+| MULT18X18D | 56 | 56 | 88 | 88 |
+| DP16KD | 28 | 28 | 28 | 28 |
+| RAMW cells | 87 | 88 | 87 | 88 |
+| D (symbols) | 4 | 5 | 8 | 9 |
+| Loop latency (clocks) | 10 | 11 | 9 | 11 |
+| Phase ready before use (clocks) | 0 | 1 | 1 | 1 |
+
+The final netlist (v5) clears 75 MHz on every seed by at least 9.5 MHz and
+misses 100 MHz on every seed. It has no single worst stage left. Its runs end
+in the NCO, where the valid bit of the stage gates the phase terms ahead of
+the table address (long-hop seed 1), and in the LMS tap accumulator of a path
+filter, whose next value is loaded into the tap copy of the multiplier
+(short-hop seed 1). Every such path has 2.0 to 2.7 ns of logic and 8 to 10 ns
+of routing, and the paths named for v3 and v4 follow within a few MHz.
+
+```
+v5, long-hop seed 1
+Info:   clk-to-q  0.46  0.46 Source loop.mon_valid_TRELLIS_FF_Q.Q
+Info:    routing  2.83  3.29 Net mon_valid (9,15) -> (9,56)
+Info:      setup  0.19 11.73 Source loop.g_table[0].sincos.rom.0.0.ADB13
+Info: 2.50 ns logic, 9.23 ns routing
+ERROR: Max frequency for clock 'clk': 85.22 MHz (FAIL at 100.00 MHz)
+
+v5, short-hop seed 1
+Info:   clk-to-q  0.46  0.46 Source filter.negate_re_TRELLIS_FF_Q.Q
+Info:      setup  0.06 11.83 Source filter.g_path[0].g_tap[1].g_parallel.mult_ir.mult.B5
+Info: 2.70 ns logic, 9.13 ns routing
+ERROR: Max frequency for clock 'clk': 84.52 MHz (FAIL at 100.00 MHz)
+```
+
+The second seeds end in the same NCO gate (long-hop, from the freeze bit of
+the side information) and in the projection stage, from the common part
+through the overflow test of the whole shift (short-hop).
+
+```
+v5, long-hop seed 2
+Info:   clk-to-q  0.46  0.46 Source loop.control_nco_TRELLIS_FF_Q_1.Q
+Info:      setup  0.19 11.79 Source loop.g_table[0].sincos.rom.0.0.ADB10
+Info: 2.02 ns logic, 9.77 ns routing
+ERROR: Max frequency for clock 'clk': 84.80 MHz (FAIL at 100.00 MHz)
+
+v5, short-hop seed 2
+Info:   clk-to-q  0.46  0.46 Source loop.common_TRELLIS_FF_Q_7.Q
+Info:      setup  0.00 10.83 Source loop.over_p[0]_TRELLIS_FF_Q_5.DI
+Info: 2.58 ns logic, 8.25 ns routing
+ERROR: Max frequency for clock 'clk': 92.34 MHz (FAIL at 100.00 MHz)
+```
+
+The unit testbench passes on every netlist in both variants (55,972 checks
+each, phase ready 1 clock ahead, LMS signs 1 clock spare, in-loop outputs 10
+clocks after the rotator load in both images) and fails with `+plant=1`
+(51,500 checks long-hop, 49,605 short-hop). Built with D = 4 long-hop and the
+new pipeline, it reports the phase as not ready from the first symbols on,
+which shows that the loop check catches a delay too short for the pipeline.
+The exhaustive slicer test passes for all 16 order codes.
+
+## Cost of the longer delay
+
+The phase-noise study at D = 5 and 9 is in the phase-noise budget of the
+specification. On the same noise, the decision-directed short-hop floor at
+256-QAM and 44 dB rises from 2.4e-3 to 4.6e-3, and the long-hop 1024-QAM floor
+from 8.5e-2 to 8.8e-2.
+
+The model's end-to-end test (`rx_test`, part of `make model-test`) now fails
+its short-hop case at 64-QAM, 40 dB and four 300 Hz oscillators, with 2 radio
+CRC errors after lock and 2 customer frames dropped (21 passed, 3 failed). The
+same model at D = 4 and 8 passes (24 passed). Over six other scenario seeds of
+that case, D = 8 gave 2 CRC errors in 258 radio frames and D = 9 gave 7, so
+the case was already marginal and the extra symbol makes errors about three
+times as frequent. `model_test` passes (179 checks).
+
+The top-level testbench was run once per image on the repository head with
+the files of this change copied in (`JOBS=2 tb/run_top.sh long|short`). The
+long-hop image gave 331 passed and 3 failed, the short-hop image 319 passed
+and 3 failed. In both images the failures are the three checks of
+`reset_core` that read the core `VARIANT` register. It now returns
+`0x00070500` and `0x000C0901`, the new delays, and the testbench still
+expects the values of D = 4 and 8 (`0x00070400` and `0x000C0801`).
+`top_order_long` failed as its listed miss, and `top_order_short` passed.
+
+Not run: `make ber` (the implementation loss table of the specification was
+measured at D = 4 and 8), place and route of the full images, and any hold
+analysis (these nextpnr runs print none).
+
+Open points. Most of the remaining routing is in nets that fan out from one
+register to a whole stage: the NCO enable (192 term bits), the select of the
+rotator operands (232 bits from the slot compare and the written flags), the
+fine shift settings and the restart into the tap loads. Each would need its
+decode a clock earlier and a copy per path that Yosys does not merge.
+Neither loop has a clock left at D = 5 and 9, and neither LMS branch has a
+spare clock, so the tap accumulator path can only be shortened by raising
+D_LMS. Only two seeds were routed per netlist, and the seed alone moved the
+same netlist by up to 8 MHz (short-hop v5).

@@ -202,15 +202,160 @@ the narrower range comes from the channel and not from the 4-bit input. A
 dropped, and the sign of each axis alone held a single threshold (128) and
 missed headers one step above it.
 
+## Area cut to the estimate
+
+The requirements estimate 2,500 (long-hop) and 3,500 (short-hop) LUTs per
+chain, and `tr_chain` packed to 7,109 and 9,169 comb cells. The figures
+below come from each part synthesized alone (`synth_ecp5 -nowidelut`,
+flattened), with unread carry outputs trimmed as in the image flow and then
+packed (`nextpnr-ecp5 --out-of-context --pack-only`). The comb count is the
+LUT4s, two per CCU2C, six per DPR16X4, and two for the feed-in cell that
+nextpnr puts ahead of every carry chain with a constant carry-in.
+
+| Part | Long-hop before | Long-hop after | Short-hop before | Short-hop after |
+|---|---:|---:|---:|---:|
+| `hdr_corr` | 3,044 | 1,599 | 3,044 | 1,599 |
+| `mf_rrc` | 1,483 | 1,199 | 2,793 | 2,217 |
+| `tr_loop` without lanes | 1,601 | 882 | 1,500 | 1,096 |
+| `tr_interp` lanes (423 and 275 per axis) | 846 | 550 | 1,692 | 1,100 |
+| `tr_chain` | 7,109 | 4,354 | 9,169 | 6,165 |
+| carry chains of `tr_chain` with a feed-in cell | 343 | 240 | 437 | 331 |
+
+The changes, largest first:
+
+1. The correlator is now in direct form. The window keeps the sum, the
+   difference and the magnitude of the last 48 quantized symbols in
+   flip-flops, and the positions are sorted into four groups by the quarter
+   turns between the two streams' references. One registered tree per group
+   and part gives the stream 0 sums, and the two correlations follow from
+   them with 12 more adders, so 100 adders replace the 192 chain elements.
+   The arithmetic is unchanged. The hit now comes 16 clocks after the symbol
+   that follows the peak instead of 10.
+2. The products of the matched filter drop their 6 lowest bits before the
+   sum (`MF_DROP`), and a bias of one LSB of the shortened sum restores the
+   mean (`MF_BIAS`). This changes the arithmetic, so the model and the
+   specification changed with it. The extra noise is 0.04 LSB^2 at the
+   output. The taps and their self-ISI of -52.2 dB are unchanged
+   (`scripts/gen_params.py`: `matched filter products drop 6 LSBs, bias 1,
+   peak output 3614`).
+3. The interpolator drops its four 18-bit saturations, which cannot act
+   while its samples stay within the filter's peak of 3,614, and folds each
+   product rounding into the following sum. `tr_interp` keeps the
+   saturations when its `PEAK` parameter says they can act.
+4. The loop filter shifts the detector output with one bit below the LSB
+   and adds that bit as the carry of the next sum, which removes the
+   rounding adders. In the long-hop image symbols are two clocks apart at
+   least, so one shifter serves both gains on consecutive clocks.
+5. The issued samples are picked from the registered window a clock after
+   the issue, so the 160 sample multiplexers have two inputs instead of
+   four, and every symbol leaves a clock later. The integrator, the
+   position, the symbol counters and the applied loop output lost their
+   asynchronous reset and are cleared synchronously on restart and once
+   after reset.
+
+A transposed filter chain that skips the zero LSBs of each term was tried
+and gave no change, because Yosys already leaves those bits out.
+
+Both images placed and routed out of context at 100 MHz with the image
+flow's settings (`make ooc UNIT=tr_chain`, synthesis with `-noflatten`):
+
+| Variant | Comb cells | FF | Multipliers | Fmax, seeds 1 / 2 (MHz) |
+|---|---:|---:|---:|---|
+| long-hop | 4,828 | 5,513 | 8 | 109.90 / 105.82 |
+| short-hop | 6,798 | 7,573 | 14 | 109.87 / 112.49 |
+
+The comb counts are higher than in the table above because the hierarchy is
+kept. Three netlists failed on the way. The first short-hop one failed on
+seed 1:
+
+```
+ERROR: Max frequency for clock 'clk': 94.77 MHz (FAIL at 100.00 MHz)
+       Source loop.issue ... Sink loop.history.0.2$DPRAM_COMB3.B ... Sink loop.applied (1.92 ns logic, 8.64 ns routing)
+```
+
+The loop reads the history at the slot of the next symbol and at the one
+after it, so that the issue decision only has to select. Yosys had merged
+both reads of the one memory into a single RAM port and selected its address
+with the issue decision, which put the RAM read into the issue path. The
+short-hop loop now keeps a copy of the history per read (6 more DPR16X4). The
+long-hop loop issues every second clock at most and keeps one copy. The
+second netlist passed seed 1 at 102.29 MHz and failed seed 2:
+
+```
+ERROR: Max frequency for clock 'clk': 94.70 MHz (FAIL at 100.00 MHz)
+       Source loop.integrator ... loop_out sum and saturation ... copy_same bypass ... Sink loop.applied
+       (3.35 ns logic, 7.21 ns routing)
+```
+
+The loop output went from the proportional sum and its saturation through the
+bypass of the history straight into the register that the issue logic reads.
+It is now registered first. The loop then takes 18 clocks from the issue of
+a symbol to the write of its output, and 16 symbols take at least 21.8 clocks
+at 110 % of the short-hop rate, so the loop delay of 16 symbols still costs
+no throughput.
+
+The long-hop netlist then passed seed 1 at 110.25 MHz and failed seed 2:
+
+```
+ERROR: Max frequency for clock 'clk': 88.04 MHz (FAIL at 100.00 MHz)
+       Source correlator settle flag ... wipe ... quantized_valid ... Sink correlator.window_sum[0] CE
+       (0.88 ns logic, 10.48 ns routing)
+```
+
+The clear of the correlator window came from the restart input, and Yosys
+joined it with the shift enable in a LUT ahead of the CE of all 672 window
+flip-flops. The window now clears a clock after the restart, from a register
+of its own, and the shift enable is a register that already includes the
+clear, so both nets start at a flip-flop. No symbol reaches the window within
+three clocks of a restart, so the late clear changes no value.
+
+After both fixes the worst paths are sums of the loop filter and of the
+correlator metric:
+
+```
+long-hop  seed 1  Info: Max frequency for clock 'clk': 109.90 MHz (PASS at 100.00 MHz)
+                  ... Sink loop.loop_out (3.20 ns logic, 5.89 ns routing)
+long-hop  seed 2  Info: Max frequency for clock 'clk': 105.82 MHz (PASS at 100.00 MHz)
+                  ... Sink correlator.magnitude_0 (3.08 ns logic, 6.37 ns routing)
+short-hop seed 1  Info: Max frequency for clock 'clk': 109.87 MHz (PASS at 100.00 MHz)
+                  ... Sink loop.integrator (3.52 ns logic, 5.58 ns routing)
+short-hop seed 2  Info: Max frequency for clock 'clk': 112.49 MHz (PASS at 100.00 MHz)
+                  ... Sink loop.integrator (3.33 ns logic, 5.56 ns routing)
+```
+
+One short-hop run between the two fixes passed seed 2 at 105.11 MHz with
+the restart clear of the filter chains as its worst path (1.02 ns logic,
+8.49 ns routing). That clear has the same shape as the one of the correlator
+and was left as it is.
+
+The unit testbench now stops the input 400 clocks before the end and then
+requires that every symbol and hit of the model has left the RTL, instead of
+allowing up to 40 symbols and one hit in flight. With the input running to
+the end the new check fails as it should (`27 symbols and 0 hits in
+flight`). The bench passed in both variants after every step above, and on
+the final RTL it gives `timing units: 817665 passed, 0 failed`, with the
+threshold sweep of the new filter at 80 and 96 (`36 passed, 0 failed`). With
+the planted fault of the monitor it gives `817643 passed, 22 failed`.
+
+With the rest of the core as it stood at the time of these runs, the images
+pack to 39,827 (long-hop) and 41,150 (short-hop) comb cells in `make
+util-long` and `make util-short`, where both chains of timing recovery count
+7,730 and 10,920 LUTs by the synthesis figures.
+
+Not run: the make ber implementation loss with the new filter arithmetic
+(the noise figure above is arithmetic only), seeds beyond 2, and the place
+and route of the whole images. The chain is still 1.74 (long-hop) and 1.76
+(short-hop) times the estimate.
+
 ## Open points
 
-The target of about 5,000 comb cells per `tr_chain` is not met. The timing
-loop was not changed and is now the second largest part. Its interpolator
-delay lines (mu, base sample and c1 over up to six stages per lane) and the
-multiplier output registers are unpaired flip-flops. The short-hop filter
-keeps two chains per axis because it must take a word per clock. The
-correlator chains take 1,153 carry cells, and a coarser input did not keep
-the detection reliable.
+The estimate of 2,500 (long-hop) and 3,500 (short-hop) LUTs per chain is not
+met. After the cut above, the correlator is the largest part in the long-hop
+image and the filter in the short-hop image, which keeps two chains per axis
+because it must take a word per clock. The correlator trees could serve both
+parts on alternate clocks in the long-hop image, at the cost of a multiplexer
+per window bit, and this was not tried. The threshold times the energy still
+takes seven adders, because the multipliers of the chain are all in use.
 
 The mutation row that targets the old filter's centre tap no longer matches
 a line of `mf_rrc.sv`. An equivalent fault in the new filter (the sign of the tap 0
