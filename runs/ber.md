@@ -92,3 +92,34 @@ The points on either side of the long-hop crossing hold 116 and 90 errors
 33 dB hold 32 errors or fewer, so those crossings rest partly on fewer than
 100 errors. With four 300 Hz oscillators neither receiver has a 1e-6 point,
 so the target is not met, as the phase-noise budget predicts.
+
+## Run at commit be96989
+
+`make ber` on a clean clone of commit `be96989`, after the loop delay went
+from 4 and 8 to 5 and 9 symbols and the matched-filter products started to
+drop six bits. It took 352 s on 15 threads on a shared machine. Both the
+bit-exact and the floating-point receiver run with the new D, so the
+comparison stays like for like.
+
+| Curve | Float | Bit-exact | Loss | At 52e1224 |
+|---|---|---|---|---|
+| Long-hop 1024-QAM, no phase noise, BER 1e-6 | 39.28 dB | 39.63 dB | 0.36 dB | 0.40 dB |
+| Short-hop 256-QAM, no phase noise, BER 1e-6 | 33.38 dB | 33.46 dB | 0.08 dB | 0.02 dB |
+| Long-hop 1024-QAM, 300 Hz | floor 1.30e-1 to 1.47e-1 | floor 1.65e-1 to 1.72e-1 | no 1e-6 point | floors 1.28e-1 and 1.64e-1 |
+| Short-hop 256-QAM, 300 Hz | floor 6.5e-3 to 6.7e-3 | floor 8.6e-3 to 9.4e-3 | no 1e-6 point | floors 3.2e-3 and 4.8e-3 |
+
+```
+ber: long-hop, 1024-QAM, 0 Hz: at 1e-06, float 39.28 dB, fixed 39.63 dB, loss 0.36 dB
+ber: short-hop, 256-QAM, 0 Hz: at 1e-06, float 33.38 dB, fixed 33.46 dB, loss 0.08 dB
+ber: short-hop, 256-QAM, 300 Hz: at 1.30e-02 (twice the floating-point floor), float 30.00 dB, fixed 31.67 dB, loss 1.66 dB
+ber: FAILED, the loss target of 0.5 dB at 1e-06 with four 300 Hz oscillators is not met
+```
+
+Without phase noise both images keep their loss inside 0.5 dB. The extra
+symbol of loop delay roughly doubles the short-hop floor with four 300 Hz
+oscillators in both receivers, which is the tracking margin that each symbol
+of delay costs. The long-hop floors barely move, because they are already set
+by the tentative decisions at 1024-QAM. The target at 1e-6 with phase noise
+stays not met. The points just above each 1e-6 crossing hold fewer than 100
+errors (40 dB long-hop: 93 bit-exact, 36 floating point; 34 dB short-hop: 61
+and 49), so those crossings rest partly on few errors.
