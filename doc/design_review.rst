@@ -27,6 +27,8 @@ Plan review
      - A feed-forward refinement (delayed path outputs, fixed-lag smoother of
        the four path phases, second rotation, final slice) is part of the
        receiver. K and the smoother are set from the floating-point study.
+       The loop runs at D = 5 and 9 symbols, one more than the least, so that
+       it closes at 75 MHz.
      - Floating-point study and ``make ber``. Not met: neither receiver has
        a 1e-6 point with four 300 Hz oscillators (phase-noise budget section
        of the specification)
