@@ -218,3 +218,41 @@ the short-hop placement that router2 could not, so the flow now uses router1.
 Neither router was run on a second seed, so part of each difference can be
 placement noise of the router. No hold violation was reported in any of the
 three runs.
+
+## Both images at commit be96989
+
+Commit be96989 holds the shell floorplan and its fixed placement, the
+pipelined core controls and settings, the smaller timing recovery, the loop
+delay of 5 and 9 symbols, and the carry trim. Both images were placed and
+routed from a clean clone with the flow's settings (static placer, router1,
+floorplan pre-place) on seed 1, still with `--timing-allow-fail` in this
+first run. Every clock met its target, so the flag made no difference.
+
+| Clock | Target MHz | Long-hop | Short-hop |
+|---|---:|---:|---:|
+| core_clk | 75.00 | 87.90 | 84.81 |
+| eth_clk | 125.00 | 170.77 | 168.44 |
+| sdram_clk | 133.33 | 155.04 | 157.65 |
+| bus_clk | 50.00 | 98.64 | 98.64 |
+| adc0_clk / adc1_clk | 50 / 100 | 151.54 / 153.92 | 155.40 / 150.01 |
+| qspi_sck | 50.00 | 149.70 | 158.63 |
+| LUTs (TRELLIS_COMB, limit 46,500) | | 39,711 | 41,034 |
+| Flip-flops | | 34,157 | 37,550 |
+| Multipliers, block RAMs | | 88, 61 | 132, 61 |
+| Placement (SA refinement), routing | | 442 s, 470 s | 248 s, 1,176 s |
+
+No hold violation was reported and all 26 crossings routed inside their
+bounds in both images. The worst core paths are now in the deframer's merge
+FIFO and the alignment buffer, with 1.5 to 2 ns of slack:
+
+```
+long-hop   Info: 3.12 ns logic, 8.26 ns routing     core.align.chain[1].buffer.read_next
+short-hop  Info:    routing  4.66  11.49 Net core.link.merge.fifo_1.bank[0].fetch (14,8) -> (98,22)
+```
+
+The placement of the short-hop image is `runs/img/pnr-first-short.png`
+(timing recovery green, tracker blue, equalizer yellow, deframer orange,
+monitors purple, capture engine cyan, host port lime, MAC magenta, ADC capture
+red). The shell now sits in its regions: the MAC at the upper left, the
+capture engine along the top, the host port at the upper right and the ADC
+capture units at the left and right edges.
