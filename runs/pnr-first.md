@@ -194,12 +194,11 @@ Info:      setup  0.00  13.68 Source core.link.control.start_counter_TRELLIS_FF_
 The worst SDRAM paths run from the capture engine's record handshake
 (`shell.capture.record_offered`, `held_valid_next`) into the record FIFO, and
 the worst Ethernet path of the long-hop image from the MAC frame store's
-`issue_pointer` into its ready logic. The short-hop placement is shown in
-`runs/img/pnr-first-short.png` (timing recovery green, tracker blue,
-equalizer yellow, deframer orange, monitors purple, capture engine cyan, host
-port lime, MAC magenta, ADC capture red). Timing recovery fills the right half
-and the bottom of the die, and the ADC capture units sit near the middle
-rather than at the left and right banks, because no region holds them yet.
+`issue_pointer` into its ready logic. In the short-hop placement of this run
+timing recovery filled the right half and the bottom of the die, and the ADC
+capture units sat near the middle rather than at the left and right banks,
+because no region held them yet. Its picture was replaced by that of the run
+at be96989 below.
 
 ### Router choice
 
