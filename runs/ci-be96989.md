@@ -23,3 +23,10 @@ and 132 multipliers, so both size misses left the list. The short-hop
 phase-noise case of the model test (64-QAM, 40 dB, 300 Hz) fails after the
 loop delay went from 8 to 9 symbols: 4 of 43 radio frames have CRC errors
 and 3 of 318 customer frames are dropped. It is listed.
+
+## Again at commit 79cbb2f
+
+After the release records and the README, which change no RTL, flow or
+test, `.ci/run` on a clean clone of `79cbb2f` with an empty HOME and the
+default job count passed in 10 minutes 16 seconds: `22 passed, 0 failed`,
+with `model-test-phase-short` and `tb-long/top_order_long` listed.
