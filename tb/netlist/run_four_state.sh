@@ -42,9 +42,9 @@ yosys -q -l "$OUT/write.log" -p "read_json $IMAGE; $PLANT setparam -unset GSR t:
   select triller_top; write_verilog -noattr -selected $OUT/image.v" \
   || fail "yosys could not convert the netlist (see $OUT/write.log)"
 
-# Leave the trimmed carry outputs open, because a simulator refuses an output
+# Leave the trimmed carry and sum outputs open, because a simulator refuses an output
 # port tied to a constant
-sed -i "s/\.COUT(1'hx)/.COUT()/" "$OUT/image.v"
+sed -i "s/\.\(COUT\|S0\)(1'hx)/.\1()/" "$OUT/image.v"
 
 # Compile with the installed cell models and the project's models of the I/O
 # cells, PLLs, block RAM and multipliers. This takes about half an hour.
