@@ -73,8 +73,8 @@ head. `make test` passed at be96989 (`runs/ci-be96989.md`).
 | Shell in fixed regions, same placement in both images | met: 10,805 shell cells on the same BEL in both images | `runs/shell-floorplan.md`, `runs/release-be96989.md` |
 | Timing of each unit alone | equalizer and tracker 84.5 to 92.3 MHz, timing recovery 105.8 to 115.9 MHz; the whole core 71.5 MHz long-hop at 251fa96, before the last equalizer and timing-recovery changes | `runs/ooc-*.md`, `runs/core-control.md` |
 | Line coverage of the RTL | met narrowly: 90.2 % of 3,281 lines with both images merged (89.8 % and 89.7 % alone) | `make coverage`, `runs/release-checks.md`, de06616 |
-| Netlist smoke test | long-hop met (`clean_link` frames identical to the RTL run); short-hop **not run** | `runs/release-checks.md`, de06616 |
-| Four-state run (Icarus) | long-hop met (no X or Z on any output in 120 us); short-hop **not run** | `runs/release-checks.md`, de06616 |
+| Netlist smoke test | met in both images: `clean_link` frames identical to the RTL run, carry trim included | `make netlist-smoke`, `runs/release-checks.md`, be96989 |
+| Four-state run (Icarus) | long-hop met at de06616 (no X or Z on any output in 120 us); **no verdict at be96989**, the rerun after a compile fix did not finish | `runs/release-checks.md` |
 | Pin and bank plan, LPF and flow check, planted bugs | met | `make test` (`check-constraints`, `mutants`) |
 
 ### Per-unit figures
@@ -132,16 +132,16 @@ of `make test` stands for it.
 5. **Reacquisition is not bit-exact.** After a restart in mid-stream the core
    and the model diverge, because the timing restart happens at a clock, not
    at a sample. Fault cases therefore compare frames, lock and counters only.
-6. **Release checks incomplete.** The netlist smoke test and the four-state
-   run were done on the long-hop image of de06616 only, which had the carry
-   trim of unread outputs but not the absorbed carry inputs; the absorbed
-   inputs are checked by `check-carry-trim` on a small netlist only. Coverage
-   (90.2 %) clears its bar by 0.2 points and only with both images merged; the
-   register sweeps, the capture read-back and MDIO are the largest uncovered
-   areas. The four-state run ends before the SDRAM power-up wait, and its
-   flip-flop models start at their configuration value. Icarus rejects some
-   SystemVerilog of `qam_slice.sv`, `align_pace.sv` and `trk_loop.sv`, so the
-   four-state run uses the netlist.
+6. **Release checks incomplete.** The netlist smoke test ran only
+   `clean_link` on each image netlist. The four-state run passed on the
+   long-hop netlist of de06616 only. At be96989 it first failed to compile on
+   the trimmed sum outputs, and its rerun after the fix did not finish before
+   this landing. The run ends before the SDRAM power-up wait, and its
+   flip-flop models start at their configuration value. Coverage (90.2 %, at
+   de06616) clears its bar by 0.2 points and only with both images merged.
+   The register sweeps, the capture read-back and MDIO are the largest
+   uncovered areas. Icarus rejects some SystemVerilog of `qam_slice.sv`,
+   `align_pace.sv` and `trk_loop.sv`, so the four-state run uses the netlist.
 7. **Shell placement.** The placement file comes from a shell-only image with
    a stand-in core. The shell cells keep their BELs in both images, but their
    routing is not fixed. A shell change needs `make shell-placement`, which

@@ -219,10 +219,44 @@ Each check was made to fail once on a bad input:
 | four-state | first build run for 10 us only, before any domain leaves reset | `FAIL four_state a domain never left reset: bus 0, eth 0, sdram 0 releases` |
 | four-state | `FOUR_STATE_PLANT=adc0_sclk`, the flip-flop behind `adc0_sclk` (`shell.regs.adc_sclk_TRELLIS_FF_Q`) swapped for one without configuration value or reset in a copy of the long-hop netlist | `bus pins unknown: ...00111x10101011` (the X is `adc0_sclk`), `FAIL four_state ... 171 unknown or failed` |
 
+## Netlist smoke test at commit be96989
+
+`make netlist-smoke-long` and `make netlist-smoke-short` on a clean clone of
+commit `be96989`, whose image netlists carry the whole carry trim (unread
+carry outputs dropped and constant carry inputs absorbed, 1,163 of them in the
+short-hop image). Both images deliver the same frames as the RTL run:
+
+```
+netlist-long: PASS 24 frames equal to the RTL run, largest end-time difference 0 ns
+netlist-short: PASS 24 frames equal to the RTL run, largest end-time difference 0 ns
+```
+
+Each took about 17.5 minutes, most of it to Verilate the netlist. The
+netlist runs took 131 s (long-hop) and 78 s (short-hop) against 9 s for the
+RTL.
+
+## Four-state run at commit be96989
+
+`make four-state-long four-state-short` on the same clone first failed to
+compile in Icarus: the absorbed carry inputs leave the sum output of each
+chain's first cell tied to `x`, and the bench opened only the trimmed carry
+outputs.
+
+```
+image.v:36015: error: Output port expression must support a continuous assignment.
+four-state-short: FAIL Icarus could not compile the netlist
+```
+
+Both netlist scripts now leave the sum outputs open too (commit c6a07f3).
+The rerun of both images compiled and was still running when this record
+was written (the long-hop run at 40 us of 120 us with no unknown value so
+far), so no four-state verdict exists for be96989.
+
 ## Not run or open
 
-- The short-hop image netlist was neither smoke-tested nor run in Icarus.
-  Its shell netlist passed the smoke test with the core as RTL.
+- The four-state verdict and the coverage figures are from de06616. At
+  be96989 the netlist smoke test of both images passed and the four-state
+  run did not finish.
 - Only `clean_link` ran on a netlist. Resets, stalls, clock faults and
   drifting clocks were not run on any netlist.
 - The coverage bar is met by 0.2 points, and only with both images merged.
