@@ -32,3 +32,4 @@ both are fixed.
 .. include:: spec/shell_core.rst
 .. include:: spec/shell.rst
 .. include:: spec/mac_capture.rst
+.. include:: spec/io_timing.rst

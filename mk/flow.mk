@@ -90,6 +90,7 @@ $(FLOW)/%/image.json: FORCE
 	ln -sf ../shell/shell.json $(@D)/shell.json
 	ln -sf ../core-$*/core.json $(@D)/core.json
 	cd $(@D) && yosys -q -l join.log -s $(CURDIR)/syn/join.ys
+	cp $@ $(@D)/image.untrimmed.json
 	$(PYTHON) scripts/trim_carry.py $@ --top triller_top
 	@echo "[flow] $* image netlist written to $@"
 
@@ -181,6 +182,10 @@ release: synth-long synth-short check-constraints
 	status=0; \
 	$(PYTHON) scripts/report_release.py --flow $(FLOW) --seeds $(RELEASE_SEEDS) --committed $(SEED) || status=1; \
 	$(MAKE) --no-print-directory check-shell-placement || status=1; \
+	for run in $(foreach variant,$(VARIANTS),$(foreach seed,$(RELEASE_SEEDS),$(variant)/seed$(seed))); do \
+		$(PYTHON) scripts/report_io_timing.py --variant $${run%%/*} --run $(FLOW)/$$run \
+			--out $(FLOW)/$$run/io_timing.md || status=1; \
+	done; \
 	exit $$status
 
 # Shell placement of every release run against the placement file, and of

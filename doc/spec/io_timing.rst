@@ -1,0 +1,266 @@
+External interface timing
+-------------------------
+
+Every external interface has a timing budget that sets the FPGA side of its
+paths against the figures of the part at the other end. The FPGA side comes
+from the routed image. nextpnr's detailed timing report gives the arrival of
+every fabric path at its I/O cell, and the Trellis timing database of speed
+grade 7 gives the I/O buffers and the I/O registers. Neither models the global
+clock network, so the clock insertion and skew are assumed, like every figure
+of the board and of the parts. ``scripts/report_io_timing.py`` works out all
+budgets of one routed run and fails on a negative slack, a missing net or an
+unparsed figure. ``make release`` runs it on every release run and writes
+``io_timing.md`` beside the other reports of the run.
+
+The assumed figures are kept in ``syn/io_budget.toml``, each with the kind of
+document that must replace it once the board and its parts are chosen. The
+clock insertion runs from the clock's input buffer or PLL output to the clock
+pin of a register, and the skew of two clocks includes the PLL's phase error.
+The figures shared by all interfaces are these:
+
+=============================  =============  =========================================
+Figure                         Value          Source it will come from
+=============================  =============  =========================================
+Clock insertion to a register  2.0 to 4.0 ns  FPGA family datasheet, external switching
+                                              characteristics
+Skew of two clocks of one PLL  0.3 ns         FPGA family datasheet, PLL and primary
+                                              clock characteristics
+Clock duty-cycle distortion    0.1 ns         FPGA family datasheet, primary clock
+                                              characteristics
+Trace delay, each way          0.4 to 0.6 ns  board layout report
+Clock to data trace skew       0.1 ns         board layout report, length matching
+=============================  =============  =========================================
+
+A cell delay of the database has a fast and a slow corner. Each slack is
+taken with every FPGA cell at one corner, at both corners, and the smaller
+is given. Buffers of one I/O type are taken as equal on one die, so they
+cancel where a clock and its data leave or enter through the same type. The
+slacks below are the smallest of the eight release runs at be96989
+(``runs/io-timing.md``). Where the two images differ, both are given, long-hop
+first. A negative slack is in bold.
+
+ADC capture
+~~~~~~~~~~~
+
+Each data pair enters an IDDRX1F through the dedicated input path. The DCO
+reaches the same cells through its PCLK pin, a global buffer and the primary
+clock network. Both pass the same LVDS input buffer (0.47 ns), so the capture
+edge moves against the data by the clock insertion alone. The budget assumes
+an ADC that places each DCO edge in the middle of its bit, because the capture
+has no delay element on the data.
+
+========================  =========================  ==============================  =====================
+Check                     FPGA side                  External side (assumed)         Slack long / short
+========================  =========================  ==============================  =====================
+Setup, rising edge        IDDRX1F setup 0.353 ns,    DCO centred, half a bit         6.247 / 3.747 ns
+                          insertion at least 2.0 ns  (5.0 / 2.5 ns) less 0.3 ns
+                                                     ADC skew and 0.1 ns board skew
+Hold, rising edge         IDDRX1F hold 0.215 ns,     as above                        0.385 / **-2.115** ns
+                          insertion up to 4.0 ns
+Setup, falling edge       as rising, less 0.1 ns     as above                        6.147 / 3.647 ns
+                          duty-cycle distortion
+Hold, falling edge        as rising, less 0.1 ns     as above                        0.285 / **-2.215** ns
+                          duty-cycle distortion
+IDDRX1F output to fabric  up to 4.03 ns routed                                       15.968 / 5.968 ns
+========================  =========================  ==============================  =====================
+
+The short-hop capture misses hold by 2.1 ns. At 100 MHz a bit lasts 5 ns, and
+the data stays valid for 2.1 ns after the DCO edge, while the edge reaches
+the IDDRX1F up to 4.0 ns after it leaves the pin. The budget holds only for an
+insertion below 1.8 ns. It closes without a change of the shell if the ADC
+sends the DCO aligned with its data transitions (``adc_dco_phase`` 0). The
+script then gives 1.147 ns of setup and 0.285 ns of hold in the short-hop
+image. Otherwise each data input needs a delay matched to the clock insertion
+(a DELAYG cell per pair), or the DCO must clock the cells through an edge
+clock. Either is a change of the shell.
+
+RGMII transmit
+~~~~~~~~~~~~~~
+
+TXD and TX_CTL leave through ODDRX1F cells on ``eth_clk`` and TXC through an
+ODDRX1F on ``eth_clk90``, which PLL A runs 2.000 ns behind ``eth_clk``. Clock and data pass
+the same cell type and the same LVCMOS25 buffer, so at the pins TXC follows
+every data transition by 2.000 ns, less the skew of the two global clocks. The
+PHY must have its own transmit clock delay switched off.
+
+===========================  =============================  =======================  ========
+Check                        FPGA side                      External side (assumed)  Slack
+===========================  =============================  =======================  ========
+Setup, TXC rising            TXC 2.000 ns after the data,   PHY setup 1.0 ns,        0.600 ns
+                             clock skew 0.3 ns              trace skew 0.1 ns
+Hold, TXC rising             next data 2.000 ns after TXC,  PHY hold 1.0 ns,         0.600 ns
+                             clock skew 0.3 ns              trace skew 0.1 ns
+Setup and hold, TXC falling  as rising, less 0.1 ns         as above                 0.500 ns
+                             duty-cycle distortion
+Fabric to ODDRX1F            up to 2.625 ns routed                                   5.245 ns
+===========================  =============================  =======================  ========
+
+QSPI host port
+~~~~~~~~~~~~~~
+
+SCK enters on PCLKT2_0 and drives a global clock. The host's bits pass up to
+three LUTs on their way to fabric registers on the rising edge. Read data
+leaves fabric registers on the falling edge, and each output enable passes the
+inverter that nextpnr places before the T input of its buffer. The first
+nibble after the dummy cycles is therefore the slowest, because its enable
+turns on with it. The host's figures are assumed from the QSPI timing of a
+host processor datasheet.
+
+=============================  ===========================  =========================  ==========
+Check                          FPGA side                    External side (assumed)    Slack
+=============================  ===========================  =========================  ==========
+Write data setup, 50 MHz       pad to SCK register up to    SCK low 9.0 ns (45 %),     1.875 ns
+                               5.025 ns routed, insertion   host output valid 4.0 ns,
+                               at least 2.0 ns              trace skew 0.1 ns
+Write data hold, 50 MHz        pad to register taken as 0,  SCK high 9.0 ns,           4.632 ns
+                               register hold 0.269 ns,      host output hold 0 ns
+                               insertion up to 4.0 ns
+CS# low to first SCK           pad to register up to        10 ns (host port           6.875 ns
+                               5.025 ns, insertion at       section)
+                               least 2.0 ns
+Last SCK to CS# high           CS# to reset at least        10 ns (host port           7.270 ns
+                               1.37 ns routed, insertion    section)
+                               up to 4.0 ns
+Read data setup, 25 MHz, edge  falling SCK at the host to   SCK low 18.0 ns,           2.976 ns
+                               data at the host up to       host setup 2.0 ns
+                               13.024 ns
+Read data setup, 50 MHz, late  as above                     period 20.0 ns,            4.976 ns
+                                                            host setup 2.0 ns
+Read data hold, 50 MHz, late   falling SCK at the host to   host hold 1.0 ns           6.417 ns
+                               data at the host at least
+                               7.417 ns
+Read answer, 24 dummy cycles   322.1 ns, see below                                     117.934 ns
+=============================  ===========================  =========================  ==========
+
+At 50 MHz the host cannot take read data at the rising edge that follows the
+falling edge that launched it. The data reaches the host up to 13.0 ns after
+that falling edge, so with the assumed host figures edge sampling works up to
+30.0 MHz only. Above that the host must sample one full SCK period after the
+launching edge, which is what the host port section means by sampling late in
+the cycle.
+
+The 24 dummy cycles follow from the read path. A read request starts at the
+rising edge that takes the last address bit. The last dummy edge loads the
+reply with the done bit from the second flop of the SCK answer synchronizer,
+so the answer toggle must reach the first flop two edges earlier. With N dummy
+cycles a read may therefore take N - 2 SCK periods. Each synchronizer costs up
+to one cycle of its clock for the phase and two for the flops. A destination
+answers within its limit from the specification (core 4 clocks, MAC 2, capture
+engine 8). The core is the slowest destination:
+
+==============================================  =========
+Step                                            Time (ns)
+==============================================  =========
+Request toggle to the bus synchronizer, routed  1.6
+Bus domain, request (5 cycles)                  100.0
+Bus to core crossing, routed                    6.3
+Core domain (8 cycles)                          106.7
+Core to bus crossing, routed                    5.9
+Bus domain, answer (5 cycles)                   100.0
+Answer toggle to the SCK synchronizer, routed   1.6
+Total, longest of the eight release runs        322.1
+==============================================  =========
+
+N = 2 + ceil(322.1 ns / 20 ns) = 19 cycles are needed at 50 MHz. The port has
+24, which leave 117.9 ns, and the register path would allow SCK up to
+68.3 MHz. An answer that comes later shows ``done`` low, and you fetch the
+result with opcode 0x05.
+
+MDIO
+~~~~
+
+MDC and MDIO come from fabric registers on ``eth_clk``. MDIO changes one clock
+after MDC falls, and MDC rises 32 clocks after it falls. The master takes read
+data at its MDC rising edge from the second flop of the MDIO synchronizer, so
+the value it takes left the pin two clocks (16 ns) before MDC rises. The PHY's
+figures are assumed from the management interface timing of an Ethernet PHY
+datasheet.
+
+============================  ============================  =======================  ==========
+Check                         FPGA side                     External side (assumed)  Slack
+============================  ============================  =======================  ==========
+MDC period                    512 ns (125 MHz / 64)         at least 400 ns          112.0 ns
+MDC high and low time         256 ns                        at least 160 ns          96.0 ns
+MDIO setup at the PHY         MDIO changes one clock        setup 10 ns              236.361 ns
+                              after MDC falls, 31 clocks
+                              before it rises
+MDIO hold at the PHY          MDIO changes 33 clocks        hold 10 ns               253.491 ns
+                              after MDC rises
+MDIO released before the PHY  enable off at the pad up      PHY drives from the      246.461 ns
+                              to 5.628 ns after its edge    MDC rise, delay 0 ns
+Read data setup               sampled 16 ns before the      PHY output delay up to   187.380 ns
+                              MDC rise, pad to              300 ns, two traces
+                              synchronizer 1.52 to 1.79 ns
+Read data hold                as above                      PHY output delay at      22.929 ns
+                                                            least 0 ns
+============================  ============================  =======================  ==========
+
+SDRAM
+~~~~~
+
+This budget replaces the one of the SDRAM controller section, which assumed
+4.5 ns from clock to pad for every pin. CK leaves through an ODDRX1F on
+``sdram_clk_shifted``, 2.812 ns (phi) after ``sdram_clk`` as PLL B is set. The
+commands, addresses, masks and write data leave from output registers in
+their I/O cells, and read data enters through input registers there.
+``sdram_cs_n`` is tied low by synthesis, because every command has CS# low,
+and has no timing. The memory figures are assumed from a 512 Mbit x32 SDR
+SDRAM datasheet.
+
+========================  ===========================  ==========================  =============
+Check                     FPGA side                    External side (assumed)     Slack
+========================  ===========================  ==========================  =============
+Command and write setup   CK 2.812 ns later (phi),     tIS 1.5 ns,                 0.664 ns
+                          ODDRX1F 0.865 ns against     trace skew 0.1 ns
+                          output register 1.109 ns,
+                          clock skew 0.3 ns
+Command and write hold    as above                     tIH 0.8 ns                  3.732 ns
+First write beat setup    enable at the pad up to      tIS 1.5 ns                  **-2.901** ns
+                          7.112 ns after its edge,
+                          CK at the pad 6.111 ns
+Enable on after a read    first enable 13 edges after  tHZ 5.4 ns after CK         14.441 ns
+                          the READ, at least 3.3 ns    edge 10
+                          to the pad
+Enable off before a read  enable off 5 edges before    tLZ taken as 0              36.099 ns
+                          the memory may drive
+Read data setup           capture 4 clocks after the   tAC 5.4 ns,                 0.556 ns
+                          command, input buffer        two traces up to 1.2 ns
+                          1.055 ns, setup 0.378 ns
+Read data hold            input hold 0.285 ns          tOH 2.7 ns,                 1.948 ns
+                                                       two traces at least 0.8 ns
+========================  ===========================  ==========================  =============
+
+The output enables of DQ are fabric registers followed by the inverter that
+nextpnr places before the T input. Over the eight release runs the slowest
+reaches its I/O cell 3.83 to 4.33 ns after the clock edge and the pad 6.62 to
+7.11 ns after it. The controller raises the enables at the edge that sends
+the WRITE command and the first beat, so that beat reaches DQ 2.4 to 2.9 ns
+too late for tIS. The first-beat row fails in every release run. The idle
+clock before a write covers the bus turnaround, not this setup.
+
+The I/O cell has a tristate register. nextpnr packs a register into it when
+the register carries ``syn_useioff``, drives the T input of the buffer
+directly, shares clock and reset with the other registers of the pin and
+serves that pin alone. Moving the enables there takes three steps:
+
+* keep one ``syn_useioff`` register per DQ pin that holds the inverted enable
+  and resets to 1, in its own kept process like the other pin registers,
+* drive DQ through an explicit ``BB`` buffer per pin with that register on T,
+  so that nextpnr inserts no inverter,
+* run ``make shell-placement`` and the release runs again, since 32 registers
+  and 32 LUTs leave the shell.
+
+With the enable 0.898 ns after its edge at the T input, the first beat would
+keep 0.53 ns of setup at the slow corner. This figure is worked out from the
+database and not from a routed run. Raising the enables one clock before the
+first beat is the other way, with the enables left in the fabric. It lowers
+the enable-on row from 14.441 ns to 6.941 ns. Both are changes of the shell.
+
+Not covered
+~~~~~~~~~~~
+
+The database gives one buffer delay per I/O type, whatever the drive strength
+and slew rate, so the SLOW pins (MDC, MDIO) are timed as if they were FAST.
+Output switching noise, crosstalk and the loading of the board are not
+included. The ADC serial control pins, the PHY reset, ``host_irq_n``, the LEDs
+and the reset input are static or slow and have no budget.
