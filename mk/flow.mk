@@ -177,7 +177,7 @@ seed-%:
 	-@$(MAKE) --no-print-directory pnr-$(word 1,$(subst -, ,$*)) SEED=$(word 2,$(subst -, ,$*)) \
 		> $(FLOW)/release-$*.log 2>&1; echo "[release] $*: exit $$?"
 
-release: synth-long synth-short check-constraints
+release: synth-long synth-short check-constraints prove-trim
 	$(MAKE) --no-print-directory -j$(words $(RELEASE_RUNS)) $(RELEASE_RUNS)
 	status=0; \
 	$(PYTHON) scripts/report_release.py --flow $(FLOW) --seeds $(RELEASE_SEEDS) --committed $(SEED) || status=1; \

@@ -4,7 +4,9 @@
 # The case is synthesized for ECP5, trimmed with scripts/trim_carry.py, and both
 # netlists are simulated side by side with the cell models of Yosys on random
 # and corner inputs. A copy of the trimmed netlist with one carry table bit
-# flipped must then fail, to show that the comparison can see a fault.
+# flipped must then fail, to show that the comparison can see a fault. The same
+# chains behind registers then go through scripts/prove_trim.py, which must
+# prove the trim and refuse each of its planted faults.
 
 import json
 import os
@@ -15,7 +17,9 @@ import sys
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 CASE = os.path.join(ROOT, "tests", "cases", "carry_chains.sv")
+REGISTERED = os.path.join(ROOT, "tests", "cases", "carry_registered.sv")
 VECTORS = 4000
+PLANTED = ("carry", "input", "sum")
 
 
 def run(command, cwd):
@@ -107,6 +111,25 @@ def simulate(work, before_v, after_v, bench):
     return verdict[0].startswith("PASS")
 
 
+def prove(work):
+    folder = os.path.join(work, "proof")
+    os.makedirs(folder)
+    before = os.path.join(folder, "before.json")
+    after = os.path.join(folder, "after.json")
+    print("[carry] synthesizing tests/cases/carry_registered.sv for the proof")
+    run(["yosys", "-q", "-p", f"read_slang {CASE} {REGISTERED} --top carry_registered; "
+         f"synth_ecp5 -nowidelut -top carry_registered; write_json {before}"], folder)
+    shutil.copy(before, after)
+    print(run([sys.executable, os.path.join(ROOT, "scripts", "trim_carry.py"), after, "--top", "carry_registered"],
+              folder).strip())
+
+    # Prove the trim, then see each planted fault fail the proof
+    prover = [sys.executable, os.path.join(ROOT, "scripts", "prove_trim.py"), before, after, "--top", "carry_registered"]
+    print(run(prover + ["--work", os.path.join(folder, "clean")], folder).strip())
+    for kind in PLANTED:
+        print(run(prover + ["--work", os.path.join(folder, kind), "--plant", kind], folder).strip())
+
+
 def main():
     work = os.path.join(ROOT, "build", "carry_trim")
     shutil.rmtree(work, ignore_errors=True)
@@ -148,7 +171,10 @@ def main():
     print("[carry] planted fault: carry tables of the absorbed cells flipped")
     if simulate(work, before_v, faulty_v, bench):
         sys.exit("FAIL the comparison did not see the planted fault")
-    print("[carry] PASS trimmed netlist matches, planted fault caught")
+    print("[carry] planted fault caught by the simulation")
+
+    prove(work)
+    print("[carry] PASS trimmed netlist matches and is proven equal, planted faults caught")
 
 
 if __name__ == "__main__":
