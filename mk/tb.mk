@@ -56,7 +56,9 @@ netlist-smoke: netlist-smoke-long netlist-smoke-short
 netlist-smoke-%: synth-%
 	JOBS=$(RELEASE_TB_JOBS) SMOKE_NETLIST=$(SMOKE_NETLIST) tb/netlist/run_smoke.sh $*
 
-# Four-state run of each image netlist in Icarus Verilog
+# Four-state run of each image netlist in Icarus Verilog, past the SDRAM
+# initialization. FOUR_STATE_START=x starts every flip-flop that has a reset
+# input unknown.
 four-state: four-state-long four-state-short
 
 four-state-%: synth-%

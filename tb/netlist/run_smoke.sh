@@ -86,7 +86,8 @@ done
 verilator "${FLAGS[@]}" -MAKEFLAGS "OPT_FAST=-O1 OPT_SLOW=-O0 OPT_GLOBAL=-O1" +define+NETLIST +define+NO_INCLUDES \
   -I"$CELLS" -I"$ROOT/rtl/core" -I"$ROOT/rtl/common" --Mdir "$OUT/net_obj" -o tb_net "${CORE[@]}" \
   "$CELLS/common_sim.vh" "$CELLS/ccu2c_sim.vh" "$DATDIR/simcells.v" \
-  "$ROOT/tb/primitives/EHXPLLL.sv" "$ROOT/tb/primitives/IDDRX1F.sv" "$ROOT/tb/primitives/ODDRX1F.sv" \
+  "$ROOT/tb/primitives/EHXPLLL.sv" "$ROOT/tb/primitives/DELAYG.sv" \
+  "$ROOT/tb/primitives/IDDRX1F.sv" "$ROOT/tb/primitives/ODDRX1F.sv" \
   "$ROOT/tb/netlist/DP16KD.v" "$ROOT/tb/netlist/MULT18X18D.v" \
   "$OUT/image.v" "${BENCH[@]}" > "$OUT/net_build.log" 2>&1 \
   || { grep -E '%Error|error:' "$OUT/net_build.log" | head -n 20; fail "netlist bench build failed (see $OUT/net_build.log)"; }

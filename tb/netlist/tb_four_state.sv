@@ -6,7 +6,9 @@
 // design may release (the bidirectional ones) has a pull resistor here, so it
 // reads X only when the design drives X or fights the board. The domain
 // resets are read from the flattened netlist by name, and a domain that never
-// leaves reset fails the run rather than passing unchecked.
+// leaves reset fails the run rather than passing unchecked. The SDRAM command
+// pins must also show the whole initialization and at least one refresh
+// after it, so the default run of 270 us covers the 200 us power-up wait.
 module tb_four_state;
 
   parameter integer SHORT_HOP = 0;
@@ -91,20 +93,15 @@ module tb_four_state;
     released[0] = 0; released[1] = 0; released[2] = 0;
   end
 
-  // Report the first few unknown values of one group
+  // Report the first few unknown values of one group. The reduction is X when
+  // any bit is X or Z.
   task check_group;
     input integer domain;
     input [8*16-1:0] group;
     input [63:0] value;
-    input integer width;
-    integer n;
-    reg unknown;
     begin
-      unknown = 1'b0;
-      for (n = 0; n < width; n = n + 1)
-        if (value[n] === 1'bx || value[n] === 1'bz) unknown = 1'b1;
       samples[domain] = samples[domain] + 1;
-      if (unknown) begin
+      if (^value === 1'bx) begin
         failures = failures + 1;
         if (failures <= 10)
           $display("[%0t ns] .... %0s pins unknown: %b", $time / 1000, group, value[46:0]);
@@ -114,22 +111,22 @@ module tb_four_state;
 
   task check_bus;
     begin
-      check_group(0, "bus", {50'd0, bus_pins}, 14);
-      check_group(0, "qspi_io[3:1]", {61'd0, qspi_upper}, 3);
+      check_group(0, "bus", {50'd0, bus_pins});
+      check_group(0, "qspi_io[3:1]", {61'd0, qspi_upper});
     end
   endtask
 
   task check_eth;
     begin
-      check_group(1, "eth control", {59'd0, eth_control}, 5);
-      check_group(1, "rgmii_txd", {60'd0, eth_data}, 4);
+      check_group(1, "eth control", {59'd0, eth_control});
+      check_group(1, "rgmii_txd", {60'd0, eth_data});
     end
   endtask
 
   task check_sdram;
     begin
-      check_group(2, "sdram control", {54'd0, sdram_control}, 10);
-      check_group(2, "sdram address", {17'd0, sdram_data}, 47);
+      check_group(2, "sdram control", {54'd0, sdram_control});
+      check_group(2, "sdram address", {17'd0, sdram_data});
     end
   endtask
 
@@ -144,6 +141,121 @@ module tb_four_state;
     if (bus_rst_n === 1'b1) check_bus;
     if (eth_rst_n === 1'b1) check_eth;
     if (sdram_rst_n === 1'b1) check_sdram;
+  end
+
+  // SDRAM commands as the memory samples them. The power-up wait is the
+  // controller's, and tRP, tRFC, tMRD and tREFI are the assumed memory's.
+  localparam integer POWER_UP_PS = 200000000;
+  localparam integer PRECHARGE_PS = 20000;
+  localparam integer REFRESH_CYCLE_PS = 70000;
+  localparam integer MODE_CYCLE_PS = 15000;
+  localparam integer REFRESH_INTERVAL_PS = 7812500;
+  localparam integer INIT_REFRESHES = 8;
+  localparam [12:0] MODE_WORD = 13'h033;
+  localparam [3:0] COMMAND_NOP = 4'b0111;
+  localparam [3:0] COMMAND_PRECHARGE = 4'b0010;
+  localparam [3:0] COMMAND_REFRESH = 4'b0001;
+  localparam [3:0] COMMAND_MODE = 4'b0000;
+
+  wire [3:0] command = {sdram_cs_n, sdram_ras_n, sdram_cas_n, sdram_we_n};
+  integer sdram_phase = 0;
+  integer init_refreshes = 0;
+  integer refreshes = 0;
+  integer sequence_errors = 0;
+  integer interval_ps;
+  integer longest_interval_ps = 0;
+  time cke_time = 0, command_time = 0, refresh_time = 0, wait_ps = 0, ready_time = 0;
+  reg [3:0] last_command = 4'b0111;
+
+  task sequence_error;
+    input [8*48-1:0] message;
+    begin
+      sequence_errors = sequence_errors + 1;
+      failures = failures + 1;
+      if (sequence_errors <= 10)
+        $display("[%0t ns] .... SDRAM %0s, command %b, BA %b, A %h", $time / 1000, message,
+                 command, sdram_ba, sdram_a);
+    end
+  endtask
+
+  // Check the spacing after the previous command
+  task check_spacing;
+    begin
+      if (last_command == COMMAND_PRECHARGE && $time - command_time < PRECHARGE_PS)
+        sequence_error("tRP not met after the precharge");
+      if (last_command == COMMAND_REFRESH && $time - command_time < REFRESH_CYCLE_PS)
+        sequence_error("tRFC not met after a refresh");
+      if (last_command == COMMAND_MODE && $time - command_time < MODE_CYCLE_PS)
+        sequence_error("tMRD not met after the mode register set");
+      last_command = command;
+      command_time = $time;
+    end
+  endtask
+
+  always @(posedge sdram_ck) if (sdram_rst_n === 1'b1 && sdram_cke === 1'b1) begin
+    if (cke_time == 0) cke_time = $time;
+
+    // Check that refresh keeps pace
+    if (sdram_phase == 3 && $time - refresh_time > REFRESH_INTERVAL_PS) begin
+      sequence_error("refresh interval exceeded");
+      refresh_time = $time;
+    end
+
+    if (^command === 1'bx)
+      sequence_error("unknown command");
+    else if (command[3] == 1'b1 || command == COMMAND_NOP) begin
+      // Deselect or NOP
+    end else if (sdram_phase == 0) begin
+      // Precharge all banks after the power-up wait
+      wait_ps = $time - cke_time;
+      if (command != COMMAND_PRECHARGE || sdram_a[10] !== 1'b1)
+        sequence_error("command other than precharge all after power-up");
+      else if (wait_ps < POWER_UP_PS)
+        sequence_error("power-up wait too short");
+      $display("[%0t ns] .... SDRAM precharge all %0d.%03d us after CKE rose", $time / 1000,
+               wait_ps / 1000000, wait_ps / 1000 % 1000);
+      check_spacing;
+      sdram_phase = 1;
+    end else if (sdram_phase == 1) begin
+      // Eight refreshes, then the mode register
+      check_spacing;
+      if (command == COMMAND_REFRESH) begin
+        init_refreshes = init_refreshes + 1;
+        refresh_time = $time;
+      end else if (command == COMMAND_MODE) begin
+        if (init_refreshes != INIT_REFRESHES)
+          sequence_error("mode register set after the wrong refresh count");
+        if (sdram_ba !== 2'b00 || sdram_a !== MODE_WORD)
+          sequence_error("wrong mode word");
+        $display("[%0t ns] .... SDRAM mode register %h after %0d refreshes", $time / 1000,
+                 sdram_a, init_refreshes);
+        ready_time = $time;
+        sdram_phase = 3;
+      end else
+        sequence_error("unexpected command during initialization");
+    end else begin
+      // Refresh only, since the bench starts no capture
+      check_spacing;
+      if (command == COMMAND_REFRESH) begin
+        refreshes = refreshes + 1;
+        interval_ps = $time - refresh_time;
+        if (interval_ps > longest_interval_ps) longest_interval_ps = interval_ps;
+        refresh_time = $time;
+        if (refreshes <= 3)
+          $display("[%0t ns] .... SDRAM refresh %0d after the initialization, %0d ns after the last refresh",
+                   $time / 1000, refreshes, interval_ps / 1000);
+      end else
+        sequence_error("unexpected command after initialization");
+    end
+  end
+
+  // Planted fault: drive one control pin unknown for 100 ns
+  integer plant_us;
+  initial if ($value$plusargs("plant_unknown_us=%d", plant_us)) begin
+    #(plant_us * 64'd1000000);
+    $display("[%0t ns] .... planting an unknown value on sdram_cs_n", $time / 1000);
+    force sdram_cs_n = 1'bx;
+    #100000 release sdram_cs_n;
   end
 
   // ADC pins: a free-running DCO per chain and pseudo-random data
@@ -268,13 +380,19 @@ module tb_four_state;
   end
 
   initial begin
-    if (!$value$plusargs("run_us=%d", run_us)) run_us = 120;
+    if (!$value$plusargs("run_us=%d", run_us)) run_us = 270;
     #(run_us * 64'd1000000);
     if (released[0] == 0 || released[1] == 0 || released[2] == 0) begin
       $display("FAIL four_state a domain never left reset: bus %0d, eth %0d, sdram %0d releases",
                released[0], released[1], released[2]);
       failures = failures + 1;
     end
+    if (sdram_phase != 3 || refreshes == 0) begin
+      $display("FAIL four_state the SDRAM did not reach its first refresh after the initialization");
+      failures = failures + 1;
+    end
+    $display("sdram_sequence wait %0d ns, %0d initialization refreshes, mode set at %0d ns, %0d refreshes after it, longest interval %0d ns, %0d errors",
+             wait_ps / 1000, init_refreshes, ready_time / 1000, refreshes, longest_interval_ps / 1000, sequence_errors);
     $display("%0s four_state %0d checks of bus pins, %0d of eth pins, %0d of sdram pins, %0d unknown or failed",
              failures == 0 ? "PASS" : "FAIL", samples[0], samples[1], samples[2], failures);
     $finish;

@@ -252,11 +252,155 @@ The rerun of both images compiled and was still running when this record
 was written (the long-hop run at 40 us of 120 us with no unknown value so
 far), so no four-state verdict exists for be96989.
 
+## Four-state run past the SDRAM initialization
+
+The four-state run now lasts 270 us, which covers the SDRAM controller's
+200 us power-up wait, its initialization and the first refreshes after it.
+The netlist of cell instances needed 25 minutes to compile in Icarus and
+about 9 s per simulated microsecond, so the netlist is now simulated in a
+flat form, and the bench checks the SDRAM command sequence.
+
+### Where the time went
+
+Each form was compiled with `iverilog -v` on a long-hop image netlist of the
+same RTL (synthesized at 79cbb2f), and the slow phases were sampled with
+`perf`. The run speeds are for the first 30 or 60 us, on a machine with a
+load average of 10 to 20.
+
+| Netlist form for Icarus | Compile | Run | Where the time goes |
+|---|---|---|---|
+| Cell instances with the installed models (before) | 24.7 min, of which elaboration 1,372 s | 60 us in 547 s | generate blocks of the TRELLIS_FF model, elaborated once per instance (`PGenerate::elaborate_sig`, 99 % of the samples) |
+| One flat module, one always block per flip-flop | stopped after 4 min of elaboration | | each new event is looked up among all earlier events of the scope (`NetScope::find_event`) |
+| The same, always blocks merged per event list (214 blocks) | stopped after 4 min of code generation | | each signal reference is looked up among the 150,000 signals of the scope (`dll_target::find_signal`) |
+| Flat gates, flip-flops as small behavioural modules | 4.0 min | 30 us in 148 s | the process of every flip-flop wakes at every clock edge |
+| Flat gates, flip-flops as sequential primitives (kept) | 28 to 34 s | 60 us in 238 s | the clock fan-out, since 30,540 flip-flops on the core clock receive both edges (about three quarters of the samples in primitive input dispatch and net fan-out) |
+
+In the kept form, written by `tb/netlist/run_four_state.sh`, Yosys maps every
+LUT4 and CCU2C to the gates of the installed model (the LUT keeps its mux
+tree, so an unknown select still passes a value on which both halves agree),
+maps every TRELLIS_FF to one of the ten sequential primitives of
+`tb/netlist/four_state_cells.v` and writes one flat module. Block RAM,
+multipliers, distributed RAM, PLLs and DDR cells keep their models. The
+primitives follow the installed TRELLIS_FF model with one exception: a clock
+that passes through X holds the state. The only such change is at time 0,
+when an inverted clock rises from X. Whether the model loads the data there
+depends on the order in which Icarus starts its processes, and the device
+loads nothing at configuration. The outputs of the primitives change 1 ps
+after the clock edge, so that a flip-flop on the same clock samples the old
+value.
+
+Before every image run, the script passes a sample of every flip-flop mode
+(sync and async, set and reset, four enable modes, both clock and reset
+polarities, reset tied off), eight LUTs and four carry cells through the
+same map, and compares the flat form with the installed models in Icarus.
+One input changes at a time to 0, 1, X or Z (the clocks to 0 or 1), and
+every output must agree after each change, Z read as X:
+
+```
+PASS four_state_cells 20000 steps, 1760000 compares, 0 mismatches
+```
+
+### Start values
+
+The device loads every flip-flop with its configuration value (REGSET) when
+it is configured, so the flip-flops start from that value. This is the
+physical case, and it is the verdict. `FOUR_STATE_START=x` starts every
+flip-flop that has a set or reset input unknown instead, so that each must be
+made known by its own reset. The flip-flops without a reset input keep their
+configuration value in both modes, because nothing else can make them known
+and the design relies on it (the power-on counter of `shell_resets.sv` has
+no reset by design). The netlist carries no other initial value, since
+synthesis turns each into the configuration value.
+
+| Flip-flops | Long-hop | Short-hop | Start, default | Start, `FOUR_STATE_START=x` |
+|---|---:|---:|---|---|
+| Asynchronous set or reset | 8,481 | 8,047 | configuration value | X |
+| Synchronous set or reset | 5,364 | 5,480 | configuration value | X |
+| Reset tied off | 20,399 | 24,110 | configuration value | configuration value |
+
+The DP16KD and MULT18X18D models start at zero in both modes.
+
+### SDRAM sequence
+
+The bench decodes the command pins at each rising edge of `sdram_ck` while
+CKE is high and checks the sequence of the SDRAM controller section of the
+specification: NOP or deselect for at least 200 us after CKE rises, a precharge of all
+banks, eight refreshes, the mode register set to `0x033` on bank 0, and then
+refresh only, since no capture is started. It checks tRP, tRFC and tMRD after
+each command and fails when a refresh interval exceeds tREFI (7.8125 us). At
+the end the run fails unless the initialization finished and at least one
+refresh followed it. The script parses the verdict line and the SDRAM line
+and fails on a missing or unparsed line, a missing `$finish`, a crash, a
+time-out, an unknown output, a sequence error, a refresh count other than
+eight during the initialization or none after it.
+
+### Results
+
+Both images come from `make synth-long` and `make synth-short` at 3d7bbc4 (the
+RTL and synthesis scripts are those of be96989), copied out of `build/flow`
+before the runs (SHA-256 7fa29195... long-hop, 448eec84... short-hop). Each run was started as
+`FOUR_STATE_IMAGE=<copy> FOUR_STATE_OUT=<folder> tb/netlist/run_four_state.sh <variant>`,
+which is what `make four-state-<variant>` runs on `build/flow`. The machine
+had a load average of 15 to 22, and three runs shared it. An RTL change after
+3d7bbc4 needs a new run.
+
+| Run | Start | Convert | Compile | Run of 270 us | Wall time | Simulated | Refreshes after the initialization | Verdict |
+|---|---|---:|---:|---:|---:|---:|---:|---|
+| long-hop | configuration value | 95 s | 29 s | 2,738 s | 48 min | 270 us | 3 | PASS |
+| short-hop | configuration value | 118 s | 39 s | 3,959 s | 69 min | 270 us | 3 | PASS |
+| long-hop | `FOUR_STATE_START=x` | 126 s | 39 s | 2,681 s | 48 min | 270 us | 3 | PASS |
+| short-hop | `FOUR_STATE_START=x` | 107 s | 40 s | 4,068 s | 71 min | 270 us | 3 | PASS |
+
+All four runs report the same figures at the pins. Every domain leaves reset
+at about 51 us, the host reads the right ID and SCRATCH value, CKE rises at
+51.4 us, the precharge of all banks follows 200.017 us later, and the mode
+register is set at 252.0 us after eight refreshes. Refreshes follow at 253.9,
+261.4 and 268.9 us, 7.5 us apart. No output pin shows X or Z after its domain
+reset in any of the runs.
+
+```
+[53290 ns] .... ID read 54524c52, status a1
+[57280 ns] .... scratch read c3a55a3c, status a1
+[251397 ns] .... SDRAM precharge all 200.017 us after CKE rose
+[252020 ns] .... SDRAM mode register 0033 after 8 refreshes
+[253895 ns] .... SDRAM refresh 1 after the initialization, 1950 ns after the last refresh
+[261395 ns] .... SDRAM refresh 2 after the initialization, 7500 ns after the last refresh
+[268895 ns] .... SDRAM refresh 3 after the initialization, 7500 ns after the last refresh
+sdram_sequence wait 200017 ns, 8 initialization refreshes, mode set at 252020 ns, 3 refreshes after it, longest interval 7500 ns, 0 errors
+PASS four_state 682 checks of bus pins, 109740 of eth pins, 117102 of sdram pins, 0 unknown or failed
+four-state-short: PASS at 270 us, no unknown output in 682/109740/117102 checks (bus/eth/sdram), SDRAM initialized at 252 us after a 200 us wait, 3 refreshes after it, longest interval 7500 ns
+```
+
+The short-hop runs are the slower ones, because the ADC clocks run at
+100 MHz and the image carries 132 multipliers and 37,637 flip-flops
+(long-hop 88 and 34,244). The first short-hop run used a time-out of 3,600 s
+and was stopped by it after 240 us with no unknown value so far, so the
+script's default time-out is now 7,200 s. With three runs side by side at
+this load, an image takes 48 or 69 minutes, so the aim of well under an hour
+per image is not met. Over the same first 60 us, at a load average of 10
+to 15, the flat form ran 2.3 times as fast as the instance form (238 s against 547 s),
+and it compiles in half a minute instead of 25.
+
+### Failures seen on purpose
+
+Each check was made to fail once on a bad input:
+
+| Check | Bad input | Result |
+|---|---|---|
+| flat cell map | one row of the synchronous tables changed, a load of 1 giving X, in a copy of `four_state_cells.v` compiled with the cell check by hand | `FAIL four_state_cells 20000 steps, 1760000 compares, 93974 mismatches` |
+| unknown control output, bench | `FOUR_STATE_PLUSARGS=+plant_unknown_us=100`, which forces `sdram_cs_n` to X for 100 ns at 100 us (long-hop, 270 us) | `sdram control pins unknown: ...1x1111111`, `SDRAM unknown command, command x111`, `FAIL four_state ... 40 unknown or failed` |
+| unknown control output, netlist | `FOUR_STATE_PLANT=adc0_sclk FOUR_STATE_US=60`, the flip-flop behind `adc0_sclk` swapped for one without configuration value or reset (long-hop) | `[51380 ns] .... bus pins unknown: ...1x10101011`, `FAIL four_state ... 131 unknown or failed` |
+| domains and SDRAM sequence | `FOUR_STATE_US=20` (long-hop), which ends before any domain leaves reset | `FAIL four_state a domain never left reset`, `FAIL four_state the SDRAM did not reach its first refresh after the initialization` |
+| time-out | the first short-hop run with a time-out of 3,600 s | `four-state-short: FAIL the run timed out after 3600 s` |
+
+The planted SDRAM fault also shows that the failure counter takes sequence
+errors: of its 40 failures, 13 are commands decoded as unknown.
+
 ## Not run or open
 
-- The four-state verdict and the coverage figures are from de06616. At
-  be96989 the netlist smoke test of both images passed and the four-state
-  run did not finish.
+- The coverage figures are from de06616. The netlist smoke test of both
+  images passed at be96989, and the four-state run of both images at 3d7bbc4
+  (see above).
 - Only `clean_link` ran on a netlist. Resets, stalls, clock faults and
   drifting clocks were not run on any netlist.
 - The coverage bar is met by 0.2 points, and only with both images merged.
@@ -266,15 +410,23 @@ far), so no four-state verdict exists for be96989.
 - 29 of the missed lines are constant functions that Verilator counts but no
   run can reach. They were not excluded, because that needs coverage
   pragmas in the RTL.
-- The four-state run covers 120 us from power-on, which ends before the
-  SDRAM controller leaves its 200 us power-up wait, so the SDRAM command pins
-  were checked only in their idle state.
-- The flip-flop model starts at its configuration value, and the DP16KD and
-  MULT18X18D models start at zero, so the four-state run finds only unknown
-  values that enter from outside the flip-flops or from undriven nets.
+- The four-state run covers 270 us from power-on, the SDRAM initialization
+  and three refreshes, but no capture, read-back, MDIO access, soft reset or
+  clock fault. The SDRAM data pins were checked only while released.
+- With the default start, the flip-flops start at their configuration value
+  and the DP16KD and MULT18X18D models at zero, so the four-state run finds
+  only unknown values that enter from outside the flip-flops or from undriven
+  nets. `FOUR_STATE_START=x` also makes every flip-flop with a reset input
+  depend on that reset. Neither start shows that the flip-flops without a
+  reset input come up from arbitrary contents.
+- The flip-flop primitives of the four-state run hold their state when a
+  clock passes through X, where the installed model may load the data. No
+  clock of the design passes through X after time 0, and the cell check
+  drives its clocks with 0 and 1 only.
 - The DP16KD model follows the bit layout that Yosys assumes for INITVAL and
   for mixed port widths. It was not compared with the device. A read of the
   word that the other port writes in the same cycle returns the old data.
 - A flattened form of the netlist (cell models inlined by Yosys) was tried
   for Icarus to shorten its compile. It had not finished after 35 minutes of
-  CPU, where the netlist of instances needs 26 to 33, and was dropped.
+  CPU, where the netlist of instances needs 26 to 33, and was dropped. The
+  flat form with flip-flop primitives replaced both (see above).
