@@ -109,6 +109,7 @@ util-%: pack-%
 # Constraint check
 check-constraints:
 	$(PYTHON) scripts/check_constraints.py
+	$(PYTHON) scripts/gen_lpf.py --check
 
 # Shell floorplan
 # Every image fixes the shell cells to the BELs of the committed placement

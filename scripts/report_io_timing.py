@@ -17,7 +17,8 @@ lines = []
 
 REQUIRED = [
     "clock_insertion_min", "clock_insertion_max", "clock_skew", "clock_duty_distortion",
-    "trace_min", "trace_max", "trace_skew", "adc_dco_phase", "adc_skew", "rgmii_setup", "rgmii_hold",
+    "trace_min", "trace_max", "trace_skew", "adc_dco_phase", "adc_skew", "delay_tap_min", "delay_tap_max",
+    "rgmii_setup", "rgmii_hold",
     "mdio_setup", "mdio_hold", "mdio_output_delay", "mdc_period_min", "mdc_pulse_min",
     "host_output_valid", "host_output_hold", "host_input_setup", "host_input_hold", "host_sck_duty",
     "host_cs_lead", "sdram_tac", "sdram_toh", "sdram_thz", "sdram_tis", "sdram_tih"]
@@ -93,6 +94,12 @@ class Routed:
         if bits[0] not in self.names:
             raise Missing(f"the net on {cell}.{port} is missing from the routed netlist")
         return bits[0]
+
+    def delay_taps(self, cell):
+        text = str(self.cell(cell)["parameters"].get("DELAY.DEL_VALUE", "")).strip()
+        if not re.fullmatch(r"[01]+", text):
+            raise Missing(f"{cell}: cannot parse DELAY.DEL_VALUE = {text!r}")
+        return int(text, 2)
 
     def connected(self, cell, port):
         return any(isinstance(b, int) for b in self.cell(cell)["connections"].get(port, []))
@@ -273,12 +280,14 @@ def check_adc(budget, routed, report, base, assumed, chain, mhz):
     if not any(routed.cell(user)["type"] == "DCCA" for user, _ in global_buffer):
         raise Missing(f"adc{chain}_dco does not drive a global clock buffer")
 
-    # Check that every pair enters an IDDRX1F through the dedicated input path
+    # Check that every pair enters an IDDRX1F through the dedicated input path, and read its delay setting
     fabric = corners(0, 0)
+    taps = []
     for pair in range(12):
         port = f"adc{chain}_data[{pair}]"
         routed.pad(port, "LVDS")
         iol = routed.io_register(port, clock, "IDDRX1_ODDRX1", ["PADDI", "RXDATA0", "RXDATA1"])
+        taps.append(routed.delay_taps(iol))
         for output in ("RXDATA0", "RXDATA1"):
             for entry in report.fanout.get((iol, output), []):
                 fabric = largest(fabric, entry["delay"])
@@ -293,16 +302,28 @@ def check_adc(budget, routed, report, base, assumed, chain, mhz):
     budget.figure("DCO insertion, input buffer to IDDRX1F", (assumed["clock_insertion_min"],
                   assumed["clock_insertion_max"]), "assumed")
     budget.figure("IDDRX1F to fabric register, nextpnr", fabric, f"routed, inside {clock}")
+    delay = (min(taps) * assumed["delay_tap_min"], max(taps) * assumed["delay_tap_max"])
+    tap_text = f"{min(taps)}" if min(taps) == max(taps) else f"{min(taps)} to {max(taps)}"
+    budget.figure("data input delay, DELAYG taps", tap_text, "routed, DELAY.DEL_VALUE of the I/O cells")
+    budget.figure("data input delay", delay, "routed taps times the assumed tap delay")
 
-    # Place the capture edge in the bit at the DCO phase plus the insertion, which the data path lacks
+    # Place the capture edge in the bit at the DCO phase plus the insertion, and the data at its input delay
     before = assumed["adc_dco_phase"] * bit_ns
     after = bit_ns - before
     for edge, distortion in (("rising", 0.0), ("falling", assumed["clock_duty_distortion"])):
         margin = assumed["adc_skew"] + assumed["trace_skew"] + distortion
         budget.row(f"{edge} edge setup", add(before + assumed["clock_insertion_min"] - margin,
-                                             minus(setup)))
+                                             minus(setup), minus(delay)))
         budget.row(f"{edge} edge hold", add(after - assumed["clock_insertion_max"] - margin,
-                                            minus(hold)))
+                                            minus(hold), delay))
+
+    # Give the tap delays at which the falling edge, the tighter one, still passes
+    margin = assumed["adc_skew"] + assumed["trace_skew"] + assumed["clock_duty_distortion"]
+    if min(taps) > 0:
+        lowest = (after - assumed["clock_insertion_max"] - margin - max(hold)) / -min(taps)
+        highest = (before + assumed["clock_insertion_min"] - margin - max(setup)) / max(taps)
+        budget.figure("tap delay the budget allows", f"{1000 * max(lowest, 0.0):.1f} to {1000 * highest:.1f} ps",
+                      "derived")
     budget.row("IDDRX1F to fabric register", add(2 * bit_ns, minus(fabric)))
 
 
@@ -534,11 +555,12 @@ def check_sdram(budget, routed, report, base, assumed, plls, capture, latency, d
                -skew - assumed["sdram_tis"]))
     budget.row("command and write data hold", add(period, command_pad, minus(clock_pad),
                -skew - assumed["sdram_tih"]))
-    first_beat = largest(command_pad, add(enable, buffer_enable))
+    # The enables turn on enable_lead_edges before the WRITE command and its first beat
+    first_beat = largest(command_pad, add(enable, buffer_enable, -design["enable_lead_edges"] * period))
     budget.row("first write beat setup, enable included", add(clock_pad, minus(first_beat),
                -skew - assumed["sdram_tis"]))
     memory_off = add(clock_pad, design["read_release_edge"] * period + assumed["sdram_thz"])
-    budget.row("enable on after the memory releases DQ", add(design["read_to_write_edges"] * period,
+    budget.row("enable on after the memory releases DQ", add(design["read_to_enable_edges"] * period,
                enable_first, buffer_enable, minus(memory_off), -skew))
     budget.row("enable off before the memory drives DQ", add(design["write_to_read_edges"] * period, clock_pad,
                minus(add(enable, buffer_enable)), -skew))
@@ -594,7 +616,7 @@ def main():
     # Read the design figures of the budget table
     answer = budget_table.get("answer", {})
     design = budget_table.get("sdram_controller", {})
-    for key in ("read_release_edge", "read_to_write_edges", "write_to_read_edges"):
+    for key in ("read_release_edge", "read_to_enable_edges", "enable_lead_edges", "write_to_read_edges"):
         if not isinstance(design.get(key), int):
             fail(f"{args.budget}: sdram_controller.{key} needs a whole number of clocks")
     for target in ("core_clk", "eth_clk", "sdram_clk"):

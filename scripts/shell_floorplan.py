@@ -232,8 +232,10 @@ def pre_place(ctx):
     print(f"[floorplan] {len(shell)} shell cells among {len(names)}")
 
     # Constrain shell logic to its region
+    # Give the placer each box one tile inside its edges, because the static
+    # placer was seen to legalize a constrained cell one tile outside it
     for region, (x0, y0, x1, y1) in regions:
-        ctx.createRectangularRegion(region, x0, y0, x1, y1)
+        ctx.createRectangularRegion(region, x0 + 1, y0 + 1, x1 - 1, y1 - 1)
     assigned, split = assign_regions(shell, types, links, rules, ff_clock, comb_loads)
     constrained = {}
     for name, region in assigned.items():

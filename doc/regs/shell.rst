@@ -32,9 +32,14 @@ Address  Name                Access  Reset         Contents
 0x025    ``IQ1_DC_Q``        RW      0             chain 1, as 0x021
 0x026    ``IQ1_GAIN_Q``      RW      0x4000        chain 1, as 0x022
 0x027    ``IQ1_PHASE_Q``     RW      0             chain 1, as 0x023
+0x028    ``IQ_COMMIT``       WO      0             bit 0 commits the chain 0 values, bit 1 chain 1
 =======  ==================  ======  ============  ===================================================
 
-The I/Q registers read back sign-extended to 32 bits. ``MONITOR_STOP`` and
+The I/Q registers read back sign-extended to 32 bits. They hold the values
+written, which the correction uses only after a write of ``IQ_COMMIT`` with
+the chain's bit set, so you write all four values of a chain and then commit
+them. A commit of a chain whose values you have not changed leaves its
+correction as it is. ``IQ_COMMIT`` reads as zero. ``MONITOR_STOP`` and
 ``MONITOR_STABLE`` use bits 19:0.
 
 ``RESET_STATUS``

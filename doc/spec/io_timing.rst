@@ -36,43 +36,66 @@ taken with every FPGA cell at one corner, at both corners, and the smaller
 is given. Buffers of one I/O type are taken as equal on one die, so they
 cancel where a clock and its data leave or enter through the same type. The
 slacks below are the smallest of the eight release runs at be96989
-(``runs/io-timing.md``). Where the two images differ, both are given, long-hop
-first. A negative slack is in bold.
+(``runs/io-timing.md``). The ADC and SDRAM rows include the input delay and
+the earlier DQ enable that came after those runs. For them the short-hop
+image was routed again with both changes on seed 1, and the release runs
+were worked out again with the routed tap count set to 116. Where the two
+images differ, both are given, long-hop first. A negative slack is in bold.
 
 ADC capture
 ~~~~~~~~~~~
 
-Each data pair enters an IDDRX1F through the dedicated input path. The DCO
+Each data pair enters an IDDRX1F through a DELAYG in its I/O cell. The DCO
 reaches the same cells through its PCLK pin, a global buffer and the primary
 clock network. Both pass the same LVDS input buffer (0.47 ns), so the capture
-edge moves against the data by the clock insertion alone. The budget assumes
-an ADC that places each DCO edge in the middle of its bit, because the capture
-has no delay element on the data.
+edge moves against the data by the clock insertion less the input delay. The
+budget assumes an ADC that places each DCO edge in the middle of its bit.
 
-========================  =========================  ==============================  =====================
-Check                     FPGA side                  External side (assumed)         Slack long / short
-========================  =========================  ==============================  =====================
-Setup, rising edge        IDDRX1F setup 0.353 ns,    DCO centred, half a bit         6.247 / 3.747 ns
-                          insertion at least 2.0 ns  (5.0 / 2.5 ns) less 0.3 ns
-                                                     ADC skew and 0.1 ns board skew
-Hold, rising edge         IDDRX1F hold 0.215 ns,     as above                        0.385 / **-2.115** ns
-                          insertion up to 4.0 ns
-Setup, falling edge       as rising, less 0.1 ns     as above                        6.147 / 3.647 ns
-                          duty-cycle distortion
-Hold, falling edge        as rising, less 0.1 ns     as above                        0.285 / **-2.215** ns
-                          duty-cycle distortion
-IDDRX1F output to fabric  up to 4.03 ns routed                                       15.968 / 5.968 ns
-========================  =========================  ==============================  =====================
+The delay is fixed at 116 taps (``DATA_DELAY_TAPS`` in ``adc_capture.sv``).
+The script reads the count back from ``DELAY.DEL_VALUE`` of every data I/O
+cell in the routed image. No datasheet on hand gives the delay of a tap, so it
+is assumed at 20 to 30 ps (25 ps within 20 %), with no delay at 0 taps. The
+data is then delayed by 2.32 to 3.48 ns.
 
-The short-hop capture misses hold by 2.1 ns. At 100 MHz a bit lasts 5 ns, and
-the data stays valid for 2.1 ns after the DCO edge, while the edge reaches
-the IDDRX1F up to 4.0 ns after it leaves the pin. The budget holds only for an
-insertion below 1.8 ns. It closes without a change of the shell if the ADC
-sends the DCO aligned with its data transitions (``adc_dco_phase`` 0). The
-script then gives 1.147 ns of setup and 0.285 ns of hold in the short-hop
-image. Otherwise each data input needs a delay matched to the clock insertion
-(a DELAYG cell per pair), or the DCO must clock the cells through an edge
-clock. Either is a change of the shell.
+The short-hop falling edge sets the count. Its hold needs a delay of at least
+4.0 + 0.5 + 0.215 - 2.5 = 2.215 ns (the largest insertion, the margins and
+the hold time, less half a bit), and its setup allows at most
+2.5 + 2.0 - 0.5 - 0.353 = 3.647 ns. 116 taps keep both for any tap delay from
+19.1 to 31.4 ps. The long-hop image has a 10 ns bit and passes with any delay
+up to 6.1 ns, so one shell serves both images.
+
+========================  ============================  ==============================  ==================
+Check                     FPGA side                     External side (assumed)         Slack long / short
+========================  ============================  ==============================  ==================
+Setup, rising edge        IDDRX1F setup 0.353 ns,       DCO centred, half a bit         2.767 / 0.267 ns
+                          insertion at least 2.0 ns,    (5.0 / 2.5 ns) less 0.3 ns
+                          delay up to 3.48 ns           ADC skew and 0.1 ns board skew
+Hold, rising edge         IDDRX1F hold 0.215 ns,        as above                        2.705 / 0.205 ns
+                          insertion up to 4.0 ns,
+                          delay at least 2.32 ns
+Setup, falling edge       as rising, less 0.1 ns        as above                        2.667 / 0.167 ns
+                          duty-cycle distortion
+Hold, falling edge        as rising, less 0.1 ns        as above                        2.605 / 0.105 ns
+                          duty-cycle distortion
+IDDRX1F output to fabric  up to 4.07 ns routed                                          15.968 / 5.927 ns
+========================  ============================  ==============================  ==================
+
+The count rests on the assumed clock insertion, which is a planning figure.
+A smaller insertion takes the same amount off the setup slack, and the
+short-hop setup holds only for an insertion of at least 1.83 ns at the
+slowest tap. nextpnr's preset for a centred input on a primary clock
+(``DEL_MODE`` ``SCLK_CENTERED``) is 39 taps, about 1 ns, which points to a
+smaller insertion than the one assumed. The count must therefore be worked
+out again from the datasheet before the board is built, and a new count needs
+a new bitstream. An ADC that aligns the DCO with its data transitions
+(``adc_dco_phase`` 0) needs no delay at all, and 116 taps would break its
+setup.
+
+The ``DEL_MODE`` presets are not used. nextpnr turns a preset into a fixed
+tap count, but Yosys passes the default ``DEL_VALUE`` of 0 along with it, and
+nextpnr takes that as an override. A DELAYG in ``SCLK_CENTERED`` mode is
+therefore built with 0 taps (``DELAY.DEL_VALUE 0000000`` in the configuration
+of a test build).
 
 RGMII transmit
 ~~~~~~~~~~~~~~
@@ -215,11 +238,12 @@ Command and write setup   CK 2.812 ns later (phi),     tIS 1.5 ns,              
                           output register 1.109 ns,
                           clock skew 0.3 ns
 Command and write hold    as above                     tIH 0.8 ns                  3.732 ns
-First write beat setup    enable at the pad up to      tIS 1.5 ns                  **-2.901** ns
-                          7.112 ns after its edge,
-                          CK at the pad 6.111 ns
-Enable on after a read    first enable 13 edges after  tHZ 5.4 ns after CK         14.441 ns
-                          the READ, at least 3.3 ns    edge 10
+First write beat setup    enable at the pad up to      tIS 1.5 ns                  0.664 ns
+                          7.112 ns after the edge
+                          one clock ahead, data as
+                          for every beat
+Enable on after a read    first enable 12 edges after  tHZ 5.4 ns after CK         6.859 ns
+                          the READ, at least 3.24 ns   edge 10
                           to the pad
 Enable off before a read  enable off 5 edges before    tLZ taken as 0              36.099 ns
                           the memory may drive
@@ -231,30 +255,30 @@ Read data hold            input hold 0.285 ns          tOH 2.7 ns,              
 ========================  ===========================  ==========================  =============
 
 The output enables of DQ are fabric registers followed by the inverter that
-nextpnr places before the T input. Over the eight release runs the slowest
-reaches its I/O cell 3.83 to 4.33 ns after the clock edge and the pad 6.62 to
-7.11 ns after it. The controller raises the enables at the edge that sends
-the WRITE command and the first beat, so that beat reaches DQ 2.4 to 2.9 ns
-too late for tIS. The first-beat row fails in every release run. The idle
-clock before a write covers the bus turnaround, not this setup.
+nextpnr places before the T input. Over the release runs and the short-hop
+run of the earlier enable, the slowest reaches the pad 6.62 to 7.11 ns after
+its clock edge, too late for the setup of a beat that leaves at the same
+edge. The controller therefore raises the enables in the IDLE cycle that
+accepts a write, one edge ahead of the WRITE command and its first beat
+(``enable_lead_edges`` in the budget table). The enables then reach the pad
+about 0.4 ns before that edge, and the first beat has the setup margin of
+every other beat. At be96989, which raised them with the first beat, it
+missed tIS by 2.4 to 2.9 ns.
 
-The I/O cell has a tristate register. nextpnr packs a register into it when
-the register carries ``syn_useioff``, drives the T input of the buffer
-directly, shares clock and reset with the other registers of the pin and
-serves that pin alone. Moving the enables there takes three steps:
+The earlier enable costs one clock of the read-to-write turnaround. A write
+accepted right after a read turns the enables on 12 edges after the READ
+(``read_to_enable_edges``), so the memory's release of DQ after edge 10 and
+the fastest enable keep 6.859 ns between them, against 14.441 ns with the
+enable at the WRITE. ``tb/unit_macsdram/tb_turnaround.sv`` reads the three
+edge counts from the budget table and checks them against the controller,
+with every write accepted as early as the controller allows after a read, and
+every read as early as it allows after a write.
 
-* keep one ``syn_useioff`` register per DQ pin that holds the inverted enable
-  and resets to 1, in its own kept process like the other pin registers,
-* drive DQ through an explicit ``BB`` buffer per pin with that register on T,
-  so that nextpnr inserts no inverter,
-* run ``make shell-placement`` and the release runs again, since 32 registers
-  and 32 LUTs leave the shell.
-
-With the enable 0.898 ns after its edge at the T input, the first beat would
-keep 0.53 ns of setup at the slow corner. This figure is worked out from the
-database and not from a routed run. Raising the enables one clock before the
-first beat is the other way, with the enables left in the fabric. It lowers
-the enable-on row from 14.441 ns to 6.941 ns. Both are changes of the shell.
+The I/O cell's tristate register would put the enable 0.9 ns after its edge,
+but nextpnr packs a ``syn_useioff`` register there only when it drives the T
+input of an explicit ``BB`` buffer, and in a pack-only test of that form the
+output data register of the same pin then failed to pack. The enables
+therefore stay in the fabric.
 
 Not covered
 ~~~~~~~~~~~
@@ -262,5 +286,9 @@ Not covered
 The database gives one buffer delay per I/O type, whatever the drive strength
 and slew rate, so the SLOW pins (MDC, MDIO) are timed as if they were FAST.
 Output switching noise, crosstalk and the loading of the board are not
-included. The ADC serial control pins, the PHY reset, ``host_irq_n``, the LEDs
-and the reset input are static or slow and have no budget.
+included. Neither nextpnr nor the database times the DELAYG cells, so the
+input delay rests on the assumed tap delay alone, and the clock network and
+the delay line are taken at opposite extremes, although both slow down
+together on a slow die. The ADC serial control pins, the PHY reset,
+``host_irq_n``, the LEDs and the reset input are static or slow and have no
+budget.

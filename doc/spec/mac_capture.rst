@@ -429,9 +429,15 @@ against the same figures.
 Every SDRAM output and every DQ input comes from a register in its I/O cell.
 The output enables of DQ are fabric registers, one per pin, because nextpnr
 inserts an inverter between an inferred tristate buffer and the pin, which
-keeps the enable register out of the I/O cell. The controller leaves at least
-one idle clock between the last read beat and the first driven write beat,
-so the longer enable path only moves the turn-on within that idle clock.
+keeps the enable register out of the I/O cell. That path reaches the pad up
+to about 7 ns after its clock edge, too late for the setup of a beat that
+leaves with the enable. The controller therefore turns the enables on in the
+IDLE cycle that accepts a write, one clock ahead of the WRITE command and its
+first beat, so the first beat keeps the setup margin of the others. A write
+accepted right after a read turns the enables on 12 clocks after the READ
+command. The memory drives its last beat up to clock 10 and must release DQ
+within tHZ after it. The external interface timing section gives both
+margins.
 
 Capture resets
 ^^^^^^^^^^^^^^

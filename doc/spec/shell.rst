@@ -128,6 +128,14 @@ Each ADC sends one complex sample per DCO cycle on 12 LVDS pairs. Pairs 0 to
 the DCO clock. Pair n of a channel carries bit 2n+1 of a sample to the rising
 DCO edge and bit 2n to the following falling edge.
 
+The ADC must place each DCO edge in the middle of its bit. The DCO reaches
+the IDDRX1F cells through the primary clock network, and the data pins have
+no such path, so every pair passes a DELAYG of 116 taps (about 2.9 ns) in its
+I/O cell first. The same delay serves the 5 ns bit of the short-hop image and
+the 10 ns bit of the long-hop image. The external interface timing section
+derives the value, and the simulation models pass the data through at once,
+because the testbenches leave out the clock network as well.
+
 =========  ============  =============
 Pair       Rising edge   Falling edge
 =========  ============  =============
@@ -164,10 +172,21 @@ The shift is arithmetic, so the rounding is half up as in the data path
 formats. ``gain_q`` is 16384 (1.0) and the other values 0 after reset, which
 passes the samples through unchanged. The four products of a word take four
 multipliers per chain. The output has three pipeline stages and stalls as a
-whole when ``chain_ready`` is low. New coefficients take effect on a word
-boundary a few core cycles after the write. A word that is inside the
-pipeline at that moment can be corrected with part of the old and part of the
-new values.
+whole when ``chain_ready`` is low.
+
+The coefficients change as a set. A write to an I/Q register only stores the
+value, and a write to ``IQ_COMMIT`` hands the stored values of the chains it
+names to the correction as one bundle, with one toggle through a two-flop
+synchronizer. The core side copies the whole bundle in one clock, and the
+first pipeline stage takes the multiplier coefficients together with the DC
+values, so every word is corrected with one set, old or new. The new set
+applies to every word that the correction takes from the FIFO from the fifth
+core clock edge after the bus clock edge of the commit. The bundle is held
+stable for the copy, because the copy ends within five core clocks (67 ns)
+and the next host transaction, which is the only thing that can change the
+bundle, starts at least 400 ns later. A reset of the bus domain loads the
+defaults into both the stored and the committed values, and a reset of the
+core or of a chain loads the committed values again.
 
 ADC clock monitor
 ~~~~~~~~~~~~~~~~~

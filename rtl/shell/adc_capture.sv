@@ -8,6 +8,14 @@ module adc_capture (
     output logic [47:0] word
 );
 
+    // Delay every pair by 116 taps (about 2.9 ns) to match the DCO's path
+    // through the primary clock network, which the data pins lack. The value
+    // is set in USER_DEFINED mode, because Yosys passes the default DEL_VALUE
+    // of 0 along, and nextpnr then lets it override the preset of any other
+    // DEL_MODE.
+    localparam int DATA_DELAY_TAPS = 116;
+
+    logic [11:0] delayed;
     logic [11:0] rise_bits, fall_bits;
     logic [11:0] sample_i, sample_q;
     logic [23:0] first_sample;
@@ -15,8 +23,12 @@ module adc_capture (
 
     // Capture both edges of every pair
     for (genvar n = 0; n < 12; n++) begin : pair
+        DELAYG #(.DEL_MODE("USER_DEFINED"), .DEL_VALUE(DATA_DELAY_TAPS)) delay (
+            .A(adc_data[n]), .Z(delayed[n])
+        );
+
         IDDRX1F ddr (
-            .D(adc_data[n]), .SCLK(adc_clk), .RST(1'b0),
+            .D(delayed[n]), .SCLK(adc_clk), .RST(1'b0),
             .Q0(rise_bits[n]), .Q1(fall_bits[n])
         );
     end

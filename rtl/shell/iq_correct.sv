@@ -18,6 +18,7 @@ module iq_correct
     logic [2:0]         valid;
     logic signed [12:0] diff_i [2], diff_q [2];
     logic signed [12:0] held_i [2];
+    logic signed [15:0] gain_q, phase_q;
     logic signed [28:0] gain_product [2], phase_product [2];
     logic [11:0]        out_i [2], out_q [2];
 
@@ -38,6 +39,15 @@ module iq_correct
 
     assign out_valid = valid[2];
 
+    // Take the multiplier coefficients with the DC values, so that every word
+    // sees one coefficient set even when the set changes under it
+    always_ff @(posedge clk) begin
+        if (advance) begin
+            gain_q  <= coeffs.gain_q;
+            phase_q <= coeffs.phase_q;
+        end
+    end
+
     for (genvar s = 0; s < 2; s++) begin : sample
         // Remove DC
         always_ff @(posedge clk) begin
@@ -50,8 +60,8 @@ module iq_correct
         // Multiply
         always_ff @(posedge clk) begin
             if (advance) begin
-                gain_product[s]  <= coeffs.gain_q * diff_q[s];
-                phase_product[s] <= coeffs.phase_q * diff_i[s];
+                gain_product[s]  <= gain_q * diff_q[s];
+                phase_product[s] <= phase_q * diff_i[s];
                 held_i[s]        <= diff_i[s];
             end
         end

@@ -200,6 +200,7 @@ module sdram_ctrl #(
                         burst_address <= request_address[10:0];
                         words_left    <= request_words;
                         beat          <= '0;
+                        drive         <= request_write;
                         state         <= request_write ? WRITE_BURST : READ_BURST;
                     end
                 end
@@ -271,8 +272,9 @@ module sdram_ctrl #(
     // otherwise merge equal registers into one that no I/O cell can hold.
     // The registers of a DQ pin share one reset, as the I/O cell requires.
     // The output enables stay in the fabric, since nextpnr puts an inverter
-    // between an inferred tristate and its pin. The idle clock before every
-    // write burst absorbs their longer delay.
+    // between an inferred tristate and its pin. They rise a clock ahead of
+    // the first write beat, so the pins already drive when the WRITE command
+    // and its data leave the I/O registers.
     // The pin registers take the reset at the next clock edge. An asynchronous
     // reset would move CKE and the command pins between memory clock edges and
     // break their setup time at the SDRAM.

@@ -107,6 +107,7 @@ module shell_regs
     localparam logic [7:0] REG_IQ1_DC_Q       = 8'h25;
     localparam logic [7:0] REG_IQ1_GAIN_Q     = 8'h26;
     localparam logic [7:0] REG_IQ1_PHASE_Q    = 8'h27;
+    localparam logic [7:0] REG_IQ_COMMIT      = 8'h28;
 
     typedef enum logic [1:0] {IDLE, WAIT, WAIT_READBACK, ANSWER} state_t;
 
@@ -135,6 +136,7 @@ module shell_regs
     logic [8:0]  led_control;
     logic [31:0] scratch;
     logic [4:0]  adc_control [2];
+    iq_coeffs_t  iq_written [2];
     logic [31:0] local_rdata;
     logic [4:0]  irq_status;
 
@@ -329,14 +331,14 @@ module shell_regs
             REG_MONITOR_STABLE: local_rdata = {12'd0, stable_cycles};
             REG_ADC0_CONTROL:   local_rdata = {23'd0, sdio_in_bus[0], 3'd0, adc_control[0]};
             REG_ADC1_CONTROL:   local_rdata = {23'd0, sdio_in_bus[1], 3'd0, adc_control[1]};
-            REG_IQ0_DC_I:       local_rdata = 32'(iq_coeffs[0].dc_i);
-            REG_IQ0_DC_Q:       local_rdata = 32'(iq_coeffs[0].dc_q);
-            REG_IQ0_GAIN_Q:     local_rdata = 32'(iq_coeffs[0].gain_q);
-            REG_IQ0_PHASE_Q:    local_rdata = 32'(iq_coeffs[0].phase_q);
-            REG_IQ1_DC_I:       local_rdata = 32'(iq_coeffs[1].dc_i);
-            REG_IQ1_DC_Q:       local_rdata = 32'(iq_coeffs[1].dc_q);
-            REG_IQ1_GAIN_Q:     local_rdata = 32'(iq_coeffs[1].gain_q);
-            REG_IQ1_PHASE_Q:    local_rdata = 32'(iq_coeffs[1].phase_q);
+            REG_IQ0_DC_I:       local_rdata = 32'(iq_written[0].dc_i);
+            REG_IQ0_DC_Q:       local_rdata = 32'(iq_written[0].dc_q);
+            REG_IQ0_GAIN_Q:     local_rdata = 32'(iq_written[0].gain_q);
+            REG_IQ0_PHASE_Q:    local_rdata = 32'(iq_written[0].phase_q);
+            REG_IQ1_DC_I:       local_rdata = 32'(iq_written[1].dc_i);
+            REG_IQ1_DC_Q:       local_rdata = 32'(iq_written[1].dc_q);
+            REG_IQ1_GAIN_Q:     local_rdata = 32'(iq_written[1].gain_q);
+            REG_IQ1_PHASE_Q:    local_rdata = 32'(iq_written[1].phase_q);
             default:            local_rdata = '0;
         endcase
     end
@@ -358,6 +360,8 @@ module shell_regs
             stable_cycles     <= 20'd1000;
             adc_control[0]    <= 5'b01000;
             adc_control[1]    <= 5'b01000;
+            iq_written[0]     <= IQ_COEFFS_DEFAULT;
+            iq_written[1]     <= IQ_COEFFS_DEFAULT;
             iq_coeffs[0]      <= IQ_COEFFS_DEFAULT;
             iq_coeffs[1]      <= IQ_COEFFS_DEFAULT;
             iq_update_toggle  <= 1'b0;
@@ -378,14 +382,23 @@ module shell_regs
                 REG_MONITOR_STABLE: stable_cycles  <= host_wdata[19:0];
                 REG_ADC0_CONTROL:   adc_control[0] <= host_wdata[4:0];
                 REG_ADC1_CONTROL:   adc_control[1] <= host_wdata[4:0];
-                REG_IQ0_DC_I:       begin iq_coeffs[0].dc_i    <= host_wdata[11:0]; iq_update_toggle <= !iq_update_toggle; end
-                REG_IQ0_DC_Q:       begin iq_coeffs[0].dc_q    <= host_wdata[11:0]; iq_update_toggle <= !iq_update_toggle; end
-                REG_IQ0_GAIN_Q:     begin iq_coeffs[0].gain_q  <= host_wdata[15:0]; iq_update_toggle <= !iq_update_toggle; end
-                REG_IQ0_PHASE_Q:    begin iq_coeffs[0].phase_q <= host_wdata[15:0]; iq_update_toggle <= !iq_update_toggle; end
-                REG_IQ1_DC_I:       begin iq_coeffs[1].dc_i    <= host_wdata[11:0]; iq_update_toggle <= !iq_update_toggle; end
-                REG_IQ1_DC_Q:       begin iq_coeffs[1].dc_q    <= host_wdata[11:0]; iq_update_toggle <= !iq_update_toggle; end
-                REG_IQ1_GAIN_Q:     begin iq_coeffs[1].gain_q  <= host_wdata[15:0]; iq_update_toggle <= !iq_update_toggle; end
-                REG_IQ1_PHASE_Q:    begin iq_coeffs[1].phase_q <= host_wdata[15:0]; iq_update_toggle <= !iq_update_toggle; end
+                REG_IQ0_DC_I:       iq_written[0].dc_i    <= host_wdata[11:0];
+                REG_IQ0_DC_Q:       iq_written[0].dc_q    <= host_wdata[11:0];
+                REG_IQ0_GAIN_Q:     iq_written[0].gain_q  <= host_wdata[15:0];
+                REG_IQ0_PHASE_Q:    iq_written[0].phase_q <= host_wdata[15:0];
+                REG_IQ1_DC_I:       iq_written[1].dc_i    <= host_wdata[11:0];
+                REG_IQ1_DC_Q:       iq_written[1].dc_q    <= host_wdata[11:0];
+                REG_IQ1_GAIN_Q:     iq_written[1].gain_q  <= host_wdata[15:0];
+                REG_IQ1_PHASE_Q:    iq_written[1].phase_q <= host_wdata[15:0];
+
+                // Hand the written sets over as one bundle. The core copies the
+                // bundle within five core clocks of the toggle, well before the
+                // next host transaction can change it.
+                REG_IQ_COMMIT: begin
+                    if (host_wdata[0]) iq_coeffs[0] <= iq_written[0];
+                    if (host_wdata[1]) iq_coeffs[1] <= iq_written[1];
+                    if (host_wdata[1:0] != 2'b00) iq_update_toggle <= !iq_update_toggle;
+                end
                 default: ;
             endcase
         end

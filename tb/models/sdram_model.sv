@@ -15,6 +15,9 @@ module sdram_model #(
     parameter real T_OH    = 2.7,
     parameter real T_IS    = 1.5,
     parameter real T_IH    = 0.8,
+    // Board round trip seen by read data, clock to pad and traces, which a
+    // bench with zero-delay pins needs to read at the controller's capture edge
+    parameter real T_RETURN = 0.0,
     parameter int  T_MRD   = 2,
     parameter int  INIT_REFRESHES = 2,
     parameter bit  STOP_ON_ERROR  = 1'b1
@@ -188,14 +191,30 @@ module sdram_model #(
         // Read data shown one clock ahead of the edge that samples it
         for (int i = 0; i < 15; i++) read_pipe[i] = read_pipe[i+1];
         read_pipe[15] = '0;
+        // Each beat keeps its own copy of the data and mask, because Verilator
+        // reads the right side of a delayed assignment only when it fires, and
+        // with the return delay that is after the next beat has replaced it.
         if (read_pipe[0].valid) begin
             logic [31:0] value;
             value = memory.exists(read_pipe[0].address) ? memory[read_pipe[0].address] : 'x;
-            drive_enable <= #(T_OH) ~dqm_previous;
-            drive_value  <= #(T_OH) 'x;
-            drive_value  <= #(T_AC) value;
+            fork
+                automatic logic [3:0]  enable = ~dqm_previous;
+                automatic logic [31:0] data   = value;
+                begin
+                    #(T_OH + T_RETURN);
+                    drive_enable = enable;
+                    drive_value  = 'x;
+                    #(T_AC - T_OH);
+                    drive_value  = data;
+                end
+            join_none
         end else if (|drive_enable) begin
-            drive_enable <= #(T_OH) '0;
+            fork
+                begin
+                    #(T_OH + T_RETURN);
+                    drive_enable = '0;
+                end
+            join_none
         end
         dqm_previous = dqm;
 

@@ -260,6 +260,7 @@ module shell_smoke_tb;
         read_expect("core register after the core reset", 16'h123, 1, 32'hA5A5_0001);
 
         qspi_write(16'h022, 32'h2000, 0);
+        qspi_write(16'h028, 32'h1, 0);
         #(2000);
         half_checks = 0;
         half_errors = 0;

@@ -18,7 +18,7 @@ SIM_FLAGS := --binary --timing -O2 -j 8 -Wno-fatal -Wno-lint -Wno-style -Wno-TIM
 check_result = grep -E '^$(1): [0-9]+ passed, 0 failed' $(BUILD)/sim/$(1).run.log > /dev/null || \
 	{ echo "$(1): no passing result line"; exit 1; }
 
-.PHONY: all lint test test_mac test_capture test_model_fault synth ooc clean
+.PHONY: all lint test test_mac test_capture test_turnaround test_model_fault synth ooc clean
 
 all: lint test
 	@echo "unit_macsdram: all checks passed"
@@ -32,7 +32,7 @@ lint:
 	verilator --lint-only -Wall -Wno-TIMESCALEMOD -Wno-BLKSEQ --timing \
 	    --top-module sdram_model $(MODEL)
 
-test: test_mac test_capture test_model_fault
+test: test_mac test_capture test_turnaround test_model_fault
 
 $(BUILD)/sim/mac/tb_mac: tb_mac.sv $(MAC_RTL) $(COMMON) $(ODDR)
 	@mkdir -p $(BUILD)/sim
@@ -55,6 +55,18 @@ test_capture: $(BUILD)/sim/capture/tb_capture
 	@echo "run: tb_capture"
 	$(BUILD)/sim/capture/tb_capture | tee $(BUILD)/sim/tb_capture.run.log
 	@$(call check_result,tb_capture)
+
+# The turnaround counts come from the interface budget table
+$(BUILD)/sim/turnaround/tb_turnaround: tb_turnaround.sv $(ROOT)/rtl/shell/sdram_ctrl.sv $(ODDR) $(MODEL)
+	@mkdir -p $(BUILD)/sim
+	@echo "build: tb_turnaround"
+	verilator $(SIM_FLAGS) --top-module tb_turnaround -Mdir $(BUILD)/sim/turnaround -o tb_turnaround \
+	    $(ODDR) $(ROOT)/rtl/shell/sdram_ctrl.sv $(MODEL) tb_turnaround.sv > $(BUILD)/sim/turnaround.log 2>&1 || (tail -20 $(BUILD)/sim/turnaround.log; false)
+
+test_turnaround: $(BUILD)/sim/turnaround/tb_turnaround
+	@echo "run: tb_turnaround"
+	$(BUILD)/sim/turnaround/tb_turnaround +budget=$(ROOT)/syn/io_budget.toml | tee $(BUILD)/sim/tb_turnaround.run.log
+	@$(call check_result,tb_turnaround)
 
 # The model must stop a controller that breaks tRCD
 $(BUILD)/sim/fault/tb_capture: tb_capture.sv $(CAP_RTL) $(COMMON) $(ODDR) $(MODEL)

@@ -121,3 +121,130 @@ nextpnr's report and are taken as zero. The SIOLOGIC cells of the SDRAM banks
 are timed with the database's IOLOGIC figures. `make release` itself was not
 run again. Its new loop was run on the eight release runs through a scratch
 makefile holding the same recipe lines.
+
+# Input delay on the ADC data and an earlier DQ enable
+
+Both misses above are fixed in the shell. Every ADC data pair now passes a
+DELAYG of 116 taps (`DEL_MODE` `USER_DEFINED`) in its I/O cell before the
+IDDRX1F, which moves the data by about as much as the DCO loses in the primary
+clock network. The SDRAM controller raises the DQ enables in the IDLE cycle
+that accepts a write, one clock ahead of the WRITE command and its first beat.
+The budget table gained the tap delay (assumed 20 to 30 ps) and the edge
+counts `read_to_enable_edges` 12 and `enable_lead_edges` 1, and the script
+reads the tap count of every data I/O cell from the routed netlist.
+
+## Run
+
+The short-hop image was built from a clone of b0f833a with both changes
+(`make synth-short`, 7 min 49 s). The controller change renamed LUTs of the
+shell, so the committed placement no longer fitted (20 cells of
+`shell.capture.controller` missing or added, none of the ADC chains), and
+`make shell-placement SEED=1` was run in the clone first. Its shell-only image
+met every clock (core 90.08, sdram 145.73, eth 177.43 MHz). Then
+`make pnr-short SEED=1` took 29 min with the regenerated placement file,
+which was not committed:
+
+```
+| core_clk | 75.00 | 86.69 | 11.54 | 1.80 | PASS |
+| eth_clk | 125.00 | 177.46 | 5.64 | 2.36 | PASS |
+| sdram_clk | 133.33 | 146.50 | 6.83 | 0.67 | PASS |
+Hold violations reported by nextpnr: 0.
+[crossings] passed, 26 crossings within their bounds
+```
+
+The routed netlist has no DELAYG cell left, and the 24 ADC data IOLOGIC cells
+carry `DELAY.DEL_VALUE` 116, which `image.config` holds as
+`IOLOGICx.DELAY.DEL_VALUE 1110100` 24 times. ecppack packed the bitstream.
+`scripts/report_io_timing.py --variant short --run build/flow/short/seed1`
+passed every budget:
+
+```
+| data input delay, DELAYG taps | 116 | routed, DELAY.DEL_VALUE of the I/O cells |
+| data input delay | 2.320 / 3.480 ns | routed taps times the assumed tap delay |
+| tap delay the budget allows | 19.1 to 31.4 ps | derived |
+| falling edge hold | 0.105 | PASS |
+| first write beat setup, enable included | 0.664 | PASS |
+| enable on after the memory releases DQ | 6.859 | PASS |
+[io-timing] passed
+```
+
+The eight release runs of be96989 were worked out again with the new table,
+on scratch copies of their `routed.json` whose ADC I/O cells were set to 116
+taps. All eight passed. The ADC setup and hold rows do not depend on the
+routing, and the SDRAM rows use the routed enable paths of those runs, which
+had the enable at the WRITE edge. No long-hop image with the changes was
+routed.
+
+| Budget, smallest over the runs | Before, be96989 | After |
+|---|---:|---:|
+| ADC rising edge hold, long / short | 0.385 / **-2.115** | 2.705 / 0.205 |
+| ADC falling edge hold, long / short | 0.285 / **-2.215** | 2.605 / 0.105 |
+| ADC rising edge setup, long / short | 6.247 / 3.747 | 2.767 / 0.267 |
+| ADC falling edge setup, long / short | 6.147 / 3.647 | 2.667 / 0.167 |
+| SDRAM first write beat setup | **-2.901** | 0.664 |
+| SDRAM enable on after the memory releases DQ | 14.441 | 6.859 |
+
+The shell smoke test passed in the clone (21 passed, 0 failed), the ADC ramps
+intact through the zero-delay DELAYG model. Of the top-level cases `clean_link`,
+`capture_readback` and `drifting_clocks`, all passed in the short-hop image
+(58 checks), and the first two in the long-hop image. There `capture_readback`
+first failed 3 of 24 checks (read-back words differ from the SDRAM model's array). It passed all
+24 on a copy of the tree taken 20 minutes later, both with these changes and
+with the controller and capture of b0f833a, so the failure did not come from
+them.
+
+## The choice of the delay
+
+nextpnr translates `DEL_MODE` into a fixed count (`SCLK_CENTERED` 39 taps),
+but a test build with `read_slang` and `synth_ecp5` gave a DELAYG in
+`SCLK_CENTERED` mode `DEL_VALUE` 0, because Yosys writes the default
+parameter into the netlist and nextpnr lets it override the preset. The
+configuration then held `DELAY.DEL_VALUE 0000000`, no delay at all. A
+`USER_DEFINED` count of 116 came out as `1110100`. The count follows from the
+short-hop falling edge, which needs 2.215 to 3.647 ns of delay with the
+assumed insertion of 2.0 to 4.0 ns.
+
+## Turnaround
+
+`tb/unit_macsdram/tb_turnaround.sv` drives the controller alone against the
+SDRAM model with the board delays of the capture test. It issues 40 reads,
+each followed by a write and that by the next read, each accepted as early
+as the controller allows, and checks the edge counts of the budget table at
+the I/O registers and the data read back:
+
+```
+tb_turnaround: budget .../syn/io_budget.toml, read to enable 12, enable lead 1, write to read 5 edges
+tb_turnaround: 328 words read back, shortest READ to enable 12 edges, shortest DQ release to read 5 edges, 41 write leads
+tb_turnaround: 1 passed, 0 failed
+```
+
+It failed on three bad inputs. With `read_to_enable_edges` 13 it reported
+`DQ enabled 12 edges after READ`. Without `enable_lead_edges` it stopped with
+`lacks a turnaround count`. With the controller of b0f833a it reported
+`DQ enabled 0 edges before WRITE` 41 times and a shortest turnaround of 13,
+42 errors in all. All benches of `tb/unit_macsdram` passed with the new one
+(`make -C tb/unit_macsdram`, three build jobs).
+
+The bench waits four clocks after `ready` before its first request. A request
+in the first cycle stopped the model with `tMRD`. The model refuses a command
+two clocks after the MODE command, while the controller issues one then and
+the controller section gives tMRD as 2 clocks.
+
+## The check fails on bad inputs
+
+- Short-hop seed 1 of be96989, which has no delay, with the new table: exit 1,
+  `FAIL ADC 0 capture: rising edge hold misses by 2.115 ns`, the falling edge
+  by 2.215 ns, and the same for ADC 1.
+- A copy of a routed netlist with `DELAY.DEL_VALUE` of `adc1_data[7]` set to
+  `DELAY0`: exit 1, `cannot parse DELAY.DEL_VALUE = 'DELAY0'`, and no ADC 1
+  budget.
+
+## Not checked
+
+The tap delay is assumed, and nextpnr does not time the delay element. The
+count depends on the assumed clock insertion, and the vendor's preset of
+about 1 ns for this case points to a smaller insertion, for which 116 taps
+would fail setup (below 1.83 ns). The long-hop image and the other three
+seeds were not routed with the changes, and `make release`, the netlist smoke
+test and the four-state run were not run. The QSPI host data setup of this run
+(1.268 ns) is lower than over the release runs (1.875 ns), from other routing.

@@ -215,3 +215,36 @@ regions and the 25 flops moved for the constant LUTs are placed by the
 file, not by their region. The core's status outputs reach the shell's
 synchronizers from LUTs, not flops. The I/O timing budgets were not
 recomputed, since the I/O cells did not move.
+
+## Regenerated placement after the shell changes of the tracker-redesign landing
+
+The shell changed in three places: the I/Q coefficient set now changes on a
+commit register, the SDRAM data output enable rises a clock ahead of the
+first write beat, and every ADC data pair passes a DELAYG of 116 taps before
+its IDDRX1F. The placement file was regenerated with `make shell-placement`.
+
+The first two attempts failed the region check of the extract step, each on
+one reset-synchronizer cell placed in row 43, one tile outside its region
+(host ends at row 42, the ADC regions start at row 44):
+
+```
+[floorplan] error: shell.resets.adc_reset[1].domain.arst_n_LUT4_D at X105/Y43/SLICED.K0 outside adc1   (seed 1)
+[floorplan] error: shell.resets.sync_running.stage_TRELLIS_FF_Q at X108/Y43/SLICEA.FF0 outside host    (seed 2, with the ADC delay)
+```
+
+The pre-place step now gives nextpnr each box one tile inside its edges,
+while the extract and compare steps still check the boxes of
+`constraints/shell_regions.csv`. With that, seed 2 and seed 1 both passed,
+and the committed file comes from seed 1. The shell-only image (stand-in
+core, short-hop constraints) then closes every clock with more margin than
+the previous file:
+
+| Clock | Previous file | Seed 1, inset regions |
+|---|---:|---:|
+| `eth_clk` | 125.2 MHz | 175.9 MHz |
+| `sdram_clk` | | 161.0 MHz |
+| `bus_clk` | | 99.8 MHz |
+| `adc0_dco` / `adc1_dco` | | 162.0 / 154.0 MHz |
+
+Not checked: whether the inset alone or the changed netlist removed the
+leak, since only these three runs were made.
