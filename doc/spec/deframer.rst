@@ -297,6 +297,17 @@ Short-hop   0.1 + 0.25 + 0.08 + 2 x 0.082 + 3 x 0.082 ms          0.84 ms
 Both are inside the 5 ms limit. A round that times out in LOCK costs at most
 1.85 ms (long-hop), so one retry still fits.
 
+When the chains are skewed by more than the alignment absorbs (see the
+alignment section), ``aligned`` never rises and every round ends with a
+time-out in ALIGN, one round per 1.01 ms (long-hop) or 0.75 ms (short-hop)
+with the defaults. The core counts the time-outs and the header pairs that
+could not be paired (see the core registers), and it admits no frame
+meanwhile. A skew that grows past the range while frames flow is seen at the
+next header as a chain disagreement. Entering FREEZE closes the open frame as
+aborted, so no frame decoded from the misaligned chains reaches RGMII. Once
+the skew is back inside the range, the next round aligns and locks without a
+host command.
+
 The TIMING time (the short-hop value in parentheses) gives the timing loops
 about 12,000 symbols in either image, because a timing loop can still slip a
 symbol 10,000 symbols after its restart. A slip after the alignment shows as

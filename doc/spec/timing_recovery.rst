@@ -87,8 +87,8 @@ Gardner detector compares each symbol k with its predecessor,
 
 ``e[k] = (on[k-1].re - on[k].re) * mid[k-1].re + (on[k-1].im - on[k].im) * mid[k-1].im``
 
-and e is zero for the first symbol after ``restart`` and while ``freeze`` is
-high. The PI loop filter keeps a 22-bit integrator in units of 2^-24 T/2
+and e is zero for the first symbol after ``restart`` and for a frozen symbol
+(see below). The PI loop filter keeps a 22-bit integrator in units of 2^-24 T/2
 samples per symbol:
 
 ``i[k] = sat22(i[k-1] + rshr(e[k], ki_shift))``, ``v[k] = sat22(i[k] + rshr(e[k], kp_shift))``
@@ -96,9 +96,18 @@ samples per symbol:
 The loop output of symbol k is applied exactly at symbol k + 16, and symbols 0
 to 15 after ``restart`` advance p by 2.0 alone. A symbol waits in the window
 until the output it needs is ready, so the output sequence depends only on the
-input samples and the gains. ``freeze`` is sampled when the detector output of
-a symbol reaches the loop filter, so its first and last frozen symbol are not
-fixed by the sample sequence.
+input samples and the gains.
+
+``freeze`` is sampled with every word that the unit takes, and the level
+travels with the word. A symbol is frozen when ``freeze`` was high in the
+clock in which the word that yields it was taken. Its detector output is
+zero, so the integrator holds and the loop output of the symbol equals the
+integrator. The frozen symbols are therefore fixed by the sample sequence and
+the clocks of the input handshake, and the model freezes the symbols of one
+``word`` call in the same way. Note that up to 16 words accepted before
+``freeze`` rises still update the loop, and they have left it within 256
+clocks. A word taken while ``freeze`` is high yields frozen symbols even if
+``freeze`` has fallen by the time they leave.
 
 Throughput and resources
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -199,6 +208,38 @@ Long-hop    no pair left in the previous clock and at most two left
 Short-hop   at most two pairs left in the previous three clocks
 ==========  =========================================================
 
+Skew between the chains
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The pairing is judged two clocks after the second hit, and the buffers are
+not trimmed meanwhile. A buffer that has grown above 256 symbols
+in that time is trimmed back by one symbol per clock. When one of the two
+frame starts has already left its buffer, ``unpaired`` is pulsed, that start
+is dropped, and the other one waits for the next hit of the first chain.
+
+The skew that the alignment absorbs follows from the window. When the later
+chain reports its hit, the earlier chain has produced the 48 symbols of the
+header, the skew, and the symbols of the hit latency (the symbol after the
+peak, 16 clocks in the correlator and 2 clocks of pairing, about 7 symbols
+long-hop and 13 short-hop). The frame start is still buffered while their sum
+stays below 256. The chains are therefore paired when they are at most 184
+symbols apart in either image (7.4 us long-hop, 3.7 us short-hop), which
+leaves at least 10 symbols for the phases of words and clocks, and never when
+they are 208 or more apart. In between, the outcome depends on the clock
+timing of the hits. With words at 108 % of the nominal rate, the timing unit
+testbench pairs the chains up to 198 symbols apart long-hop and 192
+short-hop.
+
+Beyond the range, the frame start of the earlier chain has always left its
+buffer, so every header pair ends with ``unpaired`` (up to two pulses per
+frame) and ``aligned`` never rises. The sequencer then times out in ALIGN
+and retries for as long as the skew lasts (see the acquisition sequencer),
+and the core counts every pulse. Outside that case, ``unpaired`` can pulse at
+most twice after a ``realign`` or ``restart`` that falls inside a header. A
+skew close to a whole frame (4,096 symbols) pairs the header of one frame
+with the header of the next, which the alignment cannot tell from a small
+skew. That case is not tested.
+
 Settings
 ~~~~~~~~
 
@@ -240,7 +281,11 @@ Class                      Call                                  Effect
 =========================  ====================================  ==============================================
 
 The gains, the threshold and ``freeze`` are members of ``timing.settings`` and
-``correlator``. Pacing only decides when a pair leaves, so the model has none.
+``correlator``, and ``freeze`` applies to the symbols of the next ``word``
+call. Every symbol carries the integrator after its own update
+(``frequency``), and ``ChainAlign`` counts the ``unpaired`` pulses in
+``unpaired_count``. Pacing only decides when a pair leaves, so the model has
+none.
 
 Ports
 ~~~~~
@@ -258,7 +303,8 @@ Port                  Width   Dir   Meaning
                                     (``chain_ready[j]``). Low during ``restart`` and reset
 ``restart``           1       in    one-cycle strobe. Clears the filter, the sample window, the
                                     NCO, the loop filter, the correlator and ``sym_count``
-``freeze``            1       in    level. The loop filter takes a zero detector output, so the
+``freeze``            1       in    level, sampled with each word taken. The symbols of a word
+                                    taken while it is high have a zero detector output, so the
                                     NCO keeps its last frequency and the integrator holds
 ``kp_shift``          5       in    proportional gain, 2^-kp_shift
 ``ki_shift``          5       in    integral gain, 2^-ki_shift
@@ -301,6 +347,8 @@ Port                  Width   Dir   Meaning
 ``aligned``           1       out   level, frame timing held
 ``disagree``          1       out   one-cycle strobe, the chains saw a header at different
                                     frame indices
+``unpaired``          1       out   one-cycle strobe, a header pair could not be paired
+                                    because one frame start had left its buffer
 ``hit_index``         2 x 12  out   frame index of the last header end seen by chain j
 ``overflow_count``    2 x 16  out   overflows of buffer j, saturating
 ``disagree_count``    16      out   ``disagree`` strobes, saturating

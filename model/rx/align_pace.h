@@ -26,12 +26,14 @@ public:
     int hit_index[2] = {0, 0};
     uint32_t overflow_count[2] = {0, 0};
     uint32_t disagree_count = 0;
+    uint32_t unpaired_count = 0;
 
     void reset() {
         flush();
         hit_index[0] = hit_index[1] = 0;
         overflow_count[0] = overflow_count[1] = 0;
         disagree_count = 0;
+        unpaired_count = 0;
     }
 
     // Drop frame timing and every buffered symbol (restart or realign).
@@ -114,6 +116,7 @@ private:
             skip[j] = int16_t(uint16_t(start_[j] - head_[j]));
             if (skip[j] < 0 || skip[j] >= int(buffer_[j].size())) {
                 pending_[j] = false;
+                saturating_increment(unpaired_count);
                 return;
             }
         }

@@ -48,17 +48,25 @@ void trm_chain_word(void* handle, int low, int high) {
     static_cast<Chain*>(handle)->word(in);
 }
 
-// on and mid packed {im, re}
-int trm_chain_symbol(void* handle, int* on, int* mid, int* count) {
+// on and mid packed {im, re}, frequency the loop integrator after the symbol
+int trm_chain_symbol_loop(void* handle, int* on, int* mid, int* count, int* frequency) {
     auto* chain = static_cast<Chain*>(handle);
     if (chain->symbols.empty()) return 0;
     const auto& s = chain->symbols.front();
     *on = pack(s.on);
     *mid = pack(s.mid);
     *count = s.count;
+    *frequency = int(s.frequency);
     chain->symbols.pop_front();
     return 1;
 }
+
+int trm_chain_symbol(void* handle, int* on, int* mid, int* count) {
+    int frequency;
+    return trm_chain_symbol_loop(handle, on, mid, count, &frequency);
+}
+
+void trm_chain_freeze(void* handle, int freeze) { static_cast<Chain*>(handle)->timing.settings.freeze = freeze != 0; }
 
 int trm_chain_hit(void* handle, int* count, int* metric) {
     auto* chain = static_cast<Chain*>(handle);
@@ -102,6 +110,8 @@ int trm_align_pop(void* handle, int* out) {
 }
 
 int trm_align_aligned(void* handle) { return static_cast<Align*>(handle)->aligned ? 1 : 0; }
+
+int trm_align_unpaired(void* handle) { return int(static_cast<Align*>(handle)->unpaired_count); }
 
 void* trm_monitor_create(int stream) {
     auto* monitor = new Monitor();

@@ -23,6 +23,7 @@ template <class N>
 struct TimingSymbol {
     Cpx<N> on, mid;
     uint16_t count = 0;
+    typename N::value frequency{};  // loop integrator after this symbol
 };
 
 template <class N>
@@ -126,6 +127,7 @@ private:
 
         integrator_ = N::sat(integrator_ + N::shr(error, settings.ki_shift), TR_LOOP_BITS);
         history_[slot] = N::sat(integrator_ + N::shr(error, settings.kp_shift), TR_LOOP_BITS);
+        symbol.frequency = integrator_;
 
         previous_ = symbol;
         ++issued_;

@@ -105,6 +105,13 @@ double Channel::tx_phase(int k, double t) const {
     return tx_phase_[k][n] + f * (tx_phase_[k][n + 1] - tx_phase_[k][n]) + 2 * M_PI * config_.carrier_hz[k] * t;
 }
 
+void Channel::add_fault(int chain, const ChainDelay &delay) {
+    delays_[chain].push_back(delay);
+    std::sort(delays_[chain].begin(), delays_[chain].end(),
+              [](const ChainDelay &a, const ChainDelay &b) { return a.at_ps < b.at_ps; });
+    longest_delay_ = std::max(longest_delay_, delay.symbols);
+}
+
 AdcSample Channel::next(int j) {
     Chain &c = chain_[j];
     const double ms = c.time_s * 1e3;
@@ -133,8 +140,11 @@ AdcSample Channel::next(int j) {
     c.rx_walk += std::sqrt(2 * M_PI * config_.linewidth_hz * dt) * c.rng.normal();
     const double rx_phase = c.rx_walk + 2 * M_PI * config_.carrier_hz[2 + j] * t;
 
-    // sum the shaped symbols of both streams around t
-    const double x = t / remote_period_;
+    // sum the shaped symbols of both streams around t, less the path delay of the chain
+    double delay = 0;
+    for (const auto &step : delays_[j])
+        if (t >= step.at_ps * 1e-12) delay = step.symbols;
+    const double x = t / remote_period_ - delay;
     const int64_t centre = int64_t(std::floor(x));
     extend_to(centre + SPAN + 1);
     cd acc = 0;
@@ -144,14 +154,14 @@ AdcSample Channel::next(int j) {
             if (m < base_) continue;
             shaped += symbols_[k][m - base_] * pulse(x - double(m));
         }
-        acc += h_[j][k] * std::polar(1.0, tx_phase(k, t) - rx_phase) * shaped;
+        acc += h_[j][k] * std::polar(1.0, tx_phase(k, t - delay * remote_period_) - rx_phase) * shaped;
     }
     const double sigma = std::sqrt(noise_variance_ / 2);
     acc += cd(sigma * c.rng.normal(), sigma * c.rng.normal());
 
-    // drop symbols that neither chain needs any more
+    // drop symbols that neither chain needs any more, with either delay
     const double slowest = std::min(chain_[0].time_s, chain_[1].time_s);
-    const int64_t keep = int64_t(std::floor(slowest / remote_period_)) - 2 * SPAN;
+    const int64_t keep = int64_t(std::floor(slowest / remote_period_ - longest_delay_)) - 2 * SPAN;
     while (base_ < keep && symbols_[0].size() > size_t(4 * SPAN)) {
         for (int k = 0; k < 2; ++k) {
             symbols_[k].pop_front();

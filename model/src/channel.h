@@ -19,6 +19,12 @@ struct LostCycles {
     int cycles;
 };
 
+// Path delay of one chain in remote symbols, from at_ps on
+struct ChainDelay {
+    int64_t at_ps;
+    double symbols;
+};
+
 struct ChannelConfig {
     bool short_hop = false;
     int matrix = 0;
@@ -48,6 +54,7 @@ public:
     AdcSample next(int chain);
     void add_fault(int chain, const ClockStop &stop) { stops_[chain].push_back(stop); }
     void add_fault(int chain, const LostCycles &lost) { lost_[chain].push_back(lost); }
+    void add_fault(int chain, const ChainDelay &delay);
 
     double symbol_period_s() const { return symbol_period_; }
     double sample_noise_variance() const { return noise_variance_; }
@@ -86,6 +93,8 @@ private:
     } chain_[2];
     std::vector<ClockStop> stops_[2];
     std::vector<LostCycles> lost_[2];
+    std::vector<ChainDelay> delays_[2];
+    double longest_delay_ = 0;
 
     std::vector<double> table_;
 };

@@ -22,9 +22,11 @@ module align_pace
     output logic             eq_frame_valid,
     output logic             aligned,
     output logic             disagree,
+    output logic             unpaired,
     output logic [1:0][11:0] hit_index,
     output logic [1:0][15:0] overflow_count,
-    output logic [15:0]      disagree_count
+    output logic [15:0]      disagree_count,
+    output logic [15:0]      unpaired_count
 );
 
     localparam int ADDRESS_BITS = 9;
@@ -45,7 +47,11 @@ module align_pace
     for (genvar j = 0; j < 2; j++) begin : chain
         assign overflow[j] = sym_valid[j] && aligned && occupancy[j] == (ADDRESS_BITS + 1)'(DEPTH);
         assign write[j] = sym_valid[j] && !overflow[j];
-        assign trim[j] = write[j] && !aligned && pending != 2'b11 && occupancy[j] == (ADDRESS_BITS + 1)'(WINDOW);
+        // Trimming pauses while a header pair is judged, so a buffer can end
+        // the pause a few symbols above the window. It is then trimmed by one
+        // symbol per clock, with or without a write, until it is back.
+        assign trim[j] = !aligned && pending != 2'b11 && (occupancy[j] > (ADDRESS_BITS + 1)'(WINDOW)
+                         || (write[j] && occupancy[j] == (ADDRESS_BITS + 1)'(WINDOW)));
 
         // Measure the skip one cycle ahead, with trimming held off meanwhile
         logic [15:0] distance;
@@ -95,8 +101,10 @@ module align_pace
             pending_start <= '0;
             base <= '0;
             armed <= 1'b0;
+            unpaired <= 1'b0;
         end else begin
             armed <= !flush && !aligned && pending == 2'b11 && !armed && hit_valid == 2'b00;
+            unpaired <= 1'b0;
             if (flush) begin
                 aligned <= 1'b0;
                 pending <= '0;
@@ -105,6 +113,8 @@ module align_pace
                 pending <= '0;
                 base <= pending_start;
             end else if (armed && pending == 2'b11) begin
+                // Drop a frame start that has left its buffer and report the pair
+                unpaired <= 1'b1;
                 if (!skip_ok[0])
                     pending[0] <= 1'b0;
                 else
@@ -142,6 +152,12 @@ module align_pace
             for (int j = 0; j < 2; j++)
                 if (hit_valid[j] && aligned && !flush) hit_index[j] <= 12'(hit_count[j] - base[j]);
         end
+
+    always_ff @(posedge clk or negedge rst_n)
+        if (!rst_n)
+            unpaired_count <= '0;
+        else if (unpaired && unpaired_count != 16'hFFFF)
+            unpaired_count <= unpaired_count + 16'd1;
 
     always_ff @(posedge clk or negedge rst_n)
         if (!rst_n)

@@ -65,6 +65,21 @@ module tr_chain #(
     always_ff @(posedge clk)
         if (filtered_valid) memory[write_pointer[3:0]] <= filtered;
 
+    // Keep the freeze level of every accepted word in a ring of its own. It
+    // is written at the input and read with the word, which is never more
+    // than DEPTH words later, so the tag needs no copy of the filter latency.
+    logic freeze_tag [DEPTH];
+    logic [3:0] accept_pointer;
+    logic buffered_freeze;
+
+    always_ff @(posedge clk)
+        if (accept) freeze_tag[accept_pointer] <= freeze;
+
+    always_ff @(posedge clk or negedge rst_n)
+        if (!rst_n) accept_pointer <= '0;
+        else if (restart) accept_pointer <= '0;
+        else if (accept) accept_pointer <= accept_pointer + 4'd1;
+
     assign stored = write_pointer != read_pointer;
     assign load = stored && (!buffer_valid || take);
 
@@ -87,7 +102,10 @@ module tr_chain #(
         end
 
     always_ff @(posedge clk)
-        if (load) buffered <= memory[read_pointer[3:0]];
+        if (load) begin
+            buffered <= memory[read_pointer[3:0]];
+            buffered_freeze <= freeze_tag[read_pointer[3:0]];
+        end
 
     tr_loop #(
         .SHORT_HOP(SHORT_HOP)
@@ -95,11 +113,11 @@ module tr_chain #(
         .clk,
         .rst_n,
         .clear(restart),
-        .freeze,
         .kp_shift,
         .ki_shift,
         .in_valid(buffer_valid),
         .in_samples(buffered),
+        .in_freeze(buffered_freeze),
         .in_take(take),
         .sym_valid(loop_valid),
         .sym_on,

@@ -6,11 +6,11 @@ module tr_loop #(
     input  logic             clk,
     input  logic             rst_n,
     input  logic             clear,
-    input  logic             freeze,
     input  logic [4:0]       kp_shift,
     input  logic [4:0]       ki_shift,
     input  logic             in_valid,
     input  logic [1:0][31:0] in_samples,
+    input  logic             in_freeze,
     output logic             in_take,
     output logic             sym_valid,
     output logic [31:0]      sym_on,
@@ -149,19 +149,30 @@ module tr_loop #(
 
     always_ff @(posedge clk) window <= window_shifted;
 
+    // Give each symbol the freeze tag of the newest word in its window
+    logic newest_freeze, issue_freeze;
+
+    assign issue_freeze = in_take ? in_freeze : newest_freeze;
+
+    always_ff @(posedge clk)
+        if (in_take) newest_freeze <= in_freeze;
+
     // Hold the five samples and mu of the issued symbol. They are picked
     // from the registered window a clock after the issue, so that neither
     // the take nor the issue decision reaches the sample multiplexers.
     logic [4:0][31:0] picked;
     logic [15:0] picked_mu, issued_mu;
     logic issued_low, issued_now, picked_valid, second_phase;
+    logic issued_freeze, picked_freeze;
 
     always_ff @(posedge clk) begin
         issued_low <= index == 4'd1;
         issued_mu <= position[23:8];
+        issued_freeze <= issue_freeze;
         if (issued_now) begin
             picked <= issued_low ? window[4:0] : window[5:1];
             picked_mu <= issued_mu;
+            picked_freeze <= issued_freeze;
         end
     end
 
@@ -211,8 +222,15 @@ module tr_loop #(
             lane_second <= {lane_second[INTERP_LATENCY-1:1], second_phase};
         end
 
+    logic [INTERP_LATENCY:1] lane_freeze;
+
+    always_ff @(posedge clk) lane_freeze <= {lane_freeze[INTERP_LATENCY-1:1], picked_freeze};
+
     // Assemble the symbol
     logic [31:0] on_hold;
+    logic sym_freeze;
+
+    always_ff @(posedge clk) sym_freeze <= lane_freeze[INTERP_LATENCY];
 
     always_ff @(posedge clk)
         if (lane_valid[INTERP_LATENCY] && !lane_second[INTERP_LATENCY]) on_hold <= lane_out[0];
@@ -243,6 +261,7 @@ module tr_loop #(
     logic signed [33:0] error;
     logic [4:1] detect_valid;
     logic detect_first [1:2];
+    logic detect_freeze [1:2];
 
     always_ff @(posedge clk) begin
         diff_re <= 17'($signed(previous_on[15:0])) - 17'($signed(sym_on[15:0]));
@@ -250,13 +269,15 @@ module tr_loop #(
         mid_re <= previous_mid[15:0];
         mid_im <= previous_mid[31:16];
         detect_first[1] <= !have_previous;
+        detect_freeze[1] <= sym_freeze;
 
         product_re <= diff_re * mid_re;
         product_im <= diff_im * mid_im;
         detect_first[2] <= detect_first[1];
+        detect_freeze[2] <= detect_freeze[1];
 
         // Hold the detector output until the next symbol, for the shared shifter
-        if (detect_valid[2] && (detect_first[2] || freeze))
+        if (detect_valid[2] && (detect_first[2] || detect_freeze[2]))
             error <= '0;
         else if (detect_valid[2])
             error <= 34'(product_re) + 34'(product_im);

@@ -15,13 +15,21 @@ module core_probe (
   input logic             pay_ready,
   input logic             cap_valid,
   input logic [43:0]      cap_record,
-  input logic [15:0]      status
+  input logic [15:0]      status,
+  input logic [1:0]       chain_freeze,
+  input logic [1:0][21:0] freq_offset
 );
   import tb_pkg::*;
 
   bit break_seen = 1'b0;
   bit offer_waiting = 1'b0;
   logic [16:0] offer_held;
+
+  // A frozen loop still takes the words accepted before the freeze, at most
+  // 16 per chain, which leave the loop well within this many clocks
+  localparam int FREEZE_SETTLE = 256;
+  int frozen_for[2] = '{0, 0};
+  logic [1:0][21:0] frozen_value;
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -59,6 +67,23 @@ module core_probe (
       offer_waiting <= pay_valid === 1'b1 && pay_ready !== 1'b1;
       offer_held <= {pay_pair, pay_data};
       if (cap_valid === 1'b1) capture_records.push_back(cap_record);
+
+      // Hold each frozen loop integrator once the words taken before the freeze are through
+      for (int j = 0; j < 2; j++) begin
+        if (chain_freeze[j] !== 1'b1) begin
+          frozen_for[j] = 0;
+        end else begin
+          if (frozen_for[j] == FREEZE_SETTLE) frozen_value[j] = freq_offset[j];
+          if (frozen_for[j] > FREEZE_SETTLE) begin
+            frozen_clocks_checked[j]++;
+            if (freq_offset[j] !== frozen_value[j]) begin
+              frozen_moves[j]++;
+              frozen_value[j] = freq_offset[j];
+            end
+          end
+          frozen_for[j]++;
+        end
+      end
 
     end
   end

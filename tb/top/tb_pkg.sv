@@ -96,6 +96,10 @@ package tb_pkg;
   bit core_locked = 1'b0;
   bit lock_seen = 1'b0;
   int lock_losses = 0;
+
+  // Timing-loop integrators while their loops are frozen
+  longint frozen_clocks_checked[2] = '{0, 0};
+  int frozen_moves[2] = '{0, 0};
   bit tb_ready = 1'b0;
 
   // Ethernet CRC-32, reflected

@@ -14,6 +14,7 @@ rtl="$core/rx_params_pkg.sv $core/mf_rrc.sv $core/tr_interp.sv $core/tr_loop.sv
 cflags="-O2 -std=c++17 -I$root/model/include -I$root/model/rx -I$root/tb/unit_timing"
 
 status=0
+logs=
 for variant in 0 1; do
     echo "== timing testbench, SHORT_HOP=$variant"
     rm -rf "$out/timing_$variant"
@@ -25,6 +26,16 @@ for variant in 0 1; do
         || { echo "build failed, see $out/build_timing_$variant.log"; exit 1; }
     "$out/timing_$variant/tb_timing" > "$out/timing_$variant.log" 2>&1 || status=1
     cat "$out/timing_$variant.log"
+    logs="$logs $out/timing_$variant.log"
+
+    # Chains skewed to the limit of the alignment and past it
+    for skew in 184 232; do
+        echo "== timing testbench, SHORT_HOP=$variant, chain skew $skew symbols"
+        "$out/timing_$variant/tb_timing" +skew=$skew +cycles=${SKEW_CYCLES:-40000} \
+            > "$out/timing_${variant}_skew$skew.log" 2>&1 || status=1
+        grep -v 'header hit' "$out/timing_${variant}_skew$skew.log"
+        logs="$logs $out/timing_${variant}_skew$skew.log"
+    done
 done
 
 echo "== monitor testbench"
@@ -44,9 +55,9 @@ g++ $cflags -o "$out/hdr_sweep" "$root/tb/unit_timing/hdr_sweep.cpp" > "$out/bui
 cat "$out/sweep.log"
 
 # Sum the closing lines, a missing one counts as a failure
-total=$(cat "$out/timing_0.log" "$out/timing_1.log" "$out/monitor.log" "$out/sweep.log" |
+total=$(cat $logs "$out/monitor.log" "$out/sweep.log" |
     awk '/^[0-9]+ passed, [0-9]+ failed$/ { p += $1; f += $3; n++ }
-         END { if (n != 4) f++; print p + 0, f + 0 }')
+         END { if (n != 8) f++; print p + 0, f + 0 }')
 set -- $total
 echo "timing units: $1 passed, $2 failed"
 [ "$2" = 0 ] || status=1

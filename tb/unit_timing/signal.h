@@ -32,6 +32,9 @@ public:
     // symbol period in units of ADC samples, per chain
     void set_offset(int chain, double ppm) { step_[chain] = 0.5 * (1.0 + ppm * 1e-6); }
 
+    // Delay a chain against the other by starting the other later in the stream
+    void set_delay(int chain, double symbols) { time_[1 - chain] += symbols; }
+
     // Next 12-bit sample of a chain.
     void sample(int chain, int& re, int& im) {
         const double t = time_[chain];
