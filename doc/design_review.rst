@@ -201,3 +201,78 @@ Found while writing the specification
      - major
      - The default taps are scaled to 505 RMS.
      - Top-level case ``top_order_long_no_phase_noise``
+
+Tracker redesign review
+-----------------------
+
+The fast stage and the delay-compensated path loop were reviewed from the
+requirements and their specification alone, before the RTL was finished. The
+cases were worked through with a symbol-level model of the specified
+arithmetic and with the bit-exact model.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - T1
+     - A carrier offset of 30 kHz at 256-QAM and 40 dB. The fast stage
+       cancelled every step of the path loop, the integrator's included, so
+       it lagged the offset by dc + 1 symbols of phase, and the compensated
+       step pulled back half of the integrator's own steps. The short-hop
+       image delivered 253 of 373 customer frames at 30 kHz and 1 at 50 kHz,
+       the long-hop image 96 of 231 at 20 kHz.
+     - critical
+     - The NCO advances by the integrator first and steps towards the
+       estimate extrapolated by D times the integrator. The fast stage takes
+       the path loop's proportional steps only.
+     - ``make model-test``: carrier ramp of the tracker unit and the 30 kHz
+       receiver cases of both images
+   * - T2
+     - The short-hop image needs 148 of the 156 multipliers, above the 140
+       that a 10 % reserve allows.
+     - major
+     - Accepted. The phase-noise study shows the need, and the reserve is
+       taken down to 8 multipliers. The budget table gives the figure.
+     - ``util-short`` of ``make test``
+   * - T3
+     - ``est_shift`` set the gain of the compensated path loop, so a host
+       write of 0 gave a gain of 1 and a 256-QAM symbol error rate of 0.47.
+     - minor
+     - The NCO takes its own fixed shift of 1. ``est_shift`` weights only the
+       refinement's estimate.
+     - Unit bench ``tb/unit_eqtrk`` against the model
+   * - T4
+     - The register map still described a proportional gain field and the
+       variant register did not report the fast stage's delay.
+     - minor
+     - ``TRACKER_LOOP[3:0]`` is unused and ``VARIANT`` reports dc.
+     - Top-level register sweep
+   * - T5
+     - The widths of the fast update were not given. An overloaded known
+       symbol together with a large path step needs 23 bits, and an update
+       sized like its 20-bit measurement wraps and turns the angle's sign.
+     - minor
+     - The update sums are exact (23 bits), and the angle sums 24 bits, in
+       both the model and the RTL.
+     - Unit bench ``tb/unit_eqtrk`` against the model
+   * - T6
+     - A hitless order change from 16-QAM to 32-QAM leaves the equalizer at
+       the old order's gain, 1.24 times too large for the new grid, so a
+       quarter of the in-phase levels are decided wrongly at any SNR. The
+       case predates the redesign.
+     - major, for the hitless order change only
+     - None yet. The hitless order change is not built, and the model has no
+       order change to test it with (known issues).
+     - Not covered
+   * - T7
+     - The decision row named the symbol count since the restart where the
+       frame index was meant, which would slice the header of every later
+       frame at the payload order.
+     - minor
+     - The decision row uses the frame index.
+     - Unit bench ``tb/unit_eqtrk`` and every top-level case

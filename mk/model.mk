@@ -37,7 +37,8 @@ params-check:
 
 model-test: params-check $(MODEL_BUILD)/model_test $(MODEL_BUILD)/rx_test
 	timeout 60 $(MODEL_BUILD)/model_test
-	timeout 120 $(MODEL_BUILD)/rx_test "clean" "four 300 Hz oscillators"
+	timeout 180 $(MODEL_BUILD)/rx_test "clean" "four 300 Hz oscillators" "short-hop, 30 kHz carrier offset" \
+		"long-hop, 30 kHz carrier offset"
 
 # The short-hop phase-noise case on its own, so a miss there leaves the others visible
 model-test-phase-short: $(MODEL_BUILD)/rx_test

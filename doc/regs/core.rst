@@ -13,7 +13,8 @@ Control and status
 Address  Name          Mode  Fields                                                   Reset
 =======  ============  ====  =======================================================  =========
 0x100    VARIANT       RO    [0] short-hop image, [15:8] tracker loop delay D,        variant
-                             [23:16] LMS delay D_LMS, in symbols
+                             [23:16] LMS delay D_LMS, [31:24] fast-stage delay dc,
+                             in symbols
 0x101    CONTROL       RW    [3:0] order k, [4] training forced on, [5] capture       0x42
                              enable, [6] acquisition sequencer enable
 0x102    COMMAND       WO    [0] restart acquisition, [1] clear the event counters,   
@@ -57,6 +58,7 @@ Bit    IRQ_FLAGS cause
 4      a header order differs from CONTROL
 5      payload dropped for lack of room
 6      the chains saw their headers at different indices
+7      the chains reported headers too far apart to be paired
 =====  =======================================================
 
 Loop settings
@@ -70,8 +72,8 @@ Address  Name          Mode  Fields                                             
 0x108    TIMING_LOOP   RW    [4:0] proportional shift, [12:8] integral shift,         0x00600E02
                              [23:16] header correlator threshold in 1/64 of the
                              window energy
-0x109    TRACKER_LOOP  RW    [3:0] proportional shift, [12:8] integral shift,         0x00010D04
-                             [18:16] phase estimate shift
+0x109    TRACKER_LOOP  RW    [3:0] unused (reads as written), [12:8] integral         0x00010D04
+                             shift, [18:16] phase estimate shift of the refinement
 0x10A    LMS_STEP      RW    [4:0] LMS step shift                                     0
 0x10B    FRAME_SYNC    RW    [5:0] sync word bit errors allowed in a good header,     0x0204
                              [12:8] low-confidence threshold in quarter steps
@@ -175,7 +177,8 @@ Address                    Contents
 0x127 + 8i                 histogram bin selected in MONITOR, 18 bit
 0x130                      frame index of the last header of chain 1 (27:16) and chain 0
 0x131                      symbols lost by the alignment buffer of chain 1 (31:16) and 0
-0x132                      chain disagreements counted by the alignment, 16 bit
+0x132                      header pairs that the alignment could not pair (31:16) and chain
+                           disagreements (15:0) counted by the alignment, 16 bit each
 0x133, 0x134               timing frequency offset of chain 0 and 1, 22 bit, sign-extended
 0x135                      correlation metric of the last header hit of chain 1 and 0
 0x136                      frame counter of stream 0

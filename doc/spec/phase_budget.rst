@@ -30,13 +30,24 @@ outputs are projected onto that subspace before use. With
 ``c = (u_00 - u_01 - u_10 + u_11) >>> 2``, subtract ``c`` from ``u_00`` and
 ``u_11`` and add it to ``u_01`` and ``u_10``.
 
-The update computed from symbol n is applied at symbol n + D, so
-``theta_ij(n + D) = theta_ij(n + D - 1) + (u_ij(n) >>> M)`` with the loop shift
-M of the table below. A first-order loop is used because a Wiener process
-has no mean drift, and a second-order loop would only add delay-induced
-overshoot. Its gain is bounded by the delay, because a first-order loop with
-delay D is stable only for ``mu < 2 sin(pi / (4 D + 2))`` (0.28 at D = 5, 0.17
-at D = 9).
+The update computed from symbol n is applied at symbol n + D. The path loop
+is a first-order loop with an integrator for a carrier offset, and it is
+delay-compensated: each update is taken against the newest phase that the
+loop has issued, with the updates still on their way to the rotator
+subtracted. It then acts as a loop without delay followed by a D-symbol
+prediction, which is stable for gains up to 2 instead of
+``2 sin(pi / (4 D + 2))`` (0.12 at D = 11), and it runs at 2^-1.
+
+A loop of D symbols still leaves the tentative decisions a phase that is D
+symbols old. The fast stage between the stream sum and the slicer removes
+most of that error with a loop of only dc symbols. Each stream's common phase
+carries 1.5 times the per-oscillator variance and the difference of the two
+receive oscillators 0.5 times, so the fast stage follows these three degrees
+of freedom and corrects each path by the small angle between its own phase
+and the phase the path loop applied. The path loop keeps its error against the
+uncorrected sum, and the fast stage follows the path loop's proportional
+steps, so the two loops never integrate the same error. The arithmetic is
+given in the equalizer and phase tracker section.
 
 The refinement forms ``z_ij(n) = theta_ij(n) + u_ij(n)`` and smooths it with
 two cascaded moving sums of 8 symbols, which is a triangle of 15 weights
@@ -55,21 +66,29 @@ Parameters
 =========================================  ==============  ==============
 Parameter                                  Long-hop        Short-hop
 =========================================  ==============  ==============
-Loop delay D (symbols)                     5               9
-Loop gain mu (data and pilots)             2^-2            2^-3
-Loop shift M applied to ``u``              2               3
+Path loop delay D (symbols)                6               11
+Path loop gain, delay-compensated          2^-1            2^-1
+Estimate weight ``est_shift``              1               1
 Phase detector shift                       15              15
+Fast-stage delay dc (symbols)              3               4
+Fast-stage gain, common phases             2^-1            2^-1
+Fast-stage gain, differential phase        2^-2            2^-2
+Fast-stage correction angle                8 bit, 2^-8     8 bit, 2^-8
+                                           rad             rad
 Smoother                                   8 + 8 sums      8 + 8 sums
 Refinement lag K (symbols)                 7               7
 Equalizer path filter                      4 taps, T/2     3 taps, T/2
-LMS delay D_LMS (symbols)                  7               12
+LMS delay D_LMS (symbols)                  8               13
 =========================================  ==============  ==============
 
-The loop gains above are those of the study. The working setting of the
-tracker is the reset value of ``TRACKER_LOOP`` (see the core registers),
-which gives a loop gain of 2^-3 in both images, because at 2^-2 decision
-errors at 1024-QAM pulled the long-hop loop off for a few hundred symbols in
-the assembled receiver.
+The gains are fixed in the RTL. Of ``TRACKER_LOOP`` (see the core
+registers), only the integrator shift ``ki`` and the refinement's estimate
+weight ``est_shift`` remain settable.
+
+The short-hop image needs 148 of the device's 156 multipliers with the fast
+stage (16 more than before), which takes the plan's reserve down to 8. The
+study shows the need, because without the fast stage the short-hop floor is
+about 400 times higher.
 
 The equalizer length is set by the multiplier budget of the plan. Three
 T/2-spaced taps on each of four paths cost 48 multipliers in the short-hop
@@ -162,13 +181,13 @@ variants, at about 8e-2 for 1024-QAM and 2.5e-3 for 256-QAM. The
 implementation loss section below gives the floors of the assembled
 receiver.
 
-Loop delay of the RTL
-~~~~~~~~~~~~~~~~~~~~~
+Loop delay of the first loop
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The tables above were taken at D = 4 and 8, the delays the design was sized
-with. D was then raised by one symbol in each image (5 and 9), so that the
-loop has the clocks it needs for timing closure (see the symbol timing
-rules). The same commands with ``--esn0 40:44:4`` give the refined BER below
+The tables above were taken at D = 4 and 8, the delays the first loop was
+sized with. D was then raised by one symbol in each image (5 and 9), so that
+the loop had the clocks it needed for timing closure. The fast stage adds two
+clocks to the path loop, which gives the present D = 6 and 11. The same commands with ``--esn0 40:44:4`` give the refined BER below
 at 44 dB, old and new delay on the same noise.
 
 =================================  ===========  ===========  ===========  ===========
@@ -219,6 +238,51 @@ work with independent 300 Hz oscillators on all four paths. At 256-QAM the
 same limit is ``(1 / 21.2)^2 / 10 = 2.2e-4 rad^2``, or ``D + 1/mu < 3``
 symbols at 50 MBd.
 
+Loop structures
+~~~~~~~~~~~~~~~
+
+The structures that act inside the loop were compared at the loop delays of
+the RTL before the redesign (D = 5 and 9), Es/N0 36 to 46 dB
+(``runs/phase-study.md``, section "Loop structures at D = 5 and 9"). "Fast
+stage" is the structure that was built, with the path loop compensated at
+2^-1. Refined BER at 46 dB:
+
+=============================================  ==============  ==============
+Structure                                      256-QAM, D = 9  1024-QAM, D = 5
+=============================================  ==============  ==============
+Baseline, gain 2^-3                            4.7e-3          1.2e-1
+Delayed ideal (``--genie``)                    9.7e-6          4.7e-3
+Known data (``--known``)                       1.0e-5          3.2e-4
+Compensated path loop, gain 2^-1               8.2e-4          1.0e-1
+Steady-state Kalman gains, compensated         1.8e-3          9.3e-2
+Fast stage, dc = 2                             2.1e-6          6.3e-2
+Fast stage, dc = 3                             8.6e-6          8.1e-2
+Fast stage, dc = 3, D = 11, 8-bit angles,      7.1e-6
+second pass on refined decisions
+Fast stage and blind phase search              9.3e-6          4.9e-2
+=============================================  ==============  ==============
+
+The fast stage beats the delayed-ideal and known-data bounds of the old loop,
+because its decisions see a phase that is dc symbols old instead of D. Its
+floor depends mainly on dc (1.9e-5 at dc = 4 short-hop). The built stage has
+dc = 4 (short-hop) and dc = 3 (long-hop), the fewest symbols that its 5-clock
+loop allows under the pacing rule, because a 4-clock loop did not reach
+75 MHz out of context. The least-squares smoother and the phase search gain nothing
+measurable on top of it, and a second pass gains about 25 % for about 28
+multipliers that the short-hop image does not have.
+
+No structure reaches 1e-6 in floating point at 300 Hz. For the fast stage a
+compensated first-order loop with gain g and delay dc leaves about
+``(dc - 1) q + (q + g^2 r) / (g (2 - g))`` per degree of freedom, with
+``r = 1 / (2 Es/N0)``. Short-hop at dc = 3 and 44 dB, the two common phases
+give 1.9e-4 rad^2 and the differential phase 8e-5, together 2.8e-4 rad^2,
+above the 2.2e-4 rad^2 at which 256-QAM tentative decisions stop being
+useful. The same structure crosses 1e-6 near 36 dB with 150 Hz oscillators.
+Long-hop, one symbol of the common phase alone is 1.1e-4 rad^2, twice the
+5e-5 that 1024-QAM decisions need, and even an exact phase one symbol old
+floors at 7.7e-5. A long-hop 1e-6 point needs oscillators of about 50 Hz or
+less (1.3e-6 at 46 dB with 30 Hz).
+
 Implementation loss
 ~~~~~~~~~~~~~~~~~~~
 
@@ -230,29 +294,46 @@ ends at 100 errors or at its bit budget. The loss is the difference in Es/N0
 at which the two curves cross a BER level, with log BER interpolated linearly
 between points.
 
+Both arithmetics run on the same seeds, point by point, so the ratio of their
+error counts can be read where the curves are too flat for a loss in dB.
+
 The target is a loss of at most 0.5 dB at 1e-6 with four 300 Hz oscillators.
 Neither receiver has a 1e-6 point at its top order with 300 Hz oscillators,
-so the target is not met. You can read the loss at the lowest BER that the
-floating-point receiver reaches robustly, which is taken as twice its floor,
-and without phase noise at 1e-6.
+so the target is not met. The loss is read instead at the lowest BER that the
+floating-point receiver reaches with at least 100 errors, and without phase
+noise at 1e-6.
 
-The figures below were measured with the tracker's loop updates projected
-exactly (the update of path 11 formed as ``u_01 + u_10 - u_00`` after the
-gain shifts). Without that, the rounding of the four shifted updates lets the
-projected-out phase combination drift, and the bit-exact receiver fails at
-every order.
+The stream sum is boxed to 17 bits ahead of the slicer. With the 16 bits of
+the first design the box clipped 0.7 % of the decision-directed 256-QAM
+symbols under 300 Hz phase noise, so the error lost its outward part on
+exactly the symbols with the largest phase error, and the bit-exact receiver
+made 1.26 to 1.49 times the errors of the floating-point one.
 
-==============================================  ==========  ==========  ==========
-Point                                           Float       Bit-exact   Loss
-==============================================  ==========  ==========  ==========
-Long-hop, 1024-QAM, no phase noise, 1e-6        39.42 dB    39.83 dB    0.41 dB
-Short-hop, 256-QAM, no phase noise, 1e-6        33.30 dB    33.32 dB    0.02 dB
-Short-hop, 256-QAM, 300 Hz, 7.5e-3              30.90 dB    33.15 dB    2.25 dB
-Long-hop, 1024-QAM, 300 Hz, floor 36 to 48 dB   1.3e-1      1.6e-1      none
-==============================================  ==========  ==========  ==========
+===============================================  ==========  ==========  ================
+Point                                            Float       Bit-exact   Loss
+===============================================  ==========  ==========  ================
+Long-hop, 1024-QAM, no phase noise, 1e-6         40.30 dB    40.63 dB    0.33 dB
+Short-hop, 256-QAM, no phase noise, 1e-6         33.91 dB    34.00 dB    0.09 dB
+Short-hop, 256-QAM, 300 Hz, 2.45e-5              42.86 dB    42.74 dB    -0.12 dB
+Short-hop, 256-QAM, 300 Hz, 44 and 48 dB         1.9e-5,     1.8e-5,     ratio 0.93 and
+                                                 1.2e-5      1.3e-5      1.09
+Long-hop, 1024-QAM, 300 Hz, 36 to 48 dB          1.0e-1 to   1.0e-1 to   ratio 1.003 to
+                                                 8.1e-2      8.1e-2      1.017
+===============================================  ==========  ==========  ================
 
-At 1024-QAM with 300 Hz oscillators both curves are flat from 36 to 48 dB,
-at about 1.3e-1 (floating point) and 1.6e-1 (bit-exact), so no loss in dB
-exists. The short-hop floor is about 3.7e-3 in both arithmetics at 40 dB.
-These figures were measured at D = 4 and 8 and have not been repeated at
-D = 5 and 9.
+The table comes from the default plan of ``make ber`` at dc = 3 and 4
+(``runs/ber.md``). The short-hop curves with 300 Hz oscillators are flat within a factor of 2
+from 40 to 48 dB, even at 1,000 errors per point, because the errors come in
+clusters, so a loss in dB at the floor is set by the spread of the points.
+At dc = 2 and 3, with at least 1,000 errors per point, the bit-exact
+receiver made 3,001 errors over 40 to 48 dB where the floating-point receiver
+made 2,883 (ratio 1.04). No single quantization,
+made exact on its own, moves the ratio by more than the spread between seed
+sets (``runs/ber.md``).
+
+Without phase noise the fast stage costs sensitivity. The long-hop
+floating-point receiver reaches 1e-6 at 40.30 dB against 39.28 dB without
+the fast stage, and the short-hop at 33.91 against 33.38 dB, because the
+gain of 2^-1 that the fast stage needs under phase noise lets its phase
+follow the noise of every symbol, which costs most at the outer 1024-QAM
+points.

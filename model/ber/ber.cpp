@@ -35,6 +35,7 @@ struct Point {
     uint64_t bits = 0, errors = 0, symbols = 0;
     uint64_t reacquisitions = 0, lock_losses = 0, crc_errors = 0, radio_frames = 0;
     int started = 0, finished = 0, unlocked = 0;
+    std::vector<uint64_t> run_bits, run_errors;
 };
 
 struct Options {
@@ -45,6 +46,7 @@ struct Options {
     double target_ber = 1e-6;
     std::string variant = "both";
     std::string plan = "full";
+    std::map<std::string, std::vector<double>> grids;
 };
 
 struct Chunk {
@@ -155,12 +157,20 @@ double crossing(const std::vector<const Point *> &points, double level, uint64_t
         const Point &p = *points[n], &q = *points[n + 1];
         if (!p.bits || !q.bits) continue;
         const double bp = double(p.errors) / double(p.bits), bq = double(q.errors) / double(q.bits);
-        if (bp >= level && bq < level && p.errors >= min_errors && q.errors > 0) {
+        if (bp >= level && bq <= level && bp > bq && p.errors >= min_errors && q.errors > 0) {
             const double t = (std::log10(bp) - std::log10(level)) / (std::log10(bp) - std::log10(bq));
             return p.es_n0_db + t * (q.es_n0_db - p.es_n0_db);
         }
     }
     return NAN;
+}
+
+// Seed of one run. It leaves out the arithmetic, so run n of the bit-exact and of the
+// floating-point receiver at one point sees the same ADC samples.
+uint64_t run_seed(const Curve &curve, double es_n0_db, int run) {
+    const uint64_t key = uint64_t(curve.short_hop) * 4096 + uint64_t(std::lround(curve.linewidth_hz)) * 8 +
+                         uint64_t(std::lround(es_n0_db * 10)) * 1000003;
+    return key * 7919 + uint64_t(run) + 1;
 }
 
 std::vector<double> grid(double first, double last, double step) {
@@ -169,9 +179,16 @@ std::vector<double> grid(double first, double last, double step) {
     return values;
 }
 
+bool parse_grid(const char *text, std::vector<double> &values) {
+    double first, last, step;
+    if (std::sscanf(text, "%lf:%lf:%lf", &first, &last, &step) != 3 || step <= 0 || last < first) return false;
+    values = grid(first, last, step);
+    return true;
+}
+
 void usage() {
     std::printf("usage: ber [--threads N] [--min-errors N] [--max-bits X] [--frames N] [--variant long|short|both]\n"
-                "           [--plan full|quick]\n");
+                "           [--plan full|quick] [--clean-long|--clean-short|--noisy-long|--noisy-short FIRST:LAST:STEP]\n");
 }
 
 }  // namespace
@@ -188,7 +205,13 @@ int main(int argc, char **argv) {
         else if (arg == "--frames" && value) opt.chunk_frames = std::atoi(argv[++n]);
         else if (arg == "--variant" && value) opt.variant = argv[++n];
         else if (arg == "--plan" && value) opt.plan = argv[++n];
-        else {
+        else if ((arg == "--clean-long" || arg == "--clean-short" || arg == "--noisy-long" || arg == "--noisy-short") &&
+                 value) {
+            if (!parse_grid(argv[++n], opt.grids[arg.substr(2)])) {
+                usage();
+                return 2;
+            }
+        } else {
             usage();
             return 2;
         }
@@ -209,10 +232,13 @@ int main(int argc, char **argv) {
         if (opt.variant == "long" && short_hop) continue;
         if (opt.variant == "short" && !short_hop) continue;
         const int order = short_hop ? 8 : 10;
-        const std::vector<double> clean = quick ? grid(short_hop ? 34 : 42, short_hop ? 34 : 42, 1)
-                                                : (short_hop ? grid(31, 35, 1) : grid(37, 41, 1));
-        const std::vector<double> noisy = quick ? grid(short_hop ? 36 : 44, short_hop ? 36 : 44, 1)
-                                                : (short_hop ? grid(28, 44, 4) : grid(36, 48, 4));
+        std::vector<double> clean = quick ? grid(short_hop ? 34 : 42, short_hop ? 34 : 42, 1)
+                                          : (short_hop ? grid(31, 35, 1) : grid(37, 42, 1));
+        std::vector<double> noisy = quick ? grid(short_hop ? 36 : 44, short_hop ? 36 : 44, 1)
+                                          : (short_hop ? grid(32, 48, 4) : grid(36, 48, 4));
+        const std::string name = short_hop ? "short" : "long";
+        if (opt.grids.count("clean-" + name)) clean = opt.grids["clean-" + name];
+        if (opt.grids.count("noisy-" + name)) noisy = opt.grids["noisy-" + name];
         for (int floating = 0; floating < 2; ++floating) {
             curves.push_back({short_hop, order, 0, floating != 0, clean});
             curves.push_back({short_hop, order, 300, floating != 0, noisy});
@@ -266,13 +292,14 @@ int main(int argc, char **argv) {
     for (int t = 0; t < opt.threads; ++t) {
         workers.emplace_back([&]() {
             for (;;) {
-                int index;
+                int index, run;
                 uint64_t seed;
                 {
                     std::lock_guard<std::mutex> guard(lock);
                     index = pick();
                     if (index < 0) return;
-                    seed = uint64_t(index) * 1000003 + uint64_t(points[index].started++) + 1;
+                    run = points[index].started++;
+                    seed = run_seed(curves[points[index].curve], points[index].es_n0_db, run);
                 }
                 const Point snapshot = points[index];
                 const Curve &curve = curves[snapshot.curve];
@@ -288,6 +315,12 @@ int main(int argc, char **argv) {
                 p.crc_errors += c.counters.crc_errors;
                 p.radio_frames += c.counters.radio_frames;
                 p.unlocked += c.locked ? 0 : 1;
+                if (int(p.run_bits.size()) <= run) {
+                    p.run_bits.resize(run + 1, 0);
+                    p.run_errors.resize(run + 1, 0);
+                }
+                p.run_bits[run] = c.bits;
+                p.run_errors[run] = c.errors;
                 ++p.finished;
                 const double seconds = std::chrono::duration<double>(std::chrono::steady_clock::now() - start).count();
                 std::printf("ber: [%6.0f s] run %d of %s %s %.0f Hz %.1f dB: %llu errors in %.3e bits so far\n",
@@ -324,6 +357,29 @@ int main(int argc, char **argv) {
                     double(p.bits), (unsigned long long)p.reacquisitions, p.unlocked);
     }
 
+    // Error ratio of the two arithmetics over the runs that both made on the same samples
+    std::printf("\nber: paired runs, bit-exact errors over floating-point errors\n");
+    std::printf("variant  linewidth  Es/N0  runs  fixed errors  float errors  ratio\n");
+    for (const Point &p : points) {
+        const Curve &c = curves[p.curve];
+        if (c.floating || !p.started) continue;
+        for (const Point &q : points) {
+            const Curve &d = curves[q.curve];
+            if (!d.floating || d.short_hop != c.short_hop || d.linewidth_hz != c.linewidth_hz ||
+                q.es_n0_db != p.es_n0_db)
+                continue;
+            const size_t runs = std::min(p.run_bits.size(), q.run_bits.size());
+            uint64_t ef = 0, eq = 0;
+            for (size_t r = 0; r < runs; ++r) {
+                ef += p.run_errors[r];
+                eq += q.run_errors[r];
+            }
+            std::printf("%-7s  %6.0f Hz  %5.1f  %4zu  %12llu  %12llu  %s\n", c.short_hop ? "short" : "long",
+                        c.linewidth_hz, p.es_n0_db, runs, (unsigned long long)ef, (unsigned long long)eq,
+                        eq ? std::to_string(double(ef) / double(eq)).substr(0, 5).c_str() : "-");
+        }
+    }
+
     // Losses at the target, and at the lowest level the floating-point receiver reaches
     bool target_met = true;
     std::printf("\nber: implementation loss\n");
@@ -358,20 +414,22 @@ int main(int argc, char **argv) {
             if (fixed.linewidth_hz == 300) target_met = false;
         }
 
-        // Use twice the floor, where the floating-point curve still falls
-        const double level = 2 * floor;
-        if (floor < 1 && std::isnan(at_target_float)) {
+        // Read the loss at the lowest floating-point BER and at twice it
+        for (const double scale : {1.0, 2.0}) {
+            const double level = scale * floor;
+            if (!(floor < 1) || !std::isnan(at_target_float)) break;
+            const char *what = scale == 1.0 ? "the floating-point floor" : "twice the floating-point floor";
             const double lf = crossing(pq, level, opt.min_errors), lx = crossing(pf, level, opt.min_errors);
             if (std::isnan(lf))
-                std::printf("ber: %s, %.0f Hz: no crossing of %.2e on the floating-point curve\n", name,
-                            fixed.linewidth_hz, level);
+                std::printf("ber: %s, %.0f Hz: no crossing of %.2e (%s) on the floating-point curve\n", name,
+                            fixed.linewidth_hz, level, what);
             else if (std::isnan(lx))
-                std::printf("ber: %s, %.0f Hz: at %.2e, float %.2f dB, the bit-exact receiver never reaches it\n",
-                            name, fixed.linewidth_hz, level, lf);
+                std::printf("ber: %s, %.0f Hz: at %.2e (%s), float %.2f dB, the bit-exact receiver never "
+                            "reaches it\n",
+                            name, fixed.linewidth_hz, level, what, lf);
             else
-                std::printf("ber: %s, %.0f Hz: at %.2e (twice the floating-point floor), float %.2f dB, "
-                            "fixed %.2f dB, loss %.2f dB\n",
-                            name, fixed.linewidth_hz, level, lf, lx, lx - lf);
+                std::printf("ber: %s, %.0f Hz: at %.2e (%s), float %.2f dB, fixed %.2f dB, loss %.2f dB\n", name,
+                            fixed.linewidth_hz, level, what, lf, lx, lx - lf);
         }
     }
     const double seconds = std::chrono::duration<double>(std::chrono::steady_clock::now() - start).count();

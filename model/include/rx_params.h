@@ -91,14 +91,14 @@ constexpr int MF_COEF[33] = {
 };
 
 // loop delays in symbols
-constexpr int TRACK_DELAY_LONG = 5;
-constexpr int TRACK_DELAY_SHORT = 9;
-constexpr int LMS_DELAY_LONG = 7;
-constexpr int LMS_DELAY_SHORT = 12;
+constexpr int TRACK_DELAY_LONG = 6;
+constexpr int TRACK_DELAY_SHORT = 11;
+constexpr int FAST_DELAY_LONG = 3;
+constexpr int FAST_DELAY_SHORT = 4;
+constexpr int LMS_DELAY_LONG = 8;
+constexpr int LMS_DELAY_SHORT = 13;
 
 // tracker and refinement
-constexpr int LOOP_SHIFT_LONG = 2;
-constexpr int LOOP_SHIFT_SHORT = 3;
 constexpr int DETECTOR_SHIFT = 15;
 constexpr int SMOOTHER_SUM_1 = 8;
 constexpr int SMOOTHER_SUM_2 = 8;

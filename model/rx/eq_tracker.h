@@ -42,7 +42,7 @@ public:
 
     EqTracker(bool short_hop, int smooth_log2 = smoother_log2())
         : filter_(short_hop ? 3 : 4, short_hop ? LMS_DELAY_SHORT : LMS_DELAY_LONG),
-          loop_(short_hop ? TRACK_DELAY_SHORT : TRACK_DELAY_LONG),
+          loop_(short_hop ? TRACK_DELAY_SHORT : TRACK_DELAY_LONG, short_hop ? FAST_DELAY_SHORT : FAST_DELAY_LONG),
           refine_(smooth_log2) {}
 
     void set_init_tap(int path, int tap, V re, V im) { filter_.set_init_tap(path, tap, re, im); }

@@ -66,6 +66,7 @@ long long eqtrk_loop_point(int stream) { return (long long)pack36(instance->last
 int eqtrk_loop_bits(int stream) { return int(instance->last.loop.bits[stream]); }
 int eqtrk_loop_phase(int path) { return int(instance->last.loop.phase[path]); }
 int eqtrk_loop_detector(int path) { return int(instance->last.loop.detector[path]); }
+int eqtrk_loop_angle(int path) { return int(instance->last.loop.angle[path]); }
 int eqtrk_loop_update() { return instance->last.loop.update ? 1 : 0; }
 
 // Refined output of the last step, if it produced one

@@ -6,6 +6,7 @@
 
 #include "num.h"
 #include "qam_slice.h"
+#include "trk_fast.h"
 #include "trk_sincos.h"
 
 namespace trm {
@@ -22,6 +23,7 @@ struct SymbolTag {
     unsigned ref_bits = 0;  // stream i at bits 2i+1 (in-phase), 2i (quadrature)
 };
 
+// kp is kept for the register layout and has no effect on the compensated loop
 struct LoopGains {
     int kp = 4, ki = 10, est_shift = 0;
 };
@@ -33,6 +35,7 @@ struct LoopOutput {
     std::array<typename N::value, 4> phase{};      // phase used for the symbol, 16 bits
     std::array<typename N::value, 4> estimate{};   // phase estimate, 24 bits
     std::array<typename N::value, 4> detector{};   // detector output, 16-bit phase units
+    std::array<typename N::value, 4> angle{};      // fast-stage correction angle, 2^-8 rad
     bool update = false;
     unsigned signs = 0;
 };
@@ -45,15 +48,17 @@ public:
     static constexpr int PD_SHIFT = 6;
     static constexpr int MONITOR_SHIFT = 9;
 
-    explicit TrkLoop(int delay) : delay_(delay) { restart(); }
+    TrkLoop(int delay, int fast_delay) : delay_(delay), fast_(fast_delay) { restart(); }
 
     void restart() {
         queue_.assign(delay_, {});
+        steps_.assign(delay_, std::array<V, 4>{});
         for (auto& slot : queue_)
             for (auto& e : slot) e = phase_entry<N>(0, TURN_BITS);
         theta_.fill(0);
         integ_.fill(0);
         count_ = 0;
+        fast_.restart();
     }
 
     LoopOutput<N> step(const std::array<Cpx<N>, 4>& p, const SymbolTag& tag, const LoopGains& gains) {
@@ -62,23 +67,37 @@ public:
         count_ = (count_ + 1) % delay_;
         const auto& entry = queue_[slot];
 
-        // Rotate and sum per stream
+        // Rotate by the path loop phase
         std::array<Cpx<N>, 4> r, r_pd;
         for (int path = 0; path < 4; path++) {
             r[path] = rotate<N>(p[path], entry[path], TURN_BITS);
             r_pd[path] = {N::sat(r[path].re, 18), N::sat(r[path].im, 18)};
         }
 
-        // Decide and form the error
+        // Correct each stream by the fast-stage angles of its paths
+        const std::array<V, 4>& angle = fast_.angles();
+        out.angle = angle;
+        std::array<Cpx<N>, 2> raw, braw, dif, corrected;
+        for (int i = 0; i < 2; i++) {
+            const Cpx<N>& r0 = r[2 * i];
+            const Cpx<N>& r1 = r[2 * i + 1];
+            const Cpx<N> sum = {r0.re + r1.re, r0.im + r1.im};
+            raw[i] = {N::sat(sum.re, 18), N::sat(sum.im, 18)};
+            braw[i] = {N::sat(sum.re, 17), N::sat(sum.im, 17)};
+            dif[i] = {N::sat(r0.re - r1.re, 18), N::sat(r0.im - r1.im, 18)};
+            const V t_re = angle[2 * i] * r_pd[2 * i].re + angle[2 * i + 1] * r_pd[2 * i + 1].re;
+            const V t_im = angle[2 * i] * r_pd[2 * i].im + angle[2 * i + 1] * r_pd[2 * i + 1].im;
+            corrected[i] = {N::floor_shr(sum.re * 256 - t_im, 8), N::floor_shr(sum.im * 256 + t_re, 8)};
+        }
+
+        // Decide on the corrected sum, and form its error and the error of the raw sum
         const int order = (tag.header || tag.known) ? 2 : tag.order;
         const int k = QamSlice<N>::clamp_order(order);
         const int step = 15 - (k + 1) / 2;
-        std::array<Cpx<N>, 2> e_masked;
+        std::array<Cpx<N>, 2> e_masked, f_masked;
         for (int i = 0; i < 2; i++) {
-            const V sum_re = r[2 * i].re + r[2 * i + 1].re;
-            const V sum_im = r[2 * i].im + r[2 * i + 1].im;
-            out.y[i] = {N::sat(sum_re, 18), N::sat(sum_im, 18)};
-            const Cpx<N> boxed = {N::sat(sum_re, 16), N::sat(sum_im, 16)};
+            out.y[i] = {N::sat(corrected[i].re, 18), N::sat(corrected[i].im, 18)};
+            const Cpx<N> boxed = {N::sat(corrected[i].re, 17), N::sat(corrected[i].im, 17)};
             const auto d = QamSlice<N>::slice(boxed.re, boxed.im, order);
             out.point[i] = d.point;
             out.bits[i] = d.bits;
@@ -89,52 +108,80 @@ public:
             }
             out.error[i] = {ref.re - boxed.re, ref.im - boxed.im};
             e_masked[i] = tag.update ? out.error[i] : Cpx<N>{};
+            f_masked[i] = tag.update ? Cpx<N>{ref.re - braw[i].re, ref.im - braw[i].im} : Cpx<N>{};
         }
 
-        // Phase detector per path and the rotated error signs for the LMS
+        // Phase detector per path on the raw error, and the rotated error signs for the LMS
         out.update = tag.update;
         out.signs = 0;
         std::array<V, 4> q{};
         for (int path = 0; path < 4; path++) {
             const int i = path >> 1;
-            const V pd = e_masked[i].im * r_pd[path].re - e_masked[i].re * r_pd[path].im;
+            const V pd = f_masked[i].im * r_pd[path].re - f_masked[i].re * r_pd[path].im;
             q[path] = N::floor_shr(pd, PD_SHIFT);
             out.detector[path] = N::sat(N::floor_shr(q[path], MONITOR_SHIFT), 16);
             out.signs |= error_signs(out.error[i], step, entry[path]) << (2 * path);
         }
 
-        // Project onto the three degrees of freedom of four oscillators
-        const V c = N::floor_shr(q[0] - q[1] - q[2] + q[3], 2);
-        const std::array<V, 4> v = {q[0] - c, q[1] + c, q[2] + c, q[3] - c};
-
-        // Loop filter and NCO, the result is used D symbols later
-        // Form path 11 from the other three, so rounding never moves the
-        // combination that the projection removed
-        std::array<V, 4> u_p{}, u_i{};
-        for (int path = 0; path < 3; path++) {
-            u_p[path] = N::sat(N::floor_shr(v[path], gains.kp), 24);
-            u_i[path] = N::sat(N::floor_shr(v[path], gains.ki), 24);
+        // Update the fast stage against the proportional steps of the path loop up to symbol n + dc
+        const int dc = fast_.delay();
+        const auto sums_last = step_sums(steps_[(slot + dc) % delay_]);
+        std::array<V, FAST_DOF> sums_flight{};
+        for (int k = 1; k < dc; k++) {
+            const auto sums = step_sums(steps_[(slot + k) % delay_]);
+            for (int x = 0; x < FAST_DOF; x++) sums_flight[x] += sums[x];
         }
-        u_p[3] = N::sat(u_p[1] + u_p[2] - u_p[0], 24);
-        u_i[3] = N::sat(u_i[1] + u_i[2] - u_i[0], 24);
+        typename TrkFast<N>::Triple step_last, step_flight;
+        for (int x = 0; x < FAST_DOF; x++) {
+            const int w = x < 2 ? 14 : 15;
+            step_last[x] = N::floor_shr(N::wrap(sums_last[x], TURN_BITS) * 201, w);
+            step_flight[x] = N::floor_shr(N::wrap(sums_flight[x], TURN_BITS) * 201, w);
+        }
+        fast_.update(TrkFast<N>::measure(e_masked, raw, dif), tag.update, step_last, step_flight);
 
+        // Project onto the three degrees of freedom of four oscillators
+        const V excess = N::floor_shr(q[0] - q[1] - q[2] + q[3], 2);
+        const std::array<V, 4> v = {q[0] - excess, q[1] + excess, q[2] + excess, q[3] - excess};
+
+        // Form the estimates of the refinement and of the NCO
+        std::array<V, 4> target{};
         for (int path = 0; path < 4; path++) {
-            const V u_e = N::sat(N::floor_shr(v[path], gains.est_shift), 24);
             const V theta_now = entry[path].theta;
             out.phase[path] = phase16(theta_now);
-            out.estimate[path] = N::wrap(theta_now + u_e, 24);
-            if (!tag.freeze) {
-                theta_[path] = N::wrap(theta_[path] + u_p[path] + integ_[path], 24);
-                integ_[path] = N::sat(integ_[path] + u_i[path], 24);
-            }
+            out.estimate[path] = N::wrap(theta_now + N::sat(N::floor_shr(v[path], gains.est_shift), 24), TURN_BITS);
+            target[path] = N::wrap(theta_now + N::sat(N::floor_shr(v[path], 1), 24), TURN_BITS);
         }
+
+        // Step the NCO of paths 00, 01 and 10 halfway towards the estimate carried D symbols
+        // ahead at the integrator's frequency, the result used D symbols later. Path 11
+        // follows from the other three, so rounding never moves the combination that the
+        // projection removed.
+        std::array<V, 4> proportional{};
+        for (int path = 0; path < 3; path++) {
+            const V advanced = tag.freeze ? theta_[path] : N::wrap(theta_[path] + integ_[path], TURN_BITS);
+            if (tag.update)
+                proportional[path] =
+                    N::floor_shr(N::wrap(target[path] + V(delay_) * integ_[path] - advanced, TURN_BITS), 1);
+            theta_[path] = N::wrap(advanced + proportional[path], TURN_BITS);
+            if (!tag.freeze) integ_[path] = N::sat(integ_[path] + N::sat(N::floor_shr(v[path], gains.ki), 24), 24);
+        }
+        theta_[3] = N::wrap(theta_[1] + theta_[2] - theta_[0], TURN_BITS);
+        proportional[3] = proportional[1] + proportional[2] - proportional[0];
+
         auto& fresh = queue_[slot];
         for (int path = 0; path < 4; path++)
             fresh[path] = phase_entry<N>(theta_[path], TURN_BITS);
+        steps_[slot] = proportional;
         return out;
     }
 
 private:
+    // Sums of the proportional steps of one symbol: both paths of stream 0, of stream 1, and
+    // the differential combination
+    static std::array<V, FAST_DOF> step_sums(const std::array<V, 4>& u) {
+        return {u[0] + u[1], u[2] + u[3], u[0] - u[1] + u[2] - u[3]};
+    }
+
     static V phase16(V theta) {
         if constexpr (N::exact)
             return V((uint64_t(theta) >> 8) & 0xFFFF);
@@ -167,7 +214,9 @@ private:
     int delay_;
     int count_ = 0;
     std::vector<std::array<PhaseEntry<N>, 4>> queue_;
+    std::vector<std::array<V, 4>> steps_;
     std::array<V, 4> theta_{}, integ_{};
+    TrkFast<N> fast_;
 };
 
 }  // namespace trm

@@ -1,13 +1,16 @@
 // Model unit tests
 #include <array>
+#include <complex>
 #include <cstdio>
 #include <cstring>
+#include <random>
 #include <string>
 
 #include "channel.h"
 #include "common.h"
 #include "transmitter.h"
 #include "trm_api.h"
+#include "../rx/trk_loop.h"
 
 using namespace trm;
 
@@ -430,6 +433,194 @@ void test_api() {
     trm_destroy(s);
 }
 
+// Run the fast stage in its offset form and, beside it, the compensated loop of each degree of
+// freedom that it stands for, on random measurements and path loop phases
+void test_fast_stage_form() {
+    std::printf("fast stage\n");
+    std::mt19937_64 rng(5);
+    std::uniform_real_distribution<double> uniform(-1, 1);
+    for (const int dc : {2, 3}) {
+        TrkFast<Float> fast(dc);
+        const double gain[FAST_DOF] = {0.5, 0.5, 0.25};
+        const int length = 400;
+
+        // Path loop phases L(k) of each degree of freedom in 2^-16 rad, a random walk from
+        // symbol dc on (the path loop holds phase 0 for its first D symbols)
+        std::vector<std::array<double, FAST_DOF>> path(length + dc + 1);
+        for (size_t k = dc; k < path.size(); ++k)
+            for (int x = 0; x < FAST_DOF; ++x) path[k][x] = path[k - 1][x] + 300 * uniform(rng);
+
+        std::vector<std::array<double, FAST_DOF>> applied(length + dc, std::array<double, FAST_DOF>{});
+        std::array<double, FAST_DOF> issued{};
+        double worst = 0;
+        for (int m = 0; m < length; ++m) {
+            const std::array<double, 4> angle = fast.angles();
+            for (int i = 0; i < 2; ++i)
+                for (int j = 0; j < 2; ++j) {
+                    const double own = applied[m][i] + (j ? -1 : 1) * applied[m][2];
+                    const double loop = path[m][i] + (j ? -1 : 1) * path[m][2];
+                    worst = std::max(worst, std::fabs(angle[2 * i + j] - (own - loop) / 256));
+                }
+
+            const bool update = (m % 7) != 3;
+            TrkFast<Float>::Triple measured, last, flight;
+            for (int x = 0; x < FAST_DOF; ++x) {
+                measured[x] = 2000 * uniform(rng);
+                last[x] = path[m + dc][x] - path[m + dc - 1][x];
+                flight[x] = path[m + dc - 1][x] - path[m][x];
+                if (update) issued[x] += gain[x] * (applied[m][x] + measured[x] - issued[x]);
+                applied[m + dc][x] = issued[x];
+            }
+            fast.update(measured, update, last, flight);
+        }
+        check(worst < 1e-6, ("fast stage offsets follow the compensated loops, dc " + std::to_string(dc)).c_str(),
+              std::to_string(worst));
+    }
+}
+
+// Path outputs of a 16-QAM stream pair under four Wiener oscillators, with a jump of the first
+// transmit oscillator, through the tracker loop in both arithmetics
+template <class N>
+struct TrackerRun {
+    std::vector<std::array<Cpx<N>, 2>> point;
+    std::vector<std::array<double, 4>> angle;
+    std::vector<std::array<double, 4>> phase;
+    int wrong = 0;
+};
+
+template <class N>
+TrackerRun<N> run_tracker(int delay, int fast_delay, int length, int jump_at, double jump, double offset_hz = 0) {
+    std::mt19937_64 rng(11);
+    std::normal_distribution<double> normal;
+    std::uniform_int_distribution<int> level(0, 3), bit(0, 1);
+    TrkLoop<N> loop(delay, fast_delay);
+    LoopGains gains;
+    gains.ki = 13;
+    gains.est_shift = 1;
+    double tx[2] = {0, 0}, rx[2] = {0, 0};
+    const double step = std::sqrt(2 * M_PI * 300 / 50e6), noise = 300;
+    TrackerRun<N> run;
+    for (int n = 0; n < length; ++n) {
+        // Share the carrier offset out as 1/4, 2/4, 3/4 and 4/4 over tx0, tx1, rx0 and rx1
+        for (int k = 0; k < 2; ++k) {
+            tx[k] += step * normal(rng) + 2 * M_PI * offset_hz * (k + 1) / 4 / 50e6;
+            rx[k] += step * normal(rng) + 2 * M_PI * offset_hz * (k + 3) / 4 / 50e6;
+        }
+        if (n == jump_at) tx[0] += jump;
+
+        SymbolTag tag;
+        tag.frame = true;
+        tag.update = true;
+        tag.order = 4;
+        tag.known = n % 32 == 0;
+        double sent[2][2];
+        for (int i = 0; i < 2; ++i) {
+            if (tag.known) {
+                const int b_re = bit(rng), b_im = bit(rng);
+                tag.ref_bits |= unsigned(b_re << 1 | b_im) << (2 * i);
+                sent[i][0] = b_re ? 16384 : -16384;
+                sent[i][1] = b_im ? 16384 : -16384;
+            } else {
+                sent[i][0] = (2 * level(rng) - 3) * 8192;
+                sent[i][1] = (2 * level(rng) - 3) * 8192;
+            }
+        }
+        // Orthogonal line-of-sight channel x_j = sum_k h_jk exp(j (tx_k - rx_j)) s_k, and its
+        // inverse w per path, so that each path also carries the other stream as in the receiver
+        const std::complex<double> h[2][2] = {{1, {0, 1}}, {{0, 1}, 1}};
+        std::complex<double> x[2];
+        for (int j = 0; j < 2; ++j) {
+            x[j] = {noise * normal(rng), noise * normal(rng)};
+            for (int k = 0; k < 2; ++k)
+                x[j] += h[j][k] / std::sqrt(2.0) * std::polar(1.0, tx[k] - rx[j]) *
+                        std::complex<double>(sent[k][0], sent[k][1]);
+        }
+        std::array<Cpx<N>, 4> p;
+        for (int path = 0; path < 4; ++path) {
+            const int i = path >> 1, j = path & 1;
+            const std::complex<double> w = (i == j ? std::complex<double>(1) : std::complex<double>(0, -1)) / std::sqrt(2.0);
+            const std::complex<double> value = w * x[j];
+            p[path] = {N::lit(std::round(value.real())), N::lit(std::round(value.imag()))};
+        }
+        const LoopOutput<N> out = loop.step(p, tag, gains);
+        run.point.push_back(out.point);
+        std::array<double, 4> angle, phase;
+        for (int path = 0; path < 4; ++path) {
+            angle[path] = N::real(out.angle[path]);
+            phase[path] = N::real(out.phase[path]);
+        }
+        run.angle.push_back(angle);
+        run.phase.push_back(phase);
+        for (int i = 0; i < 2; ++i)
+            if (!tag.known && (N::real(out.point[i].re) != sent[i][0] || N::real(out.point[i].im) != sent[i][1]))
+                ++run.wrong;
+    }
+    return run;
+}
+
+void test_tracker_loop() {
+    std::printf("tracker loop\n");
+    const int length = 20000, jump_at = 12000;
+    for (const bool short_hop : {false, true}) {
+        const int delay = short_hop ? TRACK_DELAY_SHORT : TRACK_DELAY_LONG;
+        const int fast_delay = short_hop ? FAST_DELAY_SHORT : FAST_DELAY_LONG;
+        const std::string tag = short_hop ? ", short-hop delays" : ", long-hop delays";
+        const TrackerRun<Fixed> fixed = run_tracker<Fixed>(delay, fast_delay, length, jump_at, 0.15);
+        const TrackerRun<Float> floating = run_tracker<Float>(delay, fast_delay, length, jump_at, 0.15);
+        check(fixed.wrong == 0 && floating.wrong == 0, ("16-QAM decisions under phase noise" + tag).c_str(),
+              std::to_string(fixed.wrong) + " and " + std::to_string(floating.wrong) + " wrong");
+
+        // Fixed and floating point agree on the decisions, angles and path phases
+        int differ = 0;
+        double angle_gap = 0, phase_gap = 0;
+        for (int n = 0; n < length; ++n) {
+            for (int i = 0; i < 2; ++i)
+                differ += fixed.point[n][i].re != Fixed::value(floating.point[n][i].re) ||
+                          fixed.point[n][i].im != Fixed::value(floating.point[n][i].im);
+            for (int path = 0; path < 4; ++path) {
+                angle_gap = std::max(angle_gap, std::fabs(fixed.angle[n][path] - floating.angle[n][path]));
+                double gap = std::fabs(fixed.phase[n][path] - floating.phase[n][path]);
+                gap = std::min(gap, 65536 - gap);
+                phase_gap = std::max(phase_gap, gap);
+            }
+        }
+        check(differ == 0, ("fixed and floating decisions equal" + tag).c_str(), std::to_string(differ));
+        std::printf("  %s: angles differ by %.2f LSB at most, path phases by %.1f LSB of 16 bits\n",
+                    short_hop ? "short-hop" : "long-hop", angle_gap, phase_gap);
+        check(angle_gap <= 2, ("fixed and floating angles within 2 LSB" + tag).c_str(), std::to_string(angle_gap));
+        check(phase_gap <= 64, ("fixed and floating path phases within 64 LSB of 16 bits" + tag).c_str(),
+              std::to_string(phase_gap));
+
+        // The fast stage takes the jump of 0.15 rad (38.4 LSB) on both paths of stream 0 within a
+        // few symbols, before the path loop has seen it, and hands it over to the path loop
+        auto mean_angle = [&](int first, int last, int path_a, int path_b) {
+            double sum = 0;
+            for (int n = first; n <= last; ++n) sum += fixed.angle[n][path_a] + fixed.angle[n][path_b];
+            return sum / (2 * (last - first + 1));
+        };
+        const double taken = mean_angle(jump_at + fast_delay + 1, jump_at + delay - 1, 0, 1);
+        const double other = mean_angle(jump_at + fast_delay + 1, jump_at + delay - 1, 2, 3);
+        check(std::fabs(taken + 38.4) < 12 && std::fabs(other) < 12, ("fast stage takes a common phase jump" + tag).c_str(),
+              std::to_string(taken) + " and " + std::to_string(other) + " LSB");
+        const double handed = mean_angle(jump_at + 100, jump_at + 400, 0, 1);
+        check(std::fabs(handed) < 3, ("path loop takes over the jump" + tag).c_str(), std::to_string(handed) + " LSB");
+        std::printf("  jump of -38.4 LSB: %.1f LSB on stream 0 and %.1f on stream 1 before the path loop, %.1f after\n",
+                    taken, other, handed);
+
+        // A carrier offset of 30 kHz is a phase ramp on every path. The integrators take it over,
+        // so neither the fast stage nor the decisions lag behind it.
+        const TrackerRun<Fixed> ramp = run_tracker<Fixed>(delay, fast_delay, length, length, 0, 30e3);
+        double lag = 0;
+        for (int path = 0; path < 4; ++path) {
+            double mean = 0;
+            for (int n = length / 2; n < length; ++n) mean += ramp.angle[n][path] / (length - length / 2);
+            lag = std::max(lag, std::fabs(mean));
+        }
+        check(ramp.wrong == 0 && lag < 1, ("30 kHz carrier offset followed" + tag).c_str(),
+              std::to_string(ramp.wrong) + " wrong, mean angle up to " + std::to_string(lag) + " LSB");
+    }
+}
+
 }  // namespace
 
 int main() {
@@ -442,6 +633,8 @@ int main() {
     test_channel();
     test_link();
     test_api();
+    test_fast_stage_form();
+    test_tracker_loop();
     std::printf("%d passed, %d failed\n", passed, failed);
     return failed ? 1 : 0;
 }

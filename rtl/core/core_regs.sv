@@ -305,7 +305,8 @@ module core_regs #(
 
     always_comb begin
         case (creg_addr)
-            VARIANT:      setting_value = {8'b0, 8'(rx_params_pkg::lms_delay(SHORT_HOP)),
+            VARIANT:      setting_value = {8'(rx_params_pkg::fast_delay(SHORT_HOP)),
+                                           8'(rx_params_pkg::lms_delay(SHORT_HOP)),
                                            8'(rx_params_pkg::track_delay(SHORT_HOP)),
                                            7'b0, SHORT_HOP};
             CONTROL:      setting_value = {25'b0, acq_enable, capture_enable, train_force, order};

@@ -2,8 +2,7 @@
 
 module eq_filter #(
     parameter bit SHORT_HOP = 1,
-    parameter int TAPS = SHORT_HOP ? 3 : 4,
-    parameter int LMS_DELAY = 12
+    parameter int TAPS = SHORT_HOP ? 3 : 4
 ) (
     input  logic                      clk,
     input  logic                      rst_n,
@@ -31,6 +30,7 @@ module eq_filter #(
     output logic [3:0]                p_slot_next
 );
 
+    localparam int LMS_DELAY = rx_params_pkg::lms_delay(SHORT_HOP);
     localparam int MULT_STAGES = SHORT_HOP ? 1 : 2;
     localparam int STAGES = 2 + MULT_STAGES + 3;
     localparam int TAP_FRACTION = 14;

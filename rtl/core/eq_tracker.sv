@@ -14,7 +14,6 @@ module eq_tracker
     input  logic             train,
     input  logic             freeze,
     input  logic             restart,
-    input  logic [3:0]       kp,
     input  logic [4:0]       ki,
     input  logic [4:0]       mu,
     input  logic [2:0]       est_shift,
@@ -45,8 +44,6 @@ module eq_tracker
     output logic             ref_frame
 );
 
-    localparam int DELAY = track_delay(SHORT_HOP);
-    localparam int LMS_DELAY = lms_delay(SHORT_HOP);
     localparam int META_BITS = 25;
 
     // Register the restart beside each of the three units. The request
@@ -105,8 +102,7 @@ module eq_tracker
 
     eq_filter #(
         .SHORT_HOP (SHORT_HOP),
-        .TAPS      (TAPS),
-        .LMS_DELAY (LMS_DELAY)
+        .TAPS      (TAPS)
     ) filter (
         .clk         (clk),
         .rst_n       (rst_n),
@@ -138,13 +134,11 @@ module eq_tracker
 
     trk_loop #(
         .SHORT_HOP (SHORT_HOP),
-        .DELAY     (DELAY),
         .META_BITS (META_BITS)
     ) loop (
         .clk         (clk),
         .rst_n       (rst_n),
         .restart     (restart_loop),
-        .kp          (kp),
         .ki          (ki),
         .est_shift   (est_shift),
         .p_valid     (p_valid),

@@ -44,7 +44,11 @@ module rx_core #(
     logic [4:0] timing_kp_shift;
     logic [4:0] timing_ki_shift;
     logic [7:0] hdr_threshold;
+    // The delay-compensated tracker has a fixed proportional gain, so the kp
+    // field of its loop register is only read back
+    /* verilator lint_off UNUSEDSIGNAL */
     logic [3:0] tracker_kp_shift;
+    /* verilator lint_on UNUSEDSIGNAL */
     logic [4:0] tracker_ki_shift;
     logic [2:0] tracker_est_shift;
     logic [4:0] lms_shift;
@@ -83,8 +87,8 @@ module rx_core #(
     // fills both stages with the reset values.
     logic [1:0][17:0] chain_settings_near;
     logic [1:0][17:0] chain_settings;
-    logic [20:0]      eq_settings_near;
-    logic [20:0]      eq_settings;
+    logic [16:0]      eq_settings_near;
+    logic [16:0]      eq_settings;
     logic [14:0]      link_settings_near;
     logic [14:0]      link_settings;
 
@@ -98,7 +102,7 @@ module rx_core #(
 
     (* keep *)
     always_ff @(posedge clk) begin
-        eq_settings_near <= {order, tracker_kp_shift, tracker_ki_shift, tracker_est_shift, lms_shift};
+        eq_settings_near <= {order, tracker_ki_shift, tracker_est_shift, lms_shift};
         eq_settings      <= eq_settings_near;
     end
 
@@ -218,9 +222,11 @@ module rx_core #(
     logic             eq_frame_valid;
     logic             aligned;
     logic             disagree;
+    logic             unpaired;
     logic [1:0][11:0] hit_index;
     logic [1:0][15:0] align_overflow;
     logic [15:0]      disagree_count;
+    logic [15:0]      unpaired_count;
 
     align_pace #(.SHORT_HOP(SHORT_HOP)) align (
         .clk, .rst_n,
@@ -228,8 +234,8 @@ module rx_core #(
         .hit_valid, .hit_count,
         .restart({2{align_restart}}), .realign,
         .eq_valid, .eq_on, .eq_mid, .eq_index, .eq_frame_valid,
-        .aligned, .disagree, .hit_index,
-        .overflow_count(align_overflow), .disagree_count
+        .aligned, .disagree, .unpaired, .hit_index,
+        .overflow_count(align_overflow), .disagree_count, .unpaired_count
     );
 
     // Raise the timing-recovery output to the equalizer input scale. The taps
@@ -294,8 +300,8 @@ module rx_core #(
 
     eq_tracker #(.SHORT_HOP(SHORT_HOP)) equalizer (
         .clk, .rst_n,
-        .order(eq_settings[20:17]), .train(eq_train), .freeze(eq_freeze), .restart(tracker_restart_next),
-        .kp(eq_settings[16:13]), .ki(eq_settings[12:8]), .est_shift(eq_settings[7:5]), .mu(eq_settings[4:0]),
+        .order(eq_settings[16:13]), .train(eq_train), .freeze(eq_freeze), .restart(tracker_restart_next),
+        .ki(eq_settings[12:8]), .est_shift(eq_settings[7:5]), .mu(eq_settings[4:0]),
         .tap_wr(eq_tap_write), .tap_sel(eq_tap[39:36]), .tap_data(eq_tap[35:0]),
         .in_valid(eq_in_valid), .in_on(eq_in_on), .in_mid(eq_in_mid), .in_index(eq_in_index),
         .in_frame(eq_in_frame),
@@ -489,7 +495,7 @@ module rx_core #(
     assign frame_lock_gained = (&locked) && !frame_lock_seen;
 
     assign irq_events = {
-        1'b0, disagree, frame_no_room || (byte_dropped != 2'b00),
+        unpaired, disagree, frame_no_room || (byte_dropped != 2'b00),
         header_done[0] && (header_mismatch != 2'b00), acq_timeout, reacquire,
         frame_lock_gained, |lock_lost
     };
@@ -508,7 +514,7 @@ module rx_core #(
         end
         view[16] = {4'b0, hit_index[1], 4'b0, hit_index[0]};
         view[17] = {align_overflow[1], align_overflow[0]};
-        view[18] = {16'b0, disagree_count};
+        view[18] = {unpaired_count, disagree_count};
         view[19] = {{10{freq_offset[0][21]}}, freq_offset[0]};
         view[20] = {{10{freq_offset[1][21]}}, freq_offset[1]};
         view[21] = {hit_metric[1], hit_metric[0]};

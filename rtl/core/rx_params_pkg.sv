@@ -34,14 +34,14 @@ package rx_params_pkg;
     localparam int MF_PEAK = 3614;
 
     // loop delays in symbols
-    localparam int TRACK_DELAY_LONG = 5;
-    localparam int TRACK_DELAY_SHORT = 9;
-    localparam int LMS_DELAY_LONG = 7;
-    localparam int LMS_DELAY_SHORT = 12;
+    localparam int TRACK_DELAY_LONG = 6;
+    localparam int TRACK_DELAY_SHORT = 11;
+    localparam int FAST_DELAY_LONG = 3;
+    localparam int FAST_DELAY_SHORT = 4;
+    localparam int LMS_DELAY_LONG = 8;
+    localparam int LMS_DELAY_SHORT = 13;
 
     // tracker and refinement
-    localparam int LOOP_SHIFT_LONG = 2;
-    localparam int LOOP_SHIFT_SHORT = 3;
     localparam int DETECTOR_SHIFT = 15;
     localparam int SMOOTHER_SUM_1 = 8;
     localparam int SMOOTHER_SUM_2 = 8;
@@ -129,8 +129,8 @@ package rx_params_pkg;
         return short_hop ? TRACK_DELAY_SHORT : TRACK_DELAY_LONG;
     endfunction
 
-    function automatic int loop_shift(input bit short_hop);
-        return short_hop ? LOOP_SHIFT_SHORT : LOOP_SHIFT_LONG;
+    function automatic int fast_delay(input bit short_hop);
+        return short_hop ? FAST_DELAY_SHORT : FAST_DELAY_LONG;
     endfunction
 
     function automatic int lms_delay(input bit short_hop);

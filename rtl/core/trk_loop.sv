@@ -2,22 +2,18 @@
 
 module trk_loop #(
     parameter bit SHORT_HOP = 1,
-    parameter int DELAY = SHORT_HOP ? 8 : 4,
     parameter int META_BITS = 25
 ) (
     input  logic                  clk,
     input  logic                  rst_n,
     input  logic                  restart,
-    input  logic [3:0]            kp,
     input  logic [4:0]            ki,
     input  logic [2:0]            est_shift,
 
     input  logic                  p_valid,
     input  logic [3:0][35:0]      p,
     input  logic [3:0]            p_slot,
-    /* verilator lint_off UNUSEDSIGNAL */
     input  logic [3:0]            p_slot_next,
-    /* verilator lint_on UNUSEDSIGNAL */
     input  logic                  meta_valid,
     input  logic [3:0]            meta_slot,
     input  logic [META_BITS-1:0]  meta_data,
@@ -47,21 +43,34 @@ module trk_loop #(
     output logic [3:0][15:0]      pd
 );
 
+    localparam int DELAY = rx_params_pkg::track_delay(SHORT_HOP);
+    localparam int FAST_DELAY = rx_params_pkg::fast_delay(SHORT_HOP);
+
     // Clock of each stage, counted from the rotator load
     localparam int MULT_STAGES = SHORT_HOP ? 1 : 2;
     localparam int DETECT_STAGES = SHORT_HOP ? 2 : 1;
     localparam int ROT = MULT_STAGES + 1;
-    localparam int SUM = ROT + 1;
-    localparam int ERR = SUM + 1;
-    localparam int LMS = ERR + 1;
+    localparam int CORR = ROT + 1;
+    localparam int SUM = CORR + 1;
+    localparam int MEAS = SUM + 1;
+    localparam int LMS = MEAS + 1;
+
+    // With dc symbols spanning at least 5 clocks the fast error takes a
+    // clock of its own after the corrected sum, which the slicer does not
+    // wait for
+    localparam int SPLIT = (SHORT_HOP ? FAST_DELAY >= 4 : FAST_DELAY >= 3) ? 1 : 0;
+    localparam int FERR = SUM + SPLIT;
+    localparam int FMEAS = FERR + 1;
     localparam int SIGN = LMS + 2;
-    localparam int DET = ERR + DETECT_STAGES;
+    localparam int DET = MEAS + DETECT_STAGES;
     localparam int PRJ = DET + 1;
     localparam int COARSE = PRJ + 1;
     localparam int GAIN = COARSE + 1;
-    localparam int NCO = GAIN + 1;
+    localparam int EST = GAIN + 1;
+    localparam int NCO = EST + 1;
     localparam int TAB = NCO + 1;
-    localparam int LAST = TAB;
+    localparam int CONV = TAB + 1;
+    localparam int LAST = CONV;
 
     // meta fields, low to high
     localparam int M_INDEX = 0;
@@ -123,18 +132,15 @@ module trk_loop #(
     end
 
     logic [5:0] order_side, reference_side;
-    logic [3:0] ref_sum;
-    logic       known_sum;
     logic       sign_enable;
-    logic [1:0] control_nco;
+    logic       update_mon;
 
-    assign order_side = order_mem[slot[SUM]];
-    assign reference_side = reference_mem[slot[SUM]];
+    assign order_side = order_mem[slot[ROT]];
+    assign reference_side = reference_mem[slot[ROT]];
 
     always_ff @(posedge clk) begin
-        {ref_sum, known_sum} <= reference_side[5:1];
         sign_enable <= control_mem[slot[SIGN-1]][0];
-        control_nco <= control_mem[slot[NCO-1]];
+        update_mon <= control_mem[slot[EST]][0];
     end
 
     // Pending phases by slot. A phase is written under the slot of the
@@ -170,8 +176,8 @@ module trk_loop #(
             entry_new[path] = '{theta: theta_acc[path], cos_value: table_cos[path], sin_value: table_sin[path]};
 
     // Read the rotator operands a clock ahead, passing a phase written in
-    // that clock straight through. The loop takes 11 clocks and D symbols
-    // take at least 12 in both images, so no later bypass is needed.
+    // that clock straight through. The loop takes 13 clocks and D symbols
+    // take at least 14 in both images, so no later bypass is needed.
     assign bypass_ahead = valid[TAB] && target_slot == p_slot_next;
 
     always_ff @(posedge clk) begin
@@ -191,7 +197,7 @@ module trk_loop #(
 
     generate
         for (genvar path = 0; path < 4; path++) begin : g_rot
-            trk_rotate #(.SHARE(!SHORT_HOP)) rotate (
+            trk_rotate #(.SHARE(!SHORT_HOP), .REGISTER_OUT(0)) rotate (
                 .clk       (clk),
                 .load      (p_valid),
                 .p_re      (p[path][17:0]),
@@ -205,46 +211,18 @@ module trk_loop #(
         end
     endgenerate
 
-    // Sum per stream and box for the slicer
     // Saturate by the sign bits, which keeps compare chains out of the path
-    function automatic logic signed [17:0] sat18(input logic signed [19:0] x);
-        if (x[19:17] != 3'b000 && x[19:17] != 3'b111)
-            return x[19] ? -18'sd131072 : 18'sd131071;
+    function automatic logic signed [17:0] sat18(input logic signed [20:0] x);
+        if (x[20:17] != 4'b0000 && x[20:17] != 4'b1111)
+            return x[20] ? -18'sd131072 : 18'sd131071;
         return 18'(x);
     endfunction
 
-    function automatic logic signed [17:0] box16(input logic signed [19:0] x);
-        if (x[19:15] != 5'b00000 && x[19:15] != 5'b11111)
-            return x[19] ? -18'sd32768 : 18'sd32767;
-        return 18'(x);
+    function automatic logic signed [16:0] sat17(input logic signed [20:0] x);
+        if (x[20:16] != 5'b00000 && x[20:16] != 5'b11111)
+            return x[20] ? -17'sd65536 : 17'sd65535;
+        return 17'(x);
     endfunction
-
-    logic signed [17:0] y_re [2], y_im [2], yc_re [2], yc_im [2];
-    logic signed [17:0] rpd_re [4], rpd_im [4];
-
-    always_ff @(posedge clk) begin
-        for (int i = 0; i < 2; i++) begin
-            logic signed [19:0] sum_re, sum_im;
-            sum_re = 20'(rot_re[2*i]) + 20'(rot_re[2*i+1]);
-            sum_im = 20'(rot_im[2*i]) + 20'(rot_im[2*i+1]);
-            y_re[i] <= sat18(sum_re);
-            y_im[i] <= sat18(sum_im);
-            yc_re[i] <= box16(sum_re);
-            yc_im[i] <= box16(sum_im);
-        end
-        for (int path = 0; path < 4; path++) begin
-            rpd_re[path] <= sat18(20'(rot_re[path]));
-            rpd_im[path] <= sat18(20'(rot_im[path]));
-        end
-    end
-
-    // Decision order and error constants, taken a clock ahead of the slicer
-    logic [3:0]         order_now, order_err;
-    logic [3:0]         step_now;
-    logic signed [17:0] half_step;
-    logic [17:0]        low_mask;
-    logic               narrow_im;
-    logic signed [17:0] edge_im;
 
     function automatic logic [3:0] clamp_order(input logic [3:0] value);
         if (value < 4'd2)
@@ -254,55 +232,337 @@ module trk_loop #(
         return value;
     endfunction
 
-    // Minuend and mask of the detector error, zero for a symbol that does not
-    // update, so that the error into the multipliers is one subtraction
-    logic signed [17:0] minuend_re [2], minuend_im [2];
-    logic [17:0]        mask_re [2], mask_im [2];
-    logic [1:0]         outer_enable;
+    // Register the rotated outputs, and load them with the angles of the
+    // fast stage into the correction products
+    logic signed [18:0] r_re [4], r_im [4];
+    logic [3:0][15:0]   angle_word;
+    logic [3:0][7:0]    angle;
+    logic signed [35:0] corr_re [4], corr_im [4];
+
+    // Limit to +-127 by the bits above the angle, without a compare chain
+    function automatic logic [7:0] angle_limit(input logic [15:0] x);
+        if (!x[15] && x[14:7] != 8'h00)
+            return 8'd127;
+        if (x[15] && (x[14:7] != 8'hFF || x[7:0] == 8'h80))
+            return 8'h81;
+        return x[7:0];
+    endfunction
+
+    // The angles of the fast stage and the rotated outputs come from fabric
+    // registers and go into the multipliers without their input registers,
+    // so the routes and the limit fall into the clock of the products, which
+    // has room for them. Both operands stay unregistered in the block,
+    // because nextpnr times a registered input of a block with an
+    // unregistered one as if it ran through the multiplier.
+    logic [3:0][15:0]   angle_held;
+    logic signed [17:0] r_sat_re [4], r_sat_im [4];
+
+    always_ff @(posedge clk)
+        if (valid[ROT]) begin
+            angle_held <= angle_word;
+            for (int path = 0; path < 4; path++) begin
+                r_sat_re[path] <= sat18(21'(rot_re[path]));
+                r_sat_im[path] <= sat18(21'(rot_im[path]));
+            end
+        end
+
+    always_comb
+        for (int path = 0; path < 4; path++)
+            angle[path] = angle_limit(angle_held[path]);
+
+    always_ff @(posedge clk) begin
+        for (int path = 0; path < 4; path++) begin
+            r_re[path] <= rot_re[path];
+            r_im[path] <= rot_im[path];
+        end
+    end
+
+    generate
+        for (genvar path = 0; path < 4; path++) begin : g_correct
+            eq_mult #(.REGISTER_INPUT(0)) mult_re (
+                .clk, .enable_a(1'b1), .enable_b(1'b1), .enable_p(1'b1),
+                .a(r_sat_re[path]), .b(18'(signed'(angle[path]))), .p(corr_re[path]));
+            eq_mult #(.REGISTER_INPUT(0)) mult_im (
+                .clk, .enable_a(1'b1), .enable_b(1'b1), .enable_p(1'b1),
+                .a(r_sat_im[path]), .b(18'(signed'(angle[path]))), .p(corr_im[path]));
+        end
+    endgenerate
+
+    // Decision constants of the symbol, taken as its outputs are rotated.
+    // The step of the order, the outer level of each axis, and the
+    // saturated box values less the reference.
+    logic [3:0]         order_corr;
+    logic [3:0]         step_corr;
+    logic               narrow_corr, known_corr, update_corr;
+    logic [3:0]         ref_corr;
+    logic signed [17:0] outer_re, outer_im;
 
     always_ff @(posedge clk) begin
         logic [3:0] order, k, step;
-        logic [3:0] reference;
-        logic known, update;
         logic signed [17:0] half;
-        logic [17:0] low;
         order = (order_side[1] || order_side[0]) ? 4'd2 : order_side[5:2];
         k = clamp_order(order);
         step = 4'd15 - ((k + 4'd1) >> 1);
         half = 18'sd1 <<< step;
-        low = (18'd2 << step) - 18'd1;
-        order_now <= order;
-        step_now <= step;
-        half_step <= half;
-        low_mask <= low;
-        narrow_im <= k[0];
-        edge_im <= 18'sd16384 - half;
+        order_corr <= order;
+        step_corr <= step;
+        narrow_corr <= k[0];
+        outer_re <= 18'sd32768 - half;
+        outer_im <= (k[0] ? 18'sd16384 : 18'sd32768) - half;
+        {ref_corr, known_corr, update_corr} <= reference_side;
+    end
 
-        {reference, known, update} = reference_side;
+    // Raw sums, path differences, and the raw sums less the outer level or
+    // the known point of each axis
+    logic signed [19:0] raw_re [2], raw_im [2];
+    logic signed [19:0] minus_re [2], minus_im [2], plus_re [2], plus_im [2];
+    logic signed [17:0] dif_re [2], dif_im [2];
+    logic signed [17:0] high_re [2], high_im [2], low_re [2], low_im [2];
+    logic [3:0]         step_sum, order_sum;
+    logic               narrow_sum, known_sum, update_sum;
+
+    always_ff @(posedge clk) begin
         for (int i = 0; i < 2; i++) begin
-            minuend_re[i] <= !update ? 18'sd0 : known ? (reference[2*i+1] ? 18'sd16384 : -18'sd16384) : half;
-            minuend_im[i] <= !update ? 18'sd0 : known ? (reference[2*i] ? 18'sd16384 : -18'sd16384) : half;
-            mask_re[i] <= !update ? 18'd0 : known ? '1 : low;
-            mask_im[i] <= !update ? 18'd0 : known ? '1 : low;
-            outer_enable[i] <= update && !known && k[0];
+            logic signed [19:0] s_re, s_im;
+            logic signed [17:0] ref_hi_re, ref_hi_im, ref_lo_re, ref_lo_im;
+            s_re = 20'(r_re[2*i]) + 20'(r_re[2*i+1]);
+            s_im = 20'(r_im[2*i]) + 20'(r_im[2*i+1]);
+            raw_re[i] <= s_re;
+            raw_im[i] <= s_im;
+            minus_re[i] <= s_re - 20'(outer_re);
+            minus_im[i] <= s_im - 20'(outer_im);
+            plus_re[i] <= s_re + 20'(outer_re);
+            plus_im[i] <= s_im + 20'(outer_im);
+            dif_re[i] <= sat18(21'(r_re[2*i]) - 21'(r_re[2*i+1]));
+            dif_im[i] <= sat18(21'(r_im[2*i]) - 21'(r_im[2*i+1]));
+
+            // Reference of a box value at either limit: the known point, or
+            // the outer level on that side
+            ref_hi_re = known_corr ? (ref_corr[2*i+1] ? 18'sd16384 : -18'sd16384) : outer_re;
+            ref_hi_im = known_corr ? (ref_corr[2*i] ? 18'sd16384 : -18'sd16384) : outer_im;
+            ref_lo_re = known_corr ? ref_hi_re : -outer_re;
+            ref_lo_im = known_corr ? ref_hi_im : -outer_im;
+            high_re[i] <= 18'sd65535 - ref_hi_re;
+            high_im[i] <= 18'sd65535 - ref_hi_im;
+            low_re[i] <= -18'sd65536 - ref_lo_re;
+            low_im[i] <= -18'sd65536 - ref_lo_im;
+        end
+        step_sum <= step_corr;
+        order_sum <= order_corr;
+        narrow_sum <= narrow_corr;
+        known_sum <= known_corr;
+        update_sum <= update_corr;
+    end
+
+    logic [3:0] ref_sum;
+
+    always_ff @(posedge clk)
+        ref_sum <= ref_corr;
+
+    // Corrected sum and the same less and plus the constant. Each is the
+    // raw value, shifted up, with the two correction products through one
+    // carry-save level and one carry chain.
+    function automatic logic signed [20:0] correct(input logic signed [19:0] raw, input logic signed [28:0] a,
+                                                   input logic signed [28:0] b, input bit negate);
+        logic [28:0] x, y, z, s, c;
+        x = {raw[19], raw, 6'd0, negate, 1'b0};
+        y = negate ? ~a : a;
+        z = negate ? ~b : b;
+        s = x ^ y ^ z;
+        c = ((x & y) | (x & z) | (y & z)) << 1;
+        return 21'(signed'(29'(s + c)) >>> 8);
+    endfunction
+
+    // Error of one axis against the reference, taken as the box value less
+    // the reference. Inside the outer levels only the bits below the step
+    // differ from the point.
+    function automatic logic signed [17:0] axis_error(input logic signed [20:0] y, input logic signed [17:0] minus,
+                                                      input logic signed [17:0] plus, input logic [3:0] step,
+                                                      input bit narrow, input bit known, input bit positive,
+                                                      input logic signed [17:0] high, input logic signed [17:0] low);
+        logic sat_high, sat_low, outer_high, outer_low;
+        logic [17:0] inner;
+        sat_high = !y[20] && y[19:16] != 4'b0000;
+        sat_low = y[20] && y[19:16] != 4'b1111;
+        outer_high = !y[20] && (narrow ? y[19:14] != 6'b000000 : y[19:15] != 5'b00000);
+        outer_low = y[20] && (narrow ? y[19:14] != 6'b111111 : y[19:15] != 5'b11111);
+        for (int b = 0; b < 18; b++)
+            inner[b] = (b < int'(step)) ? y[b] : !y[5'(step)];
+        if (sat_high)
+            return high;
+        if (sat_low)
+            return low;
+        if (known ? positive : outer_high)
+            return minus;
+        if (known ? !positive : outer_low)
+            return plus;
+        return signed'(inner);
+    endfunction
+
+    logic signed [17:0] err_hat [2][2];
+    logic signed [16:0] box_re [2], box_im [2];
+    logic signed [17:0] yout_re [2], yout_im [2];
+    logic signed [16:0] braw_re [2], braw_im [2];
+    logic [1:0][1:0][17:0] fast_error, fast_sum, fast_diff;
+    logic [3:0]         step_meas, order_meas;
+    logic               known_meas, update_meas;
+    logic [3:0]         ref_meas;
+
+    // Scale by 97/128 into the fast detectors
+    function automatic logic signed [17:0] scale(input logic signed [17:0] x);
+        logic [24:0] a, b, c, s, k;
+        a = 25'(x) << 6;
+        b = 25'(x) << 5;
+        c = 25'(x);
+        s = a ^ b ^ c;
+        k = ((a & b) | (a & c) | (b & c)) << 1;
+        return 18'(signed'(25'(s + k)) >>> 7);
+    endfunction
+
+    // Corrected sums and the operands of the error, at the corrected sum or
+    // a clock later
+    typedef struct packed {
+        logic [1:0][1:0][20:0] y;
+        logic [1:0][1:0][17:0] minus;
+        logic [1:0][1:0][17:0] plus;
+        logic [1:0][1:0][17:0] high;
+        logic [1:0][1:0][17:0] low;
+        logic [1:0][1:0][17:0] sum_scaled;
+        logic [1:0][1:0][17:0] diff_scaled;
+        logic [3:0]            step;
+        logic                  narrow;
+        logic                  known;
+        logic [3:0]            ref_bits;
+    } error_operands_t;
+
+    error_operands_t operands_sum, operands_err;
+
+    always_comb begin
+        for (int i = 0; i < 2; i++) begin
+            operands_sum.y[i][0] = correct(raw_re[i], 29'(corr_im[2*i]), 29'(corr_im[2*i+1]), 1'b1);
+            operands_sum.y[i][1] = correct(raw_im[i], 29'(corr_re[2*i]), 29'(corr_re[2*i+1]), 1'b0);
+            operands_sum.minus[i][0] = 18'(correct(minus_re[i], 29'(corr_im[2*i]), 29'(corr_im[2*i+1]), 1'b1));
+            operands_sum.minus[i][1] = 18'(correct(minus_im[i], 29'(corr_re[2*i]), 29'(corr_re[2*i+1]), 1'b0));
+            operands_sum.plus[i][0] = 18'(correct(plus_re[i], 29'(corr_im[2*i]), 29'(corr_im[2*i+1]), 1'b1));
+            operands_sum.plus[i][1] = 18'(correct(plus_im[i], 29'(corr_re[2*i]), 29'(corr_re[2*i+1]), 1'b0));
+            operands_sum.high[i] = {high_im[i], high_re[i]};
+            operands_sum.low[i] = {low_im[i], low_re[i]};
+            operands_sum.sum_scaled[i][0] = scale(sat18(21'(raw_re[i])));
+            operands_sum.sum_scaled[i][1] = scale(sat18(21'(raw_im[i])));
+            operands_sum.diff_scaled[i][0] = scale(dif_re[i]);
+            operands_sum.diff_scaled[i][1] = scale(dif_im[i]);
+        end
+        operands_sum.step = step_sum;
+        operands_sum.narrow = narrow_sum;
+        operands_sum.known = known_sum;
+        operands_sum.ref_bits = ref_sum;
+    end
+
+    generate
+        if (SPLIT != 0) begin : g_error_stage
+            always_ff @(posedge clk)
+                operands_err <= operands_sum;
+        end else begin : g_error_direct
+            assign operands_err = operands_sum;
+        end
+    endgenerate
+
+    always_comb begin
+        for (int i = 0; i < 2; i++) begin
+            err_hat[i][0] = axis_error(signed'(operands_err.y[i][0]), signed'(operands_err.minus[i][0]),
+                                       signed'(operands_err.plus[i][0]), operands_err.step, 1'b0,
+                                       operands_err.known, operands_err.ref_bits[2*i+1],
+                                       signed'(operands_err.high[i][0]), signed'(operands_err.low[i][0]));
+            err_hat[i][1] = axis_error(signed'(operands_err.y[i][1]), signed'(operands_err.minus[i][1]),
+                                       signed'(operands_err.plus[i][1]), operands_err.step, operands_err.narrow,
+                                       operands_err.known, operands_err.ref_bits[2*i],
+                                       signed'(operands_err.high[i][1]), signed'(operands_err.low[i][1]));
+            fast_error[i][0] = err_hat[i][0];
+            fast_error[i][1] = err_hat[i][1];
+            fast_sum[i] = operands_err.sum_scaled[i];
+            fast_diff[i] = operands_err.diff_scaled[i];
         end
     end
 
-    // Decision for the monitor. The symbol bits are sliced again from the
-    // point on its way down the monitor delay line, because only the monitor
-    // needs them.
+    always_ff @(posedge clk) begin
+        for (int i = 0; i < 2; i++) begin
+            logic signed [20:0] y_re, y_im;
+            y_re = correct(raw_re[i], 29'(corr_im[2*i]), 29'(corr_im[2*i+1]), 1'b1);
+            y_im = correct(raw_im[i], 29'(corr_re[2*i]), 29'(corr_re[2*i+1]), 1'b0);
+            box_re[i] <= sat17(y_re);
+            box_im[i] <= sat17(y_im);
+            yout_re[i] <= sat18(y_re);
+            yout_im[i] <= sat18(y_im);
+            braw_re[i] <= sat17(21'(raw_re[i]));
+            braw_im[i] <= sat17(21'(raw_im[i]));
+        end
+        step_meas <= step_sum;
+        order_meas <= order_sum;
+        known_meas <= known_sum;
+        update_meas <= update_sum;
+        ref_meas <= ref_sum;
+    end
+
+    // Fast stage, which measures with the update flag of the symbol in its
+    // measurement clock
+    logic             update_fast;
+
+    generate
+        if (SPLIT != 0) begin : g_update_stage
+            always_ff @(posedge clk)
+                update_fast <= update_meas;
+        end else begin : g_update_direct
+            assign update_fast = update_meas;
+        end
+    endgenerate
+
+    logic             step_valid;
+    logic [3:0]       step_slot;
+    logic [2:0][18:0] step_next, step_flight;
+
+    trk_fast #(.SHORT_HOP(SHORT_HOP)) fast (
+        .clk            (clk),
+        .rst_n          (rst_n),
+        .restart        (restart),
+        .rotate_slot_ahead (slot[ROT-1]),
+        .angle          (angle_word),
+        .detect_load    (valid[FERR]),
+        .error          (fast_error),
+        .sum_scaled     (fast_sum),
+        .diff_scaled    (fast_diff),
+        .measure_valid  (valid[FMEAS]),
+        .measure_slot   (slot[FMEAS]),
+        .measure_update (update_fast),
+        .step_valid     (step_valid),
+        .step_slot      (step_slot),
+        .step_next      (step_next),
+        .step_flight    (step_flight),
+        .step_read_slot (slot[FERR])
+    );
+
+    // Decision, error against the corrected box, and the path error against
+    // the raw box, which goes into the path detector multipliers
     logic signed [17:0] d_re [2], d_im [2];
     /* verilator lint_off UNUSEDSIGNAL */
     logic [9:0]         d_bits [2];
     /* verilator lint_on UNUSEDSIGNAL */
+    logic signed [17:0] f_re [2], f_im [2];
+    logic signed [17:0] e_next_re [2], e_next_im [2];
+    logic signed [17:0] e_re [2], e_im [2];
     logic signed [17:0] point_re [2], point_im [2];
+    logic signed [17:0] yo_re [2], yo_im [2];
+    logic [3:0]         quant_shift;
+    logic [17:0]        quant_mask;
+    logic [3:0]         order_err;
+    logic signed [17:0] rpd_re [4], rpd_im [4];
+    logic signed [17:0] rhold_re [4], rhold_im [4];
 
     generate
         for (genvar i = 0; i < 2; i++) begin : g_slice
             qam_slice slice (
-                .order (order_now),
-                .y_re  (yc_re[i]),
-                .y_im  (yc_im[i]),
+                .order (order_meas),
+                .y_re  (18'(box_re[i])),
+                .y_im  (18'(box_im[i])),
                 .d_re  (d_re[i]),
                 .d_im  (d_im[i]),
                 .bits  (d_bits[i])
@@ -310,50 +570,31 @@ module trk_loop #(
         end
     endgenerate
 
-    // Error against the reference, without waiting for the decision. Inside
-    // the outer levels only the bits below the decision step differ. The
-    // in-phase box is 2^15 at every order, so only the quadrature axis of an
-    // odd order can lie outside. The masked error goes straight into the
-    // input registers of the detector multipliers.
-    logic signed [16:0] diff_re [2], diff_im [2], em_re [2], em_im [2];
-    logic signed [16:0] e_re [2], e_im [2];
-    logic signed [17:0] yo_re [2], yo_im [2];
-    logic [3:0]         quant_shift;
-    logic [16:0]        quant_mask;
-
     always_comb begin
         for (int i = 0; i < 2; i++) begin
-            logic signed [17:0] known_re, known_im, inner_re, inner_im, outer_im;
-            logic [1:0] known;
-            logic inside_im;
-            known = ref_sum[2*i +: 2];
-            known_re = (known[1] ? 18'sd16384 : -18'sd16384) - yc_re[i];
-            known_im = (known[0] ? 18'sd16384 : -18'sd16384) - yc_im[i];
-            inner_re = half_step - signed'(yc_re[i] & low_mask);
-            inner_im = half_step - signed'(yc_im[i] & low_mask);
-            outer_im = (yc_im[i][17] ? -edge_im : edge_im) - yc_im[i];
-            inside_im = !narrow_im || yc_im[i][17:14] == 4'b0000 || yc_im[i][17:14] == 4'b1111;
-            diff_re[i] = 17'(known_sum ? known_re : inner_re);
-            diff_im[i] = 17'(known_sum ? known_im : (inside_im ? inner_im : outer_im));
-            em_re[i] = 17'(minuend_re[i] - signed'(yc_re[i] & mask_re[i]));
-            em_im[i] = (outer_enable[i] && !inside_im) ? 17'(outer_im) :
-                       17'(minuend_im[i] - signed'(yc_im[i] & mask_im[i]));
+            logic signed [17:0] ref_re, ref_im;
+            ref_re = known_meas ? (ref_meas[2*i+1] ? 18'sd16384 : -18'sd16384) : d_re[i];
+            ref_im = known_meas ? (ref_meas[2*i] ? 18'sd16384 : -18'sd16384) : d_im[i];
+            f_re[i] = update_meas ? ref_re - 18'(braw_re[i]) : '0;
+            f_im[i] = update_meas ? ref_im - 18'(braw_im[i]) : '0;
+            e_next_re[i] = ref_re - 18'(box_re[i]);
+            e_next_im[i] = ref_im - 18'(box_im[i]);
         end
     end
 
     always_ff @(posedge clk) begin
         for (int i = 0; i < 2; i++) begin
-            e_re[i] <= diff_re[i];
-            e_im[i] <= diff_im[i];
+            e_re[i] <= e_next_re[i];
+            e_im[i] <= e_next_im[i];
             point_re[i] <= d_re[i];
             point_im[i] <= d_im[i];
-            yo_re[i] <= y_re[i];
-            yo_im[i] <= y_im[i];
+            yo_re[i] <= yout_re[i];
+            yo_im[i] <= yout_im[i];
         end
-        quant_shift <= step_now - 4'd5;
-        for (int b = 0; b < 17; b++)
-            quant_mask[b] <= b >= int'(step_now);
-        order_err <= order_now;
+        quant_shift <= step_meas - 4'd5;
+        for (int b = 0; b < 18; b++)
+            quant_mask[b] <= b >= int'(step_meas) && b < 17;
+        order_err <= order_meas;
     end
 
     // Phase detector products. The short-hop image registers them in the
@@ -365,11 +606,11 @@ module trk_loop #(
 
     // Quantize the LMS error to 6 bits. The limits are powers of two, so the
     // clamp tests the bits that the shift drops instead of comparing.
-    function automatic logic signed [5:0] err_quant(input logic signed [16:0] e, input logic [3:0] shift,
-                                                    input logic [16:0] mask);
-        if (!e[16] && |(e & mask))
+    function automatic logic signed [5:0] err_quant(input logic signed [17:0] e, input logic [3:0] shift,
+                                                    input logic [17:0] mask);
+        if (!e[17] && |(e & mask))
             return 6'sd31;
-        if (e[16] && |(~e & mask))
+        if (e[17] && |(~e & mask))
             return -6'sd32;
         return 6'(e >>> shift);
     endfunction
@@ -381,7 +622,7 @@ module trk_loop #(
                 .enable_a (1'b1),
                 .enable_b (1'b1),
                 .enable_p (1'b1),
-                .a        (18'(em_im[path >> 1])),
+                .a        (f_im[path >> 1]),
                 .b        (rpd_re[path]),
                 .p        (pd_a[path])
             );
@@ -391,12 +632,23 @@ module trk_loop #(
                 .enable_a (1'b1),
                 .enable_b (1'b1),
                 .enable_p (1'b1),
-                .a        (18'(em_re[path >> 1])),
+                .a        (f_re[path >> 1]),
                 .b        (rpd_im[path]),
                 .p        (pd_b[path])
             );
         end
     endgenerate
+
+    // Rotated outputs held for the path detectors until the path error is
+    // ready, two clocks after they were registered
+    always_ff @(posedge clk) begin
+        for (int path = 0; path < 4; path++) begin
+            rhold_re[path] <= sat18(21'(r_re[path]));
+            rhold_im[path] <= sat18(21'(r_im[path]));
+            rpd_re[path] <= rhold_re[path];
+            rpd_im[path] <= rhold_im[path];
+        end
+    end
 
     // Quantize the error and read the phase for the LMS signs
     always_comb begin
@@ -441,26 +693,24 @@ module trk_loop #(
     always_ff @(posedge clk) begin
         for (int path = 0; path < 4; path++) begin
             quadrant_pds[path] <= lms_entry[path].quadrant;
-            detect[path] <= 30'((36'(pd_a[path]) - 36'(pd_b[path])) >>> 6);
             lms_a[path] <= 11'(prod_rc[path]) + 11'(prod_is[path]);
             lms_b[path] <= 11'(prod_ic[path]) - 11'(prod_rs[path]);
             lms_quadrant[path] <= quadrant_pds[path];
+            detect[path] <= 30'((36'(pd_a[path]) - 36'(pd_b[path])) >>> 6);
         end
     end
 
-    // Loop gain settings. The coarse part of each gain shift and the
+    // Loop gain settings. The coarse part of the integral gain shift and the
     // overflow test of the whole shift are done a stage ahead of the rest.
     // Each path takes the rest of the shift from its own copy of the setting,
     // one clock behind the copy of the path before, because Yosys merges
     // identical registers and one copy would fan out across the gain stage.
     // A new gain has taken effect in every path four clocks after it is
     // written.
-    logic [3:0]  shift_p;
-    logic [1:0]  shift_p_gain [3];
     logic [4:0]  shift_i;
     logic [1:0]  shift_i_gain [3];
     logic [2:0]  shift_e;
-    logic [30:0] mask_p, mask_i, mask_e;
+    logic [30:0] mask_i, mask_e;
 
     function automatic logic [30:0] overflow_mask(input logic [4:0] shift);
         logic [30:0] mask;
@@ -470,16 +720,11 @@ module trk_loop #(
     endfunction
 
     always_ff @(posedge clk) begin
-        shift_p <= kp;
         shift_i <= ki;
         shift_e <= est_shift;
-        shift_p_gain[0] <= shift_p[1:0];
         shift_i_gain[0] <= shift_i[1:0];
-        for (int path = 1; path < 3; path++) begin
-            shift_p_gain[path] <= shift_p_gain[path-1];
+        for (int path = 1; path < 3; path++)
             shift_i_gain[path] <= shift_i_gain[path-1];
-        end
-        mask_p <= overflow_mask(5'(shift_p));
         mask_i <= overflow_mask(shift_i);
         mask_e <= overflow_mask(5'(est_shift));
     end
@@ -492,8 +737,8 @@ module trk_loop #(
     // Project onto the three degrees of freedom of four oscillators, the
     // common part first
     logic signed [29:0] detect_prj [4], common;
-    logic signed [30:0] project [4], project_p [4], project_i [4];
-    logic [1:0]         over_p [3], over_i [3];
+    logic signed [30:0] project [4], project_i [3];
+    logic [1:0]         over_i [3];
 
     always_ff @(posedge clk) begin
         logic signed [31:0] excess;
@@ -508,13 +753,10 @@ module trk_loop #(
         value[1] = 31'(detect_prj[1]) + 31'(common);
         value[2] = 31'(detect_prj[2]) + 31'(common);
         value[3] = 31'(detect_prj[3]) - 31'(common);
-        for (int path = 0; path < 4; path++) begin
+        for (int path = 0; path < 4; path++)
             project[path] <= value[path];
-            project_p[path] <= value[path] >>> {shift_p[3:2], 2'b00};
-            project_i[path] <= value[path] >>> {shift_i[4:2], 2'b00};
-        end
         for (int path = 0; path < 3; path++) begin
-            over_p[path] <= overflow(value[path], mask_p);
+            project_i[path] <= value[path] >>> {shift_i[4:2], 2'b00};
             over_i[path] <= overflow(value[path], mask_i);
         end
     end
@@ -547,9 +789,9 @@ module trk_loop #(
         return y;
     endfunction
 
-    // Finish a loop gain shift. The operand is already shifted by the coarse
-    // part, and the overflow flags were taken from the whole shift, which
-    // gives the same result because the shift is arithmetic.
+    // Finish the integral gain shift. The operand is already shifted by the
+    // coarse part, and the overflow flags were taken from the whole shift,
+    // which gives the same result because the shift is arithmetic.
     function automatic logic signed [23:0] gain_fine(input logic signed [30:0] x, input logic [2:0] shift,
                                                     input logic [1:0] over);
         if (over[0])
@@ -563,49 +805,41 @@ module trk_loop #(
         return negate ? (x > 11'sd0) : x[10];
     endfunction
 
-    logic signed [23:0] u_p [4], u_i [4], u_e [4];
+    logic signed [23:0] u_i [3], u_l [3], u_e [4];
     logic [23:0]        theta_now [4];
 
-    // Form path 11 from the other three, so rounding never moves the
-    // combination that the projection removed. The three operands go through
-    // one carry-save level, so a single carry chain remains in the stage.
-    function automatic logic signed [23:0] sat_combine(input logic signed [23:0] a, input logic signed [23:0] b,
-                                                       input logic signed [23:0] c);
-        logic [25:0] wide_a, wide_b, wide_c, half_sum, carry;
-        logic signed [25:0] sum;
-        wide_a = 26'(a);
-        wide_b = 26'(b);
-        wide_c = ~26'(c);
-        half_sum = wide_a ^ wide_b ^ wide_c;
-        carry = {(wide_a[24:0] & wide_b[24:0]) | (wide_a[24:0] & wide_c[24:0]) | (wide_b[24:0] & wide_c[24:0]), 1'b1};
-        sum = 26'(half_sum + carry);
-        if (sum[25:23] != 3'b000 && sum[25:23] != 3'b111)
-            return sum[25] ? -24'sh80_0000 : 24'sh7F_FFFF;
-        return 24'(sum);
-    endfunction
-
-    logic signed [23:0] gain_p [3], gain_i [3];
-
-    always_comb begin
+    // The NCO takes the detector at the fixed weight 2^-1, the refinement at
+    // the weight of est_shift
+    always_ff @(posedge clk) begin
         for (int path = 0; path < 3; path++) begin
-            gain_p[path] = gain_fine(project_p[path], 3'(shift_p_gain[path]), over_p[path]);
-            gain_i[path] = gain_fine(project_i[path], 3'(shift_i_gain[path]), over_i[path]);
+            u_i[path] <= gain_fine(project_i[path], 3'(shift_i_gain[path]), over_i[path]);
+            u_l[path] <= gain(project[path], 3'd1, overflow_mask(5'd1));
+        end
+        for (int path = 0; path < 4; path++) begin
+            u_e[path] <= gain(project[path], shift_e, mask_e);
+            theta_now[path] <= written[slot[GAIN]] ? theta_queue[slot[GAIN]][path] : '0;
         end
     end
 
-    always_ff @(posedge clk) begin
-        for (int path = 0; path < 3; path++) begin
-            u_p[path] <= gain_p[path];
-            u_i[path] <= gain_i[path];
-        end
-        u_p[3] <= sat_combine(gain_p[1], gain_p[2], gain_p[0]);
-        u_i[3] <= sat_combine(gain_i[1], gain_i[2], gain_i[0]);
+    // Estimates per path. The NCO of path 11 also takes z_01 + z_10 - z_00
+    // of the loop estimates as a whole number, formed here.
+    logic [23:0]        z [4], z_loop [3];
+    logic signed [25:0] z_combined;
+    logic [23:0]        theta_used [4];
+    logic signed [23:0] u_i_nco [3];
 
-        for (int path = 0; path < 4; path++) begin
-            u_e[path] <= gain(project[path], shift_e, mask_e);
-            theta_now[path] <= written[slot[NCO-1]] ? theta_queue[slot[NCO-1]][path] : '0;
+    always_ff @(posedge clk) begin
+        logic [23:0] estimate [3];
+        for (int path = 0; path < 3; path++)
+            estimate[path] = theta_now[path] + u_l[path];
+        for (int path = 0; path < 4; path++)
+            z[path] <= theta_now[path] + u_e[path];
+        z_loop <= estimate;
+        u_i_nco <= u_i;
+        z_combined <= 26'(estimate[1]) + 26'(estimate[2]) - 26'(estimate[0]);
+        theta_used <= theta_now;
+        for (int path = 0; path < 4; path++)
             pd[path] <= detect_mon[NCO-1][path];
-        end
     end
 
     // Error signs rotated back by the path phase
@@ -627,24 +861,130 @@ module trk_loop #(
         end
     end
 
-    // Loop filter and NCO
-    logic signed [23:0] integ [4];
-    logic [23:0]        theta_next [4];
-    logic               advance, clear;
+    // The multiples D + 1 and D - 1 of the integrator, each written as two
+    // shifted copies, the second one added or subtracted
+    typedef struct packed {
+        logic [2:0] high;
+        logic [2:0] low;
+        logic       negate;
+    } multiple_t;
 
-    assign advance = valid[NCO] && !control_nco[1];
-
-    // Add the three phase terms through one carry-save level, so that the
-    // table address sits behind a single carry chain
-    function automatic logic [23:0] add3(input logic [23:0] a, input logic [23:0] b, input logic [23:0] c);
-        return (a ^ b ^ c) + {(a[22:0] & b[22:0]) | (a[22:0] & c[22:0]) | (b[22:0] & c[22:0]), 1'b0};
+    function automatic multiple_t two_terms(input int value);
+        for (int a = 0; a < 6; a++)
+            for (int b = 0; b < 6; b++) begin
+                if ((1 << a) + (1 << b) == value)
+                    return '{high: 3'(a), low: 3'(b), negate: 1'b0};
+                if ((1 << a) - (1 << b) == value)
+                    return '{high: 3'(a), low: 3'(b), negate: 1'b1};
+            end
+        return '0;
     endfunction
 
-    // Gate the terms rather than the sum, so the gate folds into the
-    // carry-save level
-    always_comb
-        for (int path = 0; path < 4; path++)
-            theta_next[path] = add3(theta_acc[path], advance ? u_p[path] : '0, advance ? integ[path] : '0);
+    localparam multiple_t AHEAD = two_terms(DELAY + 1);
+    localparam multiple_t BEHIND = two_terms(DELAY - 1);
+
+    function automatic logic [28:0] term(input logic signed [25:0] x, input logic [2:0] shift, input bit negate);
+        return negate ? ~(29'(x) << shift) : 29'(x) << shift;
+    endfunction
+
+    // Delay-compensated NCO. For an updating symbol the independent paths
+    // take N + I + (z + D I - N - I) / 2 as (N + z + (D + 1) I) / 2, whose bit
+    // 23 flips where z + (D - 1) I - N wraps. Path 11 sums the three the same
+    // way, so its table address also sits behind one carry chain.
+    logic signed [23:0] integ [3];
+    logic signed [25:0] integ_combined;
+    logic [23:0]        theta_next [4];
+    logic signed [22:0] step_new [3];
+    logic               advance, update_nco, clear;
+
+    // Decode the NCO enables a clock ahead, so they leave registers
+    logic update_ahead, advance_ahead;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            update_ahead <= 1'b0;
+            advance_ahead <= 1'b0;
+        end else begin
+            update_ahead <= valid[EST] && !restart && control_mem[slot[EST]][0];
+            advance_ahead <= valid[EST] && !restart && !control_mem[slot[EST]][1];
+        end
+    end
+
+    assign update_nco = update_ahead;
+    assign advance = advance_ahead;
+
+    always_comb begin
+        logic [28:0] a, b, c, d, e, f, g, s1, c1, s2, c2, s3, c3, s4, c4;
+        /* verilator lint_off UNUSEDSIGNAL */
+        logic [28:0] sum;
+        /* verilator lint_on UNUSEDSIGNAL */
+        logic [2:0]  flip;
+        logic [2:0]  parity;
+        logic [23:0] held;
+        for (int path = 0; path < 3; path++) begin
+            logic signed [25:0] rate;
+            /* verilator lint_off UNUSEDSIGNAL */
+            logic [28:0] behind, x;
+            /* verilator lint_on UNUSEDSIGNAL */
+            rate = 26'(integ[path]);
+
+            // Sum for the table address
+            a = 29'(theta_acc[path]);
+            b = 29'(z_loop[path]);
+            c = term(rate, AHEAD.high, 1'b0);
+            d = term(rate, AHEAD.low, AHEAD.negate);
+            s1 = a ^ b ^ c;
+            c1 = {((a[27:0] & b[27:0]) | (a[27:0] & c[27:0]) | (b[27:0] & c[27:0])), AHEAD.negate};
+            s2 = s1 ^ c1 ^ d;
+            c2 = {((s1[27:0] & c1[27:0]) | (s1[27:0] & d[27:0]) | (c1[27:0] & d[27:0])), 1'b0};
+            x = s2 + c2;
+
+            // Difference whose wrap flips bit 23, and the proportional step
+            b = ~29'(theta_acc[path]);
+            a = 29'(z_loop[path]);
+            c = term(rate, BEHIND.high, 1'b0);
+            d = term(rate, BEHIND.low, BEHIND.negate);
+            s1 = a ^ b ^ c;
+            c1 = {((a[27:0] & b[27:0]) | (a[27:0] & c[27:0]) | (b[27:0] & c[27:0])), 1'b1};
+            s2 = s1 ^ c1 ^ d;
+            c2 = {((s1[27:0] & c1[27:0]) | (s1[27:0] & d[27:0]) | (c1[27:0] & d[27:0])), BEHIND.negate};
+            behind = s2 + c2;
+
+            flip[path] = behind[24] ^ behind[23];
+            parity[path] = update_nco && (theta_acc[path][0] ^ z_loop[path][0] ^ (DELAY % 2 == 0 && integ[path][0]));
+            step_new[path] = update_nco ? signed'(behind[23:1]) : '0;
+            held = theta_acc[path] + (advance ? 24'(integ[path]) : 24'd0);
+            theta_next[path] = update_nco ? x[24:1] ^ {flip[path], 23'd0} : held;
+        end
+
+        // Path 11 from N_01 + N_10 - N_00 + z_01 + z_10 - z_00 + (D + 1) I_c,
+        // less the low bits that the three halvings drop. The parities come
+        // from the NCO registers of this clock, so their correction enters at
+        // the last carry-save level.
+        a = 29'(theta_acc[1]);
+        b = 29'(theta_acc[2]);
+        c = ~29'(theta_acc[0]);
+        d = 29'(z_combined);
+        e = term(integ_combined, AHEAD.high, 1'b0);
+        g = term(integ_combined, AHEAD.low, AHEAD.negate);
+        case ({parity[0], parity[1], parity[2]})
+            3'b100: f = 29'd2;
+            3'b000, 3'b110, 3'b101: f = 29'd1;
+            3'b010, 3'b001, 3'b111: f = 29'd0;
+            default: f = '1;
+        endcase
+        s1 = a ^ b ^ c;
+        c1 = {((a[27:0] & b[27:0]) | (a[27:0] & c[27:0]) | (b[27:0] & c[27:0])), AHEAD.negate};
+        s2 = d ^ e ^ g;
+        c2 = {((d[27:0] & e[27:0]) | (d[27:0] & g[27:0]) | (e[27:0] & g[27:0])), 1'b0};
+        s3 = s1 ^ c1 ^ s2;
+        c3 = {((s1[27:0] & c1[27:0]) | (s1[27:0] & s2[27:0]) | (c1[27:0] & s2[27:0])), 1'b0};
+        s4 = s3 ^ c3 ^ c2;
+        c4 = {((s3[27:0] & c3[27:0]) | (s3[27:0] & c2[27:0]) | (c3[27:0] & c2[27:0])), 1'b0};
+        sum = (s4 ^ c4 ^ f) + {((s4[27:0] & c4[27:0]) | (s4[27:0] & f[27:0]) | (c4[27:0] & f[27:0])), 1'b0};
+        held = theta_acc[3] + (advance ? 24'(integ_combined) : 24'd0);
+        theta_next[3] = update_nco ? sum[24:1] ^ {^flip, 23'd0} : held;
+    end
 
     function automatic logic signed [23:0] sat_add24(input logic signed [23:0] a, input logic signed [23:0] b);
         logic signed [24:0] sum;
@@ -656,17 +996,37 @@ module trk_loop #(
 
     assign clear = restart || !rst_n;
 
+    // Proportional steps of the last symbols, for the path steps of the
+    // fast stage
+    logic signed [22:0] step_now [3];
+    logic signed [22:0] step_history [1:FAST_DELAY-1][3];
+
     always_ff @(posedge clk) begin
         if (clear) begin
-            for (int path = 0; path < 4; path++) begin
+            for (int path = 0; path < 4; path++)
                 theta_acc[path] <= '0;
+            for (int path = 0; path < 3; path++) begin
                 integ[path] <= '0;
+                step_now[path] <= '0;
+                for (int n = 1; n < FAST_DELAY; n++)
+                    step_history[n][path] <= '0;
             end
+            integ_combined <= '0;
         end else begin
-            for (int path = 0; path < 4; path++) begin
+            for (int path = 0; path < 4; path++)
                 theta_acc[path] <= theta_next[path];
-                if (advance)
-                    integ[path] <= sat_add24(integ[path], u_i[path]);
+            if (valid[NCO]) begin
+                step_now <= step_new;
+                step_history[1] <= step_now;
+                for (int n = 2; n < FAST_DELAY; n++)
+                    step_history[n] <= step_history[n-1];
+            end
+            if (advance) begin
+                logic signed [23:0] next [3];
+                for (int path = 0; path < 3; path++)
+                    next[path] = sat_add24(integ[path], u_i_nco[path]);
+                integ <= next;
+                integ_combined <= 26'(next[1]) + 26'(next[2]) - 26'(next[0]);
             end
         end
     end
@@ -713,6 +1073,54 @@ module trk_loop #(
             written[target_slot] <= 1'b1;
     end
 
+    // Step sums of the new step and of the steps in flight before it, for
+    // the three degrees of freedom. Path 11 enters through
+    // U_11 = U_01 + U_10 - U_00.
+    logic signed [23:0] sum_next [3], sum_flight [3];
+    logic [3:0]         step_target;
+
+    always_ff @(posedge clk) begin
+        logic signed [25:0] flight [3];
+        flight[0] = '0;
+        flight[1] = '0;
+        flight[2] = '0;
+        for (int n = 1; n < FAST_DELAY; n++) begin
+            flight[0] += 26'(step_history[n][0]) + 26'(step_history[n][1]);
+            flight[1] += (26'(step_history[n][2]) <<< 1) + 26'(step_history[n][1]) - 26'(step_history[n][0]);
+            flight[2] += (26'(step_history[n][0]) - 26'(step_history[n][1])) <<< 1;
+        end
+        sum_next[0] <= 24'(26'(step_now[0]) + 26'(step_now[1]));
+        sum_next[1] <= 24'((26'(step_now[2]) <<< 1) + 26'(step_now[1]) - 26'(step_now[0]));
+        sum_next[2] <= 24'((26'(step_now[0]) - 26'(step_now[1])) <<< 1);
+        for (int x = 0; x < 3; x++)
+            sum_flight[x] <= 24'(flight[x]);
+        step_target <= target_slot - 4'(FAST_DELAY);
+    end
+
+    // Take the path steps to 2^-16 rad
+    function automatic logic signed [18:0] to_radians(input logic signed [23:0] x, input int shift);
+        logic [32:0] a, b, c, d, s1, c1, s2, c2;
+        a = 33'(x) << 7;
+        b = 33'(x) << 6;
+        c = 33'(x) << 3;
+        d = 33'(x);
+        s1 = a ^ b ^ c;
+        c1 = ((a & b) | (a & c) | (b & c)) << 1;
+        s2 = s1 ^ c1 ^ d;
+        c2 = ((s1 & c1) | (s1 & d) | (c1 & d)) << 1;
+        return 19'(signed'(33'(s2 + c2)) >>> shift);
+    endfunction
+
+    assign step_valid = valid[CONV];
+    assign step_slot = step_target;
+
+    always_comb begin
+        for (int x = 0; x < 3; x++) begin
+            step_next[x] = to_radians(sum_next[x], x == 2 ? 15 : 14);
+            step_flight[x] = to_radians(sum_flight[x], x == 2 ? 15 : 14);
+        end
+    end
+
     // Monitor delay line in block RAM, read a fixed number of clocks after
     // the write and registered again in the fabric, so that the ports never
     // see the slow output of the block. The symbol bits are sliced from the
@@ -722,7 +1130,7 @@ module trk_loop #(
         logic                    frame;
         logic [1:0][1:0][17:0]   y;
         logic [1:0][1:0][17:0]   point;
-        logic [1:0][1:0][16:0]   error;
+        logic [1:0][1:0][17:0]   error;
     } monitor_t;
 
     (* ram_style = "block", no_rw_check *) monitor_t monitor_mem [16];
@@ -794,17 +1202,17 @@ module trk_loop #(
     assign mon_valid = valid[NCO];
     assign mon_index = monitor_out.index;
     assign mon_frame = monitor_out.frame;
-    assign pd_valid = valid[NCO] && control_nco[0];
+    assign pd_valid = valid[NCO] && update_mon;
 
     always_comb begin
         for (int i = 0; i < 2; i++) begin
             mon_y[i] = monitor_out.y[i];
             mon_point[i] = monitor_out.point[i];
-            mon_error[i] = {18'(signed'(monitor_out.error[i][1])), 18'(signed'(monitor_out.error[i][0]))};
+            mon_error[i] = monitor_out.error[i];
             mon_bits[i] = label_word[NCO][10*i +: 10];
         end
         for (int path = 0; path < 4; path++)
-            mon_phase[path] = theta_now[path][23:8];
+            mon_phase[path] = theta_used[path][23:8];
     end
 
     // Symbols and phase estimates for the refinement
@@ -819,9 +1227,8 @@ module trk_loop #(
             est_valid <= valid[NCO] && !restart;
     end
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge clk)
         for (int path = 0; path < 4; path++)
-            est_phase[path] <= theta_now[path] + u_e[path];
-    end
+            est_phase[path] <= z[path];
 
 endmodule

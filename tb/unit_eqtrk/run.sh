@@ -4,7 +4,7 @@
 set -e
 root=$(cd "$(dirname "$0")/../.." && pwd)
 out=${UNIT_BUILD:-$root/build/eqtrk/unit}
-rtl="rx_params_pkg eq_mult qam_slice trk_sincos trk_sign_product trk_rotate eq_filter trk_loop trk_refine eq_tracker"
+rtl="rx_params_pkg eq_mult qam_slice trk_sincos trk_sign_product trk_rotate eq_filter trk_fast trk_loop trk_refine eq_tracker"
 files=""
 for name in $rtl; do files="$files $root/rtl/core/$name.sv"; done
 status=0

@@ -18,6 +18,7 @@ module tb_eqtrk;
     import "DPI-C" function int eqtrk_loop_phase(input int path);
     import "DPI-C" function int eqtrk_loop_detector(input int path);
     import "DPI-C" function int eqtrk_loop_update();
+    import "DPI-C" function int eqtrk_loop_angle(input int path);
     import "DPI-C" function int eqtrk_ref_valid();
     import "DPI-C" function longint eqtrk_ref_y(input int stream);
     import "DPI-C" function int eqtrk_ref_index();
@@ -36,7 +37,10 @@ module tb_eqtrk;
     logic        train = 1'b1, freeze = 1'b0, restart = 1'b0;
     logic [3:0]  kp = 4'd4;
     logic [4:0]  ki = 5'd12, mu = 5'd6;
-    logic [2:0]  est_shift = 3'd0;
+
+    // The tracker has no proportional gain input. kp still goes to the model
+    // through the register interface, which ignores it.
+    logic [2:0]  est_shift = 3'd1;
     logic        tap_wr = 1'b0;
     logic [3:0]  tap_sel = '0;
     logic [35:0] tap_data = '0;
@@ -74,7 +78,9 @@ module tb_eqtrk;
         logic             frame;
     } ref_expect_t;
 
-    loop_expect_t loop_queue[$];
+    loop_expect_t     loop_queue[$];
+    logic [3:0][7:0]  angle_queue[$];
+    longint           angle_checked = 0, angle_nonzero = 0;
     ref_expect_t  ref_queue[$];
     longint passed = 0, failed = 0, loop_checked = 0, ref_checked = 0, detector_checked = 0;
     int     plant = 0;
@@ -131,38 +137,66 @@ module tb_eqtrk;
         end
     end
 
+    // Compare the fast-stage angles in the clock of the correction products
+    always @(posedge clk) begin
+        if (dut.loop.valid[dut.loop.CORR]) begin
+            if (angle_queue.size() == 0) begin
+                report_mismatch("unexpected fast-stage angle", -1);
+            end else begin
+                logic [3:0][7:0] expect_angle;
+                expect_angle = angle_queue.pop_front();
+                if (dut.loop.angle !== expect_angle) begin
+                    report_mismatch("fast-stage angle", -1);
+                    if (mismatches_shown <= 10)
+                        $display("    rtl %h model %h", dut.loop.angle, expect_angle);
+                end
+                if (expect_angle != '0)
+                    angle_nonzero++;
+                angle_checked++;
+            end
+        end
+    end
+
     // Measure how early each feedback value is ready. A tracker phase must be
     // written at least a clock before its symbol loads the rotators, because
     // the operands are read a clock ahead. The LMS signs must be written at
     // least two clocks before the path filters read them as the symbol
-    // enters, which keeps one clock in hand.
+    // enters, which keeps one clock in hand. A fast-stage angle may be
+    // written in the clock in which its symbol loads the correction
+    // products, and the path steps of a symbol in the clock in which the
+    // fast stage reads them ahead of its measurement.
     localparam int TRACK_DELAY = rx_params_pkg::track_delay(SHORT_HOP);
+    localparam int FAST_DELAY = rx_params_pkg::fast_delay(SHORT_HOP);
     localparam int LMS_DELAY = rx_params_pkg::lms_delay(SHORT_HOP);
+    localparam int TRACK_AHEAD = TRACK_DELAY - FAST_DELAY;
 
     longint cycle = 0;
-    longint phase_written[$], sign_written[$];
-    int     phase_loads = 0, sign_reads = 0;
-    longint phase_margin = 1000, sign_margin = 1000;
+    longint phase_written[$], sign_written[$], angle_written[$], step_written[$];
+    int     phase_loads = 0, sign_reads = 0, angle_loads = 0, step_reads = 0;
+    longint phase_margin = 1000, sign_margin = 1000, angle_margin = 1000, step_margin = 1000;
     longint load_cycle[$];
     longint monitor_delay = -1;
 
-    // Count symbols whose loop gains hit a limit
-    int gain_saturated = 0, combined_saturated = 0;
+    // Count symbols whose gains hit a limit
+    int gain_saturated = 0, estimate_saturated = 0;
 
     function automatic bit at_limit(input logic signed [23:0] x);
         return x == 24'sh7F_FFFF || x == -24'sh80_0000;
     endfunction
 
     always @(posedge clk) begin
-        if (dut.loop.valid[dut.loop.NCO]) begin
-            bit any;
-            any = 1'b0;
+        if (dut.loop.valid[dut.loop.EST]) begin
+            bit any_i, any_e;
+            any_i = 1'b0;
+            any_e = 1'b0;
             for (int path = 0; path < 3; path++)
-                any |= at_limit(dut.loop.u_p[path]) || at_limit(dut.loop.u_i[path]);
-            if (any)
+                any_i |= at_limit(dut.loop.u_i[path]);
+            for (int path = 0; path < 4; path++)
+                any_e |= at_limit(dut.loop.u_e[path]);
+            if (any_i)
                 gain_saturated++;
-            if (at_limit(dut.loop.u_p[3]) || at_limit(dut.loop.u_i[3]))
-                combined_saturated++;
+            if (any_e)
+                estimate_saturated++;
         end
     end
 
@@ -171,12 +205,38 @@ module tb_eqtrk;
         if (restart) begin
             phase_written.delete();
             sign_written.delete();
+            angle_written.delete();
+            step_written.delete();
             load_cycle.delete();
             phase_loads = 0;
             sign_reads = 0;
+            angle_loads = 0;
+            step_reads = 0;
         end else begin
             if (dut.loop.valid[dut.loop.TAB])
                 phase_written.push_back(cycle);
+            if (dut.loop.fast.update_valid)
+                angle_written.push_back(cycle);
+            if (dut.loop.step_valid)
+                step_written.push_back(cycle);
+            if (dut.loop.valid[dut.loop.ROT]) begin
+                if (angle_loads >= FAST_DELAY) begin
+                    if (angle_written.size() <= angle_loads - FAST_DELAY)
+                        report_mismatch("fast-stage angle not ready", -1);
+                    else if (cycle - angle_written[angle_loads - FAST_DELAY] < angle_margin)
+                        angle_margin = cycle - angle_written[angle_loads - FAST_DELAY];
+                end
+                angle_loads++;
+            end
+            if (dut.loop.valid[dut.loop.FERR]) begin
+                if (step_reads >= TRACK_AHEAD) begin
+                    if (step_written.size() <= step_reads - TRACK_AHEAD)
+                        report_mismatch("path steps not ready", -1);
+                    else if (cycle - step_written[step_reads - TRACK_AHEAD] < step_margin)
+                        step_margin = cycle - step_written[step_reads - TRACK_AHEAD];
+                end
+                step_reads++;
+            end
             if (mon_valid && load_cycle.size() != 0) begin
                 if (monitor_delay >= 0 && cycle - load_cycle[0] != monitor_delay)
                     report_mismatch("monitor output delay changed", int'(mon_index));
@@ -219,8 +279,8 @@ module tb_eqtrk;
                               input int index, input bit frame);
         loop_expect_t le;
         ref_expect_t  re;
-        eqtrk_set_regs(int'(order), int'(train), int'(freeze), int'(kp) + plant, int'(ki),
-                       int'(est_shift), int'(mu));
+        eqtrk_set_regs(int'(order), int'(train), int'(freeze), int'(kp), int'(ki),
+                       int'(est_shift) + plant, int'(mu));
         eqtrk_step(on0, mid0, on1, mid1, index, int'(frame));
         for (int i = 0; i < 2; i++) begin
             le.y[i] = 36'(eqtrk_loop_y(i));
@@ -233,6 +293,12 @@ module tb_eqtrk;
             le.detector[path] = 16'(eqtrk_loop_detector(path));
         end
         le.update = eqtrk_loop_update() != 0;
+        begin
+            logic [3:0][7:0] angles;
+            for (int path = 0; path < 4; path++)
+                angles[path] = 8'(eqtrk_loop_angle(path));
+            angle_queue.push_back(angles);
+        end
         if (le.update)
             detector_checked++;
         le.index = 12'(index);
@@ -364,7 +430,7 @@ module tb_eqtrk;
         drain();
         kp = 4'd3;
         ki = 5'd9;
-        est_shift = 3'd1;
+        est_shift = 3'd2;
         mu = 5'd4;
         load_taps(0, 0);
         train = 1'b1;
@@ -376,17 +442,17 @@ module tb_eqtrk;
         freeze = 1'b0;
         section("restart from zero taps");
 
-        // Largest coarse gain shifts, then no shift at all so the gains saturate
+        // Largest coarse gain shift, then no shift at all so the gains saturate
         drain();
-        kp = 4'd13;
         ki = 5'd31;
+        est_shift = 3'd7;
         load_taps(32768, 0);
         train = 1'b1;
         order = 4'd2;
         send_symbols(2000, 1, 0);
         drain();
-        kp = 4'd0;
         ki = 5'd0;
+        est_shift = 3'd0;
         load_taps(32768, 0);
         send_symbols(200, 1, 0);
         train = 1'b0;
@@ -394,29 +460,35 @@ module tb_eqtrk;
         section("extreme loop gains");
 
         drain();
-        if (loop_queue.size() != 0 || ref_queue.size() != 0) begin
-            $display("  %0d loop and %0d refined outputs never appeared", loop_queue.size(), ref_queue.size());
+        if (loop_queue.size() != 0 || ref_queue.size() != 0 || angle_queue.size() != 0) begin
+            $display("  %0d loop, %0d refined outputs and %0d angles never appeared", loop_queue.size(),
+                     ref_queue.size(), angle_queue.size());
             failed++;
         end
         $display("tracker phase ready %0d clocks before use, LMS signs %0d clocks spare",
                  phase_margin, sign_margin);
+        $display("fast-stage angles ready %0d clocks before use, path steps %0d clocks before their read",
+                 angle_margin, step_margin);
         $display("in-loop outputs %0d clocks after the rotator load", monitor_delay);
-        $display("loop gains saturated in %0d symbols, path 11 in %0d", gain_saturated, combined_saturated);
-        if (gain_saturated == 0 || combined_saturated == 0) begin
+        $display("integral gain saturated in %0d symbols, estimate weight in %0d", gain_saturated,
+                 estimate_saturated);
+        if (gain_saturated == 0 || estimate_saturated == 0) begin
             $display("  gain saturation never exercised");
             failed++;
         end
-        if (phase_margin == 1000 || sign_margin == 1000) begin
+        if (phase_margin == 1000 || sign_margin == 1000 || angle_margin == 1000 || step_margin == 1000) begin
             $display("  feedback timing never measured");
             failed++;
         end
-        if (phase_margin < 1 || sign_margin < 1) begin
+        if (phase_margin < 1 || sign_margin < 1 || angle_margin < 0 || step_margin < 0) begin
             $display("  feedback timing margin too small");
             failed++;
         end
         $display("checked %0d tentative outputs (%0d with detector outputs) and %0d refined outputs",
                  loop_checked, detector_checked, ref_checked);
-        if (loop_checked < 20000 || ref_checked < 20000 || detector_checked < 5000) begin
+        $display("checked %0d fast-stage angle sets, %0d of them not zero", angle_checked, angle_nonzero);
+        if (loop_checked < 20000 || ref_checked < 20000 || detector_checked < 5000 || angle_checked < 20000 ||
+            angle_nonzero < 5000) begin
             $display("  too few outputs compared");
             failed++;
         end

@@ -134,7 +134,7 @@ module tb_regs;
 
     function automatic logic [31:0] expected_reset(input logic [7:0] addr, input bit plant);
         case (addr)
-            8'h00:   return {8'b0, 8'(rx_params_pkg::lms_delay(1'b1)),
+            8'h00:   return {8'(rx_params_pkg::fast_delay(1'b1)), 8'(rx_params_pkg::lms_delay(1'b1)),
                                  8'(rx_params_pkg::track_delay(1'b1)), 8'h01};
             8'h01:   return plant ? 32'h0000_0043 : 32'h0000_0042;
             8'h08:   return 32'h0060_0E02;

@@ -123,3 +123,133 @@ by the tentative decisions at 1024-QAM. The target at 1e-6 with phase noise
 stays not met. The points just above each 1e-6 crossing hold fewer than 100
 errors (40 dB long-hop: 93 bit-exact, 36 floating point; 34 dB short-hop: 61
 and 49), so those crossings rest partly on few errors.
+
+## Fast stage and compensated path loop
+
+These runs used the model of the working tree on top of commit `b6ae4bc`
+with the tracker of the equalizer and tracker specification: the fast stage
+(dc = 2 long-hop, 3 short-hop, angles of 8 bits at 2^-8 rad), the
+delay-compensated path loop with its integrator carried D symbols ahead
+(D = 6 and 11), the fast stage following the proportional steps of the path
+loop only, D_LMS = 8 and 13, and the 17-bit box ahead of the slicer. The
+runner now gives run n of a point the same seed in both arithmetics, so the
+bit-exact and floating-point receivers see the same ADC samples, and it
+prints the ratio of their errors over those runs. Both runs used 6 threads
+on a shared machine.
+
+```
+make model
+build/model/ber --threads 6 --noisy-short 32:48:4 --clean-long 37:42:1          # 462 s
+build/model/ber --variant short --threads 6 --min-errors 1000 --max-bits 2e8 \
+    --clean-short 20:20:1 --noisy-short 36:48:4                                 # 128 s
+```
+
+| Curve | Float | Bit-exact | Loss | At be96989 (float, bit-exact) |
+|---|---|---|---|---|
+| Long-hop 1024-QAM, no phase noise, BER 1e-6 | 41.05 dB | 41.10 dB | 0.05 dB | 39.28 dB, 39.63 dB |
+| Short-hop 256-QAM, no phase noise, BER 1e-6 | 33.92 dB | 34.05 dB | 0.13 dB | 33.38 dB, 33.46 dB |
+| Long-hop 1024-QAM, 300 Hz, 36 to 48 dB | 8.6e-2 to 5.9e-2 | 8.7e-2 to 6.0e-2 | error ratio 1.01 to 1.03 | floors 1.3e-1 and 1.65e-1 |
+| Short-hop 256-QAM, 300 Hz, 36 to 48 dB | 5.2e-5 to 9.7e-6 | 5.4e-5 to 9.2e-6 | error ratio 0.88 to 1.31 | floors 6.5e-3 and 8.6e-3 |
+
+```
+ber: long-hop, 1024-QAM, 0 Hz: at 1e-06, float 41.05 dB, fixed 41.10 dB, loss 0.05 dB
+ber: short-hop, 256-QAM, 0 Hz: at 1e-06, float 33.92 dB, fixed 34.05 dB, loss 0.13 dB
+ber: short-hop, 256-QAM, 300 Hz: at 1.04e-05 (the floating-point floor), float 44.00 dB, fixed 43.59 dB, loss -0.41 dB
+ber: short-hop, 256-QAM, 300 Hz: at 2.08e-05 (twice the floating-point floor), float 41.87 dB, fixed 39.77 dB, loss -2.09 dB
+```
+
+The short-hop 300 Hz figures of the table come from the second run, with at
+least 1,000 errors per point:
+
+| Es/N0 | Float | Bit-exact | Paired runs | Errors, bit-exact / float |
+|---|---|---|---|---|
+| 36 dB | 5.22e-5 | 5.40e-5 | 2 | 1,092 / 954 |
+| 40 dB | 2.13e-5 | 1.90e-5 | 5 | 943 / 1,073 |
+| 44 dB | 1.53e-5 | 2.05e-5 | 5 | 1,034 / 789 |
+| 48 dB | 9.74e-6 | 9.22e-6 | 11 | 1,024 / 1,021 |
+
+The fast stage takes the short-hop floor at 256-QAM from 6.5e-3 to about
+1e-5, and the long-hop floor at 1024-QAM from 1.3e-1 to 6e-2. Neither image
+has a 1e-6 point with four 300 Hz oscillators, so the target stays not met.
+From 40 to 48 dB the short-hop curves are flat within a factor of 2 and do
+not fall monotonically, even at 1,000 errors, because the errors come in
+clusters. The runner's loss at the lowest floating-point BER (1.04e-5 at
+44 dB in the first run, 9.74e-6 at 48 dB in the second) is therefore -0.41
+and -0.27 dB, and at twice that BER -2.09 and -1.18 dB. These figures are
+set by the spread of the points, not by the arithmetic. Pooled over 40 to
+48 dB the bit-exact receiver made 3,001 errors where the floating-point
+receiver made 2,883 on the same samples (ratio 1.04).
+
+To look for a loss below that spread, single quantizations of the bit-exact
+tracker were made exact in an experiment build (not committed), one at a
+time, and each was run on the same 13 paired runs per point (1.3e8 bits at
+36 and at 40 dB, short-hop, 300 Hz). The first rows used an earlier revision
+of the specification, before the integrator entered the NCO step and left the
+path steps of the fast stage.
+
+| Build | Ratio at 36 dB | Ratio at 40 dB |
+|---|---|---|
+| Earlier revision, as specified | 1.07 | 1.21 |
+| Same, other seeds (36.1 and 40.1 dB) | 1.06 | 1.15 |
+| Angles at 2^-16 rad instead of 2^-8 rad | 1.07 | 1.13 |
+| Rotator table exact (sine and cosine of the 24-bit phase) | 1.07 | 1.15 |
+| Path loop shifts (`v >> 1`, `v >> est_shift`, NCO step) rounded | 1.01 | 1.16 |
+| Path steps P1 and PF rounded | 1.08 | 1.18 |
+| Box of 24 bits instead of 17 | 1.07 | 1.21 |
+| LMS signs from the full error and table values | 1.08 | 1.22 |
+| All of the above | 1.02 | 1.13 |
+| Final revision, as specified | 1.02 | 0.93 |
+| Final revision, all of the above | 1.07 | 1.05 |
+
+No single quantization moves the ratio by more than the spread between seed
+sets (about 0.06), and with every one of them exact the ratio stays at 1.05
+to 1.13. The 17-bit box and the LMS sign quantization have no effect. The
+8-bit angle, the rotator table and the floor shifts of the path loop each
+account for a few percent at 40 dB in the earlier revision. With the final
+revision the bit-exact receiver is within the spread of the
+floating-point receiver, so no loss above 0.5 dB under phase noise can be
+shown at either image.
+
+Without phase noise the loss is inside 0.5 dB in both images, but the
+redesign moved both receivers. The long-hop floating-point receiver reaches
+1e-6 at 41.05 dB against 39.28 dB at be96989 (1.8 dB worse), and the
+short-hop at 33.92 against 33.38 dB. At 1024-QAM the fast stage's own loop
+noise causes it. With the angles forced to zero in the experiment build
+(final revision), the floating-point receiver made 88 errors at 40 dB
+and 11 at 41 dB on the same 9 runs (9.6e7 bits) where the fast stage gave 285
+and 115. The gain of 2^-1 that the fast stage needs under phase noise lets
+the phase follow the noise of every symbol, which costs most at the outer
+1024-QAM points. Some long-hop runs also hold bursts of 100 to 150 errors.
+
+Not run or not checked: the default plan on 15 threads (`make ber` as is),
+the non-ideal channel, carrier and clock offsets in the BER runs, the lower
+orders, and the RTL against this model. The long-hop 1e-6 crossing rests on
+the 42 dB points with 9 (bit-exact) and 6 (floating point) errors in 2e8
+bits, and the short-hop one on the 35 dB points with 18 and 12.
+
+## Fast stage at dc = 3 long-hop and 4 short-hop
+
+The RTL closed its fast loop in 5 clocks, not 4, so the fast-stage delay
+became dc = 3 (long-hop) and 4 (short-hop), with D = 6 and 11 unchanged. This
+run repeats the default plan on the model of that tree (the RTL of the same
+snapshot matches it on the unit bench), 6 threads, 372 s on a shared machine:
+
+```
+make model
+build/model/ber --threads 6
+```
+
+| Curve | Float | Bit-exact | Loss or error ratio |
+|---|---|---|---|
+| Long-hop 1024-QAM, no phase noise, BER 1e-6 | 40.30 dB | 40.63 dB | 0.33 dB |
+| Short-hop 256-QAM, no phase noise, BER 1e-6 | 33.91 dB | 34.00 dB | 0.09 dB |
+| Short-hop 256-QAM, 300 Hz, twice the floor (2.45e-5) | 42.86 dB | 42.74 dB | -0.12 dB |
+| Short-hop 256-QAM, 300 Hz, 44 dB | 1.88e-5 (190 errors) | 1.75e-5 (176) | 0.93 |
+| Short-hop 256-QAM, 300 Hz, 48 dB | 1.23e-5 (124 errors) | 1.34e-5 (135) | 1.09 |
+| Long-hop 1024-QAM, 300 Hz, 36 to 48 dB | 1.0e-1 to 8.1e-2 | 1.0e-1 to 8.1e-2 | 1.003 to 1.017 |
+
+Neither image has a 1e-6 point with four 300 Hz oscillators, so the runner
+ends with its FAILED line. The short-hop floor is about 1.2e-5 at dc = 4,
+against about 1e-5 at dc = 3 in the run above. The bit-exact receiver stays
+within the spread of the floating-point one under phase noise, and within
+0.33 dB without it.
