@@ -58,6 +58,9 @@ Function                   Arguments after the handle          Meaning
                                                                meanwhile
 ``trm_fault_lost_cycles``  ``chain, at_ps, cycles``            ``cycles`` DCO edges after ``at_ps`` are
                                                                removed, together with their samples
+``trm_fault_chain_delay``  ``chain, at_ps, symbols``           from ``at_ps`` on, ``chain`` receives the
+                                                               signal ``symbols`` remote symbols late,
+                                                               transmit phase noise included
 ``trm_fault_bit_errors``   ``frame, stream, count``            ``count`` payload bits of radio frame
                                                                ``frame`` (counted from 0) in ``stream`` are
                                                                inverted after the CRC is appended
@@ -138,6 +141,9 @@ Probe                   Fields of one record
 ``TRM_PROBE_DECISION``  0 and 1 symbol bits of streams 0 and 1, 2 to 5 decided points,
                         6 symbol index
 ``TRM_PROBE_PAYLOAD``   0 byte, 1 break before this byte
+``TRM_PROBE_DETECTOR``  0 to 3 phase detector outputs of paths 00, 01, 10 and 11, 4 update
+                        flag, 5 refined outputs so far. One record per tracker step
+``TRM_PROBE_CRC``       0 stream, 1 radio CRC passed, 2 refined outputs so far
 ======================  ====================================================================
 
 The header hit of a timing probe is set on the record whose ``sym_count``
@@ -234,6 +240,14 @@ Target                Result
                       and while the loss target is not met
 ====================  ==========================================================
 
+The BER runner (``build/model/ber``) gives run n of a point the same seed in
+both arithmetics, so the bit-exact and the floating-point receiver see the
+same ADC samples, and it prints the ratio of their errors over the runs that
+both made. ``--clean-long``, ``--clean-short``, ``--noisy-long`` and
+``--noisy-short`` take an Es/N0 grid as ``first:last:step`` in dB, and
+``--threads``, ``--min-errors`` and ``--max-bits`` set the load and the end of
+a point.
+
 The unit tests cover the CRC-32, CRC-16 and CRC-8 check values and the CRC-32
 residue, the scrambler start and recurrence, the PRBS recurrence of every
 known sequence, Gray mapping for every order, every frame field and byte count
@@ -244,10 +258,26 @@ known timing and fits the 2 x 2 channel. It must return the set Es/N0 within
 0.7 dB. With no noise it shows the floor that the matched-filter self-ISI
 and the ADC leave (50.5 dB), which must exceed 44 dB.
 
+The tracker tests run the fast stage against the compensated loops of the
+three phases that its offsets stand for, on random inputs, and they must
+agree to 1e-6 of 2^-8 rad. They then run ``TrkLoop`` in both arithmetics on a
+16-QAM stream pair through the orthogonal channel with four 300 Hz
+oscillators at about 32 dB. Every decision must be right and equal in both
+arithmetics, the angles must agree within 2 LSB and the path phases within
+64 LSB of 16 bits. A common phase jump of 0.15 rad must reach the angles of
+its stream within the path loop delay, and the path loop must take it over
+later. A carrier offset of 30 kHz, shared out as below, must leave a mean
+angle below 1 LSB on every path.
+
 The end-to-end tests (``model/test/rx_test.cpp``) run the bit-exact receiver
-through the C interface on three scenarios: long-hop 16-QAM at 40 dB without
-phase noise, long-hop 16-QAM at 36 dB with four 300 Hz oscillators, and
-short-hop 64-QAM at 40 dB with four 300 Hz oscillators. Each must lock
+through the C interface on five scenarios: long-hop 16-QAM at 40 dB without
+phase noise, long-hop 16-QAM at 36 dB with four 300 Hz oscillators,
+short-hop 64-QAM at 40 dB with four 300 Hz oscillators, and 256-QAM at 40 dB
+without phase noise in both images with a carrier offset of 30 kHz. The
+offset is shared out as 1/4, 2/4, 3/4 and 4/4 of it over transmit units 0
+and 1 and receive chains 0 and 1. The offset scenarios are checked from the
+third radio frame on, because the first decision-directed frame at 256-QAM
+can fail its CRC there even without an offset. Each must lock
 exactly once, deframe at least 8 radio frames without a radio CRC error,
 deliver every customer frame from the first delivered one on, in order and
 unchanged, with no FCS drop or abort and no more frames missing at the end

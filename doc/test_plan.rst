@@ -29,9 +29,10 @@ list. Logs and coverage data are written to ``build/verif/long`` and
 ``build/verif/short``, or to the folder that ``TB_OUT`` names.
 
 ``make tb-coverage`` merges the coverage data of the last runs of both
-images and prints the line coverage of every file under ``rtl/``. The
-release target is 90 %, which ``tb/top/coverage_report.py --min 90``
-enforces.
+images and prints the line coverage of every file under ``rtl/``, then the
+total of each image alone and merged. The release target is 90 % of the
+merged lines, which ``tb/top/coverage_report.py --min 90`` enforces. Each
+image takes its name from the folder of its data files.
 
 Testbench
 ---------
@@ -55,7 +56,10 @@ QSPI host              single and quad mode at 50 MHz SCK, opcode always on
                        is repeated
 RGMII monitor          decodes TXC, TX_CTL and TXD at both edges and strips
                        preamble and SFD
-SDRAM model            on the SDRAM pins, checks command timing
+SDRAM model            on the SDRAM pins, checks command timing. Read data
+                       returns 5.5 ns late, the clock to pad and both traces
+                       of the SDRAM I/O budget, because the bench pins have
+                       no delay
 Core probe             bound into ``rx_core``. It records the first four
                        words taken on each chain, every link byte that the
                        shell takes (``pay_valid`` and ``pay_ready`` high,
@@ -68,6 +72,21 @@ Register port probes   bound into ``rx_core``, ``mac_top`` and
                        ``capture_top``. They record how many cycles after a
                        reset release the first strobe arrives and count
                        every handshake fault
+Monitor probe          at the link monitor inputs of ``rx_core``. It counts
+                       the symbols and phase detector updates that the
+                       monitors took since the core reset, and notes the
+                       counts at every core register read, at the snapshot
+                       and over the histogram window
+PHY model              clause-22 management slave at address 1 on
+                       ``phy_mdc`` and ``phy_mdio``, with registers 0 and 4
+                       writable (reset 0x1140 and 0x01E1) and 1 to 3 read
+                       only (0x796D, 0x2A5C, 0x9C31). It checks the
+                       preamble of 32 ones, start, opcode and write
+                       turnaround, that the master changes MDIO only while
+                       MDC is low and releases it for the turnaround of a
+                       read, and measures MDC. It answers 100 ns after the
+                       rising MDC edge and returns to its reset values
+                       while ``phy_rst_n`` is low
 =====================  ======================================================
 
 The model is reached through DPI-C. The bench creates the scenario in the
@@ -104,6 +123,16 @@ Check                                  Passes when
 ``traffic_after_*_reset``              a new customer frame arrives on RGMII within two frame
                                        times of the reset
 ``clock_loss_flag_*``                  the sticky ADC clock loss flag is set after a clock stop
+``timing_frozen_*``                    after a clock stop, both timing-loop integrators held their
+                                       value in every clock of the freezes since the last such
+                                       check, from 256 clocks after each freeze began, over at least
+                                       1,000 clocks per chain
+``unpaired_flag_*``                    after the chain skew passed the alignment range, the count of
+                                       unpaired header pairs (0x132, bits 31:16) grew and IRQ_FLAGS
+                                       bit 7 is set
+``reacquisition_*``                    in the same span, the sequencer timed out at least the
+                                       requested number of times (0x119)
+``no_alignment_*``                     at its end, STATUS shows neither alignment nor frame lock
 ``traffic_*``                          three new customer frames arrive on RGMII within the limit
                                        after a fault
 ``rgmii_format``                       at least one frame arrives, and every frame has seven
@@ -148,6 +177,66 @@ Check                                  Passes when
 ``core_during_sdram_pll_loss``         the core is neither reset nor loses frame lock
 ``sdram_pll_flag_sticky``              ``FLAGS.PLL_B_LOST`` is still set after the lock returns
 ``sdram_back_after_pll_loss``          the SDRAM domain leaves reset with PLL B locked
+``register_reset_*``                   every register of the shell, core, MAC and capture ranges
+                                       reads its reset value, after power-on, a core, Ethernet or
+                                       SDRAM reset as the range needs. IRQ_FLAGS may show bit 2
+                                       with one restart counted, because the shell raises
+                                       ``chain_fault`` until the core reset ends and the sequencer
+                                       takes it as a trigger
+``register_access_*``                  a read-write register reads back what was written in its
+                                       fields (unlisted core fields read 0), a read-only register
+                                       ignores writes, I/Q coefficients read back sign-extended,
+                                       the order is clamped to 2 and the top order, a counter clear
+                                       clears only the counters of its bits, and the requests of the
+                                       capture table are refused or ignored as listed
+``register_unused``                    unused addresses in every range and from 0x300 read 0 after
+                                       a write of all ones
+``register_pins``                      ``led``, the ADC SPI pins, ``phy_rst_n`` and ``host_irq_n``
+                                       follow the registers that drive them
+``register_domain_reset``              while the core, Ethernet or SDRAM domain is held by
+                                       ``SOFT_RESET``, ``RESET_STATUS`` shows it, ``CORE_STATUS``
+                                       reads 0 and accesses to the range end with the error status
+                                       (``RB_DATA`` with data 0)
+``register_flags_w1c``                 a stop time of 2 bus cycles sets both sticky ADC clock loss
+                                       flags and holds the ADC domains. A write of 0 keeps a flag,
+                                       a write of 1 clears only its own
+``register_bus_reset``                 after ``SOFT_RESET.BUS`` every shell register is back at its
+                                       reset value and the held core is released
+``register_irq_core``                  a restart command sets IRQ_FLAGS bit 2 and counts a restart,
+                                       the cause reaches ``CORE_STATUS`` bit 16, ``IRQ_STATUS`` and
+                                       ``host_irq_n`` only while enabled, and a write of 1 clears it
+``traffic_after_register_sweep``       customer frames arrive again after the receiver is set up
+``capture_refusals``                   during a capture ARM and ``RB_ADDR`` are refused, ``RB_DATA``
+                                       is refused with data 0, and ``CAP_RECORDS`` grows
+``capture_stop``, ``capture_arm``      after a stop CAPTURING falls and DONE is set,
+                                       ``CAP_WORDS`` is ceil(44 ``CAP_RECORDS`` / 32), nothing
+                                       overflowed, and a stop while idle changes nothing. An arm
+                                       while a read-back runs is taken and clears DONE
+``capture_readback_window``            a read-back from the last two words of memory gives two words
+                                       and then refuses, a new ``RB_ADDR`` restarts the read-back,
+                                       and the last word is padded with zeros
+``capture_readback_model`` (strict)    the records read back through ``RB_DATA`` fit the model's
+                                       records at exactly one place and equal them there, phase
+                                       field excluded
+``capture_readback_port`` (strict)     the same records equal those at the core port, phase field
+                                       included
+``monitor_histogram_clear_done``       the histogram clear ends (STATUS bits 13:12)
+``monitor_words`` (strict)             pilot errors, radio CRCs passed and failed at a snapshot in
+                                       mid-frame, the squared error of the last whole frame and the
+                                       phase detector statistics of the last block, both streams,
+                                       equal a model link monitor fed with the model's refined
+                                       outputs, decisions, CRC results and detector outputs up to
+                                       the symbol and update counts of each read
+``monitor_histogram`` (strict)         after a first window and a clear, every bin that the model
+                                       fills over the second window, its neighbours and bins 0 and
+                                       255 read as the model counts them
+``mdio_frames``                        MDIO reads return the PHY registers, a write reaches the PHY
+                                       and reads back, a command while BUSY is refused and the
+                                       running read goes on, no PHY at an address reads 0xFFFF, and
+                                       ``PHY_RESET`` resets the PHY through ``phy_rst_n``
+``mdio_format``                        the PHY model saw 7 frames without a format or timing error
+``mdio_clock``                         MDC runs at 512 ns within a frame, high and low at least
+                                       160 ns
 ``scenario``                           the scenario file loads and names only known events and
                                        domains
 ``watchdog``                           the scenario ends in time
@@ -240,10 +329,25 @@ Scenario                             Images    What it does                     
 ``lost_cycles``                      both      two DCO cycles of chain 1 removed, lock in 5 ms    R5
 ``adc_restarts``                     both      two restarts of ADC 1, 2.5 ns and -12 ppm, then    S2
                                                7.1 ns and +20 ppm
+``chain_skew_limit``                 both      chain 1 delayed by 184 symbols, the largest skew   alignment
+                                               that the alignment absorbs                         range
+``chain_skew_past``                  both      chain 1 delayed by 96 symbols, then by 232 for     alignment
+                                               3 ms from frame 10, then by 96 again, lock in      range
+                                               5 ms
 ``sdram_pll_loss``                   both      SDRAM PLL out of lock for 200 us in traffic,       R8
                                                capture off
 ``qspi_min_hold``                    both      writes with the minimum CS# hold, read back in     S3
                                                single and quad mode
+``register_sweep``                   both      every register by its access type, with core,      register map
+                                               Ethernet, SDRAM and bus resets, capture off,
+                                               then the receiver set up again
+``capture_readback``                 both      the power-on capture stopped, a capture of about   capture engine
+                                               4 us armed while a read-back runs and read back
+                                               through ``RB_DATA``
+``link_monitors``                    both      histogram windows on the quadrature axis, a        link monitors
+                                               snapshot, every statistics word of both streams
+``mdio``                             both      MDIO reads, a write, a command while busy, an      MDIO
+                                               absent PHY and a PHY reset
 ===================================  ========  =================================================  ================
 
 Scenario files
@@ -270,6 +374,7 @@ Key                             Meaning
 ``symbol_ppm``                  remote symbol clock offset
 ``adc0_ppm``, ``adc1_ppm``      ADC clock offsets
 ``adc0_ramp``, ``adc1_ramp``    slow ramps of the ADC clock offsets in ppm/ms
+``chain_skew``                  path delay of chain 1 in symbols, or of chain 0 when negative
 ``traffic``                     ``random``, ``zero``, ``repeat`` or ``mixed``, with
                                 ``min_length`` and ``max_length`` (default 64 and 1,518)
 ``run_frames``                  length of the traffic window (default 10)
@@ -277,10 +382,14 @@ Key                             Meaning
 ``qspi_mode``                   mode of the first access after power-on
 ``strict``                      0 skips the checks marked *strict*
 ``capture``                     0 leaves capture off and skips ``capture_records``
-``fault``                       ``clock_stop``, ``lost_cycles`` or ``bit_errors``, scheduled in
-                                the model
+``fault``                       ``clock_stop``, ``lost_cycles``, ``bit_errors`` or
+                                ``chain_delay`` (the path delay of a chain from then on),
+                                scheduled in the model
 ``event``                       ``reset``, ``pin_reset``, ``pll_unlock``, ``stall``,
-                                ``pay_stall``, ``min_hold`` or ``expect_lock``, run by the bench
+                                ``pay_stall``, ``min_hold``, ``expect_lock``, ``expect_unpaired``,
+                                ``register_sweep``, ``capture_readback`` (``for_us``),
+                                ``monitor`` (``window_us``, ``imag``) or ``mdio``, run by the
+                                bench
 ==============================  ================================================================
 
 Planted fault
@@ -293,6 +402,24 @@ checks. ``rgmii_format`` (FCS) and ``rgmii_frames`` must then fail, and so do
 counts as missing. In ``clean_link`` long-hop with the plant, ``rgmii_format``
 reports one bad FCS, ``rgmii_frames`` one frame that matches no sent frame,
 and the other 13 checks pass, while all 17 pass without it.
+
+The register, capture, monitor and MDIO checks take ``+plant_read=ADDR``,
+which flips bit 0 of every host read of the word address ADDR (hexadecimal).
+Each of these long-hop runs fails only the checks named, and passes all of
+them without the plant:
+
+========================  ==========  ================================================================
+Scenario                  ADDR        Failing checks
+========================  ==========  ================================================================
+``register_sweep``        009         ``register_reset_shell``, ``register_access_shell`` (4 of 107
+                                      accesses), ``register_bus_reset``
+``capture_readback``      2c1         ``capture_readback_memory`` (370 of 370 words),
+                                      ``capture_readback_model``, ``capture_readback_port``, and the
+                                      refusal, arm and window groups for their ``RB_DATA`` reads
+``link_monitors``         123         ``monitor_words`` (13 of 14)
+``link_monitors``         127         ``monitor_histogram`` (46 of 92 bins, those of stream 0)
+``mdio``                  219         ``mdio_frames`` (7 of 14)
+========================  ==========  ================================================================
 
 Status
 ------
@@ -363,3 +490,9 @@ The failures have these causes, as far as they are known:
   300 Hz oscillators the phase-noise budget predicts this. Without phase
   noise it is not explained, so R10 is covered by the model unit tests and
   the byte comparison but not yet by frames on RGMII.
+
+The four host-side scenarios were added after that run. With them,
+``make coverage`` on commit b0f833a with the bench changes that add them passed 423 checks
+long-hop and 411 short-hop, with ``top_order_long`` as the listed miss, and
+each of the four scenarios passed every check in both images
+(``runs/release-checks.md``).

@@ -22,6 +22,7 @@ void trm_set_traffic(void *scenario, int min_length, int max_length, int pattern
 void trm_fault_clock_stop(void *scenario, int chain, long long start_ps, long long length_ps,
                           long long phase_ps, double ppm_step);
 void trm_fault_lost_cycles(void *scenario, int chain, long long at_ps, int cycles);
+void trm_fault_chain_delay(void *scenario, int chain, long long at_ps, double symbols);
 void trm_fault_bit_errors(void *scenario, int frame, int stream, int count);
 
 // Transmit side and ADC pins
@@ -49,7 +50,9 @@ enum {
     TRM_PROBE_REFINED = 3,
     TRM_PROBE_DECISION = 4,
     TRM_PROBE_PAYLOAD = 5,
-    TRM_PROBES = 6
+    TRM_PROBE_DETECTOR = 6,
+    TRM_PROBE_CRC = 7,
+    TRM_PROBES = 8
 };
 
 // Receiver counters

@@ -64,6 +64,18 @@ public:
              N::real(soft[1].decision.point.im), double(index)});
     }
 
+    // Phase detector outputs of the four paths, the update flag and the refined outputs so far
+    void loop_output(const LoopOutput<N> &loop) override {
+        store_.probes[TRM_PROBE_DETECTOR].push_back(
+            {N::real(loop.detector[0]), N::real(loop.detector[1]), N::real(loop.detector[2]),
+             N::real(loop.detector[3]), double(loop.update), double(store_.probes[TRM_PROBE_REFINED].size())});
+    }
+
+    void radio_crc(int stream, bool ok) override {
+        store_.probes[TRM_PROBE_CRC].push_back(
+            {double(stream), double(ok), double(store_.probes[TRM_PROBE_REFINED].size())});
+    }
+
     void link_byte(int value, bool brk) override {
         store_.probes[TRM_PROBE_PAYLOAD].push_back({double(value), double(brk)});
     }
@@ -94,6 +106,7 @@ struct Scenario {
     std::vector<BitErrorFault> bit_faults;
     std::vector<std::pair<int, ClockStop>> stops;
     std::vector<std::pair<int, LostCycles>> lost;
+    std::vector<std::pair<int, ChainDelay>> delays;
 
     std::unique_ptr<TrafficSource> source;
     std::unique_ptr<Encapsulator> link;
@@ -154,6 +167,7 @@ struct Scenario {
         channel = std::make_unique<Channel>(channel_config, [this](cd &s0, cd &s1) { next_symbols(s0, s1); });
         for (const auto &s : stops) channel->add_fault(s.first, s.second);
         for (const auto &l : lost) channel->add_fault(l.first, l.second);
+        for (const auto &d : delays) channel->add_fault(d.first, d.second);
     }
 
     void next_symbols(cd &s0, cd &s1) {
@@ -224,6 +238,10 @@ void trm_fault_clock_stop(void *scenario, int chain, long long start_ps, long lo
 
 void trm_fault_lost_cycles(void *scenario, int chain, long long at_ps, int cycles) {
     cast(scenario)->lost.push_back({chain & 1, trm::LostCycles{at_ps, cycles}});
+}
+
+void trm_fault_chain_delay(void *scenario, int chain, long long at_ps, double symbols) {
+    cast(scenario)->delays.push_back({chain & 1, trm::ChainDelay{at_ps, symbols}});
 }
 
 void trm_fault_bit_errors(void *scenario, int frame, int stream, int count) {

@@ -182,6 +182,7 @@ void Receiver<N>::equalize(const AlignedSymbol<N> &symbol) {
     }
 
     const EqTrackerStep<N> out = equalizer_.step(in, symbol.index, true, regs_);
+    sink_->loop_output(out.loop);
     if (out.refined) frame_path(out.ref);
 }
 
@@ -203,6 +204,7 @@ void Receiver<N>::frame_path(const RefinedOutput<N> &refined) {
         if (d.crc_checked) {
             if (!d.crc_ok) ++counters_.crc_errors;
             monitor_[i].crc(d.crc_ok);
+            sink_->radio_crc(i, d.crc_ok);
         }
     }
     if (link_.deframer[0].crc_checked) ++counters_.radio_frames;

@@ -110,6 +110,8 @@ struct RxSink {
     virtual void equalizer_input(const AlignedSymbol<N> &, bool) {}
     virtual void refined(const RefinedOutput<N> &) {}
     virtual void decision(const SoftSymbol<N> *, int, bool, bool) {}
+    virtual void loop_output(const LoopOutput<N> &) {}
+    virtual void radio_crc(int, bool) {}
     virtual void link_byte(int, bool) {}
     virtual void customer_frame(const std::vector<uint8_t> &) {}
 };

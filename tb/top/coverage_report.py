@@ -112,11 +112,22 @@ def percent(hit, total):
     return 100.0 * hit / total if total else 0.0
 
 
+def image_of(path):
+    """The image a data file belongs to, named by its folder (long, short)."""
+    return os.path.basename(os.path.dirname(os.path.abspath(path))) or "."
+
+
+def totals(lines):
+    total = sum(len(numbers) for numbers in lines.values())
+    hit = sum(1 for numbers in lines.values() for value in numbers.values() if value)
+    return hit, total
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("data", nargs="*", help="coverage .dat files, every one required")
     parser.add_argument("--under", default="rtl/", help="report sources under this folder")
-    parser.add_argument("--min", type=float, default=None, help="fail below this total percent")
+    parser.add_argument("--min", type=float, default=None, help="fail below this merged percent")
     parser.add_argument("--uncovered", default=None, help="write the missed line ranges to this file")
     parser.add_argument("--largest", type=int, default=15, help="missed areas to list")
     args = parser.parse_args()
@@ -124,11 +135,15 @@ def main():
     if not args.data:
         fail("no coverage files given")
 
-    # Merge every run, each point summed over instances and images
+    # Merge every run, each point summed over instances, and keep each image apart too
     points = defaultdict(int)
+    image_points = defaultdict(lambda: defaultdict(int))
     for path in args.data:
-        seen = read_points(path, args.under, points)
+        seen = read_points(path, args.under, image_points[image_of(path)])
         print(f"coverage: read {path} ({seen} line points)", flush=True)
+    for per_image in image_points.values():
+        for key, count in per_image.items():
+            points[key] += count
     lines = line_table(points)
     if not lines:
         fail(f"no lines under {args.under} in the data")
@@ -157,6 +172,24 @@ def main():
     print(f"Lines on which every statement and branch ran: {strict_hit} of {total}, "
           f"{percent(strict_hit, total):.1f}%")
 
+    # Each image alone, against the same bar
+    print(f"\n{'Image':<44} {'Lines':>6} {'Hit':>6} {'Percent':>8}")
+    for image in sorted(image_points):
+        image_hit, image_total = totals(line_table(image_points[image]))
+        mark = ""
+        if args.min is not None:
+            mark = "  below the bar" if percent(image_hit, image_total) < args.min else "  at or above the bar"
+        print(f"{image:<44} {image_total:>6} {image_hit:>6} {percent(image_hit, image_total):>7.1f}%{mark}")
+    print(f"{'merged':<44} {total:>6} {hit:>6} {overall:>7.1f}%")
+
+    # Files with the most missed lines
+    by_file = sorted(((sum(1 for value in lines[name].values() if not value), name) for name in lines),
+                     key=lambda item: (-item[0], item[1]))
+    print(f"\nFiles with the most missed lines:")
+    for count, name in by_file[:args.largest]:
+        if count:
+            print(f"  {name}  {count} of {len(lines[name])} lines missed")
+
     # Largest missed areas, as runs of missed lines per file
     missed = []
     for name in lines:
@@ -179,9 +212,11 @@ def main():
 
     if args.min is not None:
         if overall < args.min:
-            print(f"coverage: FAIL {overall:.1f}% of the RTL lines covered, below {args.min:.1f}%")
+            print(f"coverage: FAIL {overall:.1f}% of the RTL lines covered with the images merged, "
+                  f"below {args.min:.1f}%")
             return 1
-        print(f"coverage: PASS {overall:.1f}% of the RTL lines covered, at least {args.min:.1f}%")
+        print(f"coverage: PASS {overall:.1f}% of the RTL lines covered with the images merged, "
+              f"at least {args.min:.1f}%")
     return 0
 
 

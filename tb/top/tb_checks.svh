@@ -2,6 +2,17 @@
 
   int match_index[$];
 
+  // Model link monitor
+  import "DPI-C" function int tb_model_monitor(input int stream, input int snapshot_symbol, input int mse_symbol,
+                                               input int pd_strobes);
+  import "DPI-C" function longint tb_model_monitor_value(input int index);
+  import "DPI-C" function int tb_model_histogram(input int stream, input int first, input int last, input int imag);
+  import "DPI-C" function int tb_model_bin(input int bin);
+
+  // Offset of the model's records, found by check_capture
+  int capture_offset = 0;
+  bit capture_located = 1'b0;
+
   // Stop the link into the MAC so that its counters can be read at rest. The
   // model keeps sending, so the core counters must be read before this. The
   // link byte FIFO empties within 33 us.
@@ -228,6 +239,8 @@
         found = 1'b1;
       end
     end
+    capture_offset = offset;
+    capture_located = found;
     if (!found) begin
       check("capture_records", 1'b0, $sformatf("model records %0d to %0d are not among the %0d rtl records",
                                                anchor, anchor + 31, capture_records.size()));
@@ -300,4 +313,158 @@
     check_frame_gaps();
     check_link_bytes();
     if (tb_int("capture", 1) != 0) check_capture();
+    if (readback_done) check_capture_readback();
+    if (monitor_done) check_monitors();
+  endtask
+
+  // Compare the records read back with the model and the core port
+  task automatic check_capture_readback();
+    longint mask = 44'hFFF_FFFF_FFC0;
+    int model_count = tb_model_record_count();
+    int count = readback_records.size();
+    int window = count < 32 ? count : 32;
+    int model_at = -1, model_fits = 0, port_at = -1, port_fits = 0;
+    int model_error = -1, port_error = -1;
+    if (count < 64) begin
+      check("capture_readback_model", 1'b0, $sformatf("only %0d records read back", count));
+      check("capture_readback_port", 1'b0, $sformatf("only %0d records read back", count));
+      return;
+    end
+
+    // Locate the first records
+    for (int m = 0; m + window <= model_count; m++) begin
+      bit same = 1'b1;
+      for (int k = 0; k < window && same; k++)
+        if ((tb_model_record(m + k) & mask) != (readback_records[k] & mask)) same = 1'b0;
+      if (same) begin
+        if (model_fits == 0) model_at = m;
+        model_fits++;
+      end
+    end
+    for (int n = 0; n + window <= capture_records.size(); n++) begin
+      bit same = 1'b1;
+      for (int k = 0; k < window && same; k++)
+        if (capture_records[n + k] != readback_records[k]) same = 1'b0;
+      if (same) begin
+        if (port_fits == 0) port_at = n;
+        port_fits++;
+      end
+    end
+
+    // Compare every record
+    if (model_fits == 1) begin
+      for (int k = 0; k < count && model_error < 0; k++)
+        if (model_at + k >= model_count || (tb_model_record(model_at + k) & mask) != (readback_records[k] & mask))
+          model_error = k;
+    end
+    if (port_fits == 1) begin
+      for (int k = 0; k < count && port_error < 0; k++)
+        if (port_at + k >= capture_records.size() || capture_records[port_at + k] != readback_records[k])
+          port_error = k;
+    end
+    check("capture_readback_model", model_fits == 1 && model_error < 0,
+          model_fits != 1 ? $sformatf("the first %0d records read back fit the model's %0d records %0d times",
+                                      window, model_count, model_fits)
+          : model_error < 0 ? $sformatf("%0d records read back equal model records %0d on", count, model_at)
+          : $sformatf("record %0d read back as %011x, model %011x", model_error, readback_records[model_error],
+                      model_at + model_error < model_count ? tb_model_record(model_at + model_error) : 0));
+    check("capture_readback_port", port_fits == 1 && port_error < 0,
+          port_fits != 1 ? $sformatf("the first %0d records read back fit the %0d core port records %0d times",
+                                     window, capture_records.size(), port_fits)
+          : port_error < 0 ? $sformatf("%0d records read back equal port records %0d on, phase field included", count,
+                                       port_at)
+          : $sformatf("record %0d read back as %011x, at the core port %011x", port_error,
+                      readback_records[port_error], port_at + port_error < capture_records.size()
+                                                    ? capture_records[port_at + port_error] : 0));
+  endtask
+
+  // Compare the monitor words with a model monitor over the same symbols.
+  // The capture records place the model's refined outputs on the core's.
+  task automatic check_monitors();
+    longint base = first_record_output + capture_offset;
+    int reads_ok = 0, reads_bad = 0;
+    if (!capture_located || first_record_output < 0 || monitor_snapshot < 0) begin
+      check("monitor_words", 1'b0, $sformatf("no place for the model's symbols: records %s, first record at output %0d, snapshot at symbol %0d",
+                                              capture_located ? "located" : "not located", first_record_output,
+                                              monitor_snapshot));
+      check("monitor_histogram", 1'b0, "not compared");
+      return;
+    end
+    progress($sformatf("monitor: model symbol 0 is core symbol %0d, snapshot after core symbol %0d", base,
+                       monitor_snapshot));
+
+    // Compare every word read
+    foreach (monitor_reads[n]) begin
+      monitor_read_t entry = monitor_reads[n];
+      int stream = (entry.address - REG_CORE_MONITORS) / 8;
+      int word = (entry.address - REG_CORE_MONITORS) % 8;
+      longint model_words[8];
+      logic [31:0] expected;
+      int status;
+      status = tb_model_monitor(stream, int'(monitor_snapshot - base), int'(entry.symbols - base), int'(entry.updates));
+      for (int k = 0; k < 8; k++) model_words[k] = tb_model_monitor_value(k);
+      case (word)
+        0, 1, 2, 3: expected = model_words[word][31:0];
+        4: expected = {model_words[5][15:0], model_words[4][15:0]};
+        5: expected = model_words[6][31:0];
+        default: expected = model_words[7][31:0];
+      endcase
+      if (status == 0 && !entry.error && entry.symbols >= 0 && entry.value == expected) begin
+        reads_ok++;
+      end else begin
+        reads_bad++;
+        progress($sformatf("monitor word %03x reads %08x%s after core symbol %0d and %0d detector updates, model %08x%s",
+                           entry.address, entry.value, entry.error ? " with the error status" : "", entry.symbols,
+                           entry.updates, expected, status == 0 ? "" : " (model has too few symbols)"));
+      end
+    end
+    for (int stream = 0; stream < 2; stream++) begin
+      string text = "";
+      foreach (monitor_reads[n])
+        if ((monitor_reads[n].address - REG_CORE_MONITORS) / 8 == stream)
+          text = {text, $sformatf(" %03x=%08x", monitor_reads[n].address, monitor_reads[n].value)};
+      progress($sformatf("monitor: stream %0d words%s", stream, text));
+    end
+    check("monitor_words", monitor_reads.size() == 14 && reads_bad == 0,
+          $sformatf("%0d of %0d monitor words equal to the model", reads_ok, monitor_reads.size()));
+
+    // Read the filled bins, their neighbours and the end bins
+    begin
+      int first = int'(histogram_first - base);
+      int counts[2][256];
+      bit wanted[256];
+      int compared = 0, bad = 0, total = 0;
+      logic [31:0] value;
+      bit error;
+      for (int stream = 0; stream < 2; stream++) begin
+        if (tb_model_histogram(stream, first, first + int'(histogram_symbols), monitor_imag) != 0) begin
+          check("monitor_histogram", 1'b0, $sformatf("the model has no symbols %0d to %0d", first,
+                                                      first + histogram_symbols));
+          return;
+        end
+        for (int bin = 0; bin < 256; bin++) begin
+          counts[stream][bin] = tb_model_bin(bin);
+          total += counts[stream][bin];
+          if (counts[stream][bin] != 0) for (int near = bin - 1; near <= bin + 1; near++) wanted[near & 8'hFF] = 1'b1;
+        end
+      end
+      wanted[0] = 1'b1;
+      wanted[255] = 1'b1;
+      for (int bin = 0; bin < 256; bin++) begin
+        if (!wanted[bin]) continue;
+        reg_write(REG_CORE_MONITOR, {16'b0, 8'(bin), 6'b0, monitor_imag, 1'b0});
+        for (int stream = 0; stream < 2; stream++) begin
+          reg_read(REG_CORE_MONITORS + 8 * stream + 7, value, error);
+          compared++;
+          if (error || value != counts[stream][bin]) begin
+            bad++;
+            if (bad <= 4) progress($sformatf("histogram bin %0d of stream %0d reads %0d, model %0d", bin, stream,
+                                             value, counts[stream][bin]));
+          end
+        end
+      end
+      check("monitor_histogram", histogram_windows == 2 && total == 2 * histogram_symbols && compared > 0 && bad == 0,
+            $sformatf("%0d of %0d bins equal to the model over a window of %0d symbols, %0d windows", compared - bad, compared,
+                      histogram_symbols, histogram_windows));
+    end
   endtask

@@ -9,6 +9,9 @@
   localparam int REG_CORE_VARIANT  = 'h100;
   localparam int REG_CORE_CONTROL  = 'h101;
   localparam int REG_CORE_STATUS   = 'h103;
+  localparam int REG_CORE_IRQ      = 'h104;
+  localparam int REG_CORE_TIMEOUTS = 'h119;
+  localparam int REG_CORE_ALIGNED  = 'h132;
   localparam int REG_CORE_REFUSED  = 'h117;
   localparam int REG_MAC_CONTROL   = 'h200;
   localparam int REG_MAC_GOOD      = 'h208;
@@ -18,6 +21,35 @@
   localparam int REG_MAC_SENT      = 'h20F;
   localparam int REG_CAP_CONTROL   = 'h280;
   localparam int REG_CAP_STATUS    = 'h281;
+  localparam int REG_VERSION       = 'h001;
+  localparam int REG_SHELL_CORE    = 'h002;
+  localparam int REG_IRQ_ENABLE    = 'h006;
+  localparam int REG_IRQ_STATUS    = 'h007;
+  localparam int REG_LED           = 'h008;
+  localparam int REG_ADC0_CLOCK    = 'h010;
+  localparam int REG_ADC1_CLOCK    = 'h011;
+  localparam int REG_MONITOR_STOP  = 'h012;
+  localparam int REG_MONITOR_STABLE = 'h013;
+  localparam int REG_ADC0_CONTROL  = 'h018;
+  localparam int REG_ADC1_CONTROL  = 'h019;
+  localparam int REG_IQ0_DC_I      = 'h020;
+  localparam int REG_CORE_COMMAND  = 'h102;
+  localparam int REG_CORE_IRQ_FLAGS = 'h104;
+  localparam int REG_CORE_IRQ_ENABLE = 'h105;
+  localparam int REG_CORE_TIMING   = 'h108;
+  localparam int REG_CORE_MONITOR  = 'h10D;
+  localparam int REG_CORE_RESTARTS = 'h118;
+  localparam int REG_CORE_MONITORS = 'h120;
+  localparam int REG_MAC_STATUS    = 'h201;
+  localparam int REG_MAC_CLEAR     = 'h202;
+  localparam int REG_MAC_CORE_RESETS = 'h210;
+  localparam int REG_MDIO_COMMAND  = 'h218;
+  localparam int REG_MDIO_STATUS   = 'h219;
+  localparam int REG_CAP_RECORDS   = 'h282;
+  localparam int REG_CAP_WORDS     = 'h283;
+  localparam int REG_CAP_OVERFLOW  = 'h284;
+  localparam int REG_RB_ADDR       = 'h2C0;
+  localparam int REG_RB_DATA       = 'h2C1;
 
   localparam logic [31:0] SHELL_ID   = 32'h5452_4C52;
   localparam logic [31:0] ERROR_DATA = 32'hDEAD_DEAD;
@@ -81,27 +113,68 @@
     end
   endtask
 
-  // One register access, repeated when the port dropped it
+  // Plant a fault: flip bit 0 of every read of one address
+  int planted_read = -1;
+  initial begin
+    if ($value$plusargs("plant_read=%h", planted_read))
+      progress($sformatf("planted fault: bit 0 of every read of %03x flipped", planted_read));
+  end
+
+  // One register access, served by the host process below. Each call only
+  // posts its request and waits, because Verilator inlines a task at every
+  // call site and the transactions would otherwise be copied hundreds of times.
+  typedef struct {
+    bit quad;
+    bit write;
+    int address;
+    logic [31:0] wdata;
+    longint hold_ps;
+    longint gap_ps;
+  } host_request_t;
+
+  host_request_t host_request;
+  bit host_pending = 1'b0;
+  logic [31:0] host_reply;
+  bit host_error;
+
   task automatic reg_access(input bit quad, input bit write, input int address,
                             input logic [31:0] wdata, output logic [31:0] rdata,
                             output bit error, input longint hold_ps = CS_HOLD_PS,
                             input longint gap_ps = 40_000);
-    host_status_t status;
     host.lock.get(1);
-    for (int attempt = 0; attempt < 8; attempt++) begin
-      if (write) begin
-        transaction(quad ? OP_WRITE_QUAD : OP_WRITE, quad, address, wdata, rdata, status, hold_ps, gap_ps);
-        fetch_result(rdata, status);
-      end else begin
-        transaction(quad ? OP_READ_QUAD : OP_READ, quad, address, '0, rdata, status, hold_ps, gap_ps);
-        if (status.live == 4'hA && !status.dropped && !status.done) fetch_result(rdata, status);
-      end
-      if (!status.dropped) break;
-    end
-    last_status = status;
-    error = status.live != 4'hA || !status.done || status.error || status.dropped;
+    host_request = '{quad, write, address, wdata, hold_ps, gap_ps};
+    host_pending = 1'b1;
+    wait (!host_pending);
+    rdata = host_reply;
+    error = host_error;
     host.lock.put(1);
   endtask
+
+  // Serve each access, repeated when the port dropped it
+  initial begin
+    host_status_t status;
+    logic [31:0] rdata;
+    forever begin
+      wait (host_pending);
+      for (int attempt = 0; attempt < 8; attempt++) begin
+        if (host_request.write) begin
+          transaction(host_request.quad ? OP_WRITE_QUAD : OP_WRITE, host_request.quad, host_request.address,
+                      host_request.wdata, rdata, status, host_request.hold_ps, host_request.gap_ps);
+          fetch_result(rdata, status);
+        end else begin
+          transaction(host_request.quad ? OP_READ_QUAD : OP_READ, host_request.quad, host_request.address, '0,
+                      rdata, status, host_request.hold_ps, host_request.gap_ps);
+          if (status.live == 4'hA && !status.dropped && !status.done) fetch_result(rdata, status);
+        end
+        if (!status.dropped) break;
+      end
+      last_status = status;
+      host_error = status.live != 4'hA || !status.done || status.error || status.dropped;
+      if (!host_request.write && host_request.address == planted_read) rdata[0] = ~rdata[0];
+      host_reply = rdata;
+      host_pending = 1'b0;
+    end
+  end
 
   task automatic reg_read(input int address, output logic [31:0] value, output bit error,
                           input bit quad = 1'b0);
@@ -243,7 +316,7 @@
 
   function automatic logic [31:0] probe_value(int domain);
     if (domain == 0)
-      return {8'd0, 8'(rx_params_pkg::lms_delay(SHORT_HOP != 0)), 8'(rx_params_pkg::track_delay(SHORT_HOP != 0)),
+      return {8'(rx_params_pkg::fast_delay(SHORT_HOP != 0)), 8'(rx_params_pkg::lms_delay(SHORT_HOP != 0)), 8'(rx_params_pkg::track_delay(SHORT_HOP != 0)),
               7'd0, 1'(SHORT_HOP)};
     return domain == 1 ? 32'h1 : 32'h0;
   endfunction
@@ -477,6 +550,7 @@
       reg_read(REG_FLAGS, value, error);
       check({"clock_loss_flag_", label}, !error && value[flag], $sformatf("FLAGS %08x", value));
       reg_write(REG_FLAGS, 1 << flag);
+      wait_timing_frozen(label);
     end
 
     // Give the core one frame to notice a shifted chain, and let stored frames drain.
@@ -490,6 +564,889 @@
                     ($time - start) / 1000000));
   endtask
 
+  // Tally register checks by group
+  int group_total[string];
+  int group_failed[string];
+
+  function automatic void note(string group, bit ok, string detail);
+    if (!group_total.exists(group)) begin
+      group_total[group] = 0;
+      group_failed[group] = 0;
+    end
+    group_total[group]++;
+    if (!ok) begin
+      group_failed[group]++;
+      if (group_failed[group] <= 6) progress($sformatf("%s: %s", group, detail));
+    end
+  endfunction
+
+  function automatic void group_verdict(string group, string what);
+    int total = group_total.exists(group) ? group_total[group] : 0;
+    int bad = group_total.exists(group) ? group_failed[group] : 0;
+    check(group, total > 0 && bad == 0, $sformatf("%0d of %0d %s as specified", total - bad, total, what));
+  endfunction
+
+  // Read and compare under a mask
+  task automatic expect_read(string group, string name, int address, logic [31:0] expected,
+                             logic [31:0] mask = 32'hFFFF_FFFF, bit quad = 1'b0);
+    logic [31:0] value;
+    bit error;
+    reg_read(address, value, error, quad);
+    note(group, !error && (value & mask) == (expected & mask),
+         $sformatf("%s (%03x) reads %08x%s, expected %08x under mask %08x", name, address, value,
+                   error ? " with the error status" : "", expected, mask));
+  endtask
+
+  // Write, then read back
+  task automatic expect_write(string group, string name, int address, logic [31:0] written,
+                              logic [31:0] expected, logic [31:0] mask = 32'hFFFF_FFFF, bit quad = 1'b0);
+    logic [31:0] ignored;
+    bit error;
+    reg_access(quad, 1'b1, address, written, ignored, error);
+    note(group, !error, $sformatf("write of %08x to %s (%03x) refused, status %02x", written, name, address,
+                                  last_status));
+    expect_read(group, name, address, expected, mask, quad);
+  endtask
+
+  // Write without the error status
+  task automatic write_taken(string group, string name, int address, logic [31:0] value, bit quad = 1'b0);
+    logic [31:0] ignored;
+    bit error;
+    reg_access(quad, 1'b1, address, value, ignored, error);
+    note(group, !error, $sformatf("write of %08x to %s (%03x) refused, status %02x", value, name, address,
+                                  last_status));
+  endtask
+
+  // Expect the error status
+  task automatic expect_refused(string group, string name, int address, bit write, logic [31:0] value,
+                                logic [31:0] error_data = ERROR_DATA);
+    logic [31:0] data;
+    bit error;
+    reg_access(1'b0, write, address, value, data, error);
+    note(group, error && last_status.error && (write || data == error_data),
+         $sformatf("%s of %s (%03x) answered %08x, status %02x, expected the error status%s", write ? "write" : "read",
+                   name, address, data, last_status, write ? "" : $sformatf(" with %08x", error_data)));
+  endtask
+
+  // Compare a pin
+  task automatic expect_pin(string group, string name, logic level, logic expected);
+    note(group, level === expected, $sformatf("pin %s is %b, expected %b", name, level, expected));
+  endtask
+
+  // Read, all ones on the error status
+  task automatic read_value(input int address, output logic [31:0] value);
+    bit error;
+    reg_read(address, value, error);
+    if (error) value = '1;
+  endtask
+
+  // Sweep every register by its access type
+  task automatic event_register_sweep(int index);
+    logic [31:0] value, earlier, later;
+    logic [31:0] variant_word = probe_value(0);
+    logic [31:0] acq_reset = SHORT_HOP ? 32'h3702_2512 : 32'h3702_2525;
+    logic [3:0]  top_order = SHORT_HOP ? 4'd8 : 4'd10;
+    logic [31:0] rate = SHORT_HOP ? 32'd4096 : 32'd2048;
+    longint frames_before;
+    int iq_reset[4] = '{0, 0, 'h4000, 0};
+    int unused_shell[9] = '{'h00A, 'h00F, 'h014, 'h01A, 'h02F, 'h0FF, 'h300, 'h7FFF, 'hFFFF};
+    int unused_core[5] = '{'h106, 'h107, 'h11F, 'h13C, 'h1FF};
+    int unused_mac[6] = '{'h203, 'h207, 'h211, 'h217, 'h21A, 'h27F};
+    int unused_capture[4] = '{'h285, 'h2BF, 'h2C2, 'h2FF};
+    logic [31:0] scratch_patterns[4] = '{32'hFFFF_FFFF, 32'h0, 32'hA5A5_5A5A, 32'h5A5A_A5A5};
+    logic [31:0] monitor_patterns[2] = '{32'h000F_FFFF, 32'h0001_2345};
+    logic [31:0] core_patterns[2] = '{32'hFFFF_FFFF, 32'h0};
+    bit error;
+
+    progress("register sweep: shell registers at their power-on values");
+    expect_read("register_reset_shell", "ID", REG_ID, SHELL_ID);
+    expect_read("register_reset_shell", "VERSION", REG_VERSION, 32'h0001_0000);
+    expect_read("register_reset_shell", "RESET_STATUS", REG_RESET_STATUS, 32'h0000_0300);
+    expect_read("register_reset_shell", "FLAGS", REG_FLAGS, 32'h0);
+    expect_read("register_reset_shell", "SOFT_RESET", REG_SOFT_RESET, 32'h0);
+    expect_read("register_reset_shell", "IRQ_ENABLE", REG_IRQ_ENABLE, 32'h0);
+    expect_read("register_reset_shell", "IRQ_STATUS", REG_IRQ_STATUS, 32'h0);
+    expect_read("register_reset_shell", "LED", REG_LED, 32'h0);
+    expect_read("register_reset_shell", "SCRATCH", REG_SCRATCH, 32'h0);
+    expect_read("register_reset_shell", "MONITOR_STOP", REG_MONITOR_STOP, 32'd100);
+    expect_read("register_reset_shell", "MONITOR_STABLE", REG_MONITOR_STABLE, 32'd1000);
+    expect_read("register_reset_shell", "ADC0_CONTROL", REG_ADC0_CONTROL, 32'h108);
+    expect_read("register_reset_shell", "ADC1_CONTROL", REG_ADC1_CONTROL, 32'h108);
+    for (int n = 0; n < 8; n++)
+      expect_read("register_reset_shell", $sformatf("IQ%0d register %0d", n / 4, n % 4), REG_IQ0_DC_I + n,
+                  iq_reset[n % 4]);
+
+    // Check the live read-only registers
+    for (int chain = 0; chain < 2; chain++) begin
+      read_value(REG_ADC0_CLOCK + chain, value);
+      note("register_access_shell", value[2:0] == 3'b001 && value[31:16] >= rate - 1 && value[31:16] <= rate + 1,
+           $sformatf("ADC%0d_CLOCK reads %08x, expected running, no hold or overflow, RATE %0d", chain, value, rate));
+    end
+    read_value(REG_SHELL_CORE, earlier);
+    read_value(REG_CORE_STATUS, value);
+    note("register_access_shell", earlier[31:17] == 0 && earlier[2] && earlier[15:0] == value[15:0],
+         $sformatf("CORE_STATUS reads %08x, core STATUS %08x", earlier, value));
+
+    // Write read-only and unused addresses
+    progress("register sweep: writes to read-only and unused shell addresses");
+    expect_write("register_access_shell", "ID", REG_ID, 32'h0, SHELL_ID);
+    expect_write("register_access_shell", "VERSION", REG_VERSION, 32'hFFFF_FFFF, 32'h0001_0000);
+    expect_write("register_access_shell", "RESET_STATUS", REG_RESET_STATUS, 32'hFFFF_FFFF, 32'h0000_0300);
+    expect_write("register_access_shell", "IRQ_STATUS", REG_IRQ_STATUS, 32'hFFFF_FFFF, 32'h0);
+    expect_write("register_access_shell", "ADC0_CLOCK", REG_ADC0_CLOCK, 32'h0000_0006, 32'h1, 32'h7);
+    expect_write("register_access_shell", "CORE_STATUS", REG_SHELL_CORE, 32'h0, 32'h4, 32'h4);
+    foreach (unused_shell[n])
+      expect_write("register_unused", "unused address", unused_shell[n], 32'hFFFF_FFFF, 32'h0);
+
+    // Sweep read-write shell registers and their pins
+    progress("register sweep: read-write shell registers and their pins");
+    foreach (scratch_patterns[n])
+      expect_write("register_access_shell", "SCRATCH", REG_SCRATCH, scratch_patterns[n], scratch_patterns[n]);
+    expect_write("register_access_shell", "LED", REG_LED, 32'hFFFF_FFFF, 32'h10F, 32'h10F);
+    #200ns;
+    expect_pin("register_pins", "led", led[0] & led[1] & led[2] & led[3], 1'b1);
+    expect_write("register_access_shell", "LED", REG_LED, 32'h105, 32'h105, 32'h10F);
+    #200ns;
+    note("register_pins", led === 4'h5, $sformatf("led pins %b with LED 0x105, expected 0101", led));
+    expect_write("register_access_shell", "LED", REG_LED, 32'h10A, 32'h10A, 32'h10F);
+    #200ns;
+    note("register_pins", led === 4'hA, $sformatf("led pins %b with LED 0x10A, expected 1010", led));
+    expect_write("register_access_shell", "LED", REG_LED, 32'h00F, 32'h00F, 32'h10F);
+    #200ns;
+    note("register_pins", led === 4'hF, $sformatf("led pins %b with MANUAL clear, PLLs locked, clocks running and stream 0 locked",
+                                                  led));
+    expect_write("register_access_shell", "IRQ_ENABLE", REG_IRQ_ENABLE, 32'h1F, 32'h1F, 32'h1F);
+    #200ns;
+    expect_pin("register_pins", "host_irq_n", host_irq_n, 1'b1);
+    expect_write("register_access_shell", "IRQ_ENABLE", REG_IRQ_ENABLE, 32'h0, 32'h0, 32'h1F);
+    foreach (monitor_patterns[n]) begin
+      expect_write("register_access_shell", "MONITOR_STOP", REG_MONITOR_STOP, monitor_patterns[n],
+                   monitor_patterns[n], 32'h000F_FFFF);
+      expect_write("register_access_shell", "MONITOR_STABLE", REG_MONITOR_STABLE, monitor_patterns[n],
+                   monitor_patterns[n], 32'h000F_FFFF);
+    end
+    expect_write("register_access_shell", "MONITOR_STOP", REG_MONITOR_STOP, 32'd100, 32'd100);
+    expect_write("register_access_shell", "MONITOR_STABLE", REG_MONITOR_STABLE, 32'd1000, 32'd1000);
+
+    // Drive the ADC SPI pins, data pin pulled up
+    for (int chain = 0; chain < 2; chain++) begin
+      int address = REG_ADC0_CONTROL + chain;
+      expect_write("register_access_shell", $sformatf("ADC%0d_CONTROL", chain), address, 32'h17, 32'h117, 32'h11F);
+      #200ns;
+      note("register_pins", (chain ? {adc1_sclk, adc1_sdio, adc1_cs_n, adc1_pdwn} : {adc0_sclk, adc0_sdio, adc0_cs_n, adc0_pdwn}) === 4'b1101,
+           $sformatf("adc%0d sclk, sdio, cs_n, pdwn are %b with control 0x17, expected 1101", chain,
+                     chain ? {adc1_sclk, adc1_sdio, adc1_cs_n, adc1_pdwn} : {adc0_sclk, adc0_sdio, adc0_cs_n, adc0_pdwn}));
+      expect_write("register_access_shell", $sformatf("ADC%0d_CONTROL", chain), address, 32'h04, 32'h04, 32'h11F);
+      #200ns;
+      note("register_pins", (chain ? {adc1_sclk, adc1_sdio, adc1_cs_n, adc1_pdwn} : {adc0_sclk, adc0_sdio, adc0_cs_n, adc0_pdwn}) === 4'b0000,
+           $sformatf("adc%0d sclk, sdio, cs_n, pdwn are %b with control 0x04, expected 0000", chain,
+                     chain ? {adc1_sclk, adc1_sdio, adc1_cs_n, adc1_pdwn} : {adc0_sclk, adc0_sdio, adc0_cs_n, adc0_pdwn}));
+      expect_write("register_access_shell", $sformatf("ADC%0d_CONTROL", chain), address, 32'hFFFF_FEE8, 32'h108, 32'h11F);
+      #200ns;
+      note("register_pins", (chain ? {adc1_sclk, adc1_sdio, adc1_cs_n, adc1_pdwn} : {adc0_sclk, adc0_sdio, adc0_cs_n, adc0_pdwn}) === 4'b0110,
+           $sformatf("adc%0d sclk, sdio, cs_n, pdwn are %b with control 0x08, expected 0110", chain,
+                     chain ? {adc1_sclk, adc1_sdio, adc1_cs_n, adc1_pdwn} : {adc0_sclk, adc0_sdio, adc0_cs_n, adc0_pdwn}));
+    end
+
+    // Hold the core in reset so the link is not disturbed
+    progress("register sweep: core held in reset");
+    read_value(REG_MAC_CORE_RESETS, earlier);
+    write_taken("register_domain_reset", "SOFT_RESET", REG_SOFT_RESET, 32'h1);
+    #2us;
+    expect_read("register_domain_reset", "SOFT_RESET", REG_SOFT_RESET, 32'h1);
+    expect_read("register_domain_reset", "RESET_STATUS", REG_RESET_STATUS, 32'h301, 32'hFFFF_FFE7);
+    expect_read("register_domain_reset", "CORE_STATUS", REG_SHELL_CORE, 32'h0);
+    expect_refused("register_domain_reset", "VARIANT", REG_CORE_VARIANT, 1'b0, 0);
+    expect_refused("register_domain_reset", "CONTROL", REG_CORE_CONTROL, 1'b1, 32'h3);
+    drain_rgmii();
+
+    // Sweep the MAC registers at rest
+    progress("register sweep: MAC registers");
+    read_value(REG_MAC_CORE_RESETS, later);
+    note("register_access_mac", later == earlier + 1, $sformatf("CORE_RESETS went from %0d to %0d over one core reset",
+                                                               earlier, later));
+    expect_read("register_access_mac", "MAC_STATUS", REG_MAC_STATUS, 32'h20, 32'hFFFF_FFF9);
+    expect_write("register_access_mac", "MAC_STATUS", REG_MAC_STATUS, 32'hFFFF_FFFF, 32'h20, 32'hFFFF_FFF9);
+    read_value(REG_MAC_SENT, value);
+    note("register_access_mac", value == rx_frames.size(), $sformatf("FRAMES_SENT %0d, rgmii frames %0d", value,
+                                                                     rx_frames.size()));
+    read_value(REG_MAC_GOOD, earlier);
+    note("register_access_mac", earlier != 0 && earlier != '1, $sformatf("FRAMES_GOOD %0d before the clear", earlier));
+    expect_write("register_access_mac", "FRAMES_GOOD", REG_MAC_GOOD, 32'h0, earlier);
+    write_taken("register_access_mac", "COUNTER_CLEAR", REG_MAC_CLEAR, 32'h1);
+    expect_read("register_access_mac", "FRAMES_GOOD", REG_MAC_GOOD, 32'h0);
+    expect_read("register_access_mac", "FRAMES_SENT", REG_MAC_SENT, rx_frames.size());
+    write_taken("register_access_mac", "COUNTER_CLEAR", REG_MAC_CLEAR, 32'h80);
+    expect_read("register_access_mac", "FRAMES_SENT", REG_MAC_SENT, 32'h0);
+    expect_read("register_access_mac", "CORE_RESETS", REG_MAC_CORE_RESETS, later);
+    write_taken("register_access_mac", "COUNTER_CLEAR", REG_MAC_CLEAR, 32'h1FF);
+    for (int n = 0; n < 9; n++)
+      expect_read("register_access_mac", "MAC counter", REG_MAC_GOOD + n, 32'h0);
+    expect_read("register_access_mac", "MDIO_STATUS", REG_MDIO_STATUS, 32'h0, 32'h0001_0000);
+    foreach (unused_mac[n])
+      expect_write("register_unused", "unused MAC address", unused_mac[n], 32'hFFFF_FFFF, 32'h0);
+    expect_write("register_access_mac", "MAC_CONTROL", REG_MAC_CONTROL, 32'h3, 32'h3, 32'h3);
+    #200ns;
+    expect_pin("register_pins", "phy_rst_n", phy_rst_n, 1'b0);
+    expect_write("register_access_mac", "MAC_CONTROL", REG_MAC_CONTROL, 32'h2, 32'h2, 32'h3);
+
+    // Reset the Ethernet domain
+    progress("register sweep: Ethernet domain reset");
+    eth_resets++;
+    write_taken("register_domain_reset", "SOFT_RESET", REG_SOFT_RESET, 32'h3);
+    #2us;
+    expect_read("register_domain_reset", "RESET_STATUS", REG_RESET_STATUS, 32'h303, 32'hFFFF_FFE7);
+    expect_refused("register_domain_reset", "MAC_CONTROL", REG_MAC_CONTROL, 1'b0, 0);
+    write_taken("register_domain_reset", "SOFT_RESET", REG_SOFT_RESET, 32'h1);
+    expect_read("register_reset_mac", "MAC_CONTROL", REG_MAC_CONTROL, 32'h1, 32'h3);
+    #200ns;
+    expect_pin("register_pins", "phy_rst_n", phy_rst_n, 1'b1);
+    expect_read("register_reset_mac", "MAC_STATUS", REG_MAC_STATUS, 32'h20);
+    for (int n = 0; n < 9; n++)
+      expect_read("register_reset_mac", "MAC counter", REG_MAC_GOOD + n, 32'h0);
+    expect_read("register_reset_mac", "MDIO_STATUS", REG_MDIO_STATUS, 32'h0);
+
+    // Sweep the capture registers, then reset the SDRAM domain
+    progress("register sweep: capture registers and an SDRAM domain reset");
+    expect_read("register_access_capture", "CAP_STATUS", REG_CAP_STATUS, 32'h1, 32'h7);
+    expect_write("register_access_capture", "RB_ADDR", REG_RB_ADDR, 32'h00AB_CDEF, 32'h00AB_CDEF, 32'h00FF_FFFF);
+    expect_write("register_access_capture", "RB_ADDR", REG_RB_ADDR, 32'hFFFF_FFFF, 32'h00FF_FFFF, 32'h00FF_FFFF);
+    write_taken("register_access_capture", "CAP_CONTROL", REG_CAP_CONTROL, 32'h2);
+    expect_read("register_access_capture", "CAP_STATUS after a stop while idle", REG_CAP_STATUS, 32'h1, 32'h7);
+    expect_write("register_access_capture", "CAP_RECORDS", REG_CAP_RECORDS, 32'hFFFF_FFFF, 32'h0);
+    foreach (unused_capture[n])
+      expect_write("register_unused", "unused capture address", unused_capture[n], 32'hFFFF_FFFF, 32'h0);
+    write_taken("register_domain_reset", "SOFT_RESET", REG_SOFT_RESET, 32'h5);
+    #2us;
+    expect_read("register_domain_reset", "RESET_STATUS", REG_RESET_STATUS, 32'h305, 32'hFFFF_FFE7);
+    expect_refused("register_domain_reset", "CAP_STATUS", REG_CAP_STATUS, 1'b0, 0);
+    expect_refused("register_domain_reset", "RB_DATA", REG_RB_DATA, 1'b0, 0, 32'h0);
+    write_taken("register_domain_reset", "SOFT_RESET", REG_SOFT_RESET, 32'h1);
+    expect_read("register_reset_capture", "CAP_STATUS", REG_CAP_STATUS, 32'h0);
+    expect_read("register_reset_capture", "CAP_CONTROL", REG_CAP_CONTROL, 32'h0);
+    for (int n = 0; n < 3; n++)
+      expect_read("register_reset_capture", "capture counter", REG_CAP_RECORDS + n, 32'h0);
+    expect_read("register_reset_capture", "RB_ADDR", REG_RB_ADDR, 32'h0);
+    expect_refused("register_access_capture", "CAP_CONTROL arm before SDRAM_READY", REG_CAP_CONTROL, 1'b1, 32'h1);
+
+    // Sweep the I/Q coefficients
+    progress("register sweep: I/Q coefficients");
+    for (int chain = 0; chain < 2; chain++) begin
+      int base = REG_IQ0_DC_I + 4 * chain;
+      for (int n = 0; n < 2; n++) begin
+        expect_write("register_access_shell", "IQ dc", base + n, 32'h0000_07FF, 32'h0000_07FF);
+        expect_write("register_access_shell", "IQ dc", base + n, 32'h0000_0800, 32'hFFFF_F800);
+        expect_write("register_access_shell", "IQ dc", base + n, 32'h0001_2345, 32'h0000_0345);
+      end
+      for (int n = 2; n < 4; n++) begin
+        expect_write("register_access_shell", "IQ gain or phase", base + n, 32'h0000_7FFF, 32'h0000_7FFF);
+        expect_write("register_access_shell", "IQ gain or phase", base + n, 32'h0000_8000, 32'hFFFF_8000);
+        expect_write("register_access_shell", "IQ gain or phase", base + n, 32'h1234_5678, 32'h0000_5678);
+      end
+    end
+
+    // Set both clock loss flags with a short stop time
+    progress("register sweep: clock loss flags and the host interrupt");
+    write_taken("register_flags_w1c", "IRQ_ENABLE", REG_IRQ_ENABLE, 32'h4);
+    write_taken("register_flags_w1c", "MONITOR_STOP", REG_MONITOR_STOP, 32'd2);
+    #5us;
+    expect_read("register_flags_w1c", "FLAGS", REG_FLAGS, 32'hC);
+    expect_read("register_flags_w1c", "IRQ_STATUS", REG_IRQ_STATUS, 32'hC, 32'hF);
+    expect_read("register_flags_w1c", "ADC0_CLOCK while stopped", REG_ADC0_CLOCK, 32'h2, 32'h3);
+    expect_read("register_flags_w1c", "RESET_STATUS while the ADC domains are held", REG_RESET_STATUS, 32'h319);
+    #200ns;
+    expect_pin("register_pins", "host_irq_n", host_irq_n, 1'b0);
+    write_taken("register_flags_w1c", "FLAGS", REG_FLAGS, 32'h0);
+    expect_read("register_flags_w1c", "FLAGS after a write of 0", REG_FLAGS, 32'hC);
+    write_taken("register_flags_w1c", "MONITOR_STOP", REG_MONITOR_STOP, 32'd100);
+    #25us;
+    expect_read("register_flags_w1c", "ADC0_CLOCK after the stop time is restored", REG_ADC0_CLOCK, 32'h1, 32'h3);
+    write_taken("register_flags_w1c", "FLAGS", REG_FLAGS, 32'h4);
+    #1us;
+    expect_read("register_flags_w1c", "FLAGS after clearing ADC0_LOST", REG_FLAGS, 32'h8);
+    expect_read("register_flags_w1c", "IRQ_STATUS", REG_IRQ_STATUS, 32'h8, 32'hF);
+    #200ns;
+    expect_pin("register_pins", "host_irq_n", host_irq_n, 1'b1);
+    write_taken("register_flags_w1c", "FLAGS", REG_FLAGS, 32'hFFFF_FFFF);
+    #1us;
+    expect_read("register_flags_w1c", "FLAGS after clearing every flag", REG_FLAGS, 32'h0);
+
+    // Move every shell register off its reset value, then reset the bus
+    progress("register sweep: bus reset");
+    write_taken("register_bus_reset", "SCRATCH", REG_SCRATCH, 32'hC001_D00D);
+    write_taken("register_bus_reset", "LED", REG_LED, 32'h109);
+    write_taken("register_bus_reset", "IRQ_ENABLE", REG_IRQ_ENABLE, 32'h10);
+    write_taken("register_bus_reset", "MONITOR_STOP", REG_MONITOR_STOP, 32'd300);
+    write_taken("register_bus_reset", "MONITOR_STABLE", REG_MONITOR_STABLE, 32'd1200);
+    write_taken("register_bus_reset", "ADC0_CONTROL", REG_ADC0_CONTROL, 32'h13);
+    write_taken("register_bus_reset", "ADC1_CONTROL", REG_ADC1_CONTROL, 32'h11);
+    for (int n = 0; n < 8; n++) write_taken("register_bus_reset", "IQ register", REG_IQ0_DC_I + n, 32'h35 + n);
+    expect_read("register_bus_reset", "SOFT_RESET before the bus reset", REG_SOFT_RESET, 32'h1);
+    reg_write(REG_SOFT_RESET, 32'h100);
+    #(BUS_WAIT_PS);
+    begin
+      longint start = $time;
+      do begin
+        reg_read(REG_ID, value, error);
+        if (error || value != SHELL_ID) #2us;
+      end while ((error || value != SHELL_ID) && $time - start < 100_000_000);
+    end
+    expect_read("register_bus_reset", "SOFT_RESET", REG_SOFT_RESET, 32'h0);
+    expect_read("register_bus_reset", "SCRATCH", REG_SCRATCH, 32'h0);
+    expect_read("register_bus_reset", "LED", REG_LED, 32'h0);
+    expect_read("register_bus_reset", "IRQ_ENABLE", REG_IRQ_ENABLE, 32'h0);
+    expect_read("register_bus_reset", "MONITOR_STOP", REG_MONITOR_STOP, 32'd100);
+    expect_read("register_bus_reset", "MONITOR_STABLE", REG_MONITOR_STABLE, 32'd1000);
+    expect_read("register_bus_reset", "ADC0_CONTROL", REG_ADC0_CONTROL, 32'h108);
+    expect_read("register_bus_reset", "ADC1_CONTROL", REG_ADC1_CONTROL, 32'h108);
+    for (int n = 0; n < 8; n++)
+      expect_read("register_bus_reset", "IQ register", REG_IQ0_DC_I + n, iq_reset[n % 4]);
+    expect_read("register_bus_reset", "FLAGS", REG_FLAGS, 32'h0);
+    #200ns;
+    note("register_pins", adc0_cs_n === 1'b1 && adc1_cs_n === 1'b1 && adc0_sclk === 1'b0 && adc1_sclk === 1'b0,
+         $sformatf("after the bus reset adc cs_n %b%b, sclk %b%b", adc1_cs_n, adc0_cs_n, adc1_sclk, adc0_sclk));
+
+    // Read the core reset values at once after a core reset
+    #30us;
+    progress("register sweep: core registers after a core reset");
+    write_taken("register_domain_reset", "SOFT_RESET", REG_SOFT_RESET, 32'h1);
+    #2us;
+    write_taken("register_domain_reset", "SOFT_RESET", REG_SOFT_RESET, 32'h0);
+
+    // The shell raises chain_fault until the core reset ends, and the sequencer
+    // takes the fault it still sees as a trigger, so one restart may be flagged
+    read_value(REG_CORE_IRQ_FLAGS, value);
+    read_value(REG_CORE_RESTARTS, later);
+    note("register_reset_core", value[31:3] == 0 && value[1:0] == 0 && value[2] == (later != 0) && later <= 1,
+         $sformatf("IRQ_FLAGS reads %08x with %0d restarts counted after the reset, expected 0 or only the restart flag with one restart",
+                   value, later));
+    expect_read("register_reset_core", "VARIANT", REG_CORE_VARIANT, variant_word);
+    expect_read("register_reset_core", "CONTROL", REG_CORE_CONTROL, 32'h42);
+    expect_read("register_reset_core", "IRQ_ENABLE", REG_CORE_IRQ_ENABLE, 32'h0);
+    expect_read("register_reset_core", "TIMING_LOOP", REG_CORE_TIMING, 32'h0060_0E02);
+    expect_read("register_reset_core", "TRACKER_LOOP", REG_CORE_TIMING + 1, 32'h0001_0D04);
+    expect_read("register_reset_core", "LMS_STEP", REG_CORE_TIMING + 2, 32'h0);
+    expect_read("register_reset_core", "FRAME_SYNC", REG_CORE_TIMING + 3, 32'h0204);
+    expect_read("register_reset_core", "ACQ_TIMES", REG_CORE_TIMING + 4, acq_reset);
+    expect_read("register_reset_core", "MONITOR", REG_CORE_MONITOR, 32'h0);
+    expect_read("register_reset_core", "TAP_REAL", REG_CORE_TIMING + 6, 32'h0);
+    expect_read("register_reset_core", "TAP_WRITE", REG_CORE_TIMING + 7, 32'h0);
+    for (int n = 0; n < 3; n++)
+      expect_read("register_reset_core", "monitor word", REG_CORE_MONITORS + n, 32'h0);
+
+    // Sweep the read-write core registers
+    progress("register sweep: core register access");
+    expect_write("register_access_core", "VARIANT", REG_CORE_VARIANT, ~variant_word, variant_word);
+    expect_write("register_access_core", "CONTROL", REG_CORE_CONTROL, 32'h1, 32'h2);
+    expect_write("register_access_core", "CONTROL", REG_CORE_CONTROL, 32'hF, {28'h0, top_order});
+    expect_write("register_access_core", "CONTROL", REG_CORE_CONTROL, 32'hFFFF_FFFF, {24'h0, 4'h7, top_order});
+    expect_write("register_access_core", "CONTROL", REG_CORE_CONTROL, 32'h0000_0045, 32'h45);
+    expect_write("register_access_core", "CONTROL", REG_CORE_CONTROL, 32'h42, 32'h42);
+    foreach (core_patterns[n]) begin
+      logic [31:0] pattern = core_patterns[n];
+      expect_write("register_access_core", "IRQ_ENABLE", REG_CORE_IRQ_ENABLE, pattern, pattern & 32'hFF);
+      expect_write("register_access_core", "TIMING_LOOP", REG_CORE_TIMING, pattern, pattern & 32'h00FF_1F1F);
+      expect_write("register_access_core", "TRACKER_LOOP", REG_CORE_TIMING + 1, pattern, pattern & 32'h0007_1F0F);
+      expect_write("register_access_core", "LMS_STEP", REG_CORE_TIMING + 2, pattern, pattern & 32'h1F);
+      expect_write("register_access_core", "FRAME_SYNC", REG_CORE_TIMING + 3, pattern, pattern & 32'h1F3F);
+      expect_write("register_access_core", "ACQ_TIMES", REG_CORE_TIMING + 4, pattern, pattern);
+      expect_write("register_access_core", "MONITOR", REG_CORE_MONITOR, pattern, pattern & 32'hFF03);
+      expect_write("register_access_core", "TAP_REAL", REG_CORE_TIMING + 6, pattern, pattern & 32'h3_FFFF);
+      expect_write("register_access_core", "TAP_WRITE", REG_CORE_TIMING + 7, pattern, pattern & 32'h0F03_FFFF);
+    end
+    expect_write("register_access_core", "TIMING_LOOP", REG_CORE_TIMING, 32'h0060_0E02, 32'h0060_0E02);
+    expect_write("register_access_core", "TRACKER_LOOP", REG_CORE_TIMING + 1, 32'h0001_0D04, 32'h0001_0D04);
+    expect_write("register_access_core", "FRAME_SYNC", REG_CORE_TIMING + 3, 32'h0204, 32'h0204);
+    expect_write("register_access_core", "ACQ_TIMES", REG_CORE_TIMING + 4, acq_reset, acq_reset);
+    expect_write("register_access_core", "monitor word", REG_CORE_MONITORS, 32'hFFFF_FFFF, 32'h0);
+    foreach (unused_core[n])
+      expect_write("register_unused", "unused core address", unused_core[n], 32'hFFFF_FFFF, 32'h0);
+
+    // Check commands, interrupt causes and host_irq_n
+    progress("register sweep: core commands and interrupt");
+    write_taken("register_irq_core", "COMMAND restart", REG_CORE_COMMAND, 32'h1);
+    write_taken("register_irq_core", "COMMAND clear counters", REG_CORE_COMMAND, 32'h2);
+    expect_read("register_irq_core", "restart counter after the clear", REG_CORE_RESTARTS, 32'h0);
+    write_taken("register_irq_core", "IRQ_FLAGS", REG_CORE_IRQ_FLAGS, 32'hFF);
+    write_taken("register_irq_core", "COMMAND restart", REG_CORE_COMMAND, 32'h1);
+    #2us;
+    expect_read("register_irq_core", "restart counter", REG_CORE_RESTARTS, 32'h1);
+    expect_write("register_irq_core", "restart counter", REG_CORE_RESTARTS, 32'h0, 32'h1);
+    expect_read("register_irq_core", "IRQ_FLAGS after a restart", REG_CORE_IRQ_FLAGS, 32'h4, 32'h4);
+    expect_read("register_irq_core", "CORE_STATUS irq with the cause disabled", REG_SHELL_CORE, 32'h0, 32'h0001_0000);
+    write_taken("register_irq_core", "IRQ_ENABLE", REG_CORE_IRQ_ENABLE, 32'h4);
+    write_taken("register_irq_core", "shell IRQ_ENABLE", REG_IRQ_ENABLE, 32'h10);
+    expect_read("register_irq_core", "CORE_STATUS irq", REG_SHELL_CORE, 32'h0001_0000, 32'h0001_0000);
+    expect_read("register_irq_core", "IRQ_STATUS", REG_IRQ_STATUS, 32'h10, 32'h1F);
+    #200ns;
+    expect_pin("register_pins", "host_irq_n", host_irq_n, 1'b0);
+    write_taken("register_irq_core", "IRQ_FLAGS", REG_CORE_IRQ_FLAGS, 32'h0);
+    expect_read("register_irq_core", "IRQ_FLAGS after a write of 0", REG_CORE_IRQ_FLAGS, 32'h4, 32'h4);
+    write_taken("register_irq_core", "IRQ_FLAGS", REG_CORE_IRQ_FLAGS, 32'h4);
+    expect_read("register_irq_core", "IRQ_FLAGS after a write of 1", REG_CORE_IRQ_FLAGS, 32'h0, 32'h4);
+    expect_read("register_irq_core", "IRQ_STATUS", REG_IRQ_STATUS, 32'h0, 32'h1F);
+    #200ns;
+    expect_pin("register_pins", "host_irq_n", host_irq_n, 1'b1);
+    write_taken("register_irq_core", "IRQ_ENABLE", REG_CORE_IRQ_ENABLE, 32'h0);
+    write_taken("register_irq_core", "shell IRQ_ENABLE", REG_IRQ_ENABLE, 32'h0);
+
+    // Restore the default taps and the order
+    progress("register sweep: restoring the receiver");
+    write_taken("register_domain_reset", "SOFT_RESET", REG_SOFT_RESET, 32'h1);
+    #2us;
+    write_taken("register_domain_reset", "SOFT_RESET", REG_SOFT_RESET, 32'h0);
+    configure_receiver();
+    begin
+      longint start = $time;
+      do begin
+        reg_read(REG_CAP_STATUS, value, error);
+        if (error || !value[0]) #10us;
+      end while ((error || !value[0]) && $time - start < 300_000_000);
+      note("register_reset_capture", !error && value[2:0] == 3'b001,
+           $sformatf("CAP_STATUS %08x after %0d us of polling for SDRAM_READY", value, ($time - start) / 1000000));
+    end
+
+    group_verdict("register_reset_shell", "shell reset values");
+    group_verdict("register_access_shell", "shell register accesses");
+    group_verdict("register_unused", "unused addresses");
+    group_verdict("register_pins", "pin levels");
+    group_verdict("register_domain_reset", "accesses around domain resets");
+    group_verdict("register_access_mac", "MAC register accesses");
+    group_verdict("register_reset_mac", "MAC reset values");
+    group_verdict("register_access_capture", "capture register accesses");
+    group_verdict("register_reset_capture", "capture reset values");
+    group_verdict("register_flags_w1c", "flag accesses");
+    group_verdict("register_bus_reset", "values around the bus reset");
+    group_verdict("register_reset_core", "core reset values");
+    group_verdict("register_access_core", "core register accesses");
+    group_verdict("register_irq_core", "core command and interrupt accesses");
+
+    wait_frame_lock("after_register_sweep", lock_limit_ps);
+    frames_before = rx_frames.size();
+    #(longint'(2 * tb_frame_us() * 1.0e6));
+    check("traffic_after_register_sweep", rx_frames.size() > frames_before,
+          $sformatf("%0d frames in the two frame times after", rx_frames.size() - frames_before));
+  endtask
+
+  // Capture read-back
+  longint readback_records[$];
+  bit readback_done = 1'b0;
+
+  // Wait until CAPTURING falls
+  task automatic wait_capture_end(output logic [31:0] status);
+    bit error;
+    longint start = $time;
+    do begin
+      reg_read(REG_CAP_STATUS, status, error);
+      if (error || status[1]) #2us;
+    end while ((error || status[1]) && $time - start < 200_000_000);
+    if (error) status = '1;
+  endtask
+
+  // Read words from RB_DATA, again while none is ready
+  task automatic read_back(input int count, output logic [31:0] words[$], output int refusals);
+    logic [31:0] value;
+    bit error;
+    words.delete();
+    refusals = 0;
+    while (words.size() < count && refusals < 64) begin
+      reg_read(REG_RB_DATA, value, error, 1'b1);
+      if (error) begin
+        if (value != 0) refusals += 64;
+        refusals++;
+        #1us;
+      end else begin
+        words.push_back(value);
+      end
+    end
+  endtask
+
+  // Stop the power-on capture, then capture briefly and read it back
+  task automatic event_capture_readback(int index);
+    longint hold = longint'(tb_event_number(index, "for_us", 4) * 1.0e6);
+    logic [31:0] status, records, words, value, first;
+    logic [31:0] data[$];
+    logic [31:0] tail[$];
+    int refusals;
+    bit error;
+
+    progress("capture: refused requests while the power-on capture runs");
+    expect_read("capture_refusals", "CAP_STATUS", REG_CAP_STATUS, 32'h3, 32'h7);
+    expect_read("capture_refusals", "CAP_CONTROL", REG_CAP_CONTROL, 32'h1, 32'h1);
+    read_value(REG_CAP_RECORDS, records);
+    read_value(REG_CAP_RECORDS, value);
+    note("capture_refusals", records != '1 && value > records,
+         $sformatf("CAP_RECORDS %0d then %0d while the capture runs", records, value));
+    expect_refused("capture_refusals", "CAP_CONTROL arm while capturing", REG_CAP_CONTROL, 1'b1, 32'h1);
+    expect_refused("capture_refusals", "RB_ADDR while capturing", REG_RB_ADDR, 1'b1, 32'h0);
+    expect_refused("capture_refusals", "RB_DATA while capturing", REG_RB_DATA, 1'b0, 0, 32'h0);
+
+    // Stop and read the counters
+    progress("capture: stopping the power-on capture");
+    write_taken("capture_stop", "CAP_CONTROL stop", REG_CAP_CONTROL, 32'h2);
+    wait_capture_end(status);
+    note("capture_stop", status[2:0] == 3'b101, $sformatf("CAP_STATUS %08x after the stop", status));
+    expect_read("capture_stop", "CAP_CONTROL", REG_CAP_CONTROL, 32'h0, 32'h1);
+    read_value(REG_CAP_RECORDS, records);
+    read_value(REG_CAP_WORDS, words);
+    note("capture_stop", records > 1000 && records != '1 && words == (44 * longint'(records) + 31) / 32,
+         $sformatf("CAP_RECORDS %0d, CAP_WORDS %0d, expected %0d words", records, words, (44 * longint'(records) + 31) / 32));
+    expect_read("capture_stop", "CAP_OVERFLOW", REG_CAP_OVERFLOW, 32'h0);
+    write_taken("capture_stop", "CAP_CONTROL stop while idle", REG_CAP_CONTROL, 32'h2);
+    expect_read("capture_stop", "CAP_STATUS after a stop while idle", REG_CAP_STATUS, 32'h5, 32'h7);
+    expect_read("capture_stop", "CAP_RECORDS after a stop while idle", REG_CAP_RECORDS, records);
+
+    // Read back the last two words of memory
+    progress("capture: read-back at the end of memory");
+    expect_write("capture_readback_window", "RB_ADDR", REG_RB_ADDR, 32'h00FF_FFFE, 32'h00FF_FFFE);
+    #3us;
+    read_back(2, tail, refusals);
+    note("capture_readback_window", tail.size() == 2, $sformatf("%0d of the last 2 words read, %0d refusals",
+                                                                tail.size(), refusals));
+    #5us;
+    expect_refused("capture_readback_window", "RB_DATA past the last word", REG_RB_DATA, 1'b0, 0, 32'h0);
+
+    // Arm while a read-back runs
+    progress($sformatf("capture: arming a capture of about %0d us", hold / 1000000));
+    write_taken("capture_readback_window", "RB_ADDR", REG_RB_ADDR, 32'h0);
+    write_taken("capture_arm", "CAP_CONTROL arm", REG_CAP_CONTROL, 32'h1);
+    expect_read("capture_arm", "CAP_STATUS after the arm", REG_CAP_STATUS, 32'h2, 32'hE);
+    expect_refused("capture_arm", "RB_DATA after the arm stopped the read-back", REG_RB_DATA, 1'b0, 0, 32'h0);
+    #(hold);
+    write_taken("capture_arm", "CAP_CONTROL stop", REG_CAP_CONTROL, 32'h2);
+    wait_capture_end(status);
+    note("capture_arm", status[2:0] == 3'b101, $sformatf("CAP_STATUS %08x after the stop", status));
+    read_value(REG_CAP_RECORDS, records);
+    read_value(REG_CAP_WORDS, words);
+    note("capture_arm", records >= 64 && records < 4096 && words == (44 * longint'(records) + 31) / 32,
+         $sformatf("CAP_RECORDS %0d, CAP_WORDS %0d, expected %0d words", records, words, (44 * longint'(records) + 31) / 32));
+    expect_read("capture_arm", "CAP_OVERFLOW", REG_CAP_OVERFLOW, 32'h0);
+
+    // Read back from word 0
+    progress($sformatf("capture: reading back %0d words", words));
+    expect_write("capture_readback_window", "RB_ADDR", REG_RB_ADDR, 32'h0, 32'h0);
+    #2us;
+    read_back(int'(words), data, refusals);
+    note("capture_readback_window", data.size() == words,
+         $sformatf("%0d of %0d words read back, %0d refusals", data.size(), words, refusals));
+
+    // Restart the read-back at word 5
+    write_taken("capture_readback_window", "RB_ADDR", REG_RB_ADDR, 32'h5);
+    #2us;
+    read_back(1, tail, refusals);
+    note("capture_readback_window", tail.size() == 1 && data.size() > 5 && tail[0] == data[5],
+         $sformatf("the word at address 5 reads %08x after a restart, %08x in the first pass",
+                   tail.size() ? tail[0] : 32'hX, data.size() > 5 ? data[5] : 32'hX));
+
+    // Compare with the memory model's array
+    begin
+      int differ = 0;
+      foreach (data[n]) begin
+        logic [31:0] stored = sdram.peek(24'(n));
+        if (data[n] !== stored) begin
+          differ++;
+          if (differ <= 3) progress($sformatf("capture: word %0d read %08x, in memory %08x", n, data[n], stored));
+        end
+      end
+      check("capture_readback_memory", data.size() == words && differ == 0,
+            $sformatf("%0d of %0d words read over QSPI differ from the SDRAM model's array", differ, data.size()));
+    end
+
+    // Unpack the records and check the padding
+    readback_records.delete();
+    if (data.size() == words) begin
+      logic [43:0] record;
+      for (int n = 0; n < records; n++) begin
+        for (int b = 0; b < 44; b++) record[b] = data[(44 * n + b) / 32][(44 * n + b) % 32];
+        readback_records.push_back(longint'(record));
+      end
+      value = 0;
+      for (int b = 44 * int'(records); b < 32 * int'(words); b++) value |= data[b / 32][b % 32];
+      note("capture_readback_window", value == 0, "the last word is padded with zeros");
+    end
+    readback_done = 1'b1;
+
+    group_verdict("capture_refusals", "requests while capturing answered");
+    group_verdict("capture_stop", "stop and counter accesses");
+    group_verdict("capture_arm", "arm and counter accesses");
+    group_verdict("capture_readback_window", "read-back window accesses");
+  endtask
+
+  // Count the symbols and detector updates taken by the link monitors
+  typedef struct {
+    logic [7:0] address;
+    longint symbols;
+    longint updates;
+  } core_read_t;
+
+  core_read_t core_reads[$];
+  longint monitor_symbols = 0;
+  longint detector_updates = 0;
+  longint refined_outputs = 0;
+  longint first_record_output = -1;
+  longint snapshot_symbols = -1;
+  longint histogram_first = -1;
+  longint histogram_symbols = 0;
+  int histogram_windows = 0;
+  int current_index = 0;
+  bit histogram_was_on = 1'b0;
+
+  always @(posedge dut.core_clk or negedge dut.core_rst_n) begin
+    if (!dut.core_rst_n) begin
+      monitor_symbols <= 0;
+      detector_updates <= 0;
+      refined_outputs <= 0;
+      first_record_output <= -1;
+      histogram_was_on <= 1'b0;
+    end else begin
+      if (dut.core.creg_rd === 1'b1)
+        core_reads.push_back('{dut.core.creg_addr, monitor_symbols, detector_updates});
+
+      // The snapshot takes the counters before any event of its own cycle
+      if (dut.core.snapshot === 1'b1) snapshot_symbols = monitor_symbols;
+
+      // A histogram window starts at the next symbol after the enable rises
+      if (dut.core.hist_enable === 1'b1 && !histogram_was_on) begin
+        histogram_first = monitor_symbols;
+        histogram_symbols = 0;
+        histogram_windows++;
+      end
+      histogram_was_on <= dut.core.hist_enable === 1'b1;
+      if (dut.core.hist_enable === 1'b1 && dut.core.dec_valid === 1'b1) histogram_symbols++;
+
+      // Each capture record belongs to the refined output of the cycle before
+      if (dut.core.cap_valid === 1'b1 && first_record_output < 0) first_record_output <= refined_outputs - 1;
+      if (dut.core.ref_valid === 1'b1) refined_outputs <= refined_outputs + 1;
+      if (dut.core.dec_valid === 1'b1) begin
+        monitor_symbols <= monitor_symbols + 1;
+        current_index = dut.core.dec_index;
+      end
+      if (dut.core.pd_valid === 1'b1) detector_updates <= detector_updates + 1;
+    end
+  end
+
+  // Monitor words with the probe counts at each read
+  typedef struct {
+    int address;
+    logic [31:0] value;
+    bit error;
+    longint symbols;
+    longint updates;
+  } monitor_read_t;
+
+  monitor_read_t monitor_reads[$];
+  longint monitor_snapshot = -1;
+  bit monitor_imag = 1'b0;
+  bit monitor_done = 1'b0;
+
+  // Read a monitor word and note the probe counts
+  task automatic monitor_read(int address);
+    monitor_read_t entry;
+    int known = core_reads.size();
+    entry.address = address;
+    reg_read(address, entry.value, entry.error);
+    entry.symbols = -1;
+    entry.updates = -1;
+    for (int n = core_reads.size() - 1; n >= known; n--) begin
+      if (core_reads[n].address == address[7:0]) begin
+        entry.symbols = core_reads[n].symbols;
+        entry.updates = core_reads[n].updates;
+        break;
+      end
+    end
+    monitor_reads.push_back(entry);
+  endtask
+
+  // Take a histogram window and a snapshot, read every word
+  task automatic event_monitor(int index);
+    logic [31:0] value;
+    bit error;
+    longint start;
+    longint window = longint'(tb_event_number(index, "window_us", 20) * 1.0e6);
+    monitor_imag = tb_event_number(index, "imag", 0) != 0;
+
+    // Fill a first window, then clear it
+    progress("monitor: histogram window before a clear");
+    reg_write(REG_CORE_MONITOR, {30'b0, monitor_imag, 1'b1});
+    #5us;
+    reg_write(REG_CORE_MONITOR, {30'b0, monitor_imag, 1'b0});
+    reg_write(REG_CORE_COMMAND, 32'h8);
+    start = $time;
+    do begin
+      reg_read(REG_CORE_STATUS, value, error);
+    end while ((error || value[13:12] != 0) && $time - start < 50_000_000);
+    check("monitor_histogram_clear_done", !error && value[13:12] == 0,
+          $sformatf("STATUS %08x after the histogram clear", value));
+
+    // Fill the window the model covers
+    progress($sformatf("monitor: histogram window of %0d us on the %s axis", window / 1000000,
+                       monitor_imag ? "quadrature" : "in-phase"));
+    reg_write(REG_CORE_MONITOR, {30'b0, monitor_imag, 1'b1});
+    #(window);
+    reg_write(REG_CORE_MONITOR, {30'b0, monitor_imag, 1'b0});
+
+    // Snapshot in mid-frame, away from the CRC results
+    start = $time;
+    while (!(current_index >= 256 && current_index < 1024) && $time - start < 200_000_000) #100ns;
+    progress($sformatf("monitor: snapshot near symbol %0d of the frame", current_index));
+    reg_write(REG_CORE_COMMAND, 32'h4);
+    for (int stream = 0; stream < 2; stream++) monitor_read(REG_CORE_MONITORS + 8 * stream + 3);
+    for (int stream = 0; stream < 2; stream++)
+      for (int word = 0; word < 7; word++)
+        if (word != 3) monitor_read(REG_CORE_MONITORS + 8 * stream + word);
+    monitor_snapshot = snapshot_symbols;
+    monitor_done = 1'b1;
+  endtask
+
+  // Run one MDIO transaction
+  task automatic mdio_transaction(input bit read, input logic [4:0] phy, input logic [4:0] register,
+                                  input logic [15:0] data, output logic [31:0] status, output bit refused);
+    logic [31:0] ignored;
+    bit error;
+    longint start;
+    reg_access(1'b0, 1'b1, REG_MDIO_COMMAND, {5'b0, read, phy, register, data}, ignored, refused);
+    start = $time;
+    do begin
+      #5us;
+      reg_read(REG_MDIO_STATUS, status, error);
+    end while ((error || status[16]) && $time - start < 200_000_000);
+    if (error) status = '1;
+  endtask
+
+  // Exercise MDIO against the PHY model
+  task automatic event_mdio(int index);
+    logic [31:0] status, ignored;
+    bit refused, error;
+    int reads_before, writes_before;
+
+    progress("mdio: read of the PHY identifier");
+    expect_read("mdio_frames", "MDIO_STATUS at rest", REG_MDIO_STATUS, 32'h0, 32'h0001_0000);
+    reads_before = phy.reads;
+    mdio_transaction(1'b1, phy.ADDRESS, 5'd2, 16'h0, status, refused);
+    note("mdio_frames", !refused && status == {16'h0, phy.ID1_VALUE},
+         $sformatf("read of register 2 gives MDIO_STATUS %08x, expected %04x", status, phy.ID1_VALUE));
+    note("mdio_frames", phy.reads == reads_before + 1 && phy.last_read && phy.last_phy == phy.ADDRESS &&
+                        phy.last_register == 5'd2,
+         $sformatf("the PHY saw %0d reads, last %s of PHY %0d register %0d", phy.reads - reads_before,
+                   phy.last_read ? "read" : "write", phy.last_phy, phy.last_register));
+
+    // Write a command while BUSY
+    progress("mdio: command while busy");
+    reads_before = phy.reads;
+    writes_before = phy.writes;
+    reg_access(1'b0, 1'b1, REG_MDIO_COMMAND, {5'b0, 1'b1, phy.ADDRESS, 5'd3, 16'h0}, ignored, refused);
+    note("mdio_frames", !refused, "read of register 3 refused");
+    reg_access(1'b0, 1'b1, REG_MDIO_COMMAND, {5'b0, 1'b0, phy.ADDRESS, 5'd4, 16'hFFFF}, ignored, refused);
+    note("mdio_frames", refused && last_status.error, $sformatf("write while BUSY answered with status %02x", last_status));
+    begin
+      longint start = $time;
+      do begin
+        #5us;
+        reg_read(REG_MDIO_STATUS, status, error);
+      end while ((error || status[16]) && $time - start < 200_000_000);
+    end
+    note("mdio_frames", status == {16'h0, phy.ID2_VALUE} && phy.reads == reads_before + 1 &&
+                        phy.writes == writes_before && phy.advertise == phy.ADVERTISE_RESET,
+         $sformatf("MDIO_STATUS %08x, expected %04x, PHY saw %0d reads and %0d writes, register 4 %04x",
+                   status, phy.ID2_VALUE, phy.reads - reads_before, phy.writes - writes_before, phy.advertise));
+
+    // Write and read back
+    progress("mdio: write and read back");
+    writes_before = phy.writes;
+    mdio_transaction(1'b0, phy.ADDRESS, 5'd4, 16'h0DE1, status, refused);
+    note("mdio_frames", !refused && phy.writes == writes_before + 1 && phy.last_register == 5'd4 &&
+                        phy.last_data == 16'h0DE1 && phy.advertise == 16'h0DE1,
+         $sformatf("write of 0DE1 to register 4: PHY saw %0d writes, register %0d data %04x, register 4 %04x",
+                   phy.writes - writes_before, phy.last_register, phy.last_data, phy.advertise));
+    note("mdio_frames", status[15:0] == phy.ID2_VALUE, $sformatf("a write changed the read data to %04x", status[15:0]));
+    mdio_transaction(1'b1, phy.ADDRESS, 5'd4, 16'h0, status, refused);
+    note("mdio_frames", !refused && status == 32'h0DE1, $sformatf("read back of register 4 gives %08x", status));
+
+    // Read an address without a PHY
+    mdio_transaction(1'b1, phy.ADDRESS ^ 5'h6, 5'd1, 16'h0, status, refused);
+    note("mdio_frames", !refused && status == 32'hFFFF,
+         $sformatf("read at PHY address %0d with no PHY gives %08x", phy.ADDRESS ^ 5'h6, status));
+
+    // Reset the PHY through PHY_RESET
+    progress("mdio: PHY reset");
+    reg_write(REG_MAC_CONTROL, 32'h3);
+    #1us;
+    note("mdio_frames", phy_rst_n === 1'b0 && phy.resets > 0, $sformatf("phy_rst_n %b with PHY_RESET set", phy_rst_n));
+    reg_write(REG_MAC_CONTROL, 32'h1);
+    #1us;
+    note("mdio_frames", phy_rst_n === 1'b1, $sformatf("phy_rst_n %b with PHY_RESET clear", phy_rst_n));
+    mdio_transaction(1'b1, phy.ADDRESS, 5'd4, 16'h0, status, refused);
+    note("mdio_frames", !refused && status == {16'h0, phy.ADVERTISE_RESET},
+         $sformatf("register 4 reads %08x after the PHY reset", status));
+    mdio_transaction(1'b1, phy.ADDRESS, 5'd0, 16'h0, status, refused);
+    note("mdio_frames", !refused && status == {16'h0, phy.CONTROL_RESET},
+         $sformatf("register 0 reads %08x after the PHY reset", status));
+
+    group_verdict("mdio_frames", "MDIO transactions");
+    check("mdio_format", phy.errors == 0 && phy.reads + phy.writes == 7 && phy.line_changes > 0,
+          $sformatf("%0d frames, %0d format or timing errors at the PHY, %0d changes of MDIO", phy.reads + phy.writes,
+                    phy.errors, phy.line_changes));
+    check("mdio_clock", phy.mdc_period_min >= 511.0 && phy.mdc_period_max <= 513.0 && phy.mdc_high_min >= 160.0 &&
+                        phy.mdc_low_min >= 160.0,
+          $sformatf("MDC period %0.1f to %0.1f ns, high at least %0.1f ns, low at least %0.1f ns", phy.mdc_period_min,
+                    phy.mdc_period_max, phy.mdc_high_min, phy.mdc_low_min));
+  endtask
+
+  // Both timing loops hold their integrators while a stopped clock keeps the
+  // sequencer in FREEZE. Each check covers the frozen clocks since the last one
+  // up to the end of the present freeze, at least 1,000 on each chain.
+  longint frozen_checked_before[2] = '{0, 0};
+  int frozen_moves_before[2] = '{0, 0};
+
+  task automatic wait_timing_frozen(string label);
+    longint start = $time;
+    longint checked[2];
+    int moves[2];
+    while (dut.core.chain_freeze != 2'b00 && $time - start < 5_000_000_000) #1us;
+    for (int j = 0; j < 2; j++) begin
+      checked[j] = frozen_clocks_checked[j] - frozen_checked_before[j];
+      moves[j] = frozen_moves[j] - frozen_moves_before[j];
+    end
+    frozen_checked_before = frozen_clocks_checked;
+    frozen_moves_before = frozen_moves;
+    check({"timing_frozen_", label}, moves[0] == 0 && moves[1] == 0 && checked[0] >= 1000 && checked[1] >= 1000,
+          $sformatf("integrators held over %0d and %0d frozen clocks, %0d and %0d changes", checked[0], checked[1],
+                    moves[0], moves[1]));
+  endtask
+
+  // A chain skew past the alignment range must raise the unpaired-header flag
+  // and keep the sequencer retrying without ever aligning. The event starts
+  // with the skew change and reads the core registers for_us later.
+  task automatic event_expect_unpaired(int index);
+    string label = tb_event_text(index, "label");
+    longint length = longint'(tb_event_number(index, "for_us", 2000) * 1.0e6);
+    int retries = int'(tb_event_number(index, "retries", 2));
+    longint start = $time;
+    longint unpaired_before, timeouts_before, unpaired, timeouts;
+    logic [31:0] irq_flags, status;
+    bit error, irq_error;
+    read_counter(REG_CORE_ALIGNED, unpaired_before);
+    read_counter(REG_CORE_TIMEOUTS, timeouts_before);
+    unpaired_before = unpaired_before >>> 16;
+    reg_write(REG_CORE_IRQ, 32'h80);
+    progress($sformatf("chain skew past the alignment range, %0d unpaired header pairs and %0d time-outs so far",
+                       unpaired_before, timeouts_before));
+    #(start + length - longint'($time));
+    read_counter(REG_CORE_ALIGNED, unpaired);
+    read_counter(REG_CORE_TIMEOUTS, timeouts);
+    unpaired = unpaired >>> 16;
+    reg_read(REG_CORE_IRQ, irq_flags, irq_error);
+    reg_read(REG_CORE_STATUS, status, error);
+    check({"unpaired_flag_", label}, !irq_error && irq_flags[7] && unpaired_before >= 0 && unpaired > unpaired_before,
+          $sformatf("IRQ_FLAGS %08x, %0d unpaired header pairs in %0d us", irq_flags, unpaired - unpaired_before,
+                    length / 1000000));
+    check({"reacquisition_", label}, timeouts_before >= 0 && timeouts - timeouts_before >= retries,
+          $sformatf("%0d time-outs of the acquisition sequence, at least %0d required", timeouts - timeouts_before,
+                    retries));
+    check({"no_alignment_", label}, !error && !status[3] && !status[2] && !core_locked,
+          $sformatf("STATUS %08x", status));
+  endtask
+
   task automatic run_event(int index);
     string action = tb_event_action(index);
     case (action)
@@ -500,6 +1457,11 @@
       "min_hold":    event_min_hold(index);
       "pin_reset":   event_pin_reset(index);
       "expect_lock": event_expect_lock(index);
+      "register_sweep": event_register_sweep(index);
+      "capture_readback": event_capture_readback(index);
+      "monitor":     event_monitor(index);
+      "mdio":        event_mdio(index);
+      "expect_unpaired": event_expect_unpaired(index);
       default:       check("scenario", 1'b0, {"unknown event ", action});
     endcase
   endtask

@@ -12,6 +12,7 @@
 #endif
 #include "tb_scenario.h"
 #include "trm_api.h"
+#include "../../model/rx/mon_link.h"
 
 namespace {
 
@@ -24,9 +25,10 @@ std::vector<int> samples[2];
 const std::set<std::string> known_keys = {
     "title",      "variants",   "order",     "channel",   "seed",      "esn0_db",   "linewidth_hz",
     "symbol_ppm", "adc0_ppm",   "adc1_ppm",  "adc0_ramp", "adc1_ramp", "min_length", "max_length",
-    "traffic",    "run_frames", "lock_frames", "qspi_mode", "carrier_hz", "strict",  "capture"};
+    "traffic",    "run_frames", "lock_frames", "qspi_mode", "carrier_hz", "strict",  "capture",
+    "chain_skew"};
 
-const std::set<std::string> known_faults = {"clock_stop", "lost_cycles", "bit_errors"};
+const std::set<std::string> known_faults = {"clock_stop", "lost_cycles", "bit_errors", "chain_delay"};
 
 long long picoseconds(double microseconds) { return (long long)(microseconds * 1e6 + 0.5); }
 
@@ -91,6 +93,10 @@ int tb_open(const char* path, int short_hop) {
             trm_set_carrier_offset(model, oscillator, scenario.number("carrier_hz", 0.0) * (oscillator + 1) / 4);
     }
 
+    // Delay chain 1 by a positive skew and chain 0 by a negative one, in symbols
+    const double skew = scenario.number("chain_skew", 0.0);
+    if (skew != 0) trm_fault_chain_delay(model, skew > 0 ? 1 : 0, 0, skew > 0 ? skew : -skew);
+
     // Schedule the faults
     for (const auto& fault : scenario.faults) {
         if (!known_faults.count(fault.kind)) {
@@ -102,6 +108,8 @@ int tb_open(const char* path, int short_hop) {
             trm_fault_clock_stop(model, chain, item_time_ps(fault),
                                  picoseconds(fault.number("for_us", 0)), (long long)fault.number("phase_ps", 0),
                                  fault.number("ppm_step", 0));
+        } else if (fault.kind == "chain_delay") {
+            trm_fault_chain_delay(model, chain, item_time_ps(fault), fault.number("symbols", 0));
         } else if (fault.kind == "lost_cycles") {
             trm_fault_lost_cycles(model, chain, item_time_ps(fault),
                                   (int)fault.number("cycles", 2));
@@ -203,6 +211,94 @@ long long tb_model_record(int index) {
     const long long symbol = (long long)trm_rx_field(model, TRM_PROBE_REFINED, index, 4);
     return (record << 8) | ((symbol & 3) << 6);
 }
+
+// Link monitor of one stream over the model's refined outputs. The snapshot
+// is taken after snapshot_symbol refined outputs, the squared error read after
+// mse_symbol, and the phase statistics after pd_strobes detector updates.
+static long long monitor_values[8];
+
+int tb_model_monitor(int stream, int snapshot_symbol, int mse_symbol, int pd_strobes) {
+    using trm::Fixed;
+    const int symbols = trm_rx_count(model, TRM_PROBE_REFINED);
+    if (trm_rx_count(model, TRM_PROBE_DECISION) != symbols || snapshot_symbol < 0 || mse_symbol < 0 ||
+        snapshot_symbol > symbols || mse_symbol > symbols)
+        return -1;
+    trm::LinkMonitor<Fixed> monitor;
+    monitor.stream = stream & 1;
+
+    // Symbols and radio CRCs in the order the model met them
+    const int crcs = trm_rx_count(model, TRM_PROBE_CRC);
+    int next_crc = 0;
+    long long snapshot[3] = {-1, -1, -1};
+    long long mse = -1;
+    const int last = snapshot_symbol > mse_symbol ? snapshot_symbol : mse_symbol;
+    for (int n = 0; n <= last; n++) {
+        while (next_crc < crcs && trm_rx_field(model, TRM_PROBE_CRC, next_crc, 2) <= n) {
+            if ((int)trm_rx_field(model, TRM_PROBE_CRC, next_crc, 0) == monitor.stream)
+                monitor.crc(trm_rx_field(model, TRM_PROBE_CRC, next_crc, 1) != 0.0);
+            next_crc++;
+        }
+        if (n == snapshot_symbol) {
+            monitor.snapshot();
+            snapshot[0] = monitor.pilot_errors;
+            snapshot[1] = monitor.crc_pass;
+            snapshot[2] = monitor.crc_fail;
+        }
+        if (n == mse_symbol) mse = monitor.mse_sum;
+        if (n == last) break;
+        const trm::Cpx<Fixed> value{(Fixed::value)trm_rx_field(model, TRM_PROBE_REFINED, n, 2 * monitor.stream),
+                                    (Fixed::value)trm_rx_field(model, TRM_PROBE_REFINED, n, 2 * monitor.stream + 1)};
+        const trm::Cpx<Fixed> point{
+            (Fixed::value)trm_rx_field(model, TRM_PROBE_DECISION, n, 2 + 2 * monitor.stream),
+            (Fixed::value)trm_rx_field(model, TRM_PROBE_DECISION, n, 3 + 2 * monitor.stream)};
+        monitor.symbol(value, point, (int)trm_rx_field(model, TRM_PROBE_REFINED, n, 4),
+                       trm_rx_field(model, TRM_PROBE_REFINED, n, 5) != 0.0, false);
+    }
+
+    // Detector outputs of the two paths of this stream, on updates only
+    const int steps = trm_rx_count(model, TRM_PROBE_DETECTOR);
+    int updates = 0;
+    for (int n = 0; n < steps && updates < pd_strobes; n++) {
+        if (trm_rx_field(model, TRM_PROBE_DETECTOR, n, 4) == 0.0) continue;
+        const Fixed::value pd[2] = {(Fixed::value)trm_rx_field(model, TRM_PROBE_DETECTOR, n, 2 * monitor.stream),
+                                    (Fixed::value)trm_rx_field(model, TRM_PROBE_DETECTOR, n, 2 * monitor.stream + 1)};
+        monitor.phase(pd);
+        updates++;
+    }
+    if (updates < pd_strobes) return -1;
+
+    monitor_values[0] = snapshot[0];
+    monitor_values[1] = snapshot[1];
+    monitor_values[2] = snapshot[2];
+    monitor_values[3] = mse;
+    monitor_values[4] = monitor.pd_mean[0];
+    monitor_values[5] = monitor.pd_mean[1];
+    monitor_values[6] = monitor.pd_mean_square[0];
+    monitor_values[7] = monitor.pd_mean_square[1];
+    return 0;
+}
+
+long long tb_model_monitor_value(int index) { return monitor_values[index & 7]; }
+
+// Constellation histogram of one stream over refined outputs first to end - 1
+static int histogram_bins[256];
+
+int tb_model_histogram(int stream, int first, int end, int imag) {
+    using trm::Fixed;
+    if (first < 0 || end < first || end > trm_rx_count(model, TRM_PROBE_REFINED)) return -1;
+    trm::LinkMonitor<Fixed> monitor;
+    monitor.stream = stream & 1;
+    monitor.hist_imag = imag != 0;
+    for (int n = first; n < end; n++) {
+        const trm::Cpx<Fixed> value{(Fixed::value)trm_rx_field(model, TRM_PROBE_REFINED, n, 2 * monitor.stream),
+                                    (Fixed::value)trm_rx_field(model, TRM_PROBE_REFINED, n, 2 * monitor.stream + 1)};
+        monitor.symbol(value, value, 0, false, true);
+    }
+    for (int bin = 0; bin < 256; bin++) histogram_bins[bin] = (int)monitor.histogram[bin];
+    return 0;
+}
+
+int tb_model_bin(int bin) { return histogram_bins[bin & 0xFF]; }
 
 // Write the coverage data before a failing run stops, since $fatal skips it
 void tb_write_coverage() {

@@ -54,11 +54,14 @@ module tb_top;
   adc_driver #(.CHAIN(1)) adc1 (.data(adc1_data), .dco(adc1_dco), .edges(adc1_edges));
   rgmii_monitor rgmii (.txc(rgmii_txc), .txd(rgmii_txd), .tx_ctl(rgmii_tx_ctl));
   qspi_host host (.sck(qspi_sck), .cs_n(qspi_cs_n), .io(qspi_io));
-  sdram_model #(.STOP_ON_ERROR(1'b0)) sdram (
+  // The pins have no delay, so read data returns after the clock to pad and
+  // both traces of the SDRAM I/O budget (4.5 + 0.5 + 0.5 ns)
+  sdram_model #(.STOP_ON_ERROR(1'b0), .T_RETURN(5.5)) sdram (
     .clk(sdram_ck), .cke(sdram_cke), .cs_n(sdram_cs_n), .ras_n(sdram_ras_n),
     .cas_n(sdram_cas_n), .we_n(sdram_we_n), .ba(sdram_ba), .a(sdram_a),
     .dqm(sdram_dqm), .dq(sdram_dq)
   );
+  mdio_phy phy (.mdc(phy_mdc), .mdio(phy_mdio), .rst_n(phy_rst_n));
 
   `include "tb_host.svh"
   `include "tb_checks.svh"

@@ -430,3 +430,104 @@ errors: of its 40 failures, 13 are commands decoded as unknown.
   for Icarus to shorten its compile. It had not finished after 35 minutes of
   CPU, where the netlist of instances needs 26 to 33, and was dropped. The
   flat form with flip-flop primitives replaced both (see above).
+
+## Line coverage with the host-side scenarios
+
+Four scenarios now drive the host-side functions that the coverage table
+above named as the largest misses: `register_sweep` (every register by its
+access type, with core, Ethernet, SDRAM and bus resets), `capture_readback`
+(a short capture read back through `RB_DATA` and compared with the model and
+the core port), `link_monitors` (every monitor word and the histogram
+against a model link monitor) and `mdio` (reads and writes against a
+clause-22 PHY model). The coverage report now prints each image alone as
+well as merged, and the 90 % bar applies to the merged figure.
+
+The run used a separate folder holding commit b0f833a plus the uncommitted
+changes of this work only: the bench files (`tb/top/tb_host.svh`,
+`tb_checks.svh`, `tb_model.cpp`, `tb_top.sv`, `coverage_report.py`), the PHY
+model, the four scenario files, the model's detector and radio CRC probes
+(`model/src/receiver.*`, `api.cpp`, `trm_api.h`) and the SDRAM model with
+its read return delay. Other edits in progress in the working tree (tracker,
+timing freeze, chain skew, rate benches) were left out, so the figures hold
+for that state and must be taken again once those land.
+
+```
+make coverage RELEASE_TB_JOBS=4
+tb-long: 1 listed misses: tb-long/top_order_long
+423 passed, 0 failed
+411 passed, 0 failed
+Image                                         Lines    Hit  Percent
+long                                           3524   3375    95.8%  at or above the bar
+short                                          3511   3363    95.8%  at or above the bar
+merged                                         3550   3413    96.1%
+coverage: PASS 96.1% of the RTL lines covered with the images merged, at least 90.0%
+```
+
+It took 24 minutes of wall time on four jobs. After it, the sweep's unused
+shell address 0x028 was replaced by 0x02F, because a register is planned
+there, and two unread counters left the PHY model. The four scenarios were
+run again on that state and passed all 89 checks in each image. The same
+data without the four
+new scenarios gives the figure before them, at the same RTL:
+
+| Lines covered | Without the new scenarios | With them |
+|---|---:|---:|
+| Long-hop alone | 3,170 of 3,524, 90.0 % | 3,375 of 3,524, 95.8 % |
+| Short-hop alone | 3,156 of 3,511, 89.9 % | 3,363 of 3,511, 95.8 % |
+| Merged | 3,208 of 3,550, 90.4 % | 3,413 of 3,550, 96.1 % |
+| Every statement and branch of the line ran (merged) | | 3,352, 94.4 % |
+
+| File | Missed without | Missed with |
+|---|---:|---:|
+| `core_regs.sv` | 63 of 184 | 9 |
+| `shell_regs.sv` | 54 of 143 | 9 |
+| `capture_top.sv` | 35 of 176 | 0 |
+| `mdio_master.sv` | 25 of 40 | 0 |
+| `mon_link.sv` | 16 of 132 | 2 |
+| `mac_top.sv` | 10 of 66 | 0 |
+
+The files with the most missed lines are now `mf_rrc.sv` (28, constant
+functions evaluated during elaboration and the output saturation),
+`hdr_corr.sv` (24), `trk_loop.sv` (13), `fs_sync.sv` (11), `qspi_port.sv`
+(10, the power-on branch and a request that meets an open one), and
+`core_regs.sv` and `shell_regs.sv` (9 each). In `core_regs.sv` the nine are
+the default-tap function, which reports no hit although CONTROL is written
+with orders 2, 5, 6 and the top order. In `shell_regs.sv` they are the
+time-outs of a register crossing and of the read-back window, a domain that
+enters reset while its access waits, and the default state.
+
+### Faults found on the way
+
+The capture read-back first returned the memory word after the one asked
+for, and repeated the seventh word of every burst. The memory held the right
+words. The SDRAM model applies its read return delay through delayed
+assignments, and Verilator reads the right side of such an assignment when
+it fires, not when it is made. With the 5.5 ns return the delay passes the
+next clock, so each beat took the data of the next. The model now keeps a
+copy of each beat in its own process, and `tb_capture` of the unit bench
+still passes with it. The bench also had no return delay at all before
+this, so the core sampled read data between beats.
+
+Right after a core reset, `IRQ_FLAGS` read 0x4 with one restart counted in
+0x118, against a reset value of 0. The shell raises `chain_fault` until the
+core reset ends, and the sequencer takes the fault that it still sees as a
+trigger, so the specification's own rules allow it. The sweep accepts
+exactly that combination, and the interface document does not say it.
+
+### Failures seen on purpose
+
+| Check | Bad input | Result |
+|---|---|---|
+| register, capture, monitor and MDIO checks | `+plant_read=ADDR`, bit 0 of every read of one address flipped, five long-hop runs | each run fails only the checks of that address, listed in the test plan |
+| PHY model format checks | a throwaway bench driving the PHY model with a 31-bit preamble, a data change while MDC is high, a write turnaround of 11 and opcode 11 | one error for each bad frame, none for a good read (register 2 read as 2a5c) |
+| coverage report | `--min 97` | `coverage: FAIL 96.1% of the RTL lines covered with the images merged, below 97.0%`, both images marked below the bar |
+| coverage report | a data file that does not exist | `coverage: FAIL build/coverage/short/missing.dat is missing` |
+
+### Not run or open
+
+- The figures are for b0f833a with this work only, not for the working tree
+  with the other changes in progress.
+- The histogram is compared on the quadrature axis only, and the CRC-failed
+  and histogram saturation paths of the monitors are not driven.
+- `MEMORY_FULL` and a capture to the end of memory are not run at the top
+  level, only in the unit bench `tb_capture`.
