@@ -22,6 +22,9 @@ commissioning captures to a 32-bit SDR SDRAM and serves a QSPI host port.
 |---|---|
 | `doc/specification.rst` | the receiver as built: formats, timing rules, frame format, units, clocks, resets, phase-noise budget |
 | `doc/interface.rst` | every pin and register, and the outcome where requests meet |
+| `doc/pin_plan.rst` | pin and bank plan: banks and their supplies, interfaces per bank, I/O settings, clock pins, the generated LPF files and their checks |
+| `doc/clocks_resets.rst` | clock and reset plan: clocks, PLL settings, crossings with their routed bounds, resets, ports in reset, ADC clock stop |
+| `doc/floorplan.rst` | floorplan: shell regions, the fixed shell placement and its check, where the core sits |
 | `doc/design_review.rst` | review findings, fixes and the tests that cover them |
 | `doc/test_plan.rst` | top-level testbench scenarios |
 | `doc/model.rst` | the C++ reference model and its DPI-C interface |
@@ -43,6 +46,8 @@ make coverage          # line coverage of the top-level testbench, both images
 make netlist-smoke     # a top-level case on the synthesized image netlists
 make four-state        # Icarus run of the image netlists, no X or Z after reset
 make shell-placement   # regenerate constraints/shell_placement.txt
+make prove-trim        # formal proof that the carry trim keeps each image equal
+make rates             # full-length rate and capture runs in Verilator
 ```
 
 `make test` is what `.ci/run` calls. It prints one line per stage and ends
@@ -54,32 +59,39 @@ cells that nextpnr would otherwise add (`runs/carry-trim.md`).
 ## Status
 
 The figures below come from the runs named with them. The RTL of both images
-is complete: every unit of the plan is built, none is a stand-in. The RTL has
-not changed since commit be96989, so the figures of that commit stand for the
-head. `make test` passed at be96989 (`runs/ci-be96989.md`).
+is complete: every unit of the plan is built, none is a stand-in. The phase
+tracker was redesigned in this landing (a fast stage after the stream sum and
+a delay-compensated path loop). The RTL has not changed since commit 0976334,
+and the model only by additive probes, so the figures of that commit stand
+for the head and replace those of be96989 wherever a run was repeated. A
+figure from an older commit says so. `make test` passed at 5851764 with one
+listed miss (`util-short`, item 2): 23 stages, 457 and 445 top-level checks,
+in 15 minutes on a shared machine.
 
 | Sign-off item | State | Figure and run |
 |---|---|---|
-| Top-level testbench, both images, real pins | met except the listed miss `top_order_long` (item 1): 334 and 322 checks pass | `make test` at be96989 |
-| RTL bit-exact to the model | met on every case without a mid-stream restart | capture records and link bytes compared in `clean_link` and others |
-| Implementation loss, no phase noise | 0.36 dB long-hop, 0.08 dB short-hop at 1e-6 | `runs/ber.md`, be96989 |
-| Implementation loss, four 300 Hz oscillators | **not met**: no 1e-6 point exists | `runs/ber.md`, `runs/phase-study.md` |
-| Loop delay D | 5 symbols long-hop (limit 10), 9 short-hop (limit 16), loop 11 clocks in both | `doc/spec/timing.rst` |
-| LUTs against the 46,500 of the requirements | met: 39,711 long-hop, 41,034 short-hop after packing | `make test` at be96989 (`util-long`, `util-short`) |
-| Multipliers and block RAMs against the budget | met: 88 / 132 multipliers against 140, 61 block RAMs | `make test` at be96989 |
-| Timing at full size, seed 1 | met in both images: core 87.9 / 84.8, eth 170.8 / 168.4, sdram 155.0 / 157.7 MHz (long / short) | `runs/pnr-first.md`, be96989 |
-| Hold, crossings bounded in routed delays | met: no hold violation, all 26 crossings inside their bounds in both images | `runs/pnr-first.md`, be96989 |
-| Release runs, four seeds, no allow-fail option | met: all eight runs close every clock with no hold violation and every crossing inside its bound; core 75.9 to 87.9 MHz long-hop, 82.8 to 86.9 MHz short-hop | `runs/release-be96989.md`, be96989 |
-| Shell in fixed regions, same placement in both images | met: 10,805 shell cells on the same BEL in both images | `runs/shell-floorplan.md`, `runs/release-be96989.md` |
-| Timing of each unit alone | equalizer and tracker 84.5 to 92.3 MHz, timing recovery 105.8 to 115.9 MHz; the whole core 71.5 MHz long-hop at 251fa96, before the last equalizer and timing-recovery changes | `runs/ooc-*.md`, `runs/core-control.md` |
-| Line coverage of the RTL | met narrowly: 90.2 % of 3,281 lines with both images merged (89.8 % and 89.7 % alone) | `make coverage`, `runs/release-checks.md`, de06616 |
-| Netlist smoke test | met in both images: `clean_link` frames identical to the RTL run, carry trim included | `make netlist-smoke`, `runs/release-checks.md`, be96989 |
-| Four-state run (Icarus) | long-hop met at de06616 (no X or Z on any output in 120 us); **no verdict at be96989**, the rerun after a compile fix did not finish | `runs/release-checks.md` |
-| Pin and bank plan, LPF and flow check, planted bugs | met | `make test` (`check-constraints`, `mutants`) |
+| Top-level testbench, both images, real pins | met except the listed miss `top_order_long` (item 1) | `make test` at 5851764 |
+| RTL bit-exact to the model | met on every case without a mid-stream restart, and in the unit bench of the tracker (55,972 checks per image) | capture records and link bytes compared in `clean_link` and others |
+| Implementation loss, no phase noise | met: 0.33 dB long-hop, 0.09 dB short-hop at 1e-6 | `runs/ber.md`, 0976334 |
+| Implementation loss, four 300 Hz oscillators | **not met**: no 1e-6 point exists in floating point. The bit-exact receiver is within the spread of the floating-point one (-0.12 dB at twice the short-hop floor of 1.2e-5, error ratio 1.003 to 1.017 on the long-hop floor of 8e-2) | `runs/ber.md`, `runs/phase-study.md`, 0976334 |
+| Loop delays | path loop D = 6 long-hop (limit 10), 11 short-hop (limit 16), 13 clocks; fast stage dc = 3 / 4 symbols, 5 clocks | `doc/spec/timing.rst` |
+| LUTs against the 46,500 of the requirements | long-hop met narrowly with 46,325; **short-hop not met with 47,954** | `make test` at 5851764 (`util-long`, `util-short`) |
+| Multipliers and block RAMs | 104 / 148 multipliers of the device's 156 (the fast stage takes the plan's reserve), 61 block RAMs | `make test` at 5851764 |
+| Timing at full size, seed 1, no allow-fail option | long-hop met: core 80.66, eth 177.4, sdram 161.2, bus 100.3 MHz, no hold violation, 26 crossings inside their bounds, I/O budgets pass. Short-hop **not met**: core 73.51 MHz (0.27 ns short), every other clock met (eth 172.0, sdram 160.3 MHz), no hold violation, 26 crossings inside their bounds, I/O budgets pass | `runs/pnr-redesign.md`, 0976334 |
+| Release runs, four seeds | last met at be96989 (`runs/release-be96989.md`); not repeated at 0976334, because the short-hop image is over its LUT limit | |
+| Shell in fixed regions, same placement in both images | placement regenerated for the shell changes of this landing; met: 10,943 shell cells on the same BEL in both images of `runs/pnr-redesign.md` | `runs/shell-floorplan.md` |
+| External interface timing budgets | every budget passes on both seed 1 runs at 0976334; the ADC input delay rests on assumed figures (item 6) | `doc/spec/io_timing.rst`, `runs/io-timing.md` |
+| Timing of each unit alone | equalizer and tracker 90.5 MHz long-hop, 84.1 MHz short-hop (aim 100 MHz) | `runs/ooc-eq-tracker.md` |
+| Line coverage of the RTL | met: 96.1 % merged, 95.8 % per image, at b0f833a with the new host-side cases | `make coverage`, `runs/release-checks.md` |
+| Netlist smoke test | met at be96989 only; not rerun | `runs/release-checks.md` |
+| Four-state run (Icarus) | met in both images at 3d7bbc4: no X or Z on any output in 270 us, past the SDRAM initialization and three refreshes, also from X where a reset exists; not rerun at 0976334 | `make four-state`, `runs/release-checks.md` |
+| Carry trim proved equal to the untrimmed netlist | met in both images at b0f833a (0 unproven points), planted faults fail it | `make prove-trim`, `runs/trim-proof.md` |
+| Full-length rates | met: 100 radio frames per image (customer rate 474.0 / 760.2 Mb/s), 64 MB capture at 2.2000 Gb/s in 0.244 s, at b0f833a with 10 Hz oscillators | `make rates`, `runs/rates.md` |
+| Pin and bank plan, LPF and flow check, planted bugs | met | `make test` (`check-constraints`, `mutants`), `doc/pin_plan.rst` |
 
 ### Per-unit figures
 
-Synthesis figures at commit be96989 (`util-long`, `util-short`), with a carry
+Synthesis figures at commit 5851764 (`util-long`, `util-short`), with a carry
 cell counted as two LUTs and a distributed RAM as four, beside the estimates
 of the requirements (for both units where there are two). The packed totals
 above are lower than the sum, because the carry trim removes cells after
@@ -87,83 +99,110 @@ synthesis.
 
 | Unit | LUTs long / short | Estimate | EBR | Multipliers long / short | Budget |
 |---|---:|---:|---:|---:|---:|
-| ADC capture, I/Q correction, crossing FIFO | 956 / 956 | 3,000 | 4 | 8 / 8 | 8 / 8 |
-| Timing recovery and matched filter | 7,730 / 10,920 | 5,000 / 7,000 | 0 | 16 / 28 | 16 / 28 |
-| 2x2 adaptive equalizer | 7,114 / 5,403 | 12,000 / 10,000 | 0 | 32 / 48 | 32 / 48 |
-| Phase tracker, rotators and refinement | 8,523 / 8,218 | 6,000 / 9,000 | 28 | 24 / 40 | 28 / 40 |
-| Slicer, soft metrics, frame sync, deframer, CRC | 4,890 / 4,883 | 5,000 | 6 | 0 / 0 | 4 / 4 |
-| Link monitors | 1,997 / 1,997 | 4,000 | 2 | 8 / 8 | 8 / 8 |
-| Capture engine and SDRAM controller | 1,830 / 1,830 | 3,500 | 6 | 0 | 0 |
-| Gigabit MAC with payload FIFOs | 1,598 / 1,598 | 2,500 | 11 | 0 | 0 |
-| Host port, register bus, supervision | 1,377 / 1,377 | 2,500 | 0 | 0 | 0 |
-| Core and shell glue | 2,550 / 2,542 | | 4 | 0 | |
+| ADC capture, I/Q correction, crossing FIFO | 952 / 952 | 3,000 | 4 | 8 / 8 | 8 / 8 |
+| Timing recovery and matched filter | 7,751 / 10,941 | 5,000 / 7,000 | 0 | 16 / 28 | 16 / 28 |
+| 2x2 adaptive equalizer | 7,118 / 5,406 | 12,000 / 10,000 | 0 | 32 / 48 | 32 / 48 |
+| Phase tracker, fast stage, rotators and refinement | 14,911 / 14,922 | 6,000 / 9,000 | 28 | 40 / 56 | 40 / 56 |
+| Slicer, soft metrics, frame sync, deframer, CRC | 4,919 / 4,898 | 5,000 | 6 | 0 / 0 | 4 / 4 |
+| Link monitors | 1,994 / 1,994 | 4,000 | 2 | 8 / 8 | 8 / 8 |
+| Capture engine and SDRAM controller | 1,835 / 1,835 | 3,500 | 6 | 0 | 0 |
+| Gigabit MAC with payload FIFOs | 1,609 / 1,609 | 2,500 | 11 | 0 | 0 |
+| Host port, register bus, supervision | 1,327 / 1,327 | 2,500 | 0 | 0 | 0 |
+| Core and shell glue | 2,607 / 2,606 | | 4 | 0 | |
 
 ## Known issues
 
 Each entry is also a listed miss in `tests/known_misses.txt` where a check
 of `make test` stands for it.
 
-1. **Phase noise.** With four 300 Hz oscillators neither the floating-point
-   nor the bit-exact receiver reaches a BER of 1e-6 at the top orders. The
-   floating-point receiver floors at about 1.3e-1 (1024-QAM, 25 MBd) and
-   6.6e-3 (256-QAM, 50 MBd) at D = 5 and 9 (`runs/ber.md`, be96989). The
-   in-loop phase error makes the tentative decisions fail so often that the
-   decision-directed detector stops measuring the phase, and the feed-forward
-   refinement cannot recover it. Three alternatives were tried (least-squares
-   smoother, a second pass on refined decisions, the oscillator projection).
-   Raising D by one symbol to close the loop at 75 MHz doubled the short-hop
-   floor (3.5e-3 at D = 8). The 0.5 dB target at 1e-6 stays and is not met.
-   `top_order_long` at 300 Hz therefore delivers no frame, and the short-hop
-   64-QAM case of the model test at 300 Hz (`model-test-phase-short`) has CRC
-   errors in 4 of 43 radio frames, as D = 8 already had on other seeds.
-2. **Timing recovery above its estimate.** Each chain packs to 4,354
-   (long-hop) and 6,165 (short-hop) comb cells against the requirements'
-   2,500 and 3,500. The images are inside 46,500 LUTs because other units are
-   below theirs. See `runs/ooc-timing.md`.
-3. **Thin margins at full size.** The core clock keeps 1.2 to 2.0 ns of slack
-   on seven of the eight release runs and 0.16 ns on long-hop seed 3
-   (75.92 MHz). `sdram_clk` keeps at least 1.0 ns. The worst core paths are
-   the alignment buffer read address and the deframer's merge FIFO fetch. Routing used router1, because router2 did not converge on the
-   short-hop image before the floorplan (`runs/pnr-first.md`).
-4. **Equalizer and tracker out of context** reach 84.5 to 92.3 MHz on two
-   seeds per image, above the 75 MHz clock but below the 100 MHz aim. The
-   remaining paths are wide fan-out nets (NCO enable, rotator operand select,
-   tap load). See `runs/ooc-eq-tracker.md`.
-5. **Reacquisition is not bit-exact.** After a restart in mid-stream the core
+1. **Phase noise.** With four 300 Hz oscillators no receiver structure that
+   was studied reaches a BER of 1e-6 in floating point at the top orders
+   (`runs/phase-study.md`, and the loop structures and floor arithmetic of
+   the phase-noise budget). The fast stage that was built takes the
+   short-hop 256-QAM floor from 6.5e-3 to about 1.2e-5 and the long-hop
+   1024-QAM floor from 1.3e-1 to about 8e-2 (`runs/ber.md`). Its decisions
+   still see a phase dc symbols old. At 256-QAM that leaves about
+   2.8e-4 rad^2, above the 2.2e-4 at which tentative decisions stay useful,
+   and at 1024-QAM one symbol of common phase alone is twice the 5e-5 that
+   decisions need. The same short-hop structure crosses 1e-6 near 36 dB with
+   150 Hz oscillators, and the long-hop needs about 50 Hz or less. The 0.5 dB
+   target at 1e-6 stays and is not met. `top_order_long` at 300 Hz delivers
+   no frame. The short-hop 64-QAM model case at 300 Hz now passes.
+2. **Short-hop image over its LUT limit.** The fast stage and the
+   compensated loop cost about 6,700 LUTs per image, against about 600 in the
+   study's estimate, so the short-hop image packs to 47,954 LUTs against
+   46,500 (`util-short`, a listed miss) and the long-hop image to 46,325.
+   An area cut of the tracker is in progress and not part of this landing.
+   Timing recovery is also above its estimate (7,751 / 10,941 against 5,000 /
+   7,000 for both chains).
+3. **Full-size timing of the redesign.** On seed 1 the long-hop image closes
+   every clock (core 80.66 MHz), and the short-hop core clock reaches 73.51
+   MHz against 75 (`runs/pnr-redesign.md`). The worst path runs from the
+   decision order through the slicer and the path error into the detector
+   multipliers, with 10.7 of its 13.6 ns in routing. The short-hop path loop
+   has no spare clock at D = 11. Only seed 1 was run. The equalizer and tracker
+   alone reach 90.5 MHz (long-hop) and 84.1 MHz (short-hop) out of context
+   against the 100 MHz aim; the worst paths are the NCO path-11 sum into the
+   table address and the slicer and path error into the detector
+   multipliers. The fast loop first had 4 clocks (dc = 2 / 3), which reached
+   only 65 to 80 MHz out of context, so it has 5 clocks (dc = 3 / 4), which
+   raises the short-hop floor from about 1e-5 to 1.2e-5.
+4. **Sensitivity without phase noise.** The fast stage follows the noise of
+   every symbol with its gain of 2^-1, so without phase noise the long-hop
+   receiver needs 40.30 dB for 1e-6 against 39.28 dB before the redesign, and
+   the short-hop 33.91 against 33.38 dB (floating point in both). The gains
+   are fixed in the RTL.
+5. **Carrier offset and acquisition.** The tracker is tested with a carrier
+   offset of 30 kHz at 256-QAM (model test, both images) only; no range is
+   specified. The first decision-directed radio frame after acquisition fails
+   its CRC at 256-QAM and 40 dB, before and after the redesign. A hitless
+   order change (a later requirement) is not built, and the review found that
+   the equalizer would keep the old order's gain (design review row T6).
+6. **ADC input delay.** Each ADC data pair passes a fixed delay of 116 taps
+   to match the DCO's path through the clock network. The value rests on two
+   assumed figures, a clock insertion of 2.0 to 4.0 ns and a tap of 20 to
+   30 ps, and the short-hop margins are 0.1 to 0.27 ns. nextpnr does not time
+   the delay element. The count must be recomputed from the device datasheet
+   before a board is built.
+7. **Reacquisition is not bit-exact.** After a restart in mid-stream the core
    and the model diverge, because the timing restart happens at a clock, not
    at a sample. Fault cases therefore compare frames, lock and counters only.
-6. **Release checks incomplete.** The netlist smoke test ran only
-   `clean_link` on each image netlist. The four-state run passed on the
-   long-hop netlist of de06616 only. At be96989 it first failed to compile on
-   the trimmed sum outputs, and its rerun after the fix did not finish before
-   this landing. The run ends before the SDRAM power-up wait, and its
-   flip-flop models start at their configuration value. Coverage (90.2 %, at
-   de06616) clears its bar by 0.2 points and only with both images merged.
-   The register sweeps, the capture read-back and MDIO are the largest
-   uncovered areas. Icarus rejects some SystemVerilog of `qam_slice.sv`,
-   `align_pace.sv` and `trk_loop.sv`, so the four-state run uses the netlist.
-7. **Shell placement.** The placement file comes from a shell-only image with
+8. **Release checks at older commits.** Coverage, the trim proof and the
+   rate runs were taken at b0f833a, the four-state run at 3d7bbc4 and the
+   netlist smoke test at be96989, so none of them includes the tracker
+   redesign. The four-state run takes 48 (long-hop) and 70 (short-hop)
+   minutes on a shared machine and does not exercise capture, read-back,
+   MDIO or clock faults. The 64 MB capture run takes 41 minutes against an
+   aim of 30. The full-length runs used 10 Hz oscillators, because the top
+   orders deliver no frame at 300 Hz. The rate bench repeats about 50 lines
+   of pin declarations of the top-level bench.
+9. **Shell placement.** The placement file comes from a shell-only image with
    a stand-in core. The shell cells keep their BELs in both images, but their
-   routing is not fixed. A shell change needs `make shell-placement`, which
-   has no allow-fail option and passes `eth_clk` by 0.2 % in the shell-only
-   image.
-8. **Monitors.** The phase statistics run over blocks of 4,096 detector
-   outputs, not over frames. The capture record's phase is about K symbols
-   newer than the refined symbol beside it. Event counters show an event up
-   to 18 clocks late.
-9. **Alignment** absorbs at most about 200 symbols of skew between the chains,
-   and its overflow behaviour is not tested.
-10. **Smaller open points.** The short-hop equalizer has three taps per path,
-    because four would exceed its 48-multiplier budget. The timing-recovery
-    `freeze` input is not bit-exact at its first and last frozen symbol and no
-    bench asserts it. The SDRAM and QSPI interface budgets rest on assumed
-    figures, the 24 QSPI dummy cycles are derived on paper only, and the SDRAM
-    data output enables stay in the fabric rather than in the I/O cells. The
-    MDIO read path was checked only against a released line. The crossing
-    report sees only the worst path of each clock pair, so each pair is held
-    to the smallest bound of the crossings it carries. The equalizer's
-    staggered tap load relies on the first symbol arriving at least two clocks
-    after a restart, and the unit bench starts symbols three clocks after it.
+   routing is not fixed. The placer's regions are one tile inside the checked
+   boxes, because the static placer was seen to put a constrained cell one
+   tile outside its region. A shell change needs `make shell-placement`.
+10. **Monitors.** The phase statistics run over blocks of 4,096 detector
+    outputs, not over frames. The capture record's phase is about K symbols
+    newer than the refined symbol beside it. Event counters show an event up
+    to 18 clocks late. Clearing the MAC underrun flag in the clock of a new
+    underrun loses that underrun.
+11. **Alignment range.** The chain alignment pairs chains up to 184 symbols
+    apart (7.4 us long-hop, 3.7 us short-hop) and never from 208 on. Beyond
+    the range the link stays down, counts unpaired header pairs (0x132, IRQ
+    cause 7) and retries every 1.01 / 0.75 ms until the skew returns
+    (`chain_skew_limit`, `chain_skew_past`). A skew close to a whole frame
+    pairs neighbouring frames and is not tested.
+12. **Smaller open points.** The short-hop equalizer has three taps per path,
+    because four would exceed its 48-multiplier budget. The SDRAM data output
+    enables stay in the fabric rather than in the I/O cells, and rise a clock
+    ahead of the first write beat instead. Right after a core reset
+    `IRQ_FLAGS` reads bit 2 set with one restart counted, which the
+    interface description does not state. The MDIO read path was checked only
+    against a released line. The crossing report sees only the worst path of
+    each clock pair, so each pair is held to the smallest bound of the
+    crossings it carries. The equalizer's staggered tap load relies on the
+    first symbol arriving at least two clocks after a restart, and the unit
+    bench starts symbols three clocks after it.
 
 The listed misses of `make test` at the landing commit are
-`tb-long/top_order_long` and `model-test-phase-short` (item 1).
+`tb-long/top_order_long` (item 1) and `util-short` (item 2).

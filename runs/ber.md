@@ -231,7 +231,7 @@ bits, and the short-hop one on the 35 dB points with 18 and 12.
 
 The RTL closed its fast loop in 5 clocks, not 4, so the fast-stage delay
 became dc = 3 (long-hop) and 4 (short-hop), with D = 6 and 11 unchanged. This
-run repeats the default plan on the model of that tree (the RTL of the same
+run repeats the default plan on the model of commit 0976334 (the RTL of the same
 snapshot matches it on the unit bench), 6 threads, 372 s on a shared machine:
 
 ```
