@@ -203,7 +203,7 @@ Stage                                                         Short-hop  Long-ho
 Rotator operands: quadrant fold, table values                 0          0
 Rotator products                                              1          1 and 2
 Rotated path outputs, angles of the symbol into a register    2          3
-Correction products, raw sums and their offsets               3          4
+Correction products, raw sums and path differences            3          4
 Corrected sums and box                                        4          5
 Error into the fast detectors                                 5          6
 Decision, path error, LMS error                               5          6
@@ -221,12 +221,12 @@ Step sums of symbol n + D and of the steps before it          13         13
 Path steps ``P1`` and ``PF`` of symbol n + D - dc             14         14
 ============================================================  =========  =========
 
-In clock 3 (short-hop) or 4 (long-hop) the raw sum, the path difference and
-the raw sum less each constant that the error may need (the outer levels and
-the known point) are formed beside the correction products. In the next
-clock the raw sum and the path difference are scaled by 97/128 into the fast
-detector multipliers together with the error. The decision and the path
-error into the path detector multipliers follow in the clock after that.
+In clock 3 (short-hop) or 4 (long-hop) the raw sum and the path difference
+are formed beside the correction products. In the next clock they are
+scaled by 97/128 in multipliers, whose output registers hold the scaled
+values for the fast detector multipliers beside the error operands. The
+decision and the path error into the path detector multipliers follow in the
+clock after that.
 
 The fast loop takes 5 clocks in both images: the correction products, the
 corrected sums, the error, the fast detector products with their
@@ -261,12 +261,12 @@ through.
 
 The error into the fast detector is formed without waiting for the decision.
 Inside the outer levels only the bits below the decision step differ from the
-point. Beyond them, and for every known symbol, the error is the corrected
-sum minus a constant (the outer level or the known point), which is computed
-in parallel with the corrected sum from a raw sum from which that constant
-was subtracted a clock earlier. A box value at a saturation limit selects a
-fixed error instead. The decision, the path error and the LMS error are
-formed in the same clock from the registered box values.
+point. Beyond them, and for every known symbol, the error is the box value
+minus the outer level on the side of the sign of the corrected sum, or on
+the side of the known point, whose magnitude is the outer level of order 2.
+It is one carry chain behind the registered corrected sum, in the clock that
+the fast error has to itself. The decision, the path error and the LMS error
+are formed in the same clock from the registered box values.
 
 The LMS branch leaves the loop at the error. The LMS error is registered at
 the end of clock 5 (short-hop) or 6 (long-hop), quantized in the next clock,
@@ -280,9 +280,9 @@ stage shifts by the rest and selects the limit where the flag is set.
 Because the shifts are arithmetic, the result is the same as for one shift
 followed by saturation. The NCO step of an updating symbol is
 ``(N + z_l + (D + 1) I) >> 1`` with bit 23 flipped where
-``z_l + (D - 1) I - N`` wraps, which is one carry-save level and one carry
-chain, because ``(D + 1) I`` and ``(D - 1) I`` are kept in registers beside
-``I``. Path 11 takes the same sum over the three paths through three more
+``z_l + (D - 1) I - N`` wraps, which is two carry-save levels and one carry
+chain, because ``(D + 1) I`` and ``(D - 1) I`` each enter as two shifted
+copies of ``I``. Path 11 takes the same sum over the three paths through four
 carry-save levels, so the table address sits behind a single carry chain.
 
 The rotator and path filter multipliers use both the input and the output
@@ -357,9 +357,9 @@ LMS sign products          block (8)       every product of a 6-bit error and a 
                                            table value, two reads per block
 =========================  ==============  ===============================================
 
-The NCO keeps the proportional steps of its last dc - 1 symbols in
-flip-flops, so that the step sums of symbols m + 1 to m + dc are at hand when
-the NCO step of symbol m + dc - D is taken. They are cleared with the
+The NCO keeps the step sums ``G`` of its last dc - 1 symbols in flip-flops,
+modulo 2^24, so that the step sums of symbols m + 1 to m + dc are at hand
+when the NCO step of symbol m + dc - D is taken. They are cleared with the
 restart, which gives the zero steps of the first D symbols.
 
 The unit registers ``restart`` beside each of the path filters, the loop and
@@ -485,15 +485,18 @@ Path filters                     4 paths x TAPS x 4, long-hop   48      32
                                  shared by two (TAPS 3 / 4)
 In-loop rotators                 4 x 4, long-hop shared         16      8
 Correction products              4 x 2                          8       8
+Fast detector operands (97/128)  4 x 2                          8       8
 Fast detectors                   4 x 2                          8       8
 Phase detectors                  4 x 2                          8       8
 Refinement rotators              4 x 4, long-hop shared         16      8
-Total                                                           104     72
+Total                                                           112     80
 ===============================  =============================  ======  ======
 
-The fast stage adds 16 multipliers in both images. They are not shared in the
-long-hop image, because a shared multiplier would add a clock to each product
-stage and the fast loop has only 4 clocks for dc = 2. The device total rises
-from 132 to 148 of 156 (short-hop) and from 88 to 104 (long-hop). Four taps
-per path in the short-hop image would need 16 more multipliers for the path
-filters, which the device no longer has.
+The fast stage adds 24 multipliers in both images. Eight of them scale the
+detector operands by 97/128 in place of adders in the fabric. They are not
+shared in the long-hop image, because a shared multiplier would add a clock
+to each product stage and the fast loop has no clock to spare. The device
+total rises from 132 to 156 of 156 (short-hop), which leaves no multiplier
+free, and from 88 to 112 (long-hop). Four taps per path in the
+short-hop image would need 16 more multipliers for the path filters, which
+the device does not have.

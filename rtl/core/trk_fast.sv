@@ -26,8 +26,8 @@ module trk_fast #(
     // Path steps of a symbol, from the path loop
     input  logic                     step_valid,
     input  logic [3:0]               step_slot,
-    input  logic [2:0][18:0]         step_next,
-    input  logic [2:0][18:0]         step_flight,
+    input  logic [2:0][17:0]         step_next,
+    input  logic [2:0][17:0]         step_flight,
     input  logic [3:0]               step_read_slot
 );
 
@@ -40,7 +40,7 @@ module trk_fast #(
 
     (* ram_style = "distributed" *) logic [3:0][15:0] angle_mem [16];
     (* ram_style = "distributed" *) logic [2:0][17:0] state_mem [16];
-    (* ram_style = "distributed" *) logic [2:0][37:0] step_mem [16];
+    (* ram_style = "distributed" *) logic [2:0][35:0] step_mem [16];
     logic [15:0] angle_written, step_written;
 
     logic              update_valid;
@@ -113,7 +113,7 @@ module trk_fast #(
 
     // Path steps and the states dc symbols back of the measured symbol, read
     // a clock ahead
-    logic [2:0][37:0] step_read;
+    logic [2:0][35:0] step_read;
     logic [2:0][17:0] state_back;
 
     always_ff @(posedge clk)
@@ -158,8 +158,8 @@ module trk_fast #(
         logic [25:0] back [3], flight [3], next_step [3];
         for (int x = 0; x < 3; x++) begin
             back[x] = measure_update ? 26'(signed'(state_back[x])) : '0;
-            flight[x] = measure_update ? ~26'(signed'(step_read[x][18:0])) : '1;
-            next_step[x] = ~26'(signed'(step_read[x][37:19]));
+            flight[x] = measure_update ? ~26'(signed'(step_read[x][17:0])) : '1;
+            next_step[x] = ~26'(signed'(step_read[x][35:18]));
         end
 
         // The constants make up the ones of the inverted terms. A gated-off

@@ -312,41 +312,25 @@ module trk_loop #(
         {ref_corr, known_corr, update_corr} <= reference_side;
     end
 
-    // Raw sums, path differences, and the raw sums less the outer level or
-    // the known point of each axis
+    // Raw sums, path differences, and the errors of a saturated box value
     logic signed [19:0] raw_re [2], raw_im [2];
-    logic signed [19:0] minus_re [2], minus_im [2], plus_re [2], plus_im [2];
+    logic signed [17:0] outer_sum_re, outer_sum_im;
     logic signed [17:0] dif_re [2], dif_im [2];
-    logic signed [17:0] high_re [2], high_im [2], low_re [2], low_im [2];
     logic [3:0]         step_sum, order_sum;
     logic               narrow_sum, known_sum, update_sum;
 
     always_ff @(posedge clk) begin
         for (int i = 0; i < 2; i++) begin
             logic signed [19:0] s_re, s_im;
-            logic signed [17:0] ref_hi_re, ref_hi_im, ref_lo_re, ref_lo_im;
             s_re = 20'(r_re[2*i]) + 20'(r_re[2*i+1]);
             s_im = 20'(r_im[2*i]) + 20'(r_im[2*i+1]);
             raw_re[i] <= s_re;
             raw_im[i] <= s_im;
-            minus_re[i] <= s_re - 20'(outer_re);
-            minus_im[i] <= s_im - 20'(outer_im);
-            plus_re[i] <= s_re + 20'(outer_re);
-            plus_im[i] <= s_im + 20'(outer_im);
             dif_re[i] <= sat18(21'(r_re[2*i]) - 21'(r_re[2*i+1]));
             dif_im[i] <= sat18(21'(r_im[2*i]) - 21'(r_im[2*i+1]));
-
-            // Reference of a box value at either limit: the known point, or
-            // the outer level on that side
-            ref_hi_re = known_corr ? (ref_corr[2*i+1] ? 18'sd16384 : -18'sd16384) : outer_re;
-            ref_hi_im = known_corr ? (ref_corr[2*i] ? 18'sd16384 : -18'sd16384) : outer_im;
-            ref_lo_re = known_corr ? ref_hi_re : -outer_re;
-            ref_lo_im = known_corr ? ref_hi_im : -outer_im;
-            high_re[i] <= 18'sd65535 - ref_hi_re;
-            high_im[i] <= 18'sd65535 - ref_hi_im;
-            low_re[i] <= -18'sd65536 - ref_lo_re;
-            low_im[i] <= -18'sd65536 - ref_lo_im;
         end
+        outer_sum_re <= outer_re;
+        outer_sum_im <= outer_im;
         step_sum <= step_corr;
         order_sum <= order_corr;
         narrow_sum <= narrow_corr;
@@ -359,9 +343,8 @@ module trk_loop #(
     always_ff @(posedge clk)
         ref_sum <= ref_corr;
 
-    // Corrected sum and the same less and plus the constant. Each is the
-    // raw value, shifted up, with the two correction products through one
-    // carry-save level and one carry chain.
+    // Corrected sum, the raw value shifted up with the two correction
+    // products through one carry-save level and one carry chain
     function automatic logic signed [20:0] correct(input logic signed [19:0] raw, input logic signed [28:0] a,
                                                    input logic signed [28:0] b, input bit negate);
         logic [28:0] x, y, z, s, c;
@@ -375,27 +358,26 @@ module trk_loop #(
 
     // Error of one axis against the reference, taken as the box value less
     // the reference. Inside the outer levels only the bits below the step
-    // differ from the point.
-    function automatic logic signed [17:0] axis_error(input logic signed [20:0] y, input logic signed [17:0] minus,
-                                                      input logic signed [17:0] plus, input logic [3:0] step,
-                                                      input bit narrow, input bit known, input bit positive,
-                                                      input logic signed [17:0] high, input logic signed [17:0] low);
+    // differ from the point. Beyond them, and for a known symbol, it is the
+    // box value less the outer level on the side of its sign or of the known
+    // point, which for a known symbol is the outer level of order 2.
+    function automatic logic signed [17:0] axis_error(input logic signed [20:0] y, input logic signed [17:0] outer,
+                                                      input logic signed [17:0] outer_negative, input logic [3:0] step,
+                                                      input bit narrow, input bit known, input bit positive);
         logic sat_high, sat_low, outer_high, outer_low;
         logic [17:0] inner;
+        logic signed [17:0] level, box, beyond;
         sat_high = !y[20] && y[19:16] != 4'b0000;
         sat_low = y[20] && y[19:16] != 4'b1111;
+        level = (known ? positive : !y[20]) ? outer : outer_negative;
+        box = sat_high ? 18'sd65535 : sat_low ? -18'sd65536 : 18'(y);
+        beyond = box - level;
         outer_high = !y[20] && (narrow ? y[19:14] != 6'b000000 : y[19:15] != 5'b00000);
         outer_low = y[20] && (narrow ? y[19:14] != 6'b111111 : y[19:15] != 5'b11111);
         for (int b = 0; b < 18; b++)
             inner[b] = (b < int'(step)) ? y[b] : !y[5'(step)];
-        if (sat_high)
-            return high;
-        if (sat_low)
-            return low;
-        if (known ? positive : outer_high)
-            return minus;
-        if (known ? !positive : outer_low)
-            return plus;
+        if (known || outer_high || outer_low)
+            return beyond;
         return signed'(inner);
     endfunction
 
@@ -408,27 +390,12 @@ module trk_loop #(
     logic               known_meas, update_meas;
     logic [3:0]         ref_meas;
 
-    // Scale by 97/128 into the fast detectors
-    function automatic logic signed [17:0] scale(input logic signed [17:0] x);
-        logic [24:0] a, b, c, s, k;
-        a = 25'(x) << 6;
-        b = 25'(x) << 5;
-        c = 25'(x);
-        s = a ^ b ^ c;
-        k = ((a & b) | (a & c) | (b & c)) << 1;
-        return 18'(signed'(25'(s + k)) >>> 7);
-    endfunction
-
     // Corrected sums and the operands of the error, at the corrected sum or
     // a clock later
     typedef struct packed {
         logic [1:0][1:0][20:0] y;
-        logic [1:0][1:0][17:0] minus;
-        logic [1:0][1:0][17:0] plus;
-        logic [1:0][1:0][17:0] high;
-        logic [1:0][1:0][17:0] low;
-        logic [1:0][1:0][17:0] sum_scaled;
-        logic [1:0][1:0][17:0] diff_scaled;
+        logic [1:0][17:0]      outer;
+        logic [1:0][17:0]      outer_negative;
         logic [3:0]            step;
         logic                  narrow;
         logic                  known;
@@ -441,22 +408,35 @@ module trk_loop #(
         for (int i = 0; i < 2; i++) begin
             operands_sum.y[i][0] = correct(raw_re[i], 29'(corr_im[2*i]), 29'(corr_im[2*i+1]), 1'b1);
             operands_sum.y[i][1] = correct(raw_im[i], 29'(corr_re[2*i]), 29'(corr_re[2*i+1]), 1'b0);
-            operands_sum.minus[i][0] = 18'(correct(minus_re[i], 29'(corr_im[2*i]), 29'(corr_im[2*i+1]), 1'b1));
-            operands_sum.minus[i][1] = 18'(correct(minus_im[i], 29'(corr_re[2*i]), 29'(corr_re[2*i+1]), 1'b0));
-            operands_sum.plus[i][0] = 18'(correct(plus_re[i], 29'(corr_im[2*i]), 29'(corr_im[2*i+1]), 1'b1));
-            operands_sum.plus[i][1] = 18'(correct(plus_im[i], 29'(corr_re[2*i]), 29'(corr_re[2*i+1]), 1'b0));
-            operands_sum.high[i] = {high_im[i], high_re[i]};
-            operands_sum.low[i] = {low_im[i], low_re[i]};
-            operands_sum.sum_scaled[i][0] = scale(sat18(21'(raw_re[i])));
-            operands_sum.sum_scaled[i][1] = scale(sat18(21'(raw_im[i])));
-            operands_sum.diff_scaled[i][0] = scale(dif_re[i]);
-            operands_sum.diff_scaled[i][1] = scale(dif_im[i]);
         end
+        operands_sum.outer = {outer_sum_im, outer_sum_re};
+        operands_sum.outer_negative = {-outer_sum_im, -outer_sum_re};
         operands_sum.step = step_sum;
         operands_sum.narrow = narrow_sum;
         operands_sum.known = known_sum;
         operands_sum.ref_bits = ref_sum;
     end
+
+    // Scale the raw sums and path differences by 97/128 in multipliers,
+    // whose output registers stand beside the error operands
+    logic signed [35:0] scaled_sum [2][2], scaled_diff [2][2];
+
+    generate
+        for (genvar i = 0; i < 2; i++) begin : g_scale
+            eq_mult #(.REGISTER_INPUT(0), .REGISTER_OUTPUT(SPLIT != 0)) mult_sum_re (
+                .clk, .enable_a(1'b1), .enable_b(1'b1), .enable_p(1'b1),
+                .a(sat18(21'(raw_re[i]))), .b(18'sd97), .p(scaled_sum[i][0]));
+            eq_mult #(.REGISTER_INPUT(0), .REGISTER_OUTPUT(SPLIT != 0)) mult_sum_im (
+                .clk, .enable_a(1'b1), .enable_b(1'b1), .enable_p(1'b1),
+                .a(sat18(21'(raw_im[i]))), .b(18'sd97), .p(scaled_sum[i][1]));
+            eq_mult #(.REGISTER_INPUT(0), .REGISTER_OUTPUT(SPLIT != 0)) mult_diff_re (
+                .clk, .enable_a(1'b1), .enable_b(1'b1), .enable_p(1'b1),
+                .a(dif_re[i]), .b(18'sd97), .p(scaled_diff[i][0]));
+            eq_mult #(.REGISTER_INPUT(0), .REGISTER_OUTPUT(SPLIT != 0)) mult_diff_im (
+                .clk, .enable_a(1'b1), .enable_b(1'b1), .enable_p(1'b1),
+                .a(dif_im[i]), .b(18'sd97), .p(scaled_diff[i][1]));
+        end
+    endgenerate
 
     generate
         if (SPLIT != 0) begin : g_error_stage
@@ -469,18 +449,18 @@ module trk_loop #(
 
     always_comb begin
         for (int i = 0; i < 2; i++) begin
-            err_hat[i][0] = axis_error(signed'(operands_err.y[i][0]), signed'(operands_err.minus[i][0]),
-                                       signed'(operands_err.plus[i][0]), operands_err.step, 1'b0,
-                                       operands_err.known, operands_err.ref_bits[2*i+1],
-                                       signed'(operands_err.high[i][0]), signed'(operands_err.low[i][0]));
-            err_hat[i][1] = axis_error(signed'(operands_err.y[i][1]), signed'(operands_err.minus[i][1]),
-                                       signed'(operands_err.plus[i][1]), operands_err.step, operands_err.narrow,
-                                       operands_err.known, operands_err.ref_bits[2*i],
-                                       signed'(operands_err.high[i][1]), signed'(operands_err.low[i][1]));
+            err_hat[i][0] = axis_error(signed'(operands_err.y[i][0]), signed'(operands_err.outer[0]),
+                                       signed'(operands_err.outer_negative[0]), operands_err.step, 1'b0,
+                                       operands_err.known, operands_err.ref_bits[2*i+1]);
+            err_hat[i][1] = axis_error(signed'(operands_err.y[i][1]), signed'(operands_err.outer[1]),
+                                       signed'(operands_err.outer_negative[1]), operands_err.step, operands_err.narrow,
+                                       operands_err.known, operands_err.ref_bits[2*i]);
             fast_error[i][0] = err_hat[i][0];
             fast_error[i][1] = err_hat[i][1];
-            fast_sum[i] = operands_err.sum_scaled[i];
-            fast_diff[i] = operands_err.diff_scaled[i];
+            for (int axis = 0; axis < 2; axis++) begin
+                fast_sum[i][axis] = 18'(scaled_sum[i][axis] >>> 7);
+                fast_diff[i][axis] = 18'(scaled_diff[i][axis] >>> 7);
+            end
         end
     end
 
@@ -518,7 +498,7 @@ module trk_loop #(
 
     logic             step_valid;
     logic [3:0]       step_slot;
-    logic [2:0][18:0] step_next, step_flight;
+    logic [2:0][17:0] step_next, step_flight;
 
     trk_fast #(.SHORT_HOP(SHORT_HOP)) fast (
         .clk            (clk),
@@ -996,10 +976,11 @@ module trk_loop #(
 
     assign clear = restart || !rst_n;
 
-    // Proportional steps of the last symbols, for the path steps of the
-    // fast stage
+    // Proportional steps of the newest symbol, and the step sums of the
+    // symbols before it, for the path steps of the fast stage
     logic signed [22:0] step_now [3];
-    logic signed [22:0] step_history [1:FAST_DELAY-1][3];
+    logic [23:0]        sum_now [3];
+    logic [23:0]        sum_history [1:FAST_DELAY-1][3];
 
     always_ff @(posedge clk) begin
         if (clear) begin
@@ -1009,7 +990,7 @@ module trk_loop #(
                 integ[path] <= '0;
                 step_now[path] <= '0;
                 for (int n = 1; n < FAST_DELAY; n++)
-                    step_history[n][path] <= '0;
+                    sum_history[n][path] <= '0;
             end
             integ_combined <= '0;
         end else begin
@@ -1017,9 +998,9 @@ module trk_loop #(
                 theta_acc[path] <= theta_next[path];
             if (valid[NCO]) begin
                 step_now <= step_new;
-                step_history[1] <= step_now;
+                sum_history[1] <= sum_now;
                 for (int n = 2; n < FAST_DELAY; n++)
-                    step_history[n] <= step_history[n-1];
+                    sum_history[n] <= sum_history[n-1];
             end
             if (advance) begin
                 logic signed [23:0] next [3];
@@ -1073,42 +1054,41 @@ module trk_loop #(
             written[target_slot] <= 1'b1;
     end
 
-    // Step sums of the new step and of the steps in flight before it, for
-    // the three degrees of freedom. Path 11 enters through
-    // U_11 = U_01 + U_10 - U_00.
+    // Step sums of the new step for the three degrees of freedom, with path
+    // 11 entering through U_11 = U_01 + U_10 - U_00. The sums of the steps in
+    // flight before it add up the kept sums, modulo 2^24 like the sums.
     logic signed [23:0] sum_next [3], sum_flight [3];
     logic [3:0]         step_target;
 
+    always_comb begin
+        sum_now[0] = 24'(step_now[0]) + 24'(step_now[1]);
+        sum_now[1] = (24'(step_now[2]) << 1) + 24'(step_now[1]) - 24'(step_now[0]);
+        sum_now[2] = (24'(step_now[0]) - 24'(step_now[1])) << 1;
+    end
+
     always_ff @(posedge clk) begin
-        logic signed [25:0] flight [3];
-        flight[0] = '0;
-        flight[1] = '0;
-        flight[2] = '0;
-        for (int n = 1; n < FAST_DELAY; n++) begin
-            flight[0] += 26'(step_history[n][0]) + 26'(step_history[n][1]);
-            flight[1] += (26'(step_history[n][2]) <<< 1) + 26'(step_history[n][1]) - 26'(step_history[n][0]);
-            flight[2] += (26'(step_history[n][0]) - 26'(step_history[n][1])) <<< 1;
+        logic [23:0] flight [3];
+        for (int x = 0; x < 3; x++) begin
+            flight[x] = '0;
+            for (int n = 1; n < FAST_DELAY; n++)
+                flight[x] += sum_history[n][x];
+            sum_next[x] <= sum_now[x];
+            sum_flight[x] <= flight[x];
         end
-        sum_next[0] <= 24'(26'(step_now[0]) + 26'(step_now[1]));
-        sum_next[1] <= 24'((26'(step_now[2]) <<< 1) + 26'(step_now[1]) - 26'(step_now[0]));
-        sum_next[2] <= 24'((26'(step_now[0]) - 26'(step_now[1])) <<< 1);
-        for (int x = 0; x < 3; x++)
-            sum_flight[x] <= 24'(flight[x]);
         step_target <= target_slot - 4'(FAST_DELAY);
     end
 
-    // Take the path steps to 2^-16 rad
-    function automatic logic signed [18:0] to_radians(input logic signed [23:0] x, input int shift);
-        logic [32:0] a, b, c, d, s1, c1, s2, c2;
-        a = 33'(x) << 7;
-        b = 33'(x) << 6;
-        c = 33'(x) << 3;
-        d = 33'(x);
+    // Take the path steps to 2^-16 rad, which fit 18 bits. The product by
+    // 201 is formed as 67 times 3 x, which takes one carry-save level fewer.
+    function automatic logic signed [17:0] to_radians(input logic signed [23:0] x, input int shift);
+        logic [31:0] triple, a, b, c, s1, c1;
+        triple = 32'(x) + (32'(x) << 1);
+        a = triple << 6;
+        b = triple << 1;
+        c = triple;
         s1 = a ^ b ^ c;
         c1 = ((a & b) | (a & c) | (b & c)) << 1;
-        s2 = s1 ^ c1 ^ d;
-        c2 = ((s1 & c1) | (s1 & d) | (c1 & d)) << 1;
-        return 19'(signed'(33'(s2 + c2)) >>> shift);
+        return 18'(signed'(32'(s1 + c1)) >>> shift);
     endfunction
 
     assign step_valid = valid[CONV];

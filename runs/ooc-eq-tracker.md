@@ -643,3 +643,214 @@ Neither loop has a clock left at D = 5 and 9, and neither LMS branch has a
 spare clock, so the tap accumulator path can only be shortened by raising
 D_LMS. Only two seeds were routed per netlist, and the seed alone moved the
 same netlist by up to 8 MHz (short-hop v5).
+
+## Fast stage and delay-compensated path loop
+
+The tracker was rebuilt with the fast stage of the phase-noise study (mode C,
+all three degrees of freedom, angles of 8 bits at 2^-8 rad) and a
+delay-compensated path loop at D = 6 and 11, as the equalizer and tracker
+section of the specification now describes. The runs below used the same
+`make ooc UNIT=eq_tracker VARIANT=<long|short> FREQ=100 SEED=<n>` as before
+(router1, placer static), each in its own flow folder, at most three at a
+time. Every netlist passed the unit testbench in both variants against the
+model before it was routed.
+
+The first netlist closed the fast loop in 4 clocks at dc = 2 (long-hop) and
+3 (short-hop). It missed 75 MHz on both images. The worst path ran from a
+slot register through the state store of the fast stage and four carry
+chains into the early terms of the update.
+
+```
+4-clock loop, short-hop seed 1
+Info:   clk-to-q  0.46  0.46 Source loop.slot[2]_TRELLIS_FF_Q_6.Q
+Info:    routing  1.48 11.14 Net loop.fast.state_mem.0.9_DO_3_LUT4_A_Z_CCU2C_A1_S1_LUT4_D_Z_CCU2C_A1_S1[15]
+ERROR: Max frequency for clock 'clk': 67.92 MHz (FAIL at 100.00 MHz)
+```
+
+Reading the stores a clock ahead, one carry-save tree per early term, and
+dropping the saturation of the measurements moved the worst path into the
+fast loop itself: the update with its limit and the straight path into the
+correction multipliers (short-hop), and the corrected sum with the error
+into the fast detector multipliers (long-hop, 13.07 ns). Registering the
+angles in the fabric moved the limit and the route into the clock of the
+correction products, but the corrected sum and error stayed at 13 ns, and
+four more runs stayed between 74 and 80 MHz. Each of these paths had about
+3 ns of logic and 9 to 10 ns of routing, half of it to and from the
+multiplier blocks.
+
+The lead's fallback was then taken: dc = 3 long-hop and 4 short-hop, with the
+error in a clock of its own, so the fast loop takes 5 clocks in both images.
+The path loop and the LMS branch keep their clocks, because the slicer and
+the path error do not wait for that clock. The study gives the cost as a
+short-hop floor of about 1.9e-5 instead of 8.6e-6.
+
+```
+5-clock loop, long-hop seed 1
+Info:   clk-to-q  0.46  0.46 Source loop.mon_valid_TRELLIS_FF_Q.Q
+Info:    routing  2.74  3.20 Net mon_valid
+Info:      setup  0.19 11.22 Source loop.g_table[0].sincos.rom.0.0.ADB10
+ERROR: Max frequency for clock 'clk': 89.09 MHz (FAIL at 100.00 MHz)
+
+5-clock loop, short-hop seed 1
+Info:   clk-to-q  0.46  0.46 Source loop.order_meas_TRELLIS_FF_Q_2.Q
+Info:    routing  2.15 11.92 Net loop.f_im[17]
+ERROR: Max frequency for clock 'clk': 83.44 MHz (FAIL at 100.00 MHz)
+
+5-clock loop, short-hop seed 2
+Info:   clk-to-q  0.66  0.66 Source loop.g_rot[2].rotate.g_parallel.mult_is.mult.P7
+Info:      setup  3.06 11.81 Source loop.g_correct[2].mult_re.mult.A13
+ERROR: Max frequency for clock 'clk': 84.65 MHz (FAIL at 100.00 MHz)
+```
+
+The three paths were taken out as follows. The NCO enables are decoded a
+clock ahead into registers. The path error is formed as the difference of
+the corrected and raw boxes less the fast error, so it no longer runs
+through the slicer. The correction multipliers take both operands from
+fabric registers, because nextpnr times the registered input of a block
+whose other input is unregistered as if it ran through the multiplier (the
+3.06 ns setup above).
+
+| Netlist | Change | Long-hop seed 1 | Short-hop seed 1 | Short-hop seed 2 |
+|---|---|---|---|---|
+| f1 | 4-clock fast loop, dc 2 and 3 | 65.48 | 67.92 | not run |
+| f2 | stores read a clock ahead, carry-save early terms, limit by bit tests | 74.90 | 73.56 | not run |
+| f3 | measurements without saturation, path-11 parities at the last carry-save level | 74.69 | 79.76 | stopped |
+| f4 | carrier-offset and loop-weight fixes of the design review, straight-path select decoded ahead | 76.17 | 78.54 | 78.24 |
+| f5 | angles in a fabric register | stopped | stopped | not run |
+| f6 | 5-clock fast loop, dc 3 and 4, error in a clock of its own | 89.09 | 83.44 | 84.65 |
+| f7 | NCO enables decoded ahead, path error without the slicer, both correction operands from fabric registers | 84.60 | 80.23 | stopped |
+| f8 | f7 with the path error behind the slicer again | 90.52 | stopped | 84.09 |
+
+Runs marked stopped were ended during routing to start the next netlist,
+except the short-hop seed 1 run of f8, which still had 233 arcs to route
+after 850 s of router1 when this record was written.
+No long-hop seed 2 was routed, because at most three runs could share the
+machine.
+
+The last netlist (f8) ends long-hop in the path-11 sum of the NCO into the
+table address, and short-hop in the slicer and path error into the path
+detector multipliers, with 8 to 9 ns of routing on both.
+
+```
+f8, long-hop seed 1
+Info:   clk-to-q  0.46  0.46 Source loop.theta_acc[0]_TRELLIS_FF_Q_56.Q
+Info:      setup  0.19 11.05 Source loop.g_table[3].sincos.rom.0.0.ADB13
+Info: 3.23 ns logic, 7.81 ns routing
+ERROR: Max frequency for clock 'clk': 90.52 MHz (FAIL at 100.00 MHz)
+
+f8, short-hop seed 2
+Info:   clk-to-q  0.46  0.46 Source loop.order_meas_TRELLIS_FF_Q_1.Q
+Info:    routing  1.24 11.83 Net loop.f_im[13]
+Info: 2.79 ns logic, 9.10 ns routing
+ERROR: Max frequency for clock 'clk': 84.09 MHz (FAIL at 100.00 MHz)
+```
+
+In the device report of f8 the unit takes 23,643 (long-hop) and 21,859
+(short-hop) COMB cells, 14,535 and 13,805 flip-flops, 72 and 104
+MULT18X18D and 28 DP16KD, against 16,833 and 14,785 COMB cells, 11,863 and
+11,140 flip-flops and 56 and 88 MULT18X18D of v5. The fast stage therefore
+costs about 7,000 COMB cells, far above the 600 of the study's estimate:
+three carry chains per axis for the error, the carry-save trees of the
+update, the path steps and their conversion, and the wider pipeline
+registers.
+
+The unit testbench passes on f8 in both variants against the model (55,972
+checks each, and 28,000 fast-stage angle sets each, compared as they enter
+the correction products) and fails with `+plant=1` (11,832 and 12,813
+failures). It reports the phase ready 3 clocks ahead long-hop and 1
+short-hop, the LMS signs 2 and 1 clocks spare, the fast-stage angles 3 and 0
+clocks ahead of their use and the path steps in the clock of their read in
+both images, as the specification derives them. Lint of both images is
+clean.
+
+Not reached: 100 MHz on any run, and short-hop stays below 90 MHz. Not run:
+long-hop seed 2 of any fast-stage netlist, place and route of the full
+images, and any hold analysis.
+
+## Area of the fast stage and the compensated loop
+
+With the fast stage and the compensated path loop the short-hop image packed
+to 47,954 comb cells, above the 46,500 LUTs of the requirements, and the
+long-hop image to 46,325. Synthesis of the short-hop unit showed where the
+tracker had grown: `trk_loop` went from 3,633 LUT4, 623 CCU2C and 86
+TRELLIS_DPR16X4 to 6,526, 1,232 and 86, and `trk_fast` added 1,929 LUT4, 213
+CCU2C and 59 TRELLIS_DPR16X4. Five changes cut it, and every value that the
+unit computes stays the same:
+
+- The error into the fast detectors had two more corrected sums per axis
+  beside the corrected sum (less and plus the outer level, from raw sums
+  offset a clock earlier) and four registered errors of a saturated box value
+  per stream. It is now the box value less the outer level on the side of
+  the sign, or of the known point, in one carry chain behind the registered
+  corrected sum. That chain sits in the clock that the fast error has to
+  itself. Eight corrected-sum adders and sixteen carry chains are gone, and
+  four chains were added.
+- The raw sums and path differences are scaled by 97/128 in eight
+  MULT18X18D instead of eight adders. Their output registers replace the
+  error-operand registers. The short-hop image now uses all 156 multipliers.
+- The NCO keeps the step sums `G` of its last dc - 1 symbols instead of the
+  proportional steps of the three independent paths. The sum of the steps in
+  flight therefore adds dc - 1 terms per degree of freedom instead of up to
+  3 (dc - 1).
+- The path steps `P1` and `PF` are 18 bits wide, as the specification gives
+  them, instead of 19. The path-step store loses two distributed RAMs.
+- The product by 201 that takes the path steps to 2^-16 rad is formed as
+  67 times 3x, with one carry-save level fewer.
+
+All figures below are from the working tree of this run. The image figures
+use the shell of the same tree, so the shell may differ from the run that
+gave the figures before the change.
+
+| Figure | Before | After |
+|---|---:|---:|
+| `trk_loop`, short-hop (LUT4 / CCU2C / DPR16X4) | 6,526 / 1,232 / 86 | 5,051 / 1,026 / 86 |
+| `trk_fast`, short-hop | 1,929 / 213 / 59 | 1,894 / 209 / 57 |
+| Unit out of context, short-hop comb cells | 21,859 (f8) | 19,810 |
+| Unit out of context, long-hop comb cells | 23,643 (f8) | 21,747 |
+| Short-hop image, comb cells after packing | 47,954 | 46,026 |
+| Long-hop image, comb cells after packing | 46,325 | 44,520 |
+| Multipliers of the unit, short-hop / long-hop | 104 / 72 | 112 / 80 |
+| Out of context, short-hop seed 2 | 84.09 MHz | 83.96 MHz |
+| Out of context, long-hop seed 1 | 90.52 MHz | 82.77 MHz |
+
+```
+short-hop seed 2
+Info:   clk-to-q  0.46  0.46 Source loop.order_meas_TRELLIS_FF_Q_1.Q
+Info:      setup  0.06 11.91 Source loop.g_detect[2].mult_b.mult.A12
+Info: 2.99 ns logic, 8.92 ns routing
+ERROR: Max frequency for clock 'clk': 83.96 MHz (FAIL at 100.00 MHz)
+```
+
+The short-hop worst path is the same as before, the slicer and path error
+into the path detector multipliers, and its logic did not change.
+
+The long-hop run is slower. Its worst path runs from a fast detector
+multiplier, which has no output register, through the measurement sum,
+neither of which changed:
+
+```
+long-hop seed 1
+Info:   clk-to-q  3.45  3.45 Source loop.fast.g_detect[1].mult_diff_a.mult.P1
+Info:    routing  4.16  7.61 Net loop.fast.diff_a[1]
+Info:      setup  0.00 12.08 Source loop.fast.measure[0]_TRELLIS_FF_Q_68.DI
+ERROR: Max frequency for clock 'clk': 82.77 MHz (FAIL at 100.00 MHz)
+```
+
+A trial that kept the 97/128 adders in the long-hop image (44,929 comb
+cells after packing, 72 multipliers in the unit) was slower still, at
+80.26 MHz, with the slicer and path error into the path detector multipliers
+as its worst path (9.63 ns of routing). It was not kept. Both long-hop
+results therefore come from placement on paths whose logic is unchanged,
+and one seed each cannot separate that from the change. The 90.5 MHz of
+the long-hop image before the change is not reached on this seed.
+
+The unit testbench passed on the final RTL in both variants (55,972 checks
+each, 0 failed), and lint of both images is clean. A copy of the short-hop
+RTL with a planted fault in the new error (a box value below the lower
+limit left unsaturated) also passed all 55,972 checks, so the testbench does
+not reach a saturated box value on a symbol that updates the loops. The
+saturated branches of the fast error are therefore checked only by the
+arithmetic above, not by simulation.
+
+Not run: a second seed of either image out of context, place and route of
+the images, and hold analysis.
