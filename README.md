@@ -61,23 +61,23 @@ cells that nextpnr would otherwise add (`runs/carry-trim.md`).
 The figures below come from the runs named with them. The RTL of both images
 is complete: every unit of the plan is built, none is a stand-in. The phase
 tracker was redesigned in this landing (a fast stage after the stream sum and
-a delay-compensated path loop). The RTL has not changed since commit 0976334,
-and the model only by additive probes, so the figures of that commit stand
-for the head and replace those of be96989 wherever a run was repeated. A
-figure from an older commit says so. `make test` passed at 5851764 with one
-listed miss (`util-short`, item 2): 23 stages, 457 and 445 top-level checks,
-in 15 minutes on a shared machine.
+a delay-compensated path loop) and then cut for area. The tracker's area cut
+is the last RTL change, and the figures of its commit (63a6224) stand for the
+head and replace those of be96989 wherever a run was repeated. Figures of
+0976334 are from the tracker before the cut, and a figure from an older
+commit says so. `make test` passed on the tree of 63a6224 (24 stages, no miss
+but `top_order_long`) in 13 minutes on a shared machine.
 
 | Sign-off item | State | Figure and run |
 |---|---|---|
-| Top-level testbench, both images, real pins | met except the listed miss `top_order_long` (item 1) | `make test` at 5851764 |
+| Top-level testbench, both images, real pins | met except the listed miss `top_order_long` (item 1) | `make test` at 63a6224 |
 | RTL bit-exact to the model | met on every case without a mid-stream restart, and in the unit bench of the tracker (55,972 checks per image) | capture records and link bytes compared in `clean_link` and others |
 | Implementation loss, no phase noise | met: 0.33 dB long-hop, 0.09 dB short-hop at 1e-6 | `runs/ber.md`, 0976334 |
 | Implementation loss, four 300 Hz oscillators | **not met**: no 1e-6 point exists in floating point. The bit-exact receiver is within the spread of the floating-point one (-0.12 dB at twice the short-hop floor of 1.2e-5, error ratio 1.003 to 1.017 on the long-hop floor of 8e-2) | `runs/ber.md`, `runs/phase-study.md`, 0976334 |
 | Loop delays | path loop D = 6 long-hop (limit 10), 11 short-hop (limit 16), 13 clocks; fast stage dc = 3 / 4 symbols, 5 clocks | `doc/spec/timing.rst` |
-| LUTs against the 46,500 of the requirements | long-hop met narrowly with 46,325; **short-hop not met with 47,954** | `make test` at 5851764 (`util-long`, `util-short`) |
-| Multipliers and block RAMs | 104 / 148 multipliers of the device's 156 (the fast stage takes the plan's reserve), 61 block RAMs | `make test` at 5851764 |
-| Timing at full size, seed 1, no allow-fail option | long-hop met: core 80.66, eth 177.4, sdram 161.2, bus 100.3 MHz, no hold violation, 26 crossings inside their bounds, I/O budgets pass. Short-hop **not met**: core 73.51 MHz (0.27 ns short), every other clock met (eth 172.0, sdram 160.3 MHz), no hold violation, 26 crossings inside their bounds, I/O budgets pass | `runs/pnr-redesign.md`, 0976334 |
+| LUTs against the 46,500 of the requirements | met: 44,520 long-hop, 46,026 short-hop after packing (47,954 short-hop before the area cut) | `make test` at 63a6224 (`util-long`, `util-short`) |
+| Multipliers and block RAMs | 112 / 156 multipliers of the device's 156 (the fast stage takes the plan's reserve), 61 block RAMs | `make test` at 63a6224 |
+| Timing at full size, seed 1, no allow-fail option | long-hop met at 63a6224: core 83.17, eth 176.5, sdram 153.7, bus 100.6 MHz, no hold violation, 26 crossings inside their bounds, I/O budgets pass. Short-hop **not met** at 0976334: core 73.51 MHz (0.27 ns short), every other clock met, no hold violation, 26 crossings inside their bounds, I/O budgets pass. The short-hop run at 63a6224 was still routing at this landing | `runs/pnr-redesign.md`, 0976334 |
 | Release runs, four seeds | last met at be96989 (`runs/release-be96989.md`); not repeated at 0976334, because the short-hop image is over its LUT limit | |
 | Shell in fixed regions, same placement in both images | placement regenerated for the shell changes of this landing; met: 10,943 shell cells on the same BEL in both images of `runs/pnr-redesign.md` | `runs/shell-floorplan.md` |
 | External interface timing budgets | every budget passes on both seed 1 runs at 0976334; the ADC input delay rests on assumed figures (item 6) | `doc/spec/io_timing.rst`, `runs/io-timing.md` |
@@ -91,7 +91,7 @@ in 15 minutes on a shared machine.
 
 ### Per-unit figures
 
-Synthesis figures at commit 5851764 (`util-long`, `util-short`), with a carry
+Synthesis figures at commit 63a6224 (`util-long`, `util-short`), with a carry
 cell counted as two LUTs and a distributed RAM as four, beside the estimates
 of the requirements (for both units where there are two). The packed totals
 above are lower than the sum, because the carry trim removes cells after
@@ -101,9 +101,9 @@ synthesis.
 |---|---:|---:|---:|---:|---:|
 | ADC capture, I/Q correction, crossing FIFO | 952 / 952 | 3,000 | 4 | 8 / 8 | 8 / 8 |
 | Timing recovery and matched filter | 7,751 / 10,941 | 5,000 / 7,000 | 0 | 16 / 28 | 16 / 28 |
-| 2x2 adaptive equalizer | 7,118 / 5,406 | 12,000 / 10,000 | 0 | 32 / 48 | 32 / 48 |
-| Phase tracker, fast stage, rotators and refinement | 14,911 / 14,922 | 6,000 / 9,000 | 28 | 40 / 56 | 40 / 56 |
-| Slicer, soft metrics, frame sync, deframer, CRC | 4,919 / 4,898 | 5,000 | 6 | 0 / 0 | 4 / 4 |
+| 2x2 adaptive equalizer | 7,117 / 5,406 | 12,000 / 10,000 | 0 | 32 / 48 | 32 / 48 |
+| Phase tracker, fast stage, rotators and refinement | 13,116 / 12,982 | 6,000 / 9,000 | 28 | 48 / 64 | 48 / 64 |
+| Slicer, soft metrics, frame sync, deframer, CRC | 4,908 / 4,911 | 5,000 | 6 | 0 / 0 | 4 / 4 |
 | Link monitors | 1,994 / 1,994 | 4,000 | 2 | 8 / 8 | 8 / 8 |
 | Capture engine and SDRAM controller | 1,835 / 1,835 | 3,500 | 6 | 0 | 0 |
 | Gigabit MAC with payload FIFOs | 1,609 / 1,609 | 2,500 | 11 | 0 | 0 |
@@ -128,16 +128,20 @@ of `make test` stands for it.
    150 Hz oscillators, and the long-hop needs about 50 Hz or less. The 0.5 dB
    target at 1e-6 stays and is not met. `top_order_long` at 300 Hz delivers
    no frame. The short-hop 64-QAM model case at 300 Hz now passes.
-2. **Short-hop image over its LUT limit.** The fast stage and the
-   compensated loop cost about 6,700 LUTs per image, against about 600 in the
-   study's estimate, so the short-hop image packs to 47,954 LUTs against
-   46,500 (`util-short`, a listed miss) and the long-hop image to 46,325.
-   An area cut of the tracker is in progress and not part of this landing.
-   Timing recovery is also above its estimate (7,751 / 10,941 against 5,000 /
-   7,000 for both chains).
+2. **Area and multipliers.** The fast stage and the compensated loop cost
+   about 5,000 LUTs per image after the area cut, against about 600 in the
+   study's estimate. The short-hop image packs to 46,026 LUTs, 474 under the
+   limit, and uses all 156 multipliers, so it has no room left for later
+   changes. Timing recovery is also above its estimate (7,751 / 10,941
+   against 5,000 / 7,000 for both chains). The unit bench never drives a
+   saturated box value on a symbol that updates the loops, so the saturated
+   branches of the fast error are checked by the arithmetic only.
 3. **Full-size timing of the redesign.** On seed 1 the long-hop image closes
-   every clock (core 80.66 MHz), and the short-hop core clock reaches 73.51
-   MHz against 75 (`runs/pnr-redesign.md`). The worst path runs from the
+   every clock (core 83.17 MHz at 63a6224, 80.66 MHz before the area cut), and
+   the short-hop core clock reached 73.51 MHz against 75 before the area cut
+   (`runs/pnr-redesign.md`). The short-hop run after the cut had not finished
+   routing at this landing, and its placement estimate was lower than before
+   the cut (56.0 against 60.1 MHz). The worst path runs from the
    decision order through the slicer and the path error into the detector
    multipliers, with 10.7 of its 13.6 ns in routing. The short-hop path loop
    has no spare clock at D = 11. Only seed 1 was run. The equalizer and tracker
@@ -204,5 +208,5 @@ of `make test` stands for it.
     first symbol arriving at least two clocks after a restart, and the unit
     bench starts symbols three clocks after it.
 
-The listed misses of `make test` at the landing commit are
-`tb-long/top_order_long` (item 1) and `util-short` (item 2).
+The listed miss of `make test` at the landing commit is
+`tb-long/top_order_long` (item 1).

@@ -54,3 +54,26 @@ without D = 12. The long-hop path loop has three clocks in hand.
 
 Not run: the three other seeds, the netlist smoke test and the four-state run
 on these netlists, and `make release`.
+
+## After the area cut of the tracker
+
+The tracker was then cut for area without changing a value: the fast error
+takes one carry chain per axis instead of parallel candidates, the 97/128
+scaling moved into 8 multipliers, the in-flight step sums keep the sums
+instead of the per-path steps, and the path steps are 18 bits wide. The unit
+bench still passes 55,972 checks per image. `make test` on the same tree
+passed 24 stages with no listed miss but `top_order_long`.
+
+| Figure | Before (0976334) | After |
+|---|---:|---:|
+| LUTs (TRELLIS_COMB), long-hop | 46,325 | 44,520 |
+| LUTs (TRELLIS_COMB), short-hop | 47,954 | 46,026 |
+| Multipliers, long-hop / short-hop | 104 / 148 | 112 / 156 |
+| Long-hop `core_clk`, seed 1 | 80.66 MHz | 83.17 MHz |
+| Long-hop `sdram_clk` / `eth_clk` | 161.21 / 177.40 MHz | 153.66 / 176.52 MHz |
+
+The long-hop image closes every clock on seed 1 with no hold violation, all
+26 crossings inside their bounds, the interface budgets passing and the
+shell on the placement file's BELs. The short-hop run of the same tree had not finished routing when this
+record was written (placement estimate of the core clock 56.0 MHz against
+60.1 MHz before the cut), so its result is not known.
