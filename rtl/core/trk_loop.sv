@@ -863,6 +863,17 @@ module trk_loop #(
     localparam multiple_t AHEAD = two_terms(DELAY + 1);
     localparam multiple_t BEHIND = two_terms(DELAY - 1);
 
+    function automatic int multiple_value(input multiple_t m);
+        return m.negate ? (1 << m.high) - (1 << m.low) : (1 << m.high) + (1 << m.low);
+    endfunction
+
+    // Check the two-term form that the NCO sums rely on, since two_terms
+    // gives zero for a multiple it cannot write
+    if (multiple_value(AHEAD) != DELAY + 1 || multiple_value(BEHIND) != DELAY - 1) begin : unsupported_delay
+        $error("trk_loop: D + 1 = %0d or D - 1 = %0d is not a sum or difference of two powers of two",
+               DELAY + 1, DELAY - 1);
+    end
+
     function automatic logic [28:0] term(input logic signed [25:0] x, input logic [2:0] shift, input bit negate);
         return negate ? ~(29'(x) << shift) : 29'(x) << shift;
     endfunction
