@@ -39,7 +39,7 @@ MF_ISI_LIMIT_DB = -45.0
 MF_DROP = 6
 
 # Loop delays in symbols per variant (long-hop, short-hop)
-TRACK_DELAY = (6, 11)
+TRACK_DELAY = (6, 13)
 FAST_DELAY = (3, 4)
 LMS_DELAY = (8, 13)
 

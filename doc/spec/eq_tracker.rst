@@ -184,7 +184,7 @@ Loop delays
 ^^^^^^^^^^^
 
 The phase computed from symbol n is the phase of symbol n + D, with D from the
-parameter package (6 long-hop, 11 short-hop). The first D symbols after a
+parameter package (6 long-hop, 13 short-hop). The first D symbols after a
 restart use phase 0. The fast update computed from symbol m gives the angles
 of symbol m + dc (``FAST_DELAY``, 3 long-hop, 4 short-hop). The tap update
 from the error of symbol n is applied before the path filters run on symbol
@@ -206,19 +206,20 @@ Rotated path outputs, angles of the symbol into a register    2          3
 Correction products, raw sums and path differences            3          4
 Corrected sums and box                                        4          5
 Error into the fast detectors                                 5          6
-Decision, path error, LMS error                               5          6
+Decision, LMS error                                           5          6
+Path error                                                    6          6
 Fast detector products and measurements                       6          7
 Fast update and angles of symbol n + dc                       7          8
-Path detector products                                        6          7
-Path detector difference                                      7          7
-Common part of the projection                                 8          8
-Projection, coarse gain shift and overflow test               9          9
-Fine gain shift                                               10         10
-Estimates ``z_l`` and ``z``                                   11         11
-NCO, path 11 and table address                                12         12
-Table values into the phase queue                             13         13
-Step sums of symbol n + D and of the steps before it          13         13
-Path steps ``P1`` and ``PF`` of symbol n + D - dc             14         14
+Path detector products                                        7          7
+Path detector difference                                      8          7
+Common part of the projection                                 9          8
+Projection, coarse gain shift and overflow test               10         9
+Fine gain shift                                               11         10
+Estimates ``z_l`` and ``z``                                   12         11
+NCO, path 11 and table address                                13         12
+Table values into the phase queue                             14         13
+Step sums of symbol n + D and of the steps before it          14         13
+Path steps ``P1`` and ``PF`` of symbol n + D - dc             15         14
 ============================================================  =========  =========
 
 In clock 3 (short-hop) or 4 (long-hop) the raw sum and the path difference
@@ -247,17 +248,29 @@ clock of its own, which only the fast loop waits for. The phase-noise study
 gives the short-hop floor as about 1.9e-5 at dc = 4 against 8.6e-6 at dc = 3,
 and the long-hop floor as 8.1e-2 against 6.3e-2.
 
-The path loop takes 13 clocks in both images. D symbols take at least 14
-clocks (short-hop, D = 11) or 16 clocks (long-hop, D = 6), and the rotator
-operands of the next symbol are read from the phase queue a clock before
-their load, with a phase written in that clock passed straight through. The
-path steps of symbol m come from the NCO step of symbol m + dc - D and are
-registered at the end of its clock 14. The fast stage reads them into a
-register in clock 5 (short-hop) or 6 (long-hop) of symbol m and uses them in
-the next clock. D - dc symbols take at least 9 clocks short-hop (7 symbols)
-and 8 clocks long-hop (3 symbols), so the path steps are formed in the clock
-of that read at the densest pacing in both images, and are passed straight
-through.
+The path loop takes 14 clocks short-hop and 13 clocks long-hop. D symbols
+take at least 17 clocks (short-hop, D = 13) or 16 clocks (long-hop, D = 6),
+and the rotator operands of the next symbol are read from the phase queue a
+clock before their load, with a phase written in that clock passed straight
+through. The path steps of symbol m come from the NCO step of symbol
+m + dc - D and are registered at the end of its clock 15 (short-hop) or 14
+(long-hop). The fast stage reads them into a register in clock 5 (short-hop)
+or 6 (long-hop) of symbol m and uses them in the next clock. D - dc symbols
+take at least 12 clocks short-hop (9 symbols) and 8 clocks long-hop
+(3 symbols), so the short-hop path steps are ready 2 clocks before that read,
+and the long-hop ones are formed in the clock of the read at the densest
+pacing and passed straight through.
+
+In the short-hop image the path error has a clock of its own. The reference
+and the raw box value are registered after the decision, both zeroed for a
+symbol that does not update, and the path error is one carry chain behind
+those registers, followed only by the route to the detector multipliers.
+With the decision, the carry chain and that route in one clock, the
+short-hop image reached 73.5 MHz at full size, because its detector
+multipliers are spread over the device when every multiplier is in use. The
+extra clock needs D = 13. D = 12 would also leave room, but the NCO forms
+(D + 1) I and (D - 1) I as two shifted copies, and 13 and 11 have no such
+form.
 
 The error into the fast detector is formed without waiting for the decision.
 Inside the outer levels only the bits below the decision step differ from the
@@ -320,8 +333,7 @@ enters the path filters. Its side information (index, frame timing, order,
 reference, update and freeze) is written once into small tables under that
 slot and read by slot where a stage needs it, so only the slot travels down
 the pipeline. A slot is held from the entry to its last read (the side
-information of the NCO step) for 18 clocks (short-hop) or 19 clocks
-(long-hop). Symbol n + 16 enters at least 21 clocks (short-hop) or 42 clocks
+information of the NCO step) for 19 clocks in both images. Symbol n + 16 enters at least 21 clocks (short-hop) or 42 clocks
 (long-hop) after symbol n under the pacing rule, so a slot is never reused
 while it is held. The stores written under the slot of a later symbol (the
 phase queue, the angle store and the path-step store) are written after the

@@ -36,7 +36,7 @@ delay-compensated: each update is taken against the newest phase that the
 loop has issued, with the updates still on their way to the rotator
 subtracted. It then acts as a loop without delay followed by a D-symbol
 prediction, which is stable for gains up to 2 instead of
-``2 sin(pi / (4 D + 2))`` (0.12 at D = 11), and it runs at 2^-1.
+``2 sin(pi / (4 D + 2))`` (0.12 at D = 13), and it runs at 2^-1.
 
 A loop of D symbols still leaves the tentative decisions a phase that is D
 symbols old. The fast stage between the stream sum and the slicer removes
@@ -66,7 +66,7 @@ Parameters
 =========================================  ==============  ==============
 Parameter                                  Long-hop        Short-hop
 =========================================  ==============  ==============
-Path loop delay D (symbols)                6               11
+Path loop delay D (symbols)                6               13
 Path loop gain, delay-compensated          2^-1            2^-1
 Estimate weight ``est_shift``              1               1
 Phase detector shift                       15              15
@@ -85,10 +85,18 @@ The gains are fixed in the RTL. Of ``TRACKER_LOOP`` (see the core
 registers), only the integrator shift ``ki`` and the refinement's estimate
 weight ``est_shift`` remain settable.
 
-The short-hop image needs 148 of the device's 156 multipliers with the fast
-stage (16 more than before), which takes the plan's reserve down to 8. The
-study shows the need, because without the fast stage the short-hop floor is
-about 400 times higher.
+The short-hop image uses all 156 of the device's multipliers. The fast stage
+takes 16 more than before, which the study shows to be needed, because
+without it the short-hop floor is about 400 times higher. Another 8 scale
+the stream sums by 97/128 in place of adders, because the image was over its
+LUT limit.
+
+The short-hop D is 13 rather than 11, because the path error takes a clock
+of its own (see the equalizer and phase tracker section). In the
+floating-point study at dc = 4 (8e6 symbols per point, the fast-stage
+options of the structures table) the refined BER at 46 dB was 2.4e-5,
+2.3e-5 and 2.5e-5 at D = 11, 12 and 13, which is inside the spread of a
+point near the floor.
 
 The equalizer length is set by the multiplier budget of the plan. Three
 T/2-spaced taps on each of four paths cost 48 multipliers in the short-hop

@@ -36,7 +36,7 @@ Variant     Loop      Delay (symbols)       Shortest time of that many        RT
 Long-hop    path      D = 6                 16 clocks                         13 clocks
 Long-hop    fast      dc = 3                8 clocks                          5 clocks
 Long-hop    LMS       D_LMS = 8             20 clocks                         17 clocks
-Short-hop   path      D = 11                14 clocks                         13 clocks
+Short-hop   path      D = 13                17 clocks                         14 clocks
 Short-hop   fast      dc = 4                5 clocks                          5 clocks
 Short-hop   LMS       D_LMS = 13            17 clocks                         15 clocks
 ==========  ========  ====================  ================================  ==================
@@ -48,7 +48,7 @@ symbols span at least 8 clocks, so the densest pattern is 0, 2, 4, 8, 10,
 symbol n + 6 at least 16 and symbol n + 8 at least 20. For the short-hop rule
 any four symbols span at least 4 clocks, so the densest pattern is 0, 1, 2,
 4, 5, 6, 8 and so on. Symbol n + 4 enters at least 5 clocks after symbol n,
-symbol n + 11 at least 14 and symbol n + 13 at least 17.
+and symbol n + 13 at least 17.
 
 The path loop latency is the number of clocks from the cycle in which symbol
 n loads the rotator operands to the cycle in which the phase of symbol n + D
@@ -64,7 +64,9 @@ of the specification (10 symbols long-hop, 16 symbols short-hop) are met.
 The path loop is 13 clocks long because the fast stage adds the correction
 products ahead of the slicer, the estimate ``z`` of the delay-compensated
 update needs its own stage ahead of the NCO, and the slicer now feeds both
-detectors from one clock later. D was 5 and 9 symbols with the 11-clock loop
+detectors from one clock later. The short-hop loop takes one clock more,
+because its path error has a clock of its own after the decision, and D
+rose from 11 to 13 to cover it. D was 5 and 9 symbols with the 11-clock loop
 before the fast stage, and 4 and 8 in the first design. The LMS error is
 taken after the fast stage and one clock later than before, which raised
 D_LMS from 7 and 12. The fast stage needs 5 clocks for its loop of

@@ -92,7 +92,7 @@ constexpr int MF_COEF[33] = {
 
 // loop delays in symbols
 constexpr int TRACK_DELAY_LONG = 6;
-constexpr int TRACK_DELAY_SHORT = 11;
+constexpr int TRACK_DELAY_SHORT = 13;
 constexpr int FAST_DELAY_LONG = 3;
 constexpr int FAST_DELAY_SHORT = 4;
 constexpr int LMS_DELAY_LONG = 8;

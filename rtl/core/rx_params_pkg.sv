@@ -35,7 +35,7 @@ package rx_params_pkg;
 
     // loop delays in symbols
     localparam int TRACK_DELAY_LONG = 6;
-    localparam int TRACK_DELAY_SHORT = 11;
+    localparam int TRACK_DELAY_SHORT = 13;
     localparam int FAST_DELAY_LONG = 3;
     localparam int FAST_DELAY_SHORT = 4;
     localparam int LMS_DELAY_LONG = 8;

@@ -62,7 +62,10 @@ module trk_loop #(
     localparam int FERR = SUM + SPLIT;
     localparam int FMEAS = FERR + 1;
     localparam int SIGN = LMS + 2;
-    localparam int DET = MEAS + DETECT_STAGES;
+    // The short-hop path error takes a clock of its own after the decision,
+    // which D = 13 leaves room for
+    localparam int PATH_STAGES = SHORT_HOP ? 1 : 0;
+    localparam int DET = MEAS + PATH_STAGES + DETECT_STAGES;
     localparam int PRJ = DET + 1;
     localparam int COARSE = PRJ + 1;
     localparam int GAIN = COARSE + 1;
@@ -176,8 +179,9 @@ module trk_loop #(
             entry_new[path] = '{theta: theta_acc[path], cos_value: table_cos[path], sin_value: table_sin[path]};
 
     // Read the rotator operands a clock ahead, passing a phase written in
-    // that clock straight through. The loop takes 13 clocks and D symbols
-    // take at least 14 in both images, so no later bypass is needed.
+    // that clock straight through. The loop takes 13 clocks long-hop and 14
+    // short-hop, and D symbols take at least 16 and 17, so no later bypass
+    // is needed.
     assign bypass_ahead = valid[TAB] && target_slot == p_slot_next;
 
     always_ff @(posedge clk) begin
@@ -535,7 +539,7 @@ module trk_loop #(
     logic [17:0]        quant_mask;
     logic [3:0]         order_err;
     logic signed [17:0] rpd_re [4], rpd_im [4];
-    logic signed [17:0] rhold_re [4], rhold_im [4];
+    logic signed [17:0] rhold_re [PATH_STAGES+1][4], rhold_im [PATH_STAGES+1][4];
 
     generate
         for (genvar i = 0; i < 2; i++) begin : g_slice
@@ -550,17 +554,49 @@ module trk_loop #(
         end
     endgenerate
 
+    logic signed [17:0] ref_re [2], ref_im [2];
+
     always_comb begin
         for (int i = 0; i < 2; i++) begin
-            logic signed [17:0] ref_re, ref_im;
-            ref_re = known_meas ? (ref_meas[2*i+1] ? 18'sd16384 : -18'sd16384) : d_re[i];
-            ref_im = known_meas ? (ref_meas[2*i] ? 18'sd16384 : -18'sd16384) : d_im[i];
-            f_re[i] = update_meas ? ref_re - 18'(braw_re[i]) : '0;
-            f_im[i] = update_meas ? ref_im - 18'(braw_im[i]) : '0;
-            e_next_re[i] = ref_re - 18'(box_re[i]);
-            e_next_im[i] = ref_im - 18'(box_im[i]);
+            ref_re[i] = known_meas ? (ref_meas[2*i+1] ? 18'sd16384 : -18'sd16384) : d_re[i];
+            ref_im[i] = known_meas ? (ref_meas[2*i] ? 18'sd16384 : -18'sd16384) : d_im[i];
+            e_next_re[i] = ref_re[i] - 18'(box_re[i]);
+            e_next_im[i] = ref_im[i] - 18'(box_im[i]);
         end
     end
+
+    generate
+        if (PATH_STAGES != 0) begin : g_path_stage
+            logic signed [17:0] held_ref_re [2], held_ref_im [2];
+            logic signed [16:0] held_raw_re [2], held_raw_im [2];
+
+            // Register both operands, zeroed where the symbol does not
+            // update, so that only the carry chain and the route to the
+            // detector multipliers remain in the next clock
+            always_ff @(posedge clk) begin
+                for (int i = 0; i < 2; i++) begin
+                    held_ref_re[i] <= update_meas ? ref_re[i] : '0;
+                    held_ref_im[i] <= update_meas ? ref_im[i] : '0;
+                    held_raw_re[i] <= update_meas ? braw_re[i] : '0;
+                    held_raw_im[i] <= update_meas ? braw_im[i] : '0;
+                end
+            end
+
+            always_comb begin
+                for (int i = 0; i < 2; i++) begin
+                    f_re[i] = held_ref_re[i] - 18'(held_raw_re[i]);
+                    f_im[i] = held_ref_im[i] - 18'(held_raw_im[i]);
+                end
+            end
+        end else begin : g_path_direct
+            always_comb begin
+                for (int i = 0; i < 2; i++) begin
+                    f_re[i] = update_meas ? ref_re[i] - 18'(braw_re[i]) : '0;
+                    f_im[i] = update_meas ? ref_im[i] - 18'(braw_im[i]) : '0;
+                end
+            end
+        end
+    endgenerate
 
     always_ff @(posedge clk) begin
         for (int i = 0; i < 2; i++) begin
@@ -620,13 +656,18 @@ module trk_loop #(
     endgenerate
 
     // Rotated outputs held for the path detectors until the path error is
-    // ready, two clocks after they were registered
+    // ready, two clocks after they were registered (three in the short-hop
+    // image)
     always_ff @(posedge clk) begin
         for (int path = 0; path < 4; path++) begin
-            rhold_re[path] <= sat18(21'(r_re[path]));
-            rhold_im[path] <= sat18(21'(r_im[path]));
-            rpd_re[path] <= rhold_re[path];
-            rpd_im[path] <= rhold_im[path];
+            rhold_re[0][path] <= sat18(21'(r_re[path]));
+            rhold_im[0][path] <= sat18(21'(r_im[path]));
+            for (int n = 1; n <= PATH_STAGES; n++) begin
+                rhold_re[n][path] <= rhold_re[n-1][path];
+                rhold_im[n][path] <= rhold_im[n-1][path];
+            end
+            rpd_re[path] <= rhold_re[PATH_STAGES][path];
+            rpd_im[path] <= rhold_im[PATH_STAGES][path];
         end
     end
 
