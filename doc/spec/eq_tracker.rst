@@ -226,8 +226,9 @@ In clock 3 (short-hop) or 4 (long-hop) the raw sum and the path difference
 are formed beside the correction products. In the next clock they are
 scaled by 97/128 in multipliers, whose output registers hold the scaled
 values for the fast detector multipliers beside the error operands. The
-decision and the path error into the path detector multipliers follow in the
-clock after that.
+decision follows in the clock after that, with the path error into the path
+detector multipliers in the same clock long-hop and a clock later
+short-hop.
 
 The fast loop takes 5 clocks in both images: the correction products, the
 corrected sums, the error, the fast detector products with their
@@ -251,8 +252,8 @@ and the long-hop floor as 8.1e-2 against 6.3e-2.
 The path loop takes 14 clocks short-hop and 13 clocks long-hop. D symbols
 take at least 17 clocks (short-hop, D = 13) or 16 clocks (long-hop, D = 6),
 and the rotator operands of the next symbol are read from the phase queue a
-clock before their load, with a phase written in that clock passed straight
-through. The path steps of symbol m come from the NCO step of symbol
+clock before their load. A phase is written at least two clocks before that
+read in both images, so the read needs no bypass. The path steps of symbol m come from the NCO step of symbol
 m + dc - D and are registered at the end of its clock 15 (short-hop) or 14
 (long-hop). The fast stage reads them into a register in clock 5 (short-hop)
 or 6 (long-hop) of symbol m and uses them in the next clock. D - dc symbols
@@ -278,8 +279,9 @@ point. Beyond them, and for every known symbol, the error is the box value
 minus the outer level on the side of the sign of the corrected sum, or on
 the side of the known point, whose magnitude is the outer level of order 2.
 It is one carry chain behind the registered corrected sum, in the clock that
-the fast error has to itself. The decision, the path error and the LMS error
-are formed in the same clock from the registered box values.
+the fast error has to itself. The decision and the LMS error are formed in
+the next clock from the registered box values, and so is the long-hop path
+error.
 
 The LMS branch leaves the loop at the error. The LMS error is registered at
 the end of clock 5 (short-hop) or 6 (long-hop), quantized in the next clock,
@@ -420,8 +422,9 @@ Port               Width  Dir   Meaning
 ``in_mid``         2x32   in    mid sample of chains 0 and 1
 ``in_index``       12     in    symbol index in the frame
 ``in_frame``       1      in    frame timing valid
-``mon_valid``      1      out   in-loop outputs of one symbol, 12 clocks after
-                                the rotator load
+``mon_valid``      1      out   in-loop outputs of one symbol, 12 (long-hop)
+                                or 13 (short-hop) clocks after the rotator
+                                load
 ``mon_index``      12     out   symbol index
 ``mon_frame``      1      out   frame timing valid
 ``mon_y``          2x36   out   corrected stream outputs ``y_i``

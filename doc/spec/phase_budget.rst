@@ -195,7 +195,8 @@ Loop delay of the first loop
 The tables above were taken at D = 4 and 8, the delays the first loop was
 sized with. D was then raised by one symbol in each image (5 and 9), so that
 the loop had the clocks it needed for timing closure. The fast stage adds two
-clocks to the path loop, which gives the present D = 6 and 11. The same commands with ``--esn0 40:44:4`` give the refined BER below
+clocks to the path loop, which gave D = 6 and 11, and the short-hop path
+error's own clock then raised the short-hop D to 13. The same commands with ``--esn0 40:44:4`` give the refined BER below
 at 44 dB, old and new delay on the same noise.
 
 =================================  ===========  ===========  ===========  ===========

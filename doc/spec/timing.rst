@@ -52,8 +52,9 @@ and symbol n + 13 at least 17.
 
 The path loop latency is the number of clocks from the cycle in which symbol
 n loads the rotator operands to the cycle in which the phase of symbol n + D
-is written. The rotator operands are read a clock ahead, so it must be at
-least a clock shorter than the shortest time. The fast loop latency is
+is written. The rotator operands are read from the phase queue a clock
+ahead, with no bypass, so it must be at least two clocks shorter than the
+shortest time. The fast loop latency is
 counted from the cycle in which symbol n takes its angles into their register
 to the cycle in which the angles of symbol n + dc are formed, and may equal
 the shortest time. The LMS latency is counted from the cycle in which

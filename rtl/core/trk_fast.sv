@@ -112,7 +112,8 @@ module trk_fast #(
     end
 
     // Path steps and the states dc symbols back of the measured symbol, read
-    // a clock ahead
+    // a clock ahead. Only the long-hop path steps can arrive in the clock of
+    // their read, so only that image passes them straight through.
     logic [2:0][35:0] step_read;
     logic [2:0][17:0] state_back;
 
@@ -120,7 +121,7 @@ module trk_fast #(
         state_back <= angle_written[step_read_slot] ? state_mem[step_read_slot] : '0;
 
     always_ff @(posedge clk) begin
-        if (step_valid && step_slot == step_read_slot)
+        if (!SHORT_HOP && step_valid && step_slot == step_read_slot)
             step_read <= {step_next[2], step_flight[2], step_next[1], step_flight[1], step_next[0], step_flight[0]};
         else if (step_written[step_read_slot])
             step_read <= step_mem[step_read_slot];

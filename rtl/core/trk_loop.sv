@@ -169,7 +169,6 @@ module trk_loop #(
     logic [23:0]      theta_acc [4];
     phase_entry_t     entry_new [4];
     phase_entry_t     entry_ahead [4];
-    logic             bypass_ahead;
 
     always_ff @(posedge clk)
         target_slot <= slot[NCO] + 4'(DELAY);
@@ -178,17 +177,13 @@ module trk_loop #(
         for (int path = 0; path < 4; path++)
             entry_new[path] = '{theta: theta_acc[path], cos_value: table_cos[path], sin_value: table_sin[path]};
 
-    // Read the rotator operands a clock ahead, passing a phase written in
-    // that clock straight through. The loop takes 13 clocks long-hop and 14
-    // short-hop, and D symbols take at least 16 and 17, so no later bypass
-    // is needed.
-    assign bypass_ahead = valid[TAB] && target_slot == p_slot_next;
-
+    // Read the rotator operands a clock ahead. The loop takes 13 clocks
+    // long-hop and 14 short-hop, and D symbols take at least 16 and 17, so a
+    // phase is always in the queue a clock before its read and needs no
+    // bypass.
     always_ff @(posedge clk) begin
         for (int path = 0; path < 4; path++) begin
-            if (bypass_ahead)
-                entry_ahead[path] <= entry_new[path];
-            else if (!written[p_slot_next])
+            if (!written[p_slot_next])
                 entry_ahead[path] <= PHASE_ZERO;
             else
                 entry_ahead[path] <= rotate_queue[p_slot_next][path];

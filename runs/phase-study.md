@@ -178,3 +178,28 @@ Long-hop: one symbol of the common phase alone is 1.1e-4 rad^2, twice the 5e-5 t
 ### Not run
 
 The non-ideal channel (`--channel 1`), frequency offsets, the bit-exact model and the RTL were not run with the new structures. The fast-stage gains were swept only over 0.25, 0.375, 0.5, 0.75 and 1 (common) and 0.125, 0.25 and 0.5 (differential), at dc 2 to 4. The path detector shared with the fast stage (error after the stage plus the applied angle), which would save the 8 fast detectors, was not modelled. The cost figures are estimates from the symbol timing rules and the arithmetic of the tracker, not synthesis results. The gains and dc were chosen on runs with the same seed (1) as the rows above, so the rows are not independent of the choice. Near the floors the errors come in rare clusters, so neighbouring points differ by up to a factor of 2.
+
+## Short-hop path loop delay D = 11, 12 and 13
+
+The short-hop path error needed a clock of its own for timing, which asks for
+a larger D. The fast-stage structure as built (dc = 4) was run at three path
+loop delays, 8e6 symbols per point, 3 threads each, about 30 s per curve,
+binary built with `g++ -O2 -std=c++17 -pthread` from
+`model/study/phase_study.cpp` of commit 7d1e132:
+
+```
+phase_study --order 8 --baud 50e6 --delay D --stages 8,8 --project --esn0 36:46:2 --chunk 5e5 --threads 3 \
+    --common-mode C --common 4,0.5 --common-diff 0.25 --common-compensate --compensate --mu 0.5 --pilot-mu 0.5 \
+    --common-bits 8 --symbols 8e6
+```
+
+| Refined BER | 36 dB | 38 dB | 40 dB | 42 dB | 44 dB | 46 dB |
+|---|---|---|---|---|---|---|
+| D = 11 | 9.6e-5 | 5.1e-5 | 3.9e-5 | 3.6e-5 | 2.6e-5 | 2.4e-5 |
+| D = 12 | 1.0e-4 | 5.1e-5 | 3.9e-5 | 3.2e-5 | 2.5e-5 | 2.3e-5 |
+| D = 13 | 1.2e-4 | 5.8e-5 | 4.1e-5 | 4.0e-5 | 2.9e-5 | 2.5e-5 |
+
+The 46 dB points hold about 3,000 errors each, and D = 13 is within 5 % of
+D = 11 there and within 20 % at the other points. The bit-exact receiver
+with 5,000 errors per point is compared in the BER record. D = 13 was taken,
+because the NCO's two-term multiples rule out D = 12.
