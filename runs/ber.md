@@ -253,3 +253,64 @@ ends with its FAILED line. The short-hop floor is about 1.2e-5 at dc = 4,
 against about 1e-5 at dc = 3 in the run above. The bit-exact receiver stays
 within the spread of the floating-point one under phase noise, and within
 0.33 dB without it.
+
+## Short-hop path loop at D = 13
+
+The short-hop path error took a clock of its own for timing, and the
+short-hop path loop delay rose from 11 to 13 symbols (long-hop unchanged).
+The default plan was repeated on the model of commit e6b5b62, 6 threads,
+634 s on a shared machine:
+
+```
+make model
+build/model/ber --threads 6
+```
+
+| Curve | Float | Bit-exact | Loss or error ratio |
+|---|---|---|---|
+| Long-hop 1024-QAM, no phase noise, BER 1e-6 | 40.30 dB | 40.63 dB | 0.33 dB |
+| Short-hop 256-QAM, no phase noise, BER 1e-6 | 33.91 dB | 33.95 dB | 0.04 dB |
+| Short-hop 256-QAM, 300 Hz, 44 dB | 2.04e-5 (206 errors) | 2.14e-5 (215) | 1.04 |
+| Short-hop 256-QAM, 300 Hz, 48 dB | 2.52e-5 (255 errors) | 2.94e-5 (295) | 1.16 |
+| Short-hop 256-QAM, 300 Hz, 40 dB | 6.16e-5 (619 errors) | 4.09e-5 (411) | 0.66 |
+| Long-hop 1024-QAM, 300 Hz, 36 to 48 dB | 1.0e-1 to 8.1e-2 | 1.0e-1 to 8.1e-2 | 1.003 to 1.017 |
+
+The long-hop figures repeat the run at dc = 3 exactly, because nothing of
+the long-hop receiver changed. The short-hop floor under phase noise is
+2.0 to 2.5e-5 in floating point, against 1.2 to 1.9e-5 at D = 11 in the run
+above. Each 300 Hz point is one run of 1e7 bits whose errors come in a few
+bursts, and the floating-point study put D = 11, 12 and 13 within 5 % of each
+other at 46 dB, so this run does not separate a cost of the two symbols from
+the spread. The runner's figure at twice the floor (-1.47 dB) comes from the
+non-monotonic 40 dB points and means only that the bit-exact curve lies on
+both sides of the floating-point one. Error ratios of 0.66 to 1.16 show no
+loss of the bit-exact receiver under phase noise beyond that spread.
+
+To settle whether the floor moved, the 300 Hz points were repeated with at
+least 5,000 errors each, from two builds of the same model that differ only
+in the short-hop D, so both see the same ADC samples run by run (3 or 4
+threads each, 4 to 7 minutes per build):
+
+```
+build/model/ber --variant short --noisy-short 44:48:4 --clean-short 31:31:1 --min-errors 5000 --max-bits 1e9 --threads 3
+build/model/ber --variant short --noisy-short 46:50:4 --clean-short 31:31:1 --min-errors 5000 --max-bits 1e9 --threads 4
+```
+
+| Short-hop, 300 Hz | D = 11 float | D = 11 bit-exact | D = 13 float | D = 13 bit-exact | D = 13 ratio |
+|---|---|---|---|---|---|
+| 44 dB | 2.31e-5 | 2.73e-5 | 3.36e-5 | 3.31e-5 | 0.99 |
+| 46 dB | | | 3.38e-5 | 3.38e-5 | 1.00 |
+| 48 dB | 2.51e-5 | 2.46e-5 | 2.78e-5 | 4.23e-5 | 1.39 |
+| 50 dB | | | 2.41e-5 | 2.40e-5 | 0.99 |
+
+The ratio is the paired count of bit-exact over floating-point errors (12 to
+21 runs per point). At D = 11 it was 1.14 and 1.03 at 44 and 48 dB. The
+floating-point floor is 2.3 to 2.5e-5 at D = 11 and 2.4 to 3.4e-5 at D = 13,
+so the two extra symbols may cost up to about 40 % on the floor, which is
+close to the spread between neighbouring points. The 1.2e-5 of the earlier
+run at 48 dB was a single run with few bursts. Three of the four D = 13
+points have a ratio of 1.00 within 1 %. The 48 dB point of 1.39 is not repeated
+by its neighbours at 46 and 50 dB, which have their own seeds. Whether it
+comes from a few long bursts in the bit-exact runs of that seed set was not
+checked. No loss in dB can be read
+on a flat floor.
