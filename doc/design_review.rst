@@ -276,3 +276,51 @@ arithmetic and with the bit-exact model.
      - minor
      - The decision row uses the frame index.
      - Unit bench ``tb/unit_eqtrk`` and every top-level case
+
+Short-hop path error review
+---------------------------
+
+The short-hop path error was given a clock of its own, and the short-hop D
+rose from 11 to 13. The change was reviewed from the requirements, its
+specification and its RTL difference. The cases were worked clock by clock
+at the densest and at sparse pacing, and two faults were planted in the new
+stage to see the unit bench catch them (73,872 and 77,352 failing checks).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - The phase of symbol n + D is written in clock 14 (short-hop) or 13
+       (long-hop) of symbol n, and D symbols span at least 17 or 16 clocks,
+       so the same-clock bypass of the phase queue can no longer take
+       effect. A counting probe saw it never fire short-hop, and fire
+       7,292 times long-hop with no load in the next clock. The short-hop
+       path-step bypass of the fast stage never fired either.
+     - minor
+     - The phase-queue bypass is removed, and the path-step bypass is kept
+       for the long-hop image only, where it is used. The timing rule asks
+       for a path loop two clocks inside the D-symbol time.
+     - Unit bench ``tb/unit_eqtrk``, which measures the phase 3 clocks and
+       the short-hop path steps 2 clocks before their use
+   * - P2
+     - The specification, the phase-noise budget and the README still gave
+       D = 11, a 13-clock short-hop loop and the path error in the decision
+       clock, and the monitor port's latency of 12 clocks.
+     - minor
+     - The documents give D = 13, the 14-clock short-hop loop and the
+       monitor latency of 12 (long-hop) and 13 (short-hop) clocks.
+     - The unit bench's measured latencies
+   * - P3
+     - The figures behind the change were not recorded: the floor at
+       D = 11, 12 and 13, the implementation loss at D = 13 and the
+       full-size timing.
+     - major
+     - The phase-noise study and the BER record hold the D = 11, 12 and 13
+       runs, and the release record the full-size timing.
+     - ``make ber``, the release runs

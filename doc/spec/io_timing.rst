@@ -35,12 +35,13 @@ A cell delay of the database has a fast and a slow corner. Each slack is
 taken with every FPGA cell at one corner, at both corners, and the smaller
 is given. Buffers of one I/O type are taken as equal on one die, so they
 cancel where a clock and its data leave or enter through the same type. The
-slacks below are the smallest of the eight release runs at be96989
-(``runs/io-timing.md``). The ADC and SDRAM rows include the input delay and
-the earlier DQ enable that came after those runs. For them the short-hop
-image was routed again with both changes on seed 1, and the release runs
-were worked out again with the routed tap count set to 116. Where the two
-images differ, both are given, long-hop first. A negative slack is in bold.
+slacks and routed delays below are the worst of the eight release runs at
+878a6d6, both images on seeds 1 to 4 (run record "Release runs at commit
+878a6d6", ``runs/release-878a6d6.md``), which contain the input delay and the
+earlier DQ enable. Short-hop seed 4 missed the core clock but was routed in
+full, and its budgets count. The ADC table gives both images, long-hop
+first, because their bit times differ. The other tables give the worst of
+all eight runs. A negative slack is in bold.
 
 ADC capture
 ~~~~~~~~~~~
@@ -77,7 +78,7 @@ Setup, falling edge       as rising, less 0.1 ns        as above                
                           duty-cycle distortion
 Hold, falling edge        as rising, less 0.1 ns        as above                        2.605 / 0.105 ns
                           duty-cycle distortion
-IDDRX1F output to fabric  up to 4.07 ns routed                                          15.968 / 5.927 ns
+IDDRX1F output to fabric  up to 4.08 ns routed                                          16.015 / 5.916 ns
 ========================  ============================  ==============================  ==================
 
 The count rests on the assumed clock insertion, which is a planning figure.
@@ -115,7 +116,7 @@ Hold, TXC rising             next data 2.000 ns after TXC,  PHY hold 1.0 ns,    
                              clock skew 0.3 ns              trace skew 0.1 ns
 Setup and hold, TXC falling  as rising, less 0.1 ns         as above                 0.500 ns
                              duty-cycle distortion
-Fabric to ODDRX1F            up to 2.625 ns routed                                   5.245 ns
+Fabric to ODDRX1F            up to 2.921 ns routed                                   4.949 ns
 ===========================  =============================  =======================  ========
 
 QSPI host port
@@ -132,33 +133,33 @@ host processor datasheet.
 =============================  ===========================  =========================  ==========
 Check                          FPGA side                    External side (assumed)    Slack
 =============================  ===========================  =========================  ==========
-Write data setup, 50 MHz       pad to SCK register up to    SCK low 9.0 ns (45 %),     1.875 ns
-                               5.025 ns routed, insertion   host output valid 4.0 ns,
+Write data setup, 50 MHz       pad to SCK register up to    SCK low 9.0 ns (45 %),     1.345 ns
+                               5.555 ns routed, insertion   host output valid 4.0 ns,
                                at least 2.0 ns              trace skew 0.1 ns
 Write data hold, 50 MHz        pad to register taken as 0,  SCK high 9.0 ns,           4.632 ns
-                               register hold 0.269 ns,      host output hold 0 ns
+                               register hold 0.268 ns,      host output hold 0 ns
                                insertion up to 4.0 ns
-CS# low to first SCK           pad to register up to        10 ns (host port           6.875 ns
-                               5.025 ns, insertion at       section)
+CS# low to first SCK           pad to register up to        10 ns (host port           6.345 ns
+                               5.555 ns, insertion at       section)
                                least 2.0 ns
-Last SCK to CS# high           CS# to reset at least        10 ns (host port           7.270 ns
-                               1.37 ns routed, insertion    section)
+Last SCK to CS# high           CS# to reset at least        10 ns (host port           7.053 ns
+                               1.15 ns routed, insertion    section)
                                up to 4.0 ns
-Read data setup, 25 MHz, edge  falling SCK at the host to   SCK low 18.0 ns,           2.976 ns
+Read data setup, 25 MHz, edge  falling SCK at the host to   SCK low 18.0 ns,           3.363 ns
                                data at the host up to       host setup 2.0 ns
-                               13.024 ns
-Read data setup, 50 MHz, late  as above                     period 20.0 ns,            4.976 ns
+                               12.637 ns
+Read data setup, 50 MHz, late  as above                     period 20.0 ns,            5.363 ns
                                                             host setup 2.0 ns
-Read data hold, 50 MHz, late   falling SCK at the host to   host hold 1.0 ns           6.417 ns
+Read data hold, 50 MHz, late   falling SCK at the host to   host hold 1.0 ns           6.495 ns
                                data at the host at least
-                               7.417 ns
-Read answer, 24 dummy cycles   322.1 ns, see below                                     117.934 ns
+                               7.495 ns
+Read answer, 24 dummy cycles   323.4 ns, see below                                     116.570 ns
 =============================  ===========================  =========================  ==========
 
 At 50 MHz the host cannot take read data at the rising edge that follows the
-falling edge that launched it. The data reaches the host up to 13.0 ns after
+falling edge that launched it. The data reaches the host up to 12.6 ns after
 that falling edge, so with the assumed host figures edge sampling works up to
-30.0 MHz only. Above that the host must sample one full SCK period after the
+30.7 MHz only. Above that the host must sample one full SCK period after the
 launching edge, which is what the host port section means by sampling late in
 the cycle.
 
@@ -174,19 +175,19 @@ engine 8). The core is the slowest destination:
 ==============================================  =========
 Step                                            Time (ns)
 ==============================================  =========
-Request toggle to the bus synchronizer, routed  1.6
-Bus domain, request (5 cycles)                  100.0
-Bus to core crossing, routed                    6.3
-Core domain (8 cycles)                          106.7
-Core to bus crossing, routed                    5.9
-Bus domain, answer (5 cycles)                   100.0
-Answer toggle to the SCK synchronizer, routed   1.6
-Total, longest of the eight release runs        322.1
+Request toggle to the bus synchronizer, routed  1.653
+Bus domain, request (5 cycles)                  100.000
+Bus to core crossing, routed                    7.435
+Core domain (8 cycles)                          106.667
+Core to bus crossing, routed                    6.105
+Bus domain, answer (5 cycles)                   100.000
+Answer toggle to the SCK synchronizer, routed   1.570
+Total, longest of the eight release runs        323.430
 ==============================================  =========
 
-N = 2 + ceil(322.1 ns / 20 ns) = 19 cycles are needed at 50 MHz. The port has
-24, which leave 117.9 ns, and the register path would allow SCK up to
-68.3 MHz. An answer that comes later shows ``done`` low, and you fetch the
+N = 2 + ceil(323.4 ns / 20 ns) = 19 cycles are needed at 50 MHz. The port has
+24, which leave 116.6 ns, and the register path would allow SCK up to
+68.0 MHz. An answer that comes later shows ``done`` low, and you fetch the
 result with opcode 0x05.
 
 MDIO
@@ -204,17 +205,17 @@ Check                         FPGA side                     External side (assum
 ============================  ============================  =======================  ==========
 MDC period                    512 ns (125 MHz / 64)         at least 400 ns          112.0 ns
 MDC high and low time         256 ns                        at least 160 ns          96.0 ns
-MDIO setup at the PHY         MDIO changes one clock        setup 10 ns              236.361 ns
+MDIO setup at the PHY         MDIO changes one clock        setup 10 ns              236.214 ns
                               after MDC falls, 31 clocks
                               before it rises
-MDIO hold at the PHY          MDIO changes 33 clocks        hold 10 ns               253.491 ns
+MDIO hold at the PHY          MDIO changes 33 clocks        hold 10 ns               252.688 ns
                               after MDC rises
-MDIO released before the PHY  enable off at the pad up      PHY drives from the      246.461 ns
-                              to 5.628 ns after its edge    MDC rise, delay 0 ns
-Read data setup               sampled 16 ns before the      PHY output delay up to   187.380 ns
+MDIO released before the PHY  enable off at the pad up      PHY drives from the      246.314 ns
+                              to 5.946 ns after its edge    MDC rise, delay 0 ns
+Read data setup               sampled 16 ns before the      PHY output delay up to   187.092 ns
                               MDC rise, pad to              300 ns, two traces
-                              synchronizer 1.52 to 1.79 ns
-Read data hold                as above                      PHY output delay at      22.929 ns
+                              synchronizer 1.52 to 1.53 ns
+Read data hold                as above                      PHY output delay at      23.122 ns
                                                             least 0 ns
 ============================  ============================  =======================  ==========
 
@@ -237,15 +238,15 @@ Command and write setup   CK 2.812 ns later (phi),     tIS 1.5 ns,              
                           ODDRX1F 0.865 ns against     trace skew 0.1 ns
                           output register 1.109 ns,
                           clock skew 0.3 ns
-Command and write hold    as above                     tIH 0.8 ns                  3.732 ns
+Command and write hold    as above                     tIH 0.8 ns                  3.731 ns
 First write beat setup    enable at the pad up to      tIS 1.5 ns                  0.664 ns
-                          7.112 ns after the edge
+                          8.373 ns after the edge
                           one clock ahead, data as
                           for every beat
-Enable on after a read    first enable 12 edges after  tHZ 5.4 ns after CK         6.859 ns
-                          the READ, at least 3.24 ns   edge 10
+Enable on after a read    first enable 12 edges after  tHZ 5.4 ns after CK         7.408 ns
+                          the READ, at least 3.78 ns   edge 10
                           to the pad
-Enable off before a read  enable off 5 edges before    tLZ taken as 0              36.099 ns
+Enable off before a read  enable off 5 edges before    tLZ taken as 0              34.837 ns
                           the memory may drive
 Read data setup           capture 4 clocks after the   tAC 5.4 ns,                 0.556 ns
                           command, input buffer        two traces up to 1.2 ns
@@ -255,20 +256,20 @@ Read data hold            input hold 0.285 ns          tOH 2.7 ns,              
 ========================  ===========================  ==========================  =============
 
 The output enables of DQ are fabric registers followed by the inverter that
-nextpnr places before the T input. Over the release runs and the short-hop
-run of the earlier enable, the slowest reaches the pad 6.62 to 7.11 ns after
-its clock edge, too late for the setup of a beat that leaves at the same
-edge. The controller therefore raises the enables in the IDLE cycle that
-accepts a write, one edge ahead of the WRITE command and its first beat
-(``enable_lead_edges`` in the budget table). The enables then reach the pad
-about 0.4 ns before that edge, and the first beat has the setup margin of
-every other beat. At be96989, which raised them with the first beat, it
-missed tIS by 2.4 to 2.9 ns.
+nextpnr places before the T input. Over the eight release runs the slowest
+reaches the pad 7.05 to 8.37 ns after its clock edge, too late for the setup
+of a beat that leaves at the same edge. The controller therefore raises the
+enables in the IDLE cycle that accepts a write, one edge ahead of the WRITE
+command and its first beat (``enable_lead_edges`` in the budget table). The
+enables then reach the pad at most 0.87 ns after that edge, ahead of the data
+of the first beat, which therefore has the setup margin of every other beat.
+At be96989, which raised them with the first beat, it missed tIS by 2.4 to
+2.9 ns.
 
 The earlier enable costs one clock of the read-to-write turnaround. A write
 accepted right after a read turns the enables on 12 edges after the READ
 (``read_to_enable_edges``), so the memory's release of DQ after edge 10 and
-the fastest enable keep 6.859 ns between them, against 14.441 ns with the
+the fastest enable keep 7.408 ns between them, against 14.441 ns with the
 enable at the WRITE. ``tb/unit_macsdram/tb_turnaround.sv`` reads the three
 edge counts from the budget table and checks them against the controller,
 with every write accepted as early as the controller allows after a read, and

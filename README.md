@@ -58,40 +58,38 @@ cells that nextpnr would otherwise add (`runs/carry-trim.md`).
 
 ## Status
 
-The figures below come from the runs named with them. The RTL of both images
-is complete: every unit of the plan is built, none is a stand-in. The phase
-tracker was redesigned in this landing (a fast stage after the stream sum and
-a delay-compensated path loop) and then cut for area. The tracker's area cut
-is the last RTL change, and the figures of its commit (63a6224) stand for the
-head and replace those of be96989 wherever a run was repeated. Figures of
-0976334 are from the tracker before the cut, and a figure from an older
-commit says so. `make test` passed on the tree of 63a6224 (24 stages, no miss
-but `top_order_long`) in 13 minutes on a shared machine.
+Release 1.0 is commit 878a6d6. The full-size runs and the release checks in
+the table below were taken from a clean clone of that commit with the command
+named in each row. The model figures come from the model of e6b5b62, which
+878a6d6 does not change, built in a working tree. Later commits change
+documents only. The short-hop path error
+took a clock of its own in this release, which raised the short-hop path loop
+delay from 11 to 13 symbols (`runs/release-878a6d6.md`).
 
 | Sign-off item | State | Figure and run |
 |---|---|---|
-| Top-level testbench, both images, real pins | met except the listed miss `top_order_long` (item 1) | `make test` at 63a6224 |
+| Top-level testbench, both images, real pins | met except the listed miss `top_order_long` (item 1) | `make test`, 24 stages passed in 9.2 minutes (CI run of a clean clone) |
 | RTL bit-exact to the model | met on every case without a mid-stream restart, and in the unit bench of the tracker (55,972 checks per image) | capture records and link bytes compared in `clean_link` and others |
-| Implementation loss, no phase noise | met: 0.33 dB long-hop, 0.09 dB short-hop at 1e-6 | `runs/ber.md`, 0976334 |
-| Implementation loss, four 300 Hz oscillators | **not met**: no 1e-6 point exists in floating point. The bit-exact receiver is within the spread of the floating-point one (-0.12 dB at twice the short-hop floor of 1.2e-5, error ratio 1.003 to 1.017 on the long-hop floor of 8e-2) | `runs/ber.md`, `runs/phase-study.md`, 0976334 |
-| Loop delays | path loop D = 6 long-hop (limit 10), 11 short-hop (limit 16), 13 clocks; fast stage dc = 3 / 4 symbols, 5 clocks | `doc/spec/timing.rst` |
-| LUTs against the 46,500 of the requirements | met: 44,520 long-hop, 46,026 short-hop after packing (47,954 short-hop before the area cut) | `make test` at 63a6224 (`util-long`, `util-short`) |
-| Multipliers and block RAMs | 112 / 156 multipliers of the device's 156 (the fast stage takes the plan's reserve), 61 block RAMs | `make test` at 63a6224 |
-| Timing at full size, seed 1, no allow-fail option | long-hop met at 63a6224: core 83.17, eth 176.5, sdram 153.7, bus 100.6 MHz, no hold violation, 26 crossings inside their bounds, I/O budgets pass. Short-hop **not met** at 0976334: core 73.51 MHz (0.27 ns short), every other clock met, no hold violation, 26 crossings inside their bounds, I/O budgets pass. The short-hop run at 63a6224 was still routing at this landing | `runs/pnr-redesign.md`, 0976334 |
-| Release runs, four seeds | last met at be96989 (`runs/release-be96989.md`); not repeated at 0976334, because the short-hop image is over its LUT limit | |
-| Shell in fixed regions, same placement in both images | placement regenerated for the shell changes of this landing; met: 10,943 shell cells on the same BEL in both images of `runs/pnr-redesign.md` | `runs/shell-floorplan.md` |
-| External interface timing budgets | every budget passes on both seed 1 runs at 0976334; the ADC input delay rests on assumed figures (item 6) | `doc/spec/io_timing.rst`, `runs/io-timing.md` |
-| Timing of each unit alone | equalizer and tracker 90.5 MHz long-hop, 84.1 MHz short-hop (aim 100 MHz) | `runs/ooc-eq-tracker.md` |
-| Line coverage of the RTL | met: 96.1 % merged, 95.8 % per image, at b0f833a with the new host-side cases | `make coverage`, `runs/release-checks.md` |
-| Netlist smoke test | met at be96989 only; not rerun | `runs/release-checks.md` |
-| Four-state run (Icarus) | met in both images at 3d7bbc4: no X or Z on any output in 270 us, past the SDRAM initialization and three refreshes, also from X where a reset exists; not rerun at 0976334 | `make four-state`, `runs/release-checks.md` |
-| Carry trim proved equal to the untrimmed netlist | met in both images at b0f833a (0 unproven points), planted faults fail it | `make prove-trim`, `runs/trim-proof.md` |
-| Full-length rates | met: 100 radio frames per image (customer rate 474.0 / 760.2 Mb/s), 64 MB capture at 2.2000 Gb/s in 0.244 s, at b0f833a with 10 Hz oscillators | `make rates`, `runs/rates.md` |
+| Implementation loss, no phase noise | met: 0.33 dB long-hop, 0.04 dB short-hop at 1e-6 | `make ber`, `runs/ber.md` |
+| Implementation loss, four 300 Hz oscillators | **not met**: no 1e-6 point exists in floating point (item 1). On the short-hop floor of 2.4 to 3.4e-5 the bit-exact receiver makes 0.99 to 1.00 times the floating-point errors at three of four points and 1.39 times at 48 dB (5,000 errors per point). Long-hop error ratio 1.003 to 1.017 on its floor of 8e-2 | `runs/ber.md`, `runs/phase-study.md` |
+| Loop delays | path loop D = 6 long-hop (limit 10) in 13 clocks, D = 13 short-hop (limit 16) in 14 clocks; fast stage dc = 3 / 4 symbols, 5 clocks | `doc/spec/timing.rst` |
+| LUTs against the 46,500 of the requirements | met: 44,361 long-hop, 45,624 short-hop after packing | `make release`, `util.md` of seed 1 |
+| Multipliers and block RAMs | 112 / 156 multipliers of the device's 156 (the fast stage takes the plan's reserve), 61 block RAMs | `make release` |
+| Timing at full size, four seeds, no allow-fail option | met: the committed seed 1 and at least one other close every clock in both images with no hold violation. Core clock long-hop 81.59 / 75.27 / 80.78 / 82.55 MHz on seeds 1 to 4, short-hop 81.28 / 78.06 / 79.21 / **72.79** MHz (seed 4 misses on a fast-stage route across the device) | `make release`, `runs/release-878a6d6.md` |
+| Clock crossings | 26 crossings listed, synchronized and inside their routed bounds in every run | `make release` (`crossings.md`) |
+| Shell in fixed regions, same placement in both images | met: the shell cells sit on the placement file's BELs in all eight runs and on the same BELs in both images | `make release` (`check-shell-placement`) |
+| External interface timing budgets | met in all eight runs; the smallest margins are the short-hop ADC falling-edge hold and setup (0.105 and 0.167 ns), which rest on assumed figures (item 6) | `make release`, `doc/spec/io_timing.rst` |
+| Timing of each unit alone | equalizer and tracker 87.47 MHz short-hop, 76.20 MHz long-hop out of context on seed 1 (aim 100 MHz, item 3) | `make ooc`, `runs/ooc-eq-tracker.md` |
+| Line coverage of the RTL | met: 96.2 % merged, 95.8 % per image | `make coverage` |
+| Netlist smoke test | met in both images: `clean_link` on each image netlist gives the same 24 frames as the RTL | `make netlist-smoke` |
+| Four-state run (Icarus) | met in both images: no X or Z on any output in 270 us, past the SDRAM initialization and three refreshes (43 and 61 minutes) | `make four-state` |
+| Carry trim proved equal to the untrimmed netlist | met in both images (192,780 and 207,817 points, 0 unproven); planted faults fail it | `make release` (`prove-trim`), `runs/trim-proof.md` |
+| Full-length rates | met: 100 radio frames per image, customer rate 472.3 Mb/s long-hop and 760.2 Mb/s short-hop on RGMII, link payload 476.37 / 762.11 Mb/s; 64 MB capture at 2.2000 Gb/s in 0.244 s with 32,537 refreshes and read-back at start, middle and end; 10 Hz oscillators | `make rates` |
 | Pin and bank plan, LPF and flow check, planted bugs | met | `make test` (`check-constraints`, `mutants`), `doc/pin_plan.rst` |
 
 ### Per-unit figures
 
-Synthesis figures at commit 63a6224 (`util-long`, `util-short`), with a carry
+Synthesis figures at commit 878a6d6 (`util.md` of the release runs), with a carry
 cell counted as two LUTs and a distributed RAM as four, beside the estimates
 of the requirements (for both units where there are two). The packed totals
 above are lower than the sum, because the carry trim removes cells after
@@ -102,8 +100,8 @@ synthesis.
 | ADC capture, I/Q correction, crossing FIFO | 952 / 952 | 3,000 | 4 | 8 / 8 | 8 / 8 |
 | Timing recovery and matched filter | 7,751 / 10,941 | 5,000 / 7,000 | 0 | 16 / 28 | 16 / 28 |
 | 2x2 adaptive equalizer | 7,117 / 5,406 | 12,000 / 10,000 | 0 | 32 / 48 | 32 / 48 |
-| Phase tracker, fast stage, rotators and refinement | 13,116 / 12,982 | 6,000 / 9,000 | 28 | 48 / 64 | 48 / 64 |
-| Slicer, soft metrics, frame sync, deframer, CRC | 4,908 / 4,911 | 5,000 | 6 | 0 / 0 | 4 / 4 |
+| Phase tracker, fast stage, rotators and refinement | 12,971 / 12,592 | 6,000 / 9,000 | 28 | 48 / 64 | 48 / 64 |
+| Slicer, soft metrics, frame sync, deframer, CRC | 4,894 / 4,902 | 5,000 | 6 | 0 / 0 | 4 / 4 |
 | Link monitors | 1,994 / 1,994 | 4,000 | 2 | 8 / 8 | 8 / 8 |
 | Capture engine and SDRAM controller | 1,835 / 1,835 | 3,500 | 6 | 0 | 0 |
 | Gigabit MAC with payload FIFOs | 1,609 / 1,609 | 2,500 | 11 | 0 | 0 |
@@ -119,7 +117,7 @@ of `make test` stands for it.
    was studied reaches a BER of 1e-6 in floating point at the top orders
    (`runs/phase-study.md`, and the loop structures and floor arithmetic of
    the phase-noise budget). The fast stage that was built takes the
-   short-hop 256-QAM floor from 6.5e-3 to about 1.2e-5 and the long-hop
+   short-hop 256-QAM floor from 6.5e-3 to 2.4 to 3.4e-5 and the long-hop
    1024-QAM floor from 1.3e-1 to about 8e-2 (`runs/ber.md`). Its decisions
    still see a phase dc symbols old. At 256-QAM that leaves about
    2.8e-4 rad^2, above the 2.2e-4 at which tentative decisions stay useful,
@@ -127,30 +125,32 @@ of `make test` stands for it.
    decisions need. The same short-hop structure crosses 1e-6 near 36 dB with
    150 Hz oscillators, and the long-hop needs about 50 Hz or less. The 0.5 dB
    target at 1e-6 stays and is not met. `top_order_long` at 300 Hz delivers
-   no frame. The short-hop 64-QAM model case at 300 Hz now passes.
+   no frame. On the short-hop floor the bit-exact receiver made 1.39 times
+   the floating-point errors at 48 dB (12 paired runs, 5,119 against 3,689
+   errors), against 0.99 to 1.00 at 44, 46 and 50 dB. Whether that point
+   holds a fixed-point effect or a few long bursts was not traced.
 2. **Area and multipliers.** The fast stage and the compensated loop cost
-   about 5,000 LUTs per image after the area cut, against about 600 in the
-   study's estimate. The short-hop image packs to 46,026 LUTs, 474 under the
-   limit, and uses all 156 multipliers, so it has no room left for later
-   changes. Timing recovery is also above its estimate (7,751 / 10,941
-   against 5,000 / 7,000 for both chains). The unit bench never drives a
-   saturated box value on a symbol that updates the loops, so the saturated
-   branches of the fast error are checked by the arithmetic only.
-3. **Full-size timing of the redesign.** On seed 1 the long-hop image closes
-   every clock (core 83.17 MHz at 63a6224, 80.66 MHz before the area cut), and
-   the short-hop core clock reached 73.51 MHz against 75 before the area cut
-   (`runs/pnr-redesign.md`). The short-hop run after the cut had not finished
-   routing at this landing, and its placement estimate was lower than before
-   the cut (56.0 against 60.1 MHz). The worst path runs from the
-   decision order through the slicer and the path error into the detector
-   multipliers, with 10.7 of its 13.6 ns in routing. The short-hop path loop
-   has no spare clock at D = 11. Only seed 1 was run. The equalizer and tracker
-   alone reach 90.5 MHz (long-hop) and 84.1 MHz (short-hop) out of context
-   against the 100 MHz aim; the worst paths are the NCO path-11 sum into the
-   table address and the slicer and path error into the detector
-   multipliers. The fast loop first had 4 clocks (dc = 2 / 3), which reached
-   only 65 to 80 MHz out of context, so it has 5 clocks (dc = 3 / 4), which
-   raises the short-hop floor from about 1e-5 to 1.2e-5.
+   about 5,000 LUTs per image, against about 600 in the study's estimate.
+   The short-hop image packs to 45,624 LUTs, 876 under the limit, and uses
+   all 156 multipliers, so it has little room left for later changes. Timing
+   recovery is also above its estimate (7,751 / 10,941 against 5,000 / 7,000
+   for both chains). The unit bench never drives a saturated box value on a
+   symbol that updates the loops, so the saturated branches of the fast
+   error are checked by the arithmetic only.
+3. **Timing margin.** The core clock closes on three of four seeds in the
+   short-hop image and on all four in the long-hop image, but with little to
+   spare on some (long-hop seed 2 at 75.27 MHz, 0.05 ns, on the slicer and
+   path error, which keep one clock in the long-hop image). Short-hop seed 4
+   misses at 72.79 MHz on a route of 7.1 ns from a fast-stage measurement
+   register across the device to the fast-stage state update. The worst
+   paths of the passing runs are routes between units that the static
+   placer puts far apart, because the tracker's multipliers are spread over
+   every multiplier row. The equalizer and tracker alone reach 87.47 MHz
+   (short-hop) and 76.20 MHz (long-hop) out of context against the 100 MHz
+   aim. The short-hop path error needed a clock of its own, which raised D
+   from 11 to 13 symbols (within the limit of 16). The floor moved by less
+   than the spread of its points (`runs/ber.md`). D = 12 would also leave
+   room, but the NCO's two-term multiples rule it out.
 4. **Sensitivity without phase noise.** The fast stage follows the noise of
    every symbol with its gain of 2^-1, so without phase noise the long-hop
    receiver needs 40.30 dB for 1e-6 against 39.28 dB before the redesign, and
@@ -171,15 +171,12 @@ of `make test` stands for it.
 7. **Reacquisition is not bit-exact.** After a restart in mid-stream the core
    and the model diverge, because the timing restart happens at a clock, not
    at a sample. Fault cases therefore compare frames, lock and counters only.
-8. **Release checks at older commits.** Coverage, the trim proof and the
-   rate runs were taken at b0f833a, the four-state run at 3d7bbc4 and the
-   netlist smoke test at be96989, so none of them includes the tracker
-   redesign. The four-state run takes 48 (long-hop) and 70 (short-hop)
-   minutes on a shared machine and does not exercise capture, read-back,
-   MDIO or clock faults. The 64 MB capture run takes 41 minutes against an
-   aim of 30. The full-length runs used 10 Hz oscillators, because the top
-   orders deliver no frame at 300 Hz. The rate bench repeats about 50 lines
-   of pin declarations of the top-level bench.
+8. **Release checks.** The four-state run takes 43 (long-hop) and 61
+   (short-hop) minutes on a shared machine and does not exercise capture,
+   read-back, MDIO or clock faults. The 64 MB capture run takes 38 minutes
+   against an aim of 30. The full-length runs use 10 Hz oscillators,
+   because the top orders deliver no frame at 300 Hz. The rate bench
+   repeats about 50 lines of pin declarations of the top-level bench.
 9. **Shell placement.** The placement file comes from a shell-only image with
    a stand-in core. The shell cells keep their BELs in both images, but their
    routing is not fixed. The placer's regions are one tile inside the checked
@@ -199,12 +196,19 @@ of `make test` stands for it.
 12. **Smaller open points.** The short-hop equalizer has three taps per path,
     because four would exceed its 48-multiplier budget. The SDRAM data output
     enables stay in the fabric rather than in the I/O cells, and rise a clock
-    ahead of the first write beat instead. Right after a core reset
+    ahead of the first write beat instead. Their routes are not fixed, and
+    the slowest took 4.26 to 5.59 ns over the release runs. The QSPI write
+    data setup fell from 1.875 to 1.345 ns between the release runs of
+    be96989 and 878a6d6, because its input route through up to three LUTs
+    is not fixed either. Right after a core reset
     `IRQ_FLAGS` reads bit 2 set with one restart counted, which the
     interface description does not state. The MDIO read path was checked only
     against a released line. The crossing report sees only the worst path of
     each clock pair, so each pair is held to the smallest bound of the
-    crossings it carries. The equalizer's staggered tap load relies on the
+    crossings it carries. The register requests from `bus_clk` to `eth_clk`
+    and `core_clk` came within 0.05 and 0.06 ns of their 7.5 ns bounds in
+    one release run each, against about 1.1 ns at be96989, because their
+    routes cross the die from the host region. The equalizer's staggered tap load relies on the
     first symbol arriving at least two clocks after a restart, and the unit
     bench starts symbols three clocks after it.
 

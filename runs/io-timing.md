@@ -248,3 +248,96 @@ would fail setup (below 1.83 ns). The long-hop image and the other three
 seeds were not routed with the changes, and `make release`, the netlist smoke
 test and the four-state run were not run. The QSPI host data setup of this run
 (1.268 ns) is lower than over the release runs (1.875 ns), from other routing.
+
+# Release runs at 878a6d6
+
+The interface budgets of the eight release runs of 878a6d6 (run record
+"Release runs at commit 878a6d6"), both images on seeds 1 to 4, were written
+by `make release`, which runs for every run:
+
+```
+python3 scripts/report_io_timing.py --variant <v> --run build/flow/<v>/seed<N> \
+    --out build/flow/<v>/seed<N>/io_timing.md
+```
+
+All eight passed. Short-hop seed 4 missed the core clock (72.79 MHz), but
+nextpnr finished routing and the run has its `routed.json`, `report.json` and
+`pnr.log`, so its budgets count. The runs contain the input delay and the
+earlier DQ enable, and every ADC data I/O cell carries 116 taps. The script
+was run again on the eight runs with `--json` into a scratch folder (44 s in
+all), and its Markdown reports were identical to those of `make release`.
+
+```
+[io-timing] short image, build/flow/short/seed4/routed.json
+| register read, last address edge to answer at the SCK synchronizer | 323.4 ns | derived, slowest through core_clk |
+| read answer inside 24 dummy cycles | 116.570 | PASS |
+[io-timing] passed
+```
+
+The table gives the smallest slack over the eight runs against the figure
+that `doc/spec/io_timing.rst` gave before. At be96989 the ADC and SDRAM rows
+of the document were the reworked figures of the section above, not those of
+a routed release run.
+
+| Budget | Before, be96989 | After, 878a6d6 | Run of the smallest |
+|---|---:|---:|---|
+| ADC IDDRX1F to fabric register, long / short | 15.968 / 5.927 | 16.015 / 5.916 | long 1, short 1 |
+| RGMII fabric to ODDRX1F | 5.245 | 4.949 | short 1 |
+| QSPI host data setup at 50 MHz | 1.875 | 1.345 | short 3 |
+| QSPI CS# low to first SCK | 6.875 | 6.345 | short 3 |
+| QSPI last SCK to CS# high | 7.270 | 7.053 | long 4 |
+| QSPI read data setup at 25 MHz, edge sampling | 2.976 | 3.363 | short 3 |
+| QSPI read data setup at 50 MHz, late sampling | 4.976 | 5.363 | short 3 |
+| QSPI read data hold at 50 MHz, late sampling | 6.417 | 6.495 | long 1 and 4, short 2 |
+| QSPI read answer inside 24 dummy cycles | 117.934 | 116.570 | short 4 |
+| MDIO setup at the PHY | 236.361 | 236.214 | long 1 |
+| MDIO hold at the PHY | 253.491 | 252.688 | short 3 |
+| MDIO released before the PHY drives | 246.461 | 246.314 | long 1 |
+| MDIO read data setup | 187.380 | 187.092 | short 3 |
+| MDIO read data hold | 22.929 | 23.122 | long 2 |
+| SDRAM command and write data hold | 3.732 | 3.731 | all |
+| SDRAM enable on after the memory releases DQ | 6.859 | 7.408 | long 2, short 2 and 4 |
+| SDRAM enable off before the memory drives DQ | 36.099 | 34.837 | short 2 |
+
+The other budgets did not move: the four ADC edge checks (2.767 / 0.267,
+2.705 / 0.205, 2.667 / 0.167 and 2.605 / 0.105 ns), RGMII setup and hold
+(0.600 and 0.500 ns), the QSPI write data hold (4.632 ns), MDC (112.0 and
+96.0 ns) and the SDRAM command setup, first write beat, read data setup and
+hold (0.664, 0.664, 0.556 and 1.948 ns).
+
+Every budget that moved rests on a routed path. Between the two commits the
+shell placement was regenerated and the core redesigned, and the placement
+fixes no route, so these paths differ from run to run. The largest moves are
+the QSPI input path from `qspi_io[0]` to its SCK register (5.025 to 5.555 ns,
+short-hop seed 3), the `bus_clk` to `core_clk` request of the read answer (6.3
+to 7.4 ns, short-hop seed 4) and the slowest DQ enable, `sdram_dq[8]`, which
+now reaches its I/O cell up to 5.59 ns and its pad up to 8.37 ns after the
+clock edge (short-hop seed 2, against 7.11 ns before). That enable still
+reaches the pad ahead of the first beat's data, so the first write beat keeps
+0.664 ns.
+
+The SDRAM command hold reads 3.731 ns in all eight reports of be96989 and of
+878a6d6, while the document had 3.732 ns. It also gave the QSPI register hold
+as 0.269 ns where the database figure that the script uses is 0.268 ns. Both
+are corrected.
+
+## Checks of the document
+
+Every slack in the tables of `doc/spec/io_timing.rst` was compared by a
+scratch script with the smallest slack of the eight JSON reports (31 rows,
+ADC rows for each image). It found no difference, and 16 on the previous
+text. `rst2html.py --halt=warning` (Docutils 0.19) rendered the document
+and `doc/specification.rst`, which includes it, without a message. A copy
+with text in a column margin of the read answer table stopped it with
+`Malformed table`.
+
+## Not checked
+
+`make release` was not run again, and nothing was measured on hardware. The
+assumed figures of `syn/io_budget.toml` were compared with the document and
+left as they are. None has been checked against a datasheet or a board, and
+the ADC rows still rest on the assumed clock insertion and tap delay. The
+routed FPGA-side figures of the prose (for example the steps of the read
+answer) were read from the reports and from the critical paths of
+`report.json`, and were not checked by the scratch script. tLZ, taken as 0
+in the SDRAM budget, is not in the budget table.

@@ -854,3 +854,26 @@ arithmetic above, not by simulation.
 
 Not run: a second seed of either image out of context, place and route of
 the images, and hold analysis.
+
+## Short-hop path error in its own clock
+
+The short-hop path error took a clock of its own (D = 13) and the unused
+phase-queue bypass was removed. `make ooc UNIT=eq_tracker FREQ=100`, seed 1:
+
+| Commit | Image | MHz | Worst path |
+|---|---|---:|---|
+| e6b5b62 | short-hop | 95.72 | NCO path-11 sum into the table address (3.39 ns logic, 7.05 ns routing) |
+| 878a6d6 | short-hop | 87.47 | the same NCO path-11 sum |
+| 878a6d6 | long-hop | 76.20 | fast detector multiplier into the measurement sum, as before |
+
+The slicer and path error no longer limit the short-hop unit. The two
+short-hop runs differ only by the removed bypass, which sits on the rotator
+operand read and not on either path, so their 8 MHz apart is placement. The
+long-hop path begins at a fast detector multiplier without an output
+register and routes 4.68 ns across the device to the measurement carry
+chain ((36,34) to (100,54)), the same path as in the run above at 82.77 MHz.
+The long-hop image's logic did not change apart from the bypass. Out of
+context the static placer spreads this unit's 48 to 64 multipliers over the
+whole device, so one seed per image does not rank the designs. The full-size
+runs decide, and they are in the release record. The 100 MHz aim for the
+unit alone is not reached in either image.
