@@ -71,7 +71,7 @@ delay from 11 to 13 symbols (`runs/release-878a6d6.md`).
 | Top-level testbench, both images, real pins | met except the listed miss `top_order_long` (item 1) | `make test`, 24 stages passed in 9.2 minutes (CI run of a clean clone) |
 | RTL bit-exact to the model | met on every case without a mid-stream restart, and in the unit bench of the tracker (55,972 checks per image) | capture records and link bytes compared in `clean_link` and others |
 | Implementation loss, no phase noise | met: 0.33 dB long-hop, 0.04 dB short-hop at 1e-6 | `make ber`, `runs/ber.md` |
-| Implementation loss, four 300 Hz oscillators | **not met**: no 1e-6 point exists in floating point (item 1). On the short-hop floor of 2.4 to 3.4e-5 the bit-exact receiver makes 0.99 to 1.00 times the floating-point errors at three of four points and 1.39 times at 48 dB (5,000 errors per point). Long-hop error ratio 1.003 to 1.017 on its floor of 8e-2 | `runs/ber.md`, `runs/phase-study.md` |
+| Implementation loss, four 300 Hz oscillators | **not met**: no 1e-6 point exists in floating point (item 1). On the short-hop floor of 2.4 to 3.4e-5 the bit-exact receiver makes 0.99 to 1.22 times the floating-point errors at seven points from 44 to 50 dB (5,000 to 10,000 errors per point). Long-hop error ratio 1.003 to 1.017 on its floor of 8e-2 | `runs/ber.md`, `runs/phase-study.md` |
 | Loop delays | path loop D = 6 long-hop (limit 10) in 13 clocks, D = 13 short-hop (limit 16) in 14 clocks; fast stage dc = 3 / 4 symbols, 5 clocks | `doc/spec/timing.rst` |
 | LUTs against the 46,500 of the requirements | met: 44,361 long-hop, 45,624 short-hop after packing | `make release`, `util.md` of seed 1 |
 | Multipliers and block RAMs | 112 / 156 multipliers of the device's 156 (the fast stage takes the plan's reserve), 61 block RAMs | `make release` |
@@ -125,10 +125,10 @@ of `make test` stands for it.
    decisions need. The same short-hop structure crosses 1e-6 near 36 dB with
    150 Hz oscillators, and the long-hop needs about 50 Hz or less. The 0.5 dB
    target at 1e-6 stays and is not met. `top_order_long` at 300 Hz delivers
-   no frame. On the short-hop floor the bit-exact receiver made 1.39 times
-   the floating-point errors at 48 dB (12 paired runs, 5,119 against 3,689
-   errors), against 0.99 to 1.00 at 44, 46 and 50 dB. Whether that point
-   holds a fixed-point effect or a few long bursts was not traced.
+   no frame. On the short-hop floor the bit-exact receiver makes 0.99 to 1.22
+   times the floating-point errors (1.22 at 48 dB with 10,000 errors, 1.39
+   there with 5,000), about 8 % more on average. The runs do not separate a
+   small fixed-point cost from the spread of error bursts.
 2. **Area and multipliers.** The fast stage and the compensated loop cost
    about 5,000 LUTs per image, against about 600 in the study's estimate.
    The short-hop image packs to 45,624 LUTs, 876 under the limit, and uses

@@ -314,3 +314,22 @@ by its neighbours at 46 and 50 dB, which have their own seeds. Whether it
 comes from a few long bursts in the bit-exact runs of that seed set was not
 checked. No loss in dB can be read
 on a flat floor.
+
+The 48 dB point was then repeated with its neighbours at 10,000 errors each
+(same D = 13 build, 8 threads, 40 minutes of CPU):
+
+```
+build/model/ber --variant short --noisy-short 47:49:1 --clean-short 31:31:1 --min-errors 10000 --max-bits 2e9 --threads 8
+```
+
+| Short-hop, 300 Hz, D = 13 | Float | Bit-exact | Paired runs | Ratio |
+|---|---|---|---:|---:|
+| 47 dB | 2.64e-5 | 2.87e-5 | 35 | 1.09 |
+| 48 dB | 2.83e-5 | 3.47e-5 | 29 | 1.22 |
+| 49 dB | 2.78e-5 | 2.80e-5 | 36 | 1.01 |
+
+With twice the runs the 48 dB ratio fell from 1.39 to 1.22. Over the seven
+D = 13 points the bit-exact receiver makes 0.99 to 1.22 times the
+floating-point errors, about 8 % more on average. That is a small fixed-point
+cost on the floor or the spread of bursts, and these runs do not separate
+the two.
