@@ -148,9 +148,12 @@ of `make test` stands for it.
    every multiplier row. The equalizer and tracker alone reach 87.47 MHz
    (short-hop) and 76.20 MHz (long-hop) out of context against the 100 MHz
    aim. The short-hop path error needed a clock of its own, which raised D
-   from 11 to 13 symbols (within the limit of 16). The floor moved by less
-   than the spread of its points (`runs/ber.md`). D = 12 would also leave
-   room, but the NCO's two-term multiples rule it out.
+   from 11 to 13 symbols (within the limit of 16). The floating-point floor
+   went from 2.3 to 2.5e-5 to 2.4 to 3.4e-5 with 5,000 errors per point,
+   close to the spread between neighbouring points (`runs/ber.md`). D = 12
+   would also leave room, but the NCO's two-term multiples rule it out. The
+   same change in the long-hop image would need D = 7, because its fast
+   stage reads the path steps in the clock in which they are formed.
 4. **Sensitivity without phase noise.** The fast stage follows the noise of
    every symbol with its gain of 2^-1, so without phase noise the long-hop
    receiver needs 40.30 dB for 1e-6 against 39.28 dB before the redesign, and
