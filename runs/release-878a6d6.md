@@ -30,7 +30,7 @@ subtraction follows in the next clock. The path loop became 14 clocks, and
 D rose from 11 to 13 to keep it inside the symbol timing rules. The
 phase-queue bypass, which neither image can use any more, was removed. The
 same tree before the change (63a6224, area cut) placed at an estimate of
-67.4 MHz on seed 1. Its router was stopped after 2 hours 50 minutes with 12
+67.4 MHz on seed 1. The run was stopped after 2 hours 50 minutes with 12
 arcs still overused and its log silent for the last 50 minutes, so that tree
 has no routed result.
 
