@@ -1,7 +1,10 @@
 // Fast phase stage
 
 module trk_fast #(
-    parameter bit SHORT_HOP = 1
+    parameter bit SHORT_HOP = 1,
+    // Clocks from the detector products to the measurement sum: 0 takes the
+    // products straight from the multipliers, 1 from their output registers
+    parameter int PRODUCT_STAGES
 ) (
     input  logic                     clk,
     input  logic                     rst_n,
@@ -18,7 +21,8 @@ module trk_fast #(
     input  logic [1:0][1:0][17:0]    sum_scaled,
     input  logic [1:0][1:0][17:0]    diff_scaled,
 
-    // Symbol in the measurement stage, one clock after the load
+    // Symbol in the measurement stage, 1 + PRODUCT_STAGES clocks after the
+    // load
     input  logic                     measure_valid,
     input  logic [3:0]               measure_slot,
     input  logic                     measure_update,
@@ -32,6 +36,10 @@ module trk_fast #(
 );
 
     localparam int FAST_DELAY = rx_params_pkg::fast_delay(SHORT_HOP);
+
+    if (PRODUCT_STAGES != 0 && PRODUCT_STAGES != 1) begin : unsupported_stages
+        $error("trk_fast: PRODUCT_STAGES = %0d, only 0 and 1 are built", PRODUCT_STAGES);
+    end
 
     typedef logic signed [17:0] state_t;
 
@@ -76,16 +84,16 @@ module trk_fast #(
 
     generate
         for (genvar i = 0; i < 2; i++) begin : g_detect
-            eq_mult #(.REGISTER_OUTPUT(0)) mult_common_a (
+            eq_mult #(.REGISTER_OUTPUT(PRODUCT_STAGES != 0)) mult_common_a (
                 .clk, .enable_a(detect_load), .enable_b(detect_load), .enable_p(1'b1),
                 .a(error[i][0]), .b(sum_scaled[i][1]), .p(common_a[i]));
-            eq_mult #(.REGISTER_OUTPUT(0)) mult_common_b (
+            eq_mult #(.REGISTER_OUTPUT(PRODUCT_STAGES != 0)) mult_common_b (
                 .clk, .enable_a(detect_load), .enable_b(detect_load), .enable_p(1'b1),
                 .a(error[i][1]), .b(sum_scaled[i][0]), .p(common_b[i]));
-            eq_mult #(.REGISTER_OUTPUT(0)) mult_diff_a (
+            eq_mult #(.REGISTER_OUTPUT(PRODUCT_STAGES != 0)) mult_diff_a (
                 .clk, .enable_a(detect_load), .enable_b(detect_load), .enable_p(1'b1),
                 .a(error[i][0]), .b(diff_scaled[i][1]), .p(diff_a[i]));
-            eq_mult #(.REGISTER_OUTPUT(0)) mult_diff_b (
+            eq_mult #(.REGISTER_OUTPUT(PRODUCT_STAGES != 0)) mult_diff_b (
                 .clk, .enable_a(detect_load), .enable_b(detect_load), .enable_p(1'b1),
                 .a(error[i][1]), .b(diff_scaled[i][0]), .p(diff_b[i]));
         end

@@ -60,20 +60,29 @@ module trk_loop #(
     // wait for
     localparam int SPLIT = (SHORT_HOP ? FAST_DELAY >= 4 : FAST_DELAY >= 3) ? 1 : 0;
     localparam int FERR = SUM + SPLIT;
-    localparam int FMEAS = FERR + 1;
+    // The long-hop fast detectors register their products in the block,
+    // which the 8 clocks of dc = 3 symbols leave room for. The fast stage
+    // then reads the path steps a clock later, in the clock before its
+    // measurement.
+    localparam int FAST_PRODUCT_STAGES = SHORT_HOP ? 0 : 1;
+    localparam int FMEAS = FERR + 1 + FAST_PRODUCT_STAGES;
+    localparam int STEP_READ = FMEAS - 1;
     localparam int SIGN = LMS + 2;
-    // The short-hop path error takes a clock of its own after the decision,
-    // which D = 13 leaves room for
-    localparam int PATH_STAGES = SHORT_HOP ? 1 : 0;
+    // The path error takes a clock of its own after the decision
+    localparam int PATH_STAGES = 1;
     localparam int DET = MEAS + PATH_STAGES + DETECT_STAGES;
     localparam int PRJ = DET + 1;
     localparam int COARSE = PRJ + 1;
     localparam int GAIN = COARSE + 1;
     localparam int EST = GAIN + 1;
     localparam int NCO = EST + 1;
-    localparam int TAB = NCO + 1;
-    localparam int CONV = TAB + 1;
-    localparam int LAST = CONV;
+    // The short-hop sine tables take their address from the NCO registers a
+    // clock later, which the 17 clocks of D = 13 symbols leave room for. The
+    // path steps for the fast stage do not wait for the tables.
+    localparam int TABLE_STAGES = SHORT_HOP ? 1 : 0;
+    localparam int TAB = NCO + 1 + TABLE_STAGES;
+    localparam int CONV = NCO + 2;
+    localparam int LAST = TAB > CONV ? TAB : CONV;
 
     // meta fields, low to high
     localparam int M_INDEX = 0;
@@ -167,18 +176,19 @@ module trk_loop #(
     logic [16:0]      table_cos [4];
     logic [16:0]      table_sin [4];
     logic [23:0]      theta_acc [4];
+    logic [23:0]      theta_table [4];
     phase_entry_t     entry_new [4];
     phase_entry_t     entry_ahead [4];
 
     always_ff @(posedge clk)
-        target_slot <= slot[NCO] + 4'(DELAY);
+        target_slot <= slot[TAB-1] + 4'(DELAY);
 
     always_comb
         for (int path = 0; path < 4; path++)
-            entry_new[path] = '{theta: theta_acc[path], cos_value: table_cos[path], sin_value: table_sin[path]};
+            entry_new[path] = '{theta: theta_table[path], cos_value: table_cos[path], sin_value: table_sin[path]};
 
-    // Read the rotator operands a clock ahead. The loop takes 13 clocks
-    // long-hop and 14 short-hop, and D symbols take at least 16 and 17, so a
+    // Read the rotator operands a clock ahead. The loop takes 14 clocks
+    // long-hop and 15 short-hop, and D symbols take at least 16 and 17, so a
     // phase is always in the queue a clock before its read and needs no
     // bypass.
     always_ff @(posedge clk) begin
@@ -487,9 +497,16 @@ module trk_loop #(
     logic             update_fast;
 
     generate
-        if (SPLIT != 0) begin : g_update_stage
-            always_ff @(posedge clk)
-                update_fast <= update_meas;
+        if (FMEAS > MEAS) begin : g_update_stage
+            logic [FMEAS-MEAS:1] update_delay;
+
+            always_ff @(posedge clk) begin
+                update_delay[1] <= update_meas;
+                for (int n = 2; n <= FMEAS - MEAS; n++)
+                    update_delay[n] <= update_delay[n-1];
+            end
+
+            assign update_fast = update_delay[FMEAS-MEAS];
         end else begin : g_update_direct
             assign update_fast = update_meas;
         end
@@ -499,7 +516,7 @@ module trk_loop #(
     logic [3:0]       step_slot;
     logic [2:0][17:0] step_next, step_flight;
 
-    trk_fast #(.SHORT_HOP(SHORT_HOP)) fast (
+    trk_fast #(.SHORT_HOP(SHORT_HOP), .PRODUCT_STAGES(FAST_PRODUCT_STAGES)) fast (
         .clk            (clk),
         .rst_n          (rst_n),
         .restart        (restart),
@@ -516,7 +533,7 @@ module trk_loop #(
         .step_slot      (step_slot),
         .step_next      (step_next),
         .step_flight    (step_flight),
-        .step_read_slot (slot[FERR])
+        .step_read_slot (slot[STEP_READ])
     );
 
     // Decision, error against the corrected box, and the path error against
@@ -560,38 +577,27 @@ module trk_loop #(
         end
     end
 
-    generate
-        if (PATH_STAGES != 0) begin : g_path_stage
-            logic signed [17:0] held_ref_re [2], held_ref_im [2];
-            logic signed [16:0] held_raw_re [2], held_raw_im [2];
+    // Register both operands of the path error, zeroed where the symbol does
+    // not update, so that only the carry chain and the route to the detector
+    // multipliers remain in the next clock
+    logic signed [17:0] held_ref_re [2], held_ref_im [2];
+    logic signed [16:0] held_raw_re [2], held_raw_im [2];
 
-            // Register both operands, zeroed where the symbol does not
-            // update, so that only the carry chain and the route to the
-            // detector multipliers remain in the next clock
-            always_ff @(posedge clk) begin
-                for (int i = 0; i < 2; i++) begin
-                    held_ref_re[i] <= update_meas ? ref_re[i] : '0;
-                    held_ref_im[i] <= update_meas ? ref_im[i] : '0;
-                    held_raw_re[i] <= update_meas ? braw_re[i] : '0;
-                    held_raw_im[i] <= update_meas ? braw_im[i] : '0;
-                end
-            end
-
-            always_comb begin
-                for (int i = 0; i < 2; i++) begin
-                    f_re[i] = held_ref_re[i] - 18'(held_raw_re[i]);
-                    f_im[i] = held_ref_im[i] - 18'(held_raw_im[i]);
-                end
-            end
-        end else begin : g_path_direct
-            always_comb begin
-                for (int i = 0; i < 2; i++) begin
-                    f_re[i] = update_meas ? ref_re[i] - 18'(braw_re[i]) : '0;
-                    f_im[i] = update_meas ? ref_im[i] - 18'(braw_im[i]) : '0;
-                end
-            end
+    always_ff @(posedge clk) begin
+        for (int i = 0; i < 2; i++) begin
+            held_ref_re[i] <= update_meas ? ref_re[i] : '0;
+            held_ref_im[i] <= update_meas ? ref_im[i] : '0;
+            held_raw_re[i] <= update_meas ? braw_re[i] : '0;
+            held_raw_im[i] <= update_meas ? braw_im[i] : '0;
         end
-    endgenerate
+    end
+
+    always_comb begin
+        for (int i = 0; i < 2; i++) begin
+            f_re[i] = held_ref_re[i] - 18'(held_raw_re[i]);
+            f_im[i] = held_ref_im[i] - 18'(held_raw_im[i]);
+        end
+    end
 
     always_ff @(posedge clk) begin
         for (int i = 0; i < 2; i++) begin
@@ -651,8 +657,7 @@ module trk_loop #(
     endgenerate
 
     // Rotated outputs held for the path detectors until the path error is
-    // ready, two clocks after they were registered (three in the short-hop
-    // image)
+    // ready, three clocks after they were registered
     always_ff @(posedge clk) begin
         for (int path = 0; path < 4; path++) begin
             rhold_re[0][path] <= sat18(21'(r_re[path]));
@@ -1059,11 +1064,24 @@ module trk_loop #(
         end
     end
 
+    // Table address and the phase beside the table output
+    logic [23:0] theta_address [4];
+
     generate
+        if (TABLE_STAGES != 0) begin : g_table_stage
+            always_ff @(posedge clk)
+                theta_table <= theta_acc;
+
+            assign theta_address = theta_acc;
+        end else begin : g_table_direct
+            assign theta_table = theta_acc;
+            assign theta_address = theta_next;
+        end
+
         for (genvar path = 0; path < 4; path++) begin : g_table
             trk_sincos sincos (
                 .clk       (clk),
-                .angle     (theta_next[path][21:12]),
+                .angle     (theta_address[path][21:12]),
                 .cos_value (table_cos[path]),
                 .sin_value (table_sin[path])
             );
@@ -1078,9 +1096,9 @@ module trk_loop #(
     always_comb begin
         for (int path = 0; path < 4; path++) begin
             rotate_word[path] = entry_new[path];
-            lms_word[path] = '{quadrant: theta_acc[path][23:22], cos_sign: table_cos[path][16:13],
+            lms_word[path] = '{quadrant: theta_table[path][23:22], cos_sign: table_cos[path][16:13],
                                sin_sign: table_sin[path][16:13]};
-            theta_word[path] = theta_acc[path];
+            theta_word[path] = theta_table[path];
         end
     end
 
@@ -1122,7 +1140,7 @@ module trk_loop #(
             sum_next[x] <= sum_now[x];
             sum_flight[x] <= flight[x];
         end
-        step_target <= target_slot - 4'(FAST_DELAY);
+        step_target <= slot[CONV-1] + 4'(DELAY - FAST_DELAY);
     end
 
     // Take the path steps to 2^-16 rad, which fit 18 bits. The product by

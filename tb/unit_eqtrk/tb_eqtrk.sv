@@ -228,7 +228,7 @@ module tb_eqtrk;
                 end
                 angle_loads++;
             end
-            if (dut.loop.valid[dut.loop.FERR]) begin
+            if (dut.loop.valid[dut.loop.STEP_READ]) begin
                 if (step_reads >= TRACK_AHEAD) begin
                     if (step_written.size() <= step_reads - TRACK_AHEAD)
                         report_mismatch("path steps not ready", -1);
