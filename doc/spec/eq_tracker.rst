@@ -207,39 +207,44 @@ Correction products, raw sums and path differences            3          4
 Corrected sums and box                                        4          5
 Error into the fast detectors                                 5          6
 Decision, LMS error                                           5          6
-Path error                                                    6          6
-Fast detector products and measurements                       6          7
-Fast update and angles of symbol n + dc                       7          8
-Path detector products                                        7          7
-Path detector difference                                      8          7
-Common part of the projection                                 9          8
-Projection, coarse gain shift and overflow test               10         9
-Fine gain shift                                               11         10
-Estimates ``z_l`` and ``z``                                   12         11
-NCO, path 11 and table address                                13         12
-Table values into the phase queue                             14         13
-Step sums of symbol n + D and of the steps before it          14         13
-Path steps ``P1`` and ``PF`` of symbol n + D - dc             15         14
+Path error                                                    6          7
+Fast detector products                                        6          7
+Fast measurements                                             6          8
+Fast update and angles of symbol n + dc                       7          9
+Path detector products                                        7          8
+Path detector difference                                      8          8
+Common part of the projection                                 9          9
+Projection, coarse gain shift and overflow test               10         10
+Fine gain shift                                               11         11
+Estimates ``z_l`` and ``z``                                   12         12
+NCO and path 11                                               13         13
+Table address                                                 14         13
+Table values into the phase queue                             15         14
+Step sums of symbol n + D and of the steps before it          14         14
+Path steps ``P1`` and ``PF`` of symbol n + D - dc             15         15
 ============================================================  =========  =========
 
 In clock 3 (short-hop) or 4 (long-hop) the raw sum and the path difference
 are formed beside the correction products. In the next clock they are
 scaled by 97/128 in multipliers, whose output registers hold the scaled
 values for the fast detector multipliers beside the error operands. The
-decision follows in the clock after that, with the path error into the path
-detector multipliers in the same clock long-hop and a clock later
-short-hop.
+decision follows in the clock after that, and the path error into the path
+detector multipliers a clock later.
 
-The fast loop takes 5 clocks in both images: the correction products, the
-corrected sums, the error, the fast detector products with their
-measurements, and the update with the angles. The angles of symbol n + dc are
-formed in clock 7 (short-hop) or 8 (long-hop) of symbol n, and symbol n + dc
-takes them into a register at the end of its own clock 2 or 3. That register
-feeds the correction multipliers directly, and the limit to +-127 sits behind
-it, so the route to the multipliers falls into the clock of the products. Any dc symbols span at least 5 clocks under the
+The fast loop takes 5 clocks short-hop and 6 clocks long-hop: the correction
+products, the corrected sums, the error, the fast detector products with
+their measurements, and the update with the angles. The long-hop fast
+detectors register their products in the block, so the measurements take a
+clock of their own. The angles of symbol n + dc are formed in clock 7
+(short-hop) or 9 (long-hop) of symbol n, and symbol n + dc takes them into a
+register at the end of its own clock 2 or 3. That register feeds the
+correction multipliers directly, and the limit to +-127 sits behind it, so
+the route to the multipliers falls into the clock of the products. Any dc
+symbols span at least 5 clocks short-hop and 8 clocks long-hop under the
 pacing rule (4 short-hop symbols span 5, 3 long-hop symbols span 8), so the
-angles are always in time, short-hop at the densest pacing in the clock of
-their use, where an angle is passed straight through.
+angles are always in time: short-hop at the densest pacing in the clock of
+their use, where an angle is passed straight through, and long-hop 2 clocks
+before it.
 
 A 4-clock loop with dc = 3 (short-hop) and 2 (long-hop) was built first. It
 reached 74 to 80 MHz out of context, limited by the corrected sum and error
@@ -249,29 +254,34 @@ clock of its own, which only the fast loop waits for. The phase-noise study
 gives the short-hop floor as about 1.9e-5 at dc = 4 against 8.6e-6 at dc = 3,
 and the long-hop floor as 8.1e-2 against 6.3e-2.
 
-The path loop takes 14 clocks short-hop and 13 clocks long-hop. D symbols
+The path loop takes 15 clocks short-hop and 14 clocks long-hop. D symbols
 take at least 17 clocks (short-hop, D = 13) or 16 clocks (long-hop, D = 6),
 and the rotator operands of the next symbol are read from the phase queue a
-clock before their load. A phase is written at least two clocks before that
-read in both images, so the read needs no bypass. The path steps of symbol m come from the NCO step of symbol
-m + dc - D and are registered at the end of its clock 15 (short-hop) or 14
-(long-hop). The fast stage reads them into a register in clock 5 (short-hop)
-or 6 (long-hop) of symbol m and uses them in the next clock. D - dc symbols
-take at least 12 clocks short-hop (9 symbols) and 8 clocks long-hop
-(3 symbols), so the short-hop path steps are ready 2 clocks before that read,
-and the long-hop ones are formed in the clock of the read at the densest
-pacing and passed straight through.
+clock before their load. A phase is written at least a clock before that
+read in both images, so the read needs no bypass. The short-hop sine tables
+take their address from the NCO registers in the clock after the NCO, with
+the phase held beside them, which uses the third spare clock of that image.
+The path steps of symbol m come from the NCO step of symbol m + dc - D and
+are registered at the end of its clock 15 in both images. The fast stage
+reads them into a register in clock 5 (short-hop) or 7 (long-hop) of symbol
+m and uses them in the next clock. D - dc symbols take at least 12 clocks
+short-hop (9 symbols) and 8 clocks long-hop (3 symbols), so the short-hop
+path steps are ready 2 clocks before that read, and the long-hop ones are
+formed in the clock of the read at the densest pacing and passed straight
+through.
 
-In the short-hop image the path error has a clock of its own. The reference
-and the raw box value are registered after the decision, both zeroed for a
-symbol that does not update, and the path error is one carry chain behind
-those registers, followed only by the route to the detector multipliers.
-With the decision, the carry chain and that route in one clock, the
-short-hop image reached 73.5 MHz at full size, because its detector
-multipliers are spread over the device when every multiplier is in use. The
-extra clock needs D = 13. D = 12 would also leave room, but the NCO forms
-(D + 1) I and (D - 1) I as two shifted copies, and 13 and 11 have no such
-form.
+The path error has a clock of its own in both images. The reference and the
+raw box value are registered after the decision, both zeroed for a symbol
+that does not update, and the path error is one carry chain behind those
+registers, followed only by the route to the detector multipliers. With the
+decision, the carry chain and that route in one clock, the short-hop image
+reached 73.5 MHz at full size, because its detector multipliers are spread
+over the device when every multiplier is in use, and the long-hop image
+kept 0.05 ns on one of four seeds. The short-hop clock needs D = 13. D = 12
+would also leave room, but the NCO forms (D + 1) I and (D - 1) I as two
+shifted copies, and 13 and 11 have no such form. The long-hop clock keeps
+D = 6, because the fast stage reads the path steps a clock later, behind
+the clock that the fast detector products take.
 
 The error into the fast detector is formed without waiting for the decision.
 Inside the outer levels only the bits below the decision step differ from the
@@ -280,8 +290,7 @@ minus the outer level on the side of the sign of the corrected sum, or on
 the side of the known point, whose magnitude is the outer level of order 2.
 It is one carry chain behind the registered corrected sum, in the clock that
 the fast error has to itself. The decision and the LMS error are formed in
-the next clock from the registered box values, and so is the long-hop path
-error.
+the next clock from the registered box values.
 
 The LMS branch leaves the loop at the error. The LMS error is registered at
 the end of clock 5 (short-hop) or 6 (long-hop), quantized in the next clock,
@@ -298,7 +307,9 @@ followed by saturation. The NCO step of an updating symbol is
 ``z_l + (D - 1) I - N`` wraps, which is two carry-save levels and one carry
 chain, because ``(D + 1) I`` and ``(D - 1) I`` each enter as two shifted
 copies of ``I``. Path 11 takes the same sum over the three paths through four
-carry-save levels, so the table address sits behind a single carry chain.
+carry-save levels, so the table address sits behind a single carry chain in
+the long-hop image and comes straight from the NCO registers in the
+short-hop image.
 
 The rotator and path filter multipliers use both the input and the output
 registers of their MULT18X18D, so the rotator operands and the path filter
@@ -306,8 +317,9 @@ regressors and taps are loaded straight into the multiplier blocks. The
 correction multipliers take the rotated outputs and the angles from fabric
 registers and use only their output register, because nextpnr times a
 registered input of a block whose other input is unregistered as if it ran
-through the multiplier. The fast detector multipliers have no output
-register, so the measurements are formed in the clock of the products. Each path filter
+through the multiplier. The short-hop fast detector multipliers have no
+output register, so the measurements are formed in the clock of the
+products. The long-hop ones use it. Each path filter
 multiplier keeps a copy of its tap, which is loaded from the same next value
 as the tap accumulator. In the long-hop image the real part of each shared
 rotator product is held in one register and read from there by the next
@@ -509,8 +521,7 @@ Total                                                           112     80
 
 The fast stage adds 24 multipliers in both images. Eight of them scale the
 detector operands by 97/128 in place of adders in the fabric. They are not
-shared in the long-hop image, because a shared multiplier would add a clock
-to each product stage and the fast loop has no clock to spare. The device
+shared in the long-hop image, which has multipliers to spare. The device
 total rises from 132 to 156 of 156 (short-hop), which leaves no multiplier
 free, and from 88 to 112 (long-hop). Four taps per path in the
 short-hop image would need 16 more multipliers for the path filters, which

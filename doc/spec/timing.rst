@@ -33,10 +33,10 @@ parameter package (``TRACK_DELAY``, ``FAST_DELAY``, ``LMS_DELAY``).
 Variant     Loop      Delay (symbols)       Shortest time of that many        RTL loop latency
                                             symbols (pacing)
 ==========  ========  ====================  ================================  ==================
-Long-hop    path      D = 6                 16 clocks                         13 clocks
-Long-hop    fast      dc = 3                8 clocks                          5 clocks
+Long-hop    path      D = 6                 16 clocks                         14 clocks
+Long-hop    fast      dc = 3                8 clocks                          6 clocks
 Long-hop    LMS       D_LMS = 8             20 clocks                         17 clocks
-Short-hop   path      D = 13                17 clocks                         14 clocks
+Short-hop   path      D = 13                17 clocks                         15 clocks
 Short-hop   fast      dc = 4                5 clocks                          5 clocks
 Short-hop   LMS       D_LMS = 13            17 clocks                         15 clocks
 ==========  ========  ====================  ================================  ==================
@@ -62,19 +62,24 @@ symbol n enters the path filters to the cycle in which its signs are
 written, and must leave a clock before symbol n + D_LMS enters. Both limits
 of the specification (10 symbols long-hop, 16 symbols short-hop) are met.
 
-The path loop is 13 clocks long because the fast stage adds the correction
-products ahead of the slicer, the estimate ``z`` of the delay-compensated
-update needs its own stage ahead of the NCO, and the slicer now feeds both
-detectors from one clock later. The short-hop loop takes one clock more,
-because its path error has a clock of its own after the decision, and D
-rose from 11 to 13 to cover it. D was 5 and 9 symbols with the 11-clock loop
-before the fast stage, and 4 and 8 in the first design. The LMS error is
-taken after the fast stage and one clock later than before, which raised
-D_LMS from 7 and 12. The fast stage needs 5 clocks for its loop of
-correction products, corrected sums, error, detector products and update,
-and dc is the smallest number of symbols that always spans them (3 long-hop,
-4 short-hop). A 4-clock loop at dc = 2 and 3 did not close at the clock
-margin that the design aims at.
+The path loop was 13 clocks long in both images when the fast stage came in,
+because the fast stage adds the correction products ahead of the slicer, the
+estimate ``z`` of the delay-compensated update needs its own stage ahead of
+the NCO, and the slicer feeds both detectors from one clock later. The path
+error then took a clock of its own after the decision in both images, for
+timing. In the short-hop image D rose from 11 to 13 to cover it, and the
+sine tables take their address from the NCO registers a clock later, which
+makes 15 clocks. The long-hop image keeps D = 6 at 14 clocks, because its
+fast stage reads the path steps a clock later, which the spare clocks of
+its fast loop allow. D was 5 and 9 symbols with the 11-clock loop before
+the fast stage, and 4 and 8 in the first design. The LMS error is taken
+after the fast stage and one clock later than before, which raised D_LMS
+from 7 and 12. The fast stage needs 5 clocks for its loop of correction
+products, corrected sums, error, detector products and update, and dc is the
+smallest number of symbols that always spans them (3 long-hop, 4 short-hop).
+The long-hop fast detectors also register their products, which takes the
+long-hop fast loop to 6 of its 8 clocks. A 4-clock loop at dc = 2 and 3 did
+not close at the clock margin that the design aims at.
 
 With these rules every output value depends only on the input sample
 sequence and the register settings, never on the cycle at which a sample

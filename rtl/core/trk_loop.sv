@@ -919,6 +919,13 @@ module trk_loop #(
         return negate ? ~(29'(x) << shift) : 29'(x) << shift;
     endfunction
 
+    // Carry-save step of three operands modulo 2^29, with a carry into the
+    // free low bit of the carry vector
+    function automatic logic [57:0] csa(input logic [28:0] a, input logic [28:0] b, input logic [28:0] c,
+                                        input bit carry_in);
+        return {a ^ b ^ c, (a[27:0] & b[27:0]) | (a[27:0] & c[27:0]) | (b[27:0] & c[27:0]), carry_in};
+    endfunction
+
     // Delay-compensated NCO. For an updating symbol the independent paths
     // take N + I + (z + D I - N - I) / 2 as (N + z + (D + 1) I) / 2, whose bit
     // 23 flips where z + (D - 1) I - N wraps. Path 11 sums the three the same
@@ -946,7 +953,7 @@ module trk_loop #(
     assign advance = advance_ahead;
 
     always_comb begin
-        logic [28:0] a, b, c, d, e, f, g, s1, c1, s2, c2, s3, c3, s4, c4;
+        logic [28:0] a, b, c, d, e, f, g, s1, c1, s2, c2, s3, c3, s4, c4, s5, c5;
         /* verilator lint_off UNUSEDSIGNAL */
         logic [28:0] sum;
         /* verilator lint_on UNUSEDSIGNAL */
@@ -965,10 +972,8 @@ module trk_loop #(
             b = 29'(z_loop[path]);
             c = term(rate, AHEAD.high, 1'b0);
             d = term(rate, AHEAD.low, AHEAD.negate);
-            s1 = a ^ b ^ c;
-            c1 = {((a[27:0] & b[27:0]) | (a[27:0] & c[27:0]) | (b[27:0] & c[27:0])), AHEAD.negate};
-            s2 = s1 ^ c1 ^ d;
-            c2 = {((s1[27:0] & c1[27:0]) | (s1[27:0] & d[27:0]) | (c1[27:0] & d[27:0])), 1'b0};
+            {s1, c1} = csa(a, b, c, AHEAD.negate);
+            {s2, c2} = csa(s1, c1, d, 1'b0);
             x = s2 + c2;
 
             // Difference whose wrap flips bit 23, and the proportional step
@@ -976,10 +981,8 @@ module trk_loop #(
             a = 29'(z_loop[path]);
             c = term(rate, BEHIND.high, 1'b0);
             d = term(rate, BEHIND.low, BEHIND.negate);
-            s1 = a ^ b ^ c;
-            c1 = {((a[27:0] & b[27:0]) | (a[27:0] & c[27:0]) | (b[27:0] & c[27:0])), 1'b1};
-            s2 = s1 ^ c1 ^ d;
-            c2 = {((s1[27:0] & c1[27:0]) | (s1[27:0] & d[27:0]) | (c1[27:0] & d[27:0])), BEHIND.negate};
+            {s1, c1} = csa(a, b, c, 1'b1);
+            {s2, c2} = csa(s1, c1, d, BEHIND.negate);
             behind = s2 + c2;
 
             flip[path] = behind[24] ^ behind[23];
@@ -1005,15 +1008,12 @@ module trk_loop #(
             3'b010, 3'b001, 3'b111: f = 29'd0;
             default: f = '1;
         endcase
-        s1 = a ^ b ^ c;
-        c1 = {((a[27:0] & b[27:0]) | (a[27:0] & c[27:0]) | (b[27:0] & c[27:0])), AHEAD.negate};
-        s2 = d ^ e ^ g;
-        c2 = {((d[27:0] & e[27:0]) | (d[27:0] & g[27:0]) | (e[27:0] & g[27:0])), 1'b0};
-        s3 = s1 ^ c1 ^ s2;
-        c3 = {((s1[27:0] & c1[27:0]) | (s1[27:0] & s2[27:0]) | (c1[27:0] & s2[27:0])), 1'b0};
-        s4 = s3 ^ c3 ^ c2;
-        c4 = {((s3[27:0] & c3[27:0]) | (s3[27:0] & c2[27:0]) | (c3[27:0] & c2[27:0])), 1'b0};
-        sum = (s4 ^ c4 ^ f) + {((s4[27:0] & c4[27:0]) | (s4[27:0] & f[27:0]) | (c4[27:0] & f[27:0])), 1'b0};
+        {s1, c1} = csa(a, b, c, AHEAD.negate);
+        {s2, c2} = csa(d, e, g, 1'b0);
+        {s3, c3} = csa(s1, c1, s2, 1'b0);
+        {s4, c4} = csa(s3, c3, c2, 1'b0);
+        {s5, c5} = csa(s4, c4, f, 1'b0);
+        sum = s5 + c5;
         held = theta_acc[3] + (advance ? 24'(integ_combined) : 24'd0);
         theta_next[3] = update_nco ? sum[24:1] ^ {^flip, 23'd0} : held;
     end
