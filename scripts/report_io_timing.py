@@ -21,7 +21,7 @@ REQUIRED = [
     "rgmii_setup", "rgmii_hold",
     "mdio_setup", "mdio_hold", "mdio_output_delay", "mdc_period_min", "mdc_pulse_min",
     "host_output_valid", "host_output_hold", "host_input_setup", "host_input_hold", "host_sck_duty",
-    "host_cs_lead", "sdram_tac", "sdram_toh", "sdram_thz", "sdram_tis", "sdram_tih"]
+    "host_cs_lead", "sdram_tac", "sdram_toh", "sdram_thz", "sdram_tlz", "sdram_tis", "sdram_tih"]
 
 
 class Missing(Exception):
@@ -563,7 +563,7 @@ def check_sdram(budget, routed, report, base, assumed, plls, capture, latency, d
     budget.row("enable on after the memory releases DQ", add(design["read_to_enable_edges"] * period,
                enable_first, buffer_enable, minus(memory_off), -skew))
     budget.row("enable off before the memory drives DQ", add(design["write_to_read_edges"] * period, clock_pad,
-               minus(add(enable, buffer_enable)), -skew))
+               minus(add(enable, buffer_enable)), assumed["sdram_tlz"] - skew))
     arrive_late = add(clock_pad, 2 * assumed["trace_max"] + (latency - 1) * period + assumed["sdram_tac"], buffer_in)
     arrive_early = add(clock_pad, 2 * assumed["trace_min"] + latency * period + assumed["sdram_toh"], buffer_in)
     budget.row("read data setup at the input register", add(capture * period - assumed["clock_skew"],

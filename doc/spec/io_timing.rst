@@ -246,7 +246,7 @@ First write beat setup    enable at the pad up to      tIS 1.5 ns               
 Enable on after a read    first enable 12 edges after  tHZ 5.4 ns after CK         7.408 ns
                           the READ, at least 3.78 ns   edge 10
                           to the pad
-Enable off before a read  enable off 5 edges before    tLZ taken as 0              34.837 ns
+Enable off before a read  enable off 5 edges before    tLZ 0 ns (a bound)          34.837 ns
                           the memory may drive
 Read data setup           capture 4 clocks after the   tAC 5.4 ns,                 0.556 ns
                           command, input buffer        two traces up to 1.2 ns
