@@ -434,8 +434,8 @@ Port               Width  Dir   Meaning
 ``in_mid``         2x32   in    mid sample of chains 0 and 1
 ``in_index``       12     in    symbol index in the frame
 ``in_frame``       1      in    frame timing valid
-``mon_valid``      1      out   in-loop outputs of one symbol, 12 (long-hop)
-                                or 13 (short-hop) clocks after the rotator
+``mon_valid``      1      out   in-loop outputs of one symbol, 13 clocks
+                                in both images after the rotator
                                 load
 ``mon_index``      12     out   symbol index
 ``mon_frame``      1      out   frame timing valid

@@ -20,6 +20,12 @@ struct Channel {
     cd ahead[2];
     bool primed = false;
     double noise = 60.0;
+
+    // Impulses draw from a generator of their own, so the symbols and noise
+    // stay the same whether they are on or off
+    std::mt19937_64 impulse_rng{1};
+    int impulse_period = 0;
+    double impulse_low = 0.0, impulse_high = 0.0;
 };
 
 Channel channel;
@@ -47,6 +53,19 @@ cd received(int chain, const cd s[2]) {
     return x + cd(channel.noise * channel.normal(channel.rng), channel.noise * channel.normal(channel.rng));
 }
 
+// Add an impulse of random magnitude and phase to one on-time sample in
+// impulse_period of each chain
+void add_impulses(cd on[2]) {
+    if (channel.impulse_period <= 0) return;
+    std::uniform_real_distribution<double> magnitude(channel.impulse_low, channel.impulse_high);
+    std::uniform_real_distribution<double> angle(-M_PI, M_PI);
+    for (int j = 0; j < 2; j++) {
+        if (channel.impulse_rng() % uint64_t(channel.impulse_period) != 0) continue;
+        const double m = magnitude(channel.impulse_rng);
+        on[j] += std::polar(m, angle(channel.impulse_rng));
+    }
+}
+
 int32_t pack(cd x) {
     auto q = [](double v) { return int32_t(std::lround(std::fmax(-32768.0, std::fmin(32767.0, v)))) & 0xFFFF; };
     return int32_t((uint32_t(q(x.imag())) << 16) | uint32_t(q(x.real())));
@@ -59,7 +78,15 @@ extern "C" {
 void stim_seed(long long seed, double noise) {
     channel = Channel{};
     channel.rng.seed(uint64_t(seed));
+    channel.impulse_rng.seed(~uint64_t(seed));
     channel.noise = noise;
+}
+
+// Period 0 turns the impulses off
+void stim_impulses(int period, double low, double high) {
+    channel.impulse_period = period;
+    channel.impulse_low = low;
+    channel.impulse_high = high;
 }
 
 // Next symbol of both chains; mid is halfway to the following symbol
@@ -78,6 +105,7 @@ void stim_next(int order, int* on0, int* mid0, int* on1, int* mid1, int* index) 
         on[j] = received(j, s);
         mid[j] = 0.5 * (on[j] + received(j, s_next));
     }
+    add_impulses(on);
     for (int p = 0; p < 4; p++) channel.phase[p] += channel.drift[p] + 0.004 * channel.normal(channel.rng);
     *on0 = pack(on[0]);
     *mid0 = pack(mid[0]);

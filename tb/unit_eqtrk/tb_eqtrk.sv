@@ -26,6 +26,7 @@ module tb_eqtrk;
     import "DPI-C" function void stim_seed(input longint seed, input real noise);
     import "DPI-C" function void stim_next(input int order, output int on0, output int mid0,
                                            output int on1, output int mid1, output int index);
+    import "DPI-C" function void stim_impulses(input int period, input real low, input real high);
 
     logic clk = 1'b0;
     logic rst_n = 1'b0;
@@ -266,6 +267,26 @@ module tb_eqtrk;
         end
     end
 
+    // Count updating symbols whose corrected sum lies beyond a limit of the
+    // box, by training mode (index 1 in training)
+    longint box_above [2] = '{0, 0}, box_below [2] = '{0, 0};
+
+    task automatic count_box(input logic [1:0][35:0] y, input bit training);
+        bit above = 1'b0, below = 1'b0;
+        for (int i = 0; i < 2; i++) begin
+            for (int axis = 0; axis < 2; axis++) begin
+                logic signed [17:0] value;
+                value = signed'(y[i][18*axis +: 18]);
+                above |= value > 18'sd65535;
+                below |= value < -18'sd65536;
+            end
+        end
+        if (above)
+            box_above[training]++;
+        if (below)
+            box_below[training]++;
+    endtask
+
     // Pacing: the densest legal pattern or random gaps, never breaking the rule
     logic [7:0] recent = '0;
 
@@ -299,8 +320,10 @@ module tb_eqtrk;
                 angles[path] = 8'(eqtrk_loop_angle(path));
             angle_queue.push_back(angles);
         end
-        if (le.update)
+        if (le.update) begin
             detector_checked++;
+            count_box(le.y, train);
+        end
         le.index = 12'(index);
         le.frame = frame;
         loop_queue.push_back(le);
@@ -459,6 +482,29 @@ module tb_eqtrk;
         send_symbols(1800, 1, 0);
         section("extreme loop gains");
 
+        // Impulses on the chains while the loops update, so that box values
+        // pass both limits, in training and decision directed
+        drain();
+        kp = 4'd4;
+        ki = 5'd12;
+        est_shift = 3'd1;
+        mu = 5'd6;
+        load_taps(32768, 0);
+        train = 1'b1;
+        order = 4'd2;
+        send_symbols(1000, 0, 0);
+
+        // Hit the chains more often in training, where only the known
+        // symbols update, and run a whole frame to take in its header
+        stim_impulses(4, 20000.0, 50000.0);
+        send_symbols(rx_params_pkg::FRAME_LEN, 0, 0);
+        train = 1'b0;
+        order = SHORT_HOP ? 4'd6 : 4'd8;
+        stim_impulses(8, 20000.0, 50000.0);
+        send_symbols(3000, 1, 0);
+        stim_impulses(0, 0.0, 0.0);
+        section("impulses on the chains");
+
         drain();
         if (loop_queue.size() != 0 || ref_queue.size() != 0 || angle_queue.size() != 0) begin
             $display("  %0d loop, %0d refined outputs and %0d angles never appeared", loop_queue.size(),
@@ -474,6 +520,14 @@ module tb_eqtrk;
                  estimate_saturated);
         if (gain_saturated == 0 || estimate_saturated == 0) begin
             $display("  gain saturation never exercised");
+            failed++;
+        end
+        $display("box value above its limit on %0d updating symbols (%0d training, %0d decision directed)",
+                 box_above[1] + box_above[0], box_above[1], box_above[0]);
+        $display("box value below its limit on %0d updating symbols (%0d training, %0d decision directed)",
+                 box_below[1] + box_below[0], box_below[1], box_below[0]);
+        if (box_above[0] == 0 || box_above[1] == 0 || box_below[0] == 0 || box_below[1] == 0) begin
+            $display("  box saturation never exercised in one of the modes");
             failed++;
         end
         if (phase_margin == 1000 || sign_margin == 1000 || angle_margin == 1000 || step_margin == 1000) begin

@@ -877,3 +877,50 @@ context the static placer spreads this unit's 48 to 64 multipliers over the
 whole device, so one seed per image does not rank the designs. The full-size
 runs decide, and they are in the release record. The 100 MHz aim for the
 unit alone is not reached in either image.
+
+## Spare loop clocks taken at 013cea3
+
+Three clocks that the loop delays leave free were put on the worst paths of
+the runs above, with every value unchanged (unit bench 55,972 checks per
+image, 0 failed, and the model untouched):
+
+- The long-hop path error takes a clock of its own after the decision, as
+  the short-hop one already did. D stays 6, because the long-hop fast
+  detectors now register their products in the block and the fast stage
+  reads the path steps a clock later. The long-hop fast loop takes 6 of the
+  8 clocks that dc = 3 symbols span, and the path loop 14 of 16.
+- The short-hop sine tables take their address from the NCO registers a
+  clock after the NCO, and the path loop takes 15 of the 17 clocks of
+  D = 13.
+- The eight 3:2 carry-save steps of the NCO are one function (same logic).
+
+The unit bench reports the phase ready 2 clocks before its use in both
+images, the long-hop fast-stage angles 2 clocks ahead and the long-hop path
+steps in the clock of their read, as the specification derives them.
+`make ooc UNIT=eq_tracker FREQ=100`, each seed in its own flow folder, four
+runs side by side:
+
+| Image | Seed | 878a6d6 (MHz) | 013cea3 (MHz) | Worst path at 013cea3 |
+|---|---:|---:|---:|---|
+| long-hop | 1 | 76.20 | 87.37 | NCO path-11 sum into the table address (3.23 ns logic, 8.21 ns routing) |
+| long-hop | 2 | | 91.26 | the same (3.39 / 7.56 ns) |
+| short-hop | 1 | 87.47 | 87.69 | path filter tap into its multiplier copy (2.61 / 8.80 ns) |
+| short-hop | 2 | | 90.73 | fast-stage angle into a correction multiplier (4.35 / 6.67 ns) |
+
+```
+long-hop seed 1
+Info:   clk-to-q  0.46  0.46 Source loop.theta_acc_TRELLIS_FF_Q_30.Q
+Info:      setup  0.19  11.45 Source loop.g_table[3].sincos.rom.0.0.ADB9
+Info: 3.23 ns logic, 8.21 ns routing
+ERROR: Max frequency for clock 'clk': 87.37 MHz (FAIL at 100.00 MHz)
+```
+
+The fast detector products and the path error no longer limit the long-hop
+unit, and the NCO into the table is its worst path now. The long-hop path
+loop has no clock left for a table stage like the short-hop one. The
+short-hop table address left the worst paths, and its runs now end in the
+path filters and the correction products, paths that this change did not
+touch. The unit takes 21,539 (long-hop) and 19,454 (short-hop) COMB cells,
+against 21,747 and 19,810 before. The 100 MHz aim is not reached; the best
+runs are 91.26 and 90.73 MHz.
+
