@@ -324,3 +324,40 @@ stage to see the unit bench catch them (73,872 and 77,352 failing checks).
      - The phase-noise study and the BER record hold the D = 11, 12 and 13
        runs, and the release record the full-size timing.
      - ``make ber``, the release runs
+
+Spare loop clocks
+-----------------
+
+The long-hop path error was given a clock of its own with D = 6 kept, the
+long-hop fast detectors register their products, and the short-hop sine
+tables take their address a clock after the NCO. No separate review of the
+change was held. The rows below were found while the unit bench was
+extended after it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - L1
+     - The long-hop monitor outputs now leave 13 clocks after the rotator
+       load, and the port table still gave 12.
+     - minor
+     - The port table gives 13 clocks in both images. The monitor and
+       capture consumers follow ``mon_valid`` and do not count clocks.
+     - The unit bench's measured monitor delay, and the top-level cases
+       that compare capture records with the model
+   * - L2
+     - No updating symbol in the unit bench had a box value past its limit,
+       so a fast error that left such a value unsaturated passed every
+       check.
+     - major
+     - A section of impulses on the chains drives both limits in training
+       and decision-directed mode, and the bench fails if a limit is never
+       reached.
+     - Unit bench ``tb/unit_eqtrk``, with two planted faults
+       (``runs/eqtrk-box-saturation.md``)
