@@ -184,6 +184,12 @@ buffers drop everything before their frame start and ``aligned`` is asserted.
 The first pair sent to the equalizer is frame index 0 of that frame, and the
 index counts up to 4095 and wraps.
 
+The core registers the symbols and hits of both chains once before
+``align_pace``, because the timing recovery of each chain and the alignment
+buffers sit apart on the device. Its ``restart`` and ``realign`` are delayed
+by the same clock, so the unit sees every event in the order in which the
+chains give it.
+
 While aligned, every hit gives the frame index of the header end of its chain
 (``hit_index``). Once both chains have reported a hit, the latest indices are
 compared, and ``disagree`` is pulsed when they differ. The unit does not

@@ -156,10 +156,20 @@ module rx_core #(
         end
     end
 
+    // The alignment unit reads the timing-recovery outputs through a register
+    // stage (below), so its restart and realign are delayed by the same clock
+    // and it sees every event in the same order as the chains give them.
+    logic align_restart_early;
+
     (* keep *)
     always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) align_restart <= 1'b0;
-        else align_restart <= timing_restart_next;
+        if (!rst_n) begin
+            align_restart_early <= 1'b0;
+            align_restart       <= 1'b0;
+        end else begin
+            align_restart_early <= timing_restart_next;
+            align_restart       <= align_restart_early;
+        end
     end
 
     (* keep *)
@@ -228,11 +238,40 @@ module rx_core #(
     logic [15:0]      disagree_count;
     logic [15:0]      unpaired_count;
 
+    // Register stage between the timing recovery of each chain and the
+    // alignment buffers, which sit apart on the device
+    logic [1:0]       pair_valid;
+    logic [1:0][31:0] pair_on;
+    logic [1:0][31:0] pair_mid;
+    logic [1:0][15:0] pair_count;
+    logic [1:0]       pair_hit_valid;
+    logic [1:0][15:0] pair_hit_count;
+    logic             pair_realign;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            pair_valid     <= '0;
+            pair_hit_valid <= '0;
+            pair_realign   <= 1'b0;
+        end else begin
+            pair_valid     <= tr_valid;
+            pair_hit_valid <= hit_valid;
+            pair_realign   <= realign;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        pair_on        <= tr_on;
+        pair_mid       <= tr_mid;
+        pair_count     <= tr_count;
+        pair_hit_count <= hit_count;
+    end
+
     align_pace #(.SHORT_HOP(SHORT_HOP)) align (
         .clk, .rst_n,
-        .sym_valid(tr_valid), .sym_on(tr_on), .sym_mid(tr_mid), .sym_count(tr_count),
-        .hit_valid, .hit_count,
-        .restart({2{align_restart}}), .realign,
+        .sym_valid(pair_valid), .sym_on(pair_on), .sym_mid(pair_mid), .sym_count(pair_count),
+        .hit_valid(pair_hit_valid), .hit_count(pair_hit_count),
+        .restart({2{align_restart}}), .realign(pair_realign),
         .eq_valid, .eq_on, .eq_mid, .eq_index, .eq_frame_valid,
         .aligned, .disagree, .unpaired, .hit_index,
         .overflow_count(align_overflow), .disagree_count, .unpaired_count
