@@ -138,35 +138,34 @@ Because it sees only the worst path of each pair, a pair that carries
 several crossings is held to the smallest of their bounds, and the ADC
 clocks are taken at 100 MHz in both images.
 
-The table gives the listed pairs with the longest routed delay of the eight
-release runs at 878a6d6 (both images, seeds 1 to 4, the ``crossings.md``
-report of each run, and for short-hop seed 4, which missed the core clock,
-the same report run on its routed files).
+The table gives the listed pairs with the longest routed delay of the seven
+routed release runs at 44ed9ad (the ``crossings.md`` report of both images
+on seeds 1 to 4, without short-hop seed 2, which was stopped unrouted).
 
 =============  =============  ===============================================  ========  ==========  =========
 From           To             Carries                                          Bound ns  Longest ns  Margin ns
 =============  =============  ===============================================  ========  ==========  =========
-``bus_clk``    ``eth_clk``    register request                                 7.5       7.45        0.05
 ``bus_clk``    ``core_clk``   register request, I/Q coefficients               7.5       7.44        0.06
-``bus_clk``    ``sdram_clk``  register request, read-back pointer              7.5       5.18        2.32
+``bus_clk``    ``eth_clk``    register request                                 7.5       7.32        0.18
+``bus_clk``    ``sdram_clk``  register request, read-back pointer              7.5       5.19        2.31
 ``ref_clk``    ``eth_clk``    domain reset                                     8.0       5.53        2.47
 ``core_clk``   ``eth_clk``    link byte write pointer, core reset              8.0       4.97        3.03
 ``core_clk``   ``sdram_clk``  records, overflow count                          7.5       4.46        3.04
-``core_clk``   ``adc0_clk``   FIFO read pointer                                10.0      6.56        3.44
+``core_clk``   ``adc0_clk``   FIFO read pointer                                10.0      6.37        3.63
 ``ref_clk``    ``adc0_clk``   domain reset                                     10.0      6.32        3.68
-``sdram_clk``  ``bus_clk``    read-back words, register answer, ``capturing``  7.5       3.77        3.73
+``sdram_clk``  ``bus_clk``    read-back words, register answer, ``capturing``  7.5       3.78        3.72
 ``sdram_clk``  ``core_clk``   record FIFO read pointer, ``armed``              7.5       3.34        4.16
-``eth_clk``    ``core_clk``   link byte read pointer, eth reset                8.0       3.59        4.41
+``eth_clk``    ``core_clk``   link byte read pointer, eth reset                8.0       3.56        4.44
 ``ref_clk``    ``sdram_clk``  domain reset                                     7.5       2.52        4.98
 ``adc0_clk``   ``bus_clk``    clock activity bit                               10.0      4.94        5.06
-``core_clk``   ``adc1_clk``   FIFO read pointer                                10.0      3.87        6.13
-``adc0_clk``   ``core_clk``   FIFO words, overflow bit                         10.0      3.42        6.58
+``core_clk``   ``adc1_clk``   FIFO read pointer                                10.0      4.00        6.00
+``adc0_clk``   ``core_clk``   FIFO words, overflow bit                         10.0      3.44        6.56
 ``adc1_clk``   ``core_clk``   FIFO words, overflow bit                         10.0      3.12        6.88
-``ref_clk``    ``adc1_clk``   domain reset                                     10.0      3.08        6.92
+``ref_clk``    ``adc1_clk``   domain reset                                     10.0      3.09        6.91
 ``core_clk``   ``bus_clk``    status, interrupt, register answer               13.3      6.10        7.20
-``adc1_clk``   ``bus_clk``    clock activity bit                               10.0      1.71        8.29
+``adc1_clk``   ``bus_clk``    clock activity bit                               10.0      1.73        8.27
 ``ref_clk``    ``core_clk``   domain reset                                     13.3      2.45        10.85
-``eth_clk``    ``bus_clk``    register answer, reset status                    20.0      6.63        13.37
+``eth_clk``    ``bus_clk``    register answer, reset status                    20.0      6.81        13.19
 ``bus_clk``    ``ref_clk``    soft resets, monitor holds, clear                20.0      5.04        14.96
 ``ref_clk``    ``bus_clk``    flags, PLL lock                                  20.0      3.55        16.45
 ``ref_clk``    ``qspi_sck``   power-on reset                                   20.0      3.32        16.68

@@ -495,5 +495,5 @@ The four host-side scenarios were added after that run. With them,
 ``make coverage`` on commit b0f833a with the bench changes that add them passed 423 checks
 long-hop and 411 short-hop, with ``top_order_long`` as the listed miss, and
 each of the four scenarios passed every check in both images
-(``runs/release-checks.md``). At the release commit 878a6d6 ``make coverage``
-passed both benches again with the same listed miss.
+(``runs/release-checks.md``). At the release commit 44ed9ad ``make coverage``
+passed both benches again (457 and 445 checks) with the same listed miss.

@@ -58,38 +58,40 @@ cells that nextpnr would otherwise add (`runs/carry-trim.md`).
 
 ## Status
 
-Release 1.0 is commit 878a6d6. The full-size runs and the release checks in
+Release 1.0 is commit 44ed9ad. The full-size runs and the release checks in
 the table below were taken from a clean clone of that commit with the command
-named in each row. The model figures come from the model of e6b5b62, which
-878a6d6 does not change, built in a working tree. Later commits change
-documents only. The short-hop path error
-took a clock of its own in this release, which raised the short-hop path loop
-delay from 11 to 13 symbols (`runs/release-878a6d6.md`).
+named in each row (`runs/release-44ed9ad.md`). The model figures come from the
+model of e6b5b62, which later commits do not change, built in a working tree.
+Later commits change documents only.
+Since the release of 878a6d6 the long-hop path error has a clock of its own
+at an unchanged D = 6, the short-hop sine tables take their address from the
+NCO registers, and the chain alignment reads both chains through a register
+stage.
 
 | Sign-off item | State | Figure and run |
 |---|---|---|
 | Top-level testbench, both images, real pins | met except the listed miss `top_order_long` (item 1) | `make test`, 24 stages passed in 9.2 minutes (CI run of a clean clone) |
-| RTL bit-exact to the model | met on every case without a mid-stream restart, and in the unit bench of the tracker (55,972 checks per image) | capture records and link bytes compared in `clean_link` and others |
+| RTL bit-exact to the model | met on every case without a mid-stream restart, and in the unit bench of the equalizer and tracker (72,157 checks per image, saturated box values included) | capture records and link bytes compared in `clean_link` and others |
 | Implementation loss, no phase noise | met: 0.33 dB long-hop, 0.04 dB short-hop at 1e-6 | `make ber`, `runs/ber.md` |
 | Implementation loss, four 300 Hz oscillators | **not met**: no 1e-6 point exists in floating point (item 1). On the short-hop floor of 2.4 to 3.4e-5 the bit-exact receiver makes 0.99 to 1.22 times the floating-point errors at seven points from 44 to 50 dB (5,000 to 10,000 errors per point). Long-hop error ratio 1.003 to 1.017 on its floor of 8e-2 | `runs/ber.md`, `runs/phase-study.md` |
-| Loop delays | path loop D = 6 long-hop (limit 10) in 13 clocks, D = 13 short-hop (limit 16) in 14 clocks; fast stage dc = 3 / 4 symbols, 5 clocks | `doc/spec/timing.rst` |
-| LUTs against the 46,500 of the requirements | met: 44,361 long-hop, 45,624 short-hop after packing | `make release`, `util.md` of seed 1 |
+| Loop delays | path loop D = 6 long-hop (limit 10) in 14 of 16 clocks, D = 13 short-hop (limit 16) in 15 of 17 clocks; fast stage dc = 3 / 4 symbols in 6 of 8 and 5 of 5 clocks | `doc/spec/timing.rst` |
+| LUTs against the 46,500 of the requirements | met: 44,295 long-hop, 45,602 short-hop after packing | `make release`, `util.md` of seed 1 |
 | Multipliers and block RAMs | 112 / 156 multipliers of the device's 156 (the fast stage takes the plan's reserve), 61 block RAMs | `make release` |
-| Timing at full size, four seeds, no allow-fail option | met: the committed seed 1 and at least one other close every clock in both images with no hold violation. Core clock long-hop 81.59 / 75.27 / 80.78 / 82.55 MHz on seeds 1 to 4, short-hop 81.28 / 78.06 / 79.21 / **72.79** MHz (seed 4 misses on a fast-stage route across the device) | `make release`, `runs/release-878a6d6.md` |
-| Clock crossings | 26 crossings listed, synchronized and inside their routed bounds in every run | `make release` (`crossings.md`) |
-| Shell in fixed regions, same placement in both images | met: the shell cells sit on the placement file's BELs in all eight runs and on the same BELs in both images | `make release` (`check-shell-placement`) |
-| External interface timing budgets | met in all eight runs; the smallest margins are the short-hop ADC falling-edge hold and setup (0.105 and 0.167 ns), which rest on assumed figures (item 6) | `make release`, `doc/spec/io_timing.rst` |
-| Timing of each unit alone | equalizer and tracker 87.47 MHz short-hop, 76.20 MHz long-hop out of context on seed 1 (aim 100 MHz, item 3) | `make ooc`, `runs/ooc-eq-tracker.md` |
+| Timing at full size, four seeds, no allow-fail option | met: the committed seed 1 and at least one other close every clock in both images with no hold violation. Core clock long-hop 80.71 / 81.99 / 82.69 / 84.65 MHz on seeds 1 to 4, short-hop 79.19 / stopped / 79.38 / 81.65 MHz (seed 2 was stopped unrouted after 2 hours 45 minutes, item 3) | `make release`, `runs/release-44ed9ad.md` |
+| Clock crossings | 26 crossings listed, synchronized and inside their routed bounds in the seven routed runs; the closest is the register request from `bus_clk` to `core_clk`, 7.44 ns against 7.5 ns | `make release` (`crossings.md`) |
+| Shell in fixed regions, same placement in both images | met: the shell cells sit on the placement file's BELs in the seven routed runs and on the same BELs in both images | `check-shell-placement` of `make release`, run again by hand without the stopped seed |
+| External interface timing budgets | met in the seven routed runs; the smallest margins are the short-hop ADC falling-edge hold and setup (0.105 and 0.167 ns), which rest on assumed figures (item 6) | `make release`, `doc/spec/io_timing.rst` |
+| Timing of each unit alone | **not met**: equalizer and tracker 87.37 / 91.26 MHz long-hop and 87.69 / 90.73 MHz short-hop out of context on seeds 1 / 2 at 013cea3, against about 100 MHz (item 3) | `make ooc UNIT=eq_tracker`, `runs/ooc-eq-tracker.md` |
 | Line coverage of the RTL | met: 96.2 % merged, 95.8 % per image | `make coverage` |
 | Netlist smoke test | met in both images: `clean_link` on each image netlist gives the same 24 frames as the RTL | `make netlist-smoke` |
-| Four-state run (Icarus) | met in both images: no X or Z on any output in 270 us, past the SDRAM initialization and three refreshes (43 and 61 minutes) | `make four-state` |
-| Carry trim proved equal to the untrimmed netlist | met in both images (192,780 and 207,817 points, 0 unproven); planted faults fail it | `make release` (`prove-trim`), `runs/trim-proof.md` |
+| Four-state run (Icarus) | met in both images: no X or Z on any output in 270 us, past the SDRAM initialization and three refreshes (41 and 60 minutes) | `make four-state` |
+| Carry trim proved equal to the untrimmed netlist | met in both images (194,246 and 208,683 points, 0 unproven); planted faults fail it | `make release` (`prove-trim`), `runs/trim-proof.md` |
 | Full-length rates | met: 100 radio frames per image, customer rate 472.3 Mb/s long-hop and 760.2 Mb/s short-hop on RGMII, link payload 476.37 / 762.11 Mb/s; 64 MB capture at 2.2000 Gb/s in 0.244 s with 32,537 refreshes and read-back at start, middle and end; 10 Hz oscillators | `make rates` |
 | Pin and bank plan, LPF and flow check, planted bugs | met | `make test` (`check-constraints`, `mutants`), `doc/pin_plan.rst` |
 
 ### Per-unit figures
 
-Synthesis figures at commit 878a6d6 (`util.md` of the release runs), with a carry
+Synthesis figures at commit 44ed9ad (`util.md` of the release runs), with a carry
 cell counted as two LUTs and a distributed RAM as four, beside the estimates
 of the requirements (for both units where there are two). The packed totals
 above are lower than the sum, because the carry trim removes cells after
@@ -98,15 +100,15 @@ synthesis.
 | Unit | LUTs long / short | Estimate | EBR | Multipliers long / short | Budget |
 |---|---:|---:|---:|---:|---:|
 | ADC capture, I/Q correction, crossing FIFO | 952 / 952 | 3,000 | 4 | 8 / 8 | 8 / 8 |
-| Timing recovery and matched filter | 7,751 / 10,941 | 5,000 / 7,000 | 0 | 16 / 28 | 16 / 28 |
-| 2x2 adaptive equalizer | 7,117 / 5,406 | 12,000 / 10,000 | 0 | 32 / 48 | 32 / 48 |
-| Phase tracker, fast stage, rotators and refinement | 12,971 / 12,592 | 6,000 / 9,000 | 28 | 48 / 64 | 48 / 64 |
-| Slicer, soft metrics, frame sync, deframer, CRC | 4,894 / 4,902 | 5,000 | 6 | 0 / 0 | 4 / 4 |
-| Link monitors | 1,994 / 1,994 | 4,000 | 2 | 8 / 8 | 8 / 8 |
+| Timing recovery and matched filter | 7,750 / 10,940 | 5,000 / 7,000 | 0 | 16 / 28 | 16 / 28 |
+| 2x2 adaptive equalizer | 7,115 / 5,407 | 12,000 / 10,000 | 0 | 32 / 48 | 32 / 48 |
+| Phase tracker, fast stage, rotators and refinement | 12,893 / 12,604 | 6,000 / 9,000 | 28 | 48 / 64 | 48 / 64 |
+| Slicer, soft metrics, frame sync, deframer, CRC | 4,915 / 4,881 | 5,000 | 6 | 0 / 0 | 4 / 4 |
+| Link monitors | 1,998 / 1,998 | 4,000 | 2 | 8 / 8 | 8 / 8 |
 | Capture engine and SDRAM controller | 1,835 / 1,835 | 3,500 | 6 | 0 | 0 |
 | Gigabit MAC with payload FIFOs | 1,609 / 1,609 | 2,500 | 11 | 0 | 0 |
 | Host port, register bus, supervision | 1,327 / 1,327 | 2,500 | 0 | 0 | 0 |
-| Core and shell glue | 2,607 / 2,606 | | 4 | 0 | |
+| Core and shell glue | 2,597 / 2,589 | | 4 | 0 | |
 
 ## Known issues
 
@@ -131,29 +133,31 @@ of `make test` stands for it.
    small fixed-point cost from the spread of error bursts.
 2. **Area and multipliers.** The fast stage and the compensated loop cost
    about 5,000 LUTs per image, against about 600 in the study's estimate.
-   The short-hop image packs to 45,624 LUTs, 876 under the limit, and uses
+   The short-hop image packs to 45,602 LUTs, 898 under the limit, and uses
    all 156 multipliers, so it has little room left for later changes. Timing
-   recovery is also above its estimate (7,751 / 10,941 against 5,000 / 7,000
-   for both chains). The unit bench never drives a saturated box value on a
-   symbol that updates the loops, so the saturated branches of the fast
-   error are checked by the arithmetic only.
-3. **Timing margin.** The core clock closes on three of four seeds in the
-   short-hop image and on all four in the long-hop image, but with little to
-   spare on some (long-hop seed 2 at 75.27 MHz, 0.05 ns, on the slicer and
-   path error, which keep one clock in the long-hop image). Short-hop seed 4
-   misses at 72.79 MHz on a route of 7.1 ns from a fast-stage measurement
-   register across the device to the fast-stage state update. The worst
-   paths of the passing runs are routes between units that the static
-   placer puts far apart, because the tracker's multipliers are spread over
-   every multiplier row. The equalizer and tracker alone reach 87.47 MHz
-   (short-hop) and 76.20 MHz (long-hop) out of context against the 100 MHz
-   aim. The short-hop path error needed a clock of its own, which raised D
-   from 11 to 13 symbols (within the limit of 16). The floating-point floor
-   went from 2.3 to 2.5e-5 to 2.4 to 3.4e-5 with 5,000 errors per point,
-   close to the spread between neighbouring points (`runs/ber.md`). D = 12
-   would also leave room, but the NCO's two-term multiples rule it out. The
-   same change in the long-hop image would need D = 7, because its fast
-   stage reads the path steps in the clock in which they are formed.
+   recovery is also above its estimate (7,750 / 10,940 against 5,000 / 7,000
+   for both chains).
+3. **Timing margin.** At 44ed9ad the core clock closes on all four seeds
+   of the long-hop image (80.71 to 84.65 MHz) and on seeds 1, 3 and 4 of the short-hop image
+   (79.19 to 81.65 MHz). Short-hop seed 2 placed with the lowest estimate of
+   the eight runs, and its router had not converged when it was stopped
+   after 2 hours 45 minutes (82 arcs still overused). The
+   short-hop worst paths run into and out of the fast stage's multipliers
+   with 6.7 to 8.3 ns of routing, because the image uses all 156 and the placer
+   has no choice of multiplier. The long-hop worst paths are now in the
+   alignment buffers' read logic. At ba5d620 long-hop seed 2 missed at
+   74.70 MHz on a route from a chain's symbol strobe into the alignment
+   buffers across the device, which the register stage of 44ed9ad removed
+   (`runs/release-44ed9ad.md`). The equalizer and tracker alone reach 87.37
+   to 91.26 MHz out of context against the 100 MHz aim, limited by the NCO
+   into the sine-table address (long-hop) and by the path filter and
+   correction products (short-hop), and the long-hop path loop has no clock
+   left for a table stage. The short-hop path error needed a clock of its
+   own, which raised D from 11 to 13 symbols (within the limit of 16). The
+   floating-point floor went from 2.3 to 2.5e-5 to 2.4 to 3.4e-5 with 5,000
+   errors per point, close to the spread between neighbouring points
+   (`runs/ber.md`). D = 12 would also leave room, but the NCO's two-term
+   multiples rule it out.
 4. **Sensitivity without phase noise.** The fast stage follows the noise of
    every symbol with its gain of 2^-1, so without phase noise the long-hop
    receiver needs 40.30 dB for 1e-6 against 39.28 dB before the redesign, and
@@ -174,10 +178,13 @@ of `make test` stands for it.
 7. **Reacquisition is not bit-exact.** After a restart in mid-stream the core
    and the model diverge, because the timing restart happens at a clock, not
    at a sample. Fault cases therefore compare frames, lock and counters only.
-8. **Release checks.** The four-state run takes 43 (long-hop) and 61
+8. **Release checks.** The four-state run takes 41 (long-hop) and 60
    (short-hop) minutes on a shared machine and does not exercise capture,
-   read-back, MDIO or clock faults. The 64 MB capture run takes 38 minutes
-   against an aim of 30. The full-length runs use 10 Hz oscillators,
+   read-back, MDIO or clock faults. The 64 MB capture run took 49 minutes
+   on the loaded machine of the release run, against an aim of 30. Some
+   short-hop seeds spend hours in the router's last iterations, and the
+   shell placement check of `make release` stops at a seed with no routed
+   image without checking the rest. The full-length runs use 10 Hz oscillators,
    because the top orders deliver no frame at 300 Hz. The rate bench
    repeats about 50 lines of pin declarations of the top-level bench.
 9. **Shell placement.** The placement file comes from a shell-only image with
@@ -200,18 +207,18 @@ of `make test` stands for it.
     because four would exceed its 48-multiplier budget. The SDRAM data output
     enables stay in the fabric rather than in the I/O cells, and rise a clock
     ahead of the first write beat instead. Their routes are not fixed, and
-    the slowest took 4.26 to 5.59 ns over the release runs. The QSPI write
-    data setup fell from 1.875 to 1.345 ns between the release runs of
-    be96989 and 878a6d6, because its input route through up to three LUTs
-    is not fixed either. Right after a core reset
+    the slowest took 4.51 to 5.29 ns over the routed release runs of
+    44ed9ad. The QSPI write data setup was 1.875, 1.345 and 1.396 ns in the
+    release runs of be96989, 878a6d6 and 44ed9ad, because its input route
+    through up to three LUTs is not fixed either. Right after a core reset
     `IRQ_FLAGS` reads bit 2 set with one restart counted, which the
     interface description does not state. The MDIO read path was checked only
     against a released line. The crossing report sees only the worst path of
     each clock pair, so each pair is held to the smallest bound of the
     crossings it carries. The register requests from `bus_clk` to `eth_clk`
-    and `core_clk` came within 0.05 and 0.06 ns of their 7.5 ns bounds in
-    one release run each, against about 1.1 ns at be96989, because their
-    routes cross the die from the host region. The equalizer's staggered tap load relies on the
+    and `core_clk` came within 0.18 and 0.06 ns of their 7.5 ns bounds in
+    one release run each at 44ed9ad, against about 1.1 ns at be96989,
+    because their routes cross the die from the host region. The equalizer's staggered tap load relies on the
     first symbol arriving at least two clocks after a restart, and the unit
     bench starts symbols three clocks after it.
 
