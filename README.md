@@ -70,7 +70,7 @@ stage.
 
 | Sign-off item | State | Figure and run |
 |---|---|---|
-| Top-level testbench, both images, real pins | met except the listed miss `top_order_long` (item 1) | `make test`, 24 stages passed in 9.2 minutes (CI run of a clean clone) |
+| Top-level testbench, both images, real pins | met except the listed miss `top_order_long` (item 1) | `make test`, 24 stages passed in 9.7 minutes (CI run of a clean clone of 30defd0) |
 | RTL bit-exact to the model | met on every case without a mid-stream restart, and in the unit bench of the equalizer and tracker (72,157 checks per image, saturated box values included) | capture records and link bytes compared in `clean_link` and others |
 | Implementation loss, no phase noise | met: 0.33 dB long-hop, 0.04 dB short-hop at 1e-6 | `make ber`, `runs/ber.md` |
 | Implementation loss, four 300 Hz oscillators | **not met**: no 1e-6 point exists in floating point (item 1). On the short-hop floor of 2.4 to 3.4e-5 the bit-exact receiver makes 0.99 to 1.22 times the floating-point errors at seven points from 44 to 50 dB (5,000 to 10,000 errors per point). Long-hop error ratio 1.003 to 1.017 on its floor of 8e-2 | `runs/ber.md`, `runs/phase-study.md` |
