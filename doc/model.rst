@@ -80,8 +80,9 @@ Function                Arguments after the handle          Meaning
 ``trm_sent_byte``       ``n, offset``                       byte of sent frame ``n``, in sending order
 ======================  ==================================  ==============================================
 
-The ADC back-off puts the complex RMS of the received signal 12 dB below a
-full-scale sine on one axis.
+The ADC back-off puts the complex RMS of the received signal at each ADC
+12 dB below 2047 LSB, which gives 514 LSB complex RMS (363 LSB per axis). For
+comparison, a full-scale sine on one axis has 1,448 LSB RMS.
 
 Receiver
 --------

@@ -42,7 +42,7 @@ Bits     STATUS
 6:4      sequencer state: 0 FREEZE, 1 TIMING, 2 ALIGN, 3 TRAIN, 4 LOCK, 5 TRACK
 8:7      ``chain_fault`` of chain 1 and 0
 9        equalizer and tracker held
-10       equalizer in training mode
+10       sequencer in TRAIN (CONTROL bit 4 is not shown)
 13:12    histogram clear in progress, stream 1 and 0
 19:16    current order of the last good header of stream 0
 23:20    next order of that header
@@ -118,11 +118,12 @@ to 16 bits before the equalizer, because the matched filter leaves the ADC
 scale and a tap reaches at most 8. The tap
 ``c_k = round(2^14 R_k / (sqrt(2) x 2^3 x 505))`` then scales the sum of the
 two paths of a stream to the constellation grid, where ``R_k`` is the RMS of
-the points of order k. The level of 505 RMS is the timing-recovery output
-measured in the model on the orthogonal channel (504 to 508 on both chains of
-both images). A tap 3 % too large moves the outer 1024-QAM points by about one
-decision distance, and the decision-directed LMS then needs several frames to
-recover.
+the points of order k. The level of 505 LSB complex RMS is the
+timing-recovery output measured in the model on the orthogonal channel (504
+to 508 on both chains of both images), with about 514 LSB complex RMS (363
+per axis) at each ADC. The default taps fit that ADC level only. A tap 3 %
+too large moves the outer 1024-QAM points by about one decision distance, and
+the decision-directed LMS then needs several frames to recover.
 
 =====  =====  =====  =====  =====  =====  =====  =====  =====  =====
 k      2      3      4      5      6      7      8      9      10
@@ -152,10 +153,16 @@ Address  Counts
 0x119    time-outs of the acquisition sequence
 0x11A    chain disagreements
 0x11B    losses of frame lock
-0x11C    low-confidence symbols of stream 0
-0x11D    low-confidence symbols of stream 1
+0x11C    low-confidence symbols of stream 0, taken from every symbol of the
+         stream, the known symbols included
+0x11D    low-confidence symbols of stream 1, likewise
 0x11E    whole frames measured by the monitor of stream 1
 =======  ===================================================================
+
+Every symbol is demapped at the order in CONTROL. Above QPSK the QPSK
+symbols of the sync word, training sequence, header data and pilots lie on
+decision boundaries, so the low-confidence counters grow in every frame at
+any SNR.
 
 Monitor and alignment views
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~

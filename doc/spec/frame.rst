@@ -70,9 +70,24 @@ Known sequences
 
 ``SYNC``, ``TRAIN``, ``PILOT`` and ``HMASK`` come from a 9-bit PRBS,
 ``x^9 + x^5 + 1``, stepped as ``out = s[8]``, ``s = {s[7:0], s[8] ^ s[4]}``,
-two bits per QPSK symbol (the first is the in-phase bit). The seeds are in the
-parameter generator ``scripts/gen_params.py``, which writes the tables into
-``rtl/core/rx_params_pkg.sv`` and ``model/include/rx_params.h``.
+two bits per QPSK symbol (the first is the in-phase bit). Each sequence of a
+stream is one run of the PRBS with ``s`` loaded with the start state below,
+so the first nine bits of a run are its start state, MSB first.
+
+======================  ====  ==============  ==============
+Sequence                Bits  Stream 0 start  Stream 1 start
+======================  ====  ==============  ==============
+``SYNC`` and ``TRAIN``  96    0x0AF           0x015
+``PILOT``               252   0x1A3           0x05D
+``HMASK``               32    0x0F1           0x13C
+======================  ====  ==============  ==============
+
+The first 32 bits of the 96-bit run give ``SYNC`` and the next 64 give
+``TRAIN``. The 252 bits of ``PILOT`` give the 126 pilots in frame order. The
+first bit of ``HMASK`` is bit 31, so the masks are 0x78FBA0D6 (stream 0) and
+0x9E3EE835 (stream 1). The parameter generator ``scripts/gen_params.py``
+writes the tables into ``rtl/core/rx_params_pkg.sv`` and
+``model/include/rx_params.h``.
 
 Link byte stream and encapsulation
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

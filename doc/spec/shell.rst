@@ -254,18 +254,26 @@ therefore completes even if CS# rises at once. While the bus domain is in
 reset, every request is acknowledged with the error status, so no request
 is left open and none is replayed when the reset ends.
 
-=====================================  =========
-Host timing at 50 MHz SCK              Minimum
-=====================================  =========
-CS# low to the first rising SCK edge   10 ns
-last rising SCK edge to CS# high       10 ns
-CS# high between transactions          20 ns
-=====================================  =========
+==============================================================  =========
+Host timing at 50 MHz SCK                                       Minimum
+==============================================================  =========
+CS# low to the first rising SCK edge                            10 ns
+last rising SCK edge to CS# high                                10 ns
+CS# high between transactions                                   20 ns
+CS# high between a core, MAC or capture write and a quad read   160 ns
+==============================================================  =========
 
-The shortest transaction (a quad write, 20 SCK cycles) lasts longer than a
-register access, so transactions can follow each other at these minimum
-times. The output delay from the falling SCK edge has not been measured, and
-above 25 MHz the host should sample read data late in the cycle.
+A quad read makes its request at its 12th rising SCK edge, and it sees the
+answer to the previous request through a two-flop synchronizer clocked by
+SCK. That answer must therefore arrive before the 10th rising edge, 180 ns
+after the first. A write through a register crossing is answered at most
+360 ns after its last edge (the bus and core figures of the read budget
+above). Hold, CS# high time and setup must cover the remaining 180 ns, which
+gives the 160 ns in the table. A quad read that starts earlier may be
+dropped, and you then repeat it. A single read or a write makes its request
+late enough to follow a write at the minimum times. The output delay from
+the falling SCK edge has not been measured, and above 25 MHz the host should
+sample read data late in the cycle.
 
 Register bus
 ~~~~~~~~~~~~

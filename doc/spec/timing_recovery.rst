@@ -251,20 +251,22 @@ Settings
 
 The loop gains and the threshold come from ``TIMING_LOOP``. Its reset values
 (proportional shift 2, integral shift 14, threshold 96, see the core
-registers) lock the loop for an ADC signal of about 500 LSB RMS per axis.
-The detector gain grows with the square of the signal level, so you raise
-both shifts by two for every 6 dB of extra signal and lower them by two for
-every 6 dB less. The threshold counts in 1/64 of the window energy, so the
-reset value asks for a metric of 1.5 times the energy.
+registers) lock the loop for an ADC signal of about 514 LSB complex RMS (363
+per axis), the level of the reference model's channel. The detector gain
+grows with the square of the signal level, so you raise both shifts by two
+for every 6 dB of extra signal and lower them by two for every 6 dB less. The
+threshold counts in 1/64 of the window energy, so the reset value asks for a
+metric of 1.5 times the energy.
 
 In the model, with a 2x2 channel of equal path gains and two channel draws,
 thresholds of 80 and 96 gave exactly one hit per frame from 3 to 28 dB Es/N0
-and from 250 to 1,000 LSB RMS (``tb/unit_timing/hdr_sweep.cpp``). A threshold
-of 64 let payload peaks through, and 112 missed headers at 1,000 LSB RMS on
-one of the two channels. In the assembled receiver a threshold of 48 fired on
-payload at every order (about 60 false hits per 100 frames at 16-QAM and
-40 dB) and misaligned the chains, while 96 gave no false hit, so 96 is the
-reset value. The gains were chosen by BER runs of the assembled receiver.
+and from 250 to 1,000 LSB RMS per axis (``tb/unit_timing/hdr_sweep.cpp``). A
+threshold of 64 let payload peaks through, and 112 missed headers at 1,000 LSB
+RMS per axis on one of the two channels. In the assembled receiver a
+threshold of 48 fired on payload at every order (about 60 false hits per 100
+frames at 16-QAM and 40 dB) and misaligned the chains, while 96 gave no false
+hit, so 96 is the reset value. The gains were chosen by BER runs of the
+assembled receiver.
 
 Model
 ~~~~~
