@@ -254,7 +254,8 @@ Port                  Width  Dir   Meaning
 ``hold_loops``        1      out   freeze of the equalizer taps and the tracker
 ``timing_restart``    1      out   one-cycle strobe to both ``tr_chain`` and the alignment
 ``realign``           1      out   one-cycle strobe to the alignment
-``train``             1      out   level, equalizer training mode
+``train``             1      out   level, sequencer in TRAIN. The core ORs CONTROL bit 4
+                                   into the equalizer's training mode
 ``tracker_restart``   1      out   one-cycle strobe, restart of the equalizer and tracker,
                                    which reloads the initial taps
 ``drop_lock``         1      out   level, frame syncs held in HUNT
