@@ -187,7 +187,8 @@ Address                    Contents
 0x132                      header pairs that the alignment could not pair (31:16) and chain
                            disagreements (15:0) counted by the alignment, 16 bit each
 0x133, 0x134               timing frequency offset of chain 0 and 1, 22 bit, sign-extended
-0x135                      correlation metric of the last header hit of chain 1 and 0
+0x135                      correlation metric of the last header hit of chain 1 and 0, held
+                           until the next hit, 0 after a core reset
 0x136                      frame counter of stream 0
 0x137                      symbol bits of stream 1 (25:16) and 0 (9:0) held by a snapshot
 0x138, 0x139               soft metrics of stream 0 held by a snapshot, bits 31:0 and 49:32

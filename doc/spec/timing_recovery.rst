@@ -325,7 +325,8 @@ Port                  Width   Dir   Meaning
 ``hit_valid``         1       out   one-cycle header hit
 ``hit_count``         16      out   ``sym_count`` of the symbol that ends the known part
                                     (frame index 47), valid with ``hit_valid``
-``hit_metric``        16      out   metric M of the hit
+``hit_metric``        16      out   metric M of the last hit, held until the next one, 0 after
+                                    reset
 ``freq_offset``       22      out   loop integrator, timing frequency offset in 2^-24
                                     T/2 samples per symbol
 ====================  ======  ====  ==========================================================

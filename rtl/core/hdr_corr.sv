@@ -383,6 +383,11 @@ module hdr_corr
 
     assign above = tag_d[16] && ((PRODUCT_BITS + 1)'({metric, 6'b0}) >= (PRODUCT_BITS + 1)'(threshold_energy));
 
+    logic hit_next;
+
+    assign hit_next = valid_d && have_last && last_above && last_metric > before_metric
+                      && last_metric >= metric;
+
     always_ff @(posedge clk or negedge rst_n)
         if (!rst_n) begin
             hit_valid <= 1'b0;
@@ -393,18 +398,21 @@ module hdr_corr
             have_last <= 1'b0;
             last_above <= 1'b0;
         end else begin
-            hit_valid <= valid_d && have_last && last_above && last_metric > before_metric
-                         && last_metric >= metric;
+            hit_valid <= hit_next;
             if (valid_d) begin
                 have_last <= 1'b1;
                 last_above <= above;
             end
         end
 
+    // Hold the metric of the last hit for the register view
+    always_ff @(posedge clk or negedge rst_n)
+        if (!rst_n) hit_metric <= '0;
+        else if (hit_next && !clear) hit_metric <= 16'(last_metric);
+
     always_ff @(posedge clk)
         if (valid_d) begin
             hit_count <= last_count;
-            hit_metric <= 16'(last_metric);
             before_metric <= last_metric;
             last_metric <= metric;
             last_count <= tag_d[15:0];

@@ -419,13 +419,16 @@ module rx_core #(
     // the next-state decode starts from local flip-flops. A trigger then acts
     // a clock later, and one more pair can reach the equalizer before it is
     // held.
+    // The fault copy resets to the reset value of the shell's fault
+    // synchronizer, so that a core reset never shows the sequencer a clock
+    // without a fault.
     logic [1:0] fault_seen;
     logic       disagree_seen;
     logic       locked_seen;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            fault_seen    <= '0;
+            fault_seen    <= 2'b11;
             disagree_seen <= 1'b0;
             locked_seen   <= 1'b0;
         end else begin
