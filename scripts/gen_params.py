@@ -26,14 +26,30 @@ KNOWN_SEEDS = (0x0AF, 0x015)
 PILOT_SEEDS = (0x1A3, 0x05D)
 HMASK_SEEDS = (0x0F1, 0x13C)
 
+# Interpolator kernel, a cubic in v = mu - 1/2 over the window samples x[-1]
+# to x[2] (see kernel_weights). Chosen by --search-kernel and fixed here,
+# because the interpolator implements these fractions as shifts.
+KERNEL = {"a": 1 / 32, "b": 1 / 4, "d": 5 / 32, "f": 1 / 8}
+
 # Matched filter, taps 0 to 16 of a symmetric filter. Chosen by --search-mf
 # and fixed here: every coefficient has at most two non-adjacent-form digits,
-# so each product costs at most one adder.
+# so each product costs at most one adder. The taps include the prefilter of
+# the interpolator kernel.
 ROLL_OFF = 0.12
 MF_TAPS = 33
 MF_COEF_BITS = 10
-MF_HALF = (1, 0, -4, 3, 5, -6, -6, 10, 8, -18, -7, 28, 6, -48, -10, 160, 264)
-MF_ISI_LIMIT_DB = -45.0
+MF_HALF = (-4, 20, -40, 40, -15, -4, -4, 10, 10, -17, -20, 32, 40, -80, -66, 224, 256)
+# Limits of the combined error of transmit filter, matched filter and kernel,
+# over every mu and at mu = 0
+COMBINED_LIMIT_DB = -48.0
+COMBINED_LIMIT_MU0_DB = -50.0
+MU_POINTS = 33
+# Output gain at the Nyquist peak and its tolerance, which keeps the level
+# that the equalizer taps and timing gains assume
+MF_GAIN = 0.99
+MF_GAIN_TOLERANCE = 0.005
+# Weight of the output noise against the error in --search-mf
+NOISE_WEIGHT = 5e-5
 # Every product drops this many LSBs before the sum, and a constant makes up
 # for their mean. The extra noise is 0.04 LSB^2 at the output.
 MF_DROP = 6
@@ -143,48 +159,206 @@ def naf_digits(value):
     return count
 
 
-def search_mf(peaks=range(240, 272, 2)):
-    # Round each tap to nearby values of at most two digits, then improve the
-    # self-ISI one tap at a time
-    taps = MF_TAPS // 2 + 1
-    pulse = [rrc((n - (MF_TAPS - 1) / 2) / 2, ROLL_OFF) for n in range(taps)]
-    for peak in peaks:
-        scale = peak / pulse[-1]
-        choices = []
-        for v in pulse:
-            target = v * scale
-            spread = max(6, int(abs(target) * 0.3))
-            values = [w for w in range(int(target) - spread, int(target) + spread + 1) if naf_digits(w) <= 2]
-            choices.append(sorted(values, key=lambda w: abs(w - target))[:6])
-        half = [c[0] for c in choices]
-        best = self_isi_db(half + half[-2::-1])
-        for _ in range(4):
-            for k in range(taps):
-                for w in choices[k]:
-                    trial = half[:k] + [w] + half[k + 1:]
-                    isi = self_isi_db(trial + trial[-2::-1])
-                    if isi < best:
-                        half, best = trial, isi
-        coef = half + half[-2::-1]
-        gain = sum(c * rrc((n - (MF_TAPS - 1) / 2) / 2, ROLL_OFF) for n, c in enumerate(coef)) / 2 ** mf_shift(coef)
-        print("peak %d: self-ISI %.2f dB, %d digits, gain %.4f, %s"
-              % (peak, best, sum(naf_digits(c) for c in half), gain, tuple(half)), flush=True)
+def kernel_weights(mu, kernel=KERNEL):
+    # Weights of x[-1], x[0], x[1], x[2] in y = C0 + v C1 + v^2 C2 + v^3 C3
+    a, b, d, f = kernel["a"], kernel["b"], kernel["d"], kernel["f"]
+    v = mu - 0.5
+    c0 = (a, 0.5 - a, 0.5 - a, a)
+    c1 = (-d, 3 * d - 1, 1 - 3 * d, d)
+    c2 = (b, -b, -b, b)
+    c3 = (-f, 3 * f, -3 * f, f)
+    return [c0[k] + v * (c1[k] + v * (c2[k] + v * c3[k])) for k in range(4)]
 
 
-def self_isi_db(coef, oversample=16, span=40):
-    tx = [rrc(i / oversample, ROLL_OFF) for i in range(-span * oversample, span * oversample + 1)]
-    up = oversample // 2
-    centre = span * oversample + (len(coef) - 1) // 2 * up
-    pulse = []
-    for m in range(-30, 31):
-        acc = 0.0
+# Symbols on each side of the combined pulse
+SPAN = 30
+
+
+def combined_matrices(kernel=KERNEL, points=MU_POINTS, taps=MF_TAPS):
+    # For each mu, the symbol-spaced pulse of an ideal transmit filter, the
+    # matched filter and the kernel, one row per symbol and one column per tap.
+    # Window sample k lies k - mu T/2 samples from the interpolated instant.
+    centre = (taps - 1) // 2
+    matrices = []
+    for point in range(points):
+        mu = point / (points - 1)
+        weights = kernel_weights(mu, kernel)
+        shape = {}
+        rows = []
+        for j in range(-SPAN, SPAN + 1):
+            row = [0.0] * taps
+            for k, w in zip((-1, 0, 1, 2), weights):
+                for n in range(taps):
+                    offset = 2 * j + k + centre - n
+                    if offset not in shape:
+                        shape[offset] = rrc((offset - mu) / 2, ROLL_OFF)
+                    row[n] += w * shape[offset]
+            rows.append(row)
+        matrices.append((mu, rows))
+    return matrices
+
+
+def combined_figures(coef, matrices):
+    # Per mu: the peak, the self-ISI, and the error against the mean peak
+    # times the ideal raised-cosine, which adds the change of gain with mu
+    pulses = [(mu, [sum(c * m for c, m in zip(coef, row)) for row in rows]) for mu, rows in matrices]
+    mean = sum(p[SPAN] for _, p in pulses) / len(pulses)
+    figures = []
+    for mu, p in pulses:
+        isi = sum(v * v for j, v in enumerate(p) if j != SPAN)
+        error = isi + (p[SPAN] - mean) ** 2
+        figures.append((mu, p[SPAN], 10 * math.log10(isi / p[SPAN] ** 2), 10 * math.log10(error / mean ** 2)))
+    return mean, figures
+
+
+def noise_loss_db(coef, kernel=KERNEL, points=MU_POINTS):
+    # White input noise at the interpolator output, averaged over mu, against
+    # an ideal matched filter of the same peak gain
+    total = 0.0
+    for point in range(points):
+        weights = kernel_weights(point / (points - 1), kernel)
+        response = [0.0] * (len(coef) + 3)
         for n, c in enumerate(coef):
-            index = centre + m * oversample - n * up
-            if 0 <= index < len(tx):
-                acc += c * tx[index]
-        pulse.append(acc)
-    main = pulse[30]
-    return 10 * math.log10(sum(v * v for i, v in enumerate(pulse) if i != 30) / main ** 2)
+            for k, w in enumerate(weights):
+                response[n + k] += c * w
+        total += sum(v * v for v in response) / points
+    ideal = sum(rrc(n / 2, ROLL_OFF) ** 2 for n in range(-400, 401))
+    mean, _ = combined_figures(coef, combined_matrices(kernel, 3, len(coef)))
+    return 10 * math.log10(total * ideal / mean ** 2)
+
+
+def fold(rows, taps):
+    # Columns of the taps 0 to 16 of a symmetric filter
+    half = (taps + 1) // 2
+    return [[row[h] + (row[taps - 1 - h] if taps - 1 - h != h else 0.0) for h in range(half)] for row in rows]
+
+
+def solve(matrix, vector):
+    # Gaussian elimination with partial pivoting
+    size = len(vector)
+    work = [list(matrix[r]) + [vector[r]] for r in range(size)]
+    for col in range(size):
+        pivot = max(range(col, size), key=lambda r: abs(work[r][col]))
+        work[col], work[pivot] = work[pivot], work[col]
+        for r in range(col + 1, size):
+            factor = work[r][col] / work[col][col]
+            for c in range(col, size + 1):
+                work[r][c] -= factor * work[col][c]
+    result = [0.0] * size
+    for r in range(size - 1, -1, -1):
+        result[r] = (work[r][size] - sum(work[r][c] * result[c] for c in range(r + 1, size))) / work[r][r]
+    return result
+
+
+def continuous_mf(kernel, peak, points=MU_POINTS, taps=MF_TAPS, rounds=12):
+    # Least-squares taps for a target peak, reweighted towards the worst mu,
+    # with the output noise of white input as a penalty
+    matrices = combined_matrices(kernel, points, taps)
+    half = (taps + 1) // 2
+    grams, targets = [], []
+    for _, rows in matrices:
+        folded = fold(rows, taps)
+        grams.append([[sum(r[a] * r[b] for r in folded) for b in range(half)] for a in range(half)])
+        targets.append([peak * folded[SPAN][a] for a in range(half)])
+    lags = [0.0] * taps
+    for point in range(points):
+        weights = kernel_weights(point / (points - 1), kernel)
+        for lag in range(4):
+            lags[lag] += sum(weights[k] * weights[k + lag] for k in range(4 - lag)) / points
+    noise = [[0.0] * taps for _ in range(taps)]
+    for n in range(taps):
+        for m in range(taps):
+            noise[n][m] = lags[abs(n - m)]
+    fold_noise = [[0.0] * half for _ in range(half)]
+    for n in range(taps):
+        for m in range(taps):
+            fold_noise[min(n, taps - 1 - n)][min(m, taps - 1 - m)] += noise[n][m]
+
+    emphasis = [1.0] * points
+    for _ in range(rounds):
+        matrix = [[NOISE_WEIGHT * fold_noise[a][b] + sum(emphasis[p] * grams[p][a][b] for p in range(points)) / points
+                   for b in range(half)] for a in range(half)]
+        vector = [sum(emphasis[p] * targets[p][a] for p in range(points)) / points for a in range(half)]
+        half_taps = solve(matrix, vector)
+        coef = half_taps + half_taps[-2::-1]
+        errors = []
+        for mu, rows in matrices:
+            pulse = [sum(c * m for c, m in zip(coef, row)) for row in rows]
+            errors.append(sum(v * v for j, v in enumerate(pulse) if j != SPAN) + (pulse[SPAN] - peak) ** 2)
+        mean = sum(errors) / points
+        emphasis = [e * (x / mean) ** 0.7 for e, x in zip(emphasis, errors)]
+        scale = sum(emphasis) / points
+        emphasis = [e / scale for e in emphasis]
+    return half_taps, max(10 * math.log10(x / peak ** 2) for x in errors)
+
+
+def search_kernel(points=11):
+    # Score every kernel whose fractions need at most one adder beyond single
+    # shifts by the worst error of least-squares filter taps
+    def fractions(low, high):
+        return [k / 256 for k in range(int(low * 256), int(high * 256) + 1) if k and naf_digits(k) <= 2]
+
+    ranked = []
+    for a in fractions(0.0, 0.07):
+        for b in fractions(0.18, 0.32):
+            for d in fractions(0.08, 0.26):
+                for f in fractions(0.06, 0.22):
+                    extra = sum(naf_digits(round(x * 256)) - 1 for x in (a, b, d, f))
+                    if extra > 1:
+                        continue
+                    kernel = {"a": a, "b": b, "d": d, "f": f}
+                    _, worst = continuous_mf(kernel, MF_GAIN * 512, points, rounds=8)
+                    ranked.append((worst, extra, a, b, d, f))
+    ranked.sort()
+    print("kernels by worst error with least-squares taps (%d mu points)" % points)
+    for worst, extra, a, b, d, f in ranked[:12]:
+        print("  %.2f dB, %d extra adders: a %d/256, b %d/256, d %d/256, f %d/256"
+              % (worst, extra, a * 256, b * 256, d * 256, f * 256), flush=True)
+
+
+def search_mf(scales=(-0.004, -0.002, 0.0, 0.002, 0.004)):
+    # Round the least-squares taps to nearby values of at most two digits,
+    # then improve the worst error one tap at a time
+    taps = MF_TAPS
+    half = (taps + 1) // 2
+    matrices = combined_matrices()
+    folded = [(mu, fold(rows, taps)) for mu, rows in matrices]
+    limit = 1 << (MF_COEF_BITS - 1)
+    for scale in scales:
+        peak = MF_GAIN * (1 + scale) * 512
+        start, worst = continuous_mf(KERNEL, peak)
+        print("peak %.1f: least-squares taps, worst error %.2f dB" % (peak, worst), flush=True)
+        choices = []
+        for v in start:
+            spread = max(6, int(abs(v) * 0.15))
+            values = [w for w in range(int(v) - spread, int(v) + spread + 1) if naf_digits(w) <= 2 and abs(w) < limit]
+            choices.append(sorted(values, key=lambda w: abs(w - v))[:6])
+        current = [c[0] for c in choices]
+        pulses = [[sum(c * m for c, m in zip(current, row)) for row in rows] for _, rows in folded]
+
+        def score(pulses):
+            mean = sum(p[SPAN] for p in pulses) / len(pulses)
+            worst = max(sum(v * v for v in p) - p[SPAN] ** 2 + (p[SPAN] - mean) ** 2 for p in pulses)
+            penalty = 0.0 if abs(mean / (MF_GAIN * 512) - 1) <= MF_GAIN_TOLERANCE else 1.0
+            return 10 * math.log10(worst / mean ** 2) + 100 * penalty
+
+        best = score(pulses)
+        for _ in range(4):
+            for h in range(half):
+                for w in choices[h]:
+                    delta = w - current[h]
+                    if not delta:
+                        continue
+                    trial = [[v + delta * row[h] for v, row in zip(p, rows)] for p, (_, rows) in zip(pulses, folded)]
+                    value = score(trial)
+                    if value < best:
+                        current[h], pulses, best = w, trial, value
+        coef = current + current[-2::-1]
+        mean, _ = combined_figures(coef, matrices)
+        odd = sorted({abs(c) >> ((abs(c) & -abs(c)).bit_length() - 1) for c in coef if c})
+        print("  quantized: worst error %.2f dB, gain %.4f, %d digits, odd factors %s, noise loss %.3f dB, %s"
+              % (best, mean / 512, sum(naf_digits(c) for c in current), odd, noise_loss_db(coef),
+                 tuple(current)), flush=True)
 
 
 def mf_bias(coef):
@@ -209,9 +383,10 @@ def mf_peak(coef):
 
 
 def mf_shift(coef):
-    # Pick the shift that puts the Nyquist peak gain between 0.5 and 1.
-    peak = sum(c * rrc((n - (len(coef) - 1) / 2) / 2, ROLL_OFF) for n, c in enumerate(coef))
-    return int(math.ceil(math.log2(peak)))
+    # Pick the shift that puts the Nyquist peak gain, after the kernel and
+    # averaged over mu, between 0.5 and 1
+    mean, _ = combined_figures(coef, combined_matrices(points=3, taps=len(coef)))
+    return int(math.ceil(math.log2(mean)))
 
 
 def crc8(data_bits):
@@ -242,10 +417,21 @@ def build():
         for bit in prbs9(s, 32):
             value = (value << 1) | bit
         hmask.append(value)
+    kernel = {name: int(value * 32) for name, value in KERNEL.items()}
+    if any(kernel[name] != value * 32 for name, value in KERNEL.items()):
+        raise SystemExit("interpolator kernel fractions must be multiples of 1/32")
     coef = mf_coefficients()
-    if self_isi_db(coef) > MF_ISI_LIMIT_DB or max(naf_digits(c) for c in coef) > 2 \
-            or max(abs(c) for c in coef) >= 2 ** (MF_COEF_BITS - 1):
+    if max(naf_digits(c) for c in coef) > 2 or max(abs(c) for c in coef) >= 2 ** (MF_COEF_BITS - 1):
         raise SystemExit("matched filter coefficients break their limits")
+    mean, figures = combined_figures(coef, combined_matrices())
+    gain = mean / 2 ** mf_shift(coef)
+    worst = max(f[3] for f in figures)
+    if worst > COMBINED_LIMIT_DB or figures[0][3] > COMBINED_LIMIT_MU0_DB:
+        raise SystemExit("combined error of matched filter and kernel %.2f dB (%.2f dB at mu = 0) is above "
+                         "its limits of %.1f dB (%.1f dB)"
+                         % (worst, figures[0][3], COMBINED_LIMIT_DB, COMBINED_LIMIT_MU0_DB))
+    if abs(gain / MF_GAIN - 1) > MF_GAIN_TOLERANCE:
+        raise SystemExit("output gain %.4f is outside %.3f +/- %.1f %%" % (gain, MF_GAIN, 100 * MF_GAIN_TOLERANCE))
     return {
         "sync": [k[:SYNC_LEN] for k in known],
         "train": [k[SYNC_LEN:] for k in known],
@@ -256,6 +442,9 @@ def build():
         "mf_shift": mf_shift(coef),
         "mf_bias": mf_bias(coef),
         "mf_peak": mf_peak(coef),
+        "mf_gain": gain,
+        "kernel": kernel,
+        "combined": figures,
     }
 
 
@@ -274,10 +463,20 @@ def report(p):
     pil = [to_complex(q) for q in p["pilot"]]
     print("pilot cross-correlation at lag 0: %.1f of %d" % (correlation(pil[0], pil[1], 0), 2 * PILOTS))
     print("header masks 0x%08X 0x%08X" % tuple(p["hmask"]))
-    print("matched filter %d taps, %d-bit coefficients, %d digits, shift %d, self-ISI %.1f dB"
-          % (MF_TAPS, MF_COEF_BITS, sum(naf_digits(c) for c in MF_HALF), p["mf_shift"], self_isi_db(p["mf"])))
+    print("matched filter %d taps, %d-bit coefficients, %d digits, shift %d, gain %.4f, noise %.3f dB "
+          "above an ideal matched filter"
+          % (MF_TAPS, MF_COEF_BITS, sum(naf_digits(c) for c in MF_HALF), p["mf_shift"], p["mf_gain"],
+             noise_loss_db(p["mf"])))
     print("matched filter products drop %d LSBs, bias %d, peak output %d"
           % (MF_DROP, p["mf_bias"], p["mf_peak"]))
+    print("transmit filter, matched filter and kernel against the raised-cosine (limits %.1f dB, %.1f dB at mu = 0)"
+          % (COMBINED_LIMIT_DB, COMBINED_LIMIT_MU0_DB))
+    print("  mu      gain    self-ISI    error")
+    step = (MU_POINTS - 1) // 16
+    for mu, peak, isi, error in p["combined"][::step]:
+        print("  %.4f  %.4f  %6.2f dB  %6.2f dB" % (mu, peak / 2 ** p["mf_shift"], isi, error))
+    worst = max(p["combined"], key=lambda f: f[3])
+    print("  worst error %.2f dB at mu = %.4f" % (worst[3], worst[0]))
 
 
 def sv_list(values, fmt="%d", per_line=12, indent="        "):
@@ -335,6 +534,10 @@ def write_sv(p):
     out.append("    localparam int MF_DROP = %d;" % MF_DROP)
     out.append("    localparam int MF_BIAS = %d;" % p["mf_bias"])
     out.append("    localparam int MF_PEAK = %d;" % p["mf_peak"])
+    out.append("")
+    out.append("    // interpolator kernel in 1/32")
+    for name in ("a", "b", "d", "f"):
+        out.append("    localparam int TR_KERNEL_%s = %d;" % (name.upper(), p["kernel"][name]))
     out.append("")
     out.append("    // loop delays in symbols")
     out.append("    localparam int TRACK_DELAY_LONG = %d;" % TRACK_DELAY[0])
@@ -450,6 +653,10 @@ def write_h(p):
     out.append("constexpr int MF_PEAK = %d;" % p["mf_peak"])
     out.append("constexpr int MF_COEF[%d] = {\n%s\n};" % (MF_TAPS, sv_list(p["mf"], "%d", 11, "    ")))
     out.append("")
+    out.append("// interpolator kernel in 1/32")
+    for name in ("a", "b", "d", "f"):
+        out.append("constexpr int TR_KERNEL_%s = %d;" % (name.upper(), p["kernel"][name]))
+    out.append("")
     out.append("// loop delays in symbols")
     out.append("constexpr int TRACK_DELAY_LONG = %d;" % TRACK_DELAY[0])
     out.append("constexpr int TRACK_DELAY_SHORT = %d;" % TRACK_DELAY[1])
@@ -474,7 +681,12 @@ def main():
     parser.add_argument("--check", action="store_true", help="fail if the committed outputs differ")
     parser.add_argument("--search", action="store_true", help="search the SYNC and TRAIN seeds")
     parser.add_argument("--search-mf", action="store_true", help="search matched filter coefficients")
+    parser.add_argument("--search-kernel", action="store_true", help="search interpolator kernels")
     args = parser.parse_args()
+
+    if args.search_kernel:
+        search_kernel()
+        return 0
 
     if args.search:
         search_known()

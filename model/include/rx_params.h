@@ -82,13 +82,19 @@ constexpr int MF_TAPS = 33;
 constexpr int MF_COEF_BITS = 10;
 constexpr int MF_SHIFT = 9;
 constexpr int MF_DROP = 6;
-constexpr int MF_BIAS = 1;
-constexpr int MF_PEAK = 3614;
+constexpr int MF_BIAS = -3;
+constexpr int MF_PEAK = 6030;
 constexpr int MF_COEF[33] = {
-    1, 0, -4, 3, 5, -6, -6, 10, 8, -18, -7,
-    28, 6, -48, -10, 160, 264, 160, -10, -48, 6, 28,
-    -7, -18, 8, 10, -6, -6, 5, 3, -4, 0, 1
+    -4, 20, -40, 40, -15, -4, -4, 10, 10, -17, -20,
+    32, 40, -80, -66, 224, 256, 224, -66, -80, 40, 32,
+    -20, -17, 10, 10, -4, -4, -15, 40, -40, 20, -4
 };
+
+// interpolator kernel in 1/32
+constexpr int TR_KERNEL_A = 1;
+constexpr int TR_KERNEL_B = 8;
+constexpr int TR_KERNEL_D = 5;
+constexpr int TR_KERNEL_F = 4;
 
 // loop delays in symbols
 constexpr int TRACK_DELAY_LONG = 6;

@@ -5,6 +5,7 @@
 #include <cstdint>
 
 #include "num.h"
+#include "rx_params.h"
 
 namespace trm {
 
@@ -62,14 +63,20 @@ public:
 
     V frequency() const { return integrator_; }
 
-    // Catmull-Rom cubic in Horner form, x points at sample m - 1.
+    // Cubic kernel in v = mu - 1/2, Horner form in units of 1/8 LSB, x points at sample m - 1
     static V interpolate(const V* x, V mu) {
-        const V c3 = N::sat(-x[0] + 3 * x[1] - 3 * x[2] + x[3], 18);
-        const V c2 = N::sat(2 * x[0] - 5 * x[1] + 4 * x[2] - x[3], 18);
-        const V c1 = x[2] - x[0];
-        const V h2 = N::sat(c2 + N::shr(c3 * mu, TR_MU_BITS), 18);
-        const V h1 = N::sat(c1 + N::shr(h2 * mu, TR_MU_BITS), 18);
-        return N::sat(x[1] + N::shr(h1 * mu, TR_MU_BITS + 1), 16);
+        const V s1 = x[1] + x[2];
+        const V d0 = x[2] - x[1];
+        const V q = x[0] - x[1] - x[2] + x[3];
+        const V t3 = x[3] - 3 * x[2] + 3 * x[1] - x[0];
+        const V c3 = N::shr(TR_KERNEL_F * t3, 2);
+        const V c2 = N::shr(TR_KERNEL_B * q, 2);
+        const V c1 = 8 * d0 + N::shr(TR_KERNEL_D * t3, 2);
+        const V c0 = 4 * s1 + N::shr(TR_KERNEL_A * q, 2);
+        const V v = mu - V(1 << (TR_MU_BITS - 1));
+        const V h2 = c2 + N::shr(c3 * v, TR_MU_BITS);
+        const V h1 = c1 + N::shr(h2 * v, TR_MU_BITS);
+        return N::shr(c0 * V(1 << TR_MU_BITS) + h1 * v, TR_MU_BITS + 3);
     }
 
 private:

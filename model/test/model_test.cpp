@@ -10,6 +10,7 @@
 #include "common.h"
 #include "transmitter.h"
 #include "trm_api.h"
+#include "../rx/tr_loop.h"
 #include "../rx/trk_loop.h"
 
 using namespace trm;
@@ -378,9 +379,16 @@ double link_snr_db(double es_n0_db, int matrix) {
         for (int m = 100; m < symbols - 100; ++m) {
             std::array<cd, 2> v;
             for (int j = 0; j < 2; ++j) {
-                cd acc = 0;
-                for (int t = 0; t < MF_TAPS; ++t) acc += double(MF_COEF[t]) * samples[j][2 * m + (MF_TAPS - 1) / 2 - t + 0];
-                v[j] = acc;
+                // Filter the four samples around the symbol and interpolate at mu = 0
+                double re[4], im[4];
+                for (int k = 0; k < 4; ++k) {
+                    cd acc = 0;
+                    for (int t = 0; t < MF_TAPS; ++t)
+                        acc += double(MF_COEF[t]) * samples[j][2 * m + k - 1 + (MF_TAPS - 1) / 2 - t];
+                    re[k] = acc.real();
+                    im[k] = acc.imag();
+                }
+                v[j] = cd(TimingRecovery<Float>::interpolate(re, 0), TimingRecovery<Float>::interpolate(im, 0));
             }
             x.push_back(v);
             target.push_back(sent[i][m]);
@@ -400,6 +408,62 @@ double link_snr_db(double es_n0_db, int matrix) {
         }
     }
     return 10 * std::log10(power / error);
+}
+
+// Kernel weights of x[-1] to x[2] straight from the fractions of the parameter header
+std::array<double, 4> kernel_weights(double mu) {
+    const double a = TR_KERNEL_A / 32.0, b = TR_KERNEL_B / 32.0, d = TR_KERNEL_D / 32.0, f = TR_KERNEL_F / 32.0;
+    const double v = mu - 0.5;
+    const double c0[4] = {a, 0.5 - a, 0.5 - a, a};
+    const double c1[4] = {-d, 3 * d - 1, 1 - 3 * d, d};
+    const double c2[4] = {b, -b, -b, b};
+    const double c3[4] = {-f, 3 * f, -3 * f, f};
+    std::array<double, 4> w{};
+    for (int k = 0; k < 4; ++k) w[k] = c0[k] + v * (c1[k] + v * (c2[k] + v * c3[k]));
+    return w;
+}
+
+void test_interpolator() {
+    std::printf("interpolator\n");
+
+    // Impulse responses of the floating-point model against the kernel
+    double worst = 0;
+    for (int step = 0; step <= 64; ++step) {
+        const double mu = step / 64.0;
+        const std::array<double, 4> w = kernel_weights(mu);
+        for (int k = 0; k < 4; ++k) {
+            double x[4] = {0, 0, 0, 0};
+            x[k] = 1;
+            const double y = TimingRecovery<Float>::interpolate(x, mu * (1 << TR_MU_BITS));
+            worst = std::max(worst, std::fabs(y - w[k]));
+        }
+    }
+    check(worst < 1e-12, "kernel weights", std::to_string(worst));
+
+    // Constants and ramps pass unchanged
+    double ramp = 0;
+    for (int step = 0; step < 16; ++step) {
+        const double mu = step / 16.0;
+        double flat[4] = {7, 7, 7, 7}, line[4] = {-1, 0, 1, 2};
+        ramp = std::max(ramp, std::fabs(TimingRecovery<Float>::interpolate(flat, mu * (1 << TR_MU_BITS)) - 7));
+        ramp = std::max(ramp, std::fabs(TimingRecovery<Float>::interpolate(line, mu * (1 << TR_MU_BITS)) - mu));
+    }
+    check(ramp < 1e-12, "constant and ramp", std::to_string(ramp));
+
+    // Fixed point within one LSB of the exact kernel for points within MF_PEAK
+    std::mt19937 rng(5);
+    std::uniform_int_distribution<int> sample(-MF_PEAK, MF_PEAK), phase(0, (1 << TR_MU_BITS) - 1);
+    double error = 0;
+    for (int trial = 0; trial < 200000; ++trial) {
+        int64_t xi[4];
+        double xf[4];
+        for (int k = 0; k < 4; ++k) xf[k] = double(xi[k] = trial % 7 == 0 ? (k % 2 ? -MF_PEAK : MF_PEAK) : sample(rng));
+        const int mu = trial % 5 == 0 ? (trial / 5) % 2 * ((1 << TR_MU_BITS) - 1) : phase(rng);
+        error = std::max(error, std::fabs(double(TimingRecovery<Fixed>::interpolate(xi, mu)) -
+                                          TimingRecovery<Float>::interpolate(xf, mu)));
+    }
+    check(error <= 1.0, "fixed point against the exact kernel", std::to_string(error) + " LSB");
+    std::printf("  fixed point within %.3f LSB of the exact kernel\n", error);
 }
 
 void test_link() {
@@ -631,6 +695,7 @@ int main() {
     test_frame();
     test_gfp();
     test_channel();
+    test_interpolator();
     test_link();
     test_api();
     test_fast_stage_form();

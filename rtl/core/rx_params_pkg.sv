@@ -30,8 +30,14 @@ package rx_params_pkg;
     localparam int MF_COEF_BITS = 10;
     localparam int MF_SHIFT = 9;
     localparam int MF_DROP = 6;
-    localparam int MF_BIAS = 1;
-    localparam int MF_PEAK = 3614;
+    localparam int MF_BIAS = -3;
+    localparam int MF_PEAK = 6030;
+
+    // interpolator kernel in 1/32
+    localparam int TR_KERNEL_A = 1;
+    localparam int TR_KERNEL_B = 8;
+    localparam int TR_KERNEL_D = 5;
+    localparam int TR_KERNEL_F = 4;
 
     // loop delays in symbols
     localparam int TRACK_DELAY_LONG = 6;
@@ -82,9 +88,9 @@ package rx_params_pkg;
         128'h00060004000200000006000400000000
     };
     localparam logic [329:0] MF_COEF_TABLE = {
-        74'h001003FC00C05FEBFA0,
-        128'h2808FBBF907006F43F628108283F6F40,
-        128'h06073F9FB80802BFAFE80500FFC00001
+        74'h3FC053D80A3F1FF3FC0,
+        128'h280AFBFEC08028EC3BE38100383BEEC0,
+        128'h28083ECFBC0A02BFCFF3F10A3D8053FC
     };
 
     // known QPSK symbols, bit 1 in-phase, bit 0 quadrature, 1 is positive
