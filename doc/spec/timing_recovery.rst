@@ -24,13 +24,11 @@ in-phase and quadrature alike,
 where x holds the 12-bit input samples in time order. Each product drops its
 6 lowest bits before the sum, which narrows the adders of the filter by up to
 6 bits. A dropped part lowers its term by half an LSB of the shortened sum on
-average, with the sign of its tap, and over the present taps these means add
-up to about one such LSB, which ``MF_BIAS`` (1) puts back. The extra noise is
-0.04 LSB^2 at the output, 68 dB below a signal of 500 LSB RMS. No output
-exceeds ``MF_PEAK`` (3,614) in magnitude. The floating-point model keeps the
+average, with the sign of its tap, and ``MF_BIAS`` (-3) puts the sum of these
+means back. No output exceeds ``MF_PEAK`` (6,030) in magnitude. The floating-point model keeps the
 exact sum. Each
 coefficient is zero, a power of two, or the sum or difference of two powers
-of two, so x times each odd factor of the taps (3, 5, 7, 9 and 33 for the
+of two, so x times each odd factor of the taps (5, 7, 15, 17 and 33 for the
 present taps) costs one adder and the filter uses no multiplier. The products
 feed a transposed chain of registered adders. The long-hop filter has one
 chain per axis and takes the two samples of a word on consecutive clocks. The
@@ -39,11 +37,12 @@ sample and axis, and first adds the two products that a stage takes from the
 two input samples. A ``restart`` clears the chain, which has the effect of a
 delay line cleared to zero.
 
-The taps are a root-raised-cosine of roll-off 0.12 over 33 T/2 samples,
-rounded to values of at most two digits and then improved tap by tap for
-self-ISI (``scripts/gen_params.py --search-mf``). Against an ideal transmit
-filter they leave a self-ISI of -52.2 dB with 10-bit coefficients, and the
-gain at the Nyquist peak is 0.99. The generator refuses a set above -45 dB.
+The taps are a root-raised-cosine of roll-off 0.12 over 33 T/2 samples with
+the prefilter of the interpolation kernel folded in, rounded to values of at
+most two digits and then improved tap by tap for the error of filter and
+kernel together at every interpolation phase (``scripts/gen_params.py
+--search-mf``). The prefilter lifts the upper part of the band, so the window
+samples are larger than the symbols that the kernel forms from them.
 
 Timing recovery
 ~~~~~~~~~~~~~~~
@@ -63,25 +62,32 @@ pause. Every issued symbol advances p by 2.0 plus the loop output.
 
 Both samples of a symbol use the same ``mu``. The on-time sample is
 interpolated between window samples m and m+1, the mid sample between m+1 and
-m+2. The interpolator is a Catmull-Rom cubic in Horner form, computed per
-axis from the four samples ``x[-1], x[0], x[1], x[2]`` around the interval:
+m+2. The interpolator is a cubic of the o-MOMS type in ``v = mu - 1/2``,
+computed per axis in Horner form from the four samples ``x[-1], x[0], x[1],
+x[2]`` around the interval. The kernel does not pass through the samples, and
+its prefilter is folded into the matched-filter taps above, so that filter
+and kernel together match the raised-cosine at every ``mu``:
 
 =====  =====================================================================
 Step   Value
 =====  =====================================================================
-1      ``c3 = sat18(x[2] - x[-1] + 3 (x[0] - x[1]))``
-2      ``c2 = sat18(2 x[-1] - 5 x[0] + 4 x[1] - x[2])``
-3      ``c1 = x[1] - x[-1]``
-4      ``h2 = sat18(c2 + rshr(c3 * mu, 16))``
-5      ``h1 = sat18(c1 + rshr(h2 * mu, 16))``
-6      ``y = sat16(x[0] + rshr(h1 * mu, 17))``
+1      ``s = x[0] + x[1]``, ``d = x[1] - x[0]``,
+       ``q = x[-1] - x[0] - x[1] + x[2]``,
+       ``t = x[2] - 3 x[1] + 3 x[0] - x[-1]``
+2      ``c3 = rshr(TR_KERNEL_F t, 2)``, ``c2 = rshr(TR_KERNEL_B q, 2)``
+3      ``c1 = 8 d + rshr(TR_KERNEL_D t, 2)``, ``c0 = 4 s + rshr(TR_KERNEL_A q, 2)``
+4      ``h2 = c2 + rshr(c3 * v, 16)``
+5      ``h1 = c1 + rshr(h2 * v, 16)``
+6      ``y = rshr(c0 * 2^16 + h1 * v, 19)``
 =====  =====================================================================
 
-Here ``rshr`` is the rounding right shift of the number formats section. The
-four saturations to 18 bits can never act on filter outputs, because with
-``|x| <= MF_PEAK`` the largest ``|h1|`` is ``22 MF_PEAK + 2`` (79,510). The
-RTL therefore leaves them out, and ``tr_interp`` keeps them only for a peak
-above 5,957. The RTL folds the roundings of the interpolator and of the loop
+Here ``rshr`` is the rounding right shift of the number formats section, and
+the kernel constants are 1, 8, 5 and 4 (in 1/32). Against an ideal transmit
+filter, the matched filter and kernel leave an error of -53.6 dB at the worst
+of 33 phases and -53.8 dB at ``mu = 0`` (``scripts/gen_params.py``, which
+refuses a set above -48 dB). With ``|x| <= MF_PEAK`` no sum leaves 18 bits,
+so the datapath has no saturation, and ``tr_interp`` stops elaboration for a
+peak that could overflow. The RTL folds the roundings of the interpolator and of the loop
 filter below into the sums that follow them. The
 Gardner detector compares each symbol k with its predecessor,
 
