@@ -62,7 +62,16 @@ Release 1.0 is commit 44ed9ad. The full-size runs and the release checks in
 the table below were taken from a clean clone of that commit with the command
 named in each row (`runs/release-44ed9ad.md`). The model figures come from the
 model of e6b5b62, which later commits do not change, built in a working tree.
-Later commits change documents only.
+Later commits change the RTL without a new layout, so the full-size figures
+below are those of 44ed9ad, not of the current tree. They replace the
+Catmull-Rom interpolator of timing recovery by an o-MOMS-type cubic with its
+prefilter folded into the matched filter (error of filter and kernel -53.6 dB
+at the worst interpolation phase against -28.6 dB before, from
+`scripts/gen_params.py`), reset the core's chain-fault copy to the
+synchronizer's value, and hold the correlation metric of the last hit. At
+the tip, `make test` passes 24 stages in both images (run in the working
+tree before landing). The layout, the release checks and the loss figures
+at sampling phases other than 0 have not been run on this tree (item 13).
 Since the release of 878a6d6 the long-hop path error has a clock of its own
 at an unchanged D = 6, the short-hop sine tables take their address from the
 NCO registers, and the chain alignment reads both chains through a register
@@ -210,9 +219,7 @@ of `make test` stands for it.
     the slowest took 4.51 to 5.29 ns over the routed release runs of
     44ed9ad. The QSPI write data setup was 1.875, 1.345 and 1.396 ns in the
     release runs of be96989, 878a6d6 and 44ed9ad, because its input route
-    through up to three LUTs is not fixed either. Right after a core reset
-    `IRQ_FLAGS` reads bit 2 set with one restart counted, which the
-    interface description does not state. The MDIO read path was checked only
+    through up to three LUTs is not fixed either. The MDIO read path was checked only
     against a released line. The crossing report sees only the worst path of
     each clock pair, so each pair is held to the smallest bound of the
     crossings it carries. The register requests from `bus_clk` to `eth_clk`
@@ -221,6 +228,21 @@ of `make test` stands for it.
     because their routes cross the die from the host region. The equalizer's staggered tap load relies on the
     first symbol arriving at least two clocks after a restart, and the unit
     bench starts symbols three clocks after it.
+13. **Open since 44ed9ad.** The tree is not laid out, so timing, crossings,
+    shell placement, coverage, four-state and rate figures are those of
+    44ed9ad. `make ber` and the top-level testbench still sample on the
+    symbol instants only, so the new interpolator is checked by the
+    generator's per-phase error and the bit-exact unit bench, not by BER at
+    other phases. Not yet mended: a reset of one domain that clears flops
+    read in another (the link byte FIFO's ready flag, the capture's record
+    prefetch), the capture's armed flag decoded in front of its
+    synchronizer, the eth_clk to bus_clk bound of 20 ns against the 8 ns
+    rule, and the first frame after lock at the reset training time (item
+    5). The planted-bug row of the soft-metric register view is not back in
+    the table, and the listed miss below still exempts its whole case.
+    The header sweep of the timing unit bench scales its loop gains from
+    shifts 2 and 12 at 500 LSB per axis, not from the reset values. The
+    160 ns CS# high time after a crossing write is derived, not simulated.
 
 The listed miss of `make test` at the landing commit is
 `tb-long/top_order_long` (item 1).
