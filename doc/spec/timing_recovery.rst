@@ -25,9 +25,8 @@ where x holds the 12-bit input samples in time order. Each product drops its
 6 lowest bits before the sum, which narrows the adders of the filter by up to
 6 bits. A dropped part lowers its term by half an LSB of the shortened sum on
 average, with the sign of its tap, and ``MF_BIAS`` (-3) puts the sum of these
-means back. No output exceeds ``MF_PEAK`` (6,030) in magnitude. The floating-point model keeps the
-exact sum. Each
-coefficient is zero, a power of two, or the sum or difference of two powers
+means back. No output exceeds ``MF_PEAK`` (6,030) in magnitude. The
+floating-point model keeps the exact sum. Each coefficient is zero, a power of two, or the sum or difference of two powers
 of two, so x times each odd factor of the taps (5, 7, 15, 17 and 33 for the
 present taps) costs one adder and the filter uses no multiplier. The products
 feed a transposed chain of registered adders. The long-hop filter has one
@@ -82,13 +81,14 @@ Step   Value
 =====  =====================================================================
 
 Here ``rshr`` is the rounding right shift of the number formats section, and
-the kernel constants are 1, 8, 5 and 4 (in 1/32). Against an ideal transmit
+``TR_KERNEL_A``, ``TR_KERNEL_B``, ``TR_KERNEL_D`` and ``TR_KERNEL_F`` are 1, 8,
+5 and 4 (in 1/32). Against an ideal transmit
 filter, the matched filter and kernel leave an error of -53.6 dB at the worst
 of 33 phases and -53.8 dB at ``mu = 0`` (``scripts/gen_params.py``, which
 refuses a set above -48 dB). With ``|x| <= MF_PEAK`` no sum leaves 18 bits,
 so the datapath has no saturation, and ``tr_interp`` stops elaboration for a
-peak that could overflow. The RTL folds the roundings of the interpolator and of the loop
-filter below into the sums that follow them. The
+peak that could overflow. The RTL folds the roundings of the interpolator and
+of the loop filter below into the sums that follow them. The
 Gardner detector compares each symbol k with its predecessor,
 
 ``e[k] = (on[k-1].re - on[k].re) * mid[k-1].re + (on[k-1].im - on[k].im) * mid[k-1].im``

@@ -68,9 +68,9 @@ Catmull-Rom interpolator of timing recovery by an o-MOMS-type cubic with its
 prefilter folded into the matched filter (error of filter and kernel -53.6 dB
 at the worst interpolation phase against -28.6 dB before, from
 `scripts/gen_params.py`), reset the core's chain-fault copy to the
-synchronizer's value, and hold the correlation metric of the last hit. At
-the tip, `make test` passes 24 stages in both images (run in the working
-tree before landing). The layout, the release checks and the loss figures
+synchronizer's value, and hold the correlation metric of the last hit.
+`make test` passed 24 stages at 72acd23 (run in the working tree before
+landing), and the commits after it change documents only. The layout, the release checks and the loss figures
 at sampling phases other than 0 have not been run on this tree (item 13).
 Since the release of 878a6d6 the long-hop path error has a clock of its own
 at an unchanged D = 6, the short-hop sine tables take their address from the
@@ -219,8 +219,8 @@ of `make test` stands for it.
     the slowest took 4.51 to 5.29 ns over the routed release runs of
     44ed9ad. The QSPI write data setup was 1.875, 1.345 and 1.396 ns in the
     release runs of be96989, 878a6d6 and 44ed9ad, because its input route
-    through up to three LUTs is not fixed either. The MDIO read path was checked only
-    against a released line. The crossing report sees only the worst path of
+    through up to three LUTs is not fixed either. The MDIO read path was
+    checked only against a released line. The crossing report sees only the worst path of
     each clock pair, so each pair is held to the smallest bound of the
     crossings it carries. The register requests from `bus_clk` to `eth_clk`
     and `core_clk` came within 0.18 and 0.06 ns of their 7.5 ns bounds in
