@@ -313,15 +313,57 @@ def check_same_pins(table, lpfs):
         fail(f"IOBUF differs between the images: {sorted(names)[:6]}")
 
 
+# Bound of each kind of crossing from the periods of its two clocks
+BOUND_RULES = {
+    "synchronizer": lambda source, destination: min(source, destination),
+    "held": lambda source, destination: destination,
+    "reset": lambda source, destination: destination,
+}
+
+
+def check_crossing_bounds(table):
+    print("[constraints] crossing bounds against their rules")
+    period = {clock["name"]: 1000.0 / max(clock["long_mhz"], clock["short_mhz"]) for clock in table["clock"]}
+    if not table.get("crossing"):
+        fail("the table lists no crossing")
+    for crossing in table.get("crossing", []):
+        pair = f"{crossing.get('from')} -> {crossing.get('to')}"
+        unknown = [name for name in (crossing.get("from"), crossing.get("to")) if name not in period]
+        kinds = crossing.get("kinds", [])
+        if unknown:
+            fail(f"crossing {pair} names no clock of the table: {unknown}")
+            continue
+        if not kinds or any(kind not in BOUND_RULES for kind in kinds):
+            fail(f"crossing {pair} has kinds {kinds}, expected some of {sorted(BOUND_RULES)}")
+            continue
+        if "bound_ns" not in crossing:
+            fail(f"crossing {pair} has no bound_ns")
+            continue
+
+        # Hold the bound to the tightest kind, allowing rounding to 0.01 ns
+        rules = {kind: BOUND_RULES[kind](period[crossing["from"]], period[crossing["to"]]) for kind in kinds}
+        kind = min(rules, key=rules.get)
+        if crossing["bound_ns"] > rules[kind] + 0.005:
+            fail(f"crossing {pair} ({crossing.get('what', '')}) is bounded at {crossing['bound_ns']:g} ns, "
+                 f"its {kind} rule gives {rules[kind]:.2f} ns")
+        else:
+            print(f"  ok   {pair:22s} {crossing['bound_ns']:5.2f} ns, {kind} rule {rules[kind]:.2f} ns")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--table", default="syn/signoff.toml")
     parser.add_argument("--top", default="rtl/top/triller_top.sv",
                         help="source of the top level, whose ANSI port list gives the device ports")
     parser.add_argument("--netlist", help="yosys JSON netlist to take the ports from instead")
+    parser.add_argument("--crossings-only", action="store_true",
+                        help="check only the crossing bounds of the table")
     args = parser.parse_args()
 
     table = tomllib.load(open(args.table, "rb"))
+    check_crossing_bounds(table)
+    if args.crossings_only:
+        return finish()
     check_flow(table)
 
     lpfs = {variant: parse_lpf(table["lpf"][variant]) for variant in ("long", "short")}
@@ -334,7 +376,10 @@ def main():
             check_pins(table, lpf, ports, variant)
     if all(lpfs.values()):
         check_same_pins(table, lpfs)
+    return finish()
 
+
+def finish():
     if errors:
         print(f"[constraints] FAILED with {len(errors)} errors")
         return 1
