@@ -40,7 +40,7 @@ mutants:
 TEST_DIR := $(FLOW)/test
 TEST_STAGES := lint-long lint-short model model-test model-test-phase-short $(addprefix unit-,$(UNIT_BENCHES)) tb-long tb-short \
 	synth-shell core-long core-short synth-long synth-short pack-long pack-short \
-	util-long util-short check-constraints check-carry-trim mutants
+	util-long util-short check-constraints check-resets check-syncs check-tests check-carry-trim mutants
 ifeq ($(UNIT_BENCHES),)
 TEST_STAGES += units
 endif
@@ -60,6 +60,9 @@ AFTER_pack-long := synth-long
 AFTER_pack-short := synth-short
 AFTER_util-long := pack-long
 AFTER_util-short := pack-short
+
+# Elaborate the image netlists once for both checks that read them
+stage-check-syncs: stage-check-resets
 
 # Let the planted-bug check take its clean-design verdicts from this run
 stage-mutants: stage-check-constraints $(addprefix stage-unit-,$(UNIT_BENCHES))

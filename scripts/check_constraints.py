@@ -328,27 +328,26 @@ def check_crossing_bounds(table):
         fail("the table lists no crossing")
     for crossing in table.get("crossing", []):
         pair = f"{crossing.get('from')} -> {crossing.get('to')}"
+        label = f"crossing {pair} ({crossing.get('what', '')})"
         unknown = [name for name in (crossing.get("from"), crossing.get("to")) if name not in period]
         kinds = crossing.get("kinds", [])
         if unknown:
-            fail(f"crossing {pair} names no clock of the table: {unknown}")
+            fail(f"{label} names no clock of the table: {unknown}")
             continue
         if not kinds or any(kind not in BOUND_RULES for kind in kinds):
-            fail(f"crossing {pair} has kinds {kinds}, expected some of {sorted(BOUND_RULES)}")
+            fail(f"{label} has kinds {kinds}, expected some of {sorted(BOUND_RULES)}")
             continue
         if "bound_ns" not in crossing:
-            fail(f"crossing {pair} has no bound_ns")
+            fail(f"{label} has no bound_ns")
             continue
 
         # Hold the bound to the tightest kind, allowing rounding to 0.01 ns
         rules = {kind: BOUND_RULES[kind](period[crossing["from"]], period[crossing["to"]]) for kind in kinds}
         kind = min(rules, key=rules.get)
         if crossing["bound_ns"] > rules[kind] + 0.005:
-            fail(f"crossing {pair} ({crossing.get('what', '')}) is bounded at {crossing['bound_ns']:g} ns, "
-                 f"its {kind} rule gives {rules[kind]:.2f} ns")
+            fail(f"{label} is bounded at {crossing['bound_ns']:g} ns, its {kind} rule gives {rules[kind]:.2f} ns")
         else:
             print(f"  ok   {pair:22s} {crossing['bound_ns']:5.2f} ns, {kind} rule {rules[kind]:.2f} ns")
-
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)

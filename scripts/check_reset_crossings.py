@@ -18,10 +18,6 @@ RESET_SYNCHRONIZER = "reset_sync"
 SYNCHRONIZER = "sync_bits"
 
 
-def register(name):
-    return re.sub(r"\[\d+\]$", "", name)
-
-
 class Resets:
     def __init__(self, netlist, table):
         self.netlist = netlist
@@ -52,6 +48,8 @@ class Resets:
 
         # Reset synchronizers pass an asynchronous assertion straight through
         synchronizers = {path for path, module in netlist.scopes.items() if module == RESET_SYNCHRONIZER}
+        if not synchronizers:
+            raise CheckError(f"the netlist has no instance of {RESET_SYNCHRONIZER}")
         self.passing = {flop.q: flop for flop in netlist.flops if cell_scope(flop.cell) in synchronizers}
 
     def roots(self, async_bits):
@@ -69,8 +67,8 @@ class Resets:
                 found |= self.roots(self.passing[bit].async_bits)
             elif flop:
                 # Take any other flop as a reset of its own clock
-                self.domain[flop.name] = flop.clock_name
-                found.add(flop.name)
+                self.domain[flop.register] = flop.clock_name
+                found.add(flop.register)
             else:
                 self.errors.append(f"an asynchronous reset comes from {self.netlist.bit_name(bit)}, "
                                    "which is neither a flop nor a reset root of the table")
@@ -129,9 +127,9 @@ def main():
                 cleared = resets.roots(reader.async_bits)
                 missing = [root for root in foreign if root not in cleared]
                 if missing:
-                    roots, readers = findings[(register(flop.name), flop.clock_name)]
-                    roots.update(f"{register(root)} ({resets.domain[root]})" for root in missing)
-                    readers.add(register(reader.name))
+                    roots, readers = findings[(flop.register, flop.clock_name)]
+                    roots.update(f"{root} ({resets.domain[root]})" for root in missing)
+                    readers.add(reader.register)
     except CheckError as error:
         print(f"[resets] FAIL {error}")
         return 1

@@ -18,10 +18,6 @@ HAND_MADE = re.compile(r"_sync$")
 UNCLOCKED_SOURCES = {("EHXPLLL", "LOCK")}
 
 
-def register(name):
-    return re.sub(r"\[\d+\]$", "", name)
-
-
 def first_stages(netlist):
     """First flop bits of the synchronizer modules and of hand-made *_sync registers"""
     synchronizers = {path for path, module in netlist.scopes.items() if module == SYNCHRONIZER}
@@ -34,8 +30,8 @@ def first_stages(netlist):
         if scope in synchronizers:
             if not (source and cell_scope(source.cell) == scope):
                 stages.append(flop)
-        elif HAND_MADE.search(register(flop.name).rsplit(".", 1)[-1]):
-            if not (source and register(source.name) == register(flop.name)):
+        elif HAND_MADE.search(flop.register.rsplit(".", 1)[-1]):
+            if not (source and source.register == flop.register):
                 stages.append(flop)
     return stages
 
@@ -87,7 +83,7 @@ def main():
     for flop in stages:
         problem = source_problem(netlist, flop, reset_synchronizers)
         if problem:
-            findings.setdefault((register(flop.name), flop.clock_name), []).append(problem)
+            findings.setdefault((flop.register, flop.clock_name), []).append(problem)
     for (name, clock), problems in sorted(findings.items()):
         print(f"[syncs] FAIL {name} ({clock}): {'; '.join(sorted(set(problems)))}")
     if findings:

@@ -37,6 +37,7 @@ class Flop:
                 (self.async_bits if pin in ASYNC_PINS else self.data_bits).append(bit)
         self.d = connections["D"][index]
         self.clock_name = None
+        self.register = None
         self.name = None
 
 
@@ -105,9 +106,18 @@ class Netlist:
             if cell["type"] in FLOP_TYPES:
                 for index in range(len(cell["connections"]["Q"])):
                     flop = Flop(name, cell["connections"], index)
-                    flop.name = self.bit_name(flop.q, cell_scope(name))
+                    flop.register = self.register_name(name, cell, index)
+                    width = len(cell["connections"]["Q"])
+                    flop.name = f"{flop.register}[{index}]" if width > 1 and "$driver$" in name else flop.register
                     self.flops.append(flop)
                     self.flop_at_q[flop.q] = flop
+
+    def register_name(self, cell_name, cell, index):
+        # read_slang names a flop cell $driver$<register> within its scope
+        if "$driver$" not in cell_name:
+            return self.bit_name(cell["connections"]["Q"][index], cell_scope(cell_name))
+        scope = cell_scope(cell_name)
+        return (scope + "." if scope else "") + cell_name.split("$driver$", 1)[1]
 
     def bit_name(self, bit, scope=""):
         names = self.names.get(bit)
