@@ -128,7 +128,12 @@ Routed bounds
 nextpnr does not honour false paths, so every path between two clocks is
 timed as an ordinary path and must stay below a bound. The bound is one
 period of the faster clock for a synchronizer input and one period of the
-destination clock for data held by a handshake. ``scripts/report_crossings.py``
+destination clock for data held by a handshake or for a domain reset into
+its ``reset_sync``. Each pair in ``syn/signoff.toml`` names the kinds that it
+carries (``synchronizer``, ``held``, ``reset``), and
+``scripts/check_constraints.py`` fails when the bound of a pair is looser
+than the rule of its tightest kind, with each clock at the frequency of its
+faster image. ``scripts/report_crossings.py``
 runs after every place and route (``make pnr-long``, ``make pnr-short`` and
 each run of ``make release``). It takes the worst routed path of each clock
 pair from nextpnr's report and compares it with the bound of that pair in
@@ -180,6 +185,36 @@ the MAC and capture engine section, which uses one period of the destination
 clock for every row (``eth_clk`` to ``core_clk`` and ``sdram_clk`` to
 ``core_clk`` at 13.3 ns, ``sdram_clk`` to ``bus_clk`` at 20 ns). The check
 uses the table above.
+
+Netlist checks
+~~~~~~~~~~~~~~
+
+Two checks read the elaborated RTL of both images, written by
+``syn/rtl.ys`` after ``proc`` and ``flatten``, so that every flop still
+shows its clock and its asynchronous reset. They run in ``make test`` as
+``check-resets`` and ``check-syncs``. The ``check-tests`` stage runs both of
+them, and the bound rule above, on small cases in ``tests/cases`` that must
+give exactly their planted findings.
+
+``scripts/check_sync_inputs.py`` takes the first flop of every
+``sync_bits`` and of every register whose name ends in ``_sync``. Its input
+must come from one flop of another clock, a pin or the lock output of a PLL,
+through wires or an inverter. The check fails on a decode of several bits,
+because the decode can glitch while its inputs change and the synchronizer
+can capture the glitch. It also fails on a flop of the synchronizer's own
+clock, except the output of a ``reset_sync``, which asserts between clock
+edges.
+
+``scripts/check_reset_crossings.py`` follows the asynchronous clear of every
+flop back through ``reset_sync`` copies to the reset roots that
+``syn/signoff.toml`` lists. Any other flop found on the way counts as a
+reset of its own clock. A flop that a reset of another domain clears
+changes between two edges of its own clock, so every flop of that clock
+that reads it must be cleared by the same reset. The check fails on each
+reader that is not. Readers in ``sync_bits`` and readers of other clocks are
+left out, because the synchronizer rules cover them, and so are the power-on
+resets, which assert only from configuration. Memories and block RAM ports
+are not counted as readers.
 
 Resets
 ------

@@ -183,7 +183,9 @@ Two scripts check the result:
   its interface, an I/O standard whose voltage differs from its bank's VCCIO,
   a pin count per interface other than the plan's, a clock port off its
   dedicated pin, a clock frequency other than the plan's, two images on
-  different pins, and device or flow settings other than the sign-off ones.
+  different pins, device or flow settings other than the sign-off ones, and
+  a crossing bound looser than its rule (the routed bounds of the clock and
+  reset plan).
   One of the planted bugs of ``make test`` removes a location from an LPF
   file, and this check must catch it.
 

@@ -38,7 +38,8 @@ nextpnr-ecp5 0.11, ecppack, Verilator 5.046, Icarus Verilog, g++ and Python 3.
 ```
 make test              # CI: lint, model tests, unit and top-level testbenches,
                        # synthesis and packing of both images, constraint,
-                       # carry-trim and planted-bug checks
+                       # reset crossing, synchronizer input, carry-trim and
+                       # planted-bug checks
 make ber               # implementation loss against the floating-point model
 make pnr-long          # full place and route of one image (also pnr-short)
 make release           # both images on four seeds, reports, shell placement check
