@@ -27,14 +27,13 @@ class Flop:
         self.clock = connections["CLK"][0]
         self.q = connections["Q"][index]
 
-        # Split the pins into those sampled at the edge and those acting at once
-        self.data_bits, self.async_bits = [], []
-        for pin, bits in connections.items():
-            if pin in ("CLK", "Q"):
-                continue
-            bit = bits[index] if pin in WIDE_PINS else bits[0]
+        # Keep the pins that act between clock edges
+        self.async_bits = []
+        for pin in ASYNC_PINS:
+            bits = connections.get(pin, [])
+            bit = bits[index] if pin in WIDE_PINS and bits else bits[0] if bits else None
             if isinstance(bit, int):
-                (self.async_bits if pin in ASYNC_PINS else self.data_bits).append(bit)
+                self.async_bits.append(bit)
         self.d = connections["D"][index]
         self.clock_name = None
         self.register = None
@@ -130,7 +129,7 @@ class Netlist:
         return f"{name}[{bits.index(bit)}]" if len(bits) > 1 else name
 
     def kind(self, cell_name):
-        """comb, flop, storage (memory port with a clock) or primitive"""
+        """comb, flop, storage (a memory port with a clock) or primitive"""
         cell = self.cells[cell_name]
         kind = cell["type"]
         if kind in FLOP_TYPES:
