@@ -147,6 +147,7 @@ From           To             Carries                                          B
 =============  =============  ===============================================  ========  ==========  =========
 ``bus_clk``    ``core_clk``   register request, I/Q coefficients               7.5       7.44        0.06
 ``bus_clk``    ``eth_clk``    register request                                 7.5       7.32        0.18
+``eth_clk``    ``bus_clk``    register answer, reset status                    8.0       6.81        1.19
 ``bus_clk``    ``sdram_clk``  register request, read-back pointer              7.5       5.19        2.31
 ``ref_clk``    ``eth_clk``    domain reset                                     8.0       5.53        2.47
 ``core_clk``   ``eth_clk``    link byte write pointer, core reset              8.0       4.97        3.03
@@ -165,7 +166,6 @@ From           To             Carries                                          B
 ``core_clk``   ``bus_clk``    status, interrupt, register answer               13.3      6.10        7.20
 ``adc1_clk``   ``bus_clk``    clock activity bit                               10.0      1.73        8.27
 ``ref_clk``    ``core_clk``   domain reset                                     13.3      2.45        10.85
-``eth_clk``    ``bus_clk``    register answer, reset status                    20.0      6.81        13.19
 ``bus_clk``    ``ref_clk``    soft resets, monitor holds, clear                20.0      5.04        14.96
 ``ref_clk``    ``bus_clk``    flags, PLL lock                                  20.0      3.55        16.45
 ``ref_clk``    ``qspi_sck``   power-on reset                                   20.0      3.32        16.68

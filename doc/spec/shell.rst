@@ -313,6 +313,8 @@ bus, core             I/Q coefficients                      toggle, values held 
 bus, core/eth/sdram   register request, address, data       toggle, values held stable    7.5
 core/eth/sdram, bus   register answer, read data            toggle, values held stable    20
 core, bus             core status, irq, chain reset status  two-flop synchronizers        13.3
+eth, bus              Ethernet reset status                 two-flop synchronizer         8
+sdram, bus            SDRAM reset status                    two-flop synchronizer         7.5
 ref, bus              flags, PLL lock                       two-flop synchronizers        20
 bus, ref              soft resets, monitor holds, clear     synchronizers, toggle         20
 ref, eth              Ethernet soft reset request           two-flop synchronizer         8
