@@ -14,7 +14,9 @@ module pay_link_fifo #(
     output logic        pay_ready,
 
     input  logic        eth_clk,
+    /* verilator lint_off SYNCASYNCNET */
     input  logic        eth_rst_n,
+    /* verilator lint_on SYNCASYNCNET */
     output logic        out_valid,
     output logic [7:0]  out_data,
     output logic        out_break,
@@ -23,12 +25,18 @@ module pay_link_fifo #(
 
     localparam int LW = $clog2(DEPTH) + 1;
 
-    // Resets. The pointers follow the Ethernet reset only, so a core reset
-    // keeps every entry that was written before it.
-    logic write_rst_n, ready_rst_n;
+    // Resets
+    // The write side follows the Ethernet reset only, so a core reset keeps
+    // every entry written before it. It has no asynchronous reset. The
+    // Ethernet reset reaches it as a synchronized level and clears it on a core
+    // clock edge, because pay_ready and the core's link merge, which the
+    // Ethernet reset does not clear, read it.
+    logic eth_up_at_core, core_up_at_write, ready_rst_n;
 
-    reset_sync write_reset (.clk(core_clk), .arst_n(eth_rst_n), .rst_n(write_rst_n));
-    reset_sync ready_reset (.clk(core_clk), .arst_n(eth_rst_n & core_rst_n), .rst_n(ready_rst_n));
+    sync_bits sync_eth_reset (.clk(core_clk), .rst_n(1'b1), .d(eth_rst_n), .q(eth_up_at_core));
+    sync_bits sync_core_reset (.clk(core_clk), .rst_n(1'b1), .d(core_rst_n), .q(core_up_at_write));
+
+    reset_sync ready_reset (.clk(core_clk), .arst_n(core_rst_n), .rst_n(ready_rst_n));
 
     // Sample the port
     logic        take, take_break, take_pair;
@@ -37,8 +45,8 @@ module pay_link_fifo #(
     // This register has no core reset. A core reset can clear pay_valid at any
     // moment, so it may be sampled late once; whatever is taken then belongs to
     // the frame that the restart break aborts.
-    always_ff @(posedge core_clk or negedge write_rst_n) begin
-        if (!write_rst_n) begin
+    always_ff @(posedge core_clk) begin
+        if (!eth_up_at_core) begin
             take       <= 1'b0;
             take_break <= 1'b0;
             take_pair  <= 1'b0;
@@ -51,15 +59,16 @@ module pay_link_fifo #(
         end
     end
 
-    // Hold a break until the next entry carries it
+    // Hold a break until the next entry carries it, and raise one at every
+    // reset of either domain
     logic break_pending, entry_break;
 
     assign entry_break = break_pending || take_break;
 
-    always_ff @(posedge core_clk or negedge ready_rst_n) begin
-        if (!ready_rst_n)      break_pending <= 1'b1;
-        else if (take)         break_pending <= 1'b0;
-        else if (take_break)   break_pending <= 1'b1;
+    always_ff @(posedge core_clk) begin
+        if (!eth_up_at_core || !core_up_at_write) break_pending <= 1'b1;
+        else if (take)                            break_pending <= 1'b0;
+        else if (take_break)                      break_pending <= 1'b1;
     end
 
     // Entry is {break, pair, later byte, earlier byte}
@@ -98,8 +107,8 @@ module pay_link_fifo #(
     assign write_enable = take && !write_full;
     assign write_level  = write_pointer - from_gray(read_gray_at_write);
 
-    always_ff @(posedge core_clk or negedge write_rst_n) begin
-        if (!write_rst_n) begin
+    always_ff @(posedge core_clk) begin
+        if (!eth_up_at_core) begin
             write_pointer <= '0;
             write_gray    <= '0;
         end else if (write_enable) begin
@@ -109,13 +118,13 @@ module pay_link_fifo #(
     end
 
     sync_bits #(.WIDTH(LW)) sync_read_pointer (
-        .clk(core_clk), .rst_n(write_rst_n), .d(read_gray), .q(read_gray_at_write)
+        .clk(core_clk), .rst_n(1'b1), .d(read_gray), .q(read_gray_at_write)
     );
 
     // Leave room for the two transfers in flight behind pay_ready
     always_ff @(posedge core_clk or negedge ready_rst_n) begin
         if (!ready_rst_n) pay_ready <= 1'b0;
-        else              pay_ready <= write_level < LW'(DEPTH - 4);
+        else              pay_ready <= eth_up_at_core && write_level < LW'(DEPTH - 4);
     end
 
     sync_bits #(.WIDTH(LW)) sync_write_pointer (

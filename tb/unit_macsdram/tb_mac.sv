@@ -195,6 +195,22 @@ module tb_mac;
 
     bit ready_may_drop = 0;
 
+    // Let pay_ready change only at a core clock edge, or in a core reset,
+    // because the core logic behind it takes no other reset
+    realtime core_edge_time = 0;
+    int      ready_off_edge = 0;
+
+    always @(posedge core_clk) core_edge_time = $realtime;
+
+    always @(pay_ready) begin
+        if (core_rst_n && $realtime != core_edge_time) begin
+            ready_off_edge++;
+            if (ready_off_edge == 1)
+                $display("tb_mac: pay_ready changed %0.3f ns after the core clock edge at %0.1f ns",
+                         $realtime - core_edge_time, core_edge_time);
+        end
+    end
+
     // RGMII receiver
     int frames_received = 0;
     int frames_cut = 0;
@@ -575,6 +591,8 @@ module tb_mac;
         register_write(MDIO_COMMAND, {5'd0, 1'b1, 5'd1, 5'd2, 16'd0});
         do register_read(MDIO_STATUS, value); while (value[16]);
         check(value[15:0] == 16'hFFFF, "MDIO read of a released line");
+
+        check(ready_off_edge == 0, $sformatf("pay_ready changed %0d times between core clock edges", ready_off_edge));
 
         $display("tb_mac: %0d frames received, %0d cut by reset, %0d checks", frames_received, frames_cut, checks);
         if (errors == 0) $display("tb_mac: 1 passed, 0 failed");
