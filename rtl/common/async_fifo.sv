@@ -7,6 +7,7 @@ module async_fifo #(
 ) (
     input  logic             wr_clk,
     input  logic             wr_rst_n,
+    input  logic             wr_clear,
     input  logic             wr_en,
     input  logic [WIDTH-1:0] wr_data,
     output logic             wr_full,
@@ -14,6 +15,7 @@ module async_fifo #(
 
     input  logic             rd_clk,
     input  logic             rd_rst_n,
+    input  logic             rd_clear,
     input  logic             rd_en,
     output logic [WIDTH-1:0] rd_data,
     output logic             rd_empty,
@@ -46,6 +48,9 @@ module async_fifo #(
         if (!wr_rst_n) begin
             wr_bin  <= '0;
             wr_gray <= '0;
+        end else if (wr_clear) begin
+            wr_bin  <= '0;
+            wr_gray <= '0;
         end else begin
             wr_bin  <= wr_bin_next;
             wr_gray <= to_gray(wr_bin_next);
@@ -75,6 +80,12 @@ module async_fifo #(
 
     always_ff @(posedge rd_clk or negedge rd_rst_n) begin
         if (!rd_rst_n) begin
+            rd_bin       <= '0;
+            rd_gray      <= '0;
+            rd_bin_plus  <= (AW+1)'(1);
+            rd_gray_plus <= (AW+1)'(1);
+            rd_empty     <= 1'b1;
+        end else if (rd_clear) begin
             rd_bin       <= '0;
             rd_gray      <= '0;
             rd_bin_plus  <= (AW+1)'(1);

@@ -4,7 +4,9 @@ module adc_chain
     import shell_pkg::*;
 (
     input  logic        adc_clk,
+    /* verilator lint_off SYNCASYNCNET */
     input  logic        adc_rst_n,
+    /* verilator lint_on SYNCASYNCNET */
     input  logic [11:0] adc_data,
 
     input  logic        core_clk,
@@ -12,7 +14,9 @@ module adc_chain
     /* verilator lint_off SYNCASYNCNET */
     input  logic        core_rst_n,
     /* verilator lint_on SYNCASYNCNET */
+    /* verilator lint_off SYNCASYNCNET */
     input  logic        bus_rst_n,
+    /* verilator lint_on SYNCASYNCNET */
     input  iq_coeffs_t  coeffs,
     input  logic        coeffs_toggle,
     output logic        chain_valid,
@@ -24,7 +28,8 @@ module adc_chain
     output logic        overflow
 );
 
-    logic        write_rst_n, read_rst_n, coeffs_rst_n;
+    logic        write_rst_n, read_rst_n;
+    logic        adc_up_at_core, bus_up_at_core, read_clear, coeffs_clear;
     logic        word_valid;
     logic [47:0] word;
     logic        fifo_full, fifo_empty, fifo_read;
@@ -34,9 +39,20 @@ module adc_chain
     iq_coeffs_t  coeffs_core;
     logic        in_ready;
 
-    // Reset both FIFO sides together
+    // Resets
+    // The write side takes both resets, because only synchronizers read it
+    // and the ADC clock may have stopped. The read side takes the core reset,
+    // and the ADC and bus resets reach it as synchronized levels that clear it
+    // on a core clock edge, because the core reads it and takes neither.
     reset_sync write_reset (.clk(adc_clk),  .arst_n(adc_rst_n & core_rst_n), .rst_n(write_rst_n));
-    reset_sync read_reset  (.clk(core_clk), .arst_n(adc_rst_n & core_rst_n), .rst_n(read_rst_n));
+    reset_sync read_reset  (.clk(core_clk), .arst_n(core_rst_n), .rst_n(read_rst_n));
+
+    sync_bits #(.WIDTH(2)) sync_resets (
+        .clk(core_clk), .rst_n(read_rst_n), .d({bus_rst_n, adc_rst_n}), .q({bus_up_at_core, adc_up_at_core})
+    );
+
+    assign read_clear   = !adc_up_at_core;
+    assign coeffs_clear = !adc_up_at_core || !bus_up_at_core;
 
     adc_capture capture (
         .adc_clk, .rst_n(write_rst_n), .adc_data, .word_valid, .word
@@ -51,23 +67,25 @@ module adc_chain
     // Leave the fill levels open, nothing here needs them
     /* verilator lint_off PINCONNECTEMPTY */
     async_fifo #(.WIDTH(48), .DEPTH(512)) fifo (
-        .wr_clk(adc_clk), .wr_rst_n(write_rst_n),
+        .wr_clk(adc_clk), .wr_rst_n(write_rst_n), .wr_clear(1'b0),
         .wr_en(word_valid), .wr_data(word), .wr_full(fifo_full), .wr_level(),
-        .rd_clk(core_clk), .rd_rst_n(read_rst_n),
+        .rd_clk(core_clk), .rd_rst_n(read_rst_n), .rd_clear(read_clear),
         .rd_en(fifo_read), .rd_data(fifo_data), .rd_empty(fifo_empty), .rd_level()
     );
     /* verilator lint_on PINCONNECTEMPTY */
 
     // Copy coefficients after every update and after a reset on either side
-    reset_sync coeffs_reset (.clk(core_clk), .arst_n(adc_rst_n & core_rst_n & bus_rst_n), .rst_n(coeffs_rst_n));
-
     sync_bits sync_coeffs (
-        .clk(core_clk), .rst_n(coeffs_rst_n), .d(coeffs_toggle), .q(toggle_sync)
+        .clk(core_clk), .rst_n(read_rst_n), .d(coeffs_toggle), .q(toggle_sync)
     );
 
-    always_ff @(posedge core_clk or negedge coeffs_rst_n) begin
-        if (!coeffs_rst_n) begin
+    always_ff @(posedge core_clk or negedge read_rst_n) begin
+        if (!read_rst_n) begin
             toggle_seen <= 1'b0;
+            loaded      <= 1'b0;
+            coeffs_core <= IQ_COEFFS_DEFAULT;
+        end else if (coeffs_clear) begin
+            toggle_seen <= toggle_sync;
             loaded      <= 1'b0;
             coeffs_core <= IQ_COEFFS_DEFAULT;
         end else begin
@@ -79,19 +97,21 @@ module adc_chain
 
     // Correct two samples per clock
     iq_correct correct (
-        .clk(core_clk), .rst_n(read_rst_n), .coeffs(coeffs_core),
+        .clk(core_clk), .rst_n(read_rst_n), .clear(read_clear), .coeffs(coeffs_core),
         .in_valid(!fifo_empty && loaded), .in_word(fifo_data), .in_ready,
         .out_valid(chain_valid), .out_word(chain_word), .out_ready(chain_ready)
     );
 
     assign fifo_read = in_ready && loaded;
 
-    // Report the fault in the core domain
-    sync_bits #(.RESET_VALUE(1'b1)) sync_fault (
-        .clk(core_clk), .rst_n(core_rst_n), .d(!read_rst_n), .q(chain_fault)
-    );
+    // Report the fault in the core domain, and the read side's reset as a
+    // flop for the bus synchronizer
+    assign chain_fault = read_clear;
 
-    assign in_reset = !read_rst_n;
+    always_ff @(posedge core_clk or negedge read_rst_n) begin
+        if (!read_rst_n) in_reset <= 1'b1;
+        else             in_reset <= read_clear;
+    end
 
     sync_bits sync_overflow (
         .clk(core_clk), .rst_n(read_rst_n), .d(overflow_adc), .q(overflow)

@@ -6,13 +6,17 @@ module capture_top #(
     parameter int INIT_CYCLES       = 26_667
 ) (
     input  logic        core_clk,
+    /* verilator lint_off SYNCASYNCNET */
     input  logic        core_rst_n,
+    /* verilator lint_on SYNCASYNCNET */
     input  logic        cap_valid,
     input  logic [43:0] cap_record,
 
     input  logic        sdram_clk,
     input  logic        sdram_clk_shifted,
+    /* verilator lint_off SYNCASYNCNET */
     input  logic        sdram_rst_n,
+    /* verilator lint_on SYNCASYNCNET */
     output logic        sdram_ck,
     output logic        sdram_cke,
     output logic        sdram_cs_n,
@@ -33,7 +37,9 @@ module capture_top #(
     output logic [31:0] xreg_rdata,
 
     input  logic        bus_clk,
+    /* verilator lint_off SYNCASYNCNET */
     input  logic        bus_rst_n,
+    /* verilator lint_on SYNCASYNCNET */
     input  logic        breg_wr,
     input  logic        breg_rd,
     output logic        breg_ack,
@@ -56,15 +62,27 @@ module capture_top #(
     reset_sync packer_reset (.clk(sdram_clk), .arst_n(sdram_rst_n), .rst_n(packer_rst_n));
     reset_sync controller_reset (.clk(sdram_clk), .arst_n(sdram_rst_n), .rst_n(controller_rst_n));
 
-    // Record FIFO resets, both sides from either domain
+    // Record FIFO resets
+    // Each side takes the reset of its own domain. The other domain's reset
+    // arrives as a synchronized level and clears the side on an edge of its own
+    // clock, because the packer and the capture counters read the SDRAM side
+    // and must keep running through a core reset.
     logic record_write_rst_n, record_read_rst_n;
+    logic sdram_up_at_core, core_up_at_sdram;
+    logic record_write_clear, record_read_clear;
 
-    reset_sync record_write_reset (
-        .clk(core_clk), .arst_n(core_rst_n & sdram_rst_n), .rst_n(record_write_rst_n)
+    reset_sync record_write_reset (.clk(core_clk), .arst_n(core_rst_n), .rst_n(record_write_rst_n));
+    reset_sync record_read_reset (.clk(sdram_clk), .arst_n(sdram_rst_n), .rst_n(record_read_rst_n));
+
+    sync_bits sync_sdram_reset (
+        .clk(core_clk), .rst_n(record_write_rst_n), .d(sdram_rst_n), .q(sdram_up_at_core)
     );
-    reset_sync record_read_reset (
-        .clk(sdram_clk), .arst_n(core_rst_n & sdram_rst_n), .rst_n(record_read_rst_n)
+    sync_bits sync_core_reset (
+        .clk(sdram_clk), .rst_n(record_read_rst_n), .d(core_rst_n), .q(core_up_at_sdram)
     );
+
+    assign record_write_clear = !sdram_up_at_core;
+    assign record_read_clear  = !core_up_at_sdram;
 
     // Core side: take records while armed
     logic armed, armed_at_core;
@@ -82,10 +100,10 @@ module capture_top #(
     logic [RECORD_LEVEL_WIDTH-1:0] record_read_level;
 
     async_fifo #(.WIDTH(44), .DEPTH(RECORD_FIFO_DEPTH)) record_fifo (
-        .wr_clk(core_clk), .wr_rst_n(record_write_rst_n),
+        .wr_clk(core_clk), .wr_rst_n(record_write_rst_n), .wr_clear(record_write_clear),
         .wr_en(record_write), .wr_data(cap_record),
         .wr_full(record_full), .wr_level(record_write_level),
-        .rd_clk(sdram_clk), .rd_rst_n(record_read_rst_n),
+        .rd_clk(sdram_clk), .rd_rst_n(record_read_rst_n), .rd_clear(record_read_clear),
         .rd_en(record_read), .rd_data(record_data),
         .rd_empty(record_empty), .rd_level(record_read_level)
     );
@@ -93,10 +111,10 @@ module capture_top #(
     logic [31:0] overflow_total;
 
     mac_event_counter overflow_counter (
-        .source_clk(core_clk), .source_rst_n(record_write_rst_n),
+        .source_clk(core_clk), .source_rst_n(record_write_rst_n), .source_clear(record_write_clear),
         .event_pulse(record_write && record_full),
         .read_clk(sdram_clk), .read_rst_n(engine_rst_n),
-        .source_in_reset(!record_read_rst_n), .count(overflow_total)
+        .source_in_reset(record_read_clear), .count(overflow_total)
     );
 
     // Capture sequence in the SDRAM domain
@@ -110,10 +128,9 @@ module capture_top #(
     logic [29:0] bits_left;
     logic [23:0] write_address;
     logic [31:0] records_written, words_written, overflow_base;
+    // Keep armed and capturing in flops set with the state, because each
+    // feeds a synchronizer, where a decode of the state could pass a glitch
     logic        capturing;
-
-    assign capturing = capture_state != CAP_IDLE;
-    assign armed     = capture_state == CAP_RUN;
 
     // Packer and word queue
     logic        pack_restart, records_allowed, pack_flush;
@@ -154,6 +171,10 @@ module capture_top #(
             prefetch_head  <= 1'b0;
             prefetch_tail  <= 1'b0;
             prefetch_count <= '0;
+        end else if (record_read_clear) begin
+            prefetch_head  <= 1'b0;
+            prefetch_tail  <= 1'b0;
+            prefetch_count <= '0;
         end else begin
             if (record_read)  prefetch_tail <= !prefetch_tail;
             if (prefetch_pop) prefetch_head <= !prefetch_head;
@@ -190,6 +211,9 @@ module capture_top #(
         if (!record_read_rst_n) begin
             record_held_valid <= 1'b0;
             record_held       <= '0;
+            record_offered    <= 1'b0;
+        end else if (record_read_clear) begin
+            record_held_valid <= 1'b0;
             record_offered    <= 1'b0;
         end else begin
             record_held_valid <= held_valid_next;
@@ -292,8 +316,9 @@ module capture_top #(
 
     // Restart the overflow count at every arm and every record FIFO reset
     always_ff @(posedge sdram_clk or negedge record_read_rst_n) begin
-        if (!record_read_rst_n)   overflow_base <= '0;
-        else if (pack_restart)    overflow_base <= overflow_total;
+        if (!record_read_rst_n)     overflow_base <= '0;
+        else if (record_read_clear) overflow_base <= '0;
+        else if (pack_restart)      overflow_base <= overflow_total;
     end
 
     // Registers
@@ -321,6 +346,8 @@ module capture_top #(
     always_ff @(posedge sdram_clk or negedge engine_rst_n) begin
         if (!engine_rst_n) begin
             capture_state   <= CAP_IDLE;
+            armed           <= 1'b0;
+            capturing       <= 1'b0;
             pack_flush      <= 1'b0;
             stop_wait       <= '0;
             capture_done    <= 1'b0;
@@ -371,6 +398,8 @@ module capture_top #(
                 CAP_IDLE: begin
                     if (pack_restart) begin
                         capture_state   <= CAP_RUN;
+                        armed           <= 1'b1;
+                        capturing       <= 1'b1;
                         capture_done    <= 1'b0;
                         memory_full     <= 1'b0;
                         bits_left       <= MEMORY_BITS;
@@ -383,6 +412,7 @@ module capture_top #(
                 CAP_RUN: begin
                     if (stop_request || !records_allowed) begin
                         capture_state <= CAP_STOP_WAIT;
+                        armed         <= 1'b0;
                         stop_wait     <= '0;
                         memory_full   <= !records_allowed;
                     end
@@ -405,6 +435,7 @@ module capture_top #(
                 default: begin
                     if (pack_empty && !word_valid && queue_count == 6'd0) begin
                         capture_state <= CAP_IDLE;
+                        capturing     <= 1'b0;
                         pack_flush    <= 1'b0;
                         capture_done  <= 1'b1;
                     end
@@ -503,30 +534,41 @@ module capture_top #(
         read_data_held <= read_data;
     end
 
-    // Read-back FIFO, emptied by a reset of both sides at every restart
-    logic readback_flush_n;
+    // Read-back FIFO, emptied on both sides at every restart
+    // Each side takes the reset of its own domain and is cleared on its own
+    // clock edges while the other side is in reset or flushed. The flush lasts
+    // 32 sdram clocks, so the bus side has been cleared before words come again.
     logic readback_write_rst_n, readback_read_rst_n;
+    logic readback_live, readback_live_at_bus, bus_up_at_sdram;
+    logic readback_write_clear, readback_read_clear;
 
-    assign readback_flush_n = !(readback_state == RB_FLUSH && flush_count < 6'd32);
+    reset_sync readback_write_reset (.clk(sdram_clk), .arst_n(sdram_rst_n), .rst_n(readback_write_rst_n));
+    reset_sync readback_read_reset (.clk(bus_clk), .arst_n(bus_rst_n), .rst_n(readback_read_rst_n));
 
-    reset_sync readback_write_reset (
-        .clk(sdram_clk), .arst_n(sdram_rst_n & bus_rst_n & readback_flush_n),
-        .rst_n(readback_write_rst_n)
+    always_ff @(posedge sdram_clk or negedge readback_write_rst_n) begin
+        if (!readback_write_rst_n) readback_live <= 1'b0;
+        else                       readback_live <= !(readback_state == RB_FLUSH && flush_count < 6'd32);
+    end
+
+    sync_bits sync_bus_reset (
+        .clk(sdram_clk), .rst_n(readback_write_rst_n), .d(bus_rst_n), .q(bus_up_at_sdram)
     );
-    reset_sync readback_read_reset (
-        .clk(bus_clk), .arst_n(sdram_rst_n & bus_rst_n & readback_flush_n),
-        .rst_n(readback_read_rst_n)
+    sync_bits sync_readback_live (
+        .clk(bus_clk), .rst_n(readback_read_rst_n), .d(readback_live), .q(readback_live_at_bus)
     );
+
+    assign readback_write_clear = !readback_live || !bus_up_at_sdram;
+    assign readback_read_clear  = !readback_live_at_bus;
 
     logic        readback_empty;
     logic [31:0] readback_data;
     logic [READBACK_LEVEL_WIDTH-1:0] readback_read_level;
 
     async_fifo #(.WIDTH(32), .DEPTH(READBACK_DEPTH)) readback_fifo (
-        .wr_clk(sdram_clk), .wr_rst_n(readback_write_rst_n),
+        .wr_clk(sdram_clk), .wr_rst_n(readback_write_rst_n), .wr_clear(readback_write_clear),
         .wr_en(readback_write_held), .wr_data(read_data_held),
         .wr_full(readback_full), .wr_level(readback_level),
-        .rd_clk(bus_clk), .rd_rst_n(readback_read_rst_n),
+        .rd_clk(bus_clk), .rd_rst_n(readback_read_rst_n), .rd_clear(readback_read_clear),
         .rd_en(breg_rd && !readback_empty && !capturing_at_bus), .rd_data(readback_data),
         .rd_empty(readback_empty), .rd_level(readback_read_level)
     );
@@ -547,8 +589,9 @@ module capture_top #(
             breg_rdata <= '0;
         end else begin
             breg_ack   <= breg_wr || breg_rd;
-            breg_error <= breg_rd && (readback_empty || capturing_at_bus);
-            breg_rdata <= (breg_rd && !readback_empty && !capturing_at_bus) ? readback_data : '0;
+            breg_error <= breg_rd && (readback_empty || capturing_at_bus || readback_read_clear);
+            breg_rdata <= (breg_rd && !readback_empty && !capturing_at_bus && !readback_read_clear)
+                          ? readback_data : '0;
         end
     end
 

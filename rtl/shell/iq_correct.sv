@@ -5,6 +5,7 @@ module iq_correct
 (
     input  logic        clk,
     input  logic        rst_n,
+    input  logic        clear,
     input  iq_coeffs_t  coeffs,
     input  logic        in_valid,
     input  logic [47:0] in_word,
@@ -34,6 +35,7 @@ module iq_correct
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n)       valid <= '0;
+        else if (clear)   valid <= '0;
         else if (advance) valid <= {valid[1:0], in_valid};
     end
 

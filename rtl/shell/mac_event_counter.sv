@@ -5,6 +5,7 @@ module mac_event_counter #(
 ) (
     input  logic             source_clk,
     input  logic             source_rst_n,
+    input  logic             source_clear,
     input  logic             event_pulse,
 
     input  logic             read_clk,
@@ -19,14 +20,18 @@ module mac_event_counter #(
         if (!source_rst_n) begin
             binary <= '0;
             gray   <= '0;
+        end else if (source_clear) begin
+            binary <= '0;
+            gray   <= '0;
         end else if (event_pulse) begin
             binary <= binary + 1'b1;
             gray   <= (binary + 1'b1) ^ ((binary + 1'b1) >> 1);
         end
     end
 
-    // The count takes two flops more than the reset flag, so the jump to
-    // zero at a source reset is hidden behind the flag.
+    // The count passes one flop more than the synchronized reset level that
+    // source_in_reset must carry, so the jump to zero at a source reset is
+    // hidden behind it.
     sync_bits #(.WIDTH(WIDTH), .STAGES(3)) sync_count (
         .clk(read_clk), .rst_n(read_rst_n), .d(gray), .q(gray_at_read)
     );

@@ -151,8 +151,28 @@ module tb_iq #(
             if (chain[j].adc.word_valid && !chain[j].adc.fifo_full) raw_words[j].push_back(chain[j].adc.word);
     end
 
+    // Let the read side of each chain change only at core clock edges while
+    // the core runs, since the core logic behind it takes no other reset
+    longint core_edge_time = 0;
+    int     read_off_edge = 0;
+
+    always @(posedge core_clk) core_edge_time = $time;
+
+    for (genvar j = 0; j < 2; j++) begin : edges
+        always @(chain[j].adc.loaded or chain[j].adc.fifo_empty or chain_valid[j]) begin
+            if (core_rst_n && $time != core_edge_time) begin
+                read_off_edge++;
+                if (read_off_edge == 1)
+                    $display("chain %0d read side changed %0d ps after the core clock edge at %0d ps",
+                             j, $time - core_edge_time, core_edge_time);
+            end
+        end
+    end
+
     // Stall the outputs at random, record each word the correction takes at the
     // next edge, and check each word that leaves
+    bit words_checking = 1'b1;
+
     always @(negedge core_clk) begin
         chain_ready = core_rst_n ? {$urandom_range(0, 3) != 0, $urandom_range(0, 3) != 0} : 2'b00;
         for (int j = 0; j < 2; j++) begin
@@ -160,7 +180,7 @@ module tb_iq #(
             automatic logic waiting = j == 0 ? chain[0].adc.loaded && !chain[0].adc.fifo_empty
                                              : chain[1].adc.loaded && !chain[1].adc.fifo_empty;
             if (advance && waiting) entry_time[j].push_back($time + CORE_PERIOD / 2);
-            if (chain_valid[j] && chain_ready[j]) check_word(j, chain_word[j]);
+            if (chain_valid[j] && chain_ready[j] && words_checking) check_word(j, chain_word[j]);
         end
     end
 
@@ -303,6 +323,18 @@ module tb_iq #(
         check("readback", readback_errors == 0, $sformatf("%0d written values read back wrong", readback_errors));
         check("no_overflow", overflow == 2'b00 && chain_fault == 2'b00,
               $sformatf("overflow %b, chain fault %b", overflow, chain_fault));
+
+        // Reset the bus domain in mid-traffic, which loads the default sets
+        $display("bus reset in mid-traffic");
+        words_checking = 1'b0;
+        #7_777;
+        bus_rst_n = 1'b0;
+        #1_000_000;
+        bus_rst_n = 1'b1;
+        #1_000_000;
+        check("bus_reset_on_core_edges", read_off_edge == 0 && chain_fault == 2'b00 && overflow == 2'b00,
+              $sformatf("read side changed %0d times between core clock edges, chain fault %b, overflow %b",
+                        read_off_edge, chain_fault, overflow));
         $display("%0d passed, %0d failed", passed, failed);
         if (failed != 0) $fatal(1, "I/Q correction testbench failed");
         $finish;

@@ -221,6 +221,23 @@ module tb_capture;
         check(dut.prefetch_count <= 2'd2, "record prefetch holds more than two records");
     end
 
+    // Let the flags behind the packer's take change only at an sdram_clk
+    // edge, or in an SDRAM reset, because the packer and the capture counters
+    // take no other reset
+    realtime sdram_edge_time = 0;
+    int      take_off_edge = 0;
+
+    always @(posedge sdram_clk) sdram_edge_time = $realtime;
+
+    always @(dut.record_offered or dut.record_held_valid or dut.prefetch_count or dut.record_empty) begin
+        if (sdram_rst_n && $realtime != sdram_edge_time) begin
+            take_off_edge++;
+            if (take_off_edge == 1)
+                $display("tb_capture: record flags changed %0.3f ns after the sdram_clk edge at %0.1f ns",
+                         $realtime - sdram_edge_time, sdram_edge_time);
+        end
+    end
+
     logic [31:0] value;
     logic        error;
     int          records;
@@ -272,6 +289,27 @@ module tb_capture;
         end
         $display("tb_capture: read-back FIFO peaked at %0d words", readback_peak);
         check(readback_peak >= 496, "read-back FIFO never reached its request threshold");
+
+        $display("tb_capture: core reset during a capture");
+        record_stream = 1;
+        register_write(7'h00, 32'h1, error);
+        check(!error, "arm before the core reset refused");
+        #10_001;
+        core_rst_n = 0;
+        #201;
+        core_rst_n = 1;
+        #10_000;
+        register_write(7'h00, 32'h2, error);
+        do register_read(7'h01, value); while (value[1]);
+        record_stream = 0;
+        register_read(7'h02, value);
+        records = int'(value);
+        $display("tb_capture: %0d records written across the core reset", records);
+        check(records > 1000, "too few records written across the core reset");
+        register_read(7'h04, value);
+        check(value == 0, $sformatf("overflow count %0d after the core reset", value));
+        check(take_off_edge == 0,
+              $sformatf("record flags changed %0d times between sdram_clk edges", take_off_edge));
 
         $display("tb_capture: capture to the end of memory");
         record_stream = 1;
