@@ -46,27 +46,32 @@ module clock_monitor (
 
     assign edge_seen = (activity_sync != activity_before);
 
-    // Declare the clock stopped or stable
+    // Declare the clock stopped or stable. The hold is a flop of its own,
+    // because it feeds a synchronizer of the reset block.
     always_ff @(posedge bus_clk or negedge bus_rst_n) begin
         if (!bus_rst_n) begin
             gap     <= '0;
             stable  <= '0;
             running <= 1'b0;
+            hold    <= 1'b1;
         end else begin
             if (edge_seen)             gap <= '0;
             else if (gap != '1)        gap <= gap + 20'd1;
 
             if (gap >= stop_cycles) begin
                 running <= 1'b0;
+                hold    <= 1'b1;
                 stable  <= '0;
             end else if (!running) begin
-                if (stable >= stable_cycles) running <= 1'b1;
-                else                         stable  <= stable + 20'd1;
+                if (stable >= stable_cycles) begin
+                    running <= 1'b1;
+                    hold    <= 1'b0;
+                end else begin
+                    stable  <= stable + 20'd1;
+                end
             end
         end
     end
-
-    assign hold = !running;
 
     // Count activity edges per window
     always_ff @(posedge bus_clk or negedge bus_rst_n) begin

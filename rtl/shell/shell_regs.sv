@@ -128,9 +128,8 @@ module shell_regs
     logic        core_irq_bus;
     logic [3:0]  flags;
     logic [1:0]  pll_locked;
-    logic [2:0]  domain_in_reset;
-    logic [1:0]  chain_in_reset_bus, overflow_bus, sdio_in_bus;
-    logic        core_sync_rst_n;
+    logic [2:0]  domain_up, domain_in_reset;
+    logic [1:0]  adc_up_bus, chain_reset_bus, chain_in_reset_bus, overflow_bus, sdio_in_bus;
 
     logic [4:0]  irq_enable;
     logic [8:0]  led_control;
@@ -145,8 +144,8 @@ module shell_regs
     assign target_rst_n = {sdram_rst_n, eth_rst_n, core_rst_n};
 
     for (genvar t = 0; t < TARGETS; t++) begin : crossing
-        reset_sync src_reset (.clk(bus_clk),       .arst_n(bus_rst_n & target_rst_n[t]), .rst_n(src_rst_n[t]));
-        reset_sync dst_reset (.clk(target_clk[t]), .arst_n(bus_rst_n & target_rst_n[t]), .rst_n(dst_rst_n[t]));
+        reset_sync src_reset (.clk(bus_clk),       .arst_n(bus_rst_n),       .rst_n(src_rst_n[t]));
+        reset_sync dst_reset (.clk(target_clk[t]), .arst_n(target_rst_n[t]), .rst_n(dst_rst_n[t]));
 
         // Copy the crossing reset for use as data
         reset_sync status_copy (.clk(bus_clk), .arst_n(bus_rst_n & target_rst_n[t]), .rst_n(target_up[t]));
@@ -286,10 +285,11 @@ module shell_regs
     end
 
     // Bring status into the bus domain
-    reset_sync core_status_reset (.clk(bus_clk), .arst_n(bus_rst_n & core_rst_n), .rst_n(core_sync_rst_n));
-
+    // Each synchronizer takes a flop of its source domain, and the levels are
+    // combined after it. A core reset reaches the core status through the
+    // core's own flops, not through the synchronizer's reset.
     sync_bits #(.WIDTH(17)) sync_core (
-        .clk(bus_clk), .rst_n(core_sync_rst_n),
+        .clk(bus_clk), .rst_n(bus_rst_n),
         .d({core_irq, core_status}), .q({core_irq_bus, core_status_bus})
     );
 
@@ -298,16 +298,20 @@ module shell_regs
         .d({pll_locked_ref, flags_ref}), .q({pll_locked, flags})
     );
 
-    sync_bits #(.WIDTH(3), .RESET_VALUE(3'b111)) sync_domains (
+    sync_bits #(.WIDTH(3)) sync_domains (
         .clk(bus_clk), .rst_n(bus_rst_n),
-        .d(~{sdram_rst_n, eth_rst_n, core_rst_n}), .q(domain_in_reset)
+        .d({sdram_rst_n, eth_rst_n, core_rst_n}), .q(domain_up)
     );
 
-    sync_bits #(.WIDTH(6), .RESET_VALUE(6'b000011)) sync_chains (
+    assign domain_in_reset = ~domain_up;
+
+    sync_bits #(.WIDTH(8), .RESET_VALUE(8'b0000_0011)) sync_chains (
         .clk(bus_clk), .rst_n(bus_rst_n),
-        .d({adc_sdio_in, adc_overflow, chain_in_reset | ~adc_rst_n}),
-        .q({sdio_in_bus, overflow_bus, chain_in_reset_bus})
+        .d({adc_sdio_in, adc_overflow, adc_rst_n, chain_in_reset}),
+        .q({sdio_in_bus, overflow_bus, adc_up_bus, chain_reset_bus})
     );
+
+    assign chain_in_reset_bus = chain_reset_bus | ~adc_up_bus;
 
     // Read the local registers
     assign irq_status = {core_irq_bus, flags};
@@ -317,7 +321,7 @@ module shell_regs
         case (host_addr[7:0])
             REG_ID:             local_rdata = SHELL_ID;
             REG_VERSION:        local_rdata = SHELL_VERSION;
-            REG_CORE_STATUS:    local_rdata = {15'd0, core_irq_bus, core_status_bus};
+            REG_CORE_STATUS:    local_rdata = domain_in_reset[0] ? '0 : {15'd0, core_irq_bus, core_status_bus};
             REG_RESET_STATUS:   local_rdata = {22'd0, pll_locked, 3'd0, chain_in_reset_bus, domain_in_reset};
             REG_FLAGS:          local_rdata = {28'd0, flags};
             REG_SOFT_RESET:     local_rdata = {27'd0, soft_reset};
