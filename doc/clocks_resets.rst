@@ -110,17 +110,59 @@ Two-flop synchronizer       ADC activity bits, adcN to bus. FIFO      single bit
                             request, ref to eth. Core reset status,
                             core to eth. ``armed``, sdram to core.
                             ``capturing``, sdram to bus. Record
-                            overflow count, core to sdram
+                            overflow count, core to sdram. The other
+                            domain's reset level into each side of
+                            every FIFO and register crossing
 Reset synchronizer          every domain reset, ref to each domain    asynchronous assertion, release on the second edge
 (``reset_sync``)                                                      of the domain clock
 ==========================  ========================================  ==================================================
 
-Three crossings have a reset of their own on purpose. The ADC activity
-counters are cleared only at power-on, so that they restart by themselves
-when a clock returns. The host port's request state is cleared only at
-power-on, so that no request is replayed after a bus reset. The pointers of
-the link byte FIFO follow the Ethernet reset only, so that a core reset
-keeps the link bytes already taken.
+Every synchronizer input is a flop of its source domain. A decode of several
+flops can pass through a value that it never holds (``capture_state`` going
+from CAP_DRAIN to CAP_FLUSH passes CAP_RUN), and a synchronizer can take that
+glitch. ``armed`` and ``capturing`` are therefore flops that are set with the
+capture state, the clock monitor's hold is a flop, and the reset levels of
+different domains are combined only after their synchronizers.
+
+Resets of a crossing
+~~~~~~~~~~~~~~~~~~~~
+
+Each side of a FIFO or register crossing takes the reset of its own domain
+asynchronously. The reset of the other domain reaches it as a level through
+a two-flop synchronizer and clears it on an edge of its own clock. Logic that
+reads a crossing side without taking the other domain's reset (the core's
+link merge behind ``pay_ready``, the packer behind the record prefetch, the
+core behind ``chain_valid``, the register bus behind the crossing's answer)
+therefore sees that reset only at its own clock edges. A clear that fell
+between two of its edges could be taken by some of its flops and missed by
+others, and the split would last until its own reset.
+
+The side that is cleared late can first see a pointer of the other side that
+has jumped to zero. Its level synchronizer and the pointer synchronizer have
+two flops each and the empty flag adds a third, so the clear comes no later
+than the first read decided on such a pointer. A write side that is cleared
+late can take a word or two that its clear then drops, together with the words
+that the reset of the other side empties anyway. Logic behind a FIFO read side
+uses the same level, so ``RB_DATA`` ends with the error status while the
+read-back FIFO is cleared. A reset must last longer than the three clocks of
+the late side, which every domain reset and the 32 ``sdram_clk`` cycles of a
+read-back flush do.
+
+These crossings differ on purpose:
+
+* The write side of each ADC FIFO takes the AND of the ADC and core resets,
+  because only synchronizers read it and the ADC clock may have stopped.
+* The write side of the link byte FIFO has no asynchronous reset and follows
+  the Ethernet reset alone, through its level, so that a core reset keeps the
+  link bytes already taken. A core reset marks the next entry with a break.
+* The toggles of a register crossing and the values they carry keep their
+  configuration values and have no reset, so that a reset of one side never
+  shows the other side a toggle. While either domain is in reset, both sides
+  drop the access that is open and take the other side's toggle as seen.
+* The ADC activity counters are cleared only at power-on, so that they
+  restart by themselves when a clock returns.
+* The host port's request state is cleared only at power-on, so that no
+  request is replayed after a bus reset.
 
 Routed bounds
 ~~~~~~~~~~~~~
@@ -141,37 +183,39 @@ clocks are taken at 100 MHz in both images.
 The table gives the listed pairs with the longest routed delay of the seven
 routed release runs at 44ed9ad (the ``crossings.md`` report of both images
 on seeds 1 to 4, without short-hop seed 2, which was stopped unrouted).
+The bus, SDRAM, ADC and read-back reset levels in the table were added after
+44ed9ad, so their paths have not been routed.
 
-=============  =============  ===============================================  ========  ==========  =========
-From           To             Carries                                          Bound ns  Longest ns  Margin ns
-=============  =============  ===============================================  ========  ==========  =========
-``bus_clk``    ``core_clk``   register request, I/Q coefficients               7.5       7.44        0.06
-``bus_clk``    ``eth_clk``    register request                                 7.5       7.32        0.18
-``eth_clk``    ``bus_clk``    register answer, reset status                    8.0       6.81        1.19
-``bus_clk``    ``sdram_clk``  register request, read-back pointer              7.5       5.19        2.31
-``ref_clk``    ``eth_clk``    domain reset                                     8.0       5.53        2.47
-``core_clk``   ``eth_clk``    link byte write pointer, core reset              8.0       4.97        3.03
-``core_clk``   ``sdram_clk``  records, overflow count                          7.5       4.46        3.04
-``core_clk``   ``adc0_clk``   FIFO read pointer                                10.0      6.37        3.63
-``ref_clk``    ``adc0_clk``   domain reset                                     10.0      6.32        3.68
-``sdram_clk``  ``bus_clk``    read-back words, register answer, ``capturing``  7.5       3.78        3.72
-``sdram_clk``  ``core_clk``   record FIFO read pointer, ``armed``              7.5       3.34        4.16
-``eth_clk``    ``core_clk``   link byte read pointer, eth reset                8.0       3.56        4.44
-``ref_clk``    ``sdram_clk``  domain reset                                     7.5       2.52        4.98
-``adc0_clk``   ``bus_clk``    clock activity bit                               10.0      4.94        5.06
-``core_clk``   ``adc1_clk``   FIFO read pointer                                10.0      4.00        6.00
-``adc0_clk``   ``core_clk``   FIFO words, overflow bit                         10.0      3.44        6.56
-``adc1_clk``   ``core_clk``   FIFO words, overflow bit                         10.0      3.12        6.88
-``ref_clk``    ``adc1_clk``   domain reset                                     10.0      3.09        6.91
-``core_clk``   ``bus_clk``    status, interrupt, register answer               13.3      6.10        7.20
-``adc1_clk``   ``bus_clk``    clock activity bit                               10.0      1.73        8.27
-``ref_clk``    ``core_clk``   domain reset                                     13.3      2.45        10.85
-``bus_clk``    ``ref_clk``    soft resets, monitor holds, clear                20.0      5.04        14.96
-``ref_clk``    ``bus_clk``    flags, PLL lock                                  20.0      3.55        16.45
-``ref_clk``    ``qspi_sck``   power-on reset                                   20.0      3.32        16.68
-``qspi_sck``   ``bus_clk``    host request, address, data                      20.0      1.65        18.35
-``bus_clk``    ``qspi_sck``   answer toggle, result data                       20.0      1.60        18.40
-=============  =============  ===============================================  ========  ==========  =========
+=============  =============  =======================================================  ========  ==========  =========
+From           To             Carries                                                  Bound ns  Longest ns  Margin ns
+=============  =============  =======================================================  ========  ==========  =========
+``bus_clk``    ``core_clk``   register request, I/Q coefficients, bus reset            7.5       7.44        0.06
+``bus_clk``    ``eth_clk``    register request, bus reset                              7.5       7.32        0.18
+``eth_clk``    ``bus_clk``    register answer, reset status                            8.0       6.81        1.19
+``bus_clk``    ``sdram_clk``  register request, read-back pointer, bus reset           7.5       5.19        2.31
+``ref_clk``    ``eth_clk``    domain reset                                             8.0       5.53        2.47
+``core_clk``   ``eth_clk``    link byte write pointer, core reset                      8.0       4.97        3.03
+``core_clk``   ``sdram_clk``  records, overflow count, core reset                      7.5       4.46        3.04
+``core_clk``   ``adc0_clk``   FIFO read pointer, core reset                            10.0      6.37        3.63
+``ref_clk``    ``adc0_clk``   domain reset                                             10.0      6.32        3.68
+``sdram_clk``  ``bus_clk``    read-back words, register answer, ``capturing``, resets  7.5       3.78        3.72
+``sdram_clk``  ``core_clk``   record FIFO read pointer, ``armed``, SDRAM reset         7.5       3.34        4.16
+``eth_clk``    ``core_clk``   link byte read pointer, eth reset                        8.0       3.56        4.44
+``ref_clk``    ``sdram_clk``  domain reset                                             7.5       2.52        4.98
+``adc0_clk``   ``bus_clk``    clock activity bit                                       10.0      4.94        5.06
+``core_clk``   ``adc1_clk``   FIFO read pointer, core reset                            10.0      4.00        6.00
+``adc0_clk``   ``core_clk``   FIFO words, overflow bit, ADC reset                      10.0      3.44        6.56
+``adc1_clk``   ``core_clk``   FIFO words, overflow bit, ADC reset                      10.0      3.12        6.88
+``ref_clk``    ``adc1_clk``   domain reset                                             10.0      3.09        6.91
+``core_clk``   ``bus_clk``    status, interrupt, register answer, reset status         13.3      6.10        7.20
+``adc1_clk``   ``bus_clk``    clock activity bit                                       10.0      1.73        8.27
+``ref_clk``    ``core_clk``   domain reset                                             13.3      2.45        10.85
+``bus_clk``    ``ref_clk``    soft resets, monitor holds, clear                        20.0      5.04        14.96
+``ref_clk``    ``bus_clk``    flags, PLL lock                                          20.0      3.55        16.45
+``ref_clk``    ``qspi_sck``   power-on reset                                           20.0      3.32        16.68
+``qspi_sck``   ``bus_clk``    host request, address, data                              20.0      1.65        18.35
+``bus_clk``    ``qspi_sck``   answer toggle, result data                               20.0      1.60        18.40
+=============  =============  =======================================================  ========  ==========  =========
 
 The register requests from the host region are the closest, because they
 cross from the upper right corner to the MAC region at the upper left and to
@@ -211,12 +255,12 @@ qspi        ``qspi_sck``           CS# high, asynchronously, and the      none, 
 
 The larger units of the MAC and the capture engine take a further copy of
 their domain reset next to their logic and leave reset two edges later than
-their domain. Every FIFO and register crossing takes the AND of both
-domains' resets, synchronized into each side, apart from the three crossings
-named above. A status synchronizer takes the reset of its destination, and
-some take that of the source as well. A domain whose clock has stopped stays
-in reset until the clock returns, because its synchronizer releases only on
-clock edges.
+their domain. The crossings take their resets as the crossing section
+describes. A status synchronizer takes the reset of its destination only, and
+the status copy of each register crossing, which only a synchronizer reads,
+takes the AND of both resets. A domain whose clock has stopped stays in reset
+until the clock returns, because its synchronizer releases only on clock
+edges.
 
 Power-on, ``reset_n`` and the soft resets lead to these waits before the
 first host transaction:
@@ -252,12 +296,14 @@ Port                              Logic behind it                Held off by
 ``chain_valid``, ``chain_word``   ADC FIFO read side and I/Q     ``chain_valid`` low while the chain's read
 (shell to core)                   correction                     side is in reset (ADC domain or core),
                                                                  ``chain_fault`` high
-``pay_valid``, ``pay_ready``      link byte FIFO write side      ``pay_ready`` low while the core or the
-(core to shell)                                                  Ethernet domain is in reset, high from the
-                                                                 third core clock edge after both have left it
+``pay_valid``, ``pay_ready``      link byte FIFO write side      ``pay_ready`` low while the core is in reset
+(core to shell)                                                  and from the third core clock edge of an
+                                                                 Ethernet reset, high from the third core
+                                                                 clock edge after both have left it
 ``cap_valid``, ``cap_record``     record FIFO                    records are taken only while ``armed`` is
-(core to shell)                                                  seen in the core domain, which is cleared
-                                                                 while the core or the SDRAM domain is in reset
+(core to shell)                                                  seen in the core domain. It is cleared at
+                                                                 once by a core reset and on the third core
+                                                                 clock edge of an SDRAM reset
 ``creg_*``, ``xreg_*``            core, MAC and capture          no strobe while the destination side of the
                                   registers                      register crossing is in reset, and the bus
                                                                  ends the host access with the error status
