@@ -229,8 +229,11 @@ Resets
 ^^^^^^
 
 The pointers of the link byte FIFO follow the Ethernet reset only, on both
-sides. A core reset leaves every entry that was written before it, and the
-first entry after it carries a break.
+sides. The write side has no asynchronous reset and is cleared on a core
+clock edge from the synchronized Ethernet reset. ``pay_ready`` takes the core
+reset and falls with that level, so the core sees the Ethernet reset only at
+its own clock edges. A core reset leaves every entry that was written before
+it, and the first entry after it carries a break.
 
 ===================  ==========================================================
 Reset                Outcome
@@ -274,14 +277,18 @@ From, to              Signals                                 Mechanism         
 ====================  ======================================  ============================  ==========
 core, eth             link byte FIFO write pointer, entries   Gray pointer, FIFO RAM        8
 eth, core             link byte FIFO read pointer             Gray pointer                  13.3
-eth, core             Ethernet reset                          ``reset_sync``                13.3
+eth, core             Ethernet reset level                    two-flop synchronizer         13.3
 core, eth             core reset as a status level            two-flop synchronizer         8
 core, sdram           record FIFO pointers, records           Gray pointers, FIFO RAM       7.5
 sdram, core           record FIFO read pointer, ``armed``     Gray pointer, synchronizer    13.3
 core, sdram           record overflow count                   Gray count, three flops       7.5
+core, sdram           core reset level                        two-flop synchronizer         7.5
+sdram, core           SDRAM reset level                       two-flop synchronizer         13.3
 sdram, bus            read-back FIFO pointers, words          Gray pointers, FIFO RAM       20
 bus, sdram            read-back FIFO read pointer             Gray pointer                  7.5
 sdram, bus            ``capturing``                           two-flop synchronizer         20
+sdram, bus            read-back FIFO reset and flush level    two-flop synchronizer         20
+bus, sdram            bus reset level                         two-flop synchronizer         7.5
 ====================  ======================================  ============================  ==========
 
 Capture path

@@ -67,11 +67,13 @@ clear them, never ``reset_n`` or a domain reset. A loss in the same
 ``ref_clk`` cycle as its clear is kept. An ADC clock loss is flagged only
 while the bus domain runs, because the monitors restart with it.
 
-Every crossing is reset from the AND of both domains' active-low resets,
-synchronized into each side, so both sides are flushed together. Two
-crossings differ on purpose. The ADC activity counters run on the ADC clock
-and are cleared only at power-on. The host port keeps its request state over
-a bus reset (see below).
+Each side of a crossing is reset by its own domain and cleared on its own
+clock edges while the other domain is in reset, so both sides are flushed
+together and no logic sees a reset of another domain between two edges of its
+own clock. The clock and reset plan gives the rule and the crossings that
+differ from it, among them the ADC activity counters, which are cleared only
+at power-on, and the host port, which keeps its request state over a bus
+reset (see below).
 
 The table says what a reset of one domain alone does, seen from outside.
 
@@ -372,41 +374,50 @@ write pointer that counts it changes. The memory is inferred as block RAM
 Port             Width       Dir   Meaning
 ===============  ==========  ====  ============================================
 ``wr_clk``       1           in    write clock
-``wr_rst_n``     1           in    write-side reset
+``wr_rst_n``     1           in    write domain reset
+``wr_clear``     1           in    empty the write side at this edge
 ``wr_en``        1           in    write ``wr_data`` when not full
 ``wr_data``      WIDTH       in    word to write
 ``wr_full``      1           out   no room, from the write side's view
 ``wr_level``     log2(D)+1   out   words stored, from the write side's view
 ``rd_clk``       1           in    read clock
-``rd_rst_n``     1           in    read-side reset
+``rd_rst_n``     1           in    read domain reset
+``rd_clear``     1           in    empty the read side at this edge
 ``rd_en``        1           in    take ``rd_data`` when not empty
 ``rd_data``      WIDTH       out   oldest word, valid when ``rd_empty`` is low
 ``rd_empty``     1           out   no word, from the read side's view
 ``rd_level``     log2(D)+1   out   words stored, from the read side's view
 ===============  ==========  ====  ============================================
 
-Both sides of a FIFO must be reset together. Each side takes the OR of both
-domains' resets, synchronized into its own clock:
+Both sides of a FIFO must be emptied together. Each side takes its own
+domain reset, and the other domain's reset, synchronized as a level, drives
+its clear. Logic that reads a side takes the same level:
 
 .. code-block:: systemverilog
 
-   reset_sync wr_reset (.clk(wr_clk), .arst_n(a_rst_n & b_rst_n), .rst_n(wr_rst_n));
-   reset_sync rd_reset (.clk(rd_clk), .arst_n(a_rst_n & b_rst_n), .rst_n(rd_rst_n));
+   reset_sync wr_reset (.clk(wr_clk), .arst_n(a_rst_n), .rst_n(wr_rst_n));
+   reset_sync rd_reset (.clk(rd_clk), .arst_n(b_rst_n), .rst_n(rd_rst_n));
+   sync_bits b_level (.clk(wr_clk), .rst_n(wr_rst_n), .d(b_rst_n), .q(b_up_at_wr));
+   sync_bits a_level (.clk(rd_clk), .rst_n(rd_rst_n), .d(a_rst_n), .q(a_up_at_rd));
+   // wr_clear = !b_up_at_wr, rd_clear = !a_up_at_rd
 
 ``reg_crossing`` carries one register access at a time from a source domain
 to a destination domain with request and answer toggles. Address, write data
 and write flag are held in source registers from the request until the
 answer, and the read data and error bit are held in destination registers,
-so only the toggles pass through synchronizers. Reset both sides with the OR
-rule above. A reset on either side drops an access in flight, and the source
-side then never raises ``src_done`` for it, so the caller must watch the reset
-(``shell_regs`` does this and answers with an error).
+so only the toggles pass through synchronizers. Each side takes its own
+domain reset, and the crossing synchronizes both resets into both clocks, so
+each reset input must come from a ``reset_sync``. The toggles and the values
+they carry have no reset. While either domain is in reset, both sides drop
+the access in flight, and the source side then never raises ``src_done`` for
+it, so the caller must watch the reset (``shell_regs`` does this and answers
+with an error).
 
 ================  ==========  ====  ===========================================
 Port              Width       Dir   Meaning
 ================  ==========  ====  ===========================================
 ``src_clk``       1           in    source clock
-``src_rst_n``     1           in    source-side reset
+``src_rst_n``     1           in    source domain reset
 ``src_start``     1           in    start an access, taken when ``src_busy`` is low
 ``src_write``     1           in    1 for a write, 0 for a read
 ``src_addr``      ADDR_WIDTH  in    word address
@@ -416,7 +427,7 @@ Port              Width       Dir   Meaning
 ``src_error``     1           out   error bit of the answer, valid with ``src_done``
 ``src_rdata``     DATA_WIDTH  out   read data, valid with ``src_done``
 ``dst_clk``       1           in    destination clock
-``dst_rst_n``     1           in    destination-side reset
+``dst_rst_n``     1           in    destination domain reset
 ``dst_wr``        1           out   one-cycle write strobe
 ``dst_rd``        1           out   one-cycle read strobe
 ``dst_addr``      ADDR_WIDTH  out   word address, held until the next strobe
