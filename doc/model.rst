@@ -140,7 +140,8 @@ Probe                   Fields of one record
 ``TRM_PROBE_REFINED``   0 to 3 stream 0 and stream 1 refined outputs (re, im), 4 symbol
                         index, 5 frame-timing flag
 ``TRM_PROBE_DECISION``  0 and 1 symbol bits of streams 0 and 1, 2 to 5 decided points,
-                        6 symbol index
+                        6 symbol index, 7 and 8 soft metrics of streams 0 and 1 packed
+                        as the core's ``dec_llr`` (five bits each, first bit lowest)
 ``TRM_PROBE_PAYLOAD``   0 byte, 1 break before this byte
 ``TRM_PROBE_DETECTOR``  0 to 3 phase detector outputs of paths 00, 01, 10 and 11, 4 update
                         flag, 5 refined outputs so far. One record per tracker step

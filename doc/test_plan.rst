@@ -227,6 +227,9 @@ Check                                  Passes when
                                        equal a model link monitor fed with the model's refined
                                        outputs, decisions, CRC results and detector outputs up to
                                        the symbol and update counts of each read
+``monitor_soft_words`` (strict)        the symbol bits and soft metrics that the snapshot holds
+                                       (0x137 to 0x13B) equal the model's decisions and metrics
+                                       of the same symbol
 ``monitor_histogram`` (strict)         after a first window and a clear, every bin that the model
                                        fills over the second window, its neighbours and bins 0 and
                                        255 read as the model counts them
@@ -346,6 +349,7 @@ Scenario                             Images    What it does                     
                                                through ``RB_DATA``
 ``link_monitors``                    both      histogram windows on the quadrature axis, a        link monitors
                                                snapshot, every statistics word of both streams
+                                               and the symbol and soft metrics it holds
 ``mdio``                             both      MDIO reads, a write, a command while busy, an      MDIO
                                                absent PHY and a PHY reset
 ===================================  ========  =================================================  ================
@@ -417,6 +421,7 @@ Scenario                  ADDR        Failing checks
                                       ``capture_readback_model``, ``capture_readback_port``, and the
                                       refusal, arm and window groups for their ``RB_DATA`` reads
 ``link_monitors``         123         ``monitor_words`` (13 of 14)
+``link_monitors``         138         ``monitor_soft_words`` (4 of 5)
 ``link_monitors``         127         ``monitor_histogram`` (46 of 92 bins, those of stream 0)
 ``mdio``                  219         ``mdio_frames`` (7 of 14)
 ========================  ==========  ================================================================

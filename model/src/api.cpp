@@ -2,6 +2,8 @@
 #include "trm_api.h"
 
 #include <array>
+#include <cmath>
+#include <cstdint>
 #include <memory>
 #include <string>
 
@@ -61,7 +63,7 @@ public:
         store_.probes[TRM_PROBE_DECISION].push_back(
             {double(soft[0].decision.bits), double(soft[1].decision.bits), N::real(soft[0].decision.point.re),
              N::real(soft[0].decision.point.im), N::real(soft[1].decision.point.re),
-             N::real(soft[1].decision.point.im), double(index)});
+             N::real(soft[1].decision.point.im), double(index), packed_metrics(soft[0]), packed_metrics(soft[1])});
     }
 
     // Phase detector outputs of the four paths, the update flag and the refined outputs so far
@@ -83,6 +85,15 @@ public:
     void customer_frame(const std::vector<uint8_t> &frame) override { store_.frames.push_back(frame); }
 
 private:
+    // Pack the ten soft metrics of a symbol as dec_llr does, five bits each in
+    // time order. The 50 bits fit a double exactly.
+    static double packed_metrics(const SoftSymbol<N> &symbol) {
+        uint64_t word = 0;
+        for (int j = 0; j < 10; ++j)
+            word |= (uint64_t(std::llround(N::real(symbol.llr[size_t(j)]))) & 0x1F) << (5 * j);
+        return double(word);
+    }
+
     ProbeStore &store_;
 };
 

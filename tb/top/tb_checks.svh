@@ -8,6 +8,8 @@
   import "DPI-C" function longint tb_model_monitor_value(input int index);
   import "DPI-C" function int tb_model_histogram(input int stream, input int first, input int last, input int imag);
   import "DPI-C" function int tb_model_bin(input int bin);
+  import "DPI-C" function int tb_model_soft(input int symbol, input int stream, output int bits,
+                                            output longint metrics);
 
   // Offset of the model's records, found by check_capture
   int capture_offset = 0;
@@ -387,6 +389,7 @@
       check("monitor_words", 1'b0, $sformatf("no place for the model's symbols: records %s, first record at output %0d, snapshot at symbol %0d",
                                               capture_located ? "located" : "not located", first_record_output,
                                               monitor_snapshot));
+      check("monitor_soft_words", 1'b0, "not compared");
       check("monitor_histogram", 1'b0, "not compared");
       return;
     end
@@ -427,6 +430,7 @@
     end
     check("monitor_words", monitor_reads.size() == 14 && reads_bad == 0,
           $sformatf("%0d of %0d monitor words equal to the model", reads_ok, monitor_reads.size()));
+    check_soft_words(base);
 
     // Read the filled bins, their neighbours and the end bins
     begin
@@ -467,4 +471,41 @@
             $sformatf("%0d of %0d bins equal to the model over a window of %0d symbols, %0d windows", compared - bad, compared,
                       histogram_symbols, histogram_windows));
     end
+  endtask
+
+  // Compare the decisions and soft metrics held by the snapshot with the
+  // model's symbol at the same place
+  task automatic check_soft_words(longint base);
+    longint symbol = soft_symbol - base;
+    int bits[2];
+    longint metrics[2];
+    logic [31:0] expected[5];
+    int status = 0;
+    int bad = 0;
+    string text = "";
+
+    for (int stream = 0; stream < 2; stream++)
+      if (soft_symbol < 0 || tb_model_soft(int'(symbol), stream, bits[stream], metrics[stream]) != 0) status = -1;
+    if (status != 0) begin
+      check("monitor_soft_words", 1'b0, $sformatf("no model symbol for core symbol %0d", soft_symbol));
+      return;
+    end
+    expected[0] = {6'b0, bits[1][9:0], 6'b0, bits[0][9:0]};
+    for (int stream = 0; stream < 2; stream++) begin
+      expected[1 + 2 * stream] = metrics[stream][31:0];
+      expected[2 + 2 * stream] = {14'b0, metrics[stream][49:32]};
+    end
+
+    // Compare each word read after the snapshot
+    for (int word = 0; word < 5; word++) begin
+      text = {text, $sformatf(" %03x=%08x", REG_CORE_SOFT + word, soft_words[word])};
+      if (soft_errors[word] || soft_words[word] !== expected[word]) begin
+        bad++;
+        progress($sformatf("soft word %03x reads %08x%s, model %08x", REG_CORE_SOFT + word, soft_words[word],
+                           soft_errors[word] ? string'(" with the error status") : string'(""), expected[word]));
+      end
+    end
+    progress($sformatf("monitor: soft words of core symbol %0d (model symbol %0d)%s", soft_symbol, symbol, text));
+    check("monitor_soft_words", bad == 0,
+          $sformatf("%0d of 5 words equal to the model's symbol %0d", 5 - bad, symbol));
   endtask

@@ -40,6 +40,7 @@
   localparam int REG_CORE_MONITOR  = 'h10D;
   localparam int REG_CORE_RESTARTS = 'h118;
   localparam int REG_CORE_MONITORS = 'h120;
+  localparam int REG_CORE_SOFT     = 'h137;
   localparam int REG_MAC_STATUS    = 'h201;
   localparam int REG_MAC_CLEAR     = 'h202;
   localparam int REG_MAC_CORE_RESETS = 'h210;
@@ -1185,6 +1186,7 @@
   longint refined_outputs = 0;
   longint first_record_output = -1;
   longint snapshot_symbols = -1;
+  longint soft_symbol = -1;
   longint histogram_first = -1;
   longint histogram_symbols = 0;
   int histogram_windows = 0;
@@ -1197,6 +1199,7 @@
       detector_updates <= 0;
       refined_outputs <= 0;
       first_record_output <= -1;
+      soft_symbol = -1;
       histogram_was_on <= 1'b0;
     end else begin
       if (dut.core.creg_rd === 1'b1)
@@ -1204,6 +1207,9 @@
 
       // The snapshot takes the counters before any event of its own cycle
       if (dut.core.snapshot === 1'b1) snapshot_symbols = monitor_symbols;
+
+      // Note the symbol whose decisions and soft metrics the snapshot holds
+      if (dut.core.soft_capture === 1'b1 && dut.core.dec_valid === 1'b1) soft_symbol = monitor_symbols;
 
       // A histogram window starts at the next symbol after the enable rises
       if (dut.core.hist_enable === 1'b1 && !histogram_was_on) begin
@@ -1235,6 +1241,8 @@
   } monitor_read_t;
 
   monitor_read_t monitor_reads[$];
+  logic [31:0] soft_words[5];
+  bit soft_errors[5];
   longint monitor_snapshot = -1;
   bit monitor_imag = 1'b0;
   bit monitor_done = 1'b0;
@@ -1294,6 +1302,7 @@
     for (int stream = 0; stream < 2; stream++)
       for (int word = 0; word < 7; word++)
         if (word != 3) monitor_read(REG_CORE_MONITORS + 8 * stream + word);
+    for (int word = 0; word < 5; word++) reg_read(REG_CORE_SOFT + word, soft_words[word], soft_errors[word]);
     monitor_snapshot = snapshot_symbols;
     monitor_done = 1'b1;
   endtask

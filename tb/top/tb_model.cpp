@@ -203,6 +203,14 @@ int tb_model_link_byte(int index) {
 
 int tb_model_record_count() { return trm_rx_count(model, TRM_PROBE_REFINED); }
 
+// Decision bits and packed soft metrics of one stream at one refined output
+int tb_model_soft(int symbol, int stream, int* bits, long long* metrics) {
+    if (symbol < 0 || symbol >= trm_rx_count(model, TRM_PROBE_DECISION)) return -1;
+    *bits = (int)trm_rx_field(model, TRM_PROBE_DECISION, symbol, stream & 1);
+    *metrics = (long long)trm_rx_field(model, TRM_PROBE_DECISION, symbol, 7 + (stream & 1));
+    return 0;
+}
+
 // Capture record without its phase field, which the model does not probe
 long long tb_model_record(int index) {
     long long record = 0;
