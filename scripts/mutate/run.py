@@ -46,22 +46,28 @@ def run_check(folder, check, log_path):
     return code, time.time() - started
 
 
+# Plant one row in a copy, or give the verdict and reason why it cannot be planted
 def plant(folder, row):
     path = os.path.join(folder, row["file"])
     if not os.path.exists(path):
-        return f"{row['file']} is gone"
+        return "gone", f"{row['file']} is gone"
     lines = open(path).read().split("\n")
-    number = int(row["line"]) - 1
-    if not (0 <= number < len(lines) and lines[number] == row["before"]):
-        matches = [index for index, line in enumerate(lines) if line == row["before"]]
-        if len(matches) != 1:
-            return f"line '{row['before'].strip()}' is gone from {row['file']}" if not matches \
-                else f"line '{row['before'].strip()}' is ambiguous in {row['file']}"
-        number = matches[0]
-    if row["operator"] == "drop-constraint" or row["after"] == "":
-        del lines[number]
-    else:
-        lines[number] = row["after"]
+
+    # Find the anchor, which may span several lines, wherever it stands now
+    anchor = row["before"].split("\n")
+    places = [index for index in range(len(lines) - len(anchor) + 1) if lines[index:index + len(anchor)] == anchor]
+    shown = " / ".join(line.strip() for line in anchor)
+    if not places:
+        return "gone", f"line '{shown}' is gone from {row['file']}"
+    if len(places) > 1:
+        numbers = ", ".join(str(index + 1) for index in places)
+        return "ambiguous", f"line '{shown}' stands {len(places)} times in {row['file']} (lines {numbers}); " \
+            "give the row a longer anchor"
+
+    # Replace the anchor, or drop it
+    start = places[0]
+    replacement = row["after"].split("\n") if row["after"] else []
+    lines[start:start + len(anchor)] = replacement
     with open(path, "w") as handle:
         handle.write("\n".join(lines))
     return None
@@ -86,7 +92,7 @@ def mutant(row):
     copy_design(folder)
     problem = plant(folder, row)
     if problem:
-        return row, "gone", problem, 0.0
+        return row, problem[0], problem[1], 0.0
     code, seconds = run_check(folder, row["check"], folder + ".log")
     if code is None:
         return row, "timeout", f"{row['check']} ran past {TIMEOUT} s", seconds
@@ -127,6 +133,11 @@ def main():
                 verdict, detail = "inconclusive", f"{row['check']} fails on the unchanged design"
             results.append((row, verdict, detail, seconds))
 
+    return report(results)
+
+
+# Print one line per planted bug and give the exit status
+def report(results):
     caught = 0
     constraint_caught = 0
     for row, verdict, detail, seconds in sorted(results, key=lambda r: int(r[0]["id"])):
