@@ -32,6 +32,11 @@ units: $(addprefix unit-,$(UNIT_BENCHES))
 check-carry-trim:
 	$(PYTHON) scripts/check_trim_carry.py
 
+# Tests of the planted-bug and listed-miss scripts
+check-scripts:
+	$(PYTHON) scripts/mutate/test_run.py
+	$(PYTHON) scripts/test_listed_misses.py
+
 # Planted-bug check
 mutants:
 	$(PYTHON) scripts/mutate/run.py --jobs $(JOBS) $(MUTANT_BASELINE)
@@ -40,7 +45,7 @@ mutants:
 TEST_DIR := $(FLOW)/test
 TEST_STAGES := lint-long lint-short model model-test model-test-phase-short $(addprefix unit-,$(UNIT_BENCHES)) tb-long tb-short \
 	synth-shell core-long core-short synth-long synth-short pack-long pack-short \
-	util-long util-short check-constraints check-carry-trim mutants
+	util-long util-short check-constraints check-carry-trim check-scripts mutants
 ifeq ($(UNIT_BENCHES),)
 TEST_STAGES += units
 endif
@@ -62,7 +67,7 @@ AFTER_util-long := pack-long
 AFTER_util-short := pack-short
 
 # Let the planted-bug check take its clean-design verdicts from this run
-stage-mutants: stage-check-constraints $(addprefix stage-unit-,$(UNIT_BENCHES))
+stage-mutants: stage-check-constraints stage-tb-long $(addprefix stage-unit-,$(UNIT_BENCHES))
 
 # Run one stage into its log and record the verdict
 stage-%:
@@ -84,4 +89,4 @@ test:
 	-@$(MAKE) --no-print-directory -k -j$(JOBS) $(addprefix stage-,$(TEST_STAGES))
 	@$(PYTHON) scripts/test_summary.py --results $(TEST_DIR) $(TEST_STAGES)
 
-.PHONY: test units mutants check-carry-trim
+.PHONY: test units mutants check-carry-trim check-scripts

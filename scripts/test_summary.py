@@ -21,8 +21,10 @@ def read_misses(path):
 parser = argparse.ArgumentParser()
 parser.add_argument("--results", required=True, help="folder of <stage>.result files")
 parser.add_argument("--misses", default="tests/known_misses.txt")
+parser.add_argument("--cases", help="folder of the top-level scenarios, by default cases/ beside the list")
 parser.add_argument("stages", nargs="+")
 args = parser.parse_args()
+cases = pathlib.Path(args.cases) if args.cases else pathlib.Path(args.misses).parent / "cases"
 
 misses = read_misses(args.misses)
 passed, failed, missed = 0, 0, []
@@ -47,11 +49,15 @@ for stage in args.stages:
                 print(f"    {line}")
         failed += 1
 
-# Stage and case names in the list that no longer exist are stale
+# A top-level case is listed by its failing checks, and names that no longer exist are stale
 for name in misses:
-    stage, _, case = name.partition("/")
-    stale = stage not in args.stages if not case else \
-        not pathlib.Path(args.misses).parent.joinpath("cases", f"{case}.scn").exists()
+    parts = name.split("/")
+    if len(parts) == 2:
+        print(f"FAIL {name}: listed as a miss for the whole case; list its failing checks as {name}/<check>")
+        failed += 1
+        continue
+    stale = parts[0] not in args.stages or len(parts) > 3 or \
+        (len(parts) == 3 and not (cases / f"{parts[1]}.scn").exists())
     if stale:
         print(f"FAIL {name}: listed as a miss but names no stage or case of make test")
         failed += 1

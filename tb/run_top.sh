@@ -93,56 +93,7 @@ run_case() {
   echo "tb-$VARIANT: $name finished after $(( SECONDS - began )) s, exit $rc"
 }
 
-# Tally one finished case, keeping listed misses apart
-PASSED=0
-FAILED=0
-MISSED=()
-MISS_LIST=${MISS_LIST:-$ROOT/tests/known_misses.txt}
-listed_miss() {
-  grep -qE "^tb-$VARIANT/$1( |$)" "$MISS_LIST" 2>/dev/null
-}
-tally_case() {
-  local file=$1
-  local name
-  name=$(basename "$file" .scn)
-  local log=$OUT/$name.log
-  local rc
-  rc=$(cat "$OUT/$name.rc" 2>/dev/null || echo 1)
-  grep -E '(PASS|FAIL) ' "$log" | sed -E "s/^.*(PASS|FAIL) /\1 $VARIANT\/$name /"
-  local summary case_passed case_failed
-  summary=$(grep -E '^[0-9]+ passed, [0-9]+ failed$' "$log" | tail -n 1)
-  if [ -z "$summary" ]; then
-    tail -n 5 "$log"
-    [ "$rc" = 124 ] && echo "FAIL $VARIANT/$name timed out after $CASE_TIMEOUT s" \
-                    || echo "FAIL $VARIANT/$name ended without a summary (exit $rc)"
-    case_failed=$(( 1 + $(grep -c 'FAIL ' "$log") ))
-    case_passed=$(grep -c 'PASS ' "$log")
-  else
-    case_passed=${summary%% passed*}
-    case_failed=${summary#*, }
-    case_failed=${case_failed%% failed}
-    if [ "$rc" != 0 ] && [ "$case_failed" = 0 ]; then
-      echo "FAIL $VARIANT/$name exit status $rc"
-      case_failed=1
-    fi
-  fi
-  echo "tb-$VARIANT: $name done, $case_passed passed, $case_failed failed"
-  if listed_miss "$name"; then
-    if [ "$case_failed" = 0 ]; then
-      echo "FAIL $VARIANT/$name passes but is listed as a miss in $MISS_LIST; remove it"
-      FAILED=$(( FAILED + 1 ))
-    else
-      echo "MISS $VARIANT/$name: $case_failed checks failed, listed in $MISS_LIST"
-      MISSED+=("tb-$VARIANT/$name")
-    fi
-    PASSED=$(( PASSED + case_passed ))
-    return
-  fi
-  PASSED=$(( PASSED + case_passed ))
-  FAILED=$(( FAILED + case_failed ))
-}
-
-# Run the cases in parallel and tally them in order
+# Run the cases in parallel
 echo "tb-$VARIANT: running ${#CASES[@]} cases, $JOBS at a time"
 for file in "${CASES[@]}"; do
   rm -f "$OUT/$(basename "$file" .scn)".{log,rc,dat}
@@ -151,8 +102,9 @@ for file in "${CASES[@]}"; do
   run_case "$file" &
 done
 wait
-for file in "${CASES[@]}"; do tally_case "$file"; done
 
-[ ${#MISSED[@]} -gt 0 ] && echo "tb-$VARIANT: ${#MISSED[@]} listed misses: ${MISSED[*]}"
-echo "$PASSED passed, $FAILED failed"
-[ "$FAILED" = 0 ] && [ "$PASSED" -gt 0 ]
+# Tally the cases, keeping listed misses apart
+NAMES=()
+for file in "${CASES[@]}"; do NAMES+=("$(basename "$file" .scn)"); done
+${PYTHON:-python3} "$ROOT/tb/top/tally.py" --variant "$VARIANT" --out "$OUT" --timeout "$CASE_TIMEOUT" \
+  --misses "${MISS_LIST:-$ROOT/tests/known_misses.txt}" "${NAMES[@]}"
