@@ -21,12 +21,18 @@ Every check prints one line that starts with ``PASS`` or ``FAIL``, followed
 by the image, the scenario and the check name. The run ends with
 ``N passed, N failed`` and exits non-zero on any failure. A scenario that
 does not build, crashes, ends without its summary line or runs into the
-time-out (``CASE_TIMEOUT``, 1,200 s) counts as failed. A case that is listed in
-``tests/known_misses.txt`` (as ``tb-long/clean_link``, for example) is
-reported as a miss and does not fail the run, because its cause is a known
-issue. A listed case that passes fails the run until you remove it from the
-list. Logs and coverage data are written to ``build/verif/long`` and
-``build/verif/short``, or to the folder that ``TB_OUT`` names.
+time-out (``CASE_TIMEOUT``, 1,200 s) counts as failed. A check that is
+listed in ``tests/known_misses.txt`` by stage, scenario and check name (as
+``tb-long/clean_link/rgmii_format``, for example) is reported as a miss and
+does not fail the run, because its cause is a known issue. Every other check
+of that scenario still counts, and so do a time-out, a missing summary line
+and a summary that disagrees with the check lines. A listed check that passes
+or does not run fails the run until you remove it from the list, and so does
+an entry that names a whole scenario. ``tb/top/tally.py`` applies these rules
+to the logs, and ``scripts/test_listed_misses.py`` tests it on the logs in
+``tests/cases/tally``. Logs and coverage data are written to
+``build/verif/long`` and ``build/verif/short``, or to the folder that
+``TB_OUT`` names.
 
 ``make tb-coverage`` merges the coverage data of the last runs of both
 images and prints the line coverage of every file under ``rtl/``, then the

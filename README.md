@@ -38,7 +38,8 @@ nextpnr-ecp5 0.11, ecppack, Verilator 5.046, Icarus Verilog, g++ and Python 3.
 ```
 make test              # CI: lint, model tests, unit and top-level testbenches,
                        # synthesis and packing of both images, constraint,
-                       # carry-trim and planted-bug checks
+                       # carry-trim and planted-bug checks, tests of the
+                       # planted-bug and listed-miss scripts
 make ber               # implementation loss against the floating-point model
 make pnr-long          # full place and route of one image (also pnr-short)
 make release           # both images on four seeds, reports, shell placement check
@@ -79,7 +80,7 @@ stage.
 
 | Sign-off item | State | Figure and run |
 |---|---|---|
-| Top-level testbench, both images, real pins | met except the listed miss `top_order_long` (item 1) | `make test`, 24 stages passed in 9.7 minutes (CI run of a clean clone of 30defd0) |
+| Top-level testbench, both images, real pins | met except four listed checks of `top_order_long` (item 1) | `make test`, 24 stages passed in 9.7 minutes (CI run of a clean clone of 30defd0) |
 | RTL bit-exact to the model | met on every case without a mid-stream restart, and in the unit bench of the equalizer and tracker (72,157 checks per image, saturated box values included) | capture records and link bytes compared in `clean_link` and others |
 | Implementation loss, no phase noise | met: 0.33 dB long-hop, 0.04 dB short-hop at 1e-6 | `make ber`, `runs/ber.md` |
 | Implementation loss, four 300 Hz oscillators | **not met**: no 1e-6 point exists in floating point (item 1). On the short-hop floor of 2.4 to 3.4e-5 the bit-exact receiver makes 0.99 to 1.22 times the floating-point errors at seven points from 44 to 50 dB (5,000 to 10,000 errors per point). Long-hop error ratio 1.003 to 1.017 on its floor of 8e-2 | `runs/ber.md`, `runs/phase-study.md` |
@@ -238,11 +239,11 @@ of `make test` stands for it.
     prefetch), the capture's armed flag decoded in front of its
     synchronizer, the eth_clk to bus_clk bound of 20 ns against the 8 ns
     rule, and the first frame after lock at the reset training time (item
-    5). The planted-bug row of the soft-metric register view is not back in
-    the table, and the listed miss below still exempts its whole case.
-    The header sweep of the timing unit bench scales its loop gains from
+    5). The header sweep of the timing unit bench scales its loop gains from
     shifts 2 and 12 at 500 LSB per axis, not from the reset values. The
     160 ns CS# high time after a crossing write is derived, not simulated.
 
-The listed miss of `make test` at the landing commit is
-`tb-long/top_order_long` (item 1).
+The listed misses of `make test` are four checks of `tb-long/top_order_long`
+(`rgmii_format`, `rgmii_frames`, `mac_counters` and `frame_gaps`), which fail
+because no customer frame passes its FCS (item 1). The other 12 checks of
+that case must pass.
