@@ -21,12 +21,18 @@ Every check prints one line that starts with ``PASS`` or ``FAIL``, followed
 by the image, the scenario and the check name. The run ends with
 ``N passed, N failed`` and exits non-zero on any failure. A scenario that
 does not build, crashes, ends without its summary line or runs into the
-time-out (``CASE_TIMEOUT``, 1,200 s) counts as failed. A case that is listed in
-``tests/known_misses.txt`` (as ``tb-long/clean_link``, for example) is
-reported as a miss and does not fail the run, because its cause is a known
-issue. A listed case that passes fails the run until you remove it from the
-list. Logs and coverage data are written to ``build/verif/long`` and
-``build/verif/short``, or to the folder that ``TB_OUT`` names.
+time-out (``CASE_TIMEOUT``, 1,200 s) counts as failed. A check that is
+listed in ``tests/known_misses.txt`` by stage, scenario and check name (as
+``tb-long/clean_link/rgmii_format``, for example) is reported as a miss and
+does not fail the run, because its cause is a known issue. Every other check
+of that scenario still counts, and so do a time-out, a missing summary line
+and a summary that disagrees with the check lines. A listed check that passes
+or does not run fails the run until you remove it from the list, and so does
+an entry that names a whole scenario. ``tb/top/tally.py`` applies these rules
+to the logs, and ``scripts/test_listed_misses.py`` tests it on the logs in
+``tests/cases/tally``. Logs and coverage data are written to
+``build/verif/long`` and ``build/verif/short``, or to the folder that
+``TB_OUT`` names.
 
 ``make tb-coverage`` merges the coverage data of the last runs of both
 images and prints the line coverage of every file under ``rtl/``, then the
@@ -227,6 +233,9 @@ Check                                  Passes when
                                        equal a model link monitor fed with the model's refined
                                        outputs, decisions, CRC results and detector outputs up to
                                        the symbol and update counts of each read
+``monitor_soft_words`` (strict)        the symbol bits and soft metrics that the snapshot holds
+                                       (0x137 to 0x13B) equal the model's decisions and metrics
+                                       of the same symbol
 ``monitor_histogram`` (strict)         after a first window and a clear, every bin that the model
                                        fills over the second window, its neighbours and bins 0 and
                                        255 read as the model counts them
@@ -346,6 +355,7 @@ Scenario                             Images    What it does                     
                                                through ``RB_DATA``
 ``link_monitors``                    both      histogram windows on the quadrature axis, a        link monitors
                                                snapshot, every statistics word of both streams
+                                               and the symbol and soft metrics it holds
 ``mdio``                             both      MDIO reads, a write, a command while busy, an      MDIO
                                                absent PHY and a PHY reset
 ===================================  ========  =================================================  ================
@@ -417,6 +427,7 @@ Scenario                  ADDR        Failing checks
                                       ``capture_readback_model``, ``capture_readback_port``, and the
                                       refusal, arm and window groups for their ``RB_DATA`` reads
 ``link_monitors``         123         ``monitor_words`` (13 of 14)
+``link_monitors``         138         ``monitor_soft_words`` (4 of 5)
 ``link_monitors``         127         ``monitor_histogram`` (46 of 92 bins, those of stream 0)
 ``mdio``                  219         ``mdio_frames`` (7 of 14)
 ========================  ==========  ================================================================
