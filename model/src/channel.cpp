@@ -121,8 +121,9 @@ AdcSample Channel::next(int j) {
     // advance the DCO, applying stops and lost cycles
     double t = c.edges == 0 ? 0.0 : c.time_s + period;
     for (const auto &stop : stops_[j]) {
+        // A stop at time 0 delays the very first edge, which has no edge before it
         const double start = stop.start_ps * 1e-12;
-        if (c.time_s < start && t >= start) {
+        if ((c.edges == 0 || c.time_s < start) && t >= start) {
             t = start + (stop.length_ps + stop.phase_ps) * 1e-12;
             c.ppm_extra += stop.ppm_step;
         }

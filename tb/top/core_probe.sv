@@ -39,10 +39,12 @@ module core_probe (
       break_seen <= 1'b0;
       offer_waiting <= 1'b0;
     end else begin
+      if (core_in_reset) core_release_ps = $time;
       core_in_reset <= 1'b0;
 
       // Follow frame lock on the status port
       if (core_locked && status[2] !== 1'b1) lock_losses++;
+      if (!core_locked && status[2] === 1'b1) lock_rise_ps = $time;
       core_locked = status[2] === 1'b1;
       if (core_locked) lock_seen = 1'b1;
 

@@ -38,7 +38,10 @@
   localparam int REG_CORE_IRQ_ENABLE = 'h105;
   localparam int REG_CORE_TIMING   = 'h108;
   localparam int REG_CORE_MONITOR  = 'h10D;
+  localparam int REG_CORE_ACQ_TIMES = 'h10C;
+  localparam int REG_CORE_ADMITTED = 'h115;
   localparam int REG_CORE_RESTARTS = 'h118;
+  localparam int REG_CORE_METRIC   = 'h135;
   localparam int REG_CORE_MONITORS = 'h120;
   localparam int REG_MAC_STATUS    = 'h201;
   localparam int REG_MAC_CLEAR     = 'h202;
@@ -428,6 +431,7 @@
         check($sformatf("domain_access_after_%s_reset", domain),
               (error && value == ERROR_DATA) || (!error && value == probe_value(port)),
               $sformatf("read %08x, status %02x", value, last_status));
+        if (domain == "core" && tb_int("reset_flags", 0) != 0) check_reset_flags("after_core_reset");
         if (tb_event_number(index, "sweep", 0) != 0) first_cycle_sweep(domain);
       end
     end
@@ -529,6 +533,7 @@
     rgmii_hard_reset = 1'b0;
     eth_resets++;
     host_first_access("after_board_reset", quad);
+    if (tb_int("reset_flags", 0) != 0) check_reset_flags("after_board_reset");
     configure_receiver();
     wait_frame_lock("after_board_reset", lock_limit_ps);
   endtask
@@ -913,13 +918,10 @@
     #2us;
     write_taken("register_domain_reset", "SOFT_RESET", REG_SOFT_RESET, 32'h0);
 
-    // The shell raises chain_fault until the core reset ends, and the sequencer
-    // takes the fault it still sees as a trigger, so one restart may be flagged
     read_value(REG_CORE_IRQ_FLAGS, value);
     read_value(REG_CORE_RESTARTS, later);
-    note("register_reset_core", value[31:3] == 0 && value[1:0] == 0 && value[2] == (later != 0) && later <= 1,
-         $sformatf("IRQ_FLAGS reads %08x with %0d restarts counted after the reset, expected 0 or only the restart flag with one restart",
-                   value, later));
+    note("register_reset_core", value == 0 && later == 0,
+         $sformatf("IRQ_FLAGS reads %08x with %0d restarts counted after the reset, expected 0 and 0", value, later));
     expect_read("register_reset_core", "VARIANT", REG_CORE_VARIANT, variant_word);
     expect_read("register_reset_core", "CONTROL", REG_CORE_CONTROL, 32'h42);
     expect_read("register_reset_core", "IRQ_ENABLE", REG_CORE_IRQ_ENABLE, 32'h0);
@@ -1447,6 +1449,211 @@
           $sformatf("STATUS %08x", status));
   endtask
 
+  // A core reset leaves every interrupt cause clear and counts no restart.
+  // The read must come before TIMING ends, the earliest point at which the
+  // sequencer may raise a cause of its own.
+  task automatic check_reset_flags(string after);
+    logic [31:0] flags, restarts, status;
+    bit flags_error, restarts_error, status_error;
+    longint start = $time;
+
+    // Wait out the core reset behind the register crossing
+    do begin
+      reg_read(REG_CORE_IRQ_FLAGS, flags, flags_error);
+      if (flags_error) #1us;
+    end while (flags_error && $time - start < 200_000_000);
+    reg_read(REG_CORE_RESTARTS, restarts, restarts_error);
+    reg_read(REG_CORE_STATUS, status, status_error);
+    check({"reset_flags_", after}, !flags_error && !restarts_error && flags == 0 && restarts == 0,
+          $sformatf("IRQ_FLAGS %08x, RESTARTS %0d, STATUS %08x, %0d us after the core reset ended",
+                    flags, restarts, status, ($time - core_release_ps) / 1000000));
+  endtask
+
+  // Reset the core alone, as SOFT_RESET.CORE set and cleared
+  task automatic pulse_core_reset();
+    reg_write(REG_SOFT_RESET, 32'h1);
+    #5us;
+    reg_write(REG_SOFT_RESET, 32'h0);
+  endtask
+
+  // Header hits of both chains, and what each read of CORR_METRIC returns.
+  // The register view may take the metric one or two clocks after the read
+  // strobe, so a read expects the last hits either at the strobe or two
+  // clocks later.
+  typedef struct {
+    logic [31:0] at_strobe;
+    logic [31:0] settled;
+    int settle;
+  } metric_read_t;
+
+  logic [15:0] hit_metric_seen[2] = '{16'h0, 16'h0};
+  int header_hits = 0;
+  metric_read_t metric_reads[$];
+
+  always @(posedge dut.core_clk or negedge dut.core_rst_n) begin
+    if (!dut.core_rst_n) begin
+      hit_metric_seen = '{16'h0, 16'h0};
+    end else begin
+      for (int j = 0; j < 2; j++) begin
+        if (dut.core.hit_valid[j] === 1'b1) begin
+          hit_metric_seen[j] = dut.core.hit_metric[j];
+          header_hits++;
+        end
+      end
+      if (metric_reads.size() > 0 && metric_reads[$].settle > 0) begin
+        metric_reads[$].settled = {hit_metric_seen[1], hit_metric_seen[0]};
+        metric_reads[$].settle--;
+      end
+      if (dut.core.creg_rd === 1'b1 && dut.core.creg_addr == 8'(REG_CORE_METRIC))
+        metric_reads.push_back('{{hit_metric_seen[1], hit_metric_seen[0]}, {hit_metric_seen[1], hit_metric_seen[0]}, 2});
+    end
+  end
+
+  // Read CORR_METRIC and compare it with the last hits
+  task automatic read_metric(output logic [31:0] value, output logic [31:0] expected, output bit ok);
+    bit error;
+    int known = metric_reads.size();
+    reg_read(REG_CORE_METRIC, value, error);
+    #100ns;
+    if (metric_reads.size() == known) begin
+      expected = 'x;
+      ok = 1'b0;
+      return;
+    end
+    expected = metric_reads[$].settled;
+    ok = !error && (value == metric_reads[$].at_strobe || value == metric_reads[$].settled);
+  endtask
+
+  // Read CORR_METRIC several times about 1 us apart
+  task automatic metric_reads_check(string name, int reads, bit hold_required);
+    logic [31:0] value, expected, first;
+    bit ok;
+    int wrong = 0;
+    int changes = 0;
+    int hits_before = header_hits;
+    string text = "";
+    for (int n = 0; n < reads; n++) begin
+      read_metric(value, expected, ok);
+      if (n == 0) first = value;
+      if (value != first) changes++;
+      if (!ok) wrong++;
+      if (n < 4 || !ok) text = {text, $sformatf(" %08x/%08x", value, expected)};
+      #1us;
+    end
+    if (hold_required)
+      check(name, wrong == 0 && changes == 0 && header_hits == hits_before && first[15:0] != 0 && first[31:16] != 0,
+            $sformatf("%0d reads, %0d differ from the last hits, %0d differ from the first, %0d hits meanwhile, read/expected%s",
+                      reads, wrong, changes, header_hits - hits_before, text));
+    else
+      check(name, wrong == 0, $sformatf("%0d reads, %0d differ from the last hits, %0d hits since the core reset, read/expected%s",
+                                        reads, wrong, header_hits, text));
+  endtask
+
+  // CORR_METRIC holds the metric of the last header hit of each chain. A
+  // threshold above any metric stops the hits while a long TIMING state keeps
+  // the correlator running on the input.
+  task automatic event_header_metric(int index);
+    int reads = int'(tb_event_number(index, "reads", 10));
+    logic [31:0] timing, times, status, value, expected;
+    bit error, ok;
+    longint start;
+
+    progress("header metric: threshold 255 and a long TIMING state after a restart");
+    read_value(REG_CORE_TIMING, timing);
+    read_value(REG_CORE_ACQ_TIMES, times);
+    reg_write(REG_CORE_TIMING, {timing[31:24], 8'd255, timing[15:0]});
+    reg_write(REG_CORE_ACQ_TIMES, {times[31:8], 8'd255});
+    reg_write(REG_CORE_COMMAND, 32'h1);
+
+    // Let the restarted timing loop feed the correlator
+    #20us;
+    read_value(REG_CORE_STATUS, status);
+    progress($sformatf("header metric: STATUS %08x, %0d hits so far", status, header_hits));
+    metric_reads_check("header_metric_held", reads, 1'b1);
+    read_value(REG_CORE_STATUS, status);
+    check("header_metric_timing_state", status[6:4] == 3'd1, $sformatf("STATUS %08x after the reads", status));
+
+    // Hits again with the settings restored
+    progress("header metric: settings restored, reads after the next hits");
+    reg_write(REG_CORE_TIMING, timing);
+    reg_write(REG_CORE_ACQ_TIMES, times);
+    reg_write(REG_CORE_COMMAND, 32'h1);
+    wait_frame_lock("after_header_metric", lock_limit_ps);
+    metric_reads_check("header_metric_last_hit", reads, 1'b0);
+
+    // Read at once after a core reset
+    progress("header metric: core reset");
+    pulse_core_reset();
+    start = $time;
+    do begin
+      reg_read(REG_CORE_METRIC, value, error);
+      if (error) #1us;
+    end while (error && $time - start < 200_000_000);
+    metric_reads_check("header_metric_after_reset", reads, 1'b0);
+    configure_receiver();
+    wait_frame_lock("after_header_metric_reset", lock_limit_ps);
+  endtask
+
+  // Acquire from power-on or a core reset, then count the radio CRCs of the
+  // frames admitted after lock. Each admitted frame must pass on both streams.
+  // The snapshot is taken in mid-frame, where the frame admitted at the last
+  // header is still open, so the admissions exceed the CRC results by one.
+  string crc_results[2] = '{"", ""};
+
+  always @(posedge dut.core_clk or negedge dut.core_rst_n) begin
+    if (!dut.core_rst_n) begin
+      crc_results = '{"", ""};
+    end else begin
+      for (int i = 0; i < 2; i++)
+        if (dut.core.crc_valid[i] === 1'b1) crc_results[i] = {crc_results[i], dut.core.crc_ok[i] === 1'b1 ? "P" : "F"};
+    end
+  end
+
+  task automatic event_first_frames(int index);
+    string label = tb_event_text(index, "label");
+    int frames = int'(tb_event_number(index, "frames", 4));
+    longint limit = longint'(tb_event_number(index, "limit_us", 5000) * 1.0e6);
+    longint frame_ps = longint'(tb_frame_us() * 1.0e6);
+    longint lock_time, start;
+    logic [31:0] status, pass[2], fail[2], admitted;
+    bit locked;
+    if (label == "") label = $sformatf("%0d", index);
+
+    // Start over from a core reset unless this is the power-on acquisition
+    if (tb_event_number(index, "reset", 0) != 0) begin
+      progress($sformatf("first frames %s: core reset", label));
+      pulse_core_reset();
+      configure_receiver();
+    end
+    while (!core_locked && $time - core_release_ps < limit) #200ns;
+    locked = core_locked;
+    lock_time = lock_rise_ps - core_release_ps;
+    read_value(REG_CORE_STATUS, status);
+    check({"lock_time_", label}, locked && lock_time < limit,
+          locked ? $sformatf("frame lock %0d us after the core reset ended, limit %0d us, STATUS %08x",
+                             lock_time / 1000000, limit / 1000000, status)
+                 : $sformatf("no frame lock %0d us after the core reset ended, STATUS %08x",
+                             ($time - core_release_ps) / 1000000, status));
+    if (!locked) return;
+
+    // Let the frames run, then take the snapshot in mid-frame
+    if (lock_rise_ps + frames * frame_ps > longint'($time)) #(lock_rise_ps + frames * frame_ps - longint'($time));
+    start = $time;
+    while (!(current_index >= 256 && current_index < 1024) && $time - start < frame_ps) #100ns;
+    reg_write(REG_CORE_COMMAND, 32'h4);
+    for (int i = 0; i < 2; i++) begin
+      read_value(REG_CORE_MONITORS + 8 * i + 1, pass[i]);
+      read_value(REG_CORE_MONITORS + 8 * i + 2, fail[i]);
+    end
+    read_value(REG_CORE_ADMITTED, admitted);
+    read_value(REG_CORE_STATUS, status);
+    check({"first_frames_", label},
+          admitted >= frames && admitted != '1 && fail[0] == 0 && fail[1] == 0 &&
+          pass[0] + 1 == admitted && pass[1] + 1 == admitted && status[6:4] == 3'd5,
+          $sformatf("%0d frames admitted, CRCs passed %0d and %0d, failed %0d and %0d, in order %s and %s, STATUS %08x",
+                    admitted, pass[0], pass[1], fail[0], fail[1], crc_results[0], crc_results[1], status));
+  endtask
+
   task automatic run_event(int index);
     string action = tb_event_action(index);
     case (action)
@@ -1462,6 +1669,8 @@
       "monitor":     event_monitor(index);
       "mdio":        event_mdio(index);
       "expect_unpaired": event_expect_unpaired(index);
+      "header_metric": event_header_metric(index);
+      "first_frames": event_first_frames(index);
       default:       check("scenario", 1'b0, {"unknown event ", action});
     endcase
   endtask

@@ -26,7 +26,7 @@ const std::set<std::string> known_keys = {
     "title",      "variants",   "order",     "channel",   "seed",      "esn0_db",   "linewidth_hz",
     "symbol_ppm", "adc0_ppm",   "adc1_ppm",  "adc0_ramp", "adc1_ramp", "min_length", "max_length",
     "traffic",    "run_frames", "lock_frames", "qspi_mode", "carrier_hz", "strict",  "capture",
-    "chain_skew"};
+    "chain_skew", "reset_flags"};
 
 const std::set<std::string> known_faults = {"clock_stop", "lost_cycles", "bit_errors", "chain_delay"};
 

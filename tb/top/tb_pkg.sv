@@ -93,7 +93,9 @@ package tb_pkg;
     return domain == 0 ? "core" : domain == 1 ? "eth" : "sdram";
   endfunction
   bit core_in_reset = 1'b1;
+  longint core_release_ps = 0;
   bit core_locked = 1'b0;
+  longint lock_rise_ps = -1;
   bit lock_seen = 1'b0;
   int lock_losses = 0;
 

@@ -96,6 +96,13 @@ module tb_top;
 
     // Bring up the link
     host_first_access("power-on", tb_text("qspi_mode", "single") == "quad");
+
+    // Check the core's reset flags after power-on and after a core reset
+    if (tb_int("reset_flags", 0) != 0) begin
+      check_reset_flags("power_on");
+      pulse_core_reset();
+      check_reset_flags("core_reset_at_power_on");
+    end
     configure_receiver();
     wait_frame_lock("power-on", lock_limit_ps);
 
