@@ -1617,6 +1617,7 @@
     longint lock_time, start;
     logic [31:0] status, pass[2], fail[2], admitted;
     bit locked;
+    string errors = "";
     if (label == "") label = $sformatf("%0d", index);
 
     // Start over from a core reset unless this is the power-on acquisition
@@ -1636,11 +1637,16 @@
                              ($time - core_release_ps) / 1000000, status));
     if (!locked) return;
 
-    // Let the frames run, then take the snapshot in mid-frame
-    if (lock_rise_ps + frames * frame_ps > longint'($time)) #(lock_rise_ps + frames * frame_ps - longint'($time));
-    start = $time;
-    while (!(current_index >= 256 && current_index < 1024) && $time - start < frame_ps) #100ns;
-    reg_write(REG_CORE_COMMAND, 32'h4);
+    // Take a snapshot in the middle of each frame and note the squared error of stream 0
+    for (int frame = 1; frame <= frames; frame++) begin
+      logic [31:0] error_sum;
+      if (lock_rise_ps + frame * frame_ps > longint'($time)) #(lock_rise_ps + frame * frame_ps - longint'($time));
+      start = $time;
+      while (!(current_index >= 256 && current_index < 1024) && $time - start < frame_ps) #100ns;
+      reg_write(REG_CORE_COMMAND, 32'h4);
+      read_value(REG_CORE_MONITORS + 3, error_sum);
+      errors = {errors, $sformatf(" %0d", error_sum)};
+    end
     for (int i = 0; i < 2; i++) begin
       read_value(REG_CORE_MONITORS + 8 * i + 1, pass[i]);
       read_value(REG_CORE_MONITORS + 8 * i + 2, fail[i]);
@@ -1650,8 +1656,8 @@
     check({"first_frames_", label},
           admitted >= frames && admitted != '1 && fail[0] == 0 && fail[1] == 0 &&
           pass[0] + 1 == admitted && pass[1] + 1 == admitted && status[6:4] == 3'd5,
-          $sformatf("%0d frames admitted, CRCs passed %0d and %0d, failed %0d and %0d, in order %s and %s, STATUS %08x",
-                    admitted, pass[0], pass[1], fail[0], fail[1], crc_results[0], crc_results[1], status));
+          $sformatf("%0d frames admitted, CRCs passed %0d and %0d, failed %0d and %0d, in order %s and %s, squared error of stream 0 by frame%s, STATUS %08x",
+                    admitted, pass[0], pass[1], fail[0], fail[1], crc_results[0], crc_results[1], errors, status));
   endtask
 
   task automatic run_event(int index);
