@@ -179,10 +179,8 @@ Check                                  Passes when
 ``sdram_back_after_pll_loss``          the SDRAM domain leaves reset with PLL B locked
 ``register_reset_*``                   every register of the shell, core, MAC and capture ranges
                                        reads its reset value, after power-on, a core, Ethernet or
-                                       SDRAM reset as the range needs. IRQ_FLAGS may show bit 2
-                                       with one restart counted, because the shell raises
-                                       ``chain_fault`` until the core reset ends and the sequencer
-                                       takes it as a trigger
+                                       SDRAM reset as the range needs. IRQ_FLAGS reads 0 and no
+                                       restart is counted (0x118)
 ``register_access_*``                  a read-write register reads back what was written in its
                                        fields (unlisted core fields read 0), a read-only register
                                        ignores writes, I/Q coefficients read back sign-extended,
@@ -237,6 +235,31 @@ Check                                  Passes when
 ``mdio_format``                        the PHY model saw 7 frames without a format or timing error
 ``mdio_clock``                         MDC runs at 512 ns within a frame, high and low at least
                                        160 ns
+``reset_flags_*``                      with ``reset_flags 1``, IRQ_FLAGS reads 0 and the restart
+                                       counter (0x118) reads 0 at the first core access after
+                                       power-on, after a core reset that the bench adds before it
+                                       sets up the receiver, and after every core or board reset
+                                       event. The read comes within about 30 us of the core's
+                                       release, long before TIMING ends
+``header_metric_held``                 with the header threshold at 255 and the sequencer held in
+                                       TIMING after a restart, ten reads of ``CORR_METRIC`` (0x135)
+                                       about 1 us apart return the same value, which is the metric
+                                       of the last hit of each chain before the restart (non-zero
+                                       on both chains), and no hit occurs
+``header_metric_timing_state``         the sequencer is still in TIMING after those reads
+``header_metric_last_hit``             with the settings restored and frame lock regained, every
+                                       read returns the metric of the last hit of each chain
+``header_metric_after_reset``          right after a core reset every read returns the metric of
+                                       the last hit since the reset, 0 while there was none
+``lock_time_*``                        frame lock (STATUS bit 2) is reached within 5 ms of the end
+                                       of the core reset
+``first_frames_*``                     after a snapshot in mid-frame at least the requested number
+                                       of frames after lock, no radio CRC failed on either stream,
+                                       each stream passed exactly one CRC fewer than the frames
+                                       admitted (0x115), the frame still open being the difference,
+                                       and the sequencer is in TRACK. The line shows the CRC results
+                                       in order and the squared error of stream 0 at a snapshot in
+                                       every frame after lock
 ``scenario``                           the scenario file loads and names only known events and
                                        domains
 ``watchdog``                           the scenario ends in time
@@ -348,6 +371,15 @@ Scenario                             Images    What it does                     
                                                snapshot, every statistics word of both streams
 ``mdio``                             both      MDIO reads, a write, a command while busy, an      MDIO
                                                absent PHY and a PHY reset
+``header_metric``                    both      QPSK, header threshold 255 with a TIMING time of   CORR_METRIC
+                                               255 ticks after a restart, then the settings
+                                               restored, then a core reset
+``first_frame_short``                short     256-QAM at 40 dB without phase noise, CONTROL      sequencer
+                                               0x48 and every other setting out of reset,         admission
+                                               acquisitions at power-on and after five core
+                                               resets, four frames after each lock
+``first_frame_long``                 long      1024-QAM at 46 dB, as ``first_frame_short``        sequencer
+                                                                                                  admission
 ===================================  ========  =================================================  ================
 
 Scenario files
@@ -380,6 +412,7 @@ Key                             Meaning
 ``run_frames``                  length of the traffic window (default 10)
 ``lock_frames``                 limit for the first frame lock (default 8)
 ``qspi_mode``                   mode of the first access after power-on
+``reset_flags``                 1 checks IRQ_FLAGS and the restart counter after every reset
 ``strict``                      0 skips the checks marked *strict*
 ``capture``                     0 leaves capture off and skips ``capture_records``
 ``fault``                       ``clock_stop``, ``lost_cycles``, ``bit_errors`` or
@@ -388,8 +421,9 @@ Key                             Meaning
 ``event``                       ``reset``, ``pin_reset``, ``pll_unlock``, ``stall``,
                                 ``pay_stall``, ``min_hold``, ``expect_lock``, ``expect_unpaired``,
                                 ``register_sweep``, ``capture_readback`` (``for_us``),
-                                ``monitor`` (``window_us``, ``imag``) or ``mdio``, run by the
-                                bench
+                                ``monitor`` (``window_us``, ``imag``), ``mdio``,
+                                ``header_metric`` (``reads``) or ``first_frames`` (``label``,
+                                ``reset``, ``frames``, ``limit_us``), run by the bench
 ==============================  ================================================================
 
 Planted fault
