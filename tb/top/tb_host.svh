@@ -1493,6 +1493,7 @@
   always @(posedge dut.core_clk or negedge dut.core_rst_n) begin
     if (!dut.core_rst_n) begin
       hit_metric_seen = '{16'h0, 16'h0};
+      header_hits = 0;
     end else begin
       for (int j = 0; j < 2; j++) begin
         if (dut.core.hit_valid[j] === 1'b1) begin
