@@ -110,8 +110,10 @@ Check                                  Passes when
                                        and a done read without error returns ``ID``
 ``host_ready_*``                       polling ``ID`` after the wait of the host port section
                                        succeeds
-``frame_lock_*``                       STATUS bit 2 is set within the limit, seen on the ``status``
-                                       port and then read over QSPI
+``frame_lock_*``                       STATUS shows frame lock (bit 2) with the sequencer in TRACK
+                                       within the limit, seen on the ``status`` port and then read
+                                       over QSPI. The frame syncs can lock during training, before
+                                       any frame is admitted, so bit 2 alone does not count
 ``first_access_after_*_reset_*``       the first ``ID`` read after a domain's soft reset, in the
                                        mode of the event, returns ``ID`` without error
 ``domain_access_after_*_reset``        the first access to the domain returns the register's reset
@@ -251,8 +253,8 @@ Check                                  Passes when
                                        read returns the metric of the last hit of each chain
 ``header_metric_after_reset``          right after a core reset every read returns the metric of
                                        the last hit since the reset, 0 while there was none
-``lock_time_*``                        frame lock (STATUS bit 2) is reached within 5 ms of the end
-                                       of the core reset
+``lock_time_*``                        frame lock in TRACK is reached within 5 ms of the end of the
+                                       core reset
 ``first_frames_*``                     after a snapshot in mid-frame at least the requested number
                                        of frames after lock, no radio CRC failed on either stream,
                                        each stream passed exactly one CRC fewer than the frames
@@ -410,7 +412,8 @@ Key                             Meaning
 ``traffic``                     ``random``, ``zero``, ``repeat`` or ``mixed``, with
                                 ``min_length`` and ``max_length`` (default 64 and 1,518)
 ``run_frames``                  length of the traffic window (default 10)
-``lock_frames``                 limit for the first frame lock (default 8)
+``lock_frames``                 limit for the first frame lock (default 5 ms, the limit of the
+                                requirements)
 ``qspi_mode``                   mode of the first access after power-on
 ``reset_flags``                 1 checks IRQ_FLAGS and the restart counter after every reset
 ``strict``                      0 skips the checks marked *strict*

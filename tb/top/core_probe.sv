@@ -36,6 +36,7 @@ module core_probe (
       if (!core_in_reset) core_resets++;
       core_in_reset <= 1'b1;
       core_locked = 1'b0;
+      core_tracking = 1'b0;
       break_seen <= 1'b0;
       offer_waiting <= 1'b0;
     end else begin
@@ -44,9 +45,12 @@ module core_probe (
 
       // Follow frame lock on the status port
       if (core_locked && status[2] !== 1'b1) lock_losses++;
-      if (!core_locked && status[2] === 1'b1) lock_rise_ps = $time;
       core_locked = status[2] === 1'b1;
       if (core_locked) lock_seen = 1'b1;
+
+      // Frames are admitted once the sequencer reaches TRACK with frame lock
+      if (!core_tracking && status[2] === 1'b1 && status[6:4] === 3'd5) track_rise_ps = $time;
+      core_tracking = status[2] === 1'b1 && status[6:4] === 3'd5;
 
       // Record the first word taken on each chain
       for (int j = 0; j < 2; j++) begin

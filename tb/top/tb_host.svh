@@ -240,15 +240,17 @@
     progress($sformatf("receiver set to order %0d, capture %0d", order, capture));
   endtask
 
-  // Wait for frame lock on the status port, then confirm it over the host port
+  // Wait for frame lock in TRACK on the status port, then confirm it over the
+  // host port. The frame syncs can lock during training, before any frame is
+  // admitted, so bit 2 alone does not end an acquisition.
   task automatic wait_frame_lock(string after, longint limit_ps);
     logic [31:0] value;
     bit error;
     longint start = $time;
-    while (!core_locked && $time - start < limit_ps) #200ns;
-    if (core_locked) begin
+    while (!core_tracking && $time - start < limit_ps) #200ns;
+    if (core_tracking) begin
       reg_read(REG_CORE_STATUS, value, error);
-      check($sformatf("frame_lock_%s", after), !error && value[2],
+      check($sformatf("frame_lock_%s", after), !error && value[2] && value[6:4] == 3'd5,
             $sformatf("locked after %0d us, limit %0d us, STATUS %08x", ($time - start) / 1000000,
                       limit_ps / 1000000, value));
     end else begin
@@ -1627,12 +1629,12 @@
       pulse_core_reset();
       configure_receiver();
     end
-    while (!core_locked && $time - core_release_ps < limit) #200ns;
-    locked = core_locked;
-    lock_time = lock_rise_ps - core_release_ps;
+    while (!core_tracking && $time - core_release_ps < limit) #200ns;
+    locked = core_tracking;
+    lock_time = track_rise_ps - core_release_ps;
     read_value(REG_CORE_STATUS, status);
     check({"lock_time_", label}, locked && lock_time < limit,
-          locked ? $sformatf("frame lock %0d us after the core reset ended, limit %0d us, STATUS %08x",
+          locked ? $sformatf("frame lock in TRACK %0d us after the core reset ended, limit %0d us, STATUS %08x",
                              lock_time / 1000000, limit / 1000000, status)
                  : $sformatf("no frame lock %0d us after the core reset ended, STATUS %08x",
                              ($time - core_release_ps) / 1000000, status));
@@ -1641,7 +1643,7 @@
     // Take a snapshot in the middle of each frame and note the squared error of stream 0
     for (int frame = 1; frame <= frames; frame++) begin
       logic [31:0] error_sum;
-      if (lock_rise_ps + frame * frame_ps > longint'($time)) #(lock_rise_ps + frame * frame_ps - longint'($time));
+      if (track_rise_ps + frame * frame_ps > longint'($time)) #(track_rise_ps + frame * frame_ps - longint'($time));
       start = $time;
       while (!(current_index >= 256 && current_index < 1024) && $time - start < frame_ps) #100ns;
       reg_write(REG_CORE_COMMAND, 32'h4);

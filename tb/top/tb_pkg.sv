@@ -95,7 +95,8 @@ package tb_pkg;
   bit core_in_reset = 1'b1;
   longint core_release_ps = 0;
   bit core_locked = 1'b0;
-  longint lock_rise_ps = -1;
+  bit core_tracking = 1'b0;
+  longint track_rise_ps = -1;
   bit lock_seen = 1'b0;
   int lock_losses = 0;
 
