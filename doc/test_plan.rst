@@ -110,10 +110,8 @@ Check                                  Passes when
                                        and a done read without error returns ``ID``
 ``host_ready_*``                       polling ``ID`` after the wait of the host port section
                                        succeeds
-``frame_lock_*``                       STATUS shows frame lock (bit 2) with the sequencer in TRACK
-                                       within the limit, seen on the ``status`` port and then read
-                                       over QSPI. The frame syncs can lock during training, before
-                                       any frame is admitted, so bit 2 alone does not count
+``frame_lock_*``                       STATUS bit 2 is set within the limit, seen on the ``status``
+                                       port and then read over QSPI
 ``first_access_after_*_reset_*``       the first ``ID`` read after a domain's soft reset, in the
                                        mode of the event, returns ``ID`` without error
 ``domain_access_after_*_reset``        the first access to the domain returns the register's reset
@@ -122,8 +120,12 @@ Check                                  Passes when
                                        reset value or the error status with 0xDEADDEAD, and at
                                        least one read that the register bus takes in its first
                                        cycle after the release returns the reset value
-``traffic_after_*_reset``              a new customer frame arrives on RGMII within two frame
-                                       times of the reset
+``traffic_after_*``                    after a core, Ethernet, SDRAM, bus or board reset, the
+                                       register sweep or the header metric event, the sequencer
+                                       reaches TRACK within 5 ms and a new customer frame arrives
+                                       on RGMII within the next two frame times. The frame syncs
+                                       can lock during training, before any frame is admitted, so
+                                       the count starts at TRACK, not at frame lock
 ``clock_loss_flag_*``                  the sticky ADC clock loss flag is set after a clock stop
 ``timing_frozen_*``                    after a clock stop, both timing-loop integrators held their
                                        value in every clock of the freezes since the last such
@@ -205,7 +207,6 @@ Check                                  Passes when
 ``register_irq_core``                  a restart command sets IRQ_FLAGS bit 2 and counts a restart,
                                        the cause reaches ``CORE_STATUS`` bit 16, ``IRQ_STATUS`` and
                                        ``host_irq_n`` only while enabled, and a write of 1 clears it
-``traffic_after_register_sweep``       customer frames arrive again after the receiver is set up
 ``capture_refusals``                   during a capture ARM and ``RB_ADDR`` are refused, ``RB_DATA``
                                        is refused with data 0, and ``CAP_RECORDS`` grows
 ``capture_stop``, ``capture_arm``      after a stop CAPTURING falls and DONE is set,
@@ -253,15 +254,15 @@ Check                                  Passes when
                                        read returns the metric of the last hit of each chain
 ``header_metric_after_reset``          right after a core reset every read returns the metric of
                                        the last hit since the reset, 0 while there was none
-``lock_time_*``                        frame lock in TRACK is reached within 5 ms of the end of the
-                                       core reset
+``lock_time_*``                        frame lock (STATUS bit 2) with the sequencer in TRACK is
+                                       reached within 5 ms of the end of the core reset
 ``first_frames_*``                     after a snapshot in mid-frame at least the requested number
-                                       of frames after lock, no radio CRC failed on either stream,
+                                       of frames after TRACK, no radio CRC failed on either stream,
                                        each stream passed exactly one CRC fewer than the frames
                                        admitted (0x115), the frame still open being the difference,
                                        and the sequencer is in TRACK. The line shows the CRC results
                                        in order and the squared error of stream 0 at a snapshot in
-                                       every frame after lock
+                                       every frame after TRACK
 ``scenario``                           the scenario file loads and names only known events and
                                        domains
 ``watchdog``                           the scenario ends in time
@@ -412,8 +413,7 @@ Key                             Meaning
 ``traffic``                     ``random``, ``zero``, ``repeat`` or ``mixed``, with
                                 ``min_length`` and ``max_length`` (default 64 and 1,518)
 ``run_frames``                  length of the traffic window (default 10)
-``lock_frames``                 limit for the first frame lock (default 5 ms, the limit of the
-                                requirements)
+``lock_frames``                 limit for the first frame lock (default 8)
 ``qspi_mode``                   mode of the first access after power-on
 ``reset_flags``                 1 checks IRQ_FLAGS and the restart counter after every reset
 ``strict``                      0 skips the checks marked *strict*

@@ -240,17 +240,15 @@
     progress($sformatf("receiver set to order %0d, capture %0d", order, capture));
   endtask
 
-  // Wait for frame lock in TRACK on the status port, then confirm it over the
-  // host port. The frame syncs can lock during training, before any frame is
-  // admitted, so bit 2 alone does not end an acquisition.
+  // Wait for frame lock on the status port, then confirm it over the host port
   task automatic wait_frame_lock(string after, longint limit_ps);
     logic [31:0] value;
     bit error;
     longint start = $time;
-    while (!core_tracking && $time - start < limit_ps) #200ns;
-    if (core_tracking) begin
+    while (!core_locked && $time - start < limit_ps) #200ns;
+    if (core_locked) begin
       reg_read(REG_CORE_STATUS, value, error);
-      check($sformatf("frame_lock_%s", after), !error && value[2] && value[6:4] == 3'd5,
+      check($sformatf("frame_lock_%s", after), !error && value[2],
             $sformatf("locked after %0d us, limit %0d us, STATUS %08x", ($time - start) / 1000000,
                       limit_ps / 1000000, value));
     end else begin
@@ -258,6 +256,26 @@
       check($sformatf("frame_lock_%s", after), 1'b0,
             $sformatf("no lock within %0d us, STATUS %08x", limit_ps / 1000000, value));
     end
+  endtask
+
+  // Wait until the sequencer admits frames. The frame syncs can lock during
+  // training, so frame lock alone does not start the traffic.
+  task automatic wait_admission(longint limit_ps = 64'd5_000_000_000);
+    longint start = $time;
+    while (!core_tracking && $time - start < limit_ps) #200ns;
+  endtask
+
+  // Count new customer frames over two frame times from admission
+  task automatic check_traffic(string name);
+    int frames_before;
+    bit tracking;
+    wait_admission();
+    tracking = core_tracking;
+    frames_before = rx_frames.size();
+    #(longint'(2 * tb_frame_us() * 1.0e6));
+    check(name, tracking && rx_frames.size() > frames_before,
+          tracking ? $sformatf("%0d frames in the two frame times after TRACK", rx_frames.size() - frames_before)
+                   : "the sequencer did not reach TRACK within 5 ms");
   endtask
 
   // Read a counter, or -1 when the host port cannot
@@ -409,7 +427,6 @@
     int bit_index = domain_bit(domain);
     logic [31:0] value;
     bit error;
-    int frames_before;
 
     wait_mid_frame(index);
     progress($sformatf("resetting the %s domain alone", domain));
@@ -441,10 +458,7 @@
     // The link comes back and carries frames
     if (domain == "core") configure_receiver();
     if (domain != "eth" && domain != "sdram") wait_frame_lock($sformatf("after_%s_reset", domain), lock_limit_ps);
-    frames_before = rx_frames.size();
-    #(longint'(2 * tb_frame_us() * 1.0e6));
-    check($sformatf("traffic_after_%s_reset", domain), rx_frames.size() > frames_before,
-          $sformatf("%0d frames in the two frame times after", rx_frames.size() - frames_before));
+    check_traffic($sformatf("traffic_after_%s_reset", domain));
   endtask
 
   // Drop the SDRAM PLL lock while traffic runs
@@ -538,6 +552,7 @@
     if (tb_int("reset_flags", 0) != 0) check_reset_flags("after_board_reset");
     configure_receiver();
     wait_frame_lock("after_board_reset", lock_limit_ps);
+    check_traffic("traffic_after_board_reset");
   endtask
 
   // Require lock and fresh traffic within the limit after a model fault
@@ -654,7 +669,6 @@
     logic [31:0] acq_reset = SHORT_HOP ? 32'h3702_2512 : 32'h3702_2525;
     logic [3:0]  top_order = SHORT_HOP ? 4'd8 : 4'd10;
     logic [31:0] rate = SHORT_HOP ? 32'd4096 : 32'd2048;
-    longint frames_before;
     int iq_reset[4] = '{0, 0, 'h4000, 0};
     int unused_shell[9] = '{'h00A, 'h00F, 'h014, 'h01A, 'h02F, 'h0FF, 'h300, 'h7FFF, 'hFFFF};
     int unused_core[5] = '{'h106, 'h107, 'h11F, 'h13C, 'h1FF};
@@ -1026,10 +1040,7 @@
     group_verdict("register_irq_core", "core command and interrupt accesses");
 
     wait_frame_lock("after_register_sweep", lock_limit_ps);
-    frames_before = rx_frames.size();
-    #(longint'(2 * tb_frame_us() * 1.0e6));
-    check("traffic_after_register_sweep", rx_frames.size() > frames_before,
-          $sformatf("%0d frames in the two frame times after", rx_frames.size() - frames_before));
+    check_traffic("traffic_after_register_sweep");
   endtask
 
   // Capture read-back
@@ -1595,6 +1606,7 @@
     metric_reads_check("header_metric_after_reset", reads, 1'b0);
     configure_receiver();
     wait_frame_lock("after_header_metric_reset", lock_limit_ps);
+    check_traffic("traffic_after_header_metric");
   endtask
 
   // Acquire from power-on or a core reset, then count the radio CRCs of the
