@@ -335,6 +335,12 @@ void test_channel() {
     }
     check(lost_gap == 60000, "lost DCO cycles", std::to_string(lost_gap));
     check(biggest > 500000 && biggest < 525000, "clock stop gap", std::to_string(biggest));
+
+    // A stop from time 0 holds back the first edge
+    Channel absent(config, [](cd &s0, cd &s1) { s0 = s1 = 0; });
+    absent.add_fault(1, ClockStop{0, 400000000, 1234, 0});
+    const int64_t first_edge = absent.next(1).edge_ps;
+    check(first_edge == 400001234, "clock stop from time 0", std::to_string(first_edge));
 }
 
 // Matched-filter the ADC samples at known timing and fit the 2x2 channel
