@@ -16,7 +16,7 @@ struct AcqInputs {
 
 struct AcqTimes {
     int timing = 37, align = 37; // ticks of 1024 clocks, timing 18 in the short-hop image
-    int train = 2;               // frames at the equalizer input
+    int train = 4;               // frames at the equalizer input
     int lock = 55;               // ticks
 };
 
@@ -24,6 +24,7 @@ class AcqSequencer {
 public:
     enum State { FREEZE, TIMING, ALIGN, TRAIN, LOCK, TRACK };
     static constexpr int TICK_CLOCKS = 1024;
+    static constexpr int KNOWN_FRAMES = 2;
 
     State state = FREEZE;
     AcqTimes times;
@@ -32,7 +33,7 @@ public:
 
     bool hold_timing() const { return state == FREEZE; }
     bool hold_loops() const { return state == FREEZE || state == TIMING || state == ALIGN; }
-    bool train() const { return state == TRAIN; }
+    bool train() const { return state == TRAIN && frames_ <= KNOWN_FRAMES; }
     bool drop_lock() const { return hold_loops(); }
     bool deliver() const { return state == LOCK || state == TRACK; }
 
@@ -46,7 +47,8 @@ public:
         return true;
     }
 
-    // A frame starts at the equalizer input, before that symbol is equalized
+    // A frame starts at the equalizer input, before that symbol is equalized.
+    // Returns true when a control changes.
     bool frame_start() {
         if (state != TRAIN) return false;
         if (frames_ >= times.train) {
@@ -54,7 +56,7 @@ public:
             return true;
         }
         ++frames_;
-        return false;
+        return frames_ == KNOWN_FRAMES + 1;
     }
 
     // One core clock

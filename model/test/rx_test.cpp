@@ -138,8 +138,8 @@ int main(int argc, char **argv) {
         {"clean", 0, 4, 40, 0, 5},
         {"four 300 Hz oscillators", 0, 4, 36, 300, 5},
         {"short-hop, four 300 Hz oscillators", 1, 6, 40, 300, 4},
-        {"short-hop, 30 kHz carrier offset", 1, 8, 40, 0, 4, 30e3, 2},
-        {"long-hop, 30 kHz carrier offset", 0, 8, 40, 0, 5, 30e3, 2},
+        {"short-hop, 30 kHz carrier offset", 1, 8, 40, 0, 4, 30e3},
+        {"long-hop, 30 kHz carrier offset", 0, 8, 40, 0, 5, 30e3},
     };
 
     // Run the cases named on the command line, or all of them

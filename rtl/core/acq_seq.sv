@@ -41,6 +41,9 @@ module acq_seq (
     // One tick is 1024 core clocks, 13.65 us at 75 MHz
     localparam int TICK_BITS = 10;
 
+    // Frames of TRAIN that update on the known symbols only
+    localparam logic [7:0] KNOWN_FRAMES = 8'd2;
+
     typedef enum logic [2:0] {FREEZE, TIMING, ALIGN, TRAIN, LOCK, TRACK} state_t;
 
     state_t                state;
@@ -160,11 +163,17 @@ module acq_seq (
         end
     end
 
+    // Train on the known symbols of the first frames only and decision-directed
+    // for the rest of TRAIN. Known symbols alone leave the taps about 3 dB
+    // short of their steady state, and LOCK admits the next frame.
+    logic known_frame;
+    assign known_frame = frame_counted ? (frames < KNOWN_FRAMES) : (frames <= KNOWN_FRAMES);
+
     // Decode the controls of the next state. The core registers its own copy
     // of each beside the unit that reads it, because these nets span the die.
     assign hold_timing_next     = (state_next == FREEZE);
     assign hold_loops_next      = (state_next == FREEZE) || (state_next == TIMING) || (state_next == ALIGN);
-    assign train_next           = (state_next == TRAIN);
+    assign train_next           = (state_next == TRAIN) && known_frame;
     assign drop_lock_next       = hold_loops_next;
     assign deliver_next         = (state_next == LOCK) || (state_next == TRACK);
     assign tracker_restart_next = enable && !trigger && state == ALIGN && aligned_now;

@@ -167,7 +167,7 @@ module core_regs #(
             low_threshold    <= 5'd2;
             timing_ticks     <= SHORT_HOP ? 8'd18 : 8'd37;
             align_ticks      <= 8'd37;
-            train_frames     <= 8'd2;
+            train_frames     <= 8'd4;
             lock_ticks       <= 8'd55;
             hist_enable      <= 1'b0;
             hist_imag        <= 1'b0;

@@ -644,7 +644,7 @@
   task automatic event_register_sweep(int index);
     logic [31:0] value, earlier, later;
     logic [31:0] variant_word = probe_value(0);
-    logic [31:0] acq_reset = SHORT_HOP ? 32'h3702_2512 : 32'h3702_2525;
+    logic [31:0] acq_reset = SHORT_HOP ? 32'h3704_2512 : 32'h3704_2525;
     logic [3:0]  top_order = SHORT_HOP ? 4'd8 : 4'd10;
     logic [31:0] rate = SHORT_HOP ? 32'd4096 : 32'd2048;
     longint frames_before;

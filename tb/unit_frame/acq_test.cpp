@@ -36,6 +36,7 @@ long g_fault_clear = -1, g_tracking = -1, g_realign = -1, g_lock_state = -1, g_l
 bool g_restarted_after_loss = false;
 int g_train_starts = 0;
 int g_train_length = -1;
+int g_known_length = -1;
 int g_passed = 0, g_failed = 0;
 
 void check(bool ok, const std::string& what) {
@@ -99,6 +100,7 @@ extern "C" int acq_begin(int scenario, int* times) {
     g_restarted_after_loss = false;
     g_train_starts = 0;
     g_train_length = -1;
+    g_known_length = -1;
     *times = c.times.timing | (c.times.align << 8) | (c.times.train << 16) | (c.times.lock << 24);
     return 1;
 }
@@ -123,6 +125,8 @@ extern "C" void acq_outputs(int state, int rtl_flags) {
     if (training && g_in.frame_start) ++g_train_starts;
     g_model.clock(g_in);
     if (training && g_model.state == AcqSequencer::LOCK && g_train_length < 0) g_train_length = g_train_starts;
+    if (training && g_model.state == AcqSequencer::TRAIN && !g_model.train() && g_known_length < 0)
+        g_known_length = g_train_starts;
     int expected = flags(g_model);
     if (std::getenv("FRAME_TEST_PLANT") && g_clock == 100000) expected ^= 1;
     if ((state != int(g_model.state) || rtl_flags != expected) && g_mismatches++ < 3)
@@ -153,6 +157,10 @@ extern "C" void acq_end() {
         check(g_train_length == g_model.times.train + 1,
               "training ends at frame start " + std::to_string(g_train_length) + ", expected " +
                   std::to_string(g_model.times.train + 1));
+
+        // The first two training frames update on known symbols only
+        check(g_known_length == 3, "known-symbol training ends at frame start " + std::to_string(g_known_length) +
+                                       ", expected 3");
     }
     if (g_case == 2) check(g_restarted_after_loss, "a loss of lock in TRACK restarts the sequence");
     std::fflush(stdout);

@@ -141,7 +141,7 @@ module tb_regs;
             8'h09:   return 32'h0001_0D04;
             8'h0A:   return 32'h0000_0000;
             8'h0B:   return 32'h0000_0204;
-            8'h0C:   return 32'h3702_2512;
+            8'h0C:   return 32'h3704_2512;
             default: return 32'h0;
         endcase
     endfunction
