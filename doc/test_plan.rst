@@ -121,7 +121,7 @@ Check                                  Passes when
                                        least one read that the register bus takes in its first
                                        cycle after the release returns the reset value
 ``traffic_after_*_reset``              a new customer frame arrives on RGMII within two frame
-                                       times of the reset
+                                       times of the sequencer reaching TRACK after the reset
 ``clock_loss_flag_*``                  the sticky ADC clock loss flag is set after a clock stop
 ``timing_frozen_*``                    after a clock stop, both timing-loop integrators held their
                                        value in every clock of the freezes since the last such
@@ -205,7 +205,8 @@ Check                                  Passes when
 ``register_irq_core``                  a restart command sets IRQ_FLAGS bit 2 and counts a restart,
                                        the cause reaches ``CORE_STATUS`` bit 16, ``IRQ_STATUS`` and
                                        ``host_irq_n`` only while enabled, and a write of 1 clears it
-``traffic_after_register_sweep``       customer frames arrive again after the receiver is set up
+``traffic_after_register_sweep``       customer frames arrive again within two frame times of
+                                       TRACK after the receiver is set up
 ``capture_refusals``                   during a capture ARM and ``RB_ADDR`` are refused, ``RB_DATA``
                                        is refused with data 0, and ``CAP_RECORDS`` grows
 ``capture_stop``, ``capture_arm``      after a stop CAPTURING falls and DONE is set,

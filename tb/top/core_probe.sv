@@ -36,6 +36,7 @@ module core_probe (
       if (!core_in_reset) core_resets++;
       core_in_reset <= 1'b1;
       core_locked = 1'b0;
+      core_tracking = 1'b0;
       break_seen <= 1'b0;
       offer_waiting <= 1'b0;
     end else begin
@@ -45,6 +46,7 @@ module core_probe (
       if (core_locked && status[2] !== 1'b1) lock_losses++;
       core_locked = status[2] === 1'b1;
       if (core_locked) lock_seen = 1'b1;
+      core_tracking = status[6:4] === 3'd5;
 
       // Record the first word taken on each chain
       for (int j = 0; j < 2; j++) begin

@@ -255,6 +255,15 @@
     end
   endtask
 
+  // Wait for the sequencer to reach TRACK. Frame lock comes during training,
+  // several frames before the first frame is admitted.
+  task automatic wait_tracking(string after, longint limit_ps);
+    longint start = $time;
+    while (!core_tracking && $time - start < limit_ps) #200ns;
+    if (core_tracking) progress($sformatf("TRACK %0d us after the frame lock %s", ($time - start) / 1000000, after));
+    else progress($sformatf("no TRACK within %0d us of the frame lock %s", limit_ps / 1000000, after));
+  endtask
+
   // Read a counter, or -1 when the host port cannot
   task automatic read_counter(input int address, output longint value);
     logic [31:0] word;
@@ -434,7 +443,10 @@
 
     // The link comes back and carries frames
     if (domain == "core") configure_receiver();
-    if (domain != "eth" && domain != "sdram") wait_frame_lock($sformatf("after_%s_reset", domain), lock_limit_ps);
+    if (domain != "eth" && domain != "sdram") begin
+      wait_frame_lock($sformatf("after_%s_reset", domain), lock_limit_ps);
+      wait_tracking($sformatf("after_%s_reset", domain), lock_limit_ps);
+    end
     frames_before = rx_frames.size();
     #(longint'(2 * tb_frame_us() * 1.0e6));
     check($sformatf("traffic_after_%s_reset", domain), rx_frames.size() > frames_before,
@@ -1022,6 +1034,7 @@
     group_verdict("register_irq_core", "core command and interrupt accesses");
 
     wait_frame_lock("after_register_sweep", lock_limit_ps);
+    wait_tracking("after_register_sweep", lock_limit_ps);
     frames_before = rx_frames.size();
     #(longint'(2 * tb_frame_us() * 1.0e6));
     check("traffic_after_register_sweep", rx_frames.size() > frames_before,

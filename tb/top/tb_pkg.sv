@@ -94,6 +94,7 @@ package tb_pkg;
   endfunction
   bit core_in_reset = 1'b1;
   bit core_locked = 1'b0;
+  bit core_tracking = 1'b0;
   bit lock_seen = 1'b0;
   int lock_losses = 0;
 
