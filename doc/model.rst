@@ -231,14 +231,19 @@ Make targets
 Target                Result
 ====================  ==========================================================
 ``make model``        ``build/model/libtrm.a`` (transmitter, channel and the C
-                      interface), the unit tests, the phase-noise study and the
-                      BER runner
+                      interface), the unit tests, the phase-noise study, the
+                      first-frame study and the BER runner
 ``make model-test``   parameter check, the unit tests and the end-to-end
                       receiver tests, each ending with ``N passed, N failed``.
                       Fails on any failure
 ``make ber``          BER curves and implementation loss of both variants (see
                       the phase-noise budget). Fails while a unit is missing
                       and while the loss target is not met
+``make first-frame``  first admitted frame after acquisition at the reset
+                      settings, short-hop 256-QAM at 40 dB and long-hop
+                      1024-QAM at 46 dB without phase noise, 32 acquisitions
+                      each (``FIRST_FRAME_RUNS``). Fails if a first frame in
+                      TRACK fails its CRC or an acquisition never reaches TRACK
 ====================  ==========================================================
 
 The BER runner (``build/model/ber``) gives run n of a point the same seed in
@@ -276,14 +281,11 @@ phase noise, long-hop 16-QAM at 36 dB with four 300 Hz oscillators,
 short-hop 64-QAM at 40 dB with four 300 Hz oscillators, and 256-QAM at 40 dB
 without phase noise in both images with a carrier offset of 30 kHz. The
 offset is shared out as 1/4, 2/4, 3/4 and 4/4 of it over transmit units 0
-and 1 and receive chains 0 and 1. The offset scenarios are checked from the
-third radio frame on, because the first decision-directed frame at 256-QAM
-can fail its CRC there even without an offset. Each must lock
-exactly once, deframe at least 8 radio frames without a radio CRC error,
-deliver every customer frame from the first delivered one on, in order and
-unchanged, with no FCS drop or abort and no more frames missing at the end
-than three radio frames hold, and fill every probe consistently with the
-counters.
+and 1 and receive chains 0 and 1. Each must lock exactly once, deframe at
+least 8 radio frames without a radio CRC error from the lock on, deliver every
+customer frame from the first delivered one on, in order and unchanged, with
+no FCS drop or abort and no more frames missing at the end than three radio
+frames hold, and fill every probe consistently with the counters.
 
 Limits of the channel model
 ---------------------------

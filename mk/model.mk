@@ -7,9 +7,10 @@ MODEL_SOURCES := model/src/transmitter.cpp model/src/channel.cpp model/src/recei
 MODEL_HEADERS := $(wildcard model/include/*.h model/src/*.h model/rx/*.h)
 MODEL_OBJECTS := $(patsubst model/src/%.cpp,$(MODEL_BUILD)/%.o,$(MODEL_SOURCES))
 
-.PHONY: model model-test model-test-phase-short ber params-check
+.PHONY: model model-test model-test-phase-short ber params-check first-frame
 
-model: $(MODEL_BUILD)/libtrm.a $(MODEL_BUILD)/model_test $(MODEL_BUILD)/rx_test $(MODEL_BUILD)/phase_study $(MODEL_BUILD)/ber
+model: $(MODEL_BUILD)/libtrm.a $(MODEL_BUILD)/model_test $(MODEL_BUILD)/rx_test $(MODEL_BUILD)/phase_study $(MODEL_BUILD)/ber \
+	$(MODEL_BUILD)/first_frame
 
 $(MODEL_BUILD)/%.o: model/src/%.cpp $(MODEL_HEADERS)
 	@mkdir -p $(MODEL_BUILD)
@@ -29,6 +30,9 @@ $(MODEL_BUILD)/phase_study: model/study/phase_study.cpp
 	@mkdir -p $(MODEL_BUILD)
 	$(MODEL_CXX) $(MODEL_CXXFLAGS) $< -o $@
 
+$(MODEL_BUILD)/first_frame: model/study/first_frame.cpp $(MODEL_BUILD)/libtrm.a $(MODEL_HEADERS)
+	$(MODEL_CXX) $(MODEL_CXXFLAGS) $< $(MODEL_BUILD)/libtrm.a -o $@
+
 $(MODEL_BUILD)/ber: model/ber/ber.cpp $(MODEL_BUILD)/libtrm.a $(MODEL_HEADERS)
 	$(MODEL_CXX) $(MODEL_CXXFLAGS) $< $(MODEL_BUILD)/libtrm.a -o $@
 
@@ -46,3 +50,9 @@ model-test-phase-short: $(MODEL_BUILD)/rx_test
 
 ber: $(MODEL_BUILD)/ber
 	$(MODEL_BUILD)/ber
+
+# First admitted frame after acquisition at the top orders, 6 dB above the 1e-6 points
+FIRST_FRAME_RUNS ?= 32
+first-frame: $(MODEL_BUILD)/first_frame
+	$(MODEL_BUILD)/first_frame short 8 40 4 $(FIRST_FRAME_RUNS)
+	$(MODEL_BUILD)/first_frame long 10 46 4 $(FIRST_FRAME_RUNS)

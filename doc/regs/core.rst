@@ -42,7 +42,8 @@ Bits     STATUS
 6:4      sequencer state: 0 FREEZE, 1 TIMING, 2 ALIGN, 3 TRAIN, 4 LOCK, 5 TRACK
 8:7      ``chain_fault`` of chain 1 and 0
 9        equalizer and tracker held
-10       sequencer in TRAIN (CONTROL bit 4 is not shown)
+10       equalizer trained on known symbols by the sequencer, frames 1 and 2 of
+         TRAIN (CONTROL bit 4 is not shown)
 13:12    histogram clear in progress, stream 1 and 0
 19:16    current order of the last good header of stream 0
 23:20    next order of that header
@@ -77,9 +78,9 @@ Address  Name          Mode  Fields                                             
 0x10A    LMS_STEP      RW    [4:0] LMS step shift                                     0
 0x10B    FRAME_SYNC    RW    [5:0] sync word bit errors allowed in a good header,     0x0204
                              [12:8] low-confidence threshold in quarter steps
-0x10C    ACQ_TIMES     RW    [7:0] TIMING, [15:8] ALIGN, [31:24] LOCK state times in  0x37022525
+0x10C    ACQ_TIMES     RW    [7:0] TIMING, [15:8] ALIGN, [31:24] LOCK state times in  0x37042525
                              ticks of 1,024 clocks, [23:16] training frames           (long-hop)
-                                                                                      0x37022512
+                                                                                      0x37042512
                                                                                       (short-hop)
 0x10D    MONITOR       RW    [0] histogram enable, [1] histogram of the quadrature    0
                              axis, [15:8] histogram bin read

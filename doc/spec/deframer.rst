@@ -208,8 +208,9 @@ TIMING     timing recovery restarted and running,  timing time over             
            equalizer and tracker held                                                0.51 (0.25) ms
 ALIGN      chains re-aligned on the next header    ``aligned`` rising, or time over  37 ticks,
            pair                                    (back to FREEZE)                  0.51 ms
-TRAIN      equalizer in training mode on the       the frame start that follows      2 frames
-           known symbols, tracker restarted        the training frames
+TRAIN      tracker restarted, equalizer updated    the frame start that follows      4 frames
+           on the known symbols for two frames,    the training frames
+           then decision-directed
 LOCK       decision-directed, frames admitted      both streams in LOCK, or time     55 ticks,
                                                    over (back to FREEZE)             0.75 ms
 TRACK      normal operation                        a trigger                         none
@@ -223,8 +224,11 @@ more, so the restart always reaches the equalizer ahead of frame index 0 of
 the new alignment, and training starts with that symbol. A frame start is a
 symbol of index 0 with frame timing at the output of the chain alignment. The
 first one after the restart is counted as frame 1, and the sequencer leaves
-TRAIN at the frame start that follows ``train_frames`` frames, so that symbol
-and every later one are decision-directed. The first ``aligned`` of ALIGN
+TRAIN at the frame start that follows ``train_frames`` frames. The equalizer
+updates on the known symbols only (``train`` high) in frames 1 and 2, and on
+every symbol from the start of frame 3, so the frames of TRAIN after the
+second are decision-directed but not admitted. A ``train_frames`` of 2 or
+less gives known-symbol training up to LOCK. The first ``aligned`` of ALIGN
 that counts is a rising edge, because ``aligned`` can still be high from the
 alignment of the TIMING state in the cycle of the ``realign`` strobe.
 
@@ -254,8 +258,8 @@ Port                  Width  Dir   Meaning
 ``hold_loops``        1      out   freeze of the equalizer taps and the tracker
 ``timing_restart``    1      out   one-cycle strobe to both ``tr_chain`` and the alignment
 ``realign``           1      out   one-cycle strobe to the alignment
-``train``             1      out   level, sequencer in TRAIN. The core ORs CONTROL bit 4
-                                   into the equalizer's training mode
+``train``             1      out   level, sequencer in frame 1 or 2 of TRAIN. The core ORs
+                                   CONTROL bit 4 into the equalizer's training mode
 ``tracker_restart``   1      out   one-cycle strobe, restart of the equalizer and tracker,
                                    which reloads the initial taps
 ``drop_lock``         1      out   level, frame syncs held in HUNT
@@ -291,12 +295,12 @@ already run during training, so the last term is often zero.
 ==========  ===================================================  =========
 Variant     Sum with the defaults                                Total
 ==========  ===================================================  =========
-Long-hop    0.1 + 0.51 + 0.16 + 2 x 0.164 + 3 x 0.164 ms          1.59 ms
-Short-hop   0.1 + 0.25 + 0.08 + 2 x 0.082 + 3 x 0.082 ms          0.84 ms
+Long-hop    0.1 + 0.51 + 0.16 + 4 x 0.164 + 3 x 0.164 ms          1.92 ms
+Short-hop   0.1 + 0.25 + 0.08 + 4 x 0.082 + 3 x 0.082 ms          1.00 ms
 ==========  ===================================================  =========
 
 Both are inside the 5 ms limit. A round that times out in LOCK costs at most
-1.85 ms (long-hop), so one retry still fits.
+2.18 ms (long-hop), so one retry still fits (4.10 ms).
 
 When the chains are skewed by more than the alignment absorbs (see the
 alignment section), ``aligned`` never rises and every round ends with a
@@ -313,8 +317,13 @@ The TIMING time (the short-hop value in parentheses) gives the timing loops
 about 12,000 symbols in either image, because a timing loop can still slip a
 symbol 10,000 symbols after its restart. A slip after the alignment shows as
 a chain disagreement at the next header and costs a whole new acquisition.
-The training frames are a register default, not a measured convergence time
-of the equalizer. The equalizer restarts from the initial taps, which the
-core loads for the register order unless you write your own (see the core
-registers), so the training starts close to the orthogonal channel. The
-scenarios of the top-level testbench decide whether the defaults hold.
+The equalizer restarts from the initial taps, which the core loads for the
+register order unless you write your own (see the core registers), so the
+training starts close to the orthogonal channel. Updates on the known symbols
+alone (174 of the 4,096 symbols of a frame) leave the squared error of the
+first decision-directed frame 3 to 4 dB above its steady state even after
+eight frames, and after two frames that frame fails its CRC in some
+acquisitions at 256-QAM. With two decision-directed frames before LOCK, the
+first admitted frame comes within 0.4 dB of the steady state in both images
+at their top orders (run record "First admitted frame after acquisition").
+Every further training frame costs 0.164 (0.082) ms.
