@@ -76,7 +76,12 @@ for TRACK, and the events start at frame 10. After the change:
 | register_sweep | 25 of 25 | 25 of 25 |
 
 From frame lock to TRACK took 322 us long-hop and 160 us short-hop in those
-runs.
+runs. In the full long-hop run mdio and qspi_min_hold then received no
+customer frame, because their 8 and 9 frame windows ended before the first
+one left RGMII. They run 12 frames now. `make test JOBS=4` at e7f37d7 passed
+24 stages, with 457 checks long-hop (the listed miss `top_order_long`
+unchanged) and 445 short-hop. Several long-hop cases of 10 frames now carry
+only 5 to 7 customer frames (`clean_link` 6, `lost_cycles` 5).
 
 ## Not covered
 
