@@ -152,6 +152,8 @@ These crossings differ on purpose:
 
 * The write side of each ADC FIFO takes the AND of the ADC and core resets,
   because only synchronizers read it and the ADC clock may have stopped.
+  The write side of the record FIFO and the record overflow count take the
+  AND of the core and SDRAM resets for the same reason.
 * The write side of the link byte FIFO has no asynchronous reset and follows
   the Ethernet reset alone, through its level, so that a core reset keeps the
   link bytes already taken. A core reset marks the next entry with a break.
@@ -183,7 +185,7 @@ clocks are taken at 100 MHz in both images.
 The table gives the listed pairs with the longest routed delay of the seven
 routed release runs at 44ed9ad (the ``crossings.md`` report of both images
 on seeds 1 to 4, without short-hop seed 2, which was stopped unrouted).
-The bus, SDRAM, ADC and read-back reset levels in the table were added after
+The bus, ADC and read-back reset levels in the table were added after
 44ed9ad, so their paths have not been routed.
 
 =============  =============  =======================================================  ========  ==========  =========
@@ -199,7 +201,7 @@ From           To             Carries                                           
 ``core_clk``   ``adc0_clk``   FIFO read pointer, core reset                            10.0      6.37        3.63
 ``ref_clk``    ``adc0_clk``   domain reset                                             10.0      6.32        3.68
 ``sdram_clk``  ``bus_clk``    read-back words, register answer, ``capturing``, resets  7.5       3.78        3.72
-``sdram_clk``  ``core_clk``   record FIFO read pointer, ``armed``, SDRAM reset         7.5       3.34        4.16
+``sdram_clk``  ``core_clk``   record FIFO read pointer, ``armed``                      7.5       3.34        4.16
 ``eth_clk``    ``core_clk``   link byte read pointer, eth reset                        8.0       3.56        4.44
 ``ref_clk``    ``sdram_clk``  domain reset                                             7.5       2.52        4.98
 ``adc0_clk``   ``bus_clk``    clock activity bit                                       10.0      4.94        5.06
@@ -301,9 +303,8 @@ Port                              Logic behind it                Held off by
                                                                  Ethernet reset, high from the third core
                                                                  clock edge after both have left it
 ``cap_valid``, ``cap_record``     record FIFO                    records are taken only while ``armed`` is
-(core to shell)                                                  seen in the core domain. It is cleared at
-                                                                 once by a core reset and on the third core
-                                                                 clock edge of an SDRAM reset
+(core to shell)                                                  seen in the core domain, which is cleared
+                                                                 while the core or the SDRAM domain is in reset
 ``creg_*``, ``xreg_*``            core, MAC and capture          no strobe while the destination side of the
                                   registers                      register crossing is in reset, and the bus
                                                                  ends the host access with the error status

@@ -283,7 +283,6 @@ core, sdram           record FIFO pointers, records           Gray pointers, FIF
 sdram, core           record FIFO read pointer, ``armed``     Gray pointer, synchronizer    13.3
 core, sdram           record overflow count                   Gray count, three flops       7.5
 core, sdram           core reset level                        two-flop synchronizer         7.5
-sdram, core           SDRAM reset level                       two-flop synchronizer         13.3
 sdram, bus            read-back FIFO pointers, words          Gray pointers, FIFO RAM       20
 bus, sdram            read-back FIFO read pointer             Gray pointer                  7.5
 sdram, bus            ``capturing``                           two-flop synchronizer         20

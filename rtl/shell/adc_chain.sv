@@ -87,7 +87,6 @@ module adc_chain
         end else if (coeffs_clear) begin
             toggle_seen <= toggle_sync;
             loaded      <= 1'b0;
-            coeffs_core <= IQ_COEFFS_DEFAULT;
         end else begin
             toggle_seen <= toggle_sync;
             loaded      <= 1'b1;

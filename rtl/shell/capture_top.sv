@@ -63,26 +63,24 @@ module capture_top #(
     reset_sync controller_reset (.clk(sdram_clk), .arst_n(sdram_rst_n), .rst_n(controller_rst_n));
 
     // Record FIFO resets
-    // Each side takes the reset of its own domain. The other domain's reset
-    // arrives as a synchronized level and clears the side on an edge of its own
-    // clock, because the packer and the capture counters read the SDRAM side
-    // and must keep running through a core reset.
+    // The write side and the overflow count take both resets, because only
+    // synchronizers read them. The read side takes the SDRAM reset, and the
+    // core reset reaches it as a synchronized level that clears it on an
+    // sdram_clk edge, because the packer and the capture counters read it and
+    // keep running through a core reset.
     logic record_write_rst_n, record_read_rst_n;
-    logic sdram_up_at_core, core_up_at_sdram;
-    logic record_write_clear, record_read_clear;
+    logic core_up_at_sdram, record_read_clear;
 
-    reset_sync record_write_reset (.clk(core_clk), .arst_n(core_rst_n), .rst_n(record_write_rst_n));
+    reset_sync record_write_reset (
+        .clk(core_clk), .arst_n(core_rst_n & sdram_rst_n), .rst_n(record_write_rst_n)
+    );
     reset_sync record_read_reset (.clk(sdram_clk), .arst_n(sdram_rst_n), .rst_n(record_read_rst_n));
 
-    sync_bits sync_sdram_reset (
-        .clk(core_clk), .rst_n(record_write_rst_n), .d(sdram_rst_n), .q(sdram_up_at_core)
-    );
     sync_bits sync_core_reset (
         .clk(sdram_clk), .rst_n(record_read_rst_n), .d(core_rst_n), .q(core_up_at_sdram)
     );
 
-    assign record_write_clear = !sdram_up_at_core;
-    assign record_read_clear  = !core_up_at_sdram;
+    assign record_read_clear = !core_up_at_sdram;
 
     // Core side: take records while armed
     logic armed, armed_at_core;
@@ -100,7 +98,7 @@ module capture_top #(
     logic [RECORD_LEVEL_WIDTH-1:0] record_read_level;
 
     async_fifo #(.WIDTH(44), .DEPTH(RECORD_FIFO_DEPTH)) record_fifo (
-        .wr_clk(core_clk), .wr_rst_n(record_write_rst_n), .wr_clear(record_write_clear),
+        .wr_clk(core_clk), .wr_rst_n(record_write_rst_n), .wr_clear(1'b0),
         .wr_en(record_write), .wr_data(cap_record),
         .wr_full(record_full), .wr_level(record_write_level),
         .rd_clk(sdram_clk), .rd_rst_n(record_read_rst_n), .rd_clear(record_read_clear),
@@ -111,7 +109,7 @@ module capture_top #(
     logic [31:0] overflow_total;
 
     mac_event_counter overflow_counter (
-        .source_clk(core_clk), .source_rst_n(record_write_rst_n), .source_clear(record_write_clear),
+        .source_clk(core_clk), .source_rst_n(record_write_rst_n),
         .event_pulse(record_write && record_full),
         .read_clk(sdram_clk), .read_rst_n(engine_rst_n),
         .source_in_reset(record_read_clear), .count(overflow_total)
@@ -314,11 +312,11 @@ module capture_top #(
         end
     end
 
-    // Restart the overflow count at every arm and every record FIFO reset
+    // Restart the overflow count at every arm and every record FIFO reset.
+    // The total reads 0 while the core is in reset, so the base takes it then.
     always_ff @(posedge sdram_clk or negedge record_read_rst_n) begin
-        if (!record_read_rst_n)     overflow_base <= '0;
-        else if (record_read_clear) overflow_base <= '0;
-        else if (pack_restart)      overflow_base <= overflow_total;
+        if (!record_read_rst_n)                     overflow_base <= '0;
+        else if (pack_restart || record_read_clear) overflow_base <= overflow_total;
     end
 
     // Registers

@@ -5,7 +5,6 @@ module mac_event_counter #(
 ) (
     input  logic             source_clk,
     input  logic             source_rst_n,
-    input  logic             source_clear,
     input  logic             event_pulse,
 
     input  logic             read_clk,
@@ -18,9 +17,6 @@ module mac_event_counter #(
 
     always_ff @(posedge source_clk or negedge source_rst_n) begin
         if (!source_rst_n) begin
-            binary <= '0;
-            gray   <= '0;
-        end else if (source_clear) begin
             binary <= '0;
             gray   <= '0;
         end else if (event_pulse) begin
