@@ -148,6 +148,12 @@ read-back FIFO is cleared. A reset must last longer than the three clocks of
 the late side, which every domain reset and the 32 ``sdram_clk`` cycles of a
 read-back flush do.
 
+Simulation takes a clear at one instant, so a split cannot show in it. The
+unit testbenches of the MAC, the capture engine and the I/Q correction check
+instead that ``pay_ready``, the record prefetch flags and the ADC chain's read
+side change only at edges of their own clock while an Ethernet reset, a core
+reset during a capture and a bus reset in mid-traffic pass.
+
 These crossings differ on purpose:
 
 * The write side of each ADC FIFO takes the AND of the ADC and core resets,

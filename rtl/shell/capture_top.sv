@@ -14,9 +14,7 @@ module capture_top #(
 
     input  logic        sdram_clk,
     input  logic        sdram_clk_shifted,
-    /* verilator lint_off SYNCASYNCNET */
     input  logic        sdram_rst_n,
-    /* verilator lint_on SYNCASYNCNET */
     output logic        sdram_ck,
     output logic        sdram_cke,
     output logic        sdram_cs_n,

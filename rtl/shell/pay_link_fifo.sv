@@ -27,10 +27,10 @@ module pay_link_fifo #(
 
     // Resets
     // The write side follows the Ethernet reset only, so a core reset keeps
-    // every entry written before it. It has no asynchronous reset. The
-    // Ethernet reset reaches it as a synchronized level and clears it on a core
-    // clock edge, because pay_ready and the core's link merge, which the
-    // Ethernet reset does not clear, read it.
+    // every entry written before it. It has no asynchronous reset and is
+    // cleared on a core clock edge from the synchronized Ethernet reset,
+    // because the core's link merge reads it through pay_ready and takes no
+    // Ethernet reset.
     logic eth_up_at_core, core_up_at_write, ready_rst_n;
 
     sync_bits sync_eth_reset (.clk(core_clk), .rst_n(1'b1), .d(eth_rst_n), .q(eth_up_at_core));
