@@ -47,7 +47,6 @@ module core_probe (
       if (core_locked && status[2] !== 1'b1) lock_losses++;
       core_locked = status[2] === 1'b1;
       if (core_locked) lock_seen = 1'b1;
-      core_tracking = status[6:4] === 3'd5;
 
       // Frames are admitted once the sequencer reaches TRACK with frame lock
       if (!core_tracking && status[2] === 1'b1 && status[6:4] === 3'd5) track_rise_ps = $time;
