@@ -20,13 +20,14 @@ using namespace trm;
 
 namespace {
 
-// One BER curve: a variant at its top order, one arithmetic, one linewidth
+// One BER curve: a variant at its top order, one arithmetic, one linewidth, one sampling phase
 struct Curve {
     bool short_hop;
     int order;
     double linewidth_hz;
     bool floating;
     std::vector<double> es_n0_db;
+    double phase = 0;
 };
 
 struct Point {
@@ -46,6 +47,7 @@ struct Options {
     double target_ber = 1e-6;
     std::string variant = "both";
     std::string plan = "full";
+    std::vector<double> phases = {0, 0.125, 0.25};
     std::map<std::string, std::vector<double>> grids;
 };
 
@@ -121,6 +123,7 @@ Chunk run_chunk(const Curve &curve, double es_n0_db, uint64_t seed, int frames) 
     config.short_hop = curve.short_hop;
     config.es_n0_db = es_n0_db;
     config.linewidth_hz = curve.linewidth_hz;
+    config.adc_phase[0] = config.adc_phase[1] = curve.phase;
     config.seed = seed;
     const Order o(order);
     const double a = double(o.a) / 32768;
@@ -165,8 +168,9 @@ double crossing(const std::vector<const Point *> &points, double level, uint64_t
     return NAN;
 }
 
-// Seed of one run. It leaves out the arithmetic, so run n of the bit-exact and of the
-// floating-point receiver at one point sees the same ADC samples.
+// Seed of one run. It leaves out the arithmetic and the sampling phase, so run n of the
+// bit-exact and of the floating-point receiver at one point sees the same ADC samples, and
+// every phase sees the same symbols and noise.
 uint64_t run_seed(const Curve &curve, double es_n0_db, int run) {
     const uint64_t key = uint64_t(curve.short_hop) * 4096 + uint64_t(std::lround(curve.linewidth_hz)) * 8 +
                          uint64_t(std::lround(es_n0_db * 10)) * 1000003;
@@ -179,6 +183,21 @@ std::vector<double> grid(double first, double last, double step) {
     return values;
 }
 
+bool parse_phases(const char *text, std::vector<double> &values) {
+    values.clear();
+    std::string rest = text;
+    while (!rest.empty()) {
+        const size_t comma = rest.find(',');
+        const std::string item = rest.substr(0, comma);
+        char *end = nullptr;
+        const double phase = std::strtod(item.c_str(), &end);
+        if (item.empty() || *end || phase < 0 || phase >= 1) return false;
+        values.push_back(phase);
+        rest = comma == std::string::npos ? "" : rest.substr(comma + 1);
+    }
+    return !values.empty();
+}
+
 bool parse_grid(const char *text, std::vector<double> &values) {
     double first, last, step;
     if (std::sscanf(text, "%lf:%lf:%lf", &first, &last, &step) != 3 || step <= 0 || last < first) return false;
@@ -188,7 +207,8 @@ bool parse_grid(const char *text, std::vector<double> &values) {
 
 void usage() {
     std::printf("usage: ber [--threads N] [--min-errors N] [--max-bits X] [--frames N] [--variant long|short|both]\n"
-                "           [--plan full|quick] [--clean-long|--clean-short|--noisy-long|--noisy-short FIRST:LAST:STEP]\n");
+                "           [--plan full|quick] [--clean-long|--clean-short|--noisy-long|--noisy-short FIRST:LAST:STEP]\n"
+                "           [--phases P,P,...]   sampling phases of the curves without phase noise, in symbols\n");
 }
 
 }  // namespace
@@ -205,6 +225,12 @@ int main(int argc, char **argv) {
         else if (arg == "--frames" && value) opt.chunk_frames = std::atoi(argv[++n]);
         else if (arg == "--variant" && value) opt.variant = argv[++n];
         else if (arg == "--plan" && value) opt.plan = argv[++n];
+        else if (arg == "--phases" && value) {
+            if (!parse_phases(argv[++n], opt.phases)) {
+                usage();
+                return 2;
+            }
+        }
         else if ((arg == "--clean-long" || arg == "--clean-short" || arg == "--noisy-long" || arg == "--noisy-short") &&
                  value) {
             if (!parse_grid(argv[++n], opt.grids[arg.substr(2)])) {
@@ -240,8 +266,8 @@ int main(int argc, char **argv) {
         if (opt.grids.count("clean-" + name)) clean = opt.grids["clean-" + name];
         if (opt.grids.count("noisy-" + name)) noisy = opt.grids["noisy-" + name];
         for (int floating = 0; floating < 2; ++floating) {
-            curves.push_back({short_hop, order, 0, floating != 0, clean});
-            curves.push_back({short_hop, order, 300, floating != 0, noisy});
+            for (double phase : opt.phases) curves.push_back({short_hop, order, 0, floating != 0, clean, phase});
+            curves.push_back({short_hop, order, 300, floating != 0, noisy, 0});
         }
     }
     std::vector<Point> points;
@@ -252,10 +278,12 @@ int main(int argc, char **argv) {
             p.es_n0_db = e;
             points.push_back(p);
         }
+    std::string phase_list;
+    for (double phase : opt.phases) phase_list += (phase_list.empty() ? "" : ", ") + std::to_string(phase).substr(0, 5);
     std::printf("ber: %zu curves, %zu points, %d threads, at least %llu errors or %.1e bits per point, "
-                "%d frames per run\n",
+                "%d frames per run, sampling phases %s symbol without phase noise\n",
                 curves.size(), points.size(), opt.threads, (unsigned long long)opt.min_errors, opt.max_bits,
-                opt.chunk_frames);
+                opt.chunk_frames, phase_list.c_str());
 
     // A point stops when it has its errors or its bit budget, or when a lower Es/N0 of the
     // same curve has already run out of budget below the target
@@ -323,14 +351,16 @@ int main(int argc, char **argv) {
                 p.run_errors[run] = c.errors;
                 ++p.finished;
                 const double seconds = std::chrono::duration<double>(std::chrono::steady_clock::now() - start).count();
-                std::printf("ber: [%6.0f s] run %d of %s %s %.0f Hz %.1f dB: %llu errors in %.3e bits so far\n",
+                std::printf("ber: [%6.0f s] run %d of %s %s %.0f Hz phase %.3f %.1f dB: %llu errors in %.3e bits "
+                            "so far\n",
                             seconds, p.finished, curve.short_hop ? "short" : "long", curve.floating ? "float" : "fixed",
-                            curve.linewidth_hz, p.es_n0_db, (unsigned long long)p.errors, double(p.bits));
+                            curve.linewidth_hz, curve.phase, p.es_n0_db, (unsigned long long)p.errors,
+                            double(p.bits));
                 if (done(p) && p.started == p.finished) {
-                    std::printf("ber: [%6.0f s] %s %s %3.0f Hz %5.1f dB: %.3e (%llu errors in %.3e bits, "
-                                "%d runs, %llu reacquisitions)\n",
+                    std::printf("ber: [%6.0f s] %s %s %3.0f Hz phase %.3f %5.1f dB: %.3e (%llu errors in %.3e "
+                                "bits, %d runs, %llu reacquisitions)\n",
                                 seconds, curve.short_hop ? "short" : "long ", curve.floating ? "float" : "fixed",
-                                curve.linewidth_hz, p.es_n0_db, double(p.errors) / double(p.bits),
+                                curve.linewidth_hz, curve.phase, p.es_n0_db, double(p.errors) / double(p.bits),
                                 (unsigned long long)p.errors, double(p.bits), p.finished,
                                 (unsigned long long)p.reacquisitions);
                     std::fflush(stdout);
@@ -342,31 +372,32 @@ int main(int argc, char **argv) {
 
     // Table of every point
     std::printf("\nber: results, BER per payload bit of both streams\n");
-    std::printf("variant  order  linewidth  arithmetic  Es/N0    BER        errors  bits       reacq  unlocked\n");
+    std::printf("variant  order  linewidth  phase  arithmetic  Es/N0    BER        errors  bits       reacq  "
+                "unlocked\n");
     for (const Point &p : points) {
         const Curve &c = curves[p.curve];
         if (p.started == 0) {
-            std::printf("%-7s  %5d  %6.0f Hz  %-10s  %5.1f    skipped, a lower Es/N0 ran out of budget\n",
-                        c.short_hop ? "short" : "long", c.order, c.linewidth_hz, c.floating ? "float" : "fixed",
-                        p.es_n0_db);
+            std::printf("%-7s  %5d  %6.0f Hz  %.3f  %-10s  %5.1f    skipped, a lower Es/N0 ran out of budget\n",
+                        c.short_hop ? "short" : "long", c.order, c.linewidth_hz, c.phase,
+                        c.floating ? "float" : "fixed", p.es_n0_db);
             continue;
         }
-        std::printf("%-7s  %5d  %6.0f Hz  %-10s  %5.1f    %.3e  %6llu  %.3e  %5llu  %8d\n",
-                    c.short_hop ? "short" : "long", c.order, c.linewidth_hz, c.floating ? "float" : "fixed",
+        std::printf("%-7s  %5d  %6.0f Hz  %.3f  %-10s  %5.1f    %.3e  %6llu  %.3e  %5llu  %8d\n",
+                    c.short_hop ? "short" : "long", c.order, c.linewidth_hz, c.phase, c.floating ? "float" : "fixed",
                     p.es_n0_db, p.bits ? double(p.errors) / double(p.bits) : 0.0, (unsigned long long)p.errors,
                     double(p.bits), (unsigned long long)p.reacquisitions, p.unlocked);
     }
 
     // Error ratio of the two arithmetics over the runs that both made on the same samples
     std::printf("\nber: paired runs, bit-exact errors over floating-point errors\n");
-    std::printf("variant  linewidth  Es/N0  runs  fixed errors  float errors  ratio\n");
+    std::printf("variant  linewidth  phase  Es/N0  runs  fixed errors  float errors  ratio\n");
     for (const Point &p : points) {
         const Curve &c = curves[p.curve];
         if (c.floating || !p.started) continue;
         for (const Point &q : points) {
             const Curve &d = curves[q.curve];
             if (!d.floating || d.short_hop != c.short_hop || d.linewidth_hz != c.linewidth_hz ||
-                q.es_n0_db != p.es_n0_db)
+                d.phase != c.phase || q.es_n0_db != p.es_n0_db)
                 continue;
             const size_t runs = std::min(p.run_bits.size(), q.run_bits.size());
             uint64_t ef = 0, eq = 0;
@@ -374,28 +405,32 @@ int main(int argc, char **argv) {
                 ef += p.run_errors[r];
                 eq += q.run_errors[r];
             }
-            std::printf("%-7s  %6.0f Hz  %5.1f  %4zu  %12llu  %12llu  %s\n", c.short_hop ? "short" : "long",
-                        c.linewidth_hz, p.es_n0_db, runs, (unsigned long long)ef, (unsigned long long)eq,
+            std::printf("%-7s  %6.0f Hz  %.3f  %5.1f  %4zu  %12llu  %12llu  %s\n", c.short_hop ? "short" : "long",
+                        c.linewidth_hz, c.phase, p.es_n0_db, runs, (unsigned long long)ef, (unsigned long long)eq,
                         eq ? std::to_string(double(ef) / double(eq)).substr(0, 5).c_str() : "-");
         }
     }
 
     // Losses at the target, and at the lowest level the floating-point receiver reaches
     bool target_met = true;
+    std::vector<std::string> clean_missed;
     std::printf("\nber: implementation loss\n");
     for (size_t c = 0; c < curves.size(); ++c) {
         const Curve &fixed = curves[c];
         if (fixed.floating) continue;
         size_t f = 0;
         while (f < curves.size() && !(curves[f].floating && curves[f].short_hop == fixed.short_hop &&
-                                      curves[f].linewidth_hz == fixed.linewidth_hz))
+                                      curves[f].linewidth_hz == fixed.linewidth_hz && curves[f].phase == fixed.phase))
             ++f;
         std::vector<const Point *> pf, pq;
         for (const Point &p : points) {
             if (p.curve == int(c) && p.started) pf.push_back(&p);
             if (p.curve == int(f) && p.started) pq.push_back(&p);
         }
-        const char *name = fixed.short_hop ? "short-hop, 256-QAM" : "long-hop, 1024-QAM";
+        char label[64];
+        std::snprintf(label, sizeof label, "%s, phase %.3f", fixed.short_hop ? "short-hop, 256-QAM" : "long-hop, 1024-QAM",
+                      fixed.phase);
+        const char *name = label;
 
         // Lowest BER that the floating-point receiver measures with enough errors
         double floor = 1;
@@ -408,10 +443,12 @@ int main(int argc, char **argv) {
             std::printf("ber: %s, %.0f Hz: at %.0e, float %.2f dB, fixed %.2f dB, loss %.2f dB\n", name,
                         fixed.linewidth_hz, opt.target_ber, at_target_float, at_target_fixed, loss);
             if (fixed.linewidth_hz == 300 && !(loss <= 0.5)) target_met = false;
+            if (fixed.linewidth_hz == 0 && !(loss <= 0.5)) clean_missed.push_back(name);
         } else {
             std::printf("ber: %s, %.0f Hz: the floating-point receiver has no %.0e point\n", name,
                         fixed.linewidth_hz, opt.target_ber);
             if (fixed.linewidth_hz == 300) target_met = false;
+            if (fixed.linewidth_hz == 0) clean_missed.push_back(name);
         }
 
         // Read the loss at the lowest floating-point BER and at twice it
@@ -434,11 +471,15 @@ int main(int argc, char **argv) {
     }
     const double seconds = std::chrono::duration<double>(std::chrono::steady_clock::now() - start).count();
     std::printf("ber: finished in %.0f s\n", seconds);
+    for (const std::string &name : clean_missed)
+        std::printf("ber: FAILED, %s without phase noise: no loss within 0.5 dB at %.0e\n", name.c_str(),
+                    opt.target_ber);
     if (!target_met) {
         std::printf("ber: FAILED, the loss target of 0.5 dB at %.0e with four 300 Hz oscillators is not met\n",
                     opt.target_ber);
         return 1;
     }
+    if (!clean_missed.empty()) return 1;
     std::printf("ber: passed\n");
     return 0;
 }

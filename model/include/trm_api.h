@@ -16,6 +16,7 @@ void trm_set_noise(void *scenario, double es_n0_db, double linewidth_hz);
 void trm_set_carrier_offset(void *scenario, int oscillator, double hz);
 void trm_set_clocks(void *scenario, double symbol_ppm, double adc0_ppm, double adc1_ppm,
                     double adc0_ramp_ppm_per_ms, double adc1_ramp_ppm_per_ms);
+void trm_set_adc_phase(void *scenario, double adc0_symbols, double adc1_symbols);
 void trm_set_traffic(void *scenario, int min_length, int max_length, int pattern);
 
 // Faults

@@ -224,6 +224,12 @@ void trm_set_clocks(void *scenario, double symbol_ppm, double adc0_ppm, double a
     c.adc_ramp_ppm_per_ms[1] = adc1_ramp_ppm_per_ms;
 }
 
+void trm_set_adc_phase(void *scenario, double adc0_symbols, double adc1_symbols) {
+    auto &c = cast(scenario)->channel_config;
+    c.adc_phase[0] = adc0_symbols;
+    c.adc_phase[1] = adc1_symbols;
+}
+
 void trm_set_traffic(void *scenario, int min_length, int max_length, int pattern) {
     Scenario *s = cast(scenario);
     s->min_length = min_length;

@@ -119,7 +119,7 @@ AdcSample Channel::next(int j) {
     const double period = sample_period_ / (1 + ppm * 1e-6);
 
     // advance the DCO, applying stops and lost cycles
-    double t = c.edges == 0 ? 0.0 : c.time_s + period;
+    double t = c.edges == 0 ? config_.adc_phase[j] * remote_period_ : c.time_s + period;
     for (const auto &stop : stops_[j]) {
         const double start = stop.start_ps * 1e-12;
         if (c.time_s < start && t >= start) {

@@ -34,6 +34,7 @@ struct ChannelConfig {
     double symbol_ppm = 0;
     double adc_ppm[2] = {0, 0};
     double adc_ramp_ppm_per_ms[2] = {0, 0};
+    double adc_phase[2] = {0, 0};
     double backoff_db = 12;
     double symbol_energy = 0;
     uint64_t seed = 1;

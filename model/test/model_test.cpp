@@ -337,6 +337,40 @@ void test_channel() {
     check(biggest > 500000 && biggest < 525000, "clock stop gap", std::to_string(biggest));
 }
 
+// Sampling phase: an ADC half a symbol late sees the samples of one on the symbol instants, one edge on
+void test_sampling_phase() {
+    std::printf("sampling phase\n");
+    ChannelConfig config;
+    config.linewidth_hz = 0;
+    config.es_n0_db = 200;
+    config.symbol_energy = 2;
+    auto source = [](uint64_t seed) {
+        return [rng = Rng(seed)](cd &s0, cd &s1) mutable {
+            s0 = cd(rng.next() & 1 ? 1 : -1, rng.next() & 1 ? 1 : -1);
+            s1 = cd(rng.next() & 1 ? 1 : -1, rng.next() & 1 ? 1 : -1);
+        };
+    };
+    Channel on_time(config, source(5));
+    config.adc_phase[0] = 0.125;
+    config.adc_phase[1] = 0.5;
+    Channel shifted(config, source(5));
+
+    const int64_t first[2] = {shifted.next(0).edge_ps, shifted.next(1).edge_ps};
+    check(first[0] == 5000 && first[1] == 20000, "first DCO edges at 1/8 and 1/2 symbol",
+          std::to_string(first[0]) + " and " + std::to_string(first[1]) + " ps");
+
+    // Skip the on-time samples of 0 and 20 ns, as the edge check took the shifted one of 20 ns
+    on_time.next(1);
+    on_time.next(1);
+    double worst = 0, power = 0;
+    for (int n = 0; n < 2000; ++n) {
+        const AdcSample a = on_time.next(1), b = shifted.next(1);
+        worst = std::max(worst, std::abs(cd(a.re - b.re, a.im - b.im)));
+        power += a.re * a.re + a.im * a.im;
+    }
+    check(worst < 1e-6 && power > 2000 * 1e4, "half a symbol late equals one edge on", std::to_string(worst));
+}
+
 // Matched-filter the ADC samples at known timing and fit the 2x2 channel
 double link_snr_db(double es_n0_db, int matrix) {
     ChannelConfig config;
@@ -695,6 +729,7 @@ int main() {
     test_frame();
     test_gfp();
     test_channel();
+    test_sampling_phase();
     test_interpolator();
     test_link();
     test_api();

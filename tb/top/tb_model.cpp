@@ -26,7 +26,7 @@ const std::set<std::string> known_keys = {
     "title",      "variants",   "order",     "channel",   "seed",      "esn0_db",   "linewidth_hz",
     "symbol_ppm", "adc0_ppm",   "adc1_ppm",  "adc0_ramp", "adc1_ramp", "min_length", "max_length",
     "traffic",    "run_frames", "lock_frames", "qspi_mode", "carrier_hz", "strict",  "capture",
-    "chain_skew"};
+    "chain_skew", "adc0_phase", "adc1_phase"};
 
 const std::set<std::string> known_faults = {"clock_stop", "lost_cycles", "bit_errors", "chain_delay"};
 
@@ -86,6 +86,16 @@ int tb_open(const char* path, int short_hop) {
     trm_set_clocks(model, scenario.number("symbol_ppm", 0.0), scenario.number("adc0_ppm", 0.0),
                    scenario.number("adc1_ppm", 0.0), scenario.number("adc0_ramp", 0.0),
                    scenario.number("adc1_ramp", 0.0));
+
+    // Place the first DCO edge of each ADC a fraction of a symbol after a far-end symbol instant
+    const double phase[2] = {scenario.number("adc0_phase", 0.0), scenario.number("adc1_phase", 0.0)};
+    for (int chain = 0; chain < 2; chain++) {
+        if (phase[chain] < 0 || phase[chain] >= 1) {
+            std::fprintf(stderr, "scenario: adc%d_phase must lie in [0, 1) symbols, not %g\n", chain, phase[chain]);
+            return -1;
+        }
+    }
+    trm_set_adc_phase(model, phase[0], phase[1]);
     trm_set_traffic(model, (int)scenario.number("min_length", 64), (int)scenario.number("max_length", 1518),
                     traffic_pattern(scenario.text("traffic", "random")));
     if (scenario.values.count("carrier_hz")) {
