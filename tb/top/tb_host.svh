@@ -1313,6 +1313,88 @@
     if (error) status = '1;
   endtask
 
+  // Wait until the refined output is in mid-frame, away from the frame ends
+  task automatic wait_mid_frame_output();
+    longint start = $time;
+    while (!(current_index >= 256 && current_index < 1024) && $time - start < 200_000_000) #100ns;
+  endtask
+
+  // Radio CRCs and squared error of both streams over whole frames after training.
+  // Both snapshots fall in mid-frame and at least the given number of frames apart.
+  // A CRC result arrives several hundred symbols after the end of its frame, later
+  // than a snapshot in mid-frame can catch, so one result fewer than frames is
+  // allowed. The squared error is judged from frame settle + 1 on, once the LMS
+  // has converged.
+  task automatic event_link_quality(int index);
+    int frames = int'(tb_event_number(index, "frames", 4));
+    int settle = int'(tb_event_number(index, "settle", 0));
+    real limit_db = tb_event_number(index, "max_mse_db", 0.0);
+    int order = tb_int("order", 6);
+    int levels_i = 1 << ((order + 1) / 2);
+    int levels_q = 1 << (order / 2);
+    real step = real'(1 << (15 - (order + 1) / 2));
+    real energy = step * step * real'(levels_i * levels_i - 1 + levels_q * levels_q - 1) / 3.0;
+    longint frame_ps = longint'(tb_frame_us() * 1.0e6);
+    logic [31:0] passed_before[2], failed_before[2], passed_after[2], failed_after[2], value;
+    real worst_db[2] = '{-1000.0, -1000.0};
+    bit error, any_error = 1'b0;
+    string text = "", crc_text = "";
+    bit crc_ok = frames > 0, mse_ok = tb_event_text(index, "max_mse_db") != "" && settle < frames;
+
+    // Take the first snapshot
+    wait_mid_frame_output();
+    progress($sformatf("link quality: snapshot near symbol %0d, then %0d frames", current_index, frames));
+    reg_write(REG_CORE_COMMAND, 32'h4);
+    for (int stream = 0; stream < 2; stream++) begin
+      reg_read(REG_CORE_MONITORS + 8 * stream + 1, passed_before[stream], error);
+      any_error |= error;
+      reg_read(REG_CORE_MONITORS + 8 * stream + 2, failed_before[stream], error);
+      any_error |= error;
+    end
+
+    // Read the squared error of every whole frame, and the CRCs passed so far
+    for (int frame = 0; frame < frames; frame++) begin
+      #(frame_ps);
+      reg_write(REG_CORE_COMMAND, 32'h4);
+      for (int stream = 0; stream < 2; stream++) begin
+        reg_read(REG_CORE_MONITORS + 8 * stream + 1, value, error);
+        any_error |= error;
+        crc_text = {crc_text, $sformatf(" %0d", value - passed_before[stream])};
+      end
+      for (int stream = 0; stream < 2; stream++) begin
+        real mse_db;
+        reg_read(REG_CORE_MONITORS + 8 * stream + 3, value, error);
+        // A zero word means no whole frame was measured, so it counts as a read error
+        any_error |= error || value == 0;
+        mse_db = value == 0 ? 0.0 : 10.0 * $log10(real'(value) * 4096.0 / 3906.0 / energy);
+        if (frame >= settle && mse_db > worst_db[stream]) worst_db[stream] = mse_db;
+        text = {text, $sformatf(" %0.1f", mse_db)};
+      end
+    end
+
+    // Take the second snapshot
+    wait_mid_frame_output();
+    reg_write(REG_CORE_COMMAND, 32'h4);
+    for (int stream = 0; stream < 2; stream++) begin
+      reg_read(REG_CORE_MONITORS + 8 * stream + 1, passed_after[stream], error);
+      any_error |= error;
+      reg_read(REG_CORE_MONITORS + 8 * stream + 2, failed_after[stream], error);
+      any_error |= error;
+      crc_ok &= passed_after[stream] - passed_before[stream] + 1 >= frames && failed_after[stream] == failed_before[stream];
+      mse_ok &= worst_db[stream] <= limit_db;
+    end
+    progress($sformatf("link quality: second snapshot near symbol %0d", current_index));
+    progress($sformatf("link quality: squared error per frame, streams 0 and 1 in turn, dB:%s", text));
+    progress($sformatf("link quality: radio CRCs passed after each frame, streams 0 and 1 in turn:%s", crc_text));
+    check("crc_after_training", !any_error && crc_ok,
+          $sformatf("radio CRCs passed %0d and %0d, failed %0d and %0d over %0d frames",
+                    passed_after[0] - passed_before[0], passed_after[1] - passed_before[1],
+                    failed_after[0] - failed_before[0], failed_after[1] - failed_before[1], frames));
+    check("mse_after_training", !any_error && mse_ok,
+          $sformatf("worst squared error %0.1f and %0.1f dB against the mean symbol energy from frame %0d of %0d, limit %s dB",
+                    worst_db[0], worst_db[1], settle + 1, frames, tb_event_text(index, "max_mse_db")));
+  endtask
+
   // Exercise MDIO against the PHY model
   task automatic event_mdio(int index);
     logic [31:0] status, ignored;
@@ -1460,6 +1542,7 @@
       "register_sweep": event_register_sweep(index);
       "capture_readback": event_capture_readback(index);
       "monitor":     event_monitor(index);
+      "link_quality": event_link_quality(index);
       "mdio":        event_mdio(index);
       "expect_unpaired": event_expect_unpaired(index);
       default:       check("scenario", 1'b0, {"unknown event ", action});
