@@ -36,14 +36,19 @@ Function                    Arguments after the handle               Meaning
 ``trm_set_clocks``          ``symbol_ppm, adc0_ppm, adc1_ppm,        remote symbol clock offset, ADC clock
                             ramp0, ramp1``                           offsets and their slow ramps in ppm per
                                                                      millisecond
+``trm_set_adc_phase``       ``phase0, phase1``                       time of the first DCO edge of ADC 0 and
+                                                                     1 after a far-end symbol instant, in
+                                                                     symbols from 0 up to 1. At two samples
+                                                                     per symbol, 1/4 symbol puts every sample
+                                                                     half a sample from the instants
 ``trm_set_traffic``         ``min, max, pattern``                    customer frame lengths (64 to 2,000
                                                                      bytes) and payload pattern
                                                                      (``TRM_TRAFFIC_*``)
 ==========================  =======================================  ==========================================
 
 Call the setters before the first ``trm_adc_next``. By default the scenario
-runs at 40 dB Es/N0, 300 Hz linewidth, no clock offsets and random frames of
-64 to 1,518 bytes.
+runs at 40 dB Es/N0, 300 Hz linewidth, no clock offsets, both ADCs sampling on
+the far-end symbol instants and random frames of 64 to 1,518 bytes.
 
 Faults
 ------
@@ -237,8 +242,10 @@ Target                Result
                       receiver tests, each ending with ``N passed, N failed``.
                       Fails on any failure
 ``make ber``          BER curves and implementation loss of both variants (see
-                      the phase-noise budget). Fails while a unit is missing
-                      and while the loss target is not met
+                      the phase-noise budget). Fails while a unit is missing,
+                      while the loss target is not met, and when a curve
+                      without phase noise misses 0.5 dB at 1e-6 at any of its
+                      sampling phases
 ====================  ==========================================================
 
 The BER runner (``build/model/ber``) gives run n of a point the same seed in
@@ -247,14 +254,20 @@ same ADC samples, and it prints the ratio of their errors over the runs that
 both made. ``--clean-long``, ``--clean-short``, ``--noisy-long`` and
 ``--noisy-short`` take an Es/N0 grid as ``first:last:step`` in dB, and
 ``--threads``, ``--min-errors`` and ``--max-bits`` set the load and the end of
-a point.
+a point. The curves without phase noise run at the sampling phases of
+``--phases`` (default ``0,0.125,0.25`` symbol, both ADCs alike), the curves
+with phase noise at phase 0. Every phase sees the same symbols and noise. At
+two samples per symbol the three defaults put the interpolator at mu = 0,
+1/4 and 1/2. The kernel is symmetric about mu = 1/2, so they stand for the
+whole range at a spacing of 1/4.
 
 The unit tests cover the CRC-32, CRC-16 and CRC-8 check values and the CRC-32
 residue, the scrambler start and recurrence, the PRBS recurrence of every
 known sequence, Gray mapping for every order, every frame field and byte count
 (including the 4 pad bits at 1024-QAM), the GFP round trip with FCS and header
 errors, the AWGN level, the Wiener increment variance, ADC clock offsets,
-lost DCO cycles and clock stops. One test matched-filters the ADC samples at
+lost DCO cycles, clock stops and the sampling phase (first DCO edges, and an
+ADC half a symbol late matching one edge on). One test matched-filters the ADC samples at
 known timing and fits the 2 x 2 channel. It must return the set Es/N0 within
 0.7 dB. With no noise it shows the floor that the matched-filter self-ISI
 and the ADC leave (50.5 dB), which must exceed 44 dB.

@@ -230,6 +230,18 @@ Check                                  Passes when
 ``monitor_histogram`` (strict)         after a first window and a clear, every bin that the model
                                        fills over the second window, its neighbours and bins 0 and
                                        255 read as the model counts them
+``crc_after_training``                 over a window of at least ``frames`` radio frames that starts
+                                       in mid-frame after frame lock, no radio CRC of either stream
+                                       fails and each stream passes at least ``frames`` - 1, read
+                                       through two monitor snapshots. A CRC result arrives several
+                                       hundred symbols after its frame ends, so the frame that ends
+                                       last in the window can be missing
+``mse_after_training``                 in the same window, the squared error word of each stream,
+                                       read once per frame, gives at most ``max_mse_db`` from frame
+                                       ``settle`` + 1 on. The value in dB is
+                                       ``10 log10(mse_sum x 4096 / 3906 / Es)``, with ``Es`` the mean
+                                       energy of the order's points on the constellation grid. A
+                                       word of 0 fails
 ``mdio_frames``                        MDIO reads return the PHY registers, a write reaches the PHY
                                        and reads back, a command while BUSY is refused and the
                                        running read goes on, no PHY at an address reads 0xFFFF, and
@@ -304,6 +316,16 @@ Scenario                             Images    What it does                     
                                                frame gets through
 ``top_order_long_no_phase_noise``    long      as ``top_order_long`` with linewidth 0, so that    R10
                                                frames carry the pad bits through to RGMII
+``top_order_long_phase_zero``        long      1024-QAM at 60 dB, linewidth 0, capture off,       sampling
+                                               sampled on the far-end symbol instants.            phase
+                                               ``link_quality`` over 10 frames, squared error
+                                               judged from frame 5, limit -46 dB
+``top_order_long_phase_eighth``      long      as ``top_order_long_phase_zero`` with both ADCs    sampling
+                                               sampling 1/8 symbol later                          phase
+``top_order_long_phase_quarter``     long      the same at 1/4 symbol, half a sample between      sampling
+                                               the instants                                       phase
+``top_order_short_phase_zero``,      short     the same cases at 256-QAM                          sampling
+``_eighth``, ``_quarter``                                                                         phase
 ``bit_errors``                       both      three payload bits of stream 0 and one of stream   R4
                                                1 inverted in radio frame 6, at 36 dB
 ``zero_payload``                     both      all-zero customer frames                           S1
@@ -374,6 +396,8 @@ Key                             Meaning
 ``symbol_ppm``                  remote symbol clock offset
 ``adc0_ppm``, ``adc1_ppm``      ADC clock offsets
 ``adc0_ramp``, ``adc1_ramp``    slow ramps of the ADC clock offsets in ppm/ms
+``adc0_phase``, ``adc1_phase``  time of the first DCO edge after a far-end symbol instant, in
+                                symbols from 0 up to 1 (default 0)
 ``chain_skew``                  path delay of chain 1 in symbols, or of chain 0 when negative
 ``traffic``                     ``random``, ``zero``, ``repeat`` or ``mixed``, with
                                 ``min_length`` and ``max_length`` (default 64 and 1,518)
@@ -388,7 +412,8 @@ Key                             Meaning
 ``event``                       ``reset``, ``pin_reset``, ``pll_unlock``, ``stall``,
                                 ``pay_stall``, ``min_hold``, ``expect_lock``, ``expect_unpaired``,
                                 ``register_sweep``, ``capture_readback`` (``for_us``),
-                                ``monitor`` (``window_us``, ``imag``) or ``mdio``, run by the
+                                ``monitor`` (``window_us``, ``imag``), ``link_quality``
+                                (``frames``, ``settle``, ``max_mse_db``) or ``mdio``, run by the
                                 bench
 ==============================  ================================================================
 
