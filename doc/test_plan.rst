@@ -403,6 +403,7 @@ Key                             Meaning
                                 ``min_length`` and ``max_length`` (default 64 and 1,518)
 ``run_frames``                  length of the traffic window (default 10)
 ``lock_frames``                 limit for the first frame lock (default 8)
+``lock_us``                     the same limit in microseconds, which takes precedence
 ``qspi_mode``                   mode of the first access after power-on
 ``strict``                      0 skips the checks marked *strict*
 ``capture``                     0 leaves capture off and skips ``capture_records``

@@ -25,7 +25,7 @@ std::vector<int> samples[2];
 const std::set<std::string> known_keys = {
     "title",      "variants",   "order",     "channel",   "seed",      "esn0_db",   "linewidth_hz",
     "symbol_ppm", "adc0_ppm",   "adc1_ppm",  "adc0_ramp", "adc1_ramp", "min_length", "max_length",
-    "traffic",    "run_frames", "lock_frames", "qspi_mode", "carrier_hz", "strict",  "capture",
+    "traffic",    "run_frames", "lock_frames", "lock_us", "qspi_mode", "carrier_hz", "strict",  "capture",
     "chain_skew", "adc0_phase", "adc1_phase"};
 
 const std::set<std::string> known_faults = {"clock_stop", "lost_cycles", "bit_errors", "chain_delay"};

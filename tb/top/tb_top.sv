@@ -85,7 +85,7 @@ module tb_top;
     scenario_title = tb_text("title", scenario_path);
     progress($sformatf("scenario %s, %s", scenario_title, (SHORT_HOP ? string'("short-hop") : string'("long-hop"))));
     run_ps = longint'(tb_real("run_frames", 10.0) * tb_frame_us() * 1.0e6);
-    lock_limit_ps = longint'(tb_real("lock_frames", 8.0) * tb_frame_us() * 1.0e6);
+    lock_limit_ps = longint'(tb_real("lock_us", tb_real("lock_frames", 8.0) * tb_frame_us()) * 1.0e6);
     strict = tb_int("strict", 1) != 0;
     tb_ready = 1'b1;
 

@@ -333,3 +333,64 @@ D = 13 points the bit-exact receiver makes 0.99 to 1.22 times the
 floating-point errors, about 8 % more on average. That is a small fixed-point
 cost on the floor or the spread of bursts, and these runs do not separate
 the two.
+
+## Sampling phases at commit 214c277
+
+The channel model used to start every ADC clock on a far-end symbol instant,
+so every earlier run sampled at interpolation phase mu = 0 only. From commit
+214c277 the runner places the first DCO edge of both ADCs 0, 1/8 and 1/4
+symbol after a symbol instant (`--phases`), which puts the interpolator at
+mu = 0, 1/4 and 1/2, and it fails when a curve without phase noise misses
+0.5 dB at 1e-6 at any phase. Every phase sees the same symbols and noise.
+Both runs used the model of 214c277 in a working tree, on 4 threads of a
+shared machine:
+
+```
+make model
+build/model/ber --threads 4                                             # 584 s
+build/model/ber --threads 4 --variant long --min-errors 300 --max-bits 6e8 \
+    --clean-long 40:41:1 --noisy-long 48:48:1                           # 533 s
+```
+
+| Curve, no phase noise, BER 1e-6 | Phase | Float | Bit-exact | Loss |
+|---|---|---|---|---|
+| Long-hop 1024-QAM | 0 | 40.43 dB | 40.82 dB | 0.39 dB |
+| Long-hop 1024-QAM | 1/8 symbol | 40.30 dB | 40.59 dB | 0.29 dB |
+| Long-hop 1024-QAM | 1/4 symbol | 40.26 dB | 40.53 dB | 0.27 dB |
+| Short-hop 256-QAM | 0 | 33.96 dB | 34.01 dB | 0.05 dB |
+| Short-hop 256-QAM | 1/8 symbol | 33.86 dB | 33.89 dB | 0.03 dB |
+| Short-hop 256-QAM | 1/4 symbol | 33.87 dB | 33.94 dB | 0.07 dB |
+
+The long-hop rows come from the second run, with at least 300 errors at 40
+and 41 dB in the bit-exact receiver and 150 to 311 in the floating-point
+one. The default run gave 0.42, 0.30 and 0.30 dB for them, with 85 to 151
+errors at 41 dB. The short-hop rows come from the default run, whose points
+on either side of 1e-6 hold 103 to 163 errors at 33 and 34 dB and 11 to 19 at
+35 dB.
+
+```
+ber: long-hop, 1024-QAM, phase 0.000, 0 Hz: at 1e-06, float 40.43 dB, fixed 40.82 dB, loss 0.39 dB
+ber: long-hop, 1024-QAM, phase 0.125, 0 Hz: at 1e-06, float 40.30 dB, fixed 40.59 dB, loss 0.29 dB
+ber: long-hop, 1024-QAM, phase 0.250, 0 Hz: at 1e-06, float 40.26 dB, fixed 40.53 dB, loss 0.27 dB
+ber: short-hop, 256-QAM, phase 0.000, 0 Hz: at 1e-06, float 33.96 dB, fixed 34.01 dB, loss 0.05 dB
+ber: short-hop, 256-QAM, phase 0.125, 0 Hz: at 1e-06, float 33.86 dB, fixed 33.89 dB, loss 0.03 dB
+ber: short-hop, 256-QAM, phase 0.250, 0 Hz: at 1e-06, float 33.87 dB, fixed 33.94 dB, loss 0.07 dB
+```
+
+Every phase is inside 0.5 dB in both images, so the o-MOMS-type interpolator
+holds the loss off the symbol instants. Phase 0 is the worst phase in the
+long-hop image, not the quarter symbol. The bit-exact long-hop receiver makes
+1.5 to 2.0 times the floating-point errors on the same samples at 40 and
+41 dB (paired runs), against 0.94 to 1.27 in the short-hop image. The ratio
+is about the same at every phase, so the long-hop margin of 0.11 dB at
+phase 0 is set by a fixed-point cost that does not depend on the sampling
+phase. The floating-point receiver at
+phase 0 needs 40.43 to 40.49 dB against 40.30 dB at e6b5b62, which had the
+Catmull-Rom interpolator and the matched filter without its prefilter. The
+runs at 300 Hz repeat the known floors (long-hop 8.0e-2 to 1.0e-1,
+short-hop 2.0e-5 to 1.0e-4), and the runner ends with its FAILED line for
+them.
+
+Not run: phases other than the three, different phases on the two ADCs, the
+BER runner with ADC clock offsets (which sweep the phase), and the Catmull-Rom
+interpolator through the runner at 1/4 symbol.
