@@ -12,6 +12,7 @@
   localparam int REG_CORE_IRQ      = 'h104;
   localparam int REG_CORE_TIMEOUTS = 'h119;
   localparam int REG_CORE_ALIGNED  = 'h132;
+  localparam int REG_CORE_DISAGREE = 'h11A;
   localparam int REG_CORE_REFUSED  = 'h117;
   localparam int REG_MAC_CONTROL   = 'h200;
   localparam int REG_MAC_GOOD      = 'h208;
@@ -242,7 +243,13 @@
     logic [31:0] value;
     bit error;
     longint start = $time;
+    longint restarts, timeouts, disagreements;
     while (!core_locked && $time - start < limit_ps) #200ns;
+    read_counter(REG_CORE_RESTARTS, restarts);
+    read_counter(REG_CORE_TIMEOUTS, timeouts);
+    read_counter(REG_CORE_DISAGREE, disagreements);
+    progress($sformatf("acquisition %s: %0d restarts, %0d time-outs, %0d chain disagreements so far", after, restarts,
+                       timeouts, disagreements));
     if (core_locked) begin
       reg_read(REG_CORE_STATUS, value, error);
       check($sformatf("frame_lock_%s", after), !error && value[2],
@@ -1340,6 +1347,16 @@
     bit error, any_error = 1'b0;
     string text = "", crc_text = "";
     bit crc_ok = frames > 0, mse_ok = tb_event_text(index, "max_mse_db") != "" && settle < frames;
+    longint start;
+
+    // Wait for TRACK, since frame lock can come while the equalizer still trains
+    start = $time;
+    do begin
+      reg_read(REG_CORE_STATUS, value, error);
+      if (error || value[6:4] != 3'd5) #5us;
+    end while ((error || value[6:4] != 3'd5) && $time - start < 10 * frame_ps);
+    any_error |= error || value[6:4] != 3'd5;
+    progress($sformatf("link quality: sequencer state %0d after %0d us", value[6:4], ($time - start) / 1000000));
 
     // Take the first snapshot
     wait_mid_frame_output();
@@ -1352,14 +1369,17 @@
       any_error |= error;
     end
 
-    // Read the squared error of every whole frame, and the CRCs passed so far
+    // Read the squared error of every whole frame, and the CRCs so far
     for (int frame = 0; frame < frames; frame++) begin
       #(frame_ps);
       reg_write(REG_CORE_COMMAND, 32'h4);
       for (int stream = 0; stream < 2; stream++) begin
+        logic [31:0] failed;
         reg_read(REG_CORE_MONITORS + 8 * stream + 1, value, error);
         any_error |= error;
-        crc_text = {crc_text, $sformatf(" %0d", value - passed_before[stream])};
+        reg_read(REG_CORE_MONITORS + 8 * stream + 2, failed, error);
+        any_error |= error;
+        crc_text = {crc_text, $sformatf(" %0d/%0d", value - passed_before[stream], failed - failed_before[stream])};
       end
       for (int stream = 0; stream < 2; stream++) begin
         real mse_db;
@@ -1385,7 +1405,8 @@
     end
     progress($sformatf("link quality: second snapshot near symbol %0d", current_index));
     progress($sformatf("link quality: squared error per frame, streams 0 and 1 in turn, dB:%s", text));
-    progress($sformatf("link quality: radio CRCs passed after each frame, streams 0 and 1 in turn:%s", crc_text));
+    progress($sformatf("link quality: radio CRCs passed/failed after each frame, streams 0 and 1 in turn:%s",
+                       crc_text));
     check("crc_after_training", !any_error && crc_ok,
           $sformatf("radio CRCs passed %0d and %0d, failed %0d and %0d over %0d frames",
                     passed_after[0] - passed_before[0], passed_after[1] - passed_before[1],
