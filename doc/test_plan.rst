@@ -372,6 +372,14 @@ Scenario                             Images    What it does                     
                                                absent PHY and a PHY reset
 ===================================  ========  =================================================  ================
 
+The draws of the clock offset range (``clock_offset_*.scn``, ADC clocks 50
+to 1,000 ppm from the far end's symbol clock) have no ``variants`` line, so
+``make tb-long`` and ``make tb-short`` skip them. You run them by name in
+either image, for example ``tb/run_top.sh short clock_offset_250_b``. Each
+has a lock limit of 5 ms and a ``link_quality`` event over eight frames.
+Draws from 350 ppm do not lock, and some short-hop draws from 250 ppm lose
+the CRC of the first frame after training (``runs/clock-offset.md``).
+
 Scenario files
 --------------
 

@@ -274,6 +274,12 @@ frames at 16-QAM and 40 dB) and misaligned the chains, while 96 gave no false
 hit, so 96 is the reset value. The gains were chosen by BER runs of the
 assembled receiver.
 
+In the top-level runs of ``runs/clock-offset.md``, the reset gains and
+acquisition times locked both images within 1 ms and held frame lock for
+offsets of up to 250 ppm either way between each ADC clock and the far end's
+symbol clock, needed up to four restarts (4.4 ms) at 300 ppm, and did not
+lock within 5 ms from 350 ppm.
+
 Model
 ~~~~~
 
