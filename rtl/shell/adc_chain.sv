@@ -103,9 +103,11 @@ module adc_chain
 
     assign fifo_read = in_ready && loaded;
 
-    // Report the fault in the core domain, and the read side's reset as a
-    // flop for the bus synchronizer
-    assign chain_fault = read_clear;
+    // Report the fault from a flop, one clock after the read side clears.
+    // A LUT here would have to share a slice with the core flop that takes
+    // it, which the fixed shell placement cannot give. The same flop feeds
+    // the bus synchronizer.
+    assign chain_fault = in_reset;
 
     always_ff @(posedge core_clk or negedge read_rst_n) begin
         if (!read_rst_n) in_reset <= 1'b1;
