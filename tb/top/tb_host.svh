@@ -679,6 +679,13 @@
     logic [31:0] core_patterns[2] = '{32'hFFFF_FFFF, 32'h0};
     bit error;
 
+    // Let customer frames reach the MAC first, so its counters have something to clear
+    wait_admission();
+    begin
+      longint start = $time;
+      while (rx_frames.size() == 0 && $time - start < longint'(2 * tb_frame_us() * 1.0e6)) #1us;
+    end
+
     progress("register sweep: shell registers at their power-on values");
     expect_read("register_reset_shell", "ID", REG_ID, SHELL_ID);
     expect_read("register_reset_shell", "VERSION", REG_VERSION, 32'h0001_0000);
