@@ -1575,8 +1575,8 @@
   // the correlator running on the input.
   task automatic event_header_metric(int index);
     int reads = int'(tb_event_number(index, "reads", 10));
-    logic [31:0] timing, times, status, value, expected;
-    bit error, ok;
+    logic [31:0] timing, times, status, value;
+    bit error;
     longint start;
 
     progress("header metric: threshold 255 and a long TIMING state after a restart");
@@ -1617,7 +1617,7 @@
   endtask
 
   // Acquire from power-on or a core reset, then count the radio CRCs of the
-  // frames admitted after lock. Each admitted frame must pass on both streams.
+  // frames admitted from TRACK on. Each admitted frame must pass on both streams.
   // The snapshot is taken in mid-frame, where the frame admitted at the last
   // header is still open, so the admissions exceed the CRC results by one.
   string crc_results[2] = '{"", ""};
