@@ -364,9 +364,10 @@ Scenario                             Images    What it does                     
                                                capture off
 ``qspi_min_hold``                    both      writes with the minimum CS# hold, read back in     S3
                                                single and quad mode
-``register_sweep``                   both      every register by its access type, with core,      register map
-                                               Ethernet, SDRAM and bus resets, capture off,
-                                               then the receiver set up again
+``register_sweep``                   both      from the first customer frame on, every register   register map
+                                               by its access type, with core, Ethernet, SDRAM
+                                               and bus resets, capture off, then the receiver
+                                               set up again
 ``capture_readback``                 both      the power-on capture stopped, a capture of about   capture engine
                                                4 us armed while a read-back runs and read back
                                                through ``RB_DATA``
