@@ -687,6 +687,13 @@
     logic [31:0] core_patterns[2] = '{32'hFFFF_FFFF, 32'h0};
     bit error;
 
+    // Let customer frames reach the MAC first, so its counters have something to clear
+    wait_admission();
+    begin
+      longint start = $time;
+      while (rx_frames.size() == 0 && $time - start < longint'(2 * tb_frame_us() * 1.0e6)) #1us;
+    end
+
     progress("register sweep: shell registers at their power-on values");
     expect_read("register_reset_shell", "ID", REG_ID, SHELL_ID);
     expect_read("register_reset_shell", "VERSION", REG_VERSION, 32'h0001_0000);
@@ -1680,8 +1687,8 @@
   // the correlator running on the input.
   task automatic event_header_metric(int index);
     int reads = int'(tb_event_number(index, "reads", 10));
-    logic [31:0] timing, times, status, value, expected;
-    bit error, ok;
+    logic [31:0] timing, times, status, value;
+    bit error;
     longint start;
 
     progress("header metric: threshold 255 and a long TIMING state after a restart");
@@ -1722,7 +1729,7 @@
   endtask
 
   // Acquire from power-on or a core reset, then count the radio CRCs of the
-  // frames admitted after lock. Each admitted frame must pass on both streams.
+  // frames admitted from TRACK on. Each admitted frame must pass on both streams.
   // The snapshot is taken in mid-frame, where the frame admitted at the last
   // header is still open, so the admissions exceed the CRC results by one.
   string crc_results[2] = '{"", ""};
