@@ -43,7 +43,7 @@ mutants:
 
 # Continuous integration stages and the order they need
 TEST_DIR := $(FLOW)/test
-TEST_STAGES := lint-long lint-short model model-test model-test-phase-short $(addprefix unit-,$(UNIT_BENCHES)) tb-long tb-short \
+TEST_STAGES := lint-long lint-short model model-test model-test-phase-short first-frame $(addprefix unit-,$(UNIT_BENCHES)) tb-long tb-short \
 	synth-shell core-long core-short synth-long synth-short pack-long pack-short \
 	util-long util-short check-constraints check-resets check-syncs check-tests check-carry-trim check-scripts mutants
 ifeq ($(UNIT_BENCHES),)
@@ -57,7 +57,7 @@ stage-pack-short stage-util-short: stage-synth-short
 stage-util-long: stage-pack-long
 stage-util-short: stage-pack-short
 # Build the model library once, before the benches that link it
-stage-model-test stage-model-test-phase-short stage-tb-long stage-tb-short $(addprefix stage-unit-,$(UNIT_BENCHES)): stage-model
+stage-model-test stage-model-test-phase-short stage-first-frame stage-tb-long stage-tb-short $(addprefix stage-unit-,$(UNIT_BENCHES)): stage-model
 
 AFTER_synth-long := synth-shell core-long
 AFTER_synth-short := synth-shell core-short

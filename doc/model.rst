@@ -249,7 +249,7 @@ Target                Result
                       sampling phases
 ``make first-frame``  first admitted frame after acquisition at the reset
                       settings, short-hop 256-QAM at 40 dB and long-hop
-                      1024-QAM at 46 dB without phase noise, 32 acquisitions
+                      1024-QAM at 46 dB without phase noise, 64 acquisitions
                       each (``FIRST_FRAME_RUNS``). Fails if a first frame in
                       TRACK fails its CRC or an acquisition never reaches TRACK
 ====================  ==========================================================

@@ -52,7 +52,7 @@ ber: $(MODEL_BUILD)/ber
 	$(MODEL_BUILD)/ber
 
 # First admitted frame after acquisition at the top orders, 6 dB above the 1e-6 points
-FIRST_FRAME_RUNS ?= 32
+FIRST_FRAME_RUNS ?= 64
 first-frame: $(MODEL_BUILD)/first_frame
 	$(MODEL_BUILD)/first_frame short 8 40 4 $(FIRST_FRAME_RUNS)
 	$(MODEL_BUILD)/first_frame long 10 46 4 $(FIRST_FRAME_RUNS)

@@ -22,7 +22,9 @@ orthogonal channel, no phase noise and no clock offset, seeds 1 to N. It
 reports the first radio frame whose CRC arrives in TRACK with both streams
 locked, and the monitor's whole-frame squared error of stream 0. The steady
 state is frame 6 on after that one. `make first-frame` runs the two "after"
-rows at the top orders with 32 acquisitions.
+rows at the top orders with 64 acquisitions, and `make test` runs it as
+the stage `first-frame` (about 35 s for the short-hop image and 36 s for the
+long-hop image on a loaded machine).
 
 | Image, order, Es/N0 | Training | First frames lost | Later frames lost | TRACK after | Squared error, first frame | Steady state |
 |---|---|---:|---:|---:|---:|---:|
