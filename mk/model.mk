@@ -54,5 +54,5 @@ ber: $(MODEL_BUILD)/ber
 # First admitted frame after acquisition at the top orders, 6 dB above the 1e-6 points
 FIRST_FRAME_RUNS ?= 64
 first-frame: $(MODEL_BUILD)/first_frame
-	$(MODEL_BUILD)/first_frame short 8 40 4 $(FIRST_FRAME_RUNS)
-	$(MODEL_BUILD)/first_frame long 10 46 4 $(FIRST_FRAME_RUNS)
+	$(MODEL_BUILD)/first_frame short 8 40 reset $(FIRST_FRAME_RUNS)
+	$(MODEL_BUILD)/first_frame long 10 46 reset $(FIRST_FRAME_RUNS)

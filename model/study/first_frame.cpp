@@ -123,7 +123,7 @@ Outcome acquire(bool short_hop, int order, double es_n0_db, int train, uint64_t 
 
 int main(int argc, char **argv) {
     if (argc < 6) {
-        std::fprintf(stderr, "usage: first_frame long|short order es_n0_db train_frames acquisitions [first_seed]\n");
+        std::fprintf(stderr, "usage: first_frame long|short order es_n0_db train_frames|reset acquisitions [first_seed]\n");
         return 2;
     }
     const std::string image = argv[1];
@@ -134,7 +134,9 @@ int main(int argc, char **argv) {
     const bool short_hop = image == "short";
     const int order = std::atoi(argv[2]);
     const double es_n0_db = std::atof(argv[3]);
-    const int train = std::atoi(argv[4]);
+    // Take the training time out of reset unless one is given
+    const int train = std::string(argv[4]) == "reset" ? RxSettings::defaults(short_hop, order).times.train
+                                                       : std::atoi(argv[4]);
     const int acquisitions = std::atoi(argv[5]);
     const uint64_t first_seed = argc > 6 ? uint64_t(std::atoll(argv[6])) : 1;
     if (order < 2 || order > (short_hop ? 8 : 10) || train < 0 || train > 255 || acquisitions < 1) {
