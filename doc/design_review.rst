@@ -66,8 +66,10 @@ Plan review
      - A reset of one domain alone broke the crossings (frames sent again,
        register toggles replayed).
      - major
-     - Every crossing takes the OR of both domains' resets into each side, and
-       the bus answers with an error while either end is in reset.
+     - Each side of a crossing takes its own domain's reset, and the other
+       domain's reset reaches it as a synchronized level that clears it on
+       its own clock edge. The bus answers with an error while either end is
+       in reset (row P2 replaced the earlier OR of both resets).
      - Top-level cases ``reset_core``, ``reset_eth``, ``reset_sdram``,
        ``reset_bus``, ``reset_adc0`` and ``reset_adc1``, both images
    * - R7
@@ -361,3 +363,78 @@ extended after it.
        reached.
      - Unit bench ``tb/unit_eqtrk``, with two planted faults
        (``runs/eqtrk-box-saturation.md``)
+
+Faults found at the pins after the release
+------------------------------------------
+
+These cases were worked through on the released design of 44ed9ad. The
+changes were laid out together in one release run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - With the ADC samples a quarter symbol off the symbol instants, the
+       Catmull-Rom interpolator left -31 dB of error, and every radio CRC of
+       1024-QAM and 256-QAM failed. The channel model sampled on the symbol
+       instants only, so no run saw it.
+     - critical
+     - An o-MOMS-type cubic kernel with its prefilter folded into the
+       matched filter (error of filter and kernel -53.6 dB at the worst
+       phase). The channel model places the first ADC clock edge at a chosen
+       fraction of a symbol.
+     - Top-level cases ``top_order_long_phase_eighth``,
+       ``top_order_long_phase_quarter`` and their short-hop twins (fail with
+       the old kernel), ``make ber`` at three sampling phases
+   * - P2
+     - An Ethernet reset cleared the link FIFO's ready flag between two core
+       edges, and a core reset cleared the capture's record prefetch between
+       two SDRAM edges, so a pop or a take could split across their loads.
+       Register crossings, the ADC read side and the read-back FIFO had the
+       same pattern.
+     - major
+     - Flops read by another domain are cleared on an edge of their own
+       clock from a synchronized level of the other domain's reset.
+     - ``check-resets`` (55 registers listed on the old design), edge
+       checks in ``tb_mac``, ``tb_capture`` and ``tb_iq``
+   * - P3
+     - The capture's armed flag was decoded from the binary state in front of
+       its synchronizer, so the step from DRAIN to FLUSH could pulse it and
+       write one record after the drain.
+     - major
+     - Every synchronizer takes a flop of its source domain.
+     - ``check-syncs`` (three inputs listed on the old design)
+   * - P4
+     - The first frame admitted after lock could fail its CRC, because two
+       frames of known-symbol training left the equalizer 11.6 dB from its
+       steady state at 256-QAM.
+     - major
+     - TRAIN trains on known symbols for two frames and decision-directed
+       for two more (training time 4 out of reset).
+     - Stage ``first-frame`` (4 of 64 first frames lost on the old design),
+       top-level cases ``first_frame_short`` and ``first_frame_long``
+   * - P5
+     - A core reset set IRQ_FLAGS bit 2 and counted one restart, because the
+       core's copy of the chain fault reset to 0 and the shell's to 1.
+     - minor
+     - The copy resets to 1.
+     - ``reset_flags`` checks in ``reset_core``, ``board_reset`` and
+       ``adc_absent``
+   * - P6
+     - CORR_METRIC followed the correlator instead of holding the last hit.
+     - minor
+     - The metric is loaded with a hit only.
+     - Top-level case ``header_metric``
+   * - P7
+     - The eth_clk to bus_clk crossing was bounded at 20 ns although it
+       carries the Ethernet reset status into a synchronizer (8 ns rule).
+     - minor
+     - Bound 8 ns. Each crossing names its kinds, and the constraint check
+       holds its bound to the tightest kind.
+     - ``check-constraints``
