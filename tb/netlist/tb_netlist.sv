@@ -238,16 +238,18 @@ module tb_netlist;
     end
     progress("receiver configured");
 
-    // Poll frame lock over the host port
+    // Poll frame lock in TRACK over the host port. The frame syncs lock
+    // during training, before the sequencer admits frames.
     start = $time;
     do begin
       #20us;
       reg_read(REG_CORE_STATUS, value, error);
-    end while ((error || !value[2]) && $time - start < longint'(tb_real("lock_frames", 8.0)) * frame_ps);
-    check("frame_lock", !error && value[2], $sformatf("CORE_STATUS %08x after %0d us", value,
-                                                      ($time - start) / 1000000));
+    end while ((error || !value[2] || value[6:4] != 3'd5) &&
+               $time - start < longint'(tb_real("lock_frames", 8.0)) * frame_ps);
+    check("frame_lock", !error && value[2] && value[6:4] == 3'd5,
+          $sformatf("CORE_STATUS %08x after %0d us", value, ($time - start) / 1000000));
 
-    // Let traffic run for at least four frames after the lock
+    // Let traffic run for at least four frames after the admission starts
     if (end_ps < longint'($time) + 4 * frame_ps) end_ps = longint'($time) + 4 * frame_ps;
     #(end_ps - longint'($time));
     progress($sformatf("run ended, adc edges %0d/%0d, rgmii frames %0d", adc0_edges, adc1_edges,
