@@ -193,46 +193,43 @@ Because it sees only the worst path of each pair, a pair that carries
 several crossings is held to the smallest of their bounds, and the ADC
 clocks are taken at 100 MHz in both images.
 
-The table gives the listed pairs with the longest routed delay of the seven
-routed release runs at 44ed9ad (the ``crossings.md`` report of both images
-on seeds 1 to 4, without short-hop seed 2, which was stopped unrouted).
-The bus, ADC and read-back reset levels in the table were added after
-44ed9ad, so their paths have not been routed.
+The table gives the listed pairs with the longest routed delay of the eight
+routed release runs at 6bcc57e (the crossing report of both images on seeds
+1 to 4).
 
 =============  =============  =======================================================  ========  ==========  =========
 From           To             Carries                                                  Bound ns  Longest ns  Margin ns
 =============  =============  =======================================================  ========  ==========  =========
-``bus_clk``    ``core_clk``   register request, I/Q coefficients, bus reset            7.5       7.44        0.06
-``bus_clk``    ``eth_clk``    register request, bus reset                              7.5       7.32        0.18
-``eth_clk``    ``bus_clk``    register answer, reset status                            8.0       6.81        1.19
-``bus_clk``    ``sdram_clk``  register request, read-back pointer, bus reset           7.5       5.19        2.31
-``ref_clk``    ``eth_clk``    domain reset                                             8.0       5.53        2.47
-``core_clk``   ``eth_clk``    link byte write pointer, core reset                      8.0       4.97        3.03
-``core_clk``   ``sdram_clk``  records, overflow count, core reset                      7.5       4.46        3.04
-``core_clk``   ``adc0_clk``   FIFO read pointer, core reset                            10.0      6.37        3.63
-``ref_clk``    ``adc0_clk``   domain reset                                             10.0      6.32        3.68
-``sdram_clk``  ``bus_clk``    read-back words, register answer, ``capturing``, resets  7.5       3.78        3.72
-``sdram_clk``  ``core_clk``   record FIFO read pointer, ``armed``                      7.5       3.34        4.16
-``eth_clk``    ``core_clk``   link byte read pointer, eth reset                        8.0       3.56        4.44
-``ref_clk``    ``sdram_clk``  domain reset                                             7.5       2.52        4.98
-``adc0_clk``   ``bus_clk``    clock activity bit                                       10.0      4.94        5.06
-``core_clk``   ``adc1_clk``   FIFO read pointer, core reset                            10.0      4.00        6.00
-``adc0_clk``   ``core_clk``   FIFO words, overflow bit, ADC reset                      10.0      3.44        6.56
-``adc1_clk``   ``core_clk``   FIFO words, overflow bit, ADC reset                      10.0      3.12        6.88
-``ref_clk``    ``adc1_clk``   domain reset                                             10.0      3.09        6.91
-``core_clk``   ``bus_clk``    status, interrupt, register answer, reset status         13.3      6.10        7.20
-``adc1_clk``   ``bus_clk``    clock activity bit                                       10.0      1.73        8.27
-``ref_clk``    ``core_clk``   domain reset                                             13.3      2.45        10.85
-``bus_clk``    ``ref_clk``    soft resets, monitor holds, clear                        20.0      5.04        14.96
-``ref_clk``    ``bus_clk``    flags, PLL lock                                          20.0      3.55        16.45
-``ref_clk``    ``qspi_sck``   power-on reset                                           20.0      3.32        16.68
-``qspi_sck``   ``bus_clk``    host request, address, data                              20.0      1.65        18.35
-``bus_clk``    ``qspi_sck``   answer toggle, result data                               20.0      1.60        18.40
+``bus_clk``    ``core_clk``   register request, I/Q coefficients, bus reset            7.5       5.96        1.54
+``eth_clk``    ``bus_clk``    register answer, reset status                            8.0       5.81        2.19
+``ref_clk``    ``eth_clk``    domain reset                                             8.0       5.33        2.67
+``core_clk``   ``adc0_clk``   FIFO read pointer, core reset                            10.0      7.16        2.84
+``core_clk``   ``eth_clk``    link byte write pointer, core reset                      8.0       4.96        3.04
+``bus_clk``    ``eth_clk``    register request, bus reset                              7.5       4.29        3.21
+``ref_clk``    ``adc0_clk``   domain reset                                             10.0      6.30        3.70
+``sdram_clk``  ``bus_clk``    read-back words, register answer, ``capturing``, resets  7.5       3.33        4.17
+``sdram_clk``  ``core_clk``   record FIFO read pointer, ``armed``                      7.5       3.23        4.27
+``bus_clk``    ``sdram_clk``  register request, read-back pointer, bus reset           7.5       2.96        4.54
+``core_clk``   ``sdram_clk``  records, overflow count, core reset                      7.5       2.67        4.83
+``adc0_clk``   ``bus_clk``    clock activity bit                                       10.0      4.85        5.15
+``ref_clk``    ``sdram_clk``  domain reset                                             7.5       1.98        5.52
+``core_clk``   ``adc1_clk``   FIFO read pointer, core reset                            10.0      3.91        6.09
+``eth_clk``    ``core_clk``   link byte read pointer, eth reset                        8.0       1.58        6.42
+``ref_clk``    ``adc1_clk``   domain reset                                             10.0      2.55        7.45
+``core_clk``   ``bus_clk``    status, interrupt, register answer, reset status         13.3      5.12        8.18
+``adc1_clk``   ``bus_clk``    clock activity bit                                       10.0      1.62        8.38
+``adc1_clk``   ``core_clk``   FIFO words, overflow bit, ADC reset                      10.0      1.55        8.45
+``adc0_clk``   ``core_clk``   FIFO words, overflow bit, ADC reset                      10.0      1.42        8.58
+``ref_clk``    ``core_clk``   domain reset                                             13.3      2.18        11.12
+``bus_clk``    ``ref_clk``    soft resets, monitor holds, clear                        20.0      5.20        14.80
+``ref_clk``    ``bus_clk``    flags, PLL lock                                          20.0      3.71        16.29
+``ref_clk``    ``qspi_sck``   power-on reset                                           20.0      3.39        16.61
+``qspi_sck``   ``bus_clk``    host request, address, data                              20.0      1.85        18.15
+``bus_clk``    ``qspi_sck``   answer toggle, result data                               20.0      1.56        18.44
 =============  =============  =======================================================  ========  ==========  =========
 
-The register requests from the host region are the closest, because they
-cross from the upper right corner to the MAC region at the upper left and to
-the core. Three bounds of the table are tighter than the crossing table of
+The register request from the host region at the upper right to the core
+is the closest. Three bounds of the table are tighter than the crossing table of
 the MAC and capture engine section, which uses one period of the destination
 clock for every row (``eth_clk`` to ``core_clk`` and ``sdram_clk`` to
 ``core_clk`` at 13.3 ns, ``sdram_clk`` to ``bus_clk`` at 20 ns). The check

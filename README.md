@@ -39,7 +39,8 @@ nextpnr-ecp5 0.11, ecppack, Verilator 5.046, Icarus Verilog, g++ and Python 3.
 make test              # CI: lint, model tests, unit and top-level testbenches,
                        # synthesis and packing of both images, constraint,
                        # reset crossing, synchronizer input, carry-trim and
-                       # planted-bug checks, tests of the check scripts
+                       # planted-bug checks, tests of the check scripts,
+                       # first-frame study of the model
 make ber               # implementation loss against the floating-point model
 make pnr-long          # full place and route of one image (also pnr-short)
 make release           # both images on four seeds, reports, shell placement check
@@ -49,6 +50,7 @@ make four-state        # Icarus run of the image netlists, no X or Z after reset
 make shell-placement   # regenerate constraints/shell_placement.txt
 make prove-trim        # formal proof that the carry trim keeps each image equal
 make rates             # full-length rate and capture runs in Verilator
+make first-frame       # first admitted frame after 64 acquisitions per image
 ```
 
 `make test` is what `.ci/run` calls. It prints one line per stage and ends
@@ -59,66 +61,64 @@ cells that nextpnr would otherwise add (`runs/carry-trim.md`).
 
 ## Status
 
-Release 1.0 is commit 44ed9ad. The full-size runs and the release checks in
-the table below were taken from a clean clone of that commit with the command
-named in each row (`runs/release-44ed9ad.md`). The model figures come from the
-model of e6b5b62, which later commits do not change, built in a working tree.
-Later commits change the RTL without a new layout, so the full-size figures
-below are those of 44ed9ad, not of the current tree. They replace the
-Catmull-Rom interpolator of timing recovery by an o-MOMS-type cubic with its
-prefilter folded into the matched filter (error of filter and kernel -53.6 dB
-at the worst interpolation phase against -28.6 dB before, from
-`scripts/gen_params.py`), reset the core's chain-fault copy to the
-synchronizer's value, and hold the correlation metric of the last hit.
-`make test` passed 24 stages at 72acd23 (run in the working tree before
-landing), and the commits after it change documents only. The layout, the release checks and the loss figures
-at sampling phases other than 0 have not been run on this tree (item 13).
-Since the release of 878a6d6 the long-hop path error has a clock of its own
-at an unchanged D = 6, the short-hop sine tables take their address from the
-NCO registers, and the chain alignment reads both chains through a register
-stage.
+The full-size runs and release checks below come from a clean clone of
+commit 6bcc57e, run with the command named in each row
+(`runs/release-6bcc57e.md`). The commits after it change no RTL,
+constraint, synthesis or place-and-route setting. They add the first-frame
+stage to `make test`, make the netlist smoke bench wait for TRACK (so that
+test ran from a clone of 9d9cfac) and change documents. `make test` passed
+all 29 stages at 9d9cfac in 13.9 minutes on 10 jobs, in the working tree
+with only the documents of the last commit uncommitted. The BER figures come
+from the model of 6bcc57e.
+
+The tree since the release of 44ed9ad interpolates with an o-MOMS-type cubic
+whose prefilter sits in the matched filter, clears every flop that another
+domain reads on an edge of its own clock from a synchronized reset level,
+feeds every synchronizer from a flop, trains the equalizer decision-directed
+for two more frames before it admits frames, resets the core's chain-fault
+copy to the shell's value and holds the correlation metric of the last hit.
 
 | Sign-off item | State | Figure and run |
 |---|---|---|
-| Top-level testbench, both images, real pins | met except four listed checks of `top_order_long` (item 1) | `make test`, 24 stages passed in 9.7 minutes (CI run of a clean clone of 30defd0) |
-| RTL bit-exact to the model | met on every case without a mid-stream restart, and in the unit bench of the equalizer and tracker (72,157 checks per image, saturated box values included) | capture records and link bytes compared in `clean_link` and others |
-| Implementation loss, no phase noise | met: 0.33 dB long-hop, 0.04 dB short-hop at 1e-6 | `make ber`, `runs/ber.md` |
-| Implementation loss, four 300 Hz oscillators | **not met**: no 1e-6 point exists in floating point (item 1). On the short-hop floor of 2.4 to 3.4e-5 the bit-exact receiver makes 0.99 to 1.22 times the floating-point errors at seven points from 44 to 50 dB (5,000 to 10,000 errors per point). Long-hop error ratio 1.003 to 1.017 on its floor of 8e-2 | `runs/ber.md`, `runs/phase-study.md` |
+| Top-level testbench, both images, real pins | met except four listed checks of `top_order_long` (item 1) | `make test` at 9d9cfac, 559 and 547 checks passed |
+| RTL bit-exact to the model | met on every case without a mid-stream restart, and in the unit bench of the equalizer and tracker | capture records and link bytes compared in `clean_link` and others |
+| Implementation loss, no phase noise, at sampling phases 0, 1/8 and 1/4 symbol | met: 0.39 / 0.30 / 0.27 dB long-hop, 0.06 / 0.04 / 0.08 dB short-hop at 1e-6 | `make ber` and a long-hop run with 300 errors per point, `runs/ber.md` |
+| Implementation loss, four 300 Hz oscillators | **not met**: no 1e-6 point exists in floating point (item 1). The short-hop bit-exact receiver reaches twice the floating-point floor (4.08e-5) 0.16 dB earlier than the floating-point one; long-hop error ratio 1.02 on its floor of 8e-2 | `runs/ber.md`, `runs/phase-study.md` |
 | Loop delays | path loop D = 6 long-hop (limit 10) in 14 of 16 clocks, D = 13 short-hop (limit 16) in 15 of 17 clocks; fast stage dc = 3 / 4 symbols in 6 of 8 and 5 of 5 clocks | `doc/spec/timing.rst` |
-| LUTs against the 46,500 of the requirements | met: 44,295 long-hop, 45,602 short-hop after packing | `make release`, `util.md` of seed 1 |
-| Multipliers and block RAMs | 112 / 156 multipliers of the device's 156 (the fast stage takes the plan's reserve), 61 block RAMs | `make release` |
-| Timing at full size, four seeds, no allow-fail option | met: the committed seed 1 and at least one other close every clock in both images with no hold violation. Core clock long-hop 80.71 / 81.99 / 82.69 / 84.65 MHz on seeds 1 to 4, short-hop 79.19 / stopped / 79.38 / 81.65 MHz (seed 2 was stopped unrouted after 2 hours 45 minutes, item 3) | `make release`, `runs/release-44ed9ad.md` |
-| Clock crossings | 26 crossings listed, synchronized and inside their routed bounds in the seven routed runs; the closest is the register request from `bus_clk` to `core_clk`, 7.44 ns against 7.5 ns | `make release` (`crossings.md`) |
-| Shell in fixed regions, same placement in both images | met: the shell cells sit on the placement file's BELs in the seven routed runs and on the same BELs in both images | `check-shell-placement` of `make release`, run again by hand without the stopped seed |
-| External interface timing budgets | met in the seven routed runs; the smallest margins are the short-hop ADC falling-edge hold and setup (0.105 and 0.167 ns), which rest on assumed figures (item 6) | `make release`, `doc/spec/io_timing.rst` |
-| Timing of each unit alone | **not met**: equalizer and tracker 87.37 / 91.26 MHz long-hop and 87.69 / 90.73 MHz short-hop out of context on seeds 1 / 2 at 013cea3, against about 100 MHz (item 3) | `make ooc UNIT=eq_tracker`, `runs/ooc-eq-tracker.md` |
-| Line coverage of the RTL | met: 96.2 % merged, 95.8 % per image | `make coverage` |
-| Netlist smoke test | met in both images: `clean_link` on each image netlist gives the same 24 frames as the RTL | `make netlist-smoke` |
-| Four-state run (Icarus) | met in both images: no X or Z on any output in 270 us, past the SDRAM initialization and three refreshes (41 and 60 minutes) | `make four-state` |
-| Carry trim proved equal to the untrimmed netlist | met in both images (194,246 and 208,683 points, 0 unproven); planted faults fail it | `make release` (`prove-trim`), `runs/trim-proof.md` |
-| Full-length rates | met: 100 radio frames per image, customer rate 472.3 Mb/s long-hop and 760.2 Mb/s short-hop on RGMII, link payload 476.37 / 762.11 Mb/s; 64 MB capture at 2.2000 Gb/s in 0.244 s with 32,537 refreshes and read-back at start, middle and end; 10 Hz oscillators | `make rates` |
-| Pin and bank plan, LPF and flow check, planted bugs | met | `make test` (`check-constraints`, `mutants`), `doc/pin_plan.rst` |
+| LUTs against the 46,500 of the requirements | met: 44,925 long-hop, 46,395 short-hop after packing | `make release`, `util.md` |
+| Multipliers and block RAMs | 112 / 156 multipliers of the device's 156, 61 block RAMs | `make release` |
+| Timing at full size, four seeds, no allow-fail option | long-hop met on all four seeds (core clock 79.21 / 80.26 / 82.10 / 77.54 MHz). **Short-hop not met**: only seed 4 closes (75.04 MHz); the committed seed 1 reaches 68.47, seed 2 68.83 and seed 3 74.79 MHz, with every other clock met (item 3) | `make release`, `runs/release-6bcc57e.md` |
+| Clock crossings | 26 crossings listed, synchronized and inside their routed bounds in all eight routed runs (short-hop seeds 1 to 3 reported by hand, because the flow writes no crossing report for a run that misses a clock); the closest is the register request from `bus_clk` to `core_clk`, 5.96 ns against 7.5 ns, and `eth_clk` to `bus_clk` routes 5.71 to 5.81 ns against its new 8 ns bound | `make release` (`crossings.md`) |
+| Shell in fixed regions, same placement in both images | met: the 11,133 shell cells sit on the placement file's BELs in all eight routed runs and on the same BELs in both images | `check-shell-placement` of `make release` |
+| External interface timing budgets | met in all eight routed runs; the smallest margins are the short-hop ADC falling-edge hold and setup (0.105 and 0.167 ns), which rest on assumed figures (item 6) | `make release`, `doc/spec/io_timing.rst` |
+| Timing of each unit alone | **not met**: equalizer and tracker 87.37 / 91.26 MHz long-hop and 87.69 / 90.73 MHz short-hop out of context at 013cea3, against about 100 MHz (item 3). Timing recovery 124.3 / 127.3 MHz long-hop and 107.9 / 108.0 MHz short-hop at 66fff42 | `make ooc`, `runs/ooc-eq-tracker.md`, `runs/ooc-interp.md` |
+| Line coverage of the RTL | met: 96.3 % merged, 95.9 % per image | `make coverage` |
+| Netlist smoke test | met in both images: `clean_link` on each image netlist gives the same 22 frames as the RTL, with the same end times (clone of 9d9cfac) | `make netlist-smoke` |
+| Four-state run (Icarus) | met in both images: no X or Z on any output in 270 us, past the SDRAM initialization and three refreshes (31 and 43 minutes) | `make four-state` |
+| Carry trim proved equal to the untrimmed netlist | met in both images (196,130 and 211,373 points proved) | `make release` (`prove-trim`), `runs/trim-proof.md` |
+| Full-length rates | met: 100 radio frames per image, customer rate 472.34 Mb/s long-hop and 758.54 Mb/s short-hop on RGMII, link payload 476.37 / 762.11 Mb/s; 64 MB capture at 2.2000 Gb/s in 0.244 s with 32,537 refreshes and read-back at start, middle and end; 10 Hz oscillators | `make rates` |
+| Pin and bank plan, LPF and flow check, reset crossing and synchronizer checks, planted bugs | met | `make test` (`check-constraints`, `check-resets`, `check-syncs`, `mutants`), `doc/pin_plan.rst` |
 
 ### Per-unit figures
 
-Synthesis figures at commit 44ed9ad (`util.md` of the release runs), with a carry
-cell counted as two LUTs and a distributed RAM as four, beside the estimates
-of the requirements (for both units where there are two). The packed totals
-above are lower than the sum, because the carry trim removes cells after
-synthesis.
+Synthesis figures at commit 6bcc57e (`util.md` of the release runs), with a
+carry cell counted as two LUTs and a distributed RAM as four, beside the
+estimates of the requirements (for both units where there are two). The
+packed totals above are lower than the sum, because the carry trim removes
+cells after synthesis.
 
 | Unit | LUTs long / short | Estimate | EBR | Multipliers long / short | Budget |
 |---|---:|---:|---:|---:|---:|
-| ADC capture, I/Q correction, crossing FIFO | 952 / 952 | 3,000 | 4 | 8 / 8 | 8 / 8 |
-| Timing recovery and matched filter | 7,750 / 10,940 | 5,000 / 7,000 | 0 | 16 / 28 | 16 / 28 |
-| 2x2 adaptive equalizer | 7,115 / 5,407 | 12,000 / 10,000 | 0 | 32 / 48 | 32 / 48 |
-| Phase tracker, fast stage, rotators and refinement | 12,893 / 12,604 | 6,000 / 9,000 | 28 | 48 / 64 | 48 / 64 |
-| Slicer, soft metrics, frame sync, deframer, CRC | 4,915 / 4,881 | 5,000 | 6 | 0 / 0 | 4 / 4 |
+| ADC capture, I/Q correction, crossing FIFO | 982 / 982 | 3,000 | 4 | 8 / 8 | 8 / 8 |
+| Timing recovery and matched filter | 8,196 / 11,520 | 5,000 / 7,000 | 0 | 16 / 28 | 16 / 28 |
+| 2x2 adaptive equalizer | 7,117 / 5,401 | 12,000 / 10,000 | 0 | 32 / 48 | 32 / 48 |
+| Phase tracker, fast stage, rotators and refinement | 12,887 / 12,610 | 6,000 / 9,000 | 28 | 48 / 64 | 48 / 64 |
+| Slicer, soft metrics, frame sync, deframer, CRC | 4,929 / 4,911 | 5,000 | 6 | 0 / 0 | 4 / 4 |
 | Link monitors | 1,998 / 1,998 | 4,000 | 2 | 8 / 8 | 8 / 8 |
-| Capture engine and SDRAM controller | 1,835 / 1,835 | 3,500 | 6 | 0 | 0 |
-| Gigabit MAC with payload FIFOs | 1,609 / 1,609 | 2,500 | 11 | 0 | 0 |
-| Host port, register bus, supervision | 1,327 / 1,327 | 2,500 | 0 | 0 | 0 |
-| Core and shell glue | 2,597 / 2,589 | | 4 | 0 | |
+| Capture engine and SDRAM controller | 1,927 / 1,927 | 3,500 | 6 | 0 | 0 |
+| Gigabit MAC with payload FIFOs | 1,612 / 1,612 | 2,500 | 11 | 0 | 0 |
+| Host port, register bus, supervision | 1,349 / 1,349 | 2,500 | 0 | 0 | 0 |
+| Core and shell glue | 2,606 / 2,599 | | 4 | 0 | |
 
 ## Known issues
 
@@ -143,42 +143,53 @@ of `make test` stands for it.
    small fixed-point cost from the spread of error bursts.
 2. **Area and multipliers.** The fast stage and the compensated loop cost
    about 5,000 LUTs per image, against about 600 in the study's estimate.
-   The short-hop image packs to 45,602 LUTs, 898 under the limit, and uses
-   all 156 multipliers, so it has little room left for later changes. Timing
-   recovery is also above its estimate (7,750 / 10,940 against 5,000 / 7,000
-   for both chains).
-3. **Timing margin.** At 44ed9ad the core clock closes on all four seeds
-   of the long-hop image (80.71 to 84.65 MHz) and on seeds 1, 3 and 4 of the short-hop image
-   (79.19 to 81.65 MHz). Short-hop seed 2 placed with the lowest estimate of
-   the eight runs, and its router had not converged when it was stopped
-   after 2 hours 45 minutes (82 arcs still overused). The
-   short-hop worst paths run into and out of the fast stage's multipliers
-   with 6.7 to 8.3 ns of routing, because the image uses all 156 and the placer
-   has no choice of multiplier. The long-hop worst paths are now in the
-   alignment buffers' read logic. At ba5d620 long-hop seed 2 missed at
-   74.70 MHz on a route from a chain's symbol strobe into the alignment
-   buffers across the device, which the register stage of 44ed9ad removed
-   (`runs/release-44ed9ad.md`). The equalizer and tracker alone reach 87.37
-   to 91.26 MHz out of context against the 100 MHz aim, limited by the NCO
-   into the sine-table address (long-hop) and by the path filter and
-   correction products (short-hop), and the long-hop path loop has no clock
-   left for a table stage. The short-hop path error needed a clock of its
-   own, which raised D from 11 to 13 symbols (within the limit of 16). The
-   floating-point floor went from 2.3 to 2.5e-5 to 2.4 to 3.4e-5 with 5,000
-   errors per point, close to the spread between neighbouring points
-   (`runs/ber.md`). D = 12 would also leave room, but the NCO's two-term
-   multiples rule it out.
+   The short-hop image packs to 46,395 LUTs, 105 under the limit, and uses
+   all 156 multipliers, so it has no room left for later changes. Against
+   44ed9ad the o-MOMS-type interpolator added 412 comb cells per short-hop
+   chain (`runs/ooc-interp.md`) and the reset-crossing mends about 150.
+   Timing recovery is above its estimate (8,196 / 11,520 against 5,000 /
+   7,000 for both chains).
+3. **Timing margin.** At 6bcc57e the core clock closes on all four seeds
+   of the long-hop image (77.54 to 82.10 MHz), whose worst paths now run
+   from the tracker's NCO accumulator into the sine-table address (3.2 to
+   4.4 ns of logic, 8.5 to 9.4 ns of routing). The short-hop image closes
+   on seed 4 only (75.04 MHz). The committed seed 1 reaches 68.47 MHz, seed
+   2 68.83 MHz and seed 3 74.79 MHz. Its worst paths run from the fast
+   stage's measurement registers, which sit beside the fast-stage
+   multipliers, to the angle and state logic across the die (the first
+   route alone 7.2 ns on seed 2, 12.3 ns of routing in all). The eight
+   fast-stage multipliers were placed from column 45 to 105 on all three
+   multiplier rows, because the image uses all 156 multipliers and the
+   placer has no choice of site. The placer estimated 54 to 58 MHz for the
+   short-hop seeds, against 58.8 MHz for the lowest of 44ed9ad, after the
+   image grew by about 800 LUTs. Fixed multiplier sites for the fast stage
+   beside its logic, or fewer multipliers, are the untried next steps. At
+   44ed9ad short-hop seeds 1, 3 and 4 had closed (79.19 to 81.65 MHz). The
+   equalizer and tracker alone reach 87.37 to 91.26 MHz out of context
+   against the 100 MHz aim, and the long-hop path loop has no clock left
+   for a table stage. The short-hop path error needed a clock of its own,
+   which raised D from 11 to 13 symbols (within the limit of 16).
 4. **Sensitivity without phase noise.** The fast stage follows the noise of
    every symbol with its gain of 2^-1, so without phase noise the long-hop
-   receiver needs 40.30 dB for 1e-6 against 39.28 dB before the redesign, and
-   the short-hop 33.91 against 33.38 dB (floating point in both). The gains
-   are fixed in the RTL.
-5. **Carrier offset and acquisition.** The tracker is tested with a carrier
-   offset of 30 kHz at 256-QAM (model test, both images) only; no range is
-   specified. The first decision-directed radio frame after acquisition fails
-   its CRC at 256-QAM and 40 dB, before and after the redesign. A hitless
-   order change (a later requirement) is not built, and the review found that
-   the equalizer would keep the old order's gain (design review row T6).
+   receiver needs 40.43 dB for 1e-6 at sampling phase 0 against 39.28 dB
+   before the redesign, and the short-hop 33.95 against 33.38 dB (floating
+   point in both). The gains are fixed in the RTL. Phase 0 is the worst
+   sampling phase of the long-hop image (loss 0.39 dB against 0.27 dB at a
+   quarter symbol), and the long-hop bit-exact receiver makes 1.5 to 2.0
+   times the floating-point errors at every phase, a fixed-point cost whose
+   cause was not looked for.
+5. **Clock offset, carrier offset and acquisition.** The reset gains lock
+   within 5 ms and hold frame lock for ADC clocks up to 250 ppm from the far
+   end (ten draws per image, `runs/clock-offset.md`). At 300 ppm lock takes
+   up to four restarts (4.4 ms long-hop), and from 350 ppm no draw locks.
+   In the draw with ADCs at +106 and -264 ppm the short-hop image lost frame
+   lock once after the first lock. The draws are run by name and are not in
+   CI. With both timing-loop shifts one lower, long-hop 1024-QAM
+   at 46 dB loses later frames in 14 of 16 acquisitions, a timing-loop
+   limit. The tracker is tested with a carrier offset of 30 kHz at 256-QAM
+   (model test, both images) only; no range is specified. A hitless order
+   change (a later requirement) is not built, and the review found that the
+   equalizer would keep the old order's gain (design review row T6).
 6. **ADC input delay.** Each ADC data pair passes a fixed delay of 116 taps
    to match the DCO's path through the clock network. The value rests on two
    assumed figures, a clock insertion of 2.0 to 4.0 ns and a tap of 20 to
@@ -188,15 +199,13 @@ of `make test` stands for it.
 7. **Reacquisition is not bit-exact.** After a restart in mid-stream the core
    and the model diverge, because the timing restart happens at a clock, not
    at a sample. Fault cases therefore compare frames, lock and counters only.
-8. **Release checks.** The four-state run takes 41 (long-hop) and 60
-   (short-hop) minutes on a shared machine and does not exercise capture,
-   read-back, MDIO or clock faults. The 64 MB capture run took 49 minutes
-   on the loaded machine of the release run, against an aim of 30. Some
-   short-hop seeds spend hours in the router's last iterations, and the
-   shell placement check of `make release` stops at a seed with no routed
-   image without checking the rest. The full-length runs use 10 Hz oscillators,
-   because the top orders deliver no frame at 300 Hz. The rate bench
-   repeats about 50 lines of pin declarations of the top-level bench.
+   Two long-hop clock-offset draws at 300 ppm gave other link bytes in the
+   model than in the RTL after restarts.
+8. **Release checks.** The four-state run took 31 (long-hop) and 43 (short-hop) minutes and the 64 MB capture run 23 minutes on the loaded machine of the release run. The four-state run does not exercise
+   capture, read-back, MDIO or clock faults. Some short-hop seeds spend
+   hours in the router's last iterations. The full-length runs use 10 Hz
+   oscillators, because the top orders deliver no frame at 300 Hz. The rate
+   bench repeats about 50 lines of pin declarations of the top-level bench.
 9. **Shell placement.** The placement file comes from a shell-only image with
    a stand-in core. The shell cells keep their BELs in both images, but their
    routing is not fixed. The placer's regions are one tile inside the checked
@@ -217,32 +226,42 @@ of `make test` stands for it.
     because four would exceed its 48-multiplier budget. The SDRAM data output
     enables stay in the fabric rather than in the I/O cells, and rise a clock
     ahead of the first write beat instead. Their routes are not fixed, and
-    the slowest took 4.51 to 5.29 ns over the routed release runs of
-    44ed9ad. The QSPI write data setup was 1.875, 1.345 and 1.396 ns in the
-    release runs of be96989, 878a6d6 and 44ed9ad, because its input route
-    through up to three LUTs is not fixed either. The MDIO read path was
-    checked only against a released line. The crossing report sees only the worst path of
-    each clock pair, so each pair is held to the smallest bound of the
-    crossings it carries. The register requests from `bus_clk` to `eth_clk`
-    and `core_clk` came within 0.18 and 0.06 ns of their 7.5 ns bounds in
-    one release run each at 44ed9ad, against about 1.1 ns at be96989,
-    because their routes cross the die from the host region. The equalizer's staggered tap load relies on the
-    first symbol arriving at least two clocks after a restart, and the unit
-    bench starts symbols three clocks after it.
-13. **Open since 44ed9ad.** The tree is not laid out, so timing, crossings,
-    shell placement, coverage, four-state and rate figures are those of
-    44ed9ad. `make ber` and the top-level testbench still sample on the
-    symbol instants only, so the new interpolator is checked by the
-    generator's per-phase error and the bit-exact unit bench, not by BER at
-    other phases. Not yet mended: a reset of one domain that clears flops
-    read in another (the link byte FIFO's ready flag, the capture's record
-    prefetch), the capture's armed flag decoded in front of its
-    synchronizer, the eth_clk to bus_clk bound of 20 ns against the 8 ns
-    rule, and the first frame after lock at the reset training time (item
-    5). The header sweep of the timing unit bench scales its loop gains from
-    shifts 2 and 12 at 500 LSB per axis, not from the reset values. The
-    160 ns CS# high time after a crossing write is derived, not simulated.
-
+    the slowest took 4.12 to 5.00 ns over the eight routed release runs of
+    6bcc57e. The QSPI write data setup was 1.725 to 2.308 ns there, because
+    its input route through up to three LUTs is not fixed either. The MDIO
+    read path was checked only against a released line. The crossing report
+    sees only the worst path of each clock pair, so each pair is held to the
+    smallest bound of the crossings it carries. The register request from
+    `bus_clk` to `core_clk` routed 5.75 to 5.96 ns against its 7.5 ns bound
+    (7.44 ns at worst at 44ed9ad). The equalizer's staggered tap load relies
+    on the first symbol arriving at least two clocks after a restart, and
+    the unit bench starts symbols three clocks after it.
+13. **Checks and testbench limits.** The reset crossing check
+    (`check-resets`) is structural: it cannot see that a reader uses a value
+    only when qualified, it does not count block RAM write ports or readers
+    of a third clock as readers, and it treats a non-bitwise cell as
+    passing any input to any output. The synchronizer input check finds
+    synchronizers by the `sync_bits` module or a `*_sync` name only and
+    accepts an inverter. The kinds of each crossing in `syn/signoff.toml`
+    are written by hand. A register answer taken in the destination clock in
+    which that domain's reset starts can arrive torn and without the error
+    status, and a bus reset in the cycle of a start can let the access run in
+    the target although the host gets the error status. An Ethernet reset
+    now lets a few link bytes into the FIFO that the reset then empties.
+    Several flops (the link FIFO's write side, the register crossings'
+    toggles) have no reset and rely on their configuration value. The chain
+    fault reaches the core one clock after the ADC read side clears. The
+    planted-bug row 7 runs the whole long-hop testbench, which makes the
+    `mutants` stage the last to finish; `monitor_soft_words` checks one
+    held symbol per run. The top-level checks allow one radio CRC fewer
+    than the frames counted, because a CRC arrives several hundred symbols
+    after its frame, and the -46 dB limit of `mse_after_training` is chosen
+    2.4 dB above the worst settled value seen. `expect_lock` does not itself
+    bound the time to lock after a fault. Some long-hop cases carry fewer
+    customer frames since the training time grew (`clean_link` 6). The
+    header sweep of the timing unit bench scales its loop gains from shifts
+    2 and 12 at 500 LSB per axis, not from the reset values. The 160 ns CS#
+    high time after a crossing write is derived, not simulated.
 The listed misses of `make test` are four checks of `tb-long/top_order_long`
 (`rgmii_format`, `rgmii_frames`, `mac_counters` and `frame_gaps`), which fail
 because no customer frame passes its FCS (item 1). The other 12 checks of

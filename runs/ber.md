@@ -394,3 +394,32 @@ them.
 Not run: phases other than the three, different phases on the two ADCs, the
 BER runner with ADC clock offsets (which sweep the phase), and the Catmull-Rom
 interpolator through the runner at 1/4 symbol.
+
+## Sampling phases at commit 6bcc57e
+
+The same two runs were repeated on the model of 6bcc57e, which adds the
+decision-directed training frames of the acquisition, on 3 threads of the
+machine of the release run:
+
+```
+build/model/ber --threads 3                                             # 20 min
+build/model/ber --threads 3 --variant long --min-errors 300 --max-bits 6e8 \
+    --clean-long 40:41:1 --noisy-long 48:48:1
+```
+
+| Curve, no phase noise, BER 1e-6 | Phase | Float | Bit-exact | Loss |
+|---|---|---|---|---|
+| Long-hop 1024-QAM | 0 | 40.43 dB | 40.82 dB | 0.39 dB |
+| Long-hop 1024-QAM | 1/8 symbol | 40.30 dB | 40.60 dB | 0.30 dB |
+| Long-hop 1024-QAM | 1/4 symbol | 40.26 dB | 40.53 dB | 0.27 dB |
+| Short-hop 256-QAM | 0 | 33.95 dB | 34.01 dB | 0.06 dB |
+| Short-hop 256-QAM | 1/8 symbol | 33.85 dB | 33.90 dB | 0.04 dB |
+| Short-hop 256-QAM | 1/4 symbol | 33.86 dB | 33.94 dB | 0.08 dB |
+
+The long-hop rows come from the second run (277 to 330 bit-exact errors and
+148 to 212 floating-point errors per point, error ratio 1.55 to 2.03); the
+default run gave 0.46, 0.31 and 0.31 dB with fewer errors. At 300 Hz the
+short-hop bit-exact receiver reaches twice the floating-point floor
+(4.08e-5) at 41.48 dB against 41.64 dB in floating point, and the long-hop
+floor is 8.0e-2 with an error ratio of 1.02. The runner ends with its FAILED
+line for the 300 Hz target.

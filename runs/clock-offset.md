@@ -89,3 +89,23 @@ passed every CRC after training in every draw that locked.
 Not run: other acquisition times or loop gains, offsets that change during
 acquisition (ramps), other orders and Es/N0, more seeds per offset, and the
 return to lock after a clock stop at large offsets.
+
+## Repeat with two decision-directed training frames
+
+The 18 draws ran again in both images on the RTL of 6bcc57e (tree of
+9d9cfac), whose TRAIN state adds two decision-directed frames before frames
+are admitted. Frame lock came at the same times as above, because the frame
+syncs lock during TRAIN. Every draw up to 300 ppm passed every check in both
+images, so the first-frame CRC failures of the short-hop draws at 250 ppm
+and of `clock_offset_same_sign` are gone. `clock_offset_split` still fails
+`frame_gaps` and `link_bytes` in the long-hop image (the model delivers no
+frame after the restart) and `no_lock_loss` in the short-hop image (one loss
+of frame lock). The draws from 350 ppm fail to lock within 5 ms as before.
+
+```
+tb-short: clock_offset_250_b done, 18 passed, 0 failed
+tb-long: clock_offset_300_b done, 18 passed, 0 failed
+FAIL long/clock_offset_split link_bytes too few bytes, rtl 53010, model 0
+FAIL short/clock_offset_split no_lock_loss lock seen, 1 losses of frame lock after the first lock
+FAIL short/clock_offset_350 frame_lock_power-on no lock within 5000 us, STATUS 00660438
+```
