@@ -154,7 +154,8 @@ of `make test` stands for it.
    from the tracker's NCO accumulator into the sine-table address (3.2 to
    4.4 ns of logic, 8.5 to 9.4 ns of routing). The short-hop image closes
    on seed 4 only (75.04 MHz). The committed seed 1 reaches 68.47 MHz, seed
-   2 68.83 MHz and seed 3 74.79 MHz. Its worst paths run from the fast
+   2 68.83 MHz and seed 3 74.79 MHz, so the short-hop image does not meet
+   the timing sign-off. Its worst paths run from the fast
    stage's measurement registers, which sit beside the fast-stage
    multipliers, to the angle and state logic across the die (the first
    route alone 7.2 ns on seed 2, 12.3 ns of routing in all). The eight
@@ -199,11 +200,15 @@ of `make test` stands for it.
 7. **Reacquisition is not bit-exact.** After a restart in mid-stream the core
    and the model diverge, because the timing restart happens at a clock, not
    at a sample. Fault cases therefore compare frames, lock and counters only.
-   Two long-hop clock-offset draws at 300 ppm gave other link bytes in the
-   model than in the RTL after restarts.
-8. **Release checks.** The four-state run took 31 (long-hop) and 43 (short-hop) minutes and the 64 MB capture run 23 minutes on the loaded machine of the release run. The four-state run does not exercise
+   In the long-hop clock-offset draw with ADCs at +106 and -264 ppm the
+   model delivered no frame after the restart that the core took.
+8. **Release checks.** The four-state run took 31 (long-hop) and 43
+   (short-hop) minutes and the 64 MB capture run 23 minutes on the loaded
+   machine of the release run. The four-state run does not exercise
    capture, read-back, MDIO or clock faults. Some short-hop seeds spend
-   hours in the router's last iterations. The full-length runs use 10 Hz
+   about an hour in the router's last iterations. For a run that misses a
+   clock the flow writes no crossing report or bitstream, so those
+   crossings are reported by hand. The full-length runs use 10 Hz
    oscillators, because the top orders deliver no frame at 300 Hz. The rate
    bench repeats about 50 lines of pin declarations of the top-level bench.
 9. **Shell placement.** The placement file comes from a shell-only image with
@@ -211,6 +216,9 @@ of `make test` stands for it.
    routing is not fixed. The placer's regions are one tile inside the checked
    boxes, because the static placer was seen to put a constrained cell one
    tile outside its region. A shell change needs `make shell-placement`.
+   A shell LUT that feeds a core flop directly cannot keep its fixed slice,
+   and no stage of `make test` finds such a pair before a layout run stops
+   on it (`runs/release-6bcc57e.md`).
 10. **Monitors.** The phase statistics run over blocks of 4,096 detector
     outputs, not over frames. The capture record's phase is about K symbols
     newer than the refined symbol beside it. Event counters show an event up
