@@ -438,3 +438,12 @@ changes were laid out together in one release run.
      - Bound 8 ns. Each crossing names its kinds, and the constraint check
        holds its bound to the tightest kind.
      - ``check-constraints``
+   * - P8
+     - The reset-crossing mend made ``chain_fault`` an inverter of a
+       synchronized level, so a shell LUT fed two core flops directly and
+       the fixed shell placement could not give it their slice. Every
+       layout run stopped before placement.
+     - major
+     - ``chain_fault`` leaves the shell from the read side's reset flop.
+     - The release run of 6bcc57e only; no stage of ``make test`` checks
+       for such a pair
