@@ -87,7 +87,7 @@ copy to the shell's value and holds the correlation metric of the last hit.
 | Loop delays | path loop D = 6 long-hop (limit 10) in 14 of 16 clocks, D = 13 short-hop (limit 16) in 15 of 17 clocks; fast stage dc = 3 / 4 symbols in 6 of 8 and 5 of 5 clocks | `doc/spec/timing.rst` |
 | LUTs against the 46,500 of the requirements | met: 44,925 long-hop, 46,395 short-hop after packing | `make release`, `util.md` |
 | Multipliers and block RAMs | 112 / 156 multipliers of the device's 156, 61 block RAMs | `make release` |
-| Timing at full size, four seeds, no allow-fail option | long-hop met on all four seeds (core clock 79.21 / 80.26 / 82.10 / 77.54 MHz). **Short-hop not met**: only seed 4 closes (75.04 MHz); the committed seed 1 reaches 68.47, seed 2 68.83 and seed 3 74.79 MHz, with every other clock met (item 3). A placement region for the fast stage, not yet in the flow, closed seed 1 at 83.67 MHz (`runs/fast-stage-region.md`) | `make release`, `runs/release-6bcc57e.md` |
+| Timing at full size, four seeds, no allow-fail option | long-hop met on all four seeds (core clock 79.21 / 80.26 / 82.10 / 77.54 MHz). **Short-hop not met**: only seed 4 closes (75.04 MHz); the committed seed 1 reaches 68.47, seed 2 68.83 and seed 3 74.79 MHz, with every other clock met (item 3). A placement region for the fast stage, not yet in the flow, closed seeds 1 and 3 at 83.67 and 83.36 MHz (`runs/fast-stage-region.md`) | `make release`, `runs/release-6bcc57e.md` |
 | Clock crossings | 26 crossings listed, synchronized and inside their routed bounds in all eight routed runs (short-hop seeds 1 to 3 reported by hand, because the flow writes no crossing report for a run that misses a clock); the closest is the register request from `bus_clk` to `core_clk`, 5.96 ns against 7.5 ns, and `eth_clk` to `bus_clk` routes 5.71 to 5.81 ns against its new 8 ns bound | `make release` (`crossings.md`) |
 | Shell in fixed regions, same placement in both images | met: the 11,133 shell cells sit on the placement file's BELs in all eight routed runs and on the same BELs in both images | `check-shell-placement` of `make release` |
 | External interface timing budgets | met in all eight routed runs; the smallest margins are the short-hop ADC falling-edge hold and setup (0.105 and 0.167 ns), which rest on assumed figures (item 6) | `make release`, `doc/spec/io_timing.rst` |
@@ -166,7 +166,8 @@ of `make test` stands for it.
    image grew by about 800 LUTs. A placement region that keeps the fast
    stage and its multipliers around the middle multiplier row
    (`scripts/fast_stage_region.py`, outside the flow) closed the committed
-   seed 1 at 83.67 MHz with every other clock, crossing and budget met
+   seed 1 at 83.67 MHz and seed 3 at 83.36 MHz with every other clock,
+   crossing and budget met; seeds 2 and 4 were stopped unrouted
    (`runs/fast-stage-region.md`). It is not yet part of `make release`, and
    the release with it has not been run. At
    44ed9ad short-hop seeds 1, 3 and 4 had closed (79.19 to 81.65 MHz). The

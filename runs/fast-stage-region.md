@@ -20,10 +20,12 @@ SHELL_PLACEMENT=constraints/shell_placement.txt nextpnr-ecp5 --85k --package CAB
 and then adds the region. It is not part of `make release`, so the release
 figures of the README do not include it.
 
-| Short-hop seed | Placer estimate, core (MHz) | core_clk without region | core_clk with region |
+| Short-hop seed | Placer estimate without / with region (MHz) | core_clk without region | core_clk with region |
 |---:|---:|---:|---:|
 | 1 | 57.92 / 64.46 | 68.47 | **83.67** |
-| 2 to 4 | | | still routing when this record was written |
+| 2 | 54.32 / 61.69 | 68.83 | still routing (587 arcs left) when the session's runs were stopped |
+| 3 | 56.41 / 61.85 | 74.79 | **83.36** |
+| 4 | 56.63 / 58.26 | 75.04 | still routing when the runs were stopped |
 
 ```
 Info: Max frequency for clock '$glbnet$core_clk': 83.67 MHz (PASS at 75.00 MHz)   seed 1 with region
@@ -37,8 +39,11 @@ that limited the long-hop image at 44ed9ad. Every other clock was met
 lay inside their bounds, the shell cells sat on their BELs, and the interface
 budgets passed (`scripts/report_crossings.py`, `scripts/shell_floorplan.py
 compare` and `scripts/report_io_timing.py`, run by hand on the routed
-image).
+image). Seed 3 met every clock as well (eth_clk 163.75, sdram_clk 157.06,
+bus_clk 107.12 MHz) and passed the same three checks. Seeds 2 and 4 ran
+after seed 1 had finished and were still routing when the runs were stopped,
+so they have no routed result.
 
-Not run: the region in `make release` on four seeds of both images, the
+Not run: seeds 2 and 4 to the end, the region in `make release` on four seeds of both images, the
 long-hop image with the region, other region sizes, and a bitstream of these
 runs.
