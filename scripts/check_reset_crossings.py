@@ -12,10 +12,8 @@ import re
 import sys
 from collections import defaultdict
 
-from rtl_graph import ASYNC_PINS, CheckError, Netlist, cell_scope, load_table, name_clocks
-
-RESET_SYNCHRONIZER = "reset_sync"
-SYNCHRONIZER = "sync_bits"
+from rtl_graph import (ASYNC_PINS, RESET_SYNCHRONIZER, SYNCHRONIZER, CheckError, Netlist, cell_scope, load_table,
+                       name_clocks)
 
 
 class Resets:
@@ -47,9 +45,7 @@ class Resets:
             raise CheckError("the table lists no reset root")
 
         # Reset synchronizers pass an asynchronous assertion straight through
-        synchronizers = {path for path, module in netlist.scopes.items() if module == RESET_SYNCHRONIZER}
-        if not synchronizers:
-            raise CheckError(f"the netlist has no instance of {RESET_SYNCHRONIZER}")
+        synchronizers = netlist.instances(RESET_SYNCHRONIZER)
         self.passing = {flop.q: flop for flop in netlist.flops if cell_scope(flop.cell) in synchronizers}
 
     def roots(self, async_bits):
@@ -106,7 +102,7 @@ def main():
 
         # Leave out the reset synchronizers that make the roots
         root_cells = {netlist.flop_at_q[bit].cell for bit in resets.root_of_bit if bit in netlist.flop_at_q}
-        synchronizers = {path for path, module in netlist.scopes.items() if module == SYNCHRONIZER}
+        synchronizers = netlist.instances(SYNCHRONIZER)
 
         # Find flops cleared by a reset of another domain
         findings = defaultdict(lambda: (set(), set()))

@@ -9,10 +9,8 @@ import argparse
 import re
 import sys
 
-from rtl_graph import CheckError, Netlist, cell_scope, load_table, name_clocks
+from rtl_graph import RESET_SYNCHRONIZER, SYNCHRONIZER, CheckError, Netlist, cell_scope, load_table, name_clocks
 
-SYNCHRONIZER = "sync_bits"
-RESET_SYNCHRONIZER = "reset_sync"
 HAND_MADE = re.compile(r"_sync$")
 # The PLL lock is a level from a hard block, with no logic in front
 UNCLOCKED_SOURCES = {("EHXPLLL", "LOCK")}
@@ -20,9 +18,7 @@ UNCLOCKED_SOURCES = {("EHXPLLL", "LOCK")}
 
 def first_stages(netlist):
     """First flop bits of the synchronizer modules and of hand-made *_sync registers"""
-    synchronizers = {path for path, module in netlist.scopes.items() if module == SYNCHRONIZER}
-    if not synchronizers:
-        raise CheckError(f"the netlist has no instance of {SYNCHRONIZER}")
+    synchronizers = netlist.instances(SYNCHRONIZER)
     stages = []
     for flop in netlist.flops:
         scope = cell_scope(flop.cell)
@@ -76,7 +72,7 @@ def main():
 
     # A reset synchronizer asserts between edges of its own clock, so its
     # output may feed a synchronizer of the same clock
-    reset_synchronizers = {path for path, module in netlist.scopes.items() if module == RESET_SYNCHRONIZER}
+    reset_synchronizers = netlist.instances(RESET_SYNCHRONIZER, required=False)
 
     # Group the findings by register
     findings = {}

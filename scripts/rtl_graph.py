@@ -111,6 +111,13 @@ class Netlist:
                     self.flops.append(flop)
                     self.flop_at_q[flop.q] = flop
 
+    def instances(self, module, required=True):
+        """Instance paths of a module, which must occur at least once if required"""
+        paths = {path for path, name in self.scopes.items() if name == module}
+        if required and not paths:
+            raise CheckError(f"the netlist has no instance of {module}")
+        return paths
+
     def register_name(self, cell_name, cell, index):
         # read_slang names a flop cell $driver$<register> within its scope
         if "$driver$" not in cell_name:
@@ -209,6 +216,10 @@ class Netlist:
                 else:
                     reads.add((cell_name, pin, bit))
         return reads
+
+
+SYNCHRONIZER = "sync_bits"
+RESET_SYNCHRONIZER = "reset_sync"
 
 
 def cell_scope(cell_name):
