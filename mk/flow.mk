@@ -118,6 +118,8 @@ check-constraints:
 FLOORPLAN := scripts/shell_floorplan.py
 SHELL_REGIONS := constraints/shell_regions.csv
 SHELL_PLACEMENT := constraints/shell_placement.txt
+# Core regions of each image, applied after the shell in full-size runs only
+CORE_REGIONS := constraints/core_regions.csv
 FLOORPLAN_FLAGS := --pre-place $(FLOORPLAN)
 SHELL_ONLY = $(FLOW)/shell-only
 export SHELL_REGIONS
@@ -146,7 +148,7 @@ PNR_DIR = $(FLOW)/$(1)/seed$(2)
 
 pnr-%: synth-%
 	@$(STAMP) $(call PNR_DIR,$*,$(SEED))/stamp --settings "$(RELEASE_FLAGS) $(SEED)" \
-		$(FLOW)/$*/image.json $(LPF_$*) $(SHELL_PLACEMENT) $(SHELL_REGIONS) $(FLOORPLAN) -- \
+		$(FLOW)/$*/image.json $(LPF_$*) $(SHELL_PLACEMENT) $(SHELL_REGIONS) $(CORE_REGIONS) $(FLOORPLAN) -- \
 		$(MAKE) --no-print-directory PNR_RUN_FLAGS="$(RELEASE_FLAGS)" \
 		PNR_OUT=$(call PNR_DIR,$*,$(SEED)) VARIANT=$* place-route
 
@@ -157,7 +159,8 @@ pnr-first-%: synth-%
 place-route:
 	@mkdir -p $(PNR_OUT)
 	@echo "[pnr] $(VARIANT) image, seed $(SEED), into $(PNR_OUT)"
-	SHELL_PLACEMENT=$(SHELL_PLACEMENT) nextpnr-ecp5 $(PNR_RUN_FLAGS) $(FLOORPLAN_FLAGS) --seed $(SEED) \
+	SHELL_PLACEMENT=$(SHELL_PLACEMENT) CORE_REGIONS=$(CORE_REGIONS) IMAGE=$(VARIANT) \
+		nextpnr-ecp5 $(PNR_RUN_FLAGS) $(FLOORPLAN_FLAGS) --seed $(SEED) \
 		--json $(FLOW)/$(VARIANT)/image.json \
 		--lpf $(LPF_$(VARIANT)) --write $(PNR_OUT)/routed.json --textcfg $(PNR_OUT)/image.config \
 		--report $(PNR_OUT)/report.json --detailed-timing-report --log $(PNR_OUT)/pnr.log --quiet

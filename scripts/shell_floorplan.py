@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Shell regions and shell placement"""
+"""Shell regions and shell placement, and the core regions of each image"""
 
 import csv
 import json
@@ -314,6 +314,46 @@ def pre_place(ctx):
           f"{len(placement) - fixed} already placed by the packer at the same BEL")
 
 
+def load_core_regions(path, image):
+    """Core regions of one image: (region, box, prefixes)"""
+    regions = []
+    with open(path) as handle:
+        for row in csv.DictReader(line for line in handle if not line.startswith("#")):
+            if row["image"] not in ("long", "short"):
+                raise SystemExit(f"error: {path}: unknown image {row['image']!r}")
+            if row["image"] == image:
+                box = tuple(int(row[field]) for field in ("x0", "y0", "x1", "y1"))
+                regions.append((row["region"], box, row["cells"].split()))
+    return regions
+
+
+def constrain_core_regions(ctx):
+    """Keep the listed core cells of this image in their regions"""
+    path = os.environ.get("CORE_REGIONS", "")
+    image = os.environ.get("IMAGE", "")
+    if not path:
+        print("[floorplan] no core regions")
+        return
+    if image not in ("long", "short"):
+        raise SystemExit(f"error: CORE_REGIONS is set but IMAGE is {image!r}, not long or short")
+    regions = load_core_regions(path, image)
+    if not regions:
+        print(f"[floorplan] no core regions for the {image}-hop image in {path}")
+        return
+    for region, (x0, y0, x1, y1), prefixes in regions:
+        ctx.createRectangularRegion(region, x0, y0, x1, y1)
+        count = 0
+        for name, cell in each(ctx.cells):  # noqa: F821
+            if name.startswith(tuple(prefixes)):
+                if is_shell_name(name):
+                    raise SystemExit(f"error: core region {region} takes shell cell {name}")
+                ctx.constrainCellToRegion(name, region)
+                count += 1
+        if count == 0:
+            raise SystemExit(f"error: core region {region} of {path} matches no cell of the {image}-hop image")
+        print(f"[floorplan] core region {region}: {count} cells within X{x0}-{x1}, Y{y0}-{y1}")
+
+
 # Outside nextpnr
 
 def read_routed(path):
@@ -537,5 +577,6 @@ def main():
 
 if "ctx" in globals():
     pre_place(ctx)  # noqa: F821
+    constrain_core_regions(ctx)  # noqa: F821
 elif __name__ == "__main__":
     sys.exit(main())
