@@ -36,6 +36,7 @@ check-carry-trim:
 check-scripts:
 	$(PYTHON) scripts/mutate/test_run.py
 	$(PYTHON) scripts/test_listed_misses.py
+	$(PYTHON) scripts/test_core_regions.py
 
 # Planted-bug check
 mutants:
