@@ -32,7 +32,7 @@ units: $(addprefix unit-,$(UNIT_BENCHES))
 check-carry-trim:
 	$(PYTHON) scripts/check_trim_carry.py
 
-# Tests of the planted-bug and listed-miss scripts
+# Tests of the planted-bug, listed-miss and core-region scripts
 check-scripts:
 	$(PYTHON) scripts/mutate/test_run.py
 	$(PYTHON) scripts/test_listed_misses.py
@@ -46,7 +46,7 @@ mutants:
 TEST_DIR := $(FLOW)/test
 TEST_STAGES := lint-long lint-short model model-test model-test-phase-short first-frame $(addprefix unit-,$(UNIT_BENCHES)) tb-long tb-short \
 	synth-shell core-long core-short synth-long synth-short pack-long pack-short \
-	util-long util-short check-constraints check-resets check-syncs check-tests check-carry-trim check-scripts mutants
+	util-long util-short check-floorplan-long check-floorplan-short check-constraints check-resets check-syncs check-tests check-carry-trim check-scripts mutants
 ifeq ($(UNIT_BENCHES),)
 TEST_STAGES += units
 endif
@@ -55,6 +55,8 @@ stage-synth-long: stage-synth-shell stage-core-long
 stage-synth-short: stage-synth-shell stage-core-short
 stage-pack-long stage-util-long: stage-synth-long
 stage-pack-short stage-util-short: stage-synth-short
+stage-check-floorplan-long: stage-synth-long
+stage-check-floorplan-short: stage-synth-short
 stage-util-long: stage-pack-long
 stage-util-short: stage-pack-short
 # Build the model library once, before the benches that link it
@@ -64,6 +66,8 @@ AFTER_synth-long := synth-shell core-long
 AFTER_synth-short := synth-shell core-short
 AFTER_pack-long := synth-long
 AFTER_pack-short := synth-short
+AFTER_check-floorplan-long := synth-long
+AFTER_check-floorplan-short := synth-short
 AFTER_util-long := pack-long
 AFTER_util-short := pack-short
 

@@ -445,5 +445,7 @@ changes were laid out together in one release run.
        layout run stopped before placement.
      - major
      - ``chain_fault`` leaves the shell from the read side's reset flop.
-     - The release run of 6bcc57e only; no stage of ``make test`` checks
-       for such a pair
+     - Stages ``check-floorplan-long`` and ``check-floorplan-short`` run
+       the pre-placement on both packed images; on the short-hop netlist of
+       the old design it stops on ``core_status`` and the shell's read-side
+       clear

@@ -2,10 +2,11 @@ Floorplan
 =========
 
 The shell sits in five fixed regions along the edges of the die, each next
-to the bank of its pins, and each of its 10,943 cells is placed on the same
+to the bank of its pins, and each of its 11,133 cells is placed on the same
 BEL in both images. One board qualification therefore covers both products.
-The core is placed freely by nextpnr in every site that the shell leaves
-empty, inside the regions as well as between them. The floorplan section of
+The core is placed by nextpnr in every site that the shell leaves empty,
+inside the regions as well as between them; in the short-hop image only the
+fast stage of the phase tracker is kept in a core region of its own. The floorplan section of
 the specification gives the reasons for each region and the rules for the
 cells that the packer joins.
 
@@ -28,12 +29,12 @@ section of the specification.
 Region  x           y         Bank   LUTs   Flops  EBR  MUL  Distributed  LUT sites     Shell share
                                                                 RAM                        of LUTs
 ======  ==========  ========  =====  =====  =====  ===  ===  ===========  ============  ===========
-adc0    2 to 25     44 to 93  6      684    586    2    4    0            8,832         7.7 %
-adc1    101 to 124  44 to 93  3      684    586    2    4    0            8,832         7.7 %
-mac     2 to 35     2 to 24   7      1,660  1,042  11   0    8            5,712         29.1 %
-sdram   36 to 98    2 to 24   0, 1   1,913  1,357  6    0    16           10,584        18.1 %
-host    99 to 124   2 to 42   2      968    1,060  0    0    0            7,904         12.2 %
-All                                  5,909  4,631  21   8    24           41,864        14.1 %
+adc0    2 to 25     44 to 93  6      698    620    2    4    0            8,832         7.9 %
+adc1    101 to 124  44 to 93  3      699    620    2    4    0            8,832         7.9 %
+mac     2 to 35     2 to 24   7      1,677  1,048  11   0    8            5,712         29.4 %
+sdram   36 to 98    2 to 24   0, 1   2,013  1,372  6    0    16           10,584        19.0 %
+host    99 to 124   2 to 42   2      931    1,190  0    0    0            7,904         11.8 %
+All                                  6,018  4,850  21   8    24           41,864        14.4 %
 ======  ==========  ========  =====  =====  =====  ===  ===  ===========  ============  ===========
 
 The regions cover 41,864 of the device's 83,640 LUT sites, 109 of its 208
@@ -50,7 +51,7 @@ one LUT outside the regions. The 39 inverters that nextpnr puts before the
 tristate inputs of the bidirectional pins are named after their pins, not
 after a shell unit, so they take no region and keep the BEL that the
 shell-only image gave them. All but one sit beside their pins. The inverter
-of ``adc0_sdio`` sits at X72/Y53 in the middle of the die. It passes a static
+of ``adc0_sdio`` sits at X70/Y57 in the middle of the die. It passes a static
 level to a pin that has no timing budget, so its place costs nothing, but a
 new placement may move it.
 
@@ -71,10 +72,31 @@ centre, the timing recovery in green over the right half and the bottom, and
 the core's other logic in grey. The floorplan section of the specification
 shows the routed long-hop image, in which the shell is on the same BELs.
 
-The core is never constrained. Timing recovery, the largest core unit, fills
+Apart from the fast stage of the short-hop image (below), the core is not
+constrained. Timing recovery, the largest core unit, fills
 the lower half of the die between the two ADC regions, and the equalizer and
 tracker sit above it around the multiplier rows. The link path reaches up to
 the MAC and capture regions along the top.
+
+Core region of the short-hop image
+----------------------------------
+
+``constraints/core_regions.csv`` names, per image, core regions in tiles
+(corners included) and the name prefixes of the cells that stay inside
+them. It holds one region: in the short-hop image every cell of
+``core.equalizer.loop.fast.`` (the fast stage of the phase tracker with its
+eight multipliers, 3,161 cells) stays within X30 to X75 and Y20 to Y50,
+around the middle multiplier row. The short-hop image uses all 156
+multipliers, so without the region the placer spread the fast-stage
+multipliers from column 45 to 105 over all three multiplier rows, and the
+paths from the measurement registers beside them to the stage's angle and
+state logic crossed the die. The long-hop image has no core region.
+
+The region step runs in the same pre-placement script, after the shell, in
+every full-size run (``CORE_REGIONS`` and ``IMAGE`` in the environment). A
+region whose prefix matches no cell of its image, or that takes a shell
+cell, stops the run. The shell-only image that makes the placement file has
+no core and runs without it.
 
 Shell placement file
 --------------------
@@ -105,6 +127,13 @@ touches the shell netlist or its I/O cells:
 * a change of the shell RTL or of the shell synthesis script,
 * a change of ``constraints/pins.csv``, since the I/O cells are in the file,
 * a change of ``constraints/shell_regions.csv``.
+
+``make test`` runs the same pre-placement on both packed images and stops
+before placement (stages ``check-floorplan-long`` and
+``check-floorplan-short``, about 20 seconds each), so a shell netlist that no
+longer matches the file, a shell cell that cannot keep its slice because the
+packer joined it to a core cell, or a core region that matches nothing fails
+there rather than at the start of a layout run.
 
 A change of the core alone needs no new placement. Only the BELs are fixed,
 not the routing of the shell, so the shell's routed timing differs slightly

@@ -143,6 +143,18 @@ shell-placement: shell-only
 	$(PYTHON) $(FLOORPLAN) extract $(SHELL_ONLY)/routed.json --output $(SHELL_PLACEMENT) \
 		--source "the shell-only image with a stand-in core, seed $(SEED)"
 
+# Pre-placement check: the shell and core placement steps of a full-size run
+# on the packed image, stopping before placement. It fails where a shell cell
+# no longer matches the placement file or cannot keep its slice, or where a
+# core region matches no cell.
+check-floorplan-%: synth-%
+	@mkdir -p $(FLOW)/$*/floorplan-check
+	FLOORPLAN_CHECK_ONLY=1 SHELL_PLACEMENT=$(SHELL_PLACEMENT) CORE_REGIONS=$(CORE_REGIONS) IMAGE=$* \
+		nextpnr-ecp5 $(PNR_FLAGS) $(FLOORPLAN_FLAGS) --json $(FLOW)/$*/image.json --lpf $(LPF_$*) \
+		--log $(FLOW)/$*/floorplan-check/pnr.log --quiet > $(FLOW)/$*/floorplan-check/out.txt 2>&1; \
+		status=$$?; grep -v " through M$$" $(FLOW)/$*/floorplan-check/out.txt; \
+		[ $$status -eq 0 ] && grep -q "pre-placement check passed" $(FLOW)/$*/floorplan-check/out.txt
+
 # Full place and route
 PNR_DIR = $(FLOW)/$(1)/seed$(2)
 

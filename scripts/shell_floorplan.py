@@ -578,5 +578,8 @@ def main():
 if "ctx" in globals():
     pre_place(ctx)  # noqa: F821
     constrain_core_regions(ctx)  # noqa: F821
+    if os.environ.get("FLOORPLAN_CHECK_ONLY"):
+        print("[floorplan] pre-placement check passed; stopping before placement")
+        raise SystemExit(0)
 elif __name__ == "__main__":
     sys.exit(main())

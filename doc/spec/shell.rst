@@ -469,8 +469,10 @@ Floorplan
 
 The shell is placed in five fixed regions next to its banks, and every shell
 cell sits on the same BEL in both images, so one board qualification covers
-both products. The core is placed freely around and inside the regions, in
-every BEL that the shell leaves empty. Coordinates are nextpnr tiles, with
+both products. The core is placed around and inside the regions, in every
+BEL that the shell leaves empty; only the fast stage of the short-hop phase
+tracker keeps to a core region of its own (``constraints/core_regions.csv``,
+described in the floorplan document). Coordinates are nextpnr tiles, with
 x from the left edge (0) to the right edge (126) and y from the top edge (0)
 to the bottom edge (95). Both corners are included.
 
@@ -547,6 +549,13 @@ placement file handle each of them.
   that flop's slice. The stand-in core drives every output from a LUT, so the
   placement file leaves those LUT sites free, and the script places the core
   LUT there. The core's status outputs are such LUTs today.
+
+The opposite pairing has no fix: a shell LUT that feeds a core flop through
+DI would need the core flop in the shell LUT's fixed slice, which the
+placement file cannot reserve. A shell signal that reaches a core flop
+directly therefore leaves the shell from a flop, and the
+``check-floorplan`` stages of ``make test`` run this pre-placement on both
+packed images to find such a pair before a layout run.
 
 ``make check-shell-placement``, part of ``make release``, compares the shell
 cells of every routed image with the placement file, and the two images of
