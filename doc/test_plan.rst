@@ -507,76 +507,52 @@ Scenario                  ADDR        Failing checks
 Status
 ------
 
-The table gives the last full run of both images on the committed design.
-Long-hop passed 320 checks and failed 17, short-hop passed 313 and failed 9.
-Every scenario ran to its summary line, and none timed out.
+The table gives the checks passed of each scenario in the ``make test`` run
+of commit 9afaa60 (stage logs ``tb-long`` and ``tb-short``). Every scenario
+ran to its summary line and none timed out. Long-hop passed 559 checks,
+short-hop 547. The only failures are the four listed misses of
+``top_order_long`` (``rgmii_format``, ``rgmii_frames``, ``mac_counters`` and
+``frame_gaps``): with four 300 Hz oscillators no customer frame passes its
+FCS at 1024-QAM, in the core or in the model (README known issue 1).
 
-===================================  ===============  ===============  ===========================================
-Scenario                             Long-hop         Short-hop        Failing checks
-===================================  ===============  ===============  ===========================================
-``clean_link``                       17 of 17         17 of 17
-``bit_errors``                       17 of 17         17 of 17
-``zero_payload``                     17 of 17         17 of 17
-``drifting_clocks``                  17 of 17         17 of 17
-``top_order_short``                                   17 of 17
-``qspi_min_hold``                    23 of 23         23 of 23
-``adc_restart``                      12 of 12         12 of 12
-``adc_absent``                       11 of 11         11 of 11
-``adc_restarts``                     15 of 15         15 of 15
-``lost_cycles``                      11 of 11         11 of 11
-``board_reset``                      12 of 12         12 of 12
-``reset_bus``                        17 of 17         17 of 17
-``reset_adc0``                       15 of 15         15 of 15
-``reset_adc1``                       15 of 15         15 of 15
-``core_stall``                       17 of 17         16 of 17         ``mac_counters`` short-hop (41 good frames
-                                                                       counted, 40 seen on RGMII)
-``idle_repeat``                      16 of 17         16 of 17         ``mac_counters`` (205 counted against 206
-                                                                       on RGMII long-hop, 281 against 282
-                                                                       short-hop)
-``reset_core``                       17 of 18         17 of 18         ``first_cycle_access_core``
-``reset_eth``                        13 of 16         13 of 16         ``first_cycle_access_eth``,
-                                                                       ``rgmii_format`` and ``rgmii_frames`` (two
-                                                                       frames cut by the resets)
-``reset_sdram``                      14 of 16         14 of 16         ``first_cycle_access_sdram``,
-                                                                       ``sdram_timing`` (one violation)
-``sdram_pll_loss``                   20 of 22         21 of 22         ``sdram_back_after_pll_loss`` (RESET_STATUS
-                                                                       0x104), and long-hop
-                                                                       ``ethernet_during_sdram_pll_loss`` (no
-                                                                       frame in the 40 us)
-``top_order_long``                   12 of 16                          ``rgmii_format``, ``rgmii_frames``,
-                                                                       ``mac_counters``, ``frame_gaps`` (no
-                                                                       customer frame)
-``top_order_long_no_phase_noise``    12 of 16                          as ``top_order_long``, with two frames
-                                                                       counted in ``FRAMES_FCS``
-===================================  ===============  ===============  ===========================================
-
-The failures have these causes, as far as they are known:
-
-* ``first_cycle_access_*`` fails in every sweep, because no strobe of the
-  twelve reads reaches the domain after the release (the earliest strobe is
-  reported as 1073741824 cycles). Every read answers correctly, so the sweep
-  does not land its reads on the release, and the first-cycle case is not
-  covered yet.
-* In ``reset_eth`` each reset cuts the frame on the wire, which then fails its
-  FCS at the link partner as the MAC section states. ``rgmii_format`` and
-  ``rgmii_frames`` do not yet exempt a frame cut by an Ethernet reset.
-* ``mac_counters`` in ``core_stall`` and ``idle_repeat`` differs by one frame
-  between ``FRAMES_GOOD`` and the frames seen on RGMII, in either direction.
-  The cause is not known. The link bytes and frame gaps equal the model in
-  both scenarios.
-* In ``sdram_pll_loss``, ``RESET_STATUS`` still shows the SDRAM domain in
-  reset and PLL B unlocked 100 us after the lock returns. In the long-hop
-  image no customer frame reached RGMII during the 40 us of the loss.
-* At 1024-QAM both ``top_order_long`` scenarios reach frame lock and their
-  link bytes and capture records equal the model's, but no customer frame
-  passes the delineation and FCS check, in the core or in the model. With
-  300 Hz oscillators the phase-noise budget predicts this. Without phase
-  noise it is not explained, so R10 is covered by the model unit tests and
-  the byte comparison but not yet by frames on RGMII.
-
-The four host-side scenarios were added after that run. With them,
-``make coverage`` on commit b0f833a with the bench changes that add them passed 423 checks
-long-hop and 411 short-hop, with ``top_order_long`` as the listed miss, and
-each of the four scenarios passed every check in both images
-(``runs/release-checks.md``). At the release commit 44ed9ad ``make coverage``
-passed both benches again (457 and 445 checks) with the same listed miss.
+=================================  ========  =========  ======================
+Scenario                           Long-hop  Short-hop  Failing checks
+=================================  ========  =========  ======================
+``adc_absent``                     13 of 13  13 of 13
+``adc_restart``                    13 of 13  13 of 13
+``adc_restarts``                   17 of 17  17 of 17
+``bit_errors``                     17 of 17  17 of 17
+``board_reset``                    16 of 16  16 of 16
+``capture_readback``               24 of 24  24 of 24
+``chain_skew_limit``               17 of 17  17 of 17
+``chain_skew_past``                14 of 14  14 of 14
+``clean_link``                     17 of 17  17 of 17
+``core_stall``                     17 of 17  17 of 17
+``drifting_clocks``                17 of 17  17 of 17
+``first_frame_long``               21 of 21
+``first_frame_short``                        21 of 21
+``header_metric``                  16 of 16  16 of 16
+``idle_repeat``                    17 of 17  17 of 17
+``link_monitors``                  21 of 21  21 of 21
+``lost_cycles``                    11 of 11  11 of 11
+``mdio``                           20 of 20  20 of 20
+``qspi_min_hold``                  23 of 23  23 of 23
+``register_sweep``                 25 of 25  25 of 25
+``reset_adc0``                     15 of 15  15 of 15
+``reset_adc1``                     15 of 15  15 of 15
+``reset_bus``                      17 of 17  17 of 17
+``reset_core``                     22 of 22  22 of 22
+``reset_eth``                      16 of 16  16 of 16
+``reset_sdram``                    16 of 16  16 of 16
+``sdram_pll_loss``                 22 of 22  22 of 22
+``top_order_long``                 12 of 16             the four listed misses
+``top_order_long_no_phase_noise``  17 of 17
+``top_order_long_phase_eighth``    18 of 18
+``top_order_long_phase_quarter``   18 of 18
+``top_order_long_phase_zero``      18 of 18
+``top_order_short``                          17 of 17
+``top_order_short_phase_eighth``             18 of 18
+``top_order_short_phase_quarter``            18 of 18
+``top_order_short_phase_zero``               18 of 18
+``zero_payload``                   17 of 17  17 of 17
+=================================  ========  =========  ======================
