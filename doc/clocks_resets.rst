@@ -193,39 +193,39 @@ Because it sees only the worst path of each pair, a pair that carries
 several crossings is held to the smallest of their bounds, and the ADC
 clocks are taken at 100 MHz in both images.
 
-The table gives the listed pairs with the longest routed delay of the eight
-routed release runs at 6bcc57e (the crossing report of both images on seeds
-1 to 4).
+The table gives the listed pairs with the longest routed delay of the seven
+routed release runs at 0537092 (the crossing report of both images on seeds
+1 to 4; short-hop seed 2 did not finish routing).
 
 =============  =============  =======================================================  ========  ==========  =========
 From           To             Carries                                                  Bound ns  Longest ns  Margin ns
 =============  =============  =======================================================  ========  ==========  =========
 ``bus_clk``    ``core_clk``   register request, I/Q coefficients, bus reset            7.5       5.96        1.54
-``eth_clk``    ``bus_clk``    register answer, reset status                            8.0       5.81        2.19
+``eth_clk``    ``bus_clk``    register answer, reset status                            8.0       5.74        2.26
 ``ref_clk``    ``eth_clk``    domain reset                                             8.0       5.33        2.67
 ``core_clk``   ``adc0_clk``   FIFO read pointer, core reset                            10.0      7.16        2.84
-``core_clk``   ``eth_clk``    link byte write pointer, core reset                      8.0       4.96        3.04
-``bus_clk``    ``eth_clk``    register request, bus reset                              7.5       4.29        3.21
+``core_clk``   ``eth_clk``    link byte write pointer, core reset                      8.0       5.14        2.86
+``bus_clk``    ``eth_clk``    register request, bus reset                              7.5       4.21        3.29
 ``ref_clk``    ``adc0_clk``   domain reset                                             10.0      6.30        3.70
 ``sdram_clk``  ``bus_clk``    read-back words, register answer, ``capturing``, resets  7.5       3.33        4.17
 ``sdram_clk``  ``core_clk``   record FIFO read pointer, ``armed``                      7.5       3.23        4.27
 ``bus_clk``    ``sdram_clk``  register request, read-back pointer, bus reset           7.5       2.96        4.54
-``core_clk``   ``sdram_clk``  records, overflow count, core reset                      7.5       2.67        4.83
-``adc0_clk``   ``bus_clk``    clock activity bit                                       10.0      4.85        5.15
+``core_clk``   ``sdram_clk``  records, overflow count, core reset                      7.5       2.66        4.84
+``adc0_clk``   ``bus_clk``    clock activity bit                                       10.0      4.83        5.17
 ``ref_clk``    ``sdram_clk``  domain reset                                             7.5       1.98        5.52
 ``core_clk``   ``adc1_clk``   FIFO read pointer, core reset                            10.0      3.91        6.09
 ``eth_clk``    ``core_clk``   link byte read pointer, eth reset                        8.0       1.58        6.42
 ``ref_clk``    ``adc1_clk``   domain reset                                             10.0      2.55        7.45
-``core_clk``   ``bus_clk``    status, interrupt, register answer, reset status         13.3      5.12        8.18
+``core_clk``   ``bus_clk``    status, interrupt, register answer, reset status         13.3      5.14        8.16
 ``adc1_clk``   ``bus_clk``    clock activity bit                                       10.0      1.62        8.38
-``adc1_clk``   ``core_clk``   FIFO words, overflow bit, ADC reset                      10.0      1.55        8.45
+``adc1_clk``   ``core_clk``   FIFO words, overflow bit, ADC reset                      10.0      1.54        8.46
 ``adc0_clk``   ``core_clk``   FIFO words, overflow bit, ADC reset                      10.0      1.42        8.58
 ``ref_clk``    ``core_clk``   domain reset                                             13.3      2.18        11.12
-``bus_clk``    ``ref_clk``    soft resets, monitor holds, clear                        20.0      5.20        14.80
-``ref_clk``    ``bus_clk``    flags, PLL lock                                          20.0      3.71        16.29
-``ref_clk``    ``qspi_sck``   power-on reset                                           20.0      3.39        16.61
-``qspi_sck``   ``bus_clk``    host request, address, data                              20.0      1.85        18.15
-``bus_clk``    ``qspi_sck``   answer toggle, result data                               20.0      1.56        18.44
+``bus_clk``    ``ref_clk``    soft resets, monitor holds, clear                        20.0      5.22        14.78
+``ref_clk``    ``bus_clk``    flags, PLL lock                                          20.0      3.60        16.40
+``ref_clk``    ``qspi_sck``   power-on reset                                           20.0      3.37        16.63
+``qspi_sck``   ``bus_clk``    host request, address, data                              20.0      1.86        18.14
+``bus_clk``    ``qspi_sck``   answer toggle, result data                               20.0      1.57        18.43
 =============  =============  =======================================================  ========  ==========  =========
 
 The register request from the host region at the upper right to the core

@@ -60,17 +60,20 @@ Placement of both images
 
 .. image:: ../runs/img/release-short.png
 
-The picture shows the short-hop image of the release runs at commit 6bcc57e
-on seed 4, one dot per placed cell, drawn by ``scripts/place_picture.py``.
-The colours are those of the units in the sign-off table: the ADC capture in
-red at the middle of the left and right edges, the MAC in magenta at the
-upper left, the capture engine and SDRAM controller in cyan along the top,
-the link monitors in purple at the upper right, the slicer and deframer in
-orange along the top and the right edge, the equalizer in yellow across the
-middle and upper left, the tracker in blue over the left half and the
-centre, the timing recovery in green over the right half and the bottom, and
-the core's other logic in grey. The floorplan section of the specification
-shows the routed long-hop image, in which the shell is on the same BELs.
+The picture shows the short-hop image of the release runs at commit 0537092
+on the committed seed 1, one dot per placed cell, drawn by
+``scripts/place_picture.py``. The colours are those of the units in the
+sign-off table: the ADC capture in red at the middle of the left and right
+edges, the MAC in magenta at the upper left, the capture engine and SDRAM
+controller in cyan along the top, the link monitors in purple at the upper
+right, the slicer and deframer in orange along the top and the right edge,
+the tracker in blue over the upper half from the left edge to the centre,
+where it holds the fast-stage region (X30 to X75, Y20 to Y50, tile rows
+counted from the top of the picture), the equalizer in yellow over the lower
+left and the centre, the timing recovery in green over the lower half and
+the right, and the core's other logic in grey. The floorplan section of the
+specification shows the routed long-hop image, in which the shell is on the
+same BELs.
 
 Apart from the fast stage of the short-hop image (below), the core is not
 constrained. Timing recovery, the largest core unit, fills
@@ -137,8 +140,8 @@ there rather than at the start of a layout run.
 
 A change of the core alone needs no new placement. Only the BELs are fixed,
 not the routing of the shell, so the shell's routed timing differs slightly
-between images and seeds (``eth_clk`` 175.8 MHz long-hop and 172.6 MHz
-short-hop on seed 1 at 44ed9ad).
+between images and seeds (``eth_clk`` 162.68 MHz long-hop and 160.98 MHz
+short-hop on seed 1 of the release runs at 0537092).
 
 Placement check
 ---------------
@@ -148,8 +151,9 @@ Placement check
 routed release image with the placement file, and the long-hop and short-hop
 images of the committed seed with each other. It fails when a shell cell is
 missing, added or on another BEL, and when a routed image is missing. At
-44ed9ad the seven routed release runs kept the 10,943 shell cells on the BELs
-of the file (run record "Release runs at commit 44ed9ad"), and the check
-was run by hand on them because short-hop seed 2 was stopped unrouted. With one shell flop moved
-in a copy of a routed image the check failed, as the shell floorplan run
-record shows.
+0537092 the routed release runs kept the 11,133 shell cells on the BELs of
+the file, and the two images of seed 1 on the same BELs (run record "Release
+runs at commit 0537092"). Short-hop seed 2 did not finish routing, so this
+step of ``make release`` failed on its missing image, and the comparison was
+run by hand on the seven routed images. With one shell flop moved in a copy
+of a routed image the check failed, as the shell floorplan run record shows.

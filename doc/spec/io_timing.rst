@@ -281,37 +281,40 @@ input of an explicit ``BB`` buffer, and in a pack-only test of that form the
 output data register of the same pin then failed to pack. The enables
 therefore stay in the fabric.
 
-Release runs at 44ed9ad
+Release runs at 0537092
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 The shell and its placement did not change after 878a6d6, so the tables
-above still describe the interfaces. The seven routed release runs at
-44ed9ad (short-hop seed 2 was stopped unrouted) pass every budget, and
-``report_io_timing.py`` gives these worst slacks where they differ from the
-tables by more than 0.01 ns:
+above still describe the interfaces. The routed release runs at 0537092
+(seven of eight; short-hop seed 2 did not finish routing) pass every budget, and ``report_io_timing.py`` gives these worst
+slacks over the runs where they differ from the tables by more than 0.01 ns:
 
 ====================================  ============  ============
-Check                                 878a6d6       44ed9ad
+Check                                 878a6d6       0537092
 ====================================  ============  ============
-ADC IDDRX1F to fabric, long / short   16.015 /      16.022 /
-                                      5.916 ns      6.022 ns
-RGMII fabric to ODDRX1F               4.949 ns      4.993 ns
-QSPI write data setup, 50 MHz         1.345 ns      1.396 ns
-QSPI CS# low to first SCK             6.345 ns      6.396 ns
-QSPI read data setup, 25 MHz, edge    3.363 ns      3.378 ns
-QSPI read data setup, 50 MHz, late    5.363 ns      5.378 ns
-QSPI read data hold, 50 MHz, late     6.495 ns      6.510 ns
-MDIO setup at the PHY                 236.214 ns    236.235 ns
-MDIO hold at the PHY                  252.688 ns    252.797 ns
-MDIO released before the PHY          246.314 ns    246.335 ns
-MDIO read data setup                  187.092 ns    186.836 ns
-MDIO read data hold                   23.122 ns     23.155 ns
-SDRAM enable off before a read        34.837 ns     35.134 ns
+ADC IDDRX1F to fabric, long / short   16.015 /      16.146 /
+                                      5.916 ns      6.146 ns
+RGMII fabric to ODDRX1F               4.949 ns      4.854 ns
+QSPI write data setup, 50 MHz         1.345 ns      1.725 ns
+QSPI CS# low to first SCK             6.345 ns      6.725 ns
+QSPI last SCK to CS# high             7.053 ns      7.070 ns
+QSPI read data setup, 25 MHz, edge    3.363 ns      3.060 ns
+QSPI read data setup, 50 MHz, late    5.363 ns      5.060 ns
+QSPI read data hold, 50 MHz, late     6.495 ns      6.295 ns
+QSPI read answer, 24 dummy cycles     116.570 ns    118.851 ns
+MDIO setup at the PHY                 236.214 ns    236.064 ns
+MDIO hold at the PHY                  252.688 ns    252.744 ns
+MDIO released before the PHY          246.314 ns    246.164 ns
+MDIO read data setup                  187.092 ns    187.139 ns
+MDIO read data hold                   23.122 ns     22.927 ns
+SDRAM enable on after a read          7.408 ns      6.915 ns
+SDRAM enable off before a read        34.837 ns     35.621 ns
 ====================================  ============  ============
 
-The slowest DQ enable reaches its pad at most 8.08 ns after its clock edge
-over these runs, against 8.37 ns at 878a6d6. The read answer needs
-at most 323.4 ns, and 19 of the 24 dummy cycles, as before.
+The slowest DQ enable reaches its pad at most 7.59 ns after its clock edge
+over these runs (4.12 to 4.81 ns from its register to the I/O cell), against
+8.37 ns at 878a6d6. The read answer needs at most 321.1 ns, and 19 of the 24
+dummy cycles, as before.
 
 Not covered
 ~~~~~~~~~~~

@@ -37,8 +37,9 @@ nextpnr-ecp5 0.11, ecppack, Verilator 5.046, Icarus Verilog, g++ and Python 3.
 
 ```
 make test              # CI: lint, model tests, unit and top-level testbenches,
-                       # synthesis and packing of both images, constraint,
-                       # reset crossing, synchronizer input, carry-trim and
+                       # synthesis and packing of both images, pre-placement
+                       # of both images, constraint, reset crossing,
+                       # synchronizer input, carry-trim and
                        # planted-bug checks, tests of the check scripts,
                        # first-frame study of the model
 make ber               # implementation loss against the floating-point model
@@ -61,36 +62,42 @@ cells that nextpnr would otherwise add (`runs/carry-trim.md`).
 
 ## Status
 
-The full-size runs and release checks below come from a clean clone of
-commit 6bcc57e, run with the command named in each row
-(`runs/release-6bcc57e.md`). The commits after it change no RTL,
-constraint, synthesis or place-and-route setting. They add the first-frame
-stage to `make test`, make the netlist smoke bench wait for TRACK (so that
-test ran from a clone of 9d9cfac) and change documents. `make test` passed
-all 29 stages at 9d9cfac in 13.9 minutes on 10 jobs, in the working tree
-with only the documents of the last commit uncommitted. The BER figures come
-from the model of 6bcc57e.
+The full-size runs below come from a clean clone of commit 0537092, run with
+`make release` (`runs/release-0537092.md`), which ended with status 1
+because short-hop seed 2 was stopped unrouted and its shell placement and
+interface steps fail on a missing image. Against the release of 6bcc57e
+its place-and-route inputs add only the placement region of the short-hop
+fast stage (from a358eec); the image netlists of 6bcc57e and a358eec are
+equal apart from source-location attributes, and no later commit changes
+RTL or a synthesis setting. The netlist and RTL checks of the release
+(four-state, netlist smoke, coverage, rates, trim proof) and the BER figures
+therefore come from the clean clone of 6bcc57e (`runs/release-6bcc57e.md`),
+the netlist smoke test from a clone of 9d9cfac whose bench waits for TRACK.
+`make test` passed all 31 stages at 0537092 in 29.3 minutes on 6 jobs,
+beside the release routing, in the working tree with only documents
+uncommitted.
 
 The tree since the release of 44ed9ad interpolates with an o-MOMS-type cubic
 whose prefilter sits in the matched filter, clears every flop that another
 domain reads on an edge of its own clock from a synchronized reset level,
 feeds every synchronizer from a flop, trains the equalizer decision-directed
 for two more frames before it admits frames, resets the core's chain-fault
-copy to the shell's value and holds the correlation metric of the last hit.
+copy to the shell's value, holds the correlation metric of the last hit and
+keeps the short-hop fast stage in a placement region.
 
 | Sign-off item | State | Figure and run |
 |---|---|---|
-| Top-level testbench, both images, real pins | met except four listed checks of `top_order_long` (item 1) | `make test` at 9d9cfac, 559 and 547 checks passed |
+| Top-level testbench, both images, real pins | met except four listed checks of `top_order_long` (item 1) | `make test` at 9afaa60 and 0537092, 559 and 547 checks passed |
 | RTL bit-exact to the model | met on every case without a mid-stream restart, and in the unit bench of the equalizer and tracker | capture records and link bytes compared in `clean_link` and others |
 | Implementation loss, no phase noise, at sampling phases 0, 1/8 and 1/4 symbol | met: 0.39 / 0.30 / 0.27 dB long-hop, 0.06 / 0.04 / 0.08 dB short-hop at 1e-6 | `make ber` and a long-hop run with 300 errors per point, `runs/ber.md` |
 | Implementation loss, four 300 Hz oscillators | **not met**: no 1e-6 point exists in floating point (item 1). The short-hop bit-exact receiver reaches twice the floating-point floor (4.08e-5) 0.16 dB earlier than the floating-point one; long-hop error ratio 1.02 on its floor of 8e-2 | `runs/ber.md`, `runs/phase-study.md` |
 | Loop delays | path loop D = 6 long-hop (limit 10) in 14 of 16 clocks, D = 13 short-hop (limit 16) in 15 of 17 clocks; fast stage dc = 3 / 4 symbols in 6 of 8 and 5 of 5 clocks | `doc/spec/timing.rst` |
 | LUTs against the 46,500 of the requirements | met: 44,925 long-hop, 46,395 short-hop after packing | `make release`, `util.md` |
 | Multipliers and block RAMs | 112 / 156 multipliers of the device's 156, 61 block RAMs | `make release` |
-| Timing at full size, four seeds, no allow-fail option | long-hop met on all four seeds (core clock 79.21 / 80.26 / 82.10 / 77.54 MHz). **Short-hop not met**: only seed 4 closes (75.04 MHz); the committed seed 1 reaches 68.47, seed 2 68.83 and seed 3 74.79 MHz, with every other clock met (item 3). A placement region for the fast stage, not yet in the flow, closed seeds 1 and 3 at 83.67 and 83.36 MHz (`runs/fast-stage-region.md`) | `make release`, `runs/release-6bcc57e.md` |
-| Clock crossings | 26 crossings listed, synchronized and inside their routed bounds in all eight routed runs (short-hop seeds 1 to 3 reported by hand, because the flow writes no crossing report for a run that misses a clock); the closest is the register request from `bus_clk` to `core_clk`, 5.96 ns against 7.5 ns, and `eth_clk` to `bus_clk` routes 5.71 to 5.81 ns against its new 8 ns bound | `make release` (`crossings.md`) |
-| Shell in fixed regions, same placement in both images | met: the 11,133 shell cells sit on the placement file's BELs in all eight routed runs and on the same BELs in both images | `check-shell-placement` of `make release` |
-| External interface timing budgets | met in all eight routed runs; the smallest margins are the short-hop ADC falling-edge hold and setup (0.105 and 0.167 ns), which rest on assumed figures (item 6) | `make release`, `doc/spec/io_timing.rst` |
+| Timing at full size, four seeds, no allow-fail option | met: every clock with hold on the committed seed and on at least one other in both images. Core clock long-hop 79.21 / 80.26 / 82.10 / 77.54 MHz, short-hop 83.67 / not routed / 83.36 / 79.69 MHz on seeds 1 to 4 (seed 2 was stopped in the router's last iterations after more than three hours, item 3) | `make release`, `runs/release-0537092.md` |
+| Clock crossings | 26 crossings listed, synchronized and inside their routed bounds in the seven routed runs; the closest is the register request from `bus_clk` to `core_clk`, 5.96 ns against 7.5 ns | `make release` (`crossings.md`), `doc/clocks_resets.rst` |
+| Shell in fixed regions, same placement in both images | met: the 11,133 shell cells sit on the placement file's BELs in the seven routed runs and on the same BELs in both images; both packed images pass the pre-placement in `make test` | `scripts/shell_floorplan.py compare` by hand on the seven runs (the `make release` step failed on the missing seed 2 image), `check-floorplan-long` and `-short` of `make test` |
+| External interface timing budgets | met in the seven routed runs; the smallest margins are the short-hop ADC falling-edge hold and setup (0.105 and 0.167 ns), which rest on assumed figures (item 6) | `make release`, `doc/spec/io_timing.rst` |
 | Timing of each unit alone | **not met**: equalizer and tracker 87.37 / 91.26 MHz long-hop and 87.69 / 90.73 MHz short-hop out of context at 013cea3, against about 100 MHz (item 3). Timing recovery 124.3 / 127.3 MHz long-hop and 107.9 / 108.0 MHz short-hop at 66fff42 | `make ooc`, `runs/ooc-eq-tracker.md`, `runs/ooc-interp.md` |
 | Line coverage of the RTL | met: 96.3 % merged, 95.9 % per image | `make coverage` |
 | Netlist smoke test | met in both images: `clean_link` on each image netlist gives the same 22 frames as the RTL, with the same end times (clone of 9d9cfac) | `make netlist-smoke` |
@@ -149,32 +156,27 @@ of `make test` stands for it.
    chain (`runs/ooc-interp.md`) and the reset-crossing mends about 150.
    Timing recovery is above its estimate (8,196 / 11,520 against 5,000 /
    7,000 for both chains).
-3. **Timing margin.** At 6bcc57e the core clock closes on all four seeds
-   of the long-hop image (77.54 to 82.10 MHz), whose worst paths now run
-   from the tracker's NCO accumulator into the sine-table address (3.2 to
-   4.4 ns of logic, 8.5 to 9.4 ns of routing). The short-hop image closes
-   on seed 4 only (75.04 MHz). The committed seed 1 reaches 68.47 MHz, seed
-   2 68.83 MHz and seed 3 74.79 MHz, so the short-hop image does not meet
-   the timing sign-off. Its worst paths run from the fast
-   stage's measurement registers, which sit beside the fast-stage
-   multipliers, to the angle and state logic across the die (the first
-   route alone 7.2 ns on seed 2, 12.3 ns of routing in all). The eight
-   fast-stage multipliers were placed from column 45 to 105 on all three
-   multiplier rows, because the image uses all 156 multipliers and the
-   placer has no choice of site. The placer estimated 54 to 58 MHz for the
-   short-hop seeds, against 58.8 MHz for the lowest of 44ed9ad, after the
-   image grew by about 800 LUTs. A placement region that keeps the fast
-   stage and its multipliers around the middle multiplier row
-   (`scripts/fast_stage_region.py`, outside the flow) closed the committed
-   seed 1 at 83.67 MHz and seed 3 at 83.36 MHz with every other clock,
-   crossing and budget met; seeds 2 and 4 were stopped unrouted
-   (`runs/fast-stage-region.md`). It is not yet part of `make release`, and
-   the release with it has not been run. At
-   44ed9ad short-hop seeds 1, 3 and 4 had closed (79.19 to 81.65 MHz). The
-   equalizer and tracker alone reach 87.37 to 91.26 MHz out of context
-   against the 100 MHz aim, and the long-hop path loop has no clock left
-   for a table stage. The short-hop path error needed a clock of its own,
-   which raised D from 11 to 13 symbols (within the limit of 16).
+3. **Timing margin.** At 0537092 the core clock closes with 2.5 to 8.7 MHz
+   to spare on the closing seeds (long-hop 77.54 to 82.10 MHz on all four,
+   short-hop 79.69 to 83.67 MHz on seeds 1, 3 and 4). Short-hop seed 2 was
+   still in the router's last iterations after more than three hours of
+   routing (404,000 iterations, 26 wires overused) and was stopped, so it
+   has no routed result. The long-hop worst paths run from the tracker's
+   NCO accumulator or held angle into the sine table or a rotator multiplier
+   (3.2 to 4.4 ns of logic, 8.5 to 9.4 ns of routing). The short-hop image
+   keeps its fast stage (3,161 cells with its eight multipliers) in a core
+   region around the middle multiplier row (`constraints/core_regions.csv`),
+   because without it the image, which uses all 156 multipliers, had the
+   fast-stage multipliers spread over three rows and closed on one seed of
+   four at 6bcc57e (68.47 to 75.04 MHz). With the region its worst paths run
+   through the chain alignment buffers (seed 1) and the link monitor's
+   squared error (seeds 3 and 4), 8.0 to 8.7 ns of routing. The region's
+   size and place were taken from one trial and not varied, and the
+   long-hop image has none. The equalizer and tracker alone reach 87.37 to
+   91.26 MHz out of context against the 100 MHz aim, and the long-hop path
+   loop has no clock left for a table stage. The short-hop path error needed
+   a clock of its own, which raised D from 11 to 13 symbols (within the
+   limit of 16).
 4. **Sensitivity without phase noise.** The fast stage follows the noise of
    every symbol with its gain of 2^-1, so without phase noise the long-hop
    receiver needs 40.43 dB for 1e-6 at sampling phase 0 against 39.28 dB
@@ -210,10 +212,12 @@ of `make test` stands for it.
 8. **Release checks.** The four-state run took 31 (long-hop) and 43
    (short-hop) minutes and the 64 MB capture run 23 minutes on the loaded
    machine of the release run. The four-state run does not exercise
-   capture, read-back, MDIO or clock faults. Some short-hop seeds spend
-   about an hour in the router's last iterations. For a run that misses a
-   clock the flow writes no crossing report or bitstream, so those
-   crossings are reported by hand. The full-length runs use 10 Hz
+   capture, read-back, MDIO or clock faults. Short-hop seed 2 spends hours
+   in the router's last iterations. At 0537092 it was stopped, so `make
+   release` failed in its shell placement and interface steps on the missing
+   image, and the shell comparison was run by hand on the seven routed
+   runs. For a run that misses a clock the flow writes no crossing report
+   or bitstream. The full-length runs use 10 Hz
    oscillators, because the top orders deliver no frame at 300 Hz. The rate
    bench repeats about 50 lines of pin declarations of the top-level bench.
 9. **Shell placement.** The placement file comes from a shell-only image with
@@ -221,9 +225,9 @@ of `make test` stands for it.
    routing is not fixed. The placer's regions are one tile inside the checked
    boxes, because the static placer was seen to put a constrained cell one
    tile outside its region. A shell change needs `make shell-placement`.
-   A shell LUT that feeds a core flop directly cannot keep its fixed slice,
-   and no stage of `make test` finds such a pair before a layout run stops
-   on it (`runs/release-6bcc57e.md`).
+   A shell LUT that feeds a core flop directly cannot keep its fixed slice;
+   the `check-floorplan` stages of `make test` find such a pair on the
+   packed images, but they do not show which shell change caused it.
 10. **Monitors.** The phase statistics run over blocks of 4,096 detector
     outputs, not over frames. The capture record's phase is about K symbols
     newer than the refined symbol beside it. Event counters show an event up
@@ -239,13 +243,13 @@ of `make test` stands for it.
     because four would exceed its 48-multiplier budget. The SDRAM data output
     enables stay in the fabric rather than in the I/O cells, and rise a clock
     ahead of the first write beat instead. Their routes are not fixed, and
-    the slowest took 4.12 to 5.00 ns over the eight routed release runs of
-    6bcc57e. The QSPI write data setup was 1.725 to 2.308 ns there, because
+    the slowest took 4.12 to 4.81 ns over the routed release runs of
+    0537092. The QSPI write data setup was 1.725 to 2.308 ns there, because
     its input route through up to three LUTs is not fixed either. The MDIO
     read path was checked only against a released line. The crossing report
     sees only the worst path of each clock pair, so each pair is held to the
     smallest bound of the crossings it carries. The register request from
-    `bus_clk` to `core_clk` routed 5.75 to 5.96 ns against its 7.5 ns bound
+    `bus_clk` to `core_clk` routed 5.76 to 5.96 ns against its 7.5 ns bound
     (7.44 ns at worst at 44ed9ad). The equalizer's staggered tap load relies
     on the first symbol arriving at least two clocks after a restart, and
     the unit bench starts symbols three clocks after it.

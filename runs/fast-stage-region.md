@@ -16,9 +16,13 @@ SHELL_PLACEMENT=constraints/shell_placement.txt nextpnr-ecp5 --85k --package CAB
     --seed <n> --json build/flow/short/image.json --lpf constraints/short_hop.lpf ...
 ```
 
-`scripts/fast_stage_region.py` runs the release flow's shell pre-placement
-and then adds the region. It is not part of `make release`, so the release
-figures of the README do not include it.
+`scripts/fast_stage_region.py` (at commits 7392ddf to ffa4180) ran the
+release flow's shell pre-placement and then added the region. From a358eec
+the flow applies the same region from `constraints/core_regions.csv` and the
+script is gone; the release run of 0537092 (`runs/release-0537092.md`)
+repeats seeds 1 and 3 with the same results and routes seed 4 (79.69 MHz).
+Seed 2 was again still in the router's last iterations after more than
+three hours of routing and was stopped.
 
 | Short-hop seed | Placer estimate without / with region (MHz) | core_clk without region | core_clk with region |
 |---:|---:|---:|---:|
