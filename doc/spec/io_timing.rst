@@ -286,8 +286,9 @@ Release runs at 0537092
 
 The shell and its placement did not change after 878a6d6, so the tables
 above still describe the interfaces. The routed release runs at 0537092
-(seven of eight; short-hop seed 2 did not finish routing) pass every budget, and ``report_io_timing.py`` gives these worst
-slacks over the runs where they differ from the tables by more than 0.01 ns:
+(seven of eight; short-hop seed 2 did not finish routing) pass every
+budget, and ``report_io_timing.py`` gives these worst slacks over the runs
+where they differ from the tables by more than 0.01 ns:
 
 ====================================  ============  ============
 Check                                 878a6d6       0537092

@@ -64,8 +64,7 @@ cells that nextpnr would otherwise add (`runs/carry-trim.md`).
 
 The full-size runs below come from a clean clone of commit 0537092, run with
 `make release` (`runs/release-0537092.md`), which ended with status 1
-because short-hop seed 2 was stopped unrouted and its shell placement and
-interface steps fail on a missing image. Against the release of 6bcc57e
+because short-hop seed 2 was stopped unrouted (items 3 and 8). Against the release of 6bcc57e
 its place-and-route inputs add only the placement region of the short-hop
 fast stage (from a358eec); the image netlists of 6bcc57e and a358eec are
 equal apart from source-location attributes, and no later commit changes
@@ -94,9 +93,9 @@ keeps the short-hop fast stage in a placement region.
 | Loop delays | path loop D = 6 long-hop (limit 10) in 14 of 16 clocks, D = 13 short-hop (limit 16) in 15 of 17 clocks; fast stage dc = 3 / 4 symbols in 6 of 8 and 5 of 5 clocks | `doc/spec/timing.rst` |
 | LUTs against the 46,500 of the requirements | met: 44,925 long-hop, 46,395 short-hop after packing | `make release`, `util.md` |
 | Multipliers and block RAMs | 112 / 156 multipliers of the device's 156, 61 block RAMs | `make release` |
-| Timing at full size, four seeds, no allow-fail option | met: every clock with hold on the committed seed and on at least one other in both images. Core clock long-hop 79.21 / 80.26 / 82.10 / 77.54 MHz, short-hop 83.67 / not routed / 83.36 / 79.69 MHz on seeds 1 to 4 (seed 2 was stopped in the router's last iterations after more than three hours, item 3) | `make release`, `runs/release-0537092.md` |
+| Timing at full size, four seeds, no allow-fail option | met: every clock with hold on the committed seed and on at least one other in both images. Core clock long-hop 79.21 / 80.26 / 82.10 / 77.54 MHz, short-hop 83.67 / not routed / 83.36 / 79.69 MHz on seeds 1 to 4 (seed 2 not routed, item 3) | `make release`, `runs/release-0537092.md` |
 | Clock crossings | 26 crossings listed, synchronized and inside their routed bounds in the seven routed runs; the closest is the register request from `bus_clk` to `core_clk`, 5.96 ns against 7.5 ns | `make release` (`crossings.md`), `doc/clocks_resets.rst` |
-| Shell in fixed regions, same placement in both images | met: the 11,133 shell cells sit on the placement file's BELs in the seven routed runs and on the same BELs in both images; both packed images pass the pre-placement in `make test` | `scripts/shell_floorplan.py compare` by hand on the seven runs (the `make release` step failed on the missing seed 2 image), `check-floorplan-long` and `-short` of `make test` |
+| Shell in fixed regions, same placement in both images | met: the 11,133 shell cells sit on the placement file's BELs in the seven routed runs and on the same BELs in both images; both packed images pass the pre-placement in `make test` | `scripts/shell_floorplan.py compare` by hand on the seven runs (item 8), `check-floorplan-long` and `-short` of `make test` |
 | External interface timing budgets | met in the seven routed runs; the smallest margins are the short-hop ADC falling-edge hold and setup (0.105 and 0.167 ns), which rest on assumed figures (item 6) | `make release`, `doc/spec/io_timing.rst` |
 | Timing of each unit alone | **not met**: equalizer and tracker 87.37 / 91.26 MHz long-hop and 87.69 / 90.73 MHz short-hop out of context at 013cea3, against about 100 MHz (item 3). Timing recovery 124.3 / 127.3 MHz long-hop and 107.9 / 108.0 MHz short-hop at 66fff42 | `make ooc`, `runs/ooc-eq-tracker.md`, `runs/ooc-interp.md` |
 | Line coverage of the RTL | met: 96.3 % merged, 95.9 % per image | `make coverage` |
@@ -212,11 +211,10 @@ of `make test` stands for it.
 8. **Release checks.** The four-state run took 31 (long-hop) and 43
    (short-hop) minutes and the 64 MB capture run 23 minutes on the loaded
    machine of the release run. The four-state run does not exercise
-   capture, read-back, MDIO or clock faults. Short-hop seed 2 spends hours
-   in the router's last iterations. At 0537092 it was stopped, so `make
-   release` failed in its shell placement and interface steps on the missing
-   image, and the shell comparison was run by hand on the seven routed
-   runs. For a run that misses a clock the flow writes no crossing report
+   capture, read-back, MDIO or clock faults. Because short-hop seed 2
+   was stopped unrouted at 0537092 (item 3), `make release` failed in its
+   shell placement and interface steps on the missing image, and the shell
+   comparison was run by hand on the seven routed runs. For a run that misses a clock the flow writes no crossing report
    or bitstream. The full-length runs use 10 Hz
    oscillators, because the top orders deliver no frame at 300 Hz. The rate
    bench repeats about 50 lines of pin declarations of the top-level bench.

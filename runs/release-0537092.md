@@ -38,8 +38,8 @@ the trial runs of the region (`runs/fast-stage-region.md`). An earlier
 seven runs that it finished before the machine stopped; its reports were
 lost with the machine, so this record holds only the run of 0537092.
 
-Short-hop seed 2 placed with the lowest estimate of the eight (61.69 MHz)
-and was still in router1's last iterations after more than three hours of
+Short-hop seed 2 placed with an estimate of 61.69 MHz (seed 4, which
+closed, had 58.26 MHz) and was still in router1's last iterations after more than three hours of
 routing, with 26 wires overused at 404,000 iterations and about 2,000 s per
 1,000 iterations at the end. It was stopped without a result, and `make
 release` went on to its report steps and ended with status 1:
